@@ -1,0 +1,685 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, host protocol and register map
+.. ============================================================================
+
+#########################################
+MV Beamformer Prototype: Interface
+#########################################
+
+1 Overview
+==========
+
+The prototype forms scanlines of a minimum-variance receive beamformer from two
+16-channel ultrasound front ends. The host fires a scanline through a register
+write, both front ends capture 3,072 samples of all 32 channels into the sample
+SRAM, and the core then sends up to 1,000 complex pixels of that line to the
+host as one LINE packet. A frame repeats this for scanlines 0 to NLINE-1.
+
+The host reaches the device through a 32-bit USB FIFO bridge. Command packets
+carry register reads and writes over the register bus of the subsystem, and the
+device returns responses and line packets on the same link. The front ends are
+seen as LVDS sample streams, a sample clock and a transmit trigger per side,
+and an SPI port per side for their configuration.
+
+This document covers what is seen at the device pins, at the register bus of
+the subsystem and in the register map. Pin balls and banks are listed in the
+pin plan (doc/pins.rst) and clock domains in the clock and reset plan
+(doc/clocks_resets.rst).
+
+2 Ports
+=======
+
+The ports of the FPGA top level (module ``mvbf_top``) are listed in the table
+below. An LVDS port is declared once as its P pin, and the N pin of the pair is
+implied.
+
+=========================  =====  =====  ========================================
+Port                       Dir    Width  Standard and use
+=========================  =====  =====  ========================================
+clk_ref                    in     1      LVCMOS25, 25 MHz reference to the PLL
+fe_l_data                  in     16     LVDS, 480 Mb/s sample lanes, terminated
+fe_l_dco                   in     1      LVDS, 240 MHz bit clock, terminated
+fe_l_fco                   in     1      LVDS, frame clock, terminated
+fe_l_sclk_ret              in     1      LVDS, returned sample clock, terminated
+fe_l_sclk                  out    1      LVDS, 40 MHz sample clock to the ADC
+fe_l_spi_sclk              out    1      LVCMOS25, SPI clock
+fe_l_spi_mosi              out    1      LVCMOS25, SPI data to the ADC
+fe_l_spi_miso              in     1      LVCMOS25, SPI data from the ADC
+fe_l_spi_cs_n              out    1      LVCMOS25, SPI chip select
+fe_l_reset_n               out    1      LVCMOS25, ADC reset
+fe_l_tx_sync               out    1      LVCMOS25, transmit trigger
+fe_r_*                                   as the left side
+sdram_clk                  out    1      LVCMOS33, SDRAM (next release)
+sdram_cke                  out    1      LVCMOS33
+sdram_cs_n                 out    1      LVCMOS33
+sdram_ras_n                out    1      LVCMOS33
+sdram_cas_n                out    1      LVCMOS33
+sdram_we_n                 out    1      LVCMOS33
+sdram_dqm                  out    1      LVCMOS33, one mask for all byte lanes
+sdram_ba                   out    2      LVCMOS33
+sdram_a                    out    12     LVCMOS33
+sdram_dq                   inout  32     LVCMOS33
+usb_clk                    in     1      LVCMOS33, 100 MHz bridge clock
+usb_data                   inout  32     LVCMOS33
+usb_be                     inout  4      LVCMOS33, byte enables
+usb_rxf_n                  in     1      LVCMOS33, receive data available
+usb_txe_n                  in     1      LVCMOS33, transmit space available
+usb_rd_n                   out    1      LVCMOS33
+usb_wr_n                   out    1      LVCMOS33
+usb_oe_n                   out    1      LVCMOS33
+usb_reset_n                out    1      LVCMOS33, bridge reset
+=========================  =====  =====  ========================================
+
+The design uses 189 pins: 40 per front end (20 LVDS pairs), 12 for SPI, ADC
+reset and transmit trigger, 1 for the reference clock, 53 for the SDRAM and 43
+for the USB bridge.
+
+In this release the SDRAM controller is not built. The SDRAM outputs are driven
+to their idle levels (sdram_cke low, sdram_cs_n high, the other outputs low) and
+sdram_dq is not driven.
+
+3 Front-End Interface
+=====================
+
+3.1 Sample Lanes
+----------------
+
+Each side carries 16 data lanes, a bit clock (DCO) and a frame clock (FCO). DCO
+runs at 240 MHz and data are sent on both edges (480 Mb/s). A sample is 12 bits,
+two's complement, MSB first. FCO is sent as a lane carrying the pattern
+111111000000 for every sample, and its first 1 marks the MSB of the sample on
+every data lane. Lane c of the left side is channel c, and lane c of the right
+side is channel 16 + c.
+
+3.2 Sample Clock and Transmit Trigger
+-------------------------------------
+
+fe_l_sclk and fe_r_sclk carry the 40 MHz sample clock. A rising edge leaves on
+each count of the sample counter, so sample count N names the rising edge that
+the device launched at count N. The board routes each ADC's clock input back to
+fe_*_sclk_ret, which is received exactly like a data lane.
+
+fe_l_tx_sync and fe_r_tx_sync are high for one sample clock period, at the
+transmit count N_tx of a firing, and low otherwise. Both sides pulse at the same
+count.
+
+Stored sample n of a firing (n = 0 to 3,071) is the sample that the ADC took on
+the rising edge of count N_tx + CAPTURE_DELAY + n. This holds on both sides, for
+every firing and across resets of any domain, or the side is marked failed.
+
+3.3 Arrival and Window
+----------------------
+
+Each side measures the round-trip delay of the sample clock, from the count
+edge to the arrival of the returned clock edge at its receiver, in bit periods
+of 2.083 ns. The measurement gives the delay modulo 12 bit periods (one sample
+period). It is unwrapped into the window set by the WINDOW register:
+
+* The window holds the delays from START to START + WIDTH - 1 bit periods.
+* A guard band of GUARD bit periods lies on each side of it.
+* The unwrapped delay D is the value congruent to the measurement, modulo 12,
+  in the range START - GUARD to START - GUARD + 11.
+
+If D lies inside the window, the side is aligned and ARRIVAL_x holds D and the
+whole-sample offset. Otherwise the side is marked failed (STATUS.FAILED_x) and
+the guard error (ERROR.GUARD_x) is set, and the side stays failed until a new
+measurement falls inside the window. WIDTH must be at least 1 and WIDTH + 2 x
+GUARD must not exceed 12, or the WINDOW write is refused. The reset values
+(START 0, WIDTH 6, GUARD 3) are derived in the timing budget
+(doc/timing_budget.rst).
+
+The whole-sample offset is the number of sample periods between the count at
+which the ADC took a sample and the count at which the receiver completes that
+sample's word. It includes the ADC pipeline latency.
+
+3.4 SPI and ADC Reset
+---------------------
+
+Each side has its own SPI port, driven by one SPI engine in the control domain.
+A transfer is started by a write of SPI_CONTROL with START set. It sends the
+LENGTH + 1 least significant bytes of SPI_DATA, most significant of them first
+and MSB first, in SPI mode 0 (data change on the falling edge of spi_sclk and are
+sampled on its rising edge). spi_sclk runs at 6.25 MHz. spi_cs_n is low from
+half a clock before the first edge to half a clock after the last. The bits read
+on spi_miso replace the same bytes of SPI_DATA, and the other bytes of SPI_DATA
+read as zero after the transfer. LENGTH is 0 to 3 (one to four bytes).
+
+fe_l_reset_n and fe_r_reset_n are the inverse of FE_RESET bits 0 and 1. They
+are high after configuration.
+
+4 USB FIFO Bridge Protocol
+==========================
+
+The bridge is an FT601-class 32-bit synchronous FIFO in 245 mode. It drives
+usb_clk at 100 MHz, and every pin is driven and sampled by the device on the
+rising edge of usb_clk. The bus carries one 32-bit word per cycle, with bit i of
+the word on usb_data[i] (the first byte on the USB link is bits 7 to 0).
+
+The rules that the device follows are listed below. Rules marked assumed
+describe the bridge and are taken from the published behaviour of this class of
+bridge. Setup, hold and output delays are in the timing budget.
+
+====  ========================================================================
+Rule  Behaviour
+====  ========================================================================
+U1    A read burst starts only when usb_rxf_n is sampled low and no write
+      burst is in progress. The device asserts usb_oe_n low first and
+      usb_rd_n low on the next cycle.
+U2    A word is taken from the bridge on every rising edge at which
+      usb_rxf_n, usb_oe_n and usb_rd_n are all sampled low. The bridge
+      presents the next word after each such edge (assumed).
+U3    The device deasserts usb_rd_n when it samples usb_rxf_n high, when its
+      receive buffer has fewer than 8 free words, or after 256 words while a
+      write burst is waiting. usb_oe_n is deasserted on the following cycle.
+U4    A write burst starts only when usb_txe_n is sampled low and no read
+      burst is in progress. The device drives usb_data and usb_be (always
+      1111) and asserts usb_wr_n low.
+U5    A word is given to the bridge on every rising edge at which usb_wr_n
+      and usb_txe_n are both sampled low. On an edge where usb_txe_n is
+      sampled high the word is not taken (assumed), and the device holds the
+      same word and usb_wr_n until it is taken.
+U6    The device ends a write burst when it has no more words, or after 256
+      words while a read burst is waiting. A packet may span several bursts,
+      and no word of another packet enters the gap.
+U7    The device drives usb_data and usb_be only while usb_oe_n is high, and
+      leaves one idle cycle with neither usb_oe_n nor usb_wr_n asserted
+      between bursts of opposite direction.
+U8    A received word whose usb_be is not 1111 is a malformed word (section
+      5.5).
+U9    usb_reset_n is held low until the device PLL first locks after
+      configuration and is high from then on. A reset of the host domain
+      does not reset the bridge.
+====  ========================================================================
+
+The bridge wake-up and channel pins are not used and are tied on the board.
+When usb_clk is absent the host domain is held in reset (section 10).
+
+5 Packet Format
+===============
+
+5.1 Commands
+------------
+
+Every command starts with a header word: opcode in bits 31 to 24, tag in bits
+23 to 16 and count in bits 15 to 0. The tag is returned in the header of the
+response. Commands are executed in the order received, and each command gets
+exactly one response. The commands are listed in the table below.
+
+======  ===========  ==========================  =================================
+Opcode  Name         Words after the header      Response
+======  ===========  ==========================  =================================
+0x01    REG_WRITE    address, then count data    ACK
+0x02    REG_READ     address                     DATA with count data words
+0x03    SDRAM_WRITE  address, then count data    ACK, status REFUSED, UNSUPPORTED
+0x04    SDRAM_READ   address                     ACK, status REFUSED, UNSUPPORTED
+0x05    NOP          none                        ACK, status OK
+======  ===========  ==========================  =================================
+
+REG_WRITE writes count registers from address upwards, and REG_READ reads count
+registers from address upwards. Count must be 1 to 255 for both. Every access of
+a burst is made even when an earlier one fails. A REG_WRITE or REG_READ with
+count 0 or above 255 makes no access and is answered with status REFUSED and 0
+accepted (a DATA packet of count 1 for REG_READ), and the count data words of
+such a REG_WRITE are read and discarded.
+
+SDRAM_WRITE reads and discards its count data words. The count of SDRAM_READ and
+NOP is ignored, and neither has data words.
+
+5.2 Responses and Streams
+-------------------------
+
+Every packet from the device starts with a header word: type in bits 31 to 24,
+tag or line in bits 23 to 16 and count in bits 15 to 0. Count is the number of
+words after the header. The packet types are listed in the table below.
+
+====  =====  ======  =========================================================
+Type  Name   Count   Payload
+====  =====  ======  =========================================================
+0x81  ACK    1       status word
+0x82  DATA   n + 1   status word, then n read data words
+0x8F  ERROR  1 or 2  offending word, or an aborted header and a fill index
+0x90  LINE   NPIX+1  line word, then NPIX pixel words
+0x91  RAW    -       reserved for the raw dump (next release)
+0x92  TRACE  -       reserved for trace upload (next release)
+====  =====  ======  =========================================================
+
+The device never interleaves packets. Once a header leaves, the words of that
+packet follow before any other header. Responses leave in command order. The
+order of a response against a LINE packet is free, and the host must accept
+either.
+
+5.3 Status Word
+---------------
+
+The status word of ACK and DATA is laid out as in the table below.
+
+=======  ===========  =========================================================
+Bits     Field        Meaning
+=======  ===========  =========================================================
+1:0      STATUS       status of the first access that was not OK, else 0
+2        UNSUPPORTED  the opcode is reserved in this release
+7:3      reserved     0
+15:8     ACCEPTED     number of accesses that returned OK
+31:16    reserved     0
+=======  ===========  =========================================================
+
+The status codes are those of the register bus, listed in the table below.
+
+====  ========  ===============================================================
+Code  Name      Meaning
+====  ========  ===============================================================
+0     OK        access made
+1     ADDRESS   no register at the address
+2     REFUSED   value out of range, access type not allowed or state forbids it
+3     BUSY      the logic behind the register is in reset or its resource busy
+====  ========  ===============================================================
+
+A failed read returns 0 in its data word, so a DATA packet always has count
+n + 1.
+
+5.4 Line Packet
+---------------
+
+A LINE packet carries one scanline. Its header has type 0x90, the line index in
+bits 23 to 16 and count NPIX + 1, where NPIX is the value when the line was
+fired. The payload is laid out as in the table below.
+
+======  =====  ================================================================
+Word    Bits   Content
+======  =====  ================================================================
+0       15:0   line index, 0 to 126
+0       31:16  frame count
+1..N    15:0   pixel real part, int16
+1..N    31:16  pixel imaginary part, int16
+======  =====  ================================================================
+
+Pixel words are in pixel order, shallowest first. The frame count is the number
+of frames that have ended since the core reset, modulo 65,536, so the lines of
+the first frame carry 0. A line fired by FIRE_LINE carries the count at the time
+it is fired. A line is sent only after both sides have captured its firing
+cleanly, so a LINE packet never holds pixels of a dropped firing. Pixels are not
+dropped when the bridge applies back-pressure, and the core stalls instead.
+
+5.5 Errors and Resynchronization
+--------------------------------
+
+A header word with an unknown opcode is answered with an ERROR packet of count
+1 whose payload is the offending word, and whose tag is bits 23 to 16 of it. The
+parser takes the next word as a header.
+
+A malformed word (usb_be not 1111) is handled the same way. If it arrives inside
+a command, the accesses already made stand, the command gets no ACK or DATA, and
+the ERROR packet takes its place.
+
+A LINE packet cut short by a core reset is completed by the upstream multiplexer
+with zero words up to its header count. An ERROR packet of count 2 follows at
+once, with the line index in its tag field. Its word 0 is the header of the cut
+packet and word 1 the number of payload words that carried data before the zero
+fill. The count separates this case from a command error.
+
+The parser has no time-out. A command whose words stop arriving waits until
+they come or until the host domain is reset.
+
+6 Register Bus
+==============
+
+The register bus is the port of the subsystem that the host shell masters. It
+runs on clk_core at the phase of the control clock. The subsystem presents the
+divided clock and its phase as reg_clk and reg_clk_enable (clk_core and a pulse
+high every second cycle in the prototype). Every bus signal changes and is
+sampled only on a rising edge of reg_clk at which reg_clk_enable is high, called
+an enabled edge below. The signals are listed in the table below.
+
+===================  ===  =====  ==============================================
+Signal               Dir  Width  Meaning
+===================  ===  =====  ==============================================
+reg_clk              out  1      control clock (clk_core in the prototype)
+reg_clk_enable       out  1      control clock phase
+reg_valid            in   1      request
+reg_write            in   1      1 write, 0 read
+reg_addr             in   16     word address
+reg_wdata            in   32     write data
+reg_ready            out  1      request taken
+reg_resp_valid       out  1      response, high for one enabled edge
+reg_resp_status      out  2      status code (section 5.3)
+reg_resp_rdata       out  32     read data, 0 on a write or a failed read
+===================  ===  =====  ==============================================
+
+Directions are seen from the subsystem. A request is taken on the enabled edge
+at which reg_valid and reg_ready are both high, and reg_valid, reg_write,
+reg_addr and reg_wdata must be held until then. One access is outstanding at a
+time, so the next request is raised only after the response. reg_ready is low
+while the control domain is in reset. The host shell, which sees the domain
+resets, answers every access made in that time with BUSY without using the
+bus.
+
+7 Register Map
+==============
+
+7.1 Summary
+-----------
+
+Registers are 32 bits wide at word addresses. Reserved bits read as zero and
+are ignored on write. The access types are RO (read only), RW (read and
+write), WO (write only) and RW1C (read, and write 1 to clear). A write to an RO
+register or a read of a WO register is REFUSED and has no effect, and an
+address not in the table below returns ADDRESS.
+
+=============  ================  ======  ===========  ===========================
+Address        Name              Access  Reset        Purpose
+=============  ================  ======  ===========  ===========================
+0x0000         ID                RO      0x4D564246   "MVBF"
+0x0001         VERSION           RO      0x00010000   release 1.0
+0x0002         CONTROL           WO      -            fire, frame, stop
+0x0003         STATUS            RO      0x00000000   state of the sequencer
+0x0004         ERROR             RW1C    0x00000000   sticky error flags
+0x0005         NPIX              RW      0x000003E8   pixels per line
+0x0006         NLINE             RW      0x0000007F   lines per frame
+0x0007         LINE_SELECT       RW      0x00000000   scanline for FIRE_LINE
+0x0008         DLOAD             RW      0x00000290   diagonal loading
+0x0009         CAPTURE_DELAY     RW      0x00000000   capture start after trigger
+0x000A         DROP_COUNT        RO      0x00000000   dropped and re-fired firings
+0x000B         LINE_COUNT        RO      0x00000000   lines completed
+0x0010         WINDOW            RW      0x00030600   round-trip window
+0x0011         ARRIVAL_L         RO      0x00000000   left arrival
+0x0012         ARRIVAL_R         RO      0x00000000   right arrival
+0x0013         CYCLES_PER_PIXEL  RO      0x00000000   pixel interval
+0x0014         LINE_CYCLES       RO      0x00000000   line duration
+0x0020         SPI_CONTROL       RW      0x00000000   SPI transfer control
+0x0021         SPI_DATA          RW      0x00000000   SPI data
+0x0022         FE_RESET          RW      0x00000000   ADC resets
+0x1000-0x103F  BASIS             WO      -            beamspace basis B
+0x1100-0x117F  COEF              WO      -            filter coefficients
+0x4000-0x7FFF  PROFILE           WO      -            focus profile
+=============  ================  ======  ===========  ===========================
+
+The tables (BASIS, COEF and PROFILE) are not cleared by a reset. Their content
+after configuration is undefined until the host loads them. All other
+registers take their reset value on a reset of the control domain. The counters
+DROP_COUNT, LINE_COUNT and the frame count also clear on a core reset.
+
+7.2 CONTROL
+-----------
+
+A write of CONTROL sets one command bit. A write with more than one of bits 3
+to 0 set is REFUSED, and a write of zero has no effect. The fields are listed in
+the table below.
+
+====  ===========  ============================================================
+Bit   Name         Action
+====  ===========  ============================================================
+0     FIRE_LINE    fire scanline LINE_SELECT once
+1     RUN_FRAME    fire scanlines 0 to NLINE-1 in order
+2     STOP         end the frame after the line in progress
+3     REPLAY_LINE  reserved, always REFUSED in this release
+====  ===========  ============================================================
+
+FIRE_LINE and RUN_FRAME are REFUSED while STATUS.BUSY is set, and set
+ERROR.FIRE_WHILE_BUSY. They return BUSY, and set no error, while the sample or
+core domain is in reset. STOP while idle has no effect. A line in progress
+always completes, or is dropped as in section 8.
+
+7.3 STATUS
+----------
+
+The fields of STATUS are listed in the table below.
+
+=====  ============  ==========================================================
+Bits   Name          Meaning
+=====  ============  ==========================================================
+0      BUSY          a line or frame is in progress
+1      ALIGNED_L     left side aligned, arrival inside the window
+2      ALIGNED_R     right side aligned
+3      FAILED_L      left arrival outside the window
+4      FAILED_R      right arrival outside the window
+5      SRAM_OWNED    the sample SRAM holds a firing not yet fully read
+6      FRAME_ACTIVE  a frame is in progress
+15:8   LINE          line in progress, or the last line fired
+=====  ============  ==========================================================
+
+BUSY is set by an accepted FIRE_LINE or RUN_FRAME and clears when the last pixel
+of the last line has been handed to the host shell, or when that line is
+dropped. SRAM_OWNED is set when a fire is requested and clears when the focus
+lanes have fetched the last samples of the line.
+
+7.4 ERROR
+---------
+
+Each bit of ERROR is set by its event and cleared by writing 1 to it. If an
+event and the clear fall on the same cycle, the bit stays set. The fields are
+listed in the table below.
+
+====  ================  =======================================================
+Bit   Name              Set when
+====  ================  =======================================================
+0     PROFILE_RANGE     a PROFILE word was refused by the range check
+1     READY_TIMEOUT     a line waited more than 2 ms for a clean capture
+2     LINE_DROPPED      a line was abandoned without its LINE packet
+3     GUARD_L           a left arrival fell outside the window
+4     GUARD_R           a right arrival fell outside the window
+5     SOLVE_ZERO_PIVOT  the reciprocal unit met a zero input
+6     FIRE_WHILE_BUSY   FIRE_LINE or RUN_FRAME was refused while busy
+7     BASIS_WHILE_BUSY  a BASIS, COEF or PROFILE write was refused while busy
+====  ================  =======================================================
+
+7.5 Line Registers
+------------------
+
+The registers that shape a line are listed in the table below. A write outside
+the range is REFUSED and leaves the register unchanged. A write of NPIX, NLINE,
+DLOAD, CAPTURE_DELAY or WINDOW while STATUS.BUSY is set is REFUSED, sets no
+error bit and leaves the register unchanged, so a line never runs on two
+settings.
+
+=============  ======  ============================================================
+Register       Bits    Field and range
+=============  ======  ============================================================
+NPIX           9:0     pixels per line, 1 to 1,000
+NLINE          6:0     lines per frame, 1 to 127
+LINE_SELECT    6:0     scanline fired by FIRE_LINE, 0 to 126
+DLOAD          15:0    diagonal loading factor, unsigned, applied as (T x DLOAD) >> 20
+CAPTURE_DELAY  11:0    samples from N_tx to stored sample 0, 0 to 4,095
+=============  ======  ============================================================
+
+7.6 Front-End Registers
+-----------------------
+
+The front-end registers are listed in the table below. An accepted WINDOW write
+makes both sides realign and measure their arrival again, so ALIGNED_L and
+ALIGNED_R clear until that completes. ARRIVAL_L and ARRIVAL_R return BUSY while
+their side is in reset.
+
+===========  ======  ===========  =============================================
+Register     Bits    Field        Meaning
+===========  ======  ===========  =============================================
+WINDOW       7:0     START        window start, bit periods
+WINDOW       15:8    WIDTH        window width, bit periods, 1 or more
+WINDOW       23:16   GUARD        guard band each side, bit periods
+ARRIVAL_x    7:0     DELAY        unwrapped round-trip delay D, bit periods
+ARRIVAL_x    23:8    OFFSET       whole-sample offset (section 3.3)
+ARRIVAL_x    31      VALID        set once the side has been measured aligned
+SPI_CONTROL  0       START        write 1 to start, reads 1 while in progress
+SPI_CONTROL  1       SIDE         0 left, 1 right
+SPI_CONTROL  7:4     LENGTH       bytes minus one, 0 to 3
+SPI_DATA     31:0    DATA         bytes to send, then bytes received
+FE_RESET     0       RESET_L      1 drives fe_l_reset_n low
+FE_RESET     1       RESET_R      1 drives fe_r_reset_n low
+===========  ======  ===========  =============================================
+
+ARRIVAL_x keeps its last values while the side is failed or realigning, and
+VALID clears only on a reset of the lane domain. A write of SPI_CONTROL or
+SPI_DATA while a transfer is in progress returns BUSY and has no effect. A
+SPI_CONTROL write with START set and LENGTH above 3 is REFUSED.
+
+7.7 Measurement Registers
+-------------------------
+
+CYCLES_PER_PIXEL holds the number of core cycles between the last two pixels
+handed to the host shell, and LINE_CYCLES the core cycles of the last completed
+line, from its first fire request to its last pixel. LINE_COUNT counts lines
+completed since the core reset, and DROP_COUNT counts firings dropped and
+re-fired, modulo 65,536. At the 80 cycles per pixel of the design,
+CYCLES_PER_PIXEL reads 80 during a line that is not stalled by the host.
+
+7.8 Tables
+----------
+
+Table words are written one register per word and are checked when written.
+The layouts are listed in the table below. The number formats are defined in
+the numerics specification (doc/numerics.rst).
+
+=========  =================================  ================================
+Table      Address of an entry                Word
+=========  =================================  ================================
+BASIS      0x1000 + 4k + q, k 0-15, q 0-3     B[k][q], re 15:0, im 31:16
+COEF       0x1100 + 8 phase + k, k 0-7        c[phase][k], re 15:0, im 31:16
+PROFILE    0x4000 + 1024h + p, p 0-999        delay d, 15:0, in 1/16 sample
+=========  =================================  ================================
+
+The profile index h of channel c is 15 - c for c below 16 and c - 16 otherwise.
+A PROFILE word is accepted only if bits 31 to 16 are zero and 3 <= (d >> 4) <=
+3,067. Otherwise it is REFUSED, not stored, and sets ERROR.PROFILE_RANGE. An
+address 0x4000 + 1024h + p with p of 1,000 or more returns ADDRESS.
+
+Any write to BASIS, COEF or PROFILE while STATUS.BUSY is set is REFUSED, not
+stored, and sets ERROR.BASIS_WHILE_BUSY. The check of BUSY comes before the
+range check.
+
+8 Operation
+===========
+
+8.1 Line Sequence
+-----------------
+
+A fire first makes each side clear its write index and acknowledge. The
+transmit trigger is then launched at count N_tx, 64 samples after the count at
+which both acknowledgements arrived, and both sides store the samples N_tx +
+CAPTURE_DELAY to N_tx + CAPTURE_DELAY + 3,071. Pixels start only when both sides
+have stored all 3,072 samples with no fault. The core forms one pixel every 80
+core cycles, so a line of 1,000 pixels takes about 1.681 ms from fire to last
+pixel.
+
+In a frame the next line is fired as soon as the focus lanes have fetched the
+last samples of the line in progress. STOP ends the frame after the line in
+progress, and FRAME_ACTIVE and BUSY clear when that line completes.
+
+8.2 Faults and Drops
+--------------------
+
+A front end is faulty when its DCO stops, its FCO pattern breaks, a word tag
+does not follow the previous tag by one, or its arrival falls outside the
+window. The side is then held in reset and realigned once its clock has been
+present again for 100 us. No host action is needed.
+
+A fault on either side before both sides have captured the firing cleanly drops
+the firing. DROP_COUNT increments and the same line is fired again once both
+sides are aligned. A fault after a clean capture does not affect the line,
+whose pixels are sent as usual, and only the next fire waits for the
+realignment.
+
+A line is abandoned without a LINE packet, and ERROR.LINE_DROPPED set, in two
+cases:
+
+* The line has waited more than 2 ms from its first fire request without a clean
+  capture. ERROR.READY_TIMEOUT is also set.
+* Sixteen firings of the line in a row have been dropped.
+
+A frame then goes on with the next line. The host can tell an abandoned line
+from the missing line index in the LINE packets.
+
+9 Concurrent Requests
+=====================
+
+The outcome wherever two requests meet on one address or resource is listed in
+the table below. Cases not in the table are ordered by arrival, and commands
+are executed in the order received.
+
+=======================================  ==========================================
+Case                                     Outcome
+=======================================  ==========================================
+BASIS, COEF or PROFILE write while a     REFUSED, table unchanged,
+line or frame runs                       ERROR.BASIS_WHILE_BUSY
+Line register write while busy           REFUSED, register unchanged
+FIRE_LINE or RUN_FRAME while busy,       REFUSED, ERROR.FIRE_WHILE_BUSY, the
+including while the SRAM holds a firing  running line or frame is unaffected
+Next line of a frame while the SRAM is   the trigger waits until the focus lanes
+still being read                         have fetched the last samples
+STOP and the end of a frame together     the frame ends once, either order
+Error event and RW1C clear together      the bit stays set
+Register access while the control        BUSY, no effect
+domain is in reset
+Core register or table access while the  BUSY, no effect
+core domain is in reset
+ARRIVAL_x read while side x is in reset  BUSY
+FIRE_LINE or RUN_FRAME while the sample  BUSY, no effect
+domain is in reset
+Fire while a side is failed or           accepted, the trigger waits for the
+realigning                               realignment, then section 8.2 applies
+Front-end fault before a clean capture   firing dropped and re-fired, no packet
+Front-end fault after a clean capture    line completes and is sent
+Core reset while a LINE packet is sent   packet zero-filled, then ERROR count 2
+Core reset while a line is computed but  no LINE packet, BUSY clears
+before its packet has started
+Response ready while a LINE packet       response follows that packet, the order
+is being sent                            of whole packets is free
+SPI access while a transfer runs         BUSY, no effect
+Host SDRAM access while trace is armed   next release: ACK with BUSY at once,
+                                         payload discarded, parsing goes on
+Trace arm during replay                  next release: accepted, trace keeps its
+                                         full rate and replay reads wait
+=======================================  ==========================================
+
+10 Resets
+=========
+
+Each clock domain has its own reset. The effect of a reset of one domain alone,
+as seen at the ports and registers, is listed in the table below. No port
+accepts a transfer while the logic behind it is in reset. The clock and reset
+plan (doc/clocks_resets.rst) gives the effect on traffic inside the design.
+
+==========  ===============================================================
+Domain      Seen at the ports and registers
+==========  ===============================================================
+lane x      side x realigned, a capture not yet clean is dropped and
+            re-fired, ARRIVAL_x returns BUSY
+sample      fe_*_sclk and fe_*_tx_sync stop low, both sides realign, a
+            capture not yet clean is dropped and re-fired, FIRE_LINE and
+            RUN_FRAME return BUSY
+core        line or frame ended without error bits, a LINE packet in flight
+            is zero-filled and followed by ERROR, core registers and
+            tables return BUSY, counters cleared
+control     every register access returns BUSY, registers take their reset
+            values, a line in progress completes with the settings it was
+            fired with and a frame ends after it
+host        USB reads and writes stop, packets in both directions are cut,
+            the core stalls on its pixel output
+sdram       none in this release
+==========  ===============================================================
+
+The core registers are CONTROL, STATUS, DROP_COUNT, LINE_COUNT,
+CYCLES_PER_PIXEL and LINE_CYCLES. The other registers stay accessible while the
+core domain alone is in reset.
+
+After a host-domain reset the parser takes the first word it reads as a header,
+and the upstream multiplexer starts on a packet boundary. Pixels are dropped
+until the next first pixel of a line, so a line whose packet was cut is lost
+as a whole. The host discards a packet that was cut and resends any command
+that got no response.
+
+11 Next Release
+===============
+
+SDRAM, trace, replay and the raw dump are not built in this release, and their
+commands and bits are reserved. The rules below are fixed now so that the host
+software need not change.
+
+* SDRAM_WRITE and SDRAM_READ are answered with BUSY at once while trace is
+  armed, and an SDRAM_WRITE payload is read and discarded so later commands are
+  still parsed. The trace is never interrupted to serve the host.
+* Trace may be armed during replay. Trace keeps its full rate and replay reads
+  wait.
+* REPLAY_LINE fires a line from a firing stored in SDRAM, and needs no
+  front-end clock.
+* The raw dump is sent in RAW packets (type 0x91) and trace in TRACE packets
+  (type 0x92), with the same packet rules as LINE.
