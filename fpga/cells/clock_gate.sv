@@ -1,0 +1,17 @@
+// ============================================================================
+// clock_gate.sv
+// Prototype clock gate, clock passes and enable is exported
+// ============================================================================
+
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clk,
+    output logic clk_enable
+);
+
+    assign gated_clk  = clk;
+    assign clk_enable = enable | test_enable;
+
+endmodule
