@@ -156,9 +156,9 @@ usb_clk at 100 MHz, and every pin is driven and sampled by the device on the
 rising edge of usb_clk. The bus carries one 32-bit word per cycle, with bit i of
 the word on usb_data[i] (the first byte on the USB link is bits 7 to 0).
 
-The rules that the device follows are listed below. Rules marked assumed
-describe the bridge and are taken from the published behaviour of this class of
-bridge. Setup, hold and output delays are in the timing budget.
+The rules that the device follows are listed in the table below. Rules marked
+assumed describe the bridge and are taken from the published behaviour of this
+class of bridge. Setup, hold and output delays are in the timing budget.
 
 ====  ========================================================================
 Rule  Behaviour
