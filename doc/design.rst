@@ -1,0 +1,286 @@
+.. ============================================================================
+.. design.rst
+.. Units, dataflow, sizes and margins
+.. ============================================================================
+
+#########################################
+MV Beamformer Prototype: Design
+#########################################
+
+1 Design
+========
+
+The subsystem is the receive beamformer of the scanner ASIC, written for the
+ASIC flow and mapped to an LFE5U-85F-8BG554 for the prototype. Two front ends
+deliver 32 channels of 12-bit samples at 40 MS/s. A firing of 3,072 samples
+per channel is captured into the channel sample SRAM at the full ADC rate, and
+the core then reads it at 50 MHz to form one scanline of 1,000 pixels with a
+minimum-variance beamformer. The aperture is M = 32 channels, the subarrays are
+L = 16 channels long (17 subarrays), and the weights are solved in a fixed
+beamspace of rank 4 ("Real-time Minimum-Variance Adaptive Beamforming ... on
+FPGA and GPU", section II). A frame is 127 scanlines.
+
+The sources in rtl/ instantiate SRAM macros, clock gates and clock dividers as
+cells. The prototype wrappers in fpga/cells/ map the SRAMs to DP16KD blocks and
+turn gates and dividers into clock enables, so no gated or divided clock
+reaches a fabric clock net and the core times as one 50 MHz domain. The FPGA
+top level adds the pins, the PLL, the I/O cells and the host shell.
+
+2 Units
+=======
+
+The units of the subsystem are listed in the table below.
+
+=================  =====  ===================================================
+Module             Count  Role
+=================  =====  ===================================================
+fe_side            2      lane receiver, word aligner, tags, arrival, port A
+tx_sequencer       1      sample count, sample clock output, transmit trigger
+sample_sram        1      64 blocks of 1,024 x 18, port A per side, port B core
+capture_ctrl       1      clear and acknowledge, fill index, clean or dropped
+focus_array        1      8 focus and IQ lanes of 4 channels, profile, filter
+cov_proj           1      4 covariance engines, tile SRAM, 16-cell projection
+solve_unit         1      LDL^H solve, reciprocal, back-mapping, weighted sum
+ctrl_regs          1      register file, register bus slave, table writes
+line_sequencer     1      fire, re-fire, frame loop, line measurements
+=================  =====  ===================================================
+
+The host shell (fpga/host/) parses command packets from the USB FIFO bridge,
+masters the register bus and sends responses and line packets upstream. The
+SDRAM controller, trace, replay and raw dump are not built in this release.
+
+3 Dataflow
+==========
+
+A fire makes each side clear its write index and acknowledge, and the transmit
+trigger leaves 64 samples later on the sample clock. Each side receives 16
+lanes through IDDRX2F cells at 480 Mb/s, finds the word boundary from the FCO
+lane and tags each word with the sample count at which the ADC took it. The
+words tagged from N_tx + CAPTURE_DELAY onwards are written into port A of the
+sample SRAM, three samples to a 36-bit word.
+
+When both sides have stored 3,072 samples with no fault, the focus lanes start.
+For each pixel and channel a lane reads the delay from the focus profile,
+fetches 8 samples around it from port B and applies an 8-tap complex filter
+selected by the fractional delay (16 phases). The result is the baseband vector
+x of 32 complex samples per pixel.
+
+The four covariance engines form the forward-backward averaged subarray
+covariance from x, load its diagonal and normalize it by a shift taken from the
+trace. The 136 distinct entries of the 16 x 16 Hermitian matrix go to the tile
+SRAM, one block per lag diagonal. The projection array reads the tiles and
+forms R_b = B^H R B for the 4-column basis B in 80 cycles per pixel. The solve
+unit factors R_b, finds the weights against the all-ones steering vector, maps
+them back through B and applies them to the subarray sum of x. The pixel leaves
+as one complex int16 word.
+
+4 Number Formats
+================
+
+The format at each stage is listed in the table below. Every rounding and
+saturation is defined in the numerics specification (doc/numerics.rst), which
+the bit-exact model and the RTL both follow.
+
+=========================  ===============================  =================
+Stage                      Format                           Scale
+=========================  ===============================  =================
+Sample s                   int12                            ADC LSB
+Filter coefficient c       complex int16                    2^-14
+Baseband sample x          complex int16, saturated         1/16 ADC LSB
+Covariance F, loaded       exact integer                    x^2, doubled
+Tile entry Rn              complex int18, shift from trace  normalized
+Basis B                    complex int16                    2^-15
+R B                        complex int18, saturated         Rn units
+A2 = B^H R B               exact, up to 48 bits             2^15 Rn units
+Solve and weights          defined in the numerics spec     -
+Pixel                      complex int16                    -
+=========================  ===============================  =================
+
+Every multiplier operand is at most 18 bits signed, so each product fits one
+MULT18X18D.
+
+5 Line Budget
+=============
+
+Capture finishes before the first pixel starts, so that no pixel of a dropped
+firing can leave. The line period is therefore the sum of the items in the
+table below.
+
+===========================================  ==================  ============
+Item                                         Arithmetic          Time
+===========================================  ==================  ============
+Capture of 3,072 samples                     3,072 / 40 MHz      76.8 us
+Compute of 1,000 pixels at 80 cycles         80,000 / 50 MHz     1,600.0 us
+Trigger lead, handshakes, pipeline fill      64 / 40 MHz + est.  about 4 us
+Line period                                                      1.681 ms
+Pixel rate                                   1,000 / 1.681 ms    595 kpixel/s
+Frame of 127 lines                           127 x 1.681 ms      213.5 ms
+===========================================  ==================  ============
+
+The rate meets the required 0.55 Mpixel/s with 8 % margin. A line may take at
+most 1,000 / 0.55 Mpixel/s = 1.818 ms, which leaves 137 us, or 5,495 samples,
+for CAPTURE_DELAY and re-fire. CAPTURE_DELAY is at most 4,095 samples, so the
+rate holds at every setting of it. A dropped firing costs one more capture and
+handshake, about 81 us.
+
+The pipeline fill is an estimate. LINE_CYCLES reports the measured line, and
+the full-length Verilator run is the check of the rate.
+
+6 Memory Sizes
+==============
+
+6.1 Sample SRAM
+---------------
+
+A firing holds 32 channels x 3,072 samples x 12 bits = 1,179,648 bits. Each
+channel uses two DP16KD blocks of 1,024 x 18 side by side, which form 1,024
+words of 36 bits with three samples per word. The 64 blocks hold exactly one
+firing, with no spare word. The 512 x 36 mode is not used because it has no
+write on the read port, which replay needs. Two more blocks stage the raw dump,
+so the unit takes 66 blocks.
+
+Port A of each side writes one 36-bit word per channel every third sample, so
+each block sees one write in nine lane clocks. Port B is read by the focus
+lanes. An 8-tap window spans at most 4 words, so a channel needs at most 4
+reads per pixel against 80 cycles.
+
+6.2 Tile SRAM
+-------------
+
+The covariance of one pixel has 136 distinct entries, 16 - m on lag diagonal m.
+Engine e owns the lags e, 7 - e, 8 + e and 15 - e, which gives every engine 34
+entries and 98 complex products per pixel. Each lag diagonal has its own 512 x
+36 block, so the smallest block (lag 0, 16 entries) holds tiles for 32 pixels.
+That covers the double buffer against the projection array and the
+three-pixel axial window of the later release. With the fifth block of each
+engine, which stages its products, the engines take 20 blocks.
+
+The projection reads all 256 entries of R per pixel in its 64-cycle phase. The
+reads that fall on each engine are listed in the table below.
+
+======  ====================  =========================  =================
+Engine  Lags                  Reads per pixel            Busiest block
+======  ====================  =========================  =================
+0       0, 7, 8, 15           16 + 18 + 16 + 2 = 52      18 in 64 cycles
+1       1, 6, 9, 14           30 + 20 + 14 + 4 = 68      30 in 64 cycles
+2       2, 5, 10, 13          28 + 22 + 12 + 6 = 68      28 in 64 cycles
+3       3, 4, 11, 12          26 + 24 + 10 + 8 = 68      26 in 64 cycles
+======  ====================  =========================  =================
+
+One read port per engine would need 68 reads in 64 cycles. With a port per
+lag diagonal, no block is read more than 30 times in 64 cycles.
+
+6.3 Profile and Coefficients
+----------------------------
+
+The profile holds 16 channels of one aperture half by 1,000 pixels in 18-bit
+words, because the unsteered aperture is symmetric. Lanes l and 7 - l share
+four blocks through the two ports, so the profile takes 16 blocks.
+
+The filter has K = 8 taps at 16 phases, 128 complex coefficients of 32 bits,
+in one 512 x 36 block per mirrored lane pair. These 4 blocks are beyond the
+estimate of the requirements. A lane pair needs 4 channel delays x 8 taps = 32
+complex coefficients per pixel, against the 80 reads that one 36-bit port gives
+in 80 cycles.
+
+The tap count is bounded by the read bandwidth. At 0.55 Mpixel/s a pixel has
+50 MHz / 0.55 MHz = 90.9 cycles. With one 18-bit read per cycle a lane pair
+needs 4 x K x 2 reads per pixel, so 8K <= 90.9 gives K <= 11. K = 8 is inside
+that limit, and the earlier bound of K <= 30 would have needed 240 reads per
+pixel.
+
+7 External Bandwidth
+====================
+
+7.1 USB
+-------
+
+The bridge bus carries 32 bits at 100 MHz (400 MB/s). The sustained USB rate is
+assumed to be 300 MB/s for an FT601-class bridge. The upstream traffic is
+listed in the table below.
+
+========================  ===============================  ==========
+Stream                    Arithmetic                       Rate
+========================  ===============================  ==========
+Pixels                    595 kpixel/s x 4 bytes           2.4 MB/s
+Raw dump, next release    196,608 bytes / 1.681 ms         117 MB/s
+Total                                                      119 MB/s
+========================  ===============================  ==========
+
+The total is 40 % of the assumed sustained rate. Commands are small by
+comparison. A full profile of 16,000 words is loaded in bursts of 255 words.
+
+7.2 SDRAM
+---------
+
+The SDRAM is 32 MB, 32 bits wide at 133.33 MHz, which gives 533 MB/s peak and
+373 MB/s at the 70 % efficiency of CL3 page bursts. Trace records 32 signals at
+50 MHz (200 MB/s), and replay reads one firing of 196,608 bytes per line
+(117 MB/s at 1.681 ms). Together they take 317 MB/s, which leaves 56 MB/s.
+Host transfers to and from the SDRAM while trace is armed would add up to
+117 MB/s and exceed the budget, so they are answered BUSY.
+
+The SDRAM split between replay and trace is set by a register. The trade-off
+is listed in the table below, for 2-byte samples and 32 MB = 33,554,432 bytes.
+
+================  ================  ==================
+Replay region     Bytes             Trace at 200 MB/s
+================  ================  ==================
+none              0                 0.168 s
+1 firing          196,608           0.167 s
+18 firings        3,538,944         0.150 s
+127 firings       24,969,216        43 ms
+================  ================  ==================
+
+8 Resources
+===========
+
+The unit estimates of the requirements are listed in the table below. They are
+estimates, neither padded nor cut to match the design.
+
+===================================================  =====  ======  ======  =====
+Unit                                                 Count  LUTs    Blocks  Mult
+===================================================  =====  ======  ======  =====
+Front-end lane receiver and aligner                  2      3,600   0       0
+Channel sample SRAM and speed bridge                 1      1,400   66      0
+Focus and IQ lane, 4 channels each                   8      10,400  16      24
+Filter coefficients, one block per lane pair         4      -       4       -
+Forward-backward covariance engine with tile SRAM    4      9,600   20      24
+Beamspace projection array, 16 complex MAC cells     1      8,800   12      48
+LDL^T solve, back-mapping and weighted sum           1      5,200   4       12
+Trace capture and SDRAM spill                        1      3,200   12      0
+Host shell, USB, register bus, SDRAM, replay         1      5,600   8       0
+Total                                                       47,800  142     108
+Device                                                      83,640  208     156
+Use                                                         57 %    68 %    69 %
+===================================================  =====  ======  ======  =====
+
+The coefficient blocks are the only addition to the estimate. Trace, replay and
+the SDRAM controller are not built in this release, so the first place and
+route will show less than their share. The counts of the synthesized design
+are reported by the flow and are compared with this table, not fitted to it.
+
+9 Figures That Differ
+=====================
+
+Where the plan and the requirements give different figures, the requirements
+hold and the arithmetic is listed in the table below.
+
+===================  ==================  ===================  ===========================
+Figure               Requirements        This design          Reason
+===================  ==================  ===================  ===========================
+Line period          1.6 ms compute      1.681 ms             capture before compute
+Pixel rate           0.55 Mpixel/s       595 kpixel/s         met with 8 % margin
+Pixels upstream      about 2.5 MB/s      2.4 MB/s             slower line
+Raw dump             up to 123 MB/s      117 MB/s             slower line
+SDRAM at 70 %        372 MB/s            373 MB/s             133.33 MHz against 133 MHz
+Trace depth          about 0.15 s        0.150 s to 43 ms     depends on the replay region
+Pins                 about 186           189                  returned sample clock pairs
+Block RAMs           138                 142                  coefficient blocks
+Filter taps          not given           K = 8, K <= 11       coefficient read bandwidth
+===================  ==================  ===================  ===========================
+
+The pin count is 2 x 40 front-end pins (20 LVDS pairs per side with the
+returned sample clock), 12 for SPI, reset and trigger, 1 for the reference
+clock, 53 for the SDRAM with one shared DQM and 43 for the USB bridge. The
+package offers 259 user pins. The pin and bank plan (doc/pins.rst) places them.
