@@ -1,0 +1,47 @@
+# ============================================================================
+# synth.tcl
+# Yosys synthesis of one top level for the ECP5
+# ============================================================================
+
+yosys -import
+
+set top     $::env(FLOW_TOP)
+set output  $::env(FLOW_OUTPUT)
+set library [exec yosys-config --datdir]/lattice
+
+# ----------------------------------------------------------------------------
+# Read
+# ----------------------------------------------------------------------------
+
+# Primitives are read as blackboxes so that slang checks wrapper parameters.
+# DP16KD is taken from the simulation library, where it is the only module
+# marked as a blackbox. The other modules there are behavioural and would be
+# elaborated into logic, so they stay out.
+set simulation [open $library/cells_sim_ecp5.v]
+regexp {\(\* blackbox \*\)\s*module DP16KD\(.*?endmodule} [read $simulation] dp16kd
+close $simulation
+set primitives [open $output.primitives.v w]
+puts $primitives $dp16kd
+close $primitives
+
+read_slang -v $library/cells_bb_ecp5.v -v $output.primitives.v \
+    -f $::env(FLOW_SOURCES) --top $top
+hierarchy -check -top $top
+
+# ----------------------------------------------------------------------------
+# Synthesize
+# ----------------------------------------------------------------------------
+
+# Wide LUTs (PFUMX, L6MUX21) are kept off. They saved no LUT4s on the units
+# measured and add a mux stage inside the slice on paths that already limit
+# the 50 MHz core.
+synth_ecp5 -top $top -nowidelut
+check -assert
+
+# ----------------------------------------------------------------------------
+# Write
+# ----------------------------------------------------------------------------
+
+tee -q -o $output.stat stat
+write_json $output.json
+write_verilog -noattr $output.v

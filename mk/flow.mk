@@ -1,0 +1,154 @@
+# ============================================================================
+# flow.mk
+# Synthesis, packing, netlist checks and place and route
+# ============================================================================
+
+FLOW_BUILD  := $(BUILD)/flow
+FLOW_TOP    := mvbf_top
+FLOW_DEVICE := --85k --package CABGA554 --speed 8
+FLOW_LPF    := fpga/constraints/pins.lpf fpga/constraints/clocks.lpf
+FLOW_CASES  := tests/cases/flow
+
+FLOW_NETLIST := $(FLOW_BUILD)/$(FLOW_TOP).json
+
+.PHONY: synth pack check-clocks check-lpf check-clocks-selftest check-lpf-selftest
+.PHONY: ooc pnr netlist-sim mutants mutants-draw flow-force
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# Every SystemVerilog file under rtl/ and fpga/ is read, with the cell folders
+# replaced by the prototype wrapper list. The stamp holds a hash of the inputs,
+# so synthesis reruns when their content changes and not when their dates do.
+$(FLOW_BUILD)/sources.stamp: flow-force
+	@mkdir -p $(FLOW_BUILD)
+	python3 flow/sources.py --list fpga/cells/cells_fpga.f \
+	    --scan rtl --scan fpga --exclude rtl/cells --exclude fpga/cells \
+	    --require fpga/$(FLOW_TOP).sv --stamp-input flow/synth.tcl \
+	    --sources $(FLOW_BUILD)/sources.f --stamp $@
+
+$(FLOW_NETLIST): $(FLOW_BUILD)/sources.stamp
+	@start=$$(date +%s); \
+	FLOW_TOP=$(FLOW_TOP) FLOW_OUTPUT=$(FLOW_BUILD)/$(FLOW_TOP) FLOW_SOURCES=$(FLOW_BUILD)/sources.f \
+	    yosys -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl || exit 1; \
+	echo "synthesis took $$(( $$(date +%s) - start )) s" > $(FLOW_BUILD)/synth.time
+	@cat $(FLOW_BUILD)/synth.time
+
+$(FLOW_BUILD)/utilization.txt: $(FLOW_NETLIST) flow/utilization.py
+	python3 flow/utilization.py $(FLOW_BUILD)/$(FLOW_TOP).stat --top $(FLOW_TOP) --estimate > $@.tmp \
+	    || (cat $@.tmp; rm -f $@.tmp; exit 1)
+	mv $@.tmp $@
+
+synth: $(FLOW_BUILD)/utilization.txt
+	@cat $<
+
+# ============================================================================
+# Packing
+# ============================================================================
+
+$(FLOW_BUILD)/pack.log: $(FLOW_NETLIST) $(FLOW_LPF)
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) $(addprefix --lpf ,$(FLOW_LPF)) \
+	    --pack-only --log $@.tmp > /dev/null 2>&1 || (grep -E "ERROR|Warning" $@.tmp; exit 1)
+	mv $@.tmp $@
+
+pack: $(FLOW_BUILD)/pack.log
+	@sed -n '/Device utilisation/,/^$$/p' $<
+
+# ============================================================================
+# Netlist checks
+# ============================================================================
+
+check-clocks: $(FLOW_NETLIST)
+	python3 flow/check_clocks.py $< --top $(FLOW_TOP) | tee $(FLOW_BUILD)/check_clocks.txt; \
+	    exit $${PIPESTATUS[0]}
+
+check-lpf: $(FLOW_NETLIST) $(FLOW_LPF)
+	python3 flow/check_lpf.py --netlist $< $(addprefix --lpf ,$(FLOW_LPF)) \
+	    --banks flow/banks.tsv --vccio flow/vccio.tsv --clocks flow/clocks.tsv | tee $(FLOW_BUILD)/check_lpf.txt; \
+	    exit $${PIPESTATUS[0]}
+
+# ----------------------------------------------------------------------------
+# Self tests
+# ----------------------------------------------------------------------------
+
+FLOW_SELFTEST := $(FLOW_BUILD)/selftest
+
+# flow_case_synth top, source
+define flow_case_synth
+$(FLOW_SELFTEST)/$(1).json: $(2) flow/synth.tcl
+	@mkdir -p $(FLOW_SELFTEST)
+	echo $(2) > $(FLOW_SELFTEST)/$(1).f
+	FLOW_TOP=$(1) FLOW_OUTPUT=$(FLOW_SELFTEST)/$(1) FLOW_SOURCES=$(FLOW_SELFTEST)/$(1).f \
+	    yosys -q -l $(FLOW_SELFTEST)/$(1).log -c flow/synth.tcl > /dev/null
+endef
+
+$(eval $(call flow_case_synth,clock_case_clean,$(FLOW_CASES)/clock_cases.sv))
+$(eval $(call flow_case_synth,clock_case_gated,$(FLOW_CASES)/clock_cases.sv))
+$(eval $(call flow_case_synth,clock_case_divided,$(FLOW_CASES)/clock_cases.sv))
+$(eval $(call flow_case_synth,lpf_case,$(FLOW_CASES)/lpf_case.sv))
+
+check-clocks-selftest: $(addprefix $(FLOW_SELFTEST)/,clock_case_clean.json clock_case_gated.json clock_case_divided.json)
+	python3 flow/check_clocks.py $(FLOW_SELFTEST)/clock_case_clean.json > $(FLOW_SELFTEST)/clean.txt \
+	    || (cat $(FLOW_SELFTEST)/clean.txt; echo "check-clocks-selftest: legal clocks refused"; exit 1)
+	for case in gated divided; do \
+	    if python3 flow/check_clocks.py $(FLOW_SELFTEST)/clock_case_$$case.json > $(FLOW_SELFTEST)/$$case.txt; then \
+	        echo "check-clocks-selftest: $$case clock accepted"; exit 1; \
+	    fi; \
+	    grep -q "driven by fabric" $(FLOW_SELFTEST)/$$case.txt || exit 1; \
+	done
+	@echo "check-clocks-selftest: legal clocks pass, LUT-gated and flop-divided clocks fail"
+
+# flow_lpf_fault name, sed edit that plants the fault in the complete file
+define flow_lpf_fault
+	sed -e '$(2)' $(FLOW_CASES)/lpf_case_good.lpf > $(FLOW_SELFTEST)/lpf_$(1).lpf
+	! cmp -s $(FLOW_CASES)/lpf_case_good.lpf $(FLOW_SELFTEST)/lpf_$(1).lpf
+	! python3 flow/check_lpf.py --netlist $(FLOW_SELFTEST)/lpf_case.json \
+	    --lpf $(FLOW_SELFTEST)/lpf_$(1).lpf --banks $(FLOW_CASES)/lpf_case_banks.tsv --vccio $(FLOW_CASES)/lpf_case_vccio.tsv \
+	    --clocks $(FLOW_CASES)/lpf_case_clocks.tsv > $(FLOW_SELFTEST)/lpf_$(1).txt
+	grep -q FAIL $(FLOW_SELFTEST)/lpf_$(1).txt
+
+endef
+
+check-lpf-selftest: $(FLOW_SELFTEST)/lpf_case.json
+	python3 flow/check_lpf.py --netlist $< --lpf $(FLOW_CASES)/lpf_case_good.lpf \
+	    --banks $(FLOW_CASES)/lpf_case_banks.tsv --vccio $(FLOW_CASES)/lpf_case_vccio.tsv --clocks $(FLOW_CASES)/lpf_case_clocks.tsv \
+	    > $(FLOW_SELFTEST)/lpf_good.txt || (cat $(FLOW_SELFTEST)/lpf_good.txt; exit 1)
+	$(call flow_lpf_fault,no_locate,/LOCATE COMP "ready"/d)
+	$(call flow_lpf_fault,no_io_type,/IOBUF  PORT "data\[1\]"/d)
+	$(call flow_lpf_fault,wrong_bank,s/SITE "B11"/SITE "H2"/)
+	$(call flow_lpf_fault,wrong_standard,s/"link_out" IO_TYPE=LVDS/"link_out" IO_TYPE=LVCMOS33/)
+	$(call flow_lpf_fault,no_frequency,/^FREQUENCY/d)
+	$(call flow_lpf_fault,stale_port,s/"ready"/"ready_n"/g)
+	$(call flow_lpf_fault,unknown_statement,s/^FREQUENCY PORT/FREQ PORT/)
+	@echo "check-lpf-selftest: complete file passes, 7 planted faults fail"
+
+# ============================================================================
+# Out-of-context timing of one unit
+# ============================================================================
+
+FLOW_SEED := $(shell cat flow/seed.txt)
+FLOW_OOC  := $(FLOW_BUILD)/ooc/$(UNIT)
+
+ooc:
+	@test -n "$(UNIT)" -a -n "$(FREQ)" || (echo "usage: make ooc UNIT=<module> FREQ=<MHz>"; exit 1)
+	@mkdir -p $(FLOW_OOC)
+	python3 flow/sources.py --list fpga/cells/cells_fpga.f \
+	    --scan rtl --scan fpga --exclude rtl/cells --exclude fpga/cells \
+	    --sources $(FLOW_OOC)/sources.f --stamp $(FLOW_OOC)/sources.stamp
+	FLOW_TOP=$(UNIT) FLOW_OUTPUT=$(FLOW_OOC)/$(UNIT) FLOW_SOURCES=$(FLOW_OOC)/sources.f \
+	    yosys -q -l $(FLOW_OOC)/synth.log -c flow/synth.tcl > /dev/null
+	python3 flow/utilization.py $(FLOW_OOC)/$(UNIT).stat --top $(UNIT) > $(FLOW_OOC)/utilization.txt
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_OOC)/$(UNIT).json --out-of-context \
+	    --placer static --freq $(FREQ) --seed $(FLOW_SEED) \
+	    --report $(FLOW_OOC)/report.json --log $(FLOW_OOC)/pnr.log > /dev/null 2>&1; \
+	    echo $$? > $(FLOW_OOC)/pnr.rc
+	python3 flow/fmax.py $(FLOW_OOC)/pnr.log --freq $(FREQ) \
+	    --title "$(UNIT) out of context at $(FREQ) MHz, seed $(FLOW_SEED)" > $(FLOW_OOC)/fmax.txt; \
+	    status=$$?; cat $(FLOW_OOC)/utilization.txt $(FLOW_OOC)/fmax.txt > $(FLOW_OOC)/excerpt.txt; \
+	    cat $(FLOW_OOC)/excerpt.txt; echo "excerpt: $(FLOW_OOC)/excerpt.txt"; \
+	    test $$status -eq 0 -a "$$(cat $(FLOW_OOC)/pnr.rc)" -eq 0
+
+flow-force:
+
+TEST_TARGETS += synth pack check-clocks check-lpf check-clocks-selftest check-lpf-selftest
