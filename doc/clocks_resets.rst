@@ -88,7 +88,7 @@ C6    core to lane x      capture start tag                      toggle handshak
 C7    core to lane x      WINDOW fields                          static, written only in side reset      8.3 ns
 C8    core to sample      launch request                         toggle, 2-flop                          25 ns
 C9    sample to core      N_tx, launch done                      toggle handshake with held data         20 ns
-C10   sample to lane x    sample count                           read a quarter sample from its change   6.0 ns
+C10   sample to lane x    sample count                           read two bits from its change           3.9 ns
 C11   host to core        register request, 49 bits              toggle handshake with held data         20 ns
 C12   core to host        register response, 34 bits             toggle handshake with held data         10 ns
 C13   core to host        pixel stream, 41 bits                  async FIFO, 16 deep, Gray pointers      10 ns, skew
@@ -118,14 +118,15 @@ not been run on this design yet.
 ---------------------
 
 The lane domain needs the sample count to tag words, and reads it without a
-synchronizer. The count changes on the clk_sample edge. The side measures the
-phase of its lane clock against the count from the returned sample clock
-(fe_*_sclk_ret), which passes through an IDDRX2F like a data lane, so the count
-edge is located to one bit period (2.083 ns). The lane clock edge that is read
-is chosen at least a quarter sample (6.25 ns) from a count change, on both
-sides. The read is then free of metastability if every count bit reaches the
-lane-domain flop within 6.25 ns less the setup time, so C10 is bounded
-at 6.0 ns, including clock insertion differences between the two domains.
+synchronizer. The count changes on the clk_sample edge. The returned sample
+clock (fe_*_sclk_ret) passes through an IDDRX2F like a data lane, so the side
+locates the returned edge to one bit period (2.083 ns), and the count change
+lies one round-trip delay before it. The side reads the count on the lane
+clock edge that falls at least two bit periods (4.17 ns) from a count change
+for every delay in the window. The read is then free of metastability if
+every count bit reaches the reading flop within 4.17 ns less the setup time,
+so C10 is bounded at 3.9 ns. The timing budget (doc/timing_budget.rst,
+section 3) derives the margin and the window together.
 
 3.3 Edge and Lane Clocks
 ------------------------

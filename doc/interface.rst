@@ -100,9 +100,10 @@ each count of the sample counter, so sample count N names the rising edge that
 the device launched at count N. The board routes each ADC's clock input back to
 fe_*_sclk_ret, which is received exactly like a data lane.
 
-fe_l_tx_sync and fe_r_tx_sync are high for one sample clock period, at the
-transmit count N_tx of a firing, and low otherwise. Both sides pulse at the same
-count.
+fe_l_tx_sync and fe_r_tx_sync are high for one sample clock period and low
+otherwise. They rise on the falling edge of the sample clock that follows the
+rising edge of count N_tx, so a front end that samples them on rising edges
+first sees them at count N_tx + 1. Both sides pulse at the same count.
 
 Stored sample n of a firing (n = 0 to 3,071) is the sample that the ADC took on
 the rising edge of count N_tx + CAPTURE_DELAY + n. This holds on both sides, for
@@ -126,7 +127,7 @@ whole-sample offset. Otherwise the side is marked failed (STATUS.FAILED_x) and
 the guard error (ERROR.GUARD_x) is set, and the side stays failed until a new
 measurement falls inside the window. WIDTH must be at least 1 and WIDTH + 2 x
 GUARD must not exceed 12, or the WINDOW write is refused. The reset values
-(START 0, WIDTH 6, GUARD 3) are derived in the timing budget
+(START 1, WIDTH 4, GUARD 4) are derived in the timing budget
 (doc/timing_budget.rst).
 
 The whole-sample offset is the number of sample periods between the count at
@@ -381,7 +382,7 @@ Address        Name              Access  Reset        Purpose
 0x0009         CAPTURE_DELAY     RW      0x00000000   capture start after trigger
 0x000A         DROP_COUNT        RO      0x00000000   dropped and re-fired firings
 0x000B         LINE_COUNT        RO      0x00000000   lines completed
-0x0010         WINDOW            RW      0x00030600   round-trip window
+0x0010         WINDOW            RW      0x00040401   round-trip window
 0x0011         ARRIVAL_L         RO      0x00000000   left arrival
 0x0012         ARRIVAL_R         RO      0x00000000   right arrival
 0x0013         CYCLES_PER_PIXEL  RO      0x00000000   pixel interval
