@@ -1,0 +1,118 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings on the plan and their fixes
+.. ============================================================================
+
+##########################################
+MV Beamformer Prototype: Design Review
+##########################################
+
+1 Findings
+==========
+
+The plan was reviewed twice before design work, by reviewers who had no part in
+it and worked concrete cases through it. Rows R1 to R9 come from the first
+review and rows S1 to S5 from the second, which examined the plan after the
+first fixes. Every finding, its fix and the test or run that covers it are
+listed in the table below. Tests are named by their testbench case.
+
+===  ========  ==================================  ==================================  ==========================
+ID   Severity  Failing case                        Fix                                 Covered by
+===  ========  ==================================  ==================================  ==========================
+R1   high      The sample SRAM used 512 x 36       Two DP16KD per channel in 1,024 x   replay_no_fe_clock (next
+               blocks, a pseudo dual-port mode     18 true dual-port mode, still 64    release, replay not built)
+               with no write on the core port, so  blocks. Port B reads and writes on
+               replay could not refill it and a    the core clock.
+               bench with no front end had no
+               working write port.
+R2   high      Each side turned its phase into a   Arrival measured in bit periods     align_sweep
+               whole-sample offset alone.          with the aligner position,
+               Arrivals 5 ns and 8 ns after the    unwrapped into the round-trip
+               count change fell on either side    window of the timing budget, with
+               of the step and gave tags one       guard bands that fail the side.
+               apart, and the CLKDIVF phase (4.17
+               ns) could cross the step between
+               resets.
+R3   high      A DCO gap of 6 periods (one word)   Every word tag must follow the      dco_gap
+               kept the FCO pattern and was        previous tag by one once aligned.
+               shorter than any safe watchdog      A step marks the side unaligned
+               time-out, so 16 channels lost one   and drops the firing.
+               sample silently.
+R4   high      The side reset also reset the       Toggle and clock-present counter    dco_loss
+               toggle that the watchdog watches,   outside the side reset. FCO checks
+               so after a 1 us DCO loss the clock  start only once aligned.
+               was never seen to return and the
+               line hung.
+R5   high      The deepest pixel needed sample     Profile words range-checked at      profile_range,
+               3,076 and the readiness wait never  load and refused (PROFILE_RANGE).   ready_timeout
+               ended. The shallowest needed        A wait over 2 ms drops the line
+               samples below 0 and read the        (READY_TIMEOUT).
+               previous firing.
+R6   medium    The core copy of the write index    Index counts from zero within a     back_to_back_max_latency
+               still showed the previous firing    firing, never wraps, crosses Gray-
+               complete, so pixel 0 left about 23  coded, and the core copy is
+               cycles early on stale samples. A    cleared at fire (see S3).
+               1,023 to 0 wrap through a
+               synchronizer could read wrong.
+R7   medium    With one tile read port per         One tile block per lag diagonal,    line_rate_full
+               engine, engines 1 to 3 need 68      four read ports per engine, at
+               reads in the 64-cycle phase, a      most 30 reads per block in 64
+               pixel takes about 92 cycles and     cycles.
+               the rate is 542 kpixel/s.
+R8   medium    A full recorded frame (25.0 MB)     Split set by a register and         trace_armed_sdram_busy
+               leaves 43 ms of trace, not 0.15 s,  tabulated. Host SDRAM transfers     (next release)
+               and host replay streaming during    wait while trace is armed, and the
+               trace needs 446 MB/s against 373    trace is never dropped (see S4).
+               MB/s.
+R9   medium    The filter coefficients had no      K taps at 16 phases in one block    phantom_error_k8 (model),
+               storage. The profile blocks had     per mirrored lane pair, four        first place and route
+               384 words spare, and 64 phases of   blocks beyond the estimate.         utilization
+               8 taps need a block per lane.
+S1   high      The arrival was found by sampling   The ADC clock is returned on        align_sweep
+               the count on the lane clock, a      SCLK_RET and captured by IDDRX2F
+               resolution of 8.3 ns, wider than    like a lane, locating the edge to
+               the guard bands, so an arrival      2.083 ns. One more pair per side,
+               near a window edge could be         189 pins.
+               unwrapped to the wrong sample.
+S2   high      Capture overlapped compute, so a    Pixels start only after both sides  fault_mid_capture,
+               fault late in a capture dropped a   report a clean capture. The line    dco_loss
+               firing after some of its pixels     takes 1.681 ms, 595 kpixel/s
+               had reached the host, which then    against 0.55 Mpixel/s.
+               saw a partial line followed by the
+               re-fired one.
+S3   medium    Clearing the core copy at fire      Each side clears its index and      back_to_back_max_latency
+               left the previous Gray index in     returns a synchronized
+               flight, which could arrive after    acknowledgement. The core copy is
+               the clear and restore the old full  held at zero until both arrive,
+               count.                              and only then is the trigger
+                                                   launched.
+S4   high      A host SDRAM write with trace       Answered at once with BUSY and the  sdram_unsupported,
+               armed waited in the parser with     payload discarded, so later         trace_armed_sdram_busy
+               its payload, so the later command   commands are parsed. Next release,  (next release)
+               that disarms trace could never be   and reserved (UNSUPPORTED) now.
+               read.
+S5   medium    With K up to 30 a lane pair needs   K = 8 fixed. K <= 11 is the limit   line_rate_full
+               120 complex coefficients per pixel  of one 18-bit read per cycle at
+               from one block port, more than the  0.55 Mpixel/s.
+               80 cycles of a pixel, so the rate
+               falls below 0.55 Mpixel/s.
+===  ========  ==================================  ==================================  ==========================
+
+Tests marked next release cover units that this release does not build. They
+are listed so that the finding stays open until they run.
+
+2 Figures Found to Hold
+=======================
+
+The reviews recomputed the figures below and found them to hold:
+
+* the split of the 16 lag diagonals over four engines, 98 products each
+* the forward-backward pairing of entries i and 15 - m - i on one diagonal
+* the projection schedule of 64 plus 16 cycles per pixel
+* the beamspace weight formula
+* the PLL plan with a VCO of 800 MHz
+* 99 pins in the 3.3 V banks, 3 kept for the configuration flash and 96 used
+* 24 LVDS pairs in each front-end bank, of which 20 are now used
+
+The line period of about 1.604 ms that the first review accepted is replaced by
+1.681 ms (S2), which the design document derives.
