@@ -594,7 +594,10 @@ from the missing line index in the LINE packets.
 
 The outcome wherever two requests meet on one address or resource is listed in
 the table below. Cases not in the table are ordered by arrival, and commands
-are executed in the order received.
+are executed in the order received. The order is free, and the host must accept
+either, in three places: a response against a LINE packet, the alignment of the
+left side against the right, and two ERROR bits set by events in the same
+cycle.
 
 =======================================  ==========================================
 Case                                     Outcome
