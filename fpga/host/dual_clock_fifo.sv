@@ -1,0 +1,146 @@
+// ============================================================================
+// dual_clock_fifo.sv
+// Gray-pointer FIFO between two unrelated clocks
+// ============================================================================
+
+module dual_clock_fifo #(
+    parameter int WIDTH      = 32,
+    parameter int ADDR_WIDTH = 4
+) (
+    input  logic             write_clk,
+    input  logic             write_rst_n,
+    input  logic             write_valid,
+    output logic             write_ready,
+    input  logic [WIDTH-1:0] write_data,
+    output logic             write_in_reset,
+
+    input  logic             read_clk,
+    input  logic             read_rst_n,
+    output logic             read_valid,
+    input  logic             read_ready,
+    output logic [WIDTH-1:0] read_data,
+    output logic             read_in_reset
+);
+
+    localparam int DEPTH = 1 << ADDR_WIDTH;
+    localparam int PTR   = ADDR_WIDTH + 1;
+
+    // ========================================================================
+    // Side resets
+    // ========================================================================
+
+    // Either reset holds both sides, so the pointers always restart together
+    // and no entry written before a reset is read after it.
+    logic both_rst_n;
+    logic write_side_rst_n;
+    logic read_side_rst_n;
+
+    assign both_rst_n = write_rst_n & read_rst_n;
+
+    reset_synchronizer write_reset (
+        .clk    (write_clk),
+        .arst_n (both_rst_n),
+        .rst_n  (write_side_rst_n)
+    );
+
+    reset_synchronizer read_reset (
+        .clk    (read_clk),
+        .arst_n (both_rst_n),
+        .rst_n  (read_side_rst_n)
+    );
+
+    assign write_in_reset = !write_side_rst_n;
+    assign read_in_reset  = !read_side_rst_n;
+
+    // ========================================================================
+    // Storage
+    // ========================================================================
+
+    logic [WIDTH-1:0] memory [DEPTH];
+
+    logic [PTR-1:0] write_bin;
+    logic [PTR-1:0] write_gray;
+    logic [PTR-1:0] write_bin_next;
+    logic [PTR-1:0] write_gray_next;
+    logic [PTR-1:0] read_gray_meta;
+    logic [PTR-1:0] read_gray_seen;
+    logic           full;
+    logic           push;
+
+    logic [PTR-1:0] read_bin;
+    logic [PTR-1:0] read_gray;
+    logic [PTR-1:0] read_bin_next;
+    logic [PTR-1:0] read_gray_next;
+    logic [PTR-1:0] write_gray_meta;
+    logic [PTR-1:0] write_gray_seen;
+    logic           empty;
+    logic           fetch;
+
+    // ========================================================================
+    // Write side
+    // ========================================================================
+
+    // full is held set in reset so that nothing is accepted then
+    assign write_ready     = !full;
+    assign push            = write_valid && !full;
+    assign write_bin_next  = write_bin + PTR'(push);
+    assign write_gray_next = (write_bin_next >> 1) ^ write_bin_next;
+
+    always_ff @(posedge write_clk or negedge write_side_rst_n) begin
+        if (!write_side_rst_n) begin
+            write_bin      <= '0;
+            write_gray     <= '0;
+            read_gray_meta <= '0;
+            read_gray_seen <= '0;
+            full           <= 1'b1;
+        end else begin
+            write_bin      <= write_bin_next;
+            write_gray     <= write_gray_next;
+            read_gray_meta <= read_gray;
+            read_gray_seen <= read_gray_meta;
+            full           <= write_gray_next == {~read_gray_seen[PTR-1:PTR-2],
+                                                  read_gray_seen[PTR-3:0]};
+        end
+    end
+
+    always_ff @(posedge write_clk) begin
+        if (push)
+            memory[write_bin[ADDR_WIDTH-1:0]] <= write_data;
+    end
+
+    // ========================================================================
+    // Read side
+    // ========================================================================
+
+    // The output register is the memory read register, filled ahead of use
+    assign fetch          = !empty && (!read_valid || read_ready);
+    assign read_bin_next  = read_bin + PTR'(fetch);
+    assign read_gray_next = (read_bin_next >> 1) ^ read_bin_next;
+
+    always_ff @(posedge read_clk or negedge read_side_rst_n) begin
+        if (!read_side_rst_n) begin
+            read_bin        <= '0;
+            read_gray       <= '0;
+            write_gray_meta <= '0;
+            write_gray_seen <= '0;
+            empty           <= 1'b1;
+            read_valid      <= 1'b0;
+        end else begin
+            read_bin        <= read_bin_next;
+            read_gray       <= read_gray_next;
+            write_gray_meta <= write_gray;
+            write_gray_seen <= write_gray_meta;
+            empty           <= read_gray_next == write_gray_seen;
+            if (fetch)
+                read_valid <= 1'b1;
+            else if (read_ready)
+                read_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge read_clk) begin
+        if (fetch)
+            read_data <= memory[read_bin[ADDR_WIDTH-1:0]];
+    end
+
+endmodule

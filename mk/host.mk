@@ -1,0 +1,77 @@
+# ============================================================================
+# host.mk
+# Host shell and control unit tests
+# ============================================================================
+
+HOST_BUILD := $(BUILD)/host
+HOST_RTL   := $(wildcard fpga/host/*.sv)
+CTRL_RTL   := rtl/ctrl/ctrl_regs.sv rtl/ctrl/line_sequencer.sv
+HOST_TB    := tb/unit/host
+
+HOST_FIFO_SOURCES   := $(HOST_TB)/tb_dual_clock_fifo.sv fpga/host/dual_clock_fifo.sv fpga/host/reset_synchronizer.sv
+HOST_PARSER_SOURCES := $(HOST_TB)/tb_packet_parser.sv fpga/host/packet_parser.sv fpga/host/host_fifo.sv
+HOST_REGS_SOURCES   := $(HOST_TB)/tb_ctrl_regs.sv rtl/ctrl/ctrl_regs.sv fpga/cells/clock_divider.sv
+
+.PHONY: host-test host-lint host-fifo host-parser host-regs host-planted
+
+host-test: host-lint host-fifo host-parser host-regs host-planted
+	@echo "host-test: passed"
+
+# ============================================================================
+# Lint
+# ============================================================================
+
+host-lint:
+	@mkdir -p $(HOST_BUILD)
+	verilator --lint-only -Wall --top-module host_shell $(HOST_RTL)
+	verilator --lint-only -Wall --top-module ctrl_regs rtl/ctrl/ctrl_regs.sv
+	verilator --lint-only -Wall --top-module line_sequencer rtl/ctrl/line_sequencer.sv
+	iverilog -g2012 -o $(HOST_BUILD)/host_shell.vvp -s host_shell $(HOST_RTL) 2> $(HOST_BUILD)/iverilog.log \
+	    || (cat $(HOST_BUILD)/iverilog.log; exit 1)
+	iverilog -g2012 -o $(HOST_BUILD)/ctrl.vvp -s ctrl_regs -s line_sequencer $(CTRL_RTL) 2>> $(HOST_BUILD)/iverilog.log \
+	    || (cat $(HOST_BUILD)/iverilog.log; exit 1)
+
+# ============================================================================
+# Unit tests
+# ============================================================================
+
+# host_run name, top, sources, plusargs: build, run and demand the PASS line
+define host_run
+	@mkdir -p $(HOST_BUILD)
+	iverilog -g2012 -o $(HOST_BUILD)/$(1).vvp -s $(2) $(3) 2> $(HOST_BUILD)/$(1).build.log \
+	    || (cat $(HOST_BUILD)/$(1).build.log; exit 1)
+	vvp -n $(HOST_BUILD)/$(1).vvp $(4) > $(HOST_BUILD)/$(1).log 2>&1 || (cat $(HOST_BUILD)/$(1).log; exit 1)
+endef
+
+host-fifo:
+	$(call host_run,fifo,tb_dual_clock_fifo,$(HOST_FIFO_SOURCES),)
+	@grep "^tb_dual_clock_fifo: PASS" $(HOST_BUILD)/fifo.log || (cat $(HOST_BUILD)/fifo.log; exit 1)
+
+host-parser:
+	$(call host_run,parser,tb_packet_parser,$(HOST_PARSER_SOURCES),)
+	@grep "^tb_packet_parser: PASS" $(HOST_BUILD)/parser.log || (cat $(HOST_BUILD)/parser.log; exit 1)
+
+host-regs:
+	$(call host_run,regs,tb_ctrl_regs,$(HOST_REGS_SOURCES),)
+	@grep "^tb_ctrl_regs: PASS" $(HOST_BUILD)/regs.log || (cat $(HOST_BUILD)/regs.log; exit 1)
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+
+# Each checker must fail on its planted input: a word lost inside the FIFO
+# path, a bit flipped in a command payload, an out-of-range profile word
+# offered where an in-range one is expected.
+host-planted:
+	$(call host_run,fifo_planted,tb_dual_clock_fifo,$(HOST_FIFO_SOURCES),+plant=1)
+	grep -q "^tb_dual_clock_fifo: FAIL" $(HOST_BUILD)/fifo_planted.log
+	grep -q "ERROR read" $(HOST_BUILD)/fifo_planted.log
+	$(call host_run,parser_planted,tb_packet_parser,$(HOST_PARSER_SOURCES),+plant=1)
+	grep -q "^tb_packet_parser: FAIL" $(HOST_BUILD)/parser_planted.log
+	grep -q "ERROR write and read" $(HOST_BUILD)/parser_planted.log
+	$(call host_run,regs_planted,tb_ctrl_regs,$(HOST_REGS_SOURCES),+plant=1)
+	grep -q "^tb_ctrl_regs: FAIL" $(HOST_BUILD)/regs_planted.log
+	grep -q "ERROR PROFILE 48" $(HOST_BUILD)/regs_planted.log
+	@echo "host-planted: every checker failed on its planted input"
+
+TEST_TARGETS += host-test

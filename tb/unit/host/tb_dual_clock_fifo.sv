@@ -1,0 +1,238 @@
+// ============================================================================
+// tb_dual_clock_fifo.sv
+// Dual-clock FIFO under back-pressure and one-side resets
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module tb_dual_clock_fifo;
+
+    localparam int WIDTH = 33;
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+
+    // Unrelated periods, with the read clock drifting slowly against the write
+    logic write_clk = 1'b0;
+    logic read_clk  = 1'b0;
+    int   read_half = 3650;
+
+    always #5000 write_clk = !write_clk;
+
+    always begin
+        #(read_half);
+        read_clk = !read_clk;
+    end
+
+    always #1_000_000 read_half = (read_half >= 9000) ? 3650 : read_half + 137;
+
+    // ========================================================================
+    // DUT
+    // ========================================================================
+
+    logic             write_rst_n = 1'b0;
+    logic             read_rst_n  = 1'b0;
+    logic             write_valid = 1'b0;
+    logic             write_ready;
+    logic [WIDTH-1:0] write_data  = '0;
+    logic             write_in_reset;
+    logic             read_valid;
+    logic             read_ready  = 1'b0;
+    logic [WIDTH-1:0] read_data;
+    logic             read_in_reset;
+
+    dual_clock_fifo #(
+        .WIDTH      (WIDTH),
+        .ADDR_WIDTH (4)
+    ) dut (
+        .write_clk      (write_clk),
+        .write_rst_n    (write_rst_n),
+        .write_valid    (write_valid),
+        .write_ready    (write_ready),
+        .write_data     (write_data),
+        .write_in_reset (write_in_reset),
+        .read_clk       (read_clk),
+        .read_rst_n     (read_rst_n),
+        .read_valid     (read_valid),
+        .read_ready     (read_ready),
+        .read_data      (read_data),
+        .read_in_reset  (read_in_reset)
+    );
+
+    // ========================================================================
+    // Random numbers
+    // ========================================================================
+
+    int unsigned seed = 32'h1234_5678;
+
+    function automatic int unsigned random_next();
+        seed = seed ^ (seed << 13);
+        seed = seed ^ (seed >> 17);
+        seed = seed ^ (seed << 5);
+        return seed;
+    endfunction
+
+    // ========================================================================
+    // Writer
+    // ========================================================================
+
+    int  errors        = 0;
+    int  plant         = 0;
+    int  write_percent = 70;
+    int  read_percent  = 70;
+    bit  hold_write    = 1'b0;
+    bit  hold_read     = 1'b0;
+    int  next_value    = 1;
+    int  first_after_reset = 1;
+    int  written       = 0;
+    bit  planted       = 1'b0;
+
+    // The value is repeated in both halves so a torn word is caught
+    function automatic logic [WIDTH-1:0] pattern(input int value);
+        return {1'b0, value[15:0], ~value[15:0]};
+    endfunction
+
+    always @(posedge write_clk) begin
+        if (write_in_reset && write_ready) begin
+            errors++;
+            $display("%0t fifo: ERROR write_ready high in reset", $time);
+        end
+
+        if (write_valid && write_ready) begin
+            next_value++;
+            written++;
+            // Planted fault: one word is skipped on the way in
+            if (plant == 1 && !planted && written == 300) begin
+                next_value++;
+                planted = 1'b1;
+            end
+        end
+
+        if (!(write_valid && !write_ready)) begin
+            write_valid <= hold_write || int'(random_next() % 100) < write_percent;
+            write_data  <= pattern(next_value);
+        end
+    end
+
+    // ========================================================================
+    // Reader and checker
+    // ========================================================================
+
+    int  expected   = 1;
+    int  read_count = 0;
+    bit  reset_seen = 1'b0;
+
+    always @(posedge read_clk) begin
+        if (read_valid && read_ready) begin
+            int value;
+            value = int'(read_data[31:16]);
+            if (read_data[15:0] != ~read_data[31:16]) begin
+                errors++;
+                $display("%0t fifo: ERROR torn word %h", $time, read_data);
+            end else if (value != (expected & 16'hFFFF)) begin
+                // Across a reset, words may be lost but never repeated or reordered
+                if (!reset_seen || value < (first_after_reset & 16'hFFFF)) begin
+                    errors++;
+                    $display("%0t fifo: ERROR read %0d, expected %0d", $time, value, expected & 16'hFFFF);
+                end
+            end
+            expected   = value + 1;
+            reset_seen = 1'b0;
+            read_count++;
+        end
+        if (read_in_reset && read_valid) begin
+            errors++;
+            $display("%0t fifo: ERROR read_valid high in reset", $time);
+        end
+        read_ready <= hold_read ? 1'b1 : int'(random_next() % 100) < read_percent;
+    end
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    // A reset of either side flushes the FIFO, so the checker accepts a gap
+    // up to the first word written after the reset
+    task automatic pulse_reset(input bit write_side, input int length_ps);
+        if (write_side)
+            write_rst_n = 1'b0;
+        else
+            read_rst_n = 1'b0;
+        #(length_ps);
+        reset_seen = 1'b1;
+        first_after_reset = next_value;
+        if (write_side)
+            write_rst_n = 1'b1;
+        else
+            read_rst_n = 1'b1;
+    endtask
+
+    // First cycle after the reset ends, with a word offered and taken at once
+    task automatic first_cycle_access(input bit write_side);
+        int taken_before;
+        hold_write = 1'b1;
+        hold_read  = 1'b1;
+        pulse_reset(write_side, 23_000);
+        taken_before = read_count;
+        wait (!write_in_reset && !read_in_reset);
+        repeat (20) @(posedge write_clk);
+        if (read_count == taken_before) begin
+            errors++;
+            $display("%0t fifo: ERROR no word passed after the %s reset", $time,
+                     write_side ? "write" : "read");
+        end
+        hold_write = 1'b0;
+        hold_read  = 1'b0;
+    endtask
+
+    initial begin
+        void'($value$plusargs("plant=%d", plant));
+        #20_000;
+        write_rst_n = 1'b1;
+        read_rst_n  = 1'b1;
+
+        // Traffic with both sides throttled
+        #20_000_000;
+
+        // Each side alone, in mid-traffic
+        repeat (4) begin
+            #(1_370_000 + (random_next() % 500_000));
+            pulse_reset(1'b1, 7_000 + (random_next() % 40_000));
+            #(2_110_000 + (random_next() % 500_000));
+            pulse_reset(1'b0, 3_000 + (random_next() % 40_000));
+        end
+
+        // An access in the first cycle after each reset
+        first_cycle_access(1'b1);
+        first_cycle_access(1'b0);
+
+        // Fast writer, slow reader, then the reverse
+        write_percent = 95;
+        read_percent  = 20;
+        #10_000_000;
+        write_percent = 20;
+        read_percent  = 95;
+        #10_000_000;
+
+        // Drain
+        write_percent = 0;
+        read_percent  = 100;
+        #300_000;
+        if (expected != next_value) begin
+            errors++;
+            $display("fifo: ERROR %0d words written, last read %0d", next_value - 1, expected - 1);
+        end
+        if (read_count < 2000) begin
+            errors++;
+            $display("fifo: ERROR only %0d words passed", read_count);
+        end
+
+        if (errors == 0)
+            $display("tb_dual_clock_fifo: PASS, %0d words", read_count);
+        else
+            $display("tb_dual_clock_fifo: FAIL, %0d errors", errors);
+        $finish;
+    end
+
+endmodule
