@@ -1,0 +1,61 @@
+# ============================================================================
+# mk/cov.mk
+# Covariance and projection lint, schedule proof, tests and timing
+# ============================================================================
+
+COV_BUILD   := $(BUILD)/cov
+COV_TB      := tb/unit/cov
+COV_RTL     := $(shell cat rtl/cov/cov.f)
+COV_SOURCES := rtl/cells/sram_2p_512x36.sv $(COV_RTL)
+COV_LIST    := $(subst $(eval) ,;,$(abspath $(COV_SOURCES)))
+COV_SEED    ?= 1
+COV_PIXELS  ?= 400
+
+.PHONY: cov-test cov-lint cov-schedule cov-sim cov-plant cov-ooc
+
+# ----------------------------------------------------------------------------
+# Lint, Verilator and Icarus
+# ----------------------------------------------------------------------------
+cov-lint:
+	@mkdir -p $(COV_BUILD)
+	verilator --lint-only -Wall --top-module cov_proj $(COV_SOURCES)
+	iverilog -g2012 -s cov_proj -o $(COV_BUILD)/cov_proj.vvp $(COV_SOURCES)
+	@echo "cov-lint: passed"
+
+# ----------------------------------------------------------------------------
+# Tile read schedule, proof and planted conflict
+# ----------------------------------------------------------------------------
+cov-schedule:
+	python3 rtl/cov/gen_read_schedule.py --check
+	@if python3 rtl/cov/gen_read_schedule.py --plant > $(COV_BUILD)/schedule_plant.txt; then \
+	    echo "cov-schedule: planted conflict was accepted"; exit 1; \
+	fi
+	@grep -q "read twice" $(COV_BUILD)/schedule_plant.txt
+	@echo "cov-schedule: proof passes, planted conflict refused"
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+COV_EXE := $(COV_BUILD)/tb/cov_proj_tb
+
+$(COV_EXE): $(COV_SOURCES) $(COV_TB)/cov_proj_tb.cpp $(COV_TB)/CMakeLists.txt
+	@mkdir -p $(COV_BUILD)/tb
+	VERILATOR_ROOT=$$(verilator --getenv VERILATOR_ROOT) \
+	    cmake -S $(COV_TB) -B $(COV_BUILD)/tb -DCOV_SOURCES="$(COV_LIST)" > $(COV_BUILD)/cmake.log
+	cmake --build $(COV_BUILD)/tb -j 8 > $(COV_BUILD)/build.log 2>&1 || (tail -30 $(COV_BUILD)/build.log; exit 1)
+
+cov-sim: $(COV_EXE)
+	$(COV_EXE) +seed=$(COV_SEED) +pixels=$(COV_PIXELS) > $(COV_BUILD)/sim.log 2>&1 || true
+	@grep -E "^(basis|sustained|latency)" $(COV_BUILD)/sim.log
+	@grep -q '^PASS' $(COV_BUILD)/sim.log || (tail -20 $(COV_BUILD)/sim.log; exit 1)
+	@echo "cov-sim: passed"
+
+# Bit 14 of one input flipped on pixel 7 must be reported
+cov-plant: $(COV_EXE)
+	$(COV_EXE) +seed=$(COV_SEED) +pixels=40 +plant > $(COV_BUILD)/plant.log 2>&1 || true
+	@grep -q '^FAIL' $(COV_BUILD)/plant.log || (echo "cov-plant: planted bad input not caught"; exit 1)
+	@echo "cov-plant: planted bad input caught"
+
+cov-test: cov-lint cov-schedule cov-sim cov-plant
+
+TEST_TARGETS += cov-test

@@ -1,0 +1,264 @@
+// ============================================================================
+// cov_engine.sv
+// Forward-backward covariance engine with tile SRAM
+// ============================================================================
+
+module cov_engine #(
+    parameter int ENGINE = 0
+) (
+    input  logic                clk_core,
+    input  logic                rst_core_n,
+
+    // Pass timing and rotating pixel vector
+    input  logic [6:0]          pass_cycle,
+    input  logic [1:0]          pass_slot,
+    input  logic [31:0][31:0]   x_turn,
+
+    // Diagonal loading and trace exponent, used by engine 0 only
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [15:0]         dload,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [5:0]          exponent_in,
+    output logic [5:0]          exponent_out,
+
+    // Tile read ports, block order lag e, 7 - e, 8 + e, 15 - e
+    input  logic [3:0]          rd_en,
+    input  logic [3:0][8:0]     rd_addr,
+    output logic [3:0][35:0]    rd_data
+);
+
+    // ========================================================================
+    // Streams
+    // ========================================================================
+
+    // Stream A of engine 0 runs early so that lag 0 yields the trace before
+    // any other entry needs it. The offsets keep the F outputs of the two
+    // streams of an engine on different cycles, so one normalizer serves both.
+    localparam int A_START = ENGINE == 0 ? 0 : 20;
+    localparam int B_START = 18;
+
+    logic               a_valid, a_second;
+    logic [2:0]         a_fold;
+    logic [1:0]         a_slot;
+    logic signed [37:0] a_re, a_im;
+
+    logic               b_valid, b_second;
+    logic [2:0]         b_fold;
+    logic [1:0]         b_slot;
+    logic signed [37:0] b_re, b_im;
+
+    cov_stream #(
+        .FIRST_LAG  (ENGINE),
+        .SECOND_LAG (15 - ENGINE),
+        .START      (A_START)
+    ) stream_a (
+        .clk_core, .rst_core_n, .pass_cycle, .pass_slot, .x_turn,
+        .f_valid  (a_valid),
+        .f_second (a_second),
+        .f_fold   (a_fold),
+        .f_slot   (a_slot),
+        .f_re     (a_re),
+        .f_im     (a_im)
+    );
+
+    cov_stream #(
+        .FIRST_LAG  (8 + ENGINE),
+        .SECOND_LAG (7 - ENGINE),
+        .START      (B_START)
+    ) stream_b (
+        .clk_core, .rst_core_n, .pass_cycle, .pass_slot, .x_turn,
+        .f_valid  (b_valid),
+        .f_second (b_second),
+        .f_fold   (b_fold),
+        .f_slot   (b_slot),
+        .f_re     (b_re),
+        .f_im     (b_im)
+    );
+
+    // ========================================================================
+    // Lag 0, trace and loading
+    // ========================================================================
+
+    logic               lag0_entry;
+    logic               inject_valid;
+    logic [2:0]         inject_fold;
+    logic [1:0]         inject_slot;
+    logic signed [38:0] inject_re;
+    logic [5:0]         exponent;
+
+    assign lag0_entry = ENGINE == 0 && a_valid && !a_second;
+
+    generate
+        if (ENGINE == 0) begin : g_trace
+
+            // Lag-0 entries F(i, 0) for i = 8..15 arrive with fold 7 down to 0
+            logic signed [37:0] lag0_store [8];
+            logic [40:0]        partial;
+            logic [40:0]        trace;
+            logic [56:0]        product;
+            logic [36:0]        lambda;
+
+            // Only timing and trace are pass-relative; the trace is complete
+            // at pass cycle 39, the loading at 55, and lag-0 entries enter the
+            // normalizer at 56..63, clear of the lag-15 entry at 55.
+            localparam int TRACE_CYCLE  = 39;
+            localparam int INJECT_CYCLE = 55;
+
+            always_ff @(posedge clk_core) begin
+                if (lag0_entry) begin
+                    lag0_store[a_fold] <= a_re;
+                    partial            <= (a_fold == 3'd7 ? 41'd0 : partial) + 41'(a_re);
+                    if (a_fold == 3'd0)
+                        trace <= 41'(partial + 41'(a_re)) << 1;
+                end
+            end
+
+            function automatic logic [5:0] bit_length(input logic [40:0] value);
+                bit_length = '0;
+                for (int b = 0; b < 41; b++)
+                    if (value[b]) bit_length = 6'(b + 1);
+            endfunction
+
+            always_ff @(posedge clk_core or negedge rst_core_n) begin
+                if (!rst_core_n)
+                    exponent <= '0;
+                else if (pass_cycle == 7'(TRACE_CYCLE))
+                    exponent <= bit_length(trace);
+            end
+
+            // Lambda = (T dload) >> 20, one dload bit per cycle, MSB first
+            always_ff @(posedge clk_core) begin
+                if (pass_cycle >= 7'(TRACE_CYCLE) && pass_cycle < 7'(TRACE_CYCLE + 16))
+                    product <= (pass_cycle == 7'(TRACE_CYCLE) ? 57'd0 : product << 1)
+                             + (dload[4'(TRACE_CYCLE + 15 - 32'(pass_cycle))] ? 57'(trace) : 57'd0);
+            end
+
+            assign lambda = product[56:20];
+
+            always_ff @(posedge clk_core or negedge rst_core_n) begin
+                if (!rst_core_n)
+                    inject_valid <= 1'b0;
+                else
+                    inject_valid <= pass_cycle >= 7'(INJECT_CYCLE) && pass_cycle < 7'(INJECT_CYCLE + 8);
+            end
+
+            always_ff @(posedge clk_core) begin
+                inject_fold <= 3'(pass_cycle - 7'(INJECT_CYCLE));
+                inject_slot <= pass_slot;
+                inject_re   <= 39'(lag0_store[3'(pass_cycle - 7'(INJECT_CYCLE))]) + 39'(lambda);
+            end
+
+`ifndef SYNTHESIS
+            always @(posedge clk_core) begin
+                if (lag0_entry && a_im != '0)
+                    $error("cov_engine: lag-0 entry with nonzero imaginary part");
+            end
+`endif
+
+        end else begin : g_no_trace
+            assign inject_valid = 1'b0;
+            assign inject_fold  = '0;
+            assign inject_slot  = '0;
+            assign inject_re    = '0;
+            assign exponent     = '0;
+        end
+    endgenerate
+
+    assign exponent_out = exponent;
+
+    // ========================================================================
+    // Normalization
+    // ========================================================================
+
+    logic               norm_valid;
+    logic [1:0]         norm_block;
+    logic [2:0]         norm_fold;
+    logic [1:0]         norm_slot;
+    logic signed [38:0] norm_re, norm_im;
+
+    always_comb begin
+        norm_valid = 1'b0;
+        norm_block = '0;
+        norm_fold  = '0;
+        norm_slot  = '0;
+        norm_re    = '0;
+        norm_im    = '0;
+        if (a_valid && !lag0_entry) begin
+            norm_valid = 1'b1;
+            norm_block = a_second ? 2'd3 : 2'd0;
+            norm_fold  = a_fold;
+            norm_slot  = a_slot;
+            norm_re    = 39'(a_re);
+            norm_im    = 39'(a_im);
+        end else if (b_valid) begin
+            norm_valid = 1'b1;
+            norm_block = b_second ? 2'd1 : 2'd2;
+            norm_fold  = b_fold;
+            norm_slot  = b_slot;
+            norm_re    = 39'(b_re);
+            norm_im    = 39'(b_im);
+        end else if (inject_valid) begin
+            norm_valid = 1'b1;
+            norm_block = 2'd0;
+            norm_fold  = inject_fold;
+            norm_slot  = inject_slot;
+            norm_re    = inject_re;
+        end
+    end
+
+    logic               write_valid;
+    logic [1:0]         write_block;
+    logic [2:0]         write_fold;
+    logic [1:0]         write_slot;
+    logic signed [17:0] write_re, write_im;
+
+    cov_normalize normalize (
+        .clk_core, .rst_core_n,
+        .in_valid  (norm_valid),
+        .in_block  (norm_block),
+        .in_fold   (norm_fold),
+        .in_slot   (norm_slot),
+        .in_re     (norm_re),
+        .in_im     (norm_im),
+        .exponent  (ENGINE == 0 ? exponent : exponent_in),
+        .out_valid (write_valid),
+        .out_block (write_block),
+        .out_fold  (write_fold),
+        .out_slot  (write_slot),
+        .out_re    (write_re),
+        .out_im    (write_im)
+    );
+
+`ifndef SYNTHESIS
+    always @(posedge clk_core) begin
+        if (32'(a_valid && !lag0_entry) + 32'(b_valid) + 32'(inject_valid) > 1)
+            $error("cov_engine %0d: two entries for the normalizer in one cycle", ENGINE);
+    end
+`endif
+
+    // ========================================================================
+    // Tile SRAM
+    // ========================================================================
+
+    // Four lag blocks, 4 slots of 8 entries each. Entry {slot, fold} of a
+    // block holds the tile entry Rn(fold, m) as {im, re}.
+    logic [3:0][35:0] read_word;
+
+    for (genvar block = 0; block < 4; block++) begin : g_block
+        sram_2p_512x36 tile (
+            .w_clk  (clk_core),
+            .w_en   (write_valid && write_block == 2'(block)),
+            .w_addr ({4'b0, write_slot, write_fold}),
+            .w_data ({write_im, write_re}),
+            .r_clk  (clk_core),
+            .r_en   (rd_en[block]),
+            .r_addr (rd_addr[block]),
+            .r_data (read_word[block])
+        );
+    end
+
+    // Read register, ahead of the long route to the crossbar
+    always_ff @(posedge clk_core)
+        rd_data <= read_word;
+
+endmodule

@@ -1,0 +1,124 @@
+// ============================================================================
+// cov_normalize.sv
+// Trace normalization, rounding and saturation of tile entries
+// ============================================================================
+
+module cov_normalize (
+    input  logic                clk_core,
+    input  logic                rst_core_n,
+
+    input  logic                in_valid,
+    input  logic [1:0]          in_block,
+    input  logic [2:0]          in_fold,
+    input  logic [1:0]          in_slot,
+    input  logic signed [38:0]  in_re,
+    input  logic signed [38:0]  in_im,
+    input  logic [5:0]          exponent,
+
+    output logic                out_valid,
+    output logic [1:0]          out_block,
+    output logic [2:0]          out_fold,
+    output logic [1:0]          out_slot,
+    output logic signed [17:0]  out_re,
+    output logic signed [17:0]  out_im
+);
+
+    // ========================================================================
+    // Shift
+    // ========================================================================
+
+    // The entry is rnd(F << 15, e), which equals rnd(F, e - 15) for e >= 15
+    // and F << (15 - e) below. Only a 20-bit window of the shifted value is
+    // kept. Anything above it is caught by comparing the bit length of F with
+    // the shift. An exponent of zero means a zero trace, so every F is zero.
+    function automatic logic [5:0] magnitude_bits(input logic signed [38:0] value);
+        logic [37:0] folded;
+        folded = value[37:0] ^ {38{value[38]}};
+        magnitude_bits = '0;
+        for (int b = 0; b < 38; b++)
+            if (folded[b]) magnitude_bits = 6'(b + 1);
+    endfunction
+
+    function automatic logic signed [19:0] window(input logic signed [38:0] value,
+                                                  input logic [5:0] shift);
+        logic signed [53:0] scaled;
+        scaled = {value, 15'b0};
+        window = 20'(scaled >>> shift);
+    endfunction
+
+    logic [5:0] shift;
+
+    assign shift = exponent == 6'd0 ? 6'd0 : exponent - 6'd1;
+
+    logic                s1_valid;
+    logic [1:0]          s1_block;
+    logic [2:0]          s1_fold;
+    logic [1:0]          s1_slot;
+    logic signed [19:0]  s1_re;
+    logic signed [19:0]  s1_im;
+    logic                s1_re_big;
+    logic                s1_im_big;
+    logic                s1_re_neg;
+    logic                s1_im_neg;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            s1_valid <= 1'b0;
+        else
+            s1_valid <= in_valid;
+    end
+
+    always_ff @(posedge clk_core) begin
+        s1_block  <= in_block;
+        s1_fold   <= in_fold;
+        s1_slot   <= in_slot;
+        s1_re     <= window(in_re, shift);
+        s1_im     <= window(in_im, shift);
+        s1_re_big <= 7'(magnitude_bits(in_re)) > 7'(exponent) + 7'd3;
+        s1_im_big <= 7'(magnitude_bits(in_im)) > 7'(exponent) + 7'd3;
+        s1_re_neg <= in_re[38];
+        s1_im_neg <= in_im[38];
+    end
+
+    // ========================================================================
+    // Round and saturate
+    // ========================================================================
+
+    function automatic logic signed [17:0] round_sat(input logic signed [19:0] value,
+                                                     input logic big,
+                                                     input logic negative);
+        logic signed [20:0] rounded;
+        rounded = (21'(value) + 21'sd1) >>> 1;
+        if (big)
+            round_sat = negative ? -18'sd131072 : 18'sd131071;
+        else if (rounded > 21'sd131071)
+            round_sat = 18'sd131071;
+        else if (rounded < -21'sd131072)
+            round_sat = -18'sd131072;
+        else
+            round_sat = 18'(rounded);
+    endfunction
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            out_valid <= 1'b0;
+        else
+            out_valid <= s1_valid;
+    end
+
+    always_ff @(posedge clk_core) begin
+        out_block <= s1_block;
+        out_fold  <= s1_fold;
+        out_slot  <= s1_slot;
+        out_re    <= round_sat(s1_re, s1_re_big, s1_re_neg);
+        out_im    <= round_sat(s1_im, s1_im_big, s1_im_neg);
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk_core) begin
+        if (in_valid && exponent == 6'd0 && (in_re != '0 || in_im != '0))
+            $error("cov_normalize: nonzero entry with a zero trace");
+    end
+`endif
+
+endmodule

@@ -1,0 +1,497 @@
+// ============================================================================
+// cov_proj_tb.cpp
+// Verilator testbench of cov_proj against the N4-N5 arithmetic
+// ============================================================================
+
+#include <algorithm>
+#include <cmath>
+#include <complex>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vcov_proj.h"
+#include "verilated.h"
+
+namespace {
+
+using i128 = __int128;
+
+struct Cx {
+    i128 re = 0;
+    i128 im = 0;
+};
+
+constexpr int kChannels = 32;
+constexpr int kSub = 16;
+constexpr int kSubarrays = 17;
+constexpr int kRank = 4;
+constexpr int kEntries = 10;
+constexpr int kRateLimit = 80;
+
+// ============================================================================
+// Reference arithmetic
+// ============================================================================
+
+int bitlen(unsigned __int128 v) {
+    int n = 0;
+    while (v != 0) {
+        ++n;
+        v >>= 1;
+    }
+    return n;
+}
+
+i128 rnd(i128 v, int s) { return s > 0 ? (v + (static_cast<i128>(1) << (s - 1))) >> s : v; }
+
+i128 sat(i128 v, int n) {
+    const i128 hi = (static_cast<i128>(1) << (n - 1)) - 1;
+    const i128 lo = -(static_cast<i128>(1) << (n - 1));
+    return std::min(hi, std::max(lo, v));
+}
+
+using Vector = std::array<Cx, kChannels>;
+using Basis = std::array<std::array<Cx, kRank>, kSub>;
+using Result = std::array<Cx, kEntries>;
+
+// Rn(i, m) for i + m <= 15
+using Tile = std::array<std::array<Cx, kSub>, kSub>;
+
+Tile covariance(const Vector &x, uint16_t dload) {
+    Tile s{};
+    for (int m = 0; m < kSub; ++m)
+        for (int i = 0; i + m < kSub; ++i)
+            for (int n = 0; n < kSubarrays; ++n) {
+                const Cx &a = x[i + n];
+                const Cx &b = x[i + m + n];
+                s[i][m].re += a.re * b.re + a.im * b.im;
+                s[i][m].im += a.im * b.re - a.re * b.im;
+            }
+
+    Tile f{};
+    for (int m = 0; m < kSub; ++m)
+        for (int i = 0; i + m < kSub; ++i) {
+            f[i][m].re = s[i][m].re + s[kSub - 1 - m - i][m].re;
+            f[i][m].im = s[i][m].im + s[kSub - 1 - m - i][m].im;
+        }
+
+    i128 trace = 0;
+    for (int i = 0; i < kSub; ++i) trace += f[i][0].re;
+    const i128 lambda = (trace * dload) >> 20;
+    for (int i = 0; i < kSub; ++i) f[i][0].re += lambda;
+
+    const int shift = bitlen(static_cast<unsigned __int128>(trace)) - 15;
+    Tile rn{};
+    for (int m = 0; m < kSub; ++m)
+        for (int i = 0; i + m < kSub; ++i) {
+            const Cx &v = f[i][m];
+            rn[i][m].re = sat(shift > 0 ? rnd(v.re, shift) : v.re * (static_cast<i128>(1) << -shift), 18);
+            rn[i][m].im = sat(shift > 0 ? rnd(v.im, shift) : v.im * (static_cast<i128>(1) << -shift), 18);
+        }
+    return rn;
+}
+
+Result project(const Tile &rn, const Basis &basis) {
+    Cx rb[kSub][kRank];
+    for (int i = 0; i < kSub; ++i)
+        for (int q = 0; q < kRank; ++q) {
+            Cx acc;
+            for (int k = 0; k < kSub; ++k) {
+                Cx r = k >= i ? rn[i][k - i] : rn[k][i - k];
+                if (k < i) r.im = -r.im;
+                const Cx &b = basis[k][q];
+                acc.re += r.re * b.re - r.im * b.im;
+                acc.im += r.re * b.im + r.im * b.re;
+            }
+            rb[i][q].re = sat(rnd(acc.re, 15), 18);
+            rb[i][q].im = sat(rnd(acc.im, 15), 18);
+        }
+
+    Result a2{};
+    int n = 0;
+    for (int p = 0; p < kRank; ++p)
+        for (int q = p; q < kRank; ++q, ++n)
+            for (int i = 0; i < kSub; ++i) {
+                const Cx &b = basis[i][p];
+                const Cx &r = rb[i][q];
+                a2[n].re += b.re * r.re + b.im * r.im;
+                a2[n].im += b.re * r.im - b.im * r.re;
+            }
+    return a2;
+}
+
+std::array<Cx, kRank> steering(const Basis &basis) {
+    std::array<Cx, kRank> ab{};
+    for (int p = 0; p < kRank; ++p)
+        for (int k = 0; k < kSub; ++k) {
+            ab[p].re += basis[k][p].re;
+            ab[p].im -= basis[k][p].im;
+        }
+    return ab;
+}
+
+// ============================================================================
+// Stimulus
+// ============================================================================
+
+std::mt19937_64 rng;
+
+int64_t uniform(int64_t lo, int64_t hi) { return std::uniform_int_distribution<int64_t>(lo, hi)(rng); }
+
+bool chance(double p) { return std::uniform_real_distribution<double>(0.0, 1.0)(rng) < p; }
+
+int64_t clamp16(double v) { return std::max<int64_t>(-32768, std::min<int64_t>(32767, std::llround(v))); }
+
+const char *kKindNames[] = {"random", "plane wave", "two waves", "zero", "full scale", "tiny", "sparse"};
+constexpr int kKinds = 7;
+
+Vector make_vector(int kind) {
+    Vector x{};
+    switch (kind) {
+    case 0:
+        for (auto &c : x) c = Cx{uniform(-32768, 32767), uniform(-32768, 32767)};
+        break;
+    case 1:
+    case 2: {
+        const int waves = kind == 1 ? 1 : 2;
+        double amp[2], step[2], phase[2];
+        for (int w = 0; w < waves; ++w) {
+            amp[w] = static_cast<double>(uniform(100, 32000)) / waves;
+            step[w] = std::uniform_real_distribution<double>(-M_PI, M_PI)(rng);
+            phase[w] = std::uniform_real_distribution<double>(-M_PI, M_PI)(rng);
+        }
+        for (int c = 0; c < kChannels; ++c) {
+            double re = 0, im = 0;
+            for (int w = 0; w < waves; ++w) {
+                re += amp[w] * std::cos(step[w] * c + phase[w]);
+                im += amp[w] * std::sin(step[w] * c + phase[w]);
+            }
+            x[c] = Cx{clamp16(re + uniform(-16, 16)), clamp16(im + uniform(-16, 16))};
+        }
+        break;
+    }
+    case 3:
+        break;
+    case 4: {
+        const bool corner = chance(0.5);
+        for (auto &c : x)
+            c = corner ? Cx{-32768, -32768}
+                       : Cx{chance(0.5) ? 32767 : -32768, chance(0.5) ? 32767 : -32768};
+        break;
+    }
+    case 5:
+        for (auto &c : x) c = Cx{uniform(-3, 3), uniform(-3, 3)};
+        break;
+    default:
+        x[uniform(0, kChannels - 1)] = Cx{uniform(-32768, 32767), uniform(-32768, 32767)};
+        break;
+    }
+    return x;
+}
+
+// Columns of unit norm keep the projection operands inside 18 bits
+Basis make_basis(int kind) {
+    Basis basis{};
+    if (kind == 0) {
+        std::normal_distribution<double> normal(0.0, 1.0);
+        std::complex<double> col[kRank][kSub];
+        for (int q = 0; q < kRank; ++q) {
+            for (int k = 0; k < kSub; ++k) col[q][k] = {normal(rng), normal(rng)};
+            for (int r = 0; r < q; ++r) {
+                std::complex<double> dot = 0;
+                for (int k = 0; k < kSub; ++k) dot += std::conj(col[r][k]) * col[q][k];
+                for (int k = 0; k < kSub; ++k) col[q][k] -= dot * col[r][k];
+            }
+            double norm = 0;
+            for (int k = 0; k < kSub; ++k) norm += std::norm(col[q][k]);
+            for (int k = 0; k < kSub; ++k) col[q][k] /= std::sqrt(norm);
+        }
+        for (int k = 0; k < kSub; ++k)
+            for (int q = 0; q < kRank; ++q)
+                basis[k][q] = Cx{clamp16(std::floor(col[q][k].real() * 32767.0)),
+                                 clamp16(std::floor(col[q][k].imag() * 32767.0))};
+    } else if (kind == 1) {
+        for (int k = 0; k < kSub; ++k)
+            for (int q = 0; q < kRank; ++q) {
+                const double angle = 2.0 * M_PI * k * (q - 1.5) / kSub;
+                basis[k][q] = Cx{clamp16(8191.0 * std::cos(angle)), clamp16(8191.0 * std::sin(angle))};
+            }
+    } else {
+        // One full-scale entry per column, including -32768 on both parts
+        basis[0][0] = Cx{-32768, 0};
+        basis[15][1] = Cx{0, -32768};
+        basis[7][2] = Cx{32767, 0};
+        basis[8][3] = Cx{0, 32767};
+    }
+    return basis;
+}
+
+// ============================================================================
+// Harness
+// ============================================================================
+
+struct Expected {
+    Result a2;
+    int pixel;
+    bool last;
+    uint64_t accepted;
+};
+
+class Bench {
+public:
+    explicit Bench(VerilatedContext *context) : dut(new Vcov_proj(context)) {}
+    ~Bench() { dut->final(); }
+
+    std::unique_ptr<Vcov_proj> dut;
+    uint64_t cycle = 0;
+    Basis basis{};
+    uint16_t dload = 0x0290;
+    std::deque<Expected> expected;
+    int errors = 0;
+    uint64_t checked = 0;
+    uint64_t max_latency = 0;
+    std::vector<uint64_t> output_cycles;
+    int plant_at = -1;
+    int issued = 0;
+
+    static void put(uint32_t *words, int lsb, int width, uint64_t value) {
+        for (int b = 0; b < width; ++b) {
+            const int bit = lsb + b;
+            const uint32_t mask = 1u << (bit % 32);
+            if ((value >> b) & 1)
+                words[bit / 32] |= mask;
+            else
+                words[bit / 32] &= ~mask;
+        }
+    }
+
+    static i128 take(const uint32_t *words, int lsb, int width) {
+        uint64_t value = 0;
+        for (int b = 0; b < width; ++b)
+            if ((words[(lsb + b) / 32] >> ((lsb + b) % 32)) & 1) value |= static_cast<uint64_t>(1) << b;
+        if ((value >> (width - 1)) & 1) value |= ~static_cast<uint64_t>(0) << width;
+        return static_cast<i128>(static_cast<int64_t>(value));
+    }
+
+    void tick() {
+        dut->clk_core = 1;
+        dut->eval();
+        dut->clk_core = 0;
+        dut->eval();
+        ++cycle;
+    }
+
+    void reset() {
+        dut->clk_core = 0;
+        dut->rst_core_n = 0;
+        dut->tbl_we = 0;
+        dut->x_valid = 0;
+        dut->rb_ready = 0;
+        dut->dload = dload;
+        dut->eval();
+        for (int n = 0; n < 5; ++n) tick();
+        dut->rst_core_n = 1;
+        tick();
+    }
+
+    void check_ab(const char *when) {
+        const auto ab = steering(basis);
+        for (int p = 0; p < kRank; ++p) {
+            const i128 re = take(dut->ab_re.data(), 24 * p, 24);
+            const i128 im = take(dut->ab_im.data(), 24 * p, 24);
+            if (re != ab[p].re || im != ab[p].im) {
+                if (errors++ < 10)
+                    std::printf("ab(%d) %s: got (%lld, %lld), expected (%lld, %lld)\n", p, when,
+                                static_cast<long long>(re), static_cast<long long>(im),
+                                static_cast<long long>(ab[p].re), static_cast<long long>(ab[p].im));
+            }
+        }
+    }
+
+    // Table writes, ab checked after each one
+    void write_table(uint16_t address, uint32_t data) {
+        dut->tbl_we = 1;
+        dut->tbl_addr = address;
+        dut->tbl_wdata = data;
+        tick();
+        dut->tbl_we = 0;
+        if (address >= 0x1000 && address < 0x1040) {
+            const int k = (address - 0x1000) / 4, q = (address - 0x1000) % 4;
+            basis[k][q] = Cx{static_cast<int16_t>(data & 0xffff), static_cast<int16_t>(data >> 16)};
+        }
+        dut->eval();
+        check_ab("after a write");
+    }
+
+    void load_basis(const Basis &next, bool shuffled) {
+        std::vector<int> order(kSub * kRank);
+        for (int n = 0; n < kSub * kRank; ++n) order[n] = n;
+        if (shuffled) std::shuffle(order.begin(), order.end(), rng);
+        for (int n : order) {
+            const Cx &b = next[n / 4][n % 4];
+            const uint32_t word = (static_cast<uint32_t>(static_cast<uint16_t>(b.im)) << 16) |
+                                  static_cast<uint16_t>(b.re);
+            write_table(static_cast<uint16_t>(0x1000 + n), word);
+            if (shuffled && chance(0.1)) write_table(static_cast<uint16_t>(0x1100 + uniform(0, 127)), 0xdeadbeef);
+            if (shuffled && chance(0.05)) write_table(0x1040, 0x7fff7fff);
+        }
+    }
+
+    void compare_output() {
+        if (expected.empty()) {
+            std::printf("output with no pixel outstanding at cycle %llu\n", static_cast<unsigned long long>(cycle));
+            ++errors;
+            return;
+        }
+        const Expected exp = expected.front();
+        expected.pop_front();
+        bool good = dut->rb_pixel == exp.pixel && static_cast<bool>(dut->rb_last) == exp.last;
+        for (int n = 0; n < kEntries; ++n) {
+            const i128 re = take(dut->rb_re.data(), 48 * n, 48);
+            const i128 im = take(dut->rb_im.data(), 48 * n, 48);
+            if (re != exp.a2[n].re || im != exp.a2[n].im) {
+                good = false;
+                if (errors < 10)
+                    std::printf("pixel %d entry %d: got (%lld, %lld), expected (%lld, %lld)\n", exp.pixel, n,
+                                static_cast<long long>(re), static_cast<long long>(im),
+                                static_cast<long long>(exp.a2[n].re), static_cast<long long>(exp.a2[n].im));
+            }
+        }
+        if (!good) {
+            if (errors < 10)
+                std::printf("pixel %d: tag %d/%d, expected %d/%d\n", exp.pixel, dut->rb_pixel, dut->rb_last,
+                            exp.pixel, exp.last);
+            ++errors;
+        }
+        max_latency = std::max(max_latency, cycle - exp.accepted);
+        output_cycles.push_back(cycle);
+        ++checked;
+    }
+
+    // Streams pixels with input gaps and output stalls at the given odds
+    void run(int pixels, double gap, double stall, int kind) {
+        std::vector<Vector> vectors;
+        for (int n = 0; n < pixels; ++n) vectors.push_back(make_vector(kind >= 0 ? kind : uniform(0, kKinds - 1)));
+        int next = 0;
+        bool presenting = false;
+        uint64_t quiet = 0;
+        while (next < pixels || !expected.empty()) {
+            if (!presenting && next < pixels && !chance(gap)) {
+                Vector applied = vectors[next];
+                if (issued == plant_at) applied[3].re ^= 0x4000;
+                for (int c = 0; c < kChannels; ++c) {
+                    put(dut->x_re.data(), 16 * c, 16, static_cast<uint64_t>(applied[c].re));
+                    put(dut->x_im.data(), 16 * c, 16, static_cast<uint64_t>(applied[c].im));
+                }
+                dut->x_pixel = next % 1000;
+                dut->x_last = next == pixels - 1;
+                presenting = true;
+            }
+            dut->x_valid = presenting;
+            dut->rb_ready = !chance(stall);
+            dut->eval();
+
+            const bool accept = presenting && dut->x_ready;
+            const bool take = dut->rb_valid && dut->rb_ready;
+            if (accept)
+                expected.push_back(Expected{project(covariance(vectors[next], dload), basis), next % 1000,
+                                            next == pixels - 1, cycle});
+            if (take) compare_output();
+            tick();
+            if (accept) {
+                presenting = false;
+                ++next;
+                ++issued;
+            }
+            quiet = accept || take ? 0 : quiet + 1;
+            if (quiet > 5000) {
+                std::printf("time-out: %zu pixels outstanding\n", expected.size());
+                ++errors;
+                break;
+            }
+        }
+        dut->x_valid = 0;
+        dut->rb_ready = 0;
+        dut->eval();
+    }
+};
+
+}  // namespace
+
+// ============================================================================
+// Main
+// ============================================================================
+
+int main(int argc, char **argv) {
+    auto context = std::make_unique<VerilatedContext>();
+    context->commandArgs(argc, argv);
+
+    uint64_t seed = 1;
+    int pixels = 400;
+    bool plant = false;
+    for (int n = 1; n < argc; ++n) {
+        if (!std::strncmp(argv[n], "+seed=", 6)) seed = std::strtoull(argv[n] + 6, nullptr, 0);
+        if (!std::strncmp(argv[n], "+pixels=", 8)) pixels = std::atoi(argv[n] + 8);
+        if (!std::strcmp(argv[n], "+plant")) plant = true;
+    }
+    rng.seed(seed);
+    std::printf("seed %llu, %d pixels per run%s\n", static_cast<unsigned long long>(seed), pixels,
+                plant ? ", planted bad input at pixel 7" : "");
+
+    Bench bench(context.get());
+    if (plant) bench.plant_at = 7;
+    bench.reset();
+    bench.check_ab("after reset");
+
+    // Every stimulus kind under every basis, with stalls and gaps
+    const uint16_t dloads[] = {0x0290, 0x0000, 0xffff};
+    for (int basis_kind = 0; basis_kind < 3; ++basis_kind) {
+        bench.load_basis(make_basis(basis_kind), true);
+        bench.dload = dloads[basis_kind];
+        bench.dut->dload = bench.dload;
+        for (int kind = 0; kind < kKinds; ++kind) bench.run(8, 0.3, 0.3, kind);
+        bench.run(pixels / 4, 0.2, 0.5, -1);
+        std::printf("basis %d, dload 0x%04x: %llu pixels checked, %d errors\n", basis_kind, bench.dload,
+                    static_cast<unsigned long long>(bench.checked), bench.errors);
+    }
+
+    // Partial rewrite keeps ab exact
+    bench.load_basis(make_basis(0), true);
+    bench.dload = 0x0290;
+    bench.dut->dload = bench.dload;
+
+    // Unloaded latency, one pixel into an empty pipeline
+    bench.max_latency = 0;
+    bench.run(1, 0.0, 0.0, 0);
+    const uint64_t latency = bench.max_latency;
+
+    // Sustained rate, no gaps and no stalls
+    bench.output_cycles.clear();
+    bench.max_latency = 0;
+    bench.run(pixels, 0.0, 0.0, -1);
+    const auto &out = bench.output_cycles;
+    const size_t warm = out.size() / 4;
+    const double rate = static_cast<double>(out.back() - out[warm]) / static_cast<double>(out.size() - 1 - warm);
+    std::printf("sustained rate: %.2f cycles per pixel over %zu pixels (limit %d)\n", rate, out.size() - 1 - warm,
+                kRateLimit);
+    std::printf("latency: %llu cycles unloaded, %llu cycles at the sustained rate\n",
+                static_cast<unsigned long long>(latency), static_cast<unsigned long long>(bench.max_latency));
+    if (rate > kRateLimit) {
+        std::printf("rate above %d cycles per pixel\n", kRateLimit);
+        ++bench.errors;
+    }
+
+    std::printf("%llu pixels checked, %d errors\n", static_cast<unsigned long long>(bench.checked), bench.errors);
+    if (bench.errors != 0 || context->gotError()) {
+        std::printf("FAIL\n");
+        return 1;
+    }
+    std::printf("PASS\n");
+    return 0;
+}
