@@ -53,6 +53,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--estimate", action="store_true",
                         help="compare against the whole-design estimates")
+    parser.add_argument("--out-of-context", action="store_true",
+                        help="ports become no pins, so IO is not counted")
     args = parser.parse_args()
 
     counts, port_bits = parse_stat(args.stat, args.top)
@@ -66,6 +68,8 @@ def main():
         "MULT18X18D": counts.get("MULT18X18D", 0),
         "IO": port_bits,
     }
+    if args.out_of_context:
+        del used["IO"]
 
     print(f"Utilization of {args.top}")
     print(f"  {'Resource':12s} {'Used':>8s} {'Device':>8s} {'Share':>7s} {'Estimate':>9s}")
@@ -76,7 +80,8 @@ def main():
     print(f"  LUT4 counts {counts.get('LUT4', 0)} LUT4, {counts.get('CCU2C', 0)} CCU2C "
           f"and {counts.get('TRELLIS_DPR16X4', 0)} TRELLIS_DPR16X4; "
           f"{counts.get('PFUMX', 0)} PFUMX and {counts.get('L6MUX21', 0)} L6MUX21 take no LUT.")
-    print("  IO counts top-level port bits; an LVDS port takes a second pin.")
+    if "IO" in used:
+        print("  IO counts top-level port bits; an LVDS port takes a second pin.")
     others = {name: value for name, value in counts.items()
               if name not in ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD",
                               "PDPW16KD", "MULT18X18D", "PFUMX", "L6MUX21")}

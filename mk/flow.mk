@@ -60,13 +60,13 @@ pack: $(FLOW_BUILD)/pack.log
 # ============================================================================
 
 check-clocks: $(FLOW_NETLIST)
-	python3 flow/check_clocks.py $< --top $(FLOW_TOP) | tee $(FLOW_BUILD)/check_clocks.txt; \
-	    exit $${PIPESTATUS[0]}
+	python3 flow/check_clocks.py $< --top $(FLOW_TOP) > $(FLOW_BUILD)/check_clocks.txt; \
+	    status=$$?; cat $(FLOW_BUILD)/check_clocks.txt; exit $$status
 
 check-lpf: $(FLOW_NETLIST) $(FLOW_LPF)
 	python3 flow/check_lpf.py --netlist $< $(addprefix --lpf ,$(FLOW_LPF)) \
-	    --banks flow/banks.tsv --vccio flow/vccio.tsv --clocks flow/clocks.tsv | tee $(FLOW_BUILD)/check_lpf.txt; \
-	    exit $${PIPESTATUS[0]}
+	    --banks flow/banks.tsv --vccio flow/vccio.tsv --clocks flow/clocks.tsv > $(FLOW_BUILD)/check_lpf.txt; \
+	    status=$$?; cat $(FLOW_BUILD)/check_lpf.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Self tests
@@ -138,7 +138,7 @@ ooc:
 	    --sources $(FLOW_OOC)/sources.f --stamp $(FLOW_OOC)/sources.stamp
 	FLOW_TOP=$(UNIT) FLOW_OUTPUT=$(FLOW_OOC)/$(UNIT) FLOW_SOURCES=$(FLOW_OOC)/sources.f \
 	    yosys -q -l $(FLOW_OOC)/synth.log -c flow/synth.tcl > /dev/null
-	python3 flow/utilization.py $(FLOW_OOC)/$(UNIT).stat --top $(UNIT) > $(FLOW_OOC)/utilization.txt
+	python3 flow/utilization.py $(FLOW_OOC)/$(UNIT).stat --top $(UNIT) --out-of-context > $(FLOW_OOC)/utilization.txt
 	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_OOC)/$(UNIT).json --out-of-context \
 	    --placer static --freq $(FREQ) --seed $(FLOW_SEED) \
 	    --report $(FLOW_OOC)/report.json --log $(FLOW_OOC)/pnr.log > /dev/null 2>&1; \
@@ -148,6 +148,20 @@ ooc:
 	    status=$$?; cat $(FLOW_OOC)/utilization.txt $(FLOW_OOC)/fmax.txt > $(FLOW_OOC)/excerpt.txt; \
 	    cat $(FLOW_OOC)/excerpt.txt; echo "excerpt: $(FLOW_OOC)/excerpt.txt"; \
 	    test $$status -eq 0 -a "$$(cat $(FLOW_OOC)/pnr.rc)" -eq 0
+
+# ============================================================================
+# Planted bugs
+# ============================================================================
+
+# The table is drawn once and committed before it is run. Later draws append.
+mutants: $(FLOW_NETLIST)
+	python3 flow/mutate.py run --netlist $(FLOW_NETLIST) --work $(FLOW_BUILD)/mutants \
+	    --jobs 4 --timeout 300 > $(FLOW_BUILD)/mutants.txt; \
+	    status=$$?; cat $(FLOW_BUILD)/mutants.txt; exit $$status
+
+mutants-draw:
+	@test -n "$(SEED)" || (echo "usage: make mutants-draw SEED=<n> [RTL=<n>] [CONSTRAINTS=<n>]"; exit 1)
+	python3 flow/mutate.py draw --seed $(SEED) --rtl $(or $(RTL),2) --constraints $(or $(CONSTRAINTS),1)
 
 flow-force:
 
