@@ -1,0 +1,135 @@
+# ============================================================================
+# tb.mk
+# Top-level testbench: lint, simulation cases, coverage
+# ============================================================================
+
+TB_BUILD    := $(BUILD)/tb
+TB_TOP_FILE := fpga/mvbf_top.sv
+TB_CELLS    := fpga/cells/cells_sim.f
+TB_MODELS   := $(sort $(wildcard tb/models/*.sv))
+TB_HEADERS  := $(wildcard tb/*.svh tb/cases/*.svh)
+TB_SOURCES  := $(TB_MODELS) tb/tb_top.sv
+TB_JOBS     ?= $(shell nproc)
+TB_SEED     ?= 1
+
+TB_VERILATOR := verilator --timing --no-sched-zero-delay --timescale 1ps/1ps -Itb \
+                --x-assign unique --x-initial unique
+TB_SIM_ARGS  := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)
+
+.PHONY: tb-model-check tb-lint tb-build tb-smoke tb-full tb-planted tb-x tb-coverage tb-force
+
+TEST_TARGETS    += tb-model-check tb-lint tb-smoke tb-planted tb-x
+RELEASE_TARGETS += tb-full tb-coverage
+
+# ============================================================================
+# Design file list
+# ============================================================================
+
+$(TB_BUILD)/design.f: tb-force
+	@mkdir -p $(TB_BUILD)
+	python3 tb/sim_sources.py --cells $(TB_CELLS) --top $(TB_TOP_FILE) \
+	    --out $@ --incdirs $(TB_BUILD)/incdirs.f
+
+# ============================================================================
+# ADC model self-check
+# ============================================================================
+
+# The model runs into a deserializer of its own in both simulators, and a
+# planted one-sample skew must be caught.
+tb-model-check:
+	@mkdir -p $(TB_BUILD)/check
+	$(TB_VERILATOR) --binary -Wall tb/lint_waivers.vlt tb/models/fe_adc_model.sv \
+	    tb/check/adc_model_check.sv --top-module adc_model_check \
+	    --Mdir $(TB_BUILD)/check/obj -o adc_model_check -j 4 > $(TB_BUILD)/check/build.log 2>&1 \
+	    || (cat $(TB_BUILD)/check/build.log; exit 1)
+	$(TB_BUILD)/check/obj/adc_model_check > $(TB_BUILD)/check/verilator.log
+	grep -q "CHECK RESULT: PASS" $(TB_BUILD)/check/verilator.log || (cat $(TB_BUILD)/check/verilator.log; exit 1)
+	$(TB_BUILD)/check/obj/adc_model_check +plant=skew > $(TB_BUILD)/check/planted.log
+	grep -q "ERROR lane 5 sample" $(TB_BUILD)/check/planted.log
+	grep -q "CHECK RESULT: FAIL" $(TB_BUILD)/check/planted.log
+	iverilog -g2012 -o $(TB_BUILD)/check/adc_model_check.vvp tb/models/fe_adc_model.sv tb/check/adc_model_check.sv
+	vvp -n $(TB_BUILD)/check/adc_model_check.vvp > $(TB_BUILD)/check/icarus.log
+	grep -q "CHECK RESULT: PASS" $(TB_BUILD)/check/icarus.log || (cat $(TB_BUILD)/check/icarus.log; exit 1)
+	@echo "tb-model-check: ADC model passed in Verilator and Icarus, planted skew caught"
+
+# ============================================================================
+# Lint
+# ============================================================================
+
+tb-lint: $(TB_BUILD)/design.f
+	$(TB_VERILATOR) --lint-only -Wall tb/lint_waivers.vlt $(TB_MODELS) tb/check/adc_model_check.sv \
+	    --top-module adc_model_check
+	$(TB_VERILATOR) --lint-only -Wall tb/lint_waivers.vlt -DTB_PROBES -f $(TB_BUILD)/incdirs.f \
+	    -f $(TB_BUILD)/design.f tb/tb_probes.sv $(TB_SOURCES) --top-module tb_top
+	@echo "tb-lint: testbench and top level lint clean"
+
+# ============================================================================
+# Verilator build and cases
+# ============================================================================
+
+TB_BINARY := $(TB_BUILD)/verilator/Vtb_top
+
+$(TB_BINARY): $(TB_BUILD)/design.f $(TB_SOURCES) $(TB_HEADERS) tb/tb_probes.sv
+	@mkdir -p $(TB_BUILD)/verilator
+	$(TB_VERILATOR) --binary -Wno-fatal -Wno-lint -Wno-style -DTB_PROBES -f $(TB_BUILD)/incdirs.f \
+	    -f $(TB_BUILD)/design.f tb/tb_probes.sv $(TB_SOURCES) --top-module tb_top \
+	    --Mdir $(TB_BUILD)/verilator/obj -o ../Vtb_top -j $(TB_JOBS) \
+	    > $(TB_BUILD)/verilator/build.log 2>&1 || (tail -40 $(TB_BUILD)/verilator/build.log; exit 1)
+
+tb-build: $(TB_BINARY)
+
+tb-smoke: $(TB_BINARY)
+	python3 tb/run_cases.py --group smoke --sim "$(TB_BINARY) $(TB_SIM_ARGS)" \
+	    --out $(TB_BUILD)/smoke --jobs $(TB_JOBS) --seed $(TB_SEED)
+
+tb-full: $(TB_BINARY)
+	python3 tb/run_cases.py --group full --sim "$(TB_BINARY) $(TB_SIM_ARGS)" \
+	    --out $(TB_BUILD)/full --jobs $(TB_JOBS) --seed $(TB_SEED)
+
+# A flipped expected pixel and a one-sample skew on one lane must both fail
+tb-planted: $(TB_BINARY)
+	python3 tb/run_cases.py --group planted --sim "$(TB_BINARY) $(TB_SIM_ARGS)" \
+	    --out $(TB_BUILD)/planted --jobs $(TB_JOBS) --expect-fail --pattern ", model "
+
+# ============================================================================
+# Icarus four-state run
+# ============================================================================
+
+TB_VVP := $(TB_BUILD)/icarus/tb_top.vvp
+
+$(TB_VVP): $(TB_BUILD)/design.f $(TB_SOURCES) $(TB_HEADERS)
+	@mkdir -p $(TB_BUILD)/icarus
+	sed 's/^-I\(.*\)/+incdir+\1/' $(TB_BUILD)/incdirs.f > $(TB_BUILD)/icarus/incdirs.f
+	iverilog -g2012 -s tb_top -Itb -c $(TB_BUILD)/icarus/incdirs.f \
+	    -c $(TB_BUILD)/design.f $(TB_SOURCES) -o $@ > $(TB_BUILD)/icarus/build.log 2>&1 \
+	    || (tail -40 $(TB_BUILD)/icarus/build.log; exit 1)
+
+tb-x: $(TB_VVP)
+	python3 tb/run_cases.py --group x --sim "vvp -n $(TB_VVP)" --out $(TB_BUILD)/icarus --jobs 1
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+# Every case of the full group runs on the coverage build. The target is 90 %
+# of the design's lines, behavioural cell models excluded.
+TB_COV_BINARY := $(TB_BUILD)/coverage/Vtb_top
+
+$(TB_COV_BINARY): $(TB_BUILD)/design.f $(TB_SOURCES) $(TB_HEADERS) tb/tb_probes.sv
+	@mkdir -p $(TB_BUILD)/coverage
+	$(TB_VERILATOR) --binary --coverage-line -Wno-fatal -Wno-lint -Wno-style -DTB_PROBES \
+	    -f $(TB_BUILD)/incdirs.f -f $(TB_BUILD)/design.f tb/tb_probes.sv $(TB_SOURCES) \
+	    --top-module tb_top --Mdir $(TB_BUILD)/coverage/obj -o ../Vtb_top -j $(TB_JOBS) \
+	    > $(TB_BUILD)/coverage/build.log 2>&1 || (tail -40 $(TB_BUILD)/coverage/build.log; exit 1)
+
+tb-coverage: $(TB_COV_BINARY)
+	rm -rf $(TB_BUILD)/coverage/runs
+	mkdir -p $(TB_BUILD)/coverage/runs
+	-python3 tb/run_cases.py --group full --out $(TB_BUILD)/coverage/runs --jobs $(TB_JOBS) \
+	    --sim "$(TB_COV_BINARY) $(TB_SIM_ARGS) +verilator+coverage+file+$(abspath $(TB_BUILD))/coverage/runs/cov_{id}.dat"
+	ls $(TB_BUILD)/coverage/runs/cov* > /dev/null
+	verilator_coverage --write-info $(TB_BUILD)/coverage/coverage.info $(TB_BUILD)/coverage/runs/cov*
+	verilator_coverage --annotate $(TB_BUILD)/coverage/annotated $(TB_BUILD)/coverage/runs/cov* > /dev/null
+	python3 tb/coverage_summary.py $(TB_BUILD)/coverage/coverage.info --target 90
+
+tb-force:

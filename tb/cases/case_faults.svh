@@ -1,0 +1,198 @@
+// ============================================================================
+// case_faults.svh
+// Front-end clock faults: DCO gaps, DCO losses, readiness time-out
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// One line with a fault on one side
+// ----------------------------------------------------------------------------
+// A fault before the capture is clean must drop the firing and re-fire the
+// same line. A fault after it must leave the line alone.
+task automatic line_with_fault(input int side, input bit loss, input longint amount, input bit after_capture);
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [31:0] value;
+    int fired_before;
+    int first;
+    int capture_delay;
+    longint wait_ps;
+    bit ok;
+    string label;
+
+    label = $sformatf("%s %0d%s on the %s side %s", loss ? "DCO loss of" : "DCO gap of", amount,
+                      loss ? " ns" : " periods", (side != 0) ? "right" : "left",
+                      after_capture ? "after a clean capture" : "mid-firing");
+    note(label);
+    wait_aligned(1500.0);
+    read_reg(REG_DROP_COUNT, drops_before);
+    clear_errors();
+    plan_clear();
+    plan_firing(0);
+    if (!after_capture)
+        plan_firing(0);
+
+    first = usb.lines_received;
+    fired_before = adc_l.fire_count;
+    write_reg(REG_LINE_SELECT, 0);
+    write_reg(REG_CONTROL, CONTROL_FIRE_LINE);
+
+    wait_ps = $time + 400_000_000;
+    while (adc_l.fire_count == fired_before && $time < wait_ps)
+        wait_us(0.1);
+    if (adc_l.fire_count == fired_before) begin
+        fail({label, ": no transmit trigger"});
+        return;
+    end
+
+    // Middle of the capture, or just after the last sample has arrived
+    capture_delay = adc_l.capture_delay;
+    if (after_capture)
+        #(longint'(capture_delay + 3072 + adc_latency_max + 60) * SAMPLE_PS);
+    else
+        #(longint'(capture_delay + 1500) * SAMPLE_PS);
+
+    if (loss) begin
+        if (side == 0)
+            adc_l.dco_loss(amount * 1000);
+        else
+            adc_r.dco_loss(amount * 1000);
+    end else begin
+        if (side == 0)
+            adc_l.dco_gap(int'(amount));
+        else
+            adc_r.dco_gap(int'(amount));
+    end
+
+    usb.wait_lines(first + 1, longint'(loss ? amount * 1000 : 0) + 2_500_000_000, ok);
+    if (!ok) begin
+        fail({label, ": no line packet"});
+        return;
+    end
+    check_line(first, 0, usb.expected_npix);
+    wait_idle(200.0);
+
+    read_reg(REG_DROP_COUNT, drops_after);
+    if (drops_after != drops_before + (after_capture ? 0 : 1))
+        fail($sformatf("%s: DROP_COUNT went from %0d to %0d", label, drops_before, drops_after));
+    if (adc_l.fire_count - fired_before != (after_capture ? 1 : 2) || adc_r.fire_count != adc_l.fire_count)
+        fail($sformatf("%s: %0d left and %0d right firings seen", label, adc_l.fire_count - fired_before,
+                       adc_r.fire_count - fired_before));
+    read_reg(REG_ERROR, value);
+    if (value[ERROR_LINE_DROPPED] || value[ERROR_READY_TIMEOUT] || value[ERROR_GUARD_L] || value[ERROR_GUARD_R])
+        fail($sformatf("%s: ERROR reads %08h", label, value));
+endtask
+
+task automatic prepare_fault_case(input string name, output bit ok);
+    read_timing_plusargs();
+    adc_l.jitter_ps = 40;
+    adc_r.jitter_ps = 40;
+    prepare(name, -1, ok);
+endtask
+
+// ----------------------------------------------------------------------------
+// DCO gaps
+// ----------------------------------------------------------------------------
+task automatic case_dco_gap();
+    bit ok;
+    int gaps [4];
+
+    prepare_fault_case("dco_gap", ok);
+    if (!ok)
+        return;
+    gaps[0] = 1;
+    gaps[1] = 3;
+    gaps[2] = 6;
+    gaps[3] = 12;
+
+    if ($test$plusargs("quick")) begin
+        line_with_fault(0, 1'b0, 6, 1'b0);
+        line_with_fault(1, 1'b0, 1, 1'b0);
+        line_with_fault(0, 1'b0, 3, 1'b1);
+        return;
+    end
+    for (int side = 0; side < 2; side++)
+        for (int i = 0; i < 4; i++)
+            line_with_fault(side, 1'b0, gaps[i], 1'b0);
+    line_with_fault(0, 1'b0, 6, 1'b1);
+    line_with_fault(1, 1'b0, 12, 1'b1);
+endtask
+
+// ----------------------------------------------------------------------------
+// DCO losses
+// ----------------------------------------------------------------------------
+task automatic case_dco_loss();
+    bit ok;
+
+    prepare_fault_case("dco_loss", ok);
+    if (!ok)
+        return;
+
+    if ($test$plusargs("quick")) begin
+        line_with_fault(0, 1'b1, 1000, 1'b0);
+        line_with_fault(1, 1'b1, 1000, 1'b1);
+        return;
+    end
+    for (int side = 0; side < 2; side++) begin
+        line_with_fault(side, 1'b1, 1000, 1'b0);
+        line_with_fault(side, 1'b1, 1_000_000, 1'b0);
+    end
+    line_with_fault(0, 1'b1, 1000, 1'b1);
+    line_with_fault(1, 1'b1, 1_000_000, 1'b1);
+endtask
+
+// ----------------------------------------------------------------------------
+// Readiness time-out
+// ----------------------------------------------------------------------------
+// The left ADC is stopped, so the fire waits for an alignment that never comes.
+task automatic case_ready_timeout();
+    bit ok;
+    int first;
+    int fired_before;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] lines_before;
+
+    prepare_fault_case("ready_timeout", ok);
+    if (!ok)
+        return;
+
+    adc_l.powered = 1'b0;
+    wait_status(32'h2, 32'h0, 500.0, status, ok);
+    if (!ok)
+        fail($sformatf("left side still aligned with its ADC stopped, STATUS %08h", status));
+    read_reg(REG_LINE_COUNT, lines_before);
+    clear_errors();
+
+    first = usb.lines_received;
+    fired_before = adc_r.fire_count;
+    write_reg(REG_LINE_SELECT, 0);
+    write_reg(REG_CONTROL, CONTROL_FIRE_LINE);
+    wait_us(1800.0);
+    expect_reg(REG_STATUS, 32'h1, 32'h1, "still waiting before 2 ms");
+    wait_us(400.0);
+    wait_idle(300.0);
+
+    read_reg(REG_ERROR, value);
+    if (!value[ERROR_READY_TIMEOUT] || !value[ERROR_LINE_DROPPED])
+        fail($sformatf("ERROR reads %08h after the time-out, READY_TIMEOUT and LINE_DROPPED expected", value));
+    if (usb.lines_received != first)
+        fail("a line packet was sent for the abandoned line");
+    if (adc_r.fire_count != fired_before)
+        fail("the transmit trigger was launched with the left side unaligned");
+    expect_reg(REG_LINE_COUNT, 32'hFFFF_FFFF, lines_before, "abandoned line not counted");
+
+    // The next line runs once the left ADC is back
+    adc_l.powered = 1'b1;
+    clear_errors();
+    wait_aligned(1500.0);
+    plan_clear();
+    plan_firing(0);
+    write_reg(REG_CONTROL, CONTROL_FIRE_LINE);
+    usb.wait_lines(first + 1, 2_500_000_000, ok);
+    if (!ok)
+        fail("no line packet after the left ADC returned");
+    else
+        check_line(first, 0, usb.expected_npix);
+    wait_idle(200.0);
+    expect_no_errors("after the recovered line");
+endtask

@@ -1,0 +1,143 @@
+// ============================================================================
+// case_frames.svh
+// Frame cases: short frames, line rate, back-to-back lines
+// ============================================================================
+
+// Runs lines 0 to nline-1 as a frame and checks every line packet
+task automatic run_frame_and_check(input int nline, input int npix, input real timeout_us, input bit poll);
+    int first;
+    longint deadline;
+    logic [31:0] status;
+    bit ok;
+
+    first = usb.lines_received;
+    write_reg(REG_NLINE, nline);
+    for (int line = 0; line < nline; line++)
+        plan_firing(line);
+    write_reg(REG_CONTROL, CONTROL_RUN_FRAME);
+
+    // Register reads during the frame meet LINE packets on the link
+    deadline = $time + longint'(timeout_us * 1_000_000.0);
+    while (usb.lines_received < first + nline && $time < deadline) begin
+        if (poll) begin
+            read_reg(REG_STATUS, status);
+            if (usb.lines_received < first + nline && status[STATUS_BUSY] !== 1'b1)
+                fail($sformatf("STATUS %08h shows idle with %0d of %0d lines received", status,
+                               usb.lines_received - first, nline));
+            if (status[STATUS_BUSY] === 1'b1 && status[STATUS_FRAME_ACTIVE] !== 1'b1)
+                fail($sformatf("STATUS %08h busy in a frame without FRAME_ACTIVE", status));
+        end
+        wait_us(poll ? 15.0 : 50.0);
+    end
+    usb.wait_lines(first + nline, 1_000_000, ok);
+    if (!ok) begin
+        fail($sformatf("frame gave %0d of %0d lines in %0.0f us", usb.lines_received - first, nline, timeout_us));
+        return;
+    end
+
+    for (int line = 0; line < nline; line++)
+        check_line(first + line, line, npix);
+    wait_idle(200.0);
+    frame_expected++;
+endtask
+
+// ----------------------------------------------------------------------------
+// Short frame with USB stalls
+// ----------------------------------------------------------------------------
+task automatic case_short_frame_stalls();
+    bit ok;
+    logic [31:0] value;
+    int first;
+
+    prepare("short_frame_stalls", -1, ok);
+    if (!ok)
+        return;
+    usb.rx_stall_percent = 20;
+    usb.tx_stall_percent = 30;
+
+    run_frame_and_check(data.nline, data.npix, 2000.0 * data.nline, 1'b1);
+    expect_no_errors("after the frame");
+    expect_reg(REG_DROP_COUNT, 32'hFFFF, 0, "no firing dropped");
+    expect_reg(REG_LINE_COUNT, 32'hFFFF_FFFF, data.nline, "lines completed");
+    expect_reg(REG_STATUS, 32'h61, 32'h0, "idle after the frame");
+
+    // A single line after the frame carries frame count 1
+    first = usb.lines_received;
+    write_reg(REG_LINE_SELECT, data.nline - 1);
+    plan_firing(data.nline - 1);
+    write_reg(REG_CONTROL, CONTROL_FIRE_LINE);
+    usb.wait_lines(first + 1, 2_000_000_000, ok);
+    if (!ok)
+        fail("FIRE_LINE gave no line packet");
+    else
+        check_line(first, data.nline - 1, data.npix);
+    wait_idle(200.0);
+    read_reg(REG_LINE_COUNT, value);
+    if (value != data.nline + 1)
+        fail($sformatf("LINE_COUNT %0d after %0d lines", value, data.nline + 1));
+    expect_no_errors("after FIRE_LINE");
+    note($sformatf("%0d words down, %0d words up, %0d cycles with the upstream stalled",
+                   usb.words_down, usb.words_up, usb.cycles_tx_stalled));
+endtask
+
+// ----------------------------------------------------------------------------
+// Full-length lines at the line rate
+// ----------------------------------------------------------------------------
+task automatic case_line_rate_full();
+    bit ok;
+    logic [31:0] cycles_per_pixel;
+    logic [31:0] line_cycles;
+    real period_us;
+    real rate;
+    int first;
+
+    prepare("line_rate_full", -1, ok);
+    if (!ok)
+        return;
+    if (data.npix != 1000)
+        fail($sformatf("line_rate_full needs NPIX 1000, case has %0d", data.npix));
+
+    first = usb.lines_received;
+    run_frame_and_check(data.nline, data.npix, 3000.0 * data.nline, 1'b0);
+    read_reg(REG_CYCLES_PER_PIXEL, cycles_per_pixel);
+    read_reg(REG_LINE_CYCLES, line_cycles);
+    expect_no_errors("after the frame");
+
+    if (data.nline < 2) begin
+        fail("line_rate_full needs two lines or more to time the line period");
+        return;
+    end
+    period_us = real'(usb.line_time[first + data.nline - 1] - usb.line_time[first]) / (data.nline - 1) / 1.0e6;
+    rate = data.npix / period_us;
+    $display("tb: cycles per pixel %0d, line cycles %0d (%0.1f us), line period at the host %0.1f us, %0.3f Mpixel/s",
+             cycles_per_pixel, line_cycles, line_cycles * 0.02, period_us, rate);
+    if (rate < 0.55)
+        fail($sformatf("line rate %0.3f Mpixel/s is below 0.55 Mpixel/s", rate));
+    if (cycles_per_pixel != 80)
+        fail($sformatf("CYCLES_PER_PIXEL reads %0d, the design forms a pixel every 80 cycles", cycles_per_pixel));
+endtask
+
+// ----------------------------------------------------------------------------
+// Back-to-back lines at the largest ADC latency
+// ----------------------------------------------------------------------------
+// The latest data arrival gives the longest time between a fire and its
+// first sample, which is where a stale fill index would release pixel 0.
+task automatic case_back_to_back_max_latency();
+    bit ok;
+    int first;
+
+    configure_latest_arrival();
+    prepare("back_to_back_max_latency", -1, ok);
+    if (!ok)
+        return;
+    set_capture_delay(0);
+
+    first = usb.lines_received;
+    run_frame_and_check(data.nline, data.npix, 2000.0 * data.nline, 1'b0);
+    for (int line = 0; line < data.nline; line++)
+        if (usb.line_words[first + line][1] !== data.pixel(line, 0))
+            fail($sformatf("pixel 0 of line %0d is %08h, model %08h", line,
+                           usb.line_words[first + line][1], data.pixel(line, 0)));
+    expect_no_errors("after back-to-back lines");
+    expect_reg(REG_DROP_COUNT, 32'hFFFF, 0, "no firing dropped");
+endtask

@@ -1,0 +1,21 @@
+// ============================================================================
+// lint_waivers.vlt
+// Lint waivers for the testbench and its models
+// ============================================================================
+
+`verilator_config
+
+// Behavioural models update their state with blocking assignments inside
+// edge-triggered processes on purpose. None of it is synthesized.
+lint_off -rule BLKSEQ -file "*tb/*"
+lint_off -rule PROCASSINIT -file "*tb/*"
+
+// Time arithmetic mixes int settings with longint times and widens on purpose
+lint_off -rule WIDTHEXPAND -file "*tb/*"
+
+// Settings and records are read and written by the cases through hierarchical
+// names, which lint of a model alone does not see. The register map is kept
+// whole, and register words are often read for a few fields.
+lint_off -rule UNUSEDSIGNAL -file "*tb/*"
+lint_off -rule UNUSEDPARAM -file "*tb/*"
+lint_off -rule UNDRIVEN -file "*tb/models/*"

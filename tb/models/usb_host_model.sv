@@ -1,0 +1,514 @@
+// ============================================================================
+// usb_host_model.sv
+// USB FIFO bridge and host packet layer model
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module usb_host_model #(
+    parameter int MAX_LINES = 256,
+    parameter int MAX_NPIX  = 1000
+) (
+    output logic        usb_clk,
+    inout  wire  [31:0] usb_data,
+    inout  wire  [3:0]  usb_be,
+    output logic        usb_rxf_n,
+    output logic        usb_txe_n,
+    input  logic        usb_rd_n,
+    input  logic        usb_wr_n,
+    input  logic        usb_oe_n,
+    input  logic        usb_reset_n
+);
+
+    // ------------------------------------------------------------------------
+    // Packet codes
+    // ------------------------------------------------------------------------
+    localparam logic [7:0] OP_REG_WRITE   = 8'h01;
+    localparam logic [7:0] OP_REG_READ    = 8'h02;
+    localparam logic [7:0] OP_SDRAM_WRITE = 8'h03;
+    localparam logic [7:0] OP_SDRAM_READ  = 8'h04;
+    localparam logic [7:0] OP_NOP         = 8'h05;
+
+    localparam logic [7:0] PKT_ACK   = 8'h81;
+    localparam logic [7:0] PKT_DATA  = 8'h82;
+    localparam logic [7:0] PKT_ERROR = 8'h8F;
+    localparam logic [7:0] PKT_LINE  = 8'h90;
+
+    // ------------------------------------------------------------------------
+    // Settings, written by the testbench
+    // ------------------------------------------------------------------------
+    int  half_period_ps    = 5000;
+    int  output_delay_ps   = 2500;
+    bit  clock_running     = 1'b1;
+    int  rx_stall_percent  = 0;
+    int  tx_stall_percent  = 0;
+    int  stall_max_cycles  = 12;
+    int  response_timeout_us = 400;
+    int  expected_npix     = -1;
+    bit  verbose           = 1'b0;
+
+    int  error_count = 0;
+
+    // ------------------------------------------------------------------------
+    // Clock
+    // ------------------------------------------------------------------------
+    initial usb_clk = 1'b0;
+
+    always begin
+        #(half_period_ps);
+        if (clock_running)
+            usb_clk = ~usb_clk;
+        else
+            usb_clk = 1'b0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Random numbers
+    // ------------------------------------------------------------------------
+    int unsigned rng_state = 32'h0BAD_5EED;
+
+    initial begin
+        int unsigned seed;
+        if ($value$plusargs("seed=%d", seed))
+            rng_state = rng_state ^ (seed * 32'h85EB_CA6B);
+    end
+
+    function automatic int unsigned next_random();
+        rng_state = rng_state ^ (rng_state << 13);
+        rng_state = rng_state ^ (rng_state >> 17);
+        rng_state = rng_state ^ (rng_state << 5);
+        return rng_state;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Bridge pins
+    // ------------------------------------------------------------------------
+    logic [31:0] down_queue [$];
+    logic        bus_drive = 1'b0;
+    logic [31:0] bus_word  = 32'h0;
+
+    assign usb_data = bus_drive ? bus_word : 32'bz;
+    assign usb_be   = bus_drive ? 4'hF : 4'bz;
+
+    initial begin
+        usb_rxf_n = 1'b1;
+        usb_txe_n = 1'b1;
+    end
+
+    // Pin history for the protocol checks, one entry per rising edge
+    logic prev_rd_n   = 1'b1;
+    logic prev_wr_n   = 1'b1;
+    logic prev_oe_n   = 1'b1;
+    logic prev_rxf_n  = 1'b1;
+    logic prev_txe_n  = 1'b1;
+    logic prev_taken  = 1'b0;
+    logic [31:0] prev_up_word = 32'h0;
+    bit   bridge_active = 1'b0;
+
+    int rx_stall_left = 0;
+    int tx_stall_left = 0;
+
+    longint words_down = 0;
+    longint words_up   = 0;
+    longint cycles_tx_stalled = 0;
+
+    task automatic protocol_error(input string message);
+        error_count++;
+        $display("%0t usb: ERROR %s", $time, message);
+    endtask
+
+    always @(posedge usb_clk) begin
+        logic rd_n, wr_n, oe_n, rxf_n, txe_n;
+        logic [31:0] up_word;
+        logic [3:0]  up_be;
+        logic taken_down, taken_up;
+        logic next_rxf_n, next_txe_n;
+
+        rd_n = usb_rd_n;
+        wr_n = usb_wr_n;
+        oe_n = usb_oe_n;
+        rxf_n = usb_rxf_n;
+        txe_n = usb_txe_n;
+        up_word = usb_data;
+        up_be = usb_be;
+        taken_down = 1'b0;
+        taken_up = 1'b0;
+
+        if (usb_reset_n !== 1'b1) begin
+            bridge_active = 1'b0;
+            next_rxf_n = 1'b1;
+            next_txe_n = 1'b1;
+            usb_rxf_n <= #(output_delay_ps) 1'b1;
+            usb_txe_n <= #(output_delay_ps) 1'b1;
+            bus_drive <= #(output_delay_ps) 1'b0;
+        end else begin
+            bridge_active = 1'b1;
+
+            // Control pins must be known once the bridge is out of reset
+            if ($isunknown({rd_n, wr_n, oe_n}))
+                protocol_error($sformatf("unknown control pin rd_n %b wr_n %b oe_n %b", rd_n, wr_n, oe_n));
+
+            // Direction rules
+            if (oe_n === 1'b0 && wr_n === 1'b0)
+                protocol_error("usb_oe_n and usb_wr_n low together");
+            if (rd_n === 1'b0 && oe_n !== 1'b0)
+                protocol_error("usb_rd_n low without usb_oe_n");
+            if (rd_n === 1'b0 && prev_rd_n === 1'b1 && prev_oe_n !== 1'b0)
+                protocol_error("usb_rd_n asserted in the same cycle as usb_oe_n");
+            if (oe_n === 1'b0 && prev_oe_n === 1'b1 && prev_rxf_n !== 1'b0)
+                protocol_error("read burst started with usb_rxf_n high");
+            if (oe_n === 1'b0 && prev_oe_n === 1'b1 && prev_wr_n === 1'b0)
+                protocol_error("read burst started without an idle cycle after a write burst");
+            if (wr_n === 1'b0 && prev_wr_n === 1'b1 && prev_txe_n !== 1'b0)
+                protocol_error("write burst started with usb_txe_n high");
+            if (wr_n === 1'b0 && prev_wr_n === 1'b1 && prev_oe_n === 1'b0)
+                protocol_error("write burst started without an idle cycle after a read burst");
+
+            // Read direction, bridge to device
+            if (rd_n === 1'b0 && oe_n === 1'b0 && rxf_n === 1'b0 && bus_drive) begin
+                void'(down_queue.pop_front());
+                words_down++;
+                taken_down = 1'b1;
+            end
+
+            // Write direction, device to bridge
+            if (prev_wr_n === 1'b0 && !prev_taken && wr_n === 1'b0 && up_word !== prev_up_word)
+                protocol_error($sformatf("word changed while held, %08h to %08h", prev_up_word, up_word));
+            if (prev_wr_n === 1'b0 && !prev_taken && wr_n !== 1'b0)
+                protocol_error("usb_wr_n released before the held word was taken");
+            if (wr_n === 1'b0 && txe_n === 1'b0) begin
+                taken_up = 1'b1;
+                words_up++;
+                if (up_be !== 4'hF)
+                    protocol_error($sformatf("usb_be %b on an upstream word", up_be));
+                if ($isunknown(up_word))
+                    protocol_error($sformatf("unknown upstream word %h", up_word));
+                receive_word(up_word);
+            end
+            if (txe_n === 1'b1 && wr_n === 1'b0)
+                cycles_tx_stalled++;
+
+            // Stalls for the next cycle
+            if (rx_stall_left > 0)
+                rx_stall_left--;
+            else if (rx_stall_percent > 0 && int'(next_random() % 100) < rx_stall_percent)
+                rx_stall_left = 1 + int'(next_random() % stall_max_cycles);
+            if (tx_stall_left > 0)
+                tx_stall_left--;
+            else if (tx_stall_percent > 0 && int'(next_random() % 100) < tx_stall_percent)
+                tx_stall_left = 1 + int'(next_random() % stall_max_cycles);
+
+            next_rxf_n = !(down_queue.size() > 0 && rx_stall_left == 0);
+            next_txe_n = (tx_stall_left != 0);
+
+            usb_rxf_n <= #(output_delay_ps) next_rxf_n;
+            usb_txe_n <= #(output_delay_ps) next_txe_n;
+            bus_drive <= #(output_delay_ps) (oe_n === 1'b0);
+            bus_word  <= #(output_delay_ps) (down_queue.size() > 0) ? down_queue[0] : 32'hDEAD_BEEF;
+        end
+
+        prev_rd_n = rd_n;
+        prev_wr_n = wr_n;
+        prev_oe_n = oe_n;
+        prev_rxf_n = rxf_n;
+        prev_txe_n = txe_n;
+        prev_taken = taken_up;
+        prev_up_word = up_word;
+    end
+
+    // ------------------------------------------------------------------------
+    // Upstream parser
+    // ------------------------------------------------------------------------
+    logic [31:0] resp_header [$];
+    logic [31:0] resp_payload [$];
+
+    logic [31:0] line_header [0:MAX_LINES-1];
+    logic [31:0] line_words  [0:MAX_LINES-1][0:MAX_NPIX];
+    bit          line_cut    [0:MAX_LINES-1];
+    longint      line_time   [0:MAX_LINES-1];
+    int          cut_fill    [0:MAX_LINES-1];
+    int          lines_received = 0;
+    int          cut_errors = 0;
+
+    logic [31:0] packet_header = 32'h0;
+    int          packet_left = 0;
+    int          packet_index = 0;
+    bit          in_packet = 1'b0;
+    logic [31:0] packet_words [0:MAX_NPIX];
+
+    task automatic receive_word(input logic [31:0] word);
+        logic [7:0]  kind;
+        logic [15:0] count;
+
+        if (!in_packet) begin
+            kind = word[31:24];
+            count = word[15:0];
+            packet_header = word;
+            packet_index = 0;
+            packet_left = count;
+            case (kind)
+                PKT_ACK:
+                    if (count != 1)
+                        protocol_error($sformatf("ACK with count %0d", count));
+                PKT_DATA:
+                    if (count < 1 || count > 256)
+                        protocol_error($sformatf("DATA with count %0d", count));
+                PKT_ERROR:
+                    if (count != 1 && count != 2)
+                        protocol_error($sformatf("ERROR with count %0d", count));
+                PKT_LINE:
+                    if (count < 2 || count > MAX_NPIX + 1 || (expected_npix >= 0 && count != expected_npix + 1))
+                        protocol_error($sformatf("LINE with count %0d, NPIX %0d", count, expected_npix));
+                default:
+                    protocol_error($sformatf("unknown packet header %08h", word));
+            endcase
+            if (kind != PKT_ACK && kind != PKT_DATA && kind != PKT_ERROR && kind != PKT_LINE) begin
+                packet_left = 0;
+                return;
+            end
+            if (packet_left > MAX_NPIX + 1)
+                packet_left = MAX_NPIX + 1;
+            in_packet = (packet_left > 0);
+            if (!in_packet)
+                protocol_error($sformatf("packet %08h without payload", word));
+            return;
+        end
+
+        packet_words[packet_index] = word;
+        packet_index++;
+        packet_left--;
+        if (packet_left == 0) begin
+            in_packet = 1'b0;
+            finish_packet();
+        end
+    endtask
+
+    task automatic finish_packet();
+        logic [7:0] kind;
+        kind = packet_header[31:24];
+        if (verbose)
+            $display("%0t usb: packet %08h", $time, packet_header);
+
+        case (kind)
+            PKT_ACK, PKT_DATA: begin
+                if (packet_words[0][31:16] != 16'h0 || packet_words[0][7:3] != 5'h0)
+                    protocol_error($sformatf("reserved status bits set in %08h", packet_words[0]));
+                resp_header.push_back(packet_header);
+                for (int i = 0; i < packet_index; i++)
+                    resp_payload.push_back(packet_words[i]);
+            end
+
+            PKT_ERROR: begin
+                if (packet_header[15:0] == 16'd2) begin
+                    // A LINE packet cut by a core reset, reported after its zero fill
+                    cut_errors++;
+                    if (lines_received == 0 || line_header[lines_received-1] != packet_words[0])
+                        protocol_error($sformatf("cut-line ERROR for %08h follows no such LINE packet", packet_words[0]));
+                    else begin
+                        line_cut[lines_received-1] = 1'b1;
+                        cut_fill[lines_received-1] = int'(packet_words[1]);
+                    end
+                end else begin
+                    resp_header.push_back(packet_header);
+                    resp_payload.push_back(packet_words[0]);
+                end
+            end
+
+            PKT_LINE: begin
+                if (packet_words[0][15:0] != {8'h0, packet_header[23:16]})
+                    protocol_error($sformatf("LINE header %08h with line word %08h", packet_header, packet_words[0]));
+                if (lines_received < MAX_LINES) begin
+                    line_header[lines_received] = packet_header;
+                    line_cut[lines_received] = 1'b0;
+                    line_time[lines_received] = $time;
+                    cut_fill[lines_received] = -1;
+                    for (int i = 0; i < packet_index; i++)
+                        line_words[lines_received][i] = packet_words[i];
+                end else begin
+                    protocol_error("line store full");
+                end
+                lines_received++;
+            end
+
+            default: ;
+        endcase
+    endtask
+
+    // Drops a packet cut by a host-domain reset
+    task automatic discard_partial_packet();
+        if (in_packet)
+            $display("%0t usb: discarding cut packet %08h after %0d words", $time, packet_header, packet_index);
+        in_packet = 1'b0;
+        packet_left = 0;
+    endtask
+
+    function automatic bit parser_idle();
+        return !in_packet;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Command layer
+    // ------------------------------------------------------------------------
+    logic [7:0]  next_tag = 8'h01;
+    logic [31:0] block_data [0:255];
+
+    task automatic push_word(input logic [31:0] word);
+        down_queue.push_back(word);
+    endtask
+
+    // Waits for the next response and checks its tag. Returns 0 on a time-out.
+    task automatic take_response(input logic [7:0] tag, output logic [31:0] header, output bit ok);
+        longint deadline;
+        deadline = $time + longint'(response_timeout_us) * 1_000_000;
+        ok = 1'b0;
+        header = 32'h0;
+        while (resp_header.size() == 0 && $time < deadline)
+            #(2 * half_period_ps);
+        if (resp_header.size() == 0) begin
+            protocol_error($sformatf("no response to tag %02h in %0d us", tag, response_timeout_us));
+            return;
+        end
+        header = resp_header.pop_front();
+        if (header[23:16] != tag)
+            protocol_error($sformatf("response %08h carries tag %02h, expected %02h", header, header[23:16], tag));
+        ok = 1'b1;
+    endtask
+
+    task automatic reg_write_block(input logic [15:0] address, input int count, output logic [31:0] status);
+        logic [7:0]  tag;
+        logic [31:0] header;
+        bit ok;
+
+        tag = next_tag;
+        next_tag = next_tag + 8'd1;
+        push_word({OP_REG_WRITE, tag, 16'(count)});
+        push_word({16'h0, address});
+        for (int i = 0; i < count; i++)
+            push_word(block_data[i]);
+
+        take_response(tag, header, ok);
+        status = 32'hFFFF_FFFF;
+        if (!ok)
+            return;
+        status = resp_payload.pop_front();
+        if (header[31:24] != PKT_ACK || header[15:0] != 16'd1) begin
+            protocol_error($sformatf("REG_WRITE %04h answered by %08h", address, header));
+            for (int i = 1; i < int'(header[15:0]); i++)
+                void'(resp_payload.pop_front());
+        end
+    endtask
+
+    task automatic reg_write(input logic [15:0] address, input logic [31:0] value, output logic [31:0] status);
+        block_data[0] = value;
+        reg_write_block(address, 1, status);
+    endtask
+
+    task automatic reg_read_block(input logic [15:0] address, input int count, output logic [31:0] status);
+        logic [7:0]  tag;
+        logic [31:0] header;
+        bit ok;
+
+        tag = next_tag;
+        next_tag = next_tag + 8'd1;
+        push_word({OP_REG_READ, tag, 16'(count)});
+        push_word({16'h0, address});
+
+        take_response(tag, header, ok);
+        status = 32'hFFFF_FFFF;
+        if (!ok)
+            return;
+        status = resp_payload.pop_front();
+        if (header[31:24] != PKT_DATA) begin
+            protocol_error($sformatf("REG_READ %04h answered by %08h", address, header));
+            for (int i = 1; i < int'(header[15:0]); i++)
+                void'(resp_payload.pop_front());
+            return;
+        end
+        if (int'(header[15:0]) != ((count >= 1 && count <= 255) ? count + 1 : 1))
+            protocol_error($sformatf("REG_READ %04h of %0d words answered by %08h", address, count, header));
+        for (int i = 1; i < int'(header[15:0]); i++)
+            block_data[i-1] = resp_payload.pop_front();
+    endtask
+
+    task automatic reg_read(input logic [15:0] address, output logic [31:0] value, output logic [31:0] status);
+        block_data[0] = 32'h0;
+        reg_read_block(address, 1, status);
+        value = block_data[0];
+    endtask
+
+    // Sends any command and returns the response header and first payload word
+    task automatic raw_command(input logic [7:0] opcode, input logic [15:0] count, input int extra_words,
+                               output logic [31:0] header, output logic [31:0] first_word);
+        logic [7:0] tag;
+        bit ok;
+
+        tag = next_tag;
+        next_tag = next_tag + 8'd1;
+        push_word({opcode, tag, count});
+        for (int i = 0; i < extra_words; i++)
+            push_word(block_data[i]);
+
+        take_response(tag, header, ok);
+        first_word = 32'hFFFF_FFFF;
+        if (!ok)
+            return;
+        first_word = resp_payload.pop_front();
+        for (int i = 1; i < int'(header[15:0]); i++)
+            void'(resp_payload.pop_front());
+    endtask
+
+    // Pipelined access: queue_access sends at once, take_access collects in order
+    task automatic queue_access(input bit write, input logic [15:0] address, input logic [31:0] value,
+                                output logic [7:0] tag);
+        tag = next_tag;
+        next_tag = next_tag + 8'd1;
+        push_word({write ? OP_REG_WRITE : OP_REG_READ, tag, 16'd1});
+        push_word({16'h0, address});
+        if (write)
+            push_word(value);
+    endtask
+
+    task automatic take_access(input logic [7:0] tag, output logic [31:0] status, output logic [31:0] value);
+        logic [31:0] header;
+        bit ok;
+        take_response(tag, header, ok);
+        status = 32'hFFFF_FFFF;
+        value = 32'h0;
+        if (!ok)
+            return;
+        status = resp_payload.pop_front();
+        if (header[15:0] >= 16'd2)
+            value = resp_payload.pop_front();
+        for (int i = 2; i < int'(header[15:0]); i++)
+            void'(resp_payload.pop_front());
+    endtask
+
+    // Forgets commands and responses cut by a host-domain reset
+    task automatic flush_link();
+        down_queue.delete();
+        resp_header.delete();
+        resp_payload.delete();
+        discard_partial_packet();
+    endtask
+
+    task automatic nop(output logic [31:0] status);
+        logic [31:0] header;
+        raw_command(OP_NOP, 16'h0, 0, header, status);
+        if (header[31:24] != PKT_ACK)
+            protocol_error($sformatf("NOP answered by %08h", header));
+    endtask
+
+    // Waits until total lines have arrived, returns 0 on a time-out
+    task automatic wait_lines(input int total, input longint timeout_ps, output bit ok);
+        longint deadline;
+        deadline = $time + timeout_ps;
+        while (lines_received < total && $time < deadline)
+            #(2 * half_period_ps);
+        ok = (lines_received >= total);
+    endtask
+
+    function automatic int pending_responses();
+        return resp_header.size();
+    endfunction
+
+endmodule

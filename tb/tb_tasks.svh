@@ -1,0 +1,381 @@
+// ============================================================================
+// tb_tasks.svh
+// Register access, case loading and checks shared by the cases
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Register map
+// ----------------------------------------------------------------------------
+localparam logic [15:0] REG_ID               = 16'h0000;
+localparam logic [15:0] REG_VERSION          = 16'h0001;
+localparam logic [15:0] REG_CONTROL          = 16'h0002;
+localparam logic [15:0] REG_STATUS           = 16'h0003;
+localparam logic [15:0] REG_ERROR            = 16'h0004;
+localparam logic [15:0] REG_NPIX             = 16'h0005;
+localparam logic [15:0] REG_NLINE            = 16'h0006;
+localparam logic [15:0] REG_LINE_SELECT      = 16'h0007;
+localparam logic [15:0] REG_DLOAD            = 16'h0008;
+localparam logic [15:0] REG_CAPTURE_DELAY    = 16'h0009;
+localparam logic [15:0] REG_DROP_COUNT       = 16'h000A;
+localparam logic [15:0] REG_LINE_COUNT       = 16'h000B;
+localparam logic [15:0] REG_WINDOW           = 16'h0010;
+localparam logic [15:0] REG_ARRIVAL_L        = 16'h0011;
+localparam logic [15:0] REG_ARRIVAL_R        = 16'h0012;
+localparam logic [15:0] REG_CYCLES_PER_PIXEL = 16'h0013;
+localparam logic [15:0] REG_LINE_CYCLES      = 16'h0014;
+localparam logic [15:0] REG_SPI_CONTROL      = 16'h0020;
+localparam logic [15:0] REG_SPI_DATA         = 16'h0021;
+localparam logic [15:0] REG_FE_RESET         = 16'h0022;
+localparam logic [15:0] TABLE_BASIS          = 16'h1000;
+localparam logic [15:0] TABLE_COEF           = 16'h1100;
+localparam logic [15:0] TABLE_PROFILE        = 16'h4000;
+
+localparam logic [31:0] CONTROL_FIRE_LINE    = 32'h1;
+localparam logic [31:0] CONTROL_RUN_FRAME    = 32'h2;
+localparam logic [31:0] CONTROL_STOP         = 32'h4;
+localparam logic [31:0] CONTROL_REPLAY_LINE  = 32'h8;
+
+localparam int STATUS_BUSY         = 0;
+localparam int STATUS_ALIGNED_L    = 1;
+localparam int STATUS_ALIGNED_R    = 2;
+localparam int STATUS_FAILED_L     = 3;
+localparam int STATUS_FAILED_R     = 4;
+localparam int STATUS_SRAM_OWNED   = 5;
+localparam int STATUS_FRAME_ACTIVE = 6;
+
+localparam int ERROR_PROFILE_RANGE    = 0;
+localparam int ERROR_READY_TIMEOUT    = 1;
+localparam int ERROR_LINE_DROPPED     = 2;
+localparam int ERROR_GUARD_L          = 3;
+localparam int ERROR_GUARD_R          = 4;
+localparam int ERROR_SOLVE_ZERO_PIVOT = 5;
+localparam int ERROR_FIRE_WHILE_BUSY  = 6;
+localparam int ERROR_BASIS_WHILE_BUSY = 7;
+
+localparam int RESP_OK      = 0;
+localparam int RESP_ADDRESS = 1;
+localparam int RESP_REFUSED = 2;
+localparam int RESP_BUSY    = 3;
+
+localparam int  SAMPLE_PS   = 25000;
+localparam real BIT_PS      = 25000.0 / 12.0;
+
+// ----------------------------------------------------------------------------
+// Case bookkeeping
+// ----------------------------------------------------------------------------
+string  case_name = "";
+string  plant = "";
+int     errors = 0;
+bit     finished = 1'b0;
+string  not_built_reason = "";
+int     frame_expected = 0;
+int     lines_checked = 0;
+
+task automatic fail(input string message);
+    errors++;
+    $display("%0t tb: ERROR %s", $time, message);
+endtask
+
+// A case whose function is not in this release reports itself as not built
+task automatic not_built(input string reason);
+    not_built_reason = reason;
+    $display("%0t tb: not built: %s", $time, reason);
+endtask
+
+task automatic note(input string message);
+    $display("%0t tb: %s", $time, message);
+endtask
+
+task automatic wait_us(input real us);
+    #(longint'(us * 1_000_000.0));
+endtask
+
+task automatic finish_case();
+    int total;
+    if (finished)
+        return;
+    finished = 1'b1;
+    total = errors + adc_l.error_count + adc_r.error_count + usb.error_count
+          + spi_l.error_count + spi_r.error_count + sdram.error_count;
+    if (adc_l.unplanned_firings + adc_r.unplanned_firings > 0)
+        $display("tb: note %0d left and %0d right firings carried background data only",
+                 adc_l.unplanned_firings, adc_r.unplanned_firings);
+    $display("tb: %0d lines checked, %0d testbench errors, %0d model errors", lines_checked, errors, total - errors);
+    if (not_built_reason != "")
+        $display("TB RESULT: NOT BUILT %s (%s)", case_name, not_built_reason);
+    else if (total == 0)
+        $display("TB RESULT: PASS %s", case_name);
+    else
+        $display("TB RESULT: FAIL %s (%0d errors)", case_name, total);
+    $finish;
+endtask
+
+// Both CLKDIVF start phases must have been met over the resets of a case
+task automatic report_clkdiv_phases();
+`ifdef TB_PROBES
+    note($sformatf("CLKDIVF releases seen with start phase 0: %0d, phase 1: %0d",
+                   tb_probe_pkg::clkdiv_phase_seen[0], tb_probe_pkg::clkdiv_phase_seen[1]));
+    if ($test$plusargs("clkdiv_phase=2") &&
+        (tb_probe_pkg::clkdiv_phase_seen[0] == 0 || tb_probe_pkg::clkdiv_phase_seen[1] == 0))
+        fail("only one CLKDIVF start phase was met");
+`else
+    fail("CLKDIVF phase probe not compiled in");
+`endif
+endtask
+
+// ----------------------------------------------------------------------------
+// Register access
+// ----------------------------------------------------------------------------
+function automatic string status_name(input int code);
+    case (code)
+        RESP_OK:      return "OK";
+        RESP_ADDRESS: return "ADDRESS";
+        RESP_REFUSED: return "REFUSED";
+        RESP_BUSY:    return "BUSY";
+        default:      return "none";
+    endcase
+endfunction
+
+task automatic write_reg_code(input logic [15:0] address, input logic [31:0] value, output int code);
+    logic [31:0] status;
+    usb.reg_write(address, value, status);
+    code = (status === 32'hFFFF_FFFF) ? -1 : int'(status[1:0]);
+endtask
+
+task automatic write_reg(input logic [15:0] address, input logic [31:0] value, input int expected = RESP_OK);
+    int code;
+    write_reg_code(address, value, code);
+    if (code != expected)
+        fail($sformatf("write %04h <= %08h returned %s, expected %s", address, value,
+                       status_name(code), status_name(expected)));
+endtask
+
+task automatic read_reg_code(input logic [15:0] address, output logic [31:0] value, output int code);
+    logic [31:0] status;
+    usb.reg_read(address, value, status);
+    code = (status === 32'hFFFF_FFFF) ? -1 : int'(status[1:0]);
+endtask
+
+task automatic read_reg(input logic [15:0] address, output logic [31:0] value, input int expected = RESP_OK);
+    int code;
+    read_reg_code(address, value, code);
+    if (code != expected)
+        fail($sformatf("read %04h returned %s, expected %s", address, status_name(code), status_name(expected)));
+endtask
+
+task automatic expect_reg(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                          input string what);
+    logic [31:0] value;
+    read_reg(address, value);
+    if ((value & mask) !== (expected & mask))
+        fail($sformatf("%s: register %04h reads %08h, expected %08h under mask %08h",
+                       what, address, value, expected, mask));
+endtask
+
+task automatic write_block(input logic [15:0] address, input int count, input string what);
+    logic [31:0] status;
+    usb.reg_write_block(address, count, status);
+    if (status === 32'hFFFF_FFFF || status[1:0] != 2'd0 || int'(status[15:8]) != count)
+        fail($sformatf("%s: block write of %0d words at %04h returned status %08h", what, count, address, status));
+endtask
+
+task automatic clear_errors();
+    write_reg(REG_ERROR, 32'hFF);
+endtask
+
+// ----------------------------------------------------------------------------
+// Bring-up
+// ----------------------------------------------------------------------------
+task automatic bring_up();
+    logic [31:0] value;
+    logic [31:0] status;
+
+    spi_l.armed = 1'b1;
+    spi_r.armed = 1'b1;
+    wait (usb_reset_n === 1'b1);
+    wait_us(2.0);
+    sdram.armed = 1'b1;
+
+    usb.nop(status);
+    if (status[1:0] != 2'd0)
+        fail($sformatf("NOP status %08h", status));
+    read_reg(REG_ID, value);
+    if (value !== 32'h4D56_4246)
+        fail($sformatf("ID reads %08h", value));
+    read_reg(REG_VERSION, value);
+    if (value !== 32'h0001_0000)
+        fail($sformatf("VERSION reads %08h", value));
+endtask
+
+// Polls STATUS until (STATUS & mask) == value, returns the last STATUS
+task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input real timeout_us,
+                           output logic [31:0] status, output bit ok);
+    longint deadline;
+    deadline = $time + longint'(timeout_us * 1_000_000.0);
+    ok = 1'b0;
+    do begin
+        read_reg(REG_STATUS, status);
+        ok = ((status & mask) == value);
+        if (!ok)
+            wait_us(2.0);
+    end while (!ok && $time < deadline);
+endtask
+
+task automatic wait_aligned(input real timeout_us);
+    logic [31:0] status;
+    bit ok;
+    wait_status(32'h1E, 32'h06, timeout_us, status, ok);
+    if (!ok)
+        fail($sformatf("sides not aligned after %0.0f us, STATUS %08h", timeout_us, status));
+endtask
+
+task automatic wait_idle(input real timeout_us);
+    logic [31:0] status;
+    bit ok;
+    wait_status(32'h1, 32'h0, timeout_us, status, ok);
+    if (!ok)
+        fail($sformatf("still busy after %0.0f us, STATUS %08h", timeout_us, status));
+endtask
+
+// ----------------------------------------------------------------------------
+// Case data
+// ----------------------------------------------------------------------------
+// A case that cannot find its data fails and says why.
+task automatic load_case(input string name, output bit ok);
+    string path;
+    path = {"tests/cases/", name};
+    void'($value$plusargs("case_dir=%s", path));
+    data.load(path, ok);
+    if (!ok) begin
+        fail({"case data not available: ", data.problem});
+        return;
+    end
+    note($sformatf("case data %s: %0d lines of %0d pixels, dload %0d", path, data.nline, data.npix, data.dload));
+
+    for (int line = 0; line < data.nline; line++)
+        for (int lane = 0; lane < 16; lane++)
+            for (int n = 0; n < 3072; n++) begin
+                adc_l.line_samples[(line * 16 + lane) * 3072 + n] = data.sample(line, lane, n);
+                adc_r.line_samples[(line * 16 + lane) * 3072 + n] = data.sample(line, 16 + lane, n);
+            end
+
+    // Planted fault: one expected pixel flipped, which the checks must catch
+    if (plant == "pixel") begin
+        data.pixels[0] = data.pixels[0] ^ 32'h1;
+        note("planted fault: expected pixel 0 of line 0 flipped");
+    end
+    if (plant == "skew") begin
+        adc_l.skew_lane = 5;
+        note("planted fault: left lane 5 sent one sample late");
+    end
+endtask
+
+task automatic load_tables(input int npix);
+    for (int k = 0; k < 64; k++)
+        usb.block_data[k] = data.basis[k];
+    write_block(TABLE_BASIS, 64, "BASIS");
+
+    for (int k = 0; k < 128; k++)
+        usb.block_data[k] = data.coef[k];
+    write_block(TABLE_COEF, 128, "COEF");
+
+    for (int h = 0; h < 16; h++)
+        for (int p = 0; p < npix; p += 200) begin
+            int count;
+            count = (npix - p < 200) ? npix - p : 200;
+            for (int i = 0; i < count; i++)
+                usb.block_data[i] = data.profile_word(h, p + i);
+            write_block(TABLE_PROFILE + 16'(1024 * h + p), count, "PROFILE");
+        end
+
+    write_reg(REG_DLOAD, data.dload);
+    write_reg(REG_NPIX, npix);
+    usb.expected_npix = npix;
+endtask
+
+// Firing f of both sides carries the samples of the given line
+task automatic plan_firing(input int line);
+    if (adc_l.fire_plan_length < adc_l.fire_count)
+        adc_l.fire_plan_length = adc_l.fire_count;
+    if (adc_r.fire_plan_length < adc_r.fire_count)
+        adc_r.fire_plan_length = adc_r.fire_count;
+    adc_l.fire_plan[adc_l.fire_plan_length] = line;
+    adc_l.fire_plan_length++;
+    adc_r.fire_plan[adc_r.fire_plan_length] = line;
+    adc_r.fire_plan_length++;
+endtask
+
+// Discards planned firings that did not happen
+task automatic plan_clear();
+    adc_l.fire_plan_length = adc_l.fire_count;
+    adc_r.fire_plan_length = adc_r.fire_count;
+endtask
+
+task automatic set_capture_delay(input int delay);
+    write_reg(REG_CAPTURE_DELAY, delay);
+    adc_l.capture_delay = delay;
+    adc_r.capture_delay = delay;
+endtask
+
+// ----------------------------------------------------------------------------
+// Pixel checks
+// ----------------------------------------------------------------------------
+// Compares received line packet index against line of the case data
+task automatic check_line(input int index, input int line, input int npix, input int pixels_to_check = -1);
+    logic [31:0] header;
+    logic [31:0] word;
+    logic [31:0] expected;
+    int bad;
+    int limit;
+
+    if (index >= usb.lines_received) begin
+        fail($sformatf("line packet %0d not received", index));
+        return;
+    end
+    header = usb.line_header[index];
+    if (int'(header[23:16]) != line)
+        fail($sformatf("line packet %0d carries line %0d, expected %0d", index, header[23:16], line));
+    if (int'(header[15:0]) != npix + 1)
+        fail($sformatf("line packet %0d has count %0d for NPIX %0d", index, header[15:0], npix));
+    word = usb.line_words[index][0];
+    if (int'(word[31:16]) != frame_expected)
+        fail($sformatf("line packet %0d carries frame %0d, expected %0d", index, word[31:16], frame_expected));
+    if (usb.line_cut[index])
+        fail($sformatf("line packet %0d was cut after %0d words", index, usb.cut_fill[index]));
+
+    limit = (pixels_to_check < 0) ? npix : pixels_to_check;
+    bad = 0;
+    for (int p = 0; p < limit; p++) begin
+        word = usb.line_words[index][p + 1];
+        expected = data.pixel(line, p);
+        if (word !== expected) begin
+            if (bad < 8)
+                fail($sformatf("line %0d pixel %0d is %08h, model %08h", line, p, word, expected));
+            bad++;
+        end
+    end
+    if (bad > 8)
+        fail($sformatf("line %0d: %0d of %0d pixels differ from the model", line, bad, limit));
+    lines_checked++;
+endtask
+
+// ----------------------------------------------------------------------------
+// Standard frame
+// ----------------------------------------------------------------------------
+// Brings the design up, loads the case and waits for both sides to align
+task automatic prepare(input string name, input int npix, output bit ok);
+    load_case(name, ok);
+    if (!ok)
+        return;
+    bring_up();
+    wait_aligned(1500.0);
+    load_tables((npix > 0) ? npix : data.npix);
+    clear_errors();
+endtask
+
+task automatic expect_no_errors(input string what);
+    logic [31:0] value;
+    read_reg(REG_ERROR, value);
+    if (value[7:0] != 8'h0)
+        fail($sformatf("%s: ERROR reads %08h", what, value));
+endtask

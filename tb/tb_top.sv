@@ -1,0 +1,243 @@
+// ============================================================================
+// tb_top.sv
+// Self-checking top-level testbench of the FPGA design
+// ============================================================================
+
+`timescale 1ps / 1ps
+
+module tb_top;
+
+    // ------------------------------------------------------------------------
+    // Pins
+    // ------------------------------------------------------------------------
+    logic        clk_ref = 1'b0;
+
+    logic [15:0] fe_l_data;
+    logic        fe_l_dco;
+    logic        fe_l_fco;
+    logic        fe_l_sclk_ret;
+    logic        fe_l_sclk;
+    logic        fe_l_spi_sclk;
+    logic        fe_l_spi_mosi;
+    logic        fe_l_spi_miso;
+    logic        fe_l_spi_cs_n;
+    logic        fe_l_reset_n;
+    logic        fe_l_tx_sync;
+
+    logic [15:0] fe_r_data;
+    logic        fe_r_dco;
+    logic        fe_r_fco;
+    logic        fe_r_sclk_ret;
+    logic        fe_r_sclk;
+    logic        fe_r_spi_sclk;
+    logic        fe_r_spi_mosi;
+    logic        fe_r_spi_miso;
+    logic        fe_r_spi_cs_n;
+    logic        fe_r_reset_n;
+    logic        fe_r_tx_sync;
+
+    logic        sdram_clk;
+    logic        sdram_cke;
+    logic        sdram_cs_n;
+    logic        sdram_ras_n;
+    logic        sdram_cas_n;
+    logic        sdram_we_n;
+    logic        sdram_dqm;
+    logic [1:0]  sdram_ba;
+    logic [11:0] sdram_a;
+    wire  [31:0] sdram_dq;
+
+    logic        usb_clk;
+    wire  [31:0] usb_data;
+    wire  [3:0]  usb_be;
+    logic        usb_rxf_n;
+    logic        usb_txe_n;
+    logic        usb_rd_n;
+    logic        usb_wr_n;
+    logic        usb_oe_n;
+    logic        usb_reset_n;
+
+    // ------------------------------------------------------------------------
+    // Design
+    // ------------------------------------------------------------------------
+`ifndef TB_NO_DUT
+    mvbf_top dut (
+        .clk_ref       (clk_ref),
+
+        .fe_l_data     (fe_l_data),
+        .fe_l_dco      (fe_l_dco),
+        .fe_l_fco      (fe_l_fco),
+        .fe_l_sclk_ret (fe_l_sclk_ret),
+        .fe_l_sclk     (fe_l_sclk),
+        .fe_l_spi_sclk (fe_l_spi_sclk),
+        .fe_l_spi_mosi (fe_l_spi_mosi),
+        .fe_l_spi_miso (fe_l_spi_miso),
+        .fe_l_spi_cs_n (fe_l_spi_cs_n),
+        .fe_l_reset_n  (fe_l_reset_n),
+        .fe_l_tx_sync  (fe_l_tx_sync),
+
+        .fe_r_data     (fe_r_data),
+        .fe_r_dco      (fe_r_dco),
+        .fe_r_fco      (fe_r_fco),
+        .fe_r_sclk_ret (fe_r_sclk_ret),
+        .fe_r_sclk     (fe_r_sclk),
+        .fe_r_spi_sclk (fe_r_spi_sclk),
+        .fe_r_spi_mosi (fe_r_spi_mosi),
+        .fe_r_spi_miso (fe_r_spi_miso),
+        .fe_r_spi_cs_n (fe_r_spi_cs_n),
+        .fe_r_reset_n  (fe_r_reset_n),
+        .fe_r_tx_sync  (fe_r_tx_sync),
+
+        .sdram_clk     (sdram_clk),
+        .sdram_cke     (sdram_cke),
+        .sdram_cs_n    (sdram_cs_n),
+        .sdram_ras_n   (sdram_ras_n),
+        .sdram_cas_n   (sdram_cas_n),
+        .sdram_we_n    (sdram_we_n),
+        .sdram_dqm     (sdram_dqm),
+        .sdram_ba      (sdram_ba),
+        .sdram_a       (sdram_a),
+        .sdram_dq      (sdram_dq),
+
+        .usb_clk       (usb_clk),
+        .usb_data      (usb_data),
+        .usb_be        (usb_be),
+        .usb_rxf_n     (usb_rxf_n),
+        .usb_txe_n     (usb_txe_n),
+        .usb_rd_n      (usb_rd_n),
+        .usb_wr_n      (usb_wr_n),
+        .usb_oe_n      (usb_oe_n),
+        .usb_reset_n   (usb_reset_n)
+    );
+`endif
+
+    // ------------------------------------------------------------------------
+    // Board models
+    // ------------------------------------------------------------------------
+    fe_adc_model #(.NAME("fe_l")) adc_l (
+        .sclk     (fe_l_sclk),
+        .tx_sync  (fe_l_tx_sync),
+        .reset_n  (fe_l_reset_n),
+        .data     (fe_l_data),
+        .dco      (fe_l_dco),
+        .fco      (fe_l_fco),
+        .sclk_ret (fe_l_sclk_ret)
+    );
+
+    fe_adc_model #(.NAME("fe_r")) adc_r (
+        .sclk     (fe_r_sclk),
+        .tx_sync  (fe_r_tx_sync),
+        .reset_n  (fe_r_reset_n),
+        .data     (fe_r_data),
+        .dco      (fe_r_dco),
+        .fco      (fe_r_fco),
+        .sclk_ret (fe_r_sclk_ret)
+    );
+
+    spi_device_model #(.NAME("spi_l")) spi_l (
+        .sclk (fe_l_spi_sclk),
+        .mosi (fe_l_spi_mosi),
+        .cs_n (fe_l_spi_cs_n),
+        .miso (fe_l_spi_miso)
+    );
+
+    spi_device_model #(.NAME("spi_r")) spi_r (
+        .sclk (fe_r_spi_sclk),
+        .mosi (fe_r_spi_mosi),
+        .cs_n (fe_r_spi_cs_n),
+        .miso (fe_r_spi_miso)
+    );
+
+    usb_host_model usb (
+        .usb_clk     (usb_clk),
+        .usb_data    (usb_data),
+        .usb_be      (usb_be),
+        .usb_rxf_n   (usb_rxf_n),
+        .usb_txe_n   (usb_txe_n),
+        .usb_rd_n    (usb_rd_n),
+        .usb_wr_n    (usb_wr_n),
+        .usb_oe_n    (usb_oe_n),
+        .usb_reset_n (usb_reset_n)
+    );
+
+    sdram_pin_monitor sdram (
+        .sdram_clk   (sdram_clk),
+        .sdram_cke   (sdram_cke),
+        .sdram_cs_n  (sdram_cs_n),
+        .sdram_ras_n (sdram_ras_n),
+        .sdram_cas_n (sdram_cas_n),
+        .sdram_we_n  (sdram_we_n),
+        .sdram_dqm   (sdram_dqm),
+        .sdram_ba    (sdram_ba),
+        .sdram_a     (sdram_a),
+        .sdram_dq    (sdram_dq)
+    );
+
+    case_data data ();
+
+    // ------------------------------------------------------------------------
+    // Reference clock
+    // ------------------------------------------------------------------------
+    bit clk_ref_running = 1'b1;
+
+    always begin
+        #20000;
+        clk_ref = clk_ref_running ? ~clk_ref : 1'b0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Shared tasks and cases
+    // ------------------------------------------------------------------------
+    `include "tb_tasks.svh"
+    `include "cases/case_frames.svh"
+    `include "cases/case_alignment.svh"
+    `include "cases/case_faults.svh"
+    `include "cases/case_resets.svh"
+    `include "cases/case_registers.svh"
+
+    // ------------------------------------------------------------------------
+    // Case dispatch
+    // ------------------------------------------------------------------------
+    initial begin
+        int timeout_us;
+
+        if (!$value$plusargs("case=%s", case_name)) begin
+            $display("TB RESULT: FAIL no +case given");
+            $finish;
+        end
+        timeout_us = 20000;
+        void'($value$plusargs("timeout_us=%d", timeout_us));
+        void'($value$plusargs("plant=%s", plant));
+        fork
+            begin
+                #(longint'(timeout_us) * 1_000_000);
+                fail($sformatf("case time-out after %0d us", timeout_us));
+                finish_case();
+            end
+        join_none
+
+        $display("%0t tb: case %s", $time, case_name);
+        case (case_name)
+            "short_frame_stalls":       case_short_frame_stalls();
+            "line_rate_full":           case_line_rate_full();
+            "back_to_back_max_latency": case_back_to_back_max_latency();
+            "align_sweep":              case_align_sweep();
+            "dco_gap":                  case_dco_gap();
+            "dco_loss":                 case_dco_loss();
+            "reset_lane_l":             case_reset_domain("lane_l");
+            "reset_lane_r":             case_reset_domain("lane_r");
+            "reset_sample":             case_reset_domain("sample");
+            "reset_core":               case_reset_domain("core");
+            "reset_ctrl":               case_reset_domain("ctrl");
+            "reset_host":               case_reset_domain("host");
+            "profile_range":            case_profile_range();
+            "host_commands":            case_host_commands();
+            "ready_timeout":            case_ready_timeout();
+            "replay_no_fe_clock":       case_replay_no_fe_clock();
+            "x_after_reset":            case_x_after_reset();
+            default:                    fail({"unknown case ", case_name});
+        endcase
+        finish_case();
+    end
+
+endmodule
