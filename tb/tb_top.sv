@@ -232,6 +232,8 @@ module tb_top;
             "reset_host":               case_reset_domain("host");
             "profile_range":            case_profile_range();
             "host_commands":            case_host_commands();
+            "sdram_unsupported":        case_sdram_unsupported();
+            "fault_mid_capture":        case_fault_mid_capture();
             "ready_timeout":            case_ready_timeout();
             "replay_no_fe_clock":       case_replay_no_fe_clock();
             "x_after_reset":            case_x_after_reset();

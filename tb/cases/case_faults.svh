@@ -8,7 +8,9 @@
 // ----------------------------------------------------------------------------
 // A fault before the capture is clean must drop the firing and re-fire the
 // same line. A fault after it must leave the line alone.
-task automatic line_with_fault(input int side, input bit loss, input longint amount, input bit after_capture);
+// position is the stored sample at which the fault starts, -1 after the capture
+task automatic line_with_fault(input int side, input bit loss, input longint amount, input bit after_capture,
+                               input int position = 1500);
     logic [31:0] drops_before;
     logic [31:0] drops_after;
     logic [31:0] value;
@@ -18,10 +20,14 @@ task automatic line_with_fault(input int side, input bit loss, input longint amo
     longint wait_ps;
     bit ok;
     string label;
+    string where;
 
+    if (after_capture)
+        where = "after a clean capture";
+    else
+        where = $sformatf("at stored sample %0d", position);
     label = $sformatf("%s %0d%s on the %s side %s", loss ? "DCO loss of" : "DCO gap of", amount,
-                      loss ? " ns" : " periods", (side != 0) ? "right" : "left",
-                      after_capture ? "after a clean capture" : "mid-firing");
+                      loss ? " ns" : " periods", (side != 0) ? "right" : "left", where);
     note(label);
     wait_aligned(1500.0);
     read_reg(REG_DROP_COUNT, drops_before);
@@ -49,7 +55,7 @@ task automatic line_with_fault(input int side, input bit loss, input longint amo
     if (after_capture)
         #(longint'(capture_delay + 3072 + adc_latency_max + 60) * SAMPLE_PS);
     else
-        #(longint'(capture_delay + 1500) * SAMPLE_PS);
+        #(longint'(capture_delay + position + adc_l.latency) * SAMPLE_PS);
 
     if (loss) begin
         if (side == 0)
@@ -138,6 +144,21 @@ task automatic case_dco_loss();
     end
     line_with_fault(0, 1'b1, 1000, 1'b1);
     line_with_fault(1, 1'b1, 1_000_000, 1'b1);
+endtask
+
+// ----------------------------------------------------------------------------
+// Fault late in a capture
+// ----------------------------------------------------------------------------
+// The host must never see pixels of the dropped firing, only the re-fired line.
+task automatic case_fault_mid_capture();
+    bit ok;
+
+    prepare_fault_case("fault_mid_capture", ok);
+    if (!ok)
+        return;
+    line_with_fault(0, 1'b1, 1000, 1'b0, 3000);
+    line_with_fault(1, 1'b0, 6, 1'b0, 3060);
+    line_with_fault(0, 1'b0, 1, 1'b0, 20);
 endtask
 
 // ----------------------------------------------------------------------------

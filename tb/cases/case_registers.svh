@@ -148,18 +148,6 @@ task automatic case_host_commands();
     if (word != 32'h7E42_0000)
         fail($sformatf("ERROR payload %08h", word));
 
-    // Reserved commands
-    usb.block_data[0] = 32'h0;
-    usb.block_data[1] = 32'h1;
-    usb.block_data[2] = 32'h2;
-    usb.block_data[3] = 32'h3;
-    usb.raw_command(8'h03, 16'd3, 4, header, status);
-    if (header[31:24] != 8'h81 || status[1:0] != 2'(RESP_REFUSED) || !status[2])
-        fail($sformatf("SDRAM_WRITE answered by %08h status %08h", header, status));
-    usb.raw_command(8'h04, 16'd1, 1, header, status);
-    if (header[31:24] != 8'h81 || status[1:0] != 2'(RESP_REFUSED) || !status[2])
-        fail($sformatf("SDRAM_READ answered by %08h status %08h", header, status));
-
     // Counts out of range
     usb.block_data[0] = 32'h0;
     usb.raw_command(8'h02, 16'd0, 1, header, status);
@@ -201,6 +189,40 @@ task automatic case_host_commands();
     wait_us(1.0);
     if (fe_l_reset_n !== 1'b1 || fe_r_reset_n !== 1'b1)
         fail("FE_RESET 0 leaves an ADC reset pin low");
+endtask
+
+// ----------------------------------------------------------------------------
+// Reserved SDRAM commands
+// ----------------------------------------------------------------------------
+// The payload of SDRAM_WRITE is discarded, so the commands behind it parse.
+task automatic case_sdram_unsupported();
+    logic [31:0] header;
+    logic [31:0] status;
+    logic [31:0] value;
+
+    bring_up();
+    for (int i = 0; i < 4; i++)
+        usb.block_data[i] = 32'h0100_0000 + i;
+    usb.raw_command(8'h03, 16'd3, 4, header, status);
+    if (header[31:24] != 8'h81 || status[1:0] != 2'(RESP_REFUSED) || !status[2] || status[15:8] != 8'd0)
+        fail($sformatf("SDRAM_WRITE answered by %08h status %08h", header, status));
+    usb.raw_command(8'h04, 16'd1, 1, header, status);
+    if (header[31:24] != 8'h81 || status[1:0] != 2'(RESP_REFUSED) || !status[2])
+        fail($sformatf("SDRAM_READ answered by %08h status %08h", header, status));
+
+    // A long discarded payload that looks like commands
+    for (int i = 0; i < 201; i++)
+        usb.block_data[i] = (i == 0) ? 32'h0 : {8'h02, 8'(i), 16'd1};
+    usb.raw_command(8'h03, 16'd200, 201, header, status);
+    if (header[31:24] != 8'h81 || !status[2])
+        fail($sformatf("SDRAM_WRITE of 200 words answered by %08h status %08h", header, status));
+    read_reg(REG_ID, value);
+    if (value !== 32'h4D56_4246)
+        fail($sformatf("ID reads %08h after the discarded payload", value));
+    if (usb.pending_responses() != 0)
+        fail($sformatf("%0d responses left over", usb.pending_responses()));
+    if (sdram_cs_n !== 1'b1 || sdram_cke !== 1'b0)
+        fail("SDRAM pins left idle levels");
 endtask
 
 // ----------------------------------------------------------------------------
