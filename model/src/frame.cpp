@@ -104,9 +104,10 @@ std::vector<uint32_t> read_hex(const std::string &path) {
 }
 
 void write_hex(const std::string &path, const std::vector<uint32_t> &words,
-               int digits) {
+               int digits, const std::string &banner) {
     std::ofstream out(path);
     if (!out) throw std::runtime_error("cannot write " + path);
+    out << banner;
     char buffer[16];
     for (uint32_t w : words) {
         std::snprintf(buffer, sizeof buffer, "%0*x\n", digits, w);
@@ -141,6 +142,27 @@ long parse_number(const std::string &text, const std::string &where) {
 }
 
 }  // namespace
+
+size_t compare_pixels(const std::vector<uint32_t> &expected,
+                      const std::vector<uint32_t> &actual, int npix,
+                      std::string *first_difference) {
+    size_t bad = expected.size() > actual.size() ? expected.size() - actual.size()
+                                                 : actual.size() - expected.size();
+    const size_t common = std::min(expected.size(), actual.size());
+    for (size_t i = 0; i < common; ++i) {
+        if (expected[i] == actual[i]) continue;
+        if (bad == 0 && first_difference) {
+            char text[96];
+            std::snprintf(text, sizeof text, "line %zu pixel %zu expected %08x model %08x",
+                          i / npix, i % npix, expected[i], actual[i]);
+            *first_difference = text;
+        }
+        ++bad;
+    }
+    if (bad && first_difference && first_difference->empty())
+        *first_difference = "word counts differ";
+    return bad;
+}
 
 Case read_case(const std::string &dir) {
     Case c;

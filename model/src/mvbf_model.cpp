@@ -153,30 +153,20 @@ int main(int argc, char **argv) {
 
         if (check) {
             const auto expected = mvbf::read_hex(dir + "/pixels.hex");
-            if (expected.size() != words.size()) {
-                std::cerr << dir << ": pixels.hex has " << expected.size() << " words, model gives "
-                          << words.size() << "\n";
-                return 1;
-            }
-            size_t bad = 0;
-            for (size_t i = 0; i < words.size(); ++i) {
-                if (expected[i] != words[i]) {
-                    if (bad < 5)
-                        std::fprintf(stderr, "%s: line %zu pixel %zu expected %08x model %08x\n",
-                                     dir.c_str(), i / c.tables.npix, i % c.tables.npix,
-                                     expected[i], words[i]);
-                    ++bad;
-                }
-            }
+            std::string first;
+            const size_t bad = mvbf::compare_pixels(expected, words, c.tables.npix, &first);
             if (bad) {
-                std::cerr << dir << ": " << bad << " pixels differ\n";
+                std::cerr << dir << ": " << bad << " pixels differ, first at " << first << "\n";
                 return 1;
             }
             std::cout << dir << ": " << words.size() << " pixels match\n";
             return 0;
         }
 
-        mvbf::write_hex(out_path.empty() ? dir + "/pixels.hex" : out_path, words, 8);
+        const std::string rule(76, '=');
+        const std::string banner = "# " + rule + "\n# pixels.hex\n# Expected pixels, written by mvbf_model\n# " +
+                                   rule + "\n";
+        mvbf::write_hex(out_path.empty() ? dir + "/pixels.hex" : out_path, words, 8, banner);
     } catch (const std::exception &e) {
         std::cerr << "mvbf_model: " << e.what() << "\n";
         return 1;

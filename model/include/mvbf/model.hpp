@@ -272,6 +272,9 @@ struct Case {
 Case read_case(const std::string &dir);
 std::vector<uint32_t> read_hex(const std::string &path);
 void write_hex(const std::string &path, const std::vector<uint32_t> &words,
-               int digits);
+               int digits, const std::string &banner = "");
+size_t compare_pixels(const std::vector<uint32_t> &expected,
+                      const std::vector<uint32_t> &actual, int npix,
+                      std::string *first_difference);
 
 }  // namespace mvbf
