@@ -229,7 +229,7 @@ module tb_top;
             "reset_sample":             case_reset_domain("sample");
             "reset_core":               case_reset_domain("core");
             "reset_ctrl":               case_reset_domain("ctrl");
-            "reset_host":               case_reset_domain("host");
+            "reset_host":               case_reset_host();
             "profile_range":            case_profile_range();
             "host_commands":            case_host_commands();
             "sdram_unsupported":        case_sdram_unsupported();

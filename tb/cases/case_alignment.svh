@@ -229,6 +229,7 @@ task automatic case_align_sweep();
             // A firing proves the sample of the tag on all 32 channels
             if (aligned[0] && aligned[1]) begin
                 first = usb.lines_received;
+                plan_clear();
                 plan_firing(0);
                 write_reg(REG_LINE_SELECT, 0);
                 write_reg(REG_CONTROL, CONTROL_FIRE_LINE);

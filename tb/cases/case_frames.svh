@@ -12,6 +12,7 @@ task automatic run_frame_and_check(input int nline, input int npix, input real t
 
     first = usb.lines_received;
     write_reg(REG_NLINE, nline);
+    plan_clear();
     for (int line = 0; line < nline; line++)
         plan_firing(line);
     write_reg(REG_CONTROL, CONTROL_RUN_FRAME);
@@ -64,6 +65,7 @@ task automatic case_short_frame_stalls();
     // A single line after the frame carries frame count 1
     first = usb.lines_received;
     write_reg(REG_LINE_SELECT, data.nline - 1);
+    plan_clear();
     plan_firing(data.nline - 1);
     write_reg(REG_CONTROL, CONTROL_FIRE_LINE);
     usb.wait_lines(first + 1, 2_000_000_000, ok);

@@ -6,19 +6,10 @@
 // ----------------------------------------------------------------------------
 // Reset requests
 // ----------------------------------------------------------------------------
-// The reset block of the top level takes one request per domain. The host
-// domain is reset the way the board does it, by stopping usb_clk for longer
-// than 1 us.
+// The reset block of the top level takes one request per domain.
 `include "tb_reset_request.svh"
 
 task automatic hold_reset(input string domain, input real duration_us, output bit supported);
-    supported = 1'b1;
-    if (domain == "host") begin
-        usb.clock_running = 1'b0;
-        wait_us(duration_us);
-        usb.clock_running = 1'b1;
-        return;
-    end
     drive_reset_request(domain, 1'b1, supported);
     if (!supported)
         return;
@@ -65,6 +56,25 @@ task automatic read_stream(input logic [15:0] address, input int count, output i
     end
 endtask
 
+// Sample clocks and triggers stay low, and a fire is answered BUSY
+task automatic check_sample_reset();
+    int active;
+    logic [31:0] value;
+
+    active = 0;
+    for (int i = 0; i < 400; i++) begin
+        #(5000);
+        if (fe_l_sclk !== 1'b0 || fe_r_sclk !== 1'b0 || fe_l_tx_sync !== 1'b0 || fe_r_tx_sync !== 1'b0)
+            active++;
+    end
+    if (active != 0)
+        fail($sformatf("sample clock or trigger not low in %0d of 400 samples of the sample reset", active));
+    write_reg(REG_CONTROL, CONTROL_FIRE_LINE, RESP_BUSY);
+    read_reg(REG_ERROR, value);
+    if (value[ERROR_FIRE_WHILE_BUSY])
+        fail("a fire during the sample reset set FIRE_WHILE_BUSY");
+endtask
+
 // ----------------------------------------------------------------------------
 // Reset cases
 // ----------------------------------------------------------------------------
@@ -98,38 +108,32 @@ task automatic case_reset_domain(input string domain);
     first = usb.lines_received;
     write_reg(REG_NLINE, nline);
     plan_clear();
-    for (int line = 0; line < nline; line++)
-        plan_firing(line);
     if (domain == "lane_l" || domain == "lane_r" || domain == "sample")
         plan_firing(0);
+    for (int line = 0; line < nline; line++)
+        plan_firing(line);
     write_reg(REG_CONTROL, CONTROL_RUN_FRAME);
     wait (adc_l.fire_count > 0);
     #(longint'(adc_l.capture_delay + 1000) * SAMPLE_PS);
 
-    if (domain == "host") begin
-        // Cut a packet in flight as well
-        usb.tx_stall_percent = 80;
-        hold_reset(domain, 3.0, supported);
-        usb.tx_stall_percent = 0;
-        usb.flush_link();
-    end else begin
-        fork
-            hold_reset(domain, 20.0, supported);
-            begin
-                wait_us(4.0);
-                read_stream(probe, 24, busy_count, ok_count, value);
-            end
-        join
-        if (!supported) begin
-            fail($sformatf("not yet built: the reset request of the %s domain is not named in the top level", domain));
-            return;
+    fork
+        hold_reset(domain, 20.0, supported);
+        begin
+            wait_us(4.0);
+            if (domain == "sample")
+                check_sample_reset();
+            read_stream(probe, 24, busy_count, ok_count, value);
         end
-        note($sformatf("%s reset: %0d BUSY then %0d OK reads of %04h", domain, busy_count, ok_count, probe));
-        if (domain != "sample" && busy_count == 0)
-            fail($sformatf("no BUSY from register %04h while the %s domain was in reset", probe, domain));
-        if (ok_count == 0)
-            fail($sformatf("no OK read of %04h after the %s reset ended", probe, domain));
+    join
+    if (!supported) begin
+        fail($sformatf("not yet built: the reset request of the %s domain is not named in the top level", domain));
+        return;
     end
+    note($sformatf("%s reset: %0d BUSY then %0d OK reads of %04h", domain, busy_count, ok_count, probe));
+    if (domain != "sample" && busy_count == 0)
+        fail($sformatf("no BUSY from register %04h while the %s domain was in reset", probe, domain));
+    if (ok_count == 0)
+        fail($sformatf("no OK read of %04h after the %s reset ended", probe, domain));
 
     // First accesses after the reset
     case (domain)
@@ -172,13 +176,6 @@ task automatic case_reset_domain(input string domain);
             write_reg(REG_DLOAD, data.dload);
             write_reg(REG_NPIX, data.npix);
         end
-        "host": begin
-            // Lines whose packets were cut are lost whole, the others are exact
-            for (int index = first; index < usb.lines_received; index++)
-                if (!usb.line_cut[index])
-                    check_line(index, int'(usb.line_header[index][23:16]), data.npix);
-            frame_expected++;
-        end
         default: ;
     endcase
 
@@ -189,4 +186,107 @@ task automatic case_reset_domain(input string domain);
         frame_expected = 0;
     run_frame_and_check(nline, data.npix, 2000.0 * nline, 1'b0);
     expect_no_errors({"after the ", domain, " reset"});
+endtask
+
+// ----------------------------------------------------------------------------
+// Host domain
+// ----------------------------------------------------------------------------
+// A LINE packet is held in flight by upstream stalls when the reset comes.
+// Commands queued during the reset must wait for its end and then be taken
+// from the first cycle on. The reset is made once through the request and
+// once the way the board makes it, by stopping usb_clk for 3 us.
+task automatic reset_host_once(input bit by_clock, input int nline);
+    logic [7:0]  tags [0:3];
+    logic [31:0] status;
+    logic [31:0] value;
+    longint deadline;
+    bit supported;
+    bit ok;
+    int first;
+    int pins_active;
+    string how;
+
+    how = by_clock ? "usb_clk stopped" : "reset request";
+    first = usb.lines_received;
+    write_reg(REG_NLINE, nline);
+    plan_clear();
+    for (int line = 0; line < nline; line++)
+        plan_firing(line);
+    usb.tx_stall_percent = 85;
+    write_reg(REG_CONTROL, CONTROL_RUN_FRAME);
+
+    deadline = $time + 3_000_000_000;
+    while (!(usb.in_packet && usb.packet_header[31:24] == 8'h90 && usb.packet_index > 2) && $time < deadline)
+        #(1000);
+    if ($time >= deadline) begin
+        fail({how, ": no LINE packet in flight to cut"});
+        return;
+    end
+
+    pins_active = 0;
+    if (by_clock) begin
+        usb.clock_running = 1'b0;
+        wait_us(0.1);
+        usb.discard_partial_packet();
+        for (int i = 0; i < 4; i++)
+            usb.queue_access(1'b0, REG_ID + 16'(i), 32'h0, tags[i]);
+        wait_us(2.9);
+        usb.clock_running = 1'b1;
+    end else begin
+        drive_reset_request("host", 1'b1, supported);
+        wait_us(0.1);
+        usb.discard_partial_packet();
+        for (int i = 0; i < 4; i++)
+            usb.queue_access(1'b0, REG_ID + 16'(i), 32'h0, tags[i]);
+        for (int i = 0; i < 200; i++) begin
+            #(10000);
+            if (usb_rd_n !== 1'b1 || usb_oe_n !== 1'b1 || usb_wr_n !== 1'b1)
+                pins_active++;
+        end
+        drive_reset_request("host", 1'b0, supported);
+        if (pins_active != 0)
+            fail($sformatf("%s: USB strobes active in %0d of 200 cycles of the host reset", how, pins_active));
+    end
+    usb.tx_stall_percent = 0;
+
+    // Commands queued during the reset are answered
+    for (int i = 0; i < 4; i++) begin
+        usb.take_access(tags[i], status, value);
+        if (status === 32'hFFFF_FFFF || status[1:0] != 2'd0)
+            fail($sformatf("%s: read %0d after the reset returned status %08h", how, i, status));
+        if (i == 0 && value !== 32'h4D56_4246)
+            fail($sformatf("%s: ID reads %08h after the reset", how, value));
+        if (i == 1 && value !== 32'h0001_0000)
+            fail($sformatf("%s: VERSION reads %08h after the reset", how, value));
+    end
+
+    // The frame ends, a cut line is lost whole and the others are exact
+    wait_idle(4000.0);
+    if (usb.lines_received - first >= nline)
+        fail($sformatf("%s: all %0d lines arrived, the cut one included", how, nline));
+    if (usb.lines_received == first)
+        fail($sformatf("%s: no line arrived after the reset", how));
+    for (int index = first; index < usb.lines_received; index++)
+        check_line(index, int'(usb.line_header[index][23:16]), data.npix);
+    frame_expected++;
+    note($sformatf("%s: %0d of %0d lines arrived", how, usb.lines_received - first, nline));
+endtask
+
+task automatic case_reset_host();
+    bit ok;
+    int nline;
+
+    read_timing_plusargs();
+    prepare("reset_host", -1, ok);
+    if (!ok)
+        return;
+    nline = (data.nline < 3) ? data.nline : 3;
+    if (nline < 2) begin
+        fail("reset_host needs a case of two lines or more");
+        return;
+    end
+    reset_host_once(1'b0, nline);
+    reset_host_once(1'b1, nline);
+    run_frame_and_check(nline, data.npix, 2000.0 * nline, 1'b0);
+    expect_no_errors("after the host resets");
 endtask
