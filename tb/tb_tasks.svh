@@ -373,9 +373,16 @@ task automatic prepare(input string name, input int npix, output bit ok);
     clear_errors();
 endtask
 
+// Some cases set an error bit by design (an all-zero firing meets a zero
+// pivot), which the case list names with +error_bits.
 task automatic expect_no_errors(input string what);
     logic [31:0] value;
+    int expected;
+    expected = 0;
+    void'($value$plusargs("error_bits=%h", expected));
     read_reg(REG_ERROR, value);
+    if (value[7:0] != 8'(expected))
+        fail($sformatf("%s: ERROR reads %08h, expected %02h", what, value, expected));
     if (value[7:0] != 8'h0)
-        fail($sformatf("%s: ERROR reads %08h", what, value));
+        write_reg(REG_ERROR, value);
 endtask
