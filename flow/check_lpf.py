@@ -98,9 +98,9 @@ def load_table(path, columns):
             if not line:
                 continue
             fields = line.split()
-            if len(fields) != columns:
+            if len(fields) < columns:
                 sys.exit(f"check_lpf: {path}:{number}: expected {columns} fields")
-            rows.append(fields)
+            rows.append(fields[:columns])
     return rows
 
 
@@ -239,7 +239,7 @@ def main():
             errors.append(f"port {name} is not in the bank plan")
 
     # Clock frequencies
-    for clock, target, kind, name in load_table(args.clocks, 4):
+    for clock, target, kind, name, _ in load_table(args.clocks, 5):
         if kind == "-":
             continue
         if kind == "PORT" and name not in ports:

@@ -10,6 +10,7 @@ import sys
 
 FMAX_LINE = re.compile(r"Max frequency for clock '(?P<clock>[^']+)': (?P<achieved>[\d.]+) MHz "
                        r"\((?P<verdict>PASS|FAIL) at (?P<target>[\d.]+) MHz\)")
+IDLE_LINE = re.compile(r"Clock '(?P<clock>[^']+)' has no interior paths")
 HOLD_LINE = re.compile(r"(\d+) Hold/min time violations")
 CROSS_LINE = re.compile(r"Critical path report for cross-domain path '([^']+)' -> '([^']+)'")
 
@@ -26,7 +27,12 @@ def parse_log(path):
     for line in lines[start:]:
         match = FMAX_LINE.search(line)
         if match:
-            fmax[match["clock"]] = (float(match["achieved"]), float(match["target"]))
+            # Global buffers rename a clock net after the one the LPF names
+            clock = match["clock"].replace("$glbnet$", "")
+            fmax[clock] = (float(match["achieved"]), float(match["target"]))
+        match = IDLE_LINE.search(line)
+        if match:
+            fmax[match["clock"].replace("$glbnet$", "")] = (None, None)
 
     hold = 0
     crossings = []
@@ -48,7 +54,7 @@ def load_targets(path):
     with open(path) as handle:
         for line in handle:
             fields = line.split("#", 1)[0].split()
-            if fields:
+            if len(fields) >= 5 and fields[4] == "yes":
                 targets.append((fields[0], float(fields[1])))
     return targets
 
@@ -56,7 +62,7 @@ def load_targets(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("log")
-    parser.add_argument("--targets", help="table of clock name and MHz, every row required")
+    parser.add_argument("--targets", help="clock table, every timed clock required")
     parser.add_argument("--freq", type=float, help="one target for every reported clock")
     parser.add_argument("--title", default="")
     args = parser.parse_args()
@@ -84,6 +90,10 @@ def main():
     for clock, (achieved, constraint) in sorted(result["fmax"].items()):
         target = wanted.get(clock)
         verdict = "-"
+        if achieved is None:
+            shown = f"{target:13.2f}" if target is not None else f"{'-':>13s}"
+            print(f"  {clock:32s} {'-':>11s} {shown} {'-':>17s}  no interior paths")
+            continue
         if target is not None:
             verdict = "met" if achieved >= target else "MISSED"
             if achieved < target:

@@ -11,7 +11,7 @@ FLOW_CASES  := tests/cases/flow
 
 FLOW_NETLIST := $(FLOW_BUILD)/$(FLOW_TOP).json
 
-.PHONY: synth pack check-clocks check-lpf check-clocks-selftest check-lpf-selftest
+.PHONY: synth pack check-clocks check-lpf check-clocks-selftest check-lpf-selftest timing-checks-selftest
 .PHONY: ooc pnr netlist-sim mutants mutants-draw flow-force
 
 # ============================================================================
@@ -87,6 +87,7 @@ $(eval $(call flow_case_synth,clock_case_clean,$(FLOW_CASES)/clock_cases.sv))
 $(eval $(call flow_case_synth,clock_case_gated,$(FLOW_CASES)/clock_cases.sv))
 $(eval $(call flow_case_synth,clock_case_divided,$(FLOW_CASES)/clock_cases.sv))
 $(eval $(call flow_case_synth,lpf_case,$(FLOW_CASES)/lpf_case.sv))
+$(eval $(call flow_case_synth,crossing_case,$(FLOW_CASES)/crossing_case.sv))
 
 check-clocks-selftest: $(addprefix $(FLOW_SELFTEST)/,clock_case_clean.json clock_case_gated.json clock_case_divided.json)
 	python3 flow/check_clocks.py $(FLOW_SELFTEST)/clock_case_clean.json > $(FLOW_SELFTEST)/clean.txt \
@@ -123,6 +124,43 @@ check-lpf-selftest: $(FLOW_SELFTEST)/lpf_case.json
 	$(call flow_lpf_fault,unknown_statement,s/^FREQUENCY PORT/FREQ PORT/)
 	@echo "check-lpf-selftest: complete file passes, 7 planted faults fail"
 
+# The timing and crossing checks read a routed two-clock case. Each planted
+# fault edits the crossing list or the clock table.
+FLOW_CROSSING := $(FLOW_SELFTEST)/crossing_case
+
+$(FLOW_CROSSING).sdf: $(FLOW_CROSSING).json
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $< --out-of-context --placer static --freq 100 --seed 1 \
+	    --write $(FLOW_CROSSING)_routed.json --sdf $@.tmp --log $(FLOW_CROSSING).log > /dev/null 2>&1
+	mv $@.tmp $@
+
+# flow_timing_fault name, command that must fail
+define flow_timing_fault
+	! $(2) > $(FLOW_SELFTEST)/timing_$(1).txt
+	grep -q FAIL $(FLOW_SELFTEST)/timing_$(1).txt
+
+endef
+
+FLOW_CROSSING_CHECK = python3 flow/crossings.py --routed $(FLOW_CROSSING)_routed.json \
+    --sdf $(FLOW_CROSSING).sdf --clocks $(FLOW_CASES)/crossing_case_clocks.tsv --section "1.1 Crossing List"
+
+timing-checks-selftest: $(FLOW_CROSSING).sdf
+	$(FLOW_CROSSING_CHECK) --spec $(FLOW_CASES)/crossing_case.rst > $(FLOW_SELFTEST)/crossings_good.txt \
+	    || (cat $(FLOW_SELFTEST)/crossings_good.txt; exit 1)
+	python3 flow/fmax.py $(FLOW_CROSSING).log --targets $(FLOW_CASES)/crossing_case_clocks.tsv \
+	    > $(FLOW_SELFTEST)/fmax_good.txt || (cat $(FLOW_SELFTEST)/fmax_good.txt; exit 1)
+	sed -e '/^X[12] /d' $(FLOW_CASES)/crossing_case.rst > $(FLOW_SELFTEST)/crossing_unlisted.rst
+	sed -e 's/ [0-9]* ns$$/ 0.1 ns/' $(FLOW_CASES)/crossing_case.rst > $(FLOW_SELFTEST)/crossing_bound.rst
+	sed -e 's/^X2    fast to slow/X2    slow to fast/' $(FLOW_CASES)/crossing_case.rst > $(FLOW_SELFTEST)/crossing_absent.rst
+	sed -e 's/^clk_slow             50 /clk_slow             900/' $(FLOW_CASES)/crossing_case_clocks.tsv > $(FLOW_SELFTEST)/clocks_fast.tsv
+	sed -e '$$a clk_missing          10        -      -               yes     -' \
+	    $(FLOW_CASES)/crossing_case_clocks.tsv > $(FLOW_SELFTEST)/clocks_missing.tsv
+	$(call flow_timing_fault,unlisted,$(FLOW_CROSSING_CHECK) --spec $(FLOW_SELFTEST)/crossing_unlisted.rst)
+	$(call flow_timing_fault,bound,$(FLOW_CROSSING_CHECK) --spec $(FLOW_SELFTEST)/crossing_bound.rst)
+	$(call flow_timing_fault,absent,$(FLOW_CROSSING_CHECK) --spec $(FLOW_SELFTEST)/crossing_absent.rst)
+	$(call flow_timing_fault,slow,python3 flow/fmax.py $(FLOW_CROSSING).log --targets $(FLOW_SELFTEST)/clocks_fast.tsv)
+	$(call flow_timing_fault,missing,python3 flow/fmax.py $(FLOW_CROSSING).log --targets $(FLOW_SELFTEST)/clocks_missing.tsv)
+	@echo "timing-checks-selftest: clean case passes, 3 crossing-list and 2 clock-table faults fail"
+
 # ============================================================================
 # Out-of-context timing of one unit
 # ============================================================================
@@ -150,6 +188,62 @@ ooc:
 	    test $$status -eq 0 -a "$$(cat $(FLOW_OOC)/pnr.rc)" -eq 0
 
 # ============================================================================
+# Place and route, four seeds
+# ============================================================================
+
+FLOW_PNR         := $(FLOW_BUILD)/pnr
+FLOW_OTHER_SEEDS := $(wordlist 1,3,$(filter-out $(FLOW_SEED),2 3 4 5))
+FLOW_SEEDS       := $(FLOW_SEED) $(FLOW_OTHER_SEEDS)
+FLOW_ROUTED      := $(FLOW_PNR)/seed$(FLOW_SEED)
+
+# A seed that fails still leaves its log and exit status, so that all four
+# are reported side by side.
+$(FLOW_PNR)/seed%/exit.txt: $(FLOW_NETLIST) $(FLOW_LPF)
+	@mkdir -p $(@D)
+	start=$$(date +%s); \
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) $(addprefix --lpf ,$(FLOW_LPF)) \
+	    --placer static --seed $* --report $(@D)/report.json --detailed-timing-report \
+	    --write $(@D)/routed.json --sdf $(@D)/routed.sdf --textcfg $(@D)/$(FLOW_TOP).config \
+	    --log $(@D)/pnr.log > /dev/null 2>&1; \
+	echo $$? > $@.tmp; echo $$(( $$(date +%s) - start )) > $(@D)/wall.txt
+	mv $@.tmp $@
+
+pnr: $(FLOW_NETLIST)
+	$(MAKE) -j4 $(foreach seed,$(FLOW_SEEDS),$(FLOW_PNR)/seed$(seed)/exit.txt)
+	status=0; \
+	python3 flow/pnr_report.py --folder $(FLOW_PNR) --committed $(FLOW_SEED) --seeds $(FLOW_SEEDS) \
+	    --targets flow/clocks.tsv > $(FLOW_PNR)/seeds.md || status=1; \
+	python3 flow/fmax.py $(FLOW_ROUTED)/pnr.log --targets flow/clocks.tsv \
+	    --title "Committed seed $(FLOW_SEED)" > $(FLOW_PNR)/fmax.txt || status=1; \
+	python3 flow/crossings.py --routed $(FLOW_ROUTED)/routed.json --sdf $(FLOW_ROUTED)/routed.sdf \
+	    --clocks flow/clocks.tsv --spec doc/clocks_resets.rst > $(FLOW_PNR)/crossings.txt || status=1; \
+	python3 flow/placement_png.py $(FLOW_ROUTED)/routed.json $(FLOW_PNR)/placement.png \
+	    > $(FLOW_PNR)/placement.md || status=1; \
+	ecppack --compress $(FLOW_ROUTED)/$(FLOW_TOP).config $(FLOW_BUILD)/$(FLOW_TOP).bit || status=1; \
+	cat $(FLOW_PNR)/seeds.md $(FLOW_PNR)/fmax.txt $(FLOW_PNR)/crossings.txt; \
+	exit $$status
+
+# ============================================================================
+# Gate-level smoke
+# ============================================================================
+
+# The flattened netlist replaces the whole design under the top-level
+# testbench. The Yosys cell models include their wrapper files twice, which
+# NO_INCLUDES avoids, and the I/O, PLL and multiplier primitives come from
+# flow/sim.
+FLOW_NETSIM := $(FLOW_BUILD)/netlist
+FLOW_YOSYS_ECP5 = $(shell yosys-config --datdir)/ecp5
+
+netlist-sim: $(FLOW_NETLIST)
+	@mkdir -p $(FLOW_NETSIM)
+	printf '%s\n' +define+NO_INCLUDES +incdir+$(FLOW_YOSYS_ECP5) $(FLOW_YOSYS_ECP5)/cells_sim.v \
+	    flow/sim/ecp5_primitives.v $(FLOW_BUILD)/$(FLOW_TOP).v > $(FLOW_NETSIM)/netlist.f
+	iverilog -g2012 -s tb_top -Itb -c $(FLOW_NETSIM)/netlist.f $(sort $(wildcard tb/models/*.sv)) tb/tb_top.sv \
+	    -o $(FLOW_NETSIM)/tb_top.vvp > $(FLOW_NETSIM)/build.log 2>&1 || (tail -40 $(FLOW_NETSIM)/build.log; exit 1)
+	python3 tb/run_cases.py --group smoke --sim "vvp -n $(FLOW_NETSIM)/tb_top.vvp" \
+	    --out $(FLOW_NETSIM)/smoke --jobs $(shell nproc)
+
+# ============================================================================
 # Planted bugs
 # ============================================================================
 
@@ -165,4 +259,5 @@ mutants-draw:
 
 flow-force:
 
-TEST_TARGETS += synth pack check-clocks check-lpf check-clocks-selftest check-lpf-selftest
+RELEASE_TARGETS += pnr netlist-sim
+TEST_TARGETS += synth pack check-clocks check-lpf check-clocks-selftest check-lpf-selftest timing-checks-selftest

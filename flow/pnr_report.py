@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+# ============================================================================
+# pnr_report.py
+# Side-by-side results of the place-and-route seeds
+# ============================================================================
+
+import argparse
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import fmax  # noqa: E402
+
+RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO", "DCCA"]
+
+
+def read_text(path, default="-"):
+    try:
+        with open(path) as handle:
+            return handle.read().strip()
+    except OSError:
+        return default
+
+
+def seed_result(folder, targets):
+    result = {"exit": read_text(os.path.join(folder, "exit.txt")),
+              "wall": read_text(os.path.join(folder, "wall.txt")),
+              "fmax": {}, "hold": None, "utilization": {}, "errors": []}
+    log = os.path.join(folder, "pnr.log")
+    if not os.path.exists(log):
+        result["errors"].append("no log")
+        return result
+    parsed = fmax.parse_log(log)
+    result["fmax"] = parsed["fmax"]
+    result["hold"] = parsed["hold"]
+    if not parsed["routed"]:
+        result["errors"].append("routing did not finish")
+    if not parsed["finished"]:
+        result["errors"].append("nextpnr did not finish normally")
+    for clock, target in targets:
+        achieved, constraint = parsed["fmax"].get(clock, (None, None))
+        if clock not in parsed["fmax"]:
+            result["errors"].append(f"{clock} not reported")
+        elif achieved is not None and achieved < target:
+            result["errors"].append(f"{clock} at {achieved:.2f} MHz")
+        elif constraint is not None and constraint + 0.01 < target:
+            result["errors"].append(f"{clock} constrained at {constraint:.2f} MHz")
+    if parsed["hold"]:
+        result["errors"].append(f"{parsed['hold']} hold violations")
+    if result["exit"] != "0":
+        result["errors"].append(f"exit status {result['exit']}")
+    report = os.path.join(folder, "report.json")
+    if os.path.exists(report):
+        with open(report) as handle:
+            result["utilization"] = json.load(handle).get("utilization", {})
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--committed", required=True)
+    parser.add_argument("--seeds", nargs="+", required=True)
+    parser.add_argument("--targets", required=True)
+    args = parser.parse_args()
+
+    targets = fmax.load_targets(args.targets)
+    results = {seed: seed_result(os.path.join(args.folder, f"seed{seed}"), targets)
+               for seed in args.seeds}
+    labels = [f"{seed} (committed)" if seed == args.committed else seed for seed in args.seeds]
+
+    print("The achieved Fmax of every timed clock is compared with its target below, "
+          "seed by seed.\n")
+    print("| Clock | Target (MHz) | " + " | ".join(f"Seed {label}" for label in labels) + " |")
+    print("|---|---:|" + "---:|" * len(args.seeds))
+    for clock, target in targets:
+        cells = []
+        for seed in args.seeds:
+            achieved, _ = results[seed]["fmax"].get(clock, (None, None))
+            if clock not in results[seed]["fmax"]:
+                cells.append("missing")
+            elif achieved is None:
+                cells.append("no paths")
+            else:
+                cells.append(f"{achieved:.2f}" + ("" if achieved >= target else " (missed)"))
+        print(f"| {clock} | {target:.2f} | " + " | ".join(cells) + " |")
+
+    print("\nHold, utilization and run time of each seed are listed below. nextpnr reports "
+          "hold only as a count of violations, so no hold slack is given.\n")
+    print("| Item | " + " | ".join(f"Seed {label}" for label in labels) + " |")
+    print("|---|" + "---:|" * len(args.seeds))
+    print("| Hold violations | " + " | ".join(
+        "-" if results[seed]["hold"] is None else str(results[seed]["hold"]) for seed in args.seeds) + " |")
+    for resource in RESOURCES:
+        cells = []
+        for seed in args.seeds:
+            entry = results[seed]["utilization"].get(resource)
+            cells.append(f"{entry['used']} / {entry['available']}" if entry else "-")
+        print(f"| {resource} | " + " | ".join(cells) + " |")
+    print("| Wall time (s) | " + " | ".join(results[seed]["wall"] for seed in args.seeds) + " |")
+    print("| nextpnr exit | " + " | ".join(results[seed]["exit"] for seed in args.seeds) + " |")
+    print("| Result | " + " | ".join(
+        "met" if not results[seed]["errors"] else "; ".join(results[seed]["errors"])
+        for seed in args.seeds) + " |")
+
+    committed_met = not results[args.committed]["errors"]
+    others_met = [seed for seed in args.seeds if seed != args.committed and not results[seed]["errors"]]
+    print()
+    if committed_met and others_met:
+        print(f"pnr: PASS, committed seed {args.committed} and seeds {', '.join(others_met)} meet every clock")
+        return 0
+    print(f"pnr: FAIL, committed seed {'met' if committed_met else 'missed'}, "
+          f"{len(others_met)} of {len(args.seeds) - 1} other seeds met")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
