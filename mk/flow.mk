@@ -11,7 +11,7 @@ FLOW_CASES  := tests/cases/flow
 
 FLOW_NETLIST := $(FLOW_BUILD)/$(FLOW_TOP).json
 
-.PHONY: synth pack check-clocks check-lpf check-clocks-selftest check-lpf-selftest timing-checks-selftest
+.PHONY: synth pack check-clocks check-lpf check-clocks-selftest check-lpf-selftest timing-checks-selftest primitives-test
 .PHONY: ooc pnr netlist-sim mutants mutants-draw flow-force
 
 # ============================================================================
@@ -177,7 +177,7 @@ ooc:
 	FLOW_TOP=$(UNIT) FLOW_OUTPUT=$(FLOW_OOC)/$(UNIT) FLOW_SOURCES=$(FLOW_OOC)/sources.f \
 	    yosys -q -l $(FLOW_OOC)/synth.log -c flow/synth.tcl > /dev/null
 	python3 flow/utilization.py $(FLOW_OOC)/$(UNIT).stat --top $(UNIT) --out-of-context > $(FLOW_OOC)/utilization.txt
-	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_OOC)/$(UNIT).json --out-of-context \
+	timeout 1h nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_OOC)/$(UNIT).json --out-of-context \
 	    --placer static --freq $(FREQ) --seed $(FLOW_SEED) \
 	    --report $(FLOW_OOC)/report.json --log $(FLOW_OOC)/pnr.log > /dev/null 2>&1; \
 	    echo $$? > $(FLOW_OOC)/pnr.rc
@@ -197,11 +197,13 @@ FLOW_SEEDS       := $(FLOW_SEED) $(FLOW_OTHER_SEEDS)
 FLOW_ROUTED      := $(FLOW_PNR)/seed$(FLOW_SEED)
 
 # A seed that fails still leaves its log and exit status, so that all four
-# are reported side by side.
+# are reported side by side. The static placer has been seen to circle
+# without converging on a unit, so every run is stopped after three hours
+# (exit status 124).
 $(FLOW_PNR)/seed%/exit.txt: $(FLOW_NETLIST) $(FLOW_LPF)
 	@mkdir -p $(@D)
 	start=$$(date +%s); \
-	nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) $(addprefix --lpf ,$(FLOW_LPF)) \
+	timeout 3h nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) $(addprefix --lpf ,$(FLOW_LPF)) \
 	    --placer static --seed $* --report $(@D)/report.json --detailed-timing-report \
 	    --write $(@D)/routed.json --sdf $(@D)/routed.sdf --textcfg $(@D)/$(FLOW_TOP).config \
 	    --log $(@D)/pnr.log > /dev/null 2>&1; \
@@ -243,6 +245,20 @@ netlist-sim: $(FLOW_NETLIST)
 	python3 tb/run_cases.py --group smoke --sim "vvp -n $(FLOW_NETSIM)/tb_top.vvp" \
 	    --out $(FLOW_NETSIM)/smoke --jobs $(shell nproc)
 
+# The primitive models are checked on their own, and a model whose CLKOP
+# divider is swapped for the CLKOS one must fail.
+primitives-test:
+	@mkdir -p $(FLOW_NETSIM)
+	iverilog -g2012 -o $(FLOW_NETSIM)/primitives.vvp flow/sim/ecp5_primitives.v $(FLOW_CASES)/primitives_tb.sv
+	vvp -n $(FLOW_NETSIM)/primitives.vvp > $(FLOW_NETSIM)/primitives.log
+	grep -q "^PASS" $(FLOW_NETSIM)/primitives.log || (cat $(FLOW_NETSIM)/primitives.log; exit 1)
+	sed -e 's/CLKOP_DIV \/ 2.0/CLKOS_DIV \/ 2.0/' flow/sim/ecp5_primitives.v > $(FLOW_NETSIM)/planted_primitives.v
+	! cmp -s flow/sim/ecp5_primitives.v $(FLOW_NETSIM)/planted_primitives.v
+	iverilog -g2012 -o $(FLOW_NETSIM)/planted.vvp $(FLOW_NETSIM)/planted_primitives.v $(FLOW_CASES)/primitives_tb.sv
+	vvp -n $(FLOW_NETSIM)/planted.vvp > $(FLOW_NETSIM)/planted.log
+	grep -q "^FAIL CLKOP" $(FLOW_NETSIM)/planted.log
+	@echo "primitives-test: models pass, planted divider fault caught"
+
 # ============================================================================
 # Planted bugs
 # ============================================================================
@@ -260,4 +276,4 @@ mutants-draw:
 flow-force:
 
 RELEASE_TARGETS += pnr netlist-sim
-TEST_TARGETS += synth pack check-clocks check-lpf check-clocks-selftest check-lpf-selftest timing-checks-selftest
+TEST_TARGETS += synth pack check-clocks check-lpf check-clocks-selftest check-lpf-selftest timing-checks-selftest primitives-test
