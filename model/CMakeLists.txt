@@ -26,3 +26,33 @@ target_link_libraries(mvbf PUBLIC Threads::Threads)
 add_executable(mvbf_model src/mvbf_model.cpp)
 target_link_libraries(mvbf_model PRIVATE mvbf)
 target_compile_options(mvbf_model PRIVATE -Wall -Wextra)
+
+# ----------------------------------------------------------------------------
+# Unit tests
+# ----------------------------------------------------------------------------
+enable_testing()
+add_executable(model_tests test/test_main.cpp test/checks.cpp)
+target_link_libraries(model_tests PRIVATE mvbf)
+target_compile_options(model_tests PRIVATE -Wall -Wextra)
+target_compile_definitions(model_tests PRIVATE
+  MVBF_CASES_DIR="${CMAKE_CURRENT_SOURCE_DIR}/../tests/cases")
+
+set(MODEL_TESTS
+  recip_range
+  recip_check_catches_table_only
+  covariance_pairing
+  covariance_check_catches_sum_error
+  solve_zero_input
+  solve_zero_check_catches_missing_flag
+  solve_tiny_pivots
+  solve_width_check_catches_overflow
+  solve_full_scale_coherent
+  solve_ill_conditioned
+  solve_accuracy_check_catches_narrow_weights
+  ranges_normal_data
+  ranges_check_catches_rb_overflow
+  cases_match_model
+  cases_check_catches_changed_pixel)
+foreach(name ${MODEL_TESTS})
+  add_test(NAME ${name} COMMAND model_tests ${name})
+endforeach()

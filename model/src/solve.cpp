@@ -117,7 +117,7 @@ SolveTrace solve(const std::array<Cint, kA2Entries> &a2,
         i128 d = static_cast<i128>(st.a[k][k].re) << 8;
         for (int j = 0; j < k; ++j) {
             const Cwide p = mul_conj(st.g[k][j], st.lm[k][j]);
-            d = acc_sub(d, rnd(p.re, st.lambda[j] - 8), kPointPivot, stats);
+            d = acc_sub(d, rnd(p.re, st.lambda[j] - 8), kPointDacc, stats);
         }
         st.dacc[k] = static_cast<int64_t>(d);
         if (d <= 0) {
@@ -135,7 +135,7 @@ SolveTrace solve(const std::array<Cint, kA2Entries> &a2,
             for (int j = 0; j < k; ++j)
                 acc = acc_sub(acc, shift(mul_conj(st.g[i][j], st.lm[k][j]),
                                          st.lambda[j] - 8),
-                              kPointG, stats);
+                              kPointGacc, stats);
             st.g[i][k] = sat_c(shift(acc, 8), 18, kPointG, stats);
             st.lm[i][k] = sat_c(shift(mul(st.g[i][k], Cint{st.pivot[k].r, 0}), c),
                                 18, kPointLm, stats);
@@ -192,7 +192,7 @@ SolveTrace solve(const std::array<Cint, kA2Entries> &a2,
     st.sab = norm_shift(abmax);
     i128 q = 0;
     for (int p = 0; p < kRank; ++p) {
-        st.yb[p] = to_int(shift(Cwide{st.yv[p].re, st.yv[p].im}, st.sy));
+        st.yb[p] = sat_c(shift(Cwide{st.yv[p].re, st.yv[p].im}, st.sy), 18, kPointYb, stats);
         st.abn[p] = to_int(shift(Cwide{ab[p].re, ab[p].im}, st.sab));
         q += static_cast<i128>(st.abn[p].re) * st.yb[p].re +
              static_cast<i128>(st.abn[p].im) * st.yb[p].im;

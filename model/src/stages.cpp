@@ -57,8 +57,8 @@ bool Widths::is_default() const { return *this == Widths(); }
 
 const char *point_name(int point) {
     static const char *names[kPointCount] = {
-        "x", "Rn", "RB", "A", "G", "Lm", "uacc", "yacc",
-        "yb", "wb", "w", "pixel", "pivot"};
+        "x", "Rn", "RB", "A", "G", "gacc", "Lm", "uacc", "yacc",
+        "yb", "wb", "w", "pixel", "dacc"};
     return names[point];
 }
 

@@ -96,6 +96,7 @@ enum Point {
     kPointRb,
     kPointA,
     kPointG,
+    kPointGacc,
     kPointLm,
     kPointUacc,
     kPointYacc,
@@ -103,7 +104,7 @@ enum Point {
     kPointWb,
     kPointW,
     kPointPixel,
-    kPointPivot,
+    kPointDacc,
     kPointCount
 };
 
