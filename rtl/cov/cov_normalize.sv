@@ -84,19 +84,18 @@ module cov_normalize (
     // Round and saturate
     // ========================================================================
 
+    // rnd(t, 1) = floor(t / 2) + t[0]
     function automatic logic signed [17:0] round_sat(input logic signed [19:0] value,
                                                      input logic big,
                                                      input logic negative);
-        logic signed [20:0] rounded;
-        rounded = (21'(value) + 21'sd1) >>> 1;
+        logic signed [19:0] rounded;
+        rounded = 20'(value >>> 1) + 20'(value[0]);
         if (big)
             round_sat = negative ? -18'sd131072 : 18'sd131071;
-        else if (rounded > 21'sd131071)
-            round_sat = 18'sd131071;
-        else if (rounded < -21'sd131072)
-            round_sat = -18'sd131072;
+        else if (rounded[19:17] == {3{rounded[17]}})
+            round_sat = rounded[17:0];
         else
-            round_sat = 18'(rounded);
+            round_sat = rounded[19] ? -18'sd131072 : 18'sd131071;
     endfunction
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin

@@ -174,21 +174,20 @@ module cov_proj_cell #(
         rb_q    <= p_q;
     end
 
-    function automatic logic signed [17:0] round_sat(input logic signed [39:0] value);
+    // rnd(A1, 15) = floor(t / 2) + t[0] for t = floor(A1 / 2^14), then sat18
+    function automatic logic signed [17:0] round_sat(input logic signed [25:0] upper);
         logic signed [24:0] rounded;
-        rounded = 25'((41'(value) + 41'sd16384) >>> 15);
-        if (rounded > 25'sd131071)
-            round_sat = 18'sd131071;
-        else if (rounded < -25'sd131072)
-            round_sat = -18'sd131072;
+        rounded = 25'(upper >>> 1) + 25'(upper[0]);
+        if (rounded[24:17] == {8{rounded[17]}})
+            round_sat = rounded[17:0];
         else
-            round_sat = 18'(rounded);
+            round_sat = rounded[24] ? -18'sd131072 : 18'sd131071;
     endfunction
 
     always_ff @(posedge clk_core) begin
         if (rb_load) begin
-            rb_re[rb_q] <= round_sat(sum_re[0]);
-            rb_im[rb_q] <= round_sat(sum_im[0]);
+            rb_re[rb_q] <= round_sat(sum_re[0][39:14]);
+            rb_im[rb_q] <= round_sat(sum_im[0][39:14]);
         end
     end
 
