@@ -46,7 +46,7 @@ $(COV_EXE): $(COV_SOURCES) $(COV_TB)/cov_proj_tb.cpp $(COV_TB)/CMakeLists.txt
 
 cov-sim: $(COV_EXE)
 	$(COV_EXE) +seed=$(COV_SEED) +pixels=$(COV_PIXELS) > $(COV_BUILD)/sim.log 2>&1 || true
-	@grep -E "^(basis|sustained|latency)" $(COV_BUILD)/sim.log
+	@grep -E "^(basis|reset|sustained|latency)" $(COV_BUILD)/sim.log
 	@grep -q '^PASS' $(COV_BUILD)/sim.log || (tail -20 $(COV_BUILD)/sim.log; exit 1)
 	@echo "cov-sim: passed"
 

@@ -59,21 +59,27 @@ module cov_proj (
     // Pixel vector hold and rotation
     // ========================================================================
 
+    logic               running;
     logic               hold_full;
     logic [31:0][31:0]  hold;
     logic [9:0]         hold_pixel;
     logic               hold_last;
     logic               pass_start;
 
-    assign x_ready = !hold_full;
+    // Ready stays low through reset and for the first cycle after it
+    assign x_ready = running && !hold_full;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n)
+        if (!rst_core_n) begin
+            running   <= 1'b0;
             hold_full <= 1'b0;
-        else if (x_valid && x_ready)
-            hold_full <= 1'b1;
-        else if (pass_start)
-            hold_full <= 1'b0;
+        end else begin
+            running <= 1'b1;
+            if (x_valid && x_ready)
+                hold_full <= 1'b1;
+            else if (pass_start)
+                hold_full <= 1'b0;
+        end
     end
 
     always_ff @(posedge clk_core) begin

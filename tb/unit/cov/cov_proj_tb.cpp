@@ -287,17 +287,27 @@ public:
         ++cycle;
     }
 
+    // Asserts reset for five cycles; the caller acts in the first cycle after it
     void reset() {
         dut->clk_core = 0;
         dut->rst_core_n = 0;
         dut->tbl_we = 0;
-        dut->x_valid = 0;
-        dut->rb_ready = 0;
         dut->dload = dload;
         dut->eval();
-        for (int n = 0; n < 5; ++n) tick();
+        for (int n = 0; n < 5; ++n) {
+            dut->rb_ready = chance(0.5);
+            dut->eval();
+            if (dut->x_ready || dut->rb_valid) {
+                std::printf("transfer offered in reset at cycle %llu\n", static_cast<unsigned long long>(cycle));
+                ++errors;
+            }
+            tick();
+        }
         dut->rst_core_n = 1;
-        tick();
+        dut->x_valid = 0;
+        dut->eval();
+        expected.clear();
+        basis = Basis{};
     }
 
     void check_ab(const char *when) {
@@ -374,14 +384,16 @@ public:
         ++checked;
     }
 
-    // Streams pixels with input gaps and output stalls at the given odds
-    void run(int pixels, double gap, double stall, int kind) {
+    // Streams pixels with input gaps and output stalls at the given odds,
+    // for at most the given number of cycles
+    void run(int pixels, double gap, double stall, int kind, uint64_t cycles = ~0ull) {
+        const uint64_t stop = cycles > ~0ull - cycle ? ~0ull : cycle + cycles;
         std::vector<Vector> vectors;
         for (int n = 0; n < pixels; ++n) vectors.push_back(make_vector(kind >= 0 ? kind : uniform(0, kKinds - 1)));
         int next = 0;
         bool presenting = false;
         uint64_t quiet = 0;
-        while (next < pixels || !expected.empty()) {
+        while ((next < pixels || !expected.empty()) && cycle < stop) {
             if (!presenting && next < pixels && !chance(gap)) {
                 Vector applied = vectors[next];
                 if (issued == plant_at) applied[3].re ^= 0x4000;
@@ -416,6 +428,7 @@ public:
                 break;
             }
         }
+        if (cycle >= stop) return;
         dut->x_valid = 0;
         dut->rb_ready = 0;
         dut->eval();
@@ -461,10 +474,25 @@ int main(int argc, char **argv) {
                     static_cast<unsigned long long>(bench.checked), bench.errors);
     }
 
-    // Partial rewrite keeps ab exact
+    // Reset with pixels in flight, then a pixel offered in the first cycle
+    // after it, against the zero basis that reset leaves
+    bench.run(20, 0.1, 0.3, -1, 700);
+    size_t dropped = bench.expected.size();
+    bench.reset();
+    bench.check_ab("after reset in traffic");
+    bench.run(4, 0.0, 0.0, 0);
+
+    // Again, with a basis write in the first cycle after reset
+    bench.load_basis(make_basis(1), false);
+    bench.run(20, 0.1, 0.3, -1, 700);
+    dropped += bench.expected.size();
+    bench.reset();
     bench.load_basis(make_basis(0), true);
     bench.dload = 0x0290;
     bench.dut->dload = bench.dload;
+    bench.run(40, 0.2, 0.3, -1);
+    std::printf("reset in traffic: %zu pixels dropped, %llu pixels checked, %d errors\n", dropped,
+                static_cast<unsigned long long>(bench.checked), bench.errors);
 
     // Unloaded latency, one pixel into an empty pipeline
     bench.max_latency = 0;
@@ -476,6 +504,10 @@ int main(int argc, char **argv) {
     bench.max_latency = 0;
     bench.run(pixels, 0.0, 0.0, -1);
     const auto &out = bench.output_cycles;
+    if (out.size() < 8) {
+        std::printf("FAIL: only %zu outputs in the rate run\n", out.size());
+        return 1;
+    }
     const size_t warm = out.size() / 4;
     const double rate = static_cast<double>(out.back() - out[warm]) / static_cast<double>(out.size() - 1 - warm);
     std::printf("sustained rate: %.2f cycles per pixel over %zu pixels (limit %d)\n", rate, out.size() - 1 - warm,
@@ -488,6 +520,11 @@ int main(int argc, char **argv) {
     }
 
     std::printf("%llu pixels checked, %d errors\n", static_cast<unsigned long long>(bench.checked), bench.errors);
+    if (bench.checked + dropped != static_cast<uint64_t>(bench.issued)) {
+        std::printf("%d pixels issued, %llu checked and %zu dropped by reset\n", bench.issued,
+                    static_cast<unsigned long long>(bench.checked), dropped);
+        ++bench.errors;
+    }
     if (bench.errors != 0 || context->gotError()) {
         std::printf("FAIL\n");
         return 1;
