@@ -32,9 +32,9 @@ hierarchy -check -top $top
 # Synthesize
 # ----------------------------------------------------------------------------
 
-# Wide LUTs (PFUMX, L6MUX21) are kept off. They saved no LUT4s on the units
-# measured and add a mux stage inside the slice on paths that already limit
-# the 50 MHz core.
+# Wide LUTs (PFUMX, L6MUX21) are kept off. On the focus array and the packet
+# parser they took more LUT4s, and the focus array timed slower with them.
+# ABC9 is the only mapper of synth_ecp5 in this Yosys, so -abc9 is not given.
 synth_ecp5 -top $top -nowidelut
 check -assert
 

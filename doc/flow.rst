@@ -1,0 +1,240 @@
+.. ============================================================================
+.. flow.rst
+.. Synthesis, place and route and netlist checks
+.. ============================================================================
+
+############################################
+MV Beamformer Prototype: Implementation Flow
+############################################
+
+1 Flow
+======
+
+The FPGA top level (fpga/mvbf_top.sv) is synthesized by Yosys with the
+built-in read_slang front end and synth_ecp5, placed and routed by
+nextpnr-ecp5 for the LFE5U-85F-8BG554 with the two committed LPF files, and
+packed into a bitstream by ecppack. Every output goes to build/flow/ and none
+is committed.
+
+The source list is built at every run. It holds the prototype cell wrappers of
+fpga/cells/cells_fpga.f followed by every SystemVerilog file under rtl/ and
+fpga/, except the folders of the ASIC cell models and of the wrappers
+themselves. A unit therefore enters synthesis as soon as its files land, and
+read_slang elaborates only what mvbf_top instantiates. The ECP5 primitives are
+read as blackboxes from the Yosys library, so slang checks every parameter a
+wrapper sets. The behavioural primitive models of that library are left out,
+because slang would otherwise turn an instantiated TRELLIS_IO into logic.
+
+Synthesis reruns when the content of its inputs changes and not when their
+dates do. A hash of the Yosys version, the source list, every listed file, the
+include files under rtl/ and fpga/ and the synthesis script is kept in
+build/flow/sources.stamp, and the stamp file is rewritten only when the hash
+changes.
+
+2 Settings by Stage
+===================
+
+The settings of each stage are listed in the table below. The device options
+of nextpnr are --85k --package CABGA554 --speed 8 at every stage.
+
+===============  ==================  ==============================================
+Stage            Tool                Settings
+===============  ==================  ==============================================
+Read             yosys read_slang    cells_bb_ecp5.v and DP16KD as library files
+Synthesis        yosys synth_ecp5    -top mvbf_top -nowidelut, then check -assert
+Pack             nextpnr-ecp5        both LPF files, --pack-only
+Out of context   nextpnr-ecp5        --out-of-context --placer static --freq F
+Place, route     nextpnr-ecp5        both LPF files, --placer static, four seeds
+Bitstream        ecppack             --compress, committed seed only
+===============  ==================  ==============================================
+
+Wide LUTs are turned off because they cost LUT4s rather than saving them. On
+the focus array, synth_ecp5 gave 3,672 LUT4 equivalents with wide LUTs and
+3,654 without, and the packet parser 477 and 466. The heap placer reached
+91.4 MHz and 93.6 MHz on the focus array out of context. synth_ecp5 in this
+Yosys always maps with ABC9, so no -abc9 option is given.
+
+No run uses --timing-allow-fail or --lpf-allow-unconstrained, and the flow
+writes no false path or multicycle exception.
+
+3 Checks
+========
+
+Each check of the flow fails on a missing input, a missing report section or
+a line it cannot parse, never passes silently. Each has a self test that runs
+it on a small case with planted faults, listed in the table below.
+
+====================  =======================================  ========================================
+Check                 Fails when                               Self test
+====================  =======================================  ========================================
+utilization.py        statistics section missing, or a         none, run by every synthesis
+                      resource above the device
+check_clocks.py       any clock pin (flop, block RAM,          check-clocks-selftest: LUT-gated and
+                      multiplier, IOLOGIC, clock cell input)   flop-divided clocks fail, legal clock
+                      is driven by a LUT, a flop or another    tree with PLL, ECLKSYNCB, CLKDIVF and
+                      fabric cell, or a cell type is unknown   IDDRX2F passes
+check_lpf.py          a port bit without LOCATE or IO_TYPE,    check-lpf-selftest: seven planted LPF
+                      a stale or unknown statement, a pin      faults fail
+                      outside the bank plan, a bank with two
+                      supplies, a missing clock FREQUENCY
+fmax.py               a timed clock missing, below its         timing-checks-selftest
+                      target or constrained below it, a hold
+                      violation, an unfinished run
+crossings.py          a crossing pair not in the list, a       timing-checks-selftest
+                      listed pair not found, a routed delay
+                      above every bound listed for its pair
+pnr_report.py         the committed seed or all three other    none, reads the fmax.py results
+                      seeds miss a clock
+====================  =======================================  ========================================
+
+The clock check accepts a clock pin only when it is driven by a top-level
+input, a TRELLIS_IO, or an output of EHXPLLL, ECLKSYNCB, CLKDIVF, DCCA, DCSC,
+ECLKBRIDGECS, PCSCLKDIV, OSCG, DQSBUFM or an input delay cell. The inputs of
+those clock cells are checked the same way, so a chain is accepted only back
+to a pin.
+
+The LPF check reads the bank of every pin from the Trellis database. The bank
+plan (flow/banks.tsv), the planned bank supplies (flow/vccio.tsv) and the clock
+targets (flow/clocks.tsv) restate the pin and bank plan and the clock plan of
+the specification. An LVDS output, and an LVDS input with on-chip
+termination, count as 2.5 V loads, and a differential port also takes the
+complement pin of its pair.
+
+4 Targets
+=========
+
+The make targets of the flow are listed in the table below. Targets marked CI
+are part of make test, and targets marked release are part of make release.
+
+=======================  ========  ==========================================================
+Target                   Group     Result
+=======================  ========  ==========================================================
+synth                    CI        build/flow/mvbf_top.json, .v, .stat and utilization.txt
+pack                     CI        build/flow/pack.log
+check-clocks             CI        build/flow/check_clocks.txt
+check-lpf                CI        build/flow/check_lpf.txt
+check-clocks-selftest    CI        build/flow/selftest/
+check-lpf-selftest       CI        build/flow/selftest/
+timing-checks-selftest   CI        build/flow/selftest/
+primitives-test          CI        build/flow/netlist/primitives.log
+mutants                  CI        build/flow/mutants.txt and build/flow/mutants/
+ooc                      manual    build/flow/ooc/UNIT/excerpt.txt
+pnr                      release   build/flow/pnr/ and build/flow/mvbf_top.bit
+netlist-sim              release   build/flow/netlist/smoke/
+mutants-draw             manual    new rows appended to flow/mutations.tsv
+=======================  ========  ==========================================================
+
+5 Out-of-Context Timing
+=======================
+
+A unit is timed alone with ``make ooc UNIT=cov_proj FREQ=67``. The unit is
+synthesized from the same source list with the given module as top, and
+nextpnr-ecp5 places and routes it out of context with the static placer at
+FREQ MHz for every clock and the committed seed. The excerpt holds the
+utilization and the achieved Fmax of each clock. The target fails when a
+clock misses FREQ or nextpnr fails. A unit of the 50 MHz core is timed at
+67 MHz or more.
+
+6 Place and Route
+=================
+
+``make pnr`` runs nextpnr-ecp5 on the committed seed (flow/seed.txt) and on
+three other seeds side by side, each with a time limit of three hours. The
+release needs every timed clock of flow/clocks.tsv at or above its target and
+no hold violation, on the committed seed and on at least one of the other
+three. nextpnr reports hold only as a count of violations, so the report
+gives that count and no hold slack.
+
+The target writes the files in the table below into build/flow/pnr/.
+
+===============  ================================================================
+File             Contents
+===============  ================================================================
+seeds.md         Fmax per clock against its target, hold violations, utilization,
+                 wall time and exit status of all four seeds
+fmax.txt         timing of the committed seed
+crossings.txt    crossing signals with their routed delays and the list check
+placement.png    placement of the committed seed, coloured by unit
+placement.md     colour key of the picture
+===============  ================================================================
+
+The bitstream of the committed seed is written to build/flow/mvbf_top.bit.
+
+7 Crossing Report
+=================
+
+The crossing report reads the delay file (SDF) and the routed netlist that
+nextpnr writes. Every flop, block RAM port and IOLOGIC output is a launch
+point on the clock of its clock pin, and the arrival of each launching clock
+is carried through the routed interconnect and the combinational cells to
+every checked input. An input whose arrival comes from another clock is a
+crossing. Crossings are grouped by destination register, with the number of
+bits, the longest routed delay from the launching clock edge, the spread of
+the bit delays and the logic levels on the way. Crossings into a flop reset
+are listed apart as reset crossings.
+
+The pairs of clocks found must be exactly the pairs of the crossing list in
+the clock and reset specification, section 3.1, with the lane domain taken
+once per side. The list names no registers, so a signal is held to the
+largest bound listed for its pair, and the tighter bounds of the list are
+not checked by the flow.
+
+8 Gate-Level Smoke
+==================
+
+``make netlist-sim`` compiles the top-level testbench in Icarus against the
+synthesized netlist (build/flow/mvbf_top.v) in place of the RTL and runs the
+smoke group of cases. The netlist is simulated with the Yosys ECP5 cell models
+and with the models of EHXPLLL, ECLKSYNCB, CLKDIVF, IDDRX2F, ODDRX1F and
+MULT18X18D in flow/sim/ecp5_primitives.v. The PLL model takes its output
+periods from the measured reference and starts every output at lock with zero
+phase. The multiplier model covers the unregistered mode that synth_ecp5
+produces, and the divider model only the division by two.
+
+9 Planted Bugs
+==============
+
+CI plants faults in copies of the design and of the constraints and fails
+unless the named check catches every one. flow/mutate.py draws the lines with
+a fixed seed and picks each fault from the operators in the table below.
+
+====================  ===========  ===============================================
+Operator              Files        Fault
+====================  ===========  ===============================================
+invert_condition      RTL          the condition of an if is negated
+swap_add_sub          RTL          the first + or - of an assignment is swapped
+off_by_one            RTL          the first constant of an assignment or
+                                   comparison is increased by one
+drop_sync_stage       RTL          a register is fed from the stage before its
+                                   source, skipping one stage
+change_reset_value    RTL          a value assigned in a reset branch is inverted
+drop_frequency        LPF          a FREQUENCY line is deleted
+change_io_type        LPF          an IO_TYPE becomes LVCMOS33 (or LVCMOS25)
+move_locate           LPF          a pin moves to the first free pin of the
+                                   next bank
+====================  ===========  ===============================================
+
+flow/mutations.tsv holds one row per fault with the file, the operator, the
+check, the status, the text of the line and of the line before it. The table
+is committed before it is run, and later draws only append. The runner finds
+the line by its text, so a fault follows its line when the line moves. When
+the line has been rewritten, the closest line of the file is taken if it is
+similar enough, and the runner fails when none is. A row whose line no longer
+builds or whose logic was deleted is marked removed, and a fault shown to be
+equivalent is marked equivalent with its reason. Both stay listed, and another
+row is drawn in their place.
+
+For each active row, the runner copies the tree into build/flow/mutants/ID/,
+plants the fault and runs the check, which must fail. Every check is first run
+on an unchanged copy and must pass there. A row fails when its fault
+survives, when it cannot be planted, when the mutant does not build, or when
+the check does not run. The checks are listed in the table below.
+
+=================  ===============================================================
+Check              Command
+=================  ===============================================================
+lpf                check_lpf.py on the mutated LPF files with the synthesized netlist
+pack               nextpnr-ecp5 --pack-only with the mutated LPF files
+clocks:MODULE      synthesis of MODULE alone and check_clocks.py
+make:TARGET        the unit or top-level test target in the mutated tree
+=================  ===============================================================
