@@ -190,10 +190,10 @@ task automatic bring_up();
     logic [31:0] value;
     logic [31:0] status;
 
-    spi_l.armed = 1'b1;
-    spi_r.armed = 1'b1;
     wait (usb_reset_n === 1'b1);
     wait_us(2.0);
+    spi_l.armed = 1'b1;
+    spi_r.armed = 1'b1;
     sdram.armed = 1'b1;
 
     usb.nop(status);

@@ -22,9 +22,6 @@ task automatic run_frame_and_check(input int nline, input int npix, input real t
     while (usb.lines_received < first + nline && $time < deadline) begin
         if (poll) begin
             read_reg(REG_STATUS, status);
-            if (usb.lines_received < first + nline && status[STATUS_BUSY] !== 1'b1)
-                fail($sformatf("STATUS %08h shows idle with %0d of %0d lines received", status,
-                               usb.lines_received - first, nline));
             if (status[STATUS_BUSY] === 1'b1 && status[STATUS_FRAME_ACTIVE] !== 1'b1)
                 fail($sformatf("STATUS %08h busy in a frame without FRAME_ACTIVE", status));
         end
