@@ -349,8 +349,9 @@ module focus_array_tb;
         if (focus_sram_done)
             done_pulses++;
 
-        // Control outputs are known from reset on
-        if (rst_core_n && $isunknown({x_valid, focus_sram_done, sram_b_en, sram_b_we})) begin
+        // Control outputs are known from reset on. A reduction is used because
+        // Icarus 13 reports every concatenation as unknown to $isunknown.
+        if (rst_core_n && (^{x_valid, focus_sram_done, sram_b_en, sram_b_we}) === 1'bx) begin
             $display("focus_array_tb: ERROR unknown control output at cycle %0d: %b %b %b %b", cycle, x_valid, focus_sram_done, sram_b_en, sram_b_we);
             errors++;
         end
