@@ -38,7 +38,7 @@ cov-schedule:
 # ----------------------------------------------------------------------------
 COV_EXE := $(COV_BUILD)/tb/cov_proj_tb
 
-$(COV_EXE): $(COV_SOURCES) $(COV_TB)/cov_proj_tb.cpp $(COV_TB)/CMakeLists.txt
+$(COV_EXE): $(COV_SOURCES) $(COV_TB)/cov_proj_tb.cpp $(COV_TB)/CMakeLists.txt model/src/stages.cpp model/include/mvbf/model.hpp
 	@mkdir -p $(COV_BUILD)/tb
 	VERILATOR_ROOT=$$(verilator --getenv VERILATOR_ROOT) \
 	    cmake -S $(COV_TB) -B $(COV_BUILD)/tb -DCOV_SOURCES="$(COV_LIST)" > $(COV_BUILD)/cmake.log

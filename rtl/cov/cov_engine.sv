@@ -14,7 +14,7 @@ module cov_engine #(
     input  logic [1:0]          pass_slot,
     input  logic [31:0][31:0]   x_turn,
 
-    // Diagonal loading and trace exponent, used by engine 0 only
+    // Diagonal loading and normalization exponent, used by engine 0 only
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [15:0]         dload,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -34,8 +34,8 @@ module cov_engine #(
     // Stream A of engine 0 runs early so that lag 0 yields the trace before
     // any other entry needs it. The offsets keep the F outputs of the two
     // streams of an engine on different cycles, so one normalizer serves both.
-    localparam int A_START = ENGINE == 0 ? 0 : 20;
-    localparam int B_START = 18;
+    localparam int A_START = ENGINE == 0 ? 0 : 26;
+    localparam int B_START = 24;
 
     logic               a_valid, a_second;
     logic [2:0]         a_fold;
@@ -95,45 +95,62 @@ module cov_engine #(
             logic signed [37:0] lag0_store [8];
             logic [40:0]        partial;
             logic [40:0]        trace;
+            logic [37:0]        largest;
+            logic [37:0]        peak;
             logic [56:0]        product;
+            logic [42:0]        multiple;
             logic [36:0]        lambda;
+            logic [37:0]        dmax;
 
-            // Only timing and trace are pass-relative; the trace is complete
-            // at pass cycle 39, the loading at 55, and lag-0 entries enter the
-            // normalizer at 56..63, clear of the lag-15 entry at 55.
+            // The trace is complete at pass cycle 39 and the loading at 47.
+            // The exponent is valid from 48, one cycle before the first F of
+            // the other streams. Lag-0 entries enter the normalizer at 56..63,
+            // clear of the lag-15 entry at 55.
             localparam int TRACE_CYCLE  = 39;
+            localparam int LOAD_CYCLE   = 47;
             localparam int INJECT_CYCLE = 55;
+
+            assign largest = a_fold == 3'd7 || a_re > signed'(peak) ? a_re : peak;
 
             always_ff @(posedge clk_core) begin
                 if (lag0_entry) begin
                     lag0_store[a_fold] <= a_re;
                     partial            <= (a_fold == 3'd7 ? 41'd0 : partial) + 41'(a_re);
+                    peak               <= largest;
                     if (a_fold == 3'd0)
                         trace <= 41'(partial + 41'(a_re)) << 1;
                 end
             end
 
-            function automatic logic [5:0] bit_length(input logic [40:0] value);
+            // Lambda = (T dload) >> 20, two dload bits per cycle, MSB first
+            always_comb
+                case (dload[4'(2 * (TRACE_CYCLE + 7 - 32'(pass_cycle))) +: 2])
+                    2'd0:    multiple = '0;
+                    2'd1:    multiple = 43'(trace);
+                    2'd2:    multiple = 43'(trace) << 1;
+                    default: multiple = 43'(trace) + (43'(trace) << 1);
+                endcase
+
+            always_ff @(posedge clk_core) begin
+                if (pass_cycle >= 7'(TRACE_CYCLE) && pass_cycle < 7'(LOAD_CYCLE))
+                    product <= (pass_cycle == 7'(TRACE_CYCLE) ? 57'd0 : product << 2) + 57'(multiple);
+            end
+
+            assign lambda = product[56:20];
+            assign dmax   = peak + 38'(lambda);
+
+            function automatic logic [5:0] bit_length(input logic [37:0] value);
                 bit_length = '0;
-                for (int b = 0; b < 41; b++)
+                for (int b = 0; b < 38; b++)
                     if (value[b]) bit_length = 6'(b + 1);
             endfunction
 
             always_ff @(posedge clk_core or negedge rst_core_n) begin
                 if (!rst_core_n)
                     exponent <= '0;
-                else if (pass_cycle == 7'(TRACE_CYCLE))
-                    exponent <= bit_length(trace);
+                else if (pass_cycle == 7'(LOAD_CYCLE))
+                    exponent <= bit_length(dmax);
             end
-
-            // Lambda = (T dload) >> 20, one dload bit per cycle, MSB first
-            always_ff @(posedge clk_core) begin
-                if (pass_cycle >= 7'(TRACE_CYCLE) && pass_cycle < 7'(TRACE_CYCLE + 16))
-                    product <= (pass_cycle == 7'(TRACE_CYCLE) ? 57'd0 : product << 1)
-                             + (dload[4'(TRACE_CYCLE + 15 - 32'(pass_cycle))] ? 57'(trace) : 57'd0);
-            end
-
-            assign lambda = product[56:20];
 
             always_ff @(posedge clk_core or negedge rst_core_n) begin
                 if (!rst_core_n)

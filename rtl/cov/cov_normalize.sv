@@ -27,10 +27,11 @@ module cov_normalize (
     // Shift
     // ========================================================================
 
-    // The entry is rnd(F << 15, e), which equals rnd(F, e - 15) for e >= 15
-    // and F << (15 - e) below. Only a 20-bit window of the shifted value is
-    // kept. Anything above it is caught by comparing the bit length of F with
-    // the shift. An exponent of zero means a zero trace, so every F is zero.
+    // With e = bitlen(Dmax), the entry is rnd(F << 17, e), which equals
+    // rnd(F, e - 17) for e >= 17 and F << (17 - e) below. Only a 20-bit
+    // window of the shifted value is kept. Anything above it is caught by
+    // comparing the bit length of F with the shift. An exponent of zero means
+    // a zero diagonal, so every F is zero.
     function automatic logic [5:0] magnitude_bits(input logic signed [38:0] value);
         logic [37:0] folded;
         folded = value[37:0] ^ {38{value[38]}};
@@ -41,8 +42,8 @@ module cov_normalize (
 
     function automatic logic signed [19:0] window(input logic signed [38:0] value,
                                                   input logic [5:0] shift);
-        logic signed [53:0] scaled;
-        scaled = {value, 15'b0};
+        logic signed [55:0] scaled;
+        scaled = {value, 17'b0};
         window = 20'(scaled >>> shift);
     endfunction
 
@@ -74,8 +75,8 @@ module cov_normalize (
         s1_slot   <= in_slot;
         s1_re     <= window(in_re, shift);
         s1_im     <= window(in_im, shift);
-        s1_re_big <= 7'(magnitude_bits(in_re)) > 7'(exponent) + 7'd3;
-        s1_im_big <= 7'(magnitude_bits(in_im)) > 7'(exponent) + 7'd3;
+        s1_re_big <= 7'(magnitude_bits(in_re)) > 7'(exponent) + 7'd1;
+        s1_im_big <= 7'(magnitude_bits(in_im)) > 7'(exponent) + 7'd1;
         s1_re_neg <= in_re[38];
         s1_im_neg <= in_im[38];
     end
@@ -116,7 +117,7 @@ module cov_normalize (
 `ifndef SYNTHESIS
     always @(posedge clk_core) begin
         if (in_valid && exponent == 6'd0 && (in_re != '0 || in_im != '0))
-            $error("cov_normalize: nonzero entry with a zero trace");
+            $error("cov_normalize: nonzero entry with a zero diagonal");
     end
 `endif
 

@@ -40,15 +40,15 @@ module cov_proj (
     // ========================================================================
 
     // Pass cycles, counted from the first cycle after the vector load
-    localparam int PASS_NEXT   = 69;    // last issue at 68 frees the vector
-    localparam int TILE_DONE   = 79;    // last tile write lands at 77
+    localparam int PASS_NEXT   = 75;    // last issue at 74 frees the vector
+    localparam int TILE_DONE   = 85;    // last tile write lands at 83
     // Projection cycles, counted from the pixel start
     localparam int PERIOD      = 80;
     localparam int READ_END    = 64;
     localparam int SLOT_FREE   = 65;    // last tile read sampled at 64
     localparam int A1_FIRST    = 8;     // first use of a tile entry
-    localparam int A2_FIRST    = 78;    // RB(i, 3) is ready at 77
-    localparam int TREE_DELAY  = 8;     // A2 slot to adder tree output
+    localparam int A2_FIRST    = 78;    // RB(i, q) is ready at 75 + q
+    localparam int TREE_DELAY  = 9;     // A2 slot to adder tree output
     localparam int SLOTS       = 4;
 
     // The line label is not carried, since the solve unit takes it from the
@@ -389,7 +389,7 @@ module cov_proj (
             .bus_member (bus_target[i % 4]),
             .bus_parity (bus_parity[i % 4]),
             .bus_data   (bus_data[i % 4]),
-            .a1_slot, .a1_k, .a1_q, .a2_slot, .a2_p, .a2_q,
+            .a1_slot, .a1_k, .a1_q, .a2_p, .a2_q,
             .basis_word,
             .basis_row  (basis_rows[i]),
             .prod_re    (prod_re[i]),

@@ -1,6 +1,6 @@
 // ============================================================================
 // cov_proj_tb.cpp
-// Verilator testbench of cov_proj against the N4-N5 arithmetic
+// Verilator testbench of cov_proj against the model stages
 // ============================================================================
 
 #include <algorithm>
@@ -17,6 +17,7 @@
 #include <vector>
 
 #include "Vcov_proj.h"
+#include "mvbf/model.hpp"
 #include "verilated.h"
 
 namespace {
@@ -36,104 +37,37 @@ constexpr int kEntries = 10;
 constexpr int kRateLimit = 80;
 
 // ============================================================================
-// Reference arithmetic
+// Reference, the bit-exact model stages
 // ============================================================================
-
-int bitlen(unsigned __int128 v) {
-    int n = 0;
-    while (v != 0) {
-        ++n;
-        v >>= 1;
-    }
-    return n;
-}
-
-i128 rnd(i128 v, int s) { return s > 0 ? (v + (static_cast<i128>(1) << (s - 1))) >> s : v; }
-
-i128 sat(i128 v, int n) {
-    const i128 hi = (static_cast<i128>(1) << (n - 1)) - 1;
-    const i128 lo = -(static_cast<i128>(1) << (n - 1));
-    return std::min(hi, std::max(lo, v));
-}
 
 using Vector = std::array<Cx, kChannels>;
 using Basis = std::array<std::array<Cx, kRank>, kSub>;
 using Result = std::array<Cx, kEntries>;
 
-// Rn(i, m) for i + m <= 15
-using Tile = std::array<std::array<Cx, kSub>, kSub>;
-
-Tile covariance(const Vector &x, uint16_t dload) {
-    Tile s{};
-    for (int m = 0; m < kSub; ++m)
-        for (int i = 0; i + m < kSub; ++i)
-            for (int n = 0; n < kSubarrays; ++n) {
-                const Cx &a = x[i + n];
-                const Cx &b = x[i + m + n];
-                s[i][m].re += a.re * b.re + a.im * b.im;
-                s[i][m].im += a.im * b.re - a.re * b.im;
-            }
-
-    Tile f{};
-    for (int m = 0; m < kSub; ++m)
-        for (int i = 0; i + m < kSub; ++i) {
-            f[i][m].re = s[i][m].re + s[kSub - 1 - m - i][m].re;
-            f[i][m].im = s[i][m].im + s[kSub - 1 - m - i][m].im;
-        }
-
-    i128 trace = 0;
-    for (int i = 0; i < kSub; ++i) trace += f[i][0].re;
-    const i128 lambda = (trace * dload) >> 20;
-    for (int i = 0; i < kSub; ++i) f[i][0].re += lambda;
-
-    const int shift = bitlen(static_cast<unsigned __int128>(trace)) - 15;
-    Tile rn{};
-    for (int m = 0; m < kSub; ++m)
-        for (int i = 0; i + m < kSub; ++i) {
-            const Cx &v = f[i][m];
-            rn[i][m].re = sat(shift > 0 ? rnd(v.re, shift) : v.re * (static_cast<i128>(1) << -shift), 18);
-            rn[i][m].im = sat(shift > 0 ? rnd(v.im, shift) : v.im * (static_cast<i128>(1) << -shift), 18);
-        }
-    return rn;
+mvbf::Tables tables_of(const Basis &basis) {
+    mvbf::Tables tables;
+    for (int k = 0; k < kSub; ++k)
+        for (int q = 0; q < kRank; ++q)
+            tables.basis[k][q] = mvbf::Cint{static_cast<int64_t>(basis[k][q].re), static_cast<int64_t>(basis[k][q].im)};
+    return tables;
 }
 
-Result project(const Tile &rn, const Basis &basis) {
-    Cx rb[kSub][kRank];
-    for (int i = 0; i < kSub; ++i)
-        for (int q = 0; q < kRank; ++q) {
-            Cx acc;
-            for (int k = 0; k < kSub; ++k) {
-                Cx r = k >= i ? rn[i][k - i] : rn[k][i - k];
-                if (k < i) r.im = -r.im;
-                const Cx &b = basis[k][q];
-                acc.re += r.re * b.re - r.im * b.im;
-                acc.im += r.re * b.im + r.im * b.re;
-            }
-            rb[i][q].re = sat(rnd(acc.re, 15), 18);
-            rb[i][q].im = sat(rnd(acc.im, 15), 18);
-        }
-
+Result reference(const Vector &x, uint16_t dload, const Basis &basis) {
+    std::array<mvbf::Cint, kChannels> input{};
+    for (int c = 0; c < kChannels; ++c)
+        input[c] = mvbf::Cint{static_cast<int64_t>(x[c].re), static_cast<int64_t>(x[c].im)};
+    const mvbf::CovarianceTrace cov = mvbf::covariance(input, dload);
+    const mvbf::ProjectionTrace proj = mvbf::project(cov.rn, tables_of(basis));
     Result a2{};
-    int n = 0;
-    for (int p = 0; p < kRank; ++p)
-        for (int q = p; q < kRank; ++q, ++n)
-            for (int i = 0; i < kSub; ++i) {
-                const Cx &b = basis[i][p];
-                const Cx &r = rb[i][q];
-                a2[n].re += b.re * r.re + b.im * r.im;
-                a2[n].im += b.re * r.im - b.im * r.re;
-            }
+    for (int n = 0; n < kEntries; ++n) a2[n] = Cx{proj.a2[n].re, proj.a2[n].im};
     return a2;
 }
 
 std::array<Cx, kRank> steering(const Basis &basis) {
-    std::array<Cx, kRank> ab{};
-    for (int p = 0; p < kRank; ++p)
-        for (int k = 0; k < kSub; ++k) {
-            ab[p].re += basis[k][p].re;
-            ab[p].im -= basis[k][p].im;
-        }
-    return ab;
+    const auto ab = mvbf::steering_ab(tables_of(basis));
+    std::array<Cx, kRank> out{};
+    for (int p = 0; p < kRank; ++p) out[p] = Cx{ab[p].re, ab[p].im};
+    return out;
 }
 
 // ============================================================================
@@ -412,7 +346,7 @@ public:
             const bool accept = presenting && dut->x_ready;
             const bool take = dut->rb_valid && dut->rb_ready;
             if (accept)
-                expected.push_back(Expected{project(covariance(vectors[next], dload), basis), next % 1000,
+                expected.push_back(Expected{reference(vectors[next], dload, basis), next % 1000,
                                             next == pixels - 1, cycle});
             if (take) compare_output();
             tick();
