@@ -175,9 +175,12 @@ are listed apart as reset crossings.
 
 The pairs of clocks found must be exactly the pairs of the crossing list in
 the clock and reset specification, section 3.1, with the lane domain taken
-once per side. The list names no registers, so a signal is held to the
-largest bound listed for its pair, and the tighter bounds of the list are
-not checked by the flow.
+once per side. A row of the list that has a Registers column binds the
+signals whose destination matches it (a regular expression) to its bound, and
+a bound marked skew also limits the spread of the bit delays. A signal of a
+pair whose rows name registers must match one of them. Where the list names
+no registers, a signal is held to the largest bound of its pair and the
+tighter bounds are not checked, which the report states.
 
 8 Gate-Level Smoke
 ==================

@@ -244,7 +244,7 @@ def main():
     for row in rows:
         pair = row.get("From and to", "")
         match = re.match(r"^(.+?) to (.+)$", pair)
-        bound = re.match(r"^([\d.]+)\s*ns", row.get("Routed-delay bound", ""))
+        bound = re.match(r"^([\d.]+)\s*ns(.*)$", row.get("Routed-delay bound", ""))
         if not match or not bound:
             errors.append(f"crossing row not understood: {row}")
             continue
@@ -253,29 +253,49 @@ def main():
         if not sources or not sinks:
             errors.append(f"crossing row {row.get('#', '?')}: unknown domain in '{pair}'")
             continue
+        entry = (row.get("#", "?"), float(bound.group(1)), "skew" in bound.group(2),
+                 row.get("Registers"))
         for source in sources:
             for sink in sinks:
                 if source.endswith(("_l", "_r")) and sink.endswith(("_l", "_r")) and \
                         source[-1] != sink[-1]:
                     continue
-                listed.setdefault((source, sink), []).append((row.get("#", "?"), float(bound.group(1))))
+                listed.setdefault((source, sink), []).append(entry)
 
     found = {(launch, capture) for launch, capture, kind, _ in groups if kind == "data"}
     for pair in sorted(found - set(listed)):
         errors.append(f"crossing {pair[0]} -> {pair[1]} is not in the list")
     for pair in sorted(set(listed) - found):
-        errors.append(f"listed crossing {pair[0]} -> {pair[1]} ({', '.join(r for r, _ in listed[pair])}) "
-                      f"not found in the routed design")
+        names = ", ".join(entry[0] for entry in listed[pair])
+        errors.append(f"listed crossing {pair[0]} -> {pair[1]} ({names}) not found in the routed design")
 
-    # A signal is held to the loosest bound of its clock pair, because the
-    # list names no registers
+    # A row that names its registers binds only them. Without names, a signal
+    # is held to the loosest bound of its clock pair.
+    unchecked = 0
     for (launch, capture, kind, signal), entry in sorted(groups.items()):
         if kind != "data" or (launch, capture) not in listed:
             continue
-        bound = max(limit for _, limit in listed[(launch, capture)])
+        candidates = listed[(launch, capture)]
+        named = [row for row in candidates if row[3] and re.search(row[3], signal)]
+        if named:
+            for name, bound, skew, _ in named:
+                if entry["max"] > bound:
+                    errors.append(f"{signal}: {entry['max']:.2f} ns exceeds the {bound} ns bound of {name}")
+                if skew and entry["max"] - entry["min"] > bound:
+                    errors.append(f"{signal}: bit spread {entry['max'] - entry['min']:.2f} ns exceeds "
+                                  f"the {bound} ns bound of {name}")
+            continue
+        if any(row[3] for row in candidates):
+            errors.append(f"{signal} ({launch} -> {capture}) matches no register of the list")
+            continue
+        unchecked += 1
+        bound = max(row[1] for row in candidates)
         if entry["max"] > bound:
             errors.append(f"{signal}: {entry['max']:.2f} ns from {launch} to {capture} "
                           f"exceeds every listed bound ({bound} ns)")
+    if unchecked:
+        print(f"  {unchecked} signals were held only to the loosest bound of their pair, "
+              f"because the list names no registers for it")
 
     if errors:
         print("crossings: FAIL")

@@ -149,7 +149,8 @@ timing-checks-selftest: $(FLOW_CROSSING).sdf
 	python3 flow/fmax.py $(FLOW_CROSSING).log --targets $(FLOW_CASES)/crossing_case_clocks.tsv \
 	    > $(FLOW_SELFTEST)/fmax_good.txt || (cat $(FLOW_SELFTEST)/fmax_good.txt; exit 1)
 	sed -e '/^X[12] /d' $(FLOW_CASES)/crossing_case.rst > $(FLOW_SELFTEST)/crossing_unlisted.rst
-	sed -e 's/ [0-9]* ns$$/ 0.1 ns/' $(FLOW_CASES)/crossing_case.rst > $(FLOW_SELFTEST)/crossing_bound.rst
+	sed -e 's/ [0-9]* ns/ 0.1 ns/' $(FLOW_CASES)/crossing_case.rst > $(FLOW_SELFTEST)/crossing_bound.rst
+	sed -e 's/  sum          10 ns/  total        10 ns/' $(FLOW_CASES)/crossing_case.rst > $(FLOW_SELFTEST)/crossing_unnamed.rst
 	sed -e 's/^X2    fast to slow/X2    slow to fast/' $(FLOW_CASES)/crossing_case.rst > $(FLOW_SELFTEST)/crossing_absent.rst
 	sed -e 's/^clk_slow             50 /clk_slow             900/' $(FLOW_CASES)/crossing_case_clocks.tsv > $(FLOW_SELFTEST)/clocks_fast.tsv
 	sed -e '$$a clk_missing          10        -      -               yes     -' \
@@ -157,9 +158,10 @@ timing-checks-selftest: $(FLOW_CROSSING).sdf
 	$(call flow_timing_fault,unlisted,$(FLOW_CROSSING_CHECK) --spec $(FLOW_SELFTEST)/crossing_unlisted.rst)
 	$(call flow_timing_fault,bound,$(FLOW_CROSSING_CHECK) --spec $(FLOW_SELFTEST)/crossing_bound.rst)
 	$(call flow_timing_fault,absent,$(FLOW_CROSSING_CHECK) --spec $(FLOW_SELFTEST)/crossing_absent.rst)
+	$(call flow_timing_fault,unnamed,$(FLOW_CROSSING_CHECK) --spec $(FLOW_SELFTEST)/crossing_unnamed.rst)
 	$(call flow_timing_fault,slow,python3 flow/fmax.py $(FLOW_CROSSING).log --targets $(FLOW_SELFTEST)/clocks_fast.tsv)
 	$(call flow_timing_fault,missing,python3 flow/fmax.py $(FLOW_CROSSING).log --targets $(FLOW_SELFTEST)/clocks_missing.tsv)
-	@echo "timing-checks-selftest: clean case passes, 3 crossing-list and 2 clock-table faults fail"
+	@echo "timing-checks-selftest: clean case passes, 4 crossing-list and 2 clock-table faults fail"
 
 # ============================================================================
 # Out-of-context timing of one unit
