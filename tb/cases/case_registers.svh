@@ -264,7 +264,7 @@ task automatic case_x_after_reset();
         end
         forever begin
             #(1000);
-            if (checking && ($isunknown(control_outputs()) || $isunknown({usb_reset_n, sdram_ba, sdram_a}))) begin
+            if (checking && ((^control_outputs()) === 1'bx || (^{usb_reset_n, sdram_ba, sdram_a}) === 1'bx)) begin
                 if (unknown_reports < 10)
                     fail($sformatf("unknown output after reset: %b, usb_reset_n %b, ba %b, a %b",
                                    control_outputs(), usb_reset_n, sdram_ba, sdram_a));
@@ -279,11 +279,11 @@ task automatic case_x_after_reset();
     join_none
 
     wait_us(3.0);
-    if ($isunknown(usb_reset_n))
+    if ((usb_reset_n !== 1'b0 && usb_reset_n !== 1'b1))
         fail("usb_reset_n unknown before the PLL locks");
     bring_up();
     read_reg(REG_STATUS, status);
-    if ($isunknown(status))
+    if ((^status) === 1'bx)
         fail($sformatf("STATUS reads %b", status));
     wait_us(20.0);
     if (sclk_edges < 100)

@@ -74,7 +74,7 @@ module spi_device_model #(
     end
 
     always @(cs_n)
-        if (armed && $isunknown(cs_n))
+        if (armed && (cs_n !== 1'b0 && cs_n !== 1'b1))
             spi_error("spi_cs_n unknown");
 
     // ------------------------------------------------------------------------
@@ -96,7 +96,7 @@ module spi_device_model #(
                 spi_error($sformatf("spi_sclk period %0d ps", $time - last_rise));
             if (armed && bits == 0 && $time - select_time < min_lead_ps)
                 spi_error("first spi_sclk edge too soon after spi_cs_n");
-            if (armed && $isunknown(mosi))
+            if (armed && (mosi !== 1'b0 && mosi !== 1'b1))
                 spi_error("spi_mosi unknown at a sampling edge");
             shift_in = {shift_in[30:0], mosi};
             bits++;

@@ -144,8 +144,9 @@ module usb_host_model #(
         end else begin
             bridge_active = 1'b1;
 
-            // Control pins must be known once the bridge is out of reset
-            if ($isunknown({rd_n, wr_n, oe_n}))
+            // Control pins must be known once the bridge is out of reset. A reduction
+            // is used because Icarus reports every concatenation unknown to $isunknown.
+            if ((^{rd_n, wr_n, oe_n}) === 1'bx)
                 protocol_error($sformatf("unknown control pin rd_n %b wr_n %b oe_n %b", rd_n, wr_n, oe_n));
 
             // Direction rules
@@ -181,7 +182,7 @@ module usb_host_model #(
                 words_up++;
                 if (up_be !== 4'hF)
                     protocol_error($sformatf("usb_be %b on an upstream word", up_be));
-                if ($isunknown(up_word))
+                if ((^up_word) === 1'bx)
                     protocol_error($sformatf("unknown upstream word %h", up_word));
                 receive_word(up_word);
             end
