@@ -31,9 +31,10 @@ module cov_engine #(
     // Streams
     // ========================================================================
 
-    // Stream A of engine 0 runs early so that lag 0 yields the trace before
-    // any other entry needs it. The offsets keep the F outputs of the two
-    // streams of an engine on different cycles, so one normalizer serves both.
+    // Stream A of engine 0 runs early, because lag 0 sets the trace, the
+    // loading and Dmax that every other entry is normalized by. The offsets
+    // keep the F outputs of the two streams of an engine on different cycles,
+    // so one normalizer serves both.
     localparam int A_START = ENGINE == 0 ? 0 : 26;
     localparam int B_START = 24;
 
@@ -76,7 +77,7 @@ module cov_engine #(
     );
 
     // ========================================================================
-    // Lag 0, trace and loading
+    // Lag 0, trace, loading and Dmax
     // ========================================================================
 
     logic               lag0_entry;
@@ -95,8 +96,8 @@ module cov_engine #(
             logic signed [37:0] lag0_store [8];
             logic [40:0]        partial;
             logic [40:0]        trace;
-            logic [37:0]        largest;
-            logic [37:0]        peak;
+            logic signed [37:0] largest;
+            logic signed [37:0] peak;
             logic [56:0]        product;
             logic [42:0]        multiple;
             logic [36:0]        lambda;
@@ -110,7 +111,7 @@ module cov_engine #(
             localparam int LOAD_CYCLE   = 47;
             localparam int INJECT_CYCLE = 55;
 
-            assign largest = a_fold == 3'd7 || a_re > signed'(peak) ? a_re : peak;
+            assign largest = a_fold == 3'd7 || a_re > peak ? a_re : peak;
 
             always_ff @(posedge clk_core) begin
                 if (lag0_entry) begin
@@ -137,7 +138,7 @@ module cov_engine #(
             end
 
             assign lambda = product[56:20];
-            assign dmax   = peak + 38'(lambda);
+            assign dmax   = 38'(peak) + 38'(lambda);
 
             function automatic logic [5:0] bit_length(input logic [37:0] value);
                 bit_length = '0;
