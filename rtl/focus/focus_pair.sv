@@ -44,7 +44,8 @@ module focus_pair (
 
     // Block b holds the profile index served on step channel b. Port A reads
     // for both lanes, since mirrored channels share their delay, and port B
-    // takes table writes.
+    // takes table writes. A write and a read of one address in the same cycle
+    // are undefined, so tables are never written while a line runs.
     logic [17:0] delay_word [0:3];
 
     for (genvar b = 0; b < 4; b++) begin : g_profile
