@@ -216,10 +216,12 @@ task automatic case_align_sweep();
                     if ((delay - unwrap_bits(model_bits)) > 1.5 || (unwrap_bits(model_bits) - delay) > 1.5)
                         fail($sformatf("trial %0d side %0d: DELAY %0d for a round trip of %0.2f bits",
                                        trials, side, delay, unwrap_bits(model_bits)));
+                    // The word completes on a lane clock edge, so the CLKDIVF phase may
+                    // move OFFSET by one at the same delay, but never further.
                     if (bits[side] == center) begin
                         if (center_offset[side] < 0)
                             center_offset[side] = offset;
-                        else if (center_offset[side] != offset)
+                        else if (offset > center_offset[side] + 1 || offset < center_offset[side] - 1)
                             fail($sformatf("trial %0d side %0d: OFFSET %0d at the centre delay, earlier %0d",
                                            trials, side, offset, center_offset[side]));
                     end
@@ -244,7 +246,8 @@ task automatic case_align_sweep();
         end
     end
 
-    if (center_offset[0] >= 0 && center_offset[1] >= 0 && center_offset[0] != center_offset[1])
+    if (center_offset[0] >= 0 && center_offset[1] >= 0 &&
+        (center_offset[0] > center_offset[1] + 1 || center_offset[1] > center_offset[0] + 1))
         fail($sformatf("OFFSET %0d left and %0d right for equal delays", center_offset[0], center_offset[1]));
     note($sformatf("%0d trials, %0d lines fired and checked, %0d side outcomes flagged as failed",
                    trials, fired, flagged));
