@@ -356,8 +356,8 @@ module focus_array_tb;
             errors++;
         end
 
-        // Held vector must not change
-        if (held_valid) begin
+        // Held vector must not change, except that a reset drops it
+        if (held_valid && rst_core_n) begin
             if (!x_valid || x_re != held_re || x_im != held_im || x_pixel != held_pixel) begin
                 $display("focus_array_tb: ERROR vector changed while stalled at pixel %0d", held_pixel);
                 errors++;
@@ -410,8 +410,32 @@ module focus_array_tb;
     // Line driver
     // ========================================================================
 
+    int aborted_lines = 0;
+
+    // Core reset in the middle of a line. The unit must fall idle at once and
+    // take the next access in the first cycle after the reset ends.
+    task automatic abort_line(input int cycles);
+        repeat (cycles) @(negedge clk_core);
+        rst_core_n = 1'b0;
+        line_reading = 1'b0;
+        repeat (3) begin
+            #1;
+            if (x_valid !== 1'b0 || focus_sram_done !== 1'b0 || sram_b_en !== '0) begin
+                $display("focus_array_tb: ERROR outputs active in reset");
+                errors++;
+            end
+            @(negedge clk_core);
+        end
+        check_line    = lines_started;
+        check_pixel   = 0;
+        checked_lines = lines_started;
+        aborted_lines++;
+        rst_core_n = 1'b1;
+        $display("focus_array_tb: line %0d aborted by reset after %0d cycles", lines_started - 1, cycles);
+    endtask
+
     task automatic run_line(input int pixels, input int stalls, input bit new_tables,
-                            input int sample_mode, input int coef_mode);
+                            input int sample_mode, input int coef_mode, input int abort_after);
         int slot;
         slot = lines_started % SLOTS;
 
@@ -419,7 +443,11 @@ module focus_array_tb;
         if (!new_tables && pixels > profile_loaded)
             pixels = profile_loaded;
 
-        // Tables change only after the previous line has left
+        // Tables change only after the previous line has left, and a reset
+        // waits for it too, so that only the aborted line is lost
+        if (new_tables || abort_after > 0)
+            while (checked_lines < lines_started)
+                @(negedge clk_core);
         if (new_tables) begin
             while (checked_lines < lines_started)
                 @(negedge clk_core);
@@ -441,6 +469,11 @@ module focus_array_tb;
         line_start   = 1'b0;
         lines_started++;
 
+        if (abort_after > 0) begin
+            abort_line(abort_after);
+            return;
+        end
+
         // The sample SRAM is refilled as soon as the lanes release it
         while (!focus_sram_done)
             @(negedge clk_core);
@@ -456,6 +489,7 @@ module focus_array_tb;
     int stalls;
     bit new_tables;
     int sample_mode;
+    int abort_after;
 
     initial begin
         if (!$value$plusargs("seed=%d", seed))
@@ -480,6 +514,7 @@ module focus_array_tb;
         for (int i = 0; i < line_count; i++) begin
             // Directed lines first, random ones after
             sample_mode = 0;
+            abort_after = 0;
             case (i)
                 0:       begin pixels = first_pixels; stalls = 0; new_tables = 1'b1; end
                 1:       begin pixels = 1;            stalls = 1; new_tables = 1'b1; end
@@ -489,13 +524,15 @@ module focus_array_tb;
                 5:       begin pixels = 3;            stalls = 0; new_tables = 1'b0; end
                 6:       begin pixels = 1;            stalls = 0; new_tables = 1'b0; end
                 7:       begin pixels = 300;          stalls = 1; new_tables = 1'b1; end
+                8:       begin pixels = 200;          stalls = 1; new_tables = 1'b0; abort_after = rand_range(1, 3000); end
+                9:       begin pixels = 20;           stalls = 0; new_tables = 1'b0; end
                 default: begin
                     pixels     = rand_range(1, 200);
                     stalls     = rand_range(0, 3);
                     new_tables = coin();
                 end
             endcase
-            run_line(pixels, stalls, new_tables, sample_mode, sample_mode);
+            run_line(pixels, stalls, new_tables, sample_mode, sample_mode, abort_after);
         end
 
         while (checked_lines < lines_started)
@@ -506,8 +543,8 @@ module focus_array_tb;
             $display("focus_array_tb: ERROR %0d of %0d lines completed", checked_lines, lines_started);
             errors++;
         end
-        if (done_pulses != lines_started) begin
-            $display("focus_array_tb: ERROR %0d done pulses for %0d lines", done_pulses, lines_started);
+        if (done_pulses != lines_started - aborted_lines) begin
+            $display("focus_array_tb: ERROR %0d done pulses for %0d lines", done_pulses, lines_started - aborted_lines);
             errors++;
         end
         if (reads_outside_line != 0 || port_writes != 0) begin
