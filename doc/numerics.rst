@@ -124,8 +124,9 @@ int / 2^15.
     ab(p)    = sum_{k=0..15} conj(B[k][p])                once per basis load
 
 When every basis column has norm at most 1 (``sum_k |B[k][q]|^2 <= 2^30``),
-|RB| is bounded by ``Dmax >> sh`` plus rounding, so the saturation is reached
-only in that limiting case. The default basis meets this condition. A2 is carried sign-extended in 48 bits, ab in 24 bits.
+the magnitude of RB is bounded by ``Dmax >> sh`` plus rounding, so the
+saturation is reached only in that limiting case. The default basis meets this
+condition. A2 is carried sign-extended in 48 bits and ab in 24 bits.
 
 3.6 N6 solve, back-mapping and weighted sum
 -------------------------------------------
@@ -204,7 +205,9 @@ S6 to S8, weights and pixel::
     pixel  = sat16(rnd(z, 20))                                re [15:0], im [31:16]
 
 ``acc48(acc, t)`` is ``sat48(acc - sat48(t))``, applied in the order written.
-A right shift of 64 bits or more gives 0 after rounding.
+A right shift of 64 bits or more gives 0 after rounding. A conjugated operand
+is never negated on its way to a multiplier. The sign is applied in the adder
+instead, because the negation of -2^17 does not fit 18 bits.
 
 The pixel equals ``w^H x_sum / 32``, which is 17/32 of the minimum-variance
 estimate on the mean subarray (``w^H x_avg``). A full-scale coherent echo on
@@ -273,17 +276,100 @@ stage, and ``--trace LINE:PIXEL`` prints the intermediates of one pixel.
 5 Accuracy
 ==========
 
-The first check ran full frames (127 lines by 1,000 pixels) of both phantoms
-through the model and the double-precision beamformer with the same delays,
-coefficients, basis and dload (0x0290). The error is the largest pixel error
-magnitude relative to the frame's peak pixel magnitude.
+The image-quality run (runs/2026-12-21-image-quality.md, ``make model-iq``)
+beamforms full frames (127 lines by 1,000 pixels) of both phantoms with the
+model and with the double-precision beamformer, using the same delays,
+coefficients, DCT basis and DLOAD (0x0290). The error is the largest pixel
+error magnitude relative to the frame's peak pixel magnitude, and it must stay
+below -50 dB.
+
+The same run swept the main widths one at a time, with every other stage at
+its frozen format. A narrower width drops LSBs at the same full scale, and a
+wider Rn or RB adds LSBs. The results are listed below.
 
 =====================================  ===============  ==============
 Formats                                Point phantom    Cyst phantom
 =====================================  ===============  ==============
-First-draft N4 and N5, frozen N6       -36.7 dB         -44.6 dB
 Frozen formats                         -64.8 dB         -62.9 dB
+x 14 bits                              -61.8 dB         -63.2 dB
+x 12 bits                              -53.8 dB         -55.7 dB
+Rn 20 bits                             -62.4 dB         -64.5 dB
+Rn 16 bits                             -54.5 dB         -60.9 dB
+Rn 14 bits                             -49.2 dB         -49.2 dB
+RB 20 bits                             -74.2 dB         -69.9 dB
+RB 16 bits                             -42.6 dB         -50.2 dB
+RB 14 bits                             -34.8 dB         -39.3 dB
+A 16 bits                              -61.5 dB         -62.1 dB
+A 14 bits                              -56.1 dB         -51.8 dB
+Reciprocal 14 bits                     -62.4 dB         -62.0 dB
+Reciprocal 11 bits                     -61.5 dB         -57.1 dB
+w_b 15 bits                            -64.8 dB         -62.2 dB
+w_b 12 bits                            -50.5 dB         -48.6 dB
+w 15 bits                              -64.7 dB         -62.9 dB
+w 12 bits                              -51.2 dB         -49.7 dB
+Draft N4 by trace (e-16), RB by 15     -36.7 dB         -44.6 dB
+N4 by trace (e-15), RB by 15           -44.0 dB         -46.0 dB
 =====================================  ===============  ==============
 
-No stage saturates on either frame, except two Rn diagonal entries of the cyst
-frame where Dmax rounds up to 2^17 and is clamped by one LSB.
+RB sets the accuracy. Two bits fewer in RB miss the limit on the point
+phantom, and two bits more would gain about 8 dB but need a second multiplier
+per product in the projection array. Rn keeps about two bits of margin, and x,
+A, the reciprocal and the weights keep three or more. The error comes from the
+weak beams, whose entries sit near the loading level, so it grows as DLOAD is
+lowered. The unit test ``solve_ill_conditioned`` gives -56.3 dB at 0x0290 and
+-50.2 dB at 0x0100 on plane waves with a second source. Below 0x0100 the
+minimum-variance weights of such inputs exceed the w_b range of ±8, so the
+accurate range of DLOAD is 0x0100 and above.
+
+The largest values seen on the two frames are listed below as msb, the bits
+needed besides the sign.
+
+===========  ========  ==========
+Value        Width     Largest msb
+===========  ========  ==========
+x            16        15
+Rn           18        17
+RB           18        17
+A            18        17
+G, Lm        18        16
+uacc, yacc   48        30, 32
+yb           18        17
+wb           18        17
+w            18        16
+pixel        16        13
+===========  ========  ==========
+
+6 Verification
+==============
+
+The model's unit tests (``make model-test``, run by ctest) are listed below.
+Each check has a companion test that feeds it a deliberately broken stage and
+passes only if the check fails.
+
+===============================  ============================================  =========================================
+Test                             Check                                         Broken stage it must catch
+===============================  ============================================  =========================================
+recip_range                      every m in [2^16, 2^17) within 2 LSB of       table without the Newton step
+                                 2^33/m, every input width 1 to 48 bits,
+                                 v = 0 flags
+covariance_pairing               F equals the direct sums, Rn persymmetric,    one F entry off by one
+                                 real non-negative diagonal, Dmax range
+solve_zero_input                 zero A2 flags and gives zero pixels and       flag cleared after the solve
+                                 flat weights of 1/16
+solve_tiny_pivots                5,000 arbitrary A2 (tiny, huge, negative      G entry outside 18 bits
+                                 diagonals) keep every value in its width,
+                                 flag set exactly when a pivot or q <= 0
+solve_full_scale_coherent        plane waves at amplitude 32,000 within        w_b cut to 8 bits
+                                 -50 dB of the double pixel, flat full-scale
+                                 input gives pixel 17,407 with no saturation
+solve_ill_conditioned            DLOAD 0x0290 to 0x0000, accuracy from         (none, reports the table above)
+                                 0x0100 up, no internal saturation from
+                                 0x0004 up
+ranges_normal_data               no saturation on short_frame_stalls and       RB rounded by 15 bits
+                                 complex_basis
+cases_match_model                committed pixels.hex equal the model          one pixel word changed
+===============================  ============================================  =========================================
+
+``model-test`` also runs ``mvbf_model --check`` on every committed case and
+regenerates the cases with ``tools/gen_cases.py --check``, which must refuse a
+copy of ``zero_line`` with one sample changed.

@@ -30,6 +30,11 @@ target_compile_options(mvbf_model PRIVATE -Wall -Wextra)
 # ----------------------------------------------------------------------------
 # Unit tests
 # ----------------------------------------------------------------------------
+# Testbenches that pull the library in with add_subdirectory can switch these off
+option(MVBF_MODEL_TESTS "Build the model unit tests" ON)
+if(NOT MVBF_MODEL_TESTS)
+  return()
+endif()
 enable_testing()
 add_executable(model_tests test/test_main.cpp test/checks.cpp)
 target_link_libraries(model_tests PRIVATE mvbf)
