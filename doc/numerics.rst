@@ -209,6 +209,21 @@ A right shift of 64 bits or more gives 0 after rounding. A conjugated operand
 is never negated on its way to a multiplier. The sign is applied in the adder
 instead, because the negation of -2^17 does not fit 18 bits.
 
+The exponents stay inside the ranges below for every input, which sets the
+widths of their registers.
+
+==================  ============  ==================================
+Exponent            Range         Reason
+==================  ============  ==================================
+s_p                 -8 to 16      bitlen of a 48-bit diagonal
+n_k                 1 to 41       dacc below 2^24 + 3 x 2^39
+lambda_k            4 to 24       from n_k
+c_k                 5 to 25       from n_k
+eu_i, ey_i          0 to 31       48-bit accumulators
+nq                  1 to 36       q below 2^35
+sab                 0 to 4        ab below 2^20
+==================  ============  ==================================
+
 The pixel equals ``w^H x_sum / 32``, which is 17/32 of the minimum-variance
 estimate on the mean subarray (``w^H x_avg``). A full-scale coherent echo on
 all channels gives a pixel of about 17,400.

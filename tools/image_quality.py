@@ -85,7 +85,9 @@ def main():
         print("image_quality: %s phantom and double reference in %.0f s" % (kind, time.time() - start))
 
         for label, widths in rows:
-            out = os.path.join(folder, "pixels_%s.hex" % (widths.replace("=", "").replace(",", "_") or "frozen"))
+            # The frozen run writes pixels.hex, so the folder is a complete case
+            tag = widths.replace("=", "").replace(",", "_")
+            out = os.path.join(folder, "pixels_%s.hex" % tag if tag else "pixels.hex")
             stats = run_model(args.model, folder, widths, out)
             fixed = caseio.read_pixels(out, double.shape[0], double.shape[1])
             errors[(kind, label)] = reference.error_db(fixed, double)

@@ -261,9 +261,13 @@ Result intermediate_widths(const SolveFn &solve_fn, unsigned seed, int count) {
             fits(st.yacc[k], 48, "yacc");
             if (st.pivot[k].r < (1 << 16) || st.pivot[k].r >= (1 << 17))
                 result.fail("pivot reciprocal out of range");
+            if (st.pivot[k].n < 1 || st.pivot[k].n > 41 || st.eu[k] > 31 || st.ey[k] > 31 ||
+                st.scale_exp[k] < -8 || st.scale_exp[k] > 16)
+                result.fail("exponent outside its stated range");
         }
         for (int k = 0; k < kSub; ++k) fits(st.w[k], 18, "w");
         fits(st.pixel, 16, "pixel");
+        if (st.scale.n > 36 || st.sab > 4) result.fail("scale exponent outside its stated range");
         if (pivot_low != st.zero_pivot) result.fail("SOLVE_ZERO_PIVOT disagrees with the pivots");
 
         const SolveTrace again = solve_fn(a2, ab, tables, x_sum);
