@@ -184,7 +184,7 @@ CovarianceTrace covariance(const std::array<Cint, kChannels> &x, uint16_t dload,
         (static_cast<i128>(cov.trace) * dload) >> 20);
     for (int i = 0; i < kSub; ++i) cov.f[tile_index(i, 0)].re += cov.lambda;
 
-    // Trace normalization
+    // Normalization by the largest diagonal
     cov.dmax = 0;
     for (int i = 0; i < kSub; ++i) cov.dmax = std::max(cov.dmax, cov.f[tile_index(i, 0)].re);
     if (widths.trace_norm)

@@ -55,8 +55,8 @@ bool saturates(i128 v, int n);
 // Width knobs for the width sweep (defaults are the frozen formats)
 // ----------------------------------------------------------------------------
 
-// A knob below its default drops that many LSBs at the same scale, so the
-// downstream arithmetic is unchanged. Only the defaults are bit-exact to RTL.
+// x, rn and rb add or remove LSBs below the same full scale, and a, recip, wb
+// and w can only remove them. Only the defaults are bit-exact to the RTL.
 struct Widths {
     int x = 16;
     int rn = 18;
@@ -65,6 +65,7 @@ struct Widths {
     int recip = 17;
     int wb = 18;
     int w = 18;
+    // Draft N4 and N5 formats, for comparison runs
     bool trace_norm = false;
     int rb_base = 17;
     bool operator==(const Widths &other) const;
