@@ -24,7 +24,8 @@ model-build:
 # ----------------------------------------------------------------------------
 # Unit tests, committed cases and their regeneration
 # ----------------------------------------------------------------------------
-# The regeneration check must refuse a case folder with one sample changed.
+# The regeneration check must refuse a case folder with one sample changed,
+# and the accuracy check on four point-phantom lines must refuse RB at 12 bits.
 model-test: model-build
 	cd $(MODEL_BUILD) && ctest --output-on-failure -j $(MODEL_JOBS) > ctest.log 2>&1 || (cat ctest.log; exit 1)
 	@tail -1 $(MODEL_BUILD)/ctest.log
@@ -38,7 +39,16 @@ model-test: model-build
 	    echo "model-test: regeneration check accepted a changed sample"; exit 1; \
 	fi
 	@grep -q "zero_line/samples.hex differs" $(MODEL_BUILD)/planted/check.log
-	@echo "model-test: unit tests, case check and regeneration passed, planted sample caught"
+	python3 tools/image_quality.py --model $(MODEL_BIN) --work $(MODEL_BUILD)/iq-lines \
+	    --phantoms point --lines 61,62,63,64 --no-sweep > $(MODEL_BUILD)/iq-lines.log 2>&1 \
+	    || (cat $(MODEL_BUILD)/iq-lines.log; exit 1)
+	@grep "frozen formats" $(MODEL_BUILD)/iq-lines.log
+	@if python3 tools/image_quality.py --model $(MODEL_BIN) --work $(MODEL_BUILD)/iq-lines \
+	    --phantoms point --lines 61,62,63,64 --widths rb=12 > $(MODEL_BUILD)/iq-planted.log 2>&1; then \
+	    echo "model-test: accuracy check accepted RB cut to 12 bits"; exit 1; \
+	fi
+	@grep -q "error not below -50 dB" $(MODEL_BUILD)/iq-planted.log
+	@echo "model-test: unit tests, case check, regeneration and four-line accuracy passed, planted faults caught"
 
 # Rewrites the committed cases after a deliberate change of the model
 model-cases: model-build

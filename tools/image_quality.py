@@ -43,8 +43,8 @@ SWEEP = [
 ]
 
 
-def make_case(folder, kind):
-    samples = phantom.frame_samples(kind)
+def make_case(folder, kind, lines):
+    samples = phantom.frame_samples(kind, lines=lines)
     coef_re, coef_im = t.coefficient_ints()
     basis_re, basis_im = t.basis_ints(t.dct_basis())
     caseio.write_case(folder, samples, t.profile_words(), coef_re, coef_im, basis_re, basis_im)
@@ -65,19 +65,24 @@ def main():
     parser.add_argument("--phantoms", default="point,cyst")
     parser.add_argument("--no-sweep", action="store_true")
     parser.add_argument("--png-prefix", help="also write each image to PREFIX<phantom>.png")
+    parser.add_argument("--lines", help="comma-separated scanlines instead of the full frame")
+    parser.add_argument("--widths", default="", help="run the check with these widths instead")
     args = parser.parse_args()
     if not os.access(args.model, os.X_OK):
         print("image_quality: model binary %s not found" % args.model, file=sys.stderr)
         return 1
 
     kinds = args.phantoms.split(",")
-    rows = SWEEP[:1] if args.no_sweep else SWEEP
+    lines = [int(v) for v in args.lines.split(",")] if args.lines else range(t.LINES)
+    rows = [("frozen formats", "")] if args.no_sweep else SWEEP
+    if args.widths:
+        rows = [("widths " + args.widths, args.widths)]
     errors = {}
     failed = False
     for kind in kinds:
         folder = os.path.join(args.work, kind)
         start = time.time()
-        make_case(folder, kind)
+        make_case(folder, kind, lines)
         case = caseio.read_case(folder)
         double = np.stack([reference.beamform_line(s, case["profile"], case["coef"], case["basis"],
                                                    case["dload"], case["npix"])
@@ -91,7 +96,7 @@ def main():
             stats = run_model(args.model, folder, widths, out)
             fixed = caseio.read_pixels(out, double.shape[0], double.shape[1])
             errors[(kind, label)] = reference.error_db(fixed, double)
-            if not widths:
+            if (label, widths) == rows[0]:
                 with open(os.path.join(folder, "stats.txt"), "w") as f:
                     f.write(stats)
                 print(stats, end="")
