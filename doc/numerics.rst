@@ -387,4 +387,7 @@ cases_match_model                committed pixels.hex equal the model          o
 
 ``model-test`` also runs ``mvbf_model --check`` on every committed case and
 regenerates the cases with ``tools/gen_cases.py --check``, which must refuse a
-copy of ``zero_line`` with one sample changed.
+copy of ``zero_line`` with one sample changed. It then runs the accuracy check
+of section 5 on point-phantom lines 61 to 64 (-70.5 dB), which must refuse
+the model with RB cut to 12 bits. ``make model-iq`` fails when either full
+frame reaches -50 dB.
