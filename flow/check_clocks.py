@@ -60,7 +60,7 @@ CLOCK_SOURCES = {
 NO_CLOCK = {
     "LUT4", "LUT2", "CCU2C", "PFUMX", "L6MUX21", "INV", "VLO", "VHI",
     "GSR", "PUR", "USRMCLK", "JTAGG", "DTR", "EXTREFB", "TRELLIS_COMB",
-    "$scopeinfo",
+    "$scopeinfo", "$_TBUF_",
 }
 
 

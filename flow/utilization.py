@@ -86,7 +86,7 @@ def main():
               if name not in ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD",
                               "PDPW16KD", "MULT18X18D", "PFUMX", "L6MUX21")}
     if others:
-        print("  Other cells: " + ", ".join(f"{value} {name}" for name, value in sorted(others.items())))
+        print("  Other cells: " + ", ".join(f"{value} {name}" for name, value in sorted(others.items())) + ".")
 
     over = [name for name, value in used.items() if value > DEVICE[name]]
     if over:
