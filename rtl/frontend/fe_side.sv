@@ -1,0 +1,615 @@
+// ============================================================================
+// fe_side.sv
+// Front-end side: aligner, tags, arrival and capture
+// ============================================================================
+
+module fe_side #(
+    // Count change at the capture flops to the SCLK_RET edge in the
+    // deserialized stream, in bit periods, from the interface timing budget
+    parameter int CLOCK_RETURN_BITS = 3,
+    parameter int PRESENT_CYCLES    = 512,
+    parameter int ALIGN_WORDS       = 8,
+    parameter int EDGE_WORDS        = 8,
+    parameter int ACK_DELAY         = 4
+) (
+    input  logic              clk_lane,
+    input  logic              rst_lane_n,
+
+    // Deserialized lanes, q[0] earliest
+    input  logic [15:0][3:0]  lane_q,
+    input  logic [3:0]        fco_q,
+    input  logic [3:0]        sclk_ret_q,
+
+    // From the clk_sample domain
+    input  logic [15:0]       sample_count_gray,
+    input  logic [15:0]       start_tag,
+    input  logic              start_toggle,
+
+    // From the clk_core domain
+    input  logic              side_hold,
+    input  logic              capture_req,
+    input  logic              window_busy,
+    input  logic [7:0]        window_start,
+    input  logic [7:0]        window_width,
+    input  logic [7:0]        window_guard,
+
+    // To the clk_core domain
+    output logic              alive_toggle,
+    output logic              side_aligned,
+    output logic              side_failed,
+    output logic              capture_ack,
+    output logic [10:0]       fill_gray,
+    output logic              measure_toggle,
+    output logic [7:0]        arrival_bits,
+    output logic [15:0]       sample_offset,
+
+    // Sample SRAM port A
+    output logic              sram_a_en,
+    output logic [9:0]        sram_a_addr,
+    output logic [15:0][35:0] sram_a_wdata
+);
+
+    localparam logic [11:0] FCO_SERIAL     = 12'b000000111111;
+    localparam int          PRESENT_WIDTH  = $clog2(PRESENT_CYCLES + 1);
+    localparam logic [3:0]  RETURN_MOD     = 4'(CLOCK_RETURN_BITS % 12);
+    localparam logic [9:0]  RETURN_BITS    = 10'(CLOCK_RETURN_BITS);
+    localparam logic [10:0] CAPTURE_WORDS  = 11'd1024;
+
+    // ========================================================================
+    // Recovery and status, outside the side reset
+    // ========================================================================
+    logic                     hold_sync;
+    logic                     hold_rst_n;
+    logic [PRESENT_WIDTH-1:0] present_count;
+    logic                     side_rst_n;
+    logic                     fault;
+    logic [2:0]               alive_count;
+
+    fe_sync #(.RESET_VALUE(1'b1)) hold_synchronizer (
+        .clk(clk_lane), .rst_n(rst_lane_n), .d(side_hold), .q(hold_sync)
+    );
+
+    // Alive toggle, one level every 8 lane clocks
+    always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+        if (!rst_lane_n) begin
+            alive_count  <= '0;
+            alive_toggle <= 1'b0;
+        end else begin
+            alive_count <= alive_count + 1'b1;
+            if (alive_count == 3'd7)
+                alive_toggle <= ~alive_toggle;
+        end
+    end
+
+    // Clock-present counter
+    always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+        if (!rst_lane_n)
+            present_count <= '0;
+        else if (hold_sync || fault)
+            present_count <= '0;
+        else if (present_count != PRESENT_WIDTH'(PRESENT_CYCLES))
+            present_count <= present_count + 1'b1;
+    end
+
+    // The core hold resets the side at once, even with no lane clock.
+    // Release is synchronous because the present counter restarts from zero.
+    assign hold_rst_n = rst_lane_n & ~side_hold;
+
+    always_ff @(posedge clk_lane or negedge hold_rst_n) begin
+        if (!hold_rst_n)
+            side_rst_n <= 1'b0;
+        else
+            side_rst_n <= (present_count == PRESENT_WIDTH'(PRESENT_CYCLES)) && !fault;
+    end
+
+    // Window fields, taken only while the core is not changing them
+    logic       window_busy_sync;
+    logic       window_busy_last;
+    logic [7:0] start_bits, width_bits, guard_bits;
+
+    fe_sync #(.RESET_VALUE(1'b1)) window_synchronizer (
+        .clk(clk_lane), .rst_n(rst_lane_n), .d(window_busy), .q(window_busy_sync)
+    );
+
+    always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+        if (!rst_lane_n) begin
+            window_busy_last <= 1'b1;
+            start_bits       <= '0;
+            width_bits       <= '0;
+            guard_bits       <= '0;
+        end else begin
+            window_busy_last <= window_busy_sync;
+            if (!window_busy_sync && !window_busy_last) begin
+                start_bits <= window_start;
+                width_bits <= window_width;
+                guard_bits <= window_guard;
+            end
+        end
+    end
+
+    // Measurement results and failure flag
+    logic        measure_done;
+    logic        measure_ok;
+    logic [9:0]  candidate;
+    logic [15:0] offset_value;
+
+    always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+        if (!rst_lane_n) begin
+            side_failed    <= 1'b0;
+            measure_toggle <= 1'b0;
+            arrival_bits   <= '0;
+            sample_offset  <= '0;
+        end else if (measure_done) begin
+            side_failed    <= !measure_ok;
+            measure_toggle <= ~measure_toggle;
+            arrival_bits   <= candidate[7:0];
+            sample_offset  <= measure_ok ? 16'(round_trip_samples) : 16'd0;
+        end
+    end
+
+    // ========================================================================
+    // Lane input and history
+    // ========================================================================
+    logic [17:0][3:0] chunk;
+    logic [17:0][3:0] history1, history2, history3;
+    logic [17:0][15:0] window;
+
+    always_ff @(posedge clk_lane) begin
+        chunk    <= {sclk_ret_q, fco_q, lane_q};
+        history1 <= chunk;
+        history2 <= history1;
+        history3 <= history2;
+    end
+
+    // Serial window per lane, bit 0 oldest
+    for (genvar lane = 0; lane < 18; lane++) begin : g_window
+        assign window[lane] = {chunk[lane], history1[lane], history2[lane], history3[lane]};
+    end
+
+    localparam int FCO  = 16;
+    localparam int SCLK = 17;
+
+    // FCO frame match at each bit offset
+    logic [3:0] fco_match;
+
+    always_comb begin
+        for (int offset = 0; offset < 4; offset++)
+            fco_match[offset] = (window[FCO][offset +: 12] == FCO_SERIAL);
+    end
+
+    // SCLK_RET rising edge in the newest chunk
+    logic [4:0] sclk_serial;
+    logic [3:0] sclk_rise;
+
+    assign sclk_serial = {chunk[SCLK], history1[SCLK][3]};
+    assign sclk_rise   = sclk_serial[4:1] & ~sclk_serial[3:0];
+
+    // ========================================================================
+    // Alignment and measurement
+    // ========================================================================
+    typedef enum logic [2:0] {
+        SEARCH,
+        CONFIRM,
+        EDGE,
+        UNWRAP,
+        CHECK,
+        DIVIDE,
+        RUN
+    } align_state_t;
+
+    align_state_t align_state;
+    logic [1:0]   phase;
+    logic [1:0]   word_offset;
+    logic [3:0]   confirm_count;
+    logic [3:0]   edge_count;
+    logic [2:0]   edge_silence;
+    logic [3:0]   edge_position;
+    logic [1:0]   read_phase;
+    logic [9:0]   numerator;
+    logic [5:0]   quotient;
+    logic [9:0]   round_trip;
+    logic [5:0]   round_trip_samples;
+    logic [1:0]   settle;
+    logic         fco_fault;
+    logic         edge_fault;
+
+    logic       edge_seen;
+    logic [1:0] edge_bit;
+    logic [3:0] edge_now;
+    logic [3:0] edge_step;
+    logic       edge_near;
+
+    always_comb begin
+        edge_seen = |sclk_rise;
+        edge_bit  = 2'd0;
+        for (int bit_index = 3; bit_index >= 0; bit_index--)
+            if (sclk_rise[bit_index]) edge_bit = 2'(bit_index);
+        edge_now  = {phase, 2'b00} + {2'b00, edge_bit};
+        edge_step = (edge_now >= edge_position) ? edge_now - edge_position
+                                                : edge_now + 4'd12 - edge_position;
+        edge_near = (edge_step == 4'd0) || (edge_step == 4'd1) || (edge_step == 4'd11);
+    end
+
+    // Window arithmetic
+    logic [9:0] window_low;
+    logic [9:0] window_high;
+    logic [9:0] guard_high;
+    logic [4:0] arrival_phase;
+    logic [3:0] change_position;
+    logic [3:0] delta_k1, delta_k2, delta_k3;
+
+    assign window_low   = (start_bits > guard_bits) ? 10'(start_bits - guard_bits) : 10'd0;
+    assign window_high  = 10'(start_bits) + 10'(width_bits);
+    assign guard_high   = window_high + 10'(guard_bits);
+
+    assign arrival_phase   = ({3'b000, word_offset} >= {1'b0, edge_position})
+                           ? {3'b000, word_offset} - {1'b0, edge_position}
+                           : {3'b000, word_offset} + 5'd12 - {1'b0, edge_position};
+    assign change_position = (edge_position >= RETURN_MOD) ? edge_position - RETURN_MOD
+                                                           : edge_position + 4'd12 - RETURN_MOD;
+
+    // Distance from the count change to the read edges at 8, 12 and 16 bits
+    function automatic logic [3:0] modulo_twelve(input logic [4:0] value);
+        return (value >= 5'd12) ? 4'(value - 5'd12) : 4'(value);
+    endfunction
+
+    assign delta_k1 = modulo_twelve(5'd8  + 5'd12 - {1'b0, change_position});
+    assign delta_k2 = modulo_twelve(5'd12 - {1'b0, change_position});
+    assign delta_k3 = modulo_twelve(5'd4  + 5'd12 - {1'b0, change_position});
+
+    function automatic logic in_middle(input logic [3:0] delta);
+        return (delta >= 4'd4) && (delta <= 4'd7);
+    endfunction
+
+    always_ff @(posedge clk_lane or negedge side_rst_n) begin
+        if (!side_rst_n) begin
+            align_state   <= SEARCH;
+            phase         <= '0;
+            word_offset   <= '0;
+            confirm_count <= '0;
+            edge_count    <= '0;
+            edge_silence  <= '0;
+            edge_position <= '0;
+            read_phase    <= '0;
+            candidate     <= '0;
+            numerator     <= '0;
+            quotient      <= '0;
+            round_trip    <= '0;
+            round_trip_samples <= '0;
+            offset_value  <= '0;
+            settle        <= '0;
+            fco_fault     <= 1'b0;
+            edge_fault    <= 1'b0;
+            measure_done  <= 1'b0;
+            measure_ok    <= 1'b0;
+        end else begin
+            measure_done <= 1'b0;
+            phase        <= (phase == 2'd2) ? 2'd0 : phase + 1'b1;
+
+            // FCO check on every word once the frame is found
+            if (align_state > CONFIRM && phase == 2'd0 && !fco_match[word_offset])
+                fco_fault <= 1'b1;
+
+            // SCLK_RET edge must stay within one bit of its measured place
+            if (align_state > EDGE) begin
+                if (edge_seen) begin
+                    edge_silence <= '0;
+                    if (!edge_near || $countones(sclk_rise) > 1)
+                        edge_fault <= 1'b1;
+                end else begin
+                    edge_silence <= edge_silence + 1'b1;
+                    if (edge_silence == 3'd4)
+                        edge_fault <= 1'b1;
+                end
+            end
+
+            case (align_state)
+                SEARCH: begin
+                    if (|fco_match) begin
+                        word_offset   <= fco_match[0] ? 2'd0 : fco_match[1] ? 2'd1 :
+                                         fco_match[2] ? 2'd2 : 2'd3;
+                        phase         <= 2'd1;
+                        confirm_count <= '0;
+                        align_state   <= CONFIRM;
+                    end
+                end
+
+                CONFIRM: begin
+                    if (phase == 2'd0) begin
+                        if (!fco_match[word_offset])
+                            align_state <= SEARCH;
+                        else if (confirm_count == 4'(ALIGN_WORDS - 1)) begin
+                            edge_count   <= '0;
+                            edge_silence <= '0;
+                            align_state  <= EDGE;
+                        end else
+                            confirm_count <= confirm_count + 1'b1;
+                    end
+                end
+
+                // Locate the sample clock edge over several periods
+                EDGE: begin
+                    if (edge_seen) begin
+                        edge_silence <= '0;
+                        if (edge_count == 4'd0)
+                            edge_position <= edge_now;
+                        else if (!edge_near || $countones(sclk_rise) > 1)
+                            edge_fault <= 1'b1;
+                        if (edge_count == 4'(EDGE_WORDS)) begin
+                            candidate   <= {5'b00000, arrival_phase};
+                            align_state <= UNWRAP;
+                        end
+                        edge_count <= edge_count + 1'b1;
+                    end else begin
+                        edge_silence <= edge_silence + 1'b1;
+                        if (edge_silence == 3'd4)
+                            edge_fault <= 1'b1;
+                    end
+                end
+
+                // Smallest delay at or above the lower guard with this phase
+                UNWRAP: begin
+                    if (candidate < window_low)
+                        candidate <= candidate + 10'd12;
+                    else
+                        align_state <= CHECK;
+                end
+
+                // A second candidate or an arrival outside the window fails
+                // the side rather than picking one of them.
+                CHECK: begin
+                    if (candidate >= guard_high || candidate + 10'd12 < guard_high ||
+                        candidate < 10'(start_bits) || candidate >= window_high) begin
+                        measure_done <= 1'b1;
+                        measure_ok   <= 1'b0;
+                    end else begin
+                        quotient           <= '0;
+                        round_trip         <= candidate + RETURN_BITS;
+                        round_trip_samples <= '0;
+                        if (in_middle(delta_k1)) begin
+                            read_phase <= 2'd2;
+                            numerator  <= candidate + RETURN_BITS + 10'd8 - 10'(word_offset) - 10'(delta_k1);
+                        end else if (in_middle(delta_k2)) begin
+                            read_phase <= 2'd0;
+                            numerator  <= candidate + RETURN_BITS + 10'd12 - 10'(word_offset) - 10'(delta_k2);
+                        end else begin
+                            read_phase <= 2'd1;
+                            numerator  <= candidate + RETURN_BITS + 10'd16 - 10'(word_offset) - 10'(delta_k3);
+                        end
+                        align_state <= DIVIDE;
+                    end
+                end
+
+                // Tag offset and whole samples of round trip. The tag
+                // numerator is a multiple of twelve by construction.
+                DIVIDE: begin
+                    if (round_trip >= 10'd12) begin
+                        round_trip         <= round_trip - 10'd12;
+                        round_trip_samples <= round_trip_samples + 1'b1;
+                    end
+                    if (numerator >= 10'd12) begin
+                        numerator <= numerator - 10'd12;
+                        quotient  <= quotient + 1'b1;
+                    end else if (round_trip < 10'd12) begin
+                        offset_value <= -16'(quotient);
+                        measure_done <= 1'b1;
+                        measure_ok   <= 1'b1;
+                        settle       <= '0;
+                        align_state  <= RUN;
+                    end
+                end
+
+                RUN: begin
+                    if (phase == 2'd0 && settle != 2'd3)
+                        settle <= settle + 1'b1;
+                end
+
+                default: align_state <= SEARCH;
+            endcase
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk_lane)
+        if (align_state == DIVIDE && numerator < 10'd12 && numerator != 10'd0)
+            $error("fe_side: offset numerator %0d is not a multiple of twelve", numerator);
+`endif
+
+    // ========================================================================
+    // Sample count read and word tags
+    // ========================================================================
+    logic [15:0] count_gray_held;
+    logic [15:0] count_binary;
+    logic [15:0] count_decoded;
+
+    // The read edge lies four to seven bits after the count change
+    always_ff @(posedge clk_lane) begin
+        if (phase == read_phase)
+            count_gray_held <= sample_count_gray;
+        count_binary <= count_decoded;
+    end
+
+    always_comb begin
+        for (int bit_index = 0; bit_index < 16; bit_index++)
+            count_decoded[bit_index] = ^(count_gray_held >> bit_index);
+    end
+
+    // Word extraction
+    logic              word_valid;
+    logic [15:0]       word_tag;
+    logic [15:0][11:0] word_sample;
+
+    always_ff @(posedge clk_lane or negedge side_rst_n) begin
+        if (!side_rst_n)
+            word_valid <= 1'b0;
+        else
+            word_valid <= (align_state == RUN) && (phase == 2'd0) && (settle == 2'd3);
+    end
+
+    function automatic logic [11:0] extract_word(input logic [15:0] serial, input logic [1:0] offset);
+        logic [11:0] word;
+        for (int bit_index = 0; bit_index < 12; bit_index++)
+            word[11 - bit_index] = serial[32'(offset) + bit_index];
+        return word;
+    endfunction
+
+    always_ff @(posedge clk_lane)
+        word_tag <= count_binary + offset_value;
+
+    for (genvar lane = 0; lane < 16; lane++) begin : g_extract
+        always_ff @(posedge clk_lane)
+            word_sample[lane] <= extract_word(window[lane], word_offset);
+    end
+
+    // ========================================================================
+    // Capture
+    // ========================================================================
+    typedef enum logic [2:0] {
+        CAP_IDLE,
+        CAP_CLEAR,
+        CAP_ARMED,
+        CAP_WAIT_START,
+        CAP_STORE,
+        CAP_DONE
+    } capture_state_t;
+
+    capture_state_t    capture_state;
+    logic              request_sync;
+    logic              start_sync;
+    logic              start_seen;
+    logic [15:0]       first_tag;
+    logic [15:0]       previous_tag;
+    logic              previous_valid;
+    logic [15:0]       tag_lead;
+    logic [2:0]        ack_count;
+    logic [1:0]        slot;
+    logic [10:0]       fill_index;
+    logic [10:0]       fill_next;
+    logic [15:0][11:0] pack0, pack1;
+    logic              tag_fault;
+    logic              start_fault;
+
+    fe_sync request_synchronizer (
+        .clk(clk_lane), .rst_n(side_rst_n), .d(capture_req), .q(request_sync)
+    );
+
+    fe_sync start_synchronizer (
+        .clk(clk_lane), .rst_n(side_rst_n), .d(start_toggle), .q(start_sync)
+    );
+
+    logic take_first, take_middle, take_last;
+
+    assign tag_lead    = word_tag - first_tag;
+    assign fill_next   = fill_index + 1'b1;
+    assign take_first  = word_valid && ((capture_state == CAP_WAIT_START && tag_lead == 16'd0) ||
+                                        (capture_state == CAP_STORE && slot == 2'd0));
+    assign take_middle = word_valid && capture_state == CAP_STORE && slot == 2'd1;
+    assign take_last   = word_valid && capture_state == CAP_STORE && slot == 2'd2;
+
+    // Packing of three samples per word
+    for (genvar lane = 0; lane < 16; lane++) begin : g_pack
+        always_ff @(posedge clk_lane) begin
+            if (take_first)
+                pack0[lane] <= word_sample[lane];
+            if (take_middle)
+                pack1[lane] <= word_sample[lane];
+            if (take_last)
+                sram_a_wdata[lane] <= {word_sample[lane], pack1[lane], pack0[lane]};
+        end
+    end
+
+    always_ff @(posedge clk_lane or negedge side_rst_n) begin
+        if (!side_rst_n) begin
+            capture_state  <= CAP_IDLE;
+            start_seen     <= 1'b0;
+            first_tag      <= '0;
+            previous_tag   <= '0;
+            previous_valid <= 1'b0;
+            ack_count      <= '0;
+            slot           <= '0;
+            fill_index     <= '0;
+            fill_gray      <= '0;
+            capture_ack    <= 1'b0;
+            sram_a_en      <= 1'b0;
+            sram_a_addr    <= '0;
+            tag_fault      <= 1'b0;
+            start_fault    <= 1'b0;
+            side_aligned   <= 1'b0;
+        end else begin
+            start_seen   <= start_sync;
+            sram_a_en    <= 1'b0;
+            side_aligned <= word_valid || side_aligned;
+
+            // Consecutive tags
+            if (word_valid) begin
+                previous_tag   <= word_tag;
+                previous_valid <= 1'b1;
+                if (previous_valid && word_tag != previous_tag + 1'b1)
+                    tag_fault <= 1'b1;
+            end
+
+            case (capture_state)
+                CAP_IDLE: begin
+                    if (request_sync && side_aligned) begin
+                        fill_index    <= '0;
+                        fill_gray     <= '0;
+                        ack_count     <= '0;
+                        capture_state <= CAP_CLEAR;
+                    end
+                end
+
+                // The acknowledgement leaves a few cycles after the index
+                // clears, so the core never samples the old index with it.
+                CAP_CLEAR: begin
+                    ack_count <= ack_count + 1'b1;
+                    if (ack_count == 3'(ACK_DELAY - 1)) begin
+                        capture_ack   <= 1'b1;
+                        capture_state <= CAP_ARMED;
+                    end
+                end
+
+                CAP_ARMED: begin
+                    if (start_sync != start_seen) begin
+                        first_tag     <= start_tag;
+                        capture_state <= CAP_WAIT_START;
+                    end
+                end
+
+                // A first tag already passed means the start was missed
+                CAP_WAIT_START: begin
+                    if (take_first) begin
+                        slot          <= 2'd1;
+                        capture_state <= CAP_STORE;
+                    end else if (word_valid && !tag_lead[15]) begin
+                        start_fault <= 1'b1;
+                    end
+                end
+
+                CAP_STORE: begin
+                    if (word_valid) begin
+                        slot <= (slot == 2'd2) ? 2'd0 : slot + 1'b1;
+                        if (take_last) begin
+                            sram_a_en   <= 1'b1;
+                            sram_a_addr <= fill_index[9:0];
+                            fill_index  <= fill_next;
+                            fill_gray   <= fill_next ^ (fill_next >> 1);
+                            if (fill_next == CAPTURE_WORDS)
+                                capture_state <= CAP_DONE;
+                        end
+                    end
+                end
+
+                default: ;
+            endcase
+
+            if (!request_sync) begin
+                capture_state <= CAP_IDLE;
+                capture_ack   <= 1'b0;
+            end
+        end
+    end
+
+    assign fault = fco_fault || edge_fault || tag_fault || start_fault ||
+                   (measure_done && !measure_ok);
+
+endmodule

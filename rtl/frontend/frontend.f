@@ -1,0 +1,5 @@
+rtl/frontend/fe_sync.sv
+rtl/frontend/fe_side.sv
+rtl/frontend/tx_sequencer.sv
+rtl/frontend/sample_sram.sv
+rtl/frontend/capture_ctrl.sv

@@ -1,0 +1,95 @@
+// ============================================================================
+// tx_sequencer.sv
+// Sample count, transmit trigger and capture start tag
+// ============================================================================
+
+module tx_sequencer #(
+    parameter int LEAD = 64
+) (
+    input  logic        clk_sample,
+    input  logic        rst_sample_n,
+
+    // Fire request from the clk_core domain
+    input  logic        fire_toggle,
+    input  logic [11:0] fire_capture_delay,
+
+    // To both sides
+    output logic [15:0] sample_count_gray,
+    output logic [15:0] start_tag,
+    output logic        start_toggle,
+
+    // Transmit sync, high for the sample at count N_tx
+    output logic        fe_l_tx_sync,
+    output logic        fe_r_tx_sync,
+
+    // Sample clock output data for io_ddr_out
+    output logic        sclk_d0,
+    output logic        sclk_d1
+);
+
+    logic [15:0] sample_count;
+    logic [15:0] count_next;
+    logic [15:0] transmit_count;
+    logic        transmit_pending;
+    logic        transmit_now;
+    logic        fire_sync;
+    logic        fire_seen;
+
+    fe_sync fire_synchronizer (
+        .clk(clk_sample), .rst_n(rst_sample_n), .d(fire_toggle), .q(fire_sync)
+    );
+
+    assign count_next   = sample_count + 1'b1;
+    assign transmit_now = transmit_pending && (count_next == transmit_count);
+
+    // Free-running count, Gray copy for the lane domains
+    always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+        if (!rst_sample_n) begin
+            sample_count      <= '0;
+            sample_count_gray <= '0;
+        end else begin
+            sample_count      <= count_next;
+            sample_count_gray <= count_next ^ (count_next >> 1);
+        end
+    end
+
+    // The delay register is held by the core from before the toggle, and the
+    // start tag stays put until the next fire, long after the sides take it.
+    always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+        if (!rst_sample_n) begin
+            fire_seen        <= 1'b0;
+            transmit_count   <= '0;
+            transmit_pending <= 1'b0;
+            start_tag        <= '0;
+            start_toggle     <= 1'b0;
+            fe_l_tx_sync     <= 1'b0;
+            fe_r_tx_sync     <= 1'b0;
+        end else begin
+            fire_seen    <= fire_sync;
+            fe_l_tx_sync <= transmit_now;
+            fe_r_tx_sync <= transmit_now;
+
+            if (transmit_now)
+                transmit_pending <= 1'b0;
+
+            if (fire_sync != fire_seen) begin
+                transmit_count   <= sample_count + 16'(LEAD);
+                start_tag        <= sample_count + 16'(LEAD) + 16'(fire_capture_delay);
+                start_toggle     <= ~start_toggle;
+                transmit_pending <= 1'b1;
+            end
+        end
+    end
+
+    // Sample clock out, rising with the count
+    always_ff @(posedge clk_sample or negedge rst_sample_n) begin
+        if (!rst_sample_n) begin
+            sclk_d0 <= 1'b0;
+            sclk_d1 <= 1'b0;
+        end else begin
+            sclk_d0 <= 1'b1;
+            sclk_d1 <= 1'b0;
+        end
+    end
+
+endmodule
