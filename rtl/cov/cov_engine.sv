@@ -35,8 +35,8 @@ module cov_engine #(
     // loading and Dmax that every other entry is normalized by. The offsets
     // keep the F outputs of the two streams of an engine on different cycles,
     // so one normalizer serves both.
-    localparam int A_START = ENGINE == 0 ? 0 : 26;
-    localparam int B_START = 24;
+    localparam int A_START = ENGINE == 0 ? 0 : 28;
+    localparam int B_START = ENGINE == 0 ? 24 : 26;
 
     logic               a_valid, a_second;
     logic [2:0]         a_fold;
@@ -103,10 +103,11 @@ module cov_engine #(
             logic [36:0]        lambda;
             logic [37:0]        dmax;
 
-            // The trace is complete at pass cycle 39 and the loading at 47.
-            // The exponent is valid from 48, one cycle before the first F of
-            // the other streams. Lag-0 entries enter the normalizer at 56..63,
-            // clear of the lag-15 entry at 55.
+            // The trace is complete at pass cycle 39, the loading at 47 and
+            // Dmax at 48. The exponent is valid from 49, and its decode in the
+            // normalizers from 50, two cycles before the first F of the other
+            // streams reaches the shift. Lag-0 entries enter the normalizer at
+            // 56..63, clear of the lag-15 entry at 55.
             localparam int TRACE_CYCLE  = 39;
             localparam int LOAD_CYCLE   = 47;
             localparam int INJECT_CYCLE = 55;
@@ -138,18 +139,29 @@ module cov_engine #(
             end
 
             assign lambda = product[56:20];
-            assign dmax   = 38'(peak) + 38'(lambda);
 
+            always_ff @(posedge clk_core) begin
+                if (pass_cycle == 7'(LOAD_CYCLE))
+                    dmax <= 38'(peak) + 38'(lambda);
+            end
+
+            // Bit length through the smeared leading one, without a priority chain
             function automatic logic [5:0] bit_length(input logic [37:0] value);
+                logic [37:0] smear;
+                logic [37:0] lead;
+                smear = value;
+                for (int step = 1; step < 38; step = step * 2)
+                    smear = smear | (smear >> step);
+                lead = smear & ~(smear >> 1);
                 bit_length = '0;
                 for (int b = 0; b < 38; b++)
-                    if (value[b]) bit_length = 6'(b + 1);
+                    bit_length = bit_length | (lead[b] ? 6'(b + 1) : 6'd0);
             endfunction
 
             always_ff @(posedge clk_core or negedge rst_core_n) begin
                 if (!rst_core_n)
                     exponent <= '0;
-                else if (pass_cycle == 7'(LOAD_CYCLE))
+                else if (pass_cycle == 7'(LOAD_CYCLE + 1))
                     exponent <= bit_length(dmax);
             end
 

@@ -24,32 +24,59 @@ module cov_normalize (
 );
 
     // ========================================================================
+    // Input register and exponent decode
+    // ========================================================================
+
+    logic               s0_valid;
+    logic [1:0]         s0_block;
+    logic [2:0]         s0_fold;
+    logic [1:0]         s0_slot;
+    logic signed [38:0] s0_re, s0_im;
+    logic [5:0]         shift;
+    logic [37:0]        high;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            s0_valid <= 1'b0;
+        else
+            s0_valid <= in_valid;
+    end
+
+    always_ff @(posedge clk_core) begin
+        s0_block <= in_block;
+        s0_fold  <= in_fold;
+        s0_slot  <= in_slot;
+        s0_re    <= in_re;
+        s0_im    <= in_im;
+    end
+
+    // The exponent holds for a whole pass, so its decode is registered. It
+    // must settle one cycle before the first entry reaches the shift.
+    always_ff @(posedge clk_core) begin
+        shift <= exponent == 6'd0 ? 6'd0 : exponent - 6'd1;
+        for (int b = 0; b < 38; b++)
+            high[b] <= 7'(b) > 7'(exponent);
+    end
+
+    // ========================================================================
     // Shift
     // ========================================================================
 
     // With e = bitlen(Dmax), the entry is rnd(F << 17, e), which equals
     // rnd(F, e - 17) for e >= 17 and F << (17 - e) below. Only a 20-bit
-    // window of the shifted value is kept. Anything above it is caught by
-    // comparing the bit length of F with the shift. An exponent of zero means
-    // a zero diagonal, so every F is zero.
-    function automatic logic [5:0] magnitude_bits(input logic signed [38:0] value);
-        logic [37:0] folded;
-        folded = value[37:0] ^ {38{value[38]}};
-        magnitude_bits = '0;
-        for (int b = 0; b < 38; b++)
-            if (folded[b]) magnitude_bits = 6'(b + 1);
-    endfunction
-
+    // window of the shifted value is kept. F is too large for it exactly when
+    // |F| >= 2^(e + 1), a bit at or above e + 1 in F folded to its magnitude.
+    // An exponent of zero means a zero diagonal, so every F is zero.
     function automatic logic signed [19:0] window(input logic signed [38:0] value,
-                                                  input logic [5:0] shift);
+                                                  input logic [5:0] amount);
         logic signed [55:0] scaled;
         scaled = {value, 17'b0};
-        window = 20'(scaled >>> shift);
+        window = 20'(scaled >>> amount);
     endfunction
 
-    logic [5:0] shift;
-
-    assign shift = exponent == 6'd0 ? 6'd0 : exponent - 6'd1;
+    function automatic logic too_big(input logic signed [38:0] value, input logic [37:0] above);
+        too_big = |((value[37:0] ^ {38{value[38]}}) & above);
+    endfunction
 
     logic                s1_valid;
     logic [1:0]          s1_block;
@@ -66,19 +93,19 @@ module cov_normalize (
         if (!rst_core_n)
             s1_valid <= 1'b0;
         else
-            s1_valid <= in_valid;
+            s1_valid <= s0_valid;
     end
 
     always_ff @(posedge clk_core) begin
-        s1_block  <= in_block;
-        s1_fold   <= in_fold;
-        s1_slot   <= in_slot;
-        s1_re     <= window(in_re, shift);
-        s1_im     <= window(in_im, shift);
-        s1_re_big <= 7'(magnitude_bits(in_re)) > 7'(exponent) + 7'd1;
-        s1_im_big <= 7'(magnitude_bits(in_im)) > 7'(exponent) + 7'd1;
-        s1_re_neg <= in_re[38];
-        s1_im_neg <= in_im[38];
+        s1_block  <= s0_block;
+        s1_fold   <= s0_fold;
+        s1_slot   <= s0_slot;
+        s1_re     <= window(s0_re, shift);
+        s1_im     <= window(s0_im, shift);
+        s1_re_big <= too_big(s0_re, high);
+        s1_im_big <= too_big(s0_im, high);
+        s1_re_neg <= s0_re[38];
+        s1_im_neg <= s0_im[38];
     end
 
     // ========================================================================
@@ -116,7 +143,7 @@ module cov_normalize (
 
 `ifndef SYNTHESIS
     always @(posedge clk_core) begin
-        if (in_valid && exponent == 6'd0 && (in_re != '0 || in_im != '0))
+        if (s0_valid && exponent == 6'd0 && (s0_re != '0 || s0_im != '0))
             $error("cov_normalize: nonzero entry with a zero diagonal");
     end
 `endif

@@ -40,8 +40,8 @@ module cov_proj (
     // ========================================================================
 
     // Pass cycles, counted from the first cycle after the vector load
-    localparam int PASS_NEXT   = 75;    // last issue at 74 frees the vector
-    localparam int TILE_DONE   = 85;    // last tile write lands at 83
+    localparam int PASS_NEXT   = 77;    // last issue at 76 frees the vector
+    localparam int TILE_DONE   = 88;    // last tile write lands at 86
     // Projection cycles, counted from the pixel start
     localparam int PERIOD      = 80;
     localparam int READ_END    = 64;
