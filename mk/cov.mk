@@ -63,31 +63,12 @@ TEST_TARGETS += cov-test
 # ----------------------------------------------------------------------------
 # Out-of-context timing, whole unit and one engine and one cell alone
 # ----------------------------------------------------------------------------
-COV_OOC      := $(COV_BUILD)/ooc
 COV_OOC_MHZ  := 67
-COV_OOC_SEED ?= 1
 COV_OOC_TOPS := cov_proj cov_engine cov_proj_cell
 
-$(COV_OOC)/sources.f: rtl/cov/cov.f
-	@mkdir -p $(COV_OOC)
-	(echo "-DSYNTHESIS"; echo fpga/cells/sram_2p_512x36.sv; cat rtl/cov/cov.f) > $@
-
-$(COV_OOC)/%.json: $(COV_OOC)/sources.f $(COV_SOURCES) fpga/cells/sram_2p_512x36.sv flow/synth.tcl
-	FLOW_TOP=$* FLOW_OUTPUT=$(COV_OOC)/$* FLOW_SOURCES=$< \
-	    yosys -q -l $(COV_OOC)/synth_$*.log -c flow/synth.tcl
-
-# The final "Max frequency" line is the routed figure
-$(COV_OOC)/pnr_%.log: $(COV_OOC)/%.json
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $< \
-	    --freq $(COV_OOC_MHZ) --seed $(COV_OOC_SEED) --report $(COV_OOC)/$*.report.json \
-	    --log $@.tmp > /dev/null 2>&1 || (tail -5 $@.tmp; exit 1)
-	mv $@.tmp $@
-
-cov-ooc: $(addprefix $(COV_OOC)/pnr_,$(addsuffix .log,$(COV_OOC_TOPS)))
-	@for top in $(COV_OOC_TOPS); do \
-	    line=$$(grep "Max frequency for clock 'clk_core'" $(COV_OOC)/pnr_$$top.log | tail -1); \
-	    echo "$$top: $$line"; \
-	    echo "$$line" | grep -q "PASS at $(COV_OOC_MHZ).00 MHz" || exit 1; \
+cov-ooc:
+	for top in $(COV_OOC_TOPS); do \
+	    $(MAKE) --no-print-directory ooc FLOW_BUILD=$(COV_BUILD)/flow UNIT=$$top FREQ=$(COV_OOC_MHZ) || exit 1; \
 	done
 
 RELEASE_TARGETS += cov-ooc
