@@ -1,0 +1,64 @@
+# ============================================================================
+# mk/solve.mk
+# Solve unit lint, program check, tests and timing
+# ============================================================================
+
+SOLVE_BUILD   := $(BUILD)/solve
+SOLVE_TB      := tb/unit/solve
+SOLVE_RTL     := $(shell cat rtl/solve/solve.f)
+SOLVE_SOURCES := rtl/cells/sram_2p_512x36.sv $(SOLVE_RTL)
+SOLVE_LIST    := $(subst $(eval) ,;,$(abspath $(SOLVE_SOURCES)))
+SOLVE_SEED    ?= 1
+
+.PHONY: solve-test solve-lint solve-program solve-sim solve-plant solve-ooc
+
+# ----------------------------------------------------------------------------
+# Lint, Verilator and Icarus
+# ----------------------------------------------------------------------------
+solve-lint:
+	@mkdir -p $(SOLVE_BUILD)
+	verilator --lint-only -Wall --top-module solve_unit $(SOLVE_SOURCES)
+	iverilog -g2012 -s solve_unit -o $(SOLVE_BUILD)/solve_unit.vvp $(SOLVE_SOURCES) 2> $(SOLVE_BUILD)/iverilog.log \
+	    || (cat $(SOLVE_BUILD)/iverilog.log; exit 1)
+	@echo "solve-lint: passed"
+
+# ----------------------------------------------------------------------------
+# Generated program and tables
+# ----------------------------------------------------------------------------
+solve-program:
+	python3 rtl/solve/gen_program.py --check
+
+# ----------------------------------------------------------------------------
+# Testbench
+# ----------------------------------------------------------------------------
+SOLVE_EXE := $(SOLVE_BUILD)/tb/solve_unit_tb
+
+$(SOLVE_EXE): $(SOLVE_SOURCES) $(SOLVE_TB)/solve_unit_tb.cpp $(SOLVE_TB)/solve_registers.h \
+              $(SOLVE_TB)/CMakeLists.txt $(wildcard model/src/*.cpp) model/include/mvbf/model.hpp
+	@mkdir -p $(SOLVE_BUILD)/tb
+	VERILATOR_ROOT=$$(verilator --getenv VERILATOR_ROOT) \
+	    cmake -S $(SOLVE_TB) -B $(SOLVE_BUILD)/tb -DSOLVE_SOURCES="$(SOLVE_LIST)" > $(SOLVE_BUILD)/cmake.log
+	cmake --build $(SOLVE_BUILD)/tb -j 8 > $(SOLVE_BUILD)/build.log 2>&1 || (tail -30 $(SOLVE_BUILD)/build.log; exit 1)
+
+solve-sim: $(SOLVE_EXE)
+	$(SOLVE_EXE) +seed=$(SOLVE_SEED) > $(SOLVE_BUILD)/sim.log 2>&1 || true
+	@grep -E "^(phase|pixels|latency|sustained)" $(SOLVE_BUILD)/sim.log
+	@grep -q '^PASS' $(SOLVE_BUILD)/sim.log || (tail -20 $(SOLVE_BUILD)/sim.log; exit 1)
+	@echo "solve-sim: passed"
+
+# A2(0, 1) of pixel 7 is moved by half of A2(0, 0) on the DUT's input only
+solve-plant: $(SOLVE_EXE)
+	$(SOLVE_EXE) +seed=$(SOLVE_SEED) +rate=100 +plant > $(SOLVE_BUILD)/plant.log 2>&1 || true
+	@grep -q '^FAIL' $(SOLVE_BUILD)/plant.log || (echo "solve-plant: planted bad input not caught"; exit 1)
+	@grep -q '^mismatch pixel 7 ' $(SOLVE_BUILD)/plant.log || (echo "solve-plant: wrong pixel reported"; exit 1)
+	@echo "solve-plant: planted bad input caught"
+
+solve-test: solve-lint solve-program solve-sim solve-plant
+
+TEST_TARGETS += solve-test
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing
+# ----------------------------------------------------------------------------
+solve-ooc:
+	$(MAKE) ooc UNIT=solve_unit FREQ=67
