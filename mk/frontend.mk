@@ -16,11 +16,12 @@ FE_ECP5_LIB := --allow-lib-module-redef \
 FE_ASIC_CELLS  := $(shell cat rtl/cells/cells_asic.f)
 FE_FPGA_CELLS  := $(shell cat fpga/cells/cells_fpga.f)
 FE_SIM_CELLS   := $(shell cat fpga/cells/cells_sim.f)
+FE_RTL         := $(shell cat rtl/frontend/frontend.f)
 
-FE_VERILATOR   := verilator --binary --timing -Wno-lint -Wno-style
+FE_VERILATOR   := verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY
 FE_LINT        := verilator --lint-only -Wall --timing
 
-.PHONY: frontend-lint frontend-cells-synth frontend-cells-plant frontend-tests frontend-plants
+.PHONY: frontend-lint frontend-cells-synth frontend-cells-plant frontend-synth frontend-tests frontend-plants frontend-ooc
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -30,8 +31,12 @@ frontend-lint:
 	for f in $(FE_ASIC_CELLS) fpga/cells/clock_gate.sv fpga/cells/clock_divider.sv fpga/cells/sim/*.sv; do \
 	    $(FE_LINT) $$f || exit 1; \
 	done
+	for top in fe_side tx_sequencer sample_sram capture_ctrl; do \
+	    $(FE_LINT) --top-module $$top $(FE_RTL) rtl/cells/sram_dp_1024x18.sv || exit 1; \
+	done
 	iverilog -g2012 -o $(FE_BUILD)/lint_asic.vvp $(FE_ASIC_CELLS)
 	iverilog -g2012 -o $(FE_BUILD)/lint_sim.vvp $(FE_SIM_CELLS)
+	iverilog -g2012 -o $(FE_BUILD)/lint_frontend.vvp $(FE_RTL) $(FE_ASIC_CELLS)
 	@echo "frontend-lint: passed"
 
 # ----------------------------------------------------------------------------
@@ -106,4 +111,100 @@ $(eval $(call fe_unit_test,cells_proto,tb_cells,$(FE_TB)/tb_cells.sv fpga/cells/
 
 frontend-plants: frontend-cells-plant
 
-TEST_TARGETS += frontend-lint frontend-cells-synth frontend-tests frontend-plants
+# ----------------------------------------------------------------------------
+# Front-end synthesis with the prototype cells
+# ----------------------------------------------------------------------------
+FE_SYNTH_CHECKS := \
+    fe_side:0 \
+    tx_sequencer:0 \
+    capture_ctrl:0 \
+    sample_sram:64
+
+frontend-synth:
+	@mkdir -p $(FE_BUILD)/synth
+	for check in $(FE_SYNTH_CHECKS); do \
+	    top=$${check%%:*}; blocks=$${check##*:}; \
+	    yosys -q -l $(FE_BUILD)/synth/$$top.log \
+	        -p "read_slang $(FE_ECP5_LIB) $(FE_RTL) $(FE_FPGA_CELLS) --top $$top; synth_ecp5 -top $$top -json $(FE_BUILD)/synth/$$top.json; select -assert-count $$blocks t:DP16KD; tee -o $(FE_BUILD)/synth/$$top.stat stat" \
+	        || exit 1; \
+	done
+	@echo "frontend-synth: passed"
+
+# ----------------------------------------------------------------------------
+# Front-end testbench, one build per simulator and one run per test
+# ----------------------------------------------------------------------------
+FE_TB_SOURCES := $(FE_TB)/tb_frontend.sv $(FE_TB)/tb_adc.sv \
+                 fpga/cells/sim/io_ddr_in_x2.sv fpga/cells/sim/io_ddr_out.sv \
+                 fpga/cells/sim/io_eclk_sync.sv fpga/cells/sim/io_clk_div2.sv \
+                 rtl/cells/sram_dp_1024x18.sv $(FE_RTL)
+
+$(FE_BUILD)/fe/vl/Vtb_frontend: $(FE_TB_SOURCES)
+	@mkdir -p $(FE_BUILD)/fe
+	$(FE_VERILATOR) --top-module tb_frontend -Mdir $(FE_BUILD)/fe/vl $(FE_TB_SOURCES) > $(FE_BUILD)/fe/verilator.log 2>&1 || (cat $(FE_BUILD)/fe/verilator.log; exit 1)
+
+$(FE_BUILD)/fe/iv.vvp: $(FE_TB_SOURCES)
+	@mkdir -p $(FE_BUILD)/fe
+	iverilog -g2012 -s tb_frontend -o $@ $(FE_TB_SOURCES)
+
+# fe_run name, simulator binary, run command, plusargs
+define fe_run
+.PHONY: frontend-$(1)
+frontend-$(1): $(2)
+	$(3) $(4) > $(FE_BUILD)/fe/$(1).log 2>&1 || true
+	grep -q '^PASS' $(FE_BUILD)/fe/$(1).log || (tail -30 $(FE_BUILD)/fe/$(1).log; exit 1)
+	@echo "frontend-$(1): passed"
+
+frontend-tests: frontend-$(1)
+endef
+
+# fe_plant name, plusargs
+define fe_plant
+.PHONY: frontend-$(1)-plant
+frontend-$(1)-plant: $(FE_BUILD)/fe/vl/Vtb_frontend
+	$(FE_BUILD)/fe/vl/Vtb_frontend $(2) +plant_fault > $(FE_BUILD)/fe/$(1)-plant.log 2>&1 || true
+	grep -q '^FAIL' $(FE_BUILD)/fe/$(1)-plant.log || (echo "frontend-$(1)-plant: planted fault not caught"; exit 1)
+	@echo "frontend-$(1)-plant: planted fault caught"
+
+frontend-plants: frontend-$(1)-plant
+endef
+
+FE_VL := $(FE_BUILD)/fe/vl/Vtb_frontend
+FE_IV := vvp -n $(FE_BUILD)/fe/iv.vvp
+
+# Verilator runs every case in full
+$(eval $(call fe_run,align,$(FE_VL),$(FE_VL),+test=align +iterations=8))
+$(eval $(call fe_run,sweep,$(FE_VL),$(FE_VL),+test=sweep +points=36))
+$(eval $(call fe_run,gap,$(FE_VL),$(FE_VL),+test=gap))
+$(eval $(call fe_run,stop,$(FE_VL),$(FE_VL),+test=stop +long_stop_ns=1000000))
+$(eval $(call fe_run,clear,$(FE_VL),$(FE_VL),+test=clear +lines=3))
+
+# Icarus runs one short case per test, its four-state run being much slower
+$(eval $(call fe_run,align-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=align +iterations=1))
+$(eval $(call fe_run,gap-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=gap +first_gap=2))
+$(eval $(call fe_run,stop-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=stop +sides=1))
+$(eval $(call fe_run,clear-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=clear +lines=2))
+
+$(eval $(call fe_plant,align,+test=align +iterations=1))
+$(eval $(call fe_plant,sweep,+test=sweep +points=4))
+$(eval $(call fe_plant,gap,+test=gap +first_gap=2))
+$(eval $(call fe_plant,stop,+test=stop +sides=1))
+$(eval $(call fe_plant,clear,+test=clear +lines=2))
+
+# ----------------------------------------------------------------------------
+# Out-of-context timing
+# ----------------------------------------------------------------------------
+FE_OOC := fe_side:160 capture_ctrl:67
+
+frontend-ooc: frontend-synth
+	@mkdir -p $(FE_BUILD)/ooc
+	for unit in $(FE_OOC); do \
+	    top=$${unit%%:*}; mhz=$${unit##*:}; \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 \
+	        --json $(FE_BUILD)/synth/$$top.json --freq $$mhz \
+	        --report $(FE_BUILD)/ooc/$$top.report.json \
+	        --log $(FE_BUILD)/ooc/$$top.log || exit 1; \
+	done
+	@grep -h "Max frequency for clock" $(FE_BUILD)/ooc/*.log
+
+TEST_TARGETS    += frontend-lint frontend-cells-synth frontend-synth frontend-tests frontend-plants
+RELEASE_TARGETS += frontend-ooc

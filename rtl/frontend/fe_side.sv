@@ -132,6 +132,7 @@ module fe_side #(
     logic        measure_ok;
     logic [9:0]  candidate;
     logic [15:0] offset_value;
+    logic [5:0]  round_trip_samples;
 
     always_ff @(posedge clk_lane or negedge rst_lane_n) begin
         if (!rst_lane_n) begin
@@ -208,7 +209,6 @@ module fe_side #(
     logic [9:0]   numerator;
     logic [5:0]   quotient;
     logic [9:0]   round_trip;
-    logic [5:0]   round_trip_samples;
     logic [1:0]   settle;
     logic         fco_fault;
     logic         edge_fault;

@@ -500,9 +500,11 @@ module tb_frontend;
     task automatic test_gap();
         int gaps [4] = '{1, 3, 6, 12};
         int result;
+        int first_gap;
+        if (!$value$plusargs("first_gap=%d", first_gap)) first_gap = 0;
         if (plant)
             force g_side[0].dut.tag_fault = 1'b0;
-        for (int index = 0; index < 4; index++) begin
+        for (int index = first_gap; index < 4; index++) begin
             int side;
             side = plant ? 0 : index % 2;
             wait_both_aligned(60000);
@@ -532,8 +534,10 @@ module tb_frontend;
     task automatic test_stop();
         real long_stop_ns;
         int  result;
+        int  sides;
         if (!$value$plusargs("long_stop_ns=%f", long_stop_ns)) long_stop_ns = 1.0e6;
-        for (int side = 0; side < 2; side++) begin
+        if (!$value$plusargs("sides=%d", sides)) sides = 2;
+        for (int side = 0; side < sides; side++) begin
             real length;
             length = (side == 0) ? 1000.0 : long_stop_ns;
             wait_both_aligned(60000);
@@ -563,6 +567,7 @@ module tb_frontend;
     // Back-to-back lines at the latest arrival in the window
     task automatic test_clear();
         int result;
+        int lines;
         set_arrival(0, WINDOW_START + WINDOW_WIDTH - 1.2);
         set_arrival(1, WINDOW_START + WINDOW_WIDTH - 1.2);
         fork
@@ -573,13 +578,14 @@ module tb_frontend;
         wait_both_aligned(40000);
         if (plant)
             force cap.hold_fill = 1'b0;
-        for (int line = 0; line < 3; line++) begin
+        if (!$value$plusargs("lines=%d", lines)) lines = 3;
+        for (int line = 0; line < lines; line++) begin
             fire(result, 200000);
             if (result != 1) begin
                 errors++;
                 $display("%t line %0d: capture result %0d", $realtime, line, result);
             end
-            if (line == 2 && result == 1)
+            if (line == lines - 1 && result == 1)
                 check_capture("last line");
         end
     endtask
