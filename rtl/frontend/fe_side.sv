@@ -188,12 +188,13 @@ module fe_side #(
     // ========================================================================
     // Alignment and measurement
     // ========================================================================
-    typedef enum logic [2:0] {
+    typedef enum logic [3:0] {
         SEARCH,
         CONFIRM,
         EDGE,
         UNWRAP,
         CHECK,
+        OFFSET,
         DIVIDE,
         RUN
     } align_state_t;
@@ -206,6 +207,7 @@ module fe_side #(
     logic [2:0]   edge_silence;
     logic [3:0]   edge_position;
     logic [1:0]   read_phase;
+    logic [4:0]   read_distance;
     logic [9:0]   numerator;
     logic [5:0]   quotient;
     logic [9:0]   round_trip;
@@ -214,21 +216,31 @@ module fe_side #(
     logic         edge_fault;
 
     logic       edge_seen;
+    logic       edge_double;
     logic [1:0] edge_bit;
     logic [3:0] edge_now;
-    logic [3:0] edge_step;
+    logic [3:0] edge_after;
+    logic [3:0] edge_before;
     logic       edge_near;
 
     always_comb begin
-        edge_seen = |sclk_rise;
-        edge_bit  = 2'd0;
+        edge_bit = 2'd0;
         for (int bit_index = 3; bit_index >= 0; bit_index--)
             if (sclk_rise[bit_index]) edge_bit = 2'(bit_index);
-        edge_now  = {phase, 2'b00} + {2'b00, edge_bit};
-        edge_step = (edge_now >= edge_position) ? edge_now - edge_position
-                                                : edge_now + 4'd12 - edge_position;
-        edge_near = (edge_step == 4'd0) || (edge_step == 4'd1) || (edge_step == 4'd11);
     end
+
+    // Edge position one stage after the chunk, checked against its
+    // neighbours within one bit
+    always_ff @(posedge clk_lane) begin
+        edge_seen   <= |sclk_rise;
+        edge_double <= ($countones(sclk_rise) > 1);
+        edge_now    <= {phase, 2'b00} + {2'b00, edge_bit};
+        edge_after  <= (edge_position == 4'd11) ? 4'd0  : edge_position + 1'b1;
+        edge_before <= (edge_position == 4'd0)  ? 4'd11 : edge_position - 1'b1;
+    end
+
+    assign edge_near = (edge_now == edge_position) || (edge_now == edge_after) ||
+                       (edge_now == edge_before);
 
     // Window arithmetic
     logic [9:0] window_low;
@@ -238,9 +250,16 @@ module fe_side #(
     logic [3:0] change_position;
     logic [3:0] delta_k1, delta_k2, delta_k3;
 
-    assign window_low   = (start_bits > guard_bits) ? 10'(start_bits - guard_bits) : 10'd0;
-    assign window_high  = 10'(start_bits) + 10'(width_bits);
-    assign guard_high   = window_high + 10'(guard_bits);
+    logic [9:0] second_limit;
+
+    // Window limits are registered, the fields being static for microseconds
+    // before any measurement uses them.
+    always_ff @(posedge clk_lane) begin
+        window_low   <= (start_bits > guard_bits) ? 10'(start_bits - guard_bits) : 10'd0;
+        window_high  <= 10'(start_bits) + 10'(width_bits);
+        guard_high   <= 10'(start_bits) + 10'(width_bits) + 10'(guard_bits);
+        second_limit <= (guard_high > 10'd12) ? guard_high - 10'd12 : 10'd0;
+    end
 
     assign arrival_phase   = ({3'b000, word_offset} >= {1'b0, edge_position})
                            ? {3'b000, word_offset} - {1'b0, edge_position}
@@ -253,9 +272,11 @@ module fe_side #(
         return (value >= 5'd12) ? 4'(value - 5'd12) : 4'(value);
     endfunction
 
-    assign delta_k1 = modulo_twelve(5'd8  + 5'd12 - {1'b0, change_position});
-    assign delta_k2 = modulo_twelve(5'd12 - {1'b0, change_position});
-    assign delta_k3 = modulo_twelve(5'd4  + 5'd12 - {1'b0, change_position});
+    always_ff @(posedge clk_lane) begin
+        delta_k1 <= modulo_twelve(5'd8  + 5'd12 - {1'b0, change_position});
+        delta_k2 <= modulo_twelve(5'd12 - {1'b0, change_position});
+        delta_k3 <= modulo_twelve(5'd4  + 5'd12 - {1'b0, change_position});
+    end
 
     function automatic logic in_middle(input logic [3:0] delta);
         return (delta >= 4'd4) && (delta <= 4'd7);
@@ -271,6 +292,7 @@ module fe_side #(
             edge_silence  <= '0;
             edge_position <= '0;
             read_phase    <= '0;
+            read_distance <= '0;
             candidate     <= '0;
             numerator     <= '0;
             quotient      <= '0;
@@ -294,7 +316,7 @@ module fe_side #(
             if (align_state > EDGE) begin
                 if (edge_seen) begin
                     edge_silence <= '0;
-                    if (!edge_near || $countones(sclk_rise) > 1)
+                    if (!edge_near || edge_double)
                         edge_fault <= 1'b1;
                 end else begin
                     edge_silence <= edge_silence + 1'b1;
@@ -333,7 +355,7 @@ module fe_side #(
                         edge_silence <= '0;
                         if (edge_count == 4'd0)
                             edge_position <= edge_now;
-                        else if (!edge_near || $countones(sclk_rise) > 1)
+                        else if (!edge_near || edge_double)
                             edge_fault <= 1'b1;
                         if (edge_count == 4'(EDGE_WORDS)) begin
                             candidate   <= {5'b00000, arrival_phase};
@@ -358,7 +380,7 @@ module fe_side #(
                 // A second candidate or an arrival outside the window fails
                 // the side rather than picking one of them.
                 CHECK: begin
-                    if (candidate >= guard_high || candidate + 10'd12 < guard_high ||
+                    if (candidate >= guard_high || candidate < second_limit ||
                         candidate < 10'(start_bits) || candidate >= window_high) begin
                         measure_done <= 1'b1;
                         measure_ok   <= 1'b0;
@@ -367,17 +389,22 @@ module fe_side #(
                         round_trip         <= candidate + RETURN_BITS;
                         round_trip_samples <= '0;
                         if (in_middle(delta_k1)) begin
-                            read_phase <= 2'd2;
-                            numerator  <= candidate + RETURN_BITS + 10'd8 - 10'(word_offset) - 10'(delta_k1);
+                            read_phase    <= 2'd2;
+                            read_distance <= 5'd8 - {1'b0, delta_k1};
                         end else if (in_middle(delta_k2)) begin
-                            read_phase <= 2'd0;
-                            numerator  <= candidate + RETURN_BITS + 10'd12 - 10'(word_offset) - 10'(delta_k2);
+                            read_phase    <= 2'd0;
+                            read_distance <= 5'd12 - {1'b0, delta_k2};
                         end else begin
-                            read_phase <= 2'd1;
-                            numerator  <= candidate + RETURN_BITS + 10'd16 - 10'(word_offset) - 10'(delta_k3);
+                            read_phase    <= 2'd1;
+                            read_distance <= 5'd16 - {1'b0, delta_k3};
                         end
-                        align_state <= DIVIDE;
+                        align_state <= OFFSET;
                     end
+                end
+
+                OFFSET: begin
+                    numerator   <= candidate + RETURN_BITS + 10'(read_distance) - 10'(word_offset);
+                    align_state <= DIVIDE;
                 end
 
                 // Tag offset and whole samples of round trip. The tag
@@ -453,8 +480,21 @@ module fe_side #(
         return word;
     endfunction
 
-    always_ff @(posedge clk_lane)
-        word_tag <= count_binary + offset_value;
+    logic [15:0] first_tag;
+    logic [15:0] first_count;
+    logic [15:0] count_lead;
+    logic        start_hit;
+    logic        start_passed;
+
+    // Start compare on the count itself, one stage ahead of the packing
+    assign count_lead = count_binary - first_count;
+
+    always_ff @(posedge clk_lane) begin
+        word_tag     <= count_binary + offset_value;
+        first_count  <= first_tag - offset_value;
+        start_hit    <= (count_lead == 16'd0);
+        start_passed <= (count_lead != 16'd0) && !count_lead[15];
+    end
 
     for (genvar lane = 0; lane < 16; lane++) begin : g_extract
         always_ff @(posedge clk_lane)
@@ -477,11 +517,9 @@ module fe_side #(
     logic              request_sync;
     logic              start_sync;
     logic              start_seen;
-    logic [15:0]       first_tag;
     logic [15:0]       previous_tag;
     logic              previous_valid;
-    logic [15:0]       tag_lead;
-    logic [2:0]        ack_count;
+    logic [2:0]        wait_count;
     logic [1:0]        slot;
     logic [10:0]       fill_index;
     logic [10:0]       fill_next;
@@ -499,9 +537,8 @@ module fe_side #(
 
     logic take_first, take_middle, take_last;
 
-    assign tag_lead    = word_tag - first_tag;
     assign fill_next   = fill_index + 1'b1;
-    assign take_first  = word_valid && ((capture_state == CAP_WAIT_START && tag_lead == 16'd0) ||
+    assign take_first  = word_valid && ((capture_state == CAP_WAIT_START && start_hit) ||
                                         (capture_state == CAP_STORE && slot == 2'd0));
     assign take_middle = word_valid && capture_state == CAP_STORE && slot == 2'd1;
     assign take_last   = word_valid && capture_state == CAP_STORE && slot == 2'd2;
@@ -525,7 +562,7 @@ module fe_side #(
             first_tag      <= '0;
             previous_tag   <= '0;
             previous_valid <= 1'b0;
-            ack_count      <= '0;
+            wait_count      <= '0;
             slot           <= '0;
             fill_index     <= '0;
             fill_gray      <= '0;
@@ -553,7 +590,7 @@ module fe_side #(
                     if (request_sync && side_aligned) begin
                         fill_index    <= '0;
                         fill_gray     <= '0;
-                        ack_count     <= '0;
+                        wait_count     <= '0;
                         capture_state <= CAP_CLEAR;
                     end
                 end
@@ -561,18 +598,24 @@ module fe_side #(
                 // The acknowledgement leaves a few cycles after the index
                 // clears, so the core never samples the old index with it.
                 CAP_CLEAR: begin
-                    ack_count <= ack_count + 1'b1;
-                    if (ack_count == 3'(ACK_DELAY - 1)) begin
+                    wait_count <= wait_count + 1'b1;
+                    if (wait_count == 3'(ACK_DELAY - 1)) begin
                         capture_ack   <= 1'b1;
+                        wait_count    <= 3'd7;
                         capture_state <= CAP_ARMED;
                     end
                 end
 
+                // The start compare is two registers behind first_tag
                 CAP_ARMED: begin
                     if (start_sync != start_seen) begin
-                        first_tag     <= start_tag;
-                        capture_state <= CAP_WAIT_START;
+                        first_tag <= start_tag;
+                        wait_count <= '0;
+                    end else if (wait_count != 3'd7) begin
+                        wait_count <= wait_count + 1'b1;
                     end
+                    if (wait_count == 3'd3)
+                        capture_state <= CAP_WAIT_START;
                 end
 
                 // A first tag already passed means the start was missed
@@ -580,7 +623,7 @@ module fe_side #(
                     if (take_first) begin
                         slot          <= 2'd1;
                         capture_state <= CAP_STORE;
-                    end else if (word_valid && !tag_lead[15]) begin
+                    end else if (word_valid && start_passed) begin
                         start_fault <= 1'b1;
                     end
                 end
