@@ -322,7 +322,8 @@ module solve_backmap (
         m_slot   <= weight_slot;
 
         q_prod   <= m_x * m_w;
-        q_low    <= 21'(signed'({1'b0, m_l})) * 21'(m_w);
+        q_low    <= (m_l[0] ? 21'(m_w) : 21'sd0) + (m_l[1] ? 21'(m_w) <<< 1 : 21'sd0)
+                    + (m_l[2] ? 21'(m_w) <<< 2 : 21'sd0);
         q_imag   <= m_imag;
         q_negate <= m_negate;
         q_first  <= m_first;

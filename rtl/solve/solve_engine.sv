@@ -17,8 +17,9 @@ module solve_engine
     // Pixel start
     input  logic              start,
     output logic              start_ready,
-    input  logic [9:0][47:0]  rb_re,
-    input  logic [9:0][47:0]  rb_im,
+    input  logic              a2_write,
+    input  logic [3:0]        a2_index,
+    input  logic [95:0]       a2_data,
     input  logic [3:0][23:0]  ab_re,
     input  logic [3:0][23:0]  ab_im,
 
@@ -33,7 +34,7 @@ module solve_engine
 );
 
     localparam int SLOTS    = 8;
-    localparam int STAGES   = 8;
+    localparam int STAGES   = 9;
     localparam int ACC_TAP  = 3;
     localparam int LAST_PC  = PROGRAM_LENGTH - 1;
 
@@ -41,17 +42,39 @@ module solve_engine
     // Helpers
     // ========================================================================
 
+    // Highest set byte first, then the bit inside it
     function automatic logic [5:0] bitlen48(input logic [47:0] v);
-        logic [5:0] n;
-        n = '0;
-        for (int b = 0; b < 48; b++)
-            if (v[b])
-                n = 6'(b + 1);
-        return n;
+        logic [5:0] nonzero;
+        logic [2:0] group;
+        logic [7:0] bits;
+        logic [2:0] position;
+        for (int g = 0; g < 6; g++)
+            nonzero[g] = |v[8*g +: 8];
+        group = '0;
+        for (int g = 1; g < 6; g++)
+            if (nonzero[g])
+                group = 3'(g);
+        bits = v[8*group +: 8];
+        position = '0;
+        for (int b = 1; b < 8; b++)
+            if (bits[b])
+                position = 3'(b);
+        return (nonzero == '0) ? 6'd0 : {group, position} + 6'd1;
     endfunction
 
     function automatic logic [5:0] msb48(input logic [47:0] v);
         return bitlen48(v[47] ? ~v : v);
+    endfunction
+
+    function automatic logic [47:0] reverse48(input logic [47:0] v);
+        logic [47:0] r;
+        for (int b = 0; b < 48; b++)
+            r[b] = v[47 - b];
+        return r;
+    endfunction
+
+    function automatic logic [47:0] shift_right48(input logic [47:0] v, input logic fill, input logic [5:0] n);
+        return 48'({{48{fill}}, v} >> n);
     endfunction
 
     function automatic logic signed [17:0] sat18(input logic signed [47:0] v);
@@ -148,16 +171,14 @@ module solve_engine
         end
     end
 
-    // A2 entries of the pixel being started
-    logic signed [47:0] a2_re [10];
-    logic signed [47:0] a2_im [10];
+    // A2 entries of the pixel being started, written one per cycle before
+    // the start while the previous owner has released them
+    (* ram_style = "distributed" *)
+    logic [95:0] a2_file [16];
 
     always_ff @(posedge clk_core) begin
-        if (start && start_ready)
-            for (int e = 0; e < 10; e++) begin
-                a2_re[e] <= rb_re[e];
-                a2_im[e] <= rb_im[e];
-            end
+        if (a2_write)
+            a2_file[a2_index] <= a2_data;
     end
 
     // ========================================================================
@@ -165,7 +186,7 @@ module solve_engine
     // ========================================================================
 
     // Stage 0 fetches, 1 reads operands, 2 multiplies, 3 forms P, 4 and 5
-    // shift, 6 rounds, 7 accumulates and 8 writes back.
+    // shift, 6 rounds, 7 accumulates, 8 writes N and W, and 9 writes E.
     logic         stage_valid [1:STAGES];
     logic [2:0]   stage_slot  [1:STAGES];
     logic [2:0]   stage_tag   [1:STAGES];
@@ -197,9 +218,16 @@ module solve_engine
     // Register files
     // ========================================================================
 
+    // verilator lint_off UNUSEDSIGNAL
+    instr_t i1;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign i1 = stage_instr[1];
+
     // The previous instruction of a slot writes back in the same cycle as
-    // the next one reads. Those reads are not issued, to avoid an SRAM
-    // collision, and take the written value from a bypass register.
+    // the next one reads (N written in stage 8 and read in stage 0, E written
+    // in stage 9 and read in stage 1). Those reads are not issued, to avoid
+    // an SRAM collision, and take the written value from a bypass register.
     logic        n_write;
     logic [8:0]  n_write_addr;
     logic [35:0] n_write_data;
@@ -219,8 +247,8 @@ module solve_engine
 
     assign n_a_addr = {slot_count, fetch_instr.ra};
     assign n_b_addr = {slot_count, fetch_instr.rb};
-    assign e_x_addr = {slot_count, fetch_instr.ex};
-    assign e_y_addr = {slot_count, fetch_instr.ey};
+    assign e_x_addr = {stage_slot[1], i1.ex};
+    assign e_y_addr = {stage_slot[1], i1.ey};
     assign n_a_hit  = n_write && n_write_addr == n_a_addr;
     assign n_b_hit  = n_write && n_write_addr == n_b_addr;
     assign e_x_hit  = e_write && e_write_addr == e_x_addr;
@@ -256,23 +284,15 @@ module solve_engine
     );
 
     // ========================================================================
-    // Stage 1, operands and shift amount
+    // Stage 1, operands
     // ========================================================================
 
-    // verilator lint_off UNUSEDSIGNAL
-    instr_t             i1;
-    // verilator lint_on UNUSEDSIGNAL
     logic [35:0]        n_a, n_b;
-    logic signed [7:0]  e_x, e_y;
     logic [16:0]        table_value;
     logic signed [17:0] op_a_re, op_a_im, op_b_re, op_b_im;
-    logic signed [9:0]  term_x, term_y, combined;
 
-    assign i1  = stage_instr[1];
     assign n_a = n_a_hit_q ? n_bypass : n_a_rdata;
     assign n_b = n_b_hit_q ? n_bypass : n_b_rdata;
-    assign e_x = e_x_hit_q ? e_bypass : e_x_rdata[7:0];
-    assign e_y = e_y_hit_q ? e_bypass : e_y_rdata[7:0];
 
     assign table_value = recip_table(n_a[15:8]);
 
@@ -288,33 +308,17 @@ module solve_engine
         endcase
     end
 
-    always_comb begin
-        term_x = term(e_x, i1.mx);
-        term_y = term(e_y, i1.my);
-        if (i1.ysub)
-            term_y = -term_y;
-        case (i1.comb)
-            COMB_MAX: combined = (term_x > term_y) ? term_x : term_y;
-            COMB_MIN: combined = (term_x < term_y) ? term_x : term_y;
-            default:  combined = term_x + term_y;
-        endcase
-    end
-
     logic signed [17:0] mul_a_re, mul_a_im, mul_b_re, mul_b_im;
-    logic signed [9:0]  shift_spec [2:STAGES];
 
     always_ff @(posedge clk_core) begin
-        mul_a_re      <= op_a_re;
-        mul_a_im      <= op_a_im;
-        mul_b_re      <= op_b_re;
-        mul_b_im      <= op_b_im;
-        shift_spec[2] <= combined + 10'(i1.k);
-        for (int n = 3; n <= STAGES; n++)
-            shift_spec[n] <= shift_spec[n-1];
+        mul_a_re <= op_a_re;
+        mul_a_im <= op_a_im;
+        mul_b_re <= op_b_re;
+        mul_b_im <= op_b_im;
     end
 
     // ========================================================================
-    // Stage 2, products and direct sources
+    // Stage 2, products, direct sources and shift amount
     // ========================================================================
 
     // verilator lint_off UNUSEDSIGNAL
@@ -329,6 +333,31 @@ module solve_engine
 
     assign i2 = stage_instr[2];
 
+    logic signed [7:0]  e_x, e_y;
+    logic signed [9:0]  term_x, term_y, combined;
+    logic signed [9:0]  shift_spec [3:STAGES];
+
+    assign e_x = e_x_hit_q ? e_bypass : e_x_rdata[7:0];
+    assign e_y = e_y_hit_q ? e_bypass : e_y_rdata[7:0];
+
+    always_comb begin
+        term_x = term(e_x, i2.mx);
+        term_y = term(e_y, i2.my);
+        if (i2.ysub)
+            term_y = -term_y;
+        case (i2.comb)
+            COMB_MAX: combined = (term_x > term_y) ? term_x : term_y;
+            COMB_MIN: combined = (term_x < term_y) ? term_x : term_y;
+            default:  combined = term_x + term_y;
+        endcase
+    end
+
+    always_ff @(posedge clk_core) begin
+        shift_spec[3] <= combined + 10'(i2.k);
+        for (int n = 4; n <= STAGES; n++)
+            shift_spec[n] <= shift_spec[n-1];
+    end
+
     always_ff @(posedge clk_core) begin
         prod_rr <= mul_a_re * mul_b_re;
         prod_ii <= mul_a_im * mul_b_im;
@@ -336,8 +365,8 @@ module solve_engine
         prod_ir <= mul_a_im * mul_b_re;
 
         if (i2.src == SRC_LDA2) begin
-            direct_re <= a2_re[i2.ra[3:0]];
-            direct_im <= a2_im[i2.ra[3:0]];
+            direct_re <= a2_file[i2.ra[3:0]][47:0];
+            direct_im <= a2_file[i2.ra[3:0]][95:48];
         end else begin
             direct_re <= 48'(signed'(ab_re[i2.ra[1:0]]));
             direct_im <= 48'(signed'(ab_im[i2.ra[1:0]]));
@@ -404,38 +433,37 @@ module solve_engine
     // Stages 4 and 5, shift
     // ========================================================================
 
-    // rnd(v, s) is formed as (u + 1) >>> 1 with u = v shifted right by s - 1,
-    // or left by 1 - s. A left shift that leaves 49 bits saturates u, which
-    // then saturates T, exactly as sat48 of the unbounded value would.
+    // A shift s <= 0 is a left shift by -s that saturates to 48 bits. A shift
+    // s > 0 rounds, as (P >>> (s - 1) + 1) >>> 1. Left shifts run through the
+    // same right shifter on the bit-reversed value.
     // verilator lint_off UNUSEDSIGNAL
     instr_t             i4;
     // verilator lint_on UNUSEDSIGNAL
-    logic signed [9:0]  shift_d;
     logic               shift_left;
     logic [5:0]         amount;
-    logic signed [48:0] coarse_re_next, coarse_im_next;
+    logic [47:0]        mask;
+    logic [47:0]        z_re, z_im, coarse_re_next, coarse_im_next;
 
     assign i4         = stage_instr[4];
-    assign shift_d    = shift_spec[4] - 10'sd1;
-    assign shift_left = shift_d < 0;
+    assign shift_left = shift_spec[4] <= 10'sd0;
 
     always_comb begin
         if (shift_left)
-            amount = (shift_d < -10'sd33) ? 6'd33 : 6'(-shift_d);
+            amount = (shift_spec[4] < -10'sd32) ? 6'd32 : 6'(-shift_spec[4]);
         else
-            amount = (shift_d > 10'sd48) ? 6'd48 : 6'(shift_d);
-        if (shift_left) begin
-            coarse_re_next = 49'(p_re) <<< {amount[5:3], 3'd0};
-            coarse_im_next = 49'(p_im) <<< {amount[5:3], 3'd0};
-        end else begin
-            coarse_re_next = 49'(p_re) >>> {amount[5:3], 3'd0};
-            coarse_im_next = 49'(p_im) >>> {amount[5:3], 3'd0};
-        end
+            amount = (shift_spec[4] > 10'sd49) ? 6'd48 : 6'(shift_spec[4] - 10'sd1);
+        for (int b = 0; b < 48; b++)
+            mask[b] = 7'(b) >= 7'd47 - 7'(amount);
+        z_re = shift_left ? reverse48(p_re) : p_re;
+        z_im = shift_left ? reverse48(p_im) : p_im;
+        coarse_re_next = shift_right48(z_re, !shift_left && p_re[47], {amount[5:3], 3'd0});
+        coarse_im_next = shift_right48(z_im, !shift_left && p_im[47], {amount[5:3], 3'd0});
     end
 
-    logic signed [48:0] coarse_re, coarse_im;
+    logic [47:0]        coarse_re, coarse_im;
     logic               coarse_left;
     logic [2:0]         fine;
+    logic               fill_re, fill_im;
     logic               over_re, over_im;
     logic               sign_re, sign_im;
 
@@ -444,31 +472,29 @@ module solve_engine
         coarse_im   <= coarse_im_next;
         coarse_left <= shift_left;
         fine        <= amount[2:0];
-        over_re     <= shift_left && 7'(msb48(p_re)) + 7'(amount) > 7'd48;
-        over_im     <= shift_left && 7'(msb48(p_im)) + 7'(amount) > 7'd48;
+        fill_re     <= !shift_left && p_re[47];
+        fill_im     <= !shift_left && p_im[47];
+        over_re     <= shift_left && |((p_re ^ {48{p_re[47]}}) & mask);
+        over_im     <= shift_left && |((p_im ^ {48{p_im[47]}}) & mask);
         sign_re     <= p_re[47];
         sign_im     <= p_im[47];
     end
 
-    logic signed [48:0] u_re_next, u_im_next, u_re, u_im;
+    logic [47:0] fine_re, fine_im;
+    logic [47:0] u_re, u_im;
+    logic        u_left, u_over_re, u_over_im, u_sign_re, u_sign_im;
 
-    always_comb begin
-        if (coarse_left) begin
-            u_re_next = coarse_re <<< fine;
-            u_im_next = coarse_im <<< fine;
-        end else begin
-            u_re_next = coarse_re >>> fine;
-            u_im_next = coarse_im >>> fine;
-        end
-        if (over_re)
-            u_re_next = sign_re ? {1'b1, 48'd0} : {1'b0, {48{1'b1}}};
-        if (over_im)
-            u_im_next = sign_im ? {1'b1, 48'd0} : {1'b0, {48{1'b1}}};
-    end
+    assign fine_re = shift_right48(coarse_re, fill_re, 6'(fine));
+    assign fine_im = shift_right48(coarse_im, fill_im, 6'(fine));
 
     always_ff @(posedge clk_core) begin
-        u_re <= u_re_next;
-        u_im <= u_im_next;
+        u_re      <= coarse_left ? reverse48(fine_re) : fine_re;
+        u_im      <= coarse_left ? reverse48(fine_im) : fine_im;
+        u_left    <= coarse_left;
+        u_over_re <= over_re;
+        u_over_im <= over_im;
+        u_sign_re <= sign_re;
+        u_sign_im <= sign_im;
     end
 
     // ========================================================================
@@ -477,19 +503,31 @@ module solve_engine
 
     // verilator lint_off UNUSEDSIGNAL
     instr_t             i6;
-    logic signed [49:0] rounded_re, rounded_im;
     // verilator lint_on UNUSEDSIGNAL
-    logic signed [49:0] round_add;
+    logic signed [48:0] round_add;
+    // verilator lint_off UNUSEDSIGNAL
+    logic signed [48:0] rounded_re, rounded_im;
+    // verilator lint_on UNUSEDSIGNAL
     logic signed [47:0] t_re, t_im;
 
     assign i6         = stage_instr[6];
-    assign round_add  = {49'd0, !i6.trunc};
-    assign rounded_re = (50'(u_re) + round_add) >>> 1;
-    assign rounded_im = (50'(u_im) + round_add) >>> 1;
+    assign round_add  = {48'd0, !i6.trunc};
+    assign rounded_re = 49'(signed'(u_re)) + round_add;
+    assign rounded_im = 49'(signed'(u_im)) + round_add;
 
     always_ff @(posedge clk_core) begin
-        t_re <= sat48(rounded_re[48:0]);
-        t_im <= sat48(rounded_im[48:0]);
+        if (!u_left)
+            t_re <= rounded_re[48:1];
+        else if (u_over_re)
+            t_re <= u_sign_re ? {1'b1, 47'd0} : {1'b0, {47{1'b1}}};
+        else
+            t_re <= u_re;
+        if (!u_left)
+            t_im <= rounded_im[48:1];
+        else if (u_over_im)
+            t_im <= u_sign_im ? {1'b1, 47'd0} : {1'b0, {47{1'b1}}};
+        else
+            t_im <= u_im;
     end
 
     // ========================================================================
@@ -542,37 +580,42 @@ module solve_engine
     instr_t      i8;
     // verilator lint_on UNUSEDSIGNAL
     logic [2:0]  slot8;
-    logic [5:0]  len_re;
-    logic [5:0]  msb_both;
+    logic [5:0]  msb_re, msb_im, msb_both;
     logic        re_positive;
     logic signed [8:0] scale_exp;
 
     assign i8          = stage_instr[8];
     assign slot8       = stage_slot[8];
-    assign len_re      = bitlen48(r_re);
+    assign msb_re      = msb48(r_re);
+    assign msb_im      = msb48(r_im);
+    assign msb_both    = (msb_im > msb_re) ? msb_im : msb_re;
     assign re_positive = !r_re[47] && r_re != '0;
-    assign scale_exp   = $signed({3'b000, len_re}) - 9'sd15;
-
-    always_comb begin
-        msb_both = msb48(r_re);
-        if (msb48(r_im) > msb_both)
-            msb_both = msb48(r_im);
-    end
+    assign scale_exp   = $signed({3'b000, msb_re}) - 9'sd15;
 
     assign n_write      = stage_valid[8] && i8.wn;
     assign n_write_addr = {slot8, i8.rd};
     assign n_write_data = {sat18(r_im), sat18(r_re)};
-    assign e_write      = stage_valid[8] && i8.efn != EFN_NONE;
-    assign e_write_addr = {slot8, i8.ed};
+    logic [7:0] e_data_next;
 
     always_comb begin
         case (i8.efn)
-            EFN_MSB16:  e_write_data = (msb_both > 6'd16) ? 8'(msb_both - 6'd16) : 8'd0;
-            EFN_BITLEN: e_write_data = re_positive ? 8'(len_re) : 8'd1;
-            EFN_SEXP:   e_write_data = re_positive ? 8'(scale_exp >>> 1) : -8'sd8;
-            default:    e_write_data = 8'(shift_spec[8]);
+            EFN_MSB16:  e_data_next = (msb_both > 6'd16) ? 8'(msb_both - 6'd16) : 8'd0;
+            EFN_BITLEN: e_data_next = re_positive ? 8'(msb_re) : 8'd1;
+            EFN_SEXP:   e_data_next = re_positive ? 8'(scale_exp >>> 1) : -8'sd8;
+            default:    e_data_next = 8'(shift_spec[8]);
         endcase
     end
+
+    // verilator lint_off UNUSEDSIGNAL
+    instr_t i9;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign i9           = stage_instr[9];
+    assign e_write      = stage_valid[9] && i9.efn != EFN_NONE;
+    assign e_write_addr = {stage_slot[9], i9.ed};
+
+    always_ff @(posedge clk_core)
+        e_write_data <= e_data_next;
 
     always_ff @(posedge clk_core) begin
         if (stage_valid[8] && i8.ww)
@@ -617,7 +660,7 @@ module solve_engine
             solve_trace_write(ENGINE, 32'(stage_tag[8]), 0, 32'(i8.rd), 64'(signed'(n_write_data[17:0])),
                               64'(signed'(n_write_data[35:18])));
         if (e_write)
-            solve_trace_write(ENGINE, 32'(stage_tag[8]), 1, 32'(i8.ed), 64'(signed'(e_write_data)), 64'd0);
+            solve_trace_write(ENGINE, 32'(stage_tag[9]), 1, 32'(i9.ed), 64'(signed'(e_write_data)), 64'd0);
         if (stage_valid[8] && i8.ww)
             solve_trace_write(ENGINE, 32'(stage_tag[8]), 2, 32'(i8.wd), 64'(r_re), 64'(r_im));
         if (stage_valid[3] && clamp_hit)

@@ -172,8 +172,30 @@ module solve_unit (
     logic [1:0]        zero_pivot;
     logic              rb_take;
 
-    assign rb_ready = engine_ready[next_engine] && accept_count != rb_count;
-    assign rb_take  = rb_valid && rb_ready;
+    // The ten A2 entries go to the engine one per cycle, and the result is
+    // taken with the last of them
+    logic        copy_active;
+    logic [3:0]  copy_index;
+    logic [95:0] copy_data;
+
+    assign copy_data = {rb_im[copy_index], rb_re[copy_index]};
+    assign rb_ready  = copy_active && copy_index == 4'd9;
+    assign rb_take   = rb_valid && rb_ready;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            copy_active <= 1'b0;
+            copy_index  <= '0;
+        end else if (copy_active) begin
+            copy_index <= copy_index + 4'd1;
+            if (copy_index == 4'd9) begin
+                copy_active <= 1'b0;
+                copy_index  <= '0;
+            end
+        end else if (rb_valid && engine_ready[next_engine] && accept_count != rb_count) begin
+            copy_active <= 1'b1;
+        end
+    end
 
     always_comb begin
         engine_start              = '0;
@@ -205,8 +227,9 @@ module solve_unit (
             .rst_core_n  (rst_core_n),
             .start       (engine_start[e]),
             .start_ready (engine_ready[e]),
-            .rb_re       (rb_re),
-            .rb_im       (rb_im),
+            .a2_write    (copy_active && next_engine == 1'(e)),
+            .a2_index    (copy_index),
+            .a2_data     (copy_data),
             .ab_re       (ab_re),
             .ab_im       (ab_im),
             .wb_done     (wb_done[e]),

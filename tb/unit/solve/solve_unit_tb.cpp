@@ -263,7 +263,8 @@ public:
     size_t rb_issued = 0;       // pixels accepted on rb
     size_t out_checked = 0;     // pixels checked on the output
     std::deque<CovEntry> cov;
-    uint64_t last_rb = 0;
+    std::deque<size_t> produced;
+    uint64_t next_produce = 0;
     int errors = 0;
     int trace_errors = 0;
     uint64_t trace_checks = 0;
@@ -346,15 +347,28 @@ public:
         }
     }
 
-    void drive_rb(const Phase &phase) {
+    // The projection array finishes a result every rb_interval cycles into a
+    // two-entry output (its collect and output registers) and stalls when
+    // both are full
+    void produce(const Phase &phase) {
+        if (cov.empty() || cycle < cov.front().ready_at || cycle < next_produce) return;
+        if (produced.size() >= 2) {
+            ++rb_stalls;
+            return;
+        }
+        produced.push_back(cov.front().pixel);
+        cov.pop_front();
+        next_produce = cycle + static_cast<uint64_t>(phase.rb_interval);
+    }
+
+    void drive_rb() {
         if (dut->rb_valid) return;  // held until taken
-        if (cov.empty() || cycle < cov.front().ready_at) return;
-        if (phase.rb_interval > 0 && rb_issued > 0 && cycle < last_rb + phase.rb_interval) return;
-        const Pixel &px = pixels[cov.front().pixel];
+        if (produced.empty()) return;
+        const Pixel &px = pixels[produced.front()];
         dut->rb_valid = 1;
         for (int n = 0; n < kEntries; ++n) {
             int64_t re = px.a2[n].re;
-            if (static_cast<int>(cov.front().pixel) == plant_at && n == 1) re += px.a2[0].re / 2;
+            if (static_cast<int>(produced.front()) == plant_at && n == 1) re += px.a2[0].re / 2;
             put(dut->rb_re.data(), 48 * n, 48, static_cast<uint64_t>(re));
             put(dut->rb_im.data(), 48 * n, 48, static_cast<uint64_t>(px.a2[n].im));
         }
@@ -389,14 +403,14 @@ public:
         while (out_checked < pixels.size()) {
             if (cycle > limit) return false;
             drive_x(phase);
-            drive_rb(phase);
+            produce(phase);
+            drive_rb();
             dut->pix_ready = !chance(phase.ready_low);
 
             dut->clk_core = 0;
             dut->eval();
             const bool x_take = dut->x_valid && dut->x_ready;
             const bool rb_take = dut->rb_valid && dut->rb_ready;
-            if (dut->rb_valid && !dut->rb_ready) ++rb_stalls;
             const bool pix_take = dut->pix_valid && dut->pix_ready;
             if (pix_take) {
                 if (out_checked >= pixels.size()) {
@@ -406,7 +420,7 @@ public:
                     check_output();
                 }
             }
-            current_rb = rb_take ? static_cast<long>(cov.front().pixel) : -1;
+            current_rb = rb_take ? static_cast<long>(produced.front()) : -1;
 
             dut->clk_core = 1;
             dut->eval();
@@ -421,9 +435,8 @@ public:
             }
             if (rb_take) {
                 rb_cycle.push_back(cycle);
-                cov.pop_front();
+                produced.pop_front();
                 ++rb_issued;
-                last_rb = cycle - 1;
                 dut->rb_valid = 0;
             }
         }
@@ -611,7 +624,7 @@ int main(int argc, char **argv) {
                 static_cast<unsigned long long>(bench.zero_pulses), bench.expected_clamps);
     std::printf("latency, projection result to pixel: at most %llu cycles\n",
                 static_cast<unsigned long long>(max_latency));
-    std::printf("sustained: %.3f cycles per pixel with a result every 80 cycles (%llu refused), "
+    std::printf("sustained: %.3f cycles per pixel with a result every 80 cycles (projection stalled %llu cycles), "
                 "%.3f as fast as taken\n", sustained, static_cast<unsigned long long>(refused), intrinsic);
     std::printf("line of %d pixels: %llu cycles from the first vector to the last pixel, %.3f ms at 50 MHz\n",
                 rate_pixels, static_cast<unsigned long long>(line_cycles), line_cycles / 50.0e3);
