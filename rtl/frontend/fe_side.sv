@@ -52,7 +52,6 @@ module fe_side #(
     localparam logic [11:0] FCO_SERIAL     = 12'b000000111111;
     localparam int          PRESENT_WIDTH  = $clog2(PRESENT_CYCLES + 1);
     localparam logic [3:0]  RETURN_MOD     = 4'(CLOCK_RETURN_BITS % 12);
-    localparam logic [9:0]  RETURN_BITS    = 10'(CLOCK_RETURN_BITS);
     localparam logic [10:0] CAPTURE_WORDS  = 11'd1024;
 
     // ========================================================================
@@ -132,7 +131,7 @@ module fe_side #(
     logic        measure_ok;
     logic [9:0]  candidate;
     logic [15:0] offset_value;
-    logic [5:0]  round_trip_samples;
+    logic [5:0]  quotient;
 
     always_ff @(posedge clk_lane or negedge rst_lane_n) begin
         if (!rst_lane_n) begin
@@ -144,7 +143,7 @@ module fe_side #(
             side_failed    <= !measure_ok;
             measure_toggle <= ~measure_toggle;
             arrival_bits   <= candidate[7:0];
-            sample_offset  <= measure_ok ? 16'(round_trip_samples) : 16'd0;
+            sample_offset  <= measure_ok ? 16'(quotient) : 16'd0;
         end
     end
 
@@ -209,8 +208,6 @@ module fe_side #(
     logic [1:0]   read_phase;
     logic [4:0]   read_distance;
     logic [9:0]   numerator;
-    logic [5:0]   quotient;
-    logic [9:0]   round_trip;
     logic [1:0]   settle;
     logic         fco_fault;
     logic         edge_fault;
@@ -261,11 +258,11 @@ module fe_side #(
         second_limit <= (guard_high > 10'd12) ? guard_high - 10'd12 : 10'd0;
     end
 
-    assign arrival_phase   = ({3'b000, word_offset} >= {1'b0, edge_position})
-                           ? {3'b000, word_offset} - {1'b0, edge_position}
-                           : {3'b000, word_offset} + 5'd12 - {1'b0, edge_position};
     assign change_position = (edge_position >= RETURN_MOD) ? edge_position - RETURN_MOD
                                                            : edge_position + 4'd12 - RETURN_MOD;
+    assign arrival_phase   = ({3'b000, word_offset} >= {1'b0, change_position})
+                           ? {3'b000, word_offset} - {1'b0, change_position}
+                           : {3'b000, word_offset} + 5'd12 - {1'b0, change_position};
 
     // Distance from the count change to the read edges at 8, 12 and 16 bits
     function automatic logic [3:0] modulo_twelve(input logic [4:0] value);
@@ -296,8 +293,6 @@ module fe_side #(
             candidate     <= '0;
             numerator     <= '0;
             quotient      <= '0;
-            round_trip    <= '0;
-            round_trip_samples <= '0;
             offset_value  <= '0;
             settle        <= '0;
             fco_fault     <= 1'b0;
@@ -385,9 +380,7 @@ module fe_side #(
                         measure_done <= 1'b1;
                         measure_ok   <= 1'b0;
                     end else begin
-                        quotient           <= '0;
-                        round_trip         <= candidate + RETURN_BITS;
-                        round_trip_samples <= '0;
+                        quotient <= '0;
                         if (in_middle(delta_k1)) begin
                             read_phase    <= 2'd2;
                             read_distance <= 5'd8 - {1'b0, delta_k1};
@@ -403,21 +396,17 @@ module fe_side #(
                 end
 
                 OFFSET: begin
-                    numerator   <= candidate + RETURN_BITS + 10'(read_distance) - 10'(word_offset);
+                    numerator   <= candidate + 10'(read_distance) - 10'(word_offset);
                     align_state <= DIVIDE;
                 end
 
-                // Tag offset and whole samples of round trip. The tag
-                // numerator is a multiple of twelve by construction.
+                // Samples between the ADC edge and the count read that
+                // tags the word. The numerator is a multiple of twelve.
                 DIVIDE: begin
-                    if (round_trip >= 10'd12) begin
-                        round_trip         <= round_trip - 10'd12;
-                        round_trip_samples <= round_trip_samples + 1'b1;
-                    end
                     if (numerator >= 10'd12) begin
                         numerator <= numerator - 10'd12;
                         quotient  <= quotient + 1'b1;
-                    end else if (round_trip < 10'd12) begin
+                    end else begin
                         offset_value <= -16'(quotient);
                         measure_done <= 1'b1;
                         measure_ok   <= 1'b1;

@@ -18,7 +18,7 @@ module tx_sequencer #(
     output logic [15:0] start_tag,
     output logic        start_toggle,
 
-    // Transmit sync, high for the sample at count N_tx
+    // Transmit sync, one sample period from the middle of count N_tx
     output logic        fe_l_tx_sync,
     output logic        fe_r_tx_sync,
 
@@ -32,6 +32,7 @@ module tx_sequencer #(
     logic [15:0] transmit_count;
     logic        transmit_pending;
     logic        transmit_now;
+    logic        transmit_edge;
     logic        fire_sync;
     logic        fire_seen;
 
@@ -62,12 +63,10 @@ module tx_sequencer #(
             transmit_pending <= 1'b0;
             start_tag        <= '0;
             start_toggle     <= 1'b0;
-            fe_l_tx_sync     <= 1'b0;
-            fe_r_tx_sync     <= 1'b0;
+            transmit_edge    <= 1'b0;
         end else begin
-            fire_seen    <= fire_sync;
-            fe_l_tx_sync <= transmit_now;
-            fe_r_tx_sync <= transmit_now;
+            fire_seen     <= fire_sync;
+            transmit_edge <= transmit_now;
 
             if (transmit_now)
                 transmit_pending <= 1'b0;
@@ -78,6 +77,19 @@ module tx_sequencer #(
                 start_toggle     <= ~start_toggle;
                 transmit_pending <= 1'b1;
             end
+        end
+    end
+
+    // Launched on the falling edge, so the front end, which samples on the
+    // rising edges of the clock it receives, first sees it at N_tx + 1 with
+    // half a sample of setup and hold.
+    always_ff @(negedge clk_sample or negedge rst_sample_n) begin
+        if (!rst_sample_n) begin
+            fe_l_tx_sync <= 1'b0;
+            fe_r_tx_sync <= 1'b0;
+        end else begin
+            fe_l_tx_sync <= transmit_edge;
+            fe_r_tx_sync <= transmit_edge;
         end
     end
 

@@ -11,8 +11,9 @@ module tb_frontend;
     localparam int  CAPTURE_DELAY = 37;
     localparam int  RETURN_BITS   = 3;
 
-    // Window in bit periods, 92 to 99 with two guard bits each side
-    localparam int WINDOW_START = 92;
+    // Round trip from the count change to the first bit of a word, in bit
+    // periods. The window runs from 95 to 102 with two guard bits each side.
+    localparam int WINDOW_START = 95;
     localparam int WINDOW_WIDTH = 8;
     localparam int WINDOW_GUARD = 2;
 
@@ -237,15 +238,16 @@ module tb_frontend;
         return int'(binary);
     endfunction
 
-    always @(negedge clk_sample)
-        if (tx_sync_l) begin
-            transmit_count = gray_to_binary(sample_count_gray);
-            transmitted    = 1'b1;
-            if (!tx_sync_r) begin
-                errors++;
-                $display("%t tx_sync: left and right differ", $realtime);
-            end
+    // tx_sync rises in the middle of count N_tx
+    always @(posedge tx_sync_l) begin
+        #1;
+        transmit_count = gray_to_binary(sample_count_gray);
+        transmitted    = 1'b1;
+        if (!tx_sync_r || clk_sample) begin
+            errors++;
+            $display("%t tx_sync: not on the falling edge on both sides", $realtime);
         end
+    end
 
     // The core copy of the fill index stays at zero until the trigger
     always @(posedge clk_core) begin
@@ -355,9 +357,10 @@ module tb_frontend;
         side_reset_n[side] = 1'b1;
     endtask
 
+    // Round trip of one side's words from the count change, in bit periods
     task automatic set_arrival(input int side, input real arrival_bits_wanted);
-        if (side == 0) g_side[0].adc.data_ns = g_side[0].adc.clock_back_ns + arrival_bits_wanted * BIT_NS;
-        else           g_side[1].adc.data_ns = g_side[1].adc.clock_back_ns + arrival_bits_wanted * BIT_NS;
+        if (side == 0) g_side[0].adc.data_ns = arrival_bits_wanted * BIT_NS - g_side[0].adc.clock_out_ns;
+        else           g_side[1].adc.data_ns = arrival_bits_wanted * BIT_NS - g_side[1].adc.clock_out_ns;
     endtask
 
     // Wait for a measurement outcome on one side
