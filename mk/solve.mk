@@ -46,12 +46,17 @@ solve-sim: $(SOLVE_EXE)
 	@grep -q '^PASS' $(SOLVE_BUILD)/sim.log || (tail -20 $(SOLVE_BUILD)/sim.log; exit 1)
 	@echo "solve-sim: passed"
 
-# A2(0, 1) of pixel 7 is moved by half of A2(0, 0) on the DUT's input only
+# A2(0, 1) of pixel 7 is moved by half of A2(0, 0) on the DUT's input only,
+# then the pixel number of the same result is raised by one
 solve-plant: $(SOLVE_EXE)
 	$(SOLVE_EXE) +seed=$(SOLVE_SEED) +rate=100 +plant > $(SOLVE_BUILD)/plant.log 2>&1 || true
 	@grep -q '^FAIL' $(SOLVE_BUILD)/plant.log || (echo "solve-plant: planted bad input not caught"; exit 1)
 	@grep -q '^mismatch pixel 7 ' $(SOLVE_BUILD)/plant.log || (echo "solve-plant: wrong pixel reported"; exit 1)
 	@echo "solve-plant: planted bad input caught"
+	$(SOLVE_EXE) +seed=$(SOLVE_SEED) +rate=100 +plant_pixel > $(SOLVE_BUILD)/plant_pixel.log 2>&1 || true
+	@grep -q 'rb_pixel 8 does not match queued pixel 7' $(SOLVE_BUILD)/plant_pixel.log \
+	    || (echo "solve-plant: planted pixel number not caught"; exit 1)
+	@echo "solve-plant: planted pixel number caught"
 
 solve-test: solve-lint solve-program solve-sim solve-plant
 

@@ -453,7 +453,7 @@ module solve_engine
         else
             amount = (shift_spec[4] > 10'sd49) ? 6'd48 : 6'(shift_spec[4] - 10'sd1);
         for (int b = 0; b < 48; b++)
-            mask[b] = 7'(b) >= 7'd47 - 7'(amount);
+            mask[b] = amount >= 6'(47 - b);
         z_re = shift_left ? reverse48(p_re) : p_re;
         z_im = shift_left ? reverse48(p_im) : p_im;
         coarse_re_next = shift_right48(z_re, !shift_left && p_re[47], {amount[5:3], 3'd0});

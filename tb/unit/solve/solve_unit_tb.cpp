@@ -271,6 +271,7 @@ public:
     uint64_t zero_pulses = 0;
     int expected_clamps = 0;
     int plant_at = -1;
+    int plant_pixel_at = -1;
     std::vector<uint64_t> x_cycle;
     std::vector<uint64_t> rb_cycle;
     std::vector<uint64_t> out_cycle;
@@ -376,7 +377,7 @@ public:
             put(dut->ab_re.data(), 24 * p, 24, static_cast<uint64_t>(px.ab[p].re));
             put(dut->ab_im.data(), 24 * p, 24, static_cast<uint64_t>(px.ab[p].im));
         }
-        dut->rb_pixel = static_cast<uint16_t>(px.index);
+        dut->rb_pixel = static_cast<uint16_t>(px.index + (static_cast<int>(produced.front()) == plant_pixel_at));
         dut->rb_last = px.last;
     }
 
@@ -532,11 +533,13 @@ int main(int argc, char **argv) {
     uint64_t seed = 1;
     int rate_pixels = 1000;
     bool plant = false;
+    bool plant_pixel = false;
     for (int n = 1; n < argc; ++n) {
         const std::string arg = argv[n];
         if (arg.rfind("+seed=", 0) == 0) seed = std::stoull(arg.substr(6));
         if (arg.rfind("+rate=", 0) == 0) rate_pixels = std::stoi(arg.substr(6));
         if (arg == "+plant") plant = true;
+        if (arg == "+plant_pixel") plant_pixel = true;
     }
     rng.seed(seed);
     std::printf("seed %llu\n", static_cast<unsigned long long>(seed));
@@ -587,6 +590,7 @@ int main(int argc, char **argv) {
             }
         }
         if (plant && begin == 0) bench.plant_at = 7;
+        if (plant_pixel && begin == 0) bench.plant_pixel_at = 7;
 
         const size_t out_begin = bench.out_cycle.size();
         bench.rb_stalls = 0;
