@@ -180,31 +180,25 @@ $(eval $(call fe_run,clear,$(FE_VL),$(FE_VL),+test=clear +lines=3))
 
 # Icarus runs one short case per test, its four-state run being much slower
 $(eval $(call fe_run,align-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=align +iterations=1))
-$(eval $(call fe_run,gap-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=gap +first_gap=2))
+$(eval $(call fe_run,gap-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=gap +first_gap=2 +last_gap=2))
 $(eval $(call fe_run,stop-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=stop +sides=1))
 $(eval $(call fe_run,clear-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=clear +lines=2))
 
 $(eval $(call fe_plant,align,+test=align +iterations=1))
 $(eval $(call fe_plant,sweep,+test=sweep +points=4))
-$(eval $(call fe_plant,gap,+test=gap +first_gap=2))
+$(eval $(call fe_plant,gap,+test=gap +first_gap=2 +last_gap=2))
 $(eval $(call fe_plant,stop,+test=stop +sides=1))
 $(eval $(call fe_plant,clear,+test=clear +lines=2))
 
 # ----------------------------------------------------------------------------
-# Out-of-context timing
+# Out-of-context timing, through the flow's own target
 # ----------------------------------------------------------------------------
-FE_OOC := fe_side:160 capture_ctrl:67
+FE_OOC := fe_side:160 capture_ctrl:67 tx_sequencer:54
 
-frontend-ooc: frontend-synth
-	@mkdir -p $(FE_BUILD)/ooc
+frontend-ooc:
 	for unit in $(FE_OOC); do \
-	    top=$${unit%%:*}; mhz=$${unit##*:}; \
-	    nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 \
-	        --json $(FE_BUILD)/synth/$$top.json --freq $$mhz \
-	        --report $(FE_BUILD)/ooc/$$top.report.json \
-	        --log $(FE_BUILD)/ooc/$$top.log || exit 1; \
+	    $(MAKE) --no-print-directory ooc FLOW_BUILD=$(FE_BUILD)/flow UNIT=$${unit%%:*} FREQ=$${unit##*:} || exit 1; \
 	done
-	@grep -h "Max frequency for clock" $(FE_BUILD)/ooc/*.log
 
 TEST_TARGETS    += frontend-lint frontend-cells-synth frontend-synth frontend-tests frontend-plants
 RELEASE_TARGETS += frontend-ooc

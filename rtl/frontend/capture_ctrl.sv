@@ -76,7 +76,9 @@ module capture_ctrl #(
     logic [1:0][7:0]   arrival_in;
     logic [1:0][15:0]  offset_in;
 
+    logic [1:0]        lost;
     logic [1:0]        hold;
+    logic              window_hold;
     logic [1:0]        ready;
     logic [1:0]        acked;
     logic [1:0]        failed;
@@ -131,7 +133,7 @@ module capture_ctrl #(
                 alive_last <= 1'b0;
                 silence    <= '0;
                 recovered  <= '0;
-                hold[side] <= 1'b0;
+                lost[side] <= 1'b0;
             end else begin
                 alive_last <= alive_sync;
 
@@ -141,11 +143,11 @@ module capture_ctrl #(
                     silence <= silence + 1'b1;
 
                 if (silence == WATCHDOG_WIDTH'(WATCHDOG_CYCLES)) begin
-                    hold[side] <= 1'b1;
+                    lost[side] <= 1'b1;
                     recovered  <= '0;
-                end else if (hold[side] && alive_edge) begin
+                end else if (lost[side] && alive_edge) begin
                     if (recovered == RECOVER_WIDTH'(RECOVER_EDGES))
-                        hold[side] <= 1'b0;
+                        lost[side] <= 1'b0;
                     else
                         recovered <= recovered + 1'b1;
                 end
@@ -173,7 +175,15 @@ module capture_ctrl #(
 
         // The core copy reads zero from the fire request on
         assign fill[side]  = (hold_fill || fire_req) ? 11'd0 : fill_copy[side];
-        assign ready[side] = aligned_sync && !hold[side];
+        // Registered, because it resets the side asynchronously
+        always_ff @(posedge clk_core or negedge rst_core_n) begin
+            if (!rst_core_n)
+                hold[side] <= 1'b0;
+            else
+                hold[side] <= lost[side] || window_hold;
+        end
+
+        assign ready[side] = aligned_sync && !hold[side] && !lost[side] && !window_hold;
         assign acked[side] = ack_sync;
     end
 
@@ -201,9 +211,11 @@ module capture_ctrl #(
 
     assign window_changed = {window_start, window_width, window_guard} !=
                             {side_window_start, side_window_width, side_window_guard};
+    assign window_hold    = (window_state != WINDOW_IDLE);
 
     // The fields change only after busy has been up for 16 cycles and busy
     // drops 16 cycles later, so a lane side never loads a changing value.
+    // Both sides are held in reset meanwhile and measure again afterwards.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             window_state      <= WINDOW_ANNOUNCE;

@@ -7,7 +7,7 @@ module fe_side #(
     // Count change at the capture flops to the SCLK_RET edge in the
     // deserialized stream, in bit periods, from the interface timing budget
     parameter int CLOCK_RETURN_BITS = 3,
-    parameter int PRESENT_CYCLES    = 512,
+    parameter int PRESENT_CYCLES    = 12000,
     parameter int ALIGN_WORDS       = 8,
     parameter int EDGE_WORDS        = 8,
     parameter int ACK_DELAY         = 4

@@ -275,7 +275,7 @@ module tb_frontend;
             end
         always @(posedge clk_core) begin
             if (side_hold[side] && !hold_last)
-                $display("%t side %0d fault: lane clock lost", $realtime, side);
+                $display("%t side %0d held by the core: lane clock lost or WINDOW change", $realtime, side);
             hold_last <= side_hold[side];
         end
     end
@@ -425,7 +425,7 @@ module tb_frontend;
                 reset_side(1, (iteration / 2) % 2);
             join
             #2000;
-            wait_both_aligned(40000);
+            wait_both_aligned(300000);
             $display("%t align %0d: arrival %0.2f %0.2f bits, phases %0d %0d, offsets %0d %0d, measured %0d %0d",
                      $realtime, iteration, left_arrival, right_arrival, iteration % 2, (iteration / 2) % 2,
                      $signed(arrival_l[23:8]), $signed(arrival_r[23:8]), arrival_l[7:0], arrival_r[7:0]);
@@ -457,13 +457,13 @@ module tb_frontend;
                     arrival = low + point * step;
                     set_arrival(0, arrival);
                     reset_side(0, phase);
-                    wait_side(0, outcome, 60000);
+                    wait_side(0, outcome, 300000);
                     if (outcome == 1) begin
                         aligned_count++;
                         if (plant && index == 0)
                             g_side[0].adc.plant_count = gray_to_binary(sample_count_gray) + 64 + CAPTURE_DELAY + 900;
                         index++;
-                        wait_both_aligned(40000);
+                        wait_both_aligned(300000);
                         fire(result, 200000);
                         if (result != 1) begin
                             errors++;
@@ -504,13 +504,15 @@ module tb_frontend;
         int gaps [4] = '{1, 3, 6, 12};
         int result;
         int first_gap;
+        int last_gap;
         if (!$value$plusargs("first_gap=%d", first_gap)) first_gap = 0;
+        if (!$value$plusargs("last_gap=%d", last_gap)) last_gap = 3;
         if (plant)
             force g_side[0].dut.tag_fault = 1'b0;
-        for (int index = first_gap; index < 4; index++) begin
+        for (int index = first_gap; index <= last_gap; index++) begin
             int side;
             side = plant ? 0 : index % 2;
-            wait_both_aligned(60000);
+            wait_both_aligned(300000);
             fork
                 fire(result, 200000);
                 begin
@@ -543,7 +545,7 @@ module tb_frontend;
         for (int side = 0; side < sides; side++) begin
             real length;
             length = (side == 0) ? 1000.0 : long_stop_ns;
-            wait_both_aligned(60000);
+            wait_both_aligned(300000);
             fork
                 fire(result, 200000);
                 begin
@@ -557,7 +559,13 @@ module tb_frontend;
                 $display("%t stop on side %0d: firing not dropped", $realtime, side);
             end
             if (plant && side == 0)
-                g_side[1].adc.plant_count = gray_to_binary(sample_count_gray) + 64 + CAPTURE_DELAY + 1500;
+                fork
+                    begin
+                        @(posedge tx_sync_l);
+                        #1;
+                        g_side[1].adc.plant_count = gray_to_binary(sample_count_gray) + CAPTURE_DELAY + 1500;
+                    end
+                join_none
             fire(result, length + 400000);
             if (result != 1) begin
                 errors++;
@@ -578,7 +586,7 @@ module tb_frontend;
             reset_side(1, 1);
         join
         #2000;
-        wait_both_aligned(40000);
+        wait_both_aligned(300000);
         if (plant)
             force cap.hold_fill = 1'b0;
         if (!$value$plusargs("lines=%d", lines)) lines = 3;
