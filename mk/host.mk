@@ -11,10 +11,12 @@ HOST_TB    := tb/unit/host
 HOST_FIFO_SOURCES   := $(HOST_TB)/tb_dual_clock_fifo.sv fpga/host/dual_clock_fifo.sv fpga/host/reset_synchronizer.sv
 HOST_PARSER_SOURCES := $(HOST_TB)/tb_packet_parser.sv fpga/host/packet_parser.sv fpga/host/host_fifo.sv
 HOST_REGS_SOURCES   := $(HOST_TB)/tb_ctrl_regs.sv rtl/ctrl/ctrl_regs.sv fpga/cells/clock_divider.sv
+HOST_LINK_SOURCES   := $(HOST_TB)/tb_host_link.sv $(HOST_TB)/usb_bridge_model.sv $(HOST_RTL) \
+                       rtl/ctrl/ctrl_regs.sv fpga/cells/clock_divider.sv
 
-.PHONY: host-test host-lint host-fifo host-parser host-regs host-planted
+.PHONY: host-test host-lint host-fifo host-parser host-regs host-link host-planted
 
-host-test: host-lint host-fifo host-parser host-regs host-planted
+host-test: host-lint host-fifo host-parser host-regs host-link host-planted
 	@echo "host-test: passed"
 
 # ============================================================================
@@ -55,14 +57,25 @@ host-regs:
 	$(call host_run,regs,tb_ctrl_regs,$(HOST_REGS_SOURCES),)
 	@grep "^tb_ctrl_regs: PASS" $(HOST_BUILD)/regs.log || (cat $(HOST_BUILD)/regs.log; exit 1)
 
+# The link test needs queues that Icarus cannot index, so it runs in Verilator
+$(HOST_BUILD)/link/tb_host_link: $(HOST_LINK_SOURCES)
+	@mkdir -p $(HOST_BUILD)
+	verilator --binary --timing -Wno-lint -Wno-style -Wno-INITIALDLY --top-module tb_host_link \
+	    -Mdir $(HOST_BUILD)/link -o tb_host_link $(HOST_LINK_SOURCES) > $(HOST_BUILD)/link.build.log 2>&1 \
+	    || (cat $(HOST_BUILD)/link.build.log; exit 1)
+
+host-link: $(HOST_BUILD)/link/tb_host_link
+	$< > $(HOST_BUILD)/link.log 2>&1 || (cat $(HOST_BUILD)/link.log; exit 1)
+	@grep "^tb_host_link: PASS" $(HOST_BUILD)/link.log || (cat $(HOST_BUILD)/link.log; exit 1)
+
 # ============================================================================
 # Planted faults
 # ============================================================================
 
 # Each checker must fail on its planted input: a word lost inside the FIFO
 # path, a bit flipped in a command payload, an out-of-range profile word
-# offered where an in-range one is expected.
-host-planted:
+# offered where an in-range one is expected, a bit flipped in a pixel.
+host-planted: $(HOST_BUILD)/link/tb_host_link
 	$(call host_run,fifo_planted,tb_dual_clock_fifo,$(HOST_FIFO_SOURCES),+plant=1)
 	grep -q "^tb_dual_clock_fifo: FAIL" $(HOST_BUILD)/fifo_planted.log
 	grep -q "ERROR read" $(HOST_BUILD)/fifo_planted.log
@@ -72,6 +85,10 @@ host-planted:
 	$(call host_run,regs_planted,tb_ctrl_regs,$(HOST_REGS_SOURCES),+plant=1)
 	grep -q "^tb_ctrl_regs: FAIL" $(HOST_BUILD)/regs_planted.log
 	grep -q "ERROR PROFILE 48" $(HOST_BUILD)/regs_planted.log
+	$(HOST_BUILD)/link/tb_host_link +plant=1 > $(HOST_BUILD)/link_planted.log 2>&1 \
+	    || (cat $(HOST_BUILD)/link_planted.log; exit 1)
+	grep -q "^tb_host_link: FAIL" $(HOST_BUILD)/link_planted.log
+	grep -q "ERROR line 2" $(HOST_BUILD)/link_planted.log
 	@echo "host-planted: every checker failed on its planted input"
 
 TEST_TARGETS += host-test

@@ -40,6 +40,10 @@ module line_packer (
     logic [9:0]  npix;
     logic [9:0]  remaining;
     logic        pixel_move;
+    logic        new_line;
+
+    // A first pixel after the line has started means its end was lost
+    assign new_line = pix_valid && pix_first && remaining != npix;
 
     // The packet length is fixed by its header, so a short line is filled
     // with zero words and pixels beyond the header count are dropped.
@@ -59,8 +63,8 @@ module line_packer (
                 word_data  = {1'b0, frame, 9'b0, line};
             end
             PIXELS: begin
-                pix_ready  = word_ready && !pix_first;
-                word_valid = pix_valid && !pix_first;
+                pix_ready  = word_ready && !new_line;
+                word_valid = pix_valid && !new_line;
                 word_data  = {1'b0, pix_data};
             end
             FILL:
@@ -107,7 +111,7 @@ module line_packer (
                 end
 
                 PIXELS: begin
-                    if (pix_valid && pix_first) begin
+                    if (new_line) begin
                         state <= FILL;
                     end else if (pixel_move) begin
                         remaining <= remaining - 1'b1;

@@ -39,8 +39,7 @@ module ctrl_regs #(
     output logic [11:0]        capture_delay,
     output logic [7:0]         window_start,
     output logic [7:0]         window_width,
-    output logic [7:0]         guard_width,
-    output logic               window_load,
+    output logic [7:0]         window_guard,
 
     // Commands to the line sequencer
     output logic               fire_line,
@@ -437,7 +436,6 @@ module ctrl_regs #(
 
     logic       command_toggle;
     logic       table_toggle;
-    logic       window_toggle;
     logic [2:0] command_bits;
     logic [7:0] error_set;
 
@@ -453,7 +451,6 @@ module ctrl_regs #(
             error_reg         <= '0;
             command_toggle    <= 1'b0;
             table_toggle      <= 1'b0;
-            window_toggle     <= 1'b0;
             command_bits      <= '0;
             tbl_addr          <= '0;
             tbl_wdata         <= '0;
@@ -465,10 +462,8 @@ module ctrl_regs #(
             if (take && do_capture_delay) capture_delay_reg <= reg_wdata[11:0];
             if (take && do_fe_reset)      fe_reset_reg      <= reg_wdata[1:0];
 
-            if (take && do_window) begin
-                window_reg    <= reg_wdata[23:0];
-                window_toggle <= !window_toggle;
-            end
+            if (take && do_window)
+                window_reg <= reg_wdata[23:0];
 
             if (take && do_command) begin
                 command_bits   <= command[2:0];
@@ -541,7 +536,6 @@ module ctrl_regs #(
 
     logic command_seen;
     logic table_seen;
-    logic window_seen;
     logic command_pulse;
     logic ctrl_meta;
 
@@ -549,11 +543,9 @@ module ctrl_regs #(
         if (!rst_ctrl_n) begin
             command_seen <= 1'b0;
             table_seen   <= 1'b0;
-            window_seen  <= 1'b0;
         end else begin
             command_seen <= command_toggle;
             table_seen   <= table_toggle;
-            window_seen  <= window_toggle;
         end
     end
 
@@ -562,7 +554,6 @@ module ctrl_regs #(
     assign run_frame     = command_pulse && command_bits[1];
     assign stop          = command_pulse && command_bits[2];
     assign tbl_we        = table_toggle != table_seen;
-    assign window_load   = window_toggle != window_seen;
 
     always_ff @(posedge clk_core or negedge rst_ctrl_n) begin
         if (!rst_ctrl_n) begin
@@ -585,7 +576,7 @@ module ctrl_regs #(
             capture_delay <= '0;
             window_start  <= 8'd0;
             window_width  <= 8'd6;
-            guard_width   <= 8'd3;
+            window_guard  <= 8'd3;
         end else if (!busy) begin
             npix          <= npix_reg;
             nline         <= nline_reg;
@@ -594,7 +585,7 @@ module ctrl_regs #(
             capture_delay <= capture_delay_reg;
             window_start  <= window_reg[7:0];
             window_width  <= window_reg[15:8];
-            guard_width   <= window_reg[23:16];
+            window_guard  <= window_reg[23:16];
         end
     end
 

@@ -45,8 +45,7 @@ module tb_ctrl_regs;
     logic [11:0] capture_delay;
     logic [7:0]  window_start;
     logic [7:0]  window_width;
-    logic [7:0]  guard_width;
-    logic        window_load;
+    logic [7:0]  window_guard;
     logic        fire_line;
     logic        run_frame;
     logic        stop;
@@ -100,8 +99,7 @@ module tb_ctrl_regs;
         .capture_delay    (capture_delay),
         .window_start     (window_start),
         .window_width     (window_width),
-        .guard_width      (guard_width),
-        .window_load      (window_load),
+        .window_guard     (window_guard),
         .fire_line        (fire_line),
         .run_frame        (run_frame),
         .stop             (stop),
@@ -338,7 +336,7 @@ module tb_ctrl_regs;
         end
         repeat (4) @(posedge clk_core);
         if (npix !== 10'd500 || nline !== 7'd12 || dload !== 16'h1234 || capture_delay !== 12'hABC
-            || window_width !== 8'd6 || guard_width !== 8'd3) begin
+            || window_width !== 8'd6 || window_guard !== 8'd3) begin
             errors++;
             $display("regs: ERROR line settings not passed to the core");
         end

@@ -1,0 +1,140 @@
+// ============================================================================
+// reset_block.sv
+// Power-on, PLL lock and per-domain reset generation
+// ============================================================================
+
+module reset_block #(
+    parameter int POR_CYCLES         = 1024,
+    parameter int HOST_ABSENT_CYCLES = 50
+) (
+    // Reference and PLL
+    input  logic clk_ref,
+    input  logic pll_locked,
+    output logic pll_reset,
+    output logic lane_clock_reset,
+    output logic usb_reset_n,
+
+    // Domain clocks
+    input  logic clk_core,
+    input  logic clk_sample,
+    input  logic clk_sdram,
+    input  logic clk_lane_l,
+    input  logic clk_lane_r,
+    input  logic clk_host,
+
+    // Requests to reset one domain alone
+    input  logic request_lane_l,
+    input  logic request_lane_r,
+    input  logic request_sample,
+    input  logic request_core,
+    input  logic request_ctrl,
+    input  logic request_host,
+    input  logic request_sdram,
+
+    // Domain resets
+    output logic rst_lane_l_n,
+    output logic rst_lane_r_n,
+    output logic rst_sample_n,
+    output logic rst_core_n,
+    output logic rst_ctrl_n,
+    output logic rst_host_n,
+    output logic rst_sdram_n
+);
+
+    // ========================================================================
+    // Power-on count
+    // ========================================================================
+
+    // These flops start from their configuration values, since nothing else
+    // is there to reset them.
+    /* verilator lint_off PROCASSINIT */
+    logic [$clog2(POR_CYCLES)-1:0] por_count = '0;
+    logic                          por_done  = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk_ref) begin
+        if (!por_done) begin
+            por_count <= por_count + 1'b1;
+            if (por_count == $bits(por_count)'(POR_CYCLES - 1))
+                por_done <= 1'b1;
+        end
+    end
+
+    assign pll_reset        = !por_done;
+    assign lane_clock_reset = !por_done;
+
+    // ========================================================================
+    // Bridge reset
+    // ========================================================================
+
+    // Released at the first PLL lock after configuration and never again
+    // asserted, so a host-domain reset leaves the bridge running.
+    /* verilator lint_off PROCASSINIT */
+    logic [1:0] locked_sync    = '0;
+    logic       bridge_release = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk_ref) begin
+        locked_sync <= {locked_sync[0], pll_locked};
+        if (locked_sync[1] && por_done)
+            bridge_release <= 1'b1;
+    end
+
+    assign usb_reset_n = bridge_release;
+
+    // ========================================================================
+    // PLL domains
+    // ========================================================================
+
+    logic pll_ok;
+
+    assign pll_ok = por_done && pll_locked;
+
+    reset_synchronizer core_sync   (.clk(clk_core),   .arst_n(pll_ok && !request_core),   .rst_n(rst_core_n));
+    reset_synchronizer ctrl_sync   (.clk(clk_core),   .arst_n(pll_ok && !request_ctrl),   .rst_n(rst_ctrl_n));
+    reset_synchronizer sample_sync (.clk(clk_sample), .arst_n(pll_ok && !request_sample), .rst_n(rst_sample_n));
+    reset_synchronizer sdram_sync  (.clk(clk_sdram),  .arst_n(pll_ok && !request_sdram),  .rst_n(rst_sdram_n));
+    reset_synchronizer lane_l_sync (.clk(clk_lane_l), .arst_n(pll_ok && !request_lane_l), .rst_n(rst_lane_l_n));
+    reset_synchronizer lane_r_sync (.clk(clk_lane_r), .arst_n(pll_ok && !request_lane_r), .rst_n(rst_lane_r_n));
+
+    // ========================================================================
+    // Host clock watchdog
+    // ========================================================================
+
+    // The toggle runs outside the host reset, so the watchdog sees usb_clk
+    // return while the host domain is still held.
+    /* verilator lint_off PROCASSINIT */
+    logic [3:0] host_alive_count = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk_host)
+        host_alive_count <= host_alive_count + 1'b1;
+
+    logic                                  watch_rst_n;
+    logic [2:0]                            alive_sync;
+    logic [$clog2(HOST_ABSENT_CYCLES)-1:0] quiet_cycles;
+    logic                                  host_present;
+
+    reset_synchronizer watch_sync (.clk(clk_core), .arst_n(pll_ok), .rst_n(watch_rst_n));
+
+    always_ff @(posedge clk_core or negedge watch_rst_n) begin
+        if (!watch_rst_n) begin
+            alive_sync   <= '0;
+            quiet_cycles <= '0;
+            host_present <= 1'b0;
+        end else begin
+            alive_sync <= {alive_sync[1:0], host_alive_count[3]};
+            if (alive_sync[2] != alive_sync[1]) begin
+                quiet_cycles <= '0;
+                host_present <= 1'b1;
+            end else if (quiet_cycles == $bits(quiet_cycles)'(HOST_ABSENT_CYCLES - 1)) begin
+                host_present <= 1'b0;
+            end else begin
+                quiet_cycles <= quiet_cycles + 1'b1;
+            end
+        end
+    end
+
+    reset_synchronizer host_sync (.clk(clk_host), .arst_n(host_present && !request_host), .rst_n(rst_host_n));
+
+endmodule
