@@ -92,3 +92,21 @@ host-planted: $(HOST_BUILD)/link/tb_host_link
 	@echo "host-planted: every checker failed on its planted input"
 
 TEST_TARGETS += host-test
+
+# ============================================================================
+# Subsystem and top level
+# ============================================================================
+
+# Every unit under rtl/, with the ASIC cells for the subsystem and the
+# prototype cells with their I/O models for the top level
+HOST_UNITS := $(shell find rtl -name '*_pkg.sv' | sort) \
+              $(shell find rtl -name '*.sv' -not -name '*_pkg.sv' -not -path 'rtl/cells/*' | sort)
+
+.PHONY: top-lint
+
+top-lint:
+	verilator --lint-only -Wall --top-module mvbf_subsystem $(shell cat rtl/cells/cells_asic.f) $(HOST_UNITS)
+	verilator --lint-only -Wall --top-module mvbf_top $(shell cat fpga/cells/cells_sim.f) $(HOST_UNITS) \
+	    $(HOST_RTL) fpga/mvbf_top.sv
+
+TEST_TARGETS += top-lint

@@ -1,0 +1,393 @@
+// ============================================================================
+// mvbf_top.sv
+// FPGA top level of the beamformer prototype
+// ============================================================================
+
+module mvbf_top (
+    // Reference clock
+    input  logic        clk_ref,
+
+    // Left front end
+    input  logic [15:0] fe_l_data,
+    input  logic        fe_l_dco,
+    input  logic        fe_l_fco,
+    input  logic        fe_l_sclk_ret,
+    output logic        fe_l_sclk,
+    output logic        fe_l_spi_sclk,
+    output logic        fe_l_spi_mosi,
+    output logic        fe_l_spi_cs_n,
+    input  logic        fe_l_spi_miso,
+    output logic        fe_l_reset_n,
+    output logic        fe_l_tx_sync,
+
+    // Right front end
+    input  logic [15:0] fe_r_data,
+    input  logic        fe_r_dco,
+    input  logic        fe_r_fco,
+    input  logic        fe_r_sclk_ret,
+    output logic        fe_r_sclk,
+    output logic        fe_r_spi_sclk,
+    output logic        fe_r_spi_mosi,
+    output logic        fe_r_spi_cs_n,
+    input  logic        fe_r_spi_miso,
+    output logic        fe_r_reset_n,
+    output logic        fe_r_tx_sync,
+
+    // SDRAM
+    output logic        sdram_clk,
+    output logic        sdram_cke,
+    output logic        sdram_cs_n,
+    output logic        sdram_ras_n,
+    output logic        sdram_cas_n,
+    output logic        sdram_we_n,
+    output logic        sdram_dqm,
+    output logic [1:0]  sdram_ba,
+    output logic [11:0] sdram_a,
+    inout  wire  [31:0] sdram_dq,
+
+    // USB FIFO bridge
+    input  logic        usb_clk,
+    inout  wire  [31:0] usb_data,
+    inout  wire  [3:0]  usb_be,
+    input  logic        usb_rxf_n,
+    input  logic        usb_txe_n,
+    output logic        usb_rd_n,
+    output logic        usb_wr_n,
+    output logic        usb_oe_n,
+    output logic        usb_reset_n
+);
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+
+    logic clk_core;
+    logic clk_sdram;
+    logic clk_sample;
+    logic clk_host;
+    logic eclk_l;
+    logic eclk_r;
+    logic clk_lane_l;
+    logic clk_lane_r;
+    logic pll_reset;
+    logic pll_locked;
+    logic lane_clock_reset;
+
+    pll_core pll (
+        .clk_ref    (clk_ref),
+        .rst        (pll_reset),
+        .clk_core   (clk_core),
+        .clk_sdram  (clk_sdram),
+        .clk_sample (clk_sample),
+        .locked     (pll_locked)
+    );
+
+    assign clk_host = usb_clk;
+
+    io_eclk_sync eclk_sync_l (
+        .eclk_in  (fe_l_dco),
+        .stop     (1'b0),
+        .eclk_out (eclk_l)
+    );
+
+    io_eclk_sync eclk_sync_r (
+        .eclk_in  (fe_r_dco),
+        .stop     (1'b0),
+        .eclk_out (eclk_r)
+    );
+
+    io_clk_div2 lane_divider_l (
+        .eclk (eclk_l),
+        .rst  (lane_clock_reset),
+        .sclk (clk_lane_l)
+    );
+
+    io_clk_div2 lane_divider_r (
+        .eclk (eclk_r),
+        .rst  (lane_clock_reset),
+        .sclk (clk_lane_r)
+    );
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    // The requests are tied off here. The top-level testbench forces them
+    // to reset one domain alone.
+    logic request_lane_l;
+    logic request_lane_r;
+    logic request_sample;
+    logic request_core;
+    logic request_ctrl;
+    logic request_host;
+    logic request_sdram;
+
+    assign request_lane_l = 1'b0;
+    assign request_lane_r = 1'b0;
+    assign request_sample = 1'b0;
+    assign request_core   = 1'b0;
+    assign request_ctrl   = 1'b0;
+    assign request_host   = 1'b0;
+    assign request_sdram  = 1'b0;
+
+    logic rst_lane_l_n;
+    logic rst_lane_r_n;
+    logic rst_sample_n;
+    logic rst_core_n;
+    logic rst_ctrl_n;
+    logic rst_host_n;
+
+    reset_block resets (
+        .clk_ref          (clk_ref),
+        .pll_locked       (pll_locked),
+        .pll_reset        (pll_reset),
+        .lane_clock_reset (lane_clock_reset),
+        .usb_reset_n      (usb_reset_n),
+        .clk_core         (clk_core),
+        .clk_sample       (clk_sample),
+        .clk_sdram        (clk_sdram),
+        .clk_lane_l       (clk_lane_l),
+        .clk_lane_r       (clk_lane_r),
+        .clk_host         (clk_host),
+        .request_lane_l   (request_lane_l),
+        .request_lane_r   (request_lane_r),
+        .request_sample   (request_sample),
+        .request_core     (request_core),
+        .request_ctrl     (request_ctrl),
+        .request_host     (request_host),
+        .request_sdram    (request_sdram),
+        .rst_lane_l_n     (rst_lane_l_n),
+        .rst_lane_r_n     (rst_lane_r_n),
+        .rst_sample_n     (rst_sample_n),
+        .rst_core_n       (rst_core_n),
+        .rst_ctrl_n       (rst_ctrl_n),
+        .rst_host_n       (rst_host_n),
+        // No SDRAM logic in this release
+        /* verilator lint_off PINCONNECTEMPTY */
+        .rst_sdram_n      ()
+        /* verilator lint_on PINCONNECTEMPTY */
+    );
+
+    // ========================================================================
+    // Front-end lanes
+    // ========================================================================
+
+    logic [15:0][3:0] lane_q_l;
+    logic [15:0][3:0] lane_q_r;
+    logic [3:0]       fco_q_l;
+    logic [3:0]       fco_q_r;
+    logic [3:0]       sclk_ret_q_l;
+    logic [3:0]       sclk_ret_q_r;
+
+    for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+        io_ddr_in_x2 data_l (
+            .d    (fe_l_data[lane]),
+            .eclk (eclk_l),
+            .sclk (clk_lane_l),
+            .rst  (!rst_lane_l_n),
+            .q    (lane_q_l[lane])
+        );
+
+        io_ddr_in_x2 data_r (
+            .d    (fe_r_data[lane]),
+            .eclk (eclk_r),
+            .sclk (clk_lane_r),
+            .rst  (!rst_lane_r_n),
+            .q    (lane_q_r[lane])
+        );
+    end
+
+    io_ddr_in_x2 fco_l (
+        .d    (fe_l_fco),
+        .eclk (eclk_l),
+        .sclk (clk_lane_l),
+        .rst  (!rst_lane_l_n),
+        .q    (fco_q_l)
+    );
+
+    io_ddr_in_x2 fco_r (
+        .d    (fe_r_fco),
+        .eclk (eclk_r),
+        .sclk (clk_lane_r),
+        .rst  (!rst_lane_r_n),
+        .q    (fco_q_r)
+    );
+
+    io_ddr_in_x2 sclk_ret_l (
+        .d    (fe_l_sclk_ret),
+        .eclk (eclk_l),
+        .sclk (clk_lane_l),
+        .rst  (!rst_lane_l_n),
+        .q    (sclk_ret_q_l)
+    );
+
+    io_ddr_in_x2 sclk_ret_r (
+        .d    (fe_r_sclk_ret),
+        .eclk (eclk_r),
+        .sclk (clk_lane_r),
+        .rst  (!rst_lane_r_n),
+        .q    (sclk_ret_q_r)
+    );
+
+    // ========================================================================
+    // Sample clock outputs
+    // ========================================================================
+
+    logic sclk_d0;
+    logic sclk_d1;
+
+    io_ddr_out sclk_out_l (
+        .sclk (clk_sample),
+        .rst  (!rst_sample_n),
+        .d0   (sclk_d0),
+        .d1   (sclk_d1),
+        .q    (fe_l_sclk)
+    );
+
+    io_ddr_out sclk_out_r (
+        .sclk (clk_sample),
+        .rst  (!rst_sample_n),
+        .d0   (sclk_d0),
+        .d1   (sclk_d1),
+        .q    (fe_r_sclk)
+    );
+
+    // ========================================================================
+    // Host shell
+    // ========================================================================
+
+    logic [31:0] usb_data_out;
+    logic [3:0]  usb_be_out;
+    logic        usb_drive;
+
+    logic        reg_clk;
+    logic        reg_clk_enable;
+    logic        reg_valid;
+    logic        reg_write;
+    logic [15:0] reg_addr;
+    logic [31:0] reg_wdata;
+    logic        reg_ready;
+    logic        reg_resp_valid;
+    logic [1:0]  reg_resp_status;
+    logic [31:0] reg_resp_rdata;
+
+    logic        pix_valid;
+    logic        pix_ready;
+    logic [31:0] pix_data;
+    logic        pix_first;
+    logic        pix_last;
+    logic [6:0]  pix_line;
+    logic [9:0]  pix_npix;
+    logic [15:0] pix_frame;
+
+    assign usb_data = usb_drive ? usb_data_out : 32'bz;
+    assign usb_be   = usb_drive ? usb_be_out : 4'bz;
+
+    host_shell host (
+        .clk_host        (clk_host),
+        .rst_host_n      (rst_host_n),
+        .usb_data_in     (usb_data),
+        .usb_be_in       (usb_be),
+        .usb_data_out    (usb_data_out),
+        .usb_be_out      (usb_be_out),
+        .usb_drive       (usb_drive),
+        .usb_rxf_n       (usb_rxf_n),
+        .usb_txe_n       (usb_txe_n),
+        .usb_rd_n        (usb_rd_n),
+        .usb_wr_n        (usb_wr_n),
+        .usb_oe_n        (usb_oe_n),
+        .clk_core        (clk_core),
+        .rst_core_n      (rst_core_n),
+        .rst_ctrl_n      (rst_ctrl_n),
+        .reg_clk         (reg_clk),
+        .reg_clk_enable  (reg_clk_enable),
+        .reg_valid       (reg_valid),
+        .reg_write       (reg_write),
+        .reg_addr        (reg_addr),
+        .reg_wdata       (reg_wdata),
+        .reg_ready       (reg_ready),
+        .reg_resp_valid  (reg_resp_valid),
+        .reg_resp_status (reg_resp_status),
+        .reg_resp_rdata  (reg_resp_rdata),
+        .pix_valid       (pix_valid),
+        .pix_ready       (pix_ready),
+        .pix_data        (pix_data),
+        .pix_first       (pix_first),
+        .pix_last        (pix_last),
+        .pix_line        (pix_line),
+        .pix_npix        (pix_npix),
+        .pix_frame       (pix_frame)
+    );
+
+    // ========================================================================
+    // Subsystem
+    // ========================================================================
+
+    mvbf_subsystem subsystem (
+        .clk_core        (clk_core),
+        .rst_core_n      (rst_core_n),
+        .rst_ctrl_n      (rst_ctrl_n),
+        .clk_sample      (clk_sample),
+        .rst_sample_n    (rst_sample_n),
+        .clk_lane_l      (clk_lane_l),
+        .rst_lane_l_n    (rst_lane_l_n),
+        .lane_q_l        (lane_q_l),
+        .fco_q_l         (fco_q_l),
+        .sclk_ret_q_l    (sclk_ret_q_l),
+        .clk_lane_r      (clk_lane_r),
+        .rst_lane_r_n    (rst_lane_r_n),
+        .lane_q_r        (lane_q_r),
+        .fco_q_r         (fco_q_r),
+        .sclk_ret_q_r    (sclk_ret_q_r),
+        .reg_clk         (reg_clk),
+        .reg_clk_enable  (reg_clk_enable),
+        .reg_valid       (reg_valid),
+        .reg_write       (reg_write),
+        .reg_addr        (reg_addr),
+        .reg_wdata       (reg_wdata),
+        .reg_ready       (reg_ready),
+        .reg_resp_valid  (reg_resp_valid),
+        .reg_resp_status (reg_resp_status),
+        .reg_resp_rdata  (reg_resp_rdata),
+        .pix_valid       (pix_valid),
+        .pix_ready       (pix_ready),
+        .pix_data        (pix_data),
+        .pix_first       (pix_first),
+        .pix_last        (pix_last),
+        .pix_line        (pix_line),
+        .pix_npix        (pix_npix),
+        .pix_frame       (pix_frame),
+        .sclk_d0         (sclk_d0),
+        .sclk_d1         (sclk_d1),
+        .fe_l_spi_sclk   (fe_l_spi_sclk),
+        .fe_l_spi_mosi   (fe_l_spi_mosi),
+        .fe_l_spi_cs_n   (fe_l_spi_cs_n),
+        .fe_l_spi_miso   (fe_l_spi_miso),
+        .fe_l_reset_n    (fe_l_reset_n),
+        .fe_l_tx_sync    (fe_l_tx_sync),
+        .fe_r_spi_sclk   (fe_r_spi_sclk),
+        .fe_r_spi_mosi   (fe_r_spi_mosi),
+        .fe_r_spi_cs_n   (fe_r_spi_cs_n),
+        .fe_r_spi_miso   (fe_r_spi_miso),
+        .fe_r_reset_n    (fe_r_reset_n),
+        .fe_r_tx_sync    (fe_r_tx_sync)
+    );
+
+    // ========================================================================
+    // SDRAM idle
+    // ========================================================================
+
+    // The controller comes in the next release. Until then the device is held
+    // deselected with its clock disabled and the data bus released.
+    assign sdram_clk   = 1'b0;
+    assign sdram_cke   = 1'b0;
+    assign sdram_cs_n  = 1'b1;
+    assign sdram_ras_n = 1'b0;
+    assign sdram_cas_n = 1'b0;
+    assign sdram_we_n  = 1'b0;
+    assign sdram_dqm   = 1'b0;
+    assign sdram_ba    = '0;
+    assign sdram_a     = '0;
+    assign sdram_dq    = 32'bz;
+
+endmodule

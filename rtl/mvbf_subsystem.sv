@@ -1,0 +1,518 @@
+// ============================================================================
+// mvbf_subsystem.sv
+// Beamformer subsystem, every unit and its wiring
+// ============================================================================
+
+module mvbf_subsystem (
+    // Core and control
+    input  logic              clk_core,
+    input  logic              rst_core_n,
+    input  logic              rst_ctrl_n,
+
+    // Sample clock
+    input  logic              clk_sample,
+    input  logic              rst_sample_n,
+
+    // Left lanes from the I/O cells, q[0] earliest
+    input  logic              clk_lane_l,
+    input  logic              rst_lane_l_n,
+    input  logic [15:0][3:0]  lane_q_l,
+    input  logic [3:0]        fco_q_l,
+    input  logic [3:0]        sclk_ret_q_l,
+
+    // Right lanes
+    input  logic              clk_lane_r,
+    input  logic              rst_lane_r_n,
+    input  logic [15:0][3:0]  lane_q_r,
+    input  logic [3:0]        fco_q_r,
+    input  logic [3:0]        sclk_ret_q_r,
+
+    // Register bus
+    output logic              reg_clk,
+    output logic              reg_clk_enable,
+    input  logic              reg_valid,
+    input  logic              reg_write,
+    input  logic [15:0]       reg_addr,
+    input  logic [31:0]       reg_wdata,
+    output logic              reg_ready,
+    output logic              reg_resp_valid,
+    output logic [1:0]        reg_resp_status,
+    output logic [31:0]       reg_resp_rdata,
+
+    // Pixel stream
+    output logic              pix_valid,
+    input  logic              pix_ready,
+    output logic [31:0]       pix_data,
+    output logic              pix_first,
+    output logic              pix_last,
+    output logic [6:0]        pix_line,
+    output logic [9:0]        pix_npix,
+    output logic [15:0]       pix_frame,
+
+    // Sample clock output data for the DDR output cells
+    output logic              sclk_d0,
+    output logic              sclk_d1,
+
+    // Front-end control pins
+    output logic              fe_l_spi_sclk,
+    output logic              fe_l_spi_mosi,
+    output logic              fe_l_spi_cs_n,
+    input  logic              fe_l_spi_miso,
+    output logic              fe_l_reset_n,
+    output logic              fe_l_tx_sync,
+    output logic              fe_r_spi_sclk,
+    output logic              fe_r_spi_mosi,
+    output logic              fe_r_spi_cs_n,
+    input  logic              fe_r_spi_miso,
+    output logic              fe_r_reset_n,
+    output logic              fe_r_tx_sync
+);
+
+    // ========================================================================
+    // Control clock
+    // ========================================================================
+
+    clock_divider #(
+        .RATIO (2)
+    ) ctrl_divider (
+        .clk        (clk_core),
+        .rst_n      (rst_ctrl_n),
+        .div_clk    (reg_clk),
+        .div_enable (reg_clk_enable)
+    );
+
+    // ========================================================================
+    // Signals between units
+    // ========================================================================
+
+    // Table port and settings
+    logic              tbl_we;
+    logic [15:0]       tbl_addr;
+    logic [31:0]       tbl_wdata;
+    logic [9:0]        npix;
+    logic [6:0]        nline;
+    logic [6:0]        line_select;
+    logic [15:0]       dload;
+    logic [11:0]       capture_delay;
+    logic [7:0]        window_start;
+    logic [7:0]        window_width;
+    logic [7:0]        window_guard;
+
+    // Sequencing
+    logic              fire_line;
+    logic              run_frame;
+    logic              stop;
+    logic              ctrl_down;
+    logic              busy;
+    logic              frame_active;
+    logic              sram_owned;
+    logic [6:0]        current_line;
+    logic [15:0]       frame_count;
+    logic [15:0]       drop_count;
+    logic [31:0]       line_count;
+    logic [31:0]       cycles_per_pixel;
+    logic [31:0]       line_cycles;
+    logic              ready_timeout;
+    logic              line_dropped;
+    logic              fire_req;
+    logic              capture_clean;
+    logic              capture_dropped;
+    logic              line_start;
+    logic [6:0]        line_index;
+    logic              focus_sram_done;
+
+    // Front-end status
+    logic              aligned_l;
+    logic              aligned_r;
+    logic              failed_l;
+    logic              failed_r;
+    logic [31:0]       arrival_l;
+    logic [31:0]       arrival_r;
+
+    // Capture control to the sides and the transmit sequencer
+    logic              fire_toggle;
+    logic [11:0]       fire_capture_delay;
+    logic              capture_req;
+    logic              window_busy;
+    logic [7:0]        side_window_start;
+    logic [7:0]        side_window_width;
+    logic [7:0]        side_window_guard;
+    logic [15:0]       sample_count_gray;
+    logic [15:0]       start_tag;
+    logic              start_toggle;
+
+    logic              alive_toggle_l;
+    logic              side_aligned_l;
+    logic              side_failed_l;
+    logic              capture_ack_l;
+    logic [10:0]       fill_gray_l;
+    logic              measure_toggle_l;
+    logic [7:0]        arrival_bits_l;
+    logic [15:0]       sample_offset_l;
+    logic              side_hold_l;
+    logic              alive_toggle_r;
+    logic              side_aligned_r;
+    logic              side_failed_r;
+    logic              capture_ack_r;
+    logic [10:0]       fill_gray_r;
+    logic              measure_toggle_r;
+    logic [7:0]        arrival_bits_r;
+    logic [15:0]       sample_offset_r;
+    logic              side_hold_r;
+
+    // Sample SRAM
+    logic              sram_a_en_l;
+    logic [9:0]        sram_a_addr_l;
+    logic [15:0][35:0] sram_a_wdata_l;
+    logic              sram_a_en_r;
+    logic [9:0]        sram_a_addr_r;
+    logic [15:0][35:0] sram_a_wdata_r;
+    logic [31:0]       sram_b_en;
+    logic [31:0]       sram_b_we;
+    logic [31:0][9:0]  sram_b_addr;
+    logic [31:0][35:0] sram_b_wdata;
+    logic [31:0][35:0] sram_b_rdata;
+
+    // Pixel vector, broadcast to projection and solve
+    logic              x_valid;
+    logic              x_ready;
+    logic              x_ready_cov;
+    logic              x_ready_solve;
+    logic [31:0][15:0] x_re;
+    logic [31:0][15:0] x_im;
+    logic [9:0]        x_pixel;
+    logic              x_last;
+    logic [6:0]        x_line;
+
+    // Projection result
+    logic              rb_valid;
+    logic              rb_ready;
+    logic [9:0][47:0]  rb_re;
+    logic [9:0][47:0]  rb_im;
+    logic [3:0][23:0]  ab_re;
+    logic [3:0][23:0]  ab_im;
+    logic [9:0]        rb_pixel;
+    logic              rb_last;
+    logic              solve_zero_pivot;
+
+    // ========================================================================
+    // Register file and sequencer
+    // ========================================================================
+
+    ctrl_regs registers (
+        .clk_core         (clk_core),
+        .rst_core_n       (rst_core_n),
+        .ctrl_clk         (reg_clk),
+        .ctrl_enable      (reg_clk_enable),
+        .rst_ctrl_n       (rst_ctrl_n),
+        .rst_sample_n     (rst_sample_n),
+        .rst_lane_l_n     (rst_lane_l_n),
+        .rst_lane_r_n     (rst_lane_r_n),
+        .reg_valid        (reg_valid),
+        .reg_write        (reg_write),
+        .reg_addr         (reg_addr),
+        .reg_wdata        (reg_wdata),
+        .reg_ready        (reg_ready),
+        .reg_resp_valid   (reg_resp_valid),
+        .reg_resp_status  (reg_resp_status),
+        .reg_resp_rdata   (reg_resp_rdata),
+        .tbl_we           (tbl_we),
+        .tbl_addr         (tbl_addr),
+        .tbl_wdata        (tbl_wdata),
+        .npix             (npix),
+        .nline            (nline),
+        .line_select      (line_select),
+        .dload            (dload),
+        .capture_delay    (capture_delay),
+        .window_start     (window_start),
+        .window_width     (window_width),
+        .window_guard     (window_guard),
+        .fire_line        (fire_line),
+        .run_frame        (run_frame),
+        .stop             (stop),
+        .ctrl_down        (ctrl_down),
+        .busy             (busy),
+        .frame_active     (frame_active),
+        .sram_owned       (sram_owned),
+        .current_line     (current_line),
+        .drop_count       (drop_count),
+        .line_count       (line_count),
+        .cycles_per_pixel (cycles_per_pixel),
+        .line_cycles      (line_cycles),
+        .aligned_l        (aligned_l),
+        .aligned_r        (aligned_r),
+        .failed_l         (failed_l),
+        .failed_r         (failed_r),
+        .arrival_l        (arrival_l),
+        .arrival_r        (arrival_r),
+        .ready_timeout    (ready_timeout),
+        .line_dropped     (line_dropped),
+        .solve_zero_pivot (solve_zero_pivot),
+        .fe_l_spi_sclk    (fe_l_spi_sclk),
+        .fe_l_spi_mosi    (fe_l_spi_mosi),
+        .fe_l_spi_cs_n    (fe_l_spi_cs_n),
+        .fe_l_spi_miso    (fe_l_spi_miso),
+        .fe_r_spi_sclk    (fe_r_spi_sclk),
+        .fe_r_spi_mosi    (fe_r_spi_mosi),
+        .fe_r_spi_cs_n    (fe_r_spi_cs_n),
+        .fe_r_spi_miso    (fe_r_spi_miso),
+        .fe_l_reset_n     (fe_l_reset_n),
+        .fe_r_reset_n     (fe_r_reset_n)
+    );
+
+    line_sequencer sequencer (
+        .clk_core         (clk_core),
+        .rst_core_n       (rst_core_n),
+        .fire_line        (fire_line),
+        .run_frame        (run_frame),
+        .stop             (stop),
+        .ctrl_down        (ctrl_down),
+        .line_select      (line_select),
+        .nline            (nline),
+        .fire_req         (fire_req),
+        .capture_clean    (capture_clean),
+        .capture_dropped  (capture_dropped),
+        .line_start       (line_start),
+        .line_index       (line_index),
+        .focus_sram_done  (focus_sram_done),
+        .pix_valid        (pix_valid),
+        .pix_ready        (pix_ready),
+        .pix_last         (pix_last),
+        .busy             (busy),
+        .frame_active     (frame_active),
+        .sram_owned       (sram_owned),
+        .current_line     (current_line),
+        .frame_count      (frame_count),
+        .drop_count       (drop_count),
+        .line_count       (line_count),
+        .cycles_per_pixel (cycles_per_pixel),
+        .line_cycles      (line_cycles),
+        .ready_timeout    (ready_timeout),
+        .line_dropped     (line_dropped)
+    );
+
+    assign pix_npix  = npix;
+    assign pix_frame = frame_count;
+
+    // ========================================================================
+    // Front end
+    // ========================================================================
+
+    capture_ctrl capture (
+        .clk_core           (clk_core),
+        .rst_core_n         (rst_core_n),
+        .fire_req           (fire_req),
+        .capture_clean      (capture_clean),
+        .capture_dropped    (capture_dropped),
+        .capture_delay      (capture_delay),
+        .window_start       (window_start),
+        .window_width       (window_width),
+        .window_guard       (window_guard),
+        .aligned_l          (aligned_l),
+        .aligned_r          (aligned_r),
+        .failed_l           (failed_l),
+        .failed_r           (failed_r),
+        .arrival_l          (arrival_l),
+        .arrival_r          (arrival_r),
+        .fire_toggle        (fire_toggle),
+        .fire_capture_delay (fire_capture_delay),
+        .capture_req        (capture_req),
+        .window_busy        (window_busy),
+        .side_window_start  (side_window_start),
+        .side_window_width  (side_window_width),
+        .side_window_guard  (side_window_guard),
+        .alive_toggle_l     (alive_toggle_l),
+        .side_aligned_l     (side_aligned_l),
+        .side_failed_l      (side_failed_l),
+        .capture_ack_l      (capture_ack_l),
+        .fill_gray_l        (fill_gray_l),
+        .measure_toggle_l   (measure_toggle_l),
+        .arrival_bits_l     (arrival_bits_l),
+        .sample_offset_l    (sample_offset_l),
+        .side_hold_l        (side_hold_l),
+        .alive_toggle_r     (alive_toggle_r),
+        .side_aligned_r     (side_aligned_r),
+        .side_failed_r      (side_failed_r),
+        .capture_ack_r      (capture_ack_r),
+        .fill_gray_r        (fill_gray_r),
+        .measure_toggle_r   (measure_toggle_r),
+        .arrival_bits_r     (arrival_bits_r),
+        .sample_offset_r    (sample_offset_r),
+        .side_hold_r        (side_hold_r)
+    );
+
+    tx_sequencer transmit (
+        .clk_sample         (clk_sample),
+        .rst_sample_n       (rst_sample_n),
+        .fire_toggle        (fire_toggle),
+        .fire_capture_delay (fire_capture_delay),
+        .sample_count_gray  (sample_count_gray),
+        .start_tag          (start_tag),
+        .start_toggle       (start_toggle),
+        .fe_l_tx_sync       (fe_l_tx_sync),
+        .fe_r_tx_sync       (fe_r_tx_sync),
+        .sclk_d0            (sclk_d0),
+        .sclk_d1            (sclk_d1)
+    );
+
+    fe_side side_l (
+        .clk_lane          (clk_lane_l),
+        .rst_lane_n        (rst_lane_l_n),
+        .lane_q            (lane_q_l),
+        .fco_q             (fco_q_l),
+        .sclk_ret_q        (sclk_ret_q_l),
+        .sample_count_gray (sample_count_gray),
+        .start_tag         (start_tag),
+        .start_toggle      (start_toggle),
+        .side_hold         (side_hold_l),
+        .capture_req       (capture_req),
+        .window_busy       (window_busy),
+        .window_start      (side_window_start),
+        .window_width      (side_window_width),
+        .window_guard      (side_window_guard),
+        .alive_toggle      (alive_toggle_l),
+        .side_aligned      (side_aligned_l),
+        .side_failed       (side_failed_l),
+        .capture_ack       (capture_ack_l),
+        .fill_gray         (fill_gray_l),
+        .measure_toggle    (measure_toggle_l),
+        .arrival_bits      (arrival_bits_l),
+        .sample_offset     (sample_offset_l),
+        .sram_a_en         (sram_a_en_l),
+        .sram_a_addr       (sram_a_addr_l),
+        .sram_a_wdata      (sram_a_wdata_l)
+    );
+
+    fe_side side_r (
+        .clk_lane          (clk_lane_r),
+        .rst_lane_n        (rst_lane_r_n),
+        .lane_q            (lane_q_r),
+        .fco_q             (fco_q_r),
+        .sclk_ret_q        (sclk_ret_q_r),
+        .sample_count_gray (sample_count_gray),
+        .start_tag         (start_tag),
+        .start_toggle      (start_toggle),
+        .side_hold         (side_hold_r),
+        .capture_req       (capture_req),
+        .window_busy       (window_busy),
+        .window_start      (side_window_start),
+        .window_width      (side_window_width),
+        .window_guard      (side_window_guard),
+        .alive_toggle      (alive_toggle_r),
+        .side_aligned      (side_aligned_r),
+        .side_failed       (side_failed_r),
+        .capture_ack       (capture_ack_r),
+        .fill_gray         (fill_gray_r),
+        .measure_toggle    (measure_toggle_r),
+        .arrival_bits      (arrival_bits_r),
+        .sample_offset     (sample_offset_r),
+        .sram_a_en         (sram_a_en_r),
+        .sram_a_addr       (sram_a_addr_r),
+        .sram_a_wdata      (sram_a_wdata_r)
+    );
+
+    sample_sram samples (
+        .clk_lane_l     (clk_lane_l),
+        .sram_a_en_l    (sram_a_en_l),
+        .sram_a_addr_l  (sram_a_addr_l),
+        .sram_a_wdata_l (sram_a_wdata_l),
+        .clk_lane_r     (clk_lane_r),
+        .sram_a_en_r    (sram_a_en_r),
+        .sram_a_addr_r  (sram_a_addr_r),
+        .sram_a_wdata_r (sram_a_wdata_r),
+        .clk_core       (clk_core),
+        .sram_b_en      (sram_b_en),
+        .sram_b_we      (sram_b_we),
+        .sram_b_addr    (sram_b_addr),
+        .sram_b_wdata   (sram_b_wdata),
+        .sram_b_rdata   (sram_b_rdata)
+    );
+
+    // ========================================================================
+    // Focus, projection and solve
+    // ========================================================================
+
+    focus_array focus (
+        .clk_core        (clk_core),
+        .rst_core_n      (rst_core_n),
+        .tbl_we          (tbl_we),
+        .tbl_addr        (tbl_addr),
+        .tbl_wdata       (tbl_wdata),
+        .npix            (npix),
+        .line_start      (line_start),
+        .line_index      (line_index),
+        .focus_sram_done (focus_sram_done),
+        .sram_b_en       (sram_b_en),
+        .sram_b_we       (sram_b_we),
+        .sram_b_addr     (sram_b_addr),
+        .sram_b_wdata    (sram_b_wdata),
+        .sram_b_rdata    (sram_b_rdata),
+        .x_valid         (x_valid),
+        .x_ready         (x_ready),
+        .x_re            (x_re),
+        .x_im            (x_im),
+        .x_pixel         (x_pixel),
+        .x_last          (x_last),
+        .x_line          (x_line)
+    );
+
+    // A vector moves only when both receivers are ready, so each sees valid
+    // gated by the other's ready and neither takes it alone.
+    assign x_ready = x_ready_cov && x_ready_solve;
+
+    cov_proj projection (
+        .clk_core   (clk_core),
+        .rst_core_n (rst_core_n),
+        .tbl_we     (tbl_we),
+        .tbl_addr   (tbl_addr),
+        .tbl_wdata  (tbl_wdata),
+        .dload      (dload),
+        .x_valid    (x_valid && x_ready_solve),
+        .x_ready    (x_ready_cov),
+        .x_re       (x_re),
+        .x_im       (x_im),
+        .x_pixel    (x_pixel),
+        .x_last     (x_last),
+        .x_line     (x_line),
+        .rb_valid   (rb_valid),
+        .rb_ready   (rb_ready),
+        .rb_re      (rb_re),
+        .rb_im      (rb_im),
+        .ab_re      (ab_re),
+        .ab_im      (ab_im),
+        .rb_pixel   (rb_pixel),
+        .rb_last    (rb_last)
+    );
+
+    solve_unit solver (
+        .clk_core         (clk_core),
+        .rst_core_n       (rst_core_n),
+        .npix             (npix),
+        .tbl_we           (tbl_we),
+        .tbl_addr         (tbl_addr),
+        .tbl_wdata        (tbl_wdata),
+        .x_valid          (x_valid && x_ready_cov),
+        .x_ready          (x_ready_solve),
+        .x_re             (x_re),
+        .x_im             (x_im),
+        .x_pixel          (x_pixel),
+        .x_last           (x_last),
+        .x_line           (x_line),
+        .rb_valid         (rb_valid),
+        .rb_ready         (rb_ready),
+        .rb_re            (rb_re),
+        .rb_im            (rb_im),
+        .ab_re            (ab_re),
+        .ab_im            (ab_im),
+        .rb_pixel         (rb_pixel),
+        .rb_last          (rb_last),
+        .pix_valid        (pix_valid),
+        .pix_ready        (pix_ready),
+        .pix_data         (pix_data),
+        .pix_first        (pix_first),
+        .pix_last         (pix_last),
+        .pix_line         (pix_line),
+        .solve_zero_pivot (solve_zero_pivot)
+    );
+
+endmodule
