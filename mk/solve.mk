@@ -31,10 +31,13 @@ solve-program:
 # ----------------------------------------------------------------------------
 # Testbench
 # ----------------------------------------------------------------------------
+# The Verilator output is rebuilt from scratch, because a changed file split
+# has left stale objects in an incremental build
 SOLVE_EXE := $(SOLVE_BUILD)/tb/solve_unit_tb
 
 $(SOLVE_EXE): $(SOLVE_SOURCES) $(SOLVE_TB)/solve_unit_tb.cpp $(SOLVE_TB)/solve_registers.h \
               $(SOLVE_TB)/CMakeLists.txt $(wildcard model/src/*.cpp) model/include/mvbf/model.hpp
+	@rm -rf $(SOLVE_BUILD)/tb
 	@mkdir -p $(SOLVE_BUILD)/tb
 	VERILATOR_ROOT=$$(verilator --getenv VERILATOR_ROOT) \
 	    cmake -S $(SOLVE_TB) -B $(SOLVE_BUILD)/tb -DSOLVE_SOURCES="$(SOLVE_LIST)" > $(SOLVE_BUILD)/cmake.log

@@ -288,22 +288,22 @@ module solve_engine
     // ========================================================================
 
     logic [35:0]        n_a, n_b;
-    logic [16:0]        table_value;
+    logic signed [17:0] table_value;
     logic signed [17:0] op_a_re, op_a_im, op_b_re, op_b_im;
 
     assign n_a = n_a_hit_q ? n_bypass : n_a_rdata;
     assign n_b = n_b_hit_q ? n_bypass : n_b_rdata;
 
-    assign table_value = recip_table(n_a[15:8]);
+    assign table_value = n_a[35:18];
 
     always_comb begin
-        op_a_re = i1.a_t0 ? {1'b0, table_value} : n_a[17:0];
+        op_a_re = i1.a_t0 ? table_value : n_a[17:0];
         op_a_im = i1.a_t0 ? 18'sd0 : n_a[35:18];
         if (i1.a_im1)
             op_a_im = 18'sd1;
         case (i1.b_sel)
             BSEL_ONE: begin op_b_re = 18'sd1;              op_b_im = 18'sd0; end
-            BSEL_T0:  begin op_b_re = {1'b0, table_value}; op_b_im = 18'sd1; end
+            BSEL_T0:  begin op_b_re = table_value;         op_b_im = 18'sd1; end
             default:  begin op_b_re = n_b[17:0];           op_b_im = n_b[35:18]; end
         endcase
     end
@@ -594,7 +594,10 @@ module solve_engine
 
     assign n_write      = stage_valid[8] && i8.wn;
     assign n_write_addr = {slot8, i8.rd};
-    assign n_write_data = {sat18(r_im), sat18(r_re)};
+    // The reciprocal's normalized mantissa m is real, so its table entry T0
+    // is stored in the imaginary half, keeping the lookup off the operand path
+    assign n_write_data = i8.clamp ? {1'b0, recip_table(r_re[15:8]), sat18(r_re)}
+                                   : {sat18(r_im), sat18(r_re)};
     logic [7:0] e_data_next;
 
     always_comb begin
