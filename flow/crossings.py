@@ -86,18 +86,21 @@ def clock_names(path):
             if isinstance(bit, int) and (bit not in names or names[bit].startswith("$")):
                 names[bit] = name
     pins = {}
-    outputs = {}
     for cell_name, cell in module["cells"].items():
         for port, bits in cell["connections"].items():
             if len(bits) == 1 and isinstance(bits[0], int):
                 pins[(cell_name, port)] = names.get(bits[0], f"net{bits[0]}")
-                if cell.get("port_directions", {}).get(port) == "output":
-                    outputs[cell_name] = names.get(bits[0], f"net{bits[0]}")
-    return pins, outputs
+    return pins
+
+
+def register_of(cell):
+    """Register name of a cell, without the suffixes that Yosys adds to it."""
+    name = re.split(r"_TRELLIS_|_LUT4_|_CCU2C_|_MULT18X18D|_DP16KD|\$", cell)[0]
+    return re.sub(r"\[\d+\]$", "", name)
 
 
 def clock_of(net):
-    return re.sub(r"^\$glbnet\$|\$eclk\d_\d$", "", net)
+    return re.sub(r"^\$glbnet\$|\$eclk\d_\d$|\$TRELLIS_IO_IN$", "", net)
 
 
 # ----------------------------------------------------------------------------
@@ -202,7 +205,7 @@ def main():
     args = parser.parse_args()
 
     wires, arcs, launches, captures = parse_sdf(args.sdf)
-    pins, outputs = clock_names(args.routed)
+    pins = clock_names(args.routed)
     if not wires or not launches or not captures:
         sys.exit("crossings: the delay file holds no interconnect, launch or check")
     arrival, looped = propagate(wires, arcs, launches, pins)
@@ -215,10 +218,11 @@ def main():
             if launch == capture:
                 continue
             kind = "reset" if pin[1] in ("LSR", "RST", "RSTA", "RSTB") else "data"
-            signal = re.sub(r"\[\d+\]$", "", outputs.get(pin[0], pin[0]))
+            signal = register_of(pin[0])
             key = (launch, capture, kind, signal)
             entry = groups.setdefault(key, {"bits": 0, "max": 0.0, "min": None, "levels": 0,
-                                            "source": re.sub(r"\[\d+\]$", "", outputs.get(origin[0], origin[0]))})
+                                            "sources": set()})
+            entry["sources"].add(register_of(origin[0]))
             entry["bits"] += 1
             entry["max"] = max(entry["max"], delay)
             entry["min"] = delay if entry["min"] is None else min(entry["min"], delay)
@@ -229,7 +233,8 @@ def main():
           f"{'Logic':>5s}  Destination <- source")
     for (launch, capture, kind, signal), entry in sorted(groups.items()):
         print(f"  {launch:14s} {capture:14s} {kind:6s} {entry['bits']:4d} {entry['max']:8.2f} "
-              f"{entry['max'] - entry['min']:9.2f} {entry['levels']:5d}  {signal} <- {entry['source']}")
+              f"{entry['max'] - entry['min']:9.2f} {entry['levels']:5d}  {signal} <- "
+              f"{', '.join(sorted(entry['sources']))}")
     if looped:
         print(f"  {len(looped)} pins sit on combinational loops and were not analysed")
 

@@ -8,11 +8,16 @@ import argparse
 import re
 import sys
 
-FMAX_LINE = re.compile(r"Max frequency for clock '(?P<clock>[^']+)': (?P<achieved>[\d.]+) MHz "
+FMAX_LINE = re.compile(r"Max frequency for clock\s+'(?P<clock>[^']+)': (?P<achieved>[\d.]+) MHz "
                        r"\((?P<verdict>PASS|FAIL) at (?P<target>[\d.]+) MHz\)")
-IDLE_LINE = re.compile(r"Clock '(?P<clock>[^']+)' has no interior paths")
+IDLE_LINE = re.compile(r"Clock\s+'(?P<clock>[^']+)' has no interior paths")
 HOLD_LINE = re.compile(r"(\d+) Hold/min time violations")
 CROSS_LINE = re.compile(r"Critical path report for cross-domain path '([^']+)' -> '([^']+)'")
+
+
+def clock_name(net):
+    """Net name that the LPF gives, without the names of global and I/O buffers."""
+    return re.sub(r"^\$glbnet\$|\$TRELLIS_IO_IN$", "", net)
 
 
 def parse_log(path):
@@ -27,12 +32,10 @@ def parse_log(path):
     for line in lines[start:]:
         match = FMAX_LINE.search(line)
         if match:
-            # Global buffers rename a clock net after the one the LPF names
-            clock = match["clock"].replace("$glbnet$", "")
-            fmax[clock] = (float(match["achieved"]), float(match["target"]))
+            fmax[clock_name(match["clock"])] = (float(match["achieved"]), float(match["target"]))
         match = IDLE_LINE.search(line)
         if match:
-            fmax[match["clock"].replace("$glbnet$", "")] = (None, None)
+            fmax[clock_name(match["clock"])] = (None, None)
 
     hold = 0
     crossings = []

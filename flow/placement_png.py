@@ -51,7 +51,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels that name a unit")
     parser.add_argument("--scale", type=int, default=4)
-    parser.add_argument("--grid", default="126x95", help="tile columns and rows of the device")
+    parser.add_argument("--grid", default="127x96", help="tile columns and rows of the device")
     args = parser.parse_args()
 
     with open(args.routed) as handle:

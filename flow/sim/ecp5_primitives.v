@@ -234,3 +234,13 @@ module MULT18X18D (A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A
     assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product[35:0];
     assign SIGNEDP = SIGNEDA | SIGNEDB;
 endmodule
+
+// ----------------------------------------------------------------------------
+// Tristate buffer
+// ----------------------------------------------------------------------------
+
+// synth_ecp5 leaves the output enables of inout ports as Yosys tristate cells,
+// which nextpnr folds into the pins
+module \$_TBUF_ (input A, input E, output Y);
+    assign Y = E ? A : 1'bz;
+endmodule
