@@ -187,9 +187,11 @@ tighter bounds are not checked, which the report states.
 
 ``make netlist-sim`` compiles the top-level testbench in Icarus against the
 synthesized netlist (build/flow/mvbf_top.v) in place of the RTL and runs the
-smoke group of cases. The netlist is simulated with the Yosys ECP5 cell models
+cases of the testbench's netlist group. The compilation alone takes about
+25 minutes. The netlist is simulated with the Yosys ECP5 cell models
 and with the models of EHXPLLL, ECLKSYNCB, CLKDIVF, IDDRX2F, ODDRX1F and
-MULT18X18D in flow/sim/ecp5_primitives.v. The PLL model takes its output
+MULT18X18D in flow/sim/ecp5_primitives.v, which also models the Yosys
+tristate cell that synth_ecp5 leaves on the inout ports. The PLL model takes its output
 periods from the measured reference and starts every output at lock with zero
 phase. The multiplier model covers the unregistered mode that synth_ecp5
 produces, and the divider model only the division by two.

@@ -232,9 +232,10 @@ pnr: $(FLOW_NETLIST)
 # ============================================================================
 
 # The flattened netlist replaces the whole design under the top-level
-# testbench. The Yosys cell models include their wrapper files twice, which
-# NO_INCLUDES avoids, and the I/O, PLL and multiplier primitives come from
-# flow/sim.
+# testbench, which runs its netlist group of cases on it. The Yosys cell
+# models include their wrapper files twice, which NO_INCLUDES avoids, and the
+# I/O, PLL, multiplier and tristate models come from flow/sim. Icarus takes
+# about 25 minutes to compile the netlist.
 FLOW_NETSIM := $(FLOW_BUILD)/netlist
 FLOW_YOSYS_ECP5 = $(shell yosys-config --datdir)/ecp5
 
@@ -244,7 +245,7 @@ netlist-sim: $(FLOW_NETLIST)
 	    flow/sim/ecp5_primitives.v $(FLOW_BUILD)/$(FLOW_TOP).v > $(FLOW_NETSIM)/netlist.f
 	iverilog -g2012 -s tb_top -Itb -c $(FLOW_NETSIM)/netlist.f $(sort $(wildcard tb/models/*.sv)) tb/tb_top.sv \
 	    -o $(FLOW_NETSIM)/tb_top.vvp > $(FLOW_NETSIM)/build.log 2>&1 || (tail -40 $(FLOW_NETSIM)/build.log; exit 1)
-	python3 tb/run_cases.py --group smoke --sim "vvp -n $(FLOW_NETSIM)/tb_top.vvp" \
+	python3 tb/run_cases.py --group netlist --sim "vvp -n $(FLOW_NETSIM)/tb_top.vvp" \
 	    --out $(FLOW_NETSIM)/smoke --jobs $(shell nproc)
 
 # The primitive models are checked on their own, and a model whose CLKOP
