@@ -38,13 +38,27 @@ module solve_backmap (
     // Basis table
     // ========================================================================
 
+    // The SRAM has no reset, so a written flag stands in for the zero basis
+    // after reset, as in the projection's own copy
     logic        basis_write;
     logic [5:0]  basis_addr;
+    logic [63:0] basis_written;
+    logic        basis_valid;
     // verilator lint_off UNUSEDSIGNAL
     logic [35:0] basis_rdata;
     // verilator lint_on UNUSEDSIGNAL
 
     assign basis_write = tbl_we && tbl_addr[15:6] == 10'h040;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            basis_written <= '0;
+        else if (basis_write)
+            basis_written[tbl_addr[5:0]] <= 1'b1;
+    end
+
+    always_ff @(posedge clk_core)
+        basis_valid <= basis_written[basis_addr];
 
     sram_2p_512x36 basis (
         .w_clk(clk_core), .w_en(basis_write), .w_addr({3'd0, tbl_addr[5:0]}), .w_data({4'd0, tbl_wdata}),
@@ -176,8 +190,8 @@ module solve_backmap (
     logic signed [38:0] acc_re, acc_im;
 
     always_ff @(posedge clk_core) begin
-        b_re <= 18'(signed'(basis_rdata[15:0]));
-        b_im <= 18'(signed'(basis_rdata[31:16]));
+        b_re <= basis_valid ? 18'(signed'(basis_rdata[15:0])) : 18'sd0;
+        b_im <= basis_valid ? 18'(signed'(basis_rdata[31:16])) : 18'sd0;
         w_re <= wb_re[p1];
         w_im <= wb_im[p1];
 

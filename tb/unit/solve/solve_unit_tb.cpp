@@ -241,6 +241,7 @@ struct Phase {
     int rb_interval;    // cycles between projection results, 0 for as fast as taken
     int latency_lo, latency_hi;
     bool measure;
+    int reset_at;       // outputs before a core reset, 0 for none
 };
 
 struct CovEntry {
@@ -399,9 +400,9 @@ public:
     }
 
     // Runs one phase to completion, returns false on a time-out
-    bool run(const Phase &phase) {
+    bool run(const Phase &phase, size_t stop_at = SIZE_MAX) {
         const uint64_t limit = cycle + 200000 + 2000 * (pixels.size() - out_checked);
-        while (out_checked < pixels.size()) {
+        while (out_checked < pixels.size() && out_checked < stop_at) {
             if (cycle > limit) return false;
             drive_x(phase);
             produce(phase);
@@ -441,11 +442,65 @@ public:
                 dut->rb_valid = 0;
             }
         }
+        if (stop_at != SIZE_MAX) return true;
         for (int n = 0; n < 50; ++n) tick();
         dut->x_valid = 0;
         dut->rb_valid = 0;
         return true;
     }
+
+    // No port may take a transfer in reset or in the first cycle after it
+    void check_closed(const char *when) {
+        dut->clk_core = 0;
+        dut->eval();
+        if (dut->x_ready || dut->rb_ready || dut->pix_valid) {
+            std::printf("reset: x_ready %d rb_ready %d pix_valid %d %s\n", dut->x_ready, dut->rb_ready,
+                        dut->pix_valid, when);
+            ++errors;
+        }
+    }
+
+    // Core reset in mid-traffic. Pixels not yet out are lost, and the basis
+    // is loaded again, its first word in the first cycle after the reset.
+    void reset_in_traffic(const Basis &basis) {
+        dut->rst_core_n = 0;
+        for (int n = 0; n < 4; ++n) {
+            check_closed("in reset");
+            tick();
+        }
+        dropped += pixels.size() - out_checked;
+        pixels.resize(out_checked);
+        x_cycle.resize(out_checked);
+        rb_cycle.resize(std::min(rb_cycle.size(), out_checked));
+        next_x = rb_issued = reset_base = out_checked;
+        cov.clear();
+        produced.clear();
+        for (int s = 0; s < kSlots; ++s) tag_pixel[0][s] = tag_pixel[1][s] = -1;
+
+        dut->rst_core_n = 1;
+        dut->x_valid = 1;
+        dut->rb_valid = 1;
+        write_basis_word(basis, 0);
+        check_closed("in the first cycle after reset");
+        tick();
+        dut->x_valid = 0;
+        dut->rb_valid = 0;
+        for (int n = 1; n < kSub * kRank; ++n) {
+            write_basis_word(basis, n);
+            tick();
+        }
+        dut->tbl_we = 0;
+    }
+
+    void write_basis_word(const Basis &basis, int n) {
+        const mvbf::Cint &b = basis[n / kRank][n % kRank];
+        dut->tbl_we = 1;
+        dut->tbl_addr = static_cast<uint16_t>(0x1000 + n);
+        dut->tbl_wdata = (static_cast<uint32_t>(b.im & 0xFFFF) << 16) | static_cast<uint32_t>(b.re & 0xFFFF);
+    }
+
+    size_t dropped = 0;
+    size_t reset_base = 0;  // first pixel after the last reset, taken by engine 0
 
     long current_rb = -1;
     uint64_t rb_stalls = 0;
@@ -456,7 +511,7 @@ public:
             ++trace_errors;
             return;
         }
-        if (static_cast<size_t>(current_rb) % 2 != static_cast<size_t>(engine)) {
+        if ((static_cast<size_t>(current_rb) - reset_base) % 2 != static_cast<size_t>(engine)) {
             std::printf("trace: pixel %ld started on engine %d\n", current_rb, engine);
             ++trace_errors;
         }
@@ -550,16 +605,17 @@ int main(int argc, char **argv) {
     // Phases: mixed kinds with gaps and back-pressure, then each stress kind
     // alone, then the sustained rate at the projection array's 80 cycles
     const std::vector<Phase> phases = {
-        {"mixed, random basis", 3, 20, 60, 0, 0x0290, -1, 0.3, 0.3, 0, 150, 450, false},
-        {"mixed, beam basis", 2, 20, 60, 1, 0x0290, -1, 0.5, 0.5, 0, 150, 450, false},
-        {"full scale, sparse basis", 1, 30, 30, 2, 0x0290, 4, 0.2, 0.2, 0, 150, 450, false},
-        {"ill conditioned, no loading", 2, 30, 40, 0, 0x0000, 7, 0.2, 0.3, 0, 150, 450, false},
-        {"two waves, light loading", 1, 40, 40, 1, 0x0004, 2, 0.0, 0.1, 0, 150, 450, false},
-        {"all zero", 1, 8, 8, 0, 0x0290, 3, 0.0, 0.0, 0, 150, 450, false},
-        {"stalled output", 1, 40, 40, 0, 0x0290, -1, 0.0, 0.9, 0, 150, 450, false},
-        {"rate, as fast as taken", 1, 300, 300, 0, 0x0290, -1, 0.0, 0.0, 1, 300, 300, true},
+        {"mixed, random basis", 3, 20, 60, 0, 0x0290, -1, 0.3, 0.3, 0, 150, 450, false, 0},
+        {"mixed, beam basis", 2, 20, 60, 1, 0x0290, -1, 0.5, 0.5, 0, 150, 450, false, 0},
+        {"full scale, sparse basis", 1, 30, 30, 2, 0x0290, 4, 0.2, 0.2, 0, 150, 450, false, 0},
+        {"ill conditioned, no loading", 2, 30, 40, 0, 0x0000, 7, 0.2, 0.3, 0, 150, 450, false, 0},
+        {"two waves, light loading", 1, 40, 40, 1, 0x0004, 2, 0.0, 0.1, 0, 150, 450, false, 0},
+        {"all zero", 1, 8, 8, 0, 0x0290, 3, 0.0, 0.0, 0, 150, 450, false, 0},
+        {"stalled output", 1, 40, 40, 0, 0x0290, -1, 0.0, 0.9, 0, 150, 450, false, 0},
+        {"reset in traffic", 2, 40, 40, 1, 0x0290, -1, 0.2, 0.2, 0, 150, 450, false, 30},
+        {"rate, as fast as taken", 1, 300, 300, 0, 0x0290, -1, 0.0, 0.0, 1, 300, 300, true, 0},
         {"rate, 80 cycles per result", 1, rate_pixels, rate_pixels, 1, 0x0290, -1, 0.0, 0.0, 80, 300, 300,
-         true},
+         true, 0},
     };
 
     bool timed_out = false;
@@ -576,6 +632,11 @@ int main(int argc, char **argv) {
 
         const size_t begin = bench.pixels.size();
         for (int line = 0; line < phase.lines; ++line) {
+            // The second half of a reset phase is made after the reset
+            if (phase.reset_at > 0 && line == phase.lines / 2) {
+                if (!bench.run(phase, begin + static_cast<size_t>(phase.reset_at))) break;
+                bench.reset_in_traffic(basis);
+            }
             const int npix = static_cast<int>(uniform(phase.npix_lo, phase.npix_hi));
             for (int p = 0; p < npix; ++p) {
                 int kind = phase.kind >= 0 ? phase.kind : static_cast<int>(uniform(0, kKinds - 1));
@@ -600,11 +661,18 @@ int main(int argc, char **argv) {
             timed_out = true;
             break;
         }
+        if (bench.out_checked < bench.pixels.size()) {
+            std::printf("time-out in phase '%s'\n", phase.name);
+            timed_out = true;
+            break;
+        }
         const size_t count = bench.pixels.size() - begin;
         total += static_cast<int>(count);
         for (size_t n = begin; n < bench.pixels.size(); ++n)
             max_latency = std::max(max_latency, bench.out_cycle[n] - bench.rb_cycle[n]);
-        std::printf("phase '%s': %zu pixels\n", phase.name, count);
+        std::printf("phase '%s': %zu pixels", phase.name, count);
+        if (phase.reset_at > 0) std::printf(", %zu dropped by the reset", bench.dropped);
+        std::printf("\n");
         if (phase.measure) {
             // Steady state, leaving out the first tenth while the pipeline fills
             const size_t skip = count / 10;
