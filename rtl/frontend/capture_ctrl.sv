@@ -158,9 +158,9 @@ module capture_ctrl #(
         // holds the fields still until the next realignment.
         always_ff @(posedge clk_core or negedge rst_core_n) begin
             if (!rst_core_n) begin
-                measure_last  <= 1'b0;
-                arrival[side] <= '0;
-                failed[side]  <= 1'b0;
+                measure_last    <= 1'b0;
+                arrival[side]   <= '0;
+                failed[side]    <= 1'b0;
                 fill_copy[side] <= '0;
             end else begin
                 measure_last <= measure_sync;
@@ -174,7 +174,8 @@ module capture_ctrl #(
         end
 
         // The core copy reads zero from the fire request on
-        assign fill[side]  = (hold_fill || fire_req) ? 11'd0 : fill_copy[side];
+        assign fill[side] = (hold_fill || fire_req) ? 11'd0 : fill_copy[side];
+
         // Registered, because it resets the side asynchronously
         always_ff @(posedge clk_core or negedge rst_core_n) begin
             if (!rst_core_n)
@@ -187,12 +188,12 @@ module capture_ctrl #(
         assign acked[side] = ack_sync;
     end
 
-    assign aligned_l = ready[0];
-    assign aligned_r = ready[1];
-    assign failed_l  = failed[0];
-    assign failed_r  = failed[1];
-    assign arrival_l = arrival[0];
-    assign arrival_r = arrival[1];
+    assign aligned_l   = ready[0];
+    assign aligned_r   = ready[1];
+    assign failed_l    = failed[0];
+    assign failed_r    = failed[1];
+    assign arrival_l   = arrival[0];
+    assign arrival_r   = arrival[1];
     assign side_hold_l = hold[0];
     assign side_hold_r = hold[1];
 

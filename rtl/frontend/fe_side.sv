@@ -7,6 +7,7 @@ module fe_side #(
     // Count change at the capture flops to the SCLK_RET edge in the
     // deserialized stream, in bit periods, from the interface timing budget
     parameter int CLOCK_RETURN_BITS = 3,
+    // Lane clocks of clock presence before a realignment, 100 us
     parameter int PRESENT_CYCLES    = 12000,
     parameter int ALIGN_WORDS       = 8,
     parameter int EDGE_WORDS        = 8,
@@ -246,7 +247,6 @@ module fe_side #(
     logic [4:0] arrival_phase;
     logic [3:0] change_position;
     logic [3:0] delta_k1, delta_k2, delta_k3;
-
     logic [9:0] second_limit;
 
     // Window limits are registered, the fields being static for microseconds
@@ -551,7 +551,7 @@ module fe_side #(
             first_tag      <= '0;
             previous_tag   <= '0;
             previous_valid <= 1'b0;
-            wait_count      <= '0;
+            wait_count     <= '0;
             slot           <= '0;
             fill_index     <= '0;
             fill_gray      <= '0;
@@ -579,7 +579,7 @@ module fe_side #(
                     if (request_sync && side_aligned) begin
                         fill_index    <= '0;
                         fill_gray     <= '0;
-                        wait_count     <= '0;
+                        wait_count    <= '0;
                         capture_state <= CAP_CLEAR;
                     end
                 end
@@ -598,7 +598,7 @@ module fe_side #(
                 // The start compare is two registers behind first_tag
                 CAP_ARMED: begin
                     if (start_sync != start_seen) begin
-                        first_tag <= start_tag;
+                        first_tag  <= start_tag;
                         wait_count <= '0;
                     end else if (wait_count != 3'd7) begin
                         wait_count <= wait_count + 1'b1;

@@ -174,6 +174,7 @@ module tb_frontend;
     );
 
     logic        fire_req = 1'b0;
+    logic [7:0]  window_guard = 8'(WINDOW_GUARD);
     logic        capture_clean, capture_dropped;
     logic        aligned_l, aligned_r, failed_l, failed_r;
     logic [31:0] arrival_l, arrival_r;
@@ -187,7 +188,7 @@ module tb_frontend;
         .capture_delay      (12'(CAPTURE_DELAY)),
         .window_start       (8'(WINDOW_START)),
         .window_width       (8'(WINDOW_WIDTH)),
-        .window_guard       (8'(WINDOW_GUARD)),
+        .window_guard       (window_guard),
         .aligned_l          (aligned_l),
         .aligned_r          (aligned_r),
         .failed_l           (failed_l),
@@ -418,13 +419,25 @@ module tb_frontend;
             real left_arrival, right_arrival;
             left_arrival  = WINDOW_START + 1.0 + ($urandom % 600) / 100.0;
             right_arrival = WINDOW_START + 1.0 + ($urandom % 600) / 100.0;
-            set_arrival(0, left_arrival);
-            set_arrival(1, right_arrival);
-            fork
-                reset_side(0, iteration % 2);
-                reset_side(1, (iteration / 2) % 2);
-            join
-            #2000;
+            // A WINDOW change alone must hold both sides and realign them
+            if (iteration == 1) begin
+                left_arrival  = g_side[0].adc.data_ns / BIT_NS + g_side[0].adc.clock_out_ns / BIT_NS;
+                right_arrival = g_side[1].adc.data_ns / BIT_NS + g_side[1].adc.clock_out_ns / BIT_NS;
+                window_guard = window_guard - 1'b1;
+                #2000;
+                if (aligned_l || aligned_r) begin
+                    errors++;
+                    $display("%t WINDOW change: sides still aligned", $realtime);
+                end
+            end else begin
+                set_arrival(0, left_arrival);
+                set_arrival(1, right_arrival);
+                fork
+                    reset_side(0, iteration % 2);
+                    reset_side(1, (iteration / 2) % 2);
+                join
+                #2000;
+            end
             wait_both_aligned(300000);
             $display("%t align %0d: arrival %0.2f %0.2f bits, phases %0d %0d, offsets %0d %0d, measured %0d %0d",
                      $realtime, iteration, left_arrival, right_arrival, iteration % 2, (iteration / 2) % 2,
