@@ -21,7 +21,7 @@ FE_RTL         := $(shell cat rtl/frontend/frontend.f)
 FE_VERILATOR   := verilator --binary --timing --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY
 FE_LINT        := verilator --lint-only -Wall --timing
 
-.PHONY: frontend-lint frontend-cells-synth frontend-cells-plant frontend-synth frontend-tests frontend-plants frontend-ooc
+.PHONY: frontend-lint frontend-cells-synth frontend-cells-plant frontend-pll frontend-pll-plant frontend-synth frontend-tests frontend-plants frontend-ooc
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -109,7 +109,41 @@ endef
 $(eval $(call fe_unit_test,cells_asic,tb_cells,$(FE_TB)/tb_cells.sv $(FE_ASIC_CELLS),,+plant_fault))
 $(eval $(call fe_unit_test,cells_proto,tb_cells,$(FE_TB)/tb_cells.sv fpga/cells/clock_gate.sv fpga/cells/clock_divider.sv rtl/cells/sram_dp_1024x18.sv rtl/cells/sram_2p_512x36.sv,,+plant_fault))
 
+$(eval $(call fe_unit_test,pll_model,tb_pll,$(FE_TB)/tb_pll.sv fpga/cells/sim/pll_core.sv,,+plant_fault))
+
 frontend-plants: frontend-cells-plant
+
+# ----------------------------------------------------------------------------
+# PLL dividers, as nextpnr derives the output clocks from them
+# ----------------------------------------------------------------------------
+FE_PLL := $(FE_BUILD)/pll
+
+$(FE_PLL)/pll_check.json: fpga/cells/pll_core.sv $(FE_TB)/pll_check.sv
+	@mkdir -p $(FE_PLL)
+	yosys -q -l $(FE_PLL)/synth.log \
+	    -p "read_slang $(FE_ECP5_LIB) fpga/cells/pll_core.sv $(FE_TB)/pll_check.sv --top pll_check; synth_ecp5 -top pll_check -json $@"
+
+# fe_pll_pnr netlist, log
+fe_pll_pnr = nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(1) --lpf $(FE_TB)/pll_check.lpf \
+    --lpf-allow-unconstrained --log $(2) > /dev/null 2>&1 \
+    && grep -Eq "clock +'[^']*clk_core': .* at 50\.00 MHz" $(2) \
+    && grep -Eq "clock +'[^']*clk_sdram': .* at 133\.33 MHz" $(2) \
+    && grep -Eq "clock +'[^']*clk_sample': .* at 40\.00 MHz" $(2)
+
+frontend-pll: $(FE_PLL)/pll_check.json
+	$(call fe_pll_pnr,$<,$(FE_PLL)/pnr.log)
+	@echo "frontend-pll: nextpnr derives 50, 133.33 and 40 MHz"
+
+# CLKOS2_DIV of 16 makes clk_sample 50 MHz, which the check must refuse
+frontend-pll-plant: $(FE_PLL)/pll_check.json
+	yosys -q -p "read_json $<; setparam -set CLKOS2_DIV 16 t:EHXPLLL; write_json $(FE_PLL)/plant.json"
+	if $(call fe_pll_pnr,$(FE_PLL)/plant.json,$(FE_PLL)/plant.log); then \
+	    echo "frontend-pll-plant: wrong divider accepted"; exit 1; \
+	fi
+	@echo "frontend-pll-plant: wrong divider refused"
+
+frontend-tests: frontend-pll
+frontend-plants: frontend-pll-plant
 
 # ----------------------------------------------------------------------------
 # Front-end synthesis with the prototype cells
