@@ -80,26 +80,29 @@ module dual_clock_fifo #(
     // Write side
     // ========================================================================
 
-    // full is held set in reset so that nothing is accepted then
-    assign write_ready     = !full;
-    assign push            = write_valid && !full;
+    // Full compares registered pointers, and the active flag keeps the port
+    // closed in reset and in the first cycle after it.
+    logic write_active;
+
+    assign full            = write_gray == {~read_gray_seen[PTR-1:PTR-2], read_gray_seen[PTR-3:0]};
+    assign write_ready     = write_active && !full;
+    assign push            = write_valid && write_ready;
     assign write_bin_next  = write_bin + PTR'(push);
     assign write_gray_next = (write_bin_next >> 1) ^ write_bin_next;
 
     always_ff @(posedge write_clk or negedge write_side_rst_n) begin
         if (!write_side_rst_n) begin
+            write_active   <= 1'b0;
             write_bin      <= '0;
             write_gray     <= '0;
             read_gray_meta <= '0;
             read_gray_seen <= '0;
-            full           <= 1'b1;
         end else begin
+            write_active   <= 1'b1;
             write_bin      <= write_bin_next;
             write_gray     <= write_gray_next;
             read_gray_meta <= read_gray;
             read_gray_seen <= read_gray_meta;
-            full           <= write_gray_next == {~read_gray_seen[PTR-1:PTR-2],
-                                                  read_gray_seen[PTR-3:0]};
         end
     end
 
@@ -112,8 +115,16 @@ module dual_clock_fifo #(
     // Read side
     // ========================================================================
 
-    // The output register is the memory read register, filled ahead of use
-    assign fetch          = !empty && (!read_valid || read_ready);
+    // The memory read register feeds a fabric output register, so neither the
+    // block RAM output delay nor the reader's ready reaches the pointer logic
+    // through more than a few LUTs. Empty compares registered pointers.
+    logic [WIDTH-1:0] memory_data;
+    logic             memory_valid;
+    logic             advance;
+
+    assign empty          = read_gray == write_gray_seen;
+    assign advance        = memory_valid && (!read_valid || read_ready);
+    assign fetch          = !empty && (!memory_valid || advance);
     assign read_bin_next  = read_bin + PTR'(fetch);
     assign read_gray_next = (read_bin_next >> 1) ^ read_bin_next;
 
@@ -123,15 +134,18 @@ module dual_clock_fifo #(
             read_gray       <= '0;
             write_gray_meta <= '0;
             write_gray_seen <= '0;
-            empty           <= 1'b1;
+            memory_valid    <= 1'b0;
             read_valid      <= 1'b0;
         end else begin
             read_bin        <= read_bin_next;
             read_gray       <= read_gray_next;
             write_gray_meta <= write_gray;
             write_gray_seen <= write_gray_meta;
-            empty           <= read_gray_next == write_gray_seen;
             if (fetch)
+                memory_valid <= 1'b1;
+            else if (advance)
+                memory_valid <= 1'b0;
+            if (advance)
                 read_valid <= 1'b1;
             else if (read_ready)
                 read_valid <= 1'b0;
@@ -140,7 +154,12 @@ module dual_clock_fifo #(
 
     always_ff @(posedge read_clk) begin
         if (fetch)
-            read_data <= memory[read_bin[ADDR_WIDTH-1:0]];
+            memory_data <= memory[read_bin[ADDR_WIDTH-1:0]];
+    end
+
+    always_ff @(posedge read_clk) begin
+        if (advance)
+            read_data <= memory_data;
     end
 
 endmodule

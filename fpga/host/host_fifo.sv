@@ -4,8 +4,9 @@
 // ============================================================================
 
 module host_fifo #(
-    parameter int WIDTH      = 32,
-    parameter int ADDR_WIDTH = 5
+    parameter int WIDTH           = 32,
+    parameter int ADDR_WIDTH      = 5,
+    parameter bit OUTPUT_REGISTER = 1'b0
 ) (
     input  logic                clk,
     input  logic                rst_n,
@@ -18,7 +19,8 @@ module host_fifo #(
     input  logic                read_ready,
     output logic [WIDTH-1:0]    read_data,
 
-    output logic [ADDR_WIDTH:0] free
+    output logic [ADDR_WIDTH:0] free,
+    output logic [ADDR_WIDTH:0] queued
 );
 
     localparam int DEPTH = 1 << ADDR_WIDTH;
@@ -26,33 +28,40 @@ module host_fifo #(
     logic [WIDTH-1:0]      memory [DEPTH];
     logic [ADDR_WIDTH-1:0] write_addr;
     logic [ADDR_WIDTH-1:0] read_addr;
-    logic [ADDR_WIDTH:0]   stored;
     logic                  push;
     logic                  fetch;
     logic                  pop;
+    logic [WIDTH-1:0]      memory_data;
+    logic                  memory_valid;
+    logic                  memory_taken;
+    logic                  popped;
 
-    // Entries held in memory, not counting the output register
+    // free counts every entry held, in memory or in the output registers. A
+    // pop is counted one cycle late, which only understates the room, so the
+    // reader's ready stays off the counter.
     assign write_ready = free != '0;
     assign push        = write_valid && write_ready;
-    assign fetch       = stored != '0 && (!read_valid || read_ready);
+    assign fetch       = queued != '0 && (!memory_valid || memory_taken);
     assign pop         = read_valid && read_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_addr <= '0;
-            read_addr  <= '0;
-            stored     <= '0;
-            free       <= (ADDR_WIDTH + 1)'(DEPTH);
-            read_valid <= 1'b0;
+            write_addr   <= '0;
+            read_addr    <= '0;
+            queued       <= '0;
+            free         <= (ADDR_WIDTH + 1)'(DEPTH);
+            memory_valid <= 1'b0;
+            popped       <= 1'b0;
         end else begin
+            popped     <= pop;
             write_addr <= write_addr + ADDR_WIDTH'(push);
             read_addr  <= read_addr + ADDR_WIDTH'(fetch);
-            stored     <= stored + (ADDR_WIDTH + 1)'(push) - (ADDR_WIDTH + 1)'(fetch);
-            free       <= free - (ADDR_WIDTH + 1)'(push) + (ADDR_WIDTH + 1)'(pop);
+            queued     <= queued + (ADDR_WIDTH + 1)'(push) - (ADDR_WIDTH + 1)'(fetch);
+            free       <= free - (ADDR_WIDTH + 1)'(push) + (ADDR_WIDTH + 1)'(popped);
             if (fetch)
-                read_valid <= 1'b1;
-            else if (read_ready)
-                read_valid <= 1'b0;
+                memory_valid <= 1'b1;
+            else if (memory_taken)
+                memory_valid <= 1'b0;
         end
     end
 
@@ -63,7 +72,33 @@ module host_fifo #(
 
     always_ff @(posedge clk) begin
         if (fetch)
-            read_data <= memory[read_addr];
+            memory_data <= memory[read_addr];
     end
+
+    // A fabric register after a block RAM keeps its slow output off the
+    // reader's logic.
+    generate
+        if (OUTPUT_REGISTER) begin : g_output
+            assign memory_taken = memory_valid && (!read_valid || read_ready);
+
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    read_valid <= 1'b0;
+                else if (memory_taken)
+                    read_valid <= 1'b1;
+                else if (read_ready)
+                    read_valid <= 1'b0;
+            end
+
+            always_ff @(posedge clk) begin
+                if (memory_taken)
+                    read_data <= memory_data;
+            end
+        end else begin : g_direct
+            assign memory_taken = read_ready;
+            assign read_valid   = memory_valid;
+            assign read_data    = memory_data;
+        end
+    endgenerate
 
 endmodule

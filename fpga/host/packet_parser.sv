@@ -141,8 +141,9 @@ module packet_parser (
 
     // Read data waits here until the status word is known
     host_fifo #(
-        .WIDTH      (32),
-        .ADDR_WIDTH (8)
+        .WIDTH           (32),
+        .ADDR_WIDTH      (8),
+        .OUTPUT_REGISTER (1'b1)
     ) read_buffer (
         .clk         (clk),
         .rst_n       (rst_n),
@@ -155,7 +156,8 @@ module packet_parser (
         .read_ready  (buffer_pop),
         .read_data   (buffer_data),
         /* verilator lint_off PINCONNECTEMPTY */
-        .free        ()
+        .free        (),
+        .queued      ()
         /* verilator lint_on PINCONNECTEMPTY */
     );
 

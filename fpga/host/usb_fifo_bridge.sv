@@ -81,6 +81,10 @@ module usb_fifo_bridge (
     end
 
     // The margin covers the captured word and the two edges after a stop
+    logic        buffer_valid;
+    logic        buffer_ready;
+    logic [32:0] buffer_data;
+
     host_fifo #(
         .WIDTH      (33),
         .ADDR_WIDTH (5)
@@ -92,10 +96,33 @@ module usb_fifo_bridge (
         .write_ready (),
         /* verilator lint_on PINCONNECTEMPTY */
         .write_data  ({capture_malformed, capture_data}),
+        .read_valid  (buffer_valid),
+        .read_ready  (buffer_ready),
+        .read_data   (buffer_data),
+        .free        (rx_free),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .queued      ()
+        /* verilator lint_on PINCONNECTEMPTY */
+    );
+
+    // A short stage with a registered ready keeps the parser's decode off the
+    // receive buffer's counters.
+    host_fifo #(
+        .WIDTH      (33),
+        .ADDR_WIDTH (2)
+    ) rx_stage (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .write_valid (buffer_valid),
+        .write_ready (buffer_ready),
+        .write_data  (buffer_data),
         .read_valid  (rx_valid),
         .read_ready  (rx_ready),
         .read_data   ({rx_malformed, rx_data}),
-        .free        (rx_free)
+        /* verilator lint_off PINCONNECTEMPTY */
+        .free        (),
+        .queued      ()
+        /* verilator lint_on PINCONNECTEMPTY */
     );
 
     assign rx_room = rx_free >= 6'(RX_MARGIN);
@@ -106,7 +133,7 @@ module usb_fifo_bridge (
 
     logic        word_valid;
     logic [31:0] word_data;
-    logic [2:0]  word_free;
+    logic [2:0]  word_queued;
     logic        word_taken;
     logic        more_words;
 
@@ -122,12 +149,15 @@ module usb_fifo_bridge (
         .read_valid  (word_valid),
         .read_ready  (word_taken),
         .read_data   (word_data),
-        .free        (word_free)
+        /* verilator lint_off PINCONNECTEMPTY */
+        .free        (),
+        /* verilator lint_on PINCONNECTEMPTY */
+        .queued      (word_queued)
     );
 
     assign word_taken   = state == WRITE && !usb_txe_n;
-    // While a word is on the bus, a free count below 3 means another is stored
-    assign more_words   = word_free < 3'd3;
+    // A word queued behind the one on the bus is on the bus after the edge
+    assign more_words   = word_queued != '0;
     assign usb_data_out = word_data;
     assign usb_be_out   = 4'b1111;
 
