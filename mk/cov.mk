@@ -26,6 +26,7 @@ cov-lint:
 # Tile read schedule, proof and planted conflict
 # ----------------------------------------------------------------------------
 cov-schedule:
+	@mkdir -p $(COV_BUILD)
 	python3 rtl/cov/gen_read_schedule.py --check
 	@if python3 rtl/cov/gen_read_schedule.py --plant > $(COV_BUILD)/schedule_plant.txt; then \
 	    echo "cov-schedule: planted conflict was accepted"; exit 1; \

@@ -22,20 +22,20 @@ module cov_read_schedule (
         bus_member = '0;
         case (cycle)
             6'd0: begin
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd0; bus_lag[0] = 4'd0 ; bus_member[0] = 2'd0;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd0; bus_lag[1] = 4'd1 ; bus_member[1] = 2'd0;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd0; bus_lag[2] = 4'd2 ; bus_member[2] = 2'd0;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd0; bus_lag[3] = 4'd3 ; bus_member[3] = 2'd0;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd0; bus_lag[0] = 4'd0;  bus_member[0] = 2'd0;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd0; bus_lag[1] = 4'd1;  bus_member[1] = 2'd0;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd0; bus_lag[2] = 4'd2;  bus_member[2] = 2'd0;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd0; bus_lag[3] = 4'd3;  bus_member[3] = 2'd0;
             end
             6'd1: begin
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd0; bus_lag[0] = 4'd4 ; bus_member[0] = 2'd1;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd0; bus_lag[1] = 4'd5 ; bus_member[1] = 2'd1;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd0; bus_lag[2] = 4'd6 ; bus_member[2] = 2'd1;
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd0; bus_lag[3] = 4'd7 ; bus_member[3] = 2'd1;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd0; bus_lag[0] = 4'd4;  bus_member[0] = 2'd1;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd0; bus_lag[1] = 4'd5;  bus_member[1] = 2'd1;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd0; bus_lag[2] = 4'd6;  bus_member[2] = 2'd1;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd0; bus_lag[3] = 4'd7;  bus_member[3] = 2'd1;
             end
             6'd2: begin
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd0; bus_lag[0] = 4'd8 ; bus_member[0] = 2'd2;
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd0; bus_lag[1] = 4'd9 ; bus_member[1] = 2'd2;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd0; bus_lag[0] = 4'd8;  bus_member[0] = 2'd2;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd0; bus_lag[1] = 4'd9;  bus_member[1] = 2'd2;
                 block_read[10] = 1'b1; block_fold[10] = 3'd0; bus_lag[2] = 4'd10; bus_member[2] = 2'd2;
                 block_read[11] = 1'b1; block_fold[11] = 3'd0; bus_lag[3] = 4'd11; bus_member[3] = 2'd2;
             end
@@ -46,21 +46,21 @@ module cov_read_schedule (
                 block_read[15] = 1'b1; block_fold[15] = 3'd0; bus_lag[3] = 4'd15; bus_member[3] = 2'd3;
             end
             6'd4: begin
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd0; bus_lag[0] = 4'd1 ; bus_member[0] = 2'd0;
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd1; bus_lag[1] = 4'd0 ; bus_member[1] = 2'd0;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd1; bus_lag[2] = 4'd5 ; bus_member[2] = 2'd1;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd1; bus_lag[3] = 4'd2 ; bus_member[3] = 2'd0;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd0; bus_lag[0] = 4'd1;  bus_member[0] = 2'd0;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd1; bus_lag[1] = 4'd0;  bus_member[1] = 2'd0;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd1; bus_lag[2] = 4'd5;  bus_member[2] = 2'd1;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd1; bus_lag[3] = 4'd2;  bus_member[3] = 2'd0;
             end
             6'd5: begin
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd1; bus_lag[0] = 4'd3 ; bus_member[0] = 2'd1;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd1; bus_lag[1] = 4'd4 ; bus_member[1] = 2'd1;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd1; bus_lag[2] = 4'd1 ; bus_member[2] = 2'd0;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd1; bus_lag[3] = 4'd6 ; bus_member[3] = 2'd1;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd1; bus_lag[0] = 4'd3;  bus_member[0] = 2'd1;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd1; bus_lag[1] = 4'd4;  bus_member[1] = 2'd1;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd1; bus_lag[2] = 4'd1;  bus_member[2] = 2'd0;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd1; bus_lag[3] = 4'd6;  bus_member[3] = 2'd1;
             end
             6'd6: begin
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd1; bus_lag[0] = 4'd7 ; bus_member[0] = 2'd2;
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd1; bus_lag[1] = 4'd8 ; bus_member[1] = 2'd2;
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd1; bus_lag[2] = 4'd9 ; bus_member[2] = 2'd2;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd1; bus_lag[0] = 4'd7;  bus_member[0] = 2'd2;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd1; bus_lag[1] = 4'd8;  bus_member[1] = 2'd2;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd1; bus_lag[2] = 4'd9;  bus_member[2] = 2'd2;
                 block_read[10] = 1'b1; block_fold[10] = 3'd1; bus_lag[3] = 4'd10; bus_member[3] = 2'd2;
             end
             6'd7: begin
@@ -70,22 +70,22 @@ module cov_read_schedule (
                 block_read[14] = 1'b1; block_fold[14] = 3'd0; bus_lag[3] = 4'd14; bus_member[3] = 2'd3;
             end
             6'd8: begin
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd0; bus_lag[0] = 4'd2 ; bus_member[0] = 2'd0;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd1; bus_lag[1] = 4'd1 ; bus_member[1] = 2'd0;
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd2; bus_lag[2] = 4'd0 ; bus_member[2] = 2'd0;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd2; bus_lag[3] = 4'd5 ; bus_member[3] = 2'd1;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd0; bus_lag[0] = 4'd2;  bus_member[0] = 2'd0;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd1; bus_lag[1] = 4'd1;  bus_member[1] = 2'd0;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd2; bus_lag[2] = 4'd0;  bus_member[2] = 2'd0;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd2; bus_lag[3] = 4'd5;  bus_member[3] = 2'd1;
             end
             6'd9: begin
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd2; bus_lag[0] = 4'd2 ; bus_member[0] = 2'd1;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd2; bus_lag[1] = 4'd3 ; bus_member[1] = 2'd1;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd2; bus_lag[2] = 4'd4 ; bus_member[2] = 2'd1;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd2; bus_lag[3] = 4'd1 ; bus_member[3] = 2'd0;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd2; bus_lag[0] = 4'd2;  bus_member[0] = 2'd1;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd2; bus_lag[1] = 4'd3;  bus_member[1] = 2'd1;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd2; bus_lag[2] = 4'd4;  bus_member[2] = 2'd1;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd2; bus_lag[3] = 4'd1;  bus_member[3] = 2'd0;
             end
             6'd10: begin
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd2; bus_lag[0] = 4'd6 ; bus_member[0] = 2'd2;
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd2; bus_lag[1] = 4'd7 ; bus_member[1] = 2'd2;
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd2; bus_lag[2] = 4'd8 ; bus_member[2] = 2'd2;
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd2; bus_lag[3] = 4'd9 ; bus_member[3] = 2'd2;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd2; bus_lag[0] = 4'd6;  bus_member[0] = 2'd2;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd2; bus_lag[1] = 4'd7;  bus_member[1] = 2'd2;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd2; bus_lag[2] = 4'd8;  bus_member[2] = 2'd2;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd2; bus_lag[3] = 4'd9;  bus_member[3] = 2'd2;
             end
             6'd11: begin
                 block_read[10] = 1'b1; block_fold[10] = 3'd2; bus_lag[0] = 4'd10; bus_member[0] = 2'd3;
@@ -94,244 +94,244 @@ module cov_read_schedule (
                 block_read[13] = 1'b1; block_fold[13] = 3'd0; bus_lag[3] = 4'd13; bus_member[3] = 2'd3;
             end
             6'd12: begin
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd0; bus_lag[0] = 4'd3 ; bus_member[0] = 2'd0;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd1; bus_lag[1] = 4'd2 ; bus_member[1] = 2'd0;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd2; bus_lag[2] = 4'd1 ; bus_member[2] = 2'd0;
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd3; bus_lag[3] = 4'd0 ; bus_member[3] = 2'd0;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd0; bus_lag[0] = 4'd3;  bus_member[0] = 2'd0;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd1; bus_lag[1] = 4'd2;  bus_member[1] = 2'd0;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd2; bus_lag[2] = 4'd1;  bus_member[2] = 2'd0;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd3; bus_lag[3] = 4'd0;  bus_member[3] = 2'd0;
             end
             6'd13: begin
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd3; bus_lag[0] = 4'd1 ; bus_member[0] = 2'd1;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd3; bus_lag[1] = 4'd2 ; bus_member[1] = 2'd1;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd3; bus_lag[2] = 4'd3 ; bus_member[2] = 2'd1;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd3; bus_lag[3] = 4'd4 ; bus_member[3] = 2'd1;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd3; bus_lag[0] = 4'd1;  bus_member[0] = 2'd1;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd3; bus_lag[1] = 4'd2;  bus_member[1] = 2'd1;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd3; bus_lag[2] = 4'd3;  bus_member[2] = 2'd1;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd3; bus_lag[3] = 4'd4;  bus_member[3] = 2'd1;
             end
             6'd14: begin
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd3; bus_lag[0] = 4'd5 ; bus_member[0] = 2'd2;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd3; bus_lag[1] = 4'd6 ; bus_member[1] = 2'd2;
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd3; bus_lag[2] = 4'd7 ; bus_member[2] = 2'd2;
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd3; bus_lag[3] = 4'd8 ; bus_member[3] = 2'd2;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd3; bus_lag[0] = 4'd5;  bus_member[0] = 2'd2;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd3; bus_lag[1] = 4'd6;  bus_member[1] = 2'd2;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd3; bus_lag[2] = 4'd7;  bus_member[2] = 2'd2;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd3; bus_lag[3] = 4'd8;  bus_member[3] = 2'd2;
             end
             6'd15: begin
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd3; bus_lag[0] = 4'd9 ; bus_member[0] = 2'd3;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd3; bus_lag[0] = 4'd9;  bus_member[0] = 2'd3;
                 block_read[10] = 1'b1; block_fold[10] = 3'd2; bus_lag[1] = 4'd10; bus_member[1] = 2'd3;
                 block_read[11] = 1'b1; block_fold[11] = 3'd1; bus_lag[2] = 4'd11; bus_member[2] = 2'd3;
                 block_read[12] = 1'b1; block_fold[12] = 3'd0; bus_lag[3] = 4'd12; bus_member[3] = 2'd3;
             end
             6'd16: begin
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd0; bus_lag[0] = 4'd4 ; bus_member[0] = 2'd0;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd1; bus_lag[1] = 4'd3 ; bus_member[1] = 2'd0;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd2; bus_lag[2] = 4'd2 ; bus_member[2] = 2'd0;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd3; bus_lag[3] = 4'd1 ; bus_member[3] = 2'd0;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd0; bus_lag[0] = 4'd4;  bus_member[0] = 2'd0;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd1; bus_lag[1] = 4'd3;  bus_member[1] = 2'd0;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd2; bus_lag[2] = 4'd2;  bus_member[2] = 2'd0;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd3; bus_lag[3] = 4'd1;  bus_member[3] = 2'd0;
             end
             6'd17: begin
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd4; bus_lag[0] = 4'd0 ; bus_member[0] = 2'd1;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd4; bus_lag[1] = 4'd1 ; bus_member[1] = 2'd1;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd4; bus_lag[2] = 4'd2 ; bus_member[2] = 2'd1;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd4; bus_lag[3] = 4'd3 ; bus_member[3] = 2'd1;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd4; bus_lag[0] = 4'd0;  bus_member[0] = 2'd1;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd4; bus_lag[1] = 4'd1;  bus_member[1] = 2'd1;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd4; bus_lag[2] = 4'd2;  bus_member[2] = 2'd1;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd4; bus_lag[3] = 4'd3;  bus_member[3] = 2'd1;
             end
             6'd18: begin
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd4; bus_lag[0] = 4'd4 ; bus_member[0] = 2'd2;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd4; bus_lag[1] = 4'd5 ; bus_member[1] = 2'd2;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd4; bus_lag[2] = 4'd6 ; bus_member[2] = 2'd2;
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd4; bus_lag[3] = 4'd7 ; bus_member[3] = 2'd2;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd4; bus_lag[0] = 4'd4;  bus_member[0] = 2'd2;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd4; bus_lag[1] = 4'd5;  bus_member[1] = 2'd2;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd4; bus_lag[2] = 4'd6;  bus_member[2] = 2'd2;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd4; bus_lag[3] = 4'd7;  bus_member[3] = 2'd2;
             end
             6'd19: begin
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd3; bus_lag[0] = 4'd8 ; bus_member[0] = 2'd3;
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd2; bus_lag[1] = 4'd9 ; bus_member[1] = 2'd3;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd3; bus_lag[0] = 4'd8;  bus_member[0] = 2'd3;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd2; bus_lag[1] = 4'd9;  bus_member[1] = 2'd3;
                 block_read[10] = 1'b1; block_fold[10] = 3'd1; bus_lag[2] = 4'd10; bus_member[2] = 2'd3;
                 block_read[11] = 1'b1; block_fold[11] = 3'd0; bus_lag[3] = 4'd11; bus_member[3] = 2'd3;
             end
             6'd20: begin
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd0; bus_lag[0] = 4'd5 ; bus_member[0] = 2'd0;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd1; bus_lag[1] = 4'd4 ; bus_member[1] = 2'd0;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd2; bus_lag[2] = 4'd3 ; bus_member[2] = 2'd0;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd3; bus_lag[3] = 4'd2 ; bus_member[3] = 2'd0;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd0; bus_lag[0] = 4'd5;  bus_member[0] = 2'd0;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd1; bus_lag[1] = 4'd4;  bus_member[1] = 2'd0;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd2; bus_lag[2] = 4'd3;  bus_member[2] = 2'd0;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd3; bus_lag[3] = 4'd2;  bus_member[3] = 2'd0;
             end
             6'd21: begin
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd4; bus_lag[0] = 4'd1 ; bus_member[0] = 2'd1;
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd5; bus_lag[1] = 4'd0 ; bus_member[1] = 2'd1;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd5; bus_lag[2] = 4'd5 ; bus_member[2] = 2'd2;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd5; bus_lag[3] = 4'd2 ; bus_member[3] = 2'd1;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd4; bus_lag[0] = 4'd1;  bus_member[0] = 2'd1;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd5; bus_lag[1] = 4'd0;  bus_member[1] = 2'd1;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd5; bus_lag[2] = 4'd5;  bus_member[2] = 2'd2;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd5; bus_lag[3] = 4'd2;  bus_member[3] = 2'd1;
             end
             6'd22: begin
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd5; bus_lag[0] = 4'd3 ; bus_member[0] = 2'd2;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd5; bus_lag[1] = 4'd4 ; bus_member[1] = 2'd2;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd5; bus_lag[2] = 4'd1 ; bus_member[2] = 2'd1;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd4; bus_lag[3] = 4'd6 ; bus_member[3] = 2'd2;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd5; bus_lag[0] = 4'd3;  bus_member[0] = 2'd2;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd5; bus_lag[1] = 4'd4;  bus_member[1] = 2'd2;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd5; bus_lag[2] = 4'd1;  bus_member[2] = 2'd1;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd4; bus_lag[3] = 4'd6;  bus_member[3] = 2'd2;
             end
             6'd23: begin
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd3; bus_lag[0] = 4'd7 ; bus_member[0] = 2'd3;
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd2; bus_lag[1] = 4'd8 ; bus_member[1] = 2'd3;
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd1; bus_lag[2] = 4'd9 ; bus_member[2] = 2'd3;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd3; bus_lag[0] = 4'd7;  bus_member[0] = 2'd3;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd2; bus_lag[1] = 4'd8;  bus_member[1] = 2'd3;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd1; bus_lag[2] = 4'd9;  bus_member[2] = 2'd3;
                 block_read[10] = 1'b1; block_fold[10] = 3'd0; bus_lag[3] = 4'd10; bus_member[3] = 2'd3;
             end
             6'd24: begin
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd0; bus_lag[0] = 4'd6 ; bus_member[0] = 2'd0;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd1; bus_lag[1] = 4'd5 ; bus_member[1] = 2'd0;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd2; bus_lag[2] = 4'd4 ; bus_member[2] = 2'd0;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd3; bus_lag[3] = 4'd3 ; bus_member[3] = 2'd0;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd0; bus_lag[0] = 4'd6;  bus_member[0] = 2'd0;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd1; bus_lag[1] = 4'd5;  bus_member[1] = 2'd0;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd2; bus_lag[2] = 4'd4;  bus_member[2] = 2'd0;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd3; bus_lag[3] = 4'd3;  bus_member[3] = 2'd0;
             end
             6'd25: begin
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd4; bus_lag[0] = 4'd2 ; bus_member[0] = 2'd1;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd5; bus_lag[1] = 4'd1 ; bus_member[1] = 2'd1;
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd6; bus_lag[2] = 4'd0 ; bus_member[2] = 2'd1;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd4; bus_lag[3] = 4'd5 ; bus_member[3] = 2'd2;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd4; bus_lag[0] = 4'd2;  bus_member[0] = 2'd1;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd5; bus_lag[1] = 4'd1;  bus_member[1] = 2'd1;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd6; bus_lag[2] = 4'd0;  bus_member[2] = 2'd1;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd4; bus_lag[3] = 4'd5;  bus_member[3] = 2'd2;
             end
             6'd26: begin
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd6; bus_lag[0] = 4'd2 ; bus_member[0] = 2'd2;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd6; bus_lag[1] = 4'd3 ; bus_member[1] = 2'd2;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd5; bus_lag[2] = 4'd4 ; bus_member[2] = 2'd2;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd6; bus_lag[3] = 4'd1 ; bus_member[3] = 2'd1;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd6; bus_lag[0] = 4'd2;  bus_member[0] = 2'd2;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd6; bus_lag[1] = 4'd3;  bus_member[1] = 2'd2;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd5; bus_lag[2] = 4'd4;  bus_member[2] = 2'd2;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd6; bus_lag[3] = 4'd1;  bus_member[3] = 2'd1;
             end
             6'd27: begin
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd3; bus_lag[0] = 4'd6 ; bus_member[0] = 2'd3;
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd2; bus_lag[1] = 4'd7 ; bus_member[1] = 2'd3;
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd1; bus_lag[2] = 4'd8 ; bus_member[2] = 2'd3;
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd0; bus_lag[3] = 4'd9 ; bus_member[3] = 2'd3;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd3; bus_lag[0] = 4'd6;  bus_member[0] = 2'd3;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd2; bus_lag[1] = 4'd7;  bus_member[1] = 2'd3;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd1; bus_lag[2] = 4'd8;  bus_member[2] = 2'd3;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd0; bus_lag[3] = 4'd9;  bus_member[3] = 2'd3;
             end
             6'd28: begin
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd0; bus_lag[0] = 4'd7 ; bus_member[0] = 2'd0;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd1; bus_lag[1] = 4'd6 ; bus_member[1] = 2'd0;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd2; bus_lag[2] = 4'd5 ; bus_member[2] = 2'd0;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd3; bus_lag[3] = 4'd4 ; bus_member[3] = 2'd0;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd0; bus_lag[0] = 4'd7;  bus_member[0] = 2'd0;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd1; bus_lag[1] = 4'd6;  bus_member[1] = 2'd0;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd2; bus_lag[2] = 4'd5;  bus_member[2] = 2'd0;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd3; bus_lag[3] = 4'd4;  bus_member[3] = 2'd0;
             end
             6'd29: begin
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd4; bus_lag[0] = 4'd3 ; bus_member[0] = 2'd1;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd5; bus_lag[1] = 4'd2 ; bus_member[1] = 2'd1;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd6; bus_lag[2] = 4'd1 ; bus_member[2] = 2'd1;
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd7; bus_lag[3] = 4'd0 ; bus_member[3] = 2'd1;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd4; bus_lag[0] = 4'd3;  bus_member[0] = 2'd1;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd5; bus_lag[1] = 4'd2;  bus_member[1] = 2'd1;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd6; bus_lag[2] = 4'd1;  bus_member[2] = 2'd1;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd7; bus_lag[3] = 4'd0;  bus_member[3] = 2'd1;
             end
             6'd30: begin
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd7; bus_lag[0] = 4'd1 ; bus_member[0] = 2'd2;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd6; bus_lag[1] = 4'd2 ; bus_member[1] = 2'd2;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd5; bus_lag[2] = 4'd3 ; bus_member[2] = 2'd2;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd4; bus_lag[3] = 4'd4 ; bus_member[3] = 2'd2;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd7; bus_lag[0] = 4'd1;  bus_member[0] = 2'd2;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd6; bus_lag[1] = 4'd2;  bus_member[1] = 2'd2;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd5; bus_lag[2] = 4'd3;  bus_member[2] = 2'd2;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd4; bus_lag[3] = 4'd4;  bus_member[3] = 2'd2;
             end
             6'd31: begin
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd3; bus_lag[0] = 4'd5 ; bus_member[0] = 2'd3;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd2; bus_lag[1] = 4'd6 ; bus_member[1] = 2'd3;
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd1; bus_lag[2] = 4'd7 ; bus_member[2] = 2'd3;
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd0; bus_lag[3] = 4'd8 ; bus_member[3] = 2'd3;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd3; bus_lag[0] = 4'd5;  bus_member[0] = 2'd3;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd2; bus_lag[1] = 4'd6;  bus_member[1] = 2'd3;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd1; bus_lag[2] = 4'd7;  bus_member[2] = 2'd3;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd0; bus_lag[3] = 4'd8;  bus_member[3] = 2'd3;
             end
             6'd32: begin
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd0; bus_lag[0] = 4'd8 ; bus_member[0] = 2'd0;
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd1; bus_lag[1] = 4'd7 ; bus_member[1] = 2'd0;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd2; bus_lag[2] = 4'd6 ; bus_member[2] = 2'd0;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd3; bus_lag[3] = 4'd5 ; bus_member[3] = 2'd0;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd0; bus_lag[0] = 4'd8;  bus_member[0] = 2'd0;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd1; bus_lag[1] = 4'd7;  bus_member[1] = 2'd0;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd2; bus_lag[2] = 4'd6;  bus_member[2] = 2'd0;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd3; bus_lag[3] = 4'd5;  bus_member[3] = 2'd0;
             end
             6'd33: begin
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd4; bus_lag[0] = 4'd4 ; bus_member[0] = 2'd1;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd5; bus_lag[1] = 4'd3 ; bus_member[1] = 2'd1;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd6; bus_lag[2] = 4'd2 ; bus_member[2] = 2'd1;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd7; bus_lag[3] = 4'd1 ; bus_member[3] = 2'd1;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd4; bus_lag[0] = 4'd4;  bus_member[0] = 2'd1;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd5; bus_lag[1] = 4'd3;  bus_member[1] = 2'd1;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd6; bus_lag[2] = 4'd2;  bus_member[2] = 2'd1;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd7; bus_lag[3] = 4'd1;  bus_member[3] = 2'd1;
             end
             6'd34: begin
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd7; bus_lag[0] = 4'd0 ; bus_member[0] = 2'd2;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd6; bus_lag[1] = 4'd1 ; bus_member[1] = 2'd2;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd5; bus_lag[2] = 4'd2 ; bus_member[2] = 2'd2;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd4; bus_lag[3] = 4'd3 ; bus_member[3] = 2'd2;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd7; bus_lag[0] = 4'd0;  bus_member[0] = 2'd2;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd6; bus_lag[1] = 4'd1;  bus_member[1] = 2'd2;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd5; bus_lag[2] = 4'd2;  bus_member[2] = 2'd2;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd4; bus_lag[3] = 4'd3;  bus_member[3] = 2'd2;
             end
             6'd35: begin
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd3; bus_lag[0] = 4'd4 ; bus_member[0] = 2'd3;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd2; bus_lag[1] = 4'd5 ; bus_member[1] = 2'd3;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd1; bus_lag[2] = 4'd6 ; bus_member[2] = 2'd3;
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd0; bus_lag[3] = 4'd7 ; bus_member[3] = 2'd3;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd3; bus_lag[0] = 4'd4;  bus_member[0] = 2'd3;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd2; bus_lag[1] = 4'd5;  bus_member[1] = 2'd3;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd1; bus_lag[2] = 4'd6;  bus_member[2] = 2'd3;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd0; bus_lag[3] = 4'd7;  bus_member[3] = 2'd3;
             end
             6'd36: begin
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd0; bus_lag[0] = 4'd9 ; bus_member[0] = 2'd0;
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd1; bus_lag[1] = 4'd8 ; bus_member[1] = 2'd0;
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd2; bus_lag[2] = 4'd7 ; bus_member[2] = 2'd0;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd3; bus_lag[3] = 4'd6 ; bus_member[3] = 2'd0;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd0; bus_lag[0] = 4'd9;  bus_member[0] = 2'd0;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd1; bus_lag[1] = 4'd8;  bus_member[1] = 2'd0;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd2; bus_lag[2] = 4'd7;  bus_member[2] = 2'd0;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd3; bus_lag[3] = 4'd6;  bus_member[3] = 2'd0;
             end
             6'd37: begin
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd4; bus_lag[0] = 4'd5 ; bus_member[0] = 2'd1;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd5; bus_lag[1] = 4'd4 ; bus_member[1] = 2'd1;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd6; bus_lag[2] = 4'd3 ; bus_member[2] = 2'd1;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd6; bus_lag[3] = 4'd2 ; bus_member[3] = 2'd1;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd4; bus_lag[0] = 4'd5;  bus_member[0] = 2'd1;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd5; bus_lag[1] = 4'd4;  bus_member[1] = 2'd1;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd6; bus_lag[2] = 4'd3;  bus_member[2] = 2'd1;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd6; bus_lag[3] = 4'd2;  bus_member[3] = 2'd1;
             end
             6'd38: begin
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd6; bus_lag[0] = 4'd1 ; bus_member[0] = 2'd2;
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd6; bus_lag[1] = 4'd0 ; bus_member[1] = 2'd2;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd1; bus_lag[2] = 4'd5 ; bus_member[2] = 2'd3;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd4; bus_lag[3] = 4'd2 ; bus_member[3] = 2'd2;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd6; bus_lag[0] = 4'd1;  bus_member[0] = 2'd2;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd6; bus_lag[1] = 4'd0;  bus_member[1] = 2'd2;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd1; bus_lag[2] = 4'd5;  bus_member[2] = 2'd3;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd4; bus_lag[3] = 4'd2;  bus_member[3] = 2'd2;
             end
             6'd39: begin
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd3; bus_lag[0] = 4'd3 ; bus_member[0] = 2'd3;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd2; bus_lag[1] = 4'd4 ; bus_member[1] = 2'd3;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd5; bus_lag[2] = 4'd1 ; bus_member[2] = 2'd2;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd0; bus_lag[3] = 4'd6 ; bus_member[3] = 2'd3;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd3; bus_lag[0] = 4'd3;  bus_member[0] = 2'd3;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd2; bus_lag[1] = 4'd4;  bus_member[1] = 2'd3;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd5; bus_lag[2] = 4'd1;  bus_member[2] = 2'd2;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd0; bus_lag[3] = 4'd6;  bus_member[3] = 2'd3;
             end
             6'd40: begin
                 block_read[10] = 1'b1; block_fold[10] = 3'd0; bus_lag[0] = 4'd10; bus_member[0] = 2'd0;
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd1; bus_lag[1] = 4'd9 ; bus_member[1] = 2'd0;
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd2; bus_lag[2] = 4'd8 ; bus_member[2] = 2'd0;
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd3; bus_lag[3] = 4'd7 ; bus_member[3] = 2'd0;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd1; bus_lag[1] = 4'd9;  bus_member[1] = 2'd0;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd2; bus_lag[2] = 4'd8;  bus_member[2] = 2'd0;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd3; bus_lag[3] = 4'd7;  bus_member[3] = 2'd0;
             end
             6'd41: begin
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd4; bus_lag[0] = 4'd6 ; bus_member[0] = 2'd1;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd5; bus_lag[1] = 4'd5 ; bus_member[1] = 2'd1;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd5; bus_lag[2] = 4'd4 ; bus_member[2] = 2'd1;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd5; bus_lag[3] = 4'd3 ; bus_member[3] = 2'd1;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd4; bus_lag[0] = 4'd6;  bus_member[0] = 2'd1;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd5; bus_lag[1] = 4'd5;  bus_member[1] = 2'd1;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd5; bus_lag[2] = 4'd4;  bus_member[2] = 2'd1;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd5; bus_lag[3] = 4'd3;  bus_member[3] = 2'd1;
             end
             6'd42: begin
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd5; bus_lag[0] = 4'd2 ; bus_member[0] = 2'd2;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd5; bus_lag[1] = 4'd1 ; bus_member[1] = 2'd2;
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd5; bus_lag[2] = 4'd0 ; bus_member[2] = 2'd2;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd0; bus_lag[3] = 4'd5 ; bus_member[3] = 2'd3;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd5; bus_lag[0] = 4'd2;  bus_member[0] = 2'd2;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd5; bus_lag[1] = 4'd1;  bus_member[1] = 2'd2;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd5; bus_lag[2] = 4'd0;  bus_member[2] = 2'd2;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd0; bus_lag[3] = 4'd5;  bus_member[3] = 2'd3;
             end
             6'd43: begin
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd3; bus_lag[0] = 4'd2 ; bus_member[0] = 2'd3;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd2; bus_lag[1] = 4'd3 ; bus_member[1] = 2'd3;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd1; bus_lag[2] = 4'd4 ; bus_member[2] = 2'd3;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd4; bus_lag[3] = 4'd1 ; bus_member[3] = 2'd2;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd3; bus_lag[0] = 4'd2;  bus_member[0] = 2'd3;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd2; bus_lag[1] = 4'd3;  bus_member[1] = 2'd3;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd1; bus_lag[2] = 4'd4;  bus_member[2] = 2'd3;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd4; bus_lag[3] = 4'd1;  bus_member[3] = 2'd2;
             end
             6'd44: begin
                 block_read[11] = 1'b1; block_fold[11] = 3'd0; bus_lag[0] = 4'd11; bus_member[0] = 2'd0;
                 block_read[10] = 1'b1; block_fold[10] = 3'd1; bus_lag[1] = 4'd10; bus_member[1] = 2'd0;
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd2; bus_lag[2] = 4'd9 ; bus_member[2] = 2'd0;
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd3; bus_lag[3] = 4'd8 ; bus_member[3] = 2'd0;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd2; bus_lag[2] = 4'd9;  bus_member[2] = 2'd0;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd3; bus_lag[3] = 4'd8;  bus_member[3] = 2'd0;
             end
             6'd45: begin
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd4; bus_lag[0] = 4'd7 ; bus_member[0] = 2'd1;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd4; bus_lag[1] = 4'd6 ; bus_member[1] = 2'd1;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd4; bus_lag[2] = 4'd5 ; bus_member[2] = 2'd1;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd4; bus_lag[3] = 4'd4 ; bus_member[3] = 2'd1;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd4; bus_lag[0] = 4'd7;  bus_member[0] = 2'd1;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd4; bus_lag[1] = 4'd6;  bus_member[1] = 2'd1;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd4; bus_lag[2] = 4'd5;  bus_member[2] = 2'd1;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd4; bus_lag[3] = 4'd4;  bus_member[3] = 2'd1;
             end
             6'd46: begin
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd4; bus_lag[0] = 4'd3 ; bus_member[0] = 2'd2;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd4; bus_lag[1] = 4'd2 ; bus_member[1] = 2'd2;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd4; bus_lag[2] = 4'd1 ; bus_member[2] = 2'd2;
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd4; bus_lag[3] = 4'd0 ; bus_member[3] = 2'd2;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd4; bus_lag[0] = 4'd3;  bus_member[0] = 2'd2;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd4; bus_lag[1] = 4'd2;  bus_member[1] = 2'd2;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd4; bus_lag[2] = 4'd1;  bus_member[2] = 2'd2;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd4; bus_lag[3] = 4'd0;  bus_member[3] = 2'd2;
             end
             6'd47: begin
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd3; bus_lag[0] = 4'd1 ; bus_member[0] = 2'd3;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd2; bus_lag[1] = 4'd2 ; bus_member[1] = 2'd3;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd1; bus_lag[2] = 4'd3 ; bus_member[2] = 2'd3;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd0; bus_lag[3] = 4'd4 ; bus_member[3] = 2'd3;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd3; bus_lag[0] = 4'd1;  bus_member[0] = 2'd3;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd2; bus_lag[1] = 4'd2;  bus_member[1] = 2'd3;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd1; bus_lag[2] = 4'd3;  bus_member[2] = 2'd3;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd0; bus_lag[3] = 4'd4;  bus_member[3] = 2'd3;
             end
             6'd48: begin
                 block_read[12] = 1'b1; block_fold[12] = 3'd0; bus_lag[0] = 4'd12; bus_member[0] = 2'd0;
                 block_read[11] = 1'b1; block_fold[11] = 3'd1; bus_lag[1] = 4'd11; bus_member[1] = 2'd0;
                 block_read[10] = 1'b1; block_fold[10] = 3'd2; bus_lag[2] = 4'd10; bus_member[2] = 2'd0;
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd3; bus_lag[3] = 4'd9 ; bus_member[3] = 2'd0;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd3; bus_lag[3] = 4'd9;  bus_member[3] = 2'd0;
             end
             6'd49: begin
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd3; bus_lag[0] = 4'd8 ; bus_member[0] = 2'd1;
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd3; bus_lag[1] = 4'd7 ; bus_member[1] = 2'd1;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd3; bus_lag[2] = 4'd6 ; bus_member[2] = 2'd1;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd3; bus_lag[3] = 4'd5 ; bus_member[3] = 2'd1;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd3; bus_lag[0] = 4'd8;  bus_member[0] = 2'd1;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd3; bus_lag[1] = 4'd7;  bus_member[1] = 2'd1;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd3; bus_lag[2] = 4'd6;  bus_member[2] = 2'd1;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd3; bus_lag[3] = 4'd5;  bus_member[3] = 2'd1;
             end
             6'd50: begin
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd3; bus_lag[0] = 4'd4 ; bus_member[0] = 2'd2;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd3; bus_lag[1] = 4'd3 ; bus_member[1] = 2'd2;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd3; bus_lag[2] = 4'd2 ; bus_member[2] = 2'd2;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd3; bus_lag[3] = 4'd1 ; bus_member[3] = 2'd2;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd3; bus_lag[0] = 4'd4;  bus_member[0] = 2'd2;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd3; bus_lag[1] = 4'd3;  bus_member[1] = 2'd2;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd3; bus_lag[2] = 4'd2;  bus_member[2] = 2'd2;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd3; bus_lag[3] = 4'd1;  bus_member[3] = 2'd2;
             end
             6'd51: begin
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd3; bus_lag[0] = 4'd0 ; bus_member[0] = 2'd3;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd2; bus_lag[1] = 4'd1 ; bus_member[1] = 2'd3;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd1; bus_lag[2] = 4'd2 ; bus_member[2] = 2'd3;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd0; bus_lag[3] = 4'd3 ; bus_member[3] = 2'd3;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd3; bus_lag[0] = 4'd0;  bus_member[0] = 2'd3;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd2; bus_lag[1] = 4'd1;  bus_member[1] = 2'd3;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd1; bus_lag[2] = 4'd2;  bus_member[2] = 2'd3;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd0; bus_lag[3] = 4'd3;  bus_member[3] = 2'd3;
             end
             6'd52: begin
                 block_read[13] = 1'b1; block_fold[13] = 3'd0; bus_lag[0] = 4'd13; bus_member[0] = 2'd0;
@@ -340,22 +340,22 @@ module cov_read_schedule (
                 block_read[10] = 1'b1; block_fold[10] = 3'd2; bus_lag[3] = 4'd10; bus_member[3] = 2'd0;
             end
             6'd53: begin
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd2; bus_lag[0] = 4'd9 ; bus_member[0] = 2'd1;
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd2; bus_lag[1] = 4'd8 ; bus_member[1] = 2'd1;
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd2; bus_lag[2] = 4'd7 ; bus_member[2] = 2'd1;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd2; bus_lag[3] = 4'd6 ; bus_member[3] = 2'd1;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd2; bus_lag[0] = 4'd9;  bus_member[0] = 2'd1;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd2; bus_lag[1] = 4'd8;  bus_member[1] = 2'd1;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd2; bus_lag[2] = 4'd7;  bus_member[2] = 2'd1;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd2; bus_lag[3] = 4'd6;  bus_member[3] = 2'd1;
             end
             6'd54: begin
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd2; bus_lag[0] = 4'd5 ; bus_member[0] = 2'd2;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd2; bus_lag[1] = 4'd4 ; bus_member[1] = 2'd2;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd1; bus_lag[2] = 4'd1 ; bus_member[2] = 2'd3;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd2; bus_lag[3] = 4'd2 ; bus_member[3] = 2'd2;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd2; bus_lag[0] = 4'd5;  bus_member[0] = 2'd2;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd2; bus_lag[1] = 4'd4;  bus_member[1] = 2'd2;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd1; bus_lag[2] = 4'd1;  bus_member[2] = 2'd3;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd2; bus_lag[3] = 4'd2;  bus_member[3] = 2'd2;
             end
             6'd55: begin
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd2; bus_lag[0] = 4'd1 ; bus_member[0] = 2'd3;
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd2; bus_lag[1] = 4'd0 ; bus_member[1] = 2'd3;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd2; bus_lag[2] = 4'd3 ; bus_member[2] = 2'd2;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd0; bus_lag[3] = 4'd2 ; bus_member[3] = 2'd3;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd2; bus_lag[0] = 4'd1;  bus_member[0] = 2'd3;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd2; bus_lag[1] = 4'd0;  bus_member[1] = 2'd3;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd2; bus_lag[2] = 4'd3;  bus_member[2] = 2'd2;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd0; bus_lag[3] = 4'd2;  bus_member[3] = 2'd3;
             end
             6'd56: begin
                 block_read[14] = 1'b1; block_fold[14] = 3'd0; bus_lag[0] = 4'd14; bus_member[0] = 2'd0;
@@ -365,21 +365,21 @@ module cov_read_schedule (
             end
             6'd57: begin
                 block_read[10] = 1'b1; block_fold[10] = 3'd1; bus_lag[0] = 4'd10; bus_member[0] = 2'd1;
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd1; bus_lag[1] = 4'd9 ; bus_member[1] = 2'd1;
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd1; bus_lag[2] = 4'd8 ; bus_member[2] = 2'd1;
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd1; bus_lag[3] = 4'd7 ; bus_member[3] = 2'd1;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd1; bus_lag[1] = 4'd9;  bus_member[1] = 2'd1;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd1; bus_lag[2] = 4'd8;  bus_member[2] = 2'd1;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd1; bus_lag[3] = 4'd7;  bus_member[3] = 2'd1;
             end
             6'd58: begin
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd1; bus_lag[0] = 4'd6 ; bus_member[0] = 2'd2;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd1; bus_lag[1] = 4'd5 ; bus_member[1] = 2'd2;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd1; bus_lag[2] = 4'd4 ; bus_member[2] = 2'd2;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd0; bus_lag[3] = 4'd1 ; bus_member[3] = 2'd3;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd1; bus_lag[0] = 4'd6;  bus_member[0] = 2'd2;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd1; bus_lag[1] = 4'd5;  bus_member[1] = 2'd2;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd1; bus_lag[2] = 4'd4;  bus_member[2] = 2'd2;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd0; bus_lag[3] = 4'd1;  bus_member[3] = 2'd3;
             end
             6'd59: begin
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd1; bus_lag[0] = 4'd2 ; bus_member[0] = 2'd3;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd1; bus_lag[1] = 4'd1 ; bus_member[1] = 2'd3;
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd1; bus_lag[2] = 4'd0 ; bus_member[2] = 2'd3;
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd1; bus_lag[3] = 4'd3 ; bus_member[3] = 2'd2;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd1; bus_lag[0] = 4'd2;  bus_member[0] = 2'd3;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd1; bus_lag[1] = 4'd1;  bus_member[1] = 2'd3;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd1; bus_lag[2] = 4'd0;  bus_member[2] = 2'd3;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd1; bus_lag[3] = 4'd3;  bus_member[3] = 2'd2;
             end
             6'd60: begin
                 block_read[15] = 1'b1; block_fold[15] = 3'd0; bus_lag[0] = 4'd15; bus_member[0] = 2'd0;
@@ -390,20 +390,20 @@ module cov_read_schedule (
             6'd61: begin
                 block_read[11] = 1'b1; block_fold[11] = 3'd0; bus_lag[0] = 4'd11; bus_member[0] = 2'd1;
                 block_read[10] = 1'b1; block_fold[10] = 3'd0; bus_lag[1] = 4'd10; bus_member[1] = 2'd1;
-                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd0; bus_lag[2] = 4'd9 ; bus_member[2] = 2'd1;
-                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd0; bus_lag[3] = 4'd8 ; bus_member[3] = 2'd1;
+                block_read[ 9] = 1'b1; block_fold[ 9] = 3'd0; bus_lag[2] = 4'd9;  bus_member[2] = 2'd1;
+                block_read[ 8] = 1'b1; block_fold[ 8] = 3'd0; bus_lag[3] = 4'd8;  bus_member[3] = 2'd1;
             end
             6'd62: begin
-                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd0; bus_lag[0] = 4'd7 ; bus_member[0] = 2'd2;
-                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd0; bus_lag[1] = 4'd6 ; bus_member[1] = 2'd2;
-                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd0; bus_lag[2] = 4'd5 ; bus_member[2] = 2'd2;
-                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd0; bus_lag[3] = 4'd4 ; bus_member[3] = 2'd2;
+                block_read[ 7] = 1'b1; block_fold[ 7] = 3'd0; bus_lag[0] = 4'd7;  bus_member[0] = 2'd2;
+                block_read[ 6] = 1'b1; block_fold[ 6] = 3'd0; bus_lag[1] = 4'd6;  bus_member[1] = 2'd2;
+                block_read[ 5] = 1'b1; block_fold[ 5] = 3'd0; bus_lag[2] = 4'd5;  bus_member[2] = 2'd2;
+                block_read[ 4] = 1'b1; block_fold[ 4] = 3'd0; bus_lag[3] = 4'd4;  bus_member[3] = 2'd2;
             end
             6'd63: begin
-                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd0; bus_lag[0] = 4'd3 ; bus_member[0] = 2'd3;
-                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd0; bus_lag[1] = 4'd2 ; bus_member[1] = 2'd3;
-                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd0; bus_lag[2] = 4'd1 ; bus_member[2] = 2'd3;
-                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd0; bus_lag[3] = 4'd0 ; bus_member[3] = 2'd3;
+                block_read[ 3] = 1'b1; block_fold[ 3] = 3'd0; bus_lag[0] = 4'd3;  bus_member[0] = 2'd3;
+                block_read[ 2] = 1'b1; block_fold[ 2] = 3'd0; bus_lag[1] = 4'd2;  bus_member[1] = 2'd3;
+                block_read[ 1] = 1'b1; block_fold[ 1] = 3'd0; bus_lag[2] = 4'd1;  bus_member[2] = 2'd3;
+                block_read[ 0] = 1'b1; block_fold[ 0] = 3'd0; bus_lag[3] = 4'd0;  bus_member[3] = 2'd3;
             end
             default: ;
         endcase

@@ -191,8 +191,9 @@ def render(reads):
         body = []
         for read in rows[c]:
             m, g = read["lag"], read["bus"]
+            lag_value = f"4'd{m};"
             body.append(f"block_read[{m:2d}] = 1'b1; block_fold[{m:2d}] = 3'd{read['fold']}; "
-                        f"bus_lag[{g}] = 4'd{m:<2d}; bus_member[{g}] = 2'd{read['member']};")
+                        f"bus_lag[{g}] = {lag_value:<6s} bus_member[{g}] = 2'd{read['member']};")
         lines.append(f"            6'd{c}: begin")
         lines += ["                " + text for text in body]
         lines.append("            end")
