@@ -127,13 +127,27 @@ module solve_engine
 
     assign start_ready = !a2_busy && free_found && (in_flight < 4'(SLOTS));
 
-    logic   fetch_valid;
-    instr_t fetch_instr;
+    // The word of the next slot is read one cycle ahead, so the register
+    // file addresses leave a register. A slot started in that cycle issues
+    // one round later.
+    logic       fetch_valid;
+    instr_t     fetch_instr;
     logic [6:0] fetch_pc;
+    logic [2:0] next_slot;
 
-    assign fetch_pc    = pc[slot_count];
-    assign fetch_valid = running[slot_count];
-    assign fetch_instr = program_word(fetch_pc);
+    assign next_slot = slot_count + 3'd1;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            fetch_valid <= 1'b0;
+        else
+            fetch_valid <= running[next_slot];
+    end
+
+    always_ff @(posedge clk_core) begin
+        fetch_pc    <= pc[next_slot];
+        fetch_instr <= program_word(pc[next_slot]);
+    end
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
