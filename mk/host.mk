@@ -11,12 +11,13 @@ HOST_TB    := tb/unit/host
 HOST_FIFO_SOURCES   := $(HOST_TB)/tb_dual_clock_fifo.sv fpga/host/dual_clock_fifo.sv fpga/host/reset_synchronizer.sv
 HOST_PARSER_SOURCES := $(HOST_TB)/tb_packet_parser.sv fpga/host/packet_parser.sv fpga/host/host_fifo.sv
 HOST_REGS_SOURCES   := $(HOST_TB)/tb_ctrl_regs.sv rtl/ctrl/ctrl_regs.sv fpga/cells/clock_divider.sv
+HOST_SEQ_SOURCES    := $(HOST_TB)/tb_line_sequencer.sv rtl/ctrl/line_sequencer.sv
 HOST_LINK_SOURCES   := $(HOST_TB)/tb_host_link.sv $(HOST_TB)/usb_bridge_model.sv $(HOST_RTL) \
                        rtl/ctrl/ctrl_regs.sv fpga/cells/clock_divider.sv
 
-.PHONY: host-test host-lint host-fifo host-parser host-regs host-link host-planted
+.PHONY: host-test host-lint host-fifo host-parser host-regs host-seq host-link host-planted
 
-host-test: host-lint host-fifo host-parser host-regs host-link host-planted
+host-test: host-lint host-fifo host-parser host-regs host-seq host-link host-planted
 	@echo "host-test: passed"
 
 # ============================================================================
@@ -57,6 +58,10 @@ host-regs:
 	$(call host_run,regs,tb_ctrl_regs,$(HOST_REGS_SOURCES),)
 	@grep "^tb_ctrl_regs: PASS" $(HOST_BUILD)/regs.log || (cat $(HOST_BUILD)/regs.log; exit 1)
 
+host-seq:
+	$(call host_run,seq,tb_line_sequencer,$(HOST_SEQ_SOURCES),)
+	@grep "^tb_line_sequencer: PASS" $(HOST_BUILD)/seq.log || (cat $(HOST_BUILD)/seq.log; exit 1)
+
 # The link test needs queues that Icarus cannot index, so it runs in Verilator
 $(HOST_BUILD)/link/tb_host_link: $(HOST_LINK_SOURCES)
 	@mkdir -p $(HOST_BUILD)
@@ -74,7 +79,8 @@ host-link: $(HOST_BUILD)/link/tb_host_link
 
 # Each checker must fail on its planted input: a word lost inside the FIFO
 # path, a bit flipped in a command payload, an out-of-range profile word
-# offered where an in-range one is expected, a bit flipped in a pixel.
+# offered where an in-range one is expected, a frame one line longer than
+# expected, a bit flipped in a pixel.
 host-planted: $(HOST_BUILD)/link/tb_host_link
 	$(call host_run,fifo_planted,tb_dual_clock_fifo,$(HOST_FIFO_SOURCES),+plant=1)
 	grep -q "^tb_dual_clock_fifo: FAIL" $(HOST_BUILD)/fifo_planted.log
@@ -85,6 +91,9 @@ host-planted: $(HOST_BUILD)/link/tb_host_link
 	$(call host_run,regs_planted,tb_ctrl_regs,$(HOST_REGS_SOURCES),+plant=1)
 	grep -q "^tb_ctrl_regs: FAIL" $(HOST_BUILD)/regs_planted.log
 	grep -q "ERROR PROFILE 48" $(HOST_BUILD)/regs_planted.log
+	$(call host_run,seq_planted,tb_line_sequencer,$(HOST_SEQ_SOURCES),+plant=1)
+	grep -q "^tb_line_sequencer: FAIL" $(HOST_BUILD)/seq_planted.log
+	grep -q "ERROR frame starts" $(HOST_BUILD)/seq_planted.log
 	$(HOST_BUILD)/link/tb_host_link +plant=1 > $(HOST_BUILD)/link_planted.log 2>&1 \
 	    || (cat $(HOST_BUILD)/link_planted.log; exit 1)
 	grep -q "^tb_host_link: FAIL" $(HOST_BUILD)/link_planted.log
