@@ -4,7 +4,7 @@
 // ============================================================================
 
 module reset_block #(
-    parameter int POR_CYCLES         = 1024,
+    parameter int POR_CYCLES         = 64,
     parameter int HOST_ABSENT_CYCLES = 50
 ) (
     // Reference and PLL

@@ -11,7 +11,11 @@ module reset_synchronizer #(
     output logic rst_n
 );
 
-    logic [STAGES-1:0] chain;
+    // The chain starts in reset from configuration, since the asynchronous
+    // input may already be low then and give no edge.
+    /* verilator lint_off PROCASSINIT */
+    logic [STAGES-1:0] chain = '0;
+    /* verilator lint_on PROCASSINIT */
 
     always_ff @(posedge clk or negedge arst_n) begin
         if (!arst_n)
