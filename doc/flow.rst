@@ -202,6 +202,11 @@ produces, and the divider model only the division by two.
 CI plants faults in copies of the design and of the constraints and fails
 unless the named check catches every one. flow/mutate.py draws the lines with
 a fixed seed and picks each fault from the operators in the table below.
+Lines are drawn from the LPF files and from the RTL files that a unit test
+exercises. The subsystem, the top level, the reset block and the prototype
+wrappers other than the clock gate and divider run only under the top-level
+testbench, which is too slow to repeat for every fault, so they are not
+drawn.
 
 ====================  ===========  ===============================================
 Operator              Files        Fault

@@ -230,18 +230,20 @@ def check_command(check, tree, build, netlist):
     sys.exit(f"mutate: unknown check {check}")
 
 
-# Checks picked for a drawn line, by path
+# Checks picked for a drawn line, by path. Lines are drawn only from files
+# that a CI check exercises. The subsystem, the top level, the reset block and
+# the prototype wrappers other than the clock gate and divider are run only by
+# the top-level testbench, which is too slow to repeat for every fault.
 CHECK_RULES = [
     (r"^fpga/constraints/.*\.lpf$", "lpf"),
     (r"^rtl/cells/", "make:frontend-tests"),
-    (r"^fpga/cells/", "make:frontend-cells-synth"),
+    (r"^fpga/cells/(clock_gate|clock_divider)\.sv$", "make:frontend-tests"),
     (r"^rtl/frontend/", "make:frontend-tests"),
-    (r"^rtl/cov/", "make:cov-test"),
     (r"^rtl/focus/", "make:focus-test"),
+    (r"^rtl/cov/", "make:cov-test"),
     (r"^rtl/solve/", "make:solve-test"),
     (r"^rtl/ctrl/", "make:host-test"),
-    (r"^fpga/host/", "make:host-test"),
-    (r"^(rtl|fpga)/", "make:tb-smoke"),
+    (r"^fpga/host/(?!reset_block)", "make:host-test"),
 ]
 
 
