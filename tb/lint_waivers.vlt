@@ -19,3 +19,6 @@ lint_off -rule WIDTHEXPAND -file "*tb/*"
 lint_off -rule UNUSEDSIGNAL -file "*tb/*"
 lint_off -rule UNUSEDPARAM -file "*tb/*"
 lint_off -rule UNDRIVEN -file "*tb/models/*"
+
+// The SPI model watches chip select on its edges and samples it on the clock
+lint_off -rule SYNCASYNCNET -file "*tb/*"

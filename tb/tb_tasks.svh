@@ -136,31 +136,84 @@ function automatic string status_name(input int code);
     endcase
 endfunction
 
+// ----------------------------------------------------------------------------
+// Access engine
+// ----------------------------------------------------------------------------
+// Every register access of the cases runs in this one process. Calling the
+// host model's tasks from each case directly would inline them at every call
+// site, which makes the Verilator build take tens of minutes.
+localparam int ACCESS_WRITE       = 0;
+localparam int ACCESS_READ        = 1;
+localparam int ACCESS_WRITE_BLOCK = 2;
+
+bit          access_busy = 1'b0;
+bit          access_request = 1'b0;
+int          access_kind = 0;
+logic [15:0] access_address = 16'h0;
+logic [31:0] access_value = 32'h0;
+int          access_count = 0;
+int          access_expected = 0;
+logic [31:0] access_status = 32'h0;
+logic [31:0] access_result = 32'h0;
+
+// A status of all ones stands for no response, code -1
+initial forever begin
+    int code;
+
+    wait (access_request);
+    case (access_kind)
+        ACCESS_WRITE:       usb.reg_write(access_address, access_value, access_status);
+        ACCESS_READ:        usb.reg_read(access_address, access_result, access_status);
+        default:            usb.reg_write_block(access_address, access_count, access_status);
+    endcase
+    code = (access_status === 32'hFFFF_FFFF) ? -1 : int'(access_status[1:0]);
+    if (access_expected >= 0 && access_kind == ACCESS_WRITE && code != access_expected)
+        fail($sformatf("write %04h <= %08h returned %s, expected %s", access_address, access_value,
+                       status_name(code), status_name(access_expected)));
+    if (access_expected >= 0 && access_kind == ACCESS_READ && code != access_expected)
+        fail($sformatf("read %04h returned %s, expected %s", access_address, status_name(code),
+                       status_name(access_expected)));
+    access_request = 1'b0;
+end
+
+task automatic access(input int kind, input logic [15:0] address, input logic [31:0] value, input int count,
+                      input int expected, output logic [31:0] status, output logic [31:0] result);
+    wait (!access_busy);
+    access_busy = 1'b1;
+    access_kind = kind;
+    access_address = address;
+    access_value = value;
+    access_count = count;
+    access_expected = expected;
+    access_request = 1'b1;
+    wait (!access_request);
+    status = access_status;
+    result = access_result;
+    access_busy = 1'b0;
+endtask
+
 task automatic write_reg_code(input logic [15:0] address, input logic [31:0] value, output int code);
     logic [31:0] status;
-    usb.reg_write(address, value, status);
+    logic [31:0] result;
+    access(ACCESS_WRITE, address, value, 1, -1, status, result);
     code = (status === 32'hFFFF_FFFF) ? -1 : int'(status[1:0]);
 endtask
 
 task automatic write_reg(input logic [15:0] address, input logic [31:0] value, input int expected = RESP_OK);
-    int code;
-    write_reg_code(address, value, code);
-    if (code != expected)
-        fail($sformatf("write %04h <= %08h returned %s, expected %s", address, value,
-                       status_name(code), status_name(expected)));
+    logic [31:0] status;
+    logic [31:0] result;
+    access(ACCESS_WRITE, address, value, 1, expected, status, result);
 endtask
 
 task automatic read_reg_code(input logic [15:0] address, output logic [31:0] value, output int code);
     logic [31:0] status;
-    usb.reg_read(address, value, status);
+    access(ACCESS_READ, address, 32'h0, 1, -1, status, value);
     code = (status === 32'hFFFF_FFFF) ? -1 : int'(status[1:0]);
 endtask
 
 task automatic read_reg(input logic [15:0] address, output logic [31:0] value, input int expected = RESP_OK);
-    int code;
-    read_reg_code(address, value, code);
-    if (code != expected)
-        fail($sformatf("read %04h returned %s, expected %s", address, status_name(code), status_name(expected)));
+    logic [31:0] status;
+    access(ACCESS_READ, address, 32'h0, 1, expected, status, value);
 endtask
 
 task automatic expect_reg(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] expected,
@@ -174,7 +227,8 @@ endtask
 
 task automatic write_block(input logic [15:0] address, input int count, input string what);
     logic [31:0] status;
-    usb.reg_write_block(address, count, status);
+    logic [31:0] result;
+    access(ACCESS_WRITE_BLOCK, address, 32'h0, count, -1, status, result);
     if (status === 32'hFFFF_FFFF || status[1:0] != 2'd0 || int'(status[15:8]) != count)
         fail($sformatf("%s: block write of %0d words at %04h returned status %08h", what, count, address, status));
 endtask
@@ -348,6 +402,8 @@ task automatic check_line(input int index, input int line, input int npix, input
     for (int p = 0; p < limit; p++) begin
         word = usb.line_words[index][p + 1];
         expected = data.pixel(line, p);
+        if ($test$plusargs("dump_pixels"))
+            $display("tb: line %0d pixel %0d got %08h model %08h", line, p, word, expected);
         if (word !== expected) begin
             if (bad < 8)
                 fail($sformatf("line %0d pixel %0d is %08h, model %08h", line, p, word, expected));
@@ -364,6 +420,7 @@ endtask
 // ----------------------------------------------------------------------------
 // Brings the design up, loads the case and waits for both sides to align
 task automatic prepare(input string name, input int npix, output bit ok);
+    read_timing_plusargs();
     load_case(name, ok);
     if (!ok)
         return;

@@ -198,6 +198,10 @@ module tb_top;
     // ------------------------------------------------------------------------
     // Case dispatch
     // ------------------------------------------------------------------------
+    // Each case runs from its own process, so that Verilator compiles the
+    // cases as separate functions.
+    bit case_started = 1'b0;
+
     initial begin
         int timeout_us;
 
@@ -208,38 +212,53 @@ module tb_top;
         timeout_us = 20000;
         void'($value$plusargs("timeout_us=%d", timeout_us));
         void'($value$plusargs("plant=%s", plant));
-        fork
-            begin
-                #(longint'(timeout_us) * 1_000_000);
-                fail($sformatf("case time-out after %0d us", timeout_us));
-                finish_case();
-            end
-        join_none
-
         $display("%0t tb: case %s", $time, case_name);
-        case (case_name)
-            "short_frame_stalls":       case_short_frame_stalls();
-            "line_rate_full":           case_line_rate_full();
-            "back_to_back_max_latency": case_back_to_back_max_latency();
-            "align_sweep":              case_align_sweep();
-            "dco_gap":                  case_dco_gap();
-            "dco_loss":                 case_dco_loss();
-            "reset_lane_l":             case_reset_domain("lane_l");
-            "reset_lane_r":             case_reset_domain("lane_r");
-            "reset_sample":             case_reset_domain("sample");
-            "reset_core":               case_reset_domain("core");
-            "reset_ctrl":               case_reset_domain("ctrl");
-            "reset_host":               case_reset_host();
-            "profile_range":            case_profile_range();
-            "host_commands":            case_host_commands();
-            "sdram_unsupported":        case_sdram_unsupported();
-            "fault_mid_capture":        case_fault_mid_capture();
-            "ready_timeout":            case_ready_timeout();
-            "replay_no_fe_clock":       case_replay_no_fe_clock();
-            "x_after_reset":            case_x_after_reset();
-            default:                    fail({"unknown case ", case_name});
-        endcase
+        case_started = 1'b1;
+
+        #(longint'(timeout_us) * 1_000_000);
+        fail($sformatf("case time-out after %0d us", timeout_us));
         finish_case();
     end
+
+    `define TB_CASE(NAME, BODY) \
+        initial begin \
+            wait (case_started); \
+            if (NAME) begin \
+                BODY; \
+                finish_case(); \
+            end \
+        end
+
+    `TB_CASE(case_name == "short_frame_stalls",       case_short_frame_stalls())
+    `TB_CASE(case_name == "line_rate_full",           case_line_rate_full())
+    `TB_CASE(case_name == "back_to_back_max_latency", case_back_to_back_max_latency())
+    `TB_CASE(case_name == "align_sweep",              case_align_sweep())
+    `TB_CASE(case_name == "dco_gap",                  case_dco_gap())
+    `TB_CASE(case_name == "dco_loss",                 case_dco_loss())
+    `TB_CASE(case_name == "fault_mid_capture",        case_fault_mid_capture())
+    `TB_CASE(case_name == "ready_timeout",            case_ready_timeout())
+    `TB_CASE(reset_case(case_name) != "",             case_reset_domain(reset_case(case_name)))
+    `TB_CASE(case_name == "reset_host",               case_reset_host())
+    `TB_CASE(case_name == "profile_range",            case_profile_range())
+    `TB_CASE(case_name == "host_commands",            case_host_commands())
+    `TB_CASE(case_name == "sdram_unsupported",        case_sdram_unsupported())
+    `TB_CASE(case_name == "replay_no_fe_clock",       case_replay_no_fe_clock())
+    `TB_CASE(case_name == "x_after_reset",            case_x_after_reset())
+    `TB_CASE(!known_case(case_name),                  fail({"unknown case ", case_name}))
+
+    function automatic string reset_case(input string name);
+        if (name == "reset_lane_l" || name == "reset_lane_r" || name == "reset_sample" ||
+            name == "reset_core" || name == "reset_ctrl")
+            return name.substr(6, name.len() - 1);
+        return "";
+    endfunction
+
+    function automatic bit known_case(input string name);
+        return name == "short_frame_stalls" || name == "line_rate_full" || name == "back_to_back_max_latency" ||
+               name == "align_sweep" || name == "dco_gap" || name == "dco_loss" || name == "fault_mid_capture" ||
+               name == "ready_timeout" || reset_case(name) != "" || name == "reset_host" ||
+               name == "profile_range" || name == "host_commands" || name == "sdram_unsupported" ||
+               name == "replay_no_fe_clock" || name == "x_after_reset";
+    endfunction
 
 endmodule

@@ -46,6 +46,7 @@ module usb_host_model #(
     int  response_timeout_us = 400;
     int  expected_npix     = -1;
     bit  verbose           = 1'b0;
+    longint trace_until_ps = 0;
 
     int  error_count = 0;
 
@@ -71,6 +72,8 @@ module usb_host_model #(
         int unsigned seed;
         if ($value$plusargs("seed=%d", seed))
             rng_state = rng_state ^ (seed * 32'h85EB_CA6B);
+        void'($value$plusargs("usb_trace_us=%d", trace_until_ps));
+        trace_until_ps = trace_until_ps * 1_000_000;
     end
 
     function automatic int unsigned next_random();
@@ -113,7 +116,7 @@ module usb_host_model #(
     longint cycles_tx_stalled = 0;
 
     task automatic protocol_error(input string message);
-        error_count++;
+            error_count++;
         $display("%0t usb: ERROR %s", $time, message);
     endtask
 
@@ -121,9 +124,12 @@ module usb_host_model #(
         logic rd_n, wr_n, oe_n, rxf_n, txe_n;
         logic [31:0] up_word;
         logic [3:0]  up_be;
-        logic taken_down, taken_up;
+        logic taken_down;
         logic next_rxf_n, next_txe_n;
 
+        if (trace_until_ps > $time)
+            $display("%0t usb: rxf_n %b txe_n %b oe_n %b rd_n %b wr_n %b data %08h be %b drive %b", $time,
+                     usb_rxf_n, usb_txe_n, usb_oe_n, usb_rd_n, usb_wr_n, usb_data, usb_be, bus_drive);
         rd_n = usb_rd_n;
         wr_n = usb_wr_n;
         oe_n = usb_oe_n;
@@ -132,7 +138,6 @@ module usb_host_model #(
         up_word = usb_data;
         up_be = usb_be;
         taken_down = 1'b0;
-        taken_up = 1'b0;
 
         if (usb_reset_n !== 1'b1) begin
             bridge_active = 1'b0;
@@ -178,7 +183,6 @@ module usb_host_model #(
             if (prev_wr_n === 1'b0 && !prev_taken && wr_n !== 1'b0)
                 protocol_error("usb_wr_n released before the held word was taken");
             if (wr_n === 1'b0 && txe_n === 1'b0) begin
-                taken_up = 1'b1;
                 words_up++;
                 if (up_be !== 4'hF)
                     protocol_error($sformatf("usb_be %b on an upstream word", up_be));
@@ -213,7 +217,7 @@ module usb_host_model #(
         prev_oe_n = oe_n;
         prev_rxf_n = rxf_n;
         prev_txe_n = txe_n;
-        prev_taken = taken_up;
+        prev_taken = (wr_n === 1'b0 && txe_n === 1'b0 && usb_reset_n === 1'b1);
         prev_up_word = up_word;
     end
 
@@ -238,7 +242,7 @@ module usb_host_model #(
     logic [31:0] packet_words [0:MAX_NPIX];
 
     task automatic receive_word(input logic [31:0] word);
-        logic [7:0]  kind;
+            logic [7:0]  kind;
         logic [15:0] count;
 
         if (!in_packet) begin
@@ -285,7 +289,7 @@ module usb_host_model #(
     endtask
 
     task automatic finish_packet();
-        logic [7:0] kind;
+            logic [7:0] kind;
         kind = packet_header[31:24];
         if (verbose)
             $display("%0t usb: packet %08h", $time, packet_header);
@@ -337,7 +341,7 @@ module usb_host_model #(
 
     // Drops a packet cut by a host-domain reset
     task automatic discard_partial_packet();
-        if (in_packet)
+            if (in_packet)
             $display("%0t usb: discarding cut packet %08h after %0d words", $time, packet_header, packet_index);
         in_packet = 1'b0;
         packet_left = 0;
@@ -354,12 +358,12 @@ module usb_host_model #(
     logic [31:0] block_data [0:255];
 
     task automatic push_word(input logic [31:0] word);
-        down_queue.push_back(word);
+            down_queue.push_back(word);
     endtask
 
     // Waits for the next response and checks its tag. Returns 0 on a time-out.
     task automatic take_response(input logic [7:0] tag, output logic [31:0] header, output bit ok);
-        longint deadline;
+            longint deadline;
         deadline = $time + longint'(response_timeout_us) * 1_000_000;
         ok = 1'b0;
         header = 32'h0;
@@ -376,7 +380,7 @@ module usb_host_model #(
     endtask
 
     task automatic reg_write_block(input logic [15:0] address, input int count, output logic [31:0] status);
-        logic [7:0]  tag;
+            logic [7:0]  tag;
         logic [31:0] header;
         bit ok;
 
@@ -400,12 +404,12 @@ module usb_host_model #(
     endtask
 
     task automatic reg_write(input logic [15:0] address, input logic [31:0] value, output logic [31:0] status);
-        block_data[0] = value;
+            block_data[0] = value;
         reg_write_block(address, 1, status);
     endtask
 
     task automatic reg_read_block(input logic [15:0] address, input int count, output logic [31:0] status);
-        logic [7:0]  tag;
+            logic [7:0]  tag;
         logic [31:0] header;
         bit ok;
 
@@ -432,7 +436,7 @@ module usb_host_model #(
     endtask
 
     task automatic reg_read(input logic [15:0] address, output logic [31:0] value, output logic [31:0] status);
-        block_data[0] = 32'h0;
+            block_data[0] = 32'h0;
         reg_read_block(address, 1, status);
         value = block_data[0];
     endtask
@@ -440,7 +444,7 @@ module usb_host_model #(
     // Sends any command and returns the response header and first payload word
     task automatic raw_command(input logic [7:0] opcode, input logic [15:0] count, input int extra_words,
                                output logic [31:0] header, output logic [31:0] first_word);
-        logic [7:0] tag;
+            logic [7:0] tag;
         bit ok;
 
         tag = next_tag;
@@ -461,7 +465,7 @@ module usb_host_model #(
     // Pipelined access: queue_access sends at once, take_access collects in order
     task automatic queue_access(input bit write, input logic [15:0] address, input logic [31:0] value,
                                 output logic [7:0] tag);
-        tag = next_tag;
+            tag = next_tag;
         next_tag = next_tag + 8'd1;
         push_word({write ? OP_REG_WRITE : OP_REG_READ, tag, 16'd1});
         push_word({16'h0, address});
@@ -470,7 +474,7 @@ module usb_host_model #(
     endtask
 
     task automatic take_access(input logic [7:0] tag, output logic [31:0] status, output logic [31:0] value);
-        logic [31:0] header;
+            logic [31:0] header;
         bit ok;
         take_response(tag, header, ok);
         status = 32'hFFFF_FFFF;
@@ -486,14 +490,14 @@ module usb_host_model #(
 
     // Forgets commands and responses cut by a host-domain reset
     task automatic flush_link();
-        down_queue.delete();
+            down_queue.delete();
         resp_header.delete();
         resp_payload.delete();
         discard_partial_packet();
     endtask
 
     task automatic nop(output logic [31:0] status);
-        logic [31:0] header;
+            logic [31:0] header;
         raw_command(OP_NOP, 16'h0, 0, header, status);
         if (header[31:24] != PKT_ACK)
             protocol_error($sformatf("NOP answered by %08h", header));
@@ -501,7 +505,7 @@ module usb_host_model #(
 
     // Waits until total lines have arrived, returns 0 on a time-out
     task automatic wait_lines(input int total, input longint timeout_ps, output bit ok);
-        longint deadline;
+            longint deadline;
         deadline = $time + timeout_ps;
         while (lines_received < total && $time < deadline)
             #(2 * half_period_ps);
