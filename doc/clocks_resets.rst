@@ -71,71 +71,127 @@ bus only on enabled edges (doc/interface.rst, section 6).
 3.1 Crossing List
 -----------------
 
-Every crossing between clock domains is listed in the table below. All clocks
-except the PLL outputs among themselves are asynchronous to each other, and the
-PLL outputs are also treated as asynchronous, so every crossing is safe by
-construction and no false path or multicycle exception is needed.
+Every data crossing between clock domains is listed in the table below, with
+the register that launches it and the method that makes it safe. All clocks
+are treated as asynchronous to each other, the PLL outputs included, so no
+false path or multicycle exception is needed. The rows marked lane x exist
+once per side, and ``fe_side`` and ``capture_ctrl`` name the instances of
+those modules (side_l, side_r and capture).
 
-====  ==================  =====================================  ======================================  ==================
-#     From and to         Signals                                Synchronizer                            Routed-delay bound
-====  ==================  =====================================  ======================================  ==================
-C1    lane x to core      fill index, 11 bits                    2-flop on Gray code, never wraps        8.3 ns, skew
-C2    core to lane x      clear request                          toggle, 2-flop                          8.3 ns
-C3    lane x to core      clear acknowledge                      toggle, 2-flop                          20 ns
-C4    lane x to core      aligned, failed, fault, arrival        toggle handshake with held data         20 ns
-C5    lane x to core      clock-present toggle                   toggle, 2-flop, outside side reset      20 ns
-C6    core to lane x      capture start tag                      toggle handshake with held data         8.3 ns
-C7    core to lane x      WINDOW fields                          static, written only in side reset      8.3 ns
-C8    core to sample      launch request                         toggle, 2-flop                          25 ns
-C9    sample to core      N_tx, launch done                      toggle handshake with held data         20 ns
-C10   sample to lane x    sample count                           read two bits from its change           3.9 ns
-C11   host to core        register request, 49 bits              toggle handshake with held data         20 ns
-C12   core to host        register response, 34 bits             toggle handshake with held data         10 ns
-C13   core to host        pixel stream, 41 bits                  async FIFO, 16 deep, Gray pointers      10 ns, skew
-C14   core to host        domain reset states                    2-flop per level                        10 ns
-C15   host to core        host clock-present toggle              toggle, 2-flop, outside host reset      20 ns
-====  ==================  =====================================  ======================================  ==================
+====  ================  ===========================================================  ===============================  =========================================  ==================
+#     From and to       Signals                                                      Registers                        Method                                     Routed-delay bound
+====  ================  ===========================================================  ===============================  =========================================  ==================
+C1    lane x to core    fe_side fill_gray, 11 bits, to fill_synchronizer                                              2-flop on Gray code, one step per word     8.3 ns, skew
+C2    lane x to core    fe_side capture_ack to status_synchronizer                                                    level, 2-flop                              20 ns
+C3    lane x to core    fe_side side_aligned, side_failed to status_synchronizer                                      levels, 2-flop                             20 ns
+C4    lane x to core    fe_side alive_toggle to status_synchronizer                                                   toggle, 2-flop, outside the side reset     20 ns
+C5    lane x to core    fe_side measure_toggle to status_synchronizer                                                 toggle, 2-flop                             20 ns
+C6    lane x to core    fe_side arrival_bits, sample_offset to capture_ctrl arrival                                   held data, taken on the C5 toggle          20 ns
+C7    core to lane x    capture_ctrl capture_req to request_synchronizer                                              level, 2-flop                              8.3 ns
+C8    core to lane x    capture_ctrl side_hold_x to hold_synchronizer, side reset                                     level, 2-flop, reset asserted at once      8.3 ns
+C9    core to lane x    capture_ctrl window_busy to window_synchronizer                                               level, 2-flop                              8.3 ns
+C10   core to lane x    capture_ctrl side_window_*, 24 bits, to start_bits etc.                                       changed only while C9 is high              8.3 ns
+C11   sample to lane x  tx_sequencer sample_count_gray, 16 bits, to count_gray_held  count_gray_held                  read 2.6 bits or more after its change     5.1 ns
+C12   sample to lane x  tx_sequencer start_toggle to start_synchronizer              start_synchronizer\.meta         toggle, 2-flop                             8.3 ns
+C13   sample to lane x  tx_sequencer start_tag, 16 bits, to fe_side first_tag        first_tag|start_synchronizer\.q  held data, taken on the C12 toggle         8.3 ns
+C14   core to sample    capture_ctrl fire_toggle to fire_synchronizer                                                 toggle, 2-flop                             25 ns
+C15   core to sample    capture_ctrl fire_capture_delay, 12 bits, to start_tag                                        held data, taken on the C14 toggle         25 ns
+C16   host to core      request FIFO write_gray, 5 bits                              request_fifo\.write_gray_meta    2-flop on Gray code                        10 ns, skew
+C17   host to core      request FIFO storage, 49 bits, to memory_data                request_fifo\.memory_data        LUT RAM, read after the pointer crossed    20 ns
+C18   host to core      response FIFO read_gray, 5 bits                              response_fifo\.read_gray_meta    2-flop on Gray code                        10 ns, skew
+C19   host to core      line FIFO read_gray, 10 bits                                 line_fifo\.read_gray_meta        2-flop on Gray code                        10 ns, skew
+C20   host to core      reset_block host_alive_count[3] to alive_sync                alive_sync                       toggle, 2-flop, outside the host reset     20 ns
+C21   core to host      request FIFO read_gray, 5 bits                                                                2-flop on Gray code                        10 ns, skew
+C22   core to host      response FIFO write_gray, 5 bits                                                              2-flop on Gray code                        10 ns, skew
+C23   core to host      response FIFO storage, 34 bits, to memory_data                                                LUT RAM, read after the pointer crossed    10 ns
+C24   core to host      line FIFO write_gray, 10 bits                                                                 2-flop on Gray code                        10 ns, skew
+C25   core to host      line FIFO storage, 33 bits, 512 deep                                                          block RAM, read after the pointer crossed  10 ns
+====  ================  ===========================================================  ===============================  =========================================  ==================
 
-The crossings C1 to C7 and C10 exist once per side. The sample SRAM is
-written on the lane clock and read on the core clock, and its data cross
-through the memory. A word is read only after the Gray fill index (C1) shows
-it written, and the index is updated on the lane clock edge after the write.
+The three FIFOs are instances of ``dual_clock_fifo`` in the host shell. The
+request FIFO (16 words) carries register accesses to the register bus master,
+the response FIFO (16 words) carries their results back, and the line FIFO
+(512 words) carries the packed pixel stream. The register bus side of the
+first two runs on reg_clk, which is clk_core in the prototype. The sample SRAM
+is written on the lane clock and read on the core clock. Its data cross inside
+the block RAM, because a word is read only after the Gray fill index (C1) shows
+it written, and the index moves on the lane clock edge after the write.
 
-The bound of a 2-flop, toggle or handshake crossing is the routed delay from
-the source flop to the first synchronizer flop, at most one destination
-period, so the latency of the crossing is known. A bus marked skew must also
-keep the spread of its bit delays below the bound, which is one source period:
-a Gray index changes at most once in 9 lane clocks (one word of three
-samples) and an async FIFO pointer once per source cycle. Held data are stable
-for at least three destination cycles before the toggle is seen, so their
-delay bound is one destination period.
+The bound of a 2-flop or toggle crossing is the routed delay from the source
+flop to the first synchronizer flop, at most one destination period, so the
+latency of the crossing is known. A bus marked skew must also keep the spread
+of its bit delays below the bound. A Gray pointer moves at most once per source
+cycle and the fill index once in 9 lane clocks, so one source period is
+enough. Held data are stable for at least two destination cycles before the
+toggle that announces them is seen, so their bound is one destination period.
+The WINDOW fields (C10) change only while window_busy is high and both sides
+are held in reset (section 3.3), so they are stable for microseconds before a
+side loads them, and the one-period bound is conservative.
 
-The bounds are checked on the routed design from the delays that nextpnr
-reports for the crossing nets. The check belongs to the release flow and has
-not been run on this design yet.
+The list names destination registers only where the routed netlist keeps
+their names. Yosys names some flops after the net that enables them (the
+first_tag flops after start_synchronizer.q, for example), so the other rows
+are bound by clock pair. The crossing check of the flow then holds every
+signal of such a pair to the largest bound listed for the pair, and the tighter
+bounds and the skew limits of C1 and C21 to C24 are not checked by it. The
+check runs on the routed design in ``make pnr`` and has not been run on this
+design yet.
 
-3.2 Sample Count Read
+3.2 Reset Crossings
+-------------------
+
+The crossings that carry a reset level are listed in the table below. Each is
+asserted asynchronously and released through two flops of the destination
+clock. The flow lists them apart from the data crossings and does not bound
+their delays.
+
+==============================  =============================  =======================================
+Source                          Destination                    Use
+==============================  =============================  =======================================
+reset_block por_done, PLL lock  reset_synchronizer per domain  power-on and PLL-unlock reset
+PLL lock                        reset_block locked_sync        bridge reset release on clk_ref
+reset_block host_present        host_sync on clk_host          host reset while usb_clk is absent
+capture_ctrl side_hold_x        fe_side side_rst_n             side reset, released after 100 us
+rst_core_n, rst_sample_n,       ctrl_regs core_sync,           BUSY answers while a domain is in reset
+rst_lane_l_n, rst_lane_r_n      sample_sync, lane_x_sync
+dual_clock_fifo write_rst_n,    write_reset and read_reset     both sides of a FIFO held together
+read_rst_n                      of the same FIFO
+==============================  =============================  =======================================
+
+3.3 WINDOW Change
+-----------------
+
+A change of the WINDOW fields reaches the sides through C9 and C10.
+capture_ctrl raises window_busy and holds both sides in reset (C8). The fields
+change 16 core cycles later, and window_busy falls 16 core cycles after that.
+A side loads the fields only when it has seen window_busy low on two lane
+clocks in a row. Once the hold is released, each side waits for 100 us of lane
+clock and then aligns and measures its arrival again. A core reset starts the
+same sequence, so a WINDOW change or a core reset costs both sides a 100 us
+realignment.
+
+3.4 Sample Count Read
 ---------------------
 
-The lane domain needs the sample count to tag words, and reads it without a
-synchronizer. The count changes on the clk_sample edge. The returned sample
-clock (fe_*_sclk_ret) passes through an IDDRX2F like a data lane, so the side
-locates the returned edge to one bit period (2.083 ns), and the count change
-lies one round-trip delay before it. The side reads the count on the lane
-clock edge that falls at least two bit periods (4.17 ns) from a count change
-for every delay in the window. The read is then free of metastability if
-every count bit reaches the reading flop within 4.17 ns less the setup time,
-so C10 is bounded at 3.9 ns. The timing budget (doc/timing_budget.rst,
-section 3) derives the margin and the window together.
+The lane domain reads the sample count (C11) without a synchronizer, to tag
+words. The count changes on the clk_sample edge. The returned sample clock
+(fe_*_sclk_ret) passes through an IDDRX2F like a data lane, so the side locates
+its edge to one bit period (2.083 ns) and takes the count change to lie
+CLOCK_RETURN_BITS (3) bit periods before it. The side reads the count on the
+lane clock edge that falls 4 to 7 bit periods after that point. Over the
+budgeted clock loop the read falls at least 2.6 bit periods (5.4 ns) after a
+count change and 3.1 bit periods (6.4 ns) before the next one
+(doc/timing_budget.rst, section 3). The count bits must reach the reading flops
+within 5.4 ns less the setup time, so C11 is bounded at 5.1 ns.
 
-3.3 Edge and Lane Clocks
+3.5 Edge and Lane Clocks
 ------------------------
 
 ECLKSYNCB, CLKDIVF and IDDRX2F form one I/O clock structure per side. eclk and
 the lane clock are related by the divider and are not a crossing. The CLKDIVF
-phase after a reset is one of two, 4.17 ns apart, and the arrival measurement
-includes it, so a reset of the lane domain may move the measured arrival but
-never the tag given to a sample.
+phase after a reset is one of two, 4.17 ns apart, and the measurement counts
+the aligner's bit position, so a reset of the lane domain may change the
+whole-sample offset by one but never the tag given to a sample.
 
 4 Resets
 ========
@@ -152,8 +208,8 @@ domain alone. There is no register that resets a domain.
 =============  ===========  ==================================================
 Reset          Clock        Asserted by
 =============  ===========  ==================================================
-rst_lane_l_n   clk_lane_l   PLL unlock, left fault hold, WINDOW write
-rst_lane_r_n   clk_lane_r   PLL unlock, right fault hold, WINDOW write
+rst_lane_l_n   clk_lane_l   PLL unlock
+rst_lane_r_n   clk_lane_r   PLL unlock
 rst_sample_n   clk_sample   PLL unlock
 rst_core_n     clk_core     PLL unlock
 rst_ctrl_n     clk_core     PLL unlock
@@ -161,11 +217,20 @@ rst_host_n     clk_host     configuration, host clock absent for 1 us
 rst_sdram_n    clk_sdram    PLL unlock
 =============  ===========  ==================================================
 
-A side is held in fault reset when its DCO stops (watchdog on C5), its FCO
-pattern breaks, a word tag steps or its arrival falls outside the window. It is
-released once its clock has been present for 100 us. The host domain is
-watched the same way through C15, because usb_clk stops when the bridge is
-unplugged or reset.
+Inside each side, fe_side has a side reset of its own, which holds the
+aligner, the measurement and the capture logic. It is asserted by a fault of
+the side or by a hold from capture_ctrl (C8), and is released once the lane
+clock has run for 100 us (12,000 lane clocks) without a fault or a hold. The
+faults are an FCO pattern that breaks, a word tag that does not follow the
+previous one by one, a returned sample clock edge that moves by more than one
+bit or stops, a capture start tag that has already passed when the side is
+armed, and an arrival outside the window. capture_ctrl holds a side while its
+DCO is lost (no C4 toggle for 32 core cycles, released after 32 more toggles)
+and holds both sides during a WINDOW change (section 3.3). The alive toggle,
+the clock-present counter, the WINDOW fields and the measurement results sit
+outside the side reset, so the watchdog sees the clock return and ARRIVAL_x
+and FAILED_x keep their values. The host domain is watched the same way
+through C20, because usb_clk stops when the bridge is unplugged or reset.
 
 4.2 Rules at the Ports
 ----------------------
@@ -183,14 +248,14 @@ Pixel output           pix_ready low
 Sample SRAM port A     write enable low
 Sample SRAM port B     enable low
 USB FIFO pins          usb_rd_n, usb_oe_n and usb_wr_n high
-Async FIFO C13         both sides held in reset while either side is
+Dual-clock FIFOs       both sides held in reset while either side is
 SPI and ADC reset      spi_cs_n high, reset pins follow FE_RESET reset
 =====================  ==================================================
 
-The first access after a reset ends is answered normally. Handshakes (C2 to
-C12) restart from their idle state on both sides, because a toggle that
-crossed into a domain in reset is lost. The receiving side re-reads the held
-level state after its own reset instead.
+The first access after a reset ends is answered normally. The toggle
+crossings (C5, C12 and C14) restart from their idle state on both sides,
+because a toggle that crossed into a domain in reset is lost. The level
+crossings are read again by the receiving side after its own reset.
 
 4.3 Reset of One Domain Alone
 -----------------------------
@@ -213,15 +278,17 @@ sample       The sample count restarts and the sample clock outputs stop, so
              sides have realigned. Tags after the reset match those before,
              because the offset is measured again.
 core         The line sequencer, capture control, focus lanes, covariance
-             engines, projection and solve restart idle. The pixel FIFO (C13)
-             is reset, the host shell completes a LINE packet in flight with
-             zero words and sends an ERROR packet. A capture in progress is
-             abandoned, and the next fire clears the sides. Tables keep their
-             content. Counters clear.
+             engines, projection and solve restart idle. The line FIFO
+             (C24, C25) is reset, the host shell completes a LINE packet in
+             flight with zero words and sends an ERROR packet. A capture in
+             progress is abandoned, and the next fire clears the sides. Both
+             sides are held and realign as after a WINDOW change. Tables keep
+             their content. Counters clear.
 control      The registers take their reset values and an SPI transfer is cut
-             (spi_cs_n goes high). The units latch NPIX, DLOAD and
-             CAPTURE_DELAY when a line is fired, so a line in progress
-             completes, and a frame ends after it.
+             (spi_cs_n goes high). The core copies of the line registers
+             follow the registers only while no line runs, so a line in
+             progress completes, and a frame ends after it. If WINDOW held
+             another value, both sides then realign with the reset value.
 host         Command and response words in the bridge or the parser are lost.
              A register access already handed to the core completes, and its
              response is dropped. The pixel FIFO is reset and the core stalls
