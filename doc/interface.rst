@@ -112,27 +112,39 @@ every firing and across resets of any domain, or the side is marked failed.
 3.3 Arrival and Window
 ----------------------
 
-Each side measures the round-trip delay of the sample clock, from the count
-edge to the arrival of the returned clock edge at its receiver, in bit periods
-of 2.083 ns. The measurement gives the delay modulo 12 bit periods (one sample
-period). It is unwrapped into the window set by the WINDOW register:
+Each side measures the round trip D, from the clk_sample edge that moves the
+sample count to the arrival of the first bit of the word that carries the
+sample the ADC took on that edge, in bit periods of 2.083 ns. D includes the
+sample clock output, the board, the ADC pipeline latency and output delay and
+the receiver. The side locates the edge of fe_*_sclk_ret to one bit period and
+takes the count change to lie 3 bit periods before it, so the measurement
+gives D modulo 12 bit periods (one sample period). It is unwrapped into the
+window set by the WINDOW register:
 
 * The window holds the delays from START to START + WIDTH - 1 bit periods.
 * A guard band of GUARD bit periods lies on each side of it.
 * The unwrapped delay D is the value congruent to the measurement, modulo 12,
   in the range START - GUARD to START - GUARD + 11.
 
-If D lies inside the window, the side is aligned and ARRIVAL_x holds D and the
-whole-sample offset. Otherwise the side is marked failed (STATUS.FAILED_x) and
-the guard error (ERROR.GUARD_x) is set, and the side stays failed until a new
-measurement falls inside the window. WIDTH must be at least 1 and WIDTH + 2 x
-GUARD must not exceed 12, or the WINDOW write is refused. The reset values
-(START 1, WIDTH 4, GUARD 4) are derived in the timing budget
-(doc/timing_budget.rst).
+If D lies inside the window, the side is aligned and every word is tagged with
+the count of the sample clock edge at which the ADC took it. Otherwise the side
+is marked failed (STATUS.FAILED_x), the guard error (ERROR.GUARD_x) is set, and
+the side stays failed until a new measurement falls inside the window. The
+side measures again after each of its resets and faults. WIDTH must be at least
+1 and WIDTH + 2 x GUARD must not exceed 12, or the WINDOW write is refused. The
+reset value (START 96, WIDTH 8, GUARD 2) carries an assumed ADC latency of 8
+samples and is derived in the timing budget (doc/timing_budget.rst, section 3),
+where D reads 100 or 101 for a board inside the budget.
+
+A WINDOW write that changes the value holds both sides in reset. Each side
+realigns and measures again after 100 us of lane clock, and ALIGNED_x reads 0
+until then. A core reset does the same.
 
 The whole-sample offset is the number of sample periods between the count at
-which the ADC took a sample and the count at which the receiver completes that
-sample's word. It includes the ADC pipeline latency.
+which the ADC took a sample and the count that the side reads when it tags the
+word carrying that sample. It follows from D and from the lane clock edge on
+which the count is read, and may differ by one between the two phases of the
+lane clock divider at the same D. The tags do not change with it.
 
 3.4 SPI and ADC Reset
 ---------------------
@@ -382,7 +394,7 @@ Address        Name              Access  Reset        Purpose
 0x0009         CAPTURE_DELAY     RW      0x00000000   capture start after trigger
 0x000A         DROP_COUNT        RO      0x00000000   dropped and re-fired firings
 0x000B         LINE_COUNT        RO      0x00000000   lines completed
-0x0010         WINDOW            RW      0x00040401   round-trip window
+0x0010         WINDOW            RW      0x00020860   round-trip window
 0x0011         ARRIVAL_L         RO      0x00000000   left arrival
 0x0012         ARRIVAL_R         RO      0x00000000   right arrival
 0x0013         CYCLES_PER_PIXEL  RO      0x00000000   pixel interval
@@ -487,9 +499,9 @@ CAPTURE_DELAY  11:0    samples from N_tx to stored sample 0, 0 to 4,095
 -----------------------
 
 The front-end registers are listed in the table below. An accepted WINDOW write
-makes both sides realign and measure their arrival again, so ALIGNED_L and
-ALIGNED_R clear until that completes. ARRIVAL_L and ARRIVAL_R return BUSY while
-their side is in reset.
+that changes the value makes both sides realign and measure their arrival
+again (section 3.3). ARRIVAL_L and ARRIVAL_R return BUSY while the lane domain
+of their side is in reset.
 
 ===========  ======  ===========  =============================================
 Register     Bits    Field        Meaning
@@ -497,9 +509,9 @@ Register     Bits    Field        Meaning
 WINDOW       7:0     START        window start, bit periods
 WINDOW       15:8    WIDTH        window width, bit periods, 1 or more
 WINDOW       23:16   GUARD        guard band each side, bit periods
-ARRIVAL_x    7:0     DELAY        unwrapped round-trip delay D, bit periods
-ARRIVAL_x    23:8    OFFSET       whole-sample offset (section 3.3)
-ARRIVAL_x    31      VALID        set once the side has been measured aligned
+ARRIVAL_x    7:0     DELAY        round trip D, unwrapped, bit periods
+ARRIVAL_x    23:8    OFFSET       whole-sample offset, unsigned (section 3.3)
+ARRIVAL_x    31      VALID        1 while the side is aligned and not held
 SPI_CONTROL  0       START        write 1 to start, reads 1 while in progress
 SPI_CONTROL  1       SIDE         0 left, 1 right
 SPI_CONTROL  7:4     LENGTH       bytes minus one, 0 to 3
@@ -508,8 +520,11 @@ FE_RESET     0       RESET_L      1 drives fe_l_reset_n low
 FE_RESET     1       RESET_R      1 drives fe_r_reset_n low
 ===========  ======  ===========  =============================================
 
-ARRIVAL_x keeps its last values while the side is failed or realigning, and
-VALID clears only on a reset of the lane domain. A write of SPI_CONTROL or
+DELAY and OFFSET are updated by every measurement. A measurement outside the
+window leaves its D in DELAY and 0 in OFFSET, so the window can be moved from
+the value read. Both keep their values while the side is held or realigning,
+and clear on a core reset. VALID reads 0 while the side is held, realigning or
+failed. A write of SPI_CONTROL or
 SPI_DATA while a transfer is in progress returns BUSY and has no effect. A
 SPI_CONTROL write with START set and LENGTH above 3 is REFUSED.
 
@@ -569,9 +584,11 @@ progress, and FRAME_ACTIVE and BUSY clear when that line completes.
 --------------------
 
 A front end is faulty when its DCO stops, its FCO pattern breaks, a word tag
-does not follow the previous tag by one, or its arrival falls outside the
-window. The side is then held in reset and realigned once its clock has been
-present again for 100 us. No host action is needed.
+does not follow the previous tag by one, the edge of fe_*_sclk_ret moves by
+more than one bit period or stops, the capture start has already passed when
+the side is armed, or its arrival falls outside the window. The side is then
+held in reset and realigned once its clock has been present again for 100 us.
+No host action is needed.
 
 A fault on either side before both sides have captured the firing cleanly drops
 the firing. DROP_COUNT increments and the same line is fired again once both
@@ -652,10 +669,11 @@ sample      fe_*_sclk and fe_*_tx_sync stop low, both sides realign, a
             RUN_FRAME return BUSY
 core        line or frame ended without error bits, a LINE packet in flight
             is zero-filled and followed by ERROR, core registers and
-            tables return BUSY, counters cleared
+            tables return BUSY, counters cleared, both sides realign
 control     every register access returns BUSY, registers take their reset
             values, a line in progress completes with the settings it was
-            fired with and a frame ends after it
+            fired with and a frame ends after it, both sides realign if
+            WINDOW held another value
 host        USB reads and writes stop, packets in both directions are cut,
             the core stalls on its pixel output
 sdram       none in this release

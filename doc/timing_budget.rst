@@ -50,13 +50,37 @@ the same path and need no budget of their own.
 3 Sample Clock Loop and Window
 ==============================
 
-3.1 Round-Trip Delay
---------------------
+3.1 Round Trip
+--------------
 
-The sample clock leaves through an ODDRX1F on each rising edge of clk_sample
-and is returned from the ADC clock pin to fe_*_sclk_ret. The round-trip delay
-D runs from the count edge to the returned edge at the receiver, in bit
-periods of 2.083 ns. Its terms are listed in the table below.
+The round trip D runs from the clk_sample edge that moves the sample count to
+the arrival at the receiver of the first bit of the word that carries the
+sample the ADC took on that edge. It is counted in bit periods of 2.083 ns. Its
+terms are listed in the table below.
+
+=============================================================  ========  ========
+Term                                                           Min (ns)  Max (ns)
+=============================================================  ========  ========
+clk_sample edge to fe_*_sclk pad, ODDRX1F and LVDS driver (A)  1.5       3.5
+Trace, device to ADC clock pin (A)                             0.8       1.2
+ADC pipeline latency, 8 samples (A)                            200.0     200.0
+ADC clock input to first bit of the word (A)                   1.5       4.5
+Trace, ADC outputs back to the device (A)                      0.8       1.2
+Input buffer and lane clock insertion against clk_sample (A)   0.5       2.0
+Jitter and drift (A)                                           -0.25     0.25
+Total                                                          204.85    212.65
+Total in bit periods                                           98.33     102.07
+=============================================================  ========  ========
+
+3.2 Arrival Measurement
+-----------------------
+
+The side cannot see the count change. It finds the edge of the returned sample
+clock (fe_*_sclk_ret) in its own bit stream, to one bit period, and takes the
+count change to lie CLOCK_RETURN_BITS = 3 bit periods before that edge. It then
+counts the bits from that point to the first bit of a word, which the aligner
+finds from FCO. The loop from the count change to the returned edge is the
+clock part of the round trip, listed in the table below.
 
 =============================================================  ========  ========
 Term                                                           Min (ns)  Max (ns)
@@ -70,48 +94,69 @@ Total                                                          3.35      8.15
 Total in bit periods                                           1.61      3.91
 =============================================================  ========  ========
 
-The returned edge is seen in the bit in which it lands, so the measured arrival
-is 1, 2 or 3 bit periods. The CLKDIVF phase does not enter, because the
-aligner's bit position is counted in the measurement.
-
-3.2 Count Read
---------------
-
-The lane domain reads the sample count on a lane clock edge, which falls every
-4 bit periods. The edge is chosen from the measured arrival, R bit periods
-after the returned clock edge, so that it lies at least M bit periods from
-either count change for every D in the window. With a window from START to
-START + WIDTH, the allowed R run from M - START to 12 - M - START - WIDTH, and
-at least 4 consecutive values are needed to contain a lane clock edge::
-
-    12 - 2M - WIDTH + 1 >= 4
-
-The margin M must cover the routed delay of the count bits and the setup time
-of the reading flop. M = 2 bit periods (4.17 ns) allows a routed delay of
-3.9 ns, which is the bound of crossing C10 in the clock and reset plan. This
-allows WIDTH up to 5 bit periods. A margin of a quarter sample (M = 3) would
-allow only 3 bit periods, which does not cover the budget of section 3.1.
+The reading is D rounded to a whole bit period when the loop is exactly 3 bit
+periods, and D less the difference otherwise. The clock output, the outgoing
+trace and the receiver appear in both the loop and D, so they drop out of the
+reading. What is left is the ADC latency, the ADC output delay, the difference
+between the data and return traces (5 mm, 0.02 bit periods) and the 3 assumed
+bit periods, which gives 99.58 to 101.30 bit periods over the budget. ARRIVAL_x
+therefore reads 100 or 101 on a board inside this budget.
 
 3.3 Window and Guard Widths
 ---------------------------
 
-The window must hold every measured arrival of the budget with one bit period
-to spare, and the guard bands take the rest of the sample period so that any
-arrival outside the window fails the side instead of giving a wrong tag. The
-WINDOW fields are listed in the table below.
+SCLK_RET gives the arrival only modulo one sample (12 bit periods). The WINDOW
+register supplies the whole samples, so its reset value carries the assumed ADC
+latency. The window must hold every reading of the budget and every round trip
+of section 3.1, each with at least one bit period to spare. The guard bands
+take the rest of the sample period, so that an arrival that leaves the window
+fails the side instead of being given the tag of the next sample. The fields
+are derived in the table below.
 
-=====  =====  ============  ==================================================
-Field  Reset  Bit periods   Derivation
-=====  =====  ============  ==================================================
-START  1      1             lowest measured arrival
-WIDTH  4      1 to 4        arrivals 1 to 3 and one spare bit, at most 5
-GUARD  4      -3 to 0,      (12 - WIDTH) / 2
-              5 to 8
-=====  =====  ============  ==================================================
+=====  =====  ==================================================================
+Field  Reset  Derivation
+=====  =====  ==================================================================
+START  96     8 samples of latency, with readings from 100 and round trips from
+              98.3 kept at least 2 bit periods above the window start
+WIDTH  8      window 96 to 103, readings up to 101 and round trips up to 102.1
+              kept at least 1.9 bit periods below its end
+GUARD  2      (12 - WIDTH) / 2, guard bands 94 to 95 and 104 to 105
+=====  =====  ==================================================================
 
-The reset value of WINDOW is therefore 0x00040401. A board whose arrival falls
-in a guard band is outside this budget. Its window can be moved by writing
-WINDOW after the arrival has been read from ARRIVAL_x.
+The reset value of WINDOW is therefore 0x00020860. A write must keep WIDTH +
+2 x GUARD at or below 12, because a wider setting would let one phase unwrap to
+two values.
+
+A reading that moves by more than GUARD bit periods beyond the window wraps
+into the other guard band or, beyond that, into the window with a tag one
+sample off. A board whose ADC latency or output delay differs from the
+assumed figures needs its own WINDOW. ARRIVAL_x keeps the reading of a failed
+measurement, so the window can be moved after it has been read.
+
+3.4 Count Read
+--------------
+
+The lane domain reads the sample count on one of the three lane clock edges
+of each sample period. It picks the edge that lies 4 to 7 bit periods after
+the assumed count change, and one of the three always does. The loop may
+differ from the assumed 3 bit periods by -1.39 to +0.91 bit periods over the
+budget, and the returned edge is found to one bit period, so the read falls
+2.61 to 8.91 bit periods after the count change. It is therefore at least
+5.4 ns after a change and 6.4 ns before the next. The routed delay of the
+count bits and the setup time of the reading flop must fit in the 5.4 ns,
+which is the bound of crossing C11 in the clock and reset plan.
+
+A margin of a quarter sample (3 bit periods, 6.25 ns) on both sides cannot be
+met over the budgeted loop. The read position spreads over 3 bit periods of
+edge choice, one bit period of edge location and 2.3 bit periods of loop
+spread, 6.3 in all, which leaves 5.7 bit periods of the sample for the two
+margins instead of 6.
+
+A loop that lies more than about 2.6 bit periods outside the budget can move
+the read across a count change. Every tag of that side then moves by one
+sample together, the tag-step check sees no step, and the side stays aligned
+with a capture one sample off. This is a limitation of the design and is listed
+in the design specification (doc/design.rst, section 10).
 
 4 Sample Clock Output and Transmit Trigger
 ==========================================
