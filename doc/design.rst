@@ -40,7 +40,7 @@ sample_sram        1      64 blocks of 1,024 x 18, port A per side, port B core
 capture_ctrl       1      clear and acknowledge, fill index, clean or dropped
 focus_array        1      8 focus and IQ lanes of 4 channels, profile, filter
 cov_proj           1      4 covariance engines, tile SRAM, 16-cell projection
-solve_unit         1      LDL^H solve, reciprocal, back-mapping, weighted sum
+solve_unit         1      two LDL^H engines, back-mapping, weighted sum
 ctrl_regs          1      register file, register bus slave, table writes
 line_sequencer     1      fire, re-fire, frame loop, line measurements
 =================  =====  ===================================================
@@ -67,12 +67,20 @@ x of 32 complex samples per pixel.
 
 The four covariance engines form the forward-backward averaged subarray
 covariance from x, load its diagonal and normalize it by a shift taken from the
-trace. The 136 distinct entries of the 16 x 16 Hermitian matrix go to the tile
+largest loaded diagonal entry (Dmax). The 136 distinct entries of the 16 x 16 Hermitian matrix go to the tile
 SRAM, one block per lag diagonal. The projection array reads the tiles and
-forms R_b = B^H R B for the 4-column basis B in 80 cycles per pixel. The solve
-unit factors R_b, finds the weights against the all-ones steering vector, maps
-them back through B and applies them to the subarray sum of x. The pixel leaves
-as one complex int16 word.
+forms R_b = B^H R B for the 4-column basis B in 80 cycles per pixel. Each of
+its 16 cells forms a complex product with three multipliers (k1 = c(a + b),
+k2 = a(d - c), k3 = b(c + d)). The sum a + b needs 19 bits, so k1 is formed as
+2c((a + b) >> 1) plus c times the dropped bit, which keeps every multiplier at
+18 x 17 bits.
+
+The solve unit holds two microprogrammed LDL^H engines, each with eight
+contexts. An engine factors R_b, finds the
+weights against the all-ones steering vector and scales them with the shared
+reciprocal. A back-mapping and weighted-sum pipeline maps the weights back
+through B and applies them to the subarray sum of x, which a queue holds for
+the pixels in flight. The pixel leaves as one complex int16 word.
 
 4 Number Formats
 ================
@@ -88,7 +96,7 @@ Sample s                   int12                            ADC LSB
 Filter coefficient c       complex int16                    2^-14
 Baseband sample x          complex int16, saturated         1/16 ADC LSB
 Covariance F, loaded       exact integer                    x^2, doubled
-Tile entry Rn              complex int18, shift from trace  normalized
+Tile entry Rn              complex int18, shift from Dmax   normalized
 Basis B                    complex int16                    2^-15
 R B                        complex int18, saturated         Rn units
 A2 = B^H R B               exact, up to 48 bits             2^15 Rn units
@@ -256,9 +264,27 @@ Use                                                         57 %    68 %    69 %
 ===================================================  =====  ======  ======  =====
 
 The coefficient blocks are the only addition to the estimate. Trace, replay and
-the SDRAM controller are not built in this release, so the first place and
-route will show less than their share. The counts of the synthesized design
-are reported by the flow and are compared with this table, not fitted to it.
+the SDRAM controller are not built in this release, so the design shows less
+than their share. The counts of the synthesized design are compared with this
+table, not fitted to it.
+
+The synthesis of the whole design (``make synth``) gives the counts in the
+table below. They are from synthesis, not from place and route, and the
+figures of the first routed design will differ.
+
+==========  ======  ======  =====  ========
+Resource    Used    Device  Share  Estimate
+==========  ======  ======  =====  ========
+LUT4        48,622  83,640  58 %   47,800
+TRELLIS_FF  44,191  83,640  53 %   -
+DP16KD      115     208     55 %   142
+MULT18X18D  101     156     65 %   108
+IO          149     259     58 %   -
+==========  ======  ======  =====  ========
+
+LUT4 counts every LUT4, each CCU2C as two and each TRELLIS_DPR16X4 as four, the
+way flow/utilization.py reports them. IO counts top-level port bits, and an
+LVDS port takes a second pin, so the design uses 189 pins.
 
 9 Figures That Differ
 =====================
@@ -284,3 +310,21 @@ The pin count is 2 x 40 front-end pins (20 LVDS pairs per side with the
 returned sample clock), 12 for SPI, reset and trigger, 1 for the reference
 clock, 53 for the SDRAM with one shared DQM and 43 for the USB bridge. The
 package offers 259 user pins. The pin and bank plan (doc/pins.rst) places them.
+
+10 Limitations
+==============
+
+The known limitations of the design are listed in the table below.
+
+==========================  ===================================================
+Limitation                  Effect
+==========================  ===================================================
+Sample clock loop outside   A loop more than about 2.6 bit periods outside the
+the timing budget           budget can move the count read across a count
+                            change. Every tag of that side moves by one sample,
+                            no check sees it, and the captures of that side are
+                            one sample off (doc/timing_budget.rst, section 3.4).
+ADC figures assumed         The WINDOW reset value carries an assumed ADC
+                            latency of 8 samples. Another ADC needs its own
+                            WINDOW value.
+==========================  ===================================================
