@@ -25,13 +25,13 @@ R1   high      The sample SRAM used 512 x 36       Two DP16KD per channel in 1,0
                replay could not refill it and a    the core clock.
                bench with no front end had no
                working write port.
-R2   high      Each side turned its phase into a   Arrival measured in bit periods     align_sweep
-               whole-sample offset alone.          with the aligner position,
-               Arrivals 5 ns and 8 ns after the    unwrapped into the round-trip
-               count change fell on either side    window of the timing budget, with
-               of the step and gave tags one       guard bands that fail the side.
-               apart, and the CLKDIVF phase (4.17
-               ns) could cross the step between
+R2   high      Each side turned its phase into a   Round trip from the count change    align_sweep
+               whole-sample offset alone.          to each word measured in bit
+               Arrivals 5 ns and 8 ns after the    periods with the aligner position,
+               count change fell on either side    unwrapped into the WINDOW range,
+               of the step and gave tags one       whose reset value carries the
+               apart, and the CLKDIVF phase (4.17  budgeted ADC latency. Guard bands
+               ns) could cross the step between    fail the side.
                resets.
 R3   high      A DCO gap of 6 periods (one word)   Every word tag must follow the      dco_gap
                kept the FCO pattern and was        previous tag by one once aligned.
@@ -72,8 +72,10 @@ S1   high      The arrival was found by sampling   The ADC clock is returned on 
                the count on the lane clock, a      SCLK_RET and captured by IDDRX2F
                resolution of 8.3 ns, wider than    like a lane, locating the edge to
                the guard bands, so an arrival      2.083 ns. One more pair per side,
-               near a window edge could be         189 pins.
-               unwrapped to the wrong sample.
+               near a window edge could be         189 pins. The count is read at
+               unwrapped to the wrong sample.      least 5.4 ns from a change over
+                                                   the budgeted loop, not a quarter
+                                                   sample (design limitation).
 S2   high      Capture overlapped compute, so a    Pixels start only after both sides  fault_mid_capture,
                fault late in a capture dropped a   report a clean capture. The line    dco_loss
                firing after some of its pixels     takes 1.681 ms, 595 kpixel/s
