@@ -570,7 +570,8 @@ range check.
 
 A fire first makes each side clear its write index and acknowledge. The
 transmit trigger is then launched at count N_tx, 64 samples after the count at
-which both acknowledgements arrived, and both sides store the samples N_tx +
+which the fire request reaches the sample domain, a few core cycles after both
+acknowledgements have arrived. Both sides store the samples N_tx +
 CAPTURE_DELAY to N_tx + CAPTURE_DELAY + 3,071. Pixels start only when both sides
 have stored all 3,072 samples with no fault. The core forms one pixel every 80
 core cycles, so a line of 1,000 pixels takes about 1.681 ms from fire to last
