@@ -12,7 +12,7 @@ TB_SOURCES  := $(TB_MODELS) tb/tb_top.sv
 TB_JOBS     ?= $(shell nproc)
 TB_SEED     ?= 1
 
-TB_VERILATOR := verilator --timing --no-sched-zero-delay --timescale 1ps/1ps -Itb \
+TB_VERILATOR := verilator --timing --no-sched-zero-delay --timescale 1ps/1ps -Itb -DTB_FORCE_RESETS \
                 --x-assign unique --x-initial unique
 TB_SIM_ARGS  := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)
 

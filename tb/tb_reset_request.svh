@@ -4,10 +4,11 @@
 // ============================================================================
 
 // The top level ties each request of its reset block low through a net named
-// request_<domain>, which the testbench forces.
+// request_<domain>, which the testbench forces. Icarus refuses a force on a
+// variable that a continuous assignment drives, so its build leaves them out.
 task automatic drive_reset_request(input string domain, input bit level, output bit supported);
     supported = 1'b1;
-`ifndef TB_NO_DUT
+`ifdef TB_FORCE_RESETS
     if (level) begin
         case (domain)
             "lane_l": force dut.request_lane_l = 1'b1;

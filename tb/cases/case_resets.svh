@@ -191,6 +191,16 @@ endtask
 // ----------------------------------------------------------------------------
 // Host domain
 // ----------------------------------------------------------------------------
+// ID, VERSION, STATUS and NPIX, all readable
+function automatic logic [15:0] probe_address(input int index);
+    case (index)
+        0:       return REG_ID;
+        1:       return REG_VERSION;
+        2:       return REG_STATUS;
+        default: return REG_NPIX;
+    endcase
+endfunction
+
 // A LINE packet is held in flight by upstream stalls when the reset comes.
 // Commands queued during the reset must wait for its end and then be taken
 // from the first cycle on. The reset is made once through the request and
@@ -229,7 +239,7 @@ task automatic reset_host_once(input bit by_clock, input int nline);
         wait_us(0.1);
         usb.discard_partial_packet();
         for (int i = 0; i < 4; i++)
-            usb.queue_access(1'b0, REG_ID + 16'(i), 32'h0, tags[i]);
+            usb.queue_access(1'b0, probe_address(i), 32'h0, tags[i]);
         wait_us(2.9);
         usb.clock_running = 1'b1;
     end else begin
@@ -237,7 +247,7 @@ task automatic reset_host_once(input bit by_clock, input int nline);
         wait_us(0.1);
         usb.discard_partial_packet();
         for (int i = 0; i < 4; i++)
-            usb.queue_access(1'b0, REG_ID + 16'(i), 32'h0, tags[i]);
+            usb.queue_access(1'b0, probe_address(i), 32'h0, tags[i]);
         for (int i = 0; i < 200; i++) begin
             #(10000);
             if (usb_rd_n !== 1'b1 || usb_oe_n !== 1'b1 || usb_wr_n !== 1'b1)
