@@ -1,6 +1,6 @@
 # ============================================================================
 # mk/solve.mk
-# Solve unit lint, program check, tests and timing
+# Solve unit lint, program check and tests
 # ============================================================================
 
 SOLVE_BUILD   := $(BUILD)/solve
@@ -10,7 +10,7 @@ SOLVE_SOURCES := rtl/cells/sram_2p_512x36.sv $(SOLVE_RTL)
 SOLVE_LIST    := $(subst $(eval) ,;,$(abspath $(SOLVE_SOURCES)))
 SOLVE_SEED    ?= 1
 
-.PHONY: solve-test solve-lint solve-program solve-sim solve-plant solve-ooc
+.PHONY: solve-test solve-lint solve-program solve-sim solve-plant
 
 # ----------------------------------------------------------------------------
 # Lint, Verilator and Icarus
@@ -25,8 +25,16 @@ solve-lint:
 # ----------------------------------------------------------------------------
 # Generated program and tables
 # ----------------------------------------------------------------------------
+# A copy with one program word changed must be refused
 solve-program:
+	@mkdir -p $(SOLVE_BUILD)
 	python3 rtl/solve/gen_program.py --check
+	sed 's/7.d0: begin w.src = 3.d3;/7'"'"'d0: begin w.src = 3'"'"'d4;/' rtl/solve/solve_pkg.sv > $(SOLVE_BUILD)/solve_pkg_planted.sv
+	@if python3 rtl/solve/gen_program.py --check --package $(SOLVE_BUILD)/solve_pkg_planted.sv > $(SOLVE_BUILD)/program_plant.txt; then \
+	    echo "solve-program: changed program word was accepted"; exit 1; \
+	fi
+	@grep -q "out of date" $(SOLVE_BUILD)/program_plant.txt
+	@echo "solve-program: files up to date, changed word refused"
 
 # ----------------------------------------------------------------------------
 # Testbench
@@ -64,9 +72,3 @@ solve-plant: $(SOLVE_EXE)
 solve-test: solve-lint solve-program solve-sim solve-plant
 
 TEST_TARGETS += solve-test
-
-# ----------------------------------------------------------------------------
-# Out-of-context timing
-# ----------------------------------------------------------------------------
-solve-ooc:
-	$(MAKE) ooc UNIT=solve_unit FREQ=67

@@ -398,6 +398,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="compare with the committed files")
     parser.add_argument("--list", action="store_true", help="print the program")
+    parser.add_argument("--package", default=PROGRAM_OUTPUT, help="package file that --check compares")
     args = parser.parse_args()
 
     problem = check_reciprocal()
@@ -416,7 +417,7 @@ def main():
         with tempfile.TemporaryDirectory() as tmp:
             write_package(os.path.join(tmp, "pkg.sv"), release)
             write_header(os.path.join(tmp, "reg.h"), release)
-            for made, kept in ((os.path.join(tmp, "pkg.sv"), PROGRAM_OUTPUT),
+            for made, kept in ((os.path.join(tmp, "pkg.sv"), args.package),
                                (os.path.join(tmp, "reg.h"), HEADER_OUTPUT)):
                 if not filecmp.cmp(made, kept, shallow=False):
                     print(f"gen_program: {kept} is out of date")
