@@ -113,14 +113,15 @@ module mvbf_top (
     // ========================================================================
 
     // The requests are tied off here. The top-level testbench forces them
-    // to reset one domain alone.
-    logic request_lane_l;
-    logic request_lane_r;
-    logic request_sample;
-    logic request_core;
-    logic request_ctrl;
-    logic request_host;
-    logic request_sdram;
+    // to reset one domain alone, and they are nets so that every simulator
+    // accepts the force.
+    wire request_lane_l;
+    wire request_lane_r;
+    wire request_sample;
+    wire request_core;
+    wire request_ctrl;
+    wire request_host;
+    wire request_sdram;
 
     assign request_lane_l = 1'b0;
     assign request_lane_r = 1'b0;

@@ -446,7 +446,7 @@ module ctrl_regs #(
             line_select_reg   <= '0;
             dload_reg         <= 16'h0290;
             capture_delay_reg <= '0;
-            window_reg        <= 24'h03_06_00;
+            window_reg        <= 24'h02_08_60;
             fe_reset_reg      <= '0;
             error_reg         <= '0;
             command_toggle    <= 1'b0;
@@ -574,9 +574,9 @@ module ctrl_regs #(
             line_select   <= '0;
             dload         <= 16'h0290;
             capture_delay <= '0;
-            window_start  <= 8'd0;
-            window_width  <= 8'd6;
-            window_guard  <= 8'd3;
+            window_start  <= 8'd96;
+            window_width  <= 8'd8;
+            window_guard  <= 8'd2;
         end else if (!busy) begin
             npix          <= npix_reg;
             nline         <= nline_reg;

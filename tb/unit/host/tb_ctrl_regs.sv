@@ -270,7 +270,7 @@ module tb_ctrl_regs;
         read_check("CAPTURE_DELAY",    16'h0009, OK, 32'h0000_0000);
         read_check("DROP_COUNT",       16'h000A, OK, 32'h0000_0000);
         read_check("LINE_COUNT",       16'h000B, OK, 32'h0000_0000);
-        read_check("WINDOW",           16'h0010, OK, 32'h0003_0600);
+        read_check("WINDOW",           16'h0010, OK, 32'h0002_0860);
         read_check("ARRIVAL_L",        16'h0011, OK, 32'h0000_0000);
         read_check("ARRIVAL_R",        16'h0012, OK, 32'h0000_0000);
         read_check("CYCLES_PER_PIXEL", 16'h0013, OK, 32'h0000_0000);
