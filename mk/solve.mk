@@ -10,7 +10,7 @@ SOLVE_SOURCES := rtl/cells/sram_2p_512x36.sv $(SOLVE_RTL)
 SOLVE_LIST    := $(subst $(eval) ,;,$(abspath $(SOLVE_SOURCES)))
 SOLVE_SEED    ?= 1
 
-.PHONY: solve-test solve-lint solve-program solve-sim solve-plant
+.PHONY: solve-test solve-lint solve-program solve-sim solve-plant solve-xcheck
 
 # ----------------------------------------------------------------------------
 # Lint, Verilator and Icarus
@@ -69,6 +69,19 @@ solve-plant: $(SOLVE_EXE)
 	    || (echo "solve-plant: planted pixel number not caught"; exit 1)
 	@echo "solve-plant: planted pixel number caught"
 
-solve-test: solve-lint solve-program solve-sim solve-plant
+# ----------------------------------------------------------------------------
+# Icarus four-state run, with reset and without it
+# ----------------------------------------------------------------------------
+solve-xcheck:
+	@mkdir -p $(SOLVE_BUILD)
+	iverilog -g2012 -s solve_x_check -o $(SOLVE_BUILD)/xcheck.vvp $(SOLVE_SOURCES) $(SOLVE_TB)/solve_x_check.sv \
+	    2> $(SOLVE_BUILD)/xcheck_build.log || (cat $(SOLVE_BUILD)/xcheck_build.log; exit 1)
+	vvp -n $(SOLVE_BUILD)/xcheck.vvp > $(SOLVE_BUILD)/xcheck.log
+	@grep -q '^PASS' $(SOLVE_BUILD)/xcheck.log || (cat $(SOLVE_BUILD)/xcheck.log; exit 1)
+	vvp -n $(SOLVE_BUILD)/xcheck.vvp +noreset > $(SOLVE_BUILD)/xcheck_noreset.log
+	@grep -q '^FAIL' $(SOLVE_BUILD)/xcheck_noreset.log || (echo "solve-xcheck: unknowns without reset not seen"; exit 1)
+	@echo "solve-xcheck: controls known after reset, unknown without it"
+
+solve-test: solve-lint solve-program solve-sim solve-plant solve-xcheck
 
 TEST_TARGETS += solve-test
