@@ -9,6 +9,7 @@ SOLVE_RTL     := $(shell cat rtl/solve/solve.f)
 SOLVE_SOURCES := rtl/cells/sram_2p_512x36.sv $(SOLVE_RTL)
 SOLVE_LIST    := $(subst $(eval) ,;,$(abspath $(SOLVE_SOURCES)))
 SOLVE_SEED    ?= 1
+SOLVE_SEEDS   ?= 1 2 3
 
 .PHONY: solve-test solve-lint solve-program solve-sim solve-plant solve-xcheck
 
@@ -52,9 +53,11 @@ $(SOLVE_EXE): $(SOLVE_SOURCES) $(SOLVE_TB)/solve_unit_tb.cpp $(SOLVE_TB)/solve_r
 	cmake --build $(SOLVE_BUILD)/tb -j 8 > $(SOLVE_BUILD)/build.log 2>&1 || (tail -30 $(SOLVE_BUILD)/build.log; exit 1)
 
 solve-sim: $(SOLVE_EXE)
-	$(SOLVE_EXE) +seed=$(SOLVE_SEED) > $(SOLVE_BUILD)/sim.log 2>&1 || true
-	@grep -E "^(phase|pixels|latency|sustained)" $(SOLVE_BUILD)/sim.log
-	@grep -q '^PASS' $(SOLVE_BUILD)/sim.log || (tail -20 $(SOLVE_BUILD)/sim.log; exit 1)
+	@for seed in $(SOLVE_SEEDS); do \
+	    $(SOLVE_EXE) +seed=$$seed > $(SOLVE_BUILD)/sim_seed$$seed.log 2>&1; \
+	    grep -E "^(seed|pixels|latency|sustained|line)" $(SOLVE_BUILD)/sim_seed$$seed.log; \
+	    grep -q '^PASS' $(SOLVE_BUILD)/sim_seed$$seed.log || { tail -20 $(SOLVE_BUILD)/sim_seed$$seed.log; exit 1; }; \
+	done
 	@echo "solve-sim: passed"
 
 # A2(0, 1) of pixel 7 is moved by half of A2(0, 0) on the DUT's input only,
