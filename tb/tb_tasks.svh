@@ -372,6 +372,42 @@ task automatic plan_clear();
     adc_r.fire_plan_length = adc_r.fire_count;
 endtask
 
+// Line tracking
+// ----------------------------------------------------------------------------
+// Where the number of drops cannot be foreseen, each firing is given the line
+// that STATUS reports at its trigger. The capture delay must leave time for
+// that read before the first stored sample leaves the ADC.
+bit track_lines = 1'b0;
+int tracked_firings = 0;
+
+initial forever begin
+    logic [31:0] status;
+    int firing;
+    int line;
+
+    wait (track_lines && adc_l.fire_count > tracked_firings);
+    firing = tracked_firings;
+    tracked_firings++;
+    read_reg(REG_STATUS, status);
+    line = int'(status[15:8]);
+    if (firing < adc_l.fire_count)
+        adc_l.fire_line[firing] = line;
+    if (firing < adc_r.fire_count)
+        adc_r.fire_line[firing] = line;
+    adc_l.fire_plan[firing] = line;
+    adc_r.fire_plan[firing] = line;
+    note($sformatf("firing %0d carries line %0d", firing, line));
+end
+
+task automatic start_line_tracking();
+    plan_clear();
+    tracked_firings = adc_l.fire_count;
+    for (int f = adc_l.fire_count; f < adc_l.fire_count + 32; f++)
+        plan_firing(0);
+    set_capture_delay(400);
+    track_lines = 1'b1;
+endtask
+
 task automatic set_capture_delay(input int delay);
     write_reg(REG_CAPTURE_DELAY, delay);
     adc_l.capture_delay = delay;
@@ -427,6 +463,7 @@ endtask
 // ----------------------------------------------------------------------------
 // Brings the design up, loads the case and waits for both sides to align
 task automatic prepare(input string name, input int npix, output bit ok);
+    int delay;
     read_timing_plusargs();
     load_case(name, ok);
     if (!ok)
@@ -434,6 +471,8 @@ task automatic prepare(input string name, input int npix, output bit ok);
     bring_up();
     wait_aligned(1500.0);
     load_tables((npix > 0) ? npix : data.npix);
+    if ($value$plusargs("capture_delay=%d", delay))
+        set_capture_delay(delay);
     clear_errors();
 endtask
 

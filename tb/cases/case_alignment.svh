@@ -6,65 +6,75 @@
 // ----------------------------------------------------------------------------
 // Front-end timing
 // ----------------------------------------------------------------------------
-// Board delays are split evenly between the sample clock trace and its return.
-// The ADC output delay and latency stay at their nominal values unless a case
-// asks for the latest arrival. The interface specification gives no ADC
-// pipeline latency, and the design matches the model only with a latency of
-// 0, so 0 is used until a figure is specified (+adc_latency sets another).
-int adc_latency_nominal = 0;
-int adc_output_nominal  = 4500;
-int adc_latency_max     = 0;
-int adc_output_max      = 6500;
-int window_start        = 1;
-int window_width        = 4;
-int window_guard        = 4;
+// Nominal figures sit inside the interface timing budget: sample clock out
+// 2.9 ns to the ADC pin, 1.0 ns back on SCLK_RET, 8 samples of latency and
+// 4.0 ns from the ADC clock pin to the first bit at the device. The latest
+// arrival of the budget is 4.7 ns out, 0.8 ns back and 5.7 ns from the ADC.
+int adc_latency_nominal = 8;
+int adc_output_nominal  = 4000;
+int adc_latency_max     = 8;
+int adc_output_max      = 5700;
+int clock_out_nominal   = 2900;
+int clock_return_nominal = 1000;
+int window_start        = 96;
+int window_width        = 8;
+int window_guard        = 2;
+
+localparam logic [31:0] WINDOW_RESET = 32'h0002_0860;
+localparam int          CLOCK_RETURN_BITS = 3;
+
+task automatic set_side_timing(input int side, input int clock_out, input int clock_return, input int latency,
+                               input int output_delay);
+    if (side == 0) begin
+        adc_l.clock_out_ps = clock_out;
+        adc_l.clock_return_ps = clock_return;
+        adc_l.latency = latency;
+        adc_l.output_ps = output_delay;
+    end else begin
+        adc_r.clock_out_ps = clock_out;
+        adc_r.clock_return_ps = clock_return;
+        adc_r.latency = latency;
+        adc_r.output_ps = output_delay;
+    end
+endtask
 
 task automatic read_timing_plusargs();
     void'($value$plusargs("adc_latency=%d", adc_latency_nominal));
-    void'($value$plusargs("adc_latency_max=%d", adc_latency_max));
     void'($value$plusargs("adc_output_ps=%d", adc_output_nominal));
-    void'($value$plusargs("adc_output_max_ps=%d", adc_output_max));
-    adc_l.latency = adc_latency_nominal;
-    adc_r.latency = adc_latency_nominal;
-    adc_l.output_ps = adc_output_nominal;
-    adc_r.output_ps = adc_output_nominal;
+    for (int side = 0; side < 2; side++)
+        set_side_timing(side, clock_out_nominal, clock_return_nominal, adc_latency_nominal, adc_output_nominal);
 endtask
 
 task automatic configure_latest_arrival();
     read_timing_plusargs();
-    adc_l.latency = adc_latency_max;
-    adc_r.latency = adc_latency_max;
-    adc_l.output_ps = adc_output_max;
-    adc_r.output_ps = adc_output_max;
-    set_round_trip(0, window_start + window_width - 1.2);
-    set_round_trip(1, window_start + window_width - 1.2);
+    for (int side = 0; side < 2; side++)
+        set_side_timing(side, 4700, 800, adc_latency_max, adc_output_max);
 endtask
 
-// Sets the round trip of the returned sample clock of one side, in bit periods
-task automatic set_round_trip(input int side, input real bits);
-    int total;
-    total = int'(bits * BIT_PS);
-    if (total < 0)
-        total += 12 * int'(BIT_PS);
+// ----------------------------------------------------------------------------
+// Expected reading
+// ----------------------------------------------------------------------------
+// The side reads the data round trip less the clock loop plus the 3 bit
+// periods it assumes for the loop, so the board delays of the clock out and
+// of the receiver drop out.
+function automatic real expected_reading(input int side);
+    int loop_ps;
+    longint data_ps;
     if (side == 0) begin
-        adc_l.clock_out_ps = total / 2;
-        adc_l.clock_return_ps = total - total / 2;
+        loop_ps = adc_l.clock_out_ps + adc_l.clock_return_ps;
+        data_ps = adc_l.clock_out_ps + longint'(adc_l.latency) * SAMPLE_PS + adc_l.output_ps;
     end else begin
-        adc_r.clock_out_ps = total / 2;
-        adc_r.clock_return_ps = total - total / 2;
+        loop_ps = adc_r.clock_out_ps + adc_r.clock_return_ps;
+        data_ps = adc_r.clock_out_ps + longint'(adc_r.latency) * SAMPLE_PS + adc_r.output_ps;
     end
-endtask
-
-function automatic real round_trip_bits(input int side);
-    if (side == 0)
-        return real'(adc_l.clock_out_ps + adc_l.clock_return_ps) / BIT_PS;
-    return real'(adc_r.clock_out_ps + adc_r.clock_return_ps) / BIT_PS;
+    return real'(data_ps - loop_ps) / BIT_PS + CLOCK_RETURN_BITS;
 endfunction
 
-// Unwraps a delay in bit periods into the range of the WINDOW register
+// Unwraps a reading into the range of the WINDOW register, a half bit period
+// either way because the reading is rounded
 function automatic real unwrap_bits(input real bits);
     real low;
-    low = window_start - window_guard;
+    low = window_start - window_guard - 0.5;
     while (bits < low)
         bits += 12.0;
     while (bits >= low + 12.0)
@@ -76,27 +86,44 @@ endfunction
 function automatic int expected_inside(input real bits, input real margin);
     real delay;
     delay = unwrap_bits(bits);
-    if (delay >= window_start + margin && delay <= window_start + window_width - margin)
+    if (delay >= window_start - 0.5 + margin && delay <= window_start + window_width - 0.5 - margin)
         return 1;
-    if (delay < window_start - margin || delay > window_start + window_width + margin)
+    if (delay < window_start - 0.5 - margin || delay > window_start + window_width - 0.5 + margin)
         return 0;
     return -1;
+endfunction
+
+// True when a register reading and an expected reading agree modulo one
+// sample, since a reading on a rounding boundary may unwrap either way
+function automatic bit near_modulo(input int delay, input real reading, input real tolerance);
+    real difference;
+    difference = delay - reading;
+    while (difference > 6.0)
+        difference -= 12.0;
+    while (difference <= -6.0)
+        difference += 12.0;
+    return difference <= tolerance && difference >= -tolerance;
 endfunction
 
 // ----------------------------------------------------------------------------
 // Realignment
 // ----------------------------------------------------------------------------
 // Both ADCs are stopped while their delays change, so no runt clock edge
-// reaches either side. The WINDOW write then resets both lane domains.
-task automatic realign_with(input real left_bits, input real right_bits);
+// reaches either side. A WINDOW write that changes the value holds both sides
+// in reset, so the window is moved away and back to reset them for certain.
+task automatic realign_with(input int left_output, input int right_output, input int left_clock_out,
+                            input int right_clock_out);
+    logic [31:0] window;
+    window = {8'h0, 8'(window_guard), 8'(window_width), 8'(window_start)};
     adc_l.powered = 1'b0;
     adc_r.powered = 1'b0;
-    wait_us(0.2);
-    write_reg(REG_WINDOW, {8'h0, 8'(window_guard), 8'(window_width), 8'(window_start)});
+    wait_us(0.5);
+    write_reg(REG_WINDOW, window ^ 32'h1);
+    write_reg(REG_WINDOW, window);
     clear_errors();
-    set_round_trip(0, left_bits);
-    set_round_trip(1, right_bits);
-    wait_us(0.2);
+    set_side_timing(0, left_clock_out, clock_return_nominal, 0, left_output);
+    set_side_timing(1, right_clock_out, clock_return_nominal, 0, right_output);
+    wait_us(0.5);
     adc_l.powered = 1'b1;
     adc_r.powered = 1'b1;
 endtask
@@ -116,16 +143,17 @@ task automatic wait_outcome(input real timeout_us, output logic [31:0] status, o
         read_reg(REG_ERROR, error);
         left_done = status[STATUS_ALIGNED_L] || error[ERROR_GUARD_L];
         right_done = status[STATUS_ALIGNED_R] || error[ERROR_GUARD_R];
-        if (left_done && right_done) begin
-            ok = 1'b1;
-            return;
-        end
-    end while ($time < deadline);
+        ok = left_done && right_done;
+    end while (!ok && $time < deadline);
 endtask
 
 // ----------------------------------------------------------------------------
 // Window sweep
 // ----------------------------------------------------------------------------
+// Each trial sets the data round trip of one side so that its reading steps
+// through the window and both guard bands in 0.7 bit periods, with the other
+// side at the window centre. The whole-sample part of the round trip is put in
+// the ADC output delay, and the clock out delay is drawn inside the budget.
 task automatic case_align_sweep();
     bit ok;
     int points;
@@ -142,9 +170,6 @@ task automatic case_align_sweep();
     read_timing_plusargs();
     adc_l.jitter_ps = 60;
     adc_r.jitter_ps = 60;
-    center = window_start + window_width / 2.0;
-    set_round_trip(0, center);
-    set_round_trip(1, center);
 
     prepare("align_sweep", -1, ok);
     if (!ok)
@@ -152,10 +177,10 @@ task automatic case_align_sweep();
     write_reg(REG_NPIX, (data.npix < 4) ? data.npix : 4);
     usb.expected_npix = (data.npix < 4) ? data.npix : 4;
 
-    // Steps of 0.7 bit cover the 12 bits of one sample period
     step = 0.7;
-    points = 18;
+    points = 19;
     void'($value$plusargs("sweep_points=%d", points));
+    center = window_start + (window_width - 1) / 2.0;
     center_offset[0] = -1;
     center_offset[1] = -1;
     trials = 0;
@@ -164,14 +189,19 @@ task automatic case_align_sweep();
 
     for (int pass = 0; pass < 2; pass++) begin
         for (int point = 0; point < points; point++) begin
-            real bits [2];
-            int expect_side [2];
+            real target [2];
+            int output_delay [2];
+            int clock_out [2];
             bit aligned [2];
             int first;
 
-            bits[pass] = window_start - window_guard - 0.5 + point * step * (18.0 / points);
-            bits[1 - pass] = center;
-            realign_with(bits[0], bits[1]);
+            target[pass] = window_start - window_guard - 0.5 + point * step * (19.0 / points);
+            target[1 - pass] = center;
+            for (int side = 0; side < 2; side++) begin
+                clock_out[side] = 2300 + int'($urandom % 2401);
+                output_delay[side] = int'((target[side] - CLOCK_RETURN_BITS) * BIT_PS) + clock_return_nominal;
+            end
+            realign_with(output_delay[0], output_delay[1], clock_out[0], clock_out[1]);
             trials++;
 
             wait_outcome(600.0, status, error, ok);
@@ -181,50 +211,57 @@ task automatic case_align_sweep();
             end
 
             for (int side = 0; side < 2; side++) begin
-                real model_bits;
+                real reading;
+                int expect_side;
                 int delay;
                 int offset;
 
-                model_bits = round_trip_bits(side);
-                expect_side[side] = expected_inside(model_bits, 1.0);
+                reading = expected_reading(side);
+                expect_side = expected_inside(reading, 1.0);
                 aligned[side] = status[STATUS_ALIGNED_L + side];
                 read_reg((side != 0) ? REG_ARRIVAL_R : REG_ARRIVAL_L, arrival);
-                delay = int'($signed(arrival[7:0]));
+                delay = int'(arrival[7:0]);
                 offset = int'(arrival[23:8]);
 
-                $display("tb: trial %0d side %s round trip %5.2f bits (unwrapped %5.2f), %s, DELAY %0d, OFFSET %0d, valid %b, data round trip %0d ps",
-                         trials, (side != 0) ? "R" : "L", model_bits, unwrap_bits(model_bits),
+                $display("tb: trial %0d side %s reading %6.2f (unwrapped %6.2f), %s, DELAY %0d, OFFSET %0d, valid %b, data round trip %0d ps",
+                         trials, (side != 0) ? "R" : "L", reading, unwrap_bits(reading),
                          aligned[side] ? "aligned" : "failed", delay, offset, arrival[31],
                          (side != 0) ? adc_r.data_round_trip_ps : adc_l.data_round_trip_ps);
 
                 if (aligned[side] && status[STATUS_FAILED_L + side])
                     fail($sformatf("trial %0d side %0d: ALIGNED and FAILED together", trials, side));
-                if (expect_side[side] == 1 && !aligned[side])
-                    fail($sformatf("trial %0d side %0d: round trip %0.2f bits inside the window, not aligned",
-                                   trials, side, model_bits));
-                if (expect_side[side] == 0 && aligned[side])
-                    fail($sformatf("trial %0d side %0d: round trip %0.2f bits in a guard band, aligned",
-                                   trials, side, model_bits));
+                if (expect_side == 1 && !aligned[side])
+                    fail($sformatf("trial %0d side %0d: reading %0.2f inside the window, not aligned",
+                                   trials, side, unwrap_bits(reading)));
+                if (expect_side == 0 && aligned[side])
+                    fail($sformatf("trial %0d side %0d: reading %0.2f in a guard band, aligned",
+                                   trials, side, unwrap_bits(reading)));
+                if (!near_modulo(delay, reading, 1.5))
+                    fail($sformatf("trial %0d side %0d: DELAY %0d for a reading of %0.2f",
+                                   trials, side, delay, unwrap_bits(reading)));
+
                 if (!aligned[side]) begin
                     flagged++;
                     if (!status[STATUS_FAILED_L + side] || !error[ERROR_GUARD_L + side])
                         fail($sformatf("trial %0d side %0d: not aligned and not flagged, STATUS %08h ERROR %08h",
                                        trials, side, status, error));
+                    if (arrival[31] || offset != 0)
+                        fail($sformatf("trial %0d side %0d: failed with ARRIVAL %08h, VALID and OFFSET must read 0",
+                                       trials, side, arrival));
                 end else begin
                     if (!arrival[31])
                         fail($sformatf("trial %0d side %0d: aligned with ARRIVAL not valid", trials, side));
                     if (delay < window_start || delay > window_start + window_width - 1)
-                        fail($sformatf("trial %0d side %0d: aligned with DELAY %0d outside the window", trials, side, delay));
-                    if ((delay - unwrap_bits(model_bits)) > 1.5 || (unwrap_bits(model_bits) - delay) > 1.5)
-                        fail($sformatf("trial %0d side %0d: DELAY %0d for a round trip of %0.2f bits",
-                                       trials, side, delay, unwrap_bits(model_bits)));
-                    // The word completes on a lane clock edge, so the CLKDIVF phase may
-                    // move OFFSET by one at the same delay, but never further.
-                    if (bits[side] == center) begin
+                        fail($sformatf("trial %0d side %0d: aligned with DELAY %0d outside the window",
+                                       trials, side, delay));
+
+                    // The word is tagged on a lane clock edge, so the CLKDIVF phase may
+                    // move OFFSET by one at the same reading, but never further.
+                    if (target[side] == center) begin
                         if (center_offset[side] < 0)
                             center_offset[side] = offset;
                         else if (offset > center_offset[side] + 1 || offset < center_offset[side] - 1)
-                            fail($sformatf("trial %0d side %0d: OFFSET %0d at the centre delay, earlier %0d",
+                            fail($sformatf("trial %0d side %0d: OFFSET %0d at the centre reading, earlier %0d",
                                            trials, side, offset, center_offset[side]));
                     end
                 end
@@ -250,7 +287,7 @@ task automatic case_align_sweep();
 
     if (center_offset[0] >= 0 && center_offset[1] >= 0 &&
         (center_offset[0] > center_offset[1] + 1 || center_offset[1] > center_offset[0] + 1))
-        fail($sformatf("OFFSET %0d left and %0d right for equal delays", center_offset[0], center_offset[1]));
+        fail($sformatf("OFFSET %0d left and %0d right at equal readings", center_offset[0], center_offset[1]));
     note($sformatf("%0d trials, %0d lines fired and checked, %0d side outcomes flagged as failed",
                    trials, fired, flagged));
     if (trials < 20 && points >= 10)

@@ -26,8 +26,11 @@ task automatic line_with_fault(input int side, input bit loss, input longint amo
         where = "after a clean capture";
     else
         where = $sformatf("at stored sample %0d", position);
-    label = $sformatf("%s %0d%s on the %s side %s", loss ? "DCO loss of" : "DCO gap of", amount,
-                      loss ? " ns" : " periods", (side != 0) ? "right" : "left", where);
+    if (loss)
+        label = $sformatf("DCO loss of %0d ns", amount);
+    else
+        label = $sformatf("DCO gap of %0d periods", amount);
+    label = {label, (side != 0) ? " on the right side " : " on the left side ", where};
     note(label);
     wait_aligned(1500.0);
     read_reg(REG_DROP_COUNT, drops_before);
@@ -69,7 +72,7 @@ task automatic line_with_fault(input int side, input bit loss, input longint amo
             adc_r.dco_gap(int'(amount));
     end
 
-    usb.wait_lines(first + 1, longint'(loss ? amount * 1000 : 0) + 2_500_000_000, ok);
+    usb.wait_lines(first + 1, longint'(loss ? amount * 1000 : 0) + 64'd2_500_000_000, ok);
     if (!ok) begin
         fail({label, ": no line packet"});
         return;
@@ -209,7 +212,7 @@ task automatic case_ready_timeout();
     plan_clear();
     plan_firing(0);
     write_reg(REG_CONTROL, CONTROL_FIRE_LINE);
-    usb.wait_lines(first + 1, 2_500_000_000, ok);
+    usb.wait_lines(first + 1, 64'd2_500_000_000, ok);
     if (!ok)
         fail("no line packet after the left ADC returned");
     else

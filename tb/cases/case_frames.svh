@@ -65,7 +65,7 @@ task automatic case_short_frame_stalls();
     plan_clear();
     plan_firing(data.nline - 1);
     write_reg(REG_CONTROL, CONTROL_FIRE_LINE);
-    usb.wait_lines(first + 1, 2_000_000_000, ok);
+    usb.wait_lines(first + 1, 64'd2_000_000_000, ok);
     if (!ok)
         fail("FIRE_LINE gave no line packet");
     else

@@ -64,7 +64,7 @@ task automatic case_profile_range();
     expect_no_errors("line register write while busy");
 
     // Pixels match the model, so no refused word was stored
-    usb.wait_lines(first + 1, 2_500_000_000, ok);
+    usb.wait_lines(first + 1, 64'd2_500_000_000, ok);
     if (!ok)
         fail("no line packet");
     else
@@ -83,11 +83,11 @@ task automatic case_profile_range();
     write_reg(REG_NLINE, 0, RESP_REFUSED);
     write_reg(REG_NLINE, 128, RESP_REFUSED);
     write_reg(REG_LINE_SELECT, 127, RESP_REFUSED);
-    write_reg(REG_WINDOW, 32'h0004_0001, RESP_REFUSED);
-    write_reg(REG_WINDOW, 32'h0004_0501, RESP_REFUSED);
+    write_reg(REG_WINDOW, 32'h0002_0060, RESP_REFUSED);
+    write_reg(REG_WINDOW, 32'h0003_0860, RESP_REFUSED);
     write_reg(REG_SPI_CONTROL, 32'h41, RESP_REFUSED);
     expect_reg(REG_NPIX, 32'h3FF, usb.expected_npix, "NPIX unchanged by refused writes");
-    expect_reg(REG_WINDOW, 32'hFF_FFFF, 32'h04_0401, "WINDOW unchanged by refused writes");
+    expect_reg(REG_WINDOW, 32'hFF_FFFF, WINDOW_RESET, "WINDOW unchanged by refused writes");
 endtask
 
 // ----------------------------------------------------------------------------

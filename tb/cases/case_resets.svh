@@ -10,49 +10,59 @@
 `include "tb_reset_request.svh"
 
 task automatic hold_reset(input string domain, input real duration_us, output bit supported);
+    reset_released = 1'b0;
     drive_reset_request(domain, 1'b1, supported);
-    if (!supported)
-        return;
-    wait_us(duration_us);
-    drive_reset_request(domain, 1'b0, supported);
+    if (supported) begin
+        wait_us(duration_us);
+        drive_reset_request(domain, 1'b0, supported);
+    end
+    reset_released = 1'b1;
 endtask
 
 // ----------------------------------------------------------------------------
 // Accesses around a reset
 // ----------------------------------------------------------------------------
 // Reads queued back to back keep the register bus busy, so one of them lands
-// on the first cycle after the reset ends.
-task automatic read_stream(input logic [15:0] address, input int count, output int busy_count,
-                           output int ok_count, output logic [31:0] last_value);
-    logic [7:0]  tags [0:63];
+// on the first cycle after the reset ends. The stream runs until a read after
+// the release has returned OK.
+bit reset_released = 1'b0;
+
+task automatic read_stream(input logic [15:0] address, output int busy_count, output int ok_count,
+                           output logic [31:0] last_value);
+    logic [7:0]  tags [0:3];
     logic [31:0] status;
     logic [31:0] value;
     bit seen_ok;
+    bit done;
+    int rounds;
 
     busy_count = 0;
     ok_count = 0;
     seen_ok = 1'b0;
+    done = 1'b0;
+    rounds = 0;
     last_value = 32'h0;
-    for (int i = 0; i < count; i++)
-        usb.queue_access(1'b0, address, 32'h0, tags[i]);
-    for (int i = 0; i < count; i++) begin
-        usb.take_access(tags[i], status, value);
-        if (status === 32'hFFFF_FFFF)
-            return;
-        case (int'(status[1:0]))
-            RESP_OK: begin
+    while (!done && rounds < 200) begin
+        for (int i = 0; i < 4; i++)
+            usb.queue_access(1'b0, address, 32'h0, tags[i]);
+        for (int i = 0; i < 4; i++) begin
+            usb.take_access(tags[i], status, value);
+            if (status === 32'hFFFF_FFFF)
+                done = 1'b1;
+            else if (int'(status[1:0]) == RESP_OK) begin
                 ok_count++;
                 seen_ok = 1'b1;
                 last_value = value;
-            end
-            RESP_BUSY: begin
+            end else if (int'(status[1:0]) == RESP_BUSY) begin
                 busy_count++;
-                if (seen_ok)
-                    fail($sformatf("read %04h: BUSY after an OK read in the same stream", address));
-            end
-            default:
+                if (seen_ok && reset_released)
+                    fail($sformatf("read %04h: BUSY after an OK read that followed the reset", address));
+            end else
                 fail($sformatf("read %04h around a reset returned %s", address, status_name(int'(status[1:0]))));
-        endcase
+        end
+        if (reset_released && seen_ok)
+            done = 1'b1;
+        rounds++;
     end
 endtask
 
@@ -88,6 +98,7 @@ task automatic case_reset_domain(input string domain);
     logic [31:0] drops_before;
     logic [15:0] probe;
     int nline;
+    int fired_before;
 
     read_timing_plusargs();
     prepare({"reset_", domain}, -1, ok);
@@ -107,13 +118,10 @@ task automatic case_reset_domain(input string domain);
     read_reg(REG_DROP_COUNT, drops_before);
     first = usb.lines_received;
     write_reg(REG_NLINE, nline);
-    plan_clear();
-    if (domain == "lane_l" || domain == "lane_r" || domain == "sample")
-        plan_firing(0);
-    for (int line = 0; line < nline; line++)
-        plan_firing(line);
+    start_line_tracking();
     write_reg(REG_CONTROL, CONTROL_RUN_FRAME);
-    wait (adc_l.fire_count > 0);
+    fired_before = adc_l.fire_count;
+    wait (adc_l.fire_count > fired_before);
     #(longint'(adc_l.capture_delay + 1000) * SAMPLE_PS);
 
     fork
@@ -122,7 +130,7 @@ task automatic case_reset_domain(input string domain);
             wait_us(4.0);
             if (domain == "sample")
                 check_sample_reset();
-            read_stream(probe, 24, busy_count, ok_count, value);
+            read_stream(probe, busy_count, ok_count, value);
         end
     join
     if (!supported) begin
@@ -140,7 +148,7 @@ task automatic case_reset_domain(input string domain);
         "ctrl": begin
             expect_reg(REG_NPIX, 32'h3FF, 1000, "NPIX reset value after a control reset");
             expect_reg(REG_NLINE, 32'h7F, 127, "NLINE reset value after a control reset");
-            expect_reg(REG_WINDOW, 32'hFF_FFFF, 32'h04_0401, "WINDOW reset value after a control reset");
+            expect_reg(REG_WINDOW, 32'hFF_FFFF, WINDOW_RESET, "WINDOW reset value after a control reset");
         end
         "core": begin
             expect_reg(REG_LINE_COUNT, 32'hFFFF_FFFF, 0, "LINE_COUNT cleared by a core reset");
@@ -162,8 +170,14 @@ task automatic case_reset_domain(input string domain);
                 for (int line = 0; line < nline; line++)
                     check_line(first + line, line, data.npix);
             read_reg(REG_DROP_COUNT, value);
-            if (value != drops_before + 1)
-                fail($sformatf("DROP_COUNT %0d after the %s reset, expected %0d", value, domain, drops_before + 1));
+            note($sformatf("%0d firings for %0d lines, DROP_COUNT up by %0d", adc_l.fire_count - fired_before,
+                           nline, value - drops_before));
+            if (value - drops_before != adc_l.fire_count - fired_before - nline)
+                fail($sformatf("DROP_COUNT up by %0d for %0d dropped firings", value - drops_before,
+                               adc_l.fire_count - fired_before - nline));
+            if (adc_l.fire_count - fired_before - nline != 1)
+                fail($sformatf("the %s reset cost %0d firings, one re-fire after both sides realign expected",
+                               domain, adc_l.fire_count - fired_before - nline));
             frame_expected++;
         end
         "ctrl": begin
@@ -181,6 +195,8 @@ task automatic case_reset_domain(input string domain);
 
     clear_errors();
     wait_aligned(1500.0);
+    track_lines = 1'b0;
+    set_capture_delay(0);
     first = usb.lines_received;
     if (domain == "core")
         frame_expected = 0;
@@ -225,7 +241,7 @@ task automatic reset_host_once(input bit by_clock, input int nline);
     usb.tx_stall_percent = 85;
     write_reg(REG_CONTROL, CONTROL_RUN_FRAME);
 
-    deadline = $time + 3_000_000_000;
+    deadline = $time + 64'd3_000_000_000;
     while (!(usb.in_packet && usb.packet_header[31:24] == 8'h90 && usb.packet_index > 2) && $time < deadline)
         #(1000);
     if ($time >= deadline) begin

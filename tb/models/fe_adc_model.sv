@@ -30,9 +30,9 @@ module fe_adc_model #(
     // to the MSB of the sample taken on it is
     // clock_out_ps + latency x sample period + output_ps.
     int clock_out_ps    = 2900;
-    int clock_return_ps = 2900;
-    int latency         = 0;
-    int output_ps       = 4500;
+    int clock_return_ps = 1000;
+    int latency         = 8;
+    int output_ps       = 4000;
     int dco_phase_ps    = 1042;
     int jitter_ps       = 0;
     int drift_ps_per_ms = 0;
@@ -75,9 +75,14 @@ module fe_adc_model #(
     logic tx_adc   = 1'b0;
     logic in_reset;
 
-    always @(sclk) sclk_adc <= #(clock_out_ps) sclk;
-    always @(tx_sync) tx_adc <= #(clock_out_ps) tx_sync;
-    always @(sclk_adc) sclk_ret <= #(clock_return_ps) sclk_adc;
+    // A zero delay would stall a simulator built without zero-delay scheduling
+    function automatic int at_least_one(input int delay);
+        return (delay > 0) ? delay : 1;
+    endfunction
+
+    always @(sclk) sclk_adc <= #(at_least_one(clock_out_ps)) sclk;
+    always @(tx_sync) tx_adc <= #(at_least_one(clock_out_ps)) tx_sync;
+    always @(sclk_adc) sclk_ret <= #(at_least_one(clock_return_ps)) sclk_adc;
 
     assign in_reset = !powered || (reset_n !== 1'b1);
 
@@ -92,6 +97,8 @@ module fe_adc_model #(
             rng_state = rng_state ^ (seed * 32'h9E37_79B9) ^ ((NAME == "fe_r") ? 32'h5555_0000 : 32'h0);
         for (int f = 0; f < MAX_FIRINGS; f++)
             fire_plan[f] = -1;
+        if ($test$plusargs("adc_verbose"))
+            verbose = 1'b1;
     end
 
     function automatic int unsigned next_random();
