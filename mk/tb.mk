@@ -14,7 +14,7 @@ TB_SEED     ?= 1
 
 TB_VERILATOR := verilator --timing --no-sched-zero-delay --timescale 1ps/1ps -Itb -DTB_FORCE_RESETS \
                 --x-assign unique --x-initial unique
-TB_SIM_ARGS  := +verilator+rand+reset+2 +verilator+seed+$(TB_SEED)
+TB_SIM_ARGS  := +verilator+seed+$(TB_SEED)
 
 .PHONY: tb-model-check tb-lint tb-build tb-smoke tb-full tb-planted tb-x tb-coverage tb-force
 

@@ -7,6 +7,8 @@
 // Reset requests
 // ----------------------------------------------------------------------------
 // The reset block of the top level takes one request per domain.
+bit reset_released = 1'b0;
+
 `include "tb_reset_request.svh"
 
 task automatic hold_reset(input string domain, input real duration_us, output bit supported);
@@ -25,8 +27,6 @@ endtask
 // Reads queued back to back keep the register bus busy, so one of them lands
 // on the first cycle after the reset ends. The stream runs until a read after
 // the release has returned OK.
-bit reset_released = 1'b0;
-
 task automatic read_stream(input logic [15:0] address, output int busy_count, output int ok_count,
                            output logic [31:0] last_value);
     logic [7:0]  tags [0:3];
