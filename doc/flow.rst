@@ -77,6 +77,9 @@ check_lpf.py          a port bit without LOCATE or IO_TYPE,    check-lpf-selftes
                       a stale or unknown statement, a pin      faults fail
                       outside the bank plan, a bank with two
                       supplies, a missing clock FREQUENCY
+check_sync.py         the first flop of a listed synchronizer  check-sync-selftest: a bypassed second
+                      takes its bit through logic or drives    stage fails
+                      anything but a second flop
 fmax.py               a timed clock missing, below its         timing-checks-selftest
                       target or constrained below it, a hold
                       violation, an unfinished run
@@ -92,6 +95,11 @@ input, a TRELLIS_IO, or an output of EHXPLLL, ECLKSYNCB, CLKDIVF, DCCA, DCSC,
 ECLKBRIDGECS, PCSCLKDIV, OSCG, DQSBUFM or an input delay cell. The inputs of
 those clock cells are checked the same way, so a chain is accepted only back
 to a pin.
+
+The synchronizer check takes the stages listed in flow/synchronizers.tsv
+(module, source net and destination clock) and synthesizes each module alone.
+A dropped synchronizer stage changes no function in simulation, so this
+structural check is the one that can catch it.
 
 The LPF check reads the bank of every pin from the Trellis database. The bank
 plan (flow/banks.tsv), the planned bank supplies (flow/vccio.tsv) and the clock
@@ -113,8 +121,10 @@ synth                    CI        build/flow/mvbf_top.json, .v, .stat and utili
 pack                     CI        build/flow/pack.log
 check-clocks             CI        build/flow/check_clocks.txt
 check-lpf                CI        build/flow/check_lpf.txt
+check-sync               CI        build/flow/check_sync.txt
 check-clocks-selftest    CI        build/flow/selftest/
 check-lpf-selftest       CI        build/flow/selftest/
+check-sync-selftest      CI        build/flow/selftest/
 timing-checks-selftest   CI        build/flow/selftest/
 primitives-test          CI        build/flow/netlist/primitives.log
 mutants                  CI        build/flow/mutants.txt and build/flow/mutants/
@@ -215,8 +225,8 @@ invert_condition      RTL          the condition of an if is negated
 swap_add_sub          RTL          the first + or - of an assignment is swapped
 off_by_one            RTL          the first constant of an assignment or
                                    comparison is increased by one
-drop_sync_stage       RTL          a register is fed from the stage before its
-                                   source, skipping one stage
+drop_sync_stage       RTL          a synchronizer register is fed from the
+                                   stage before its source
 change_reset_value    RTL          a value assigned in a reset branch is inverted
 drop_frequency        LPF          a FREQUENCY line is deleted
 change_io_type        LPF          an IO_TYPE becomes LVCMOS33 (or LVCMOS25)
@@ -246,5 +256,6 @@ Check              Command
 lpf                check_lpf.py on the mutated LPF files with the synthesized netlist
 pack               nextpnr-ecp5 --pack-only with the mutated LPF files
 clocks:MODULE      synthesis of MODULE alone and check_clocks.py
+sync:MODULE        synthesis of MODULE alone and check_sync.py, for a dropped stage
 make:TARGET        the unit or top-level test target in the mutated tree
 =================  ===============================================================

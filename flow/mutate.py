@@ -119,6 +119,8 @@ def drop_sync_stage(line, lines, number):
     if not match:
         return None
     stage = match.group(4)
+    if not re.search(r"sync|meta", stage, re.IGNORECASE):
+        return None
     for other in lines:
         source = re.match(rf"^\s*{re.escape(stage)}\s*<=\s*([^;]+);", other)
         if source and not re.search(r"\d'|'[01]|RESET", source.group(1)):
@@ -225,6 +227,16 @@ def check_command(check, tree, build, netlist):
                   f"yosys -q -l {build}/synth.log -c flow/synth.tcl > /dev/null && "
                   f"python3 flow/check_clocks.py {build}/{argument}.json")
         return (["bash", "-c", script], r"check_clocks: FAIL")
+    if kind == "sync":
+        script = (f"mkdir -p {build} && "
+                  f"python3 flow/sources.py --list fpga/cells/cells_fpga.f --scan rtl --scan fpga "
+                  f"--exclude rtl/cells --exclude fpga/cells --sources {build}/sources.f "
+                  f"--stamp {build}/sources.stamp && "
+                  f"FLOW_TOP={argument} FLOW_OUTPUT={build}/{argument} FLOW_SOURCES={build}/sources.f "
+                  f"yosys -q -l {build}/synth.log -c flow/synth.tcl > /dev/null && "
+                  f"python3 flow/check_sync.py --table flow/synchronizers.tsv --netlists {build} "
+                  f"--module {argument}")
+        return (["bash", "-c", script], r"check_sync: FAIL")
     if kind == "make":
         return (["make", "-s", f"BUILD={build}", argument], None)
     sys.exit(f"mutate: unknown check {check}")
@@ -247,7 +259,17 @@ CHECK_RULES = [
 ]
 
 
-def pick_check(path):
+def synchronizer_modules(root):
+    path = os.path.join(root, "flow", "synchronizers.tsv")
+    with open(path) as handle:
+        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+
+
+def pick_check(path, operator=None, root="."):
+    # A dropped stage changes no function, so the netlist check counts stages
+    if operator == "drop_sync_stage":
+        module = os.path.splitext(os.path.basename(path))[0]
+        return f"sync:{module}" if module in synchronizer_modules(root) else None
     for pattern, check in CHECK_RULES:
         if re.search(pattern, path):
             return check
@@ -359,7 +381,7 @@ def draw(args):
     ]
     for operators, pattern, count in groups:
         sites = candidate_sites(args.root, operators, pattern)
-        sites = [site for site in sites if pick_check(site[0]) and "/sim/" not in site[0]]
+        sites = [site for site in sites if pick_check(site[0], site[2], args.root) and "/sim/" not in site[0]]
         by_operator = {}
         for site in sites:
             by_operator.setdefault(site[2], []).append(site)
@@ -373,10 +395,11 @@ def draw(args):
                     del by_operator[operator]
                 continue
             taken.add((name, text, operator))
+            check = pick_check(name, operator, args.root)
             rows.append({"id": f"M{next_id:02d}", "file": name, "operator": operator,
-                         "check": pick_check(name), "status": "active", "line": text,
+                         "check": check, "status": "active", "line": text,
                          "context": context, "note": f"drawn with seed {args.seed}"})
-            print(f"M{next_id:02d} {name}:{number + 1} {operator} -> {pick_check(name)}")
+            print(f"M{next_id:02d} {name}:{number + 1} {operator} -> {check}")
             next_id += 1
             drawn += 1
     write_table(args.table, rows)

@@ -11,7 +11,8 @@ FLOW_CASES  := tests/cases/flow
 
 FLOW_NETLIST := $(FLOW_BUILD)/$(FLOW_TOP).json
 
-.PHONY: synth pack check-clocks check-lpf check-clocks-selftest check-lpf-selftest timing-checks-selftest primitives-test
+.PHONY: synth pack check-clocks check-lpf check-sync check-clocks-selftest check-lpf-selftest
+.PHONY: check-sync-selftest timing-checks-selftest primitives-test
 .PHONY: ooc pnr netlist-sim mutants mutants-draw flow-force
 
 # ============================================================================
@@ -68,6 +69,23 @@ check-lpf: $(FLOW_NETLIST) $(FLOW_LPF)
 	    --banks flow/banks.tsv --vccio flow/vccio.tsv --clocks flow/clocks.tsv > $(FLOW_BUILD)/check_lpf.txt; \
 	    status=$$?; cat $(FLOW_BUILD)/check_lpf.txt; exit $$status
 
+# Every synchronizer stage of flow/synchronizers.tsv is checked in its
+# module, synthesized alone.
+FLOW_SYNC         := $(FLOW_BUILD)/sync
+FLOW_SYNC_MODULES  = $(sort $(shell grep -v '^\#' flow/synchronizers.tsv | awk 'NF {print $$1}'))
+
+check-sync:
+	@mkdir -p $(FLOW_SYNC)
+	python3 flow/sources.py --list fpga/cells/cells_fpga.f \
+	    --scan rtl --scan fpga --exclude rtl/cells --exclude fpga/cells \
+	    --sources $(FLOW_SYNC)/sources.f --stamp $(FLOW_SYNC)/sources.stamp
+	for module in $(FLOW_SYNC_MODULES); do \
+	    FLOW_TOP=$$module FLOW_OUTPUT=$(FLOW_SYNC)/$$module FLOW_SOURCES=$(FLOW_SYNC)/sources.f \
+	        yosys -q -l $(FLOW_SYNC)/$$module.log -c flow/synth.tcl > /dev/null || exit 1; \
+	done
+	python3 flow/check_sync.py --table flow/synchronizers.tsv --netlists $(FLOW_SYNC) \
+	    > $(FLOW_BUILD)/check_sync.txt; status=$$?; cat $(FLOW_BUILD)/check_sync.txt; exit $$status
+
 # ----------------------------------------------------------------------------
 # Self tests
 # ----------------------------------------------------------------------------
@@ -123,6 +141,25 @@ check-lpf-selftest: $(FLOW_SELFTEST)/lpf_case.json
 	$(call flow_lpf_fault,stale_port,s/"ready"/"ready_n"/g)
 	$(call flow_lpf_fault,unknown_statement,s/^FREQUENCY PORT/FREQ PORT/)
 	@echo "check-lpf-selftest: complete file passes, 7 planted faults fail"
+
+# A synchronizer whose second stage is bypassed must fail the stage check
+check-sync-selftest:
+	@mkdir -p $(FLOW_SELFTEST)/sync_good $(FLOW_SELFTEST)/sync_bad
+	echo $(FLOW_CASES)/sync_case.sv > $(FLOW_SELFTEST)/sync_good/sources.f
+	sed -e 's/q     <= meta;/q     <= d;/' $(FLOW_CASES)/sync_case.sv > $(FLOW_SELFTEST)/sync_bad/sync_case.sv
+	! cmp -s $(FLOW_CASES)/sync_case.sv $(FLOW_SELFTEST)/sync_bad/sync_case.sv
+	echo $(FLOW_SELFTEST)/sync_bad/sync_case.sv > $(FLOW_SELFTEST)/sync_bad/sources.f
+	for case in good bad; do \
+	    FLOW_TOP=sync_case FLOW_OUTPUT=$(FLOW_SELFTEST)/sync_$$case/sync_case \
+	        FLOW_SOURCES=$(FLOW_SELFTEST)/sync_$$case/sources.f \
+	        yosys -q -l $(FLOW_SELFTEST)/sync_$$case/synth.log -c flow/synth.tcl > /dev/null || exit 1; \
+	done
+	python3 flow/check_sync.py --table $(FLOW_CASES)/sync_case.tsv --netlists $(FLOW_SELFTEST)/sync_good \
+	    > $(FLOW_SELFTEST)/sync_good.txt || (cat $(FLOW_SELFTEST)/sync_good.txt; exit 1)
+	! python3 flow/check_sync.py --table $(FLOW_CASES)/sync_case.tsv --netlists $(FLOW_SELFTEST)/sync_bad \
+	    > $(FLOW_SELFTEST)/sync_bad.txt
+	grep -q "drives an output port" $(FLOW_SELFTEST)/sync_bad.txt
+	@echo "check-sync-selftest: two-stage synchronizer passes, bypassed stage fails"
 
 # The timing and crossing checks read a routed two-clock case. Each planted
 # fault edits the crossing list or the clock table.
@@ -279,4 +316,5 @@ mutants-draw:
 flow-force:
 
 RELEASE_TARGETS += pnr netlist-sim
-TEST_TARGETS += synth pack check-clocks check-lpf check-clocks-selftest check-lpf-selftest timing-checks-selftest primitives-test
+TEST_TARGETS += synth pack check-clocks check-lpf check-sync
+TEST_TARGETS += check-clocks-selftest check-lpf-selftest check-sync-selftest timing-checks-selftest primitives-test
