@@ -51,7 +51,7 @@ the unit owners, and the whole design still fits with 35,000 LUT4s to spare.
 
 ## Checks
 
-The clock check found 45,537 clock pins on ten nets, every one driven by a pin, the PLL,
+The clock check found 45,533 clock pins on ten nets, every one driven by a pin, the PLL,
 ECLKSYNCB or CLKDIVF. The LPF check found all 149 port bits located and typed, eight banks
 at a single supply each, and the 11 FREQUENCY constraints of the clock table. The design
 packed for the LFE5U-85F in CABGA554. Yosys gave one warning, a high-impedance constant in
