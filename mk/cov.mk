@@ -11,7 +11,7 @@ COV_LIST    := $(subst $(eval) ,;,$(abspath $(COV_SOURCES)))
 COV_SEED    ?= 1
 COV_PIXELS  ?= 400
 
-.PHONY: cov-test cov-lint cov-schedule cov-sim cov-plant cov-ooc
+.PHONY: cov-test cov-lint cov-schedule cov-sim cov-plant cov-known cov-ooc
 
 # ----------------------------------------------------------------------------
 # Lint, Verilator and Icarus
@@ -57,7 +57,22 @@ cov-plant: $(COV_EXE)
 	@grep -q '^FAIL' $(COV_BUILD)/plant.log || (echo "cov-plant: planted bad input not caught"; exit 1)
 	@echo "cov-plant: planted bad input caught"
 
-cov-test: cov-lint cov-schedule cov-sim cov-plant
+# ----------------------------------------------------------------------------
+# Four-state run in Icarus, no unknown control output after reset
+# ----------------------------------------------------------------------------
+$(COV_BUILD)/known.vvp: $(COV_SOURCES) $(COV_TB)/cov_proj_known_tb.sv
+	@mkdir -p $(COV_BUILD)
+	iverilog -g2012 -s cov_proj_known_tb -o $@ $(COV_SOURCES) $(COV_TB)/cov_proj_known_tb.sv
+
+# An unknown x_valid for one cycle must be reported
+cov-known: $(COV_BUILD)/known.vvp
+	vvp -n $< > $(COV_BUILD)/known.log 2>&1 || true
+	@grep -q '^PASS' $(COV_BUILD)/known.log || (tail -5 $(COV_BUILD)/known.log; exit 1)
+	vvp -n $< +plant > $(COV_BUILD)/known_plant.log 2>&1 || true
+	@grep -q '^FAIL' $(COV_BUILD)/known_plant.log || (echo "cov-known: planted unknown input not caught"; exit 1)
+	@echo "cov-known: passed, planted unknown input caught"
+
+cov-test: cov-lint cov-schedule cov-sim cov-plant cov-known
 
 TEST_TARGETS += cov-test
 
