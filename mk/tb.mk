@@ -82,7 +82,13 @@ tb-smoke: $(TB_BINARY)
 	python3 tb/run_cases.py --group smoke --sim "$(TB_BINARY) $(TB_SIM_ARGS)" \
 	    --out $(TB_BUILD)/smoke --jobs $(TB_JOBS) --seed $(TB_SEED)
 
-tb-full: $(TB_BINARY)
+# The full-length line-rate case is written by the model at build time
+TB_LINE_RATE_CASE := $(TB_BUILD)/cases/line_rate_full
+
+$(TB_LINE_RATE_CASE)/pixels.hex: tb/gen_line_rate_case.py model-build
+	python3 tb/gen_line_rate_case.py --out $(TB_LINE_RATE_CASE) --model $(BUILD)/model/mvbf_model
+
+tb-full: $(TB_BINARY) $(TB_LINE_RATE_CASE)/pixels.hex
 	python3 tb/run_cases.py --group full --sim "$(TB_BINARY) $(TB_SIM_ARGS)" \
 	    --out $(TB_BUILD)/full --jobs $(TB_JOBS) --seed $(TB_SEED)
 
@@ -122,7 +128,7 @@ $(TB_COV_BINARY): $(TB_BUILD)/design.f $(TB_SOURCES) $(TB_HEADERS) tb/tb_probes.
 	    --top-module tb_top --Mdir $(TB_BUILD)/coverage/obj -o ../Vtb_top -j $(TB_JOBS) \
 	    > $(TB_BUILD)/coverage/build.log 2>&1 || (tail -40 $(TB_BUILD)/coverage/build.log; exit 1)
 
-tb-coverage: $(TB_COV_BINARY)
+tb-coverage: $(TB_COV_BINARY) $(TB_LINE_RATE_CASE)/pixels.hex
 	rm -rf $(TB_BUILD)/coverage/runs
 	mkdir -p $(TB_BUILD)/coverage/runs
 	-python3 tb/run_cases.py --group full --out $(TB_BUILD)/coverage/runs --jobs $(TB_JOBS) \
