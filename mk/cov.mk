@@ -64,13 +64,13 @@ $(COV_BUILD)/known.vvp: $(COV_SOURCES) $(COV_TB)/cov_proj_known_tb.sv
 	@mkdir -p $(COV_BUILD)
 	iverilog -g2012 -s cov_proj_known_tb -o $@ $(COV_SOURCES) $(COV_TB)/cov_proj_known_tb.sv
 
-# An unknown x_valid for one cycle must be reported
+# An unknown input hold flag for one cycle must be reported
 cov-known: $(COV_BUILD)/known.vvp
 	vvp -n $< > $(COV_BUILD)/known.log 2>&1 || true
 	@grep -q '^PASS' $(COV_BUILD)/known.log || (tail -5 $(COV_BUILD)/known.log; exit 1)
 	vvp -n $< +plant > $(COV_BUILD)/known_plant.log 2>&1 || true
-	@grep -q '^FAIL' $(COV_BUILD)/known_plant.log || (echo "cov-known: planted unknown input not caught"; exit 1)
-	@echo "cov-known: passed, planted unknown input caught"
+	@grep -q '^FAIL' $(COV_BUILD)/known_plant.log || (echo "cov-known: planted unknown flag not caught"; exit 1)
+	@echo "cov-known: passed, planted unknown flag caught"
 
 cov-test: cov-lint cov-schedule cov-sim cov-plant cov-known
 

@@ -38,7 +38,8 @@ module cov_proj_known_tb;
     // Stimulus
     // ========================================================================
 
-    // A plant drives x_valid unknown for one cycle, which must be reported
+    // A plant forces the input hold flag unknown for one cycle, which must be
+    // reported on x_ready
     int pixels = 0;
     int outputs = 0;
     int errors = 0;
@@ -70,7 +71,11 @@ module cov_proj_known_tb;
             end
             x_pixel <= 10'(pixels);
             x_last  <= pixels == 5;
-            if (plant && pixels == 2) x_valid <= 1'bx;
+            if (plant && pixels == 2) begin
+                force dut.hold_full = 1'bx;
+                @(negedge clk_core);
+                release dut.hold_full;
+            end
         end
         x_valid <= 1'b0;
 
@@ -79,7 +84,7 @@ module cov_proj_known_tb;
             $display("FAIL %0d results for 6 pixels", outputs);
             errors++;
         end
-        $display("%0d pixels, %0d results, %0d unknown values", pixels, outputs, errors);
+        $display("%0d pixels, %0d results, %0d errors", pixels, outputs, errors);
         if (errors == 0)
             $display("PASS");
         else
