@@ -56,7 +56,9 @@ in any run.
 | after fix | cov_proj_cell | 176.06 | 664 | 902 | 0 | 3 |
 
 nextpnr reports 30,150 TRELLIS_COMB for the final unit, which includes the
-route-through LUTs. Routing took 826 s.
+route-through LUTs. Routing took 826 s. Seeds 2 and 3 of the final unit, run
+with the same settings outside the make target, reached 96.56 and 92.46 MHz,
+also without hold violations.
 
 ## 3 Against the estimates
 
@@ -84,9 +86,8 @@ basis sits in LUT RAM, so the projection needs no block.
 
 ## 4 Not checked
 
-Only seed 1 of the static placer is reported. Seeds 2 and 3 were started on
-the final netlist and are noted below if they finished. Two runs with the
-default simulated-annealing placer on earlier netlists were stopped after more
-than 30 minutes in routing and are not counted. The unit was not timed inside
-the full design, where the tile blocks and the cells compete with the other
-units for placement.
+The make target runs seed 1 only. Two runs with the default
+simulated-annealing placer on earlier netlists were stopped after more than
+30 minutes in routing and are not counted. The unit was not timed inside the
+full design, where the tile blocks and the cells compete with the other units
+for placement.
