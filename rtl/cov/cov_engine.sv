@@ -102,6 +102,7 @@ module cov_engine #(
             logic [42:0]        multiple;
             logic [36:0]        lambda;
             logic [37:0]        dmax;
+            logic [15:0]        dload_pass;
 
             // The trace is complete at pass cycle 39, the loading at 47 and
             // Dmax at 48. The exponent is valid from 49, and its decode in the
@@ -124,9 +125,15 @@ module cov_engine #(
                 end
             end
 
-            // Lambda = (T dload) >> 20, two dload bits per cycle, MSB first
+            // Lambda = (T dload) >> 20, two dload bits per cycle, MSB first.
+            // DLOAD may be written while a line runs, so it is taken once per
+            // pass to keep every pixel on one value.
+            always_ff @(posedge clk_core)
+                if (pass_cycle == 7'd0)
+                    dload_pass <= dload;
+
             always_comb
-                case (dload[4'(2 * (TRACE_CYCLE + 7 - 32'(pass_cycle))) +: 2])
+                case (dload_pass[4'(2 * (TRACE_CYCLE + 7 - 32'(pass_cycle))) +: 2])
                     2'd0:    multiple = '0;
                     2'd1:    multiple = 43'(trace);
                     2'd2:    multiple = 43'(trace) << 1;
