@@ -53,6 +53,14 @@ task automatic case_short_frame_stalls();
     usb.rx_stall_percent = 20;
     usb.tx_stall_percent = 30;
 
+    // Both ADC outputs drift apart by 300 ps each during the frame
+    adc_l.jitter_ps = 40;
+    adc_r.jitter_ps = 40;
+    adc_l.drift_ps_per_ms = 400;
+    adc_r.drift_ps_per_ms = -400;
+    adc_l.drift_limit_ps = 300;
+    adc_r.drift_limit_ps = 300;
+
     run_frame_and_check(data.nline, data.npix, 2000.0 * data.nline, 1'b1);
     expect_no_errors("after the frame");
     expect_reg(REG_DROP_COUNT, 32'hFFFF, 0, "no firing dropped");
