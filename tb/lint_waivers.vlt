@@ -22,3 +22,6 @@ lint_off -rule UNDRIVEN -file "*tb/models/*"
 
 // The SPI model watches chip select on its edges and samples it on the clock
 lint_off -rule SYNCASYNCNET -file "*tb/*"
+
+// The probe file holds its package, the probe and the bind statement together
+lint_off -rule DECLFILENAME -file "*tb/tb_probes.sv"

@@ -5,7 +5,7 @@
 
 `timescale 1ps / 1ps
 
-package tb_probe_pkg;
+package tb_probes;
     int clkdiv_phase_seen [0:1];
 endpackage
 
@@ -28,7 +28,7 @@ module clkdiv_probe (
     always @(posedge sclk)
         if (edges >= 1) begin
             if (edges <= 2)
-                tb_probe_pkg::clkdiv_phase_seen[edges - 1]++;
+                tb_probes::clkdiv_phase_seen[edges - 1]++;
             edges = -1;
         end
 

@@ -115,18 +115,18 @@ task automatic report_clkdiv_phases();
 `ifdef TB_PROBES
     int releases;
     note($sformatf("CLKDIVF releases seen with start phase 0: %0d, phase 1: %0d",
-                   tb_probe_pkg::clkdiv_phase_seen[0], tb_probe_pkg::clkdiv_phase_seen[1]));
+                   tb_probes::clkdiv_phase_seen[0], tb_probes::clkdiv_phase_seen[1]));
     // With a random phase at each release, eight releases meet both phases
     // unless the draw is off by a chance of 1 in 128.
-    releases = tb_probe_pkg::clkdiv_phase_seen[0] + tb_probe_pkg::clkdiv_phase_seen[1];
+    releases = tb_probes::clkdiv_phase_seen[0] + tb_probes::clkdiv_phase_seen[1];
     if ($test$plusargs("clkdiv_phase=2") && releases < 8)
         fail($sformatf("only %0d CLKDIVF releases in the case, too few to vary its phase", releases));
     if ($test$plusargs("clkdiv_phase=2") && releases >= 8 &&
-        (tb_probe_pkg::clkdiv_phase_seen[0] == 0 || tb_probe_pkg::clkdiv_phase_seen[1] == 0))
+        (tb_probes::clkdiv_phase_seen[0] == 0 || tb_probes::clkdiv_phase_seen[1] == 0))
         fail("only one CLKDIVF start phase was met");
-    if ($test$plusargs("clkdiv_phase=0") && (tb_probe_pkg::clkdiv_phase_seen[1] != 0 || releases == 0))
+    if ($test$plusargs("clkdiv_phase=0") && (tb_probes::clkdiv_phase_seen[1] != 0 || releases == 0))
         fail("CLKDIVF start phase 0 not held in a run fixed at phase 0");
-    if ($test$plusargs("clkdiv_phase=1") && (tb_probe_pkg::clkdiv_phase_seen[0] != 0 || releases == 0))
+    if ($test$plusargs("clkdiv_phase=1") && (tb_probes::clkdiv_phase_seen[0] != 0 || releases == 0))
         fail("CLKDIVF start phase 1 not held in a run fixed at phase 1");
 `else
     fail("CLKDIVF phase probe not compiled in");
