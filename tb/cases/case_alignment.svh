@@ -123,6 +123,10 @@ task automatic realign_with(input int left_output, input int right_output, input
     clear_errors();
     set_side_timing(0, left_clock_out, clock_return_nominal, 0, left_output);
     set_side_timing(1, right_clock_out, clock_return_nominal, 0, right_output);
+
+    // DCO within the 200 ps data-to-DCO skew of the budget
+    adc_l.dco_phase_ps = 842 + int'($urandom % 401);
+    adc_r.dco_phase_ps = 842 + int'($urandom % 401);
     wait_us(0.5);
     adc_l.powered = 1'b1;
     adc_r.powered = 1'b1;
