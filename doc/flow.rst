@@ -257,5 +257,5 @@ lpf                check_lpf.py on the mutated LPF files with the synthesized ne
 pack               nextpnr-ecp5 --pack-only with the mutated LPF files
 clocks:MODULE      synthesis of MODULE alone and check_clocks.py
 sync:MODULE        synthesis of MODULE alone and check_sync.py, for a dropped stage
-make:TARGET        the unit or top-level test target in the mutated tree
+make:TARGETS       unit test targets in the mutated tree, joined by +
 =================  ===============================================================

@@ -238,19 +238,20 @@ def check_command(check, tree, build, netlist):
                   f"--module {argument}")
         return (["bash", "-c", script], r"check_sync: FAIL")
     if kind == "make":
-        return (["make", "-s", f"BUILD={build}", argument], None)
+        return (["make", "-s", f"BUILD={build}"] + argument.split("+"), None)
     sys.exit(f"mutate: unknown check {check}")
 
 
 # Checks picked for a drawn line, by path. Lines are drawn only from files
-# that a CI check exercises. The subsystem, the top level, the reset block and
+# that a CI check exercises. The front-end runs are taken in Verilator only,
+# because the Icarus runs of the same tests would double the cost. The subsystem, the top level, the reset block and
 # the prototype wrappers other than the clock gate and divider are run only by
 # the top-level testbench, which is too slow to repeat for every fault.
 CHECK_RULES = [
     (r"^fpga/constraints/.*\.lpf$", "lpf"),
-    (r"^rtl/cells/", "make:frontend-tests"),
-    (r"^fpga/cells/(clock_gate|clock_divider)\.sv$", "make:frontend-tests"),
-    (r"^rtl/frontend/", "make:frontend-tests"),
+    (r"^rtl/cells/", "make:frontend-cells_asic"),
+    (r"^fpga/cells/(clock_gate|clock_divider)\.sv$", "make:frontend-cells_proto"),
+    (r"^rtl/frontend/", "make:frontend-align+frontend-sweep+frontend-gap+frontend-stop+frontend-clear"),
     (r"^rtl/focus/", "make:focus-test"),
     (r"^rtl/cov/", "make:cov-test"),
     (r"^rtl/solve/", "make:solve-test"),
@@ -490,16 +491,19 @@ def run(args):
         active = [row for row in active if row["id"] in args.ids.split(",")]
     os.makedirs(args.work, exist_ok=True)
 
+    # Every check must also pass on the unchanged tree. The baselines run
+    # alongside the mutants, and a mutant counts only if its baseline passes.
     failures = []
+    checks = sorted({row["check"] for row in active})
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        # Every check must pass on the unchanged tree first
-        checks = sorted({row["check"] for row in active})
-        for check, passed, detail in pool.map(lambda check: baseline(check, args), checks):
+        baselines = [pool.submit(baseline, check, args) for check in checks]
+        mutants = [pool.submit(run_one, row, args) for row in active]
+        for future in baselines:
+            check, passed, detail = future.result()
             print(f"baseline {check:28s} {'passes' if passed else 'FAILS, ' + detail}")
             if not passed:
                 failures.append(f"check {check} fails on the unchanged tree")
-
-        results = list(pool.map(lambda row: run_one(row, args), active))
+        results = [future.result() for future in mutants]
 
     print(f"{'Row':5s} {'Operator':20s} {'Check':26s} {'Result':18s} {'Time':>6s}  Fault")
     for row, verdict, change, elapsed in results:
@@ -543,7 +547,7 @@ def main():
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--netlist", required=True)
     run_parser.add_argument("--work", required=True)
-    run_parser.add_argument("--jobs", type=int, default=4)
+    run_parser.add_argument("--jobs", type=int, default=8)
     run_parser.add_argument("--timeout", type=int, default=600)
     run_parser.add_argument("--ids")
 

@@ -306,7 +306,7 @@ primitives-test:
 # The table is drawn once and committed before it is run. Later draws append.
 mutants: $(FLOW_NETLIST)
 	python3 flow/mutate.py run --netlist $(FLOW_NETLIST) --work $(FLOW_BUILD)/mutants \
-	    --jobs 4 --timeout 300 > $(FLOW_BUILD)/mutants.txt; \
+	    --jobs 8 --timeout 600 > $(FLOW_BUILD)/mutants.txt; \
 	    status=$$?; cat $(FLOW_BUILD)/mutants.txt; exit $$status
 
 mutants-draw:
