@@ -210,7 +210,13 @@ task automatic case_align_sweep();
 
             wait_outcome(600.0, status, error, ok);
             if (!ok) begin
-                fail($sformatf("trial %0d: no alignment outcome, STATUS %08h ERROR %08h", trials, status, error));
+                logic [31:0] left_arrival;
+                logic [31:0] right_arrival;
+                read_reg(REG_ARRIVAL_L, left_arrival);
+                read_reg(REG_ARRIVAL_R, right_arrival);
+                fail($sformatf("trial %0d: no alignment outcome, STATUS %08h ERROR %08h, readings %0.2f and %0.2f, ARRIVAL %08h and %08h",
+                               trials, status, error, unwrap_bits(expected_reading(0)), unwrap_bits(expected_reading(1)),
+                               left_arrival, right_arrival));
                 continue;
             end
 
