@@ -22,7 +22,9 @@ The models are listed in the table below.
 
 The ADC model names each sample by the count of sample clock edges that it has
 received since its own reset, and records for every firing which sample was
-stored first. Samples outside a firing carry a hash of their count, so a
+stored first. Its nominal delays sit inside the interface timing budget: 2.9 ns
+from the device to the ADC clock pin, 1.0 ns back on SCLK_RET, 8 samples of
+latency and 4.0 ns from the ADC clock pin to the first bit at the device. Samples outside a firing carry a hash of their count, so a
 capture that starts one sample early or late changes the pixels. A DCO gap of N
 periods removes N whole DCO cycles (2N bits) from a rising edge on.
 
@@ -36,11 +38,11 @@ cases are listed in the table below.
 |---|---|
 | short_frame_stalls | a frame with USB stalls both ways, every pixel, counters and status, then FIRE_LINE with frame count 1 |
 | back_to_back_max_latency | back-to-back lines at the latest arrival, pixel 0 of every line |
-| line_rate_full | NPIX 1000, cycles per pixel, line period at the host, 0.55 Mpixel/s or better |
+| line_rate_full | three lines of 1,000 pixels written by the model at build time, cycles per pixel, line period at the host, 0.55 Mpixel/s or better |
 | host_commands | unknown opcode, counts out of range, burst reads, SPI on both sides, ADC reset pins |
 | sdram_unsupported | reserved SDRAM commands, discarded payload, parsing after it |
 | profile_range | profile words just inside and outside the range, busy rules, access types, refused words not stored |
-| align_sweep | each side's round trip over one sample period in 0.7-bit steps, both CLKDIVF phases, jitter, a reset per trial, aligned sides fire and match the model |
+| align_sweep | each side's reading over the window and both guard bands in 0.7-bit steps, clock loop and DCO phase drawn inside the budget, jitter, a lane reset per trial, fixed or random CLKDIVF phase, aligned sides fire and match the model |
 | dco_gap | gaps of 1, 3, 6 and 12 periods mid-firing on each side, and after a clean capture |
 | dco_loss | losses of 1 us and 1 ms mid-firing on each side, and after a clean capture |
 | fault_mid_capture | faults late and early in a capture, no pixel of the dropped firing reaches the host |
@@ -63,6 +65,10 @@ The targets are listed in the table below. Outputs go to `build/tb/`.
 | tb-x | x_after_reset in Icarus | test |
 | tb-full | cases of group full | release |
 | tb-coverage | group full on a line-coverage build, 90 % of design lines required | release |
+
+Where the number of dropped firings cannot be foreseen (the domain resets),
+the testbench reads the line of each firing from STATUS at its trigger, with a
+capture delay of 400 samples to leave time for the read.
 
 `run_cases.py` runs the cases in parallel, writes one log per case and ends
 with a line of passed and failed counts. A case without a result line, a crash

@@ -1,0 +1,61 @@
+# First runs of the top-level testbench against mvbf_top
+
+## 1 Run
+
+The testbench of `tb/` was built with Verilator 5.046 (`make tb-build`) and run with `make tb-smoke`, `make tb-full`, `make tb-planted`, `make tb-x` and `make tb-coverage`, on the design of commit 3da77d7 with the units of that morning. Every case compares each pixel of each LINE packet with the pixels that `mvbf_model` wrote for its case folder. The short frames use the committed folders of `tests/cases/`, and line_rate_full uses three lines of 1,000 pixels that `tb/gen_line_rate_case.py` writes with the model at build time.
+
+## 2 Results
+
+The results of the full group are listed below. Times are wall-clock seconds on one core each, with up to 15 cases side by side.
+
+| Case | Result | Time (s) | Failure |
+|---|---|---:|---|
+| short_frame_stalls, on all four committed folders | pass | 7 to 12 | |
+| short_frame_stalls, random initial values | fail | 1 | cov_engine assertion before reset |
+| back_to_back_max_latency | pass | 9 | |
+| line_rate_full | pass | 41 | |
+| host_commands, sdram_unsupported, profile_range | pass | 1 to 6 | |
+| align_sweep, three runs of 38 trials | fail | 96 to 134 | guard-band readings, see section 3 |
+| dco_gap, dco_loss, fault_mid_capture | pass | 17 to 41 | |
+| ready_timeout | pass | 24 | |
+| reset_lane_l, reset_lane_r, reset_ctrl, reset_host | pass | 7 to 14 | |
+| reset_sample | fail | 11 | two firings dropped, DROP_COUNT counts one |
+| reset_core | fail | 8 | every pixel 0 in the frame after the reset |
+| replay_no_fe_clock | not built | 0 | replay is reserved in this release |
+| x_after_reset (Icarus) | fail | 9 | STATUS bits 4:3 unknown, carried on usb_data |
+
+The line rate and the coverage figures are quoted below.
+
+```
+tb: cycles per pixel 80, line cycles 85202 (1704.0 us), line period at the host 1670.9 us, 0.598 Mpixel/s
+total                                                  2863   2718   94.9%
+coverage: 94.9% of design lines, target 90% met
+```
+
+Both planted faults of `make tb-planted` were caught: a flipped expected pixel gave one pixel error and a one-sample lane skew in the left ADC model gave 27 errors. The ADC model also fails its own check (`make tb-model-check`) with the skew planted.
+
+## 3 Design Behaviour Found
+
+In the window sweep every reading inside the window (96 to 103) aligned, reported DELAY within half a bit period of the model's figure and gave exact pixels. Readings of 93.5 and 104.0 failed the side with ERROR.GUARD set, as specified. Readings of 94.2, 94.9, 104.7, 105.4 and 106.1 on one side left ERROR.GUARD clear and showed FAILED on both sides, while ARRIVAL of the other side read VALID with DELAY 100:
+
+```
+tb: ERROR trial 2: no alignment outcome, STATUS 0000000c ERROR 00000000, readings 94.20 and 99.50, ARRIVAL 0000005e and 80000964
+```
+
+The CLKDIVF start phase never changed. Each run saw two divider releases, one per side at start-up, so the lane resets do not reset the divider, and the simulation model picks its phase only when eclk runs during reset. The run fixed at phase 1 saw phase 0.
+
+A sample-domain reset in mid-capture dropped the firing in flight and then a second firing launched 12 us after the reset ended, before the sides had realigned. DROP_COUNT rose by one for the two drops. After a core reset the tables were not reloaded, as the specification allows, and every pixel of the next frame read 0.
+
+## 4 Testbench Faults Fixed
+
+The first build took 22 minutes, because Verilator inlined every case and every host-model task into one coroutine of 210,000 lines. Each case now runs from its own process and every register access goes through one access process, which brought the build to 75 s. The hold check of the upstream FIFO read a block-local variable that Verilator did not keep between edges, and now computes the taken flag from the sampled pins. Three time-outs above 2^31 ps overflowed as 32-bit literals, and `$isunknown` was replaced by a reduction because Icarus 13 reports every concatenation unknown to it.
+
+| Figure | Before | After |
+|---|---:|---:|
+| Verilator build of tb_top and the design | 1,329 s | 75 s |
+| Largest generated C++ file | 15.0 MB | 1.9 MB |
+| Smoke cases, wall clock with 15 jobs | not run | 22 s |
+
+## 5 Not Checked
+
+The ADC pipeline latency and output delay are those assumed by the timing budget (8 samples, 1.5 to 4.5 ns), so a board with other figures is not exercised. Replay, trace and the SDRAM controller are not built, and only their refused or idle behaviour is checked. The smoke test has not been run on the synthesized netlist.
