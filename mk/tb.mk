@@ -25,10 +25,14 @@ RELEASE_TARGETS += tb-full tb-coverage
 # Design file list
 # ============================================================================
 
+# The stamp holds a hash of every design source, so the simulators rebuild
+# when a file changes in content and not when only its date does.
 $(TB_BUILD)/design.f: tb-force
 	@mkdir -p $(TB_BUILD)
 	python3 tb/sim_sources.py --cells $(TB_CELLS) --top $(TB_TOP_FILE) \
-	    --out $@ --incdirs $(TB_BUILD)/incdirs.f
+	    --out $@ --incdirs $(TB_BUILD)/incdirs.f --stamp $(TB_BUILD)/design.stamp
+
+$(TB_BUILD)/design.stamp: $(TB_BUILD)/design.f
 
 # ============================================================================
 # ADC model self-check
@@ -69,7 +73,7 @@ tb-lint: $(TB_BUILD)/design.f
 
 TB_BINARY := $(TB_BUILD)/verilator/Vtb_top
 
-$(TB_BINARY): $(TB_BUILD)/design.f $(TB_SOURCES) $(TB_HEADERS) tb/tb_probes.sv
+$(TB_BINARY): $(TB_BUILD)/design.stamp $(TB_SOURCES) $(TB_HEADERS) tb/tb_probes.sv
 	@mkdir -p $(TB_BUILD)/verilator
 	$(TB_VERILATOR) --binary -Wno-fatal -Wno-lint -Wno-style -DTB_PROBES -f $(TB_BUILD)/incdirs.f \
 	    -f $(TB_BUILD)/design.f tb/tb_probes.sv $(TB_SOURCES) --top-module tb_top \
@@ -103,7 +107,7 @@ tb-planted: $(TB_BINARY)
 
 TB_VVP := $(TB_BUILD)/icarus/tb_top.vvp
 
-$(TB_VVP): $(TB_BUILD)/design.f $(TB_SOURCES) $(TB_HEADERS)
+$(TB_VVP): $(TB_BUILD)/design.stamp $(TB_SOURCES) $(TB_HEADERS)
 	@mkdir -p $(TB_BUILD)/icarus
 	sed 's/^-I\(.*\)/+incdir+\1/' $(TB_BUILD)/incdirs.f > $(TB_BUILD)/icarus/incdirs.f
 	iverilog -g2012 -s tb_top -Itb -c $(TB_BUILD)/icarus/incdirs.f \
@@ -121,7 +125,7 @@ tb-x: $(TB_VVP)
 # of the design's lines, behavioural cell models excluded.
 TB_COV_BINARY := $(TB_BUILD)/coverage/Vtb_top
 
-$(TB_COV_BINARY): $(TB_BUILD)/design.f $(TB_SOURCES) $(TB_HEADERS) tb/tb_probes.sv
+$(TB_COV_BINARY): $(TB_BUILD)/design.stamp $(TB_SOURCES) $(TB_HEADERS) tb/tb_probes.sv
 	@mkdir -p $(TB_BUILD)/coverage
 	$(TB_VERILATOR) --binary --coverage-line -Wno-fatal -Wno-lint -Wno-style -DTB_PROBES \
 	    -f $(TB_BUILD)/incdirs.f -f $(TB_BUILD)/design.f tb/tb_probes.sv $(TB_SOURCES) \

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import hashlib
 import os
 import sys
 
@@ -25,6 +26,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--incdirs", required=True)
+    parser.add_argument("--stamp", required=True, help="content hash of every design source")
     args = parser.parse_args()
 
     if not os.path.isfile(args.top):
@@ -35,6 +37,7 @@ def main():
     cells = read_list(args.cells)
     excluded = ("rtl/cells", "fpga/cells")
     found = []
+    headers = []
     include_dirs = set()
     for folder in ("rtl", "fpga"):
         for root, dirs, names in os.walk(folder):
@@ -47,6 +50,7 @@ def main():
                     found.append(path)
                 elif name.endswith((".svh", ".vh")):
                     include_dirs.add(root)
+                    headers.append(path)
 
     # Packages first, so every reader sees them before their users
     found.sort(key=lambda path: (not path.endswith("_pkg.sv"), path))
@@ -55,13 +59,25 @@ def main():
         if not os.path.isfile(path):
             sys.exit(f"sim_sources: {path} is listed but missing")
 
-    text = "".join(path + "\n" for path in files)
-    if not os.path.exists(args.out) or open(args.out).read() != text:
-        with open(args.out, "w") as handle:
-            handle.write(text)
-    with open(args.incdirs, "w") as handle:
-        handle.write("".join(f"-I{d}\n" for d in sorted(include_dirs)))
+    # Outputs are rewritten only when they change, so make rebuilds on content
+    digest = hashlib.sha256()
+    for path in files + sorted(headers):
+        digest.update(path.encode() + b"\0")
+        with open(path, "rb") as handle:
+            digest.update(handle.read())
+    write_if_changed(args.out, "".join(path + "\n" for path in files))
+    write_if_changed(args.incdirs, "".join(f"-I{d}\n" for d in sorted(include_dirs)))
+    write_if_changed(args.stamp, digest.hexdigest() + "\n")
     return 0
+
+
+def write_if_changed(path, text):
+    if os.path.exists(path):
+        with open(path) as handle:
+            if handle.read() == text:
+                return
+    with open(path, "w") as handle:
+        handle.write(text)
 
 
 if __name__ == "__main__":
