@@ -243,6 +243,7 @@ module tb_top;
     `TB_CASE(case_name == "host_commands",            case_host_commands())
     `TB_CASE(case_name == "sdram_unsupported",        case_sdram_unsupported())
     `TB_CASE(case_name == "replay_no_fe_clock",       case_replay_no_fe_clock())
+    `TB_CASE(case_name == "trace_armed_sdram_busy",   case_trace_armed_sdram_busy())
     `TB_CASE(case_name == "x_after_reset",            case_x_after_reset())
     `TB_CASE(!known_case(case_name),                  fail({"unknown case ", case_name}))
 
@@ -258,7 +259,7 @@ module tb_top;
                name == "align_sweep" || name == "dco_gap" || name == "dco_loss" || name == "fault_mid_capture" ||
                name == "ready_timeout" || reset_case(name) != "" || name == "reset_host" ||
                name == "profile_range" || name == "host_commands" || name == "sdram_unsupported" ||
-               name == "replay_no_fe_clock" || name == "x_after_reset";
+               name == "replay_no_fe_clock" || name == "trace_armed_sdram_busy" || name == "x_after_reset";
     endfunction
 
 endmodule

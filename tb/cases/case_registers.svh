@@ -237,6 +237,14 @@ task automatic case_replay_no_fe_clock();
 endtask
 
 // ----------------------------------------------------------------------------
+// Trace armed while the host writes the SDRAM
+// ----------------------------------------------------------------------------
+task automatic case_trace_armed_sdram_busy();
+    bring_up();
+    not_built("trace and the SDRAM controller are reserved in this release");
+endtask
+
+// ----------------------------------------------------------------------------
 // Four-state check of the outputs after reset
 // ----------------------------------------------------------------------------
 function automatic logic [21:0] control_outputs();
