@@ -407,8 +407,10 @@ Address        Name              Access  Reset        Purpose
 0x4000-0x7FFF  PROFILE           WO      -            focus profile
 =============  ================  ======  ===========  ===========================
 
-The tables (BASIS, COEF and PROFILE) are not cleared by a reset. Their content
-after configuration is undefined until the host loads them. All other
+The COEF and PROFILE tables sit in SRAM and are not cleared by a reset. Their
+content after configuration is undefined until the host loads them. BASIS is
+held in core-domain registers, so a core reset clears every basis word to zero
+and the host must load BASIS again before the next fire. All other
 registers take their reset value on a reset of the control domain. The counters
 DROP_COUNT, LINE_COUNT and the frame count also clear on a core reset.
 
@@ -670,7 +672,8 @@ sample      fe_*_sclk and fe_*_tx_sync stop low, both sides realign, a
             RUN_FRAME return BUSY
 core        line or frame ended without error bits, a LINE packet in flight
             is zero-filled and followed by ERROR, core registers and
-            tables return BUSY, counters cleared, both sides realign
+            tables return BUSY, counters cleared, BASIS cleared to zero,
+            both sides realign
 control     every register access returns BUSY, registers take their reset
             values, a line in progress completes with the settings it was
             fired with and a frame ends after it, both sides realign if
