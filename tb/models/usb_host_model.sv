@@ -221,6 +221,16 @@ module usb_host_model #(
         prev_up_word = up_word;
     end
 
+    // The bridge reset stays high once the device has released it
+    bit reset_seen_high = 1'b0;
+
+    always @(usb_reset_n) begin
+        if (usb_reset_n === 1'b1)
+            reset_seen_high = 1'b1;
+        else if (reset_seen_high)
+            protocol_error($sformatf("usb_reset_n went to %b after it had been released", usb_reset_n));
+    end
+
     // ------------------------------------------------------------------------
     // Upstream parser
     // ------------------------------------------------------------------------

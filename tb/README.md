@@ -15,7 +15,7 @@ The models are listed in the table below.
 | Model | File | Behaviour |
 |---|---|---|
 | ADC front end, one per side | `models/fe_adc_model.sv` | 16 lanes, DCO and FCO from the received sample clock, board delays, pipeline latency, DCO phase, jitter, drift, DCO gaps and losses, returned sample clock |
-| USB host | `models/usb_host_model.sv` | FT601-class bridge pins with random stalls both ways, U1 to U9 checks, command layer, strict parser of every upstream packet |
+| USB host | `models/usb_host_model.sv` | FT601-class bridge pins with random stalls both ways, checks of the bridge rules U1, U2, U4, U5, U7, U8 and U9, command layer, strict parser of every upstream packet |
 | SPI device, one per side | `models/spi_device_model.sv` | mode 0 checks, records MOSI, returns a fixed reply |
 | SDRAM pins | `models/sdram_pin_monitor.sv` | every output at its idle level, sdram_dq undriven (four-state only) |
 | Case reader | `models/case_data.sv` | reads a folder of `tests/cases/` |
