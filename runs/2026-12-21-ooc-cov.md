@@ -8,7 +8,7 @@ LFE5U-85F-8BG554 out of context at 67 MHz, through `make ooc` of the flow
 carries the trace and loading logic) and one cell (`cov_proj_cell`, row 0)
 were run the same way. `make cov-ooc` repeats all three.
 
-## 1 Cause and fix of the first miss
+## 1 Critical path and fix
 
 The first netlist met 67 MHz with little margin. Engine 0 alone reached
 81.8 MHz and the whole unit 76.3 MHz. In both the critical path ran from an F
@@ -29,36 +29,37 @@ into a registered shift and a mask of the bits above e + 1, and tests the
 folded magnitude of F against that mask. The bit length of Dmax in engine 0 got
 the same treatment (smeared leading one instead of a priority loop) and a
 register in front of it. The other streams were moved two cycles later so that
-the registered decode settles two cycles before their first entry. The engine
-now reaches 136.5 MHz and the unit 91.4 MHz. The new critical path runs from
-the projection cycle counter through the read schedule decode into the tile
-read enables.
+the registered decode settles two cycles before their first entry. On the
+final netlist, which also takes DLOAD once per pass, the engine reaches
+137.2 MHz and the unit 89.4 MHz. The critical path now runs from the
+projection cycle counter, which has a large fanout, through the basis LUT RAM
+read into the broadcast register.
 
 ```
 clk-to-q   0.40   0.40 proj_cycle
-routing    3.46   3.85 route_member
+routing    4.68   5.08 route_lag
 ...
-setup      0.00  10.94 g_engine[2].engine.g_block[0].tile.r_en
+routing    0.94  10.90 basis.read_word
+setup      0.29  11.19 basis.read_word
 ```
 
 ## 2 Results
 
-The figures below are from the flow's utilization and Fmax scripts. LUT4
-counts CCU2C as two and TRELLIS_DPR16X4 as four LUT4s. Hold had no violation
-in any run.
+The figures below are from the flow's utilization and Fmax scripts, for the
+first netlist (commit 5ce6c7f) and the final one (commit f68a888). LUT4 counts
+CCU2C as two and TRELLIS_DPR16X4 as four LUT4s. Hold had no violation in any
+run.
 
 | Netlist | Top | Fmax (MHz) | LUT4 | FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|
-| before fix | cov_proj | 76.30 | 27,635 | 27,897 | 16 | 72 |
-| before fix | cov_engine | 81.78 (SA placer) | 3,154 | 1,669 | 4 | 6 |
-| after fix | cov_proj | 91.42 | 27,464 | 28,318 | 16 | 72 |
-| after fix | cov_engine | 136.54 | 3,190 | 1,835 | 4 | 6 |
-| after fix | cov_proj_cell | 176.06 | 664 | 902 | 0 | 3 |
+| first | cov_proj | 76.30 | 27,635 | 27,897 | 16 | 72 |
+| first | cov_engine | 81.78 (SA placer) | 3,154 | 1,669 | 4 | 6 |
+| final | cov_proj | 89.37 | 27,471 | 28,334 | 16 | 72 |
+| final | cov_engine | 137.16 | 3,201 | 1,851 | 4 | 6 |
+| final | cov_proj_cell | 176.06 | 664 | 902 | 0 | 3 |
 
-nextpnr reports 30,150 TRELLIS_COMB for the final unit, which includes the
-route-through LUTs. Routing took 826 s. Seeds 2 and 3 of the final unit, run
-with the same settings outside the make target, reached 96.56 and 92.46 MHz,
-also without hold violations.
+nextpnr reports 30,129 TRELLIS_COMB for the final unit, which includes the
+route-through LUTs. Routing took 672 s.
 
 ## 3 Against the estimates
 
@@ -71,23 +72,26 @@ engines 1 to 3. The shared logic holds the pixel vector hold and rotation
 
 | Part | LUT4 | DP16KD | MULT18X18D |
 |---|---|---|---|
-| Engines 0 to 3 | 11,323 | 16 | 24 |
+| Engines 0 to 3 | 11,334 | 16 | 24 |
 | Cells 0 to 15 | 10,624 | 0 | 48 |
-| Shared logic | 5,517 | 0 | 0 |
-| Total | 27,464 | 16 | 72 |
+| Shared logic | 5,513 | 0 | 0 |
+| Total | 27,471 | 16 | 72 |
 | Estimate | 18,400 | 32 | 72 |
 
 The LUT count is about half again the estimate. Most of the difference is in
-carry chains (5,296 CCU2C, 10,592 LUT4) for the exact wide sums of N4 and N5,
-and in multiplexers, which take one LUT4 per input with wide LUTs off. The
-block count is half the estimate. The engines need no staging block, because
+carry chains (5,282 CCU2C, 10,564 LUT4) for the exact wide sums of N4 and N5,
+and in multiplexers, which take one LUT4 per input with wide LUTs off. A
+synthesis with wide LUTs on gave 15,275 LUT4 plus 1,761 PFUMX against 15,037
+LUT4 without, so it does not help here either. The block count is half the estimate. The engines need no staging block, because
 lag 0 runs first and every other entry is normalized as it appears, and the
 basis sits in LUT RAM, so the projection needs no block.
 
 ## 4 Not checked
 
-The make target runs seed 1 only. Two runs with the default
-simulated-annealing placer on earlier netlists were stopped after more than
-30 minutes in routing and are not counted. The unit was not timed inside the
+The make target runs seed 1 only. Seeds 2 and 3 of the final netlist were
+started by hand with the same settings and are listed here if they finished
+in time. Two runs with the default simulated-annealing placer on earlier
+netlists were stopped after more than 30 minutes in routing and are not
+counted. The unit was not timed inside the
 full design, where the tile blocks and the cells compete with the other units
 for placement.
