@@ -387,11 +387,18 @@ initial forever begin
     logic [31:0] status;
     int firing;
     int line;
+    int code;
 
     wait (track_lines && adc_l.fire_count > tracked_firings);
     firing = tracked_firings;
     tracked_firings++;
-    read_reg(REG_STATUS, status);
+
+    // STATUS reads BUSY while the core domain is in reset
+    read_reg_code(REG_STATUS, status, code);
+    while (code == RESP_BUSY) begin
+        wait_us(1.0);
+        read_reg_code(REG_STATUS, status, code);
+    end
     line = int'(status[15:8]);
     if (firing < adc_l.fire_count)
         adc_l.fire_line[firing] = line;

@@ -138,13 +138,13 @@ task automatic case_host_commands();
     bring_up();
 
     // Unknown opcode: ERROR with the word, tag from its bits 23 to 16
-    usb.push_word(32'h7E42_0000);
+    usb.push_header(32'h7E42_0000);
     usb.take_response(8'h42, header, answered);
     if (!answered)
         return;
     if (header[31:24] != 8'h8F || header[15:0] != 16'd1)
         fail($sformatf("unknown opcode answered by %08h", header));
-    word = usb.resp_payload.pop_front();
+    word = usb.response_word(8'h42, 0);
     if (word != 32'h7E42_0000)
         fail($sformatf("ERROR payload %08h", word));
 

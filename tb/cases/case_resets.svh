@@ -193,15 +193,68 @@ task automatic case_reset_domain(input string domain);
         default: ;
     endcase
 
+    // A core reset clears BASIS, which the host loads again
     clear_errors();
     wait_aligned(1500.0);
     track_lines = 1'b0;
     set_capture_delay(0);
-    first = usb.lines_received;
-    if (domain == "core")
+    if (domain == "core") begin
+        reload_basis();
         frame_expected = 0;
+    end
     run_frame_and_check(nline, data.npix, 2000.0 * nline, 1'b0);
     expect_no_errors({"after the ", domain, " reset"});
+
+    if (domain == "core")
+        core_reset_in_packet(nline);
+endtask
+
+task automatic reload_basis();
+    for (int k = 0; k < 64; k++)
+        usb.block_data[k] = data.basis[k];
+    write_block(TABLE_BASIS, 64, "BASIS");
+endtask
+
+// A core reset while a LINE packet is on the link: the packet is completed
+// with zero words and followed by an ERROR packet of count 2, and the frame
+// ends without error bits.
+task automatic core_reset_in_packet(input int nline);
+    longint deadline;
+    bit supported;
+    int first;
+
+    first = usb.lines_received;
+    write_reg(REG_NLINE, nline);
+    plan_clear();
+    for (int line = 0; line < nline; line++)
+        plan_firing(line);
+    usb.tx_stall_percent = 85;
+    write_reg(REG_CONTROL, CONTROL_RUN_FRAME);
+
+    deadline = $time + 64'd3_000_000_000;
+    while (!(usb.in_packet && usb.packet_header[31:24] == 8'h90 && usb.packet_index > 2) && $time < deadline)
+        #(1000);
+    if ($time >= deadline) begin
+        fail("no LINE packet in flight to cut with a core reset");
+        return;
+    end
+    hold_reset("core", 5.0, supported);
+    usb.tx_stall_percent = 0;
+    wait_idle(500.0);
+
+    if (usb.lines_received != first + 1)
+        fail($sformatf("%0d line packets around the core reset, one cut packet expected", usb.lines_received - first));
+    else if (!usb.line_cut[first])
+        fail("the LINE packet cut by the core reset was not followed by an ERROR packet of count 2");
+    else begin
+        note($sformatf("LINE packet cut after %0d payload words and zero-filled", usb.cut_fill[first]));
+        for (int p = usb.cut_fill[first]; p <= data.npix; p++)
+            if (usb.line_words[first][p] !== 32'h0 && p > 0)
+                fail($sformatf("word %0d of the cut LINE packet is %08h, zero fill expected", p,
+                               usb.line_words[first][p]));
+    end
+    expect_reg(REG_LINE_COUNT, 32'hFFFF_FFFF, 0, "LINE_COUNT cleared by a core reset");
+    expect_no_errors("after a core reset with a packet in flight");
 endtask
 
 // ----------------------------------------------------------------------------

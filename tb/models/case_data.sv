@@ -41,7 +41,7 @@ module case_data #(
     // ------------------------------------------------------------------------
     // One hex word per line, '#' starts a comment, as the model writes them.
     task automatic read_hex(input string path, output bit ok);
-            int    fd;
+        int    fd;
         int    code;
         int    cut;
         bit    full;
@@ -89,7 +89,7 @@ module case_data #(
     endtask
 
     task automatic read_regs(input string path, output bit ok);
-            int    fd;
+        int    fd;
         int    code;
         int    value;
         string text;
@@ -130,7 +130,7 @@ module case_data #(
     // Case loader
     // ------------------------------------------------------------------------
     task automatic load(input string path, output bit ok);
-            int wide;
+        int wide;
         ok = 1'b0;
         loaded = 1'b0;
         folder = path;
@@ -194,7 +194,7 @@ module case_data #(
     endtask
 
     task automatic expect_words(inout bit ok, input string name, input int count);
-            if (ok && buffer_words != count) begin
+        if (ok && buffer_words != count) begin
             problem = $sformatf("%s/%s: %0d words, expected %0d", folder, name, buffer_words, count);
             ok = 1'b0;
         end

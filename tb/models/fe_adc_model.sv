@@ -149,12 +149,12 @@ module fe_adc_model #(
     longint last_gap_ps = 0;
 
     task automatic dco_gap(input int periods);
-            gap_request = periods;
+        gap_request = periods;
         wait (gap_request == 0);
     endtask
 
     task automatic dco_loss(input longint duration_ps);
-            loss_until_ps = $time + duration_ps;
+        loss_until_ps = $time + duration_ps;
     endtask
 
     // ------------------------------------------------------------------------
@@ -237,7 +237,7 @@ module fe_adc_model #(
     logic tx_seen = 1'b0;
 
     task automatic sample_trigger();
-            if (tx_adc === 1'b1 && !tx_seen && !in_reset) begin
+        if (tx_adc === 1'b1 && !tx_seen && !in_reset) begin
             if (fire_count < MAX_FIRINGS) begin
                 fire_tx_count[fire_count] = adc_count - 1;
                 fire_first[fire_count]    = adc_count - 1 + capture_delay;
@@ -279,7 +279,7 @@ module fe_adc_model #(
     end
 
     task automatic serialize(input logic [LANES*12-1:0] word, input longint start, input longint period);
-            longint bit_start;
+        longint bit_start;
         longint target;
         bit     suppress;
 

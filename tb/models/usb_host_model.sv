@@ -96,6 +96,8 @@ module usb_host_model #(
     initial begin
         usb_rxf_n = 1'b1;
         usb_txe_n = 1'b1;
+        for (int tag = 0; tag < 256; tag++)
+            response_ready[tag] = 1'b0;
     end
 
     // Pin history for the protocol checks, one entry per rising edge
@@ -116,7 +118,7 @@ module usb_host_model #(
     longint cycles_tx_stalled = 0;
 
     task automatic protocol_error(input string message);
-            error_count++;
+        error_count++;
         $display("%0t usb: ERROR %s", $time, message);
     endtask
 
@@ -234,8 +236,12 @@ module usb_host_model #(
     // ------------------------------------------------------------------------
     // Upstream parser
     // ------------------------------------------------------------------------
-    logic [31:0] resp_header [$];
-    logic [31:0] resp_payload [$];
+    // Responses are kept by tag, so that concurrent callers each take their own
+    logic [31:0] response_header [0:255];
+    logic [31:0] response_words  [0:255][0:256];
+    bit          response_ready  [0:255];
+    logic [7:0]  outstanding [$];
+    int          responses_waiting = 0;
 
     logic [31:0] line_header [0:MAX_LINES-1];
     logic [31:0] line_words  [0:MAX_LINES-1][0:MAX_NPIX];
@@ -252,7 +258,7 @@ module usb_host_model #(
     logic [31:0] packet_words [0:MAX_NPIX];
 
     task automatic receive_word(input logic [31:0] word);
-            logic [7:0]  kind;
+        logic [7:0]  kind;
         logic [15:0] count;
 
         if (!in_packet) begin
@@ -299,7 +305,7 @@ module usb_host_model #(
     endtask
 
     task automatic finish_packet();
-            logic [7:0] kind;
+        logic [7:0] kind;
         kind = packet_header[31:24];
         if (verbose)
             $display("%0t usb: packet %08h", $time, packet_header);
@@ -308,9 +314,7 @@ module usb_host_model #(
             PKT_ACK, PKT_DATA: begin
                 if (packet_words[0][31:16] != 16'h0 || packet_words[0][7:3] != 5'h0)
                     protocol_error($sformatf("reserved status bits set in %08h", packet_words[0]));
-                resp_header.push_back(packet_header);
-                for (int i = 0; i < packet_index; i++)
-                    resp_payload.push_back(packet_words[i]);
+                store_response();
             end
 
             PKT_ERROR: begin
@@ -324,8 +328,7 @@ module usb_host_model #(
                         cut_fill[lines_received-1] = int'(packet_words[1]);
                     end
                 end else begin
-                    resp_header.push_back(packet_header);
-                    resp_payload.push_back(packet_words[0]);
+                    store_response();
                 end
             end
 
@@ -349,9 +352,30 @@ module usb_host_model #(
         endcase
     endtask
 
+    // Responses must leave in command order
+    task automatic store_response();
+        logic [7:0] tag;
+        tag = packet_header[23:16];
+        if (outstanding.size() == 0)
+            protocol_error($sformatf("response %08h to no command", packet_header));
+        else if (outstanding[0] != tag)
+            protocol_error($sformatf("response %08h out of command order, oldest tag %02h", packet_header,
+                                     outstanding[0]));
+        for (int i = outstanding.size() - 1; i >= 0; i--)
+            if (outstanding[i] == tag)
+                outstanding.delete(i);
+        if (response_ready[tag])
+            protocol_error($sformatf("second response with tag %02h", tag));
+        response_header[tag] = packet_header;
+        for (int i = 0; i < packet_index; i++)
+            response_words[tag][i] = packet_words[i];
+        response_ready[tag] = 1'b1;
+        responses_waiting++;
+    endtask
+
     // Drops a packet cut by a host-domain reset
     task automatic discard_partial_packet();
-            if (in_packet)
+        if (in_packet)
             $display("%0t usb: discarding cut packet %08h after %0d words", $time, packet_header, packet_index);
         in_packet = 1'b0;
         packet_left = 0;
@@ -368,35 +392,49 @@ module usb_host_model #(
     logic [31:0] block_data [0:255];
 
     task automatic push_word(input logic [31:0] word);
-            down_queue.push_back(word);
+        down_queue.push_back(word);
     endtask
 
-    // Waits for the next response and checks its tag. Returns 0 on a time-out.
+    // Sends a header and keeps its tag for the order check
+    task automatic push_header(input logic [31:0] header);
+        outstanding.push_back(header[23:16]);
+        down_queue.push_back(header);
+    endtask
+
+    function automatic logic [7:0] new_tag();
+        new_tag = next_tag;
+        next_tag = next_tag + 8'd1;
+    endfunction
+
+    function automatic logic [31:0] response_word(input logic [7:0] tag, input int index);
+        return response_words[tag][index];
+    endfunction
+
+    // Waits for the response with this tag. Returns 0 on a time-out.
     task automatic take_response(input logic [7:0] tag, output logic [31:0] header, output bit ok);
-            longint deadline;
+        longint deadline;
         deadline = $time + longint'(response_timeout_us) * 1_000_000;
         ok = 1'b0;
         header = 32'h0;
-        while (resp_header.size() == 0 && $time < deadline)
+        while (!response_ready[tag] && $time < deadline)
             #(2 * half_period_ps);
-        if (resp_header.size() == 0) begin
+        if (!response_ready[tag]) begin
             protocol_error($sformatf("no response to tag %02h in %0d us", tag, response_timeout_us));
             return;
         end
-        header = resp_header.pop_front();
-        if (header[23:16] != tag)
-            protocol_error($sformatf("response %08h carries tag %02h, expected %02h", header, header[23:16], tag));
+        header = response_header[tag];
+        response_ready[tag] = 1'b0;
+        responses_waiting--;
         ok = 1'b1;
     endtask
 
     task automatic reg_write_block(input logic [15:0] address, input int count, output logic [31:0] status);
-            logic [7:0]  tag;
+        logic [7:0]  tag;
         logic [31:0] header;
         bit ok;
 
-        tag = next_tag;
-        next_tag = next_tag + 8'd1;
-        push_word({OP_REG_WRITE, tag, 16'(count)});
+        tag = new_tag();
+        push_header({OP_REG_WRITE, tag, 16'(count)});
         push_word({16'h0, address});
         for (int i = 0; i < count; i++)
             push_word(block_data[i]);
@@ -405,48 +443,42 @@ module usb_host_model #(
         status = 32'hFFFF_FFFF;
         if (!ok)
             return;
-        status = resp_payload.pop_front();
-        if (header[31:24] != PKT_ACK || header[15:0] != 16'd1) begin
+        status = response_word(tag, 0);
+        if (header[31:24] != PKT_ACK || header[15:0] != 16'd1)
             protocol_error($sformatf("REG_WRITE %04h answered by %08h", address, header));
-            for (int i = 1; i < int'(header[15:0]); i++)
-                void'(resp_payload.pop_front());
-        end
     endtask
 
     task automatic reg_write(input logic [15:0] address, input logic [31:0] value, output logic [31:0] status);
-            block_data[0] = value;
+        block_data[0] = value;
         reg_write_block(address, 1, status);
     endtask
 
     task automatic reg_read_block(input logic [15:0] address, input int count, output logic [31:0] status);
-            logic [7:0]  tag;
+        logic [7:0]  tag;
         logic [31:0] header;
         bit ok;
 
-        tag = next_tag;
-        next_tag = next_tag + 8'd1;
-        push_word({OP_REG_READ, tag, 16'(count)});
+        tag = new_tag();
+        push_header({OP_REG_READ, tag, 16'(count)});
         push_word({16'h0, address});
 
         take_response(tag, header, ok);
         status = 32'hFFFF_FFFF;
         if (!ok)
             return;
-        status = resp_payload.pop_front();
+        status = response_word(tag, 0);
         if (header[31:24] != PKT_DATA) begin
             protocol_error($sformatf("REG_READ %04h answered by %08h", address, header));
-            for (int i = 1; i < int'(header[15:0]); i++)
-                void'(resp_payload.pop_front());
             return;
         end
         if (int'(header[15:0]) != ((count >= 1 && count <= 255) ? count + 1 : 1))
             protocol_error($sformatf("REG_READ %04h of %0d words answered by %08h", address, count, header));
         for (int i = 1; i < int'(header[15:0]); i++)
-            block_data[i-1] = resp_payload.pop_front();
+            block_data[i-1] = response_word(tag, i);
     endtask
 
     task automatic reg_read(input logic [15:0] address, output logic [31:0] value, output logic [31:0] status);
-            block_data[0] = 32'h0;
+        block_data[0] = 32'h0;
         reg_read_block(address, 1, status);
         value = block_data[0];
     endtask
@@ -454,60 +486,53 @@ module usb_host_model #(
     // Sends any command and returns the response header and first payload word
     task automatic raw_command(input logic [7:0] opcode, input logic [15:0] count, input int extra_words,
                                output logic [31:0] header, output logic [31:0] first_word);
-            logic [7:0] tag;
+        logic [7:0] tag;
         bit ok;
 
-        tag = next_tag;
-        next_tag = next_tag + 8'd1;
-        push_word({opcode, tag, count});
+        tag = new_tag();
+        push_header({opcode, tag, count});
         for (int i = 0; i < extra_words; i++)
             push_word(block_data[i]);
 
         take_response(tag, header, ok);
-        first_word = 32'hFFFF_FFFF;
-        if (!ok)
-            return;
-        first_word = resp_payload.pop_front();
-        for (int i = 1; i < int'(header[15:0]); i++)
-            void'(resp_payload.pop_front());
+        first_word = ok ? response_word(tag, 0) : 32'hFFFF_FFFF;
     endtask
 
-    // Pipelined access: queue_access sends at once, take_access collects in order
+    // Pipelined access: queue_access sends at once, take_access collects
     task automatic queue_access(input bit write, input logic [15:0] address, input logic [31:0] value,
                                 output logic [7:0] tag);
-            tag = next_tag;
-        next_tag = next_tag + 8'd1;
-        push_word({write ? OP_REG_WRITE : OP_REG_READ, tag, 16'd1});
+        tag = new_tag();
+        push_header({write ? OP_REG_WRITE : OP_REG_READ, tag, 16'd1});
         push_word({16'h0, address});
         if (write)
             push_word(value);
     endtask
 
     task automatic take_access(input logic [7:0] tag, output logic [31:0] status, output logic [31:0] value);
-            logic [31:0] header;
+        logic [31:0] header;
         bit ok;
         take_response(tag, header, ok);
         status = 32'hFFFF_FFFF;
         value = 32'h0;
         if (!ok)
             return;
-        status = resp_payload.pop_front();
+        status = response_word(tag, 0);
         if (header[15:0] >= 16'd2)
-            value = resp_payload.pop_front();
-        for (int i = 2; i < int'(header[15:0]); i++)
-            void'(resp_payload.pop_front());
+            value = response_word(tag, 1);
     endtask
 
     // Forgets commands and responses cut by a host-domain reset
     task automatic flush_link();
-            down_queue.delete();
-        resp_header.delete();
-        resp_payload.delete();
+        down_queue.delete();
+        outstanding.delete();
+        for (int tag = 0; tag < 256; tag++)
+            response_ready[tag] = 1'b0;
+        responses_waiting = 0;
         discard_partial_packet();
     endtask
 
     task automatic nop(output logic [31:0] status);
-            logic [31:0] header;
+        logic [31:0] header;
         raw_command(OP_NOP, 16'h0, 0, header, status);
         if (header[31:24] != PKT_ACK)
             protocol_error($sformatf("NOP answered by %08h", header));
@@ -515,7 +540,7 @@ module usb_host_model #(
 
     // Waits until total lines have arrived, returns 0 on a time-out
     task automatic wait_lines(input int total, input longint timeout_ps, output bit ok);
-            longint deadline;
+        longint deadline;
         deadline = $time + timeout_ps;
         while (lines_received < total && $time < deadline)
             #(2 * half_period_ps);
@@ -523,7 +548,7 @@ module usb_host_model #(
     endtask
 
     function automatic int pending_responses();
-        return resp_header.size();
+        return responses_waiting;
     endfunction
 
 endmodule
