@@ -96,8 +96,6 @@ module usb_host_model #(
     initial begin
         usb_rxf_n = 1'b1;
         usb_txe_n = 1'b1;
-        for (int tag = 0; tag < 256; tag++)
-            response_ready[tag] = 1'b0;
     end
 
     // Pin history for the protocol checks, one entry per rising edge
@@ -242,6 +240,10 @@ module usb_host_model #(
     bit          response_ready  [0:255];
     logic [7:0]  outstanding [$];
     int          responses_waiting = 0;
+
+    initial
+        for (int tag = 0; tag < 256; tag++)
+            response_ready[tag] = 1'b0;
 
     logic [31:0] line_header [0:MAX_LINES-1];
     logic [31:0] line_words  [0:MAX_LINES-1][0:MAX_NPIX];
