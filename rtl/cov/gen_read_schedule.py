@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 
 SUB = 16
@@ -20,6 +21,7 @@ CAPTURE_DELAY = 5
 A1_OFFSET = 8
 
 OUTPUT = "rtl/cov/cov_read_schedule.sv"
+TOP = "rtl/cov/cov_proj.sv"
 
 
 # ----------------------------------------------------------------------------
@@ -152,6 +154,21 @@ def check(reads):
     return faults
 
 
+def check_top(path):
+    """The proof holds only for the A1 offset that the top level uses."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError:
+        return [f"{path} is missing"]
+    found = re.search(r"localparam\s+int\s+A1_FIRST\s*=\s*(\d+)\s*;", text)
+    if not found:
+        return [f"A1_FIRST not found in {path}"]
+    if int(found.group(1)) != A1_OFFSET:
+        return [f"A1_FIRST is {found.group(1)} in {path}, the proof assumes {A1_OFFSET}"]
+    return []
+
+
 def sources_per_bus(reads):
     return [sorted({read["lag"] for read in reads if read["bus"] == g}) for g in range(BUSES)]
 
@@ -252,6 +269,11 @@ def main():
 
     text = render(reads)
     if args.check:
+        faults = check_top(TOP)
+        for fault in faults:
+            print(f"FAIL {fault}")
+        if faults:
+            return 1
         try:
             with open(args.output) as handle:
                 committed = handle.read()
