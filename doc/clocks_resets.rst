@@ -83,10 +83,10 @@ those modules (side_l, side_r and capture).
 ====  ================  ===========================================================  ===============================  =========================================  ==================
 C1    lane x to core    fe_side fill_gray, 11 bits, to fill_synchronizer                                              2-flop on Gray code, one step per word     8.3 ns, skew
 C2    lane x to core    fe_side capture_ack to status_synchronizer                                                    level, 2-flop                              20 ns
-C3    lane x to core    fe_side side_aligned, side_failed to status_synchronizer                                      levels, 2-flop                             20 ns
+C3    lane x to core    fe_side side_aligned to status_synchronizer                                                   level, 2-flop                              20 ns
 C4    lane x to core    fe_side alive_toggle to status_synchronizer                                                   toggle, 2-flop, outside the side reset     20 ns
 C5    lane x to core    fe_side measure_toggle to status_synchronizer                                                 toggle, 2-flop                             20 ns
-C6    lane x to core    fe_side arrival_bits, sample_offset to capture_ctrl arrival                                   held data, taken on the C5 toggle          20 ns
+C6    lane x to core    fe_side arrival_bits, sample_offset, side_failed                                              held data, taken on the C5 toggle          20 ns
 C7    core to lane x    capture_ctrl capture_req to request_synchronizer                                              level, 2-flop                              8.3 ns
 C8    core to lane x    capture_ctrl side_hold_x to hold_synchronizer, side reset                                     level, 2-flop, reset asserted at once      8.3 ns
 C9    core to lane x    capture_ctrl window_busy to window_synchronizer                                               level, 2-flop                              8.3 ns
@@ -106,6 +106,7 @@ C22   core to host      response FIFO write_gray, 5 bits                        
 C23   core to host      response FIFO storage, 34 bits, to memory_data                                                LUT RAM, read after the pointer crossed    10 ns
 C24   core to host      line FIFO write_gray, 10 bits                                                                 2-flop on Gray code                        10 ns, skew
 C25   core to host      line FIFO storage, 33 bits, 512 deep                                                          block RAM, read after the pointer crossed  10 ns
+C26   lane x to core    fe_side clock_restart to restart request_synchronizer                                         level, 2-flop, outside the side reset      20 ns
 ====  ================  ===========================================================  ===============================  =========================================  ==================
 
 The three FIFOs are instances of ``dual_clock_fifo`` in the host shell. The
@@ -156,6 +157,8 @@ rst_core_n, rst_sample_n,       ctrl_regs core_sync,           BUSY answers whil
 rst_lane_l_n, rst_lane_r_n      sample_sync, lane_x_sync
 dual_clock_fifo write_rst_n,    write_reset and read_reset     both sides of a FIFO held together
 read_rst_n                      of the same FIFO
+lane_clock_restart eclk_stop,   ECLKSYNCB STOP, CLKDIVF and    edge clock restart of side x, released
+divider_reset of side x         IDDRX2F RST of side x          while its edge clock is stopped
 ==============================  =============================  =======================================
 
 3.3 WINDOW Change
@@ -192,6 +195,20 @@ the lane clock are related by the divider and are not a crossing. The CLKDIVF
 phase after a reset is one of two, 4.17 ns apart, and the measurement counts
 the aligner's bit position, so a reset of the lane domain may change the
 whole-sample offset by one but never the tag given to a sample.
+
+The structure of each side is started with the GDDRX2 receive start-up
+sequence of the "ECP5 and ECP5-5G High-Speed I/O Interface" technical note:
+ECLKSYNCB STOP is asserted, CLKDIVF RST and the RST of every IDDRX2F of the
+side are asserted and released together, and STOP is released. The divider and
+the DDR cells then start on the same edge clock edge. The sequence runs in
+lane_clock_restart of the reset block on clk_core, with four core cycles per
+step, so the lane clock stops for about 240 ns, well inside the 640 ns of the
+lost-clock watchdog. It runs at power-up and after every PLL lock, and again
+for every side reset. fe_side requests it through C26 once the lane clock has
+been present for 64 lane clocks of the 12,000 that precede a realignment, so
+every realignment meets a fresh divider phase, whether it follows a lane-domain
+reset, a hold from the core or a fault of the side. The IDDRX2F cells are
+reset only by this sequence and not by the lane-domain reset.
 
 4 Resets
 ========
@@ -256,6 +273,13 @@ The first access after a reset ends is answered normally. The toggle
 crossings (C5, C12 and C14) restart from their idle state on both sides,
 because a toggle that crossed into a domain in reset is lost. The level
 crossings are read again by the receiving side after its own reset.
+
+The core side of C14 is not reset with the sample domain. After a sample
+reset, tx_sequencer therefore takes the fire toggle level that it finds once
+its synchronizer has filled as the idle state and launches nothing for it.
+The firing whose toggle was lost is dropped when both sides fault on the
+restarted sample count, and it is fired again only once both sides have
+realigned.
 
 4.3 Reset of One Domain Alone
 -----------------------------

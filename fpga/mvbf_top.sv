@@ -71,7 +71,12 @@ module mvbf_top (
     logic clk_lane_r;
     logic pll_reset;
     logic pll_locked;
-    logic lane_clock_reset;
+    logic eclk_stop_l;
+    logic eclk_stop_r;
+    logic lane_divider_reset_l;
+    logic lane_divider_reset_r;
+    logic lane_restart_l;
+    logic lane_restart_r;
 
     pll_core pll (
         .clk_ref    (clk_ref),
@@ -84,27 +89,29 @@ module mvbf_top (
 
     assign clk_host = usb_clk;
 
+    // The divider input must be the ECLKSYNCB output that also feeds the DDR
+    // cells, or nextpnr leaves the CLKDIVF unplaced against the edge clock.
     io_eclk_sync eclk_sync_l (
         .eclk_in  (fe_l_dco),
-        .stop     (1'b0),
+        .stop     (eclk_stop_l),
         .eclk_out (eclk_l)
     );
 
     io_eclk_sync eclk_sync_r (
         .eclk_in  (fe_r_dco),
-        .stop     (1'b0),
+        .stop     (eclk_stop_r),
         .eclk_out (eclk_r)
     );
 
     io_clk_div2 lane_divider_l (
         .eclk (eclk_l),
-        .rst  (lane_clock_reset),
+        .rst  (lane_divider_reset_l),
         .sclk (clk_lane_l)
     );
 
     io_clk_div2 lane_divider_r (
         .eclk (eclk_r),
-        .rst  (lane_clock_reset),
+        .rst  (lane_divider_reset_r),
         .sclk (clk_lane_r)
     );
 
@@ -139,33 +146,38 @@ module mvbf_top (
     logic rst_host_n;
 
     reset_block resets (
-        .clk_ref          (clk_ref),
-        .pll_locked       (pll_locked),
-        .pll_reset        (pll_reset),
-        .lane_clock_reset (lane_clock_reset),
-        .usb_reset_n      (usb_reset_n),
-        .clk_core         (clk_core),
-        .clk_sample       (clk_sample),
-        .clk_sdram        (clk_sdram),
-        .clk_lane_l       (clk_lane_l),
-        .clk_lane_r       (clk_lane_r),
-        .clk_host         (clk_host),
-        .request_lane_l   (request_lane_l),
-        .request_lane_r   (request_lane_r),
-        .request_sample   (request_sample),
-        .request_core     (request_core),
-        .request_ctrl     (request_ctrl),
-        .request_host     (request_host),
-        .request_sdram    (request_sdram),
-        .rst_lane_l_n     (rst_lane_l_n),
-        .rst_lane_r_n     (rst_lane_r_n),
-        .rst_sample_n     (rst_sample_n),
-        .rst_core_n       (rst_core_n),
-        .rst_ctrl_n       (rst_ctrl_n),
-        .rst_host_n       (rst_host_n),
+        .clk_ref              (clk_ref),
+        .pll_locked           (pll_locked),
+        .pll_reset            (pll_reset),
+        .usb_reset_n          (usb_reset_n),
+        .lane_restart_l       (lane_restart_l),
+        .lane_restart_r       (lane_restart_r),
+        .eclk_stop_l          (eclk_stop_l),
+        .eclk_stop_r          (eclk_stop_r),
+        .lane_divider_reset_l (lane_divider_reset_l),
+        .lane_divider_reset_r (lane_divider_reset_r),
+        .clk_core             (clk_core),
+        .clk_sample           (clk_sample),
+        .clk_sdram            (clk_sdram),
+        .clk_lane_l           (clk_lane_l),
+        .clk_lane_r           (clk_lane_r),
+        .clk_host             (clk_host),
+        .request_lane_l       (request_lane_l),
+        .request_lane_r       (request_lane_r),
+        .request_sample       (request_sample),
+        .request_core         (request_core),
+        .request_ctrl         (request_ctrl),
+        .request_host         (request_host),
+        .request_sdram        (request_sdram),
+        .rst_lane_l_n         (rst_lane_l_n),
+        .rst_lane_r_n         (rst_lane_r_n),
+        .rst_sample_n         (rst_sample_n),
+        .rst_core_n           (rst_core_n),
+        .rst_ctrl_n           (rst_ctrl_n),
+        .rst_host_n           (rst_host_n),
         // No SDRAM logic in this release
         /* verilator lint_off PINCONNECTEMPTY */
-        .rst_sdram_n      ()
+        .rst_sdram_n          ()
         /* verilator lint_on PINCONNECTEMPTY */
     );
 
@@ -185,7 +197,7 @@ module mvbf_top (
             .d    (fe_l_data[lane]),
             .eclk (eclk_l),
             .sclk (clk_lane_l),
-            .rst  (!rst_lane_l_n),
+            .rst  (lane_divider_reset_l),
             .q    (lane_q_l[lane])
         );
 
@@ -193,7 +205,7 @@ module mvbf_top (
             .d    (fe_r_data[lane]),
             .eclk (eclk_r),
             .sclk (clk_lane_r),
-            .rst  (!rst_lane_r_n),
+            .rst  (lane_divider_reset_r),
             .q    (lane_q_r[lane])
         );
     end
@@ -202,7 +214,7 @@ module mvbf_top (
         .d    (fe_l_fco),
         .eclk (eclk_l),
         .sclk (clk_lane_l),
-        .rst  (!rst_lane_l_n),
+        .rst  (lane_divider_reset_l),
         .q    (fco_q_l)
     );
 
@@ -210,7 +222,7 @@ module mvbf_top (
         .d    (fe_r_fco),
         .eclk (eclk_r),
         .sclk (clk_lane_r),
-        .rst  (!rst_lane_r_n),
+        .rst  (lane_divider_reset_r),
         .q    (fco_q_r)
     );
 
@@ -218,7 +230,7 @@ module mvbf_top (
         .d    (fe_l_sclk_ret),
         .eclk (eclk_l),
         .sclk (clk_lane_l),
-        .rst  (!rst_lane_l_n),
+        .rst  (lane_divider_reset_l),
         .q    (sclk_ret_q_l)
     );
 
@@ -226,7 +238,7 @@ module mvbf_top (
         .d    (fe_r_sclk_ret),
         .eclk (eclk_r),
         .sclk (clk_lane_r),
-        .rst  (!rst_lane_r_n),
+        .rst  (lane_divider_reset_r),
         .q    (sclk_ret_q_r)
     );
 
@@ -335,11 +347,13 @@ module mvbf_top (
         .lane_q_l        (lane_q_l),
         .fco_q_l         (fco_q_l),
         .sclk_ret_q_l    (sclk_ret_q_l),
+        .lane_restart_l  (lane_restart_l),
         .clk_lane_r      (clk_lane_r),
         .rst_lane_r_n    (rst_lane_r_n),
         .lane_q_r        (lane_q_r),
         .fco_q_r         (fco_q_r),
         .sclk_ret_q_r    (sclk_ret_q_r),
+        .lane_restart_r  (lane_restart_r),
         .reg_clk         (reg_clk),
         .reg_clk_enable  (reg_clk_enable),
         .reg_valid       (reg_valid),

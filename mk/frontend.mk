@@ -170,7 +170,7 @@ frontend-synth:
 FE_TB_SOURCES := $(FE_TB)/tb_frontend.sv $(FE_TB)/tb_adc.sv \
                  fpga/cells/sim/io_ddr_in_x2.sv fpga/cells/sim/io_ddr_out.sv \
                  fpga/cells/sim/io_eclk_sync.sv fpga/cells/sim/io_clk_div2.sv \
-                 rtl/cells/sram_dp_1024x18.sv $(FE_RTL)
+                 fpga/host/lane_clock_restart.sv rtl/cells/sram_dp_1024x18.sv $(FE_RTL)
 
 $(FE_BUILD)/fe/vl/Vtb_frontend: $(FE_TB_SOURCES)
 	@mkdir -p $(FE_BUILD)/fe
@@ -211,18 +211,32 @@ $(eval $(call fe_run,sweep,$(FE_VL),$(FE_VL),+test=sweep +points=36))
 $(eval $(call fe_run,gap,$(FE_VL),$(FE_VL),+test=gap))
 $(eval $(call fe_run,stop,$(FE_VL),$(FE_VL),+test=stop +long_stop_ns=1000000))
 $(eval $(call fe_run,clear,$(FE_VL),$(FE_VL),+test=clear +lines=3))
+$(eval $(call fe_run,phases,$(FE_VL),$(FE_VL),+test=phases +realignments=10))
+$(eval $(call fe_run,sample-reset,$(FE_VL),$(FE_VL),+test=sample_reset))
 
 # Icarus runs one short case per test, its four-state run being much slower
 $(eval $(call fe_run,align-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=align +iterations=1))
 $(eval $(call fe_run,gap-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=gap +first_gap=2 +last_gap=2))
 $(eval $(call fe_run,stop-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=stop +sides=1))
 $(eval $(call fe_run,clear-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=clear +lines=2))
+$(eval $(call fe_run,x-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=x))
 
 $(eval $(call fe_plant,align,+test=align +iterations=1))
 $(eval $(call fe_plant,sweep,+test=sweep +points=4))
 $(eval $(call fe_plant,gap,+test=gap +first_gap=2 +last_gap=2))
 $(eval $(call fe_plant,stop,+test=stop +sides=1))
 $(eval $(call fe_plant,clear,+test=clear +lines=2))
+$(eval $(call fe_plant,phases,+test=phases +realignments=4))
+$(eval $(call fe_plant,sample-reset,+test=sample_reset))
+
+# An unknown FAILED flag must be caught by the four-state run
+.PHONY: frontend-x-plant
+frontend-x-plant: $(FE_BUILD)/fe/iv.vvp
+	$(FE_IV) +test=x +plant_fault > $(FE_BUILD)/fe/x-plant.log 2>&1 || true
+	grep -q '^FAIL' $(FE_BUILD)/fe/x-plant.log || (echo "frontend-x-plant: planted fault not caught"; exit 1)
+	@echo "frontend-x-plant: planted fault caught"
+
+frontend-plants: frontend-x-plant
 
 # ----------------------------------------------------------------------------
 # Out-of-context timing, through the flow's own target

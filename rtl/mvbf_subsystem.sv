@@ -19,6 +19,7 @@ module mvbf_subsystem (
     input  logic [15:0][3:0]  lane_q_l,
     input  logic [3:0]        fco_q_l,
     input  logic [3:0]        sclk_ret_q_l,
+    output logic              lane_restart_l,
 
     // Right lanes
     input  logic              clk_lane_r,
@@ -26,6 +27,7 @@ module mvbf_subsystem (
     input  logic [15:0][3:0]  lane_q_r,
     input  logic [3:0]        fco_q_r,
     input  logic [3:0]        sclk_ret_q_r,
+    output logic              lane_restart_r,
 
     // Register bus
     output logic              reg_clk,
@@ -126,6 +128,8 @@ module mvbf_subsystem (
     logic              aligned_r;
     logic              failed_l;
     logic              failed_r;
+    logic              guard_l;
+    logic              guard_r;
     logic [31:0]       arrival_l;
     logic [31:0]       arrival_r;
 
@@ -243,6 +247,8 @@ module mvbf_subsystem (
         .aligned_r        (aligned_r),
         .failed_l         (failed_l),
         .failed_r         (failed_r),
+        .guard_l          (guard_l),
+        .guard_r          (guard_r),
         .arrival_l        (arrival_l),
         .arrival_r        (arrival_r),
         .ready_timeout    (ready_timeout),
@@ -312,6 +318,8 @@ module mvbf_subsystem (
         .aligned_r          (aligned_r),
         .failed_l           (failed_l),
         .failed_r           (failed_r),
+        .guard_l            (guard_l),
+        .guard_r            (guard_r),
         .arrival_l          (arrival_l),
         .arrival_r          (arrival_r),
         .fire_toggle        (fire_toggle),
@@ -378,6 +386,7 @@ module mvbf_subsystem (
         .measure_toggle    (measure_toggle_l),
         .arrival_bits      (arrival_bits_l),
         .sample_offset     (sample_offset_l),
+        .clock_restart     (lane_restart_l),
         .sram_a_en         (sram_a_en_l),
         .sram_a_addr       (sram_a_addr_l),
         .sram_a_wdata      (sram_a_wdata_l)
@@ -406,6 +415,7 @@ module mvbf_subsystem (
         .measure_toggle    (measure_toggle_r),
         .arrival_bits      (arrival_bits_r),
         .sample_offset     (sample_offset_r),
+        .clock_restart     (lane_restart_r),
         .sram_a_en         (sram_a_en_r),
         .sram_a_addr       (sram_a_addr_r),
         .sram_a_wdata      (sram_a_wdata_r)

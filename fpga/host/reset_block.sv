@@ -11,7 +11,6 @@ module reset_block #(
     input  logic clk_ref,
     input  logic pll_locked,
     output logic pll_reset,
-    output logic lane_clock_reset,
     output logic usb_reset_n,
 
     // Domain clocks
@@ -21,6 +20,14 @@ module reset_block #(
     input  logic clk_lane_l,
     input  logic clk_lane_r,
     input  logic clk_host,
+
+    // Edge clock restart of each side, requested by the side itself
+    input  logic lane_restart_l,
+    input  logic lane_restart_r,
+    output logic eclk_stop_l,
+    output logic eclk_stop_r,
+    output logic lane_divider_reset_l,
+    output logic lane_divider_reset_r,
 
     // Requests to reset one domain alone
     input  logic request_lane_l,
@@ -60,8 +67,7 @@ module reset_block #(
         end
     end
 
-    assign pll_reset        = !por_done;
-    assign lane_clock_reset = !por_done;
+    assign pll_reset = !por_done;
 
     // ========================================================================
     // Bridge reset
@@ -96,6 +102,34 @@ module reset_block #(
     reset_synchronizer sdram_sync  (.clk(clk_sdram),  .arst_n(pll_ok && !request_sdram),  .rst_n(rst_sdram_n));
     reset_synchronizer lane_l_sync (.clk(clk_lane_l), .arst_n(pll_ok && !request_lane_l), .rst_n(rst_lane_l_n));
     reset_synchronizer lane_r_sync (.clk(clk_lane_r), .arst_n(pll_ok && !request_lane_r), .rst_n(rst_lane_r_n));
+
+    // ========================================================================
+    // Edge clock restart
+    // ========================================================================
+
+    // The ECP5 GDDRX2 receive start-up: ECLKSYNCB stopped, CLKDIVF and the
+    // IDDRX2F cells reset and released, ECLKSYNCB started. It runs from power
+    // up and PLL lock and again on every side reset, so each realignment may
+    // meet either divider phase.
+    logic restart_rst_n;
+
+    reset_synchronizer restart_sync (.clk(clk_core), .arst_n(pll_ok), .rst_n(restart_rst_n));
+
+    lane_clock_restart restart_l (
+        .clk             (clk_core),
+        .rst_n           (restart_rst_n),
+        .restart_request (lane_restart_l),
+        .eclk_stop       (eclk_stop_l),
+        .divider_reset   (lane_divider_reset_l)
+    );
+
+    lane_clock_restart restart_r (
+        .clk             (clk_core),
+        .rst_n           (restart_rst_n),
+        .restart_request (lane_restart_r),
+        .eclk_stop       (eclk_stop_r),
+        .divider_reset   (lane_divider_reset_r)
+    );
 
     // ========================================================================
     // Host clock watchdog

@@ -60,6 +60,8 @@ module ctrl_regs #(
     input  logic               aligned_r,
     input  logic               failed_l,
     input  logic               failed_r,
+    input  logic               guard_l,
+    input  logic               guard_r,
     input  logic [31:0]        arrival_l,
     input  logic [31:0]        arrival_r,
 
@@ -494,27 +496,21 @@ module ctrl_regs #(
     logic       event_pivot;
     logic [4:0] event_now;
     logic [4:0] event_last;
-    logic       failed_l_last;
-    logic       failed_r_last;
     logic       pivot_last;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             event_last    <= '0;
-            failed_l_last <= 1'b0;
-            failed_r_last <= 1'b0;
             pivot_last    <= 1'b0;
         end else begin
             event_last    <= event_now;
-            failed_l_last <= failed_l;
-            failed_r_last <= failed_r;
             pivot_last    <= solve_zero_pivot;
         end
     end
 
     assign event_now = {solve_zero_pivot && !pivot_last,
-                        failed_r && !failed_r_last,
-                        failed_l && !failed_l_last,
+                        guard_r,
+                        guard_l,
                         line_dropped,
                         ready_timeout};
 

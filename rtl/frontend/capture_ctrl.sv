@@ -27,6 +27,8 @@ module capture_ctrl #(
     output logic        aligned_r,
     output logic        failed_l,
     output logic        failed_r,
+    output logic        guard_l,
+    output logic        guard_r,
     output logic [31:0] arrival_l,
     output logic [31:0] arrival_r,
 
@@ -82,6 +84,7 @@ module capture_ctrl #(
     logic [1:0]        ready;
     logic [1:0]        acked;
     logic [1:0]        failed;
+    logic [1:0]        guard;
     logic [1:0][10:0]  fill_copy;
     logic [1:0][10:0]  fill;
     logic [1:0][31:0]  arrival;
@@ -99,7 +102,7 @@ module capture_ctrl #(
 
     for (genvar side = 0; side < 2; side++) begin : g_side
         logic                      alive_sync, alive_last;
-        logic                      aligned_sync, failed_sync, ack_sync;
+        logic                      aligned_sync, ack_sync;
         logic                      measure_sync, measure_last;
         logic [10:0]               fill_sync;
         logic [10:0]               fill_binary;
@@ -107,11 +110,11 @@ module capture_ctrl #(
         logic [RECOVER_WIDTH-1:0]  recovered;
         logic                      alive_edge;
 
-        fe_sync #(.WIDTH(5)) status_synchronizer (
+        fe_sync #(.WIDTH(4)) status_synchronizer (
             .clk   (clk_core),
             .rst_n (rst_core_n),
-            .d     ({alive_in[side], aligned_in[side], failed_in[side], ack_in[side], measure_in[side]}),
-            .q     ({alive_sync, aligned_sync, failed_sync, ack_sync, measure_sync})
+            .d     ({alive_in[side], aligned_in[side], ack_in[side], measure_in[side]}),
+            .q     ({alive_sync, aligned_sync, ack_sync, measure_sync})
         );
 
         // Gray index, one bit changes per word
@@ -155,20 +158,27 @@ module capture_ctrl #(
         end
 
         // Measurement, taken when its toggle arrives because the lane side
-        // holds the fields still until the next realignment.
+        // holds the fields still until the next realignment. The failure
+        // flag is taken with them, so it is never read from a lane domain
+        // whose clock has not yet run, and every failed measurement gives
+        // its own guard event even when the side was failed before.
         always_ff @(posedge clk_core or negedge rst_core_n) begin
             if (!rst_core_n) begin
                 measure_last    <= 1'b0;
                 arrival[side]   <= '0;
                 failed[side]    <= 1'b0;
+                guard[side]     <= 1'b0;
                 fill_copy[side] <= '0;
             end else begin
                 measure_last <= measure_sync;
-                if (measure_sync != measure_last)
+                guard[side]  <= 1'b0;
+                if (measure_sync != measure_last) begin
                     arrival[side][23:0] <= {offset_in[side], arrival_in[side]};
+                    failed[side]        <= failed_in[side];
+                    guard[side]         <= failed_in[side];
+                end
                 arrival[side][31]    <= aligned_sync && !hold[side];
                 arrival[side][30:24] <= '0;
-                failed[side]         <= failed_sync;
                 fill_copy[side]      <= fill_binary;
             end
         end
@@ -192,6 +202,8 @@ module capture_ctrl #(
     assign aligned_r   = ready[1];
     assign failed_l    = failed[0];
     assign failed_r    = failed[1];
+    assign guard_l     = guard[0];
+    assign guard_r     = guard[1];
     assign arrival_l   = arrival[0];
     assign arrival_r   = arrival[1];
     assign side_hold_l = hold[0];

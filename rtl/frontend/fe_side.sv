@@ -9,6 +9,8 @@ module fe_side #(
     parameter int CLOCK_RETURN_BITS = 3,
     // Lane clocks of clock presence before a realignment, 100 us
     parameter int PRESENT_CYCLES    = 12000,
+    // Lane clocks of clock presence before the I/O clocks restart
+    parameter int RESTART_CYCLES    = 64,
     parameter int ALIGN_WORDS       = 8,
     parameter int EDGE_WORDS        = 8,
     parameter int ACK_DELAY         = 4
@@ -33,6 +35,9 @@ module fe_side #(
     input  logic [7:0]        window_start,
     input  logic [7:0]        window_width,
     input  logic [7:0]        window_guard,
+
+    // To the reset block, restarts the edge clock and divider
+    output logic              clock_restart,
 
     // To the clk_core domain
     output logic              alive_toggle,
@@ -89,6 +94,17 @@ module fe_side #(
             present_count <= '0;
         else if (present_count != PRESENT_WIDTH'(PRESENT_CYCLES))
             present_count <= present_count + 1'b1;
+    end
+
+    // Every side reset restarts the I/O clock structure once the clock has
+    // been back for RESTART_CYCLES. The request is held for 16 lane clocks
+    // so that the core sees it, and the count stops while the clock does.
+    always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+        if (!rst_lane_n)
+            clock_restart <= 1'b0;
+        else
+            clock_restart <= (present_count >= PRESENT_WIDTH'(RESTART_CYCLES)) &&
+                             (present_count <  PRESENT_WIDTH'(RESTART_CYCLES + 16));
     end
 
     // The core hold resets the side at once, even with no lane clock.

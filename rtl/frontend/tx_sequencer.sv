@@ -35,6 +35,7 @@ module tx_sequencer #(
     logic        transmit_edge;
     logic        fire_sync;
     logic        fire_seen;
+    logic [1:0]  fire_settle;
 
     fe_sync fire_synchronizer (
         .clk(clk_sample), .rst_n(rst_sample_n), .d(fire_toggle), .q(fire_sync)
@@ -56,9 +57,14 @@ module tx_sequencer #(
 
     // The delay register is held by the core from before the toggle, and the
     // start tag stays put until the next fire, long after the sides take it.
+    // The core side of the toggle is not reset with this domain, so the level
+    // found after a reset is taken as the idle state and never launches. A
+    // toggle that arrived during the reset is lost, and the firing it
+    // belonged to is dropped when both sides fault on the restarted count.
     always_ff @(posedge clk_sample or negedge rst_sample_n) begin
         if (!rst_sample_n) begin
             fire_seen        <= 1'b0;
+            fire_settle      <= '0;
             transmit_count   <= '0;
             transmit_pending <= 1'b0;
             start_tag        <= '0;
@@ -68,10 +74,13 @@ module tx_sequencer #(
             fire_seen     <= fire_sync;
             transmit_edge <= transmit_now;
 
+            if (fire_settle != 2'd3)
+                fire_settle <= fire_settle + 1'b1;
+
             if (transmit_now)
                 transmit_pending <= 1'b0;
 
-            if (fire_sync != fire_seen) begin
+            if (fire_sync != fire_seen && fire_settle == 2'd3) begin
                 transmit_count   <= sample_count + 16'(LEAD);
                 start_tag        <= sample_count + 16'(LEAD) + 16'(fire_capture_delay);
                 start_toggle     <= ~start_toggle;

@@ -1,6 +1,6 @@
 // ============================================================================
 // tb_frontend.sv
-// Front-end testbench: alignment, arrival sweep, gaps, clock loss
+// Front-end testbench: alignment, sweep, gaps, resets, clock loss
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -81,6 +81,7 @@ module tb_frontend;
     logic [1:0][10:0]  fill_gray;
     logic [1:0][7:0]   arrival_bits;
     logic [1:0][15:0]  sample_offset;
+    logic [1:0]        clock_restart;
     logic [1:0]        sram_a_en;
     logic [1:0][9:0]   sram_a_addr;
     logic [1:0][15:0][35:0] sram_a_wdata;
@@ -91,7 +92,8 @@ module tb_frontend;
         logic             eclk;
         logic [15:0][3:0] lane_q;
         logic [3:0]       fco_q, sclk_ret_q;
-        logic [1:0]       reset_chain;
+        logic [1:0]       reset_chain = 2'b00;
+        logic             eclk_stop, divider_reset, io_reset;
 
         tb_adc #(.SIDE(side)) adc (
             .sclk       (sclk_pin),
@@ -102,17 +104,29 @@ module tb_frontend;
             .dco        (pad_dco)
         );
 
-        io_eclk_sync eclk_buffer (.eclk_in(pad_dco), .stop(1'b0), .eclk_out(eclk));
-        io_clk_div2  divider (.eclk(eclk), .rst(!side_reset_n[side]), .sclk(clk_lane[side]));
+        // Edge clock restart of the top level, plus a direct reset that
+        // stands for power-up
+        lane_clock_restart restart (
+            .clk             (clk_core),
+            .rst_n           (rst_core_n),
+            .restart_request (clock_restart[side]),
+            .eclk_stop       (eclk_stop),
+            .divider_reset   (divider_reset)
+        );
+
+        assign io_reset = divider_reset || !side_reset_n[side];
+
+        io_eclk_sync eclk_buffer (.eclk_in(pad_dco), .stop(eclk_stop), .eclk_out(eclk));
+        io_clk_div2  divider (.eclk(eclk), .rst(io_reset), .sclk(clk_lane[side]));
 
         for (genvar lane = 0; lane < 16; lane++) begin : g_lane
             io_ddr_in_x2 ddr (.d(pad_data[lane]), .eclk(eclk), .sclk(clk_lane[side]),
-                              .rst(!side_reset_n[side]), .q(lane_q[lane]));
+                              .rst(io_reset), .q(lane_q[lane]));
         end
         io_ddr_in_x2 fco_ddr  (.d(pad_fco), .eclk(eclk), .sclk(clk_lane[side]),
-                               .rst(!side_reset_n[side]), .q(fco_q));
+                               .rst(io_reset), .q(fco_q));
         io_ddr_in_x2 sclk_ddr (.d(pad_sclk_ret), .eclk(eclk), .sclk(clk_lane[side]),
-                               .rst(!side_reset_n[side]), .q(sclk_ret_q));
+                               .rst(io_reset), .q(sclk_ret_q));
 
         // Lane domain reset, asserted at once and released on the lane clock
         always @(posedge clk_lane[side] or negedge side_reset_n[side])
@@ -143,6 +157,7 @@ module tb_frontend;
             .measure_toggle    (measure_toggle[side]),
             .arrival_bits      (arrival_bits[side]),
             .sample_offset     (sample_offset[side]),
+            .clock_restart     (clock_restart[side]),
             .sram_a_en         (sram_a_en[side]),
             .sram_a_addr       (sram_a_addr[side]),
             .sram_a_wdata      (sram_a_wdata[side])
@@ -176,7 +191,7 @@ module tb_frontend;
     logic        fire_req = 1'b0;
     logic [7:0]  window_guard = 8'(WINDOW_GUARD);
     logic        capture_clean, capture_dropped;
-    logic        aligned_l, aligned_r, failed_l, failed_r;
+    logic        aligned_l, aligned_r, failed_l, failed_r, guard_l, guard_r;
     logic [31:0] arrival_l, arrival_r;
 
     capture_ctrl cap (
@@ -193,6 +208,8 @@ module tb_frontend;
         .aligned_r          (aligned_r),
         .failed_l           (failed_l),
         .failed_r           (failed_r),
+        .guard_l            (guard_l),
+        .guard_r            (guard_r),
         .arrival_l          (arrival_l),
         .arrival_r          (arrival_r),
         .fire_toggle        (fire_toggle),
@@ -257,6 +274,38 @@ module tb_frontend;
         if (in_firing && !transmitted && (cap.fill[0] != 0 || cap.fill[1] != 0)) begin
             errors++;
             $display("%t fill index %0d %0d seen before the trigger", $realtime, cap.fill[0], cap.fill[1]);
+        end
+    end
+
+    // Guard events, transmits and divider start phases
+    int guard_count [2] = '{0, 0};
+    int transmits = 0;
+    int phase_seen [2][2] = '{'{0, 0}, '{0, 0}};
+
+    always @(posedge clk_core) begin
+        if (guard_l) guard_count[0]++;
+        if (guard_r) guard_count[1]++;
+    end
+
+    always @(posedge tx_sync_l) transmits++;
+
+    for (genvar side = 0; side < 2; side++) begin : g_phase_probe
+        initial forever begin
+            int edges;
+            @(negedge g_side[side].io_reset);
+            edges = 0;
+            while (edges < 4) begin
+                @(posedge g_side[side].eclk);
+                edges++;
+                #0.1;
+                if (clk_lane[side]) break;
+            end
+            if (edges == 1 || edges == 2)
+                phase_seen[side][edges - 1]++;
+            else begin
+                errors++;
+                $display("%t side %0d: divider output not running after its release", $realtime, side);
+            end
         end
     end
 
@@ -364,16 +413,23 @@ module tb_frontend;
         else           g_side[1].adc.data_ns = arrival_bits_wanted * BIT_NS - g_side[1].adc.clock_out_ns;
     endtask
 
-    // Wait for a measurement outcome on one side
+    // Wait for a measurement outcome on one side. FAILED keeps its value
+    // until the next measurement, so a failure is taken from a guard event.
     task automatic wait_side(input int side, output int outcome, input real timeout_ns);
         real limit;
+        int  guards;
         limit = $realtime + timeout_ns;
         outcome = -1;
+        guards = guard_count[side];
         #2000;
         while ($realtime < limit) begin
             @(posedge clk_core);
             if (side == 0 ? aligned_l : aligned_r) begin outcome = 1; break; end
-            if (side == 0 ? failed_l : failed_r) begin outcome = 0; break; end
+            if (guard_count[side] != guards) begin outcome = 0; break; end
+        end
+        if (outcome == 0 && !(side == 0 ? failed_l : failed_r)) begin
+            errors++;
+            $display("%t side %0d: guard event without FAILED", $realtime, side);
         end
     endtask
 
@@ -505,7 +561,11 @@ module tb_frontend;
                 end
             end
         end
-        $display("sweep: %0d aligned, %0d failed", aligned_count, failed_count);
+        if (failed_r || guard_count[1] != 0) begin
+            errors++;
+            $display("sweep: right side marked failed by the left sweep");
+        end
+        $display("sweep: %0d aligned, %0d failed, %0d guard events", aligned_count, failed_count, guard_count[0]);
         if (aligned_count == 0 || failed_count == 0) begin
             errors++;
             $display("sweep: both outcomes expected");
@@ -614,6 +674,110 @@ module tb_frontend;
         end
     endtask
 
+    // No unknown status while a side has neither reset edge nor lane clock
+    task automatic test_x();
+        logic [31:0] status_bits;
+        if (plant)
+            force cap.failed[0] = 1'bx;
+        for (int step = 0; step < 200; step++) begin
+            #100;
+            if ((^{aligned_l, aligned_r, failed_l, failed_r, guard_l, guard_r,
+                   capture_clean, capture_dropped, arrival_l, arrival_r}) === 1'bx) begin
+                errors++;
+                if (errors <= 4)
+                    $display("%t unknown status before the lane clocks run: aligned %b%b failed %b%b",
+                             $realtime, aligned_l, aligned_r, failed_l, failed_r);
+            end
+        end
+        if (plant)
+            release cap.failed[0];
+        rst_sample_n = 1'b1;
+        wait_both_aligned(400000);
+        status_bits = {aligned_l, aligned_r, failed_l, failed_r};
+        if ((^status_bits) === 1'bx || failed_l || failed_r) begin
+            errors++;
+            $display("%t status after alignment: aligned %b%b failed %b%b", $realtime,
+                     aligned_l, aligned_r, failed_l, failed_r);
+        end
+    endtask
+
+    // Random divider phase on both sides, every realignment restarts it
+    task automatic test_phases();
+        int realignments;
+        int result;
+        if (!$value$plusargs("realignments=%d", realignments)) realignments = 10;
+        if (plant)
+            force g_side[0].dut.clock_restart = 1'b0;
+        g_side[0].divider.start_phase = 2;
+        g_side[1].divider.start_phase = 2;
+        wait_both_aligned(300000);
+        phase_seen = '{'{0, 0}, '{0, 0}};
+        for (int round = 0; round < realignments; round++) begin
+            window_guard = (window_guard == 8'd2) ? 8'd1 : 8'd2;
+            #2000;
+            wait_both_aligned(400000);
+        end
+        for (int side = 0; side < 2; side++) begin
+            $display("phases: side %0d divider released %0d times with phase 0, %0d with phase 1",
+                     side, phase_seen[side][0], phase_seen[side][1]);
+            if (phase_seen[side][0] + phase_seen[side][1] < realignments ||
+                phase_seen[side][0] == 0 || phase_seen[side][1] == 0) begin
+                errors++;
+                $display("phases: side %0d did not meet both divider phases over %0d realignments",
+                         side, realignments);
+            end
+        end
+        fire(result, 200000);
+        if (result != 1) begin
+            errors++;
+            $display("%t phases: capture result %0d", $realtime, result);
+        end else
+            check_capture("after the phase rounds");
+    endtask
+
+    // Sample reset in mid-capture: one drop, no launch before realignment
+    task automatic test_sample_reset();
+        int result;
+        int first_trigger;
+        if (plant)
+            force tx.fire_settle = 2'd3;
+        wait_both_aligned(300000);
+        first_trigger = transmits;
+        fork
+            fire(result, 400000);
+            begin
+                #30000;
+                rst_sample_n = 1'b0;
+                #20000;
+                rst_sample_n = 1'b1;
+                #2000;
+                while (!(aligned_l && aligned_r)) begin
+                    @(posedge clk_core);
+                    if (transmits != first_trigger + 1) begin
+                        errors++;
+                        $display("%t sample reset: trigger %0d launched before both sides realigned",
+                                 $realtime, transmits - first_trigger);
+                        break;
+                    end
+                end
+            end
+        join
+        $display("%t sample reset: result %0d, %0d triggers, %0d drops", $realtime, result,
+                 transmits - first_trigger, drops);
+        if (result != 0 || drops != 1) begin
+            errors++;
+            $display("%t sample reset: firing in flight not dropped once", $realtime);
+        end
+        wait_both_aligned(400000);
+        fire(result, 200000);
+        if (result != 1 || transmits != first_trigger + 2) begin
+            errors++;
+            $display("%t sample reset: re-fire result %0d after %0d triggers", $realtime, result,
+                     transmits - first_trigger);
+        end else
+            check_capture("re-fire after the sample reset");
+    endtask
+
     initial begin
         sram_b_en    = '0;
         sram_b_we    = '0;
@@ -625,22 +789,29 @@ module tb_frontend;
         set_arrival(0, WINDOW_START + 4.0);
         set_arrival(1, WINDOW_START + 2.0);
 
-        // Every reset is asserted with an edge so that four-state runs start clean
+        // Every reset is asserted with an edge so that four-state runs start
+        // clean, except the lane resets of the four-state test, which start
+        // low with no edge as the reset synchronizers of the top level do.
         #1;
         rst_sample_n = 1'b0;
         rst_core_n   = 1'b0;
-        side_reset_n = 2'b00;
+        if (test_name != "x")
+            side_reset_n = 2'b00;
         #100;
-        rst_sample_n = 1'b1;
+        if (test_name != "x")
+            rst_sample_n = 1'b1;
         rst_core_n   = 1'b1;
         #200;
         side_reset_n = 2'b11;
 
-        if (test_name == "align")      test_align();
-        else if (test_name == "sweep") test_sweep();
-        else if (test_name == "gap")   test_gap();
-        else if (test_name == "stop")  test_stop();
-        else if (test_name == "clear") test_clear();
+        if (test_name == "align")             test_align();
+        else if (test_name == "sweep")        test_sweep();
+        else if (test_name == "gap")          test_gap();
+        else if (test_name == "stop")         test_stop();
+        else if (test_name == "clear")        test_clear();
+        else if (test_name == "x")            test_x();
+        else if (test_name == "phases")       test_phases();
+        else if (test_name == "sample_reset") test_sample_reset();
         else begin
             errors++;
             $display("unknown test %s", test_name);
