@@ -409,12 +409,32 @@ initial forever begin
     note($sformatf("firing %0d carries line %0d", firing, line));
 end
 
+// With +status_trace every change of STATUS is printed, polled every 2 us
+initial begin
+    logic [31:0] status;
+    logic [31:0] last;
+    int code;
+
+    last = 32'hFFFF_FFFF;
+    if ($test$plusargs("status_trace")) begin
+        wait (usb_reset_n === 1'b1);
+        forever begin
+            wait_us(2.0);
+            read_reg_code(REG_STATUS, status, code);
+            if (code == RESP_OK && status != last)
+                note($sformatf("STATUS %08h", status));
+            if (code == RESP_OK)
+                last = status;
+        end
+    end
+end
+
 task automatic start_line_tracking();
     plan_clear();
     tracked_firings = adc_l.fire_count;
     for (int f = adc_l.fire_count; f < adc_l.fire_count + 32; f++)
         plan_firing(0);
-    set_capture_delay(400);
+    set_capture_delay(2000);
     track_lines = 1'b1;
 endtask
 

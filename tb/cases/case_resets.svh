@@ -99,6 +99,7 @@ task automatic case_reset_domain(input string domain);
     logic [15:0] probe;
     int nline;
     int fired_before;
+    int position;
 
     read_timing_plusargs();
     prepare({"reset_", domain}, -1, ok);
@@ -122,7 +123,9 @@ task automatic case_reset_domain(input string domain);
     write_reg(REG_CONTROL, CONTROL_RUN_FRAME);
     fired_before = adc_l.fire_count;
     wait (adc_l.fire_count > fired_before);
-    #(longint'(adc_l.capture_delay + 1000) * SAMPLE_PS);
+    position = 1000;
+    void'($value$plusargs("reset_at_sample=%d", position));
+    #(longint'(adc_l.capture_delay + position) * SAMPLE_PS);
 
     fork
         hold_reset(domain, 20.0, supported);

@@ -69,7 +69,7 @@ The targets are listed in the table below. Outputs go to `build/tb/`.
 
 Where the number of dropped firings cannot be foreseen (the domain resets),
 the testbench reads the line of each firing from STATUS at its trigger, with a
-capture delay of 400 samples to leave time for the read.
+capture delay of 2,000 samples to leave time for the read.
 
 `run_cases.py` runs the cases in parallel, writes one log per case and ends
 with a line of passed and failed counts. A case without a result line, a crash
