@@ -43,17 +43,17 @@ def top_module(path):
             if int(module.get("attributes", {}).get("top", "0"), 2)]
     if len(tops) != 1:
         sys.exit(f"check_lpf: cannot tell the top module in {path}")
-    return tops
+    return tops[0]
 
 
-def top_ports(tops):
+def top_ports(module):
     ports = {}
-    for name, port in tops[0]["ports"].items():
+    for name, port in module["ports"].items():
         bits = port["bits"]
         if len(bits) == 1 and "[" not in name:
             ports[name] = port["direction"]
         else:
-            offset = int(tops[0]["netnames"].get(name, {}).get("offset", 0))
+            offset = int(module["netnames"].get(name, {}).get("offset", 0))
             for index in range(len(bits)):
                 ports[f"{name}[{index + offset}]"] = port["direction"]
     return ports
@@ -126,9 +126,9 @@ def main():
     args = parser.parse_args()
 
     errors = []
-    tops = top_module(args.netlist)
-    ports = top_ports(tops)
-    nets = set(tops[0]["netnames"])
+    module = top_module(args.netlist)
+    ports = top_ports(module)
+    nets = set(module["netnames"])
     sites = load_sites(args.database, args.device, args.package)
     commands = parse_lpf(args.lpf, errors)
 
