@@ -50,9 +50,25 @@ Bitstream        ecppack             --compress, committed seed only
 
 Wide LUTs are turned off because they cost LUT4s rather than saving them. On
 the focus array, synth_ecp5 gave 3,672 LUT4 equivalents with wide LUTs and
-3,654 without, and the packet parser 477 and 466. The heap placer reached
-91.4 MHz and 93.6 MHz on the focus array out of context. synth_ecp5 in this
-Yosys always maps with ABC9, so no -abc9 option is given.
+3,654 without, and the packet parser 477 and 466. Fmax showed no consistent
+difference. The focus array reached the results in the table below out of
+context at 67 MHz. synth_ecp5 in this Yosys always maps with ABC9, so no
+-abc9 option is given.
+
+=======================  =================  ====================
+Placer and seed          With wide LUTs     Without wide LUTs
+=======================  =================  ====================
+heap, seed 1             91.4 MHz           93.6 MHz
+static, seed 1           91.5 MHz           not converged
+static, seed 2           102.0 MHz          not converged
+static, seed 3           96.5 MHz           92.6 MHz
+=======================  =================  ====================
+
+The static placer did not converge on two seeds of the focus array without
+wide LUTs. It kept a quarter and a sixth of the block RAMs overlapping for
+more than 5,000 iterations and was stopped. The whole design without wide
+LUTs converged on the committed seed. A run that does not converge is stopped
+by the time limit of section 6 and reported as failed.
 
 No run uses --timing-allow-fail or --lpf-allow-unconstrained, and the flow
 writes no false path or multicycle exception.

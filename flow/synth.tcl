@@ -32,8 +32,8 @@ hierarchy -check -top $top
 # Synthesize
 # ----------------------------------------------------------------------------
 
-# Wide LUTs (PFUMX, L6MUX21) are kept off. On the focus array and the packet
-# parser they took more LUT4s, and the focus array timed slower with them.
+# Wide LUTs (PFUMX, L6MUX21) are kept off because they took more LUT4s on the
+# focus array and the packet parser, with no consistent gain in Fmax.
 # ABC9 is the only mapper of synth_ecp5 in this Yosys, so -abc9 is not given.
 synth_ecp5 -top $top -nowidelut
 check -assert
