@@ -65,7 +65,7 @@ static, seed 3           96.5 MHz           92.6 MHz
 =======================  =================  ====================
 
 The static placer did not converge on two seeds of the focus array without
-wide LUTs. It kept a quarter and a sixth of the block RAMs overlapping for
+wide LUTs. It kept 25 % and 15 % of the block RAMs overlapping for
 more than 5,000 iterations and was stopped. The whole design without wide
 LUTs converged on the committed seed. A run that does not converge is stopped
 by the time limit of section 6 and reported as failed.
