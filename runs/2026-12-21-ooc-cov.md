@@ -59,7 +59,9 @@ run.
 | final | cov_proj_cell | 176.06 | 664 | 902 | 0 | 3 |
 
 nextpnr reports 30,129 TRELLIS_COMB for the final unit, which includes the
-route-through LUTs. Routing took 672 s.
+route-through LUTs. Routing took 672 s. Seeds 2 and 3 of the final unit, run
+by hand with the same settings, reached 93.10 and 106.60 MHz, also without
+hold violations.
 
 ## 3 Against the estimates
 
@@ -88,9 +90,7 @@ basis sits in LUT RAM, so the projection needs no block.
 
 ## 4 Not checked
 
-The make target runs seed 1 only. Seeds 2 and 3 of the final netlist were
-started by hand with the same settings and are listed here if they finished
-in time. Two runs with the default simulated-annealing placer on earlier
+The make target runs seed 1 only, and seeds 2 and 3 were run by hand. Two runs with the default simulated-annealing placer on earlier
 netlists were stopped after more than 30 minutes in routing and are not
 counted. The unit was not timed inside the
 full design, where the tile blocks and the cells compete with the other units
