@@ -10,8 +10,8 @@ were run the same way. `make cov-ooc` repeats all three.
 
 ## 1 Critical path and fix
 
-The first netlist met 67 MHz with little margin. Engine 0 alone reached
-81.8 MHz and the whole unit 76.3 MHz. In both the critical path ran from an F
+The first netlist met 67 MHz with little margin. Engine 0 alone reached 81.8
+MHz and the whole unit 76.3 MHz. In both the critical path ran from an F
 register of a stream through the normalizer input multiplexer into the check
 that flags an entry too large for the 20-bit window. That check took the bit
 length of F with a loop that synthesizes to a chain of about fifteen LUTs.
@@ -26,14 +26,14 @@ setup      0.00  13.11 g_engine[1].engine.normalize.s1_im_big
 
 The fix registers the normalizer input, decodes the exponent once per pass
 into a registered shift and a mask of the bits above e + 1, and tests the
-folded magnitude of F against that mask. The bit length of Dmax in engine 0 got
-the same treatment (smeared leading one instead of a priority loop) and a
+folded magnitude of F against that mask. The bit length of Dmax in engine 0
+got the same treatment (smeared leading one instead of a priority loop) and a
 register in front of it. The other streams were moved two cycles later so that
 the registered decode settles two cycles before their first entry. On the
-final netlist, which also takes DLOAD once per pass, the engine reaches
-137.2 MHz and the unit 89.4 MHz. The critical path now runs from the
-projection cycle counter, which has a large fanout, through the basis LUT RAM
-read into the broadcast register.
+final netlist, which also takes DLOAD once per pass, the engine reaches 137.2
+MHz and the unit 89.4 MHz. The critical path now runs from the projection
+cycle counter, which has a large fanout, through the basis LUT RAM read into
+the broadcast register.
 
 ```
 clk-to-q   0.40   0.40 proj_cycle
@@ -84,14 +84,15 @@ The LUT count is about half again the estimate. Most of the difference is in
 carry chains (5,282 CCU2C, 10,564 LUT4) for the exact wide sums of N4 and N5,
 and in multiplexers, which take one LUT4 per input with wide LUTs off. A
 synthesis with wide LUTs on gave 15,275 LUT4 plus 1,761 PFUMX against 15,037
-LUT4 without, so it does not help here either. The block count is half the estimate. The engines need no staging block, because
-lag 0 runs first and every other entry is normalized as it appears, and the
-basis sits in LUT RAM, so the projection needs no block.
+LUT4 without, so it does not help here either. The block count is half the
+estimate. The engines need no staging block, because lag 0 runs first and
+every other entry is normalized as it appears, and the basis sits in LUT RAM,
+so the projection needs no block.
 
 ## 4 Not checked
 
-The make target runs seed 1 only, and seeds 2 and 3 were run by hand. Two runs with the default simulated-annealing placer on earlier
-netlists were stopped after more than 30 minutes in routing and are not
-counted. The unit was not timed inside the
-full design, where the tile blocks and the cells compete with the other units
-for placement.
+The make target runs seed 1 only, and seeds 2 and 3 were run by hand. Two runs
+with the default simulated-annealing placer on earlier netlists were stopped
+after more than 30 minutes in routing and are not counted. The unit was not
+timed inside the full design, where the tile blocks and the cells compete with
+the other units for placement.
