@@ -187,7 +187,7 @@ module cov_engine #(
 
 `ifndef SYNTHESIS
             always @(posedge clk_core) begin
-                if (lag0_entry && a_im != '0)
+                if (rst_core_n && lag0_entry && a_im != '0)
                     $error("cov_engine: lag-0 entry with nonzero imaginary part");
             end
 `endif
@@ -268,7 +268,7 @@ module cov_engine #(
 
 `ifndef SYNTHESIS
     always @(posedge clk_core) begin
-        if (32'(a_valid && !lag0_entry) + 32'(b_valid) + 32'(inject_valid) > 1)
+        if (rst_core_n && 32'(a_valid && !lag0_entry) + 32'(b_valid) + 32'(inject_valid) > 1)
             $error("cov_engine %0d: two entries for the normalizer in one cycle", ENGINE);
     end
 `endif

@@ -143,7 +143,7 @@ module cov_normalize (
 
 `ifndef SYNTHESIS
     always @(posedge clk_core) begin
-        if (s0_valid && exponent == 6'd0 && (s0_re != '0 || s0_im != '0))
+        if (rst_core_n && s0_valid && exponent == 6'd0 && (s0_re != '0 || s0_im != '0))
             $error("cov_normalize: nonzero entry with a zero diagonal");
     end
 `endif
