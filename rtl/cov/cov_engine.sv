@@ -89,6 +89,14 @@ module cov_engine #(
 
     assign lag0_entry = ENGINE == 0 && a_valid && !a_second;
 
+`ifndef SYNTHESIS
+    // Checks start at the first reset, because flops hold random values before it
+    logic checks_armed;
+    initial checks_armed = 1'b0;
+    always @(posedge clk_core or negedge rst_core_n)
+        if (!rst_core_n) checks_armed <= 1'b1;
+`endif
+
     generate
         if (ENGINE == 0) begin : g_trace
 
@@ -187,7 +195,7 @@ module cov_engine #(
 
 `ifndef SYNTHESIS
             always @(posedge clk_core) begin
-                if (rst_core_n && lag0_entry && a_im != '0)
+                if (checks_armed && lag0_entry && a_im != '0)
                     $error("cov_engine: lag-0 entry with nonzero imaginary part");
             end
 `endif
@@ -268,7 +276,7 @@ module cov_engine #(
 
 `ifndef SYNTHESIS
     always @(posedge clk_core) begin
-        if (rst_core_n && 32'(a_valid && !lag0_entry) + 32'(b_valid) + 32'(inject_valid) > 1)
+        if (checks_armed && 32'(a_valid && !lag0_entry) + 32'(b_valid) + 32'(inject_valid) > 1)
             $error("cov_engine %0d: two entries for the normalizer in one cycle", ENGINE);
     end
 `endif

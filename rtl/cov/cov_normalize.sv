@@ -142,8 +142,16 @@ module cov_normalize (
     end
 
 `ifndef SYNTHESIS
+    // Checks start at the first reset, because flops hold random values before it
+    logic checks_armed;
+    initial checks_armed = 1'b0;
+    always @(posedge clk_core or negedge rst_core_n)
+        if (!rst_core_n) checks_armed <= 1'b1;
+`endif
+
+`ifndef SYNTHESIS
     always @(posedge clk_core) begin
-        if (rst_core_n && s0_valid && exponent == 6'd0 && (s0_re != '0 || s0_im != '0))
+        if (checks_armed && s0_valid && exponent == 6'd0 && (s0_re != '0 || s0_im != '0))
             $error("cov_normalize: nonzero entry with a zero diagonal");
     end
 `endif
