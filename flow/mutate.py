@@ -505,16 +505,16 @@ def run(args):
                 failures.append(f"check {check} fails on the unchanged tree")
         results = [future.result() for future in mutants]
 
-    print(f"{'Row':5s} {'Operator':20s} {'Check':26s} {'Result':18s} {'Time':>6s}  Fault")
+    print(f"{'Row':5s} {'Operator':20s} {'Result':18s} {'Time':>6s}  Check, then fault")
     for row, verdict, change, elapsed in results:
-        print(f"{row['id']:5s} {row['operator']:20s} {row['check']:26s} {verdict:18s} "
-              f"{elapsed:5.0f}s  {change}")
+        print(f"{row['id']:5s} {row['operator']:20s} {verdict:18s} {elapsed:5.0f}s  {row['check']}")
+        print(f"{'':34s}{change}")
         if verdict != "caught":
             failures.append(f"{row['id']} {verdict}")
     for row in rows:
         if row["status"] != "active":
-            print(f"{row['id']:5s} {row['operator']:20s} {row['check']:26s} {row['status']:18s}"
-                  f"{'':8s}{row['note']}")
+            print(f"{row['id']:5s} {row['operator']:20s} {row['status']:18s} {'':6s}  {row['check']}")
+            print(f"{'':34s}{row['note']}")
 
     if failures:
         print("mutants: FAIL")
