@@ -148,3 +148,61 @@ task automatic case_back_to_back_max_latency();
     expect_no_errors("after back-to-back lines");
     expect_reg(REG_DROP_COUNT, 32'hFFFF, 0, "no firing dropped");
 endtask
+
+// ----------------------------------------------------------------------------
+// STOP in the middle of a frame
+// ----------------------------------------------------------------------------
+// The line in progress completes and the frame ends after it. STOP while idle
+// has no effect.
+task automatic case_frame_stop();
+    bit ok;
+    int first;
+    int fired_before;
+    logic [31:0] lines_before;
+
+    prepare("frame_stop", -1, ok);
+    if (!ok)
+        return;
+    if (data.nline < 2) begin
+        fail("frame_stop needs a case of two lines or more");
+        return;
+    end
+
+    read_reg(REG_LINE_COUNT, lines_before);
+    first = usb.lines_received;
+    fired_before = adc_l.fire_count;
+    write_reg(REG_NLINE, data.nline);
+    plan_clear();
+    for (int line = 0; line < data.nline; line++)
+        plan_firing(line);
+    write_reg(REG_CONTROL, CONTROL_RUN_FRAME);
+    wait (adc_l.fire_count > fired_before);
+    write_reg(REG_CONTROL, CONTROL_STOP);
+
+    wait_idle(2000.0);
+    wait_us(300.0);
+    expect_reg(REG_STATUS, 32'h41, 32'h0, "idle after STOP");
+    if (usb.lines_received != first + 1)
+        fail($sformatf("%0d lines after STOP in line 0, one expected", usb.lines_received - first));
+    else
+        check_line(first, 0, data.npix);
+    if (adc_l.fire_count != fired_before + 1)
+        fail($sformatf("%0d firings after STOP in line 0", adc_l.fire_count - fired_before));
+    expect_reg(REG_LINE_COUNT, 32'hFFFF_FFFF, lines_before + 1, "one line completed");
+    frame_expected++;
+
+    // STOP while idle, then a line that carries the new frame count
+    write_reg(REG_CONTROL, CONTROL_STOP);
+    first = usb.lines_received;
+    plan_clear();
+    plan_firing(1);
+    write_reg(REG_LINE_SELECT, 1);
+    write_reg(REG_CONTROL, CONTROL_FIRE_LINE);
+    usb.wait_lines(first + 1, 64'd2_000_000_000, ok);
+    if (!ok)
+        fail("no line after STOP while idle");
+    else
+        check_line(first, 1, data.npix);
+    wait_idle(200.0);
+    expect_no_errors("after STOP");
+endtask
