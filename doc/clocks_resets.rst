@@ -159,6 +159,8 @@ dual_clock_fifo write_rst_n,    write_reset and read_reset     both sides of a F
 read_rst_n                      of the same FIFO
 lane_clock_restart eclk_stop,   ECLKSYNCB STOP, CLKDIVF and    edge clock restart of side x, released
 divider_reset of side x         IDDRX2F RST of side x          while its edge clock is stopped
+rst_core_n                      tx_sequencer                   fire toggle level taken as idle after a
+                                core_synchronizer              core reset
 ==============================  =============================  =======================================
 
 3.3 WINDOW Change
@@ -274,12 +276,12 @@ crossings (C5, C12 and C14) restart from their idle state on both sides,
 because a toggle that crossed into a domain in reset is lost. The level
 crossings are read again by the receiving side after its own reset.
 
-The core side of C14 is not reset with the sample domain. After a sample
-reset, tx_sequencer therefore takes the fire toggle level that it finds once
-its synchronizer has filled as the idle state and launches nothing for it.
-The firing whose toggle was lost is dropped when both sides fault on the
-restarted sample count, and it is fired again only once both sides have
-realigned.
+The two ends of C14 are reset apart. After a reset of the sample domain or of
+the core, tx_sequencer takes the fire toggle level that it finds once its
+synchronizer has filled as the idle state and launches nothing for it. A
+firing whose toggle was lost in a sample reset is dropped when both sides
+fault on the restarted sample count, and it is fired again only once both
+sides have realigned.
 
 4.3 Reset of One Domain Alone
 -----------------------------

@@ -213,6 +213,7 @@ $(eval $(call fe_run,stop,$(FE_VL),$(FE_VL),+test=stop +long_stop_ns=1000000))
 $(eval $(call fe_run,clear,$(FE_VL),$(FE_VL),+test=clear +lines=3))
 $(eval $(call fe_run,phases,$(FE_VL),$(FE_VL),+test=phases +realignments=10))
 $(eval $(call fe_run,sample-reset,$(FE_VL),$(FE_VL),+test=sample_reset))
+$(eval $(call fe_run,core-reset,$(FE_VL),$(FE_VL),+test=core_reset))
 
 # Icarus runs one short case per test, its four-state run being much slower
 $(eval $(call fe_run,align-icarus,$(FE_BUILD)/fe/iv.vvp,$(FE_IV),+test=align +iterations=1))
@@ -228,6 +229,7 @@ $(eval $(call fe_plant,stop,+test=stop +sides=1))
 $(eval $(call fe_plant,clear,+test=clear +lines=2))
 $(eval $(call fe_plant,phases,+test=phases +realignments=4))
 $(eval $(call fe_plant,sample-reset,+test=sample_reset))
+$(eval $(call fe_plant,core-reset,+test=core_reset))
 
 # An unknown FAILED flag must be caught by the four-state run
 .PHONY: frontend-x-plant

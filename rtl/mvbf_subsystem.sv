@@ -352,6 +352,7 @@ module mvbf_subsystem (
     tx_sequencer transmit (
         .clk_sample         (clk_sample),
         .rst_sample_n       (rst_sample_n),
+        .rst_core_n         (rst_core_n),
         .fire_toggle        (fire_toggle),
         .fire_capture_delay (fire_capture_delay),
         .sample_count_gray  (sample_count_gray),

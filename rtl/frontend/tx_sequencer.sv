@@ -9,7 +9,8 @@ module tx_sequencer #(
     input  logic        clk_sample,
     input  logic        rst_sample_n,
 
-    // Fire request from the clk_core domain
+    // Fire request from the clk_core domain, and the reset of its sender
+    input  logic        rst_core_n,
     input  logic        fire_toggle,
     input  logic [11:0] fire_capture_delay,
 
@@ -36,9 +37,15 @@ module tx_sequencer #(
     logic        fire_sync;
     logic        fire_seen;
     logic [1:0]  fire_settle;
+    logic        core_ready;
 
     fe_sync fire_synchronizer (
         .clk(clk_sample), .rst_n(rst_sample_n), .d(fire_toggle), .q(fire_sync)
+    );
+
+    // A core reset clears the toggle at its sender, which must not launch
+    fe_sync core_synchronizer (
+        .clk(clk_sample), .rst_n(rst_sample_n && rst_core_n), .d(1'b1), .q(core_ready)
     );
 
     assign count_next   = sample_count + 1'b1;
@@ -57,10 +64,10 @@ module tx_sequencer #(
 
     // The delay register is held by the core from before the toggle, and the
     // start tag stays put until the next fire, long after the sides take it.
-    // The core side of the toggle is not reset with this domain, so the level
-    // found after a reset is taken as the idle state and never launches. A
-    // toggle that arrived during the reset is lost, and the firing it
-    // belonged to is dropped when both sides fault on the restarted count.
+    // The two ends of the fire toggle are reset apart, so after a reset of
+    // either domain the level found is taken as the idle state and launches
+    // nothing. A firing whose toggle is lost in a sample reset is dropped when
+    // both sides fault on the restarted count.
     always_ff @(posedge clk_sample or negedge rst_sample_n) begin
         if (!rst_sample_n) begin
             fire_seen        <= 1'b0;
@@ -74,7 +81,9 @@ module tx_sequencer #(
             fire_seen     <= fire_sync;
             transmit_edge <= transmit_now;
 
-            if (fire_settle != 2'd3)
+            if (!core_ready)
+                fire_settle <= '0;
+            else if (fire_settle != 2'd3)
                 fire_settle <= fire_settle + 1'b1;
 
             if (transmit_now)

@@ -48,6 +48,7 @@ module tb_frontend;
     tx_sequencer tx (
         .clk_sample         (clk_sample),
         .rst_sample_n       (rst_sample_n),
+        .rst_core_n         (rst_core_n),
         .fire_toggle        (fire_toggle),
         .fire_capture_delay (fire_capture_delay),
         .sample_count_gray  (sample_count_gray),
@@ -778,6 +779,42 @@ module tb_frontend;
             check_capture("re-fire after the sample reset");
     endtask
 
+    // Core reset in mid-capture: no launch before both sides realign
+    task automatic test_core_reset();
+        int result;
+        int first_trigger;
+        if (plant)
+            force tx.fire_settle = 2'd3;
+        wait_both_aligned(300000);
+        first_trigger = transmits;
+        fork
+            fire(result, 30000);
+            begin
+                #30000;
+                rst_core_n = 1'b0;
+                #20000;
+                rst_core_n = 1'b1;
+                #2000;
+                while (!(aligned_l && aligned_r)) begin
+                    @(posedge clk_core);
+                    if (transmits != first_trigger + 1) begin
+                        errors++;
+                        $display("%t core reset: trigger %0d launched before both sides realigned",
+                                 $realtime, transmits - first_trigger);
+                        break;
+                    end
+                end
+            end
+        join
+        fire(result, 200000);
+        if (result != 1 || transmits != first_trigger + 2) begin
+            errors++;
+            $display("%t core reset: fire result %0d after %0d triggers", $realtime, result,
+                     transmits - first_trigger);
+        end else
+            check_capture("fire after the core reset");
+    endtask
+
     initial begin
         sram_b_en    = '0;
         sram_b_we    = '0;
@@ -812,6 +849,7 @@ module tb_frontend;
         else if (test_name == "x")            test_x();
         else if (test_name == "phases")       test_phases();
         else if (test_name == "sample_reset") test_sample_reset();
+        else if (test_name == "core_reset")   test_core_reset();
         else begin
             errors++;
             $display("unknown test %s", test_name);
