@@ -89,8 +89,9 @@ module mvbf_top (
 
     assign clk_host = usb_clk;
 
-    // The divider input must be the ECLKSYNCB output that also feeds the DDR
-    // cells, or nextpnr leaves the CLKDIVF unplaced against the edge clock.
+    // The divider must take the ECLKSYNCB output that feeds the DDR cells, so
+    // that the stop of the start-up sequence holds both. nextpnr 0.11 accepts
+    // a divider fed from the pin as well, so this is not checked by the flow.
     io_eclk_sync eclk_sync_l (
         .eclk_in  (fe_l_dco),
         .stop     (eclk_stop_l),
