@@ -116,7 +116,10 @@ the response FIFO (16 words) carries their results back, and the line FIFO
 first two runs on reg_clk, which is clk_core in the prototype. The sample SRAM
 is written on the lane clock and read on the core clock. Its data cross inside
 the block RAM, because a word is read only after the Gray fill index (C1) shows
-it written, and the index moves on the lane clock edge after the write.
+it written, and the index moves on the lane clock edge after the write. A port
+A write passes three register stages in sample_sram on its way to the blocks
+of its channel, and fe_side delays fill_gray by the same three stages, so the
+index still moves only after the write.
 
 The bound of a 2-flop or toggle crossing is the routed delay from the source
 flop to the first synchronizer flop, at most one destination period, so the
@@ -264,7 +267,8 @@ Register bus           reg_ready low, the host shell answers BUSY
 Table write port       no write issued, the access is answered BUSY
 Pixel vector x         x_ready low
 Pixel output           pix_ready low
-Sample SRAM port A     write enable low
+Sample SRAM port A     write enable low, after the writes already in the
+                       three-stage port A pipeline
 Sample SRAM port B     enable low
 USB FIFO pins          usb_rd_n, usb_oe_n and usb_wr_n high
 Dual-clock FIFOs       both sides held in reset while either side is

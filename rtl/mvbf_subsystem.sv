@@ -304,6 +304,9 @@ module mvbf_subsystem (
     // Front end
     // ========================================================================
 
+    // The port A pipeline and the fill index delay of each side must match
+    localparam int SRAM_WRITE_STAGES = 3;
+
     capture_ctrl capture (
         .clk_core           (clk_core),
         .rst_core_n         (rst_core_n),
@@ -364,7 +367,9 @@ module mvbf_subsystem (
         .sclk_d1            (sclk_d1)
     );
 
-    fe_side side_l (
+    fe_side #(
+        .WRITE_STAGES      (SRAM_WRITE_STAGES)
+    ) side_l (
         .clk_lane          (clk_lane_l),
         .rst_lane_n        (rst_lane_l_n),
         .lane_q            (lane_q_l),
@@ -393,7 +398,9 @@ module mvbf_subsystem (
         .sram_a_wdata      (sram_a_wdata_l)
     );
 
-    fe_side side_r (
+    fe_side #(
+        .WRITE_STAGES      (SRAM_WRITE_STAGES)
+    ) side_r (
         .clk_lane          (clk_lane_r),
         .rst_lane_n        (rst_lane_r_n),
         .lane_q            (lane_q_r),
@@ -422,12 +429,16 @@ module mvbf_subsystem (
         .sram_a_wdata      (sram_a_wdata_r)
     );
 
-    sample_sram samples (
+    sample_sram #(
+        .WRITE_STAGES   (SRAM_WRITE_STAGES)
+    ) samples (
         .clk_lane_l     (clk_lane_l),
+        .rst_lane_l_n   (rst_lane_l_n),
         .sram_a_en_l    (sram_a_en_l),
         .sram_a_addr_l  (sram_a_addr_l),
         .sram_a_wdata_l (sram_a_wdata_l),
         .clk_lane_r     (clk_lane_r),
+        .rst_lane_r_n   (rst_lane_r_n),
         .sram_a_en_r    (sram_a_en_r),
         .sram_a_addr_r  (sram_a_addr_r),
         .sram_a_wdata_r (sram_a_wdata_r),

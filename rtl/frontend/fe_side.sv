@@ -13,7 +13,9 @@ module fe_side #(
     parameter int RESTART_CYCLES    = 64,
     parameter int ALIGN_WORDS       = 8,
     parameter int EDGE_WORDS        = 8,
-    parameter int ACK_DELAY         = 4
+    parameter int ACK_DELAY         = 4,
+    // Register stages of the port A path in sample_sram
+    parameter int WRITE_STAGES      = 3
 ) (
     input  logic              clk_lane,
     input  logic              rst_lane_n,
@@ -528,6 +530,8 @@ module fe_side #(
     logic [1:0]        slot;
     logic [10:0]       fill_index;
     logic [10:0]       fill_next;
+    logic [10:0]       issued_gray;
+    logic              index_clear;
     logic [15:0][11:0] pack0, pack1;
     logic              tag_fault;
     logic              start_fault;
@@ -570,7 +574,7 @@ module fe_side #(
             wait_count     <= '0;
             slot           <= '0;
             fill_index     <= '0;
-            fill_gray      <= '0;
+            issued_gray    <= '0;
             capture_ack    <= 1'b0;
             sram_a_en      <= 1'b0;
             sram_a_addr    <= '0;
@@ -594,7 +598,7 @@ module fe_side #(
                 CAP_IDLE: begin
                     if (request_sync && side_aligned) begin
                         fill_index    <= '0;
-                        fill_gray     <= '0;
+                        issued_gray   <= '0;
                         wait_count    <= '0;
                         capture_state <= CAP_CLEAR;
                     end
@@ -640,7 +644,7 @@ module fe_side #(
                             sram_a_en   <= 1'b1;
                             sram_a_addr <= fill_index[9:0];
                             fill_index  <= fill_next;
-                            fill_gray   <= fill_next ^ (fill_next >> 1);
+                            issued_gray <= fill_next ^ (fill_next >> 1);
                             if (fill_next == CAPTURE_WORDS)
                                 capture_state <= CAP_DONE;
                         end
@@ -654,6 +658,30 @@ module fe_side #(
                 capture_state <= CAP_IDLE;
                 capture_ack   <= 1'b0;
             end
+        end
+    end
+
+    // The index follows the word through the port A pipeline and moves on
+    // the edge after its write, so the core never reads a word ahead of it.
+    // A clear reaches the output at once, before the acknowledgement.
+    logic [10:0] index_delay [WRITE_STAGES];
+
+    assign index_clear = capture_state == CAP_IDLE && request_sync && side_aligned;
+
+    always_ff @(posedge clk_lane or negedge side_rst_n) begin
+        if (!side_rst_n) begin
+            for (int stage = 0; stage < WRITE_STAGES; stage++)
+                index_delay[stage] <= '0;
+            fill_gray <= '0;
+        end else if (index_clear) begin
+            for (int stage = 0; stage < WRITE_STAGES; stage++)
+                index_delay[stage] <= '0;
+            fill_gray <= '0;
+        end else begin
+            index_delay[0] <= issued_gray;
+            for (int stage = 1; stage < WRITE_STAGES; stage++)
+                index_delay[stage] <= index_delay[stage - 1];
+            fill_gray <= index_delay[WRITE_STAGES - 1];
         end
     end
 

@@ -174,10 +174,12 @@ module tb_frontend;
 
     sample_sram sram (
         .clk_lane_l     (clk_lane[0]),
+        .rst_lane_l_n   (rst_lane_n[0]),
         .sram_a_en_l    (sram_a_en[0]),
         .sram_a_addr_l  (sram_a_addr[0]),
         .sram_a_wdata_l (sram_a_wdata[0]),
         .clk_lane_r     (clk_lane[1]),
+        .rst_lane_r_n   (rst_lane_n[1]),
         .sram_a_en_r    (sram_a_en[1]),
         .sram_a_addr_r  (sram_a_addr[1]),
         .sram_a_wdata_r (sram_a_wdata[1]),
