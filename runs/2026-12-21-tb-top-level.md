@@ -56,6 +56,31 @@ The first build took 22 minutes, because Verilator inlined every case and every 
 | Largest generated C++ file | 15.0 MB | 1.9 MB |
 | Smoke cases, wall clock with 15 jobs | not run | 22 s |
 
-## 5 Not Checked
+## 5 Second Round
+
+The front end was changed after these findings (commit f878ecd: FAILED taken with its measurement, a guard event per failed measurement, no launch from a fire toggle found after a sample reset, edge clock restart on every side reset), and the interface now has a core reset clear BASIS, which reset_core reloads. The full group was run again at commit 1b093cf. Every case passed except the run with random initial values and the two cases of units not built in this release.
+
+| Case | First round | Second round |
+|---|---|---|
+| align_sweep, phase 0 | 10 errors | pass, 94 divider releases at phase 0 |
+| align_sweep, phase 1 | 11 errors | pass, 94 divider releases at phase 1 |
+| align_sweep, random phase | 10 errors | pass, 42 and 52 releases at phases 0 and 1 |
+| reset_sample | 2 errors | pass |
+| reset_core | 20 errors | pass, LINE packet cut and zero-filled after 3 words |
+| x_after_reset (Icarus) | 2 errors | pass |
+| short_frame_stalls, random initial values | assertion | assertion with seed 1, passes with seeds 2 to 4 |
+
+```
+total                                                  2930   2814   96.0%
+coverage: 96.0% of design lines, target 90% met
+```
+
+The cov_engine assertion fires 5.15 us into the run with seed 1, while the core is still in reset:
+
+```
+[5150000] %Error: cov_engine.sv:272: Assertion failed in tb_top.dut.subsystem.projection.g_engine[0].engine: cov_engine 0: two entries for the normalizer in one cycle
+```
+
+## 6 Not Checked
 
 The ADC pipeline latency and output delay are those assumed by the timing budget (8 samples, 1.5 to 4.5 ns), so a board with other figures is not exercised. Replay, trace and the SDRAM controller are not built, and only their refused or idle behaviour is checked. The smoke test has not been run on the synthesized netlist.
