@@ -75,7 +75,7 @@ total                                                  2930   2814   96.0%
 coverage: 96.0% of design lines, target 90% met
 ```
 
-The cov_engine assertion fires 5.15 us into the run with seed 1, while the core is still in reset:
+The cov_engine assertion fires 5.15 us into the run with seed 1, long before the first fire, so a pipeline flag that reset leaves at its random value is the likely cause:
 
 ```
 [5150000] %Error: cov_engine.sv:272: Assertion failed in tb_top.dut.subsystem.projection.g_engine[0].engine: cov_engine 0: two entries for the normalizer in one cycle
