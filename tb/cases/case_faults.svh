@@ -113,12 +113,6 @@ task automatic case_dco_gap();
     gaps[2] = 6;
     gaps[3] = 12;
 
-    if ($test$plusargs("quick")) begin
-        line_with_fault(0, 1'b0, 6, 1'b0);
-        line_with_fault(1, 1'b0, 1, 1'b0);
-        line_with_fault(0, 1'b0, 3, 1'b1);
-        return;
-    end
     for (int side = 0; side < 2; side++)
         for (int i = 0; i < 4; i++)
             line_with_fault(side, 1'b0, gaps[i], 1'b0);
@@ -136,11 +130,6 @@ task automatic case_dco_loss();
     if (!ok)
         return;
 
-    if ($test$plusargs("quick")) begin
-        line_with_fault(0, 1'b1, 1000, 1'b0);
-        line_with_fault(1, 1'b1, 1000, 1'b1);
-        return;
-    end
     for (int side = 0; side < 2; side++) begin
         line_with_fault(side, 1'b1, 1000, 1'b0);
         line_with_fault(side, 1'b1, 1_000_000, 1'b0);
