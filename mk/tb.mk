@@ -110,7 +110,7 @@ TB_VVP := $(TB_BUILD)/icarus/tb_top.vvp
 $(TB_VVP): $(TB_BUILD)/design.stamp $(TB_SOURCES) $(TB_HEADERS)
 	@mkdir -p $(TB_BUILD)/icarus
 	sed 's/^-I\(.*\)/+incdir+\1/' $(TB_BUILD)/incdirs.f > $(TB_BUILD)/icarus/incdirs.f
-	iverilog -g2012 -s tb_top -Itb -c $(TB_BUILD)/icarus/incdirs.f \
+	iverilog -g2012 -DTB_FORCE_RESETS -s tb_top -Itb -c $(TB_BUILD)/icarus/incdirs.f \
 	    -c $(TB_BUILD)/design.f $(TB_SOURCES) -o $@ > $(TB_BUILD)/icarus/build.log 2>&1 \
 	    || (tail -40 $(TB_BUILD)/icarus/build.log; exit 1)
 

@@ -4,8 +4,8 @@
 // ============================================================================
 
 // The top level ties each request of its reset block low through a net named
-// request_<domain>, which the testbench forces. Icarus refuses a force on a
-// variable that a continuous assignment drives, so its build leaves them out.
+// request_<domain>, which the testbench forces. A synthesized netlist keeps no
+// such nets, so the forces are compiled only with TB_FORCE_RESETS defined.
 task automatic drive_reset_request(input string domain, input bit level, output bit supported);
     supported = 1'b1;
 `ifdef TB_FORCE_RESETS
