@@ -16,10 +16,10 @@ TB_VERILATOR := verilator --timing --no-sched-zero-delay --timescale 1ps/1ps -It
                 --x-assign unique --x-initial unique
 TB_SIM_ARGS  := +verilator+seed+$(TB_SEED)
 
-.PHONY: tb-model-check tb-lint tb-build tb-smoke tb-full tb-planted tb-x tb-coverage tb-force
+.PHONY: tb-model-check tb-lint tb-build tb-smoke tb-full tb-planted tb-x tb-x-full tb-coverage tb-force
 
 TEST_TARGETS    += tb-model-check tb-lint tb-smoke tb-planted tb-x
-RELEASE_TARGETS += tb-full tb-coverage
+RELEASE_TARGETS += tb-full tb-x-full tb-coverage
 
 # ============================================================================
 # Design file list
@@ -116,6 +116,10 @@ $(TB_VVP): $(TB_BUILD)/design.stamp $(TB_SOURCES) $(TB_HEADERS)
 
 tb-x: $(TB_VVP)
 	python3 tb/run_cases.py --group x --sim "vvp -n $(TB_VVP)" --out $(TB_BUILD)/icarus --jobs 1
+
+# A whole short frame in four states, about 12 minutes
+tb-x-full: $(TB_VVP)
+	python3 tb/run_cases.py --group x-full --sim "vvp -n $(TB_VVP)" --out $(TB_BUILD)/icarus-full --jobs 2
 
 # ============================================================================
 # Coverage

@@ -66,6 +66,7 @@ The targets are listed in the table below. Outputs go to `build/tb/`.
 | tb-planted | flipped expected pixel and one-sample lane skew, both must fail | test |
 | tb-x | x_after_reset in Icarus | test |
 | tb-full | cases of group full | release |
+| tb-x-full | short_frame_stalls and host_commands in Icarus | release |
 | tb-coverage | group full on a line-coverage build, 90 % of design lines required | release |
 
 Where the number of dropped firings cannot be foreseen (the domain resets),
