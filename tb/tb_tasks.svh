@@ -448,7 +448,10 @@ endtask
 // Pixel checks
 // ----------------------------------------------------------------------------
 // Compares received line packet index against line of the case data
-task automatic check_line(input int index, input int line, input int npix, input int pixels_to_check = -1);
+// data_line names the case line whose samples the firing carried, where a
+// frame repeats the lines of its case
+task automatic check_line(input int index, input int line, input int npix, input int pixels_to_check = -1,
+                          input int data_line = -1);
     logic [31:0] header;
     logic [31:0] word;
     logic [31:0] expected;
@@ -474,7 +477,7 @@ task automatic check_line(input int index, input int line, input int npix, input
     bad = 0;
     for (int p = 0; p < limit; p++) begin
         word = usb.line_words[index][p + 1];
-        expected = data.pixel(line, p);
+        expected = data.pixel((data_line < 0) ? line : data_line, p);
         if ($test$plusargs("dump_pixels"))
             $display("tb: line %0d pixel %0d got %08h model %08h", line, p, word, expected);
         if (word !== expected) begin
@@ -494,7 +497,6 @@ endtask
 // Brings the design up, loads the case and waits for both sides to align
 task automatic prepare(input string name, input int npix, output bit ok);
     int delay;
-    read_timing_plusargs();
     load_case(name, ok);
     if (!ok)
         return;

@@ -211,6 +211,9 @@ module tb_top;
         void'($value$plusargs("timeout_us=%d", timeout_us));
         void'($value$plusargs("plant=%s", plant));
         $display("%0t tb: case %s", $time, case_name);
+
+        // Model timing is set before the ADCs receive their first clock
+        read_timing_plusargs();
         case_started = 1'b1;
 
         #(longint'(timeout_us) * 1_000_000);

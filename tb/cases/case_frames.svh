@@ -127,24 +127,42 @@ endtask
 // ----------------------------------------------------------------------------
 // Back-to-back lines at the largest ADC latency
 // ----------------------------------------------------------------------------
-// The latest data arrival gives the longest time between a fire and its
-// first sample, which is where a stale fill index would release pixel 0.
+// The latest arrival of the budget gives the longest time between a fire and
+// its first sample, which is where a stale fill index would release pixel 0.
+// Eight lines run back to back, each carrying the samples of a case line in
+// turn, so every line starts on samples that differ from the previous line's.
 task automatic case_back_to_back_max_latency();
     bit ok;
     int first;
+    int nline;
 
     configure_latest_arrival();
     prepare("back_to_back_max_latency", -1, ok);
     if (!ok)
         return;
     set_capture_delay(0);
+    nline = 8;
 
     first = usb.lines_received;
-    run_frame_and_check(data.nline, data.npix, 2000.0 * data.nline, 1'b0);
-    for (int line = 0; line < data.nline; line++)
-        if (usb.line_words[first + line][1] !== data.pixel(line, 0))
+    write_reg(REG_NLINE, nline);
+    plan_clear();
+    for (int line = 0; line < nline; line++)
+        plan_firing(line % data.nline);
+    write_reg(REG_CONTROL, CONTROL_RUN_FRAME);
+    usb.wait_lines(first + nline, 64'd2_000_000_000 * nline, ok);
+    if (!ok) begin
+        fail($sformatf("%0d of %0d back-to-back lines", usb.lines_received - first, nline));
+        return;
+    end
+
+    for (int line = 0; line < nline; line++) begin
+        if (usb.line_words[first + line][1] !== data.pixel(line % data.nline, 0))
             fail($sformatf("pixel 0 of line %0d is %08h, model %08h", line,
-                           usb.line_words[first + line][1], data.pixel(line, 0)));
+                           usb.line_words[first + line][1], data.pixel(line % data.nline, 0)));
+        check_line(first + line, line, data.npix, -1, line % data.nline);
+    end
+    wait_idle(200.0);
+    note($sformatf("largest reading %0.2f and %0.2f bit periods", expected_reading(0), expected_reading(1)));
     expect_no_errors("after back-to-back lines");
     expect_reg(REG_DROP_COUNT, 32'hFFFF, 0, "no firing dropped");
 endtask
