@@ -81,6 +81,8 @@ The cov_engine assertion fires 5.15 us into the run with seed 1, long before the
 [5150000] %Error: cov_engine.sv:272: Assertion failed in tb_top.dut.subsystem.projection.g_engine[0].engine: cov_engine 0: two entries for the normalizer in one cycle
 ```
 
+In both rounds back_to_back_max_latency ran at the nominal delays and not at the latest arrival, because the case set up the bridge after its delays and the set-up reset them. The delays are now set once before the ADCs receive a clock, and the case runs eight lines back to back at a reading of 101.35 bit periods. It passes.
+
 ## 6 Not Checked
 
 The ADC pipeline latency and output delay are those assumed by the timing budget (8 samples, 1.5 to 4.5 ns), so a board with other figures is not exercised. Replay, trace and the SDRAM controller are not built, and only their refused or idle behaviour is checked. The smoke test has not been run on the synthesized netlist.
