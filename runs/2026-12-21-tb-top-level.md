@@ -81,7 +81,7 @@ The cov_engine assertion fires 5.15 us into the run with seed 1, long before the
 [5150000] %Error: cov_engine.sv:272: Assertion failed in tb_top.dut.subsystem.projection.g_engine[0].engine: cov_engine 0: two entries for the normalizer in one cycle
 ```
 
-In both rounds back_to_back_max_latency ran at the nominal delays and not at the latest arrival, because the case set up the bridge after its delays and the set-up reset them. The delays are now set once before the ADCs receive a clock, and the case runs eight lines back to back at a reading of 101.35 bit periods. It passes.
+In both rounds back_to_back_max_latency ran at the nominal delays and not at the latest arrival, because the common set-up task reset the delays that the case had just set. The delays are now set once before the ADCs receive a clock, and the case runs eight lines back to back at a reading of 101.35 bit periods. It passes.
 
 ## 6 Not Checked
 
