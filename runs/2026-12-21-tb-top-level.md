@@ -83,6 +83,19 @@ The cov_engine assertion fires 5.15 us into the run with seed 1, long before the
 
 In both rounds back_to_back_max_latency ran at the nominal delays and not at the latest arrival, because the common set-up task reset the delays that the case had just set. The delays are now set once before the ADCs receive a clock, and the case runs eight lines back to back at a reading of 101.35 bit periods. It passes.
 
-## 6 Not Checked
+## 6 Third Round
+
+The covariance checks were then armed at the first reset (commit bd282a3), tx_sequencer took the fire toggle as idle after a core reset (commit e14d56c) and sample_sram registered its port A writes (commit 3ca3653). At commit 9e40f3a the full group and the Icarus case gave the results below.
+
+```
+25 passed, 2 failed
+total                                                  2936   2834   96.5%
+coverage: 96.5% of design lines, target 90% met
+x_after_reset                      PASS         16.6 s  x_after_reset
+```
+
+The two cases counted as failed are replay_no_fe_clock and trace_armed_sdram_busy, which report not built. A whole short frame and the host commands also pass in Icarus (`make tb-x-full`, about 12 minutes).
+
+## 7 Not Checked
 
 The ADC pipeline latency and output delay are those assumed by the timing budget (8 samples, 1.5 to 4.5 ns), so a board with other figures is not exercised. Replay, trace and the SDRAM controller are not built, and only their refused or idle behaviour is checked. The smoke test has not been run on the synthesized netlist.
