@@ -208,4 +208,26 @@ task automatic case_ready_timeout();
         check_line(first, 0, usb.expected_npix);
     wait_idle(200.0);
     expect_no_errors("after the recovered line");
+
+    // A fire while a side realigns waits for it and then runs normally
+    first = usb.lines_received;
+    fired_before = adc_r.fire_count;
+    read_reg(REG_DROP_COUNT, value);
+    adc_l.powered = 1'b0;
+    wait_status(32'h2, 32'h0, 500.0, status, ok);
+    plan_clear();
+    plan_firing(0);
+    write_reg(REG_CONTROL, CONTROL_FIRE_LINE);
+    wait_us(300.0);
+    if (adc_r.fire_count != fired_before)
+        fail("the transmit trigger was launched while the left side was down");
+    adc_l.powered = 1'b1;
+    usb.wait_lines(first + 1, 64'd1_800_000_000, ok);
+    if (!ok)
+        fail("no line packet for a fire made while the left side realigned");
+    else
+        check_line(first, 0, usb.expected_npix);
+    wait_idle(200.0);
+    expect_reg(REG_DROP_COUNT, 32'hFFFF, value, "no drop for a fire that waited for realignment");
+    expect_no_errors("after a fire that waited for realignment");
 endtask

@@ -133,6 +133,8 @@ task automatic case_reset_domain(input string domain);
             wait_us(4.0);
             if (domain == "sample")
                 check_sample_reset();
+            if (domain == "core")
+                write_reg(TABLE_BASIS, 32'h0001_0001, RESP_BUSY);
             read_stream(probe, busy_count, ok_count, value);
         end
     join

@@ -47,7 +47,7 @@ cases are listed in the table below.
 | dco_gap | gaps of 1, 3, 6 and 12 periods mid-firing on each side, and after a clean capture |
 | dco_loss | losses of 1 us and 1 ms mid-firing on each side, and after a clean capture |
 | fault_mid_capture | faults late and early in a capture, no pixel of the dropped firing reaches the host |
-| ready_timeout | a fire with one ADC stopped ends in READY_TIMEOUT and LINE_DROPPED, then a clean line |
+| ready_timeout | a fire with one ADC stopped ends in READY_TIMEOUT and LINE_DROPPED, then a clean line, then a fire made while a side realigns waits and completes without a drop |
 | reset_lane_l, reset_lane_r, reset_sample, reset_core, reset_ctrl | one domain reset by its request in mid-capture, register accesses streamed across the reset end, the outcome of doc/interface.rst section 10 |
 | reset_host | host reset by request and by stopping usb_clk with a LINE packet in flight, commands queued during the reset |
 | replay_no_fe_clock | REPLAY_LINE refused with both ADCs stopped, then reports not built |
