@@ -54,10 +54,31 @@ the unit owners, and the whole design still fits with 35,000 LUT4s to spare.
 The clock check found 45,533 clock pins on ten nets, every one driven by a pin, the PLL,
 ECLKSYNCB or CLKDIVF. The LPF check found all 149 port bits located and typed, eight banks
 at a single supply each, and the 11 FREQUENCY constraints of the clock table. The design
-packed for the LFE5U-85F in CABGA554. Yosys gave one warning, a high-impedance constant in
-fpga/mvbf_top.sv that is treated as undefined.
+packed for the LFE5U-85F in CABGA554. Yosys gave one warning:
+
+```
+fpga/mvbf_top.sv:391:26: warning: high-impedance state (Z) will be treated as undefined state (X) in this context
+```
+
+## Gate-level run
+
+The Verilog netlist of this synthesis was later compiled in Icarus under the top-level
+testbench with the Yosys cell models and flow/sim/ecp5_primitives.v, which took 2,326 s on a
+loaded machine. The four-state case x_after_reset ran in 261 s and failed:
+
+```
+7260000 sdram: ERROR sdram_dq driven, xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx
+TB RESULT: FAIL x_after_reset (1 errors)
+```
+
+The cause is the Yosys warning above. fpga/mvbf_top.sv releases the idle SDRAM data bus
+with `assign sdram_dq = 32'bz`, and read_slang turns the constant Z into X, so the netlist
+drives the 32 pins with an undefined value (`assign sdram_dq = 32'hxxxxxxxx`) instead of
+leaving them as inputs. The board would see the pins driven. The bus has to be released
+through a tristate with an enable signal, or through an I/O cell with its T input high,
+which synthesis keeps. The fix belongs to the top level and has not been made yet.
 
 ## Not checked
 
-Timing was not part of this run. The netlist was not simulated, and no full place and route
-had finished at the time of writing.
+Timing was not part of this run. The netlist cases of the testbench (short_frame_stalls
+and host_commands) were not run on the netlist.
