@@ -89,6 +89,8 @@ check_clocks.py       any clock pin (flop, block RAM,          check-clocks-self
                       multiplier, IOLOGIC, clock cell input)   flop-divided clocks fail, legal clock
                       is driven by a LUT, a flop or another    tree with PLL, ECLKSYNCB, CLKDIVF and
                       fabric cell, or a cell type is unknown   IDDRX2F passes
+check_ports.py        an output or inout port bit driven by    check-ports-selftest: a bus released
+                      an undefined value or by nothing         with a constant Z fails
 check_lpf.py          a port bit without LOCATE or IO_TYPE,    check-lpf-selftest: seven planted LPF
                       a stale or unknown statement, a pin      faults fail
                       outside the bank plan, a bank with two
@@ -111,6 +113,11 @@ input, a TRELLIS_IO, or an output of EHXPLLL, ECLKSYNCB, CLKDIVF, DCCA, DCSC,
 ECLKBRIDGECS, PCSCLKDIV, OSCG, DQSBUFM or an input delay cell. The inputs of
 those clock cells are checked the same way, so a chain is accepted only back
 to a pin.
+
+The port check exists because read_slang turns a constant Z into X. A bus
+released with ``assign bus = 'z`` therefore becomes an output driven by an
+undefined value, and the pins would be driven on the board. A bus must be
+released through a tristate with an enable signal, which synthesis keeps.
 
 The synchronizer check takes the stages listed in flow/synchronizers.tsv
 (module, source net and destination clock) and synthesizes each module alone.
@@ -136,9 +143,11 @@ Target                   Group     Result
 synth                    CI        build/flow/mvbf_top.json, .v, .stat and utilization.txt
 pack                     CI        build/flow/pack.log
 check-clocks             CI        build/flow/check_clocks.txt
+check-ports              CI        build/flow/check_ports.txt
 check-lpf                CI        build/flow/check_lpf.txt
 check-sync               CI        build/flow/check_sync.txt
 check-clocks-selftest    CI        build/flow/selftest/
+check-ports-selftest     CI        build/flow/selftest/
 check-lpf-selftest       CI        build/flow/selftest/
 check-sync-selftest      CI        build/flow/selftest/
 timing-checks-selftest   CI        build/flow/selftest/

@@ -11,8 +11,8 @@ FLOW_CASES  := tests/cases/flow
 
 FLOW_NETLIST := $(FLOW_BUILD)/$(FLOW_TOP).json
 
-.PHONY: synth pack check-clocks check-lpf check-sync check-clocks-selftest check-lpf-selftest
-.PHONY: check-sync-selftest timing-checks-selftest primitives-test
+.PHONY: synth pack check-clocks check-ports check-lpf check-sync check-clocks-selftest check-lpf-selftest
+.PHONY: check-ports-selftest check-sync-selftest timing-checks-selftest primitives-test
 .PHONY: ooc pnr netlist-sim mutants mutants-draw flow-force
 
 # ============================================================================
@@ -64,6 +64,10 @@ check-clocks: $(FLOW_NETLIST)
 	python3 flow/check_clocks.py $< --top $(FLOW_TOP) > $(FLOW_BUILD)/check_clocks.txt; \
 	    status=$$?; cat $(FLOW_BUILD)/check_clocks.txt; exit $$status
 
+check-ports: $(FLOW_NETLIST)
+	python3 flow/check_ports.py $< > $(FLOW_BUILD)/check_ports.txt; \
+	    status=$$?; cat $(FLOW_BUILD)/check_ports.txt; exit $$status
+
 check-lpf: $(FLOW_NETLIST) $(FLOW_LPF)
 	python3 flow/check_lpf.py --netlist $< $(addprefix --lpf ,$(FLOW_LPF)) \
 	    --banks flow/banks.tsv --vccio flow/vccio.tsv --clocks flow/clocks.tsv > $(FLOW_BUILD)/check_lpf.txt; \
@@ -105,6 +109,8 @@ $(eval $(call flow_case_synth,clock_case_clean,$(FLOW_CASES)/clock_cases.sv))
 $(eval $(call flow_case_synth,clock_case_gated,$(FLOW_CASES)/clock_cases.sv))
 $(eval $(call flow_case_synth,clock_case_divided,$(FLOW_CASES)/clock_cases.sv))
 $(eval $(call flow_case_synth,lpf_case,$(FLOW_CASES)/lpf_case.sv))
+$(eval $(call flow_case_synth,port_case_driven,$(FLOW_CASES)/port_case.sv))
+$(eval $(call flow_case_synth,port_case_released,$(FLOW_CASES)/port_case.sv))
 $(eval $(call flow_case_synth,crossing_case,$(FLOW_CASES)/crossing_case.sv))
 
 check-clocks-selftest: $(addprefix $(FLOW_SELFTEST)/,clock_case_clean.json clock_case_gated.json clock_case_divided.json)
@@ -141,6 +147,14 @@ check-lpf-selftest: $(FLOW_SELFTEST)/lpf_case.json
 	$(call flow_lpf_fault,stale_port,s/"ready"/"ready_n"/g)
 	$(call flow_lpf_fault,unknown_statement,s/^FREQUENCY PORT/FREQ PORT/)
 	@echo "check-lpf-selftest: complete file passes, 7 planted faults fail"
+
+# An output released with a constant Z reaches the netlist as X and must fail
+check-ports-selftest: $(FLOW_SELFTEST)/port_case_driven.json $(FLOW_SELFTEST)/port_case_released.json
+	python3 flow/check_ports.py $(FLOW_SELFTEST)/port_case_driven.json > $(FLOW_SELFTEST)/ports_driven.txt \
+	    || (cat $(FLOW_SELFTEST)/ports_driven.txt; exit 1)
+	! python3 flow/check_ports.py $(FLOW_SELFTEST)/port_case_released.json > $(FLOW_SELFTEST)/ports_released.txt
+	grep -q "driven by an undefined value" $(FLOW_SELFTEST)/ports_released.txt
+	@echo "check-ports-selftest: driven outputs pass, a Z-released output fails"
 
 # A synchronizer whose second stage is bypassed must fail the stage check
 check-sync-selftest:
@@ -316,5 +330,6 @@ mutants-draw:
 flow-force:
 
 RELEASE_TARGETS += pnr netlist-sim
-TEST_TARGETS += synth pack check-clocks check-lpf check-sync
-TEST_TARGETS += check-clocks-selftest check-lpf-selftest check-sync-selftest timing-checks-selftest primitives-test
+TEST_TARGETS += synth pack check-clocks check-ports check-lpf check-sync
+TEST_TARGETS += check-clocks-selftest check-ports-selftest check-lpf-selftest check-sync-selftest
+TEST_TARGETS += timing-checks-selftest primitives-test

@@ -17,3 +17,4 @@ module lpf_case (
     end
 
 endmodule
+
