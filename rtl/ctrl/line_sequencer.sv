@@ -49,12 +49,14 @@ module line_sequencer #(
     output logic        line_dropped
 );
 
-    localparam int TIMER_WIDTH = $clog2(READY_TIMEOUT_CYCLES + 1);
+    localparam int TIMER_WIDTH     = $clog2(READY_TIMEOUT_CYCLES + 1);
+    localparam int LINES_IN_FLIGHT = 4;
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         IDLE,
         CAPTURE,
         FETCH,
+        SLOT,
         DRAIN
     } state_t;
 
@@ -140,16 +142,10 @@ module line_sequencer #(
                         sram_owned <= 1'b0;
                         if (capture_dropped)
                             drop_count <= drop_count + 1'b1;
-                        if (more_lines) begin
-                            current_line <= current_line + 1'b1;
-                            fire_req     <= 1'b1;
-                            sram_owned   <= 1'b1;
-                            wait_cycles  <= '0;
-                            drops_in_row <= '0;
-                            fire_time    <= now;
-                        end else begin
+                        if (more_lines)
+                            state <= SLOT;
+                        else
                             state <= DRAIN;
-                        end
                     end else if (capture_dropped) begin
                         drop_count   <= drop_count + 1'b1;
                         drops_in_row <= drops_in_row + 1'b1;
@@ -161,16 +157,26 @@ module line_sequencer #(
                     if (focus_sram_done) begin
                         sram_owned <= 1'b0;
                         if (more_lines) begin
-                            state        <= CAPTURE;
-                            current_line <= current_line + 1'b1;
-                            fire_req     <= 1'b1;
-                            sram_owned   <= 1'b1;
-                            wait_cycles  <= '0;
-                            drops_in_row <= '0;
-                            fire_time    <= now;
+                            state <= SLOT;
                         end else begin
                             state <= DRAIN;
                         end
+                    end
+                end
+
+                // The next line fires only while the timing ring has a free
+                // entry, so short lines under back-pressure cannot wrap it
+                SLOT: begin
+                    if (!more_lines) begin
+                        state <= DRAIN;
+                    end else if (in_flight < 3'(LINES_IN_FLIGHT)) begin
+                        state        <= CAPTURE;
+                        current_line <= current_line + 1'b1;
+                        fire_req     <= 1'b1;
+                        sram_owned   <= 1'b1;
+                        wait_cycles  <= '0;
+                        drops_in_row <= '0;
+                        fire_time    <= now;
                     end
                 end
 
@@ -194,7 +200,7 @@ module line_sequencer #(
 
     // A line is timed from its first fire request, so each line in the
     // pipeline keeps its own start time until its last pixel leaves.
-    logic [31:0] start_time [4];
+    logic [31:0] start_time [LINES_IN_FLIGHT];
     logic [1:0]  start_write;
     logic [1:0]  start_read;
     logic [31:0] last_pixel_time;
