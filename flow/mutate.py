@@ -251,7 +251,8 @@ CHECK_RULES = [
     (r"^fpga/constraints/.*\.lpf$", "lpf"),
     (r"^rtl/cells/", "make:frontend-cells_asic"),
     (r"^fpga/cells/(clock_gate|clock_divider)\.sv$", "make:frontend-cells_proto"),
-    (r"^rtl/frontend/", "make:frontend-align+frontend-sweep+frontend-gap+frontend-stop+frontend-clear"),
+    (r"^rtl/frontend/", "make:frontend-align+frontend-sweep+frontend-gap+frontend-stop+frontend-clear"
+                        "+frontend-phases+frontend-sample-reset+frontend-core-reset"),
     (r"^rtl/focus/", "make:focus-test"),
     (r"^rtl/cov/", "make:cov-test"),
     (r"^rtl/solve/", "make:solve-test"),
