@@ -234,6 +234,7 @@ module tb_top;
     `TB_CASE(case_name == "line_rate_full",           case_line_rate_full())
     `TB_CASE(case_name == "back_to_back_max_latency", case_back_to_back_max_latency())
     `TB_CASE(case_name == "frame_stop",               case_frame_stop())
+    `TB_CASE(case_name == "stalled_short_lines",      case_stalled_short_lines())
     `TB_CASE(case_name == "align_sweep",              case_align_sweep())
     `TB_CASE(case_name == "dco_gap",                  case_dco_gap())
     `TB_CASE(case_name == "dco_loss",                 case_dco_loss())
@@ -258,7 +259,7 @@ module tb_top;
 
     function automatic bit known_case(input string name);
         return name == "short_frame_stalls" || name == "line_rate_full" || name == "back_to_back_max_latency" ||
-               name == "frame_stop" ||
+               name == "frame_stop" || name == "stalled_short_lines" ||
                name == "align_sweep" || name == "dco_gap" || name == "dco_loss" || name == "fault_mid_capture" ||
                name == "ready_timeout" || reset_case(name) != "" || name == "reset_host" ||
                name == "profile_range" || name == "host_commands" || name == "sdram_unsupported" ||

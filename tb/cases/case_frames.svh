@@ -224,3 +224,44 @@ task automatic case_frame_stop();
     wait_idle(200.0);
     expect_no_errors("after STOP");
 endtask
+
+// ----------------------------------------------------------------------------
+// Short lines against upstream back-pressure
+// ----------------------------------------------------------------------------
+// The bridge takes no word for a millisecond while lines of 4 pixels keep
+// finishing, so the core stalls with several lines in flight, and then takes
+// words with heavy stalls.
+task automatic case_stalled_short_lines();
+    bit ok;
+    int first;
+    int nline;
+
+    prepare("stalled_short_lines", 4, ok);
+    if (!ok)
+        return;
+    nline = 12;
+
+    first = usb.lines_received;
+    write_reg(REG_NLINE, nline);
+    plan_clear();
+    for (int line = 0; line < nline; line++)
+        plan_firing(line % data.nline);
+    write_reg(REG_CONTROL, CONTROL_RUN_FRAME);
+    usb.tx_hold = 1'b1;
+    wait_us(1000.0);
+    usb.tx_hold = 1'b0;
+    usb.tx_stall_percent = 90;
+    usb.stall_max_cycles = 40;
+
+    usb.wait_lines(first + nline, 64'd2_000_000_000 * nline, ok);
+    if (!ok) begin
+        fail($sformatf("%0d of %0d short lines under back-pressure", usb.lines_received - first, nline));
+        return;
+    end
+    for (int line = 0; line < nline; line++)
+        check_line(first + line, line, 4, -1, line % data.nline);
+    usb.tx_stall_percent = 0;
+    wait_idle(500.0);
+    expect_reg(REG_LINE_COUNT, 32'hFFFF_FFFF, nline, "every short line completed");
+    expect_no_errors("after short lines under back-pressure");
+endtask

@@ -43,6 +43,7 @@ module usb_host_model #(
     int  rx_stall_percent  = 0;
     int  tx_stall_percent  = 0;
     int  stall_max_cycles  = 12;
+    bit  tx_hold           = 1'b0;
     int  response_timeout_us = 400;
     int  expected_npix     = -1;
     bit  verbose           = 1'b0;
@@ -204,7 +205,7 @@ module usb_host_model #(
                 tx_stall_left = 1 + int'(next_random() % stall_max_cycles);
 
             next_rxf_n = !(down_queue.size() > 0 && rx_stall_left == 0);
-            next_txe_n = (tx_stall_left != 0);
+            next_txe_n = (tx_stall_left != 0) || tx_hold;
 
             usb_rxf_n <= #(output_delay_ps) next_rxf_n;
             usb_txe_n <= #(output_delay_ps) next_txe_n;

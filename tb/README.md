@@ -38,6 +38,7 @@ cases are listed in the table below.
 |---|---|
 | short_frame_stalls | a frame with USB stalls both ways, every pixel, counters and status, then FIRE_LINE with frame count 1 |
 | back_to_back_max_latency | eight back-to-back lines at the latest arrival of the budget (reading 101.35), pixel 0 and every other pixel of each line |
+| stalled_short_lines | twelve lines of 4 pixels with the upstream held for 1 ms and then stalled 90 % of cycles, every line in order and exact |
 | frame_stop | STOP in line 0 of a frame ends it after that line, STOP while idle has no effect |
 | line_rate_full | three lines of 1,000 pixels written by the model at build time, cycles per pixel, line period at the host, 0.55 Mpixel/s or better |
 | host_commands | unknown opcode, counts out of range, burst reads, SPI on both sides, ADC reset pins |
