@@ -96,6 +96,8 @@ x_after_reset                      PASS         16.6 s  x_after_reset
 
 The two cases counted as failed are replay_no_fe_clock and trace_armed_sdram_busy, which report not built. A whole short frame and the host commands also pass in Icarus (`make tb-x-full`, about 12 minutes).
 
+The last run, at commit 583ce52 with frame_stop, stalled_short_lines, the fire made while a side realigns and eight back-to-back lines added, gave 26 passes and the same two cases not built, 96.7 % of design lines covered, and both Icarus cases of `make tb-x-full` passing (573 s for the short frame).
+
 ## 7 Not Checked
 
 The ADC pipeline latency and output delay are those assumed by the timing budget (8 samples, 1.5 to 4.5 ns), so a board with other figures is not exercised. Replay, trace and the SDRAM controller are not built, and only their refused or idle behaviour is checked. The smoke test has not been run on the synthesized netlist.
