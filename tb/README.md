@@ -7,7 +7,8 @@ of the board and checks every pixel of every LINE packet against the expected
 pixels of the bit-exact model. It is written from the interface specification
 (doc/interface.rst), the clock and reset plan (doc/clocks_resets.rst) and the
 timing budget (doc/timing_budget.rst). Verilator 5 with timing runs every case,
-and Icarus runs a short four-state case. In simulation the I/O cells and the PLL
+and Icarus runs a four-state check after reset and, for the release, a whole
+short frame. In simulation the I/O cells and the PLL
 are the behavioural models of `fpga/cells/sim/`.
 
 The models are listed in the table below.
@@ -24,9 +25,11 @@ The ADC model names each sample by the count of sample clock edges that it has
 received since its own reset, and records for every firing which sample was
 stored first. Its nominal delays sit inside the interface timing budget: 2.9 ns
 from the device to the ADC clock pin, 1.0 ns back on SCLK_RET, 8 samples of
-latency and 4.0 ns from the ADC clock pin to the first bit at the device. Samples outside a firing carry a hash of their count, so a
-capture that starts one sample early or late changes the pixels. A DCO gap of N
-periods removes N whole DCO cycles (2N bits) from a rising edge on.
+latency and 4.0 ns from the ADC clock pin to the first bit at the device.
+Samples outside a firing carry a hash of their count, so a capture that starts
+one sample early or late changes the pixels. A DCO gap of N periods removes N
+whole DCO cycles (2N bits) from a rising edge on, so a gap of 6 periods loses
+exactly one word and keeps the FCO pattern.
 
 ## 2 Cases
 
