@@ -404,6 +404,8 @@ module mvbf_top (
     assign sdram_dqm   = 1'b0;
     assign sdram_ba    = '0;
     assign sdram_a     = '0;
-    assign sdram_dq    = 32'bz;
+
+    // sdram_dq has no driver, so its buffers stay inputs. An assigned constant Z
+    // reaches the netlist as an undefined driven value through read_slang.
 
 endmodule
