@@ -82,9 +82,9 @@ the two netlists.
 ## 5 Not Done
 
 No routed figure exists for the before netlist, because its routed runs were
-stopped. The router2 run of the after netlist was still at iteration 13 with
-17,646 overused wires after 75 minutes and was left running, so its critical
-path report is not in this record. The placer does not spread the three stages
+stopped. The router2 run of the after netlist was stopped at iteration 13 with
+17,646 overused wires after 75 minutes, so its critical path report is not
+in this record. The placer does not spread the three stages
 along the route, so the first hop into a channel pipeline is now the longest
 lane arc. Hold was not analysed. The pre-route script that wrote the arc
 figures is not part of the flow, so the arc table can only be repeated by hand.
