@@ -332,4 +332,4 @@ flow-force:
 RELEASE_TARGETS += pnr netlist-sim
 TEST_TARGETS += synth pack check-clocks check-ports check-lpf check-sync
 TEST_TARGETS += check-clocks-selftest check-ports-selftest check-lpf-selftest check-sync-selftest
-TEST_TARGETS += timing-checks-selftest primitives-test
+TEST_TARGETS += timing-checks-selftest primitives-test mutants
