@@ -52,6 +52,7 @@ module tb_ctrl_regs;
     logic        ctrl_down;
     logic        busy = 1'b0;
     logic        failed_l = 1'b0;
+    logic        guard_l  = 1'b0;
     logic        ready_timeout = 1'b0;
     logic        spi_sclk_l;
     logic        spi_mosi_l;
@@ -116,6 +117,8 @@ module tb_ctrl_regs;
         .aligned_r        (1'b0),
         .failed_l         (failed_l),
         .failed_r         (1'b0),
+        .guard_l          (guard_l),
+        .guard_r          (1'b0),
         .arrival_l        (32'd0),
         .arrival_r        (32'd0),
         .ready_timeout    (ready_timeout),
@@ -386,6 +389,9 @@ module tb_ctrl_regs;
         @(posedge clk_core);
         ready_timeout <= 1'b0;
         failed_l      <= 1'b1;
+        guard_l       <= 1'b1;
+        @(posedge clk_core);
+        guard_l       <= 1'b0;
         repeat (4) @(posedge clk_core);
         read_check("events", 16'h0004, OK, 32'h0000_004A);
 
