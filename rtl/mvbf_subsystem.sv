@@ -311,6 +311,7 @@ module mvbf_subsystem (
         .clk_core           (clk_core),
         .rst_core_n         (rst_core_n),
         .fire_req           (fire_req),
+        .fire_abort         (line_dropped),
         .capture_clean      (capture_clean),
         .capture_dropped    (capture_dropped),
         .capture_delay      (capture_delay),

@@ -13,6 +13,7 @@ module capture_ctrl #(
 
     // Line sequencer
     input  logic        fire_req,
+    input  logic        fire_abort,
     output logic        capture_clean,
     output logic        capture_dropped,
 
@@ -365,6 +366,14 @@ module capture_ctrl #(
             // A fire outside IDLE abandons the firing in progress
             if (fire_req && fire_state != IDLE && fire_state != RELEASE)
                 fire_state <= RELEASE;
+
+            // An abandoned line withdraws its fire, so a side that realigns
+            // later launches nothing the host did not ask for
+            if (fire_abort) begin
+                fire_pending <= 1'b0;
+                if (fire_state != IDLE && fire_state != RELEASE)
+                    fire_state <= RELEASE;
+            end
         end
     end
 

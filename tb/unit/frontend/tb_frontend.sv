@@ -201,6 +201,7 @@ module tb_frontend;
         .clk_core           (clk_core),
         .rst_core_n         (rst_core_n),
         .fire_req           (fire_req),
+        .fire_abort         (1'b0),
         .capture_clean      (capture_clean),
         .capture_dropped    (capture_dropped),
         .capture_delay      (12'(CAPTURE_DELAY)),
