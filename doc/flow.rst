@@ -91,10 +91,11 @@ check_clocks.py       any clock pin (flop, block RAM,          check-clocks-self
                       fabric cell, or a cell type is unknown   IDDRX2F passes
 check_ports.py        an output or inout port bit driven by    check-ports-selftest: a bus released
                       an undefined value or by nothing         with a constant Z fails
-check_lpf.py          a port bit without LOCATE or IO_TYPE,    check-lpf-selftest: seven planted LPF
+check_lpf.py          a port bit without LOCATE or IO_TYPE,    check-lpf-selftest: eight planted LPF
                       a stale or unknown statement, a pin      faults fail
                       outside the bank plan, a bank with two
-                      supplies, a missing clock FREQUENCY
+                      supplies, termination on a single-ended
+                      standard, a missing clock FREQUENCY
 check_sync.py         the first flop of a listed synchronizer  check-sync-selftest: a bypassed second
                       takes its bit through logic or drives    stage fails
                       anything but a second flop

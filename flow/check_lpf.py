@@ -203,7 +203,10 @@ def main():
             if bank not in SIDE_BANKS:
                 errors.append(f"{name}: LVDS output in bank {bank}, not a side bank")
         if "DIFFRESISTOR" in iobuf.get(name, {}):
-            voltage = 2.5
+            if io_type not in DIFFERENTIAL:
+                errors.append(f"{name}: DIFFRESISTOR on the single-ended standard {io_type}")
+            elif voltage is None:
+                voltage = 2.5
             if bank not in SIDE_BANKS:
                 errors.append(f"{name}: DIFFRESISTOR in bank {bank}, not a side bank")
         if voltage is not None:

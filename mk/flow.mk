@@ -143,10 +143,11 @@ check-lpf-selftest: $(FLOW_SELFTEST)/lpf_case.json
 	$(call flow_lpf_fault,no_io_type,/IOBUF  PORT "data\[1\]"/d)
 	$(call flow_lpf_fault,wrong_bank,s/SITE "B11"/SITE "H2"/)
 	$(call flow_lpf_fault,wrong_standard,s/"link_out" IO_TYPE=LVDS/"link_out" IO_TYPE=LVCMOS33/)
+	$(call flow_lpf_fault,terminated_single_ended,s/"link_in"  IO_TYPE=LVDS /"link_in"  IO_TYPE=LVCMOS25 /)
 	$(call flow_lpf_fault,no_frequency,/^FREQUENCY/d)
 	$(call flow_lpf_fault,stale_port,s/"ready"/"ready_n"/g)
 	$(call flow_lpf_fault,unknown_statement,s/^FREQUENCY PORT/FREQ PORT/)
-	@echo "check-lpf-selftest: complete file passes, 7 planted faults fail"
+	@echo "check-lpf-selftest: complete file passes, 8 planted faults fail"
 
 # An output released with a constant Z reaches the netlist as X and must fail
 check-ports-selftest: $(FLOW_SELFTEST)/port_case_driven.json $(FLOW_SELFTEST)/port_case_released.json
