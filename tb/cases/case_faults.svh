@@ -194,10 +194,16 @@ task automatic case_ready_timeout();
         fail("the transmit trigger was launched with the left side unaligned");
     expect_reg(REG_LINE_COUNT, 32'hFFFF_FFFF, lines_before, "abandoned line not counted");
 
-    // The next line runs once the left ADC is back
+    // The next line runs once the left ADC is back, and no trigger leaves
+    // before it is asked for
     adc_l.powered = 1'b1;
     clear_errors();
     wait_aligned(1500.0);
+    wait_us(200.0);
+    if (adc_r.fire_count != fired_before)
+        fail($sformatf("%0d transmit triggers after the abandoned line with no fire requested",
+                       adc_r.fire_count - fired_before));
+    fired_before = adc_r.fire_count;
     plan_clear();
     plan_firing(0);
     write_reg(REG_CONTROL, CONTROL_FIRE_LINE);
