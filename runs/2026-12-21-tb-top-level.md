@@ -98,6 +98,12 @@ The two cases counted as failed are replay_no_fe_clock and trace_armed_sdram_bus
 
 The last run, at commit 583ce52 with frame_stop, stalled_short_lines, the fire made while a side realigns and eight back-to-back lines added, gave 26 passes and the same two cases not built, 96.7 % of design lines covered, and both Icarus cases of `make tb-x-full` passing (573 s for the short frame).
 
+ready_timeout now also requires that no transmit trigger leaves after an abandoned line until a fire is requested. On the line sequencer before commit 79511d2 it fails with the line below, and it passes after.
+
+```
+2769180000 tb: ERROR 1 transmit triggers after the abandoned line with no fire requested
+```
+
 ## 7 Not Checked
 
 The ADC pipeline latency and output delay are those assumed by the timing budget (8 samples, 1.5 to 4.5 ns), so a board with other figures is not exercised. Replay, trace and the SDRAM controller are not built, and only their refused or idle behaviour is checked. The smoke test has not been run on the synthesized netlist.
