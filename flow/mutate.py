@@ -203,7 +203,7 @@ OPERATORS = {
 
 # Check name prefix: command run in the mutant tree, and the output that
 # shows the check itself failed rather than the build
-BUILD_ERROR = re.compile(r"%Error|syntax error|error: |ERROR: Design elaboration failed|Unable to")
+BUILD_ERROR = re.compile(r"%Error|: error: |syntax error|ERROR: Design elaboration failed")
 NOT_RUN = re.compile(r"No rule to make target|command not found|Traceback|No such file or directory")
 
 
@@ -434,6 +434,13 @@ def apply_fault(row, tree):
     return f"{name}:{number + 1} ({how}): {mutated.strip() or '(line deleted)'}", how
 
 
+def check_environment():
+    # A check must not join the job server or the -k of a make that runs this
+    # script, because its result would then depend on how CI was started
+    return {name: value for name, value in os.environ.items()
+            if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+
+
 def run_one(row, args):
     work = os.path.abspath(os.path.join(args.work, row["id"]))
     tree = os.path.join(work, "tree")
@@ -448,7 +455,7 @@ def run_one(row, args):
     start = time.time()
     try:
         result = subprocess.run(command, cwd=tree, capture_output=True, text=True,
-                                timeout=args.timeout)
+                                timeout=args.timeout, env=check_environment())
     except subprocess.TimeoutExpired:
         return row, "timeout", change, time.time() - start
     elapsed = time.time() - start
@@ -475,7 +482,8 @@ def baseline(check, args):
     os.makedirs(build, exist_ok=True)
     command, _ = check_command(check, tree, build, os.path.abspath(args.netlist))
     try:
-        result = subprocess.run(command, cwd=tree, capture_output=True, text=True, timeout=args.timeout)
+        result = subprocess.run(command, cwd=tree, capture_output=True, text=True,
+                                timeout=args.timeout, env=check_environment())
     except subprocess.TimeoutExpired:
         return check, False, "timeout"
     with open(os.path.join(work, "check.log"), "w") as handle:
