@@ -34,6 +34,7 @@ clocks_resets.rst         clocks, crossings, resets and cell conventions
 timing_budget.rst         timing of every external interface
 pins.rst                  pin and bank plan, generated pin tables
 design_review.rst         review findings, fixes and covering tests
+flow.rst                  implementation flow, settings and checks
 ========================  ====================================================
 
 The generated pin tables and fpga/constraints/pins.lpf are checked against
