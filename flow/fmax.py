@@ -8,10 +8,14 @@ import argparse
 import re
 import sys
 
-FMAX_LINE = re.compile(r"Max frequency for clock\s+'(?P<clock>[^']+)': (?P<achieved>[\d.]+) MHz "
+FMAX_LINE = re.compile(r"Max frequency for clock\s+'(?P<clock>[^']+)': (?P<achieved>-?[\d.]+) MHz "
                        r"\((?P<verdict>PASS|FAIL) at (?P<target>[\d.]+) MHz\)")
+PAIR_LINE = re.compile(r"Max frequency for (?P<launch>(?:pos|neg)edge \S+)\s+-> (?P<capture>(?:pos|neg)edge \S+): "
+                       r"(?P<achieved>-?[\d.]+) MHz \((?P<verdict>PASS|FAIL) at (?P<target>[\d.]+) MHz\)")
 IDLE_LINE = re.compile(r"Clock\s+'(?P<clock>[^']+)' has no interior paths")
 HOLD_LINE = re.compile(r"(\d+) Hold/min time violations")
+HOLD_PATH = re.compile(r"Hold/min time violation for (?:path '(?P<launch>[^']+)' -> '(?P<capture>[^']+)'"
+                       r"|clock '(?P<clock>[^']+)')")
 CROSS_LINE = re.compile(r"Critical path report for cross-domain path '([^']+)' -> '([^']+)'")
 
 
@@ -27,29 +31,73 @@ def parse_log(path):
     # The log holds one Fmax block after placement and one after routing
     routed = max((number for number, line in enumerate(lines) if "Routing complete" in line),
                  default=None)
-    start = routed if routed is not None else 0
+    start = routed if routed is not None else len(lines)
+    placed = set()
     fmax = {}
-    for line in lines[start:]:
-        match = FMAX_LINE.search(line)
-        if match:
+    pairs = []
+    unparsed = []
+    for number, line in enumerate(lines):
+        match = FMAX_LINE.search(line) or IDLE_LINE.search(line)
+        if match and number < start:
+            placed.add(clock_name(match["clock"]))
+        elif match and "achieved" in match.groupdict():
             fmax[clock_name(match["clock"])] = (float(match["achieved"]), float(match["target"]))
-        match = IDLE_LINE.search(line)
-        if match:
+        elif match:
             fmax[clock_name(match["clock"])] = (None, None)
+        elif PAIR_LINE.search(line):
+            if number >= start:
+                pairs.append(PAIR_LINE.search(line).groupdict())
+        elif "Max frequency for" in line:
+            unparsed.append(line.strip())
 
-    hold = 0
+    hold_count = None
+    hold_paths = []
     crossings = []
     for line in lines[start:]:
         match = HOLD_LINE.search(line)
+        path_match = HOLD_PATH.search(line)
         if match:
-            hold = int(match.group(1))
+            hold_count = int(match.group(1))
+        elif path_match and path_match["clock"]:
+            hold_paths.append(path_match["clock"])
+        elif path_match:
+            hold_paths.append(f"{path_match['launch']} -> {path_match['capture']}")
+        elif "Hold/min" in line:
+            unparsed.append(line.strip())
         match = CROSS_LINE.search(line)
         if match:
             crossings.append((match.group(1), match.group(2)))
 
+    # nextpnr shows at most ten violating paths under the count line
+    hold = max(hold_count or 0, len(hold_paths))
     finished = any("Program finished normally" in line for line in lines)
-    return {"routed": routed is not None, "fmax": fmax, "hold": hold,
-            "crossings": crossings, "finished": finished}
+    return {"routed": routed is not None, "placed": placed, "fmax": fmax, "pairs": pairs,
+            "hold": hold, "hold_paths": hold_paths, "crossings": crossings,
+            "unparsed": unparsed, "finished": finished}
+
+
+def log_errors(result):
+    """Faults of the log itself, before any clock is held to its target."""
+    errors = []
+    if not result["routed"]:
+        errors.append("the log has no finished routing")
+    elif not result["fmax"]:
+        errors.append("no post-route Max frequency block, so hold was never analysed")
+    for clock in sorted(result["placed"] - set(result["fmax"])):
+        errors.append(f"clock {clock} has no post-route Max frequency line")
+    for pair in result["pairs"]:
+        if pair["verdict"] == "FAIL":
+            errors.append(f"{pair['launch']} -> {pair['capture']} reaches {pair['achieved']} MHz "
+                          f"against {pair['target']} MHz")
+    if result["hold"]:
+        errors.append(f"{result['hold']} hold violations after routing")
+        for path in result["hold_paths"]:
+            errors.append(f"hold violated on {path}")
+    for line in result["unparsed"]:
+        errors.append(f"unparsed timing line: {line}")
+    if not result["finished"]:
+        errors.append("nextpnr did not finish normally")
+    return errors
 
 
 def load_targets(path):
@@ -71,11 +119,7 @@ def main():
     args = parser.parse_args()
 
     result = parse_log(args.log)
-    errors = []
-    if not result["routed"]:
-        errors.append("the log has no finished routing")
-    if not result["fmax"]:
-        errors.append("the log reports no clock")
+    errors = log_errors(result)
 
     # Targets by clock name; the constraint nextpnr used is checked as well
     wanted = {}
@@ -109,12 +153,8 @@ def main():
         shown = f"{target:13.2f}" if target is not None else f"{'-':>13s}"
         print(f"  {clock:32s} {achieved:11.2f} {shown} {constraint:17.2f}  {verdict}")
     print(f"  Hold violations: {result['hold']}")
-    if result["hold"]:
-        errors.append(f"{result['hold']} hold violations")
     for start, end in result["crossings"]:
         print(f"  Cross-domain path reported: {start} -> {end}")
-    if not result["finished"]:
-        errors.append("nextpnr did not finish normally")
 
     if errors:
         print("fmax: FAIL")

@@ -34,10 +34,7 @@ def seed_result(folder, targets):
     parsed = fmax.parse_log(log)
     result["fmax"] = parsed["fmax"]
     result["hold"] = parsed["hold"]
-    if not parsed["routed"]:
-        result["errors"].append("routing did not finish")
-    if not parsed["finished"]:
-        result["errors"].append("nextpnr did not finish normally")
+    result["errors"].extend(fmax.log_errors(parsed))
     for clock, target in targets:
         achieved, constraint = parsed["fmax"].get(clock, (None, None))
         if clock not in parsed["fmax"]:
@@ -46,8 +43,6 @@ def seed_result(folder, targets):
             result["errors"].append(f"{clock} at {achieved:.2f} MHz")
         elif constraint is not None and constraint + 0.01 < target:
             result["errors"].append(f"{clock} constrained at {constraint:.2f} MHz")
-    if parsed["hold"]:
-        result["errors"].append(f"{parsed['hold']} hold violations")
     if result["exit"] != "0":
         result["errors"].append(f"exit status {result['exit']}")
     report = os.path.join(folder, "report.json")
