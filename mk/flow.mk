@@ -112,6 +112,7 @@ $(eval $(call flow_case_synth,lpf_case,$(FLOW_CASES)/lpf_case.sv))
 $(eval $(call flow_case_synth,port_case_driven,$(FLOW_CASES)/port_case.sv))
 $(eval $(call flow_case_synth,port_case_released,$(FLOW_CASES)/port_case.sv))
 $(eval $(call flow_case_synth,crossing_case,$(FLOW_CASES)/crossing_case.sv))
+$(eval $(call flow_case_synth,hold_case,$(FLOW_CASES)/hold_case.sv))
 
 check-clocks-selftest: $(addprefix $(FLOW_SELFTEST)/,clock_case_clean.json clock_case_gated.json clock_case_divided.json)
 	python3 flow/check_clocks.py $(FLOW_SELFTEST)/clock_case_clean.json > $(FLOW_SELFTEST)/clean.txt \
@@ -185,6 +186,16 @@ $(FLOW_CROSSING).sdf: $(FLOW_CROSSING).json
 	    --write $(FLOW_CROSSING)_routed.json --sdf $@.tmp --log $(FLOW_CROSSING).log > /dev/null 2>&1
 	mv $@.tmp $@
 
+# The hold case launches from a clock delayed through 24 LUTs and captures on
+# the clock pin, which nextpnr reports as a hold violation. nextpnr then exits
+# with an error, so the log is kept only when it names the violation.
+FLOW_HOLD := $(FLOW_SELFTEST)/hold_case
+
+$(FLOW_HOLD).log: $(FLOW_HOLD).json $(FLOW_CASES)/hold_case.lpf
+	nextpnr-ecp5 $(FLOW_DEVICE) --json $< --lpf $(FLOW_CASES)/hold_case.lpf --placer static --seed 1 \
+	    --log $@.tmp > /dev/null 2>&1 || grep -q "Hold/min time violation for" $@.tmp
+	mv $@.tmp $@
+
 # flow_timing_fault name, command that must fail
 define flow_timing_fault
 	! $(2) > $(FLOW_SELFTEST)/timing_$(1).txt
@@ -195,7 +206,7 @@ endef
 FLOW_CROSSING_CHECK = python3 flow/crossings.py --routed $(FLOW_CROSSING)_routed.json \
     --sdf $(FLOW_CROSSING).sdf --clocks $(FLOW_CASES)/crossing_case_clocks.tsv --section "1.1 Crossing List"
 
-timing-checks-selftest: $(FLOW_CROSSING).sdf
+timing-checks-selftest: $(FLOW_CROSSING).sdf $(FLOW_HOLD).log
 	$(FLOW_CROSSING_CHECK) --spec $(FLOW_CASES)/crossing_case.rst > $(FLOW_SELFTEST)/crossings_good.txt \
 	    || (cat $(FLOW_SELFTEST)/crossings_good.txt; exit 1)
 	python3 flow/fmax.py $(FLOW_CROSSING).log --targets $(FLOW_CASES)/crossing_case_clocks.tsv \
@@ -213,7 +224,19 @@ timing-checks-selftest: $(FLOW_CROSSING).sdf
 	$(call flow_timing_fault,unnamed,$(FLOW_CROSSING_CHECK) --spec $(FLOW_SELFTEST)/crossing_unnamed.rst)
 	$(call flow_timing_fault,slow,python3 flow/fmax.py $(FLOW_CROSSING).log --targets $(FLOW_SELFTEST)/clocks_fast.tsv)
 	$(call flow_timing_fault,missing,python3 flow/fmax.py $(FLOW_CROSSING).log --targets $(FLOW_SELFTEST)/clocks_missing.tsv)
-	@echo "timing-checks-selftest: clean case passes, 4 crossing-list and 2 clock-table faults fail"
+
+	$(call flow_timing_fault,hold,python3 flow/fmax.py $(FLOW_HOLD).log --targets $(FLOW_CASES)/hold_case_clocks.tsv)
+	grep -q "1 hold violations after routing" $(FLOW_SELFTEST)/timing_hold.txt
+	grep -q "hold violated on posedge chain\[24\] -> posedge clk" $(FLOW_SELFTEST)/timing_hold.txt
+
+	sed -e '/Routing complete/,$$ {/Max frequency for clock/d}' $(FLOW_CROSSING).log > $(FLOW_SELFTEST)/routed_no_fmax.log
+	sed -e '/Routing complete/,$$ {/Max frequency for clock .clk_slow/d}' $(FLOW_CROSSING).log > $(FLOW_SELFTEST)/routed_no_slow.log
+	! cmp -s $(FLOW_CROSSING).log $(FLOW_SELFTEST)/routed_no_slow.log
+	$(call flow_timing_fault,no_fmax,python3 flow/fmax.py $(FLOW_SELFTEST)/routed_no_fmax.log --targets $(FLOW_CASES)/crossing_case_clocks.tsv)
+	grep -q "no post-route Max frequency block" $(FLOW_SELFTEST)/timing_no_fmax.txt
+	$(call flow_timing_fault,no_slow,python3 flow/fmax.py $(FLOW_SELFTEST)/routed_no_slow.log --freq 10)
+	grep -q "clock clk_slow has no post-route Max frequency line" $(FLOW_SELFTEST)/timing_no_slow.txt
+	@echo "timing-checks-selftest: clean case passes, 4 crossing-list, 2 clock-table and 3 log faults fail"
 
 # ============================================================================
 # Out-of-context timing of one unit
