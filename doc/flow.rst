@@ -99,9 +99,12 @@ check_lpf.py          a port bit without LOCATE or IO_TYPE,    check-lpf-selftes
 check_sync.py         the first flop of a listed synchronizer  check-sync-selftest: a bypassed second
                       takes its bit through logic or drives    stage fails
                       anything but a second flop
-fmax.py               a timed clock missing, below its         timing-checks-selftest
-                      target or constrained below it, a hold
-                      violation, an unfinished run
+fmax.py               a timed clock missing, below its         timing-checks-selftest: the hold case
+                      target or constrained below it, a        fails, and so do routed logs with the
+                      related clock pair failing, a hold       Fmax block or one clock line removed
+                      violation, a clock without a post-route
+                      Fmax line, an unparsed timing line, an
+                      unfinished run
 crossings.py          a crossing pair not in the list, a       timing-checks-selftest
                       listed pair not found, a routed delay
                       above every bound listed for its pair
@@ -178,8 +181,36 @@ clock misses FREQ or nextpnr fails. A unit of the 50 MHz core is timed at
 three other seeds side by side, each with a time limit of three hours. The
 release needs every timed clock of flow/clocks.tsv at or above its target and
 no hold violation, on the committed seed and on at least one of the other
-three. nextpnr reports hold only as a count of violations, so the report
-gives that count and no hold slack.
+three.
+
+nextpnr-ecp5 checks hold after routing from the shortest arrival at each
+register input, its hold time, the routed clock skew and the delay between
+related clocks through clock-path cells (common/kernel/timing.cc of
+YosysHQ/nextpnr). It prints the number of violations and the worst ten paths
+with their slack, and nothing at all when there is none. The report therefore
+gives the count and no hold slack. Because a missing line reads as zero,
+fmax.py accepts zero only from a log whose routed timing analysis ran, shown
+by a post-route Max frequency line for every clock of the placement report. A
+log without them fails.
+
+The hold case (tests/cases/flow/hold_case.sv) shows that a violation reaches
+the report. Its launch register is clocked through a chain of 24 LUTs and its
+capture register directly from the clock pin, so the capture edge comes
+first. Such a clock is refused by the clock check, and the case serves the
+timing check only. timing-checks-selftest places and routes it with the
+static placer and seed 1 and requires fmax.py to fail, naming the path.
+nextpnr-ecp5 0.11 reports the path in the table below.
+
+==========================  ==========
+Hold path item              Value (ns)
+==========================  ==========
+Clock to clock delay        -4.32
+Clock skew                  -3.16
+Clock to Q (minimum)        0.33
+Routing                     0.52
+Hold time                   0.23
+Hold slack                  -6.86
+==========================  ==========
 
 The target writes the files in the table below into build/flow/pnr/.
 
