@@ -106,8 +106,10 @@ Each open point, missed target and unbuilt part is listed with its reason.
    parser, the response FIFO and the bridge receive stage. The host shell alone
    reaches 141 to 158 MHz out of context.
 4. Hold slack is not known. nextpnr-ecp5 0.11 prints hold only as a count of
-   violations when it finds any, and printed none. The flow has not been shown
-   to catch a planted hold violation.
+   violations when it finds any, and printed none on any seed. The timing check
+   is shown to fail on a small design with a planted hold violation
+   (`make timing-checks-selftest`), so "no hold violation" is a checked result,
+   but no slack figure exists.
 5. The routed crossing check binds only some signals to their crossing row by
    register name. Yosys names some flops after neighbouring nets, so 34 of 64
    routed crossings were held only to the loosest bound of their clock pair.
