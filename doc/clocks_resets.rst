@@ -85,7 +85,7 @@ C1    lane x to core    fe_side fill_gray, 11 bits, to fill_synchronizer        
 C2    lane x to core    fe_side capture_ack to status_synchronizer                                                    level, 2-flop                              20 ns
 C3    lane x to core    fe_side side_aligned to status_synchronizer                                                   level, 2-flop                              20 ns
 C4    lane x to core    fe_side alive_toggle to status_synchronizer                                                   toggle, 2-flop, outside the side reset     20 ns
-C5    lane x to core    fe_side measure_toggle to status_synchronizer                                                 toggle, 2-flop                             20 ns
+C5    lane x to core    fe_side measure_toggle to status_synchronizer                                                 toggle, 2-flop, idle after either reset    20 ns
 C6    lane x to core    fe_side arrival_bits, sample_offset, side_failed                                              held data, taken on the C5 toggle          20 ns
 C7    core to lane x    capture_ctrl capture_req to request_synchronizer                                              level, 2-flop                              8.3 ns
 C8    core to lane x    capture_ctrl side_hold_x to hold_synchronizer, side reset                                     level, 2-flop, reset asserted at once      8.3 ns
@@ -164,6 +164,8 @@ lane_clock_restart eclk_stop,   ECLKSYNCB STOP, CLKDIVF and    edge clock restar
 divider_reset of side x         IDDRX2F RST of side x          while its edge clock is stopped
 rst_core_n                      tx_sequencer                   fire toggle level taken as idle after a
                                 core_synchronizer              core reset
+rst_lane_l_n, rst_lane_r_n      capture_ctrl                   measurement toggle level taken as idle
+                                lane_synchronizer              after a lane reset
 ==============================  =============================  =======================================
 
 3.3 WINDOW Change
@@ -176,7 +178,9 @@ A side loads the fields only when it has seen window_busy low on two lane
 clocks in a row. Once the hold is released, each side waits for 100 us of lane
 clock and then aligns and measures its arrival again. A core reset starts the
 same sequence, so a WINDOW change or a core reset costs both sides a 100 us
-realignment.
+realignment. The hold is asserted as soon as a core reset starts. The fields
+toward the sides are kept out of the core reset, because a side still loads
+them for two or three lane clocks before it sees window_busy high.
 
 3.4 Sample Count Read
 ---------------------
@@ -251,8 +255,10 @@ DCO is lost (no C4 toggle for 32 core cycles, released after 32 more toggles)
 and holds both sides during a WINDOW change (section 3.3). The alive toggle,
 the clock-present counter, the WINDOW fields and the measurement results sit
 outside the side reset, so the watchdog sees the clock return and ARRIVAL_x
-and FAILED_x keep their values. The host domain is watched the same way
-through C20, because usb_clk stops when the bridge is unplugged or reset.
+and FAILED_x keep their values. A lane-domain reset clears the measurement
+results at the side, but not the copy in capture_ctrl (section 4.2). The host
+domain is watched the same way through C20, because usb_clk stops when the
+bridge is unplugged or reset.
 
 4.2 Rules at the Ports
 ----------------------
@@ -280,6 +286,12 @@ crossings (C5, C12 and C14) restart from their idle state on both sides,
 because a toggle that crossed into a domain in reset is lost. The level
 crossings are read again by the receiving side after its own reset.
 
+The two ends of C5 are reset apart. After a reset of the core or of lane
+x, capture_ctrl takes the measurement toggle level that it finds once its
+synchronizer has filled as the idle state. A toggle step caused by a lane reset
+is not taken as a measurement, so ARRIVAL_x and FAILED_x keep their values
+until the side measures again.
+
 The two ends of C14 are reset apart. After a reset of the sample domain or of
 the core, tx_sequencer takes the fire toggle level that it finds once its
 synchronizer has filled as the idle state and launches nothing for it. A
@@ -301,7 +313,7 @@ lane x       Lane words and port A writes of the side stop, and the fill index
              reads zero. A capture not yet clean is dropped and re-fired after
              realignment. A clean capture already held in the SRAM is kept and
              its line completes. A clear request in flight is repeated by the
-             re-fire.
+             re-fire. The last measurement is kept in capture_ctrl.
 sample       The sample count restarts and the sample clock outputs stop, so
              both ADCs lose their clock and both sides fault. A launch request
              in flight is lost, the firing is dropped and re-fired once both

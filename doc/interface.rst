@@ -666,7 +666,8 @@ plan (doc/clocks_resets.rst) gives the effect on traffic inside the design.
 Domain      Seen at the ports and registers
 ==========  ===============================================================
 lane x      side x realigned, a capture not yet clean is dropped and
-            re-fired, ARRIVAL_x returns BUSY
+            re-fired, ARRIVAL_x returns BUSY, and DELAY, OFFSET and
+            FAILED_x keep their values
 sample      fe_*_sclk and fe_*_tx_sync stop low, both sides realign, a
             capture not yet clean is dropped and re-fired, FIRE_LINE and
             RUN_FRAME return BUSY

@@ -310,6 +310,8 @@ module mvbf_subsystem (
     capture_ctrl capture (
         .clk_core           (clk_core),
         .rst_core_n         (rst_core_n),
+        .rst_lane_l_n       (rst_lane_l_n),
+        .rst_lane_r_n       (rst_lane_r_n),
         .fire_req           (fire_req),
         .fire_abort         (line_dropped),
         .capture_clean      (capture_clean),

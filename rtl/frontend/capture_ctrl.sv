@@ -10,6 +10,8 @@ module capture_ctrl #(
 ) (
     input  logic        clk_core,
     input  logic        rst_core_n,
+    input  logic        rst_lane_l_n,
+    input  logic        rst_lane_r_n,
 
     // Line sequencer
     input  logic        fire_req,
@@ -75,6 +77,7 @@ module capture_ctrl #(
     // Per-side watchdog, status and fill index
     // ========================================================================
     logic [1:0]        alive_in, aligned_in, failed_in, ack_in, measure_in;
+    logic [1:0]        lane_rst_n;
     logic [1:0][10:0]  fill_in;
     logic [1:0][7:0]   arrival_in;
     logic [1:0][15:0]  offset_in;
@@ -100,11 +103,14 @@ module capture_ctrl #(
     assign fill_in    = {fill_gray_r,      fill_gray_l};
     assign arrival_in = {arrival_bits_r,   arrival_bits_l};
     assign offset_in  = {sample_offset_r,  sample_offset_l};
+    assign lane_rst_n = {rst_lane_r_n,     rst_lane_l_n};
 
     for (genvar side = 0; side < 2; side++) begin : g_side
         logic                      alive_sync, alive_last;
         logic                      aligned_sync, ack_sync;
         logic                      measure_sync, measure_last;
+        logic                      lane_ready;
+        logic [1:0]                measure_settle;
         logic [10:0]               fill_sync;
         logic [10:0]               fill_binary;
         logic [WATCHDOG_WIDTH-1:0] silence;
@@ -158,14 +164,23 @@ module capture_ctrl #(
             end
         end
 
+        // A lane reset clears the measurement toggle at its sender
+        fe_sync lane_synchronizer (
+            .clk(clk_core), .rst_n(rst_core_n && lane_rst_n[side]), .d(1'b1), .q(lane_ready)
+        );
+
         // Measurement, taken when its toggle arrives because the lane side
         // holds the fields still until the next realignment. The failure
         // flag is taken with them, so it is never read from a lane domain
         // whose clock has not yet run, and every failed measurement gives
         // its own guard event even when the side was failed before.
+        // The two ends of the toggle are reset apart, so after a reset of
+        // either domain the level found is taken as idle. A step caused by
+        // a lane reset then keeps the last measurement and FAILED_x.
         always_ff @(posedge clk_core or negedge rst_core_n) begin
             if (!rst_core_n) begin
                 measure_last    <= 1'b0;
+                measure_settle  <= '0;
                 arrival[side]   <= '0;
                 failed[side]    <= 1'b0;
                 guard[side]     <= 1'b0;
@@ -173,7 +188,13 @@ module capture_ctrl #(
             end else begin
                 measure_last <= measure_sync;
                 guard[side]  <= 1'b0;
-                if (measure_sync != measure_last) begin
+
+                if (!lane_ready)
+                    measure_settle <= '0;
+                else if (measure_settle != 2'd3)
+                    measure_settle <= measure_settle + 1'b1;
+
+                if (measure_sync != measure_last && measure_settle == 2'd3) begin
                     arrival[side][23:0] <= {offset_in[side], arrival_in[side]};
                     failed[side]        <= failed_in[side];
                     guard[side]         <= failed_in[side];
@@ -187,10 +208,12 @@ module capture_ctrl #(
         // The core copy reads zero from the fire request on
         assign fill[side] = (hold_fill || fire_req) ? 11'd0 : fill_copy[side];
 
-        // Registered, because it resets the side asynchronously
+        // Registered, because it resets the side asynchronously. A core
+        // reset holds the side at once, so it never measures against window
+        // fields that are being announced again.
         always_ff @(posedge clk_core or negedge rst_core_n) begin
             if (!rst_core_n)
-                hold[side] <= 1'b0;
+                hold[side] <= 1'b1;
             else
                 hold[side] <= lost[side] || window_hold;
         end
@@ -232,12 +255,9 @@ module capture_ctrl #(
     // Both sides are held in reset meanwhile and measure again afterwards.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            window_state      <= WINDOW_ANNOUNCE;
-            window_count      <= '0;
-            window_busy       <= 1'b1;
-            side_window_start <= '0;
-            side_window_width <= '0;
-            side_window_guard <= '0;
+            window_state <= WINDOW_ANNOUNCE;
+            window_count <= '0;
+            window_busy  <= 1'b1;
         end else begin
             window_count <= window_count + 1'b1;
             case (window_state)
@@ -249,12 +269,8 @@ module capture_ctrl #(
                     end
                 end
                 WINDOW_ANNOUNCE: begin
-                    if (window_count == 4'd15) begin
-                        side_window_start <= window_start;
-                        side_window_width <= window_width;
-                        side_window_guard <= window_guard;
-                        window_state      <= WINDOW_SETTLE;
-                    end
+                    if (window_count == 4'd15)
+                        window_state <= WINDOW_SETTLE;
                 end
                 default: begin
                     if (window_count == 4'd15) begin
@@ -263,6 +279,17 @@ module capture_ctrl #(
                     end
                 end
             endcase
+        end
+    end
+
+    // Kept out of the core reset, because a side still loads the fields for
+    // a few lane clocks after a core reset starts. They are loaded from
+    // WINDOW before busy first falls.
+    always_ff @(posedge clk_core) begin
+        if (window_state == WINDOW_ANNOUNCE && window_count == 4'd15) begin
+            side_window_start <= window_start;
+            side_window_width <= window_width;
+            side_window_guard <= window_guard;
         end
     end
 

@@ -200,6 +200,8 @@ module tb_frontend;
     capture_ctrl cap (
         .clk_core           (clk_core),
         .rst_core_n         (rst_core_n),
+        .rst_lane_l_n       (rst_lane_n[0]),
+        .rst_lane_r_n       (rst_lane_n[1]),
         .fire_req           (fire_req),
         .fire_abort         (1'b0),
         .capture_clean      (capture_clean),
