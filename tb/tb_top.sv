@@ -193,6 +193,7 @@ module tb_top;
     `include "cases/case_resets.svh"
     `include "cases/case_registers.svh"
     `include "cases/case_abort.svh"
+    `include "cases/case_reset_fields.svh"
 
     // ------------------------------------------------------------------------
     // Case dispatch
@@ -242,6 +243,8 @@ module tb_top;
     `TB_CASE(case_name == "fault_mid_capture",        case_fault_mid_capture())
     `TB_CASE(case_name == "ready_timeout",            case_ready_timeout())
     `TB_CASE(case_name == "timeout_withdraws_fire",   case_timeout_withdraws_fire())
+    `TB_CASE(case_name == "core_reset_window",        case_core_reset_window())
+    `TB_CASE(case_name == "lane_reset_arrival",       case_lane_reset_arrival())
     `TB_CASE(reset_case(case_name) != "",             case_reset_domain(reset_case(case_name)))
     `TB_CASE(case_name == "reset_host",               case_reset_host())
     `TB_CASE(case_name == "profile_range",            case_profile_range())
@@ -264,6 +267,7 @@ module tb_top;
                name == "frame_stop" || name == "stalled_short_lines" ||
                name == "align_sweep" || name == "dco_gap" || name == "dco_loss" || name == "fault_mid_capture" ||
                name == "ready_timeout" || name == "timeout_withdraws_fire" || reset_case(name) != "" || name == "reset_host" ||
+               name == "core_reset_window" || name == "lane_reset_arrival" ||
                name == "profile_range" || name == "host_commands" || name == "sdram_unsupported" ||
                name == "replay_no_fe_clock" || name == "trace_armed_sdram_busy" || name == "x_after_reset";
     endfunction
