@@ -104,6 +104,20 @@ ready_timeout now also requires that no transmit trigger leaves after an abandon
 2769180000 tb: ERROR 1 transmit triggers after the abandoned line with no fire requested
 ```
 
+Two reset weaknesses of the front end were then fixed in capture_ctrl (commit 9573422). A core reset cleared the window fields toward the sides and released the side hold, so a side that measured during the reset took START, WIDTH and GUARD as 0, read DELAY 4 and set GUARD_x. A lane reset cleared the measurement toggle at the side while the core kept its last level, so the core took the cleared fields as a new measurement and ARRIVAL_x read 0. The hold is now asserted by a core reset, the fields are kept out of it, and the core takes the toggle level found after a reset of either domain as idle. The two new smoke cases gave the results below.
+
+| Case | Before 9573422 | After |
+|---|---|---|
+| core_reset_window | 4 errors | pass |
+| lane_reset_arrival | 4 errors | pass |
+
+```
+402780000 tb: ERROR ARRIVAL_R reads 00000004 after the core reset, expected 0
+885380000 tb: ERROR failed: FAILED_L reads 0 after a lane reset, expected 1, STATUS 00000010
+```
+
+After the fix the smoke group gave 21 passes, and x_after_reset, the front-end unit tests and plants, the lints and the host tests passed. The full group, `make tb-x-full` and the coverage build were not run on it.
+
 ## 7 Not Checked
 
 The ADC pipeline latency and output delay are those assumed by the timing budget (8 samples, 1.5 to 4.5 ns), so a board with other figures is not exercised. Replay, trace and the SDRAM controller are not built, and only their refused or idle behaviour is checked. The smoke test has not been run on the synthesized netlist.
