@@ -83,9 +83,10 @@ nor cut.
 
 Numbers in this README come from the commits named above. Later commits
 (front-end fault handling, the line sequencer's in-flight limit, the withdrawn
-fire after an abandoned line, the idle SDRAM bus) changed the RTL after the
-place and route of commit 7aef96c; CI synthesizes and packs every commit, but
-the four-seed run has not been repeated on them.
+fire after an abandoned line, the idle SDRAM bus, the window fields and the
+measurement handshake across resets) changed the RTL after the place and route
+of commit 7aef96c. CI synthesizes and packs every commit, but the four-seed run
+has not been repeated on them.
 
 ## 4 Known issues
 
@@ -115,39 +116,30 @@ Each open point, missed target and unbuilt part is listed with its reason.
    routed crossings were held only to the loosest bound of their clock pair.
    Two reset crossings from the lane reset synchronizers into core-domain flops
    (`host.core_req_write`) were not traced to their source.
-6. A core reset changes the WINDOW fields under a side that is measuring
-   (capture_ctrl clears them at the instant it raises the busy flag, and the
-   sides are not held during the core reset). A side can then report an
-   arrival against a zero window and set GUARD_x, which the specification says
-   a core reset does not do. Found by a probe in simulation, not fixed.
-7. A lane reset toggles the measurement handshake toward the core, so ARRIVAL_x
-   reads zero and FAILED_x can clear with no new measurement after a lane reset
-   alone. The specification says DELAY and OFFSET keep their values while the
-   side realigns. Found by a probe in simulation, not fixed.
-8. A core register access in the first enabled control cycle after a core reset
+6. A core register access in the first enabled control cycle after a core reset
    ends is answered BUSY, because the core-up flag takes two control cycles. The
    clock and reset specification says the first access after a reset is
    answered normally. Found by reading, not fixed.
-9. `pix_ready` of the line packer is high during a core reset, where the clock
+7. `pix_ready` of the line packer is high during a core reset, where the clock
    and reset specification lists it low. No transfer can happen because the
    sender is in the same reset. Found by reading.
-10. The -50 dB figure holds for DLOAD of 0x0100 and above. Below that the beamspace
+8. The -50 dB figure holds for DLOAD of 0x0100 and above. Below that the beamspace
     weights exceed their range and saturate deterministically.
-11. The sample-count read in each lane domain is at least 5.4 ns from a count
+9. The sample-count read in each lane domain is at least 5.4 ns from a count
     change over the budgeted clock loop. A loop more than about 2.6 bit periods
     outside the budget would shift every tag of a side by one sample with no
     check seeing it. The ADC latency (8 samples) and output delay, the FT601 and
     the SDRAM timing figures are assumed (doc/timing_budget.rst).
-12. The GDDRX2 start-up sequence (ECLKSYNCB stop, CLKDIVF and IDDRX2F reset)
+10. The GDDRX2 start-up sequence (ECLKSYNCB stop, CLKDIVF and IDDRX2F reset)
     uses an assumed step spacing of four core cycles.
-13. The static placer of `make ooc` did not converge on `focus_array` alone
+11. The static placer of `make ooc` did not converge on `focus_array` alone
     within its hour (RAM overlap stayed at 25 %), so that unit was timed with the
     HeAP placer. The full design converges with the static placer.
-14. Resource use exceeds the estimates for the covariance and projection units
+12. Resource use exceeds the estimates for the covariance and projection units
     (27,441 against 18,400 LUT4) and the solve (13,148 against 5,200 LUT4, 13
     against 4 DP16KD, 13 against 12 MULT18X18D), with trace capture and the
     SDRAM controller still to come. The total is 48,622 LUT4 against the
     estimate of 47,800.
-15. The Icarus four-state run of the full testbench takes about 10 minutes per
+13. The Icarus four-state run of the full testbench takes about 10 minutes per
     short frame, so only `x_after_reset` runs in CI and the short frame runs in
     the release target.
