@@ -64,7 +64,7 @@ R8   medium    A full recorded frame (25.0 MB)     Split set by a register and  
                and host replay streaming during    wait while trace is armed, and the
                trace needs 446 MB/s against 373    trace is never dropped (see S4).
                MB/s.
-R9   medium    The filter coefficients had no      K taps at 16 phases in one block    model-iq run (K = 8),    
+R9   medium    The filter coefficients had no      K taps at 16 phases in one block    model-iq run (K = 8),
                storage. The profile blocks had     per mirrored lane pair, four        first place and route
                384 words spare, and 64 phases of   blocks beyond the estimate.         utilization
                8 taps need a block per lane.
