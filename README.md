@@ -63,7 +63,7 @@ record is in `runs/`.
 |---|---|---|---|
 | Pixel error of the bit-exact model, full 127 x 1,000 frames, below -50 dB of frame peak | point -64.8 dB, cyst -62.9 dB (DLOAD 0x0290) | met | `make model-iq`, commit 44dc48d, runs/2026-12-21-image-quality.md |
 | Sustained 0.55 Mpixel/s | 80 cycles per pixel, line period 1,670.9 us at the host, 0.598 Mpixel/s | met | `line_rate_full` (Verilator, top level), commit 583ce52, runs/2026-12-21-tb-top-level.md |
-| Every clock met after place and route, hold too, on the committed seed and one of three others | seeds 1, 3 and 4 meet every clock, seed 2 misses usb_clk (97.3 MHz); no hold violation printed on any seed | met | `make pnr`, commit 7aef96c, runs/2026-12-21-pnr-four-seeds.md |
+| Every clock met after place and route, hold too, on the committed seed and one of three others | all four seeds meet every clock (clk_core 60.4 to 70.4 MHz, usb_clk 108.7 to 119.3 MHz); no hold violation on any seed | met | `make pnr`, commit f712619, runs/2026-12-21-pnr-f712619.md |
 | Top-level testbench, every pixel bit for bit against the model | 27 built cases pass, 2 cases of units not built report failure | met for the built design | `make tb-full`, commit d89e98f |
 | Line coverage of the RTL by the testbench, 90 % | 96.7 % | met | `make tb-coverage`, commit 583ce52 |
 | No unknown control output after reset (Icarus four-state) | x_after_reset passes, a whole short frame passes four-state | met | `make tb-x`, `make tb-x-full`, commit 583ce52 |
@@ -81,12 +81,11 @@ estimates and the focus lanes below (3,634 against 10,400). The design fits the
 device with about 35,000 LUT4 to spare, and the estimates were neither padded
 nor cut.
 
-Numbers in this README come from the commits named above. Later commits
-(front-end fault handling, the line sequencer's in-flight limit, the withdrawn
-fire after an abandoned line, the idle SDRAM bus, the window fields and the
-measurement handshake across resets) changed the RTL after the place and route
-of commit 7aef96c. CI synthesizes and packs every commit, but the four-seed run
-has not been repeated on them.
+Numbers in this README come from the commits named above. Commit 9573422
+(the window fields and the measurement handshake across resets in
+capture_ctrl) changed the RTL after the place and route of commit f712619. CI
+synthesizes and packs every commit, but the four-seed run has not been repeated
+on it.
 
 ## 4 Known issues
 
@@ -101,19 +100,21 @@ Each open point, missed target and unbuilt part is listed with its reason.
    netlist-sim` and the netlist case group exist. A gate-level four-state run of
    an earlier netlist found the idle SDRAM data bus driven with unknown values,
    which was fixed at commit a621d55; the netlist run was not repeated after it.
-3. usb_clk has thin margin in the full device. Seed 2 of the four-seed run
-   misses 100 MHz at 97.3 MHz. The limit is a chain of ten LUT levels from the
-   line FIFO's read-side reset through the upstream multiplexer, the packet
-   parser, the response FIFO and the bridge receive stage. The host shell alone
-   reaches 141 to 158 MHz out of context.
+3. usb_clk has thin margin in the full device. Every seed of commit f712619
+   meets it (108.7 to 119.3 MHz), but seed 2 of commit 7aef96c missed 100 MHz
+   at 97.3 MHz. The limit is a chain of ten LUT levels from the line FIFO's
+   read-side reset through the upstream multiplexer, the packet parser, the
+   response FIFO and the bridge receive stage. The host shell alone reaches 141
+   to 158 MHz out of context.
 4. Hold slack is not known. nextpnr-ecp5 0.11 prints hold only as a count of
    violations when it finds any, and printed none on any seed. The timing check
    is shown to fail on a small design with a planted hold violation
    (`make timing-checks-selftest`), so "no hold violation" is a checked result,
    but no slack figure exists.
 5. The routed crossing check binds only some signals to their crossing row by
-   register name. Yosys names some flops after neighbouring nets, so 34 of 64
-   routed crossings were held only to the loosest bound of their clock pair.
+   register name. Yosys names some flops after neighbouring nets, so 32 of 61
+   routed crossings (commit f712619) were held only to the loosest bound of
+   their clock pair.
    Two reset crossings from the lane reset synchronizers into core-domain flops
    (`host.core_req_write`) were not traced to their source.
 6. A core register access in the first enabled control cycle after a core reset
