@@ -44,7 +44,7 @@ Read             yosys read_slang    cells_bb_ecp5.v and DP16KD as library files
 Synthesis        yosys synth_ecp5    -top mvbf_top -nowidelut, then check -assert
 Pack             nextpnr-ecp5        both LPF files, --pack-only
 Out of context   nextpnr-ecp5        --out-of-context --placer static --freq F
-Place, route     nextpnr-ecp5        both LPF files, --placer static, four seeds
+Place, route     nextpnr-ecp5        both LPF files, floorplan hook, --placer heap, four seeds
 Bitstream        ecppack             --compress, committed seed only
 ===============  ==================  ==============================================
 
@@ -117,6 +117,10 @@ check_io_registers.py   a port of flow/io_registers.tsv whose    check-io-regist
                         register is not in the I/O cell of its   tap off fail, a case packed with the
                         pin, whose pad also connects to the      prototype I/O cells passes
                         fabric, or whose DELAYG taps differ
+floorplan.py            a group of flow/floorplan.tsv that       check-floorplan-selftest: a group
+                        matches no block RAM of the packed       without a block RAM and a rectangle
+                        design or has fewer free sites than      with one site for two blocks fail
+                        block RAMs in its rectangle
 pnr_report.py           the committed seed or all three other    none, reads the fmax.py results
                         seeds miss a clock
 ======================  =======================================  ========================================
@@ -173,6 +177,8 @@ check-lpf-selftest           CI        build/flow/selftest/
 check-sync-selftest          CI        build/flow/selftest/
 timing-checks-selftest       CI        build/flow/selftest/
 check-io-registers-selftest  CI        build/flow/selftest/io/
+check-floorplan              CI        build/flow/check_floorplan.log
+check-floorplan-selftest     CI        build/flow/selftest/floorplan_*.log
 primitives-test              CI        build/flow/netlist/primitives.log
 mutants                      CI        build/flow/mutants.txt and build/flow/mutants/
 ooc                          manual    build/flow/ooc/UNIT/excerpt.txt
@@ -201,6 +207,23 @@ three other seeds side by side, each with a time limit of three hours. The
 release needs every timed clock of flow/clocks.tsv at or above its target and
 no hold violation, on the committed seed and on at least one of the other
 three.
+
+Before placement, the hook flow/floorplan.py places the 64 block RAMs of the
+sample SRAM from the rectangles of flow/floorplan.tsv. The blocks of channels
+0 to 15 take the left ends of the block RAM rows 70 and 82 and those of
+channels 16 to 31 the right ends, next to the front end that writes them at
+the lane clock. Without them, the placement of commit ae5e76b put 51 of the
+64 blocks in row 70 from column 4 to column 114, pulled each front end's
+logic towards the middle (the right front end's logic averaged column 64,
+against its pins at column 126) and left the write paths of the lane clocks
+and the congestion of the router at that row. Region constraints on the logic
+cells were tried first and stopped the placers in legalization (the static
+placer for more than 15 minutes, HeAP before its first iteration), so only
+the block RAMs are fixed, and the placer moves the logic to them.
+
+The HeAP placer is used because it placed the core closer together than the
+static placer: on commit ae5e76b and seed 1, nextpnr estimated clk_core at
+54.9 MHz after HeAP and 40.8 MHz after the static placer.
 
 nextpnr-ecp5 checks hold after routing from the shortest arrival at each
 register input, its hold time, the routed clock skew and the delay between

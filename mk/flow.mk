@@ -14,7 +14,7 @@ FLOW_PACKED  := $(FLOW_BUILD)/$(FLOW_TOP)_packed.json
 
 .PHONY: synth pack check-clocks check-ports check-lpf check-sync check-clocks-selftest check-lpf-selftest
 .PHONY: check-ports-selftest check-sync-selftest timing-checks-selftest primitives-test
-.PHONY: check-io-registers check-io-registers-selftest
+.PHONY: check-io-registers check-io-registers-selftest check-floorplan check-floorplan-selftest
 .PHONY: ooc pnr netlist-sim netlist-sim-x mutants mutants-draw flow-force
 
 # ============================================================================
@@ -81,6 +81,15 @@ check-io-registers: $(FLOW_BUILD)/pack.log flow/io_registers.tsv
 	python3 flow/check_io_registers.py $(FLOW_PACKED) --table flow/io_registers.tsv \
 	    > $(FLOW_BUILD)/check_io_registers.txt; status=$$?; cat $(FLOW_BUILD)/check_io_registers.txt; exit $$status
 
+# Every group of flow/floorplan.tsv must match block RAMs of the packed design
+# and find enough sites in its rectangle. The hook stops nextpnr before
+# placement.
+check-floorplan: $(FLOW_NETLIST) $(FLOW_LPF) flow/floorplan.py flow/floorplan.tsv
+	FLOORPLAN=flow/floorplan.tsv FLOORPLAN_CHECK_ONLY=1 nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) \
+	    $(addprefix --lpf ,$(FLOW_LPF)) --pre-place flow/floorplan.py > $(FLOW_BUILD)/check_floorplan.log 2>&1; \
+	    status=$$?; grep "^floorplan:" $(FLOW_BUILD)/check_floorplan.log; \
+	    test $$status -eq 0 && grep -q "^floorplan: PASS" $(FLOW_BUILD)/check_floorplan.log
+
 # Every synchronizer stage of flow/synchronizers.tsv is checked in its
 # module, synthesized alone.
 FLOW_SYNC         := $(FLOW_BUILD)/sync
@@ -122,6 +131,7 @@ $(eval $(call flow_case_synth,port_case_released,$(FLOW_CASES)/port_case.sv))
 $(eval $(call flow_case_synth,crossing_case,$(FLOW_CASES)/crossing_case.sv,$(FLOW_CASES)/crossing_case.tsv))
 $(eval $(call flow_case_synth,crossing_case_extra,$(FLOW_CASES)/crossing_case.sv,$(FLOW_CASES)/crossing_case.tsv))
 $(eval $(call flow_case_synth,hold_case,$(FLOW_CASES)/hold_case.sv))
+$(eval $(call flow_case_synth,floorplan_case,$(FLOW_CASES)/floorplan_case.sv))
 
 check-clocks-selftest: $(addprefix $(FLOW_SELFTEST)/,clock_case_clean.json clock_case_gated.json clock_case_divided.json)
 	python3 flow/check_clocks.py $(FLOW_SELFTEST)/clock_case_clean.json > $(FLOW_SELFTEST)/clean.txt \
@@ -252,6 +262,21 @@ FLOW_EXTRA_CHECK = python3 flow/crossings.py --routed $(FLOW_EXTRA)_routed.json 
     --section "1.1 Crossing List" --reset-section "1.2 Reset Crossings"
 FLOW_CASE_FMAX = python3 flow/fmax.py $(FLOW_CROSSING).log --routed $(FLOW_CROSSING)_routed.json
 
+# flow_floorplan_case table, expected result
+define flow_floorplan_case
+	FLOORPLAN=$(FLOW_CASES)/floorplan_$(1).tsv FLOORPLAN_CHECK_ONLY=1 nextpnr-ecp5 $(FLOW_DEVICE) \
+	    --json $(FLOW_SELFTEST)/floorplan_case.json --pre-place flow/floorplan.py > $(FLOW_SELFTEST)/floorplan_$(1).log 2>&1; \
+	    status=$$?; grep "^floorplan:" $(FLOW_SELFTEST)/floorplan_$(1).log; \
+	    if [ "$(2)" = pass ]; then test $$status -eq 0; else test $$status -ne 0 && grep -q "^floorplan: FAIL" $(FLOW_SELFTEST)/floorplan_$(1).log; fi
+
+endef
+
+check-floorplan-selftest: $(FLOW_SELFTEST)/floorplan_case.json flow/floorplan.py
+	$(call flow_floorplan_case,good,pass)
+	$(call flow_floorplan_case,unmatched,fail)
+	$(call flow_floorplan_case,small,fail)
+	@echo "check-floorplan-selftest: good table passes, an unmatched group and a rectangle without room fail"
+
 timing-checks-selftest: $(FLOW_CROSSING).sdf $(FLOW_EXTRA).sdf $(FLOW_HOLD).log
 	$(FLOW_CROSSING_CHECK) --spec $(FLOW_CASES)/crossing_case.rst --bindings $(FLOW_CASES)/crossing_case.tsv \
 	    > $(FLOW_SELFTEST)/crossings_good.txt || (cat $(FLOW_SELFTEST)/crossings_good.txt; exit 1)
@@ -340,14 +365,16 @@ FLOW_SEEDS       := $(FLOW_SEED) $(FLOW_OTHER_SEEDS)
 FLOW_ROUTED      := $(FLOW_PNR)/seed$(FLOW_SEED)
 
 # A seed that fails still leaves its log and exit status, so that all four
-# are reported side by side. The static placer has been seen to circle
-# without converging on a unit, so every run is stopped after three hours
-# (exit status 124).
-$(FLOW_PNR)/seed%/exit.txt: $(FLOW_NETLIST) $(FLOW_LPF)
+# are reported side by side, and every run is stopped after three hours (exit
+# status 124). The block RAMs of flow/floorplan.tsv are placed by the hook
+# before the placer starts.
+FLOW_PNR_OPTIONS := --placer heap --threads 3
+
+$(FLOW_PNR)/seed%/exit.txt: $(FLOW_NETLIST) $(FLOW_LPF) flow/floorplan.py flow/floorplan.tsv
 	@mkdir -p $(@D)
 	start=$$(date +%s); \
-	timeout 3h nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) $(addprefix --lpf ,$(FLOW_LPF)) \
-	    --placer static --seed $* --report $(@D)/report.json --detailed-timing-report \
+	FLOORPLAN=flow/floorplan.tsv timeout 3h nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) $(addprefix --lpf ,$(FLOW_LPF)) \
+	    --pre-place flow/floorplan.py $(FLOW_PNR_OPTIONS) --seed $* --report $(@D)/report.json --detailed-timing-report \
 	    --write $(@D)/routed.json --sdf $(@D)/routed.sdf --textcfg $(@D)/$(FLOW_TOP).config \
 	    --log $(@D)/pnr.log > /dev/null 2>&1; \
 	echo $$? > $@.tmp; echo $$(( $$(date +%s) - start )) > $(@D)/wall.txt
@@ -460,3 +487,4 @@ RELEASE_TARGETS += pnr netlist-sim netlist-sim-x
 TEST_TARGETS += synth pack check-clocks check-ports check-lpf check-sync check-io-registers
 TEST_TARGETS += check-clocks-selftest check-ports-selftest check-lpf-selftest check-sync-selftest
 TEST_TARGETS += timing-checks-selftest primitives-test check-io-registers-selftest mutants
+TEST_TARGETS += check-floorplan check-floorplan-selftest
