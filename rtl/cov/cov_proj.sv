@@ -188,6 +188,7 @@ module cov_proj (
     logic [9:0]  proj_pixel, prev_pixel;
     logic        proj_last, prev_last;
     logic [1:0]  pending;
+    logic [5:0]  basis_index;
     logic        collect_full;
     logic        result_move;
 
@@ -195,26 +196,45 @@ module cov_proj (
                      && (pending == 2'd0 || (pending == 2'd1 && !rb_valid));
     assign slot_free  = proj_cycle == 7'(SLOT_FREE);
 
+    // The basis read index runs A1_FIRST - 2 behind the cycle count in a
+    // counter of its own, so that the LUT RAM address comes from a register
+    // and not from a subtractor on the widely spread count.
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            proj_cycle <= 7'd127;
-            prev_cycle <= 7'd127;
-            proj_slot  <= '0;
-            read_slot  <= '0;
-            pending    <= '0;
+            proj_cycle  <= 7'd127;
+            prev_cycle  <= 7'd127;
+            basis_index <= 6'(7'd127 - 7'(A1_FIRST - 2));
+            proj_slot   <= '0;
+            read_slot   <= '0;
+            pending     <= '0;
         end else begin
             if (proj_start) begin
-                proj_cycle <= '0;
-                prev_cycle <= proj_cycle == 7'd127 ? 7'd127 : proj_cycle + 7'd1;
-                proj_slot  <= read_slot;
-                read_slot  <= read_slot + 2'd1;
+                proj_cycle  <= '0;
+                prev_cycle  <= proj_cycle == 7'd127 ? 7'd127 : proj_cycle + 7'd1;
+                basis_index <= 6'(-(A1_FIRST - 2));
+                proj_slot   <= read_slot;
+                read_slot   <= read_slot + 2'd1;
             end else begin
                 if (proj_cycle != 7'd127) proj_cycle <= proj_cycle + 7'd1;
                 if (prev_cycle != 7'd127) prev_cycle <= prev_cycle + 7'd1;
+                if (proj_cycle != 7'd127) basis_index <= basis_index + 6'd1;
             end
             pending <= pending + 2'(proj_start) - 2'(result_move);
         end
     end
+
+`ifndef SYNTHESIS
+    // Checks start at the first reset, because flops hold random values before it
+    logic checks_armed;
+    initial checks_armed = 1'b0;
+    always @(posedge clk_core or negedge rst_core_n)
+        if (!rst_core_n) checks_armed <= 1'b1;
+
+    always @(posedge clk_core) begin
+        if (checks_armed && basis_index != 6'(proj_cycle - 7'(A1_FIRST - 2)))
+            $error("cov_proj: basis index off the projection cycle");
+    end
+`endif
 
     always_ff @(posedge clk_core) begin
         if (proj_start) begin
@@ -317,7 +337,6 @@ module cov_proj (
     logic [3:0]  a2_index;
     logic [9:0]  a2_pixel;
     logic        a2_last;
-    logic [5:0]  basis_index;
     logic [31:0] basis_read;
     logic [31:0] basis_word;
     logic [6:0]  a1_step;
@@ -343,7 +362,6 @@ module cov_proj (
     assign a1_step      = proj_cycle - 7'(A1_FIRST - 1);
     assign a2_from_prev = prev_cycle >= 7'(A2_FIRST - 1) && prev_cycle < 7'(A2_FIRST + 9);
     assign a2_step      = (a2_from_prev ? prev_cycle : proj_cycle) - 7'(A2_FIRST - 1);
-    assign basis_index  = 6'(proj_cycle - 7'(A1_FIRST - 2));
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin

@@ -35,6 +35,7 @@ constexpr int kSubarrays = 17;
 constexpr int kRank = 4;
 constexpr int kEntries = 10;
 constexpr int kRateLimit = 80;
+constexpr int kAbDelay = 2;     // table write to ab, cycles
 
 // ============================================================================
 // Reference, the bit-exact model stages
@@ -258,8 +259,9 @@ public:
         }
     }
 
-    // Table writes, ab checked after each one
-    void write_table(uint16_t address, uint32_t data) {
+    // Table writes. ab follows a write after kAbDelay cycles, and is checked
+    // then, or after the last of a burst of back-to-back writes.
+    void write_table(uint16_t address, uint32_t data, bool check = true) {
         dut->tbl_we = 1;
         dut->tbl_addr = address;
         dut->tbl_wdata = data;
@@ -270,9 +272,16 @@ public:
             basis[k][q] = Cx{static_cast<int16_t>(data & 0xffff), static_cast<int16_t>(data >> 16)};
         }
         dut->eval();
-        check_ab("after a write");
+        if (check) settle_ab("after a write");
     }
 
+    void settle_ab(const char *when) {
+        for (int n = 0; n < kAbDelay; ++n) tick();
+        check_ab(when);
+    }
+
+    // A shuffled load also rewrites entries back to back, which the old
+    // value read of the ab update must follow.
     void load_basis(const Basis &next, bool shuffled) {
         std::vector<int> order(kSub * kRank);
         for (int n = 0; n < kSub * kRank; ++n) order[n] = n;
@@ -281,10 +290,12 @@ public:
             const Cx &b = next[n / 4][n % 4];
             const uint32_t word = (static_cast<uint32_t>(static_cast<uint16_t>(b.im)) << 16) |
                                   static_cast<uint16_t>(b.re);
-            write_table(static_cast<uint16_t>(0x1000 + n), word);
+            if (shuffled && chance(0.1)) write_table(static_cast<uint16_t>(0x1000 + n), static_cast<uint32_t>(rng()), false);
+            write_table(static_cast<uint16_t>(0x1000 + n), word, !shuffled || chance(0.5));
             if (shuffled && chance(0.1)) write_table(static_cast<uint16_t>(0x1100 + uniform(0, 127)), 0xdeadbeef);
             if (shuffled && chance(0.05)) write_table(0x1040, 0x7fff7fff);
         }
+        settle_ab("after a load");
     }
 
     void compare_output() {
