@@ -58,8 +58,12 @@ module cov_proj_cell #(
 
     logic signed [17:0] op_a, op_b;
     logic signed [16:0] op_c, op_d;
-    logic               op_conj, op_first, op_last;
-    logic [1:0]         op_q;
+
+    // The slot flags are equal in every cell, and Yosys would merge them into
+    // one flop whose fanout spans the whole array. keep gives each cell its
+    // own copy, so the accumulator select is a local net.
+    (* keep *) logic       op_conj, op_first, op_last;
+    (* keep *) logic [1:0] op_q;
 
     wire [35:0] tile_entry = entry[a1_k[0]];
     wire [31:0] row_word   = basis_row[a2_p];
@@ -77,6 +81,10 @@ module cov_proj_cell #(
             op_c <= 17'(signed'(row_word[15:0]));
             op_d <= -17'(signed'(row_word[31:16]));
         end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
         op_conj  <= a1_slot && below;
         op_first <= a1_k == 4'd0;
         op_last  <= a1_k == 4'd15;
@@ -99,12 +107,12 @@ module cov_proj_cell #(
     logic signed [16:0] k_odd;
     logic signed [36:0] j1;
     logic signed [35:0] j2, j3;
-    logic               m_a1, k_a1, j_a1, p_a1;
-    logic               m_conj, k_conj, j_conj, p_conj;
-    logic               m_first, k_first, j_first, p_first;
-    logic               m_last, k_last, j_last, p_last;
-    logic [1:0]         m_q, k_q, j_q, p_q;
-    logic               op_a1;
+    (* keep *) logic       m_a1, k_a1, j_a1, p_a1;
+    (* keep *) logic       m_conj, k_conj, j_conj, p_conj;
+    (* keep *) logic       m_first, k_first, j_first, p_first;
+    (* keep *) logic       m_last, k_last, j_last, p_last;
+    (* keep *) logic [1:0] m_q, k_q, j_q, p_q;
+    (* keep *) logic       op_a1;
 
     assign sum_ab = 19'(op_a) + 19'(op_b);
 
@@ -128,13 +136,17 @@ module cov_proj_cell #(
 
         prod_re <= j1 - 37'(j3);
         prod_im <= j1 + 37'(j2);
+    end
 
+    (* keep *)
+    always_ff @(posedge clk_core) begin
         {m_conj, m_first, m_last, m_q} <= {op_conj, op_first, op_last, op_q};
         {k_conj, k_first, k_last, k_q} <= {m_conj, m_first, m_last, m_q};
         {j_conj, j_first, j_last, j_q} <= {k_conj, k_first, k_last, k_q};
         {p_conj, p_first, p_last, p_q} <= {j_conj, j_first, j_last, j_q};
     end
 
+    (* keep *)
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             op_a1 <= 1'b0;
@@ -161,8 +173,8 @@ module cov_proj_cell #(
     logic signed [39:0] sum_re [4];
     logic signed [39:0] sum_im [4];
     logic signed [39:0] base_re, base_im;
-    logic               rb_load;
-    logic [1:0]         rb_q;
+    (* keep *) logic       rb_load;
+    (* keep *) logic [1:0] rb_q;
 
     assign base_re = p_first ? 40'sd0 : sum_re[3];
     assign base_im = p_first ? 40'sd0 : sum_im[3];
@@ -176,6 +188,10 @@ module cov_proj_cell #(
                 sum_im[n] <= sum_im[n - 1];
             end
         end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
         rb_load <= p_a1 && p_last;
         rb_q    <= p_q;
     end
