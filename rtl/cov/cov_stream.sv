@@ -99,12 +99,14 @@ module cov_stream #(
         s3_im <= 33'(35'(s2_k1) + 35'(s2_k2));
     end
 
-    // Tags
-    logic [5:0]       tag_valid;
-    logic [5:0]       tag_second;
-    logic [5:0][4:0]  tag_index;
-    logic [5:0][1:0]  tag_slot;
+    // Tags. Streams of equal start carry equal tags, and Yosys would merge
+    // them across engines that sit far apart. keep holds one copy per stream.
+    (* keep *) logic [5:0]       tag_valid;
+    (* keep *) logic [5:0]       tag_second;
+    (* keep *) logic [5:0][4:0]  tag_index;
+    (* keep *) logic [5:0][1:0]  tag_slot;
 
+    (* keep *)
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n)
             tag_valid <= '0;
@@ -112,6 +114,7 @@ module cov_stream #(
             tag_valid <= {tag_valid[4:0], issue};
     end
 
+    (* keep *)
     always_ff @(posedge clk_core) begin
         tag_second <= {tag_second[4:0], issue_second};
         tag_index  <= {tag_index[4:0], issue_index};
@@ -128,9 +131,10 @@ module cov_stream #(
     logic [65:0]         leaving;
     logic signed [33:0]  s4_re, s4_im;
     logic signed [36:0]  s5_re, s5_im;
+    (* keep *) logic     s4_first;
 
     wire [4:0] s3_index = tag_index[3];
-    wire [4:0] s4_index = tag_index[4];
+    wire [3:0] s4_row   = tag_index[4][3:0];
     wire [4:0] s5_index = tag_index[5];
 
     always_ff @(posedge clk_core) begin
@@ -145,10 +149,15 @@ module cov_stream #(
         s4_im <= 34'(s3_im) - 34'(signed'(leaving[65:33]));
     end
 
+    // Restart of the running sum, decoded one stage early
+    (* keep *)
+    always_ff @(posedge clk_core)
+        s4_first <= s3_index == 5'd0;
+
     always_ff @(posedge clk_core) begin
         if (tag_valid[4]) begin
-            s5_re <= (s4_index == 5'd0 ? 37'sd0 : s5_re) + 37'(s4_re);
-            s5_im <= (s4_index == 5'd0 ? 37'sd0 : s5_im) + 37'(s4_im);
+            s5_re <= (s4_first ? 37'sd0 : s5_re) + 37'(s4_re);
+            s5_im <= (s4_first ? 37'sd0 : s5_im) + 37'(s4_im);
         end
     end
 
@@ -157,21 +166,29 @@ module cov_stream #(
     // ========================================================================
 
     // S(i) and S(15 - m - i) share one tile entry. The later of the pair
-    // completes it, with the earlier one taken from the sum buffer.
+    // completes it, with the earlier one taken from the sum buffer. The
+    // partner index is formed a stage early, so that the buffer read starts
+    // from a register.
     logic [73:0]         sum_buffer [16];
     logic [3:0]          row;
     logic [4:0]          lag;
+    logic [4:0]          next_partner;
     logic [4:0]          partner;
     logic [73:0]         paired;
     logic                complete;
     logic                self_paired;
 
-    assign row         = s5_index[3:0];
-    assign lag         = tag_second[5] ? 5'(SECOND_LAG) : 5'(FIRST_LAG);
-    assign partner     = 5'd15 - lag - {1'b0, row};
-    assign complete    = tag_valid[5] && s5_index[4] && {1'b0, row} >= partner;
-    assign self_paired = {1'b0, row} == partner;
-    assign paired      = self_paired ? {s5_im, s5_re} : sum_buffer[partner[3:0]];
+    assign lag          = tag_second[4] ? 5'(SECOND_LAG) : 5'(FIRST_LAG);
+    assign next_partner = 5'd15 - lag - {1'b0, s4_row};
+
+    always_ff @(posedge clk_core) begin
+        partner     <= next_partner;
+        self_paired <= {1'b0, s4_row} == next_partner;
+    end
+
+    assign row      = s5_index[3:0];
+    assign complete = tag_valid[5] && s5_index[4] && {1'b0, row} >= partner;
+    assign paired   = self_paired ? {s5_im, s5_re} : sum_buffer[partner[3:0]];
 
     always_ff @(posedge clk_core) begin
         if (tag_valid[5] && s5_index[4])
