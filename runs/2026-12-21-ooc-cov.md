@@ -96,3 +96,39 @@ with the default simulated-annealing placer on earlier netlists were stopped
 after more than 30 minutes in routing and are not counted. The unit was not
 timed inside the full design, where the tile blocks and the cells compete with
 the other units for placement.
+
+## 5 Placement paths of the whole device
+
+A placement estimate of the whole device at base commit 594915a showed three
+clk_core paths of this unit above 16 ns, each a long hop followed by logic.
+They were fixed in the RTL as follows.
+
+| Path | Before (ns, estimate) | Fix | Commit |
+|---|---|---|---|
+| Table address in ctrl_regs through the basis store read of the old word and the 24-bit ab adder | 31.2 | Table write registered in cov_basis, change of B[k][q] registered before ab, A1 read index from a counter of its own | 424ea7a |
+| p_first of one cell into the sum select of all 16 cells | 22 | Slot flag line kept per cell | 665c9fb |
+| tag_index of a stream, merged across engines, into the s5 restart select | 20 | Tag line kept per stream, restart flag and pairing partner registered a stage early | acc84c5 |
+
+The ab outputs now follow a table write two cycles later than before. Tables
+are written only while the core is idle, so no projection or solve sees the
+difference, and the unit testbench checks ab after the new delay (with a
+delay of one it reports 201 errors). Yosys now absorbs the registered table
+address and the registered read index into the store, which therefore maps to
+two DP16KD instead of 64 TRELLIS_DPR16X4. The new registers and the kept
+copies add 706 flops.
+
+The unit was run again out of context at 67 MHz (seed 1, static placer) on
+commit acc84c5.
+
+| Netlist | Top | Fmax (MHz) | LUT4 | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| final of section 2 | cov_proj | 89.37 | 27,471 | 28,334 | 16 | 72 |
+| acc84c5 | cov_proj | 96.26 | 27,113 | 29,040 | 18 | 72 |
+
+Hold had no violation. The critical path (10.4 ns) now starts at a flop that
+nextpnr names after the issue logic of stream A in engine 1 and ends in carry
+chains of the trace logic of engine 0.
+`make synth` of the whole design on the same commit passed with 55,911 LUT4,
+55,292 FF, 126 DP16KD and 102 MULT18X18D, and its netlist holds 16 copies of
+p_first. The whole device was not placed again, so the effect on the three
+paths in place is not measured.
