@@ -133,20 +133,34 @@ module solve_engine
     logic       fetch_valid;
     instr_t     fetch_instr;
     logic [6:0] fetch_pc;
-    logic [2:0] next_slot;
 
-    assign next_slot = slot_count + 3'd1;
+    // The program counter of the slot after next is taken a cycle earlier
+    // still, so the program decode starts from a register. A start into
+    // that slot is forwarded, which keeps the issue order of the single
+    // stage fetch.
+    logic       ahead_valid;
+    logic [6:0] ahead_pc;
+    logic [2:0] ahead_slot;
+    logic       ahead_start;
+
+    assign ahead_slot  = slot_count + 3'd2;
+    assign ahead_start = start && start_ready && free_slot == ahead_slot;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n)
+        if (!rst_core_n) begin
+            ahead_valid <= 1'b0;
+            ahead_pc    <= '0;
             fetch_valid <= 1'b0;
-        else
-            fetch_valid <= running[next_slot];
+        end else begin
+            ahead_valid <= ahead_start || running[ahead_slot];
+            ahead_pc    <= ahead_start ? 7'd0 : pc[ahead_slot];
+            fetch_valid <= ahead_valid;
+        end
     end
 
     always_ff @(posedge clk_core) begin
-        fetch_pc    <= pc[next_slot];
-        fetch_instr <= program_word(pc[next_slot]);
+        fetch_pc    <= ahead_pc;
+        fetch_instr <= program_word(ahead_pc);
     end
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
