@@ -178,29 +178,53 @@ module solve_unit (
     logic [3:0]  copy_index;
     logic [95:0] copy_data;
 
-    assign copy_data = {rb_im[copy_index], rb_re[copy_index]};
-    assign rb_ready  = copy_active && copy_index == 4'd9;
-    assign rb_take   = rb_valid && rb_ready;
+    logic        copy_begin;
+    logic        copy_last;
+
+    assign copy_data  = {rb_im[copy_index], rb_re[copy_index]};
+    assign copy_begin = !copy_active && rb_valid && engine_ready[next_engine] && accept_count != rb_count;
+    assign rb_ready   = copy_last;
+    assign rb_take    = rb_valid && rb_ready;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             copy_active <= 1'b0;
             copy_index  <= '0;
-        end else if (copy_active) begin
-            copy_index <= copy_index + 4'd1;
-            if (copy_index == 4'd9) begin
-                copy_active <= 1'b0;
-                copy_index  <= '0;
+            copy_last   <= 1'b0;
+        end else begin
+            copy_last <= copy_active && copy_index == 4'd8;
+            if (copy_active) begin
+                copy_index <= copy_index + 4'd1;
+                if (copy_index == 4'd9) begin
+                    copy_active <= 1'b0;
+                    copy_index  <= '0;
+                end
+            end else if (copy_begin) begin
+                copy_active <= 1'b1;
             end
-        end else if (rb_valid && engine_ready[next_engine] && accept_count != rb_count) begin
-            copy_active <= 1'b1;
         end
     end
 
-    always_comb begin
-        engine_start              = '0;
-        engine_start[next_engine] = rb_take;
+    // The engines sit far apart, so each gets its own copy of the A2 write
+    // and start flags, decoded a cycle early. The engine choice holds
+    // through a copy because it only turns on the start.
+    (* keep *) logic [1:0] copy_write;
+    (* keep *) logic [1:0] copy_start;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            copy_write <= '0;
+            copy_start <= '0;
+        end else begin
+            for (int e = 0; e < 2; e++) begin
+                copy_write[e] <= next_engine == 1'(e)
+                                 && (copy_begin || (copy_active && copy_index != 4'd9));
+                copy_start[e] <= next_engine == 1'(e) && copy_active && copy_index == 4'd8;
+            end
+        end
     end
+
+    assign engine_start = {rb_valid && copy_start[1], rb_valid && copy_start[0]};
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -227,7 +251,7 @@ module solve_unit (
             .rst_core_n  (rst_core_n),
             .start       (engine_start[e]),
             .start_ready (engine_ready[e]),
-            .a2_write    (copy_active && next_engine == 1'(e)),
+            .a2_write    (copy_write[e]),
             .a2_index    (copy_index),
             .a2_data     (copy_data),
             .ab_re       (ab_re),
