@@ -14,6 +14,7 @@ module solve_backmap (
 
     // Beamspace weights from the two engines
     input  logic [1:0][7:0]          wb_done,
+    input  logic [1:0][7:0]          wb_set,
     input  logic [1:0][35:0]         wb_data,
     output logic [2:0]               wb_tag,
     output logic [1:0]               wb_index,
@@ -78,7 +79,9 @@ module solve_backmap (
     logic [5:0]  xsum_waiting;
     logic        engine;
     logic        pixel_go;
-    logic [7:0]  done_sel;
+    logic [3:0]  seq_next;
+    logic [7:0]  done_next;
+    logic        done_ready;
     logic [35:0] data_sel;
 
     logic signed [17:0] wb_re [4];
@@ -87,10 +90,22 @@ module solve_backmap (
     assign engine       = seq[0];
     assign wb_tag       = seq[3:1];
     assign xsum_waiting = xsum_count - seq;
-    assign done_sel     = engine ? wb_done[1] : wb_done[0];
     assign data_sel     = engine ? wb_data[1] : wb_data[0];
-    assign pixel_go     = phase == IDLE && done_sel[wb_tag] && xsum_waiting != 6'd0
-                          && credits != 3'd0;
+    assign pixel_go     = phase == IDLE && done_ready && xsum_waiting != 6'd0 && credits != 3'd0;
+
+    // Done flag of the pixel in turn, formed a cycle early from the
+    // engines' next flag state, so the start decode does not reach across
+    // to the engines
+    assign seq_next  = (phase == RUN && count == 7'd63) ? seq[3:0] + 4'd1 : seq[3:0];
+    assign done_next = seq_next[0] ? (wb_done[1] & ~({7'd0, wb_release[1]} << wb_tag)) | wb_set[1]
+                                   : (wb_done[0] & ~({7'd0, wb_release[0]} << wb_tag)) | wb_set[0];
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            done_ready <= 1'b0;
+        else
+            done_ready <= done_next[seq_next[3:1]];
+    end
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin

@@ -25,6 +25,7 @@ module solve_engine
 
     // Beamspace weights, by start order
     output logic [7:0]        wb_done,
+    output logic [7:0]        wb_set,
     input  logic [2:0]        wb_tag,
     input  logic [1:0]        wb_index,
     output logic [35:0]       wb_data,
@@ -663,16 +664,21 @@ module solve_engine
         wb_data <= wb_file[{wb_tag, wb_index}];
     end
 
+    // The last weight is decoded in stage 7, so the set is a register that
+    // the back-mapping can combine with the done flags a cycle early
     always_ff @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n)
+        if (!rst_core_n) begin
+            wb_set  <= '0;
             wb_done <= '0;
-        else
+        end else begin
             for (int t = 0; t < SLOTS; t++) begin
+                wb_set[t] <= stage_valid[7] && i7.export_wb && i7.rd[1:0] == 2'd3 && stage_tag[7] == 3'(t);
                 if (wb_release && wb_tag == 3'(t))
                     wb_done[t] <= 1'b0;
-                if (stage_valid[8] && i8.export_wb && i8.rd[1:0] == 2'd3 && stage_tag[8] == 3'(t))
+                if (wb_set[t])
                     wb_done[t] <= 1'b1;
             end
+        end
     end
 
     // ========================================================================

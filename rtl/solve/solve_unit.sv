@@ -165,6 +165,7 @@ module solve_unit (
     logic [1:0]        engine_ready;
     logic [1:0]        engine_start;
     logic [1:0][7:0]   wb_done;
+    logic [1:0][7:0]   wb_set;
     logic [1:0][35:0]  wb_data;
     logic [2:0]        wb_tag;
     logic [1:0]        wb_index;
@@ -257,6 +258,7 @@ module solve_unit (
             .ab_re       (ab_re),
             .ab_im       (ab_im),
             .wb_done     (wb_done[e]),
+            .wb_set      (wb_set[e]),
             .wb_tag      (wb_tag),
             .wb_index    (wb_index),
             .wb_data     (wb_data[e]),
@@ -288,6 +290,7 @@ module solve_unit (
         .tbl_addr    (tbl_addr),
         .tbl_wdata   (tbl_wdata),
         .wb_done     (wb_done),
+        .wb_set      (wb_set),
         .wb_data     (wb_data),
         .wb_tag      (wb_tag),
         .wb_index    (wb_index),
