@@ -39,25 +39,31 @@ module focus_array (
     // Table writes
     // ========================================================================
 
-    logic        write_profile_q;
-    logic        write_coef_q;
-    logic [13:0] write_addr_q;
-    logic [31:0] write_data_q;
+    // Each pair takes its own copy of the write, because the profile and
+    // coefficient blocks of the four pairs are placed far apart
+    (* keep *) logic [3:0]       write_profile_q;
+    (* keep *) logic [3:0]       write_coef_q;
+    (* keep *) logic [3:0][11:0] write_addr_q;
+    (* keep *) logic [3:0][31:0] write_data_q;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            write_profile_q <= 1'b0;
-            write_coef_q    <= 1'b0;
+            write_profile_q <= '0;
+            write_coef_q    <= '0;
         end else begin
-            write_profile_q <= tbl_we && tbl_addr[15:14] == 2'b01;
-            write_coef_q    <= tbl_we && tbl_addr[15:7] == 9'h022;
+            for (int p = 0; p < 4; p++) begin
+                write_profile_q[p] <= tbl_we && tbl_addr[15:14] == 2'b01 && tbl_addr[13:12] == 2'(3 - p);
+                write_coef_q[p]    <= tbl_we && tbl_addr[15:7] == 9'h022;
+            end
         end
     end
 
     always_ff @(posedge clk_core) begin
         if (tbl_we) begin
-            write_addr_q <= tbl_addr[13:0];
-            write_data_q <= tbl_wdata;
+            for (int p = 0; p < 4; p++) begin
+                write_addr_q[p] <= tbl_addr[11:0];
+                write_data_q[p] <= tbl_wdata;
+            end
         end
     end
 
@@ -72,23 +78,22 @@ module focus_array (
         return 10'(scaled >> 13);
     endfunction
 
-    logic [11:0] first_sample;
-    logic [9:0]  first_word;
-    logic [11:0] first_word_times3;
-    logic [1:0]  first_slot;
-    logic [17:0] profile_word;
-
-    assign first_sample      = write_data_q[15:4] - 12'd3;
-    assign first_word        = third(first_sample);
-    assign first_word_times3 = {1'b0, first_word, 1'b0} + {2'b00, first_word};
-    assign first_slot        = 2'(first_sample - first_word_times3);
-    assign profile_word      = {2'b00, first_slot, first_word, write_data_q[3:0]};
+    function automatic logic [17:0] profile_entry(input logic [15:0] delay);
+        logic [11:0] first_sample;
+        logic [9:0]  first_word;
+        logic [11:0] first_word_times3;
+        logic [1:0]  first_slot;
+        first_sample      = delay[15:4] - 12'd3;
+        first_word        = third(first_sample);
+        first_word_times3 = {1'b0, first_word, 1'b0} + {2'b00, first_word};
+        first_slot        = 2'(first_sample - first_word_times3);
+        return {2'b00, first_slot, first_word, delay[3:0]};
+    endfunction
 
     // Coefficient word, each part sign-extended to 18 bits
-    logic [35:0] coef_word;
-
-    assign coef_word = {{2{write_data_q[31]}}, write_data_q[31:16],
-                        {2{write_data_q[15]}}, write_data_q[15:0]};
+    function automatic logic [35:0] coef_entry(input logic [31:0] value);
+        return {{2{value[31]}}, value[31:16], {2{value[15]}}, value[15:0]};
+    endfunction
 
     // ========================================================================
     // Step issue
@@ -209,13 +214,13 @@ module focus_array (
         focus_pair pair (
             .clk_core      (clk_core),
             .rst_core_n    (rst_core_n),
-            .profile_we    (write_profile_q && write_addr_q[13:12] == 2'(3 - p)),
-            .profile_block (~write_addr_q[11:10]),
-            .profile_pixel (write_addr_q[9:0]),
-            .profile_word  (profile_word),
-            .coef_we       (write_coef_q),
-            .coef_index    (write_addr_q[6:0]),
-            .coef_word     (coef_word),
+            .profile_we    (write_profile_q[p]),
+            .profile_block (~write_addr_q[p][11:10]),
+            .profile_pixel (write_addr_q[p][9:0]),
+            .profile_word  (profile_entry(write_data_q[p][15:0])),
+            .coef_we       (write_coef_q[p]),
+            .coef_index    (write_addr_q[p][6:0]),
+            .coef_word     (coef_entry(write_data_q[p])),
             .profile_read  (profile_read),
             .read_pixel    (read_pixel),
             .s0_valid      (s0_valid),
@@ -303,9 +308,9 @@ module focus_array (
                 $error("focus_array: line_start while pixels of line %0d are issuing", line_q);
             if (line_start && (npix == 10'd0 || npix > 10'd1000))
                 $error("focus_array: npix %0d out of range", npix);
-            if (write_profile_q && issuing)
+            if (|write_profile_q && issuing)
                 $error("focus_array: profile write while a line reads the profile");
-            if (write_coef_q && (issuing || tag_valid[1]))
+            if (|write_coef_q && (issuing || tag_valid[1]))
                 $error("focus_array: coefficient write while a line reads coefficients");
             if (tag_valid[6] && tag_pixel_end[6] && result_full)
                 $error("focus_array: result buffer overrun");
