@@ -39,28 +39,36 @@ module focus_array (
     // Table writes
     // ========================================================================
 
-    // Each pair takes its own copy of the write, because the profile and
-    // coefficient blocks of the four pairs are placed far apart
-    (* keep *) logic [3:0]       write_profile_q;
-    (* keep *) logic [3:0]       write_coef_q;
-    (* keep *) logic [3:0][11:0] write_addr_q;
-    (* keep *) logic [3:0][31:0] write_data_q;
+    // Each pair takes its own copy of a write to its profile blocks or to
+    // the coefficients, because the blocks of the four pairs are placed far
+    // apart. The copies load on different writes, so synthesis keeps them.
+    logic [3:0]       profile_hit;
+    logic             coef_hit;
+    logic [3:0]       write_profile_q;
+    logic             write_coef_q;
+    logic [3:0][11:0] write_addr_q;
+    logic [3:0][31:0] write_data_q;
+
+    assign coef_hit = tbl_we && tbl_addr[15:7] == 9'h022;
+
+    always_comb begin
+        for (int p = 0; p < 4; p++)
+            profile_hit[p] = tbl_we && tbl_addr[15:14] == 2'b01 && tbl_addr[13:12] == 2'(3 - p);
+    end
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             write_profile_q <= '0;
-            write_coef_q    <= '0;
+            write_coef_q    <= 1'b0;
         end else begin
-            for (int p = 0; p < 4; p++) begin
-                write_profile_q[p] <= tbl_we && tbl_addr[15:14] == 2'b01 && tbl_addr[13:12] == 2'(3 - p);
-                write_coef_q[p]    <= tbl_we && tbl_addr[15:7] == 9'h022;
-            end
+            write_profile_q <= profile_hit;
+            write_coef_q    <= coef_hit;
         end
     end
 
     always_ff @(posedge clk_core) begin
-        if (tbl_we) begin
-            for (int p = 0; p < 4; p++) begin
+        for (int p = 0; p < 4; p++) begin
+            if (profile_hit[p] || coef_hit) begin
                 write_addr_q[p] <= tbl_addr[11:0];
                 write_data_q[p] <= tbl_wdata;
             end
@@ -218,7 +226,7 @@ module focus_array (
             .profile_block (~write_addr_q[p][11:10]),
             .profile_pixel (write_addr_q[p][9:0]),
             .profile_word  (profile_entry(write_data_q[p][15:0])),
-            .coef_we       (write_coef_q[p]),
+            .coef_we       (write_coef_q),
             .coef_index    (write_addr_q[p][6:0]),
             .coef_word     (coef_entry(write_data_q[p])),
             .profile_read  (profile_read),
@@ -310,7 +318,7 @@ module focus_array (
                 $error("focus_array: npix %0d out of range", npix);
             if (|write_profile_q && issuing)
                 $error("focus_array: profile write while a line reads the profile");
-            if (|write_coef_q && (issuing || tag_valid[1]))
+            if (write_coef_q && (issuing || tag_valid[1]))
                 $error("focus_array: coefficient write while a line reads coefficients");
             if (tag_valid[6] && tag_pixel_end[6] && result_full)
                 $error("focus_array: result buffer overrun");
