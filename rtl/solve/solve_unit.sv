@@ -206,11 +206,11 @@ module solve_unit (
         end
     end
 
-    // The engines sit far apart, so each gets its own copy of the A2 write
-    // and start flags, decoded a cycle early. The engine choice holds
-    // through a copy because it only turns on the start.
-    (* keep *) logic [1:0] copy_write;
-    (* keep *) logic [1:0] copy_start;
+    // The engines sit far apart, so each gets its own A2 write and start
+    // flags, decoded a cycle early. The engine choice holds through a copy
+    // because it only turns on the start.
+    logic [1:0] copy_write;
+    logic [1:0] copy_start;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
