@@ -89,9 +89,20 @@ gates.
 Gated unit     Enable
 =============  ===========================================================
 trace_capture  ARM, STOP or UPLOAD command, or the unit reports active
-replay_writer  replay request, or a replayed image is being written
-raw_dump       raw dump start, or a RAW packet is being read or sent
+replay_writer  register, set after a replay request or abort, held while
+               the delayed request is set or an image is being written
+raw_dump       register, set after a raw dump start, held while the delayed
+               start is set or a RAW packet is being read or sent
 =============  ===========================================================
+
+The replay writer and the raw dump take their start (and the writer its abort)
+from a register one cycle after the line sequencer issues it, and their gate
+enables are registers set in the cycle before. In the prototype the enable is
+the clock enable of several hundred flops spread over the die, so it must leave
+a flop. The later start costs nothing, because the first replayed word arrives
+only after the request has crossed to the host shell and the word has come back
+through the replay FIFO. The raw dump takes the line and frame numbers with its
+delayed start.
 
 Every clock_gate cell takes test_enable from the subsystem port of that name,
 which forces the gate open in scan mode. mvbf_top ties it low, because the pins

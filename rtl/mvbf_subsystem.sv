@@ -831,9 +831,28 @@ module mvbf_subsystem (
 
     assign replay_slot = line_index;
 
+    // The writer takes the request and abort a cycle late, so its gate
+    // opens from a register. The line's first word arrives long after the
+    // request, because the request crosses to the host and back.
+    logic replay_start;
+    logic replay_cancel;
+    logic replay_open;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            replay_start  <= 1'b0;
+            replay_cancel <= 1'b0;
+            replay_open   <= 1'b0;
+        end else begin
+            replay_start  <= replay_req;
+            replay_cancel <= replay_abort;
+            replay_open   <= replay_req || replay_abort || replay_start || replay_writer_active;
+        end
+    end
+
     clock_gate replay_gate (
         .clk         (clk_core),
-        .enable      (replay_req || replay_writer_active),
+        .enable      (replay_open),
         .test_enable (test_enable),
         .gated_clk   (replay_clk),
         .clk_enable  (replay_clk_enable)
@@ -843,8 +862,8 @@ module mvbf_subsystem (
         .clk           (replay_clk),
         .clk_enable    (replay_clk_enable),
         .rst_core_n    (rst_core_n),
-        .start         (replay_req),
-        .cancel        (replay_abort),
+        .start         (replay_start),
+        .cancel        (replay_cancel),
         .active        (replay_writer_active),
         .replay_clean  (replay_clean),
         .replay_valid  (replay_valid),
@@ -861,9 +880,33 @@ module mvbf_subsystem (
     // Raw dump
     // ========================================================================
 
+    // The dump starts a cycle after the request, with the line and frame
+    // taken alongside, so its gate also opens from a register
+    logic        raw_start_q;
+    logic [6:0]  raw_line;
+    logic [15:0] raw_frame;
+    logic        raw_open;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            raw_start_q <= 1'b0;
+            raw_open    <= 1'b0;
+        end else begin
+            raw_start_q <= raw_start;
+            raw_open    <= raw_start || raw_start_q || raw_active;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (raw_start) begin
+            raw_line  <= line_index;
+            raw_frame <= frame_count;
+        end
+    end
+
     clock_gate raw_gate (
         .clk         (clk_core),
-        .enable      (raw_start || raw_active),
+        .enable      (raw_open),
         .test_enable (test_enable),
         .gated_clk   (raw_clk),
         .clk_enable  (raw_clk_enable)
@@ -873,9 +916,9 @@ module mvbf_subsystem (
         .clk          (raw_clk),
         .clk_enable   (raw_clk_enable),
         .rst_core_n   (rst_core_n),
-        .start        (raw_start),
-        .line         (line_index),
-        .frame        (frame_count),
+        .start        (raw_start_q),
+        .line         (raw_line),
+        .frame        (raw_frame),
         .active       (raw_active),
         .raw_done     (raw_done),
         .read_request (raw_read_request),
