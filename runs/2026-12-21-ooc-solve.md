@@ -64,3 +64,21 @@ Run 5 was also placed on seeds 2 to 4 (74.79, 71.77 and 74.07 MHz).
 ## 4 Not checked
 
 Out of context, nextpnr does not time the unit's ports. The paths from `rb_re` and `rb_im` through the 10:1 copy multiplexer into the engines' LUT RAM, from `x_re` and `x_im` into the ring, and to `x_ready`, `rb_ready` and `pix_valid` must be checked in the full design. The LUT, block and multiplier counts exceed the estimate and are not reduced here.
+
+## 5 Rerun after the full-device path fixes
+
+A placement of the whole device showed paths of the solve unit that cross the die, which an out-of-context run cannot see. Four were fixed in the RTL. The program counter of the slot after next is now registered a cycle before its fetch, so the program decode starts from a register and no longer drives the synchronous reset of `fetch_instr`. The A2 write and start flags of each engine are registered a cycle early instead of decoded from `copy_active`, and `rb_ready` comes from a register. The back-mapping starts a pixel from a registered done flag, formed from the engines' next flag state with a new registered `wb_set` from stage 7. The issue order and the pixel timing are unchanged: `make solve-test` gives the same latency, throughput and line figures as before on seeds 1 to 3, and every register write matches the model.
+
+`make ooc UNIT=solve_unit FREQ=67` was rerun on the RTL of commit a17794e, seed 1, with the same options as above.
+
+| Run          | RTL     | LUT4   | TRELLIS_FF | DP16KD | MULT18X18D | Fmax seed 1 (MHz) |
+|--------------|---------|-------:|-----------:|-------:|-----------:|------------------:|
+| 6 (above)    | 46ee20a | 13,224 | 6,775      | 13     | 13         | 78.42             |
+| 7            | a17794e | 13,161 | 6,813      | 13     | 13         | 76.78             |
+
+```
+Info: Max frequency for clock 'clk_core': 76.78 MHz (PASS at 67.00 MHz)
+Info: 3.76 ns logic, 9.26 ns routing
+```
+
+The critical path is again the stage 8 bit-length logic into the E data register (13.02 ns), which the fixes did not touch, so the lower figure is placement variation of the same size as that of seeds 2 to 4 of run 6. A run of commit 9d025df, whose solve RTL differs only in two unused keep attributes, gave 75.94 MHz. Only seed 1 was run, and the full device was not placed again, so the effect on the paths that were fixed is not measured yet.
