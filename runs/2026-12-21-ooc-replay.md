@@ -38,3 +38,14 @@ The replay_writer flops are mostly the two 16-entry sample holds (768 flops), wh
 ## 4 Not Checked
 
 Only seed 1 was run. The port B multiplexer is combinational and was timed only as part of the full design synthesis, not placed alone. Out of context the ports are unconstrained, so the paths from the focus lane enables through the multiplexer to the sample SRAM blocks are not timed here. They add one or two LUT levels in front of the port B enables and addresses, and only the routed top level can show their slack. The full design was not placed and routed on this branch.
+
+## 5 Rerun of replay_writer after the input slice
+
+The writer now takes its words through a two-entry input slice and shifts the sample holds one cycle after the take from registered strobes, so that neither the replay FIFO read side nor the hold clock enables see the port B grant. `make ooc UNIT=replay_writer FREQ=67` was rerun on commit 52350bd, seed 1.
+
+| Run   | Commit  | Fmax clk (MHz) | LUT4 | TRELLIS_FF |
+|-------|---------|---------------:|-----:|-----------:|
+| above | 152ecb9 | 249.75         | 55   | 874        |
+| new   | 52350bd | 259.54         | 164  | 950        |
+
+The slice, the staged strobes and the hold entry select add 109 LUT4 and 76 flops. As before, the ports are unconstrained out of context, so the paths to the replay FIFO and from the port B grant that motivated the change are not timed here.
