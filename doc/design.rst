@@ -377,7 +377,7 @@ Unit                              LUT4               DP16KD              Estimat
 trace_capture and trace staging   879                1                   3,200, 12
 sdram_system                      2,370              0                   within 5,600
 host_shell with all its FIFOs     2,205              11                  within 5,600
-replay_writer and raw_dump        55 and 1,212       0                   within 5,600
+replay_writer and raw_dump        164 and 1,212      0                   within 5,600
 ================================  =================  ==================  ============
 
 The trace staging needs 1 block against the 12 of the estimate, because the
