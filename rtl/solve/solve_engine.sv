@@ -25,6 +25,7 @@ module solve_engine
 
     // Beamspace weights, by start order
     output logic [7:0]        wb_done,
+    output logic [7:0]        wb_set,
     input  logic [2:0]        wb_tag,
     input  logic [1:0]        wb_index,
     output logic [35:0]       wb_data,
@@ -133,20 +134,34 @@ module solve_engine
     logic       fetch_valid;
     instr_t     fetch_instr;
     logic [6:0] fetch_pc;
-    logic [2:0] next_slot;
 
-    assign next_slot = slot_count + 3'd1;
+    // The program counter of the slot after next is taken a cycle earlier
+    // still, so the program decode starts from a register. A start into
+    // that slot is forwarded, which keeps the issue order of the single
+    // stage fetch.
+    logic       ahead_valid;
+    logic [6:0] ahead_pc;
+    logic [2:0] ahead_slot;
+    logic       ahead_start;
+
+    assign ahead_slot  = slot_count + 3'd2;
+    assign ahead_start = start && start_ready && free_slot == ahead_slot;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n)
+        if (!rst_core_n) begin
+            ahead_valid <= 1'b0;
+            ahead_pc    <= '0;
             fetch_valid <= 1'b0;
-        else
-            fetch_valid <= running[next_slot];
+        end else begin
+            ahead_valid <= ahead_start || running[ahead_slot];
+            ahead_pc    <= ahead_start ? 7'd0 : pc[ahead_slot];
+            fetch_valid <= ahead_valid;
+        end
     end
 
     always_ff @(posedge clk_core) begin
-        fetch_pc    <= pc[next_slot];
-        fetch_instr <= program_word(pc[next_slot]);
+        fetch_pc    <= ahead_pc;
+        fetch_instr <= program_word(ahead_pc);
     end
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -649,16 +664,21 @@ module solve_engine
         wb_data <= wb_file[{wb_tag, wb_index}];
     end
 
+    // The last weight is decoded in stage 7, so the set is a register that
+    // the back-mapping can combine with the done flags a cycle early
     always_ff @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n)
+        if (!rst_core_n) begin
+            wb_set  <= '0;
             wb_done <= '0;
-        else
+        end else begin
             for (int t = 0; t < SLOTS; t++) begin
+                wb_set[t] <= stage_valid[7] && i7.export_wb && i7.rd[1:0] == 2'd3 && stage_tag[7] == 3'(t);
                 if (wb_release && wb_tag == 3'(t))
                     wb_done[t] <= 1'b0;
-                if (stage_valid[8] && i8.export_wb && i8.rd[1:0] == 2'd3 && stage_tag[8] == 3'(t))
+                if (wb_set[t])
                     wb_done[t] <= 1'b1;
             end
+        end
     end
 
     // ========================================================================
