@@ -97,11 +97,16 @@ module dual_clock_fifo #(
         assign read_bin_decoded[bit_index] = ^read_gray_seen[PTR-1:bit_index];
     end
 
+    // The increment is formed from the registered pointer alone and push only
+    // selects it, so the writer's valid never runs through the carry chain.
+    logic [PTR-1:0] write_bin_step;
+
     assign full            = write_gray == {~read_gray_seen[PTR-1:PTR-2], read_gray_seen[PTR-3:0]};
     assign write_ready     = write_active && !full;
     assign push            = write_valid && write_ready;
-    assign write_bin_next  = write_bin + PTR'(push);
-    assign write_gray_next = (write_bin_next >> 1) ^ write_bin_next;
+    assign write_bin_step  = write_bin + 1'b1;
+    assign write_bin_next  = push ? write_bin_step : write_bin;
+    assign write_gray_next = push ? (write_bin_step >> 1) ^ write_bin_step : write_gray;
 
     always_ff @(posedge write_clk or negedge write_side_rst_n) begin
         if (!write_side_rst_n) begin
@@ -139,11 +144,15 @@ module dual_clock_fifo #(
     logic             memory_valid;
     logic             advance;
 
+    // The increment is selected by fetch, as on the write side
+    logic [PTR-1:0] read_bin_step;
+
     assign empty          = read_gray == write_gray_seen;
     assign advance        = memory_valid && (!read_valid || read_ready);
     assign fetch          = !empty && (!memory_valid || advance);
-    assign read_bin_next  = read_bin + PTR'(fetch);
-    assign read_gray_next = (read_bin_next >> 1) ^ read_bin_next;
+    assign read_bin_step  = read_bin + 1'b1;
+    assign read_bin_next  = fetch ? read_bin_step : read_bin;
+    assign read_gray_next = fetch ? (read_bin_step >> 1) ^ read_bin_step : read_gray;
 
     always_ff @(posedge read_clk or negedge read_side_rst_n) begin
         if (!read_side_rst_n) begin
