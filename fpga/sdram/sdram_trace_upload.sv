@@ -207,8 +207,17 @@ module sdram_trace_upload #(
     logic        packet_one;
     logic        send_one;
     logic        up_last;
+    logic        skid_valid;
+    logic [32:0] skid_data;
+    logic        skid_last;
+    logic        drain;
 
-    assign load        = !up_valid || up_ready;
+    // A two-word output stage takes the packet logic off the upload FIFO's
+    // ready. The source is loaded whenever the second word is free, so the
+    // FIFO's full compare reaches only the output enables and never the
+    // buffer pointers.
+    assign load  = !skid_valid;
+    assign drain = !up_valid || up_ready;
 
     always_comb begin
         source_valid = 1'b0;
@@ -249,10 +258,16 @@ module sdram_trace_upload #(
             done_toggle     <= 1'b0;
             up_valid        <= 1'b0;
             up_last         <= 1'b0;
+            skid_valid      <= 1'b0;
+            skid_last       <= 1'b0;
         end else begin
-            if (load) begin
-                up_valid <= source_valid;
-                up_last  <= source_last;
+            if (drain) begin
+                up_valid   <= skid_valid || source_valid;
+                up_last    <= skid_valid ? skid_last : source_last;
+                skid_valid <= 1'b0;
+            end else if (load && source_valid) begin
+                skid_valid <= 1'b1;
+                skid_last  <= source_last;
             end
 
             // Done once the last word has entered the upload FIFO
@@ -263,8 +278,9 @@ module sdram_trace_upload #(
 
             // An aborted upload never toggles done
             if (abort || flushing) begin
-                state    <= IDLE;
-                up_valid <= 1'b0;
+                state      <= IDLE;
+                up_valid   <= 1'b0;
+                skid_valid <= 1'b0;
                 if (flushing)
                     busy <= abort || in_flight != '0;
             end else case (state)
@@ -325,8 +341,11 @@ module sdram_trace_upload #(
         end
     end
 
-    always_ff @(posedge clk)
-        if (load)
-            up_data <= source_data;
+    always_ff @(posedge clk) begin
+        if (drain)
+            up_data <= skid_valid ? skid_data : source_data;
+        if (!drain && load)
+            skid_data <= source_data;
+    end
 
 endmodule
