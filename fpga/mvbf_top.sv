@@ -290,7 +290,7 @@ module mvbf_top (
     logic [3:0]  usb_be_in;
     logic [31:0] usb_data_out;
     logic [3:0]  usb_be_out;
-    logic        usb_drive;
+    logic [2:0]  usb_drive;
     logic        bridge_rxf_n;
     logic        bridge_txe_n;
     logic        bridge_rd_n;

@@ -24,7 +24,7 @@ module usb_pins #(
     output logic [3:0]  be_in,
     input  logic [31:0] data_out,
     input  logic [3:0]  be_out,
-    input  logic        drive,
+    input  logic [2:0]  drive,
     output logic        rxf_n,
     output logic        txe_n,
     input  logic        rd_n,
@@ -36,7 +36,11 @@ module usb_pins #(
     // Data and byte enables
     // ========================================================================
 
+    // Pin groups: usb_data[9:0] bottom left, usb_data[23:10] bottom right,
+    // usb_data[31:24] and usb_be top right
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_data
+        localparam int GROUP = bit_index < 10 ? 0 : bit_index < 24 ? 1 : 2;
+
         io_reg_bidir #(
             .DELAY_STEPS (DELAY_STEPS)
         ) data_pin (
@@ -44,7 +48,7 @@ module usb_pins #(
             .rst_n (rst_n),
             .pad   (usb_data[bit_index]),
             .d     (data_out[bit_index]),
-            .drive (drive),
+            .drive (drive[GROUP]),
             .q     (data_in[bit_index])
         );
     end
@@ -57,7 +61,7 @@ module usb_pins #(
             .rst_n (rst_n),
             .pad   (usb_be[bit_index]),
             .d     (be_out[bit_index]),
-            .drive (drive),
+            .drive (drive[2]),
             .q     (be_in[bit_index])
         );
     end

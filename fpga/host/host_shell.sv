@@ -13,7 +13,7 @@ module host_shell (
     input  logic [3:0]  usb_be_in,
     output logic [31:0] usb_data_out,
     output logic [3:0]  usb_be_out,
-    output logic        usb_drive,
+    output logic [2:0]  usb_drive,
     input  logic        usb_rxf_n,
     input  logic        usb_txe_n,
     output logic        usb_rd_n,

@@ -12,7 +12,7 @@ module usb_fifo_bridge (
     input  logic [3:0]  usb_be_in,
     output logic [31:0] usb_data_out,
     output logic [3:0]  usb_be_out,
-    output logic        usb_drive,
+    output logic [2:0]  usb_drive,
     input  logic        usb_rxf_n,
     input  logic        usb_txe_n,
     output logic        usb_rd_n,
@@ -53,6 +53,8 @@ module usb_fifo_bridge (
     state_t     state;
     logic       prefer_write;
     logic [8:0] burst_words;
+    logic       drive_on;
+    logic       drive_off;
 
     // ========================================================================
     // Strobes as the bridge sampled them
@@ -272,7 +274,6 @@ module usb_fifo_bridge (
             usb_oe_n     <= 1'b1;
             usb_rd_n     <= 1'b1;
             usb_wr_n     <= 1'b1;
-            usb_drive    <= 1'b0;
         end else begin
             case (state)
                 IDLE: begin
@@ -284,7 +285,6 @@ module usb_fifo_bridge (
                     end else if (start_write) begin
                         state        <= WRITE;
                         usb_wr_n     <= 1'b0;
-                        usb_drive    <= 1'b1;
                         prefer_write <= 1'b0;
                     end
                 end
@@ -320,13 +320,39 @@ module usb_fifo_bridge (
                     end else begin
                         state     <= IDLE;
                         usb_wr_n  <= 1'b1;
-                        usb_drive <= 1'b0;
                     end
                 end
 
                 default: state <= IDLE;
             endcase
         end
+    end
+
+    // ========================================================================
+    // Drive enable per pin group
+    // ========================================================================
+
+    // The data pins sit in three corners (usb_data[9:0], usb_data[23:10] and
+    // usb_data[31:24] with usb_be), and the tristate registers of one group
+    // take one copy each. The copies are kept apart, so that each can be
+    // placed near its pins.
+    assign drive_on  = state == IDLE && !start_read && start_write;
+    assign drive_off = state == WRITE && !present;
+
+    for (genvar group = 0; group < 3; group++) begin : g_drive
+        logic drive;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n)
+                drive <= 1'b0;
+            else if (drive_on)
+                drive <= 1'b1;
+            else if (drive_off)
+                drive <= 1'b0;
+        end
+
+        assign usb_drive[group] = drive;
     end
 
 endmodule
