@@ -33,11 +33,35 @@ module usb_pins #(
 );
 
     // ========================================================================
+    // Pin group resets
+    // ========================================================================
+
+    // The pins sit in three corners: usb_data[9:0] bottom left,
+    // usb_data[23:10] bottom right, and usb_data[31:24], usb_be and the
+    // strobes top right. Each group takes its reset from a copy of its own,
+    // asserted with rst_n and released one edge after it, so that the host
+    // reset never crosses the die inside one cycle. The bridge holds its
+    // strobes high and its drive enables low for that edge anyway.
+    logic [2:0] group_rst_n;
+
+    for (genvar group = 0; group < 3; group++) begin : g_group_reset
+        logic copy_n;
+
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n)
+                copy_n <= 1'b0;
+            else
+                copy_n <= 1'b1;
+        end
+
+        assign group_rst_n[group] = copy_n;
+    end
+
+    // ========================================================================
     // Data and byte enables
     // ========================================================================
 
-    // Pin groups: usb_data[9:0] bottom left, usb_data[23:10] bottom right,
-    // usb_data[31:24] and usb_be top right
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_data
         localparam int GROUP = bit_index < 10 ? 0 : bit_index < 24 ? 1 : 2;
 
@@ -45,7 +69,7 @@ module usb_pins #(
             .DELAY_STEPS (DELAY_STEPS)
         ) data_pin (
             .clk   (clk),
-            .rst_n (rst_n),
+            .rst_n (group_rst_n[GROUP]),
             .pad   (usb_data[bit_index]),
             .d     (data_out[bit_index]),
             .drive (drive[GROUP]),
@@ -58,7 +82,7 @@ module usb_pins #(
             .DELAY_STEPS (DELAY_STEPS)
         ) be_pin (
             .clk   (clk),
-            .rst_n (rst_n),
+            .rst_n (group_rst_n[2]),
             .pad   (usb_be[bit_index]),
             .d     (be_out[bit_index]),
             .drive (drive[2]),
@@ -94,7 +118,7 @@ module usb_pins #(
         .RESET_VALUE (1'b1)
     ) rd_pin (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (group_rst_n[2]),
         .d     (rd_n),
         .pad   (usb_rd_n)
     );
@@ -103,7 +127,7 @@ module usb_pins #(
         .RESET_VALUE (1'b1)
     ) wr_pin (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (group_rst_n[2]),
         .d     (wr_n),
         .pad   (usb_wr_n)
     );
@@ -112,7 +136,7 @@ module usb_pins #(
         .RESET_VALUE (1'b1)
     ) oe_pin (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (group_rst_n[2]),
         .d     (oe_n),
         .pad   (usb_oe_n)
     );
