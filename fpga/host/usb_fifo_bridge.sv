@@ -189,7 +189,15 @@ module usb_fifo_bridge (
     logic             more_words;
     logic             present;
 
-    assign tx_ready = (tail - acked) != (TX_BITS + 1)'(TX_DEPTH);
+    // The ready is registered and asks for two free entries, so that a push
+    // in the cycle it is formed still leaves one. Acceptances are seen a
+    // cycle late, and the ring holds the words in flight with room to spare.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            tx_ready <= 1'b0;
+        else
+            tx_ready <= (tail - acked) < (TX_BITS + 1)'(TX_DEPTH - 1);
+    end
 
     always_ff @(posedge clk) begin
         if (tx_valid && tx_ready)
