@@ -121,6 +121,7 @@ module packet_parser (
     // lost     issued, response flushed by a reset, answered here as BUSY
     logic [8:0] pending;
     logic [8:0] lost;
+    logic       answers_idle;
     logic       issue_step;
     logic       issue_to_core;
     logic       issue_direct;
@@ -134,8 +135,7 @@ module packet_parser (
     // An access that cannot reach the bus is answered in order behind the
     // accesses still in flight, so the first failing status stays the first.
     assign issue_to_core = issue_step && address_valid && !core_down && req_ready;
-    assign issue_direct  = issue_step && (!address_valid || core_down)
-                        && pending == '0 && lost == '0;
+    assign issue_direct  = issue_step && (!address_valid || core_down) && answers_idle;
     assign direct_status = core_down ? STATUS_BUSY : STATUS_ADDRESS;
 
     assign req_valid = issue_step && address_valid && !core_down;
@@ -260,18 +260,42 @@ module packet_parser (
         /* verilator lint_on PINCONNECTEMPTY */
     );
 
+    // answers_idle equals pending == 0 and lost == 0. It is formed from the
+    // step of this edge and flags of the counters, so the zero test of the
+    // new count stays off the receive ready.
+    logic answer_taken;
+    logic pending_zero;
+    logic pending_one;
+    logic lost_small;
+
+    assign answer_taken = lost == '0 && resp_valid;
+    assign pending_zero = pending == '0;
+    assign pending_one  = pending == 9'd1;
+    assign lost_small   = lost <= 9'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pending <= '0;
-            lost    <= '0;
+            pending      <= '0;
+            lost         <= '0;
+            answers_idle <= 1'b1;
         end else if (core_down) begin
-            pending <= '0;
-            lost    <= lost + pending - 9'(lost != '0);
+            pending      <= '0;
+            lost         <= lost + pending - 9'(lost != '0);
+            answers_idle <= lost_small && pending_zero;
         end else begin
-            pending <= pending + 9'(issue_to_core) - 9'(lost == '0 && resp_valid);
-            lost    <= lost - 9'(lost != '0);
+            pending      <= pending + 9'(issue_to_core) - 9'(answer_taken);
+            lost         <= lost - 9'(lost != '0);
+            answers_idle <= lost_small
+                         && ((pending_zero && issue_to_core == answer_taken)
+                             || (pending_one && !issue_to_core && answer_taken));
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk or negedge rst_n)
+        if (rst_n && answers_idle != (pending == '0 && lost == '0))
+            $error("packet_parser: answers_idle %0d with %0d pending and %0d lost", answers_idle, pending, lost);
+`endif
 
     // ========================================================================
     // Command state
@@ -283,13 +307,22 @@ module packet_parser (
     assign header_take = state == HEADER && rx_valid;
     assign word_take   = (state == ADDRESS || state == DISCARD) && rx_valid;
 
+    // The write ready repeats issue_to_core and issue_direct without
+    // rx_valid, which the bridge does not need, so that it is formed from
+    // registers and the request FIFO room in a few levels.
+    logic core_open;
+    logic direct_open;
+
+    assign core_open   = address_valid && !core_down && req_ready;
+    assign direct_open = (!address_valid || core_down) && answers_idle;
+
     always_comb begin
         rx_ready = 1'b0;
         case (state)
             HEADER, ADDRESS:  rx_ready = 1'b1;
             DISCARD:          rx_ready = !remaining_zero;
             WRITE_DATA:       rx_ready = !remaining_zero
-                                         && (rx_malformed || issue_to_core || issue_direct);
+                                         && (rx_malformed || core_open || direct_open);
             SDRAM_WRITE_DATA: rx_ready = !remaining_zero && !sdram_down
                                          && (rx_malformed || sdram_wr_ready);
             default:          rx_ready = 1'b0;
@@ -443,7 +476,7 @@ module packet_parser (
                 end
 
                 WAIT_ANSWERS: begin
-                    if (pending == '0 && lost == '0 && !answer)
+                    if (answers_idle && !answer)
                         state <= SEND_HEADER;
                 end
 
