@@ -157,22 +157,38 @@ module packet_parser (
     logic        buffer_write;
     logic [31:0] buffer_write_data;
 
-    assign resp_ready = lost == '0;
+    // A direct answer is tallied one cycle after its issue, which keeps the
+    // receive word off the answer tally and the read buffer push. It needs
+    // pending and lost at zero, so no core answer can fall in that cycle.
+    logic       direct_answer;
+    logic [1:0] direct_answer_status;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            direct_answer        <= 1'b0;
+            direct_answer_status <= STATUS_OK;
+        end else begin
+            direct_answer        <= issue_direct;
+            direct_answer_status <= direct_status;
+        end
+    end
+
+    assign resp_ready = lost == '0 && !direct_answer;
 
     always_comb begin
         answer        = 1'b0;
         answer_status = STATUS_OK;
         answer_data   = '0;
-        if (lost != '0) begin
+        if (direct_answer) begin
+            answer        = 1'b1;
+            answer_status = direct_answer_status;
+        end else if (lost != '0) begin
             answer        = 1'b1;
             answer_status = STATUS_BUSY;
         end else if (resp_valid) begin
             answer        = 1'b1;
             answer_status = resp_status;
             answer_data   = resp_rdata;
-        end else if (issue_direct) begin
-            answer        = 1'b1;
-            answer_status = direct_status;
         end
     end
 
@@ -268,7 +284,7 @@ module packet_parser (
     logic pending_one;
     logic lost_small;
 
-    assign answer_taken = lost == '0 && resp_valid;
+    assign answer_taken = lost == '0 && resp_valid && !direct_answer;
     assign pending_zero = pending == '0;
     assign pending_one  = pending == 9'd1;
     assign lost_small   = lost <= 9'd1;
@@ -283,11 +299,16 @@ module packet_parser (
             lost         <= lost + pending - 9'(lost != '0);
             answers_idle <= lost_small && pending_zero;
         end else begin
-            pending      <= pending + 9'(issue_to_core) - 9'(answer_taken);
             lost         <= lost - 9'(lost != '0);
             answers_idle <= lost_small
                          && ((pending_zero && issue_to_core == answer_taken)
                              || (pending_one && !issue_to_core && answer_taken));
+
+            // The step only selects the sum, so it stays off the carry chain
+            if (issue_to_core && !answer_taken)
+                pending <= pending + 1'b1;
+            else if (!issue_to_core && answer_taken)
+                pending <= pending - 1'b1;
         end
     end
 
