@@ -76,3 +76,49 @@ reset synchronizers) are reported by nextpnr as cross-domain paths and are
 not timed. Their routed-delay bounds belong to the release flow and were not
 measured. The I/O timing of the USB pins, where usb_rxf_n and usb_txe_n are
 used at the edge that samples them, is not part of an out-of-context run.
+
+## 4 Handshake and pin fan-out fixes
+
+A placement estimate of the whole design at commit 594915a showed usb_clk
+paths of 12 to 15.5 ns and clk_sdram paths of 11.8 to 12.2 ns in the host
+shell and its pins. Their causes were a combinational receive ready from the
+parser into the bridge's skid stage, a combinational transmit ready from the
+resend ring into the upstream FIFO pointers, one drive enable flop and the
+host reset fanning out to the I/O registers of pins in three corners, and
+the upload FIFO's ready running through the trace upload into its read
+buffer. The fixes are, in order of their commits:
+
+- The dual-clock FIFO forms its pointer increment from the registered
+  pointer, and push or fetch only selects it (98c072a).
+- The trace upload has a two-word output stage whose ready is a register
+  (7e8dd3a).
+- The bridge keeps one drive enable copy per pin group (d134643), and every
+  pin group takes its reset from a copy of its own (71173bd).
+- The bridge's transmit ready is a register that asks for two free ring
+  entries (310d393).
+- The parser's receive ready leaves out rx_valid and reads a registered
+  idle flag (987ec1d). A direct answer is tallied a cycle after its issue
+  (1fbd6b3).
+
+The host shell was run out of context with `make ooc UNIT=host_shell
+FREQ=134` (static placer, seed 1) on the base commit and after the last two
+parser commits. The table below gives the Fmax of each clock in MHz.
+
+| Commit | clk_host | clk_sdram | clk_core | reg_clk | LUT4 | FF |
+|---|---|---|---|---|---|---|
+| 594915a | 139.68 | 160.77 | 158.63 | 181.82 | 2,209 | 2,032 |
+| 987ec1d | 136.84 | 191.42 | 183.28 | 218.77 | 2,231 | 2,036 |
+| 1fbd6b3 | 141.32 | 192.23 | 181.62 | 187.83 | 2,219 | 2,039 |
+
+Out of context the shell is placed compactly, so the hops across the die
+that made these paths long in the whole design do not appear, and the
+clk_host figure moves within the spread of one seed. At the base commit its
+limit was a data path from the parser's SDRAM address through the response
+words into the resend ring write. At 987ec1d it ran eight levels from the
+bridge's rx_malformed through the direct issue decode into the answer tally,
+and at 1fbd6b3 it is again a response data path without a ready in it. The
+clk_sdram gain comes from the pointer increment of the dual-clock FIFOs,
+since the trace upload is not part of the shell. Hold had no
+violation. A placement or routed run of the whole design was not made, so
+the usb_clk and clk_sdram figures of the placement estimate were not
+measured again.
