@@ -44,7 +44,8 @@ Read             yosys read_slang    cells_bb_ecp5.v and DP16KD as library files
 Synthesis        yosys synth_ecp5    -top mvbf_top -nowidelut, then check -assert
 Pack             nextpnr-ecp5        both LPF files, --pack-only
 Out of context   nextpnr-ecp5        --out-of-context --placer static --freq F
-Place, route     nextpnr-ecp5        both LPF files, floorplan hook, --placer heap, four seeds
+Place, route     nextpnr-ecp5        both LPF files, floorplan hook, --placer heap,
+                                     --router router2, --threads 3, four seeds
 Bitstream        ecppack             --compress, committed seed only
 ===============  ==================  ==============================================
 
@@ -224,6 +225,11 @@ the block RAMs are fixed, and the placer moves the logic to them.
 The HeAP placer is used because it placed the core closer together than the
 static placer: on commit ae5e76b and seed 1, nextpnr estimated clk_core at
 54.9 MHz after HeAP and 40.8 MHz after the static placer.
+router2 is used because router1 did not converge on commit ae5e76b. After 45
+to 54 minutes of routing, router1 still had 137,000 to 191,000 overused wires
+on the four seeds, while router2 brought the same placements from about
+97,000 to between 23,000 and 44,000 in 17 minutes
+(runs/2026-12-21-pnr-ae5e76b.md).
 
 nextpnr-ecp5 checks hold after routing from the shortest arrival at each
 register input, its hold time, the routed clock skew and the delay between
