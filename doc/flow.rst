@@ -44,8 +44,8 @@ Read             yosys read_slang    cells_bb_ecp5.v and DP16KD as library files
 Synthesis        yosys synth_ecp5    -top mvbf_top -nowidelut, then check -assert
 Pack             nextpnr-ecp5        both LPF files, --pack-only
 Out of context   nextpnr-ecp5        --out-of-context --placer static --freq F
-Place, route     nextpnr-ecp5        both LPF files, floorplan hook, --placer heap,
-                                     --router router2, --threads 3, four seeds
+Place, route     nextpnr-ecp5        both LPF files, floorplan hook, --placer static,
+                                     --router router2, --threads 2, four seeds
 Bitstream        ecppack             --compress, committed seed only
 ===============  ==================  ==============================================
 
@@ -222,9 +222,10 @@ cells were tried first and stopped the placers in legalization (the static
 placer for more than 15 minutes, HeAP before its first iteration), so only
 the block RAMs are fixed, and the placer moves the logic to them.
 
-The HeAP placer is used because it placed the core closer together than the
-static placer: on commit ae5e76b and seed 1, nextpnr estimated clk_core at
-54.9 MHz after HeAP and 40.8 MHz after the static placer.
+The static placer is kept because it leaves the router far less to do. With
+the floorplan, router2 had about 22,000 overused wires after four iterations
+on the static placement of seed 1 and 52,900 to 58,700 on the HeAP placements
+of seeds 1 to 4 of the same netlist, whose wire length was about 40 % longer.
 router2 is used because router1 did not converge on commit ae5e76b. After 45
 to 54 minutes of routing, router1 still had 137,000 to 191,000 overused wires
 on the four seeds, while router2 brought the same placements from about

@@ -368,7 +368,7 @@ FLOW_ROUTED      := $(FLOW_PNR)/seed$(FLOW_SEED)
 # are reported side by side, and every run is stopped after three hours (exit
 # status 124). The block RAMs of flow/floorplan.tsv are placed by the hook
 # before the placer starts.
-FLOW_PNR_OPTIONS := --placer heap --router router2 --threads 3
+FLOW_PNR_OPTIONS := --placer static --router router2 --threads 2
 
 $(FLOW_PNR)/seed%/exit.txt: $(FLOW_NETLIST) $(FLOW_LPF) flow/floorplan.py flow/floorplan.tsv
 	@mkdir -p $(@D)
