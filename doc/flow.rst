@@ -45,7 +45,7 @@ Synthesis        yosys synth_ecp5    -top mvbf_top -nowidelut, then check -asser
 Pack             nextpnr-ecp5        both LPF files, --pack-only
 Out of context   nextpnr-ecp5        --out-of-context --placer static --freq F
 Place, route     nextpnr-ecp5        both LPF files, floorplan hook, --placer static,
-                                     --router router2, --threads 2, four seeds
+                                     --router router1, --threads 2, four seeds
 Bitstream        ecppack             --compress, committed seed only
 ===============  ==================  ==============================================
 
@@ -226,11 +226,10 @@ The static placer is kept because it leaves the router far less to do. With
 the floorplan, router2 had about 22,000 overused wires after four iterations
 on the static placement of seed 1 and 52,900 to 58,700 on the HeAP placements
 of seeds 1 to 4 of the same netlist, whose wire length was about 40 % longer.
-router2 is used because router1 did not converge on commit ae5e76b. After 45
-to 54 minutes of routing, router1 still had 137,000 to 191,000 overused wires
-on the four seeds, while router2 brought the same placements from about
-97,000 to between 23,000 and 44,000 in 17 minutes
-(runs/2026-12-21-pnr-ae5e76b.md).
+router1 is used. On the static placement of seed 1 with the floorplan, router2
+brought the overused wires from 89,000 to 3,400 by iteration 17 and then let
+them grow again, to 11,200 by iteration 36, when it was stopped
+(runs/2026-12-21-placement-diagnosis.md).
 
 nextpnr-ecp5 checks hold after routing from the shortest arrival at each
 register input, its hold time, the routed clock skew and the delay between

@@ -365,37 +365,21 @@ FLOW_SEEDS       := $(FLOW_SEED) $(FLOW_OTHER_SEEDS)
 FLOW_ROUTED      := $(FLOW_PNR)/seed$(FLOW_SEED)
 
 # A seed that fails still leaves its log and exit status, so that all four
-# are reported side by side. Placement and routing run as two nextpnr steps,
-# so that a placement is kept for a later route, and their logs are joined
-# into pnr.log. The block RAMs of flow/floorplan.tsv are placed by the hook
-# before the placer starts.
-FLOW_PLACE_OPTIONS := --placer static --threads 2
-FLOW_ROUTE_OPTIONS := --router router1
+# are reported side by side, and every run is stopped after three hours (exit
+# status 124). The block RAMs of flow/floorplan.tsv are placed by the hook
+# before the placer starts. Placement and routing stay in one run, because
+# nextpnr-ecp5 0.11 fails an assertion when it packs its own placed netlist
+# again for a separate route.
+FLOW_PNR_OPTIONS := --placer static --router router1 --threads 2
 
-.PRECIOUS: $(FLOW_PNR)/seed%/placed.txt
-
-$(FLOW_PNR)/seed%/placed.txt: $(FLOW_NETLIST) $(FLOW_LPF) flow/floorplan.py flow/floorplan.tsv
+$(FLOW_PNR)/seed%/exit.txt: $(FLOW_NETLIST) $(FLOW_LPF) flow/floorplan.py flow/floorplan.tsv
 	@mkdir -p $(@D)
 	start=$$(date +%s); \
-	FLOORPLAN=flow/floorplan.tsv timeout 2h nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) $(addprefix --lpf ,$(FLOW_LPF)) \
-	    --pre-place flow/floorplan.py $(FLOW_PLACE_OPTIONS) --seed $* --no-route --write $(@D)/placed.json \
-	    --log $(@D)/place.log > /dev/null 2>&1; \
-	echo $$? > $@.tmp; echo $$(( $$(date +%s) - start )) > $(@D)/place_wall.txt
-	mv $@.tmp $@
-
-$(FLOW_PNR)/seed%/exit.txt: $(FLOW_PNR)/seed%/placed.txt
-	start=$$(date +%s); \
-	if [ "$$(cat $<)" = 0 ]; then \
-	    timeout 3h nextpnr-ecp5 $(FLOW_DEVICE) --json $(@D)/placed.json --no-place $(addprefix --lpf ,$(FLOW_LPF)) \
-	        $(FLOW_ROUTE_OPTIONS) --report $(@D)/report.json --detailed-timing-report \
-	        --write $(@D)/routed.json --sdf $(@D)/routed.sdf --textcfg $(@D)/$(FLOW_TOP).config \
-	        --log $(@D)/route.log > /dev/null 2>&1; \
-	    echo $$? > $@.tmp; \
-	else \
-	    cp $< $@.tmp; : > $(@D)/route.log; \
-	fi; \
-	cat $(@D)/place.log $(@D)/route.log > $(@D)/pnr.log; \
-	echo $$(( $$(cat $(@D)/place_wall.txt) + $$(date +%s) - start )) > $(@D)/wall.txt
+	FLOORPLAN=flow/floorplan.tsv timeout 3h nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) $(addprefix --lpf ,$(FLOW_LPF)) \
+	    --pre-place flow/floorplan.py $(FLOW_PNR_OPTIONS) --seed $* --report $(@D)/report.json --detailed-timing-report \
+	    --write $(@D)/routed.json --sdf $(@D)/routed.sdf --textcfg $(@D)/$(FLOW_TOP).config \
+	    --log $(@D)/pnr.log > /dev/null 2>&1; \
+	echo $$? > $@.tmp; echo $$(( $$(date +%s) - start )) > $(@D)/wall.txt
 	mv $@.tmp $@
 
 pnr: $(FLOW_NETLIST)
