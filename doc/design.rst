@@ -355,18 +355,23 @@ Use                                                         57 %    68 %    69 %
 The coefficient blocks are the only addition to the estimate. The counts of
 the synthesized design are compared with this table, not fitted to it.
 
-The synthesis of the whole design (``make synth`` at commit 28538b3) gives the
+The synthesis of the whole design (``make synth`` at commit 5b539bf) gives the
 counts in the table below. They are from synthesis, not from place and route.
+The packed design fills 61,469 TRELLIS_COMB of 83,640 (73 %).
 
 ==========  ======  ======  =====  ========
 Resource    Used    Device  Share  Estimate
 ==========  ======  ======  =====  ========
-LUT4        56,297  83,640  67 %   47,800
-TRELLIS_FF  54,582  83,640  65 %   -
-DP16KD      124     208     60 %   142
+LUT4        56,517  83,640  68 %   47,800
+TRELLIS_FF  55,610  83,640  66 %   -
+DP16KD      126     208     61 %   142
 MULT18X18D  102     156     65 %   108
 IO          149     259     58 %   -
 ==========  ======  ======  =====  ========
+
+The basis store of the projection maps to two DP16KD since its table write
+address is registered (it took 64 TRELLIS_DPR16X4 before), and the registers
+that split the long paths of the placement add about 1,000 flops.
 
 The units added with the SDRAM were synthesized out of context as well, and
 their counts are listed against their estimates in the table below.

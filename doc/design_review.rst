@@ -20,7 +20,9 @@ testbench against the reset rules and the clock plan, and row A1 is a fault
 that the known issues of the design listed, recorded here because its fix
 changed the alignment. Rows F1 to F3 come from a check of the implementation
 flow against the routed design of commit f712619, and rows I1 and I2 from a
-reading of the USB pins and the clock margins of that run. Every finding, its
+reading of the USB pins and the clock margins of that run. Rows P1 to P3 come
+from the placement of commit ae5e76b, whose routing did not converge
+(runs/2026-12-21-placement-diagnosis.md). Every finding, its
 fix and the test or run that covers it are listed in the table below. Tests
 are named by their testbench case.
 
@@ -242,6 +244,31 @@ I2   medium    clk_lane_r reached 124.9 MHz on     The FCO compare is registered
                levels), and the usb_clk path
                ended in the four-word receive
                stage of the bridge.
+P1   high      The placer put 51 of the 64 sample  flow/floorplan.py places the        check-floorplan and its
+               SRAM blocks in one block RAM row    blocks of channels 0 to 15 at the   self test, pnr
+               across the die and pulled both      left ends of rows 70 and 82 and
+               front ends towards the middle (the  those of channels 16 to 31 at the
+               right front end's logic averaged    right ends before placement. The
+               column 64, its pins are at column   static placer is kept.
+               126). The lane write paths crossed
+               the die, and the router's
+               congestion sat in that row.
+P2   medium    Control flags and enables of the    Each is taken from a register or    cov-test, solve-test,
+               core crossed the die with logic     replicated per destination: table   focus-test, replay-test,
+               behind the hop: the table write     write in cov_basis, slot flags per  tb-smoke, tb-full
+               into the basis store and its        cell, stream tags, fetch of the
+               accumulator (31 ns estimated), the  slot after next, per-engine A2
+               solve fetch reset, the replay gate  write flags, registered gate
+               enable, the projection slot flags   enables, one table-write register
+               and the focus table write (16 to    set per lane pair.
+               23 ns).
+P3   medium    One drive flop and one reset fed    One drive copy and one reset copy   check-io-registers,
+               the tristate and data registers of  per pin group, parser ready from    host-test, tb-smoke, tb-x
+               36 USB pins in three corners (12    registered state, registered
+               to 14 ns), and the parser's ready   transmit ready, increment of the
+               and the upload FIFO increment were  FIFO pointers formed from the
+               deep chains across the shell (12    registered pointer.
+               to 15.5 ns).
 ===  ========  ==================================  ==================================  ==========================
 
 Every test named in the table runs in ``make test`` or ``make release``.

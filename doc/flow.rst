@@ -229,7 +229,9 @@ of seeds 1 to 4 of the same netlist, whose wire length was about 40 % longer.
 router1 is used. On the static placement of seed 1 with the floorplan, router2
 brought the overused wires from 89,000 to 3,400 by iteration 17 and then let
 them grow again, to 11,200 by iteration 36, when it was stopped
-(runs/2026-12-21-placement-diagnosis.md).
+(runs/2026-12-21-pnr-13a6ae0.md). router1 on the same placement has not
+finished routing either, and the static placer did not converge on seeds 2 to
+4 of that netlist.
 
 nextpnr-ecp5 checks hold after routing from the shortest arrival at each
 register input, its hold time, the routed clock skew and the delay between

@@ -71,19 +71,19 @@ record is in `runs/`.
 |---|---|---|---|
 | Pixel error of the bit-exact model, full 127 x 1,000 frames, below -50 dB of frame peak | point -64.8 dB, cyst -62.9 dB (DLOAD 0x0290) | met | `make model-iq`, commit 44dc48d, runs/2026-12-21-image-quality.md |
 | Sustained 0.55 Mpixel/s, live firing | 127 lines of 1,000 pixels with the raw dump on, 80 cycles per pixel, line period at the host 1,670.9 us, 0.598 Mpixel/s | met | `raw_frame_rate` (`make tb-release`) and `line_rate_full`, commit 4bbe5fa, runs/2026-12-21-release-4bbe5fa.md |
-| Every clock met after place and route, hold too, on the committed seed and one of three others | not complete: router1 did not converge on any seed in 45 to 54 minutes of routing; after placement the estimates miss clk_core, the lane clocks, usb_clk and clk_sdram on every seed (usb_clk 50.0 to 67.0 MHz, clk_sdram 72.8 to 110.7 MHz) | not met, open | `make pnr` and the same placements with router2, commit ae5e76b, runs/2026-12-21-pnr-ae5e76b.md |
-| Every routed clock crossing bound to its row, delay and bus skew within bounds | not run on a routed design of this commit; every register named in flow/crossings.tsv is found in the synthesized netlist of commit 28538b3, and the binding check passed on the routed netlist of commit d3fd3a7 (418 bits, 55 buses, runs/2026-12-21-crossings-clocks.md) | open | `make pnr`, commit ae5e76b |
-| Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay and raw dump included | 36 cases pass, among them replay_no_fe_clock, raw_dump_round_trip, trace_armed_sdram_busy, trace_sources, trace_ring_wrap, full_rates and reset_sdram | met | `make tb-full`, commit 4bbe5fa |
+| Every clock met after place and route, hold too, on the committed seed and one of three others | not complete: no seed finished routing. After placement, seed 1 is estimated at clk_core 47.08, clk_lane_l 104.87, clk_lane_r 100.82, usb_clk 89.76 and clk_sdram 59.54 MHz; router1 stalled with about 59,700 of 278,300 arcs left and router2 reached 3,373 overused wires before diverging; the static placer did not converge on seeds 2 to 4 | not met, open | `make pnr` and the runs beside it, commit 13a6ae0 (RTL of 5b539bf), runs/2026-12-21-pnr-13a6ae0.md |
+| Every routed clock crossing bound to its row, delay and bus skew within bounds | not run on a routed design of this RTL; the binding check passed on the routed netlist of commit d3fd3a7 (418 bits, 55 buses, runs/2026-12-21-crossings-clocks.md) | open | `make pnr`, commit 13a6ae0 |
+| Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay and raw dump included | 36 cases pass, among them replay_no_fe_clock, raw_dump_round_trip, trace_armed_sdram_busy, trace_sources, trace_ring_wrap, full_rates and reset_sdram | met | `make tb-full`, commit 0da23a6 (RTL of 5b539bf) |
 | Trace at 200 MB/s beside replay, raw dump with pixels under USB stalls, refresh never late | trace 200.0 MB/s with replay reading 179.5 MB/s, SDRAM 379.5 MB/s against 372 MB/s at 70 %, 187 refreshes, none late; RAW packets and pixels exact under upstream stalls; SDRAM unit test at 50 + 50 Mwords/s with no trace word lost | met | `full_rates`, `sdram_rates`, `make sdram-test-full`, commit 4bbe5fa and ae5e76b |
 | Line coverage of the RTL by the testbench, 90 % | 95.7 % of 4,367 design lines | met | `make tb-coverage`, commit 4bbe5fa |
-| No unknown control output after reset (Icarus four-state) | x_after_reset passes on the RTL with the SDRAM system | met | `make tb-x`, CI, commit ae5e76b |
-| Smoke test on the synthesized netlist | host_commands and short_frame_stalls pass on the netlist, the planted pixel and skew cases are caught (Verilator, netlist build 1,490 s) | met | `make netlist-sim`, commit 4bbe5fa |
+| No unknown control output after reset (Icarus four-state) | x_after_reset passes on the RTL with the SDRAM system | met | `make tb-x`, CI, commit 5b539bf |
+| Smoke test on the synthesized netlist | host_commands and short_frame_stalls pass on the netlist, the planted pixel and skew cases are caught (Verilator, netlist build 1,457 s) | met | `make netlist-sim`, netlist of commit 5b539bf |
 | Every port has its pin and I/O standard | 189 pins (149 ports) located and typed, banks at one supply each | met | `make check-lpf`, CI |
-| Every USB, SDRAM and transmit pin registered in the IOLOGIC | 97 pins of 20 listed ports in the packed netlist, the SDRAM DQ output enable excepted (listed) | met | `make check-io-registers`, CI |
+| Every USB, SDRAM and transmit pin registered in the IOLOGIC | 97 pins of 20 listed ports in the packed netlist, the SDRAM DQ output enable excepted (listed) | met | `make check-io-registers`, CI, commit 5b539bf |
 | No gated or divided clock on a fabric clock net, clock gates as enables | every clock pin driven by a pin, PLL, ECLKSYNCB or CLKDIVF, the three clock gates add no clock net | met | `make check-clocks`, CI |
-| Whole design synthesizes and packs for the device | 56,297 LUT4, 124 DP16KD, 102 MULT18X18D after synthesis | met | `make synth pack`, commit 28538b3 |
+| Whole design synthesizes and packs for the device | 56,517 LUT4, 126 DP16KD, 102 MULT18X18D after synthesis, 73 % of the logic cells after packing | met | `make synth pack`, commit 5b539bf |
 | Planted faults caught, at least one in constraints | 6 rows (2 in the LPF, 1 in the SDRAM read capture), all caught | met | `make mutants`, CI |
-| Each unit out of context about a third above its clock | every unit meets its target but the SDRAM system (171.7 to 174.0 MHz against 178 MHz) | not met for sdram_system | runs/2026-12-21-ooc-*.md |
+| Each unit out of context about a third above its clock | every unit meets its target but the SDRAM system (173.19 MHz against 178 MHz at commit 5b539bf) | not met for sdram_system | runs/2026-12-21-ooc-*.md |
 
 The estimates of the specification are compared with the synthesis in
 doc/design.rst, section 8. The covariance engines and projection array and the
@@ -91,32 +91,37 @@ solve are above their estimates, and the focus lanes, trace and the SDRAM
 system below them. The estimates were neither padded nor cut.
 
 Numbers in this README come from the commits named above. Commits after
-ae5e76b change the case runner, a simulation model of the netlist smoke test,
-documents and run records, not the RTL. The last complete four-seed place and
-route is that of commit f712619 (runs/2026-12-21-pnr-f712619.md), before the
-SDRAM system, trace, replay, raw dump and the registered I/O were added.
+5b539bf change the flow settings, the run records and the documents, not the
+RTL. The last complete four-seed place and route is that of commit f712619
+(runs/2026-12-21-pnr-f712619.md), before the SDRAM system, trace, replay, raw
+dump and the registered I/O were added. The sample SRAM block RAMs are placed
+by flow/floorplan.py before placement (doc/flow.rst, section 6).
 
 ## 4 Known issues
 
 Each open point, missed target and weakness is listed with its reason.
 
-1. The whole design has no routed result at commit ae5e76b
-   (runs/2026-12-21-pnr-ae5e76b.md). nextpnr's router1 did not converge on any
-   of the four seeds, and after placement every seed is estimated below
-   target on clk_core, clk_lane_l, clk_lane_r, usb_clk and clk_sdram. The USB
-   and SDRAM pins are now registered in the IOLOGIC, and their banks lie in
-   three corners of the die, so the pin registers and the logic behind them
-   are a die apart, and the packed design fills 73 % of the logic cells
-   against 65 % before. The same placements routed with router2 were still
-   routing at landing. The hold check, the routed crossing report, the routed
-   I/O register report, the placement picture and the bitstream of this commit
-   are therefore missing too. The last complete four-seed run, commit f712619, met
-   every clock before these units and registers were added.
+1. The whole design has no routed result. At commit 13a6ae0 (RTL of 5b539bf)
+   router1 stalled on seed 1 with about 59,700 of 278,300 arcs left, router2
+   on the same placement reached 3,373 overused wires and then diverged, and
+   the static placer kept 19.4 % of the block RAMs overlapping on seeds 2 to 4
+   (runs/2026-12-21-pnr-13a6ae0.md). The remaining congestion sits at the left
+   group of sample SRAM blocks, between the blocks and the I/O column. After
+   placement, seed 1 is estimated below target on every fast clock, worst on
+   clk_sdram (59.54 MHz), whose cause is not yet found. This is the third
+   configuration that missed: commit ae5e76b without floorplan, HeAP with the
+   floorplan, and the static placer with the floorplan, after the path fixes
+   of runs/2026-12-21-placement-diagnosis.md. The hold check, the routed
+   crossing report, the routed I/O register report, the placement picture and
+   the bitstream of this RTL are therefore missing too. The last complete
+   four-seed run, commit f712619, met every clock before these units and
+   registers were added.
 2. The SDRAM system misses its out-of-context target of 178 MHz (a third above
-   133.33 MHz) on every seed: 174.03, 173.85 and 171.70 MHz at commit 6e1874f.
-   Seed 1 of commit 41d9ece reached 181.13 MHz before the core and host reset
-   handling was added. The limit is the decision of READ or WRITE from the
-   head flags of the command queue, six LUT levels and about 4.3 ns of routing
+   133.33 MHz): 173.19 MHz on seed 1 of commit 5b539bf, and 174.03, 173.85 and
+   171.70 MHz on seeds 1 to 3 of commit 6e1874f. Seed 1 of commit 41d9ece
+   reached 181.13 MHz before the core and host reset handling was added. The
+   limit is the decision of READ or WRITE from the head flags of the command
+   queue, six LUT levels and about 4.3 ns of routing
    (runs/2026-12-21-ooc-sdram_system.md).
 3. The registered USB bridge answers usb_txe_n three edges after the bridge
    shows it, so every upstream stall costs about six cycles of refused and
@@ -160,8 +165,10 @@ Each open point, missed target and weakness is listed with its reason.
     would not be seen. Group 0, the cycle counter, is checked independently.
 13. Resource use exceeds the estimates for the covariance and projection units
     and the solve, and is below them for trace and the SDRAM. The total after
-    synthesis is 56,297 LUT4 against the estimate of 47,800 (doc/design.rst,
-    section 8).
+    synthesis is 56,517 LUT4 against the estimate of 47,800 and 126 DP16KD
+    against 142, at commit 5b539bf (doc/design.rst, section 8). The basis
+    store of the projection now maps to two block RAMs, because its address
+    is registered.
 14. The GDDRX2 start-up sequence (ECLKSYNCB stop, CLKDIVF and IDDRX2F reset)
     uses an assumed step spacing of four core cycles.
 15. The static placer of `make ooc` did not converge on `focus_array` alone
@@ -171,3 +178,22 @@ Each open point, missed target and weakness is listed with its reason.
     `x_after_reset` on the RTL, and `make netlist-sim-x` (the four-state case on
     the netlist) was last run on the netlist of commit d3fd3a7, before the
     SDRAM system was built.
+17. The replay writer's sample-hold strobes are single registers, one LUT
+    ahead of a clock enable that reaches 768 flops, because identical copies
+    would be merged. The writer now takes a replay start one cycle after the
+    request. No valid replay word can arrive in that cycle, because the request
+    crosses to the host domain and back. That argument is not checked by the
+    writer's unit testbench, which drives the start directly, and only the
+    top-level cases exercise the delayed start.
+18. Yosys merges identical flops even when the variable carries a keep
+    attribute. Copies survive only as separate processes (the USB drive
+    enable per pin group) or when their functions differ (the focus table
+    write registers per lane pair), so any later replication must be checked
+    in the netlist.
+19. The USB data pin registers still take a reset, from a copy per pin group
+    through a LUT inverter, and each copy takes the bridge reset across the
+    die. The three registers in a pin's IOLOGIC share one reset input, so the
+    reset was not removed from two of them.
+20. The projection broadcasts of the slot and pair selects (a1_slot, a1_k,
+    a2_p, a2_q) still reach all 16 cells and their operand multiplexers one or
+    two LUTs after the hop across the die.
