@@ -155,8 +155,8 @@ C24   core to host      line FIFO write_gray, 10 bits                           
 C25   core to host      line FIFO storage, 33 bits, 512 deep                         block RAM, read after the pointer crossed  10 ns        10 ns
 C26   lane x to core    fe_side clock_restart to restart request_synchronizer        level, 2-flop, outside the side reset      20 ns        -
 C27   sdram to core     sdram_ready to sdram_synchronizer                            level, 2-flop                              20 ns        -
-C28   sdram to core     host shell core_sdram_down to sdram_down_chain               reset flag, set at once, 2-flop release    20 ns        -
-C29   sdram to core     trace_arm_seen to sdram_synchronizer                         level, 2-flop, four-phase handshake        20 ns        -
+C28   sdram to core     host shell core_sdram_down to sdram_down_release             reset flag, set at once, 2-flop release    20 ns        -
+C29   sdram to core     trace_arm_seen (own flop) to sdram_synchronizer              level, 2-flop, four-phase handshake        20 ns        -
 C30   sdram to core     trace_drained to sdram_synchronizer                          level, 2-flop                              20 ns        -
 C31   sdram to core     upload_done_toggle to sdram_synchronizer                     toggle, 2-flop                             20 ns        -
 C32   core to sdram     replay_req_toggle, from the replay_req pulse                 toggle, 2-flop in sdram_system             7.5 ns       -
@@ -190,7 +190,7 @@ C59   core to sdram     trace_arm to its synchronizer in sdram_system           
 C60   core to sdram     trace_push_count, 32 bits                                    held data, taken after C59 falls           7.5 ns       7.5 ns
 C61   core to sdram     upload_req_toggle to its synchronizer in sdram_system        toggle, 2-flop                             7.5 ns       -
 C62   core to sdram     upload_start and upload_length, 47 bits                      held data, taken on the C61 toggle         7.5 ns       7.5 ns
-C63   core to sdram     sdram_host_block to its synchronizer in sdram_system         level, 2-flop                              7.5 ns       -
+C63   core to sdram     sdram_host_block (own flop) to core_sync in sdram_system     level, 2-flop                              7.5 ns       -
 ====  ================  ===========================================================  =========================================  ===========  ==========
 
 The FIFOs of rows C16 to C25 and C35 to C58 are instances of
@@ -215,7 +215,9 @@ client runs, so REPLAY_FIRINGS is stable whenever the SDRAM side samples it.
 The host shell passes it through a 2-flop synchronizer per bit all the same.
 core_sdram_down (C28) is the OR of the core-side reset flags of the trace and
 replay FIFOs. It is asserted at once by an SDRAM-domain reset and released on
-clk_core, and it stays high while either FIFO is unusable. Rows C59 to C63
+clk_core, and it stays high while either FIFO is unusable. The flags are
+launched on clk_core by the FIFOs' own reset synchronizers (R6), so the routed
+design shows C28 as a path of one clock. R12 is the same case on clk_sdram. Rows C59 to C63
 follow the trace handshake of the subsystem. The core holds trace_push_count
 stable from the cycle before trace_arm falls until trace_arm_seen has fallen,
 so the SDRAM side reads it only after it has seen trace_arm low on two edges.
@@ -272,10 +274,10 @@ R8    rst_core_n                      tx_sequencer                   fire toggle
                                       core_synchronizer              core reset
 R9    rst_lane_l_n, rst_lane_r_n      capture_ctrl                   measurement toggle level taken as idle
                                       lane_synchronizer              after a lane reset
-R10   core_down (core in reset)       sdram_system core_down_chain   SDRAM clients abort, core toggle levels
-                                                                     taken as idle
-R11   host_down (host in reset)       sdram_system host_down_chain   host SDRAM command and its status and
-                                                                     read words dropped
+R10   core_down (core in reset)       sdram_system                   SDRAM clients abort, core toggle levels
+                                      core_down_release              taken as idle
+R11   host_down (host in reset)       sdram_system                   host SDRAM command and its status and
+                                      host_down_release              read words dropped
 R12   SDRAM-side reset flags of the   sdram_port_guard               ends an SDRAM host transfer cut by a
       host port FIFOs                 host_down_synchronizer         host reset
 ====  ==============================  =============================  =======================================

@@ -179,7 +179,8 @@ of the head. A bank open for another row is left alone.
 
 sdram_clk comes from an ODDRX1F with D0 at 0 and D1 at 1, so its rising edge
 falls in the middle of each command launched on the rising edge of clk_sdram
-(doc/timing_budget.rst, section 6). The command, address, DQM and write data
+(doc/timing_budget.rst, section 6). The ODDRX1F has no reset, so the clock
+keeps running while the SDRAM domain is in reset and CKE is low. The command, address, DQM and write data
 leave through two registers, a fabric stage and a flop with syn_useioff that
 nextpnr places in the IOLOGIC of the pin. The read data are taken by a flop in
 the IOLOGIC of each DQ pin, marked as an input flop because the pin is
@@ -422,8 +423,8 @@ S5    core to sdram     trace_push_count, 32 bits                              h
 S6    core to sdram     upload_start and upload_length, 46 bits                held data, taken on the S2 toggle
 S7    core to sdram     replay_slot, 7 bits                                    held data, taken on the S3 toggle
 S8    core to sdram     replay_firings, 7 bits                                 quasi-static, taken on S1 and S2
-S9    core to sdram     core_down to core_down_chain                           reset, asserted at once, 2-flop release
-S10   host to sdram     host_down to host_down_chain                           reset, asserted at once, 2-flop release
+S9    core to sdram     core_down to core_down_release                         reset, asserted at once, 2-flop release
+S10   host to sdram     host_down to host_down_release                         reset, asserted at once, 2-flop release
 ====  ================  =====================================================  ==========================================
 
 The outputs toward the core (ready, trace_arm_seen, trace_drained and the

@@ -274,7 +274,7 @@ def read_rst_table(path, section):
 
 
 # Source words of rows that no routed crossing can bind to
-UNBOUND = ("memory", "unclocked", "pending")
+UNBOUND = ("memory", "unclocked", "flag", "pending")
 
 
 def read_bindings(path):

@@ -39,11 +39,13 @@ for cell_name, cell in ctx.cells:
     if cell.type == "DP16KD":
         blocks.append(cell_name)
 taken = set()
+placed = set()
 
 # Placement by group
 failed = False
 for name, x0, y0, x1, y1, pattern in groups:
-    cells = sorted((cell_name for cell_name in blocks if pattern.match(cell_name)), key=natural)
+    cells = sorted((cell_name for cell_name in blocks
+                    if pattern.match(cell_name) and cell_name not in placed), key=natural)
     free = [site for y, x, site in sites
             if x0 <= x <= x1 and y0 <= y <= y1 and site not in taken]
     print(f"floorplan: {name:16s} {len(cells):4d} block RAMs on {len(free):4d} free sites")
@@ -58,7 +60,9 @@ for name, x0, y0, x1, y1, pattern in groups:
     for cell_name, site in zip(cells, free):
         ctx.cells[cell_name].setAttr("BEL", site)
         taken.add(site)
+        placed.add(cell_name)
 
+print(f"floorplan: {len(blocks) - len(placed)} block RAMs left to the placer")
 sys.stdout.flush()
 if failed:
     raise SystemExit("floorplan: table rejected")

@@ -69,8 +69,9 @@ def parse_log(path):
         if match:
             crossings.append((match.group(1), match.group(2)))
 
-    # nextpnr shows at most ten violating paths under the count line
-    hold = max(hold_count or 0, len(hold_paths))
+    # nextpnr shows at most ten violating paths under the count line. Hold is
+    # analysed only after routing, so an unrouted log has no hold figure.
+    hold = max(hold_count or 0, len(hold_paths)) if routed is not None else None
     finished = any("Program finished normally" in line for line in lines)
     return {"routed": routed is not None, "placed": placed, "fmax": fmax, "pairs": pairs,
             "hold": hold, "hold_paths": hold_paths, "crossings": crossings,
@@ -246,7 +247,7 @@ def main():
         print(f"  {clock:32s} {achieved:11.2f} {shown} {constraint:17.2f}  {verdict}")
     for clock, (_, reason) in sorted(untimed.items()):
         print(f"  {clock:32s} {'-':>11s} {'-':>13s} {'-':>17s}  no fabric path: {reason}")
-    print(f"  Hold violations: {result['hold']}")
+    print(f"  Hold violations: {'not analysed' if result['hold'] is None else result['hold']}")
     for start, end in result["crossings"]:
         print(f"  Cross-domain path reported: {start} -> {end}")
 

@@ -102,7 +102,8 @@ def main():
     print("| Item | " + " | ".join(f"Seed {label}" for label in labels) + " |")
     print("|---|" + "---:|" * len(args.seeds))
     print("| Hold violations | " + " | ".join(
-        "-" if results[seed]["hold"] is None else str(results[seed]["hold"]) for seed in args.seeds) + " |")
+        "not analysed" if results[seed]["hold"] is None else str(results[seed]["hold"])
+        for seed in args.seeds) + " |")
     for resource in RESOURCES:
         cells = []
         for seed in args.seeds:

@@ -8,13 +8,13 @@ HOST_RTL   := $(wildcard fpga/host/*.sv)
 CTRL_RTL   := rtl/ctrl/ctrl_regs.sv rtl/ctrl/line_sequencer.sv
 HOST_TB    := tb/unit/host
 
-HOST_FIFO_SOURCES   := $(HOST_TB)/tb_dual_clock_fifo.sv fpga/host/dual_clock_fifo.sv fpga/host/reset_synchronizer.sv
+HOST_FIFO_SOURCES   := $(HOST_TB)/tb_dual_clock_fifo.sv fpga/host/dual_clock_fifo.sv rtl/frontend/reset_synchronizer.sv
 HOST_PARSER_SOURCES := $(HOST_TB)/tb_packet_parser.sv fpga/host/packet_parser.sv fpga/host/host_fifo.sv
 HOST_REGS_SOURCES   := $(HOST_TB)/tb_ctrl_regs.sv rtl/ctrl/ctrl_regs.sv fpga/cells/clock_divider.sv
 HOST_SEQ_SOURCES    := $(HOST_TB)/tb_line_sequencer.sv rtl/ctrl/line_sequencer.sv
 HOST_PIN_SOURCES    := fpga/usb_pins.sv fpga/cells/sim/io_reg_in.sv fpga/cells/sim/io_reg_out.sv \
                        fpga/cells/sim/io_reg_bidir.sv
-HOST_LINK_SOURCES   := $(HOST_TB)/tb_host_link.sv $(HOST_TB)/usb_bridge_model.sv $(HOST_RTL) rtl/frontend/fe_sync.sv \
+HOST_LINK_SOURCES   := $(HOST_TB)/tb_host_link.sv $(HOST_TB)/usb_bridge_model.sv $(HOST_RTL) rtl/frontend/fe_sync.sv rtl/frontend/reset_synchronizer.sv \
                        $(HOST_PIN_SOURCES) rtl/ctrl/ctrl_regs.sv fpga/cells/clock_divider.sv
 
 .PHONY: host-test host-lint host-fifo host-parser host-regs host-seq host-link host-planted
@@ -28,10 +28,10 @@ host-test: host-lint host-fifo host-parser host-regs host-seq host-link host-pla
 
 host-lint:
 	@mkdir -p $(HOST_BUILD)
-	verilator --lint-only -Wall --top-module host_shell $(HOST_RTL) rtl/frontend/fe_sync.sv
+	verilator --lint-only -Wall --top-module host_shell $(HOST_RTL) rtl/frontend/fe_sync.sv rtl/frontend/reset_synchronizer.sv
 	verilator --lint-only -Wall --top-module ctrl_regs rtl/ctrl/ctrl_regs.sv
 	verilator --lint-only -Wall --top-module line_sequencer rtl/ctrl/line_sequencer.sv
-	iverilog -g2012 -o $(HOST_BUILD)/host_shell.vvp -s host_shell $(HOST_RTL) rtl/frontend/fe_sync.sv 2> $(HOST_BUILD)/iverilog.log \
+	iverilog -g2012 -o $(HOST_BUILD)/host_shell.vvp -s host_shell $(HOST_RTL) rtl/frontend/fe_sync.sv rtl/frontend/reset_synchronizer.sv 2> $(HOST_BUILD)/iverilog.log \
 	    || (cat $(HOST_BUILD)/iverilog.log; exit 1)
 	iverilog -g2012 -o $(HOST_BUILD)/ctrl.vvp -s ctrl_regs -s line_sequencer $(CTRL_RTL) 2>> $(HOST_BUILD)/iverilog.log \
 	    || (cat $(HOST_BUILD)/iverilog.log; exit 1)

@@ -4,7 +4,7 @@
 # ============================================================================
 
 SDRAM_BUILD := $(BUILD)/sdram
-SDRAM_RTL   := $(sort $(wildcard fpga/sdram/*.sv)) rtl/frontend/fe_sync.sv
+SDRAM_RTL   := $(sort $(wildcard fpga/sdram/*.sv)) rtl/frontend/fe_sync.sv rtl/frontend/reset_synchronizer.sv
 SDRAM_CASE  := tests/cases/flow/sdram_pack_case.sv
 SDRAM_LINT  := verilator --lint-only -Wall --timescale 1ns/1ps
 

@@ -43,7 +43,7 @@ sdram-model-check:
 # SDRAM_TEST_RTL_DIR may point at another checkout of the controller
 SDRAM_TEST_RTL_DIR ?= fpga/sdram
 SDRAM_TEST_CTRL    := $(SDRAM_TEST_RTL_DIR)/sdram_ctrl.sv
-SDRAM_TEST_RTL     := $(sort $(wildcard $(SDRAM_TEST_RTL_DIR)/*.sv)) rtl/frontend/fe_sync.sv fpga/cells/sim/io_ddr_out.sv
+SDRAM_TEST_RTL     := $(sort $(wildcard $(SDRAM_TEST_RTL_DIR)/*.sv)) rtl/frontend/fe_sync.sv rtl/frontend/reset_synchronizer.sv fpga/cells/sim/io_ddr_out.sv
 SDRAM_TEST_SYSTEM := $(SDRAM_TEST_BUILD)/system/tb_sdram_system
 SDRAM_TEST_SIM    := verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 

@@ -455,7 +455,15 @@ module mvbf_subsystem (
     assign pix_frame = frame_count;
 
     assign replay_active    = busy && replay_mode;
-    assign sdram_host_block = trace_armed || trace_uploading || replay_active;
+
+    // Registered, because it crosses to the SDRAM domain, where a glitch of
+    // the OR of three state registers could be taken as a level
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+            sdram_host_block <= 1'b0;
+        else
+            sdram_host_block <= trace_armed || trace_uploading || replay_active;
+    end
 
     // ========================================================================
     // Front end
@@ -705,19 +713,18 @@ module mvbf_subsystem (
     // The SDRAM reset reaches the core at once and is released through two
     // flops, so nothing that the reset itself caused on another synchronizer
     // (a falling trace_arm_seen) can be seen before it.
-    logic       sdram_down_arst;
-    logic [1:0] sdram_down_chain;
+    logic sdram_side_up;
+    logic sdram_released;
 
-    assign sdram_down_arst = sdram_down || !rst_core_n;
+    assign sdram_side_up = !sdram_down && rst_core_n;
 
-    always_ff @(posedge clk_core or posedge sdram_down_arst) begin
-        if (sdram_down_arst)
-            sdram_down_chain <= 2'b11;
-        else
-            sdram_down_chain <= {sdram_down_chain[0], 1'b0};
-    end
+    reset_synchronizer sdram_down_release (
+        .clk    (clk_core),
+        .arst_n (sdram_side_up),
+        .rst_n  (sdram_released)
+    );
 
-    assign sdram_down_sync = sdram_down_chain[1];
+    assign sdram_down_sync = !sdram_released;
 
     fe_sync #(
         .WIDTH (4)

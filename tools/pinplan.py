@@ -304,11 +304,18 @@ def plan(pins, extra):
     # USB bridge: clock first, then banks 8 and 4, then the top of bank 1
     usb = usb_ports(extra)
     planner.place_by_function(usb[0], 1, ("PCLKT1_0", "PCLKT1_1"))
+
+    # The WRITEN tile (SPICB0) has no IOLOGIC register or delay words in the
+    # Trellis database, so it takes the one USB output without an I/O flop.
+    reset = next(port for port in usb if port.name == "usb_reset_n")
+    planner.place_by_function(reset, 8, ("WRITEN",))
+
+    rest = [port for port in usb[1:] if port.pin is None]
     pool = planner.free(8) + planner.free(4) + list(reversed(planner.free(1)))
-    if len(pool) < len(usb) - 1:
-        raise PlanError(f"bank 8, 4, 1 overfull: {len(usb) - 1} USB pins to "
+    if len(pool) < len(rest):
+        raise PlanError(f"bank 8, 4, 1 overfull: {len(rest)} USB pins to "
                         f"place, {len(pool)} free")
-    for port, pin in zip(usb[1:], pool):
+    for port, pin in zip(rest, pool):
         planner.take(port, pin)
 
     # SDRAM in bank 0, then the rest of bank 1

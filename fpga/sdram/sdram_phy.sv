@@ -40,11 +40,13 @@ module sdram_phy #(
     // ========================================================================
 
     // Forwarded inverted, so the part samples in the middle of every command
-    // and write word launched on the rising edge of clk.
+    // and write word launched on the rising edge of clk. The clock runs
+    // through a reset of the domain, so the DDR cell has no reset, which
+    // would otherwise be a net from the reset synchronizer to the pin.
     if (IO_CELLS) begin : g_clock
         io_ddr_out clock_out (
             .sclk (clk),
-            .rst  (!rst_n),
+            .rst  (1'b0),
             .d0   (1'b0),
             .d1   (1'b1),
             .q    (sdram_clk)

@@ -83,34 +83,32 @@ module sdram_system #(
     // Core and host resets
     // ========================================================================
 
-    // Both levels set their chains at once and are released through two
-    // flops. An SDRAM reset sets them too, so every client starts aborted.
-    logic       core_down_arst;
-    logic       host_down_arst;
-    logic [1:0] core_down_chain;
-    logic [1:0] host_down_chain;
-    logic       core_held;
-    logic       host_held;
+    // Both levels hold their clients at once and are released through two
+    // flops. An SDRAM reset holds them too, so every client starts aborted.
+    logic core_side_up;
+    logic host_side_up;
+    logic core_released;
+    logic host_released;
+    logic core_held;
+    logic host_held;
 
-    assign core_down_arst = core_down || !rst_sdram_n;
-    assign host_down_arst = host_down || !rst_sdram_n;
+    assign core_side_up = !core_down && rst_sdram_n;
+    assign host_side_up = !host_down && rst_sdram_n;
 
-    always_ff @(posedge clk_sdram or posedge core_down_arst) begin
-        if (core_down_arst)
-            core_down_chain <= 2'b11;
-        else
-            core_down_chain <= {core_down_chain[0], 1'b0};
-    end
+    reset_synchronizer core_down_release (
+        .clk    (clk_sdram),
+        .arst_n (core_side_up),
+        .rst_n  (core_released)
+    );
 
-    always_ff @(posedge clk_sdram or posedge host_down_arst) begin
-        if (host_down_arst)
-            host_down_chain <= 2'b11;
-        else
-            host_down_chain <= {host_down_chain[0], 1'b0};
-    end
+    reset_synchronizer host_down_release (
+        .clk    (clk_sdram),
+        .arst_n (host_side_up),
+        .rst_n  (host_released)
+    );
 
-    assign core_held = core_down_chain[1];
-    assign host_held = host_down_chain[1];
+    assign core_held = !core_released;
+    assign host_held = !host_released;
 
     // ========================================================================
     // Synchronizers

@@ -187,6 +187,7 @@ module sdram_trace_upload #(
 
     typedef enum logic [2:0] {
         IDLE,
+        LENGTH,
         SIZE,
         HEADER,
         INDEX,
@@ -286,15 +287,23 @@ module sdram_trace_upload #(
             end else case (state)
                 IDLE: begin
                     if (begin_upload) begin
-                        send_left       <= upload_length;
+                        state           <= LENGTH;
+                        busy            <= 1'b1;
                         record_index    <= '0;
                         sequence_number <= '0;
-                        if (upload_length != '0) begin
-                            state <= SIZE;
-                            busy  <= 1'b1;
-                        end else begin
-                            done_toggle <= !done_toggle;
-                        end
+                    end
+                end
+
+                // The length is read from its register a cycle after the
+                // start, so that the core's held word reaches one flop only
+                LENGTH: begin
+                    send_left <= length_held;
+                    if (length_held != '0) begin
+                        state <= SIZE;
+                    end else begin
+                        state       <= IDLE;
+                        busy        <= 1'b0;
+                        done_toggle <= !done_toggle;
                     end
                 end
                 // The size of the next packet is registered before its header

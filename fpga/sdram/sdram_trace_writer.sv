@@ -60,12 +60,17 @@ module sdram_trace_writer (
     assign client_data    = trace_data;
     assign fire           = client_valid && client_ready;
 
-    assign arm_seen = state != IDLE;
-    assign busy     = state != IDLE;
+    // A flop of its own for the level that crosses to the core, since the
+    // state register is re-encoded in synthesis and its decode can glitch
+    logic active;
+
+    assign arm_seen = active;
+    assign busy     = active;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state     <= IDLE;
+            active    <= 1'b0;
             accepting <= 1'b0;
             base      <= '0;
             address   <= '0;
@@ -85,12 +90,14 @@ module sdram_trace_writer (
             // A core reset clears the push count that a drain waits for
             if (abort) begin
                 state     <= IDLE;
+                active    <= 1'b0;
                 accepting <= 1'b0;
                 drained   <= 1'b0;
             end else case (state)
                 IDLE: begin
                     if (arm) begin
                         state     <= ARMED;
+                        active    <= 1'b1;
                         accepting <= 1'b1;
                         base      <= ring_base;
                         address   <= ring_base;
@@ -128,11 +135,15 @@ module sdram_trace_writer (
                     end
                     if (!accepting) begin
                         state   <= IDLE;
+                        active  <= 1'b0;
                         drained <= 1'b1;
                     end
                 end
 
-                default: state <= IDLE;
+                default: begin
+                    state  <= IDLE;
+                    active <= 1'b0;
+                end
             endcase
         end
     end
