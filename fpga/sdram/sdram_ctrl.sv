@@ -89,6 +89,7 @@ module sdram_ctrl (
     logic        head_valid;
     logic        head_write;
     logic [1:0]  head_bank;
+    logic [3:0]  head_select;
     logic [11:0] head_row;
     logic [8:0]  head_column;
     logic [31:0] head_data;
@@ -113,8 +114,7 @@ module sdram_ctrl (
     assign request_fire = req_valid && req_ready;
     assign refill       = !head_valid || take;
 
-    assign next_same_page  = next_address[22:9] == {head_row, head_bank};
-    assign input_same_page = req_address[22:9]  == {head_row, head_bank};
+    assign input_same_page = req_address[22:9] == {head_row, head_bank};
 
     // ========================================================================
     // Command choice
@@ -143,6 +143,10 @@ module sdram_ctrl (
     logic [3:0][11:0] bank_row;
     logic [3:0]       precharge_ok;
     logic [3:0]       active_ok;
+    logic [3:0]       rc_done;
+    logic [3:0]       rp_done;
+    logic             rfc_done;
+    logic             rrd_done;
     logic [3:0][1:0]  rcd_count;
     logic             head_rcd_ok;
     logic [1:0]       head_rcd_count;
@@ -151,6 +155,7 @@ module sdram_ctrl (
     logic        refresh_pending;
     logic        predict_valid;
     logic [1:0]  predict_bank;
+    logic [3:0]  predict_select;
     logic [11:0] predict_row;
 
     logic        slow_valid;
@@ -202,6 +207,22 @@ module sdram_ctrl (
     // Registered choice of the other commands
     // ------------------------------------------------------------------------
 
+    // The bank of the head and the predicted bank are also held one-hot, so
+    // that each bank flag is picked by an AND-OR and not by a multiplexer.
+    logic head_miss;
+    logic any_open;
+    logic head_active_ok;
+    logic head_precharge_ok;
+    logic predict_active_ok;
+    logic predict_free;
+
+    assign head_miss         = head_valid && head_classified && !head_hit;
+    assign any_open          = bank_open != '0;
+    assign head_active_ok    = |(head_select & rc_done & rp_done) && rfc_done && rrd_done;
+    assign head_precharge_ok = |(head_select & precharge_ok);
+    assign predict_active_ok = |(predict_select & ~bank_open & rc_done & rp_done) && rfc_done && rrd_done;
+    assign predict_free      = !(head_valid && (|(head_select & predict_select) || !head_hit));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slow_valid   <= 1'b0;
@@ -212,46 +233,42 @@ module sdram_ctrl (
             slow_address <= '0;
             quiet        <= 1'b0;
         end else begin
-            quiet        <= !(rw_go || slow_go || init_tick);
-            slow_valid   <= 1'b0;
-            slow_command <= CMD_NOP;
-            slow_bank    <= head_bank;
-            slow_row     <= head_row;
-            slow_head    <= 1'b0;
-            slow_address <= head_row;
+            quiet <= !(rw_go || slow_go || init_tick);
 
             // Refresh closes every bank first
             if (refresh_pending) begin
-                if (bank_open != '0) begin
-                    slow_valid   <= &precharge_ok;
-                    slow_command <= CMD_PRECHARGE;
-                    slow_address <= 12'h400;
-                end else begin
-                    slow_valid   <= &active_ok;
-                    slow_command <= CMD_REFRESH;
-                end
+                slow_valid   <= any_open ? &precharge_ok : &active_ok;
+                slow_command <= any_open ? CMD_PRECHARGE : CMD_REFRESH;
 
             // Head that misses its bank
-            end else if (head_valid && head_classified && !head_hit) begin
-                slow_head <= 1'b1;
-                if (head_closed) begin
-                    slow_valid   <= active_ok[head_bank];
-                    slow_command <= CMD_ACTIVE;
-                end else begin
-                    slow_valid   <= precharge_ok[head_bank];
-                    slow_command <= CMD_PRECHARGE;
-                    slow_address <= '0;
-                end
+            end else if (head_miss) begin
+                slow_valid   <= head_closed ? head_active_ok : head_precharge_ok;
+                slow_command <= head_closed ? CMD_ACTIVE : CMD_PRECHARGE;
 
             // Next bank of the last stream, while the head needs no command
-            end else if (predict_valid && !bank_open[predict_bank] && active_ok[predict_bank]
-                         && !(head_valid && (head_bank == predict_bank || !head_hit))) begin
-                slow_valid   <= 1'b1;
+            end else begin
+                slow_valid   <= predict_valid && predict_active_ok && predict_free;
                 slow_command <= CMD_ACTIVE;
-                slow_bank    <= predict_bank;
-                slow_row     <= predict_row;
-                slow_address <= predict_row;
             end
+
+            // Bank, row and address follow only the branch, because they
+            // are used only with slow_valid. This keeps the multiplexers off
+            // the long condition of slow_valid.
+            slow_head <= head_miss && !refresh_pending;
+            if (refresh_pending || head_miss) begin
+                slow_bank <= head_bank;
+                slow_row  <= head_row;
+            end else begin
+                slow_bank <= predict_bank;
+                slow_row  <= predict_row;
+            end
+
+            if (refresh_pending)
+                slow_address <= any_open ? 12'h400 : head_row;
+            else if (head_miss)
+                slow_address <= head_closed ? head_row : 12'h000;
+            else
+                slow_address <= predict_row;
         end
     end
 
@@ -266,17 +283,17 @@ module sdram_ctrl (
         end else begin
             slow_is_active      <= 1'b0;
             slow_is_refresh     <= 1'b0;
-            slow_bank_select    <= 4'b0001 << head_bank;
+            slow_bank_select    <= head_select;
             slow_precharge_mask <= '0;
             if (refresh_pending) begin
-                slow_is_refresh     <= bank_open == '0;
-                slow_precharge_mask <= bank_open != '0 ? 4'b1111 : 4'b0000;
-            end else if (head_valid && head_classified && !head_hit) begin
+                slow_is_refresh     <= !any_open;
+                slow_precharge_mask <= {4{any_open}};
+            end else if (head_miss) begin
                 slow_is_active      <= head_closed;
-                slow_precharge_mask <= head_closed ? 4'b0000 : 4'b0001 << head_bank;
+                slow_precharge_mask <= head_closed ? 4'b0000 : head_select;
             end else begin
                 slow_is_active   <= 1'b1;
-                slow_bank_select <= 4'b0001 << predict_bank;
+                slow_bank_select <= predict_select;
             end
         end
     end
@@ -293,7 +310,7 @@ module sdram_ctrl (
     assign init_refresh    = init_tick && init_state == INIT_REFRESH;
     assign issue_active    = {4{slow_go && slow_is_active}} & slow_bank_select;
     assign issue_precharge = ({4{slow_go}} & slow_precharge_mask) | {4{init_precharge}};
-    assign issue_write     = {4{rw_go && head_write}} & (4'b0001 << head_bank);
+    assign issue_write     = {4{rw_go && head_write}} & head_select;
     assign issue_read      = rw_go && !head_write;
     assign issue_refresh   = (slow_go && slow_is_refresh) || init_refresh;
 
@@ -379,14 +396,10 @@ module sdram_ctrl (
     logic [3:0][1:0] rp_count;
     logic [3:0][1:0] wr_count;
     logic [3:0]      ras_done;
-    logic [3:0]      rc_done;
-    logic [3:0]      rp_done;
     logic [3:0]      wr_done;
     logic [3:0]      rfc_count;
     logic [1:0]      rrd_count;
     logic [2:0]      turn_count;
-    logic            rfc_done;
-    logic            rrd_done;
 
     assign bank_active    = issue_active;
     assign bank_precharge = issue_precharge;
@@ -488,6 +501,17 @@ module sdram_ctrl (
     // Queue and head state
     // ========================================================================
 
+    logic [3:0] row_equal;
+    logic [1:0] head_bank_rcd;
+
+    always_comb begin
+        head_bank_rcd = '0;
+        for (int bank = 0; bank < 4; bank++) begin
+            row_equal[bank] = bank_row[bank] == head_row;
+            head_bank_rcd   = head_bank_rcd | ({2{head_select[bank]}} & rcd_count[bank]);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid      <= 1'b0;
@@ -518,10 +542,10 @@ module sdram_ctrl (
                 // Classify a new head against its bank
                 if (!head_hit && !head_classified) begin
                     head_classified <= 1'b1;
-                    head_closed     <= !bank_open[head_bank];
-                    head_hit        <= bank_open[head_bank] && bank_row[head_bank] == head_row;
-                    head_rcd_count  <= rcd_count[head_bank] - 2'(rcd_count[head_bank] != '0);
-                    head_rcd_ok     <= rcd_count[head_bank] <= 2'd1;
+                    head_closed     <= (head_select & bank_open) == '0;
+                    head_hit        <= (head_select & bank_open & row_equal) != '0;
+                    head_rcd_count  <= head_bank_rcd - 2'(head_bank_rcd != '0);
+                    head_rcd_ok     <= head_bank_rcd <= 2'd1;
                 end
 
                 if (head_command && issue_active != '0) begin
@@ -546,20 +570,24 @@ module sdram_ctrl (
     always_ff @(posedge clk) begin
         if (refill && next_valid) begin
             {head_row, head_bank, head_column} <= next_address;
+            head_select                        <= 4'b0001 << next_address[10:9];
             head_write                         <= next_write;
             head_data                          <= next_data;
             head_tag                           <= next_tag;
         end else if (refill) begin
             {head_row, head_bank, head_column} <= req_address;
+            head_select                        <= 4'b0001 << req_address[10:9];
             head_write                         <= req_write;
             head_data                          <= req_data;
             head_tag                           <= req_tag;
         end
+        // The head stays while next is full, so the compare is done once
         if (!refill && request_fire) begin
-            next_address <= req_address;
-            next_write   <= req_write;
-            next_data    <= req_data;
-            next_tag     <= req_tag;
+            next_address   <= req_address;
+            next_write     <= req_write;
+            next_data      <= req_data;
+            next_tag       <= req_tag;
+            next_same_page <= input_same_page;
         end
     end
 
@@ -571,12 +599,14 @@ module sdram_ctrl (
     // bank's row is opened while the current one still streams.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            predict_valid <= 1'b0;
-            predict_bank  <= '0;
-            predict_row   <= '0;
+            predict_valid  <= 1'b0;
+            predict_bank   <= '0;
+            predict_select <= 4'b0001;
+            predict_row    <= '0;
         end else if (take) begin
             predict_valid               <= 1'b1;
             {predict_row, predict_bank} <= {head_row, head_bank} + 1'b1;
+            predict_select              <= {head_select[2:0], head_select[3]};
         end else if ((issue_active != '0 && !head_command) || issue_precharge == 4'b1111) begin
             predict_valid <= 1'b0;
         end
