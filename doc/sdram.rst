@@ -161,8 +161,10 @@ comes. A request whose row is open leaves as a READ or WRITE on the cycle its
 timers allow. This path uses only registered flags (hit, tRCD of the head
 bank, read-to-write spacing), so a linear stream moves one word per cycle. A
 new head in the same bank and row as the head before it is known to hit
-without a compare. Any other head is compared with its bank one cycle after it
-arrives.
+without a compare, because the arbiter marks every word whose bank and row
+equal those of the word before it. Any other head is compared with the open
+row of its bank in the cycle after it arrives. The result is held in a flop
+apart from the head state and counts as a hit from the next cycle.
 
 PRECHARGE, ACTIVE and REFRESH are chosen one cycle ahead from registered state
 and are issued only after a cycle without a command. This costs one cycle on a
@@ -218,7 +220,8 @@ client waits, so a stream with gaps keeps its grant. The grant follows the
 client valids of the cycle before and client_ready is a flop, which costs one
 idle cycle per change of grant. Granted words enter a four-entry queue toward
 the controller, and ready is given only while the queue holds one word or
-less.
+less. Each word carries the same-row mark of section 3.3, set when it enters
+the queue.
 
 Trace is the only client that writes while the SDRAM is shared, because the
 host port answers BUSY whenever another client runs. The bus therefore

@@ -26,12 +26,13 @@ module sdram_arbiter #(
     output logic                          req_write,
     output logic [22:0]                   req_address,
     output logic [31:0]                   req_data,
-    output logic [$clog2(CLIENTS)-1:0]    req_tag
+    output logic [$clog2(CLIENTS)-1:0]    req_tag,
+    output logic                          req_same_page
 );
 
     localparam int TAG_BITS   = $clog2(CLIENTS);
     localparam int COUNT_BITS = $clog2(BURST + 1);
-    localparam int ENTRY_BITS = 1 + 23 + 32 + TAG_BITS;
+    localparam int ENTRY_BITS = 1 + 23 + 32 + TAG_BITS + 1;
 
     // ========================================================================
     // Grant
@@ -123,9 +124,25 @@ module sdram_arbiter #(
     assign room = level <= 3'd1 || (level == 3'd2 && pop);
     assign pop  = req_valid && req_ready;
 
+    // A word is marked when its bank and row (address bits 22:9) equal those
+    // of the word before it. The controller takes the words in order, so a
+    // head that follows a taken head in the same row hits without a compare
+    // of its own.
+    logic [13:0] last_page;
+    logic        same_page;
+
+    assign same_page = client_address[grant][22:9] == last_page;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            last_page <= '0;
+        else if (fire)
+            last_page <= client_address[grant][22:9];
+    end
+
     always_ff @(posedge clk) begin
         if (fire)
-            entry[write_pointer] <= {client_write[grant], client_address[grant], client_data[grant], grant};
+            entry[write_pointer] <= {client_write[grant], client_address[grant], client_data[grant], grant, same_page};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -145,7 +162,7 @@ module sdram_arbiter #(
         end
     end
 
-    assign req_valid                                   = level != '0;
-    assign {req_write, req_address, req_data, req_tag} = entry[read_pointer];
+    assign req_valid                                                  = level != '0;
+    assign {req_write, req_address, req_data, req_tag, req_same_page} = entry[read_pointer];
 
 endmodule

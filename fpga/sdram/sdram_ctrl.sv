@@ -14,6 +14,7 @@ module sdram_ctrl (
     input  logic [22:0] req_address,
     input  logic [31:0] req_data,
     input  logic [1:0]  req_tag,
+    input  logic        req_same_page,
 
     // Read data
     output logic        read_valid,
@@ -95,6 +96,9 @@ module sdram_ctrl (
     logic [31:0] head_data;
     logic [1:0]  head_tag;
     logic        head_hit;
+    logic        hit_now;
+    logic        compare_hit;
+    logic        compare_valid;
     logic        head_classified;
     logic        head_closed;
 
@@ -108,13 +112,10 @@ module sdram_ctrl (
     logic        request_fire;
     logic        refill;
     logic        next_same_page;
-    logic        input_same_page;
 
     assign req_ready    = !next_valid;
     assign request_fire = req_valid && req_ready;
     assign refill       = !head_valid || take;
-
-    assign input_same_page = req_address[22:9] == {head_row, head_bank};
 
     // ========================================================================
     // Command choice
@@ -138,6 +139,7 @@ module sdram_ctrl (
     logic        init_tick;
     logic [3:0]  init_refreshes;
     logic        running;
+    logic        rw_enable;
 
     logic [3:0]       bank_open;
     logic [3:0][11:0] bank_row;
@@ -198,8 +200,7 @@ module sdram_ctrl (
     // without a command before it, so it never breaks into a stream, and the
     // bank timers then depend on flops and one gate only.
     assign slow_go      = running && slow_valid && quiet;
-    assign rw_go        = running && !refresh_pending && head_hit && head_rcd_ok
-                       && (!head_write || turn_done) && !slow_go;
+    assign rw_go        = rw_enable && hit_now && head_rcd_ok && (!head_write || turn_done) && !slow_go;
     assign take         = rw_go;
     assign head_command = slow_go && slow_head;
 
@@ -216,12 +217,12 @@ module sdram_ctrl (
     logic predict_active_ok;
     logic predict_free;
 
-    assign head_miss         = head_valid && head_classified && !head_hit;
+    assign head_miss         = head_valid && head_classified && !hit_now;
     assign any_open          = bank_open != '0;
     assign head_active_ok    = |(head_select & rc_done & rp_done) && rfc_done && rrd_done;
     assign head_precharge_ok = |(head_select & precharge_ok);
     assign predict_active_ok = |(predict_select & ~bank_open & rc_done & rp_done) && rfc_done && rrd_done;
-    assign predict_free      = !(head_valid && (|(head_select & predict_select) || !head_hit));
+    assign predict_free      = !(head_valid && (|(head_select & predict_select) || !hit_now));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -382,6 +383,16 @@ module sdram_ctrl (
         end
     end
 
+    // READ and WRITE are enabled from a flop that falls with refresh_pending
+    // and rises a cycle after it clears or after running rises. The late rise
+    // costs no cycle, because no bank is open then, so no head can hit.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            rw_enable <= 1'b0;
+        else
+            rw_enable <= running && !refresh_pending && refresh_timer != 11'(T_REFRESH - 1);
+    end
+
     // ========================================================================
     // Bank state and timers
     // ========================================================================
@@ -512,6 +523,14 @@ module sdram_ctrl (
         end
     end
 
+    // The compare of a new head with the open row of its bank lands in a
+    // flop outside the head state, and hit_now merges it into head_hit on
+    // the next cycle. This keeps the compare off the take path.
+    assign hit_now = head_hit || (compare_valid && compare_hit);
+
+    always_ff @(posedge clk)
+        compare_hit <= (head_select & bank_open & row_equal) != '0;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid      <= 1'b0;
@@ -521,7 +540,11 @@ module sdram_ctrl (
             head_rcd_ok     <= 1'b0;
             head_rcd_count  <= '0;
             next_valid      <= 1'b0;
+            compare_valid   <= 1'b0;
         end else begin
+            head_hit      <= hit_now;
+            compare_valid <= 1'b0;
+
             if (head_rcd_count != '0)
                 head_rcd_count <= head_rcd_count - 1'b1;
             head_rcd_ok <= head_rcd_count <= 2'd1;
@@ -530,7 +553,7 @@ module sdram_ctrl (
             // the same bank and row, and take selects last.
             if (refill) begin
                 head_valid      <= next_valid || request_fire;
-                head_hit        <= take && (next_valid ? next_same_page : request_fire && input_same_page);
+                head_hit        <= take && (next_valid ? next_same_page : request_fire && req_same_page);
                 head_classified <= 1'b0;
                 head_rcd_count  <= '0;
                 head_rcd_ok     <= 1'b1;
@@ -540,10 +563,10 @@ module sdram_ctrl (
                     next_valid <= 1'b1;
 
                 // Classify a new head against its bank
-                if (!head_hit && !head_classified) begin
+                if (!hit_now && !head_classified) begin
                     head_classified <= 1'b1;
                     head_closed     <= (head_select & bank_open) == '0;
-                    head_hit        <= (head_select & bank_open & row_equal) != '0;
+                    compare_valid   <= 1'b1;
                     head_rcd_count  <= head_bank_rcd - 2'(head_bank_rcd != '0);
                     head_rcd_ok     <= head_bank_rcd <= 2'd1;
                 end
@@ -561,8 +584,10 @@ module sdram_ctrl (
             // in the cycle it is classified, so the head is looked at again.
             if ((issue_active != '0 || issue_precharge != '0) && !head_command && running) begin
                 head_classified <= 1'b0;
-                if (issue_precharge != '0)
-                    head_hit <= 1'b0;
+                if (issue_precharge != '0) begin
+                    head_hit      <= 1'b0;
+                    compare_valid <= 1'b0;
+                end
             end
         end
     end
@@ -581,13 +606,12 @@ module sdram_ctrl (
             head_data                          <= req_data;
             head_tag                           <= req_tag;
         end
-        // The head stays while next is full, so the compare is done once
         if (!refill && request_fire) begin
             next_address   <= req_address;
             next_write     <= req_write;
             next_data      <= req_data;
             next_tag       <= req_tag;
-            next_same_page <= input_same_page;
+            next_same_page <= req_same_page;
         end
     end
 

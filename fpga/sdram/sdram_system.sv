@@ -287,6 +287,7 @@ module sdram_system #(
     logic [22:0] req_address;
     logic [31:0] req_data;
     logic [1:0]  req_tag;
+    logic        req_same_page;
 
     sdram_arbiter #(
         .CLIENTS (4),
@@ -304,7 +305,8 @@ module sdram_system #(
         .req_write      (req_write),
         .req_address    (req_address),
         .req_data       (req_data),
-        .req_tag        (req_tag)
+        .req_tag        (req_tag),
+        .req_same_page  (req_same_page)
     );
 
     logic        phy_cke;
@@ -320,29 +322,30 @@ module sdram_system #(
     logic [31:0] phy_dq_in;
 
     sdram_ctrl controller (
-        .clk         (clk_sdram),
-        .rst_n       (rst_sdram_n),
-        .req_valid   (req_valid),
-        .req_ready   (req_ready),
-        .req_write   (req_write),
-        .req_address (req_address),
-        .req_data    (req_data),
-        .req_tag     (req_tag),
-        .read_valid  (read_valid),
-        .read_data   (read_data),
-        .read_tag    (read_tag),
-        .ready       (ready),
-        .phy_cke     (phy_cke),
-        .phy_cs_n    (phy_cs_n),
-        .phy_ras_n   (phy_ras_n),
-        .phy_cas_n   (phy_cas_n),
-        .phy_we_n    (phy_we_n),
-        .phy_dqm     (phy_dqm),
-        .phy_ba      (phy_ba),
-        .phy_a       (phy_a),
-        .phy_dq_out  (phy_dq_out),
-        .phy_dq_oe   (phy_dq_oe),
-        .phy_dq_in   (phy_dq_in)
+        .clk           (clk_sdram),
+        .rst_n         (rst_sdram_n),
+        .req_valid     (req_valid),
+        .req_ready     (req_ready),
+        .req_write     (req_write),
+        .req_address   (req_address),
+        .req_data      (req_data),
+        .req_tag       (req_tag),
+        .req_same_page (req_same_page),
+        .read_valid    (read_valid),
+        .read_data     (read_data),
+        .read_tag      (read_tag),
+        .ready         (ready),
+        .phy_cke       (phy_cke),
+        .phy_cs_n      (phy_cs_n),
+        .phy_ras_n     (phy_ras_n),
+        .phy_cas_n     (phy_cas_n),
+        .phy_we_n      (phy_we_n),
+        .phy_dqm       (phy_dqm),
+        .phy_ba        (phy_ba),
+        .phy_a         (phy_a),
+        .phy_dq_out    (phy_dq_out),
+        .phy_dq_oe     (phy_dq_oe),
+        .phy_dq_in     (phy_dq_in)
     );
 
     sdram_phy #(
