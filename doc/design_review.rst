@@ -22,7 +22,8 @@ changed the alignment. Rows F1 to F3 come from a check of the implementation
 flow against the routed design of commit f712619, and rows I1 and I2 from a
 reading of the USB pins and the clock margins of that run. Rows P1 to P3 come
 from the placement of commit ae5e76b, whose routing did not converge
-(runs/2026-12-21-placement-diagnosis.md). Every finding, its
+(runs/2026-12-21-placement-diagnosis.md), and rows P4 to P9 from the routed
+seed 1 of commit 13a6ae0 and its crossing and bitstream reports. Every finding, its
 fix and the test or run that covers it are listed in the table below. Tests
 are named by their testbench case.
 
@@ -269,6 +270,46 @@ P3   medium    One drive flop and one reset fed    One drive copy and one reset 
                and the upload FIFO increment were  FIFO pointers formed from the
                deep chains across the shell (12    registered pointer.
                to 15.5 ns).
+P4   high      The forwarded SDRAM clock's         The ODDRX1F has no reset. The       pnr (clk_sdram),
+               ODDRX1F took its reset from the     clock runs while the domain is in   sdram-test, reset_sdram
+               SDRAM reset synchronizer in the     reset, with CKE low.
+               middle of the die, 9.6 ns of
+               routing, and limited clk_sdram to
+               97.39 MHz on the routed seed 1 of
+               commit 13a6ae0.
+P5   high      trace_arm_seen was a decode of the  Each level is a flop of its own,    pnr (crossings.txt),
+               trace writer's state and            set and cleared on the edges where  sdram-test, tb-full
+               sdram_host_block an OR of three     the decode changed, so the
+               core flags, one of them from the    synchronizer sees one register.
+               line sequencer's state. Synthesis
+               re-encodes both state registers,
+               so a change of several state bits
+               could glitch the decode into a
+               synchronizer, and the routed check
+               found no named source (C29, C63).
+P6   medium    The trace upload length (held data  The send side reads the length      pnr (crossings.txt),
+               of C62) reached the send counter    from length_held a cycle after the  sdram-test,
+               and the state logic beside          start.                              trace_ring_wrap, full_rates
+               length_held, so the held word had
+               destinations that no row listed.
+P7   medium    The release chains of the SDRAM     The chains are reset_synchronizer   pnr (crossings.txt)
+               system and the subsystem lost the   instances. C28 and R12, whose
+               name of their second flop in        flags are launched on the
+               synthesis, and C28 and R12 bound    destination clock by the FIFOs'
+               no routed crossing.                 own reset synchronizers, are
+                                                   marked flag in
+                                                   flow/crossings.tsv.
+P8   medium    ecppack stopped on ball AD3         tools/pinplan.py gives WRITEN to    docs-pins, pnr (ecppack)
+               (WRITEN, tile SPICB0), which has    usb_reset_n, the one USB output
+               no IOLOGIC register or delay words  without I/O registers.
+               in the Trellis database, while
+               usb_data[9] had its registers
+               there.
+P9   medium    The static placer kept 19.4 % of    Every block RAM is placed by        check-floorplan, pnr
+               the block RAMs overlapping for 48   flow/floorplan.tsv, in groups that
+               minutes on seeds 2 to 4 of commit   follow the routed seed 1.
+               13a6ae0, so only seed 1 had
+               figures.
 ===  ========  ==================================  ==================================  ==========================
 
 Every test named in the table runs in ``make test`` or ``make release``.

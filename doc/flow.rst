@@ -222,6 +222,15 @@ cells were tried first and stopped the placers in legalization (the static
 placer for more than 15 minutes, HeAP before its first iteration), so only
 the block RAMs are fixed, and the placer moves the logic to them.
 
+The other 62 block RAMs are placed by the same table, in groups that follow
+the routed seed 1 of commit 13a6ae0: the covariance tiles, the basis store and
+the solve files in row 22 under the projection array, the focus lanes in the
+middle of row 46, the SDRAM-side host FIFOs at the right of row 46, and the
+line, raw and upload FIFOs in row 82. With only the sample SRAM fixed, the
+static placer kept 19.4 % of the free block RAMs overlapping for 48 minutes
+on seeds 2 to 4 of that commit and was stopped. The hook reports the number
+of block RAMs left to the placer, which is zero with the committed table.
+
 The static placer is kept because it leaves the router far less to do. With
 the floorplan, router2 had about 22,000 overused wires after four iterations
 on the static placement of seed 1 and 52,900 to 58,700 on the HeAP placements
@@ -229,9 +238,8 @@ of seeds 1 to 4 of the same netlist, whose wire length was about 40 % longer.
 router1 is used. On the static placement of seed 1 with the floorplan, router2
 brought the overused wires from 89,000 to 3,400 by iteration 17 and then let
 them grow again, to 11,200 by iteration 36, when it was stopped
-(runs/2026-12-21-pnr-13a6ae0.md). router1 on the same placement has not
-finished routing either, and the static placer did not converge on seeds 2 to
-4 of that netlist.
+(runs/2026-12-21-pnr-13a6ae0.md). router1 routed the same placement in
+3,128 s.
 
 nextpnr-ecp5 checks hold after routing from the shortest arrival at each
 register input, its hold time, the routed clock skew and the delay between
@@ -316,8 +324,13 @@ reset specification (sections 3.1 and 3.2), through a line of
 flow/crossings.tsv whose source and destination patterns match the two flops
 and, for a data row, whose clock pair is one of the row. The bits of a row on
 one clock pair form a bus, whose longest delay is held to the delay bound and
-whose spread to the skew bound. The check fails on a bit that binds to no row
-or to two, on a flop without a source-level name, on a table line that binds
+whose spread to the skew bound. Synthesis merges registers of equal function
+(the release chain of the SDRAM system and the read-side reset of the trace
+FIFO compute the same reset), so a flop can carry the names of two rows'
+registers. Such a bit binds to both rows only when each row matches a
+destination name that the other does not. The check fails on a bit that binds
+to no row or, without that condition, to two, on a flop without a source-level
+name, on a table line that binds
 nothing and on a data row not found on one of its clock pairs. A crossing
 inside a LUT RAM or block RAM, or from an output that launches on no clock,
 has no routed path, and its line must still name a register of the routed

@@ -368,7 +368,11 @@ rate.
 
 A reset of the SDRAM domain cuts every transfer and restarts the 200 us
 initialization. The part gets no refresh during it, so the content of the
-SDRAM must be taken as lost. trace_arm_seen falls, which the core reads as the
+SDRAM must be taken as lost. The command register, the DQ output enable and
+the forwarded clock have no reset, because the reset net would cross the die
+to the pins. The clock keeps running, a command launched on the edge before
+the reset still reaches the pins, and from the next edge the pins show NOP
+with CKE low and the bus released two edges later. trace_arm_seen falls, which the core reads as the
 end of an armed capture without DONE. The core side counts as down during
 this reset too (section 6.2), so a request toggle left changed by the core
 starts nothing.
@@ -376,7 +380,7 @@ starts nothing.
 6.2 Core Reset
 --------------
 
-core_down sets a two-flop chain at once, and the chain is released two
+core_down holds a reset synchronizer at once, and it is released two
 clk_sdram cycles after core_down falls. The core side counts as down while
 the chain is set and for three cycles after its release, so that core_sync
 has been refilled from the reset core. While the core side is down:

@@ -445,6 +445,8 @@ def main():
 
     # Every crossing bit binds to exactly one row of its own kind
     unbound = collections.Counter()
+    shared = []
+    merged_bits = collections.Counter()
     for bit in bits:
         label = (f"{plain(bit['destination_shown'])} <- {plain(bit['source_shown'])} "
                  f"({bit['launch']} -> {bit['capture']})")
@@ -465,17 +467,39 @@ def main():
         names = sorted({binding["row"] for binding in candidates})
         if not names:
             unbound[f"{bit['kind']} crossing {label} binds to no row"] += 1
-        elif len(names) > 1:
+            continue
+
+        # Synthesis merges registers of equal function, so one flop can carry
+        # the names of two rows' registers. Such a bit binds to each row only
+        # when every row matches a destination name that no other row matches.
+        claimed = {name: {alias for alias in bit["destination"]
+                          for binding in candidates if binding["row"] == name
+                          if binding["destination"].fullmatch(plain(alias))}
+                   for name in names}
+        merged = len(names) > 1 and all(
+            not (claimed[first] & claimed[second])
+            for first in names for second in names if first < second)
+        if len(names) > 1 and not merged:
             unbound[f"{bit['kind']} crossing {label} binds to rows {', '.join(names)}"] += 1
-        else:
-            bit["row"] = names[0]
-            for binding in candidates:
+            continue
+        for name in names:
+            entry = bit if name == names[0] else dict(bit)
+            entry["row"] = name
+            chosen = [binding for binding in candidates if binding["row"] == name]
+            for binding in chosen:
                 binding["bits"] += 1
-            binding = candidates[0]
-            bit["source_shown"] = next(name for name in bit["source"]
-                                       if binding["source"].fullmatch(plain(name)))
-            bit["destination_shown"] = next(name for name in bit["destination"]
-                                            if binding["destination"].fullmatch(plain(name)))
+            entry["source_shown"] = next(alias for alias in bit["source"]
+                                         if chosen[0]["source"].fullmatch(plain(alias)))
+            entry["destination_shown"] = next(alias for alias in bit["destination"]
+                                              if chosen[0]["destination"].fullmatch(plain(alias)))
+            if entry is not bit:
+                shared.append(entry)
+        if merged:
+            merged_bits[f"{plain(bit['destination_shown'])}: merged register of rows {', '.join(names)}"] += 1
+
+    bits.extend(shared)
+    for message, count in sorted(merged_bits.items()):
+        print(f"  {message}, {count} bits")
 
     # A row without a routed path must still name a register of the netlist
     routed_names = set()

@@ -299,6 +299,9 @@ timing-checks-selftest: $(FLOW_CROSSING).sdf $(FLOW_EXTRA).sdf $(FLOW_HOLD).log
 	$(call flow_timing_fault,unnamed,$(FLOW_CROSSING_CHECK) --spec $(FLOW_CASES)/crossing_case.rst --bindings $(FLOW_SELFTEST)/crossing_unnamed.tsv)
 	$(call flow_timing_fault,untraced,$(FLOW_CROSSING_CHECK) --spec $(FLOW_CASES)/crossing_case.rst --bindings $(FLOW_SELFTEST)/crossing_untraced.tsv)
 	grep -q "reset crossing release_sync.* <- clear_n .* binds to no row" $(FLOW_SELFTEST)/timing_untraced.txt
+	sed -e '$$a X2     (base\\.)?toggle       (base\\.)?toggle_sync' $(FLOW_CASES)/crossing_case.tsv > $(FLOW_SELFTEST)/crossing_overlap.tsv
+	$(call flow_timing_fault,overlap,$(FLOW_CROSSING_CHECK) --spec $(FLOW_CASES)/crossing_case.rst --bindings $(FLOW_SELFTEST)/crossing_overlap.tsv)
+	grep -q "binds to rows X1, X2" $(FLOW_SELFTEST)/timing_overlap.txt
 	$(call flow_timing_fault,extra,$(FLOW_EXTRA_CHECK) --spec $(FLOW_CASES)/crossing_case.rst --bindings $(FLOW_CASES)/crossing_case.tsv)
 	grep -q "data crossing extra <- stray (clk_fast -> clk_slow) binds to no row" $(FLOW_SELFTEST)/timing_extra.txt
 	test $$(sed -n '/FAIL/,$$p' $(FLOW_SELFTEST)/timing_extra.txt | wc -l) -eq 2
@@ -327,7 +330,7 @@ timing-checks-selftest: $(FLOW_CROSSING).sdf $(FLOW_EXTRA).sdf $(FLOW_HOLD).log
 	grep -q "no post-route Max frequency block" $(FLOW_SELFTEST)/timing_no_fmax.txt
 	$(call flow_timing_fault,no_slow,python3 flow/fmax.py $(FLOW_SELFTEST)/routed_no_slow.log --freq 10)
 	grep -q "clock clk_slow has no post-route Max frequency line" $(FLOW_SELFTEST)/timing_no_slow.txt
-	@echo "timing-checks-selftest: clean case passes, 7 crossing, 4 clock-table and 3 log faults fail"
+	@echo "timing-checks-selftest: clean case passes, 8 crossing, 4 clock-table and 3 log faults fail"
 
 # ============================================================================
 # Out-of-context timing of one unit

@@ -128,16 +128,25 @@ module sdram_arbiter #(
     // of the word before it. The controller takes the words in order, so a
     // head that follows a taken head in the same row hits without a compare
     // of its own.
+    logic [13:0] grant_page;
     logic [13:0] last_page;
     logic        same_page;
 
-    assign same_page = client_address[grant][22:9] == last_page;
+    // Icarus takes no part select of an element picked by a variable
+    always_comb begin
+        grant_page = '0;
+        for (int client = 0; client < CLIENTS; client++)
+            if (grant == TAG_BITS'(client))
+                grant_page = client_address[client][22:9];
+    end
+
+    assign same_page = grant_page == last_page;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             last_page <= '0;
         else if (fire)
-            last_page <= client_address[grant][22:9];
+            last_page <= grant_page;
     end
 
     always_ff @(posedge clk) begin

@@ -139,6 +139,7 @@ module sdram_ctrl (
     logic        init_tick;
     logic [3:0]  init_refreshes;
     logic        running;
+    logic        cke_enable;
     logic        rw_enable;
 
     logic [3:0]       bank_open;
@@ -326,8 +327,10 @@ module sdram_ctrl (
             init_tick      <= 1'b0;
             init_refreshes <= '0;
             running        <= 1'b0;
+            cke_enable     <= 1'b0;
         end else begin
-            init_tick <= init_count == 15'd1 && init_state != RUNNING;
+            cke_enable <= 1'b1;
+            init_tick  <= init_count == 15'd1 && init_state != RUNNING;
             if (init_count != '0)
                 init_count <= init_count - 1'b1;
 
@@ -361,7 +364,15 @@ module sdram_ctrl (
         end
     end
 
-    assign ready = running;
+    // The level seen by the clients and the core is a flop of its own, a
+    // cycle behind running, so that its loads across the die do not pull
+    // the copy that the command logic reads away from it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            ready <= 1'b0;
+        else
+            ready <= running;
+    end
 
     // The request is periodic from the end of initialization, so a late
     // refresh never delays the next request.
@@ -640,51 +651,45 @@ module sdram_ctrl (
     // Command register
     // ========================================================================
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            phy_cke   <= 1'b0;
-            phy_cs_n  <= 1'b1;
-            phy_ras_n <= 1'b1;
-            phy_cas_n <= 1'b1;
-            phy_we_n  <= 1'b1;
-            phy_dqm   <= 1'b0;
-            phy_ba    <= '0;
-            phy_a     <= '0;
-            phy_dq_oe <= 1'b0;
-        end else begin
-            phy_cke <= 1'b1;
+    // The register has no reset of its own. The placer puts it near the pins,
+    // and the reset net would cross the die to reach it. In reset its inputs
+    // give CKE low, NOP and no drive, so it follows a cycle after the reset
+    // asserts and a command already launched still completes.
+    always_ff @(posedge clk) begin
+        phy_cke <= cke_enable;
 
-            // The address and bank do not wait for the READ or WRITE decision,
-            // because they are ignored with a NOP.
-            if (!running)
-                {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} <= init_tick ? init_command : CMD_NOP;
-            else if (slow_go)
-                {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} <= slow_command;
-            else if (rw_go)
-                {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} <= head_write ? CMD_WRITE : CMD_READ;
-            else
-                {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} <= CMD_NOP;
+        // The address and bank do not wait for the READ or WRITE decision,
+        // because they are ignored with a NOP.
+        if (!running)
+            {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} <= init_tick ? init_command : CMD_NOP;
+        else if (slow_go)
+            {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} <= slow_command;
+        else if (rw_go)
+            {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} <= head_write ? CMD_WRITE : CMD_READ;
+        else
+            {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} <= CMD_NOP;
 
-            // An empty head holds the last bank and address, so no unknown
-            // value from an unused queue entry reaches the pins.
-            if (slow_go)
-                phy_ba <= slow_bank;
-            else if (head_valid)
-                phy_ba <= head_bank;
+        // An empty head holds the last bank and address, so no unknown
+        // value from an unused queue entry reaches the pins.
+        if (!running)
+            phy_ba <= '0;
+        else if (slow_go)
+            phy_ba <= slow_bank;
+        else if (head_valid)
+            phy_ba <= head_bank;
 
-            if (!running)
-                phy_a <= init_address;
-            else if (slow_go)
-                phy_a <= slow_address;
-            else if (head_valid)
-                phy_a <= {3'b000, head_column};
-            phy_dq_oe <= issue_write != '0;
+        if (!running)
+            phy_a <= init_address;
+        else if (slow_go)
+            phy_a <= slow_address;
+        else if (head_valid)
+            phy_a <= {3'b000, head_column};
+        phy_dq_oe <= issue_write != '0;
 
-            // Masked between a READ and a waiting WRITE. DQM acts on read data
-            // two cycles later, so it is raised only once the last READ is two
-            // cycles old.
-            phy_dqm <= turn_count != '0 && turn_count <= 3'(READ_TO_WRITE - 2);
-        end
+        // Masked between a READ and a waiting WRITE. DQM acts on read data
+        // two cycles later, so it is raised only once the last READ is two
+        // cycles old.
+        phy_dqm <= turn_count != '0 && turn_count <= 3'(READ_TO_WRITE - 2);
     end
 
     always_ff @(posedge clk)

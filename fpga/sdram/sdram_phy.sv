@@ -7,7 +7,6 @@ module sdram_phy #(
     parameter bit IO_CELLS = 1'b1
 ) (
     input  logic        clk,
-    input  logic        rst_n,
 
     // Controller side
     input  logic        cke,
@@ -133,18 +132,15 @@ module sdram_phy #(
     // nextpnr 0.11 does not pack an enable flop into the IOLOGIC (the pack
     // fails on it), so the enable is a fabric flop with an unknown delay to
     // the pins. It rises one cycle before the first WRITE reaches the pins
-    // and falls after the last, so that delay never cuts a write word.
+    // and falls after the last, so that delay never cuts a write word. Like
+    // the command register it has no reset, which would cross the die to the
+    // pins, and falls two cycles after a reset clears dq_oe.
     logic dq_oe_hold;
     logic dq_oe_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            dq_oe_hold <= 1'b0;
-            dq_oe_q    <= 1'b0;
-        end else begin
-            dq_oe_hold <= dq_oe;
-            dq_oe_q    <= dq_oe || dq_oe_hold;
-        end
+    always_ff @(posedge clk) begin
+        dq_oe_hold <= dq_oe;
+        dq_oe_q    <= dq_oe || dq_oe_hold;
     end
 
     if (IO_CELLS) begin : g_dq

@@ -352,7 +352,6 @@ module sdram_system #(
         .IO_CELLS (IO_CELLS)
     ) phy (
         .clk         (clk_sdram),
-        .rst_n       (rst_sdram_n),
         .cke         (phy_cke),
         .cs_n        (phy_cs_n),
         .ras_n       (phy_ras_n),
