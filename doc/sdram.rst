@@ -371,8 +371,9 @@ initialization. The part gets no refresh during it, so the content of the
 SDRAM must be taken as lost. The command register, the DQ output enable and
 the forwarded clock have no reset, because the reset net would cross the die
 to the pins. The clock keeps running, a command launched on the edge before
-the reset still reaches the pins, and from the next edge the pins show NOP
-with CKE low and the bus released two edges later. trace_arm_seen falls, which the core reads as the
+the reset still reaches the pins, and from the next edge the command
+register holds COMMAND INHIBIT (CS# high) with CKE low, and the bus is
+released two edges later. CS# stays high until initialization ends. trace_arm_seen falls, which the core reads as the
 end of an armed capture without DONE. The core side counts as down during
 this reset too (section 6.2), so a request toggle left changed by the core
 starts nothing.

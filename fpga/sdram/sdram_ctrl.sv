@@ -75,6 +75,7 @@ module sdram_ctrl (
     localparam logic [11:0] MODE_REGISTER = 12'b00_1_00_011_0_000;
 
     // {cs_n, ras_n, cas_n, we_n}
+    localparam logic [3:0] CMD_INHIBIT   = 4'b1111;
     localparam logic [3:0] CMD_NOP       = 4'b0111;
     localparam logic [3:0] CMD_ACTIVE    = 4'b0011;
     localparam logic [3:0] CMD_READ      = 4'b0101;
@@ -653,15 +654,17 @@ module sdram_ctrl (
 
     // The register has no reset of its own. The placer puts it near the pins,
     // and the reset net would cross the die to reach it. In reset its inputs
-    // give CKE low, NOP and no drive, so it follows a cycle after the reset
-    // asserts and a command already launched still completes.
+    // give CKE low, COMMAND INHIBIT and no drive, so it follows a cycle after
+    // the reset asserts and a command already launched still completes. CS#
+    // is high until initialization ends, because with NOP alone it would be
+    // constant and lose its IOLOGIC flop.
     always_ff @(posedge clk) begin
         phy_cke <= cke_enable;
 
         // The address and bank do not wait for the READ or WRITE decision,
         // because they are ignored with a NOP.
         if (!running)
-            {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} <= init_tick ? init_command : CMD_NOP;
+            {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} <= init_tick ? init_command : CMD_INHIBIT;
         else if (slow_go)
             {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n} <= slow_command;
         else if (rw_go)

@@ -72,19 +72,19 @@ record is in `runs/`.
 | Pixel error of the bit-exact model, full 127 x 1,000 frames, below -50 dB of frame peak | point -64.8 dB, cyst -62.9 dB (DLOAD 0x0290) | met | `make model-iq`, commit 44dc48d, runs/2026-12-21-image-quality.md |
 | Sustained 0.55 Mpixel/s, live firing | 127 lines of 1,000 pixels with the raw dump on, 80 cycles per pixel, line period at the host 1,670.9 us, 0.598 Mpixel/s | met | `raw_frame_rate` (`make tb-release`) and `line_rate_full`, commit 4bbe5fa, runs/2026-12-21-release-4bbe5fa.md |
 | Every clock met after place and route, hold too, on the committed seed and one of three others | committed seed 1 routed: clk_core 60.74, clk_lane_l 132.57, clk_lane_r 120.99, clk_sample 83.87, usb_clk 106.81 MHz met, clk_sdram 97.39 MHz against 133.33 missed, no hold violation; the static placer did not converge on seeds 2 to 4 | not met, open | `make pnr`, commit 13a6ae0 (RTL of 5b539bf), runs/2026-12-21-pnr-13a6ae0.md |
-| Every routed clock crossing bound to its row, delay and bus skew within bounds | 849 bits found, every bound row within its bounds (63 data rows met, 24 reset rows traced), but some SDRAM-domain crossing flops have no RTL name and rows C28, C29, C63 and R12 bind nothing | not met, open | `make pnr`, commit 13a6ae0, crossing table line C63 fixed after the run |
-| The bitstream packs | ecppack stops on the IOLOGIC words of ball AD3 (usb_data[9], tile SPICB0) | not met, open | `make pnr`, commit 13a6ae0 |
-| Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay and raw dump included | 36 cases pass, among them replay_no_fe_clock, raw_dump_round_trip, trace_armed_sdram_busy, trace_sources, trace_ring_wrap, full_rates and reset_sdram | met | `make tb-full`, commit 0da23a6 (RTL of 5b539bf) |
+| Every routed clock crossing bound to its row, delay and bus skew within bounds | 727 bits bound to 89 buses of 75 rows, every bus within its delay and skew bounds, C28 and R12 found as FIFO reset flags | met | routed seed 1 of commit 7133317, checked with flow/crossings.py of commit c32786b, runs/2026-12-22-pnr-7133317.md |
+| The bitstream packs | ecppack packs the routed seed 1 (1,645,987 bytes, not committed) | met | commit 7133317, runs/2026-12-22-pnr-7133317.md |
+| Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay and raw dump included | 36 cases pass, among them replay_no_fe_clock, raw_dump_round_trip, trace_armed_sdram_busy, trace_sources, trace_ring_wrap, full_rates and reset_sdram | met | `make tb-full`, commit 7133317; smoke group (29 cases) and planted SDRAM faults at c32786b |
 | Trace at 200 MB/s beside replay, raw dump with pixels under USB stalls, refresh never late | trace 200.0 MB/s with replay reading 179.5 MB/s, SDRAM 379.5 MB/s against 372 MB/s at 70 %, 187 refreshes, none late; RAW packets and pixels exact under upstream stalls; SDRAM unit test at 50 + 50 Mwords/s with no trace word lost | met | `full_rates`, `sdram_rates`, `make sdram-test-full`, commit 4bbe5fa and ae5e76b |
 | Line coverage of the RTL by the testbench, 90 % | 95.9 % of 4,518 design lines | met | `make tb-coverage`, commit 0da23a6 (RTL of 5b539bf) |
 | No unknown control output after reset (Icarus four-state) | x_after_reset passes on the RTL with the SDRAM system | met | `make tb-x`, CI, commit 5b539bf |
-| Smoke test on the synthesized netlist | host_commands and short_frame_stalls pass on the netlist, the planted pixel and skew cases are caught (Verilator, netlist build 1,457 s) | met | `make netlist-sim`, netlist of commit 5b539bf |
+| Smoke test on the synthesized netlist | host_commands and short_frame_stalls pass on the netlist, the planted pixel and skew cases are caught (Verilator, netlist build 1,199 s) | met | `make netlist-sim`, netlist of commit 7133317 |
 | Every port has its pin and I/O standard | 189 pins (149 ports) located and typed, banks at one supply each | met | `make check-lpf`, CI |
 | Every USB, SDRAM and transmit pin registered in the IOLOGIC | 97 pins of 20 listed ports in the packed netlist, the SDRAM DQ output enable excepted (listed) | met | `make check-io-registers`, CI, commit 5b539bf |
 | No gated or divided clock on a fabric clock net, clock gates as enables | every clock pin driven by a pin, PLL, ECLKSYNCB or CLKDIVF, the three clock gates add no clock net | met | `make check-clocks`, CI |
 | Whole design synthesizes and packs for the device | 56,517 LUT4, 126 DP16KD, 102 MULT18X18D after synthesis, 73 % of the logic cells after packing | met | `make synth pack`, commit 5b539bf |
 | Planted faults caught, at least one in constraints | 6 rows (2 in the LPF, 1 in the SDRAM read capture), all caught | met | `make mutants`, CI |
-| Each unit out of context about a third above its clock | every unit meets its target but the SDRAM system (173.19 MHz against 178 MHz at commit 5b539bf) | not met for sdram_system | runs/2026-12-21-ooc-*.md |
+| Each unit out of context about a third above its clock | every unit meets its target, the SDRAM system at 180.70 MHz against 178 MHz (seed 1, commit c32786b; 182.75 to 191.02 MHz on seeds 1 to 5 of commit 64a42f5) | met | `make sdram-ooc`, runs/2026-12-21-ooc-*.md |
 
 The estimates of the specification are compared with the synthesis in
 doc/design.rst, section 8. The covariance engines and projection array and the
@@ -102,111 +102,100 @@ by flow/floorplan.py before placement (doc/flow.rst, section 6).
 
 Each open point, missed target and weakness is listed with its reason.
 
-1. Place and route is met on no complete set of seeds. At commit 13a6ae0 (RTL
-   of 5b539bf) the committed seed 1 routes and meets every clock but
-   clk_sdram (97.39 MHz against 133.33), with no hold violation, after the
-   path fixes of runs/2026-12-21-placement-diagnosis.md and the block RAM
-   floorplan. Its worst path is the release of the SDRAM domain reset to the
-   forwarded SDRAM clock's output register, 9.6 ns of routing across the die
-   twice. The static placer kept 19.4 % of the block RAMs overlapping on seeds
-   2 to 4 and was stopped, so no other seed has figures
-   (runs/2026-12-21-pnr-13a6ae0.md). Three configurations have now missed the
-   target: commit ae5e76b without floorplan (no seed routed), HeAP with the
-   floorplan (router2 stalled), and the static placer with the floorplan (this
-   result).
-2. The routed crossing check fails on the SDRAM domain: some crossing flops
-   lose their RTL names in synthesis (the sources of sdram.core_sync.meta,
-   sdram.upload_sync, the trace upload length, sdram.core_down_chain), and
-   rows C28, C29, C63 and R12 of flow/crossings.tsv bind no routed crossing.
-   Row C63 had its patterns run together, which is fixed after the run. Every
-   crossing that bound to a row was within its bounds.
-3. The bitstream does not pack. ecppack stops on `no word named
-   'IOLOGICA.DELAY.DEL_VALUE'` and then `no enum named 'PIOA.DATAMUX_OREG'`
-   for the tile SPICB0 of ball AD3 (configuration pin WRITEN, bank 8), which
-   carries usb_data[9] with its registers in the IOLOGIC. The Trellis database
-   has no IOLOGIC register or delay words for that tile, so the pin plan must
-   give AD3 a port without I/O registers.
-4. seeds.md of `make pnr` lists a hold count of 0 for a seed that did not
-   route, where no hold analysis ran. Its result column names the missing
-   routing.
-5. The SDRAM system misses its out-of-context target of 178 MHz (a third above
-   133.33 MHz): 173.19 MHz on seed 1 of commit 5b539bf, and 174.03, 173.85 and
-   171.70 MHz on seeds 1 to 3 of commit 6e1874f. Seed 1 of commit 41d9ece
-   reached 181.13 MHz before the core and host reset handling was added. The
-   limit is the decision of READ or WRITE from the head flags of the command
-   queue, six LUT levels and about 4.3 ns of routing
-   (runs/2026-12-21-ooc-sdram_system.md).
-6. The registered USB bridge answers usb_txe_n three edges after the bridge
+1. clk_sdram is missed after place and route. At commit 7133317 all four
+   seeds route with no hold violation and meet every other clock (clk_core
+   66.81 to 70.46 MHz, usb_clk 103.37 to 109.77 MHz), but clk_sdram reaches
+   120.71 to 123.38 MHz against 133.33 (runs/2026-12-22-pnr-7133317.md). The
+   SDRAM pins are on row 0 and the controller sits near row 60 under the
+   projection array. The limits are the READ and WRITE decision from a
+   controller flop that the placer put next to the pins, and on seed 4 the
+   reset of the CKE register next to its pin. Commit 13a6ae0 reached 97.39 MHz
+   on its one routed seed, limited by the reset of the forwarded clock's
+   ODDRX1F. PLACEHOLDER_ROUND2
+2. The same-row mark that the SDRAM arbiter queues with each word is right
+   only because the controller takes the words in queue order and both share
+   one reset. The controllers before and after the change gave the same
+   outputs on every cycle of the six unit cases (runs/2026-12-21-ooc-sdram_system.md,
+   section 5), but no assertion checks the order.
+3. The SDRAM command register, CKE register and DQ output enable have no
+   reset, so a command launched on the edge before an SDRAM-domain reset
+   still reaches the pins, and the bus is released two edges after the reset.
+   CKE falls one edge after the reset (doc/sdram.rst, section 6.1).
+4. Synthesis merges the release synchronizers of the SDRAM system with the
+   read-side reset synchronizers of the trace and command FIFOs, which compute
+   the same reset. The routed crossing check binds each such flop to both rows
+   (R10 or R11 and R6).
+5. The registered USB bridge answers usb_txe_n three edges after the bridge
    shows it, so every upstream stall costs about six cycles of refused and
    resent words. Under stalls that start every few cycles a RAW packet moves
    at about 10 Mwords/s, so the raw-dump cases stall the upstream in bursts of
    up to 200 and 300 cycles. Rule U5 assumes that usb_txe_n stays high for at
    least three edges once it rises (doc/interface.rst, section 4).
-7. A replayed line fills the sample SRAM before its first pixel, which makes it
+6. A replayed line fills the sample SRAM before its first pixel, which makes it
    about 2.6 ms long (386 kpixel/s) with trace idle and at most 2.75 ms with
    trace running (doc/design.rst, section 5). The 0.55 Mpixel/s of the
    specification applies to live firing, which runs at 0.598 Mpixel/s.
-8. After a reset of a lane or the sample domain alone, the register accesses
+7. After a reset of a lane or the sample domain alone, the register accesses
    that depend on it are answered BUSY for the two control edges that its
    synchronizer takes. After a core reset the first enabled edge is served.
    The timing is stated in doc/clocks_resets.rst, section 4.2.
-9. Hold slack is not known. nextpnr-ecp5 0.11 prints hold only as a count of
+8. Hold slack is not known. nextpnr-ecp5 0.11 prints hold only as a count of
    violations when it finds any. The timing check is shown to fail on a small
    design with a planted hold violation (`make timing-checks-selftest`), so "no
    hold violation" is a checked result, but no slack figure exists.
-10. The -50 dB figure holds for DLOAD of 0x0100 and above. Below that the
+9. The -50 dB figure holds for DLOAD of 0x0100 and above. Below that the
    beamspace weights exceed their range and saturate deterministically.
-11. A side whose sample clock loop lies about 5 to 13 bit periods from the
+10. A side whose sample clock loop lies about 5 to 13 bit periods from the
    budget, with a round trip near the edge of the window, is captured one
    sample off when its DELAY and located count change match a board inside the
    budget, and a round trip a whole sample from the assumed ADC latency is
    aligned one sample off (doc/timing_budget.rst, section 3.5). Every other
    loop aligns on the right sample or fails the side
    (runs/2026-12-21-align-sweep.md).
-12. The ADC latency (8 samples) and output delay, the FT601 figures, the ECP5
+11. The ADC latency (8 samples) and output delay, the FT601 figures, the ECP5
    IOLOGIC and DELAYG figures and the SDRAM part figures are assumed
    (doc/timing_budget.rst). The SDRAM read capture has 0.35 ns of setup margin
    on these figures and no PLL phase to move it on a board.
-13. The SDRAM DQ output enable is a fabric flop, because nextpnr-ecp5 does not
+12. The SDRAM DQ output enable is a fabric flop, because nextpnr-ecp5 does not
    pack it into the IOLOGIC. It leads the write data by a cycle, and the I/O
    register check lists it as the one exception.
-14. The storage crossings of the FIFOs lie inside LUT RAM or block RAM, where
+13. The storage crossings of the FIFOs lie inside LUT RAM or block RAM, where
     the routed timing has no path from the write clock, so only their
     destination registers are checked on routed delays.
-15. The trace records of probe groups 1, 2 and 4 are checked in the testbench
+14. The trace records of probe groups 1, 2 and 4 are checked in the testbench
     against the words that trace_capture pushed, so a wrong probe multiplexer
     would not be seen. Group 0, the cycle counter, is checked independently.
-16. Resource use exceeds the estimates for the covariance and projection units
+15. Resource use exceeds the estimates for the covariance and projection units
     and the solve, and is below them for trace and the SDRAM. The total after
     synthesis is 56,517 LUT4 against the estimate of 47,800 and 126 DP16KD
     against 142, at commit 5b539bf (doc/design.rst, section 8). The basis
     store of the projection now maps to two block RAMs, because its address
     is registered.
-17. The GDDRX2 start-up sequence (ECLKSYNCB stop, CLKDIVF and IDDRX2F reset)
+16. The GDDRX2 start-up sequence (ECLKSYNCB stop, CLKDIVF and IDDRX2F reset)
     uses an assumed step spacing of four core cycles.
-18. The static placer of `make ooc` did not converge on `focus_array` alone
+17. The static placer of `make ooc` did not converge on `focus_array` alone
     within its hour, so that unit was timed with the HeAP placer.
-19. The Icarus four-state runs are slow: a short frame of the RTL takes about 10
+18. The Icarus four-state runs are slow: a short frame of the RTL takes about 10
     minutes and the netlist compile over an hour, so CI runs only
     `x_after_reset` on the RTL, and `make netlist-sim-x` (the four-state case on
     the netlist) was last run on the netlist of commit d3fd3a7, before the
     SDRAM system was built.
-20. The replay writer's sample-hold strobes are single registers, one LUT
+19. The replay writer's sample-hold strobes are single registers, one LUT
     ahead of a clock enable that reaches 768 flops, because identical copies
     would be merged. The writer now takes a replay start one cycle after the
     request. No valid replay word can arrive in that cycle, because the request
     crosses to the host domain and back. That argument is not checked by the
     writer's unit testbench, which drives the start directly, and only the
     top-level cases exercise the delayed start.
-21. Yosys merges identical flops even when the variable carries a keep
+20. Yosys merges identical flops even when the variable carries a keep
     attribute. Copies survive only as separate processes (the USB drive
     enable per pin group) or when their functions differ (the focus table
     write registers per lane pair), so any later replication must be checked
     in the netlist.
-22. The USB data pin registers still take a reset, from a copy per pin group
+21. The USB data pin registers still take a reset, from a copy per pin group
     through a LUT inverter, and each copy takes the bridge reset across the
     die. The three registers in a pin's IOLOGIC share one reset input, so the
     reset was not removed from two of them.
-23. The projection broadcasts of the slot and pair selects (a1_slot, a1_k,
+22. The projection broadcasts of the slot and pair selects (a1_slot, a1_k,
     a2_p, a2_q) still reach all 16 cells and their operand multiplexers one or
     two LUTs after the hop across the die.

@@ -188,3 +188,42 @@ remain untimed as stated in section 3. `make check-io-registers` on the full
 design will report the SDRAM rows of flow/io_registers.tsv until
 `sdram_system` is placed in `mvbf_top`, which still ties the SDRAM pins to
 constants. A full place and route was not run.
+
+## 5 Controller decision shortened, 2026-12-22
+
+At commit 7133317 the unit reached 182.48 MHz on seed 1, 173.46 MHz on seed 2
+and 180.51 MHz on seed 3. The seed 2 path ran from the head bank through six
+LUTs into the head hit flag, which took the take decision, the compare of
+the arbiter's request address with the head's row and the compare of a new
+head with the open row of its bank in one cone. Two commits shortened it
+without moving any command by a cycle:
+
+- the head and predicted banks are held one-hot, and the bank, row and
+  address of the command register depend only on the branch taken
+  (commit 0453bca);
+- the bank compare lands in a flop of its own and joins the hit flag a cycle
+  later, in the cycle the flag used to take it, `running` and the refresh
+  request reach the READ and WRITE decision through one registered enable,
+  and the arbiter marks each queued word whose bank and row equal those of
+  the word before it (commit 64a42f5).
+
+The earlier same-row flag of section 1 had lowered the efficiency of the
+50+50 run. This one does not: the controllers of 7133317 and 64a42f5 were run
+side by side in the unit testbench on its six cases (2.38 million cycles),
+and every controller output matched on every cycle. That harness was not
+committed.
+
+| Seed | 7133317 | 0453bca | 64a42f5 | c32786b |
+|------|--------:|--------:|--------:|--------:|
+| 1    | 182.48  | 177.94  | 182.75  | 180.70  |
+| 2    | 173.46  | 179.40  | 183.25  | -       |
+| 3    | 180.51  | 168.24  | 191.02  | -       |
+| 4    | -       | -       | 187.55  | -       |
+| 5    | -       | -       | 189.61  | -       |
+
+Commit c32786b adds the reset-free command register, the `ready` flop and
+the granted-page loop in the arbiter, and was run on seed 1 only
+(`make sdram-ooc`, 180.70 MHz, 1,839 LUT4, 325 CCU2C, 1,522 flops). Its
+limit is the host port's write-data valid through the arbiter's grant into
+the queue pop, five LUTs with 4.24 ns of routing. The margin over 178 MHz is
+1.5 % on that seed.
