@@ -355,15 +355,15 @@ Use                                                         57 %    68 %    69 %
 The coefficient blocks are the only addition to the estimate. The counts of
 the synthesized design are compared with this table, not fitted to it.
 
-The synthesis of the whole design (``make synth`` at commit 5b539bf) gives the
+The synthesis of the whole design (``make synth`` at commit 57237ef) gives the
 counts in the table below. They are from synthesis, not from place and route.
-The packed design fills 61,469 TRELLIS_COMB of 83,640 (73 %).
+The placed design of commit c32786b fills 61,589 TRELLIS_COMB of 83,640 (74 %).
 
 ==========  ======  ======  =====  ========
 Resource    Used    Device  Share  Estimate
 ==========  ======  ======  =====  ========
-LUT4        56,517  83,640  68 %   47,800
-TRELLIS_FF  55,610  83,640  66 %   -
+LUT4        56,660  83,640  68 %   47,800
+TRELLIS_FF  55,643  83,640  67 %   -
 DP16KD      126     208     61 %   142
 MULT18X18D  102     156     65 %   108
 IO          149     259     58 %   -

@@ -22,8 +22,9 @@ changed the alignment. Rows F1 to F3 come from a check of the implementation
 flow against the routed design of commit f712619, and rows I1 and I2 from a
 reading of the USB pins and the clock margins of that run. Rows P1 to P3 come
 from the placement of commit ae5e76b, whose routing did not converge
-(runs/2026-12-21-placement-diagnosis.md), and rows P4 to P9 from the routed
-seed 1 of commit 13a6ae0 and its crossing and bitstream reports. Every finding, its
+(runs/2026-12-21-placement-diagnosis.md), rows P4 to P9 from the routed
+seed 1 of commit 13a6ae0 and its crossing and bitstream reports, and row P10
+from the routed seeds of commit c32786b. Every finding, its
 fix and the test or run that covers it are listed in the table below. Tests
 are named by their testbench case.
 
@@ -270,13 +271,16 @@ P3   medium    One drive flop and one reset fed    One drive copy and one reset 
                and the upload FIFO increment were  FIFO pointers formed from the
                deep chains across the shell (12    registered pointer.
                to 15.5 ns).
-P4   high      The forwarded SDRAM clock's         The ODDRX1F has no reset. The       pnr (clk_sdram),
-               ODDRX1F took its reset from the     clock runs while the domain is in   sdram-test, reset_sdram
-               SDRAM reset synchronizer in the     reset, with CKE low.
-               middle of the die, 9.6 ns of
-               routing, and limited clk_sdram to
-               97.39 MHz on the routed seed 1 of
-               commit 13a6ae0.
+P4   high      The forwarded SDRAM clock's         The ODDRX1F, the command register,  pnr (clk_sdram),
+               ODDRX1F took its reset from the     the CKE register and the DQ output  sdram-test, reset_sdram
+               SDRAM reset synchronizer in the     enable have no reset. In reset
+               middle of the die, 9.6 ns of        their inputs give COMMAND INHIBIT,
+               routing, and limited clk_sdram to   CKE low and no drive, so they
+               97.39 MHz on the routed seed 1 of   follow a cycle later, and the
+               commit 13a6ae0. The reset of the    clock keeps running.
+               CKE register next to its pin did
+               the same on seed 4 of commit
+               7133317 (122.23 MHz).
 P5   high      trace_arm_seen was a decode of the  Each level is a flop of its own,    pnr (crossings.txt),
                trace writer's state and            set and cleared on the edges where  sdram-test, tb-full
                sdram_host_block an OR of three     the decode changed, so the
@@ -310,6 +314,14 @@ P9   medium    The static placer kept 19.4 % of    Every block RAM is placed by 
                minutes on seeds 2 to 4 of commit   follow the routed seed 1.
                13a6ae0, so only seed 1 had
                figures.
+P10  medium    With the reset removed from the     The command register sends COMMAND  check-io-registers,
+               SDRAM command register (P4), CS#    INHIBIT until initialization ends,  sdram-pack, sdram-test
+               was low in every cycle but an       so CS# has a register again.
+               initialization command. Synthesis
+               made it a constant and removed its
+               IOLOGIC flop, and the routed
+               seeds of commit c32786b failed the
+               I/O register check.
 ===  ========  ==================================  ==================================  ==========================
 
 Every test named in the table runs in ``make test`` or ``make release``.

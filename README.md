@@ -70,19 +70,19 @@ record is in `runs/`.
 | Target | Figure | Result | Run |
 |---|---|---|---|
 | Pixel error of the bit-exact model, full 127 x 1,000 frames, below -50 dB of frame peak | point -64.8 dB, cyst -62.9 dB (DLOAD 0x0290) | met | `make model-iq`, commit 44dc48d, runs/2026-12-21-image-quality.md |
-| Sustained 0.55 Mpixel/s, live firing | 127 lines of 1,000 pixels with the raw dump on, 80 cycles per pixel, line period at the host 1,670.9 us, 0.598 Mpixel/s | met | `raw_frame_rate` (`make tb-release`) and `line_rate_full`, commit 4bbe5fa, runs/2026-12-21-release-4bbe5fa.md |
-| Every clock met after place and route, hold too, on the committed seed and one of three others | committed seed 1 routed: clk_core 60.74, clk_lane_l 132.57, clk_lane_r 120.99, clk_sample 83.87, usb_clk 106.81 MHz met, clk_sdram 97.39 MHz against 133.33 missed, no hold violation; the static placer did not converge on seeds 2 to 4 | not met, open | `make pnr`, commit 13a6ae0 (RTL of 5b539bf), runs/2026-12-21-pnr-13a6ae0.md |
-| Every routed clock crossing bound to its row, delay and bus skew within bounds | 727 bits bound to 89 buses of 75 rows, every bus within its delay and skew bounds, C28 and R12 found as FIFO reset flags | met | routed seed 1 of commit 7133317, checked with flow/crossings.py of commit c32786b, runs/2026-12-22-pnr-7133317.md |
-| The bitstream packs | ecppack packs the routed seed 1 (1,645,987 bytes, not committed) | met | commit 7133317, runs/2026-12-22-pnr-7133317.md |
-| Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay and raw dump included | 36 cases pass, among them replay_no_fe_clock, raw_dump_round_trip, trace_armed_sdram_busy, trace_sources, trace_ring_wrap, full_rates and reset_sdram | met | `make tb-full`, commit 7133317; smoke group (29 cases) and planted SDRAM faults at c32786b |
-| Trace at 200 MB/s beside replay, raw dump with pixels under USB stalls, refresh never late | trace 200.0 MB/s with replay reading 179.5 MB/s, SDRAM 379.5 MB/s against 372 MB/s at 70 %, 187 refreshes, none late; RAW packets and pixels exact under upstream stalls; SDRAM unit test at 50 + 50 Mwords/s with no trace word lost | met | `full_rates`, `sdram_rates`, `make sdram-test-full`, commit 4bbe5fa and ae5e76b |
+| Sustained 0.55 Mpixel/s, live firing | 127 lines of 1,000 pixels with the raw dump on, 80 cycles per pixel, line period at the host 1,670.9 us, 0.598 Mpixel/s | met | `raw_frame_rate` (`make tb-release`), commit c32786b, runs/2026-12-22-release-c32786b.md |
+| Every clock met after place and route, hold too, on the committed seed and one of three others | committed seed 1 meets every clock (clk_core 71.32, clk_lane_l 139.68, clk_lane_r 137.99, clk_sample 80.08, usb_clk 109.47, clk_sdram 135.50 MHz), no hold violation on any seed; seeds 2 to 4 miss clk_sdram (132.73, 109.34, 125.69 MHz) and seed 3 clk_lane_r (119.72 MHz). Seeds 1 and 4 met every clock at commit c32786b | not met, open | `make pnr`, commit 57237ef, runs/2026-12-22-pnr-57237ef.md; runs/2026-12-22-pnr-c32786b.md |
+| Every routed clock crossing bound to its row, delay and bus skew within bounds | 727 bits bound to 89 buses of 75 rows, every bus within its delay and skew bounds, C28 and R12 found as FIFO reset flags | met | `make pnr`, routed seed 1 of commit 57237ef, runs/2026-12-22-pnr-57237ef.md |
+| The bitstream packs | ecppack packs the routed seed 1 (1,648,292 bytes, not committed) | met | `make pnr`, commit 57237ef |
+| Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay and raw dump included | 36 cases pass, among them replay_no_fe_clock, raw_dump_round_trip, trace_armed_sdram_busy, trace_sources, trace_ring_wrap, full_rates and reset_sdram | met | `make tb-full`, commit 57237ef |
+| Trace at 200 MB/s beside replay, raw dump with pixels under USB stalls, refresh never late | trace 200.0 MB/s with replay reading 179.5 MB/s, SDRAM 379.5 MB/s against 372 MB/s at 70 %, 187 refreshes, none late (`full_rates`, commit 57237ef); trace 200.0 MB/s beside replay over 20.6 ms with 1,763 refreshes, none late (`sdram_rates`); RAW packets and pixels exact under upstream stalls; SDRAM unit test at 50 + 50 Mwords/s with no trace word lost | met | `make tb-release` and `make sdram-test-full` at commit c32786b, `full_rates` in `make tb-full` at 57237ef |
 | Line coverage of the RTL by the testbench, 90 % | 95.9 % of 4,518 design lines | met | `make tb-coverage`, commit 0da23a6 (RTL of 5b539bf) |
 | No unknown control output after reset (Icarus four-state) | x_after_reset passes on the RTL with the SDRAM system | met | `make tb-x`, CI, commit 5b539bf |
-| Smoke test on the synthesized netlist | host_commands and short_frame_stalls pass on the netlist, the planted pixel and skew cases are caught (Verilator, netlist build 1,199 s) | met | `make netlist-sim`, netlist of commit 7133317 |
+| Smoke test on the synthesized netlist | host_commands and short_frame_stalls pass on the netlist, the planted pixel and skew cases are caught (Verilator, netlist build 1,270 s) | met | `make netlist-sim`, netlist of commit 57237ef (and of 7133317) |
 | Every port has its pin and I/O standard | 189 pins (149 ports) located and typed, banks at one supply each | met | `make check-lpf`, CI |
 | Every USB, SDRAM and transmit pin registered in the IOLOGIC | 97 pins of 20 listed ports in the packed netlist, the SDRAM DQ output enable excepted (listed) | met | `make check-io-registers`, CI, commit 5b539bf |
 | No gated or divided clock on a fabric clock net, clock gates as enables | every clock pin driven by a pin, PLL, ECLKSYNCB or CLKDIVF, the three clock gates add no clock net | met | `make check-clocks`, CI |
-| Whole design synthesizes and packs for the device | 56,517 LUT4, 126 DP16KD, 102 MULT18X18D after synthesis, 73 % of the logic cells after packing | met | `make synth pack`, commit 5b539bf |
+| Whole design synthesizes and packs for the device | 56,660 LUT4, 126 DP16KD, 102 MULT18X18D after synthesis (commit 57237ef), 74 % of the logic cells after placement (commit c32786b) | met | `make synth pack`, `make pnr` |
 | Planted faults caught, at least one in constraints | 6 rows (2 in the LPF, 1 in the SDRAM read capture), all caught | met | `make mutants`, CI |
 | Each unit out of context about a third above its clock | every unit meets its target, the SDRAM system at 180.70 MHz against 178 MHz (seed 1, commit c32786b; 182.75 to 191.02 MHz on seeds 1 to 5 of commit 64a42f5) | met | `make sdram-ooc`, runs/2026-12-21-ooc-*.md |
 
@@ -92,26 +92,26 @@ solve are above their estimates, and the focus lanes, trace and the SDRAM
 system below them. The estimates were neither padded nor cut.
 
 Numbers in this README come from the commits named above. Commits after
-5b539bf change the flow settings, the crossing table (line C63), the run
-records and the documents, not the RTL. The last complete four-seed place and route is that of commit f712619
-(runs/2026-12-21-pnr-f712619.md), before the SDRAM system, trace, replay, raw
-dump and the registered I/O were added. The sample SRAM block RAMs are placed
-by flow/floorplan.py before placement (doc/flow.rst, section 6).
+57237ef change only the run records, this file and the documents. Every block
+RAM is placed by flow/floorplan.py before placement (doc/flow.rst, section 6).
 
 ## 4 Known issues
 
 Each open point, missed target and weakness is listed with its reason.
 
-1. clk_sdram is missed after place and route. At commit 7133317 all four
-   seeds route with no hold violation and meet every other clock (clk_core
-   66.81 to 70.46 MHz, usb_clk 103.37 to 109.77 MHz), but clk_sdram reaches
-   120.71 to 123.38 MHz against 133.33 (runs/2026-12-22-pnr-7133317.md). The
-   SDRAM pins are on row 0 and the controller sits near row 60 under the
-   projection array. The limits are the READ and WRITE decision from a
-   controller flop that the placer put next to the pins, and on seed 4 the
-   reset of the CKE register next to its pin. Commit 13a6ae0 reached 97.39 MHz
-   on its one routed seed, limited by the reset of the forwarded clock's
-   ODDRX1F. PLACEHOLDER_ROUND2
+1. Place and route meets every clock on the committed seed only. At commit
+   57237ef seed 1 meets every clock with no hold violation, and seeds 2 to 4
+   miss clk_sdram (132.73, 109.34 and 125.69 MHz against 133.33) and seed 3
+   also clk_lane_r (119.72 MHz against 120). At commit c32786b seeds 1 and 4
+   met every clock, but that commit's SDRAM CS# had lost its IOLOGIC register.
+   The SDRAM pins are on row 0 and the controller sits near row 60 under the
+   projection array, so a controller flop or reset net that the placer pulls
+   towards the pins limits clk_sdram (seeds 3 and 4), beside long paths of
+   the host port and its FIFOs (seed 2). Four place-and-route rounds have
+   worked on clk_sdram: commit 13a6ae0 (97.39 MHz, reset of the forwarded
+   clock), 7133317 (120.71 to 123.38 MHz on all four seeds, decision and CKE
+   reset near the pins), c32786b (two seeds met) and 57237ef (one seed met),
+   in runs/2026-12-2*-pnr-*.md.
 2. The same-row mark that the SDRAM arbiter queues with each word is right
    only because the controller takes the words in queue order and both share
    one reset. The controllers before and after the change gave the same
@@ -167,8 +167,8 @@ Each open point, missed target and weakness is listed with its reason.
     would not be seen. Group 0, the cycle counter, is checked independently.
 15. Resource use exceeds the estimates for the covariance and projection units
     and the solve, and is below them for trace and the SDRAM. The total after
-    synthesis is 56,517 LUT4 against the estimate of 47,800 and 126 DP16KD
-    against 142, at commit 5b539bf (doc/design.rst, section 8). The basis
+    synthesis is 56,660 LUT4 against the estimate of 47,800 and 126 DP16KD
+    against 142, at commit 57237ef (doc/design.rst, section 8). The basis
     store of the projection now maps to two block RAMs, because its address
     is registered.
 16. The GDDRX2 start-up sequence (ECLKSYNCB stop, CLKDIVF and IDDRX2F reset)
