@@ -132,12 +132,14 @@ module sdram_arbiter #(
     logic [13:0] last_page;
     logic        same_page;
 
-    // Icarus takes no part select of an element picked by a variable
+    // The page is shifted out of the whole element, because Icarus 13 takes
+    // no part select of an element picked by a variable, not even by a loop
+    // index.
     always_comb begin
         grant_page = '0;
         for (int client = 0; client < CLIENTS; client++)
             if (grant == TAG_BITS'(client))
-                grant_page = client_address[client][22:9];
+                grant_page = 14'(client_address[client] >> 9);
     end
 
     assign same_page = grant_page == last_page;
