@@ -76,11 +76,11 @@ record is in `runs/`.
 | The bitstream packs | ecppack packs the routed seed 1 (1,648,292 bytes, not committed) | met | `make pnr`, commit 57237ef |
 | Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay and raw dump included | 36 cases pass, among them replay_no_fe_clock, raw_dump_round_trip, trace_armed_sdram_busy, trace_sources, trace_ring_wrap, full_rates and reset_sdram | met | `make tb-full`, commit 57237ef |
 | Trace at 200 MB/s beside replay, raw dump with pixels under USB stalls, refresh never late | trace 200.0 MB/s with replay reading 179.5 MB/s, SDRAM 379.5 MB/s against 372 MB/s at 70 %, 187 refreshes, none late (`full_rates`, commit 57237ef); trace 200.0 MB/s beside replay over 20.6 ms with 1,763 refreshes, none late (`sdram_rates`); RAW packets and pixels exact under upstream stalls; SDRAM unit test at 50 + 50 Mwords/s with no trace word lost | met | `make tb-release` and `make sdram-test-full` at commit c32786b, `full_rates` in `make tb-full` at 57237ef |
-| Line coverage of the RTL by the testbench, 90 % | 95.9 % of 4,518 design lines | met | `make tb-coverage`, commit 0da23a6 (RTL of 5b539bf) |
-| No unknown control output after reset (Icarus four-state) | x_after_reset passes on the RTL with the SDRAM system | met | `make tb-x`, CI, commit 5b539bf |
+| Line coverage of the RTL by the testbench, 90 % | 95.8 % of 4,534 design lines (trace_capture lowest at 91.9 %) | met | `make tb-coverage`, commit 57237ef |
+| No unknown control output after reset (Icarus four-state) | x_after_reset passes on the RTL with the SDRAM system | met | `make tb-x`, CI, commit 614f93f |
 | Smoke test on the synthesized netlist | host_commands and short_frame_stalls pass on the netlist, the planted pixel and skew cases are caught (Verilator, netlist build 1,270 s) | met | `make netlist-sim`, netlist of commit 57237ef (and of 7133317) |
 | Every port has its pin and I/O standard | 189 pins (149 ports) located and typed, banks at one supply each | met | `make check-lpf`, CI |
-| Every USB, SDRAM and transmit pin registered in the IOLOGIC | 97 pins of 20 listed ports in the packed netlist, the SDRAM DQ output enable excepted (listed) | met | `make check-io-registers`, CI, commit 5b539bf |
+| Every USB, SDRAM and transmit pin registered in the IOLOGIC | 98 pins of 21 listed ports in the routed netlist, the SDRAM DQ output enable excepted (listed) | met | `make check-io-registers` (CI) and `make pnr`, commit 57237ef |
 | No gated or divided clock on a fabric clock net, clock gates as enables | every clock pin driven by a pin, PLL, ECLKSYNCB or CLKDIVF, the three clock gates add no clock net | met | `make check-clocks`, CI |
 | Whole design synthesizes and packs for the device | 56,660 LUT4, 126 DP16KD, 102 MULT18X18D after synthesis (commit 57237ef), 74 % of the logic cells after placement (commit c32786b) | met | `make synth pack`, `make pnr` |
 | Planted faults caught, at least one in constraints | 6 rows (2 in the LPF, 1 in the SDRAM read capture), all caught | met | `make mutants`, CI |
@@ -92,7 +92,10 @@ solve are above their estimates, and the focus lanes, trace and the SDRAM
 system below them. The estimates were neither padded nor cut.
 
 Numbers in this README come from the commits named above. Commits after
-57237ef change only the run records, this file and the documents. Every block
+57237ef change the run records, this file and the documents, and rewrite one
+expression of the SDRAM arbiter (the granted page) with the same logic,
+because Icarus 13 did not elaborate the part select (`make tb-x` passes at
+614f93f). Every block
 RAM is placed by flow/floorplan.py before placement (doc/flow.rst, section 6).
 
 ## 4 Known issues
@@ -111,7 +114,9 @@ Each open point, missed target and weakness is listed with its reason.
    worked on clk_sdram: commit 13a6ae0 (97.39 MHz, reset of the forwarded
    clock), 7133317 (120.71 to 123.38 MHz on all four seeds, decision and CKE
    reset near the pins), c32786b (two seeds met) and 57237ef (one seed met),
-   in runs/2026-12-2*-pnr-*.md.
+   in runs/2026-12-2*-pnr-*.md. The next step is to keep copies of `running`
+   and of the CKE enable next to the command register, so that no controller
+   flop or reset net needs to reach the pins.
 2. The same-row mark that the SDRAM arbiter queues with each word is right
    only because the controller takes the words in queue order and both share
    one reset. The controllers before and after the change gave the same

@@ -44,9 +44,12 @@ seeds 1 and 4 met it.
 
 Both seed 3 and seed 4 show the command register's inputs being pulled to
 the pins: `running` feeds the command register's idle choice, and the CKE
-enable register has the command register as its only load. The fix that
-follows keeps copies of both next to the command register, without reset,
-so that no controller flop or reset net needs to reach the pins.
+enable register has the command register as its only load. The next fix is
+to keep copies of both next to the command register, without reset, so that
+no controller flop or reset net needs to reach the pins. A first version of
+it failed the SDRAM unit test (the part model saw CKE fall after power-up
+began, because the copy of the CKE enable has no reset and started high
+under Verilator's random initial state), so it was not placed and routed.
 
 ## 3 Checks
 
