@@ -363,8 +363,9 @@ module host_shell (
     );
 
     dual_clock_fifo #(
-        .WIDTH      (32),
-        .ADDR_WIDTH (8)
+        .WIDTH         (32),
+        .ADDR_WIDTH    (8),
+        .FULL_REGISTER (1'b1)
     ) read_data_fifo (
         .write_clk      (clk_sdram),
         .write_rst_n    (rst_sdram_n),

@@ -514,9 +514,19 @@ module fe_side #(
         count_binary <= count_decoded;
     end
 
+    // Gray decode as a tree of nibble parities
+    // A bit's decode is the parity of its own nibble's upper part and of
+    // every higher nibble. Written as a prefix chain, it mapped to twelve
+    // LUT levels that the lane clock cannot carry on every placement.
+    logic [3:0] nibble_parity;
+
     always_comb begin
+        for (int nibble = 0; nibble < 4; nibble++)
+            nibble_parity[nibble] = ^count_gray_held[4*nibble +: 4];
+
         for (int bit_index = 0; bit_index < 16; bit_index++)
-            count_decoded[bit_index] = ^(count_gray_held >> bit_index);
+            count_decoded[bit_index] = ^(count_gray_held[4*(bit_index/4) +: 4] >> (bit_index % 4)) ^
+                                       ^(nibble_parity >> (bit_index/4 + 1));
     end
 
     // Word extraction

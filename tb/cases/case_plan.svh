@@ -973,6 +973,9 @@ longint last_pixel_at = -1;
 int     stops_before_end = 0;
 int     stops_after_end = 0;
 
+// The register bus and pixel stream are internal nets, which a netlist does
+// not keep, so the probes are built with the RTL only.
+`ifdef TB_FORCE_RESETS
 always @(posedge dut.clk_core) begin
     if (dut.reg_clk_enable === 1'b1 && dut.reg_valid === 1'b1 && dut.reg_ready === 1'b1 &&
         dut.reg_write === 1'b1 && dut.reg_addr === REG_CONTROL && dut.reg_wdata === CONTROL_STOP)
@@ -980,6 +983,7 @@ always @(posedge dut.clk_core) begin
     if (dut.pix_valid === 1'b1 && dut.pix_ready === 1'b1 && dut.pix_last === 1'b1)
         last_pixel_at = $time;
 end
+`endif
 
 task automatic stop_at_frame_end(input real lead_us, input real period_us, input string what);
     bit ok;
@@ -1239,10 +1243,12 @@ longint sample_clock_fell_at = -1;
 always @(negedge fe_l_sclk)
     sample_clock_fell_at = $time;
 
+`ifdef TB_FORCE_RESETS
 always @(posedge dut.clk_core)
     if (dut.reg_clk_enable === 1'b1 && dut.reg_valid === 1'b1 && dut.reg_ready === 1'b1 &&
         dut.reg_write === 1'b1 && dut.reg_addr === REG_CONTROL && dut.reg_wdata === CONTROL_FIRE_LINE)
         control_taken_at = $time;
+`endif
 
 task automatic fire_latency_trial(input int delay_ps, input string what);
     bit ok;

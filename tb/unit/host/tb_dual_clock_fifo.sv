@@ -5,7 +5,10 @@
 
 `timescale 1ps / 1ps
 
-module tb_dual_clock_fifo;
+module tb_dual_clock_fifo #(
+    parameter bit FULL_REGISTER  = 1'b0,
+    parameter bit WRITE_REGISTER = 1'b0
+);
 
     localparam int WIDTH = 33;
 
@@ -43,8 +46,10 @@ module tb_dual_clock_fifo;
     logic             read_in_reset;
 
     dual_clock_fifo #(
-        .WIDTH      (WIDTH),
-        .ADDR_WIDTH (4)
+        .WIDTH          (WIDTH),
+        .ADDR_WIDTH     (4),
+        .FULL_REGISTER  (FULL_REGISTER),
+        .WRITE_REGISTER (WRITE_REGISTER)
     ) dut (
         .write_clk      (write_clk),
         .write_rst_n    (write_rst_n),
