@@ -231,8 +231,9 @@ module host_shell (
 
     /* verilator lint_off PINCONNECTEMPTY */
     dual_clock_fifo #(
-        .WIDTH      (49),
-        .ADDR_WIDTH (4)
+        .WIDTH         (49),
+        .ADDR_WIDTH    (4),
+        .FULL_REGISTER (1'b1)
     ) request_fifo (
         .write_clk      (clk_host),
         .write_rst_n    (rst_host_n),
@@ -307,6 +308,7 @@ module host_shell (
     dual_clock_fifo #(
         .WIDTH          (32),
         .ADDR_WIDTH     (4),
+        .FULL_REGISTER  (1'b1),
         .WRITE_REGISTER (1'b1)
     ) command_fifo (
         .write_clk      (clk_host),
@@ -344,8 +346,9 @@ module host_shell (
     );
 
     dual_clock_fifo #(
-        .WIDTH      (32),
-        .ADDR_WIDTH (8)
+        .WIDTH         (32),
+        .ADDR_WIDTH    (8),
+        .FULL_REGISTER (1'b1)
     ) write_data_fifo (
         .write_clk      (clk_host),
         .write_rst_n    (rst_host_n),

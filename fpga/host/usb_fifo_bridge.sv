@@ -246,8 +246,11 @@ module usb_fifo_bridge (
     logic start_read;
     logic start_write;
 
+    // A rewind needs usb_txe_n high, so it is left out of the terms that
+    // already need usb_txe_n low. The flags then reach the data register
+    // enables through fewer LUTs.
     assign read_waiting  = !usb_rxf_n && rx_room;
-    assign write_waiting = !usb_txe_n && more_words && !rewind;
+    assign write_waiting = !usb_txe_n && more_words;
     assign burst_full    = burst_words >= 9'(BURST_LIMIT - 1);
     assign start_read    = read_waiting && !(write_waiting && prefer_write);
     assign start_write   = write_waiting && !start_read;
@@ -255,7 +258,7 @@ module usb_fifo_bridge (
     // The burst ends as soon as usb_txe_n is seen high. The words already on
     // their way are then refused with it, provided it stays high for three
     // edges, and so never overtake the first refused word.
-    assign present = state == WRITE && more_words && !rewind && !usb_txe_n &&
+    assign present = state == WRITE && more_words && !usb_txe_n &&
                      !(burst_full && read_waiting);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -267,8 +270,12 @@ module usb_fifo_bridge (
             issue <= issue + 1'b1;
     end
 
+    // The data register also loads in IDLE when a read wins, so that
+    // usb_rxf_n stays off its enable. usb_wr_n is high and the pins are
+    // released then, and the same word is loaded again when the write
+    // starts, because issue has not moved.
     always_ff @(posedge clk) begin
-        if ((state == IDLE && start_write) || present) begin
+        if ((state == IDLE && write_waiting) || present) begin
             usb_data_out <= ring[issue[TX_BITS-1:0]];
             index_out    <= issue;
         end
