@@ -375,14 +375,15 @@ write data  host   sdram  32     256    1       SDRAM_WRITE payload
 read data   sdram  host   32     256    1       SDRAM_READ words
 ==========  =====  =====  =====  =====  ======  =============================================
 
-Two FIFOs differ from the rest in their write side, to shorten paths that
-limited place and route. The upload FIFO registers its full flag from the next
-write pointer and the read pointer already seen, so the flag can stay set one
-edge longer than the plain compare but never shows room that the memory does
-not have. The command FIFO writes its LUT RAM from a register stage a cycle
-after the push and moves the write pointer that crosses to the SDRAM side
-(write_gray_published, C47) on that same edge, so a word is still read at
-least two read edges after it was written.
+Five FIFOs differ from the rest in their write side, to shorten paths that
+limited place and route. The upload, read-data, request, command and write-data
+FIFOs register their full flags from the next write pointer and the read
+pointer already seen, so the flag can stay set one edge longer than the plain
+compare but never shows room that the memory does not have. The command FIFO
+also writes its LUT RAM from a register stage a cycle after the push and moves
+the write pointer that crosses to the SDRAM side (write_gray_published, C47) on
+that same edge, so a word is still read at least two read edges after it was
+written.
 
 The line FIFO holds a whole LINE packet of 1,000 pixels (1,002 words), so the
 pixels of a line wait there while the RAW packet of its firing is sent. The raw

@@ -199,13 +199,26 @@ module packet_parser (
     // One SDRAM command is in flight at a time. The SDRAM side answers with a
     // start status, then takes or returns the words, then sends a final OK.
     logic        sdram_address_ok;
+    logic        check_settled;
     logic        sdram_status_take;
     logic        sdram_wr_take;
     logic        sdram_rd_take;
 
-    // Checked a cycle after the address word, from registers
-    assign sdram_address_ok = !sdram_address_high
-                           && {1'b0, sdram_address} + 24'(count[7:0]) <= SDRAM_WORDS;
+    // Range check, registered
+    // The add and compare take a cycle of their own after the address word,
+    // so SDRAM_CHECK decides on its second cycle. Decided in one, they
+    // limited usb_clk.
+    always_ff @(posedge clk) begin
+        sdram_address_ok <= !sdram_address_high
+                         && {1'b0, sdram_address} + 24'(count[7:0]) <= SDRAM_WORDS;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            check_settled <= 1'b0;
+        else
+            check_settled <= state == SDRAM_CHECK && !check_settled;
+    end
 
     assign sdram_cmd_valid    = state == SDRAM_ISSUE && !sdram_down;
     assign sdram_cmd_write    = sdram_write;
@@ -502,7 +515,9 @@ module packet_parser (
                 end
 
                 SDRAM_CHECK: begin
-                    if (!count_ok || !sdram_address_ok || sdram_down) begin
+                    if (!check_settled) begin
+                        state <= SDRAM_CHECK;
+                    end else if (!count_ok || !sdram_address_ok || sdram_down) begin
                         first_status <= !count_ok || !sdram_address_ok ? STATUS_REFUSED : STATUS_BUSY;
                         zero_data    <= 1'b1;
                         state        <= sdram_end;

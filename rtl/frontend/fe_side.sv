@@ -504,29 +504,28 @@ module fe_side #(
     // ========================================================================
     // Sample count read and word tags
     // ========================================================================
-    logic [15:0] count_gray_held;
+    // The hold register keeps each bit's parity within its own nibble, one
+    // LUT after count_sample, and the decode adds the parities of the higher
+    // nibbles, one more LUT. Synthesis chained a decode written from the Gray
+    // bits into twelve LUT levels, which the lane clock did not carry on
+    // every placement. The value and the latency are those of a plain decode.
+    logic [15:0] count_suffix_held;
     logic [15:0] count_binary;
     logic [15:0] count_decoded;
 
     always_ff @(posedge clk_lane) begin
         if (phase == hold_phase)
-            count_gray_held <= count_sample;
+            for (int bit_index = 0; bit_index < 16; bit_index++)
+                count_suffix_held[bit_index] <= ^(count_sample[4*(bit_index/4) +: 4] >> (bit_index % 4));
         count_binary <= count_decoded;
     end
 
-    // Gray decode as a tree of nibble parities
-    // A bit's decode is the parity of its own nibble's upper part and of
-    // every higher nibble. Written as a prefix chain, it mapped to twelve
-    // LUT levels that the lane clock cannot carry on every placement.
-    logic [3:0] nibble_parity;
-
     always_comb begin
-        for (int nibble = 0; nibble < 4; nibble++)
-            nibble_parity[nibble] = ^count_gray_held[4*nibble +: 4];
-
-        for (int bit_index = 0; bit_index < 16; bit_index++)
-            count_decoded[bit_index] = ^(count_gray_held[4*(bit_index/4) +: 4] >> (bit_index % 4)) ^
-                                       ^(nibble_parity >> (bit_index/4 + 1));
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+            count_decoded[bit_index] = count_suffix_held[bit_index];
+            for (int nibble = bit_index/4 + 1; nibble < 4; nibble++)
+                count_decoded[bit_index] ^= count_suffix_held[4*nibble];
+        end
     end
 
     // Word extraction

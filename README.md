@@ -238,13 +238,14 @@ Each open point, missed target and weakness is listed with its reason.
 25. PHASESEL is a constant in the netlist, because synthesis removes a flop
     whose value never changes, so the netlist check holds it to the CLKOS3
     code instead of to a stepper flop. The gate-level PLL model of flow/sim
-    ignores the dynamic phase, so the netlist smoke runs at a trim of 0, and
-    the place-and-route runs of the trim commits have not been made (the
-    routed checks of clk_sdram_phase and of the phase pins are untried on the
-    whole design).
-26. The SDRAM clock trim adds a PLL output, a register and a reset to the plan
-    and has not been through the design review that such a change calls for,
-    so doc/design_review.rst has no row for it.
+    ignores the dynamic phase, so the netlist smoke runs at a trim of 0.
+26. The phase stepper of SDRAM_PHASE steps whenever clk_core runs and is not
+    gated on LOCK (V1 of doc/design_review.rst). A walk that ends before LOCK
+    rises, or steps taken while a lost lock is regained, leave APPLIED
+    different from the phase of CLKOS3, and a later TRIM can then put the
+    command hold or setup margin below zero. The fix (step only while a
+    synchronized LOCK is high) is proposed and not built, and no case runs
+    with PLL clocks before lock.
 27. The four-state short frame (`tb-x-full`) sees SDRAM BA and A unknown on
    every command after the first refresh, and the netlist testbench does not
    build, because tb/cases/case_plan.svh reads dut.reg_valid, reg_ready and
@@ -254,12 +255,11 @@ Each open point, missed target and weakness is listed with its reason.
     and TRIGGER read 0 after it), which the interface specification does not
     state. `register_map` prints these fields after that reset and does not
     check them.
-29. The core reset now also resets the upload FIFO of the host shell (R6 of
+29. The core reset also resets the upload FIFO of the host shell (R6 of
     doc/clocks_resets.rst), so a TRACE packet cut by a core reset is completed
-    and the link no longer blocks. The new reset path matches the R6 line of
-    flow/crossings.tsv. The design with it synthesizes, but place and route
-    and the routed crossing check have not been run on it. A core reset that meets the last words of an upload still
-    in that FIFO cuts the packet as well, after UPLOADING has already cleared.
+    and the link does not block. A core reset that meets the last words of an
+    upload still in that FIFO cuts the packet as well, after UPLOADING has
+    already cleared.
 30. A response that follows a RAW packet cut by a core reset waits for the
     zero fill of up to 49,152 words, about 0.5 ms at the full link rate, so
     `raw_cut_core` allows a response time of 1.5 ms instead of the usual
