@@ -369,7 +369,7 @@ P13  medium    On seeds 1 and 2 of commit 2cf79f1  The command FIFO writes its L
 P14  medium    On seeds 2 and 3 of commit aa1ccaa  The hold register keeps each bit's  frontend-tests,
                clk_lane_l was limited at 8.56 and  parity within its nibble, one LUT   align_sweep and the
                8.71 ns by the Gray decode of the   after count_sample, and the decode  alignment cases, release
-               left side's sample count, which     adds the parities of the higher     run
+               left side's sample count, which     adds the parities of the higher     run of c811910
                synthesis chained into 12 LUT       nibbles. The decode is at most
                levels, with no net over 0.9 ns. A  three LUT levels in the
                decode rewritten as a tree of       out-of-context netlist, with the
@@ -379,22 +379,22 @@ P14  medium    On seeds 2 and 3 of commit aa1ccaa  The hold register keeps each 
 P15  medium    On seed 4 of commit aa1ccaa         The read-data FIFO registers its    host-fifo with each
                clk_sdram was limited at 7.56 ns    full flag as the upload FIFO does   write-side option,
                by the full compare of the          (P12).                              host_commands, release run
-               read-data FIFO, through the ready
+               read-data FIFO, through the ready                                       of c811910
                of the host port's read buffer
                into its status register.
 P16  medium    On seeds 1 and 4 of commit 320ac6c  A rewind needs usb_txe_n high, so   host-link, the raw dump
                usb_clk was limited at 10.03 and    it is left out of the terms that    and host cases, release
-               9.15 ns by usb_rxf_n and            need it low, and the data register  run
+               9.15 ns by usb_rxf_n and            need it low, and the data register  run of c811910
                usb_txe_n, from their I/O           also loads in IDLE when a read
                registers at the top edge through   wins, with usb_wr_n high and the
                five LUTs to the enables of the     pins released. The flags reach the
-               bridge's data registers. Seed 1,    enables through two LUTs.
+               bridge's data registers. Seed 1,    enables through three LUTs.
                the committed seed, missed usb_clk
                at 99.71 MHz.
 P17  medium    On seeds 2 and 3 of commit 320ac6c  The request, command and            host-fifo, host-parser,
                usb_clk was limited at 9.30 and     write-data FIFOs register their     sdram_refused,
                9.33 ns by the parser, through the  full flags, and the range check is  host_commands, release run
-               full compares of the FIFOs that it  registered, so SDRAM_CHECK decides
+               full compares of the FIFOs that it  registered, so SDRAM_CHECK decides  of c811910
                writes into its receive ready, and  on its second cycle.
                through the SDRAM range check (a
                24-bit add and compare) into its

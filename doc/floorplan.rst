@@ -268,15 +268,15 @@ left half only.
 The fill of a region after routing counts every logic cell placed in its
 rectangle, its own and the unconstrained ones. ``make pnr`` writes it for the
 committed seed into placement.md. The figures of seed 1 of the release run of
-commit aa1ccaa are listed in the table below.
+commit c811910 are listed in the table below.
 
 ==========  ===============  ===============  ===============  ===============
 Region      LUT4             Flops            LUT RAM          LUT4 fill
 ==========  ===============  ===============  ===============  ===============
-sdram       6,618            5,741            110              78.6 %
-usb         17,971           17,156           172              73.7 %
-lane_left   9,134            8,426            166              76.9 %
-lane_right  9,003            8,669            62               75.8 %
+sdram       6,672            5,432            132              79.2 %
+usb         17,978           17,134           151              73.7 %
+lane_left   9,094            8,428            154              76.5 %
+lane_right  9,032            8,500            67               76.0 %
 ==========  ===============  ===============  ===============  ===============
 
 5 Placement of the Units
@@ -334,9 +334,7 @@ The placement of the committed seed is drawn by flow/placement_png.py from
 the routed netlist. Each tile takes the colour of the unit with the most cells
 in it, paler as the tile is less full, with DP16KD blocks in black,
 multipliers in dark grey and each region outlined and named. The picture
-below is an example, made from the routed seed 1 of commit 57237ef, which was
-placed before the logic regions existed and with the SDRAM FIFO blocks in rows
-46 and 82. The outlines show the regions of section 4 over that placement.
+below is the routed seed 1 of the release run of commit c811910.
 
 .. image:: floorplan_placement.png
-   :alt: Placement of seed 1 of commit 57237ef with the regions outlined
+   :alt: Placement of seed 1 of commit c811910 with the regions outlined

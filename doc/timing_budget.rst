@@ -288,6 +288,23 @@ falls to the edge at which it rises, and rule U7 leaves a whole idle cycle
 between directions, so the turnaround has about 10 ns less the output enable
 and disable times (A).
 
+The pins are split into three groups, in the bottom left, bottom right and top
+right corners of the die, while the bridge logic sits in the USB region between
+them. The paths from the I/O registers of each group to the fabric are register
+to register on usb_clk and are timed by nextpnr, so their margin is the usb_clk
+slack of the routed design: 1.28 ns on the committed seed 1 of the release run
+of commit c811910 (114.64 MHz) and 0.68 ns on the worst of its four seeds
+(107.34 MHz). The longest routed net into and out of the I/O registers of each
+group on seed 1 is listed in the table below.
+
+============  ==========================================  ========  ========
+Pin group     Pins                                        Into      From
+============  ==========================================  ========  ========
+bottom left   usb_data[8:0]                               4.69 ns   3.73 ns
+bottom right  usb_data[22:9]                              3.20 ns   1.71 ns
+top right     usb_data[31:23], usb_be, flags and strobes  3.71 ns   3.34 ns
+============  ==========================================  ========  ========
+
 The registers add one cycle in each direction, so the device answers a flag
 three edges after sampling it. The effect on the protocol rules, the receive
 margin and the resending of refused words is given in the interface

@@ -70,56 +70,51 @@ record is in `runs/`.
 
 | Target | Figure | Result | Run |
 |---|---|---|---|
-| Pixel error of the bit-exact model, full 127 x 1,000 frames, below -50 dB of frame peak | point -64.8 dB, cyst -62.9 dB (DLOAD 0x0290) | met | `make model-iq`, commit 44dc48d, runs/2026-12-21-image-quality.md |
-| Sustained 0.55 Mpixel/s, live firing | 127 lines of 1,000 pixels with the raw dump on, 80 cycles per pixel, line period at the host 1,670.9 us, 0.598 Mpixel/s | met | `raw_frame_rate` (`make tb-release`), commit c32786b, runs/2026-12-22-release-c32786b.md |
-| Every clock met after place and route, hold too, on the committed seed and one of three others | committed seed 1 meets every clock (clk_core 62.08, clk_lane_l 125.44, clk_lane_r 136.61, clk_sample 85.11, usb_clk 108.24, clk_sdram 137.59 MHz), no hold violation on any seed; seeds 2 and 3 miss clk_lane_l (116.82, 114.76 MHz), seed 4 clk_sdram (132.29 MHz) | not met, open | release run `make release`, commit aa1ccaa, runs/2026-12-22-release-aa1ccaa.md |
-| Every routed clock crossing bound to its row, delay and bus skew within bounds | 737 bits bound to 89 buses of 74 rows, every bus within its bounds; I/O register and PLL phase checks pass on the routed seed 1 | met | release run, commit aa1ccaa |
-| The bitstream packs | ecppack packs the routed seed 1 (1,648,292 bytes, not committed) | met | `make pnr`, commit 57237ef |
-| Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay and raw dump included | 36 cases pass, among them replay_no_fe_clock, raw_dump_round_trip, trace_armed_sdram_busy, trace_sources, trace_ring_wrap, full_rates and reset_sdram | met | `make tb-full`, commit 57237ef |
-| Trace at 200 MB/s beside replay, raw dump with pixels under USB stalls, refresh never late | trace 200.0 MB/s with replay reading 179.5 MB/s, SDRAM 379.5 MB/s against 372 MB/s at 70 %, 187 refreshes, none late (`full_rates`, commit 57237ef); trace 200.0 MB/s beside replay over 20.6 ms with 1,763 refreshes, none late (`sdram_rates`); RAW packets and pixels exact under upstream stalls; SDRAM unit test at 50 + 50 Mwords/s with no trace word lost | met | `make tb-release` and `make sdram-test-full` at commit c32786b, `full_rates` in `make tb-full` at 57237ef |
-| Line coverage of the RTL by the testbench, 90 % | 95.8 % of 4,534 design lines (trace_capture lowest at 91.9 %) | met | `make tb-coverage`, commit 57237ef |
-| No unknown control output after reset (Icarus four-state) | x_after_reset passes on the RTL with the SDRAM system | met | `make tb-x`, CI, commit 614f93f |
-| Smoke test on the synthesized netlist | host_commands and short_frame_stalls pass on the netlist, the planted pixel and skew cases are caught (Verilator, netlist build 1,270 s) | met | `make netlist-sim`, netlist of commit 57237ef (and of 7133317) |
+| Pixel error of the bit-exact model, full 127 x 1,000 frames, below -50 dB of frame peak | point -64.79 dB, cyst -62.90 dB (DLOAD 0x0290), every phantom below -50 dB | met | `make model-iq` in the release run of commit c811910, runs/2026-12-22-release-c811910.md |
+| Sustained 0.55 Mpixel/s, live firing | 127 lines of 1,000 pixels with the raw dump on, 80 cycles per pixel, line period at the host 1,670.9 us, 0.598 Mpixel/s | met | `raw_frame_rate` (`make tb-release`), release run of c811910 |
+| Every clock met after place and route, hold too, on the committed seed and one of three others | all four seeds meet every clock, no hold violation on any seed; committed seed 1: clk_core 65.12, clk_sdram 147.97, clk_sample 80.22, clk_lane_l 150.47, clk_lane_r 141.44, usb_clk 114.64 MHz; least margin usb_clk 107.34 MHz on seed 3 | met | `make pnr` in the release run of c811910, runs/2026-12-22-release-c811910.md |
+| Every routed clock crossing bound to its row, delay and bus skew within bounds | 737 bits bound to 89 buses of 74 rows, every bus within its bounds; I/O register and PLL phase checks pass on the routed seed 1 | met | release run of c811910 |
+| The bitstream packs | ecppack packs the routed seed 1 (1,666,172 bytes, not committed) | met | release run of c811910 |
+| Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay and raw dump included | 50 cases pass, among them replay_no_fe_clock, raw_dump_round_trip, trace_armed_sdram_busy, trace_sources, trace_ring_wrap, full_rates, reset_sdram, pll_unlock and sdram_trim | met | `make tb-full`, release run of c811910 |
+| Trace at 200 MB/s beside replay, raw dump with pixels under USB stalls, refresh never late | trace 200.0 MB/s with replay reading 179.5 MB/s, SDRAM 379.5 MB/s against 372 MB/s at 70 %, 187 refreshes, none late (`full_rates`); trace 200.0 MB/s beside replay over 20.6 ms with 1,764 refreshes, none late (`sdram_rates`); RAW packets and pixels exact under upstream stalls; SDRAM unit test at 50 + 50 Mwords/s with 0 wrong trace and replay words | met | `make tb-full`, `make tb-release` and `make sdram-test-full`, release run of c811910 |
+| Line coverage of the RTL by the testbench, 90 % | 97.4 % of 4,599 design lines (line_packer lowest at 72.6 %) | met | `make tb-coverage`, release run of c811910 |
+| No unknown control output after reset (Icarus four-state) | x_after_reset passes on the RTL and on the synthesized netlist, and the four-state short frame and host_commands pass on the RTL | met | `make tb-x-full` and `make netlist-sim-x`, release run of c811910 |
+| Smoke test on the synthesized netlist | host_commands and short_frame_stalls pass on the netlist, the planted pixel and skew cases are caught (Verilator, netlist build 1,122 s) | met | `make netlist-sim`, release run of c811910 |
 | Every port has its pin and I/O standard | 189 pins (149 ports) located and typed, banks at one supply each | met | `make check-lpf`, CI |
-| Every USB, SDRAM and transmit pin registered in the IOLOGIC | 98 pins of 21 listed ports in the routed netlist, the SDRAM DQ output enable excepted (listed) | met | `make check-io-registers` (CI) and `make pnr`, commit 57237ef |
+| Every USB, SDRAM and transmit pin registered in the IOLOGIC | 98 pins of 21 listed ports in the routed netlist, the SDRAM DQ output enable excepted (listed) | met | `make check-io-registers` (CI) and the routed check of the release run of c811910 |
 | No gated or divided clock on a fabric clock net, clock gates as enables | every clock pin driven by a pin, PLL, ECLKSYNCB or CLKDIVF, the three clock gates add no clock net | met | `make check-clocks`, CI |
-| Whole design synthesizes and packs for the device | 56,660 LUT4, 126 DP16KD, 102 MULT18X18D after synthesis (commit 57237ef), 74 % of the logic cells after placement (commit c32786b) | met | `make synth pack`, `make pnr` |
+| Whole design synthesizes and packs for the device | 56,630 LUT4, 55,729 flops, 126 DP16KD, 102 MULT18X18D after synthesis, 61,626 of 83,640 logic cells (74 %) after placement | met | release run of c811910 |
 | Planted faults caught, at least one in constraints | 7 rows (2 in the LPF, 1 in the SDRAM read capture, 1 in the SDRAM arbiter's same-row page), all caught | met | `make mutants`, CI |
-| Each unit out of context about a third above its clock | every unit meets its target, the SDRAM system at 180.70 MHz against 178 MHz (seed 1, commit c32786b; 182.75 to 191.02 MHz on seeds 1 to 5 of commit 64a42f5) | met | `make sdram-ooc`, runs/2026-12-21-ooc-*.md |
+| Each unit out of context about a third above its clock | every unit meets its target, fe_side 161.08 MHz against 160, the SDRAM system 180.54 MHz against 178 (seed 1) | met | `make release` out-of-context stages, release run of c811910 |
 
 The estimates of the specification are compared with the synthesis in
 doc/design.rst, section 8. The covariance engines and projection array and the
 solve are above their estimates, and the focus lanes, trace and the SDRAM
 system below them. The estimates were neither padded nor cut.
 
-Numbers in this README come from the commits named above. The release run
-of commit aa1ccaa is recorded in runs/2026-12-22-release-aa1ccaa.md. Commits after
-57237ef change the run records, this file and the documents, and rewrite one
-expression of the SDRAM arbiter (the granted page) with the same logic,
-because Icarus 13 did not elaborate the part select (`make tb-x` passes at
-614f93f). The commits of the SDRAM clock trim after 614f93f add SDRAM_PHASE,
-CLKOS3 and the phase stepper (runs/2026-12-22-sdram-trim.md). Every block
-RAM is placed by flow/floorplan.py before placement, and the SDRAM, USB and
-lane clock domains are held in regions (doc/floorplan.rst).
+Every figure of the table comes from the release run of commit c811910
+(runs/2026-12-22-release-c811910.md), made with `make -k -j6 release` from a
+clean clone with an empty build folder, in which every stage passed, except
+the rows marked CI, which `make test` checks on every landing. Later commits
+change only the run records, this file and the documents. Every block RAM is
+placed by flow/floorplan.py before placement, and the SDRAM, USB and lane
+clock domains are held in regions (doc/floorplan.rst).
+
+Every target in the table is met on that run. The open points and weaknesses
+are listed below.
 
 ## 4 Known issues
 
 Each open point, missed target and weakness is listed with its reason.
 
-1. Place and route meets every clock on the committed seed only. In the
-   release run of commit aa1ccaa seed 1 meets every clock, seeds 2 and 3 miss
-   clk_lane_l (116.82 and 114.76 MHz) on the 12-level Gray decode of the left
-   side's sample count (logic depth, nets under 0.9 ns), and seed 4 misses
-   clk_sdram by 0.06 ns on the read-data FIFO's full flag into the host
-   port's status. The regions and the fixes of the host port, upload FIFO and
-   command FIFO removed the paths that limited commit 2cf79f1
-   (runs/2026-12-22-pnr-2cf79f1.md). The release run of aa1ccaa is incomplete:
-   `tb-x-full` failed (SDRAM BA and A unknown after the first refresh, not
-   removed by commit fb7b8d3), the netlist testbench does not build because
-   case_plan.svh reads register bus signals of the RTL hierarchy, and
-   `tb-full`, `tb-coverage` and `netlist-sim-x` did not run
-   (runs/2026-12-22-release-aa1ccaa.md). The figures of those rows still come
-   from earlier commits.
+1. usb_clk keeps the least margin after place and route: 107.34 to 118.47
+   MHz on the four seeds of the release run of commit c811910, 114.64 MHz on
+   the committed seed. On three seeds it is limited inside the packet parser,
+   by the SDRAM status decision (up to 17 logic levels), and on seed 2 by
+   usb_rxf_n, whose I/O register sits at the top edge, 3.69 ns of routing from
+   the bridge. The lane clocks are limited by the aligner's arrival
+   measurement and clk_sdram by FIFO pointer logic, each with at least 9.8 %
+   margin.
 2. The same-row mark that the SDRAM arbiter queues with each word is right
    only because the controller takes the words in queue order and both share
    one reset. A simulation assertion in the controller checks, whenever a
@@ -185,19 +180,20 @@ Each open point, missed target and weakness is listed with its reason.
     full_rates traces group 0 only.
 15. Resource use exceeds the estimates for the covariance and projection units
     and the solve, and is below them for trace and the SDRAM. The total after
-    synthesis is 56,660 LUT4 against the estimate of 47,800 and 126 DP16KD
-    against 142, at commit 57237ef (doc/design.rst, section 8). The basis
+    synthesis is 56,630 LUT4 against the estimate of 47,800 and 126 DP16KD
+    against 142 at commit c811910. The table per unit in doc/design.rst,
+    section 8, comes from commit 57237ef (56,660 LUT4 in all). The basis
     store of the projection now maps to two block RAMs, because its address
     is registered.
 16. The GDDRX2 start-up sequence (ECLKSYNCB stop, CLKDIVF and IDDRX2F reset)
     uses an assumed step spacing of four core cycles.
 17. The static placer of `make ooc` did not converge on `focus_array` alone
     within its hour, so that unit was timed with the HeAP placer.
-18. The Icarus four-state runs are slow: a short frame of the RTL takes about 10
-    minutes and the netlist compile over an hour, so CI runs only
-    `x_after_reset` on the RTL, and `make netlist-sim-x` (the four-state case on
-    the netlist) was last run on the netlist of commit d3fd3a7, before the
-    SDRAM system was built.
+18. The Icarus four-state runs are slow: a short frame of the RTL takes about 5
+    minutes and the netlist compile about 36 minutes, so CI runs only
+    `x_after_reset` on the RTL, and the four-state frame (`make tb-x-full`)
+    and the four-state case on the netlist (`make netlist-sim-x`) run in the
+    release target.
 19. The replay writer's sample-hold strobes are single registers, one LUT
     ahead of a clock enable that reaches 768 flops, because identical copies
     would be merged. The writer takes a replay start one cycle after the
@@ -246,21 +242,16 @@ Each open point, missed target and weakness is listed with its reason.
     command hold or setup margin below zero. The fix (step only while a
     synchronized LOCK is high) is proposed and not built, and no case runs
     with PLL clocks before lock.
-27. The four-state short frame (`tb-x-full`) sees SDRAM BA and A unknown on
-   every command after the first refresh, and the netlist testbench does not
-   build, because tb/cases/case_plan.svh reads dut.reg_valid, reg_ready and
-   reg_write, which the flat netlist lacks. Commit fb7b8d3 gives a refresh
-   bank and address 0, and the four-state frame still failed with it.
-28. A reset of the SDRAM domain retires a finished trace record (DONE, LENGTH
+27. A reset of the SDRAM domain retires a finished trace record (DONE, LENGTH
     and TRIGGER read 0 after it), which the interface specification does not
     state. `register_map` prints these fields after that reset and does not
     check them.
-29. The core reset also resets the upload FIFO of the host shell (R6 of
+28. The core reset also resets the upload FIFO of the host shell (R6 of
     doc/clocks_resets.rst), so a TRACE packet cut by a core reset is completed
     and the link does not block. A core reset that meets the last words of an
     upload still in that FIFO cuts the packet as well, after UPLOADING has
     already cleared.
-30. A response that follows a RAW packet cut by a core reset waits for the
+29. A response that follows a RAW packet cut by a core reset waits for the
     zero fill of up to 49,152 words, about 0.5 ms at the full link rate, so
     `raw_cut_core` allows a response time of 1.5 ms instead of the usual
     400 us.

@@ -68,7 +68,8 @@ its state. The fixes that followed (review rows P14, P16 and P17):
   netlist of fe_side, against six for the tree,
 - the bridge's data registers load in IDLE whenever a write waits, and a
   rewind is left out of the terms that already need usb_txe_n low, so the
-  flags reach the enables through two LUTs,
+  flags reach the 43 data and index register enables through three LUTs
+  instead of five in the synthesized netlist,
 - the request, command and write-data FIFOs register their full flags, and
   the parser registers its range check and decides SDRAM_CHECK on its second
   cycle.
