@@ -806,6 +806,11 @@ SDRAM_STATUS return BUSY while the core domain is in reset. A core reset ends
 a record in progress and clears ARMED, DONE, LENGTH and TRIGGER, with no error
 bit.
 
+An SDRAM-domain reset loses the ring, so it retires a finished record, whether
+or not it is being uploaded. DONE, LENGTH and TRIGGER read 0 from a few core
+cycles after the reset asserts, and UPLOAD is REFUSED until another record is
+done. TRIGGERED and OVERFLOW keep their values until the next accepted ARM.
+
 ON_COMPARE fires on a probe word w for which (w XOR VALUE) AND MASK is zero, so
 a MASK of 0 fires on word 0. ON_TRANSMIT fires in the core cycle after the fire
 request leaves toward the sample domain, about 66 sample periods before
@@ -1146,8 +1151,9 @@ sdram       sdram_cs_n high and sdram_cke low from the third clk_sdram
             sequence again, SDRAM_STATUS.READY reads 0 until it ends,
             SDRAM commands and replay fires return BUSY, the SDRAM content
             is lost, trace, uploads and replay lines in progress end as in
-            section 9, and a finished trace record is retired (TRACE_STATUS
-            DONE, TRACE_LENGTH and TRACE_TRIGGER read 0)
+            section 9, and a finished trace record is retired (DONE,
+            LENGTH and TRIGGER read 0, TRIGGERED and OVERFLOW are kept,
+            section 7.9)
 ==========  ===============================================================
 
 The core registers are CONTROL, STATUS, DROP_COUNT, LINE_COUNT,

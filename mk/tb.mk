@@ -18,10 +18,10 @@ TB_VERILATOR := verilator --timing --no-sched-zero-delay --timescale 1ps/1ps -It
 # with a result line, so the first flag must not stop the run.
 TB_SIM_ARGS  := +verilator+seed+$(TB_SEED) +verilator+error+limit+1000000
 
-.PHONY: tb-model-check tb-lint tb-build tb-smoke tb-full tb-planted tb-planted-sdram tb-release tb-x tb-x-full \
-        tb-coverage tb-force
+.PHONY: tb-model-check tb-lint tb-build tb-smoke tb-full tb-planted tb-planted-sdram tb-planted-trace tb-release \
+        tb-x tb-x-full tb-coverage tb-force
 
-TEST_TARGETS    += tb-model-check tb-lint tb-smoke tb-planted tb-planted-sdram tb-x
+TEST_TARGETS    += tb-model-check tb-lint tb-smoke tb-planted tb-planted-sdram tb-planted-trace tb-x
 RELEASE_TARGETS += tb-full tb-release tb-x-full tb-coverage
 
 # ============================================================================
@@ -137,6 +137,30 @@ tb-planted-sdram: $(TB_PLANTED_SDRAM)/trcd/Vtb_top $(TB_PLANTED_SDRAM)/cl/Vtb_to
 	    --out $(TB_PLANTED_SDRAM)/trcd/runs --jobs $(TB_JOBS) --expect-fail --pattern "tRCD"
 	python3 tb/run_cases.py --build $(BUILD) --group planted-sdram --sim "$(TB_PLANTED_SDRAM)/cl/Vtb_top $(TB_SIM_ARGS)" \
 	    --out $(TB_PLANTED_SDRAM)/cl/runs --jobs $(TB_JOBS) --expect-fail --pattern "after the discarded write"
+
+# ============================================================================
+# Planted trace faults
+# ============================================================================
+
+# A subsystem copy with two bits swapped in each of probe groups 3 and 5 must
+# fail trace_sources, and a trace_capture copy that keeps a finished record
+# across an SDRAM-domain reset must fail register_map.
+TB_PLANTED_TRACE := $(TB_BUILD)/planted_trace
+
+$(TB_PLANTED_TRACE)/%/Vtb_top: tb/plant_trace.py $(TB_BUILD)/design.stamp $(TB_SOURCES) $(TB_HEADERS) tb/tb_probes.sv
+	python3 tb/plant_trace.py --fault $* --design-list $(TB_BUILD)/design.f --out $(TB_PLANTED_TRACE)/$*
+	$(TB_VERILATOR) --binary -Wno-fatal -Wno-lint -Wno-style -DTB_PROBES -f $(TB_BUILD)/incdirs.f \
+	    -f $(TB_PLANTED_TRACE)/$*/design.f tb/tb_probes.sv $(TB_SOURCES) --top-module tb_top \
+	    --Mdir $(TB_PLANTED_TRACE)/$*/obj -o ../Vtb_top -j $(TB_JOBS) \
+	    > $(TB_PLANTED_TRACE)/$*/build.log 2>&1 || (tail -40 $(TB_PLANTED_TRACE)/$*/build.log; exit 1)
+
+tb-planted-trace: $(TB_PLANTED_TRACE)/probe_bits/Vtb_top $(TB_PLANTED_TRACE)/record_kept/Vtb_top
+	python3 tb/run_cases.py --build $(BUILD) --group planted-probes --sim "$(TB_PLANTED_TRACE)/probe_bits/Vtb_top $(TB_SIM_ARGS)" \
+	    --out $(TB_PLANTED_TRACE)/probe_bits/runs --jobs $(TB_JOBS) --expect-fail --pattern "group 3 at its source"
+	grep -q "group 5 at its source" $(TB_PLANTED_TRACE)/probe_bits/runs/planted_probe_groups.log
+	python3 tb/run_cases.py --build $(BUILD) --group planted-record --sim "$(TB_PLANTED_TRACE)/record_kept/Vtb_top $(TB_SIM_ARGS)" \
+	    --out $(TB_PLANTED_TRACE)/record_kept/runs --jobs $(TB_JOBS) --expect-fail --pattern "after the sdram reset register 0037"
+	@echo "tb-planted-trace: swapped probe bits and a kept trace record caught"
 
 # ============================================================================
 # Release runs

@@ -23,10 +23,12 @@ package tb_probes;
     longint    trace_first_compare = -1;
     longint    trace_arm_time = 0;
 
-    // Groups 1, 2 and 4 formed at their source, one entry per pushed word
+    // Groups 1 to 5 formed at their source, one entry per pushed word
     bit [31:0] source_group_1 [$];
     bit [31:0] source_group_2 [$];
+    bit [31:0] source_group_3 [$];
     bit [31:0] source_group_4 [$];
+    bit [31:0] source_group_5 [$];
 
     // Replay words offered in the cycle of a replay start
     int        replay_start_errors = 0;
@@ -50,13 +52,15 @@ package tb_probes;
         int position;
         bit [31:0] word;
         size = source_group_1.size();
-        if (index < 0 || index >= longint'(size) || !(group == 1 || group == 2 || group == 4))
+        if (index < 0 || index >= longint'(size) || group < 1 || group > 5)
             return 32'hxxxx_xxxx;
         position = int'(index);
         case (group)
             1:       word = source_group_1[position];
             2:       word = source_group_2[position];
-            default: word = source_group_4[position];
+            3:       word = source_group_3[position];
+            4:       word = source_group_4[position];
+            default: word = source_group_5[position];
         endcase
         return word;
     endfunction
@@ -297,7 +301,7 @@ bind trace_capture trace_probe trace_watch (
 // ----------------------------------------------------------------------------
 // Probe groups at their source
 // ----------------------------------------------------------------------------
-// The words of groups 1, 2 and 4 are built here from the subsystem signals in
+// The words of groups 1 to 5 are built here from the subsystem signals in
 // the bit order of the interface specification, so a wrong probe bus or probe
 // select in trace_capture shows in the record. Word n holds the signals of
 // the enabled edge before its push.
@@ -308,17 +312,23 @@ module trace_source_probe (
     input logic        trace_valid,
     input logic [31:0] group_1,
     input logic [31:0] group_2,
-    input logic [31:0] group_4
+    input logic [31:0] group_3,
+    input logic [31:0] group_4,
+    input logic [31:0] group_5
 );
 
     bit [31:0] held_1;
     bit [31:0] held_2;
+    bit [31:0] held_3;
     bit [31:0] held_4;
+    bit [31:0] held_5;
 
     always @(posedge trace_arm) begin
         tb_probes::source_group_1.delete();
         tb_probes::source_group_2.delete();
+        tb_probes::source_group_3.delete();
         tb_probes::source_group_4.delete();
+        tb_probes::source_group_5.delete();
     end
 
     always @(posedge clk)
@@ -326,11 +336,15 @@ module trace_source_probe (
             if (trace_valid === 1'b1 && tb_probes::source_group_1.size() < tb_probes::TRACE_LOG_WORDS) begin
                 tb_probes::source_group_1.push_back(held_1);
                 tb_probes::source_group_2.push_back(held_2);
+                tb_probes::source_group_3.push_back(held_3);
                 tb_probes::source_group_4.push_back(held_4);
+                tb_probes::source_group_5.push_back(held_5);
             end
             held_1 = group_1;
             held_2 = group_2;
+            held_3 = group_3;
             held_4 = group_4;
+            held_5 = group_5;
         end
 
 endmodule
@@ -344,9 +358,12 @@ bind mvbf_subsystem trace_source_probe trace_source_watch (
                    focus_sram_done, pix_valid, pix_ready, pix_first, pix_last, x_valid, x_ready, rb_valid,
                    rb_ready, 2'b00, line_index, 7'b0000000}),
     .group_2     (pix_data),
+    .group_3     ({x_im[0], x_re[0]}),
     .group_4     ({aligned_l, aligned_r, failed_l, failed_r, guard_l, guard_r, capture_req, window_busy,
                    fire_toggle, capture_clean, capture_dropped, side_hold_l, side_hold_r, sdram_ready_sync,
-                   sdram_down_sync, trace_drained_sync, arrival_r[7:0], arrival_l[7:0]})
+                   sdram_down_sync, trace_drained_sync, arrival_r[7:0], arrival_l[7:0]}),
+    .group_5     ({replay_mode, replay_req, replay_valid, replay_ready, replay_clean, replay_abort, raw_start,
+                   raw_valid, raw_ready, raw_done, write_pending, write_grant, write_addr, raw_read_addr})
 );
 
 // ----------------------------------------------------------------------------

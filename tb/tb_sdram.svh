@@ -45,6 +45,9 @@ localparam int SPLIT_RESET   = 18;
 // Group 1 bits of the pixel handshake
 localparam logic [31:0] PROBE_PIX_FIRST = 32'h00E0_0000;
 
+// Group 5 bit of the replay request
+localparam logic [31:0] PROBE_REPLAY_REQ = 32'h4000_0000;
+
 // ----------------------------------------------------------------------------
 // Host SDRAM access
 // ----------------------------------------------------------------------------
@@ -284,9 +287,9 @@ task automatic trace_upload(input int length, input real timeout_us, input strin
 endtask
 
 // Checks the uploaded record of a probe group. Group 0 is checked against
-// the word index, groups 1, 2 and 4 against their signals at the source, and
-// the others against the words pushed. trigger_push is the push index of the
-// first enabled event, -1 for none.
+// the word index, groups 1 to 5 against their signals at the source, and
+// groups 6 and 7 against the words pushed. trigger_push is the push index of
+// the first enabled event, -1 for none.
 task automatic check_trace_record(input int pre, input int post, input int group, input longint trigger_push,
                                   input string what);
     logic [31:0] length;
@@ -331,9 +334,9 @@ task automatic check_trace_record(input int pre, input int post, input int group
     for (int k = 0; k < usb.trace_record.size(); k++) begin
         logic [31:0] expected;
         case (group)
-            0:       expected = 32'(first + k);
-            1, 2, 4: expected = source_word(group, first + k);
-            default: expected = probe_word(first + k);
+            0:             expected = 32'(first + k);
+            1, 2, 3, 4, 5: expected = source_word(group, first + k);
+            default:       expected = probe_word(first + k);
         endcase
         if (k > 0 && usb.trace_record[k] !== usb.trace_record[k - 1])
             changes++;

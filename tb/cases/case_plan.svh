@@ -399,14 +399,13 @@ task automatic check_after_reset(input string domain, input int home);
             expected = register_reset(name);
         else
             expected = map_earlier[address];
-        // SDRAM reset retires a finished record in the RTL, which the
-        // specification does not state, so those fields are printed only
-        if (domain == "sdram" && (name == REG_TRACE_STATUS || name == REG_TRACE_LENGTH ||
-                                  name == REG_TRACE_TRIGGER)) begin
-            note($sformatf("after the sdram reset %04h reads %08h, %08h before", address, map_values[address],
-                           map_earlier[address]));
-            continue;
-        end
+
+        // Finished record retired by the SDRAM reset
+        if (domain == "sdram" && name == REG_TRACE_STATUS)
+            expected[TRACE_DONE] = 1'b0;
+        if (domain == "sdram" && (name == REG_TRACE_LENGTH || name == REG_TRACE_TRIGGER))
+            expected = 32'h0;
+
         if ((map_values[address] & mask) !== (expected & mask))
             fail($sformatf("after the %s reset register %04h reads %08h, expected %08h under mask %08h", domain,
                            address, map_values[address], expected, mask));
@@ -546,6 +545,18 @@ task automatic case_register_map();
         int home;
         domain = map_domain(index);
         home = (domain == "core") ? HOME_CORE : (domain == "ctrl") ? HOME_CTRL : -1;
+
+        // The core reset has already retired the record made above, so a
+        // triggered one is made again for the SDRAM reset to retire.
+        if (domain == "sdram") begin
+            trace_setup(ON_COMPARE, 32'hFFFF_FFFF, 32'd300, 500, 20);
+            trace_arm();
+            wait_trace(32'h5, 32'h4, 1000.0, "record before the sdram reset", value);
+            expect_reg(REG_TRACE_STATUS, 32'h1F, 32'h6, "record before the sdram reset");
+            expect_reg(REG_TRACE_LENGTH, 32'h7F_FFFF, 32'd320, "record before the sdram reset");
+            expect_reg(REG_TRACE_TRIGGER, 32'h7F_FFFF, 32'd300, "record before the sdram reset");
+        end
+
         sweep_map({"before the ", domain, " reset"});
         for (int address = 0; address < 256; address++)
             map_earlier[address] = map_values[address];

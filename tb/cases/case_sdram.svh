@@ -252,6 +252,9 @@ endtask
 task automatic case_trace_sources();
     bit ok;
     logic [31:0] value;
+    int first;
+    int raw_first;
+    longint deadline;
 
     prepare_sdram("short_frame_stalls", ok);
     if (!ok)
@@ -290,6 +293,45 @@ task automatic case_trace_sources();
     if (probe_first(2) < 0)
         fail("the compare never matched a pushed word");
     check_trace_record(500, 5000, 1, probe_first(2), "compare");
+
+    // Focused sample of channel 0 through a line
+    trace_setup(ON_TRANSMIT | 32'd3, 32'h0, 32'h0, 100, 12_000);
+    trace_arm();
+    traced_fire("focused sample");
+    wait_trace(32'h5, 32'h4, 1000.0, "focused sample", value);
+    check_trace_record(100, 12_000, 3, probe_first(0), "focused sample");
+
+    // Replay handshakes from the replay request on
+    load_slot(0, 0);
+    trace_setup(ON_COMPARE | 32'd5, PROBE_REPLAY_REQ, PROBE_REPLAY_REQ, 100, 20_000);
+    trace_arm();
+    first = usb.lines_received;
+    write_reg(REG_LINE_SELECT, 0);
+    write_reg(REG_CONTROL, CONTROL_REPLAY_LINE);
+    usb.wait_lines(first + 1, 64'd4_000_000_000, ok);
+    if (!ok)
+        fail("replay: no line packet");
+    else
+        check_line(first, 0, data.npix);
+    wait_idle(500.0);
+    wait_trace(32'h5, 32'h4, 1000.0, "replay", value);
+    if (probe_first(2) < 0)
+        fail("replay: the request never reached a pushed word");
+    check_trace_record(100, 20_000, 5, probe_first(2), "replay");
+
+    // Raw-dump handshakes of a live line
+    write_reg(REG_RAW_CONTROL, 32'h1);
+    trace_setup(ON_TRANSMIT | 32'd5, 32'h0, 32'h0, 100, 20_000);
+    trace_arm();
+    raw_first = usb.raw_received;
+    traced_fire("raw dump");
+    deadline = $time + 64'd2_000_000_000;
+    while (usb.raw_received == raw_first && $time < deadline)
+        wait_us(10.0);
+    check_raw(raw_first, 0, 0, "raw dump");
+    write_reg(REG_RAW_CONTROL, 32'h0);
+    wait_trace(32'h5, 32'h4, 1000.0, "raw dump", value);
+    check_trace_record(100, 20_000, 5, probe_first(0), "raw dump");
 
     // STOP before any trigger keeps the last PRE words
     trace_setup(ON_COMPARE, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 700, 10);

@@ -21,7 +21,7 @@ The models are listed in the table below.
 | SDRAM | `models/sdram_model.sv` | 8M x 32 SDR part, stores data, flags every timing, sequence and refresh violation and an sdram_clk period or high or low time below the part's minimum, return delay and capture window settable per case |
 | SDRAM pins | `models/sdram_pin_monitor.sv` | CS# high until CKE rises, no unknown command pin after that, counts of READ, WRITE, ACTIVE and AUTO REFRESH commands |
 | Trace probe | `tb_probes.sv` | bound into trace_capture, logs every word pushed into the staging FIFO since the last arm and the push of the first transmit, fault and compare event |
-| Probe group source | `tb_probes.sv` | bound into the subsystem, builds the words of probe groups 1, 2 and 4 from their signals in the bit order of doc/interface.rst section 7.11 and logs them for every pushed word |
+| Probe group source | `tb_probes.sv` | bound into the subsystem, builds the words of probe groups 1 to 5 from their signals in the bit order of doc/interface.rst section 7.11 and logs them for every pushed word |
 | Replay start | `tb_probes.sv` | bound into the subsystem, flags a replay word offered in the cycle of the replay writer's start and keeps the earliest first word after a start |
 | Case reader | `models/case_data.sv` | reads a folder of `tests/cases/` |
 
@@ -75,7 +75,7 @@ cases are listed in the table below.
 | replay_no_fe_clock | firing images of the case written into the replay slots and read back, both ADCs stopped, slots outside the region refused, REPLAY_FRAME and REPLAY_LINE match the model with no transmit trigger and no RAW packet |
 | raw_dump_round_trip | a live frame with RAW_CONTROL.ENABLE under USB stalls, every RAW word equal to the samples the ADC models sent, the RAW words written back as slots and replayed, pixels equal to the live ones and to the model |
 | trace_armed_sdram_busy | SDRAM_WRITE after the ARM's ACK answered BUSY at once and not written, FIRE_LINE and STOP after the trigger served, record checked word by word |
-| trace_sources | records triggered by a transmit (group 0), by a transmit with PRE above the words taken and POST past the last pixel (group 2), by a dropped firing (group 4) and by a masked compare on the first pixel (group 1), a STOP before any trigger, refused ARM and UPLOAD |
+| trace_sources | records triggered by a transmit (group 0), by a transmit with PRE above the words taken and POST past the last pixel (group 2), by a dropped firing (group 4), by a masked compare on the first pixel (group 1), by a transmit through the pixels of a line (group 3), by the replay request of a replayed line and by the transmit of a line with its raw dump (group 5), a STOP before any trigger, refused ARM and UPLOAD |
 | trace_ring_wrap | 127 replay slots, trace past the end of the ring, record and both ends of the ring read back |
 | full_rates | trace at 200 MB/s through a replay frame, then a live frame with the raw dump under 60 % upstream stalls and trace beside it, no lost trace word or sample, SDRAM model clean (refresh included) |
 | reset_sdram | SDRAM-domain reset during trace, a replay line, an upload and a host SDRAM_WRITE, each with the outcome of doc/interface.rst section 9, SDRAM_READ streamed across the end of the reset |
@@ -85,7 +85,7 @@ cases are listed in the table below.
 | sdram_rates | trace at 200 MB/s with a replay frame reading at once, measured rates printed against the bandwidth table |
 | core_reset_upload | a core reset with a TRACE packet on the link: the packet zero-filled and followed by ERROR of count 2, UPLOADING, DONE and LENGTH cleared, then a read, a line and a whole upload |
 | malformed_words | usb_be other than 1111 on a REG_WRITE header, its address, its second data word, a word of a discarded payload and SDRAM_WRITE data: ERROR with the word and its tag in place of the response, the accesses already made kept, the words after it parsed as headers, the rest of the SDRAM_WRITE written as zeros |
-| register_map | every address from 0x0000 to 0x00FF read and written, the edges of the three tables, the reset value of every register after configuration, and after a reset of each domain alone the registers of that domain at their reset values and every other unchanged |
+| register_map | every address from 0x0000 to 0x00FF read and written, the edges of the three tables, the reset value of every register after configuration, and after a reset of each domain alone the registers of that domain at their reset values and every other unchanged, except a triggered record, made again before the SDRAM reset, which that reset retires |
 | window_extremes | WINDOW with START 8, 10 and 250, and a board whose round trip is under one sample with START 4 and 12: aligned or failed with GUARD_x, DELAY against the board reading modulo 256 |
 | spi_transfers | two-byte transfers on each side, spi_cs_n lead and lag of 80 ns and a clock period of 160 ns, SPI_CONTROL with START clear, SPI_CONTROL and SPI_DATA writes during a transfer answered BUSY and without effect |
 | line_select_busy | LINE_SELECT written during a FIRE_LINE line is taken, the running line keeps its index and the next FIRE_LINE fires the new line |
@@ -108,6 +108,7 @@ The targets are listed in the table below. Outputs go to `build/tb/`.
 | tb-smoke | cases of group smoke | test |
 | tb-planted | flipped expected pixel and one-sample lane skew, both must fail | test |
 | tb-planted-sdram | controller copies with tRCD of one cycle and with the read capture one cycle late, the SDRAM model and the data checks must fail | test |
+| tb-planted-trace | a subsystem copy with two bits swapped in each of probe groups 3 and 5 must fail trace_sources, and a trace_capture copy that keeps a finished record across an SDRAM-domain reset must fail register_map | test |
 | tb-x | x_after_reset in Icarus | test |
 | tb-full | cases of group full | release |
 | tb-release | raw_frame_rate with 127 lines and sdram_rates with 8 lines, both at 1,000 pixels | release |
@@ -157,12 +158,12 @@ the short runs print their rates and check every pixel and sample.
 
 Trace records are checked against the probes. A record of LENGTH words holds
 the last LENGTH words pushed. In group 0 word k of that record holds the push
-index of its first word plus k. In groups 1, 2 and 4 each word must equal the
+index of its first word plus k. In groups 1 to 5 each word must equal the
 group word that the source probe built from the subsystem signals on the core
 edge before its push, so a wrong probe select or probe bus fails the record.
 Such a record must change value at least once. The trigger word must be
 the push of the first enabled event, and TRIGGER must equal min(PRE, that
-index). No case traces groups 3 and 5.
+index).
 
 The design's own assertions report with `$error`. The runs raise the error
 limit of the simulator, so `run_cases.py` fails a case whose log holds an
