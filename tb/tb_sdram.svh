@@ -286,6 +286,34 @@ task automatic trace_upload(input int length, input real timeout_us, input strin
         fail($sformatf("%s: TRACE packet cut", what));
 endtask
 
+// Checks a group 0 upload cut by a reset: the record words from first_word
+// on up to the cut, then the zero fill. The cut packet is the last one
+// received, and its index word is not counted.
+task automatic check_cut_upload(input longint first_word, input string what);
+    int total;
+    int packet_start;
+    int bad;
+
+    total = usb.trace_record.size();
+    packet_start = 1024 * (usb.trace_packets - 1);
+    note($sformatf("%s: TRACE packet %0d cut after %0d payload words, %0d record words received", what,
+                   usb.trace_packets - 1, usb.trace_cut_fill, total));
+    if (usb.trace_cut_fill < 1)
+        fail($sformatf("%s: cut TRACE packet reports %0d words before the fill", what, usb.trace_cut_fill));
+    bad = 0;
+    for (int k = 0; k < total; k++) begin
+        logic [31:0] expected;
+        expected = (k < packet_start + usb.trace_cut_fill - 1) ? 32'(first_word + k) : 32'h0;
+        if (usb.trace_record[k] !== expected) begin
+            if (bad < 4)
+                fail($sformatf("%s: record word %0d is %08h, expected %08h", what, k, usb.trace_record[k], expected));
+            bad++;
+        end
+    end
+    if (bad > 4)
+        fail($sformatf("%s: %0d of %0d record words wrong around the cut", what, bad, total));
+endtask
+
 // Checks the uploaded record of a probe group. Group 0 is checked against
 // the word index, groups 1 to 5 against their signals at the source, and
 // groups 6 and 7 against the words pushed. trigger_push is the push index of

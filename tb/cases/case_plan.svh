@@ -25,12 +25,11 @@ endtask
 task automatic case_core_reset_upload();
     bit ok;
     int code;
-    int total;
-    int packet_start;
     int packets_at_cut;
-    int bad;
     longint deadline;
+    longint first_word;
     logic [31:0] value;
+    logic [31:0] length;
 
     prepare_sdram("short_frame_stalls", ok);
     if (!ok)
@@ -42,6 +41,10 @@ task automatic case_core_reset_upload();
     wait_us(300.0);
     write_reg(REG_TRACE_CONTROL, TRACE_STOP);
     wait_trace(32'h5, 32'h4, 1000.0, "record for the upload", value);
+    read_reg(REG_TRACE_LENGTH, length);
+    if (probe_pushes() < 0)
+        fail("trace word probe not compiled in");
+    first_word = probe_pushes() - longint'(length);
 
     // Upload slowed by stalls, reset with a TRACE packet on the link
     usb.trace_expect();
@@ -71,30 +74,10 @@ task automatic case_core_reset_upload();
     deadline = $time + 64'd200_000_000;
     while (!usb.trace_cut && $time < deadline)
         wait_us(2.0);
-    if (!usb.trace_cut) begin
+    if (!usb.trace_cut)
         fail($sformatf("no ERROR of count 2 after %0d TRACE packets", usb.trace_packets));
-    end else begin
-        total = usb.trace_record.size();
-        packets_at_cut = usb.trace_packets;
-        // The cut packet is the last one received, its index word not counted
-        packet_start = 1024 * (packets_at_cut - 1);
-        note($sformatf("TRACE packet %0d cut after %0d payload words, %0d record words received",
-                       packets_at_cut - 1, usb.trace_cut_fill, total));
-        if (usb.trace_cut_fill < 1)
-            fail($sformatf("cut TRACE packet reports %0d words before the fill", usb.trace_cut_fill));
-        bad = 0;
-        for (int k = 0; k < total; k++) begin
-            logic [31:0] expected;
-            expected = (k < packet_start + usb.trace_cut_fill - 1) ? usb.trace_record[0] + 32'(k) : 32'h0;
-            if (usb.trace_record[k] !== expected) begin
-                if (bad < 4)
-                    fail($sformatf("record word %0d is %08h, expected %08h", k, usb.trace_record[k], expected));
-                bad++;
-            end
-        end
-        if (bad > 4)
-            fail($sformatf("%0d of %0d record words wrong around the cut", bad, total));
-    end
+    else
+        check_cut_upload(first_word, "upload cut by the core reset");
 
     // Upload ended and the record cleared
     if ((value & 32'h3F) != 32'h20)

@@ -271,6 +271,7 @@ task automatic core_reset_in_packet(input int nline);
     longint deadline;
     bit supported;
     int first;
+    int line;
 
     first = usb.lines_received;
     write_reg(REG_NLINE, nline);
@@ -301,6 +302,15 @@ task automatic core_reset_in_packet(input int nline);
             if (usb.line_words[first][p] !== 32'h0 && p > 0)
                 fail($sformatf("word %0d of the cut LINE packet is %08h, zero fill expected", p,
                                usb.line_words[first][p]));
+
+        // Pixels sent ahead of the cut
+        line = int'(usb.line_header[first][23:16]);
+        for (int p = 1; p < usb.cut_fill[first] && p <= data.npix; p++)
+            if (usb.line_words[first][p] !== data.pixel(line, p - 1)) begin
+                fail($sformatf("pixel %0d of line %0d ahead of the cut is %08h, model %08h", p - 1, line,
+                               usb.line_words[first][p], data.pixel(line, p - 1)));
+                break;
+            end
     end
     expect_reg(REG_LINE_COUNT, 32'hFFFF_FFFF, 0, "LINE_COUNT cleared by a core reset");
     expect_no_errors("after a core reset with a packet in flight");

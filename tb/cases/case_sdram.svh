@@ -570,9 +570,11 @@ endtask
 task automatic case_reset_sdram();
     bit ok;
     int first;
+    longint first_word;
     logic [7:0]  tag;
     logic [31:0] header;
     logic [31:0] value;
+    logic [31:0] length;
 
     prepare_sdram("short_frame_stalls", ok);
     if (!ok)
@@ -618,6 +620,10 @@ task automatic case_reset_sdram();
     wait_us(300.0);
     write_reg(REG_TRACE_CONTROL, TRACE_STOP);
     wait_trace(32'h5, 32'h4, 1000.0, "record for the cut upload", value);
+    read_reg(REG_TRACE_LENGTH, length);
+    if (probe_pushes() < 0)
+        fail("trace word probe not compiled in");
+    first_word = probe_pushes() - longint'(length);
     usb.trace_expect();
     usb.tx_stall_percent = 50;
     write_reg(REG_TRACE_CONTROL, TRACE_UPLOAD);
@@ -628,7 +634,14 @@ task automatic case_reset_sdram();
     usb.tx_stall_percent = 0;
     if (!usb.trace_cut)
         fail($sformatf("upload cut by the reset: no ERROR of count 2 after %0d TRACE packets", usb.trace_packets));
-    note($sformatf("upload cut by the reset: TRACE_STATUS reads %08h", value));
+    else
+        check_cut_upload(first_word, "upload cut by the reset");
+
+    // The reset retires the record it was uploading
+    expect_reg(REG_TRACE_STATUS, 32'h1F, 32'h0, "record retired by the reset");
+    expect_reg(REG_TRACE_LENGTH, 32'h7F_FFFF, 32'h0, "record retired by the reset");
+    expect_reg(REG_TRACE_TRIGGER, 32'h7F_FFFF, 32'h0, "record retired by the reset");
+    write_reg(REG_TRACE_CONTROL, TRACE_UPLOAD, RESP_REFUSED);
 
     // Host command: cut in its payload, BUSY with 0 accepted
     wait_sdram_ready(400.0);

@@ -146,6 +146,8 @@ task automatic walk_trim(input string what);
     end
     set_trim(PHASE_RESET, what);
     note($sformatf("%s: %0d trim changes", what, walks));
+    if (walks < 2)
+        fail($sformatf("%s: %0d trim changes before the burst ended, so no burst met a step", what, walks));
 endtask
 
 // A group 0 record is written with the trim walking, and uploaded with the
@@ -195,7 +197,7 @@ task automatic trim_resets();
 
     drive_reset_request("core", 1'b1, supported);
     if (!supported) begin
-        note("domain resets are not forced in this build");
+        fail("domain resets are not forced in this build, so the trim is not checked across them");
         return;
     end
     wait_us(2.0);
@@ -220,7 +222,6 @@ endtask
 // Case
 // ----------------------------------------------------------------------------
 task automatic case_sdram_trim();
-    logic [31:0] value;
     int wrong;
 
     bring_up();
@@ -249,7 +250,5 @@ task automatic case_sdram_trim();
 
     trim_during_bursts();
     trim_resets();
-
-    read_reg(REG_SDRAM_PHASE, value);
-    note($sformatf("SDRAM_PHASE reads %08h at the end", value));
+    expect_reg(REG_SDRAM_PHASE, 32'hFFFF_FFFF, 32'h0003_0003, "SDRAM_PHASE at the end");
 endtask

@@ -208,6 +208,9 @@ module adc_model_check;
             fail($sformatf("a DCO gap of 6 periods lost %0d samples (%0d by sequence), expected 1", never, missing));
         if (twice != 0)
             fail("a sample arrived twice");
+        if (framing_breaks != 0)
+            fail($sformatf("%0d FCO frames not 12 bits long, a gap of whole DCO cycles keeps the pattern",
+                           framing_breaks));
         if (spliced_words > 1)
             fail($sformatf("%0d words spliced by one DCO gap", spliced_words));
         if (adc.dco_edges_suppressed != 12)

@@ -834,6 +834,10 @@ module tb_host_link;
                     $display("link: ERROR word %0d of the cut write reads %08h", i, sdram_memory[12'h400 + i]);
                 end
             $display("link: host reset after %0d of 64 SDRAM write words", kept);
+            if (kept < 20) begin
+                errors++;
+                $display("link: ERROR %0d words kept, the port had written 20 before the reset", kept);
+            end
         end
 
         // Host reset in mid-SDRAM_READ: the command, its words and its final status are dropped

@@ -8,6 +8,8 @@
 module tb_raw_dump;
 
     localparam int IMAGE_WORDS = 49_152;
+    // A firing takes 1,024 x (48 + 3) cycles when the raw FIFO never fills
+    localparam int IDLE_CYCLES = 1024 * (48 + 3);
 
     logic clk         = 1'b0;
     logic rst_core_n  = 1'b0;
@@ -205,6 +207,10 @@ module tb_raw_dump;
         ready_percent = 100;
         dump("idle port", 5, 3, cycles);
         $display("raw: idle port, ready always, %0d cycles from start to last word", cycles);
+        if (cycles > IDLE_CYCLES + 8) begin
+            errors++;
+            $display("raw: ERROR idle port took %0d cycles, the design gives %0d", cycles, IDLE_CYCLES);
+        end
 
         // Every channel busy a quarter of the time, host ready 70 % of cycles
         new_memory();
