@@ -12,14 +12,15 @@ HOST_FIFO_SOURCES   := $(HOST_TB)/tb_dual_clock_fifo.sv fpga/host/dual_clock_fif
 HOST_PARSER_SOURCES := $(HOST_TB)/tb_packet_parser.sv fpga/host/packet_parser.sv fpga/host/host_fifo.sv
 HOST_REGS_SOURCES   := $(HOST_TB)/tb_ctrl_regs.sv rtl/ctrl/ctrl_regs.sv fpga/cells/clock_divider.sv
 HOST_SEQ_SOURCES    := $(HOST_TB)/tb_line_sequencer.sv rtl/ctrl/line_sequencer.sv
+HOST_PACKER_SOURCES := $(HOST_TB)/tb_line_packer.sv fpga/host/line_packer.sv
 HOST_PIN_SOURCES    := fpga/usb_pins.sv fpga/cells/sim/io_reg_in.sv fpga/cells/sim/io_reg_out.sv \
                        fpga/cells/sim/io_reg_bidir.sv
 HOST_LINK_SOURCES   := $(HOST_TB)/tb_host_link.sv $(HOST_TB)/usb_bridge_model.sv $(HOST_RTL) rtl/frontend/fe_sync.sv rtl/frontend/reset_synchronizer.sv \
                        $(HOST_PIN_SOURCES) rtl/ctrl/ctrl_regs.sv fpga/cells/clock_divider.sv
 
-.PHONY: host-test host-lint host-fifo host-parser host-regs host-seq host-link host-planted
+.PHONY: host-test host-lint host-fifo host-parser host-regs host-seq host-packer host-link host-planted
 
-host-test: host-lint host-fifo host-parser host-regs host-seq host-link host-planted
+host-test: host-lint host-fifo host-parser host-regs host-seq host-packer host-link host-planted
 	@echo "host-test: passed"
 
 # ============================================================================
@@ -71,6 +72,11 @@ host-seq:
 	$(call host_run,seq,tb_line_sequencer,$(HOST_SEQ_SOURCES),)
 	@grep "^tb_line_sequencer: PASS" $(HOST_BUILD)/seq.log || (cat $(HOST_BUILD)/seq.log; exit 1)
 
+# Short, long and cut lines, which the subsystem never sends
+host-packer:
+	$(call host_run,packer,tb_line_packer,$(HOST_PACKER_SOURCES),)
+	@grep "^tb_line_packer: PASS" $(HOST_BUILD)/packer.log || (cat $(HOST_BUILD)/packer.log; exit 1)
+
 # The link test needs queues that Icarus cannot index, so it runs in Verilator
 $(HOST_BUILD)/link/tb_host_link: $(HOST_LINK_SOURCES)
 	@mkdir -p $(HOST_BUILD)
@@ -89,7 +95,8 @@ host-link: $(HOST_BUILD)/link/tb_host_link
 # Each checker must fail on its planted input: a word lost inside the FIFO
 # path, a bit flipped in a register payload and in an SDRAM payload, an
 # out-of-range profile word offered where an in-range one is expected, a frame
-# one line longer than expected, a bit flipped in a pixel, and a bridge whose
+# one line longer than expected, a flipped expected packer word, a bit flipped
+# in a pixel, and a bridge whose
 # usb_txe_n stays high for only two edges, which lets an upstream word
 # overtake a refused one.
 host-planted: $(HOST_BUILD)/link/tb_host_link
@@ -108,6 +115,9 @@ host-planted: $(HOST_BUILD)/link/tb_host_link
 	$(call host_run,seq_planted,tb_line_sequencer,$(HOST_SEQ_SOURCES),+plant=1)
 	grep -q "^tb_line_sequencer: FAIL" $(HOST_BUILD)/seq_planted.log
 	grep -q "ERROR frame starts" $(HOST_BUILD)/seq_planted.log
+	$(call host_run,packer_planted,tb_line_packer,$(HOST_PACKER_SOURCES),+plant=1)
+	grep -q "^tb_line_packer: FAIL" $(HOST_BUILD)/packer_planted.log
+	grep -q "ERROR whole line word 3" $(HOST_BUILD)/packer_planted.log
 	$(HOST_BUILD)/link/tb_host_link +plant=1 > $(HOST_BUILD)/link_planted.log 2>&1 \
 	    || (cat $(HOST_BUILD)/link_planted.log; exit 1)
 	grep -q "^tb_host_link: FAIL" $(HOST_BUILD)/link_planted.log

@@ -115,6 +115,18 @@ The targets are listed in the table below. Outputs go to `build/tb/`.
 | tb-x-full | short_frame_stalls and host_commands in Icarus | release |
 | tb-coverage | group full on a line-coverage build, 90 % of design lines required | release |
 
+Twenty lines of the line packer (`fpga/host/line_packer.sv`) are reached by no
+case. Two are default branches of its state machine, which uses six of its
+eight codes. The others handle input that the subsystem never sends: a line
+shorter or longer than the count in its header, a first pixel before the last
+pixel of a line, or a count of zero. The focus lanes number the pixels of a
+line from 0 to NPIX - 1 and flag the last, the solve unit passes both flags on,
+NPIX is 1 to 1,000 and is held while a line runs, and the packer and the
+subsystem share the core reset. The unit testbench of `make host-packer`
+drives short, long and cut lines, stray pixels and a reset into the packer
+alone. A count of zero is not driven, because the packer then sends LINE
+packets of a header and a line word for as long as the first pixel waits.
+
 The readies sampled during a domain reset are listed in the table below. Each
 is sampled on 200 core cycles, from 4 us after the request.
 
