@@ -809,7 +809,7 @@ bit.
 An SDRAM-domain reset loses the ring, so it retires a finished record, whether
 or not it is being uploaded. DONE, LENGTH and TRIGGER read 0 from a few core
 cycles after the reset asserts, and UPLOAD is REFUSED until another record is
-done. TRIGGERED and OVERFLOW keep their values until the next accepted ARM.
+done. TRIGGERED and OVERFLOW keep their values.
 
 ON_COMPARE fires on a probe word w for which (w XOR VALUE) AND MASK is zero, so
 a MASK of 0 fires on word 0. ON_TRANSMIT fires in the core cycle after the fire

@@ -549,7 +549,16 @@ task automatic case_register_map();
                 fail("FE_RESET 3 leaves an ADC reset pin high");
         end
         note($sformatf("%s reset", domain));
-        pulse_reset(domain, 5.0);
+        if (domain == "sdram")
+            fork
+                pulse_reset(domain, 5.0);
+                begin
+                    wait_us(2.0);
+                    expect_reg(REG_TRACE_LENGTH, 32'h7F_FFFF, 32'h0, "LENGTH 2 us into the sdram reset");
+                end
+            join
+        else
+            pulse_reset(domain, 5.0);
         if (domain == "core") begin
             read_settled(REG_ARRIVAL_L, value, code);
             if (code != RESP_OK || value != 32'h0)

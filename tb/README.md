@@ -85,7 +85,7 @@ cases are listed in the table below.
 | sdram_rates | trace at 200 MB/s with a replay frame reading at once, measured rates printed against the bandwidth table |
 | core_reset_upload | a core reset with a TRACE packet on the link: the packet zero-filled and followed by ERROR of count 2, UPLOADING, DONE and LENGTH cleared, then a read, a line and a whole upload |
 | malformed_words | usb_be other than 1111 on a REG_WRITE header, its address, its second data word, a word of a discarded payload and SDRAM_WRITE data: ERROR with the word and its tag in place of the response, the accesses already made kept, the words after it parsed as headers, the rest of the SDRAM_WRITE written as zeros |
-| register_map | every address from 0x0000 to 0x00FF read and written, the edges of the three tables, the reset value of every register after configuration, and after a reset of each domain alone the registers of that domain at their reset values and every other unchanged, except a triggered record, made again before the SDRAM reset, which that reset retires |
+| register_map | every address from 0x0000 to 0x00FF read and written, the edges of the three tables, the reset value of every register after configuration, and after a reset of each domain alone the registers of that domain at their reset values and every other unchanged, except a triggered record, made again before the SDRAM reset, which that reset retires (LENGTH read 0 already 2 us into the reset) |
 | window_extremes | WINDOW with START 8, 10 and 250, and a board whose round trip is under one sample with START 4 and 12: aligned or failed with GUARD_x, DELAY against the board reading modulo 256 |
 | spi_transfers | two-byte transfers on each side, spi_cs_n lead and lag of 80 ns and a clock period of 160 ns, SPI_CONTROL with START clear, SPI_CONTROL and SPI_DATA writes during a transfer answered BUSY and without effect |
 | line_select_busy | LINE_SELECT written during a FIRE_LINE line is taken, the running line keeps its index and the next FIRE_LINE fires the new line |
