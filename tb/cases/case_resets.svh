@@ -271,7 +271,7 @@ task automatic core_reset_in_packet(input int nline);
     longint deadline;
     bit supported;
     int first;
-    int line;
+    int cut_line;
 
     first = usb.lines_received;
     write_reg(REG_NLINE, nline);
@@ -304,11 +304,11 @@ task automatic core_reset_in_packet(input int nline);
                                usb.line_words[first][p]));
 
         // Pixels sent ahead of the cut
-        line = int'(usb.line_header[first][23:16]);
+        cut_line = int'(usb.line_header[first][23:16]);
         for (int p = 1; p < usb.cut_fill[first] && p <= data.npix; p++)
-            if (usb.line_words[first][p] !== data.pixel(line, p - 1)) begin
-                fail($sformatf("pixel %0d of line %0d ahead of the cut is %08h, model %08h", p - 1, line,
-                               usb.line_words[first][p], data.pixel(line, p - 1)));
+            if (usb.line_words[first][p] !== data.pixel(cut_line, p - 1)) begin
+                fail($sformatf("pixel %0d of line %0d ahead of the cut is %08h, model %08h", p - 1, cut_line,
+                               usb.line_words[first][p], data.pixel(cut_line, p - 1)));
                 break;
             end
     end
