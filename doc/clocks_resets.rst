@@ -241,11 +241,13 @@ so that a capture edge never sees two steps of the pointer. For held data it
 is one destination period, as for the delay. A single-bit crossing has no skew
 bound.
 
-The SDRAM clock trim adds no row. SDRAM_PHASE is held in the control domain
+The SDRAM clock trim adds no data row. SDRAM_PHASE is held in the control domain
 and the phase stepper runs on clk_core, so the setting and the APPLIED field
 read back from the stepper stay on one clock. clk_sdram_phase clocks only the
 ODDRX1F of sdram_clk, whose inputs are constants, and the stepper's flops
-drive the PLL's phase pins, which no clock samples in the fabric.
+drive the PLL's phase pins, which no clock samples in the fabric. The PLL
+LOCK that gates the stepper is listed with the reset crossings (R12), as the
+one of the bridge reset release is (R2).
 
 The registers at both ends of each row are named in flow/crossings.tsv, which
 the routed crossing check of the flow reads (doc/flow.rst, section 7).
@@ -263,7 +265,8 @@ asserted asynchronously and released through two flops of the destination
 clock. The flow lists them apart from the data crossings and does not bound
 their delays, but every routed reset crossing must be traced to its source
 flop and bound to a row, through the registers that flow/crossings.tsv names
-for it. A PLL lock output launches on no clock, so R2 has no routed path.
+for it. A PLL lock output launches on no clock, so R2 and R12 have no routed
+path.
 The release chains of R1, R3, R6, R10 and R11, and that of C28, are instances
 of reset_synchronizer (section 4.1).
 
@@ -290,6 +293,8 @@ R10   core_down (core in reset)       sdram_system                   SDRAM clien
                                       core_down_release              taken as idle
 R11   host_down (host in reset)       sdram_system                   host SDRAM command and its status and
                                       host_down_release              read words dropped
+R12   PLL lock                        pll_phase_stepper              phase steps and loads only while the
+                                      lock_synchronizer              PLL is locked
 ====  ==============================  =============================  =======================================
 
 The chains of R10 and R11 also take rst_sdram_n, so each computes the same
@@ -456,7 +461,20 @@ register (Pin and Bank Plan, section 2).
 rst_phase_n holds the phase stepper. It follows the PLL reset alone, because
 only that reset returns CLKOS3 to its static phase, so the stepper's count of
 applied steps and the phase of the PLL agree across every other reset. It has
-no request input.
+no request input. The PLL outputs run from the end of the PLL reset, before
+LOCK rises, so rst_phase_n is released while the PLL is still unlocked and
+every other domain is still held.
+
+The stepper takes LOCK through a 2-flop synchronizer on clk_core (R12) and
+pulses PHASESTEP and PHASELOADREG only while the synchronized LOCK is high,
+because the PLL is assumed to ignore both pins while unlocked
+(doc/timing_budget.rst, section 6.2). While LOCK is low it holds its count of
+applied steps without a reset. After the PLL reset it waits for LOCK, loads
+the static phase and then walks to the SDRAM_PHASE setting. A falling LOCK
+seen within three clk_core cycles after the falling edge of a step or load
+pulse may have raced that pulse, so the stepper cannot tell whether the PLL
+took it. It then loads the static phase again at the next lock and counts
+from 0, so the count always equals the phase that the PLL holds.
 
 Inside each side, fe_side has a side reset of its own, which holds the
 aligner, the measurement and the capture logic. It is asserted by a fault of

@@ -859,17 +859,25 @@ ended, about 0.38 us per step. A write that arrives during a walk turns the
 walk towards the new value. Reads in flight are captured correctly at every
 trim inside the window of the board.
 
-APPLIED follows the PLL across every reset, so the reset value 0x00030003 in
-section 7.1 is read only once a walk to 3 has ended. A control-domain reset
-returns TRIM to 3, and the PLL is walked back to it, so a read in the first
-microseconds after such a reset can show APPLIED still on its way (for
-example 0x00F50003 after a reset at TRIM -14, and 3 about 6.1 us after the
-reset asserted). A reset of the core, host, lane,
-sample or SDRAM domain alone leaves TRIM, APPLIED and the phase unchanged.
+The PLL is assumed to take steps only while it is locked
+(doc/timing_budget.rst, section 6.2). The stepper therefore steps, and loads
+the static phase, only while LOCK is high, and while LOCK is low the walk stops
+and APPLIED keeps its value. APPLIED equals the phase of the PLL at every read
+that is answered OK. A step that LOCK falls across may or may not have been
+taken, so the PLL is then returned to the static phase at the next lock, and
+APPLIED restarts from 0 and walks to TRIM.
+
+The reset value 0x00030003 in section 7.1 is read once the power-up walk has
+ended. Only the PLL reset at configuration returns the phase to the static
+value. The stepper then waits for LOCK, starts from APPLIED 0 and reaches 3
+about 1.2 us after LOCK rises, long before the SDRAM initialization ends. A
+control-domain reset returns TRIM to 3, and the PLL is walked back to it, so a
+read in the first microseconds after such a reset can show APPLIED still on
+its way (for example 0x00F50003 after a reset at TRIM -14, and 3 about 6.1 us
+after the reset asserted). A reset of the core, host, lane, sample or SDRAM
+domain alone leaves TRIM unchanged, and a walk in progress goes on through it.
 A loss of PLL lock resets every domain and acts on SDRAM_PHASE as a
-control-domain reset. Only the PLL reset at configuration returns the phase
-to the static value, and APPLIED starts from 0 with it, so after power-up the
-PLL is walked from 0 to 3 long before the SDRAM initialization ends.
+control-domain reset, with the walk back to 3 starting once LOCK is high again.
 
 7.11 Probe Groups
 -----------------

@@ -358,6 +358,10 @@ Load                   PHASELOADREG high for at least 10 ns, the selected
                        output returned to its static phase on the falling
                        edge (A)
 PLL reset              RST returns every output to its static phase (A)
+Outputs before lock    every output runs from the end of RST, before LOCK
+                       rises, and keeps running while LOCK is low (A)
+Pins while unlocked    PHASESTEP and PHASELOADREG are ignored while LOCK is
+                       low (A)
 Loss of lock           the dynamic offset is kept without RST (A)
 Feedback output        a step of CLKOS3 leaves CLKOP, the feedback output,
                        and the lock undisturbed (A)
@@ -366,8 +370,17 @@ Shape of a step        one half period of CLKOS3 is longer or shorter by one
 =====================  =======================================================
 
 PHASELOADREG is the least certain of these. The stepper pulses it once after
-configuration and never again, so CLKOS3 starts from its static phase whether
-the pin reloads the static phase or does nothing without a step.
+configuration, at the first lock, so CLKOS3 starts from its static phase
+whether the pin reloads the static phase or does nothing without a step.
+
+The stepper pulses both pins only while LOCK, synchronized to clk_core, is
+high, and holds its count while LOCK is low, so APPLIED stays equal to the
+phase of CLKOS3 under the assumed behaviour while unlocked and also if the PLL
+took the pulses regardless of LOCK. A pulse whose falling edge lies within
+three clk_core cycles of a falling LOCK may or may not be taken, and the
+stepper then pulses PHASELOADREG again at the next lock and walks from the
+static phase. Only that rare case relies on the load reading of the pin
+after configuration.
 
 A small design with DPHASE_SOURCE ENABLED, the phase pins on fabric flops and
 CLKOS3 on an ODDRX1F was synthesized with Yosys, placed and routed with

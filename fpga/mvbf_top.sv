@@ -583,6 +583,7 @@ module mvbf_top (
     pll_phase_stepper phase_stepper (
         .clk           (clk_core),
         .rst_n         (rst_phase_n),
+        .locked        (pll_locked),
         .target        (sdram_phase),
         .applied       (sdram_phase_applied),
         .phase_select1 (phase_select1),

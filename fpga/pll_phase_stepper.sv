@@ -9,6 +9,9 @@ module pll_phase_stepper #(
     input  logic       clk,
     input  logic       rst_n,
 
+    // PLL LOCK, unclocked
+    input  logic       locked,
+
     // Steps relative to the static phase, two's complement
     input  logic [7:0] target,
     output logic [7:0] applied,
@@ -21,14 +24,22 @@ module pll_phase_stepper #(
     output logic       phase_load
 );
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         IDLE,
         SETUP,
-        PULSE
+        PULSE,
+        CHECK,
+        LOAD
     } state_e;
+
+    // Cycles after the falling edge of PHASESTEP or PHASELOADREG in which a
+    // falling LOCK may still have raced the pulse through the synchronizer
+    localparam int CHECK_CYCLES = 3;
 
     state_e                         state;
     logic [$clog2(SPACING + 1)-1:0] spacing;
+    logic                           lock_sync;
+    logic                           load_pending;
 
     // The name of the register bits survives synthesis, so that the netlist
     // check can find SDRAM_PHASE behind the phase pins
@@ -41,25 +52,39 @@ module pll_phase_stepper #(
     assign phase_select1 = 1'b1;
     assign phase_select0 = 1'b0;
 
-    // The reset is the PLL's own, so applied counts from the static phase
-    // that the PLL reset restores. The load pulse falls on the first clock
-    // edge after it and returns CLKOS3 to the static phase as well, in case
-    // the PLL keeps a dynamic offset through its reset.
+    // LOCK synchronizer
+    fe_sync lock_synchronizer (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (locked),
+        .q     (lock_sync)
+    );
+
+    // The PLL is assumed to ignore a step or load while unlocked, so both
+    // wait for the synchronized LOCK and the count is held meanwhile. The
+    // reset is the PLL's own, and the first load after it returns CLKOS3 to
+    // the static phase from which applied counts. A step or load that a
+    // falling LOCK may have raced cannot be counted either way, so the phase
+    // is loaded again at the next lock and applied restarts from 0.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state      <= IDLE;
-            spacing    <= $bits(spacing)'(SPACING);
-            applied    <= '0;
-            phase_dir  <= 1'b0;
-            phase_step <= 1'b0;
-            phase_load <= 1'b1;
+            state        <= IDLE;
+            spacing      <= $bits(spacing)'(SPACING);
+            applied      <= '0;
+            load_pending <= 1'b1;
+            phase_dir    <= 1'b0;
+            phase_step   <= 1'b0;
+            phase_load   <= 1'b0;
         end else begin
-            phase_load <= 1'b0;
-
             case (state)
                 // Direction set one cycle ahead of the step pulse
                 IDLE: begin
-                    if (spacing != '0) begin
+                    if (!lock_sync) begin
+                        spacing <= $bits(spacing)'(SPACING);
+                    end else if (load_pending) begin
+                        phase_load <= 1'b1;
+                        state      <= LOAD;
+                    end else if (spacing != '0) begin
                         spacing <= spacing - 1'b1;
                     end else if (applied != target_register) begin
                         phase_dir <= $signed(target_register) > $signed(applied);
@@ -68,16 +93,42 @@ module pll_phase_stepper #(
                 end
 
                 SETUP: begin
-                    phase_step <= 1'b1;
-                    state      <= PULSE;
+                    if (lock_sync) begin
+                        phase_step <= 1'b1;
+                        state      <= PULSE;
+                    end else begin
+                        state <= IDLE;
+                    end
                 end
 
                 // The PLL takes the step on the falling edge
                 PULSE: begin
                     phase_step <= 1'b0;
                     applied    <= phase_dir ? applied + 1'b1 : applied - 1'b1;
-                    spacing    <= $bits(spacing)'(SPACING);
-                    state      <= IDLE;
+                    spacing    <= $bits(spacing)'(CHECK_CYCLES - 1);
+                    state      <= CHECK;
+                end
+
+                CHECK: begin
+                    if (!lock_sync) begin
+                        load_pending <= 1'b1;
+                        spacing      <= $bits(spacing)'(SPACING);
+                        state        <= IDLE;
+                    end else if (spacing == '0) begin
+                        spacing <= $bits(spacing)'(SPACING - CHECK_CYCLES);
+                        state   <= IDLE;
+                    end else begin
+                        spacing <= spacing - 1'b1;
+                    end
+                end
+
+                // PHASELOADREG high for one cycle, taken on its falling edge
+                LOAD: begin
+                    phase_load   <= 1'b0;
+                    applied      <= '0;
+                    load_pending <= 1'b0;
+                    spacing      <= $bits(spacing)'(CHECK_CYCLES - 1);
+                    state        <= CHECK;
                 end
 
                 default: state <= IDLE;
