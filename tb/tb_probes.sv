@@ -11,6 +11,8 @@ package tb_probes;
     int pll_edges_checked;
     int pll_phase_errors;
     int pll_phase_steps;
+    int pll_held_errors;
+    longint pll_held_checks;
 
     // Trace words as pushed into the staging FIFO since the last arm
     localparam int TRACE_LOG_WORDS = 4194304;
@@ -174,6 +176,55 @@ bind pll_core pll_phase_probe phase_probe (.locked(locked), .clk_core(clk_core),
 
 // ----------------------------------------------------------------------------
 // PLL dynamic phase pins
+// ----------------------------------------------------------------------------
+// Phase held by the PLL
+// ----------------------------------------------------------------------------
+// Whenever APPLIED equals TRIM and the control domain can answer, the walk
+// is claimed to have ended, and the phase that the PLL model holds must then
+// equal APPLIED. The check waits 8 core cycles after LOCK rises, the time
+// that the stepper takes to see LOCK and start a load.
+module pll_held_phase_probe (
+    input logic       clk,
+    input logic       locked,
+    input logic       claim_visible,
+    input logic [7:0] target,
+    input logic [7:0] applied,
+    input int         held
+);
+
+    int locked_cycles = 0;
+    bit reported = 1'b0;
+
+    always @(negedge clk) begin
+        locked_cycles = (locked === 1'b1) ? locked_cycles + 1 : 0;
+        if (locked_cycles > 8 && claim_visible === 1'b1 && applied === target) begin
+            tb_probes::pll_held_checks++;
+            if (int'($signed(applied)) != held) begin
+                if (!reported && tb_probes::pll_held_errors < 8)
+                    $display("%0t tb: ERROR walk ended with APPLIED %0d, the PLL holds %0d steps", $time,
+                             int'($signed(applied)), held);
+                if (!reported)
+                    tb_probes::pll_held_errors++;
+                reported = 1'b1;
+            end else begin
+                reported = 1'b0;
+            end
+        end else begin
+            reported = 1'b0;
+        end
+    end
+
+endmodule
+
+bind mvbf_top pll_held_phase_probe held_phase (
+    .clk           (clk_core),
+    .locked        (pll_locked),
+    .claim_visible (rst_ctrl_n),
+    .target        (sdram_phase),
+    .applied       (sdram_phase_applied),
+    .held          (pll.phase_offset)
+);
+
 // ----------------------------------------------------------------------------
 // The pulse rules of the SDRAM budget: PHASESTEP high for 5 ns with PHASESEL
 // and PHASEDIR steady for 5 ns before its falling edge, PHASELOADREG high for

@@ -114,6 +114,9 @@ task automatic finish_case();
         $display("tb: %0d PLL phase steps, %0d pin rule errors", tb_probes::pll_phase_steps,
                  tb_probes::pll_phase_errors);
     total += tb_probes::pll_phase_errors;
+    $display("tb: %0d core cycles with the walk ended, %0d of them off the phase that the PLL holds",
+             tb_probes::pll_held_checks, tb_probes::pll_held_errors);
+    total += tb_probes::pll_held_errors;
 `endif
     if (adc_l.unplanned_firings + adc_r.unplanned_firings > 0)
         $display("tb: note %0d left and %0d right firings carried background data only",

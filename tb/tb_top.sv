@@ -224,6 +224,7 @@ module tb_top;
     `include "cases/case_sdram.svh"
     `include "cases/case_checks.svh"
     `include "cases/case_trim.svh"
+    `include "cases/case_lock.svh"
     `include "cases/case_plan.svh"
 
     // ------------------------------------------------------------------------
@@ -292,6 +293,9 @@ module tb_top;
     `TB_CASE(case_name == "sdram_rates",              case_sdram_rates())
     `TB_CASE(case_name == "host_reset_sdram_write",   case_host_reset_sdram_write())
     `TB_CASE(case_name == "sdram_trim",               case_sdram_trim())
+    `TB_CASE(case_name == "phase_before_lock",        case_phase_before_lock())
+    `TB_CASE(case_name == "phase_lock_loss",          case_phase_lock_loss())
+    `TB_CASE(case_name == "phase_domain_resets",      case_phase_domain_resets())
     `TB_CASE(case_name == "x_after_reset",            case_x_after_reset())
     `TB_CASE(case_name == "core_reset_upload",        case_core_reset_upload())
     `TB_CASE(case_name == "malformed_words",          case_malformed_words())
@@ -327,6 +331,7 @@ module tb_top;
                name == "reset_sdram" || name == "raw_frame_rate" || name == "sdram_rates" ||
                name == "host_reset_sdram_write" ||
                name == "sdram_trim" ||
+               name == "phase_before_lock" || name == "phase_lock_loss" || name == "phase_domain_resets" ||
                name == "core_reset_upload" || name == "malformed_words" || name == "register_map" ||
                name == "window_extremes" || name == "spi_transfers" || name == "line_select_busy" ||
                name == "line_cycles" || name == "address_high" || name == "raw_cut_core" ||

@@ -1183,16 +1183,7 @@ task automatic case_pll_unlock();
     // Lock lost for 1 us
     fork
         watch_domain_resets(64'd5_000_000);
-        begin
-            pll_lock_lost = 1'b1;
-            force dut.pll.locked = 1'b0;
-            wait_us(1.0);
-            release dut.pll.locked;
-            // The SDRAM pins hold still while the clock is stopped, so the
-            // model restarts only once the SDRAM domain leaves its reset
-            wait (dut.rst_sdram_n === 1'b1);
-            pll_lock_lost = 1'b0;
-        end
+        drop_lock(1.0);
     join
     usb.discard_partial_packet();
     if (usb_reset_n !== 1'b1)

@@ -26,19 +26,30 @@ module pll_core (
     localparam real HALF_PERIOD = 3.75;
     localparam real PHASE_STEP  = 1.25 / 8.0;
 
+    // A case sets lock_lost to drop LOCK with the outputs running, and
+    // clears it to restore LOCK at once
+    bit          lock_lost = 1'b0;
+    bit          running;
     int unsigned ref_count;
+    logic        ref_locked;
 
-    // Lock after LOCK_CYCLES reference cycles out of reset
+    // Outputs run from the end of the reset, LOCK rises LOCK_CYCLES
+    // reference cycles later
+    always @(rst)
+        running = (rst === 1'b0);
+
     always @(posedge clk_ref or posedge rst) begin
         if (rst) begin
-            ref_count <= 0;
-            locked    <= 1'b0;
+            ref_count  <= 0;
+            ref_locked <= 1'b0;
         end else if (ref_count < LOCK_CYCLES) begin
             ref_count <= ref_count + 1;
         end else begin
-            locked    <= 1'b1;
+            ref_locked <= 1'b1;
         end
     end
+
+    assign locked = ref_locked && !lock_lost;
 
     // ========================================================================
     // Dynamic phase of CLKOS3
@@ -47,22 +58,34 @@ module pll_core (
     // Steps of one eighth of the VCO period, positive towards an earlier
     // edge. A step is taken on the falling edge of PHASESTEP while PHASESEL
     // selects CLKOS3, a falling edge of PHASELOADREG returns to the static
-    // phase, and so does the PLL reset.
+    // phase, and so does the PLL reset. Both pins are ignored while LOCK is
+    // low, and the phase is held through a loss of lock.
     int step_sum;
     int load_base;
     int phase_offset;
+    int ignored_steps;
+    int ignored_loads;
+
+    initial begin
+        ignored_steps = 0;
+        ignored_loads = 0;
+    end
 
     always @(negedge phase_step or posedge rst)
         if (rst)
             step_sum <= 0;
         else if (locked && {phase_select1, phase_select0} == 2'b10)
             step_sum <= phase_dir ? step_sum + 1 : step_sum - 1;
+        else if (!locked && running)
+            ignored_steps <= ignored_steps + 1;
 
     always @(negedge phase_load or posedge rst)
         if (rst)
             load_base <= 0;
         else if (locked && {phase_select1, phase_select0} == 2'b10)
             load_base <= step_sum;
+        else if (!locked && running)
+            ignored_loads <= ignored_loads + 1;
 
     assign phase_offset = step_sum - load_base;
 
@@ -70,8 +93,9 @@ module pll_core (
     // Outputs
     // ========================================================================
 
-    // Outputs start together at lock, as they share one VCO
+    // Outputs start together at the end of the reset, as they share one VCO
     initial begin
+        running         = 1'b0;
         clk_core        = 1'b0;
         clk_sdram       = 1'b0;
         clk_sample      = 1'b0;
@@ -79,17 +103,17 @@ module pll_core (
     end
 
     always begin
-        wait (locked);
+        wait (running);
         #10.0 clk_core = ~clk_core;
     end
 
     always begin
-        wait (locked);
+        wait (running);
         #3.75 clk_sdram = ~clk_sdram;
     end
 
     always begin
-        wait (locked);
+        wait (running);
         #12.5 clk_sample = ~clk_sample;
     end
 
@@ -102,10 +126,10 @@ module pll_core (
     realtime phase_edge;
 
     always begin
-        wait (locked);
+        wait (running);
         phase_start = $realtime;
         phase_edges = 0;
-        while (locked) begin
+        while (running) begin
             phase_edges++;
             phase_edge = phase_start + real'(phase_edges) * HALF_PERIOD - real'(phase_offset) * PHASE_STEP;
             /* verilator lint_off ZERODLY */
