@@ -18,10 +18,11 @@ TB_VERILATOR := verilator --timing --no-sched-zero-delay --timescale 1ps/1ps -It
 # with a result line, so the first flag must not stop the run.
 TB_SIM_ARGS  := +verilator+seed+$(TB_SEED) +verilator+error+limit+1000000
 
-.PHONY: tb-model-check tb-lint tb-build tb-smoke tb-full tb-planted tb-planted-sdram tb-release tb-x tb-x-full \
+.PHONY: tb-model-check tb-lint tb-build tb-smoke tb-full tb-planted tb-planted-sdram tb-planted-phase tb-release \
+        tb-x tb-x-full \
         tb-coverage tb-force
 
-TEST_TARGETS    += tb-model-check tb-lint tb-smoke tb-planted tb-planted-sdram tb-x
+TEST_TARGETS    += tb-model-check tb-lint tb-smoke tb-planted tb-planted-sdram tb-planted-phase tb-x
 RELEASE_TARGETS += tb-full tb-release tb-x-full tb-coverage
 
 # ============================================================================
@@ -137,6 +138,38 @@ tb-planted-sdram: $(TB_PLANTED_SDRAM)/trcd/Vtb_top $(TB_PLANTED_SDRAM)/cl/Vtb_to
 	    --out $(TB_PLANTED_SDRAM)/trcd/runs --jobs $(TB_JOBS) --expect-fail --pattern "tRCD"
 	python3 tb/run_cases.py --build $(BUILD) --group planted-sdram --sim "$(TB_PLANTED_SDRAM)/cl/Vtb_top $(TB_SIM_ARGS)" \
 	    --out $(TB_PLANTED_SDRAM)/cl/runs --jobs $(TB_JOBS) --expect-fail --pattern "after the discarded write"
+
+# ============================================================================
+# Planted phase stepper faults
+# ============================================================================
+
+# The stepper is copied with LOCK seen high at all times, or with a step raced
+# by a falling LOCK counted as taken, and the top level is built against each
+# copy. The held-phase probe must flag both.
+TB_PLANTED_PHASE := $(TB_BUILD)/planted_phase
+TB_PHASE_STEPPER := fpga/pll_phase_stepper.sv
+
+$(TB_PLANTED_PHASE)/%/pll_phase_stepper.sv: $(TB_PHASE_STEPPER) tb/plant_phase_stepper.py
+	@mkdir -p $(dir $@)
+	python3 tb/plant_phase_stepper.py --fault $* $< $@
+
+$(TB_PLANTED_PHASE)/%/Vtb_top: $(TB_PLANTED_PHASE)/%/pll_phase_stepper.sv $(TB_BUILD)/design.stamp $(TB_SOURCES) \
+                               $(TB_HEADERS) tb/tb_probes.sv
+	sed 's#^$(TB_PHASE_STEPPER)$$#$(TB_PLANTED_PHASE)/$*/pll_phase_stepper.sv#' $(TB_BUILD)/design.f \
+	    > $(TB_PLANTED_PHASE)/$*/design.f
+	grep -q "^$(TB_PLANTED_PHASE)/$*/pll_phase_stepper.sv$$" $(TB_PLANTED_PHASE)/$*/design.f
+	$(TB_VERILATOR) --binary -Wno-fatal -Wno-lint -Wno-style -DTB_PROBES -f $(TB_BUILD)/incdirs.f \
+	    -f $(TB_PLANTED_PHASE)/$*/design.f tb/tb_probes.sv $(TB_SOURCES) --top-module tb_top \
+	    --Mdir $(TB_PLANTED_PHASE)/$*/obj -o ../Vtb_top -j $(TB_JOBS) \
+	    > $(TB_PLANTED_PHASE)/$*/build.log 2>&1 || (tail -40 $(TB_PLANTED_PHASE)/$*/build.log; exit 1)
+
+tb-planted-phase: $(TB_PLANTED_PHASE)/ungated/Vtb_top $(TB_PLANTED_PHASE)/no_reload/Vtb_top
+	python3 tb/run_cases.py --build $(BUILD) --group planted-lock \
+	    --sim "$(TB_PLANTED_PHASE)/ungated/Vtb_top $(TB_SIM_ARGS)" --out $(TB_PLANTED_PHASE)/ungated/runs \
+	    --jobs $(TB_JOBS) --expect-fail --pattern "the PLL holds"
+	python3 tb/run_cases.py --build $(BUILD) --group planted-race \
+	    --sim "$(TB_PLANTED_PHASE)/no_reload/Vtb_top $(TB_SIM_ARGS)" --out $(TB_PLANTED_PHASE)/no_reload/runs \
+	    --jobs $(TB_JOBS) --expect-fail --pattern "the PLL holds"
 
 # ============================================================================
 # Release runs
