@@ -16,6 +16,9 @@ SELECT = {"PHASESEL1": "1", "PHASESEL0": "0"}
 # SDRAM_PHASE register
 STEPPED = {"PHASESTEP": True, "PHASEDIR": True, "PHASELOADREG": False}
 
+# Pins whose flop may pulse only while the synchronized LOCK is high
+LOCK_GATED = ("PHASESTEP", "PHASELOADREG")
+
 FLOP_TYPES = {"TRELLIS_FF"}
 CONSTANT_NETS = {"$PACKER_GND_NET": "0", "$PACKER_VCC_NET": "1"}
 
@@ -171,6 +174,25 @@ def check(netlist, stepper, register, clock, width):
                 continue
             message += f", with the {len(sources)} SDRAM_PHASE register flops in its cone"
         notes.append(message)
+
+    # LOCK through two flops of clk_core into the step and load flops
+    lock_bits = {bit for bit in connections.get("LOCK", []) if isinstance(bit, int)}
+    first_stage = {name for bit in lock_bits for name, port in netlist.loads.get(bit, [])
+                   if netlist.cells[name]["type"] in FLOP_TYPES and port == "DI"}
+    second_stage = {name for first in first_stage
+                    for bit in netlist.cells[first]["connections"].get("Q", []) if isinstance(bit, int)
+                    for name, port in netlist.loads.get(bit, [])
+                    if netlist.cells[name]["type"] in FLOP_TYPES and port == "DI"}
+    for pin in LOCK_GATED:
+        bits = connections.get(pin, [])
+        driver = netlist.drivers.get(bits[0]) if len(bits) == 1 else None
+        if driver is None or netlist.cells[driver[0]]["type"] not in FLOP_TYPES:
+            continue
+        synchronized = sorted(netlist.cone_flops(driver[0], 2) & second_stage)
+        if not synchronized:
+            errors.append(f"{pin} flop has no synchronized LOCK in its input cone")
+        else:
+            notes.append(f"{pin} flop gated by LOCK through {netlist.flop_names(synchronized[0])[0]}")
 
     # CLKOS3 reaches nothing but the forwarding DDR cell, through a buffer
     clkos3 = connections.get("CLKOS3", [])

@@ -235,8 +235,8 @@ check-io-registers-selftest: $(FLOW_IO_CASE)/io_case_packed.json $(FLOW_IO_CASE)
 	grep -q "flag_n: input delay 0*111100, expected 61 taps" $(FLOW_IO_CASE)/delay.txt
 	@echo "check-io-registers-selftest: packed case passes, a fabric strobe and a wrong delay fail"
 
-# Copies of the netlist with PHASESTEP tied low and with PHASESEL selecting
-# CLKOS must fail
+# Copies of the netlist with PHASESTEP tied low, with PHASESEL selecting
+# CLKOS and with LOCK left open must fail
 FLOW_PLL_CHECK = python3 flow/check_pll_phase.py --top $(FLOW_TOP)
 
 check-pll-phase-selftest: $(FLOW_NETLIST)
@@ -249,7 +249,11 @@ check-pll-phase-selftest: $(FLOW_NETLIST)
 	! cmp -s $< $(FLOW_SELFTEST)/pll_select_clkos.json
 	! $(FLOW_PLL_CHECK) $(FLOW_SELFTEST)/pll_select_clkos.json > $(FLOW_SELFTEST)/pll_select_clkos.txt
 	grep -q "PHASESEL1 is 0, expected 1" $(FLOW_SELFTEST)/pll_select_clkos.txt
-	@echo "check-pll-phase-selftest: tied PHASESTEP and PHASESEL of CLKOS fail"
+	sed -e 's/"LOCK": \[ [0-9]* \]/"LOCK": [ "x" ]/' $< > $(FLOW_SELFTEST)/pll_lock_open.json
+	! cmp -s $< $(FLOW_SELFTEST)/pll_lock_open.json
+	! $(FLOW_PLL_CHECK) $(FLOW_SELFTEST)/pll_lock_open.json > $(FLOW_SELFTEST)/pll_lock_open.txt
+	grep -q "PHASESTEP flop has no synchronized LOCK in its input cone" $(FLOW_SELFTEST)/pll_lock_open.txt
+	@echo "check-pll-phase-selftest: tied PHASESTEP, PHASESEL of CLKOS and an open LOCK fail"
 
 # The timing and crossing checks read a routed two-clock case. Each planted
 # fault edits the crossing list, the register table or the clock tables, or
