@@ -117,16 +117,19 @@ out-of-context timing, because nextpnr packs IOLOGIC only on placed pins.
 3.1 Timing
 ----------
 
-Every timing figure of the controller is a local parameter rounded up to whole
-cycles of 7.5 ns. The figures are listed in the table below.
+Every timing figure of the controller is a local parameter in whole cycles of
+7.5 ns. A minimum interval is rounded up after one step of SDRAM_PHASE
+(156.25 ps) is added to it, because a step can shorten one sdram_clk period
+inside any interval (Timing Budget, section 6.6). The refresh period is a
+maximum and is rounded down. The figures are listed in the table below.
 
 =========================  ==========  ======  ==================================
 Parameter                  Value       Cycles  Use
 =========================  ==========  ======  ==================================
-T_POWER_UP                 200 us      26,667  CKE high, CS# high, after reset
+T_POWER_UP                 200 us      26,668  CKE high, CS# high, after reset
 T_REFRESH                  11.7 us     1,560   refresh request period
-T_RCD                      15 ns       2       ACTIVE to READ or WRITE
-T_RP                       15 ns       2       PRECHARGE to ACTIVE or REFRESH
+T_RCD                      15 ns       3       ACTIVE to READ or WRITE
+T_RP                       15 ns       3       PRECHARGE to ACTIVE or REFRESH
 T_RAS                      42 ns       6       ACTIVE to PRECHARGE
 T_RC                       63 ns       9       ACTIVE to ACTIVE, same bank
 T_RFC                      70 ns       10      REFRESH to any command

@@ -488,7 +488,9 @@ each step, so a step takes about 0.38 us. Each step moves one half period of
 sdram_clk by 0.156 ns, so the shortest period while the trim moves is 7.34 ns
 and the shortest high or low time 3.59 ns, against 7.0 ns for tCK and 2.5 ns
 for tCH and tCL at CL3 (A). Steps lie more than 40 sdram_clk periods apart,
-so no period holds two. Every position of a walk lies between its start and
+so no period holds two. A step can fall between two commands, so every
+minimum interval of the controller counts one step more than the part needs,
+and tRCD and tRP (15 ns) take three cycles instead of two. Every position of a walk lies between its start and
 its end, so a walk inside the range keeps the command margin, and a read in
 flight sees the window of the position at which it is captured.
 

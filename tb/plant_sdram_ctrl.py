@@ -13,7 +13,7 @@ import sys
 # the cycle after its ACTIVE.
 FAULTS = {
     "trcd": [
-        (r"(localparam int T_RCD\s*=\s*)cycles\(15_000\);", r"\1cycles(7_500);"),
+        (r"(localparam int T_RCD\s*=\s*)cycles\(15_000\);", r"\1cycles(7_000);"),
         (r"(head_rcd_count <= 2'\(T_RCD - 1\);\s*head_rcd_ok\s*<= )1'b0;", r"\g<1>1'b1;"),
     ],
     "cl": [

@@ -43,13 +43,18 @@ module sdram_ctrl (
 
     localparam longint CLOCK_PS = 7500;
 
+    // A step of SDRAM_PHASE shortens one sdram_clk period by 156.25 ps, and
+    // it can fall inside any interval, so every minimum counts one step more.
+    // The refresh period is a maximum and is rounded down instead.
+    localparam longint PHASE_STEP_PS = 157;
+
     function automatic int cycles(input longint picoseconds);
-        return int'((picoseconds + CLOCK_PS - 1) / CLOCK_PS);
+        return int'((picoseconds + PHASE_STEP_PS + CLOCK_PS - 1) / CLOCK_PS);
     endfunction
 
     localparam int CAS_LATENCY      = 3;
     localparam int T_POWER_UP       = cycles(200_000_000);
-    localparam int T_REFRESH        = cycles(11_700_000);
+    localparam int T_REFRESH        = int'(11_700_000 / CLOCK_PS);
     localparam int T_RCD            = cycles(15_000);
     localparam int T_RP             = cycles(15_000);
     localparam int T_RAS            = cycles(42_000);
