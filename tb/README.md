@@ -93,7 +93,10 @@ cases are listed in the table below.
 | address_high | address words with bits 31 to 16 set and bursts across 0xFFFF answered ADDRESS with no access made |
 | raw_cut_core | a core reset with a RAW packet on the link: the words sent equal the ADC samples, the rest zero, ERROR of count 2, no whole LINE packet, then a line with its raw dump |
 | concurrent_requests | STOP taken on both sides of the last pixel of a one-line frame (the frame count rises once), SDRAM_SPLIT written while trace is armed, and a core reset during a replay line (REPLAY_ACTIVE clear, no error bit, the replay reads stop, the slot replays again) |
-| pll_unlock | the lock of the PLL model forced low for 1 us in mid-frame: every domain reset, registers at their reset values, the SDRAM ready again, then a whole frame |
+| pll_unlock | the lock of the PLL model dropped for 1 us in mid-frame: every domain reset, registers at their reset values, the SDRAM ready again, then a whole frame |
+| phase_before_lock | clk_core running before LOCK rises, SDRAM_PHASE 0x00030003 with the PLL at 3 steps once the power-up walk has ended, a pattern written through the host port and read back at trims 3, 9, -6 and 3 |
+| phase_lock_loss | LOCK dropped in a walk from 3 to 9 between steps at APPLIED 7, 5 ns after PHASESTEP rises, 5 ns after it falls (1 us each) and between steps for 20 us; after each the walk back to 3, the PLL phase, the sdram_clk edge and a pattern read back at trims 3, 9 and 3 |
+| phase_domain_resets | core, control, SDRAM, host, lane and sample resets, each asserted for 1 us in a walk from 9 to -6; the first SDRAM_PHASE access after the release answered OK with TRIM kept (3 after a control reset) and APPLIED at the phase of the PLL, then the walk's end, the pattern read back, a walk to 3 and the pattern again |
 | fire_latency | six FIRE_LINE writes at random core phases: tx_sync 1.85 to 2.0 us after the bus edge that takes the write, on a falling edge of the sample clock, on both sides together, high for one sample period |
 | x_after_reset | Icarus, no unknown value on any output after reset |
 
@@ -108,6 +111,7 @@ The targets are listed in the table below. Outputs go to `build/tb/`.
 | tb-smoke | cases of group smoke | test |
 | tb-planted | flipped expected pixel and one-sample lane skew, both must fail | test |
 | tb-planted-sdram | controller copies with tRCD of one cycle and with the read capture one cycle late, the SDRAM model and the data checks must fail | test |
+| tb-planted-phase | stepper copies with LOCK ignored (phase_before_lock, phase_lock_loss, phase_domain_resets) and with a step raced by a falling LOCK counted as taken (phase_lock_loss), the held-phase probe must fail each | test |
 | tb-x | x_after_reset in Icarus | test |
 | tb-full | cases of group full | release |
 | tb-release | raw_frame_rate with 127 lines and sdram_rates with 8 lines, both at 1,000 pixels | release |
@@ -146,6 +150,15 @@ the Verilator build only.
 
 The PLL model places every edge of CLKOS3 on the grid of clk_sdram less the
 dynamic offset, 156.25 ps per step, found when the edge before it was made.
+Its outputs run from the end of the PLL reset, and LOCK rises 64 reference
+cycles later. It ignores PHASESTEP and PHASELOADREG while LOCK is low and keeps
+its offset through a loss of lock, as the SDRAM budget assumes. A case drops
+LOCK with the outputs running by setting the model's `lock_lost`. A probe flags
+every clk_core cycle in which APPLIED equals TRIM, the control domain is out of
+reset and LOCK has been high for 8 cycles while the model holds another phase,
+so every case checks the power-up walk. The SDRAM_PHASE cases also compare the
+APPLIED field of every read answered OK with the model's phase at the register
+edge that took the read, and the sdram_clk edge with clk_sdram.
 The SDRAM model shows a read word at the controller pins only from 0.6 ns after
 its access time to 0.6 ns before its output hold ends, the input requirement
 and the clock skew of the read budget, so the window of trims that read
