@@ -118,10 +118,16 @@ endtask
 longint core_first_edge = -1;
 longint lock_first_rise = -1;
 
+longint walk_first_end  = -1;
+
 `ifdef TB_FORCE_RESETS
-always @(posedge dut.clk_core)
+always @(posedge dut.clk_core) begin
     if (core_first_edge < 0)
         core_first_edge = $time;
+    if (walk_first_end < 0 && lock_first_rise >= 0 && $signed(dut.sdram_phase_applied) == 8'(PHASE_RESET) &&
+        dut.pll.phase_offset == PHASE_RESET)
+        walk_first_end = $time;
+end
 
 always @(posedge dut.pll_locked)
     if (lock_first_rise < 0)
@@ -138,6 +144,12 @@ task automatic case_phase_before_lock();
                        core_first_edge, lock_first_rise));
     note($sformatf("clk_core from %0d ps, LOCK from %0d ps, %0d steps and %0d loads ignored while unlocked",
                    core_first_edge, lock_first_rise, dut.pll.ignored_steps, dut.pll.ignored_loads));
+
+    // The power-up walk of three steps ends well inside 2 us of LOCK
+    if (walk_first_end < 0 || walk_first_end - lock_first_rise > 64'd2_000_000)
+        fail($sformatf("power-up walk to 3 not ended 2 us after LOCK (at %0d ps)", walk_first_end));
+    else
+        note($sformatf("power-up walk to 3 ended %0d ns after LOCK rose", (walk_first_end - lock_first_rise) / 1000));
 
     // Reset value once the power-up walk has ended
     wait_walk_end(PHASE_RESET, 20.0, "power-up walk");
