@@ -18,10 +18,10 @@ TB_VERILATOR := verilator --timing --no-sched-zero-delay --timescale 1ps/1ps -It
 # with a result line, so the first flag must not stop the run.
 TB_SIM_ARGS  := +verilator+seed+$(TB_SEED) +verilator+error+limit+1000000
 
-.PHONY: tb-model-check tb-lint tb-build tb-smoke tb-full tb-planted tb-planted-sdram tb-planted-trace tb-release \
-        tb-x tb-x-full tb-coverage tb-force
+.PHONY: tb-model-check tb-lint tb-build tb-smoke tb-full tb-planted tb-planted-sdram tb-planted-trace \
+        tb-planted-phase tb-release tb-x tb-x-full tb-coverage tb-force
 
-TEST_TARGETS    += tb-model-check tb-lint tb-smoke tb-planted tb-planted-sdram tb-planted-trace tb-x
+TEST_TARGETS    += tb-model-check tb-lint tb-smoke tb-planted tb-planted-sdram tb-planted-trace tb-planted-phase tb-x
 RELEASE_TARGETS += tb-full tb-release tb-x-full tb-coverage
 
 # ============================================================================
@@ -161,6 +161,38 @@ tb-planted-trace: $(TB_PLANTED_TRACE)/probe_bits/Vtb_top $(TB_PLANTED_TRACE)/rec
 	python3 tb/run_cases.py --build $(BUILD) --group planted-record --sim "$(TB_PLANTED_TRACE)/record_kept/Vtb_top $(TB_SIM_ARGS)" \
 	    --out $(TB_PLANTED_TRACE)/record_kept/runs --jobs $(TB_JOBS) --expect-fail --pattern "after the sdram reset register 0037"
 	@echo "tb-planted-trace: swapped probe bits and a kept trace record caught"
+
+# ============================================================================
+# Planted phase stepper faults
+# ============================================================================
+
+# The stepper is copied with LOCK seen high at all times, or with a step raced
+# by a falling LOCK counted as taken, and the top level is built against each
+# copy. The held-phase probe must flag both.
+TB_PLANTED_PHASE := $(TB_BUILD)/planted_phase
+TB_PHASE_STEPPER := fpga/pll_phase_stepper.sv
+
+$(TB_PLANTED_PHASE)/%/pll_phase_stepper.sv: $(TB_PHASE_STEPPER) tb/plant_phase_stepper.py
+	@mkdir -p $(dir $@)
+	python3 tb/plant_phase_stepper.py --fault $* $< $@
+
+$(TB_PLANTED_PHASE)/%/Vtb_top: $(TB_PLANTED_PHASE)/%/pll_phase_stepper.sv $(TB_BUILD)/design.stamp $(TB_SOURCES) \
+                               $(TB_HEADERS) tb/tb_probes.sv
+	sed 's#^$(TB_PHASE_STEPPER)$$#$(TB_PLANTED_PHASE)/$*/pll_phase_stepper.sv#' $(TB_BUILD)/design.f \
+	    > $(TB_PLANTED_PHASE)/$*/design.f
+	grep -q "^$(TB_PLANTED_PHASE)/$*/pll_phase_stepper.sv$$" $(TB_PLANTED_PHASE)/$*/design.f
+	$(TB_VERILATOR) --binary -Wno-fatal -Wno-lint -Wno-style -DTB_PROBES -f $(TB_BUILD)/incdirs.f \
+	    -f $(TB_PLANTED_PHASE)/$*/design.f tb/tb_probes.sv $(TB_SOURCES) --top-module tb_top \
+	    --Mdir $(TB_PLANTED_PHASE)/$*/obj -o ../Vtb_top -j $(TB_JOBS) \
+	    > $(TB_PLANTED_PHASE)/$*/build.log 2>&1 || (tail -40 $(TB_PLANTED_PHASE)/$*/build.log; exit 1)
+
+tb-planted-phase: $(TB_PLANTED_PHASE)/ungated/Vtb_top $(TB_PLANTED_PHASE)/no_reload/Vtb_top
+	python3 tb/run_cases.py --build $(BUILD) --group planted-lock \
+	    --sim "$(TB_PLANTED_PHASE)/ungated/Vtb_top $(TB_SIM_ARGS)" --out $(TB_PLANTED_PHASE)/ungated/runs \
+	    --jobs $(TB_JOBS) --expect-fail --pattern "the PLL holds"
+	python3 tb/run_cases.py --build $(BUILD) --group planted-race \
+	    --sim "$(TB_PLANTED_PHASE)/no_reload/Vtb_top $(TB_SIM_ARGS)" --out $(TB_PLANTED_PHASE)/no_reload/runs \
+	    --jobs $(TB_JOBS) --expect-fail --pattern "the PLL holds"
 
 # ============================================================================
 # Release runs
