@@ -142,15 +142,15 @@ C12   sample to lane x  tx_sequencer start_toggle to start_synchronizer         
 C13   sample to lane x  tx_sequencer start_tag, 16 bits, to fe_side first_tag        held data, taken on the C12 toggle         8.3 ns       8.3 ns
 C14   core to sample    capture_ctrl fire_toggle to fire_synchronizer                toggle, 2-flop                             25 ns        -
 C15   core to sample    capture_ctrl fire_capture_delay, 12 bits, to start_tag       held data, taken on the C14 toggle         25 ns        25 ns
-C16   host to core      request FIFO write_gray, 5 bits                              2-flop on Gray code                        10 ns        10 ns
+C16   host to core      request FIFO write_gray_published, 5 bits                    2-flop on Gray code                        10 ns        10 ns
 C17   host to core      request FIFO storage, 49 bits, to memory_data                LUT RAM, read after the pointer crossed    20 ns        20 ns
 C18   host to core      response FIFO read_gray, 5 bits                              2-flop on Gray code                        10 ns        10 ns
 C19   host to core      line FIFO read_gray, 11 bits                                 2-flop on Gray code                        10 ns        10 ns
 C20   host to core      reset_block host_alive_count[3] to alive_sync                toggle, 2-flop, outside the host reset     20 ns        -
 C21   core to host      request FIFO read_gray, 5 bits                               2-flop on Gray code                        10 ns        10 ns
-C22   core to host      response FIFO write_gray, 5 bits                             2-flop on Gray code                        10 ns        10 ns
+C22   core to host      response FIFO write_gray_published, 5 bits                   2-flop on Gray code                        10 ns        10 ns
 C23   core to host      response FIFO storage, 34 bits, to memory_data               LUT RAM, read after the pointer crossed    10 ns        10 ns
-C24   core to host      line FIFO write_gray, 11 bits                                2-flop on Gray code                        10 ns        10 ns
+C24   core to host      line FIFO write_gray_published, 11 bits                      2-flop on Gray code                        10 ns        10 ns
 C25   core to host      line FIFO storage, 33 bits, 1,024 deep                       block RAM, read after the pointer crossed  10 ns        10 ns
 C26   lane x to core    fe_side clock_restart to restart request_synchronizer        level, 2-flop, outside the side reset      20 ns        -
 C27   sdram to core     controller ready (own flop) to sdram_synchronizer            level, 2-flop                              20 ns        -
@@ -161,28 +161,28 @@ C31   sdram to core     upload_done_toggle to sdram_synchronizer                
 C32   core to sdram     replay_req_toggle, from the replay_req pulse                 toggle, 2-flop in sdram_system             7.5 ns       -
 C33   core to sdram     replay_slot, 7 bits, the line index, to reader address       held data, taken on the C32 toggle         7.5 ns       7.5 ns
 C34   core to sdram     replay_firings, 7 bits, SDRAM_SPLIT, to split_synchronizer   quasi-static, 2-flop per bit               7.5 ns       7.5 ns
-C35   core to sdram     trace FIFO write_gray, 10 bits                               2-flop on Gray code                        7.5 ns       7.5 ns
+C35   core to sdram     trace FIFO write_gray_published, 10 bits                     2-flop on Gray code                        7.5 ns       7.5 ns
 C36   core to sdram     trace FIFO storage, 32 bits, 512 deep                        block RAM, read after the pointer crossed  7.5 ns       7.5 ns
 C37   sdram to core     trace FIFO read_gray, 10 bits                                2-flop on Gray code                        7.5 ns       7.5 ns
-C38   sdram to core     replay FIFO write_gray, 11 bits                              2-flop on Gray code                        7.5 ns       7.5 ns
+C38   sdram to core     replay FIFO write_gray_published, 11 bits                    2-flop on Gray code                        7.5 ns       7.5 ns
 C39   sdram to core     replay FIFO storage, 32 bits, 1,024 deep                     block RAM, read after the pointer crossed  20 ns        20 ns
 C40   core to sdram     replay FIFO read_gray, 11 bits                               2-flop on Gray code                        7.5 ns       7.5 ns
-C41   core to host      raw FIFO write_gray, 11 bits                                 2-flop on Gray code                        10 ns        10 ns
+C41   core to host      raw FIFO write_gray_published, 11 bits                       2-flop on Gray code                        10 ns        10 ns
 C42   core to host      raw FIFO storage, 33 bits, 1,024 deep                        block RAM, read after the pointer crossed  10 ns        10 ns
 C43   host to core      raw FIFO read_gray, 11 bits                                  2-flop on Gray code                        10 ns        10 ns
-C44   sdram to host     upload FIFO write_gray, 10 bits                              2-flop on Gray code                        7.5 ns       7.5 ns
+C44   sdram to host     upload FIFO write_gray_published, 10 bits                    2-flop on Gray code                        7.5 ns       7.5 ns
 C45   sdram to host     upload FIFO storage, 33 bits, 512 deep                       block RAM, read after the pointer crossed  10 ns        10 ns
 C46   host to sdram     upload FIFO read_gray, 10 bits                               2-flop on Gray code                        7.5 ns       7.5 ns
 C47   host to sdram     command FIFO write_gray_published, 5 bits                    2-flop on Gray code                        7.5 ns       7.5 ns
 C48   host to sdram     command FIFO storage, 32 bits, 16 deep                       LUT RAM, read after the pointer crossed    7.5 ns       7.5 ns
 C49   sdram to host     command FIFO read_gray, 5 bits                               2-flop on Gray code                        7.5 ns       7.5 ns
-C50   sdram to host     status FIFO write_gray, 5 bits                               2-flop on Gray code                        7.5 ns       7.5 ns
+C50   sdram to host     status FIFO write_gray_published, 5 bits                     2-flop on Gray code                        7.5 ns       7.5 ns
 C51   sdram to host     status FIFO storage, 3 bits, 16 deep                         LUT RAM, read after the pointer crossed    10 ns        10 ns
 C52   host to sdram     status FIFO read_gray, 5 bits                                2-flop on Gray code                        7.5 ns       7.5 ns
-C53   host to sdram     write-data FIFO write_gray, 9 bits                           2-flop on Gray code                        7.5 ns       7.5 ns
+C53   host to sdram     write-data FIFO write_gray_published, 9 bits                 2-flop on Gray code                        7.5 ns       7.5 ns
 C54   host to sdram     write-data FIFO storage, 32 bits, 256 deep                   block RAM, read after the pointer crossed  7.5 ns       7.5 ns
 C55   sdram to host     write-data FIFO read_gray, 9 bits                            2-flop on Gray code                        7.5 ns       7.5 ns
-C56   sdram to host     read-data FIFO write_gray, 9 bits                            2-flop on Gray code                        7.5 ns       7.5 ns
+C56   sdram to host     read-data FIFO write_gray_published, 9 bits                  2-flop on Gray code                        7.5 ns       7.5 ns
 C57   sdram to host     read-data FIFO storage, 32 bits, 256 deep                    block RAM, read after the pointer crossed  10 ns        10 ns
 C58   host to sdram     read-data FIFO read_gray, 9 bits                             2-flop on Gray code                        7.5 ns       7.5 ns
 C59   core to sdram     trace_arm to its synchronizer in sdram_system                level, 2-flop, four-phase handshake        7.5 ns       -
@@ -190,6 +190,19 @@ C60   core to sdram     trace_push_count, 32 bits, to the trace writer target   
 C61   core to sdram     upload_req_toggle to its synchronizer in sdram_system        toggle, 2-flop                             7.5 ns       -
 C62   core to sdram     upload_start and upload_length, 46 bits                      held data, taken on the C61 toggle         7.5 ns       7.5 ns
 C63   core to sdram     sdram_host_block (own flop) to core_sync in sdram_system     level, 2-flop                              7.5 ns       -
+C64   sample to core    rst_sample_n to ctrl_regs sample_sync                        reset level, 2-flop                        20 ns        -
+C65   lane x to core    rst_lane_x_n to ctrl_regs lane_x_sync and capture_ctrl       reset level, 2-flop                        20 ns        -
+                        lane_synchronizer
+C66   core to sample    rst_core_n to tx_sequencer core_synchronizer                 reset level, 2-flop                        25 ns        -
+C67   core to sdram     rst_core_n to sdram_system core_down_synchronizer and host   reset level, 2-flop                        7.5 ns       -
+                        shell core_reset_synchronizer
+C68   host to sdram     rst_host_n to sdram_system host_down_synchronizer            reset level, 2-flop                        7.5 ns       -
+C69   host to core      FIFO write_request, write_echo, read_request, read_echo      FIFO reset handshake, 2-flop               20 ns        -
+C70   core to host      as C69, to the handshake synchronizers of the other side     FIFO reset handshake, 2-flop               10 ns        -
+C71   host to sdram     as C69                                                       FIFO reset handshake, 2-flop               7.5 ns       -
+C72   sdram to host     as C69                                                       FIFO reset handshake, 2-flop               10 ns        -
+C73   core to sdram     as C69                                                       FIFO reset handshake, 2-flop               7.5 ns       -
+C74   sdram to core     as C69                                                       FIFO reset handshake, 2-flop               20 ns        -
 ====  ================  ===========================================================  =========================================  ===========  ==========
 
 The FIFOs of rows C16 to C25 and C35 to C58 are instances of
@@ -216,10 +229,10 @@ until the replayed line ends. SDRAM_SPLIT writes are refused while any SDRAM
 client runs, so REPLAY_FIRINGS is stable whenever the SDRAM side samples it.
 The host shell passes it through a 2-flop synchronizer per bit all the same.
 core_sdram_down (C28) is the OR of the core-side reset flags of the trace and
-replay FIFOs. It is asserted at once by an SDRAM-domain reset and released on
-clk_core, and it stays high while either FIFO is unusable. The flags are
-launched on clk_core by the FIFOs' own reset synchronizers (R6), so the routed
-design shows C28 as a path of one clock. Rows C59 to C63
+replay FIFOs. An SDRAM-domain reset sets it through the handshake of those
+FIFOs (C73), on the second or third clk_core edge, and it stays high while
+either FIFO is unusable. The flags are flops on clk_core, so the routed design
+shows C28 as a path of one clock. Rows C59 to C63
 follow the trace handshake of the subsystem. The core holds trace_push_count
 stable from the cycle before trace_arm falls until trace_arm_seen has fallen,
 so the SDRAM side reads it only after it has seen trace_arm low on two edges.
@@ -258,46 +271,49 @@ routed delays.
 3.2 Reset Crossings
 -------------------
 
-The crossings that carry a reset level are listed in the table below. Each is
-asserted asynchronously and released through two flops of the destination
-clock. The flow lists them apart from the data crossings and does not bound
-their delays, but every routed reset crossing must be traced to its source
-flop and bound to a row, through the registers that flow/crossings.tsv names
-for it. A PLL lock output launches on no clock, so R2 has no routed path.
-The release chains of R1, R3, R6, R10 and R11, and that of C28, are instances
-of reset_synchronizer (section 4.1).
+A reset of one domain never resets a flop of another clock. It reaches the
+other domains only as a level, taken through two flops of each destination
+clock (C64 to C68), and the logic there acts on it on its own edges. Each
+side of a dual-clock FIFO learns of the other side's reset in the same way,
+through a request and echo of its own (C69 to C74, section 3.6). The
+exceptions are the reset roots of the reset block, which start the domain
+resets themselves, the side reset, which must assert with no lane clock, and
+the edge clock restart, whose cells hold no state that another domain reads.
+These crossings carry a reset into the asynchronous reset of the destination
+and are listed in the table below. A PLL lock output launches on no clock, so
+R2 has no routed path. The release chains of R1 and R3, and that of C28, are
+instances of reset_synchronizer (section 4.1). The numbers R5, R6 and R8 to
+R11 are not used.
 
 ====  ==============================  =============================  =======================================
 #     Source                          Destination                    Use
 ====  ==============================  =============================  =======================================
 R1    reset_block por_done, PLL lock  reset_synchronizer per domain  power-on and PLL-unlock reset, and
-                                      and phase_sync                 the phase stepper reset on por_done
-                                                                     alone
+                                      and phase_sync, core and       the phase stepper reset on por_done
+                                      control request synchronizers  alone
 R2    PLL lock                        reset_block locked_sync        bridge reset release on clk_ref
 R3    reset_block host_present        host_sync on clk_host          host reset while usb_clk is absent
 R4    capture_ctrl side_hold_x        fe_side side_rst_n             side reset, released after 100 us
-R5    rst_sample_n, rst_lane_l_n,     ctrl_regs sample_sync,         BUSY answers while a domain is in reset
-      rst_lane_r_n                    lane_x_sync
-R6    dual_clock_fifo write_rst_n,    write_reset and read_reset     both sides of a FIFO held together
-      read_rst_n                      of the same FIFO
 R7    lane_clock_restart eclk_stop,   ECLKSYNCB STOP, CLKDIVF and    edge clock restart of side x, released
       divider_reset of side x         IDDRX2F RST of side x          while its edge clock is stopped
-R8    rst_core_n                      tx_sequencer                   fire toggle level taken as idle after a
-                                      core_synchronizer              core reset
-R9    rst_lane_l_n, rst_lane_r_n      capture_ctrl                   measurement toggle level taken as idle
-                                      lane_synchronizer              after a lane reset
-R10   core_down (core in reset)       sdram_system                   SDRAM clients abort, core toggle levels
-                                      core_down_release              taken as idle
-R11   host_down (host in reset)       sdram_system                   host SDRAM command and its status and
-                                      host_down_release              read words dropped
 ====  ==============================  =============================  =======================================
 
-The chains of R10 and R11 also take rst_sdram_n, so each computes the same
-reset as the SDRAM-side chains of some host shell FIFOs (R6), those of the
-trace and replay FIFOs for R10 and those of the command, status and data FIFOs
-for R11. Synthesis merges chains of equal function into one, and the routed
-crossing check binds such a flop to both of its rows (Implementation Flow,
-section 7).
+A reset level is seen from the second or third edge of the destination clock
+after the reset asserts. A domain reset stays asserted from its request until
+the second edge of its own clock after the request ends, and the core and
+control requests are first taken through two flops of clk_core, so a core
+reset lasts at least two clk_core periods. Each destination of C64, C66, C67
+and C68 therefore samples a reset at least once. A lane reset lasts at least
+8.3 ns beyond its request, so C65 can miss it on clk_core if its request is
+shorter than about 12 ns. The FIFO handshake holds each request until it is
+echoed, so it misses no reset.
+
+The flow checks these rules on the synthesized netlist (Implementation Flow,
+section 3). A flop whose asynchronous reset comes through logic from a flop of
+another clock, from a PLL output or from a port must be one listed in
+flow/foreign_resets.tsv (R1, R3 and R4), and a flop with an asynchronous reset
+that reaches a flop of another clock through logic must reach a destination
+of a row of flow/crossings.tsv.
 
 3.3 WINDOW Change
 -----------------
@@ -375,15 +391,16 @@ write data  host   sdram  32     256    1       SDRAM_WRITE payload
 read data   sdram  host   32     256    1       SDRAM_READ words
 ==========  =====  =====  =====  =====  ======  =============================================
 
-Five FIFOs differ from the rest in their write side, to shorten paths that
-limited place and route. The upload, read-data, request, command and write-data
-FIFOs register their full flags from the next write pointer and the read
-pointer already seen, so the flag can stay set one edge longer than the plain
-compare but never shows room that the memory does not have. The command FIFO
-also writes its LUT RAM from a register stage a cycle after the push and moves
-the write pointer that crosses to the SDRAM side (write_gray_published, C47) on
-that same edge, so a word is still read at least two read edges after it was
-written.
+Every FIFO writes its memory from a register stage a cycle after the push,
+and the write pointer that crosses to the read side (write_gray_published)
+moves on that same edge, from the same stage flop that enables the write. A
+push that an asynchronous reset of the write side cuts therefore either
+lands with its pointer step or not at all, and a word is still read at least
+two read edges after it was written. The upload, read-data, request, command
+and write-data FIFOs also register their full flags from the next write
+pointer and the read pointer already seen, so the flag can stay set one edge
+longer than the plain compare but never shows room that the memory does not
+have. This shortens paths that limited place and route.
 
 The line FIFO holds a whole LINE packet of 1,000 pixels (1,002 words), so the
 pixels of a line wait there while the RAW packet of its firing is sent. The raw
@@ -393,17 +410,40 @@ the raw FIFO at one word per core cycle). The write-data and read-data FIFOs
 hold the longest SDRAM transfer of 255 words, and one SDRAM command is in
 flight at a time.
 
-Each FIFO is reset by the resets of its two domains. The upload FIFO is also
-held in reset by the core reset, because a core reset aborts the upload in
-the SDRAM domain in mid-packet. The FIFO reset drops the words still queued
-and tells the upstream multiplexer that the packet was cut, so it completes
-the TRACE packet with zero words and sends the ERROR packet (R6).
+Each side of a FIFO is reset asynchronously by its own domain alone. The
+reset of the other domain reaches it as a request through two flops of its
+own clock (C69 to C74), and the two sides then agree in the order below, so no
+pointer ever changes by more than one Gray step while the other side samples
+it.
+
+1. The side in reset closes its port at once and sets its request, which
+   stays set until the other side has echoed it.
+2. The other side sees the request on its second or third edge, closes its
+   port, drops its output word, clears its pointers and returns the echo.
+3. The side in reset clears its pointers when it sees the echo, and clears
+   its request once its own reset has ended.
+4. The other side opens again when the request has fallen, and the side that
+   was reset opens when the echo has fallen.
+
+Words pushed before the other side saw the request are lost, and a word that
+the reading side had already presented can still be taken in the two or
+three read edges before it sees the request. The handshake takes about eight
+edges of the slower clock after the reset ends. A second reset of the same
+side that starts before the echo of the first has fallen there can end
+without the other side holding again, and words that the other side writes
+after its first release then survive the second reset. The upload FIFO is also
+flushed by the core reset, because a core reset aborts the upload in the SDRAM
+domain in mid-packet. The core reset reaches its write side through two
+flops of clk_sdram (C67), on the same edges as the abort of the upload. The
+FIFO reset drops the words still queued and tells the upstream multiplexer
+that the packet was cut, so it completes the TRACE packet with zero words and
+sends the ERROR packet.
 
 The trace FIFO has no ready toward the core. It fills at one word per core
 cycle (50 Mwords/s), and a word offered while it is full is lost and sets
 OVERFLOW. The worst-case wait of the trace writer is 114 clk_sdram cycles
 (855 ns, doc/sdram.rst, section 5), in which 43 words arrive, and the pointer
-crossing adds about 3. A trace burst of 64 words then drains the FIFO faster
+crossing adds about 4. A trace burst of 64 words then drains the FIFO faster
 than it fills, so at least 64 words are needed. The 512 words of one block
 give 8 times that, or 10 us without a trace word taken.
 
@@ -423,11 +463,13 @@ counted, so the FIFO holds up to 1,026 words.
 
 Each clock domain has its own active-low reset, asserted asynchronously and
 released on its own clock through two flops. Every such release chain, those
-of the domains in the reset block, of the two sides of each dual-clock FIFO,
-of the core and host levels at the SDRAM system and of the SDRAM level in the
-subsystem, is an instance of reset_synchronizer (rtl/frontend/). Its two flops
-start in reset from configuration, because the asynchronous input may already
-be low then and give no edge. The reset domains and what asserts them are
+of the domains in the reset block, of each side of a dual-clock FIFO and of
+the SDRAM level in the subsystem, is an instance of reset_synchronizer
+(rtl/frontend/), apart from the core and control chains described below. Its
+two flops start in reset from configuration, because the asynchronous input
+may already be low then and give no edge. A domain reset asserts flops of its
+own clock only. Another domain sees it as a level through two flops of its own
+clock (section 3.2). The reset domains and what asserts them are
 listed in the table below. Each reset also has a request input at the reset
 block of the top level, which the testbench drives to reset one domain alone.
 There is no register that resets a domain.
@@ -445,6 +487,13 @@ rst_host_n     usb_clk      power-on count, PLL unlock, usb_clk absent for 1 us
 rst_sdram_n    clk_sdram    power-on count, PLL unlock
 rst_phase_n    clk_core     power-on count only, which resets the PLL
 =============  ===========  ==================================================
+
+The core and control resets share clk_core, and logic under each reads
+flops of the other. Their requests are therefore taken through two flops of
+clk_core, and each request clears its chain on a clk_core edge, so a reset of
+one of them alone is a clocked change for the other and lasts at least two
+clk_core periods. A PLL unlock asserts both at once. A core or control
+request shorter than one clk_core period can be missed.
 
 The power-on count runs for 64 cycles of clk_ref after configuration and holds
 the PLL in reset until it ends. The USB bridge's own reset pin, usb_reset_n on
@@ -492,7 +541,8 @@ Sample SRAM port A     write enable low, after the writes already in the
                        three-stage port A pipeline
 Sample SRAM port B     enable low
 USB FIFO pins          usb_rd_n, usb_oe_n and usb_wr_n high
-Dual-clock FIFOs       both sides held in reset while either side is
+Dual-clock FIFOs       own side closed at once, the other side from its
+                       second or third edge until the handshake ends
 SDRAM host port        SDRAM_WRITE and SDRAM_READ answered BUSY at once,
                        payload discarded
 SPI and ADC reset      spi_cs_n high, reset pins follow FE_RESET reset
@@ -500,10 +550,15 @@ SDRAM pins             COMMAND INHIBIT with CKE low from the command
                        register, which has no reset (section 4.3)
 =====================  ==================================================
 
+A port of another domain closes only when that domain has seen the reset
+through its own synchronizer, two or three of its edges after the reset
+asserts. A transfer that it accepts in those edges is dropped with the reset,
+as one accepted just before the reset would be.
+
 The first access after a reset ends is answered normally. rst_core_n is
 released on clk_core, so the control logic sees its end at once. The sample and
 lane resets end on clocks unrelated to the control clock, and their end is seen
-two control clock edges later, through the synchronizers of section 3.2. The
+two control clock edges later, through the synchronizers of C64 and C65. The
 toggle crossings (C5, C12 and C14) restart from their idle state on both sides,
 because a toggle that crossed into a domain in reset is lost. The level
 crossings are read again by the receiving side after its own reset.
@@ -560,15 +615,17 @@ control      The registers take their reset values and an SPI transfer is cut
              progress completes, and a frame ends after it. If WINDOW held
              another value, both sides then realign with the reset value.
 host         Command and response words in the bridge or the parser are lost.
-             The SDRAM host port drops a command in progress.
+             The SDRAM host port drops a command in progress from the second
+             or third clk_sdram edge after the reset asserts (C68).
              A register access already handed to the core completes, and its
              response is dropped. The line, raw and upload FIFOs are reset,
              and the core stalls on pix_ready. After the reset the host shell
              drops pixels up to the next first pixel of a line, and RAW and
              TRACE words up to the next packet header. The words of a cut
-             SDRAM_WRITE that are still in the write data FIFO are lost with
-             it, so only the words that reached the SDRAM host port before the
-             reset are written.
+             SDRAM_WRITE that are still in the write data FIFO when the SDRAM
+             side sees the reset are lost with it, so only the words that
+             reached the SDRAM host port before then are written, whole and
+             in order.
 sdram        The controller restarts idle and runs its power-up sequence
              again (about 210 us), and the SDRAM content is lost. The
              command, CKE and DQ-enable registers and the stages behind

@@ -1159,8 +1159,9 @@ A PLL unlock resets every domain. The host domain is also reset when usb_clk
 stops (section 4), and no register resets a domain. The register file answers
 BUSY from the cycle in which the core reset asserts and serves the first
 enabled edge after it ends. For a reset of the sample domain or of a lane
-domain, BUSY starts at once and lasts two control clock edges (two clk_core
-cycles in the prototype) past the end of the reset. The register bus takes a
+domain, BUSY starts on the second or third control clock edge after the reset
+asserts and lasts two control clock edges (two clk_core cycles in the
+prototype) past the end of the reset. The register bus takes a
 request on the first enabled edge after a control-domain reset (section 6).
 Seen from the USB port, BUSY answers go on for two or three usb_clk cycles
 after a control-domain reset ends, until the register FIFOs of the host shell
@@ -1173,8 +1174,9 @@ as a whole. The host discards a packet that was cut and resends any command
 that got no response.
 
 An SDRAM_WRITE cut by a host reset writes its first words in order, as many
-as had crossed to the SDRAM domain, and the rest of its count keeps the
-previous SDRAM content. No zero word is written. The number of words written
+as had crossed to the SDRAM domain by the second or third clk_sdram edge after
+the reset asserts, and the rest of its count keeps the previous SDRAM content.
+Each word is written whole or not at all. No zero word is written. The number of words written
 is not reported, so the host resends the whole command.
 
 11 SDRAM

@@ -151,10 +151,14 @@ module mvbf_top (
     assign request_host   = 1'b0;
     assign request_sdram  = 1'b0;
 
+    // The domain resets are also read as levels by the synchronizers of
+    // other domains, so no foreign reset asserts a flop asynchronously
+    /* verilator lint_off SYNCASYNCNET */
     logic rst_lane_l_n;
     logic rst_lane_r_n;
     logic rst_sample_n;
     logic rst_core_n;
+    /* verilator lint_on SYNCASYNCNET */
     logic rst_ctrl_n;
     logic rst_host_n;
     logic rst_sdram_n;

@@ -48,16 +48,12 @@ define host_run
 	vvp -n $(HOST_BUILD)/$(1).vvp $(4) > $(HOST_BUILD)/$(1).log 2>&1 || (cat $(HOST_BUILD)/$(1).log; exit 1)
 endef
 
-# Plain, registered full flag, registered memory write and both, as instantiated
+# Plain and registered full flag, as instantiated
 host-fifo:
 	$(call host_run,fifo,tb_dual_clock_fifo,$(HOST_FIFO_SOURCES),)
 	@grep "^tb_dual_clock_fifo: PASS" $(HOST_BUILD)/fifo.log || (cat $(HOST_BUILD)/fifo.log; exit 1)
 	$(call host_run,fifo_full_register,tb_dual_clock_fifo,-Ptb_dual_clock_fifo.FULL_REGISTER=1 $(HOST_FIFO_SOURCES),)
 	@grep "^tb_dual_clock_fifo: PASS" $(HOST_BUILD)/fifo_full_register.log || (cat $(HOST_BUILD)/fifo_full_register.log; exit 1)
-	$(call host_run,fifo_write_register,tb_dual_clock_fifo,-Ptb_dual_clock_fifo.WRITE_REGISTER=1 $(HOST_FIFO_SOURCES),)
-	@grep "^tb_dual_clock_fifo: PASS" $(HOST_BUILD)/fifo_write_register.log || (cat $(HOST_BUILD)/fifo_write_register.log; exit 1)
-	$(call host_run,fifo_both_registers,tb_dual_clock_fifo,-Ptb_dual_clock_fifo.FULL_REGISTER=1 -Ptb_dual_clock_fifo.WRITE_REGISTER=1 $(HOST_FIFO_SOURCES),)
-	@grep "^tb_dual_clock_fifo: PASS" $(HOST_BUILD)/fifo_both_registers.log || (cat $(HOST_BUILD)/fifo_both_registers.log; exit 1)
 
 host-parser:
 	$(call host_run,parser,tb_packet_parser,$(HOST_PARSER_SOURCES),)

@@ -4,10 +4,9 @@
 // ============================================================================
 
 module dual_clock_fifo #(
-    parameter int WIDTH          = 32,
-    parameter int ADDR_WIDTH     = 4,
-    parameter bit FULL_REGISTER  = 1'b0,
-    parameter bit WRITE_REGISTER = 1'b0
+    parameter int WIDTH         = 32,
+    parameter int ADDR_WIDTH    = 4,
+    parameter bit FULL_REGISTER = 1'b0
 ) (
     input  logic                write_clk,
     input  logic                write_rst_n,
@@ -32,28 +31,90 @@ module dual_clock_fifo #(
     // Side resets
     // ========================================================================
 
-    // Either reset holds both sides, so the pointers always restart together
-    // and no entry written before a reset is read after it.
-    logic both_rst_n;
-    logic write_side_rst_n;
-    logic read_side_rst_n;
-
-    assign both_rst_n = write_rst_n & read_rst_n;
+    // Each side is reset asynchronously by its own domain alone. The reset of
+    // the other domain arrives as a request through two flops of this side's
+    // clock and closes the port on an edge. A request stays set until the
+    // other side echoes it, so a reset shorter than a period of the far clock
+    // is never missed. A side clears the pointer that the other side samples
+    // only while that side is held, so no pointer crosses in mid-jump.
+    logic write_own_rst_n;
+    logic read_own_rst_n;
 
     reset_synchronizer write_reset (
         .clk    (write_clk),
-        .arst_n (both_rst_n),
-        .rst_n  (write_side_rst_n)
+        .arst_n (write_rst_n),
+        .rst_n  (write_own_rst_n)
     );
 
     reset_synchronizer read_reset (
         .clk    (read_clk),
-        .arst_n (both_rst_n),
-        .rst_n  (read_side_rst_n)
+        .arst_n (read_rst_n),
+        .rst_n  (read_own_rst_n)
     );
 
-    assign write_in_reset = !write_side_rst_n;
-    assign read_in_reset  = !read_side_rst_n;
+    // Own requests
+    logic write_request;
+    logic read_request;
+    logic write_echo_seen;
+    logic read_echo_seen;
+
+    always_ff @(posedge write_clk or negedge write_own_rst_n) begin
+        if (!write_own_rst_n)
+            write_request <= 1'b1;
+        else if (read_echo_seen)
+            write_request <= 1'b0;
+    end
+
+    always_ff @(posedge read_clk or negedge read_own_rst_n) begin
+        if (!read_own_rst_n)
+            read_request <= 1'b1;
+        else if (write_echo_seen)
+            read_request <= 1'b0;
+    end
+
+    // Handshake synchronizers and echoes
+    // No reset reaches these flops. They start from configuration with the
+    // far side's request set and its echo clear, as both domains then are.
+    /* verilator lint_off PROCASSINIT */
+    (* async_reg = "true" *) logic [1:0] read_handshake_meta  = 2'b01;
+    (* async_reg = "true" *) logic [1:0] write_handshake_meta = 2'b01;
+    logic [1:0] read_handshake_seen  = 2'b01;
+    logic [1:0] write_handshake_seen = 2'b01;
+    logic       write_echo           = 1'b0;
+    logic       read_echo            = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    logic read_request_seen;
+    logic write_request_seen;
+
+    always_ff @(posedge write_clk) begin
+        read_handshake_meta <= {read_echo, read_request};
+        read_handshake_seen <= read_handshake_meta;
+        write_echo          <= read_request_seen;
+    end
+
+    always_ff @(posedge read_clk) begin
+        write_handshake_meta <= {write_echo, write_request};
+        write_handshake_seen <= write_handshake_meta;
+        read_echo            <= write_request_seen;
+    end
+
+    assign {read_echo_seen, read_request_seen}   = read_handshake_seen;
+    assign {write_echo_seen, write_request_seen} = write_handshake_seen;
+
+    // Holds and pointer clears
+    // A side holds while its own request or the far side's request is set,
+    // and until the far side's echo has fallen. It clears its pointers on the
+    // far side's request, or on the echo of its own, when the far side holds.
+    logic write_hold;
+    logic read_hold;
+    logic write_clear;
+    logic read_clear;
+
+    assign write_hold  = write_request || read_request_seen || read_echo_seen;
+    assign read_hold   = read_request || write_request_seen || write_echo_seen;
+    assign write_clear = read_request_seen || (write_request && read_echo_seen);
+    assign read_clear  = write_request_seen || (read_request && write_echo_seen);
 
     // ========================================================================
     // Storage
@@ -61,21 +122,25 @@ module dual_clock_fifo #(
 
     logic [WIDTH-1:0] memory [DEPTH];
 
-    logic [PTR-1:0] write_bin;
-    logic [PTR-1:0] write_gray;
+    // The pointers and their synchronizers take no reset and start empty
+    /* verilator lint_off PROCASSINIT */
+    logic [PTR-1:0] write_bin       = '0;
+    logic [PTR-1:0] write_gray      = '0;
+    logic [PTR-1:0] read_gray_meta  = '0;
+    logic [PTR-1:0] read_gray_seen  = '0;
+    logic [PTR-1:0] read_bin_seen   = '0;
+    logic [PTR-1:0] read_bin        = '0;
+    logic [PTR-1:0] read_gray       = '0;
+    logic [PTR-1:0] write_gray_meta = '0;
+    logic [PTR-1:0] write_gray_seen = '0;
+    /* verilator lint_on PROCASSINIT */
+
     logic [PTR-1:0] write_bin_next;
     logic [PTR-1:0] write_gray_next;
-    logic [PTR-1:0] read_gray_meta;
-    logic [PTR-1:0] read_gray_seen;
     logic           full;
     logic           push;
-
-    logic [PTR-1:0] read_bin;
-    logic [PTR-1:0] read_gray;
     logic [PTR-1:0] read_bin_next;
     logic [PTR-1:0] read_gray_next;
-    logic [PTR-1:0] write_gray_meta;
-    logic [PTR-1:0] write_gray_seen;
     logic           empty;
     logic           fetch;
 
@@ -84,12 +149,11 @@ module dual_clock_fifo #(
     // ========================================================================
 
     // Full compares registered pointers, and the active flag keeps the port
-    // closed in reset and in the first cycle after it. The free count is
-    // taken from registered pointers and leaves one word for the push of the
-    // same edge, and it sees a read only after the pointer has crossed, so it
-    // never shows more room than the memory has.
+    // closed in reset, while held and in the first cycle after. The free
+    // count is taken from registered pointers and leaves one word for the
+    // push of the same edge, and it sees a read only after the pointer has
+    // crossed, so it never shows more room than the memory has.
     logic           write_active;
-    logic [PTR-1:0] read_bin_seen;
     logic [PTR-1:0] read_bin_decoded;
     logic [PTR-1:0] write_used;
 
@@ -102,6 +166,7 @@ module dual_clock_fifo #(
     // The increment is formed from the registered pointer alone and push only
     // selects it, so the writer's valid never runs through the carry chain.
     logic [PTR-1:0] write_bin_step;
+    logic [PTR-1:0] write_gray_step;
     logic           full_now;
     logic           full_next;
     logic           full_held;
@@ -112,82 +177,77 @@ module dual_clock_fifo #(
     assign write_ready     = write_active && !full;
     assign push            = write_valid && write_ready;
     assign write_bin_step  = write_bin + 1'b1;
+    assign write_gray_step = (write_bin_step >> 1) ^ write_bin_step;
     assign write_bin_next  = push ? write_bin_step : write_bin;
-    assign write_gray_next = push ? (write_bin_step >> 1) ^ write_bin_step : write_gray;
+    assign write_gray_next = push ? write_gray_step : write_gray;
 
-    // Full register
-    // Formed from the next write pointer and the read pointer already seen, so
-    // it can stay set one edge longer than the compare of the registered
-    // pointers but never shows room that the memory does not have. The
-    // synchronizer's first stage is never used.
-    always_ff @(posedge write_clk or negedge write_side_rst_n) begin
-        if (!write_side_rst_n)
-            full_held <= 1'b0;
-        else
-            full_held <= full_next;
+    // Port flags, reset by the own domain alone
+    // write_in_reset reports the other domain's reset. After a reset of its
+    // own domain the port stays closed without it until the handshake ends,
+    // so the writer waits instead of refusing.
+    always_ff @(posedge write_clk or negedge write_own_rst_n) begin
+        if (!write_own_rst_n) begin
+            write_in_reset <= 1'b1;
+            write_active   <= 1'b0;
+            full_held      <= 1'b0;
+            write_free     <= '0;
+        end else begin
+            write_in_reset <= read_request_seen;
+            write_active   <= !write_hold;
+            full_held    <= full_next;
+            write_free   <= write_active && write_used != PTR'(DEPTH) ? PTR'(DEPTH - 1) - write_used : '0;
+        end
     end
 
-    always_ff @(posedge write_clk or negedge write_side_rst_n) begin
-        if (!write_side_rst_n) begin
-            write_active   <= 1'b0;
-            write_bin      <= '0;
-            write_gray     <= '0;
+    // Write pointer and the read pointer seen
+    // No reset reaches them. They are cleared on an edge, and only while the
+    // read side holds, because the read side samples write_gray_published.
+    always_ff @(posedge write_clk) begin
+        if (write_clear) begin
+            write_bin  <= '0;
+            write_gray <= '0;
+        end else begin
+            write_bin  <= write_bin_next;
+            write_gray <= write_gray_next;
+        end
+        if (write_hold) begin
             read_gray_meta <= '0;
             read_gray_seen <= '0;
             read_bin_seen  <= '0;
-            write_free     <= '0;
         end else begin
-            write_active   <= 1'b1;
-            write_bin      <= write_bin_next;
-            write_gray     <= write_gray_next;
             read_gray_meta <= read_gray;
             read_gray_seen <= read_gray_meta;
             read_bin_seen  <= read_bin_decoded;
-            write_free     <= write_active && write_used != PTR'(DEPTH) ? PTR'(DEPTH - 1) - write_used : '0;
         end
     end
 
     // Write register
-    // With WRITE_REGISTER the word is written a cycle after the push and the
-    // pointer seen by the reader moves on the same later edge, so storage
-    // placed away from the writer costs a net and no logic. The reader still
-    // sees every word at least two of its edges after it was written.
-    logic [PTR-1:0] write_gray_crossing;
+    // The word is written a cycle after the push, and the pointer that the
+    // reader sees moves on that same edge from the same stage flop, so a push
+    // cut by an asynchronous reset either lands whole or not at all. The
+    // reader still sees every word at least two of its edges after the write.
+    /* verilator lint_off PROCASSINIT */
+    logic                  stage_push           = 1'b0;
+    logic [PTR-1:0]        write_gray_published = '0;
+    /* verilator lint_on PROCASSINIT */
+    logic [ADDR_WIDTH-1:0] stage_address;
+    logic [WIDTH-1:0]      stage_data;
+    logic [PTR-1:0]        stage_gray;
 
-    if (WRITE_REGISTER) begin : g_write_register
-        logic                  stage_push;
-        logic [ADDR_WIDTH-1:0] stage_address;
-        logic [WIDTH-1:0]      stage_data;
-        logic [PTR-1:0]        write_gray_published;
+    always_ff @(posedge write_clk) begin
+        stage_push    <= push;
+        stage_address <= write_bin[ADDR_WIDTH-1:0];
+        stage_data    <= write_data;
+        stage_gray    <= write_gray_step;
+        if (write_clear)
+            write_gray_published <= '0;
+        else if (stage_push)
+            write_gray_published <= stage_gray;
+    end
 
-        always_ff @(posedge write_clk or negedge write_side_rst_n) begin
-            if (!write_side_rst_n) begin
-                stage_push           <= 1'b0;
-                write_gray_published <= '0;
-            end else begin
-                stage_push           <= push;
-                write_gray_published <= write_gray;
-            end
-        end
-
-        always_ff @(posedge write_clk) begin
-            stage_address <= write_bin[ADDR_WIDTH-1:0];
-            stage_data    <= write_data;
-        end
-
-        always_ff @(posedge write_clk) begin
-            if (stage_push)
-                memory[stage_address] <= stage_data;
-        end
-
-        assign write_gray_crossing = write_gray_published;
-    end else begin : g_write_direct
-        always_ff @(posedge write_clk) begin
-            if (push)
-                memory[write_bin[ADDR_WIDTH-1:0]] <= write_data;
-        end
-
-        assign write_gray_crossing = write_gray;
+    always_ff @(posedge write_clk) begin
+        if (stage_push)
+            memory[stage_address] <= stage_data;
     end
 
     // ========================================================================
@@ -200,38 +260,59 @@ module dual_clock_fifo #(
     logic [WIDTH-1:0] memory_data;
     logic             memory_valid;
     logic             advance;
+    logic             read_active;
 
     // The increment is selected by fetch, as on the write side
     logic [PTR-1:0] read_bin_step;
 
     assign empty          = read_gray == write_gray_seen;
     assign advance        = memory_valid && (!read_valid || read_ready);
-    assign fetch          = !empty && (!memory_valid || advance);
+    assign fetch          = read_active && !empty && (!memory_valid || advance);
     assign read_bin_step  = read_bin + 1'b1;
     assign read_bin_next  = fetch ? read_bin_step : read_bin;
     assign read_gray_next = fetch ? (read_bin_step >> 1) ^ read_bin_step : read_gray;
 
-    always_ff @(posedge read_clk or negedge read_side_rst_n) begin
-        if (!read_side_rst_n) begin
-            read_bin        <= '0;
-            read_gray       <= '0;
-            write_gray_meta <= '0;
-            write_gray_seen <= '0;
-            memory_valid    <= 1'b0;
-            read_valid      <= 1'b0;
+    // Port flags, reset by the own domain alone, read_in_reset as on the
+    // write side
+    always_ff @(posedge read_clk or negedge read_own_rst_n) begin
+        if (!read_own_rst_n) begin
+            read_in_reset <= 1'b1;
+            read_active   <= 1'b0;
+            memory_valid  <= 1'b0;
+            read_valid    <= 1'b0;
         end else begin
-            read_bin        <= read_bin_next;
-            read_gray       <= read_gray_next;
-            write_gray_meta <= write_gray_crossing;
-            write_gray_seen <= write_gray_meta;
-            if (fetch)
+            read_in_reset <= write_request_seen;
+            read_active   <= !read_hold;
+            if (read_hold)
+                memory_valid <= 1'b0;
+            else if (fetch)
                 memory_valid <= 1'b1;
             else if (advance)
                 memory_valid <= 1'b0;
-            if (advance)
+            if (read_hold)
+                read_valid <= 1'b0;
+            else if (advance)
                 read_valid <= 1'b1;
             else if (read_ready)
                 read_valid <= 1'b0;
+        end
+    end
+
+    // Read pointer and the write pointer seen, cleared as on the write side
+    always_ff @(posedge read_clk) begin
+        if (read_clear) begin
+            read_bin  <= '0;
+            read_gray <= '0;
+        end else begin
+            read_bin  <= read_bin_next;
+            read_gray <= read_gray_next;
+        end
+        if (read_hold) begin
+            write_gray_meta <= '0;
+            write_gray_seen <= '0;
+        end else begin
+            write_gray_meta <= write_gray_published;
+            write_gray_seen <= write_gray_meta;
         end
     end
 

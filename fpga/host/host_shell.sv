@@ -22,7 +22,9 @@ module host_shell (
 
     // Core and control domains
     input  logic        clk_core,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_core_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic        rst_ctrl_n,
 
     // Register bus
@@ -301,15 +303,15 @@ module host_shell (
     // SDRAM host port crossing
     // ========================================================================
 
-    // A host reset holds both sides of these FIFOs, and the SDRAM host port
-    // drops the command in progress on the same reset. The words of a cut
+    // A host reset holds the SDRAM side of these FIFOs through their own
+    // handshake, and the SDRAM host port drops the command in progress on
+    // the same reset seen through its own synchronizer. The words of a cut
     // SDRAM_WRITE that had not crossed are therefore never written.
     /* verilator lint_off PINCONNECTEMPTY */
     dual_clock_fifo #(
-        .WIDTH          (32),
-        .ADDR_WIDTH     (4),
-        .FULL_REGISTER  (1'b1),
-        .WRITE_REGISTER (1'b1)
+        .WIDTH         (32),
+        .ADDR_WIDTH    (4),
+        .FULL_REGISTER (1'b1)
     ) command_fifo (
         .write_clk      (clk_host),
         .write_rst_n    (rst_host_n),
@@ -537,10 +539,20 @@ module host_shell (
 
     // A core reset aborts the upload in mid-packet, so it flushes the FIFO
     // as well. The upstream multiplexer then sees the cut and completes the
-    // packet, instead of waiting for words that will never come.
+    // packet, instead of waiting for words that will never come. The core
+    // reset reaches the SDRAM side through two flops, so it asserts the
+    // write side on a clk_sdram edge, as the abort of the upload does.
+    logic core_up_sdram;
     logic upload_rst_n;
 
-    assign upload_rst_n = rst_sdram_n && rst_core_n;
+    fe_sync core_reset_synchronizer (
+        .clk   (clk_sdram),
+        .rst_n (rst_sdram_n),
+        .d     (rst_core_n),
+        .q     (core_up_sdram)
+    );
+
+    assign upload_rst_n = rst_sdram_n && core_up_sdram;
 
     dual_clock_fifo #(
         .WIDTH         (33),

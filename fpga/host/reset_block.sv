@@ -103,12 +103,60 @@ module reset_block #(
 
     assign pll_ok = por_done && pll_locked;
 
-    reset_synchronizer core_sync   (.clk(clk_core),   .arst_n(pll_ok && !request_core),   .rst_n(rst_core_n));
-    reset_synchronizer ctrl_sync   (.clk(clk_core),   .arst_n(pll_ok && !request_ctrl),   .rst_n(rst_ctrl_n));
     reset_synchronizer sample_sync (.clk(clk_sample), .arst_n(pll_ok && !request_sample), .rst_n(rst_sample_n));
     reset_synchronizer sdram_sync  (.clk(clk_sdram),  .arst_n(pll_ok && !request_sdram),  .rst_n(rst_sdram_n));
     reset_synchronizer lane_l_sync (.clk(clk_lane_l), .arst_n(pll_ok && !request_lane_l), .rst_n(rst_lane_l_n));
     reset_synchronizer lane_r_sync (.clk(clk_lane_r), .arst_n(pll_ok && !request_lane_r), .rst_n(rst_lane_r_n));
+
+    // ------------------------------------------------------------------------
+    // Core and control resets
+    // ------------------------------------------------------------------------
+
+    // Both resets are on clk_core, and logic under each reads flops of the
+    // other. A request of one alone is taken through two flops and clears
+    // its chain on a clk_core edge, so that logic sees a clocked change, and
+    // the reset lasts at least two clk_core periods, so the synchronizers of
+    // slower clocks see it. A PLL unlock still asserts both chains at once.
+    logic core_request_sync;
+    logic ctrl_request_sync;
+
+    fe_sync #(.WIDTH(2), .RESET_VALUE(1'b1)) core_request_synchronizer (
+        .clk   (clk_core),
+        .rst_n (pll_ok),
+        .d     ({request_core, request_ctrl}),
+        .q     ({core_request_sync, ctrl_request_sync})
+    );
+
+    /* verilator lint_off PROCASSINIT */
+    if (1) begin : core_sync
+        logic [1:0] chain = '0;
+
+        always_ff @(posedge clk_core or negedge pll_ok) begin
+            if (!pll_ok)
+                chain <= '0;
+            else if (core_request_sync)
+                chain <= '0;
+            else
+                chain <= {chain[0], 1'b1};
+        end
+    end
+
+    if (1) begin : ctrl_sync
+        logic [1:0] chain = '0;
+
+        always_ff @(posedge clk_core or negedge pll_ok) begin
+            if (!pll_ok)
+                chain <= '0;
+            else if (ctrl_request_sync)
+                chain <= '0;
+            else
+                chain <= {chain[0], 1'b1};
+        end
+    end
+    /* verilator lint_on PROCASSINIT */
+
+    assign rst_core_n = core_sync.chain[1];
+    assign rst_ctrl_n = ctrl_sync.chain[1];
 
     // ========================================================================
     // Edge clock restart

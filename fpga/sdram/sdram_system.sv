@@ -84,32 +84,26 @@ module sdram_system #(
     // Core and host resets
     // ========================================================================
 
-    // Both levels hold their clients at once and are released through two
-    // flops. An SDRAM reset holds them too, so every client starts aborted.
-    logic core_side_up;
-    logic host_side_up;
-    logic core_released;
-    logic host_released;
+    // Each level is taken through two flops of clk_sdram, so a core or host
+    // reset aborts its clients on an edge of this clock and every flop that
+    // sees the abort sees it on the same edge. An SDRAM reset holds them too,
+    // so every client starts aborted.
     logic core_held;
     logic host_held;
 
-    assign core_side_up = !core_down && rst_sdram_n;
-    assign host_side_up = !host_down && rst_sdram_n;
-
-    reset_synchronizer core_down_release (
-        .clk    (clk_sdram),
-        .arst_n (core_side_up),
-        .rst_n  (core_released)
+    fe_sync #(.RESET_VALUE(1'b1)) core_down_synchronizer (
+        .clk   (clk_sdram),
+        .rst_n (rst_sdram_n),
+        .d     (core_down),
+        .q     (core_held)
     );
 
-    reset_synchronizer host_down_release (
-        .clk    (clk_sdram),
-        .arst_n (host_side_up),
-        .rst_n  (host_released)
+    fe_sync #(.RESET_VALUE(1'b1)) host_down_synchronizer (
+        .clk   (clk_sdram),
+        .rst_n (rst_sdram_n),
+        .d     (host_down),
+        .q     (host_held)
     );
-
-    assign core_held = !core_released;
-    assign host_held = !host_released;
 
     // ========================================================================
     // Synchronizers

@@ -189,11 +189,12 @@ module ctrl_regs #(
     // Domain reset state
     // ========================================================================
 
-    // The sample and lane resets are released on unrelated clocks, so each
-    // is resynchronized before it steers a response. rst_core_n is released
-    // on a clk_core edge, and the control clock is clk_core or divided from
-    // it, so the decode takes it directly. A resynchronizer there answered
-    // BUSY in the first enabled cycle after a core reset.
+    // The sample and lane resets belong to unrelated clocks, so each is taken
+    // as a level through two flops before it steers a response, and never
+    // resets a flop here. rst_core_n is asserted and released on clk_core
+    // edges, and the control clock is clk_core or divided from it, so the
+    // decode takes it directly. A resynchronizer there answered BUSY in the
+    // first enabled cycle after a core reset.
     logic [1:0] sample_sync;
     logic [1:0] lane_l_sync;
     logic [1:0] lane_r_sync;
@@ -202,25 +203,21 @@ module ctrl_regs #(
     logic       lane_l_up;
     logic       lane_r_up;
 
-    always_ff @(posedge ctrl_clk or negedge rst_sample_n) begin
-        if (!rst_sample_n) sample_sync <= '0;
-        else               sample_sync <= {sample_sync[0], 1'b1};
+    always_ff @(posedge ctrl_clk or negedge rst_ctrl_n) begin
+        if (!rst_ctrl_n) begin
+            sample_sync <= '0;
+            lane_l_sync <= '0;
+            lane_r_sync <= '0;
+        end else begin
+            sample_sync <= {sample_sync[0], rst_sample_n};
+            lane_l_sync <= {lane_l_sync[0], rst_lane_l_n};
+            lane_r_sync <= {lane_r_sync[0], rst_lane_r_n};
+        end
     end
 
-    always_ff @(posedge ctrl_clk or negedge rst_lane_l_n) begin
-        if (!rst_lane_l_n) lane_l_sync <= '0;
-        else               lane_l_sync <= {lane_l_sync[0], 1'b1};
-    end
-
-    always_ff @(posedge ctrl_clk or negedge rst_lane_r_n) begin
-        if (!rst_lane_r_n) lane_r_sync <= '0;
-        else               lane_r_sync <= {lane_r_sync[0], 1'b1};
-    end
-
-    // The core reset is released on a clk_core edge, which is also the control
-    // clock, so it is read directly and the first enabled edge after the
-    // release is served. Its assertion is asynchronous and can only turn the
-    // answer of an access already in flight into BUSY.
+    // The core reset is asserted and released on clk_core edges, which are
+    // also control clock edges, so it is read directly and the first enabled
+    // edge after the release is served.
     assign core_up   = rst_core_n;
     assign sample_up = sample_sync[1];
     assign lane_l_up = lane_l_sync[1];

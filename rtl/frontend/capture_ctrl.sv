@@ -111,6 +111,7 @@ module capture_ctrl #(
         logic                      measure_sync, measure_last;
         logic                      lane_ready;
         logic [1:0]                measure_settle;
+        logic [1:0]                measure_step;
         logic [10:0]               fill_sync;
         logic [10:0]               fill_binary;
         logic [WATCHDOG_WIDTH-1:0] silence;
@@ -164,9 +165,10 @@ module capture_ctrl #(
             end
         end
 
-        // A lane reset clears the measurement toggle at its sender
+        // A lane reset clears the measurement toggle at its sender. The lane
+        // reset is sampled as a level, so it never resets a flop here.
         fe_sync lane_synchronizer (
-            .clk(clk_core), .rst_n(rst_core_n && lane_rst_n[side]), .d(1'b1), .q(lane_ready)
+            .clk(clk_core), .rst_n(rst_core_n), .d(lane_rst_n[side]), .q(lane_ready)
         );
 
         // Measurement, taken when its toggle arrives because the lane side
@@ -176,11 +178,15 @@ module capture_ctrl #(
         // its own guard event even when the side was failed before.
         // The two ends of the toggle are reset apart, so after a reset of
         // either domain the level found is taken as idle. A step caused by
-        // a lane reset then keeps the last measurement and FAILED_x.
+        // a lane reset then keeps the last measurement and FAILED_x. The
+        // step and the lane reset cross through synchronizers of their own
+        // and can arrive an edge apart, so a step is taken two edges late and
+        // only if the lane reset has still not been seen then.
         always_ff @(posedge clk_core or negedge rst_core_n) begin
             if (!rst_core_n) begin
                 measure_last    <= 1'b0;
                 measure_settle  <= '0;
+                measure_step    <= '0;
                 arrival[side]   <= '0;
                 failed[side]    <= 1'b0;
                 guard[side]     <= 1'b0;
@@ -194,7 +200,9 @@ module capture_ctrl #(
                 else if (measure_settle != 2'd3)
                     measure_settle <= measure_settle + 1'b1;
 
-                if (measure_sync != measure_last && measure_settle == 2'd3) begin
+                measure_step <= {measure_step[0], measure_sync != measure_last && measure_settle == 2'd3};
+
+                if (measure_step[1] && measure_settle == 2'd3) begin
                     arrival[side][23:0] <= {offset_in[side], arrival_in[side]};
                     failed[side]        <= failed_in[side];
                     guard[side]         <= failed_in[side];

@@ -44,9 +44,10 @@ module tx_sequencer #(
         .clk(clk_sample), .rst_n(rst_sample_n), .d(fire_toggle), .q(fire_sync)
     );
 
-    // A core reset clears the toggle at its sender, which must not launch
+    // A core reset clears the toggle at its sender, which must not launch.
+    // The core reset is sampled as a level, so it never resets a flop here.
     fe_sync core_synchronizer (
-        .clk(clk_sample), .rst_n(rst_sample_n && rst_core_n), .d(1'b1), .q(core_ready)
+        .clk(clk_sample), .rst_n(rst_sample_n), .d(rst_core_n), .q(core_ready)
     );
 
     assign count_next   = sample_count + 1'b1;

@@ -6,8 +6,7 @@
 `timescale 1ps / 1ps
 
 module tb_dual_clock_fifo #(
-    parameter bit FULL_REGISTER  = 1'b0,
-    parameter bit WRITE_REGISTER = 1'b0
+    parameter bit FULL_REGISTER = 1'b0
 );
 
     localparam int WIDTH = 33;
@@ -46,10 +45,9 @@ module tb_dual_clock_fifo #(
     logic             read_in_reset;
 
     dual_clock_fifo #(
-        .WIDTH          (WIDTH),
-        .ADDR_WIDTH     (4),
-        .FULL_REGISTER  (FULL_REGISTER),
-        .WRITE_REGISTER (WRITE_REGISTER)
+        .WIDTH         (WIDTH),
+        .ADDR_WIDTH    (4),
+        .FULL_REGISTER (FULL_REGISTER)
     ) dut (
         .write_clk      (write_clk),
         .write_rst_n    (write_rst_n),
@@ -98,10 +96,19 @@ module tb_dual_clock_fifo #(
         return {1'b0, value[15:0], ~value[15:0]};
     endfunction
 
+    // The write port closes by the third write edge of a read-side reset
+    int read_reset_edges = 0;
+
     always @(posedge write_clk) begin
         if (write_in_reset && write_ready) begin
             errors++;
             $display("%0t fifo: ERROR write_ready high in reset", $time);
+        end
+        read_reset_edges = read_rst_n ? 0 : read_reset_edges + 1;
+        if (read_reset_edges > 3 && write_ready) begin
+            errors++;
+            $display("%0t fifo: ERROR write_ready high on write edge %0d of a read reset", $time,
+                     read_reset_edges);
         end
 
         if (write_valid && write_ready) begin
@@ -128,7 +135,16 @@ module tb_dual_clock_fifo #(
     int  read_count = 0;
     bit  reset_seen = 1'b0;
 
+    // The read port closes by the third read edge of a write-side reset
+    int write_reset_edges = 0;
+
     always @(posedge read_clk) begin
+        write_reset_edges = write_rst_n ? 0 : write_reset_edges + 1;
+        if (write_reset_edges > 3 && read_valid) begin
+            errors++;
+            $display("%0t fifo: ERROR read_valid high on read edge %0d of a write reset", $time,
+                     write_reset_edges);
+        end
         if (read_valid && read_ready) begin
             int value;
             value = int'(read_data[31:16]);
@@ -142,8 +158,11 @@ module tb_dual_clock_fifo #(
                     $display("%0t fifo: ERROR read %0d, expected %0d", $time, value, expected & 16'hFFFF);
                 end
             end
-            expected   = value + 1;
-            reset_seen = 1'b0;
+            // The far side takes a reset a few of its own edges late, so
+            // words written before it may still pass in order after it ends
+            expected = value + 1;
+            if (value >= (first_after_reset & 16'hFFFF))
+                reset_seen = 1'b0;
             read_count++;
         end
         if (read_in_reset && read_valid) begin
