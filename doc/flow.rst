@@ -100,6 +100,16 @@ check_lpf.py            a port bit without LOCATE or IO_TYPE,    check-lpf-selft
 check_sync.py           the first flop of a listed synchronizer  check-sync-selftest: a bypassed second
                         takes its bit through logic or drives    stage fails
                         anything but a second flop
+check_resets.py         a flop whose asynchronous reset comes    check-resets-selftest: a FIFO side
+                        through logic from a flop of another     reset by both domains, and a reset
+                        clock, a PLL output or a port and that   flop read by another clock past its
+                        flow/foreign_resets.tsv does not list,   synchronizer fail, the FIFO as built
+                        a flop with an asynchronous reset that   passes
+                        reaches a flop of another clock outside
+                        the destinations of flow/crossings.tsv,
+                        a clock net that is none of the seven
+                        clocks, or a table row that matches no
+                        flop
 fmax.py                 a timed clock missing, below its         timing-checks-selftest: the hold case
                         target or constrained below it, a        fails, and so do routed logs with the
                         related clock pair failing, a hold       Fmax block or one clock line removed,
@@ -168,6 +178,20 @@ The synchronizer check takes the stages listed in flow/synchronizers.tsv
 A dropped synchronizer stage changes no function in simulation, so this
 structural check is the one that can catch it.
 
+The reset check reads the synthesized netlist (make check-resets). It follows
+the LSR input of every flop with an asynchronous reset back through logic to
+the flops, PLL outputs and ports that drive it, and follows the output of such
+a flop forward through logic to the flops that it reaches. A LUT RAM is
+followed through its read address only, and a block RAM not at all. Flops are
+named as in the crossing check, and a flop that kept no source-level name by
+its cell name. The first rule catches a FIFO side or synchronizer reset by the
+reset of another domain, and the second a flop of one domain read directly by
+another. The check sees only resets that remain in the netlist. The reset
+requests of the top level are tied low there, so the core and control resets
+are one net in it, and a reset of one of them alone is covered by the
+clocking of their requests and the testbench (Clocks and Resets, section
+4.1).
+
 The LPF check reads the bank of every pin from the Trellis database. The bank
 plan (flow/banks.tsv), the planned bank supplies (flow/vccio.tsv) and the clock
 targets (flow/clocks.tsv) restate the pin and bank plan and the clock plan of
@@ -190,11 +214,13 @@ check-clocks                 CI        build/flow/check_clocks.txt
 check-ports                  CI        build/flow/check_ports.txt
 check-lpf                    CI        build/flow/check_lpf.txt
 check-sync                   CI        build/flow/check_sync.txt
+check-resets                 CI        build/flow/check_resets.txt
 check-io-registers           CI        build/flow/check_io_registers.txt
 check-clocks-selftest        CI        build/flow/selftest/
 check-ports-selftest         CI        build/flow/selftest/
 check-lpf-selftest           CI        build/flow/selftest/
 check-sync-selftest          CI        build/flow/selftest/
+check-resets-selftest        CI        build/flow/selftest/resets/
 timing-checks-selftest       CI        build/flow/selftest/
 check-io-registers-selftest  CI        build/flow/selftest/io/
 check-floorplan              CI        build/flow/check_floorplan.log

@@ -15,7 +15,7 @@ FLOW_PACKED  := $(FLOW_BUILD)/$(FLOW_TOP)_packed.json
 .PHONY: synth pack check-clocks check-ports check-lpf check-sync check-clocks-selftest check-lpf-selftest
 .PHONY: check-ports-selftest check-sync-selftest timing-checks-selftest primitives-test
 .PHONY: check-io-registers check-io-registers-selftest check-floorplan check-floorplan-selftest placement-png-selftest
-.PHONY: check-pll-phase check-pll-phase-selftest
+.PHONY: check-pll-phase check-pll-phase-selftest check-resets check-resets-selftest
 .PHONY: ooc pnr netlist-sim netlist-sim-x mutants mutants-draw flow-force
 
 # ============================================================================
@@ -116,6 +116,14 @@ check-sync:
 	python3 flow/check_sync.py --table flow/synchronizers.tsv --netlists $(FLOW_SYNC) \
 	    > $(FLOW_BUILD)/check_sync.txt; status=$$?; cat $(FLOW_BUILD)/check_sync.txt; exit $$status
 
+# No flop takes an asynchronous reset from another clock unless the table of
+# foreign resets lists it, and no flop with an asynchronous reset reaches a
+# flop of another clock except at a destination of a crossing row.
+check-resets: $(FLOW_NETLIST) flow/check_resets.py flow/foreign_resets.tsv flow/crossings.tsv
+	python3 flow/check_resets.py --netlist $(FLOW_NETLIST) --resets flow/foreign_resets.tsv \
+	    --crossings flow/crossings.tsv > $(FLOW_BUILD)/check_resets.txt; status=$$?; \
+	    cat $(FLOW_BUILD)/check_resets.txt; exit $$status
+
 # ----------------------------------------------------------------------------
 # Self tests
 # ----------------------------------------------------------------------------
@@ -204,6 +212,42 @@ check-sync-selftest:
 	    > $(FLOW_SELFTEST)/sync_bad.txt
 	grep -q "drives an output port" $(FLOW_SELFTEST)/sync_bad.txt
 	@echo "check-sync-selftest: two-stage synchronizer passes, bypassed stage fails"
+
+# The case passes with the FIFO as built. A copy of the FIFO whose write side
+# is reset by both domains again, and a copy of the case whose host flop reads
+# a core reset flop past its synchronizer, must each fail.
+FLOW_RESET_CASE := $(FLOW_SELFTEST)/resets
+
+check-resets-selftest: flow/check_resets.py $(FLOW_CASES)/reset_case.sv fpga/host/dual_clock_fifo.sv
+	@mkdir -p $(FLOW_RESET_CASE)/good $(FLOW_RESET_CASE)/fifo $(FLOW_RESET_CASE)/direct
+	sed -e 's/\.arst_n (write_rst_n),/.arst_n (write_rst_n \& read_rst_n),/' fpga/host/dual_clock_fifo.sv \
+	    > $(FLOW_RESET_CASE)/fifo/dual_clock_fifo.sv
+	! cmp -s fpga/host/dual_clock_fifo.sv $(FLOW_RESET_CASE)/fifo/dual_clock_fifo.sv
+	sed -e 's/status_meta <= core_status;/status_meta <= core_status; status_seen <= core_status;/' \
+	    -e 's/status_seen <= status_meta;//' $(FLOW_CASES)/reset_case.sv > $(FLOW_RESET_CASE)/direct/reset_case.sv
+	! cmp -s $(FLOW_CASES)/reset_case.sv $(FLOW_RESET_CASE)/direct/reset_case.sv
+	printf '%s\n' $(FLOW_CASES)/reset_case.sv fpga/host/dual_clock_fifo.sv rtl/frontend/reset_synchronizer.sv \
+	    > $(FLOW_RESET_CASE)/good/sources.f
+	printf '%s\n' $(FLOW_CASES)/reset_case.sv $(FLOW_RESET_CASE)/fifo/dual_clock_fifo.sv \
+	    rtl/frontend/reset_synchronizer.sv > $(FLOW_RESET_CASE)/fifo/sources.f
+	printf '%s\n' $(FLOW_RESET_CASE)/direct/reset_case.sv fpga/host/dual_clock_fifo.sv \
+	    rtl/frontend/reset_synchronizer.sv > $(FLOW_RESET_CASE)/direct/sources.f
+	for case in good fifo direct; do \
+	    FLOW_TOP=reset_case FLOW_OUTPUT=$(FLOW_RESET_CASE)/$$case/reset_case \
+	        FLOW_SOURCES=$(FLOW_RESET_CASE)/$$case/sources.f FLOW_CROSSINGS=$(FLOW_CASES)/reset_case_crossings.tsv \
+	        yosys -q -l $(FLOW_RESET_CASE)/$$case/synth.log -c flow/synth.tcl > /dev/null || exit 1; \
+	done
+	for case in good fifo direct; do \
+	    python3 flow/check_resets.py --netlist $(FLOW_RESET_CASE)/$$case/reset_case.json \
+	        --resets $(FLOW_CASES)/reset_case_resets.tsv --crossings $(FLOW_CASES)/reset_case_crossings.tsv \
+	        > $(FLOW_RESET_CASE)/$$case.txt; echo $$? > $(FLOW_RESET_CASE)/$$case.status; \
+	done
+	test "$$(cat $(FLOW_RESET_CASE)/good.status)" = 0 || (cat $(FLOW_RESET_CASE)/good.txt; exit 1)
+	test "$$(cat $(FLOW_RESET_CASE)/fifo.status)" = 1 || (cat $(FLOW_RESET_CASE)/fifo.txt; exit 1)
+	grep "fifo.write_reset.chain.* on usb_clk is reset by .* on clk_core" $(FLOW_RESET_CASE)/fifo.txt
+	test "$$(cat $(FLOW_RESET_CASE)/direct.status)" = 1 || (cat $(FLOW_RESET_CASE)/direct.txt; exit 1)
+	grep "core_status on clk_core (reset) reaches status_seen on usb_clk" $(FLOW_RESET_CASE)/direct.txt
+	@echo "check-resets-selftest: FIFO as built passes, a FIFO side reset by both domains and a reset flop read past its synchronizer fail"
 
 # The I/O cases are packed with the prototype I/O cells against pins of their
 # own. A strobe left in a fabric flop and a delay one tap off must fail.
@@ -552,3 +596,4 @@ TEST_TARGETS += synth pack check-clocks check-ports check-lpf check-sync check-i
 TEST_TARGETS += check-clocks-selftest check-ports-selftest check-lpf-selftest check-sync-selftest
 TEST_TARGETS += timing-checks-selftest primitives-test check-io-registers-selftest mutants
 TEST_TARGETS += check-floorplan check-floorplan-selftest placement-png-selftest check-pll-phase check-pll-phase-selftest
+TEST_TARGETS += check-resets check-resets-selftest
