@@ -567,14 +567,18 @@ The two ends of C5 are reset apart. After a reset of the core or of lane
 x, capture_ctrl takes the measurement toggle level that it finds once its
 synchronizer has filled as the idle state. A toggle step caused by a lane reset
 is not taken as a measurement, so ARRIVAL_x and FAILED_x keep their values
-until the side measures again.
+until the side measures again. For the same reason as on C14, a step is taken two core edges
+after it is seen, and only if the lane reset (C65) has not been seen by then.
 
 The two ends of C14 are reset apart. After a reset of the sample domain or of
 the core, tx_sequencer takes the fire toggle level that it finds once its
 synchronizer has filled as the idle state and launches nothing for it. A
 firing whose toggle was lost in a sample reset is dropped when both sides
 fault on the restarted sample count, and it is fired again only once both
-sides have realigned.
+sides have realigned. A toggle step launches a firing two sample edges after it is
+seen, and only if the core reset (C66) has not been seen by then, because the
+step that a core reset causes crosses through a synchronizer of its own and
+can arrive an edge before the reset.
 
 4.3 Reset of One Domain Alone
 -----------------------------

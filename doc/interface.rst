@@ -924,7 +924,7 @@ core cycles, so a line of 1,000 pixels takes about 1.681 ms from fire to last
 pixel.
 
 With both sides aligned, the acknowledgements take about 0.26 us, the sample
-domain takes the request two to three sample periods after the core sends it,
+domain takes the request four to five sample periods after the core sends it,
 and tx_sync rises 63.5 sample periods after that. fe_*_tx_sync therefore rises
 1.85 to 2.0 us after the register bus takes the CONTROL write.
 

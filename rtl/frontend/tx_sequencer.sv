@@ -38,6 +38,7 @@ module tx_sequencer #(
     logic        fire_sync;
     logic        fire_seen;
     logic [1:0]  fire_settle;
+    logic [1:0]  fire_step;
     logic        core_ready;
 
     fe_sync fire_synchronizer (
@@ -69,11 +70,15 @@ module tx_sequencer #(
     // The two ends of the fire toggle are reset apart, so after a reset of
     // either domain the level found is taken as the idle state and launches
     // nothing. A firing whose toggle is lost in a sample reset is dropped when
-    // both sides fault on the restarted count.
+    // both sides fault on the restarted count. The step of a core reset and
+    // the core reset itself cross through synchronizers of their own and can
+    // arrive an edge apart, so a step launches two edges after it is seen and
+    // only if the core reset has still not been seen then.
     always_ff @(posedge clk_sample or negedge rst_sample_n) begin
         if (!rst_sample_n) begin
             fire_seen        <= 1'b0;
             fire_settle      <= '0;
+            fire_step        <= '0;
             transmit_count   <= '0;
             transmit_pending <= 1'b0;
             start_tag        <= '0;
@@ -91,7 +96,9 @@ module tx_sequencer #(
             if (transmit_now)
                 transmit_pending <= 1'b0;
 
-            if (fire_sync != fire_seen && fire_settle == 2'd3) begin
+            fire_step <= {fire_step[0], fire_sync != fire_seen && fire_settle == 2'd3};
+
+            if (fire_step[1] && fire_settle == 2'd3) begin
                 transmit_count   <= sample_count + 16'(LEAD);
                 start_tag        <= sample_count + 16'(LEAD) + 16'(fire_capture_delay);
                 start_toggle     <= ~start_toggle;

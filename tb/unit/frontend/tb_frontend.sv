@@ -812,10 +812,9 @@ module tb_frontend;
         fork
             fire(result, 30000);
             begin
-                // The shortest core reset of the top level, two core periods
                 #30000;
                 rst_core_n = 1'b0;
-                #40000;
+                #20000;
                 rst_core_n = 1'b1;
                 #2000;
                 while (!(aligned_l && aligned_r)) begin
