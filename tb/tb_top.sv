@@ -291,6 +291,7 @@ module tb_top;
     `TB_CASE(case_name == "raw_frame_rate",           case_raw_frame_rate())
     `TB_CASE(case_name == "sdram_rates",              case_sdram_rates())
     `TB_CASE(case_name == "host_reset_sdram_write",   case_host_reset_sdram_write())
+    `TB_CASE(case_name == "host_reset_sdram_phases",  case_host_reset_sdram_phases())
     `TB_CASE(case_name == "sdram_trim",               case_sdram_trim())
     `TB_CASE(case_name == "x_after_reset",            case_x_after_reset())
     `TB_CASE(case_name == "core_reset_upload",        case_core_reset_upload())
@@ -325,7 +326,7 @@ module tb_top;
                name == "raw_dump_round_trip" || name == "trace_sources" || name == "trace_ring_wrap" ||
                name == "full_rates" ||
                name == "reset_sdram" || name == "raw_frame_rate" || name == "sdram_rates" ||
-               name == "host_reset_sdram_write" ||
+               name == "host_reset_sdram_write" || name == "host_reset_sdram_phases" ||
                name == "sdram_trim" ||
                name == "core_reset_upload" || name == "malformed_words" || name == "register_map" ||
                name == "window_extremes" || name == "spi_transfers" || name == "line_select_busy" ||

@@ -132,3 +132,67 @@ task automatic case_host_reset_sdram_write();
     cut_write_read_back(CUT_WRITE_COUNT, CUT_WRITE_COUNT, "whole write after the cuts");
     expect_line_errors_clear("after the case");
 endtask
+
+// ----------------------------------------------------------------------------
+// Host reset on each clk_sdram phase
+// ----------------------------------------------------------------------------
+localparam int RESET_PHASES      = 8;
+localparam int RESET_SDRAM_CLOCK = 7500;
+
+// The reset request is asserted a set fraction of a clk_sdram period after
+// one of its edges, with the payload streaming, and later on each pass, so
+// the cut meets the host port at another word and another phase every time
+task automatic case_host_reset_sdram_phases();
+    bit ok;
+    bit supported;
+    logic [7:0] tag;
+    longint taken_before;
+    longint deadline;
+    int taken;
+    string what;
+
+    prepare_sdram("short_frame_stalls", ok);
+    if (!ok)
+        return;
+
+    for (int phase = 0; phase < RESET_PHASES; phase++) begin
+        what = $sformatf("phase %0d/%0d", phase, RESET_PHASES);
+        cut_write_pattern();
+        taken_before = usb.words_down;
+        cut_write_start(CUT_WRITE_COUNT, tag);
+        deadline = $time + 64'd200_000_000;
+        while (usb.words_down < taken_before + 2 + 40 + 24 * phase && $time < deadline)
+            #(1000);
+        if ($time >= deadline) begin
+            fail({what, ": the payload did not stream"});
+            return;
+        end
+
+        @(posedge dut.clk_sdram);
+        if (phase != 0)
+            #(phase * RESET_SDRAM_CLOCK / RESET_PHASES);
+        taken = int'(usb.words_down - taken_before - 2);
+        drive_reset_request("host", 1'b1, supported);
+        if (!supported) begin
+            fail("no reset request for the host domain");
+            return;
+        end
+        note($sformatf("%s: host reset %0d ps after a clk_sdram edge, %0d payload words sent", what,
+                       phase * RESET_SDRAM_CLOCK / RESET_PHASES, taken));
+        usb.flush_link();
+        wait_us(2.0);
+        drive_reset_request("host", 1'b0, supported);
+        wait_us(5.0);
+        expect_reg(REG_ID, 32'hFFFF_FFFF, 32'h4D56_4246, {what, ": ID after the host reset"});
+
+        // Word by word: a prefix of the sent words, then the old pattern
+        cut_write_read_back(-1, taken, what);
+    end
+
+    usb.sdram_data.delete();
+    for (int i = 0; i < CUT_WRITE_COUNT; i++)
+        usb.sdram_data.push_back(cut_new_word(i));
+    sdram_write_words(CUT_WRITE_ADDRESS, CUT_WRITE_COUNT, RESP_OK, "whole write after the cuts");
+    cut_write_read_back(CUT_WRITE_COUNT, CUT_WRITE_COUNT, "whole write after the cuts");
+    expect_line_errors_clear("after the case");
+endtask

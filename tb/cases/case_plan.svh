@@ -1189,8 +1189,12 @@ task automatic case_pll_unlock();
             wait_us(1.0);
             release dut.pll.locked;
             // The SDRAM pins hold still while the clock is stopped, so the
-            // model restarts only once the SDRAM domain leaves its reset
+            // model restarts only once the SDRAM domain leaves its reset and
+            // the pins show CKE low. The pin stages, which no reset reaches,
+            // can still carry CKE high from before the stop for a few edges,
+            // depending on the clk_sdram phase at which the lock fell.
             wait (dut.rst_sdram_n === 1'b1);
+            wait (sdram_cke === 1'b0);
             pll_lock_lost = 1'b0;
         end
     join

@@ -80,6 +80,7 @@ cases are listed in the table below.
 | full_rates | trace at 200 MB/s through a replay frame, then a live frame with the raw dump under 60 % upstream stalls and trace beside it, no lost trace word or sample, SDRAM model clean (refresh included) |
 | reset_sdram | SDRAM-domain reset during trace, a replay line, an upload and a host SDRAM_WRITE, each with the outcome of doc/interface.rst section 9, SDRAM_READ streamed across the end of the reset |
 | host_reset_sdram_write | host reset after 100 words of a 255-word SDRAM_WRITE had been read, and again while its payload streams in, each followed by SDRAM_READ of all 255 words: the received words written in order, the others unchanged, no zero word, then a whole write |
+| host_reset_sdram_phases | host reset asserted 0 to 7 eighths of a clk_sdram period after a clk_sdram edge while a 255-word SDRAM_WRITE streams, each at a later word, each followed by SDRAM_READ of all 255 words: the received words written in order and whole, the others unchanged, then a whole write |
 | raw_frame_rate | a live frame with the raw dump on, rate at the host printed, 0.55 Mpixel/s or better at 1,000 pixels |
 | sdram_trim | SDRAM_PHASE range and reset value, the sdram_clk phase at the pin after each write, a block read at every trim of the range on boards with 3.0 and 5.0 ns of return delay, exact inside the budget's window and wrong outside it, a trace record written and uploaded while the trim walks across the window, SDRAM_PHASE kept by a core reset and returned to 3 by a control reset |
 | sdram_rates | trace at 200 MB/s with a replay frame reading at once, measured rates printed against the bandwidth table |
