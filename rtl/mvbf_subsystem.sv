@@ -14,11 +14,15 @@ module mvbf_subsystem (
 
     // Sample clock
     input  logic              clk_sample,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic              rst_sample_n,
+    /* verilator lint_on SYNCASYNCNET */
 
     // Left lanes from the I/O cells, q[0] earliest
     input  logic              clk_lane_l,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic              rst_lane_l_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic [15:0][3:0]  lane_q_l,
     input  logic [3:0]        fco_q_l,
     input  logic [3:0]        sclk_ret_q_l,
@@ -26,7 +30,9 @@ module mvbf_subsystem (
 
     // Right lanes
     input  logic              clk_lane_r,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic              rst_lane_r_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic [15:0][3:0]  lane_q_r,
     input  logic [3:0]        fco_q_r,
     input  logic [3:0]        sclk_ret_q_r,
