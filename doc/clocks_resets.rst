@@ -425,6 +425,12 @@ it.
 4. The other side opens again when the request has fallen, and the side that
    was reset opens when the echo has fallen.
 
+The reset flag of each side (write_in_reset, read_in_reset) reports only the
+reset of the other domain. After a reset of its own domain a side keeps its
+port closed until the handshake ends, so the parser and the upstream
+multiplexer wait for it instead of answering BUSY, and an access in the first
+cycle after a host reset is served a few cycles later.
+
 Words pushed before the other side saw the request are lost, and a word that
 the reading side had already presented can still be taken in the two or
 three read edges before it sees the request. The handshake takes about eight
