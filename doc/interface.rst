@@ -1163,9 +1163,10 @@ domain, BUSY starts on the second or third control clock edge after the reset
 asserts and lasts two control clock edges (two clk_core cycles in the
 prototype) past the end of the reset. The register bus takes a
 request on the first enabled edge after a control-domain reset (section 6).
-Seen from the USB port, BUSY answers go on for two or three usb_clk cycles
-after a control-domain reset ends, until the register FIFOs of the host shell
-are released.
+Seen from the USB port, BUSY answers go on for up to ten usb_clk cycles
+after a control-domain reset ends, until the reset handshake of the register
+FIFOs of the host shell has ended (three clk_core cycles and up to four
+usb_clk cycles).
 
 After a host-domain reset the parser takes the first word it reads as a header,
 and the upstream multiplexer starts on a packet boundary. Pixels are dropped
