@@ -127,6 +127,8 @@ module reset_block #(
         .q     ({core_request_sync, ctrl_request_sync})
     );
 
+    // The blocks are named as the reset_synchronizer instances of the other
+    // domains, so the crossing table finds every chain under one pattern.
     /* verilator lint_off PROCASSINIT */
     if (1) begin : core_sync
         logic [1:0] chain = '0;
