@@ -107,6 +107,13 @@ order of the abort and the FIFO hold but not a setup window. fire_latency now
 reads 1.910 to 1.930 us (1.860 to 1.875 us before), inside the 1.85 to 2.0 us
 of the interface specification.
 
+The side reset (R4) is left asynchronous, because the core must hold a side
+with no lane clock. A query of the synthesized netlist, made by hand and not
+part of the flow, found 209 flops of side_l under it whose outputs reach lane
+flops outside it, among them arrival_bits_l, sample_offset_l, side_failed_l,
+measure_toggle_l and the port A write data of the sample SRAM. The effect of
+a hold that asserts in their setup window was not analysed.
+
 Not run: place and route, so the routed crossing check has not bound rows
 C64 to C74 or the new R1 destinations, and no Fmax of the write stages is
 known. The netlist smoke test and the four-state runs were not run.
