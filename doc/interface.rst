@@ -937,7 +937,7 @@ core cycles, so a line of 1,000 pixels takes about 1.681 ms from fire to last
 pixel.
 
 With both sides aligned, the acknowledgements take about 0.26 us, the sample
-domain takes the request two to three sample periods after the core sends it,
+domain takes the request four to five sample periods after the core sends it,
 and tx_sync rises 63.5 sample periods after that. fe_*_tx_sync therefore rises
 1.85 to 2.0 us after the register bus takes the CONTROL write.
 
@@ -1173,12 +1173,14 @@ A PLL unlock resets every domain. The host domain is also reset when usb_clk
 stops (section 4), and no register resets a domain. The register file answers
 BUSY from the cycle in which the core reset asserts and serves the first
 enabled edge after it ends. For a reset of the sample domain or of a lane
-domain, BUSY starts at once and lasts two control clock edges (two clk_core
-cycles in the prototype) past the end of the reset. The register bus takes a
+domain, BUSY starts on the second or third control clock edge after the reset
+asserts and lasts two control clock edges (two clk_core cycles in the
+prototype) past the end of the reset. The register bus takes a
 request on the first enabled edge after a control-domain reset (section 6).
-Seen from the USB port, BUSY answers go on for two or three usb_clk cycles
-after a control-domain reset ends, until the register FIFOs of the host shell
-are released.
+Seen from the USB port, BUSY answers go on for up to ten usb_clk cycles
+after a control-domain reset ends, until the reset handshake of the register
+FIFOs of the host shell has ended (three clk_core cycles and up to four
+usb_clk cycles).
 
 After a host-domain reset the parser takes the first word it reads as a header,
 and the upstream multiplexer starts on a packet boundary. Pixels are dropped
@@ -1187,8 +1189,9 @@ as a whole. The host discards a packet that was cut and resends any command
 that got no response.
 
 An SDRAM_WRITE cut by a host reset writes its first words in order, as many
-as had crossed to the SDRAM domain, and the rest of its count keeps the
-previous SDRAM content. No zero word is written. The number of words written
+as had crossed to the SDRAM domain by the second or third clk_sdram edge after
+the reset asserts, and the rest of its count keeps the previous SDRAM content.
+Each word is written whole or not at all. No zero word is written. The number of words written
 is not reported, so the host resends the whole command.
 
 11 SDRAM

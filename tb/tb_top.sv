@@ -292,6 +292,7 @@ module tb_top;
     `TB_CASE(case_name == "raw_frame_rate",           case_raw_frame_rate())
     `TB_CASE(case_name == "sdram_rates",              case_sdram_rates())
     `TB_CASE(case_name == "host_reset_sdram_write",   case_host_reset_sdram_write())
+    `TB_CASE(case_name == "host_reset_sdram_phases",  case_host_reset_sdram_phases())
     `TB_CASE(case_name == "sdram_trim",               case_sdram_trim())
     `TB_CASE(case_name == "phase_before_lock",        case_phase_before_lock())
     `TB_CASE(case_name == "phase_lock_loss",          case_phase_lock_loss())
@@ -329,7 +330,7 @@ module tb_top;
                name == "raw_dump_round_trip" || name == "trace_sources" || name == "trace_ring_wrap" ||
                name == "full_rates" ||
                name == "reset_sdram" || name == "raw_frame_rate" || name == "sdram_rates" ||
-               name == "host_reset_sdram_write" ||
+               name == "host_reset_sdram_write" || name == "host_reset_sdram_phases" ||
                name == "sdram_trim" ||
                name == "phase_before_lock" || name == "phase_lock_loss" || name == "phase_domain_resets" ||
                name == "core_reset_upload" || name == "malformed_words" || name == "register_map" ||

@@ -184,7 +184,11 @@ task automatic drop_lock(input real low_us);
     dut.pll.lock_lost = 1'b1;
     wait_us(low_us);
     dut.pll.lock_lost = 1'b0;
+    // The pin stages, which no reset reaches, can still carry CKE high from
+    // before the unlock for a few edges, depending on the clk_sdram phase at
+    // which the lock fell, so the SDRAM model restarts once CKE shows low.
     wait (dut.rst_sdram_n === 1'b1);
+    wait (sdram_cke === 1'b0);
     pll_lock_lost = 1'b0;
 `endif
 endtask
