@@ -49,12 +49,20 @@ define host_run
 	vvp -n $(HOST_BUILD)/$(1).vvp $(4) > $(HOST_BUILD)/$(1).log 2>&1 || (cat $(HOST_BUILD)/$(1).log; exit 1)
 endef
 
-# Plain and registered full flag, as instantiated
+# Plain and registered full flag, as instantiated, then a second reset of
+# each side before the first echo has fallen at the command FIFO clocks
+# (16.667 ns write, 7.5 ns read) and the trace FIFO clocks (20 ns, 7.5 ns)
 host-fifo:
 	$(call host_run,fifo,tb_dual_clock_fifo,$(HOST_FIFO_SOURCES),)
 	@grep "^tb_dual_clock_fifo: PASS" $(HOST_BUILD)/fifo.log || (cat $(HOST_BUILD)/fifo.log; exit 1)
 	$(call host_run,fifo_full_register,tb_dual_clock_fifo,-Ptb_dual_clock_fifo.FULL_REGISTER=1 $(HOST_FIFO_SOURCES),)
 	@grep "^tb_dual_clock_fifo: PASS" $(HOST_BUILD)/fifo_full_register.log || (cat $(HOST_BUILD)/fifo_full_register.log; exit 1)
+	$(call host_run,fifo_double_command,tb_dual_clock_fifo,$(HOST_FIFO_SOURCES),+write_period=16667 +read_period=7500)
+	@grep "^tb_dual_clock_fifo: PASS" $(HOST_BUILD)/fifo_double_command.log || (cat $(HOST_BUILD)/fifo_double_command.log; exit 1)
+	$(call host_run,fifo_double_trace,tb_dual_clock_fifo,-Ptb_dual_clock_fifo.FULL_REGISTER=1 $(HOST_FIFO_SOURCES),+write_period=20000 +read_period=7500)
+	@grep "^tb_dual_clock_fifo: PASS" $(HOST_BUILD)/fifo_double_trace.log || (cat $(HOST_BUILD)/fifo_double_trace.log; exit 1)
+	$(call host_run,fifo_double_command_full_register,tb_dual_clock_fifo,-Ptb_dual_clock_fifo.FULL_REGISTER=1 $(HOST_FIFO_SOURCES),+write_period=16667 +read_period=7500)
+	@grep "^tb_dual_clock_fifo: PASS" $(HOST_BUILD)/fifo_double_command_full_register.log || (cat $(HOST_BUILD)/fifo_double_command_full_register.log; exit 1)
 
 host-parser:
 	$(call host_run,parser,tb_packet_parser,$(HOST_PARSER_SOURCES),)

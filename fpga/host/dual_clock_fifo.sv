@@ -105,7 +105,11 @@ module dual_clock_fifo #(
     // Holds and pointer clears
     // A side holds while its own request or the far side's request is set,
     // and until the far side's echo has fallen. It clears its pointers on the
-    // far side's request, or on the echo of its own, when the far side holds.
+    // far side's request and on every echo the far side returns. A second
+    // reset can end its request on the stale echo of the first, before the
+    // far side has seen it. The far side then clears on the short request,
+    // and this side must clear again on the new echo even though its own
+    // request has already fallen.
     logic write_hold;
     logic read_hold;
     logic write_clear;
@@ -113,8 +117,8 @@ module dual_clock_fifo #(
 
     assign write_hold  = write_request || read_request_seen || read_echo_seen;
     assign read_hold   = read_request || write_request_seen || write_echo_seen;
-    assign write_clear = read_request_seen || (write_request && read_echo_seen);
-    assign read_clear  = write_request_seen || (read_request && write_echo_seen);
+    assign write_clear = read_request_seen || read_echo_seen;
+    assign read_clear  = write_request_seen || write_echo_seen;
 
     // ========================================================================
     // Storage
@@ -226,6 +230,8 @@ module dual_clock_fifo #(
     // reader sees moves on that same edge from the same stage flop, so a push
     // cut by an asynchronous reset either lands whole or not at all. The
     // reader still sees every word at least two of its edges after the write.
+    // A push on a clearing edge is not staged, because the edge after the
+    // clear would otherwise publish a pointer from before it.
     /* verilator lint_off PROCASSINIT */
     logic                  stage_push           = 1'b0;
     logic [PTR-1:0]        write_gray_published = '0;
@@ -235,7 +241,7 @@ module dual_clock_fifo #(
     logic [PTR-1:0]        stage_gray;
 
     always_ff @(posedge write_clk) begin
-        stage_push    <= push;
+        stage_push    <= push && !write_clear;
         stage_address <= write_bin[ADDR_WIDTH-1:0];
         stage_data    <= write_data;
         stage_gray    <= write_gray_step;

@@ -15,19 +15,26 @@ module tb_dual_clock_fifo #(
     // Clocks
     // ========================================================================
 
-    // Unrelated periods, with the read clock drifting slowly against the write
-    logic write_clk = 1'b0;
-    logic read_clk  = 1'b0;
-    int   read_half = 3650;
+    // Unrelated periods, with the read clock drifting slowly against the write.
+    // The double-reset run takes fixed periods from +write_period and
+    // +read_period instead.
+    logic write_clk    = 1'b0;
+    logic read_clk     = 1'b0;
+    int   write_half   = 5000;
+    int   read_half    = 3650;
+    int   double_reset = 0;
 
-    always #5000 write_clk = !write_clk;
+    always begin
+        #(write_half);
+        write_clk = !write_clk;
+    end
 
     always begin
         #(read_half);
         read_clk = !read_clk;
     end
 
-    always #1_000_000 read_half = (read_half >= 9000) ? 3650 : read_half + 137;
+    always #1_000_000 if (!double_reset) read_half = (read_half >= 9000) ? 3650 : read_half + 137;
 
     // ========================================================================
     // DUT
@@ -134,6 +141,7 @@ module tb_dual_clock_fifo #(
     int  expected   = 1;
     int  read_count = 0;
     bit  reset_seen = 1'b0;
+    int  last_value = 0;
 
     // The read port closes by the third read edge of a write-side reset
     int write_reset_edges = 0;
@@ -146,7 +154,8 @@ module tb_dual_clock_fifo #(
                      write_reset_edges);
         end
         if (read_valid && read_ready) begin
-            int value;
+            int          value;
+            logic [15:0] step;
             value = int'(read_data[31:16]);
             if (read_data[15:0] != ~read_data[31:16]) begin
                 errors++;
@@ -158,6 +167,15 @@ module tb_dual_clock_fifo #(
                     $display("%0t fifo: ERROR read %0d, expected %0d", $time, value, expected & 16'hFFFF);
                 end
             end
+            // Every word must be later in the written order than the one
+            // before it, whatever resets came between them
+            step = 16'(value - last_value);
+            if (read_count > 0 && (step == 0 || step[15])) begin
+                errors++;
+                $display("%0t fifo: ERROR read %0d after %0d", $time, value, last_value);
+            end
+            last_value = value;
+
             // The far side takes a reset a few of its own edges late, so
             // words written before it may still pass in order after it ends
             expected = value + 1;
@@ -210,11 +228,60 @@ module tb_dual_clock_fifo #(
         hold_read  = 1'b0;
     endtask
 
+    // Second reset of one side before the echo of the first has fallen, with
+    // the writer pushing on every edge and the reader always ready
+    task automatic double_reset_sweep(input bit write_side);
+        int widths [4] = '{2_000, 8_000, 12_000, 20_000};
+        int taken_before;
+        hold_write = 1'b1;
+        hold_read  = 1'b1;
+        foreach (widths[width_index])
+            for (int spacing = 0; spacing <= 90_000; spacing += 1_500) begin
+                pulse_reset(write_side, 40_000);
+                #(spacing);
+                pulse_reset(write_side, widths[width_index]);
+                taken_before = read_count;
+                #1_500_000;
+                if (read_count - taken_before < 20) begin
+                    errors++;
+                    $display("%0t fifo: ERROR %0d words passed after the %s double reset, width %0d ps, spacing %0d ps",
+                             $time, read_count - taken_before, write_side ? "write" : "read",
+                             widths[width_index], spacing);
+                end
+            end
+        hold_write = 1'b0;
+        hold_read  = 1'b0;
+    endtask
+
     initial begin
         void'($value$plusargs("plant=%d", plant));
+        if ($value$plusargs("write_period=%d", write_half))
+            write_half = write_half / 2;
+        if ($value$plusargs("read_period=%d", read_half)) begin
+            read_half    = read_half / 2;
+            double_reset = 1;
+        end
         #20_000;
         write_rst_n = 1'b1;
         read_rst_n  = 1'b1;
+
+        if (double_reset) begin
+            #2_000_000;
+            double_reset_sweep(1'b0);
+            double_reset_sweep(1'b1);
+            write_percent = 0;
+            read_percent  = 100;
+            #300_000;
+            if (expected != next_value) begin
+                errors++;
+                $display("fifo: ERROR %0d words written, last read %0d", next_value - 1, expected - 1);
+            end
+            if (errors == 0)
+                $display("tb_dual_clock_fifo: PASS, %0d words", read_count);
+            else
+                $display("tb_dual_clock_fifo: FAIL, %0d errors", errors);
+            $finish;
+        end
 
         // Traffic with both sides throttled
         #20_000_000;
