@@ -90,9 +90,13 @@ def main():
                      f"{', '.join(CLOCKS)}")
         return known[0]
 
+    # A foreign reset can reach a flop as a synchronous reset as well
+    # (SRMODE LSR_OVER_CE), so every connected LSR is followed
+    def reset_connected(cell):
+        return isinstance(cell["connections"].get("LSR", ["0"])[0], int)
+
     def asynchronous(cell):
-        lsr = cell["connections"].get("LSR", ["0"])[0]
-        return cell["parameters"].get("SRMODE") == "ASYNC" and isinstance(lsr, int)
+        return reset_connected(cell) and cell["parameters"].get("SRMODE") == "ASYNC"
 
     clock = {name: clock_of(cell) for name, cell in flops.items()}
     names = crossings.register_names(module)
@@ -145,7 +149,8 @@ def main():
     errors = []
     foreign_used = collections.Counter()
     asynchronous_flops = [name for name, cell in flops.items() if asynchronous(cell)]
-    for name in asynchronous_flops:
+    reset_flops = [name for name, cell in flops.items() if reset_connected(cell)]
+    for name in reset_flops:
         cell = flops[name]
         for kind, origin in reset_origins(cell["connections"]["LSR"][0]):
             if kind == "flop" and clock[origin] == clock[name]:
@@ -155,13 +160,15 @@ def main():
                 foreign_used.update(rows)
                 continue
             where = f"{shown(origin)} on {clock[origin]}" if kind == "flop" else origin
-            errors.append(f"reset: {shown(name)} on {clock[name]} is reset by {where}")
+            mode = "" if asynchronous(cell) else " (synchronous)"
+            errors.append(f"reset: {shown(name)} on {clock[name]} is reset{mode} by {where}")
 
     # ------------------------------------------------------------------------
     # Reset flops read by another clock
     # ------------------------------------------------------------------------
 
-    # Flops of other clocks in the fan-out cone of every net, through logic
+    # Flops of other clocks in the fan-out cone of every net, through logic,
+    # each with the kind of pin reached
     cone_memo = {}
 
     def cone(bit):
@@ -173,7 +180,9 @@ def main():
             cell = cells[cell_name]
             if cell["type"] == "TRELLIS_FF":
                 if port in ("DI", "M", "CE"):
-                    reached.add(cell_name)
+                    reached.add((cell_name, "data"))
+                elif port == "LSR":
+                    reached.add((cell_name, "reset"))
             elif cell["type"] in COMBINATIONAL:
                 through = COMBINATIONAL[cell["type"]]
                 if through and port not in through:
@@ -190,8 +199,14 @@ def main():
     crossing_used = collections.Counter()
     for name in asynchronous_flops:
         output = flops[name]["connections"]["Q"][0]
-        for sink in cone(output):
+        for sink, pin in cone(output):
             if clock[sink] == clock[name]:
+                continue
+            if pin == "reset":
+                if listed(sink, foreign_rows):
+                    continue
+                errors.append(f"crossing: {shown(name)} on {clock[name]} (reset) reaches the reset of "
+                              f"{shown(sink)} on {clock[sink]}")
                 continue
             rows = listed(sink, crossing_rows)
             if rows:
@@ -204,7 +219,8 @@ def main():
     # Report
     # ------------------------------------------------------------------------
 
-    print(f"check_resets: {len(flops)} flops, {len(asynchronous_flops)} with an asynchronous reset")
+    print(f"check_resets: {len(flops)} flops, {len(asynchronous_flops)} with an asynchronous reset, "
+          f"{len(reset_flops) - len(asynchronous_flops)} with a synchronous reset")
     for row, pattern, number in foreign_rows:
         print(f"  foreign reset   {row:5s} {foreign_used[row]:6d}  {pattern.pattern}")
     unused = [f"{args.resets}:{number}: {row} matches no flop taking a reset of another clock"

@@ -214,30 +214,36 @@ check-sync-selftest:
 	@echo "check-sync-selftest: two-stage synchronizer passes, bypassed stage fails"
 
 # The case passes with the FIFO as built. A copy of the FIFO whose write side
-# is reset by both domains again, and a copy of the case whose host flop reads
-# a core reset flop past its synchronizer, must each fail.
+# is reset by both domains again, a copy of the case whose host flop reads a
+# core reset flop past its synchronizer, and a copy whose host flops take the
+# core reset as a synchronous reset must each fail.
 FLOW_RESET_CASE := $(FLOW_SELFTEST)/resets
 
 check-resets-selftest: flow/check_resets.py $(FLOW_CASES)/reset_case.sv fpga/host/dual_clock_fifo.sv
-	@mkdir -p $(FLOW_RESET_CASE)/good $(FLOW_RESET_CASE)/fifo $(FLOW_RESET_CASE)/direct
+	@mkdir -p $(FLOW_RESET_CASE)/good $(FLOW_RESET_CASE)/fifo $(FLOW_RESET_CASE)/direct $(FLOW_RESET_CASE)/sync
 	sed -e 's/\.arst_n (write_rst_n),/.arst_n (write_rst_n \& read_rst_n),/' fpga/host/dual_clock_fifo.sv \
 	    > $(FLOW_RESET_CASE)/fifo/dual_clock_fifo.sv
 	! cmp -s fpga/host/dual_clock_fifo.sv $(FLOW_RESET_CASE)/fifo/dual_clock_fifo.sv
 	sed -e 's/status_meta <= core_status;/status_meta <= core_status; status_seen <= core_status;/' \
 	    -e 's/status_seen <= status_meta;//' $(FLOW_CASES)/reset_case.sv > $(FLOW_RESET_CASE)/direct/reset_case.sv
 	! cmp -s $(FLOW_CASES)/reset_case.sv $(FLOW_RESET_CASE)/direct/reset_case.sv
+	sed -e 's/always_ff @(posedge usb_clk or negedge rst_host_n) begin/always_ff @(posedge usb_clk) begin/' \
+	    -e 's/if (!rst_host_n) begin/if (!rst_core_n) begin/' $(FLOW_CASES)/reset_case.sv > $(FLOW_RESET_CASE)/sync/reset_case.sv
+	! cmp -s $(FLOW_CASES)/reset_case.sv $(FLOW_RESET_CASE)/sync/reset_case.sv
 	printf '%s\n' $(FLOW_CASES)/reset_case.sv fpga/host/dual_clock_fifo.sv rtl/frontend/reset_synchronizer.sv \
 	    > $(FLOW_RESET_CASE)/good/sources.f
 	printf '%s\n' $(FLOW_CASES)/reset_case.sv $(FLOW_RESET_CASE)/fifo/dual_clock_fifo.sv \
 	    rtl/frontend/reset_synchronizer.sv > $(FLOW_RESET_CASE)/fifo/sources.f
 	printf '%s\n' $(FLOW_RESET_CASE)/direct/reset_case.sv fpga/host/dual_clock_fifo.sv \
 	    rtl/frontend/reset_synchronizer.sv > $(FLOW_RESET_CASE)/direct/sources.f
-	for case in good fifo direct; do \
+	printf '%s\n' $(FLOW_RESET_CASE)/sync/reset_case.sv fpga/host/dual_clock_fifo.sv \
+	    rtl/frontend/reset_synchronizer.sv > $(FLOW_RESET_CASE)/sync/sources.f
+	for case in good fifo direct sync; do \
 	    FLOW_TOP=reset_case FLOW_OUTPUT=$(FLOW_RESET_CASE)/$$case/reset_case \
 	        FLOW_SOURCES=$(FLOW_RESET_CASE)/$$case/sources.f FLOW_CROSSINGS=$(FLOW_CASES)/reset_case_crossings.tsv \
 	        yosys -q -l $(FLOW_RESET_CASE)/$$case/synth.log -c flow/synth.tcl > /dev/null || exit 1; \
 	done
-	for case in good fifo direct; do \
+	for case in good fifo direct sync; do \
 	    python3 flow/check_resets.py --netlist $(FLOW_RESET_CASE)/$$case/reset_case.json \
 	        --resets $(FLOW_CASES)/reset_case_resets.tsv --crossings $(FLOW_CASES)/reset_case_crossings.tsv \
 	        > $(FLOW_RESET_CASE)/$$case.txt; echo $$? > $(FLOW_RESET_CASE)/$$case.status; \
@@ -247,7 +253,9 @@ check-resets-selftest: flow/check_resets.py $(FLOW_CASES)/reset_case.sv fpga/hos
 	grep "fifo.write_reset.chain.* on usb_clk is reset by .* on clk_core" $(FLOW_RESET_CASE)/fifo.txt
 	test "$$(cat $(FLOW_RESET_CASE)/direct.status)" = 1 || (cat $(FLOW_RESET_CASE)/direct.txt; exit 1)
 	grep "core_status on clk_core (reset) reaches status_seen on usb_clk" $(FLOW_RESET_CASE)/direct.txt
-	@echo "check-resets-selftest: FIFO as built passes, a FIFO side reset by both domains and a reset flop read past its synchronizer fail"
+	test "$$(cat $(FLOW_RESET_CASE)/sync.status)" = 1 || (cat $(FLOW_RESET_CASE)/sync.txt; exit 1)
+	grep "status_seen on usb_clk is reset (synchronous) by core_reset.chain.* on clk_core" $(FLOW_RESET_CASE)/sync.txt
+	@echo "check-resets-selftest: FIFO as built passes, a FIFO side reset by both domains, a reset flop read past its synchronizer and a core reset used as a synchronous host reset fail"
 
 # The I/O cases are packed with the prototype I/O cells against pins of their
 # own. A strobe left in a fabric flop and a delay one tap off must fail.
