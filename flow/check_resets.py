@@ -99,6 +99,17 @@ def main():
         return reset_connected(cell) and cell["parameters"].get("SRMODE") == "ASYNC"
 
     clock = {name: clock_of(cell) for name, cell in flops.items()}
+
+    # An I/O register (IDDRX2F, IOLOGIC) is judged by its system clock. Data
+    # logic that synthesis folds into an LSR can start at one.
+    def io_clock(cell):
+        for pin in ("SCLK", "CLK"):
+            bits = cell["connections"].get(pin, [])
+            if cell["type"] != "TRELLIS_FF" and bits and isinstance(bits[0], int):
+                known = [name for name in net_names.get(bits[0], []) if name in CLOCKS]
+                if known:
+                    return known[0]
+        return None
     names = crossings.register_names(module)
 
     # A flop that kept no RTL net name is known by its cell name without the
@@ -133,6 +144,9 @@ def main():
             cell_name, port = drivers[current]
             cell = cells[cell_name]
             if cell["type"] == "TRELLIS_FF":
+                found.add(("flop", cell_name))
+            elif io_clock(cell):
+                clock.setdefault(cell_name, io_clock(cell))
                 found.add(("flop", cell_name))
             elif cell["type"] in COMBINATIONAL:
                 through = COMBINATIONAL[cell["type"]]
