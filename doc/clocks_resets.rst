@@ -311,12 +311,14 @@ reset lasts at least two clk_core periods. Each destination of C64, C66, C67
 and C68 therefore samples a reset at least once. A lane reset lasts at least
 8.3 ns beyond its request, so C65 can miss it on clk_core if its request is
 shorter than about 12 ns. The FIFO handshake holds each request until it is
-echoed, so it misses no reset.
+echoed. A second reset of one FIFO side that starts before the echo of the
+first has fallen there can end its request on that old echo, and the other
+side can then miss the second reset (section 3.6).
 
 The flow checks these rules on the synthesized netlist (Implementation Flow,
-section 3). A flop whose asynchronous reset comes through logic from a flop of
-another clock, from a PLL output or from a port must be one listed in
-flow/foreign_resets.tsv (R1, R3 and R4), and a flop with an asynchronous reset
+section 3). A flop whose reset, asynchronous or synchronous, comes through
+logic from a flop of another clock, from a PLL output or from a port must be
+one listed in flow/foreign_resets.tsv (R1, R3 and R4), and a flop with an asynchronous reset
 that reaches a flop of another clock through logic must reach a destination
 of a row of flow/crossings.tsv.
 
@@ -436,13 +438,25 @@ port closed until the handshake ends, so the parser and the upstream
 multiplexer wait for it instead of answering BUSY, and an access in the first
 cycle after a host reset is served a few cycles later.
 
-Words pushed before the other side saw the request are lost, and a word that
-the reading side had already presented can still be taken in the two or
-three read edges before it sees the request. The handshake takes about eight
-edges of the slower clock after the reset ends. A second reset of the same
-side that starts before the echo of the first has fallen there can end
-without the other side holding again, and words that the other side writes
-after its first release then survive the second reset. The upload FIFO is also
+After a reset of the read side asserts, the write port takes pushes on write
+edges 1 to 3 (and 4 if the synchronizer resolves late) and closes after
+them. These pushes are dropped with the unread words, because the pointers
+are cleared from the third edge on and a push taken on a clearing edge is
+never staged. After a reset of the write side asserts, the read port goes on
+delivering words on the same read edges. They are words pushed before the
+reset asserted, and they arrive whole and in order. The handshake takes about eight edges of the slower clock after the
+reset ends.
+
+A second reset of the same side that starts before the echo of the first has
+fallen there can end its request on that old echo. The other side then sees a
+request of one or two edges, or none. Each side clears its pointers on every
+echo that it sees, whether or not its own request is still set, so both
+sides restart from the same place whichever happens. If the other side saw
+no second request, words that it wrote after the first release are still
+read, in order, after the second reset. The FIFO unit testbench applies such
+double resets to each side at the clocks of the command FIFO (16.667 ns and
+7.5 ns) and of the trace FIFO (20 ns and 7.5 ns), with second pulses of 2 to
+20 ns starting 0 to 90 ns after the first release. The upload FIFO is also
 flushed by the core reset, because a core reset aborts the upload in the SDRAM
 domain in mid-packet. The core reset reaches its write side through two
 flops of clk_sdram (C67), on the same edges as the abort of the upload. The
@@ -565,8 +579,8 @@ Sample SRAM port A     write enable low, after the writes already in the
                        three-stage port A pipeline
 Sample SRAM port B     enable low
 USB FIFO pins          usb_rd_n, usb_oe_n and usb_wr_n high
-Dual-clock FIFOs       own side closed at once, the other side from its
-                       second or third edge until the handshake ends
+Dual-clock FIFOs       own side closed at once, the other side after its
+                       third edge (fourth) until the handshake ends
 SDRAM host port        SDRAM_WRITE and SDRAM_READ answered BUSY at once,
                        payload discarded
 SPI and ADC reset      spi_cs_n high, reset pins follow FE_RESET reset
@@ -574,10 +588,38 @@ SDRAM pins             COMMAND INHIBIT with CKE low from the command
                        register, which has no reset (section 4.3)
 =====================  ==================================================
 
-A port of another domain closes only when that domain has seen the reset
-through its own synchronizer, two or three of its edges after the reset
-asserts. A transfer that it accepts in those edges is dropped with the reset,
-as one accepted just before the reset would be.
+The rule has one exception. A port of another domain closes only when that
+domain has seen the reset through its own synchronizer, so it can accept a
+transfer on its first two or three edges after the reset asserts (three or
+four for a FIFO port, counting the edge that closes it) while the logic
+behind it is already in reset. A reset that crosses domains only through
+synchronizers cannot close the far port at once. The effect of such a
+transfer is listed in the table below.
+
+=====================  ==================================================
+Port                   Transfer in the edges before it closes
+=====================  ==================================================
+FIFO write port        pushes on write edges 1 to 3 (4 if the
+                       synchronizer resolves late) are accepted and
+                       dropped with the unread words (section 3.6)
+FIFO read port         words pushed before the write reset asserted are
+                       delivered on read edges 1 to 3 (4), whole and in
+                       order
+Register bus, sample   an access on control edges 1 and 2 (3) after
+and lane registers     rst_sample_n or rst_lane_x_n asserts is answered
+                       as if the domain were up, so a FIRE_LINE or
+                       RUN_FRAME taken then is answered OK and its firing
+                       is lost with the reset
+=====================  ==================================================
+
+In this top level every reset request input of reset_block (request_lane_l,
+request_lane_r, request_sample, request_core, request_ctrl, request_host and
+request_sdram) is tied low in fpga/mvbf_top.sv. A PLL unlock resets every
+domain at once, so a sample, lane, core, control or SDRAM reset alone arises
+only from the requests that the testbench forces. The one domain reset that
+arises alone in hardware is the host reset, taken from host_present when
+usb_clk stops. Its far ports are the FIFO ports of the core and SDRAM sides
+and the SDRAM host port (C68).
 
 The first access after a reset ends is answered normally. rst_core_n is
 released on clk_core, so the control logic sees its end at once. The sample and

@@ -100,11 +100,12 @@ check_lpf.py            a port bit without LOCATE or IO_TYPE,    check-lpf-selft
 check_sync.py           the first flop of a listed synchronizer  check-sync-selftest: a bypassed second
                         takes its bit through logic or drives    stage fails
                         anything but a second flop
-check_resets.py         a flop whose asynchronous reset comes    check-resets-selftest: a FIFO side
-                        through logic from a flop of another     reset by both domains, and a reset
-                        clock, a PLL output or a port and that   flop read by another clock past its
-                        flow/foreign_resets.tsv does not list,   synchronizer fail, the FIFO as built
-                        a flop with an asynchronous reset that   passes
+check_resets.py         a flop whose reset (asynchronous or      check-resets-selftest: a FIFO side
+                        synchronous) comes through logic from a  reset by both domains, a reset flop
+                        flop of another clock, a PLL output or   read by another clock past its
+                        a port and that flow/foreign_resets.tsv  synchronizer, and a core reset used
+                        does not list, a flop with an            as a synchronous host reset fail,
+                        asynchronous reset that                  the FIFO as built passes
                         reaches a flop of another clock outside
                         the destinations of flow/crossings.tsv,
                         a clock net that is none of the seven
@@ -179,9 +180,13 @@ A dropped synchronizer stage changes no function in simulation, so this
 structural check is the one that can catch it.
 
 The reset check reads the synthesized netlist (make check-resets). It follows
-the LSR input of every flop with an asynchronous reset back through logic to
-the flops, PLL outputs and ports that drive it, and follows the output of such
-a flop forward through logic to the flops that it reaches. A LUT RAM is
+the LSR input of every flop back through logic to the flops, I/O registers,
+PLL outputs and ports that drive it, whatever the SRMODE of the flop, because a
+reset written as a synchronous reset is mapped to LSR with SRMODE
+LSR_OVER_CE. An I/O register counts as a flop of its system clock, since
+synthesis also folds ordinary data clears into LSR. The check then follows
+the output of every flop with an asynchronous reset forward through logic to
+the data, enable and LSR inputs that it reaches. A LUT RAM is
 followed through its read address only, and a block RAM not at all. Flops are
 named as in the crossing check, and a flop that kept no source-level name by
 its cell name. The first rule catches a FIFO side or synchronizer reset by the

@@ -1122,8 +1122,10 @@ Host reset during an SDRAM command       no response, the words of a write
 
 Each clock domain has its own reset. The effect of a reset of one domain alone,
 as seen at the ports and registers, is listed in the table below. No port
-accepts a transfer while the logic behind it is in reset. The clock and reset
-plan (doc/clocks_resets.rst) gives the effect on traffic inside the design.
+accepts a transfer while the logic behind it is in reset, except a port of
+another domain in the few edges before that domain sees the reset (Clock and
+Reset Plan, section 4.2). The clock and reset plan (doc/clocks_resets.rst)
+gives the effect on traffic inside the design.
 
 ==========  ===============================================================
 Domain      Seen at the ports and registers
@@ -1173,10 +1175,16 @@ A PLL unlock resets every domain. The host domain is also reset when usb_clk
 stops (section 4), and no register resets a domain. The register file answers
 BUSY from the cycle in which the core reset asserts and serves the first
 enabled edge after it ends. For a reset of the sample domain or of a lane
-domain, BUSY starts on the second or third control clock edge after the reset
-asserts and lasts two control clock edges (two clk_core cycles in the
-prototype) past the end of the reset. The register bus takes a
-request on the first enabled edge after a control-domain reset (section 6).
+domain, BUSY starts on the third control clock edge after the reset asserts
+(the fourth if the synchronizer resolves late) and lasts two control clock
+edges (two clk_core cycles in the prototype) past the end of the reset. An
+access on the edges before is answered as if the domain were up, so a
+FIRE_LINE or RUN_FRAME taken then is answered OK and its firing is lost with
+the reset. The register bus takes a request on the first enabled edge after a
+control-domain reset (section 6). The synchronizers that follow the sample and
+lane resets are cleared with the control domain, so on the first two enabled
+edges after a control-domain reset FIRE_LINE, RUN_FRAME and reads of
+ARRIVAL_L and ARRIVAL_R return BUSY even when those domains are up.
 Seen from the USB port, BUSY answers go on for up to ten usb_clk cycles
 after a control-domain reset ends, until the reset handshake of the register
 FIFOs of the host shell has ended (three clk_core cycles and up to four
