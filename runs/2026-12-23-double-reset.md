@@ -81,3 +81,19 @@ that copy, and the new one fails it:
 ```
 reset: status_seen on usb_clk is reset (synchronous) by core_reset.chain on clk_core
 ```
+
+## 5 Other runs
+
+On this branch, with Verilator seed 1: the smoke group passed (45 of 45),
+and the reset cases reset_lane_l, reset_lane_r, reset_sample, reset_core,
+reset_ctrl, reset_host, reset_sdram, host_reset_sdram_write,
+host_reset_sdram_phases, pll_unlock, phase_before_lock, phase_lock_loss and
+phase_domain_resets passed as single runs. host-test, top-lint, check-sync,
+check-clocks, check-io-registers, check-floorplan, check-resets and
+check-resets-selftest passed. There is no check-logic-depth target. Place
+and route, the full group and the planted groups were not run.
+
+The sweeps do not cover every phase of the two clocks, and no case of the
+top-level testbench applies a double reset. The edge counts of the far ports
+come from the RTL and the FIFO simulation; those of the register bus were
+read from ctrl_regs and not simulated.
