@@ -95,5 +95,5 @@ and route, the full group and the planted groups were not run.
 
 The sweeps do not cover every phase of the two clocks, and no case of the
 top-level testbench applies a double reset. The edge counts of the far ports
-come from the RTL and the FIFO simulation; those of the register bus were
+come from the RTL and the FIFO simulation. Those of the register bus were
 read from ctrl_regs and not simulated.
