@@ -73,8 +73,9 @@ module packet_parser (
 
     localparam logic [23:0] SDRAM_WORDS    = 24'h80_0000;
 
-    typedef enum logic [3:0] {
+    typedef enum logic [4:0] {
         HEADER,
+        DECODE,
         ADDRESS,
         WRITE_DATA,
         READ_ISSUE,
@@ -104,7 +105,10 @@ module packet_parser (
     logic [31:0] error_word;
     logic [1:0]  first_status;
     logic [7:0]  accepted;
+    logic        sdram_accepted;
     logic [7:0]  data_words;
+    logic        data_pending;
+    logic        data_last;
     logic        sdram_write;
     logic [22:0] sdram_address;
     logic        sdram_address_high;
@@ -112,6 +116,10 @@ module packet_parser (
     logic        zero_data;
     logic [8:0]  buffer_count;
     logic        buffer_none;
+    logic        header_malformed;
+    logic        header_known;
+    logic        header_access;
+    logic        header_read;
 
     // ========================================================================
     // Access issue
@@ -121,6 +129,7 @@ module packet_parser (
     // lost     issued, response flushed by a reset, answered here as BUSY
     logic [8:0] pending;
     logic [8:0] lost;
+    logic       lost_zero;
     logic       answers_idle;
     logic       issue_step;
     logic       issue_to_core;
@@ -173,7 +182,7 @@ module packet_parser (
         end
     end
 
-    assign resp_ready = lost == '0 && !direct_answer;
+    assign resp_ready = lost_zero && !direct_answer;
 
     always_comb begin
         answer        = 1'b0;
@@ -182,7 +191,7 @@ module packet_parser (
         if (direct_answer) begin
             answer        = 1'b1;
             answer_status = direct_answer_status;
-        end else if (lost != '0) begin
+        end else if (!lost_zero) begin
             answer        = 1'b1;
             answer_status = STATUS_BUSY;
         end else if (resp_valid) begin
@@ -224,9 +233,49 @@ module packet_parser (
     assign sdram_cmd_write    = sdram_write;
     assign sdram_cmd_addr     = sdram_address;
     assign sdram_cmd_count    = count[7:0];
-    assign sdram_status_ready = state == SDRAM_START || state == SDRAM_FINISH
-                             || (state == SDRAM_READ_DATA && !sdram_final_seen);
-    assign sdram_status_take  = sdram_status_valid && sdram_status_ready && !sdram_down;
+
+    // The transfer states decide on a registered copy of sdram_down, which
+    // keeps the OR of the four FIFO flags off the state register.
+    logic sdram_down_seen;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            sdram_down_seen <= 1'b0;
+        else
+            sdram_down_seen <= sdram_down;
+    end
+
+    // Status stage
+    // A status word waits in a register of its own before the state machine
+    // acts on it, so the FIFO handshake and the decision on the word take
+    // separate cycles. The words of one command come one at a time and in
+    // order, and an SDRAM-domain reset empties the stage with the FIFOs.
+    logic       status_held;
+    logic       status_final;
+    logic [1:0] status_code;
+
+    assign sdram_status_ready = !status_held && !sdram_down;
+    assign sdram_status_take  = status_held && !sdram_down
+                             && (state == SDRAM_START || state == SDRAM_FINISH
+                                 || (state == SDRAM_READ_DATA && !sdram_final_seen));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            status_held <= 1'b0;
+        else if (sdram_down)
+            status_held <= 1'b0;
+        else if (sdram_status_valid && sdram_status_ready)
+            status_held <= 1'b1;
+        else if (sdram_status_take)
+            status_held <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (sdram_status_ready) begin
+            status_final <= sdram_status_final;
+            status_code  <= sdram_status_code;
+        end
+    end
 
     assign sdram_wr_valid = !sdram_down && !remaining_zero
                          && ((state == SDRAM_WRITE_DATA && rx_valid && !rx_malformed) || state == SDRAM_PAD);
@@ -249,6 +298,24 @@ module packet_parser (
         end else begin
             sdram_end      = SEND_HEADER;
             sdram_transfer = SDRAM_READ_DATA;
+        end
+    end
+
+    // Tally stage
+    // Each answer is counted a cycle after it arrives, so the answer select
+    // and the status compare take separate cycles. WAIT_ANSWERS leaves a
+    // cycle after the last answer, and the status word goes out two cycles
+    // after that, so the count is complete before it is sent.
+    logic       tally;
+    logic [1:0] tally_status;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tally        <= 1'b0;
+            tally_status <= STATUS_OK;
+        end else begin
+            tally        <= answer;
+            tally_status <= answer_status;
         end
     end
 
@@ -289,15 +356,16 @@ module packet_parser (
         /* verilator lint_on PINCONNECTEMPTY */
     );
 
-    // answers_idle equals pending == 0 and lost == 0. It is formed from the
-    // step of this edge and flags of the counters, so the zero test of the
-    // new count stays off the receive ready.
+    // answers_idle equals pending == 0 and lost == 0, and lost_zero equals
+    // lost == 0. Both are formed from the step of this edge and flags of the
+    // counters, so the zero tests of the new counts stay off the receive
+    // ready and the answer tally.
     logic answer_taken;
     logic pending_zero;
     logic pending_one;
     logic lost_small;
 
-    assign answer_taken = lost == '0 && resp_valid && !direct_answer;
+    assign answer_taken = lost_zero && resp_valid && !direct_answer;
     assign pending_zero = pending == '0;
     assign pending_one  = pending == 9'd1;
     assign lost_small   = lost <= 9'd1;
@@ -306,13 +374,16 @@ module packet_parser (
         if (!rst_n) begin
             pending      <= '0;
             lost         <= '0;
+            lost_zero    <= 1'b1;
             answers_idle <= 1'b1;
         end else if (core_down) begin
             pending      <= '0;
-            lost         <= lost + pending - 9'(lost != '0);
+            lost         <= lost + pending - 9'(!lost_zero);
+            lost_zero    <= lost_small && pending_zero;
             answers_idle <= lost_small && pending_zero;
         end else begin
-            lost         <= lost - 9'(lost != '0);
+            lost         <= lost - 9'(!lost_zero);
+            lost_zero    <= lost_small;
             answers_idle <= lost_small
                          && ((pending_zero && issue_to_core == answer_taken)
                              || (pending_one && !issue_to_core && answer_taken));
@@ -327,8 +398,9 @@ module packet_parser (
 
 `ifndef SYNTHESIS
     always @(posedge clk or negedge rst_n)
-        if (rst_n && answers_idle != (pending == '0 && lost == '0))
-            $error("packet_parser: answers_idle %0d with %0d pending and %0d lost", answers_idle, pending, lost);
+        if (rst_n && (answers_idle != (pending == '0 && lost == '0) || lost_zero != (lost == '0)))
+            $error("packet_parser: answers_idle %0d and lost_zero %0d with %0d pending and %0d lost",
+                   answers_idle, lost_zero, pending, lost);
 `endif
 
     // ========================================================================
@@ -377,7 +449,10 @@ module packet_parser (
             error_word         <= '0;
             first_status       <= STATUS_OK;
             accepted           <= '0;
+            sdram_accepted     <= 1'b0;
             data_words         <= '0;
+            data_pending       <= 1'b0;
+            data_last          <= 1'b0;
             sdram_write        <= 1'b0;
             sdram_address      <= '0;
             sdram_address_high <= 1'b0;
@@ -385,6 +460,10 @@ module packet_parser (
             zero_data          <= 1'b0;
             buffer_count       <= '0;
             buffer_none        <= 1'b1;
+            header_malformed   <= 1'b0;
+            header_known       <= 1'b0;
+            header_access      <= 1'b0;
+            header_read        <= 1'b0;
         end else begin
             buffer_count <= buffer_count + 9'(buffer_write) - 9'(buffer_pop);
             if (buffer_write && !buffer_pop)
@@ -393,10 +472,10 @@ module packet_parser (
                 buffer_none <= 1'b1;
 
             // Answer tally
-            if (answer) begin
+            if (tally) begin
                 if (first_status == STATUS_OK)
-                    first_status <= answer_status;
-                if (answer_status == STATUS_OK)
+                    first_status <= tally_status;
+                if (tally_status == STATUS_OK)
                     accepted <= accepted + 1'b1;
             end
 
@@ -410,29 +489,34 @@ module packet_parser (
                         error_word       <= rx_data;
                         first_status     <= STATUS_OK;
                         accepted         <= '0;
+                        sdram_accepted   <= 1'b0;
                         data_words       <= '0;
+                        data_pending     <= 1'b0;
+                        data_last        <= 1'b0;
                         response_type    <= TYPE_ACK;
                         sdram_write      <= rx_data[31:24] == OP_SDRAM_WRITE;
                         sdram_final_seen <= 1'b0;
                         zero_data        <= 1'b0;
-                        if (rx_malformed) begin
-                            response_type <= TYPE_ERROR;
-                            state         <= SEND_HEADER;
-                        end else begin
-                            case (rx_data[31:24])
-                                OP_REG_WRITE, OP_REG_READ, OP_SDRAM_WRITE, OP_SDRAM_READ: begin
-                                    if (rx_data[31:24] == OP_REG_READ || rx_data[31:24] == OP_SDRAM_READ)
-                                        response_type <= TYPE_DATA;
-                                    state <= ADDRESS;
-                                end
-                                OP_NOP:
-                                    state <= SEND_HEADER;
-                                default: begin
-                                    response_type <= TYPE_ERROR;
-                                    state         <= SEND_HEADER;
-                                end
-                            endcase
-                        end
+                        header_malformed <= rx_malformed;
+                        header_known     <= rx_data[31:24] >= OP_REG_WRITE && rx_data[31:24] <= OP_NOP;
+                        header_access    <= rx_data[31:24] >= OP_REG_WRITE && rx_data[31:24] <= OP_SDRAM_READ;
+                        header_read      <= rx_data[31:24] == OP_REG_READ || rx_data[31:24] == OP_SDRAM_READ;
+                        state            <= DECODE;
+                    end
+                end
+
+                // The header is decoded from registers, a cycle after it is
+                // taken, so the opcode compare stays off the state register.
+                DECODE: begin
+                    if (header_malformed || !header_known) begin
+                        response_type <= TYPE_ERROR;
+                        state         <= SEND_HEADER;
+                    end else if (header_access) begin
+                        if (header_read)
+                            response_type <= TYPE_DATA;
+                        state <= ADDRESS;
+                    end else begin
+                        state <= SEND_HEADER;
                     end
                 end
 
@@ -458,8 +542,10 @@ module packet_parser (
                                 end
                                 OP_REG_READ: begin
                                     if (count_ok) begin
-                                        data_words <= count[7:0];
-                                        state      <= READ_ISSUE;
+                                        data_words   <= count[7:0];
+                                        data_pending <= 1'b1;
+                                        data_last    <= count[7:0] == 8'd1;
+                                        state        <= READ_ISSUE;
                                     end else begin
                                         first_status <= STATUS_REFUSED;
                                         state        <= SEND_HEADER;
@@ -468,8 +554,11 @@ module packet_parser (
                                 OP_SDRAM_WRITE, OP_SDRAM_READ: begin
                                     sdram_address      <= rx_data[22:0];
                                     sdram_address_high <= rx_data[31:23] != '0;
-                                    if (opcode == OP_SDRAM_READ && count_ok)
-                                        data_words <= count[7:0];
+                                    if (opcode == OP_SDRAM_READ && count_ok) begin
+                                        data_words   <= count[7:0];
+                                        data_pending <= 1'b1;
+                                        data_last    <= count[7:0] == 8'd1;
+                                    end
                                     state <= SDRAM_CHECK;
                                 end
                                 default:
@@ -517,7 +606,7 @@ module packet_parser (
                 SDRAM_CHECK: begin
                     if (!check_settled) begin
                         state <= SDRAM_CHECK;
-                    end else if (!count_ok || !sdram_address_ok || sdram_down) begin
+                    end else if (!count_ok || !sdram_address_ok || sdram_down_seen) begin
                         first_status <= !count_ok || !sdram_address_ok ? STATUS_REFUSED : STATUS_BUSY;
                         zero_data    <= 1'b1;
                         state        <= sdram_end;
@@ -528,9 +617,12 @@ module packet_parser (
 
                 // A reset of the SDRAM domain flushes every FIFO of the
                 // transfer, so the command ends BUSY with ACCEPTED 0 and the
-                // rest of a write payload is discarded.
+                // rest of a write payload is discarded. The handshakes stop
+                // on sdram_down itself, and the states end on its registered
+                // copy a cycle later, so every branch that takes a word or
+                // leaves the transfer in that cycle also tests sdram_down.
                 SDRAM_ISSUE: begin
-                    if (sdram_down) begin
+                    if (sdram_down_seen) begin
                         first_status <= STATUS_BUSY;
                         zero_data    <= 1'b1;
                         state        <= sdram_end;
@@ -540,13 +632,13 @@ module packet_parser (
                 end
 
                 SDRAM_START: begin
-                    if (sdram_down) begin
+                    if (sdram_down_seen) begin
                         first_status <= STATUS_BUSY;
                         zero_data    <= 1'b1;
                         state        <= sdram_end;
                     end else if (sdram_status_take) begin
-                        if (sdram_status_final) begin
-                            first_status <= sdram_status_code;
+                        if (status_final) begin
+                            first_status <= status_code;
                             zero_data    <= 1'b1;
                             state        <= sdram_end;
                         end else begin
@@ -556,13 +648,13 @@ module packet_parser (
                 end
 
                 SDRAM_WRITE_DATA: begin
-                    if (sdram_down) begin
+                    if (sdram_down_seen) begin
                         first_status <= STATUS_BUSY;
                         zero_data    <= 1'b1;
                         state        <= DISCARD;
                     end else if (remaining_zero) begin
                         state <= SDRAM_FINISH;
-                    end else if (rx_valid && rx_malformed) begin
+                    end else if (rx_valid && rx_malformed && !sdram_down) begin
                         error_word    <= rx_data;
                         tag           <= rx_data[23:16];
                         response_type <= TYPE_ERROR;
@@ -576,7 +668,7 @@ module packet_parser (
                 // The SDRAM side waits for the whole count, so a write cut by
                 // a malformed word is completed with zero words.
                 SDRAM_PAD: begin
-                    if (sdram_down) begin
+                    if (sdram_down_seen) begin
                         state <= SEND_HEADER;
                     end else if (remaining_zero) begin
                         state <= SDRAM_FINISH;
@@ -587,7 +679,7 @@ module packet_parser (
                 end
 
                 SDRAM_READ_DATA: begin
-                    if (sdram_down) begin
+                    if (sdram_down_seen) begin
                         first_status <= STATUS_BUSY;
                         zero_data    <= 1'b1;
                         state        <= SEND_HEADER;
@@ -598,27 +690,27 @@ module packet_parser (
                         end
                         if (sdram_status_take) begin
                             sdram_final_seen <= 1'b1;
-                            first_status     <= sdram_status_code;
-                            if (sdram_status_code != STATUS_OK)
+                            first_status     <= status_code;
+                            if (status_code != STATUS_OK)
                                 zero_data <= 1'b1;
                         end
-                        if (remaining_zero && sdram_final_seen) begin
+                        if (remaining_zero && sdram_final_seen && !sdram_down) begin
                             if (first_status == STATUS_OK)
-                                accepted <= count[7:0];
+                                sdram_accepted <= 1'b1;
                             state <= SEND_HEADER;
                         end
                     end
                 end
 
                 SDRAM_FINISH: begin
-                    if (sdram_down) begin
+                    if (sdram_down_seen) begin
                         if (response_type != TYPE_ERROR)
                             first_status <= STATUS_BUSY;
                         state <= SEND_HEADER;
                     end else if (sdram_status_take) begin
-                        first_status <= sdram_status_code;
-                        if (sdram_status_code == STATUS_OK)
-                            accepted <= count[7:0];
+                        first_status <= status_code;
+                        if (status_code == STATUS_OK)
+                            sdram_accepted <= 1'b1;
                         state <= SEND_HEADER;
                     end
                 end
@@ -630,7 +722,7 @@ module packet_parser (
 
                 SEND_WORD: begin
                     if (out_ready) begin
-                        if (response_type == TYPE_DATA && data_words != '0)
+                        if (response_type == TYPE_DATA && data_pending)
                             state <= SEND_DATA;
                         else
                             state <= HEADER;
@@ -640,7 +732,8 @@ module packet_parser (
                 SEND_DATA: begin
                     if (out_valid && out_ready) begin
                         data_words <= data_words - 1'b1;
-                        if (data_words == 8'd1)
+                        data_last  <= data_words == 8'd2;
+                        if (data_last)
                             state <= HEADER;
                     end
                 end
@@ -650,6 +743,13 @@ module packet_parser (
         end
     end
 
+`ifndef SYNTHESIS
+    always @(posedge clk or negedge rst_n)
+        if (rst_n && (data_last != (data_words == 8'd1) || (!data_pending && data_words != '0)))
+            $error("packet_parser: data_last %0d and data_pending %0d with %0d data words",
+                   data_last, data_pending, data_words);
+`endif
+
     // ========================================================================
     // Response words
     // ========================================================================
@@ -658,7 +758,9 @@ module packet_parser (
     logic [31:0] status_word;
 
     assign header_count = response_type == TYPE_DATA ? 16'(data_words) + 16'd1 : 16'd1;
-    assign status_word  = {16'b0, accepted, 6'b0, first_status};
+    // An SDRAM command is accepted whole, and only register accesses are
+    // counted, so the count is selected here instead of loaded.
+    assign status_word  = {16'b0, sdram_accepted ? count[7:0] : accepted, 6'b0, first_status};
     assign buffer_pop   = state == SEND_DATA && out_ready && buffer_valid && !buffer_none;
 
     always_comb begin
@@ -673,14 +775,14 @@ module packet_parser (
             SEND_WORD: begin
                 out_valid = 1'b1;
                 out_data  = response_type == TYPE_ERROR ? error_word : status_word;
-                out_last  = !(response_type == TYPE_DATA && data_words != '0);
+                out_last  = !(response_type == TYPE_DATA && data_pending);
             end
             // Words of a failed SDRAM read go out as zeros, and those that
             // were never buffered are sent without waiting.
             SEND_DATA: begin
                 out_valid = buffer_valid || buffer_none;
                 out_data  = !buffer_none && !zero_data ? buffer_data : '0;
-                out_last  = data_words == 8'd1;
+                out_last  = data_last;
             end
             default: ;
         endcase
