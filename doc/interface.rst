@@ -243,7 +243,9 @@ U5    A word is given to the bridge on every rising edge at which usb_wr_n
       those edges is taken ahead of that first word.
 U6    The device ends a write burst when it has no more words, or after 256
       words while a read burst is waiting. A packet may span several bursts,
-      and no word of another packet enters the gap.
+      and no word of another packet enters the gap. The waiting read is taken
+      from usb_rxf_n one edge later than in rule U1, so this end can come one
+      word late, or once with no read waiting when usb_rxf_n has just risen.
 U7    The device drives usb_data and usb_be exactly in the cycles in which
       usb_wr_n is low, and leaves one idle cycle with neither usb_oe_n nor
       usb_wr_n asserted between bursts of opposite direction.

@@ -241,6 +241,7 @@ module usb_fifo_bridge (
     // ========================================================================
 
     logic read_waiting;
+    logic read_pending;
     logic write_waiting;
     logic burst_full;
     logic start_read;
@@ -251,15 +252,34 @@ module usb_fifo_bridge (
     // enables through fewer LUTs.
     assign read_waiting  = !usb_rxf_n && rx_room;
     assign write_waiting = !usb_txe_n && more_words;
-    assign burst_full    = burst_words >= 9'(BURST_LIMIT - 1);
     assign start_read    = read_waiting && !(write_waiting && prefer_write);
     assign start_write   = write_waiting && !start_read;
+
+    // burst_full is a flop set as burst_words reaches 255, which keeps the
+    // count compare off present.
+`ifndef SYNTHESIS
+    always @(posedge clk or negedge rst_n)
+        if (rst_n && burst_full != (burst_words >= 9'(BURST_LIMIT - 1)))
+            $error("usb_fifo_bridge: burst_full %0d with %0d words", burst_full, burst_words);
+`endif
+
+    // A full write burst gives way to a read from a registered copy of
+    // read_waiting, so that usb_rxf_n, which arrives from the top edge, stays
+    // off present and the data register enables. No rule times this yield.
+    // It can come one word late, or once with no read left when usb_rxf_n
+    // has just risen, and the write burst then starts again from IDLE.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            read_pending <= 1'b0;
+        else
+            read_pending <= read_waiting;
+    end
 
     // The burst ends as soon as usb_txe_n is seen high. The words already on
     // their way are then refused with it, provided it stays high for three
     // edges, and so never overtake the first refused word.
     assign present = state == WRITE && more_words && !usb_txe_n &&
-                     !(burst_full && read_waiting);
+                     !(burst_full && read_pending);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -286,6 +306,7 @@ module usb_fifo_bridge (
             state        <= IDLE;
             prefer_write <= 1'b0;
             burst_words  <= '0;
+            burst_full   <= 1'b0;
             usb_oe_n     <= 1'b1;
             usb_rd_n     <= 1'b1;
             usb_wr_n     <= 1'b1;
@@ -293,6 +314,7 @@ module usb_fifo_bridge (
             case (state)
                 IDLE: begin
                     burst_words <= '0;
+                    burst_full  <= 1'b0;
                     if (start_read) begin
                         state        <= READ_OE;
                         usb_oe_n     <= 1'b0;
@@ -315,8 +337,11 @@ module usb_fifo_bridge (
                 end
 
                 READ: begin
-                    if (!usb_rxf_n && !burst_words[8])
+                    if (!usb_rxf_n && !burst_words[8]) begin
                         burst_words <= burst_words + 1'b1;
+                        if (burst_words == 9'(BURST_LIMIT - 2))
+                            burst_full <= 1'b1;
+                    end
                     if (!read_waiting || (burst_full && write_waiting)) begin
                         state    <= READ_END;
                         usb_rd_n <= 1'b1;
@@ -330,8 +355,11 @@ module usb_fifo_bridge (
 
                 WRITE: begin
                     if (present) begin
-                        if (!burst_words[8])
+                        if (!burst_words[8]) begin
                             burst_words <= burst_words + 1'b1;
+                            if (burst_words == 9'(BURST_LIMIT - 2))
+                                burst_full <= 1'b1;
+                        end
                     end else begin
                         state     <= IDLE;
                         usb_wr_n  <= 1'b1;
