@@ -136,6 +136,11 @@ floorplan.py            a group of flow/floorplan.tsv that       check-floorplan
                         its sites
 pnr_report.py           the committed seed or all three other    none, reads the fmax.py results
                         seeds miss a clock
+logic_depth.py          a usb_clk register input more than 8     check-logic-depth-selftest: a chain
+                        LUT levels from a usb_clk register, no   of 12 LUT levels fails and 3 levels
+                        net of the clock name, no flop on it, a  pass, with a deeper chain on a second
+                        combinational loop or a cell type        clock not counted, and a clock name
+                        without a timing role                    missing from the netlist fails
 ======================  =======================================  ========================================
 
 The clock check accepts a clock pin only when it is driven by a top-level
@@ -167,6 +172,26 @@ The synchronizer check takes the stages listed in flow/synchronizers.tsv
 (module, source net and destination clock) and synthesizes each module alone.
 A dropped synchronizer stage changes no function in simulation, so this
 structural check is the one that can catch it.
+
+The logic depth check reads the synthesized netlist and counts, for every
+input of a usb_clk flop, LUT RAM write port or block RAM port, the LUT4 levels
+back to the nearest usb_clk register. A carry chain counts as one level
+however long it is, a LUT RAM read counts as one level, and paths from ports
+or from registers of other clocks are not counted. The report lists the
+deepest inputs with their LUT chains.
+
+The limit is 8 levels. Outside the packet parser, the deepest usb_clk paths
+(the bridge burst control, the transmit ring write from the upstream
+multiplexer and the dual-clock FIFO full flag) reached 7 levels in the netlist
+of commit c811910, where the parser reached 10, and 7 or 8 in five later
+builds. ABC maps for the deepest path of the whole design and recovers area on
+the shorter ones, so a host path can move between builds with no change to its
+source. The write of the transmit ring went from 6 to 8 levels in these builds,
+while neither the upstream multiplexer nor the ring write changed, and a
+limit of 7 would have failed on it. The count is a structural measure, not a timing result. It
+guards the host clock, whose paths include the longest routes of the design
+from the USB pin groups, against a decision that synthesis maps deeper than
+the rest of the domain.
 
 The LPF check reads the bank of every pin from the Trellis database. The bank
 plan (flow/banks.tsv), the planned bank supplies (flow/vccio.tsv) and the clock
@@ -202,6 +227,8 @@ check-floorplan-selftest     CI        build/flow/selftest/floorplan_*.log
 placement-png-selftest       CI        build/flow/selftest/placement_*
 check-pll-phase              CI        build/flow/check_pll_phase.txt
 check-pll-phase-selftest     CI        build/flow/selftest/pll_*.txt
+check-logic-depth            CI        build/flow/logic_depth.txt
+check-logic-depth-selftest   CI        build/flow/selftest/depth_*.txt
 primitives-test              CI        build/flow/netlist/primitives.log
 mutants                      CI        build/flow/mutants.txt and build/flow/mutants/
 ooc                          manual    build/flow/ooc/UNIT/excerpt.txt

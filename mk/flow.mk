@@ -15,7 +15,7 @@ FLOW_PACKED  := $(FLOW_BUILD)/$(FLOW_TOP)_packed.json
 .PHONY: synth pack check-clocks check-ports check-lpf check-sync check-clocks-selftest check-lpf-selftest
 .PHONY: check-ports-selftest check-sync-selftest timing-checks-selftest primitives-test
 .PHONY: check-io-registers check-io-registers-selftest check-floorplan check-floorplan-selftest placement-png-selftest
-.PHONY: check-pll-phase check-pll-phase-selftest
+.PHONY: check-pll-phase check-pll-phase-selftest check-logic-depth check-logic-depth-selftest
 .PHONY: ooc pnr netlist-sim netlist-sim-x mutants mutants-draw flow-force
 
 # ============================================================================
@@ -250,6 +250,27 @@ check-pll-phase-selftest: $(FLOW_NETLIST)
 	! $(FLOW_PLL_CHECK) $(FLOW_SELFTEST)/pll_select_clkos.json > $(FLOW_SELFTEST)/pll_select_clkos.txt
 	grep -q "PHASESEL1 is 0, expected 1" $(FLOW_SELFTEST)/pll_select_clkos.txt
 	@echo "check-pll-phase-selftest: tied PHASESTEP and PHASESEL of CLKOS fail"
+
+# LUT levels between usb_clk flops, a carry chain counted as one level
+FLOW_USB_DEPTH := 8
+
+check-logic-depth: $(FLOW_NETLIST)
+	python3 flow/logic_depth.py $< --top $(FLOW_TOP) --clock usb_clk --limit $(FLOW_USB_DEPTH) \
+	    > $(FLOW_BUILD)/logic_depth.txt; status=$$?; cat $(FLOW_BUILD)/logic_depth.txt; exit $$status
+
+$(eval $(call flow_case_synth,depth_case_shallow,$(FLOW_CASES)/depth_case.sv))
+$(eval $(call flow_case_synth,depth_case_deep,$(FLOW_CASES)/depth_case.sv))
+
+check-logic-depth-selftest: $(FLOW_SELFTEST)/depth_case_shallow.json $(FLOW_SELFTEST)/depth_case_deep.json
+	python3 flow/logic_depth.py $(FLOW_SELFTEST)/depth_case_shallow.json --top depth_case_shallow --clock usb_clk \
+	    --limit $(FLOW_USB_DEPTH) > $(FLOW_SELFTEST)/depth_shallow.txt || (cat $(FLOW_SELFTEST)/depth_shallow.txt; exit 1)
+	! python3 flow/logic_depth.py $(FLOW_SELFTEST)/depth_case_deep.json --top depth_case_deep --clock usb_clk \
+	    --limit $(FLOW_USB_DEPTH) > $(FLOW_SELFTEST)/depth_deep.txt
+	grep -q "FAIL usb_clk reaches 1[0-9] LUT levels" $(FLOW_SELFTEST)/depth_deep.txt
+	! python3 flow/logic_depth.py $(FLOW_SELFTEST)/depth_case_shallow.json --top depth_case_shallow --clock clk_host \
+	    --limit $(FLOW_USB_DEPTH) > $(FLOW_SELFTEST)/depth_no_clock.txt 2>&1
+	grep -q "no net named clk_host" $(FLOW_SELFTEST)/depth_no_clock.txt
+	@echo "check-logic-depth-selftest: 3 levels pass, a 12-stage chain and a missing clock fail"
 
 # The timing and crossing checks read a routed two-clock case. Each planted
 # fault edits the crossing list, the register table or the clock tables, or
@@ -552,3 +573,4 @@ TEST_TARGETS += synth pack check-clocks check-ports check-lpf check-sync check-i
 TEST_TARGETS += check-clocks-selftest check-ports-selftest check-lpf-selftest check-sync-selftest
 TEST_TARGETS += timing-checks-selftest primitives-test check-io-registers-selftest mutants
 TEST_TARGETS += check-floorplan check-floorplan-selftest placement-png-selftest check-pll-phase check-pll-phase-selftest
+TEST_TARGETS += check-logic-depth check-logic-depth-selftest
