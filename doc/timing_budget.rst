@@ -305,6 +305,28 @@ bottom right  usb_data[22:9]                              3.20 ns   1.71 ns
 top right     usb_data[31:23], usb_be, flags and strobes  3.71 ns   3.34 ns
 ============  ==========================================  ========  ========
 
+usb_rxf_n and usb_txe_n enter in the top right group, and their routed net
+from the I/O register into the fabric is the longest part of their paths
+(3.69 ns from (107,0) to (114,68) on seed 2 of the release run of commit
+c811910). Rules U1, U3, U4 and U5 need both flags in the cycle after their I/O
+register, so no register is added in those paths, and the logic behind the
+flags is kept short instead. The write burst's yield to a read (rule U6) takes
+usb_rxf_n from a fabric register, so usb_rxf_n no longer reaches the enables
+of the data register and the resend pointer. The flag depths that the logic
+depth check reports with a start filter are listed in the table below.
+
+=========  ===================================  ===================================
+Flag       Commit c811910                       Commit 1ebfecd
+=========  ===================================  ===================================
+usb_rxf_n  6 LUT levels, 66 register inputs     5 LUT levels, 32 register inputs
+usb_txe_n  6 LUT levels, 73 register inputs     7 LUT levels, 74 register inputs
+=========  ===================================  ===================================
+
+The terms beside usb_txe_n lost usb_rxf_n and the burst count compare, so its
+seventh level, on one enable of the bridge state register, comes from the area
+recovery of synthesis (see the logic depth check in the flow specification,
+section 3).
+
 The registers add one cycle in each direction, so the device answers a flag
 three edges after sampling it. The effect on the protocol rules, the receive
 margin and the resending of refused words is given in the interface
