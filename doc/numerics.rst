@@ -55,7 +55,9 @@ Revision note. N4 normalizes the tiles by the largest loaded diagonal entry
 17 bits (first draft: 15). N7 works on 17-bit operands so that every operand
 fits an 18-bit signed multiplier port. The first-draft N4 and N5 left about
 three unused bits in Rn and RB and gave -36.7 dB on the point phantom
-(section 5), so both were changed. N1 to N3 are unchanged.
+(section 5), so both were changed. N1 to N3 are unchanged. Release 2.0 adds
+the axial average FA to N4, and with AXIAL.MODE 0 every format of this
+section is that of release 1.0.
 
 3.1 N1 samples
 --------------
@@ -92,22 +94,73 @@ x is in units of 1/16 of a sample LSB.
 3.4 N4 covariance
 -----------------
 
+F_t is the forward-backward sum of pixel t of the scanline, and FA is the sum
+that the rest of N4 works on. AXIAL.MODE (interface specification, section
+7.5) selects FA. With MODE 0, FA equals F of the pixel itself and N4 is the
+release 1.0 format, bit for bit.
+
 ::
 
     P_m(j)  = x[j] * conj(x[j + m])                       j = 0..31-m
     S(i, m) = sum_{n=0..16} P_m(i + n)                    i = 0..15-m, m = 0..15
     F(i, m) = S(i, m) + S(15 - m - i, m)                  forward-backward
-    T       = sum_{i=0..15} Re F(i, 0)                    0 <= T < 2^41
+    FA(i, m) = F_t(i, m)                                  MODE 0, pixel t
+    FA(i, m) = F_{t-1}(i, m) + F_t(i, m) + F_{t+1}(i, m)  MODE 1, pixel t, exact
+    T       = sum_{i=0..15} Re FA(i, 0)
     Lambda  = (T * dload) >> 20                           dload from DLOAD
-    Re F(i, 0) += Lambda                                  diagonal loading
-    Dmax    = max_{i} Re F(i, 0)                          after loading
+    Re FA(i, 0) += Lambda                                 diagonal loading
+    Dmax    = max_{i} Re FA(i, 0)                         after loading
     sh      = bitlen(Dmax) - 17
-    Rn(i, m) = sat18(rnd(F(i, m), sh))                    sh < 0 shifts left
+    Rn(i, m) = sat18(rnd(FA(i, m), sh))                   sh < 0 shifts left
 
 Rn(i, m) is R(i, i + m). The tile entry is ``{Rn_im[17:0], Rn_re[17:0]}``.
-F is positive semidefinite, so no entry is larger than Dmax and the
-saturation acts only when Dmax itself rounds up to 2^17. A pixel with T = 0
-gives Rn = 0.
+A pixel with T = 0 gives Rn = 0.
+
+With MODE 1 the sum runs over the pixels of the same scanline that exist.
+Pixel 0 takes F_0 + F_1, pixel NPIX - 1 takes F_{NPIX-2} + F_{NPIX-1}, and a
+line of one pixel takes F_0 alone. The edge pixels are not rescaled, because
+the weights do not depend on the scale of R and the loading is taken relative
+to T. The sum is formed on F, ahead of the loading, and tiles of neighbouring
+pixels are never added, because each tile carries its own shift.
+
+F is the forward-backward covariance of the subarrays and is positive
+semidefinite, and so is a sum of such matrices. No entry of FA is therefore
+larger than Dmax in either mode, and the saturation acts only when Dmax itself
+rounds up to 2^17.
+
+A pixel vector with every x equal to (-32768, -32768) gives Re P_m(j) = 2^31
+on every lag, and with DLOAD 0xFFFF and such vectors on three neighbouring
+pixels every bound in the table below is reached. A bound is the largest
+value, with its size as a power of two in parentheses. The bounds hold for every
+input and set the widths of the datapath, given in bits with the sign where
+the value is signed.
+
+===============================  ==========================  ==========================  =======  =======
+Value                            Bound, MODE 0               Bound, MODE 1               Width 0  Width 1
+===============================  ==========================  ==========================  =======  =======
+abs(Re F), abs(Im F)             17 x 2^32 (2^36.09)         17 x 2^32                   38       38
+abs(Re FA), abs(Im FA)           17 x 2^32                   51 x 2^32 (2^37.68)         38       39
+T, unsigned                      17 x 2^36 (2^40.09)         51 x 2^36 (2^41.68)         41       42
+T x dload, unsigned              below 2^57                  below 2^58                  57       58
+Lambda, unsigned                 17 x 65,535 x 2^16          51 x 65,535 x 2^16          37       38
+                                 (2^36.09)                   (2^37.68)
+Dmax, unsigned                   17 x 2^16 x (2^17 - 1)      51 x 2^16 x (2^17 - 1)      38       39
+                                 (2^37.09)                   (2^38.68)
+bitlen(Dmax)                     0 to 38                     0 to 39                     6        6
+sh for T > 0                     -16 to 21                   -16 to 22                   -        -
+Normalizer input, loaded         below 2^38                  below 2^39                  39       40
+===============================  ==========================  ==========================  =======  =======
+
+A sum of two F, which the averaging holds from one pixel to the next, is at
+most 34 x 2^32 (2^37.09) and needs 39 bits. The loaded diagonal entry is
+the largest input of the normalizer, which therefore widens by one bit. The
+shift keeps its formula, and the one extra value of sh needs no wider
+exponent.
+
+N5 to N7 are unchanged by the averaging. The weights of pixel t are found from
+its own FA and applied to the subarray sum x_sum of pixel t alone (N6).
+Weights applied to an averaged x_sum would add a three-pixel axial boxcar to
+the image and lose axial resolution.
 
 3.5 N5 projection
 -----------------
@@ -297,6 +350,9 @@ model and with the double-precision beamformer, using the same delays,
 coefficients, DCT basis and DLOAD (0x0290). The error is the largest pixel
 error magnitude relative to the frame's peak pixel magnitude, and it must stay
 below -50 dB.
+
+Every figure of this section was taken with AXIAL.MODE 0. No accuracy run has
+been made with the averaging on.
 
 The same run swept the main widths one at a time, with every other stage at
 its frozen format. A narrower width drops LSBs at the same full scale, and a
