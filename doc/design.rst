@@ -82,6 +82,14 @@ k2 = a(d - c), k3 = b(c + d)). The sum a + b needs 19 bits, so k1 is formed as
 2c((a + b) >> 1) plus c times the dropped bit, which keeps every multiplier at
 18 x 17 bits.
 
+With axial averaging on (AXIAL.MODE 1), each covariance stream adds the
+forward-backward sums of the pixels before and after to those of the pixel
+itself, ahead of the lag-0 trace, the loading, Dmax and the normalizer
+(Numerics, section 3.4). The sum of a pixel is complete only once the next
+pixel has been formed, so its tile is written on the pass of the next pixel,
+and a flush pass after the last pixel of the line writes the tile of the last
+pixel. The weights of a pixel are still applied to its own subarray sum.
+
 The solve unit holds two microprogrammed LDL^H engines, each with eight
 contexts. An engine factors R_b, finds the
 weights against the all-ones steering vector and scales them with the shared
@@ -149,6 +157,31 @@ handshake, about 81 us.
 The pipeline fill is an estimate. LINE_CYCLES reports the measured line, and
 the full-length Verilator run is the check of the rate.
 
+With axial averaging on, a line takes NPIX + 1 passes, because the tile of
+each pixel is written one pass later and the flush pass adds one. The first
+pixel leaves one pixel period (80 core cycles, 1.6 us) later than with the
+averaging off, and the line grows by the flush pass, as listed in the table
+below.
+
+===========================================  ==================  ============
+Item                                         Arithmetic          Time
+===========================================  ==================  ============
+Capture of 3,072 samples                     3,072 / 40 MHz      76.8 us
+Compute of 1,000 pixels at 80 cycles         80,000 / 50 MHz     1,600.0 us
+Flush pass                                   80 / 50 MHz         1.6 us
+Trigger lead, handshakes, pipeline fill      64 / 40 MHz + est.  about 4 us
+Line period                                                      1.682 ms
+Pixel rate                                   1,000 / 1.682 ms    594 kpixel/s
+Frame of 127 lines                           127 x 1.682 ms      213.7 ms
+===========================================  ==================  ============
+
+The line grows by 0.1 % and the rate still meets 0.55 Mpixel/s with 8 %
+margin. The 1.818 ms limit leaves 136 us, or 5,431 samples, for CAPTURE_DELAY
+and re-fire, so the rate holds at every CAPTURE_DELAY in this mode as well.
+The flush pass needs no vector and runs after the focus lanes have fetched the
+last samples, so in a frame it overlaps the capture of the next line. The table
+counts it all the same. No run has measured a line with the averaging on.
+
 The raw dump runs beside the compute. It reads 1,024 rows of 32 channels and
 sends 48 words per row, at most one word per core cycle, so a firing takes at
 least 49,152 cycles (0.983 ms) against the 1.6 ms of compute and does not
@@ -207,10 +240,11 @@ pair on every third image word and takes one word per cycle, so an image of
 The covariance of one pixel has 136 distinct entries, 16 - m on lag diagonal m.
 Engine e owns the lags e, 7 - e, 8 + e and 15 - e, which gives every engine 34
 entries and 98 complex products per pixel. Each lag diagonal has its own 512 x
-36 block, so the smallest block (lag 0, 16 entries) holds tiles for 32 pixels.
-That covers the double buffer against the projection array and the
-three-pixel axial window of the later release. With the fifth block of each
-engine, which stages its products, the engines take 20 blocks.
+36 block, so the smallest block (lag 0, 16 entries) could hold tiles for 32
+pixels. Four tile slots are used, as a buffer against the projection array
+(section 6.4). The axial averaging keeps its state ahead of the normalizer and
+takes no tile space. With the fifth block of each engine, which stages its
+products, the engines take 20 blocks.
 
 The projection reads all 256 entries of R per pixel in its 64-cycle phase. The
 reads that fall on each engine are listed in the table below.
@@ -245,6 +279,76 @@ The tap count is bounded by the read bandwidth. At 0.55 Mpixel/s a pixel has
 needs 4 x K x 2 reads per pixel, so 8K <= 90.9 gives K <= 11. K = 8 is inside
 that limit, and the earlier bound of K <= 30 would have needed 240 reads per
 pixel.
+
+6.4 Axial Averaging
+-------------------
+
+Each covariance stream holds two words for each of its 16 entry addresses
+{second lag, fold}. P is the F of the previous pixel (2 x 38 bits) and Q the
+sum of F over the previous two pixels (2 x 39 bits). On the pass of pixel t
+the stream reads both at the address of each entry as it leaves the
+forward-backward pairing, outputs FA of pixel t - 1 as Q + F, and then writes
+Q = P + F and P = F. An address is read and written once per pass, and passes
+start at least 78 cycles apart, so a read never meets a write of the same
+pass.
+
+A flag per stream marks that P and Q belong to the line in progress. It is set
+at the end of the pass of pixel 0 with MODE 1, and cleared by the flush pass
+and by a core reset. While it is clear, P and Q are read as zero. This gives
+Q = F on pixel 0, and FA = F on every pass with MODE 0, where the flag is
+never set. The held words have no reset, because the pass of pixel 0 writes
+every address before a later pass reads it.
+
+P and Q sit in LUT RAM (TRELLIS_DPR16X4, 16 words, synchronous write and
+asynchronous read). P takes 19 cells and Q 20, 39 per stream and 78 per
+engine, and no block RAM is added. A DP16KD port carries 36 bits, so the
+154-bit read and the 154-bit write of an entry, at up to one entry per cycle,
+would take five blocks per stream (40 for the four engines), each using 16 of
+its 512 words.
+
+The passes of a line with MODE 1 are listed in the table below. With MODE 0
+every pass of pixel t writes the tile of pixel t, as in release 1.0.
+
+=========================  ===============  ====================  =========
+Pass                       Vector           Tile written          Tile slot
+=========================  ===============  ====================  =========
+Pixel 0                    x of pixel 0     none                  none
+Pixel t, 1 to NPIX - 1     x of pixel t     pixel t - 1           one
+Flush                      zero             pixel NPIX - 1        one
+=========================  ===============  ====================  =========
+
+The flush pass starts as soon as the pass of the last pixel allows, 78 cycles
+after it, and ahead of any vector of the next line. Its zero vector gives F =
+0, so it outputs Q, which is F of the last two pixels or, in a line of one
+pixel, F of pixel 0 alone. A slot carries the pixel number and last flag of the
+pass before, so the projection and the solve unit see the pixel whose tile it
+holds.
+
+The read, the adder and a register stage are present with either mode, so the
+pass timing is one schedule and the mode selects data only. Every pass cycle of
+the engine after the stream output (trace, loading, Dmax, the lag-0 injection
+and the tile completion) moves one cycle later than in release 1.0, in both
+modes, and pixels with MODE 0 must equal those of release 1.0 bit for bit.
+
+A tile slot is still taken by the pass that writes the tile and freed by the
+projection at its cycle 65. The slot of a tile therefore lives about 155 cycles
+(89 to the last tile write, 65 to the last tile read) in both modes, which
+keeps two of the four slots in use at 80 cycles per pass and leaves two for
+stalls of the projection. The extra pixel in flight sits in P, Q and the
+vector hold, not in a slot.
+
+The solve unit queues the subarray sum of a pixel from its vector to the
+pixel leaving for the output buffer, and with MODE 1 the projection result of
+a pixel comes one pass later. From the vector to the projection result takes
+about 190 cycles (89 to the tile, 98 to the last A2 entry) and 80 more with
+MODE 1. The solve unit testbench (``make solve-sim``, seed 1, commit c6ffe36)
+measured at most 1,214 cycles from projection result to pixel. A pixel is therefore queued for at most about 1,480
+cycles, in which 19 more vectors can arrive at one per 80 cycles, so at most
+20 of the 32 entries are in use. The queue cannot lock up, because the oldest
+queued pixel waits only for the vector after it, which is already queued
+whenever the queue holds two pixels, or for the flush pass, which needs no
+vector. While the host stalls the pixels, the queue fills and holds back the
+vectors, as in release 1.0.
 
 7 External Bandwidth
 ====================
@@ -393,6 +497,30 @@ LUT4 counts every LUT4, each CCU2C as two and each TRELLIS_DPR16X4 as four, the
 way flow/utilization.py reports them. IO counts top-level port bits, and an
 LVDS port takes a second pin, so the design uses 189 pins.
 
+The logic that the axial averaging adds to one covariance engine is estimated
+in the table below, counted the same way. It is an estimate from the widths of
+section 6.4 and the numerics specification, not a synthesis result.
+
+==================================================  ===================  ===========
+Item                                                Cells                LUT4
+==================================================  ===================  ===========
+Held state P and Q, 2 streams of 154 bits           78 TRELLIS_DPR16X4   312
+Adders Q + F and P + F, 4 x 39 bits per stream      156 CCU2C            312
+Read gates of P and Q, 154 bits per stream          308 LUT4             308
+Normalizer input and selector, 39 to 40 bits        -                    about 30
+Pass and flag control                               -                    about 10
+Trace, Lambda and Dmax one bit wider, engine 0      -                    about 20
+Total per engine, engine 0 in parentheses                                970 (990)
+Four engines                                                             about 3,900
+==================================================  ===================  ===========
+
+No block RAM or multiplier is added. The requirements allow the engines to grow
+by under a tenth, 960 LUT4 of the 9,600 of the four engines, and the estimate
+is about 41 % of them, so it does not meet that figure. The held state alone
+takes 312 LUT4 per engine against the 240 that a tenth allows. If synthesis
+merges the read gates into the LUT4 of the adders, the estimate falls to about
+2,700 LUT4 (28 %), still above the figure.
+
 9 Figures That Differ
 =====================
 
@@ -411,6 +539,8 @@ Trace depth          about 0.15 s        0.150 s to 43 ms     depends on the rep
 Pins                 about 186           189                  returned sample clock pairs
 Block RAMs           138                 142                  coefficient blocks
 Filter taps          not given           K = 8, K <= 11       coefficient read bandwidth
+Axial averaging      engines grow under  about 41 % more      held state and adders in
+                     a tenth             LUT4, estimate       every stream (section 8)
 ===================  ==================  ===================  ===========================
 
 The pin count is 2 x 40 front-end pins (20 LVDS pairs per side with the
