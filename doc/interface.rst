@@ -511,7 +511,7 @@ address not in the table below returns ADDRESS.
 Address        Name              Access  Reset        Purpose
 =============  ================  ======  ===========  ===========================
 0x0000         ID                RO      0x4D564246   "MVBF"
-0x0001         VERSION           RO      0x00010000   release 1.0
+0x0001         VERSION           RO      0x00020000   release 2.0
 0x0002         CONTROL           WO      -            fire, frame, stop
 0x0003         STATUS            RO      0x00000000   state of the sequencer
 0x0004         ERROR             RW1C    0x00000000   sticky error flags
@@ -522,6 +522,7 @@ Address        Name              Access  Reset        Purpose
 0x0009         CAPTURE_DELAY     RW      0x00000000   capture start after trigger
 0x000A         DROP_COUNT        RO      0x00000000   dropped and re-fired firings
 0x000B         LINE_COUNT        RO      0x00000000   lines completed
+0x000C         AXIAL             RW      0x00000000   axial averaging
 0x0010         WINDOW            RW      0x00020860   round-trip window
 0x0011         ARRIVAL_L         RO      0x00000000   left arrival
 0x0012         ARRIVAL_R         RO      0x00000000   right arrival
@@ -553,8 +554,8 @@ reset. From the end of the reset, STATUS.ALIGNED_x and TRACE_STATUS.SDRAM_READY
 follow the sides and the SDRAM, so STATUS reads 0x00000006 once both sides are
 aligned and TRACE_STATUS reads 0x00000020 once the SDRAM is ready. A range is
 checked on the bits of its field, and the reserved bits of a written word are
-ignored (an NPIX write of 0x00000401 sets NPIX to 1). SDRAM_SPLIT and the PROFILE
-words are the exceptions, and are checked on the whole word.
+ignored (an NPIX write of 0x00000401 sets NPIX to 1). SDRAM_SPLIT, AXIAL and the
+PROFILE words are the exceptions, and are checked on the whole word.
 
 The COEF and PROFILE tables sit in SRAM and are not cleared by a reset. Their
 content after configuration is undefined until the host loads them. BASIS is
@@ -566,8 +567,8 @@ DROP_COUNT, LINE_COUNT and the frame count also clear on a core reset.
 VERSION holds the release of the design, with the major number in bits 31 to
 16 and the minor number in bits 15 to 0. The major number is raised when a
 register, packet or port changes in a way that a host of the previous release
-cannot use, and the minor number for every other release. Release 1.0 reads
-0x00010000.
+cannot use, and the minor number for every other release. Release 1.0 read
+0x00010000, and release 2.0, which adds AXIAL, reads 0x00020000.
 
 7.2 CONTROL
 -----------
@@ -659,12 +660,12 @@ Bit   Name              Set when
 
 The registers that shape a line are listed in the table below. A write outside
 the range is REFUSED and leaves the register unchanged. A write of NPIX, NLINE,
-DLOAD, CAPTURE_DELAY or WINDOW while STATUS.BUSY is set is REFUSED, sets no
-error bit and leaves the register unchanged, so a line never runs on two
-settings. LINE_SELECT can be written while STATUS.BUSY is set, and the next
-FIRE_LINE or REPLAY_LINE uses the new value. Every CAPTURE_DELAY is valid,
-because the capture start lies at least 64 samples ahead when the sides are
-armed.
+DLOAD, AXIAL, CAPTURE_DELAY or WINDOW while STATUS.BUSY is set is REFUSED, sets
+no error bit and leaves the register unchanged, so a line never runs on two
+settings and a change applies from the next fire. LINE_SELECT can be written
+while STATUS.BUSY is set, and the next FIRE_LINE or REPLAY_LINE uses the new
+value. Every CAPTURE_DELAY is valid, because the capture start lies at least 64
+samples ahead when the sides are armed.
 
 =============  ======  ============================================================
 Register       Bits    Field and range
@@ -673,8 +674,16 @@ NPIX           9:0     pixels per line, 1 to 1,000
 NLINE          6:0     lines per frame, 1 to 127
 LINE_SELECT    6:0     scanline fired by FIRE_LINE, 0 to 126
 DLOAD          15:0    diagonal loading factor, unsigned, applied as (T x DLOAD) >> 20
+AXIAL          0       MODE, 0 off, 1 three-pixel axial averaging of the covariance
 CAPTURE_DELAY  11:0    samples from N_tx to stored sample 0, 0 to 4,095
 =============  ======  ============================================================
+
+AXIAL is checked on the whole word, and a write of any value above 1 is
+REFUSED and leaves it unchanged. With MODE 0 every pixel equals that of
+release 1.0 bit for bit. With MODE 1 the covariance of each pixel is summed
+with those of the pixels before and after it on the same line, and the pixels
+at the two ends of the line take the two that exist (Numerics, section 3.4).
+Replayed lines and lines with the raw dump are averaged in the same way.
 
 7.6 Front-End Registers
 -----------------------
@@ -923,6 +932,14 @@ have stored all 3,072 samples with no fault. The core forms one pixel every 80
 core cycles, so a line of 1,000 pixels takes about 1.681 ms from fire to last
 pixel.
 
+With AXIAL.MODE 1 the tile of each pixel is written on the pass of the next
+pixel, and a flush pass after the last pixel adds one pass, so a line takes
+NPIX + 1 passes. The first pixel then leaves 80 core cycles (1.6 us) later than
+with MODE 0, which is at least 78.7 us plus the pixel pipeline after the
+CONTROL write at CAPTURE_DELAY 0, and a line of 1,000 pixels takes about
+1.682 ms from fire to last pixel. STOP lets the line in progress finish with
+its flush pass, and STATUS.BUSY clears only after the last pixel of that line.
+
 With both sides aligned, the acknowledgements take about 0.26 us, the sample
 domain takes the request two to three sample periods after the core sends it,
 and tx_sync rises 63.5 sample periods after that. fe_*_tx_sync therefore rises
@@ -1040,8 +1057,9 @@ Case                                     Outcome
 =======================================  ==========================================
 BASIS, COEF or PROFILE write while a     REFUSED, table unchanged,
 line or frame runs                       ERROR.BASIS_WHILE_BUSY
-NPIX, NLINE, DLOAD, CAPTURE_DELAY or     REFUSED, register unchanged
-WINDOW write while busy
+NPIX, NLINE, DLOAD, AXIAL,               REFUSED, register unchanged
+CAPTURE_DELAY or WINDOW write while
+busy
 LINE_SELECT write while busy             accepted, used by the next fire
 FIRE_LINE or RUN_FRAME while busy,       REFUSED, ERROR.FIRE_WHILE_BUSY, the
 including while the SRAM holds a firing  running line or frame is unaffected
