@@ -542,7 +542,10 @@ sample       The sample count restarts and the sample clock outputs stop, so
              sides have realigned. Tags after the reset match those before,
              because the offset is measured again.
 core         The line sequencer, capture control, focus lanes, covariance
-             engines, projection and solve restart idle. The line and raw
+             engines, projection and solve restart idle. The pass state and
+             the flags of the held axial state clear, so the next line
+             starts from its pixel 0, and the held words themselves keep
+             their content until that pass overwrites them. The line and raw
              FIFOs are reset, and the host shell completes a LINE or RAW
              packet in flight with zero words and sends an ERROR packet. The
              trace and replay FIFOs are reset. A capture in

@@ -935,7 +935,7 @@ pixel.
 With AXIAL.MODE 1 the tile of each pixel is written on the pass of the next
 pixel, and a flush pass after the last pixel adds one pass, so a line takes
 NPIX + 1 passes. The first pixel then leaves 80 core cycles (1.6 us) later than
-with MODE 0, which is at least 78.7 us plus the pixel pipeline after the
+with MODE 0, which is at least 78.6 us plus the pixel pipeline after the
 CONTROL write at CAPTURE_DELAY 0, and a line of 1,000 pixels takes about
 1.682 ms from fire to last pixel. STOP lets the line in progress finish with
 its flush pass, and STATUS.BUSY clears only after the last pixel of that line.
