@@ -118,7 +118,7 @@ Stage                      Format                           Scale
 Sample s                   int12                            ADC LSB
 Filter coefficient c       complex int16                    2^-14
 Baseband sample x          complex int16, saturated         1/16 ADC LSB
-Covariance F, loaded       exact integer                    x^2, doubled
+Covariance FA, loaded      exact integer                    x^2, doubled
 Tile entry Rn              complex int18, shift from Dmax   normalized
 Basis B                    complex int16                    2^-15
 R B                        complex int18, saturated         Rn units
@@ -289,15 +289,15 @@ sum of F over the previous two pixels (2 x 39 bits). On the pass of pixel t
 the stream reads both at the address of each entry as it leaves the
 forward-backward pairing, outputs FA of pixel t - 1 as Q + F, and then writes
 Q = P + F and P = F. An address is read and written once per pass, and passes
-start at least 78 cycles apart, so a read never meets a write of the same
-pass.
+start at least 78 cycles apart, so every read finds the write of the pass
+before.
 
 A flag per stream marks that P and Q belong to the line in progress. It is set
-at the end of the pass of pixel 0 with MODE 1, and cleared by the flush pass
-and by a core reset. While it is clear, P and Q are read as zero. This gives
-Q = F on pixel 0, and FA = F on every pass with MODE 0, where the flag is
-never set. The held words have no reset, because the pass of pixel 0 writes
-every address before a later pass reads it.
+at the end of the pass of pixel 0 with MODE 1, and cleared at the end of the
+flush pass and by a core reset. While it is clear, P and Q are read as zero.
+This gives Q = F on pixel 0, and FA = F on every pass with MODE 0, where the
+flag is never set. The held words have no reset, because the pass of pixel 0
+writes every address before a later pass reads it.
 
 P and Q sit in LUT RAM (TRELLIS_DPR16X4, 16 words, synchronous write and
 asynchronous read). P takes 19 cells and Q 20, 39 per stream and 78 per
@@ -317,12 +317,12 @@ Pixel t, 1 to NPIX - 1     x of pixel t     pixel t - 1           one
 Flush                      zero             pixel NPIX - 1        one
 =========================  ===============  ====================  =========
 
-The flush pass starts as soon as the pass of the last pixel allows, 78 cycles
-after it, and ahead of any vector of the next line. Its zero vector gives F =
-0, so it outputs Q, which is F of the last two pixels or, in a line of one
-pixel, F of pixel 0 alone. A slot carries the pixel number and last flag of the
-pass before, so the projection and the solve unit see the pixel whose tile it
-holds.
+The flush pass starts as soon as the pass of the last pixel and the tile slots
+allow, 78 cycles after it at the earliest, and ahead of any vector of the next
+line. Its zero vector gives F = 0, so it outputs Q, which is F of the last two
+pixels or, in a line of one pixel, F of pixel 0 alone. A slot carries the pixel
+number and last flag of the pass before, so the projection and the solve unit
+see the pixel whose tile it holds.
 
 The read, the adder and a register stage are present with either mode, so the
 pass timing is one schedule and the mode selects data only. Every pass cycle of
@@ -337,18 +337,18 @@ keeps two of the four slots in use at 80 cycles per pass and leaves two for
 stalls of the projection. The extra pixel in flight sits in P, Q and the
 vector hold, not in a slot.
 
-The solve unit queues the subarray sum of a pixel from its vector to the
-pixel leaving for the output buffer, and with MODE 1 the projection result of
-a pixel comes one pass later. From the vector to the projection result takes
-about 190 cycles (89 to the tile, 98 to the last A2 entry) and 80 more with
-MODE 1. The solve unit testbench (``make solve-sim``, seed 1, commit c6ffe36)
-measured at most 1,214 cycles from projection result to pixel. A pixel is therefore queued for at most about 1,480
-cycles, in which 19 more vectors can arrive at one per 80 cycles, so at most
-20 of the 32 entries are in use. The queue cannot lock up, because the oldest
-queued pixel waits only for the vector after it, which is already queued
-whenever the queue holds two pixels, or for the flush pass, which needs no
-vector. While the host stalls the pixels, the queue fills and holds back the
-vectors, as in release 1.0.
+The solve unit queues the subarray sum of a pixel from its vector to the pixel
+leaving for the output buffer, and with MODE 1 the projection result of a pixel
+comes one pass later. From the vector to the projection result takes about 190
+cycles (89 to the tile, 98 to the last A2 entry) and 80 more with MODE 1. The
+solve unit testbench (``make solve-sim``, seed 1, commit c6ffe36) measured at
+most 1,214 cycles from projection result to pixel. On that figure a pixel is
+queued for at most about 1,480 cycles, in which 19 more vectors can arrive at
+one per 80 cycles, so at most 20 of the 32 entries are in use. The queue cannot
+lock up, because the oldest queued pixel waits only for the vector after it,
+which is already queued whenever the queue holds two pixels, or for the flush
+pass, which needs no vector. While the host stalls the pixels, the queue fills
+and holds back the vectors, as in release 1.0.
 
 7 External Bandwidth
 ====================
