@@ -565,10 +565,12 @@ registers take their reset value on a reset of the control domain. The counters
 DROP_COUNT, LINE_COUNT and the frame count also clear on a core reset.
 
 VERSION holds the release of the design, with the major number in bits 31 to
-16 and the minor number in bits 15 to 0. The major number is raised when a
-register, packet or port changes in a way that a host of the previous release
-cannot use, and the minor number for every other release. Release 1.0 read
-0x00010000, and release 2.0, which adds AXIAL, reads 0x00020000.
+16 and the minor number in bits 15 to 0. The major number is raised by a
+release that adds a function to the datapath, and the minor number by a release
+that corrects one. A register, packet or port of an earlier release keeps its
+address, layout and reset value, so a host of release 1.0 runs release 2.0
+unchanged with AXIAL at its reset value. Release 1.0 read 0x00010000, and
+release 2.0, which adds axial averaging, reads 0x00020000.
 
 7.2 CONTROL
 -----------
