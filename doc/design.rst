@@ -159,7 +159,7 @@ the full-length Verilator run is the check of the rate.
 
 With axial averaging on, a line takes NPIX + 1 passes, because the tile of
 each pixel is written one pass later and the flush pass adds one. The first
-pixel leaves one pixel period (80 core cycles, 1.6 us) later than with the
+pixel leaves one pass (78 to 80 core cycles, about 1.6 us) later than with the
 averaging off, and the line grows by the flush pass, as listed in the table
 below.
 
@@ -240,11 +240,11 @@ pair on every third image word and takes one word per cycle, so an image of
 The covariance of one pixel has 136 distinct entries, 16 - m on lag diagonal m.
 Engine e owns the lags e, 7 - e, 8 + e and 15 - e, which gives every engine 34
 entries and 98 complex products per pixel. Each lag diagonal has its own 512 x
-36 block, so the smallest block (lag 0, 16 entries) could hold tiles for 32
-pixels. Four tile slots are used, as a buffer against the projection array
-(section 6.4). The axial averaging keeps its state ahead of the normalizer and
-takes no tile space. With the fifth block of each engine, which stages its
-products, the engines take 20 blocks.
+36 block. A tile slot takes 8 words of a block, so even the lag-0 block could
+hold 64 slots. Four tile slots are used, as a buffer against the projection
+array (section 6.4). The axial averaging keeps its state ahead of the
+normalizer and takes no tile space. The products are staged in LUT RAM, so the
+engines take 16 blocks against the 20 of the estimate.
 
 The projection reads all 256 entries of R per pixel in its 64-cycle phase. The
 reads that fall on each engine are listed in the table below.
@@ -331,20 +331,20 @@ and the tile completion) moves one cycle later than in release 1.0, in both
 modes, and pixels with MODE 0 must equal those of release 1.0 bit for bit.
 
 A tile slot is still taken by the pass that writes the tile and freed by the
-projection at its cycle 65. The slot of a tile therefore lives about 155 cycles
-(89 to the last tile write, 65 to the last tile read) in both modes, which
-keeps two of the four slots in use at 80 cycles per pass and leaves two for
-stalls of the projection. The extra pixel in flight sits in P, Q and the
-vector hold, not in a slot.
+projection at its cycle 65. Passes can start every 78 cycles and projections
+every 80, so the passes run ahead by 2 cycles a pixel until all four slots are
+taken, from about the 84th pixel of a line, and from then on the passes wait
+for the projection. This holds in both modes. The extra pixel in flight sits in
+the held state and the vector hold, not in a slot.
 
 The solve unit queues the subarray sum of a pixel from its vector to the pixel
 leaving for the output buffer, and with MODE 1 the projection result of a pixel
-comes one pass later. From the vector to the projection result takes about 190
-cycles (89 to the tile, 98 to the last A2 entry) and 80 more with MODE 1. The
+comes one pass later. With the four slots full, a vector waits about 433
+cycles for its projection result with MODE 0 and about 513 with MODE 1. The
 solve unit testbench (``make solve-sim``, seed 1, commit c6ffe36) measured at
-most 1,214 cycles from projection result to pixel. On that figure a pixel is
-queued for at most about 1,480 cycles, in which 19 more vectors can arrive at
-one per 80 cycles, so at most 20 of the 32 entries are in use. The queue cannot
+most 1,214 cycles from projection result to pixel. On these figures a pixel is
+queued for at most about 1,730 cycles, in which 21 more vectors can arrive at
+one per 80 cycles, so at most 22 of the 32 entries are in use. The queue cannot
 lock up, because the oldest queued pixel waits only for the vector after it,
 which is already queued whenever the queue holds two pixels, or for the flush
 pass, which needs no vector. While the host stalls the pixels, the queue fills

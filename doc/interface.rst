@@ -565,12 +565,12 @@ registers take their reset value on a reset of the control domain. The counters
 DROP_COUNT, LINE_COUNT and the frame count also clear on a core reset.
 
 VERSION holds the release of the design, with the major number in bits 31 to
-16 and the minor number in bits 15 to 0. The major number is raised by a
-release that adds a function to the datapath, and the minor number by a release
-that corrects one. A register, packet or port of an earlier release keeps its
-address, layout and reset value, so a host of release 1.0 runs release 2.0
-unchanged with AXIAL at its reset value. Release 1.0 read 0x00010000, and
-release 2.0, which adds axial averaging, reads 0x00020000.
+16 and the minor number in bits 15 to 0. Release 2.0 adds axial averaging, a
+function of the datapath that the host selects, and reads 0x00020000. Every
+other register, packet and port of release 1.0 keeps its address, layout and
+reset value, and AXIAL resets to release 1.0 behaviour, so a host written for
+release 1.0 runs unchanged if it accepts any major number of 1 or above.
+Release 1.0 read 0x00010000.
 
 7.2 CONTROL
 -----------
@@ -684,7 +684,8 @@ AXIAL is checked on the whole word, and a write of any value above 1 is
 REFUSED and leaves it unchanged. With MODE 0 every pixel equals that of
 release 1.0 bit for bit. With MODE 1 the covariance of each pixel is summed
 with those of the pixels before and after it on the same line, and the pixels
-at the two ends of the line take the two that exist (Numerics, section 3.4).
+at the two ends of the line take the pixels that exist, two at each end and one
+for a line of one pixel (Numerics, section 3.4).
 Replayed lines and lines with the raw dump are averaged in the same way.
 
 7.6 Front-End Registers
@@ -936,7 +937,8 @@ pixel.
 
 With AXIAL.MODE 1 the tile of each pixel is written on the pass of the next
 pixel, and a flush pass after the last pixel adds one pass, so a line takes
-NPIX + 1 passes. The first pixel then leaves 80 core cycles (1.6 us) later than
+NPIX + 1 passes. The first pixel then leaves one pass (78 to 80 core cycles,
+about 1.6 us) later than
 with MODE 0, which is at least 78.6 us plus the pixel pipeline after the
 CONTROL write at CAPTURE_DELAY 0, and a line of 1,000 pixels takes about
 1.682 ms from fire to last pixel. STOP lets the line in progress finish with

@@ -130,7 +130,9 @@ rounds up to 2^17.
 
 A pixel vector with every x equal to (-32768, -32768) gives Re P_m(j) = 2^31
 on every lag, and with DLOAD 0xFFFF and such vectors on three neighbouring
-pixels every bound in the table below is reached. A bound is the largest
+pixels every real bound in the table below is reached. The imaginary part of a
+product is at most 2^31 - 2^15, because +32,768 is not an int16 value, so the
+imaginary bounds are upper bounds that no input reaches. A bound is the largest
 value, with its size as a power of two in parentheses. The bounds hold for every
 input and set the widths of the datapath, given in bits with the sign where
 the value is signed.
