@@ -47,6 +47,15 @@ set(MODEL_TESTS
   recip_check_catches_table_only
   covariance_pairing
   covariance_check_catches_sum_error
+  axial_sums_direct
+  axial_check_catches_replicated_edge
+  axial_zero_neighbours
+  axial_full_scale
+  axial_bound_check_catches_wide_sum
+  axial_line_matches_stages
+  axial_off_unchanged
+  axial_off_check_catches_mode_on
+  case_axial_field
   solve_zero_input
   solve_zero_check_catches_missing_flag
   solve_tiny_pivots

@@ -37,8 +37,30 @@ def read_words(path):
     return np.array(values, dtype=np.int64)
 
 
+def regs_text(dload, npix, nline, axial=None):
+    # axial is one mode for every line or a list of one mode per line, and
+    # the line is left out when every line is off
+    text = "dload  0x%04x\nnpix   %d\nnline  %d\n" % (dload, npix, nline)
+    modes = [int(axial)] * nline if np.ndim(axial) == 0 and axial is not None else axial
+    if modes is not None and any(modes):
+        if len(modes) != nline:
+            raise ValueError("axial needs one mode per line")
+        single = len(set(modes)) == 1
+        text += "axial  %s\n" % (str(modes[0]) if single else ",".join(str(int(m)) for m in modes))
+    return text
+
+
+def parse_axial(text, nline):
+    modes = [int(v, 0) for v in text.split(",")]
+    if len(modes) == 1:
+        modes = modes * nline
+    if len(modes) != nline or any(m not in (0, 1) for m in modes):
+        raise ValueError("axial %s: need 0 or 1, once or for each of %d lines" % (text, nline))
+    return modes
+
+
 def write_case(folder, samples, profile, coef_re, coef_im, basis_re, basis_im,
-               dload=t.DEFAULT_DLOAD, npix=t.PIXELS, banner=None):
+               dload=t.DEFAULT_DLOAD, npix=t.PIXELS, banner=None, axial=None):
     samples = np.asarray(samples)
     if samples.ndim == 2:
         samples = samples[None]
@@ -50,15 +72,18 @@ def write_case(folder, samples, profile, coef_re, coef_im, basis_re, basis_im,
     with open(os.path.join(folder, "regs.txt"), "w") as out:
         if banner:
             out.write(banner)
-        out.write("dload  0x%04x\nnpix   %d\nnline  %d\n" % (dload, npix, samples.shape[0]))
+        out.write(regs_text(dload, npix, samples.shape[0], axial))
 
 
 def read_case(folder):
     regs = {}
+    axial = "0"
     with open(os.path.join(folder, "regs.txt")) as f:
         for line in f:
             line = line.split("#", 1)[0].split()
-            if line:
+            if line and line[0] == "axial":
+                axial = line[1]
+            elif line:
                 regs[line[0]] = int(line[1], 0)
     samples = read_words(os.path.join(folder, "samples.hex"))
     samples = np.where(samples >= 0x800, samples - 0x1000, samples)
@@ -66,6 +91,7 @@ def read_case(folder):
     case = {
         "dload": regs.get("dload", t.DEFAULT_DLOAD),
         "npix": regs.get("npix", t.PIXELS),
+        "axial": parse_axial(axial, nline),
         "samples": samples.reshape(nline, t.CHANNELS, t.SAMPLES),
         "profile": read_words(os.path.join(folder, "profile.hex")).reshape(t.SUB, t.PIXELS),
     }

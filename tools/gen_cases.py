@@ -45,12 +45,15 @@ def case_list():
         # Complex basis, light loading, cyst edge
         ("complex_basis", phantom.frame_samples("cyst", lines=[63]),
          zoom_profile(29.0, 32.5, 64), dft, 0x0100, 64),
+        # AXIAL on for line 0 and off for line 1, across the edge of the 25 mm cyst
+        ("axial_lines", phantom.frame_samples("cyst", lines=[74, 75]),
+         zoom_profile(23.0, 27.0, 64), dct, t.DEFAULT_DLOAD, 64, [1, 0]),
     ]
 
 
 def write_all(out, model):
     coef_re, coef_im = t.coefficient_ints()
-    for name, samples, profile, (basis_re, basis_im), dload, npix in case_list():
+    for name, samples, profile, (basis_re, basis_im), dload, npix, *axial in case_list():
         folder = os.path.join(out, name)
         os.makedirs(folder, exist_ok=True)
         caseio.write_samples(os.path.join(folder, "samples.hex"), samples, banner("samples.hex"))
@@ -61,7 +64,7 @@ def write_all(out, model):
                            banner("basis.hex"))
         with open(os.path.join(folder, "regs.txt"), "w") as f:
             f.write(banner("regs.txt"))
-            f.write("dload  0x%04x\nnpix   %d\nnline  %d\n" % (dload, npix, samples.shape[0]))
+            f.write(caseio.regs_text(dload, npix, samples.shape[0], axial[0] if axial else None))
         subprocess.run([model, folder], check=True)
         print("gen_cases: wrote", folder)
 

@@ -23,12 +23,13 @@ uint32_t pack_pixel(const Cint &pixel) {
            ((static_cast<uint32_t>(pixel.im) & 0xFFFF) << 16);
 }
 
-PixelTrace beamform_pixel(const LineSamples &samples, int pixel,
-                          const Tables &tables, const Widths &widths,
-                          Stats *stats) {
+namespace {
+
+PixelTrace finish_pixel(const std::array<Cint, kChannels> &x, const Tile &f,
+                        const Tables &tables, const Widths &widths, Stats *stats) {
     PixelTrace trace;
-    trace.x = focus_iq(samples, pixel, tables, widths, stats);
-    trace.cov = covariance(trace.x, tables.dload, widths, stats);
+    trace.x = x;
+    trace.cov = normalize_covariance(f, tables.dload, widths, stats);
     trace.proj = project(trace.cov.rn, tables, widths, stats);
     trace.ab = steering_ab(tables);
     trace.x_sum = subarray_sum(trace.x);
@@ -36,12 +37,39 @@ PixelTrace beamform_pixel(const LineSamples &samples, int pixel,
     return trace;
 }
 
+}  // namespace
+
+PixelTrace beamform_pixel(const LineSamples &samples, int pixel,
+                          const Tables &tables, const Widths &widths,
+                          Stats *stats, bool axial) {
+    const auto x = focus_iq(samples, pixel, tables, widths, stats);
+    Tile f = forward_backward(x);
+    if (axial) {
+        const int first = std::max(pixel - 1, 0);
+        const int last = std::min(pixel + 1, tables.npix - 1);
+        std::vector<Tile> window;
+        for (int p = first; p <= last; ++p)
+            window.push_back(p == pixel ? f : forward_backward(focus_iq(samples, p, tables, widths)));
+        f = axial_sums(window)[pixel - first];
+    }
+    return finish_pixel(x, f, tables, widths, stats);
+}
+
 std::vector<uint32_t> beamform_line(const LineSamples &samples,
                                     const Tables &tables, const Widths &widths,
-                                    Stats *stats, bool *zero_pivot) {
+                                    Stats *stats, bool *zero_pivot, bool axial) {
+    // Focus and F of the whole line first, because FA needs pixel p + 1
+    std::vector<std::array<Cint, kChannels>> x(tables.npix);
+    std::vector<Tile> f(tables.npix);
+    for (int p = 0; p < tables.npix; ++p) {
+        x[p] = focus_iq(samples, p, tables, widths, stats);
+        f[p] = forward_backward(x[p]);
+    }
+    if (axial) f = axial_sums(f);
+
     std::vector<uint32_t> words(tables.npix);
     for (int p = 0; p < tables.npix; ++p) {
-        const PixelTrace trace = beamform_pixel(samples, p, tables, widths, stats);
+        const PixelTrace trace = finish_pixel(x[p], f[p], tables, widths, stats);
         words[p] = pack_pixel(trace.solve.pixel);
         if (zero_pivot && trace.solve.zero_pivot) *zero_pivot = true;
     }
@@ -50,14 +78,18 @@ std::vector<uint32_t> beamform_line(const LineSamples &samples,
 
 std::vector<std::vector<uint32_t>> beamform_frame(
     const std::vector<LineSamples> &lines, const Tables &tables,
-    const Widths &widths, Stats *stats, int threads) {
+    const Widths &widths, Stats *stats, int threads,
+    const std::vector<uint8_t> &axial) {
+    if (!axial.empty() && axial.size() != lines.size())
+        throw std::runtime_error("axial modes do not match the line count");
     std::vector<std::vector<uint32_t>> out(lines.size());
     std::vector<Stats> partial(std::max(threads, 1));
     std::atomic<size_t> next{0};
 
     auto worker = [&](int id) {
         for (size_t l = next++; l < lines.size(); l = next++)
-            out[l] = beamform_line(lines[l], tables, widths, &partial[id]);
+            out[l] = beamform_line(lines[l], tables, widths, &partial[id], nullptr,
+                                   !axial.empty() && axial[l] != 0);
     };
 
     std::vector<std::thread> pool;
@@ -172,6 +204,8 @@ Case read_case(const std::string &dir) {
     std::ifstream regs(regs_path);
     if (!regs) throw std::runtime_error("cannot open " + regs_path);
     std::string line;
+    std::string axial_text = "0";
+    std::string axial_where = regs_path;
     int number = 0;
     while (std::getline(regs, line)) {
         ++number;
@@ -183,6 +217,11 @@ Case read_case(const std::string &dir) {
         const std::string where = regs_path + ":" + std::to_string(number);
         if (!(fields >> value) || (fields >> extra))
             throw std::runtime_error(where + ": expected 'name value'");
+        if (key == "axial") {
+            axial_text = value;
+            axial_where = where;
+            continue;
+        }
         const long v = parse_number(value, where);
         if (key == "dload") {
             if (v < 0 || v > 0xFFFF) throw std::runtime_error(where + ": dload range");
@@ -197,6 +236,23 @@ Case read_case(const std::string &dir) {
             throw std::runtime_error(where + ": unknown register " + key);
         }
     }
+
+    // AXIAL of every line, one value or a list of nline values
+    std::vector<uint8_t> modes;
+    std::istringstream items(axial_text);
+    std::string item;
+    while (std::getline(items, item, ',')) {
+        if (item.empty()) throw std::runtime_error(axial_where + ": empty axial value");
+        const long v = parse_number(item, axial_where);
+        if (v != 0 && v != 1) throw std::runtime_error(axial_where + ": axial is 0 or 1");
+        modes.push_back(static_cast<uint8_t>(v));
+    }
+    if (axial_text.back() == ',') throw std::runtime_error(axial_where + ": empty axial value");
+    if (modes.size() == 1) modes.assign(c.nline, modes[0]);
+    if (modes.size() != static_cast<size_t>(c.nline))
+        throw std::runtime_error(axial_where + ": axial needs one value or " +
+                                 std::to_string(c.nline) + " values");
+    c.axial = modes;
 
     // Profile
     const std::string profile_path = dir + "/profile.hex";

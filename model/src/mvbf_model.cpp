@@ -54,13 +54,17 @@ void print_complex(const char *name, const mvbf::Cint &v) {
 }
 
 void print_trace(const mvbf::Case &c, int line, int pixel) {
-    const auto t = mvbf::beamform_pixel(c.lines.at(line), pixel, c.tables);
+    if (pixel < 0 || pixel >= c.tables.npix) throw std::runtime_error("--trace pixel outside NPIX");
+    const bool axial = c.axial.at(line) != 0;
+    const auto t = mvbf::beamform_pixel(c.lines.at(line), pixel, c.tables, mvbf::Widths(),
+                                        nullptr, axial);
     const auto &s = t.solve;
-    std::printf("line %d pixel %d\n", line, pixel);
+    std::printf("line %d pixel %d axial %d\n", line, pixel, axial ? 1 : 0);
     for (int ch = 0; ch < mvbf::kChannels; ++ch)
         print_complex(("x" + std::to_string(ch)).c_str(), t.x[ch]);
-    std::printf("  T %lld  Lambda %lld  sh %d\n", static_cast<long long>(t.cov.trace),
-                static_cast<long long>(t.cov.lambda), t.cov.shift);
+    std::printf("  T %lld  Lambda %lld  Dmax %lld  sh %d\n", static_cast<long long>(t.cov.trace),
+                static_cast<long long>(t.cov.lambda), static_cast<long long>(t.cov.dmax),
+                t.cov.shift);
     for (int e = 0; e < mvbf::kA2Entries; ++e)
         print_complex(("A2_" + std::to_string(e)).c_str(), t.proj.a2[e]);
     std::printf("  scale %d %d %d %d  smax %d\n", s.scale_exp[0], s.scale_exp[1], s.scale_exp[2],
@@ -135,7 +139,7 @@ int main(int argc, char **argv) {
 
         mvbf::Stats stats;
         const auto frame = mvbf::beamform_frame(c.lines, c.tables, widths, &stats,
-                                                std::max(threads, 1));
+                                                std::max(threads, 1), c.axial);
         std::vector<uint32_t> words;
         for (const auto &line : frame) words.insert(words.end(), line.begin(), line.end());
 

@@ -58,7 +58,7 @@ bool Widths::is_default() const { return *this == Widths(); }
 const char *point_name(int point) {
     static const char *names[kPointCount] = {
         "x", "Rn", "RB", "A", "G", "gacc", "Lm", "uacc", "yacc",
-        "yb", "wb", "w", "pixel", "dacc"};
+        "yb", "wb", "w", "pixel", "dacc", "F", "T"};
     return names[point];
 }
 
@@ -150,12 +150,9 @@ std::array<Cint, kChannels> focus_iq(const LineSamples &samples, int pixel,
 
 int tile_index(int i, int m) { return 16 * m - m * (m - 1) / 2 + i; }
 
-CovarianceTrace covariance(const std::array<Cint, kChannels> &x, uint16_t dload,
-                           const Widths &widths, Stats *stats) {
-    CovarianceTrace cov;
-
+Tile forward_backward(const std::array<Cint, kChannels> &x) {
     // Sliding sums S(i,m)
-    std::array<Cint, kTileEntries> s{};
+    Tile s{};
     for (int m = 0; m < kSub; ++m) {
         for (int i = 0; i + m < kSub; ++i) {
             Cint acc;
@@ -170,16 +167,38 @@ CovarianceTrace covariance(const std::array<Cint, kChannels> &x, uint16_t dload,
     }
 
     // Forward-backward pairing
+    Tile f{};
     for (int m = 0; m < kSub; ++m) {
         for (int i = 0; i + m < kSub; ++i) {
             const Cint &a = s[tile_index(i, m)];
             const Cint &b = s[tile_index(kSub - 1 - m - i, m)];
-            cov.f[tile_index(i, m)] = Cint{a.re + b.re, a.im + b.im};
+            f[tile_index(i, m)] = Cint{a.re + b.re, a.im + b.im};
         }
+    }
+    return f;
+}
+
+CovarianceTrace normalize_covariance(const Tile &f, uint16_t dload,
+                                     const Widths &widths, Stats *stats) {
+    CovarianceTrace cov;
+    cov.f = f;
+
+    // Bounds of FA and T, scaled when the sweep widens x
+    const int grow = 2 * std::max(0, widths.x - 16);
+    for (const Cint &v : f) {
+        if (stats) {
+            stats->note(kPointF, v.re, kAxialSumBits + grow);
+            stats->note(kPointF, v.im, kAxialSumBits + grow);
+        }
+        if (saturates(v.re, kAxialSumBits + grow) || saturates(v.im, kAxialSumBits + grow))
+            throw std::logic_error("covariance entry outside 40 bits");
     }
 
     // Diagonal loading
     for (int i = 0; i < kSub; ++i) cov.trace += cov.f[tile_index(i, 0)].re;
+    if (stats) stats->note(kPointTrace, cov.trace, kTraceBits + 1 + grow);
+    if (cov.trace < 0 || static_cast<i128>(cov.trace) >= (static_cast<i128>(3) << (41 + grow)))
+        throw std::logic_error("trace outside [0, 3 x 2^41)");
     cov.lambda = static_cast<int64_t>(
         (static_cast<i128>(cov.trace) * dload) >> 20);
     for (int i = 0; i < kSub; ++i) cov.f[tile_index(i, 0)].re += cov.lambda;
@@ -196,6 +215,34 @@ CovarianceTrace covariance(const std::array<Cint, kChannels> &x, uint16_t dload,
         cov.rn[t].im = narrow(cov.f[t].im, cov.shift, 0, widths.rn, kPointRn, stats);
     }
     return cov;
+}
+
+CovarianceTrace covariance(const std::array<Cint, kChannels> &x, uint16_t dload,
+                           const Widths &widths, Stats *stats) {
+    return normalize_covariance(forward_backward(x), dload, widths, stats);
+}
+
+// ============================================================================
+// Axial sums over three pixels
+// ============================================================================
+
+std::vector<Tile> axial_sums(const std::vector<Tile> &f) {
+    const size_t count = f.size();
+    std::vector<Tile> fa(f);
+    for (size_t p = 0; p < count; ++p) {
+        for (int t = 0; t < kTileEntries; ++t) {
+            Cint &sum = fa[p][t];
+            if (p > 0) {
+                sum.re += f[p - 1][t].re;
+                sum.im += f[p - 1][t].im;
+            }
+            if (p + 1 < count) {
+                sum.re += f[p + 1][t].re;
+                sum.im += f[p + 1][t].im;
+            }
+        }
+    }
+    return fa;
 }
 
 // ============================================================================

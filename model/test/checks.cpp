@@ -99,6 +99,80 @@ cd double_pixel(const std::array<Cint, kChannels> &x, const Tables &tables) {
 }
 
 // ============================================================================
+// F from the full subarray matrix, and a line of pixels from their x
+// ============================================================================
+
+Tile direct_f(const std::array<Cint, kChannels> &x) {
+    // R(i, k) = sum_n x[i + n] conj(x[k + n]), F(i, m) = R(i, i + m) + R(15 - m - i, 15 - i)
+    std::array<std::array<Cint, kSub>, kSub> r{};
+    for (int i = 0; i < kSub; ++i)
+        for (int k = 0; k < kSub; ++k)
+            for (int n = 0; n < kSubarrays; ++n) {
+                const Cint &a = x[i + n], &b = x[k + n];
+                r[i][k].re += a.re * b.re + a.im * b.im;
+                r[i][k].im += a.im * b.re - a.re * b.im;
+            }
+    Tile f{};
+    for (int m = 0; m < kSub; ++m)
+        for (int i = 0; i + m < kSub; ++i) {
+            const Cint &a = r[i][i + m], &b = r[kSub - 1 - m - i][kSub - 1 - i];
+            f[tile_index(i, m)] = Cint{a.re + b.re, a.im + b.im};
+        }
+    return f;
+}
+
+std::vector<SolveTrace> line_from_x(const std::vector<std::array<Cint, kChannels>> &x,
+                                    const Tables &tables, bool axial) {
+    std::vector<Tile> f;
+    for (const auto &v : x) f.push_back(forward_backward(v));
+    if (axial) f = axial_sums(f);
+    std::vector<SolveTrace> out;
+    for (size_t p = 0; p < x.size(); ++p) {
+        const auto cov = normalize_covariance(f[p], tables.dload);
+        const auto proj = project(cov.rn, tables);
+        out.push_back(solve(proj.a2, steering_ab(tables), tables, subarray_sum(x[p])));
+    }
+    return out;
+}
+
+// ============================================================================
+// Three-pixel sums against the direct sums, edges and short lines
+// ============================================================================
+
+Result axial_sums_direct(const AxialFn &axial_fn, unsigned seed) {
+    Result result;
+    std::mt19937 rng(seed);
+    std::uniform_int_distribution<int> full(-32768, 32767);
+    for (int npix : {1, 2, 3, 7}) {
+        std::vector<std::array<Cint, kChannels>> x(npix);
+        for (auto &pixel : x)
+            for (auto &v : pixel) v = Cint{full(rng), full(rng)};
+        std::vector<Tile> f;
+        for (const auto &pixel : x) f.push_back(direct_f(pixel));
+        const std::vector<Tile> fa = axial_fn(f);
+        if (fa.size() != f.size()) {
+            result.fail("FA has " + std::to_string(fa.size()) + " pixels for " + std::to_string(npix));
+            continue;
+        }
+        for (int p = 0; p < npix; ++p) {
+            for (int t = 0; t < kTileEntries; ++t) {
+                Cint sum;
+                for (int q = std::max(p - 1, 0); q <= std::min(p + 1, npix - 1); ++q) {
+                    sum.re += f[q][t].re;
+                    sum.im += f[q][t].im;
+                }
+                if (fa[p][t].re != sum.re || fa[p][t].im != sum.im) {
+                    result.fail("NPIX " + std::to_string(npix) + " pixel " + std::to_string(p) +
+                                " entry " + std::to_string(t) + " differs from the direct sum");
+                    break;
+                }
+            }
+        }
+    }
+    return result;
+}
+
+// ============================================================================
 // N7 reciprocal over its whole input range
 // ============================================================================
 

@@ -24,6 +24,7 @@ struct Result {
 
 using RecipFn = std::function<Reciprocal(uint64_t)>;
 using CovFn = std::function<CovarianceTrace(const std::array<Cint, kChannels> &, uint16_t)>;
+using AxialFn = std::function<std::vector<Tile>(const std::vector<Tile> &)>;
 using SolveFn = std::function<SolveTrace(const std::array<Cint, kA2Entries> &,
                                          const std::array<Cint, kRank> &, const Tables &,
                                          const std::array<Cint, kSub> &)>;
@@ -35,6 +36,9 @@ using SolveFn = std::function<SolveTrace(const std::array<Cint, kA2Entries> &,
 Tables default_tables();
 std::complex<double> double_pixel(const std::array<Cint, kChannels> &x,
                                   const Tables &tables);
+Tile direct_f(const std::array<Cint, kChannels> &x);
+std::vector<SolveTrace> line_from_x(const std::vector<std::array<Cint, kChannels>> &x,
+                                    const Tables &tables, bool axial);
 
 // ----------------------------------------------------------------------------
 // Checks
@@ -42,6 +46,7 @@ std::complex<double> double_pixel(const std::array<Cint, kChannels> &x,
 
 Result recip_accuracy(const RecipFn &recip_fn, double bound_lsb, double *worst);
 Result covariance_pairing(const CovFn &cov_fn, unsigned seed, int count);
+Result axial_sums_direct(const AxialFn &axial_fn, unsigned seed);
 Result zero_input(const SolveFn &solve_fn);
 Result intermediate_widths(const SolveFn &solve_fn, unsigned seed, int count);
 Result pixel_accuracy(const std::vector<std::array<Cint, kChannels>> &inputs,

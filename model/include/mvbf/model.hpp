@@ -28,6 +28,10 @@ constexpr int kTileEntries = 136;
 constexpr int kA2Entries = 10;
 constexpr uint16_t kDefaultDload = 0x0290;
 
+// Widths of the three-pixel axial sums (AXIAL = 1)
+constexpr int kAxialSumBits = 40;
+constexpr int kTraceBits = 43;
+
 using i128 = __int128;
 
 struct Cint {
@@ -106,6 +110,8 @@ enum Point {
     kPointW,
     kPointPixel,
     kPointDacc,
+    kPointF,
+    kPointTrace,
     kPointCount
 };
 
@@ -148,6 +154,8 @@ std::array<Cint, kChannels> focus_iq(const LineSamples &samples, int pixel,
 // Tile index of Rn(i, m): m-major, entries i = 0..15-m of lag m in order
 int tile_index(int i, int m);
 
+using Tile = std::array<Cint, kTileEntries>;
+
 struct CovarianceTrace {
     std::array<Cint, kTileEntries> f{};
     int64_t trace = 0;
@@ -157,9 +165,17 @@ struct CovarianceTrace {
     std::array<Cint, kTileEntries> rn{};
 };
 
+// F before loading, then loading and normalization of F or of FA
+Tile forward_backward(const std::array<Cint, kChannels> &x);
+CovarianceTrace normalize_covariance(const Tile &f, uint16_t dload,
+                                     const Widths &widths = Widths(),
+                                     Stats *stats = nullptr);
 CovarianceTrace covariance(const std::array<Cint, kChannels> &x, uint16_t dload,
                            const Widths &widths = Widths(),
                            Stats *stats = nullptr);
+
+// FA of every pixel of a line from the F of its pixels 0..NPIX-1
+std::vector<Tile> axial_sums(const std::vector<Tile> &f);
 
 // ----------------------------------------------------------------------------
 // N5 projection
@@ -249,17 +265,23 @@ struct PixelTrace {
     SolveTrace solve{};
 };
 
+// With axial set, the covariance of a pixel is normalized from FA, which
+// takes the F of its neighbours below NPIX.
 PixelTrace beamform_pixel(const LineSamples &samples, int pixel,
                           const Tables &tables, const Widths &widths = Widths(),
-                          Stats *stats = nullptr);
+                          Stats *stats = nullptr, bool axial = false);
 std::vector<uint32_t> beamform_line(const LineSamples &samples,
                                     const Tables &tables,
                                     const Widths &widths = Widths(),
                                     Stats *stats = nullptr,
-                                    bool *zero_pivot = nullptr);
+                                    bool *zero_pivot = nullptr,
+                                    bool axial = false);
+
+// axial holds the AXIAL mode of each line, empty for every line off
 std::vector<std::vector<uint32_t>> beamform_frame(
     const std::vector<LineSamples> &lines, const Tables &tables,
-    const Widths &widths = Widths(), Stats *stats = nullptr, int threads = 1);
+    const Widths &widths = Widths(), Stats *stats = nullptr, int threads = 1,
+    const std::vector<uint8_t> &axial = {});
 
 // ----------------------------------------------------------------------------
 // Case folders
@@ -269,6 +291,7 @@ struct Case {
     Tables tables;
     int nline = 1;
     std::vector<LineSamples> lines;
+    std::vector<uint8_t> axial;
 };
 
 Case read_case(const std::string &dir);
