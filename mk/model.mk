@@ -5,7 +5,7 @@
 
 MODEL_BUILD := $(BUILD)/model
 MODEL_BIN   := $(MODEL_BUILD)/mvbf_model
-MODEL_CASES := short_frame_stalls zero_line saturating_line complex_basis
+MODEL_CASES := short_frame_stalls zero_line saturating_line complex_basis axial_lines
 MODEL_JOBS  ?= 8
 
 TEST_TARGETS    += model-test
@@ -25,7 +25,8 @@ model-build:
 # Unit tests, committed cases and their regeneration
 # ----------------------------------------------------------------------------
 # The regeneration check must refuse a case folder with one sample changed,
-# and the accuracy check on four point-phantom lines must refuse RB at 12 bits.
+# and the accuracy check on four point-phantom lines must refuse RB at 12 bits
+# and a model run with AXIAL off against the averaged reference.
 model-test: model-build
 	cd $(MODEL_BUILD) && ctest --output-on-failure -j $(MODEL_JOBS) > ctest.log 2>&1 || (cat ctest.log; exit 1)
 	@tail -1 $(MODEL_BUILD)/ctest.log
@@ -48,7 +49,17 @@ model-test: model-build
 	    echo "model-test: accuracy check accepted RB cut to 12 bits"; exit 1; \
 	fi
 	@grep -q "error not below -50 dB" $(MODEL_BUILD)/iq-planted.log
-	@echo "model-test: unit tests, case check, regeneration and four-line accuracy passed, planted faults caught"
+	python3 tools/image_quality.py --model $(MODEL_BIN) --work $(MODEL_BUILD)/iq-lines \
+	    --phantoms point --lines 61,62,63,64 --no-sweep --axial on --jobs $(MODEL_JOBS) \
+	    > $(MODEL_BUILD)/iq-lines-axial.log 2>&1 || (cat $(MODEL_BUILD)/iq-lines-axial.log; exit 1)
+	@grep "frozen formats" $(MODEL_BUILD)/iq-lines-axial.log
+	@if python3 tools/image_quality.py --model $(MODEL_BIN) --work $(MODEL_BUILD)/iq-lines \
+	    --phantoms point --lines 61,62,63,64 --no-sweep --axial on --model-axial off \
+	    > $(MODEL_BUILD)/iq-planted-axial.log 2>&1; then \
+	    echo "model-test: accuracy check accepted the model with AXIAL off"; exit 1; \
+	fi
+	@grep -q "error not below -50 dB" $(MODEL_BUILD)/iq-planted-axial.log
+	@echo "model-test: unit tests, case check, regeneration and four-line accuracy in both modes passed, planted faults caught"
 
 # Rewrites the committed cases after a deliberate change of the model
 model-cases: model-build
@@ -58,4 +69,5 @@ model-cases: model-build
 # Full frames against the double-precision beamformer
 # ----------------------------------------------------------------------------
 model-iq: model-build
-	python3 tools/image_quality.py --model $(MODEL_BIN) --work $(MODEL_BUILD)/iq
+	python3 tools/image_quality.py --model $(MODEL_BIN) --work $(MODEL_BUILD)/iq --axial both \
+	    --jobs $(MODEL_JOBS)

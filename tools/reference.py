@@ -22,12 +22,22 @@ def focus_line(samples, profile, coef):
     return x
 
 
+def axial_sum(f):
+    # Three-pixel sum along the line, pixels 0 and npix - 1 take two
+    total = f.copy()
+    total[1:] += f[:-1]
+    total[:-1] += f[1:]
+    return total
+
+
 def beamform_line(samples, profile, coef, basis, dload=t.DEFAULT_DLOAD, npix=t.PIXELS,
-                  return_weights=False):
+                  return_weights=False, axial=False):
     x = focus_line(samples, profile[:, :npix], coef)
     sub = np.stack([x[:, n:n + t.SUB] for n in range(t.CHANNELS - t.SUB + 1)], axis=1)
     r = np.einsum("pni,pnk->pik", sub, sub.conj())
     f = r + r[:, ::-1, ::-1].conj()
+    if axial:
+        f = axial_sum(f)
     trace = np.einsum("pii->p", f).real
     f = f + (trace * dload / 2 ** 20)[:, None, None] * np.eye(t.SUB)[None]
     rb = np.einsum("ip,nik,kq->npq", basis.conj(), f, basis)
