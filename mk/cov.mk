@@ -11,7 +11,7 @@ COV_LIST    := $(subst $(eval) ,;,$(abspath $(COV_SOURCES)))
 COV_SEED    ?= 1
 COV_PIXELS  ?= 400
 
-.PHONY: cov-test cov-lint cov-schedule cov-sim cov-plant cov-known cov-ooc
+.PHONY: cov-test cov-lint cov-schedule cov-sim cov-plant cov-known cov-ooc cov-growth
 
 # ----------------------------------------------------------------------------
 # Lint, Verilator and Icarus
@@ -47,7 +47,7 @@ $(COV_EXE): $(COV_SOURCES) $(COV_TB)/cov_proj_tb.cpp $(COV_TB)/CMakeLists.txt mo
 
 cov-sim: $(COV_EXE)
 	$(COV_EXE) +seed=$(COV_SEED) +pixels=$(COV_PIXELS) > $(COV_BUILD)/sim.log 2>&1 || true
-	@grep -E "^(basis|reset|sustained|latency)" $(COV_BUILD)/sim.log
+	@grep -E "^(basis|reset|axial|sustained|latency)" $(COV_BUILD)/sim.log
 	@grep -q '^PASS' $(COV_BUILD)/sim.log || (tail -20 $(COV_BUILD)/sim.log; exit 1)
 	@echo "cov-sim: passed"
 
@@ -56,6 +56,10 @@ cov-plant: $(COV_EXE)
 	$(COV_EXE) +seed=$(COV_SEED) +pixels=40 +plant > $(COV_BUILD)/plant.log 2>&1 || true
 	@grep -q '^FAIL' $(COV_BUILD)/plant.log || (echo "cov-plant: planted bad input not caught"; exit 1)
 	@echo "cov-plant: planted bad input caught"
+	$(COV_EXE) +seed=$(COV_SEED) +pixels=40 +plant_axial > $(COV_BUILD)/plant_axial.log 2>&1 || true
+	@grep -q '^axial.*[1-9][0-9]* errors' $(COV_BUILD)/plant_axial.log && grep -q '^FAIL' $(COV_BUILD)/plant_axial.log \
+	    || (echo "cov-plant: reference without axial averaging not caught"; exit 1)
+	@echo "cov-plant: reference without axial averaging caught"
 
 # ----------------------------------------------------------------------------
 # Four-state run in Icarus, no unknown control output after reset

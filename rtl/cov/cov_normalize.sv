@@ -11,8 +11,8 @@ module cov_normalize (
     input  logic [1:0]          in_block,
     input  logic [2:0]          in_fold,
     input  logic [1:0]          in_slot,
-    input  logic signed [38:0]  in_re,
-    input  logic signed [38:0]  in_im,
+    input  logic signed [39:0]  in_re,
+    input  logic signed [39:0]  in_im,
     input  logic [5:0]          exponent,
 
     output logic                out_valid,
@@ -31,9 +31,9 @@ module cov_normalize (
     logic [1:0]         s0_block;
     logic [2:0]         s0_fold;
     logic [1:0]         s0_slot;
-    logic signed [38:0] s0_re, s0_im;
+    logic signed [39:0] s0_re, s0_im;
     logic [5:0]         shift;
-    logic [37:0]        high;
+    logic [38:0]        high;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n)
@@ -54,7 +54,7 @@ module cov_normalize (
     // must settle one cycle before the first entry reaches the shift.
     always_ff @(posedge clk_core) begin
         shift <= exponent == 6'd0 ? 6'd0 : exponent - 6'd1;
-        for (int b = 0; b < 38; b++)
+        for (int b = 0; b < 39; b++)
             high[b] <= 7'(b) > 7'(exponent);
     end
 
@@ -67,15 +67,15 @@ module cov_normalize (
     // window of the shifted value is kept. F is too large for it exactly when
     // |F| >= 2^(e + 1), a bit at or above e + 1 in F folded to its magnitude.
     // An exponent of zero means a zero diagonal, so every F is zero.
-    function automatic logic signed [19:0] window(input logic signed [38:0] value,
+    function automatic logic signed [19:0] window(input logic signed [39:0] value,
                                                   input logic [5:0] amount);
-        logic signed [55:0] scaled;
+        logic signed [56:0] scaled;
         scaled = {value, 17'b0};
         window = 20'(scaled >>> amount);
     endfunction
 
-    function automatic logic too_big(input logic signed [38:0] value, input logic [37:0] above);
-        too_big = |((value[37:0] ^ {38{value[38]}}) & above);
+    function automatic logic too_big(input logic signed [39:0] value, input logic [38:0] above);
+        too_big = |((value[38:0] ^ {39{value[39]}}) & above);
     endfunction
 
     logic                s1_valid;
@@ -104,8 +104,8 @@ module cov_normalize (
         s1_im     <= window(s0_im, shift);
         s1_re_big <= too_big(s0_re, high);
         s1_im_big <= too_big(s0_im, high);
-        s1_re_neg <= s0_re[38];
-        s1_im_neg <= s0_im[38];
+        s1_re_neg <= s0_re[39];
+        s1_im_neg <= s0_im[39];
     end
 
     // ========================================================================

@@ -12,8 +12,9 @@ module cov_proj (
     input  logic [15:0]         tbl_addr,
     input  logic [31:0]         tbl_wdata,
 
-    // Static register
+    // Static registers
     input  logic [15:0]         dload,
+    input  logic                axial,
 
     // Pixel vector
     input  logic                x_valid,
@@ -41,7 +42,8 @@ module cov_proj (
 
     // Pass cycles, counted from the first cycle after the vector load
     localparam int PASS_NEXT   = 77;    // last issue at 76 frees the vector
-    localparam int TILE_DONE   = 88;    // last tile write lands at 86
+    localparam int TILE_DONE   = 89;    // last tile write lands at 87
+    localparam int HELD_CYCLE  = 20;    // between the last held access of a pass and the first of the next
     // Projection cycles, counted from the pixel start
     localparam int PERIOD      = 80;
     localparam int READ_END    = 64;
@@ -65,6 +67,8 @@ module cov_proj (
     logic [9:0]         hold_pixel;
     logic               hold_last;
     logic               pass_start;
+    logic               vector_start;
+    logic               flush_start;
 
     // Ready stays low through reset and for the first cycle after it
     assign x_ready = running && !hold_full;
@@ -77,7 +81,7 @@ module cov_proj (
             running <= 1'b1;
             if (x_valid && x_ready)
                 hold_full <= 1'b1;
-            else if (pass_start)
+            else if (vector_start)
                 hold_full <= 1'b0;
         end
     end
@@ -91,11 +95,14 @@ module cov_proj (
         end
     end
 
-    // Position p holds x[(t + p) mod 32] at pass cycle t
+    // Position p holds x[(t + p) mod 32] at pass cycle t. The flush pass
+    // runs on a zero vector, so its F is zero and FA is the held sum.
     logic [31:0][31:0] x_turn;
 
     always_ff @(posedge clk_core) begin
-        if (pass_start)
+        if (flush_start)
+            x_turn <= '0;
+        else if (vector_start)
             x_turn <= hold;
         else
             x_turn <= {x_turn[0], x_turn[31:1]};
@@ -117,35 +124,84 @@ module cov_proj (
     logic [9:0]         slot_pixel [SLOTS];
     logic               slot_last [SLOTS];
 
-    assign pass_start = hold_full && slots_used < 3'(SLOTS) && pass_cycle >= 7'(PASS_NEXT);
-    assign tile_done  = done_line[TILE_DONE];
+    // With the averaging on, the tile of a pass belongs to the pixel of the
+    // pass before, and the pass of pixel 0 writes none. The mode is taken
+    // at pixel 0 and kept for the line.
+    logic               line_axial;
+    logic               pass_axial;
+    logic               first_pixel;
+    logic               flush_pending;
+    logic [9:0]         prev_pixel_axial;
+    logic               prev_last_axial;
+    logic               slot_take;
+    logic               pass_held;
+    logic               pass_tile;
+    logic               held_read;
+    logic               tile_write;
+
+    assign first_pixel  = hold_pixel == 10'd0;
+    assign pass_axial   = first_pixel ? axial : line_axial;
+    assign flush_start  = flush_pending && slots_used < 3'(SLOTS) && pass_cycle >= 7'(PASS_NEXT);
+    assign vector_start = !flush_pending && hold_full && pass_cycle >= 7'(PASS_NEXT)
+                       && (slots_used < 3'(SLOTS) || (pass_axial && first_pixel));
+    assign pass_start   = flush_start || vector_start;
+    assign slot_take    = flush_start || (vector_start && !(pass_axial && first_pixel));
+    assign tile_done    = done_line[TILE_DONE];
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            pass_cycle  <= 7'd127;
-            pass_slot   <= '0;
-            next_slot   <= '0;
-            slots_used  <= '0;
-            tiles_ready <= '0;
-            done_line   <= '0;
+            pass_cycle    <= 7'd127;
+            pass_slot     <= '0;
+            next_slot     <= '0;
+            slots_used    <= '0;
+            tiles_ready   <= '0;
+            done_line     <= '0;
+            line_axial    <= 1'b0;
+            flush_pending <= 1'b0;
+            pass_held     <= 1'b0;
+            pass_tile     <= 1'b0;
+            held_read     <= 1'b0;
+            tile_write    <= 1'b0;
         end else begin
             if (pass_start) begin
                 pass_cycle <= '0;
                 pass_slot  <= next_slot;
-                next_slot  <= next_slot + 2'd1;
             end else if (pass_cycle != 7'd127) begin
                 pass_cycle <= pass_cycle + 7'd1;
             end
-            done_line   <= {done_line[TILE_DONE-1:0], pass_start};
-            slots_used  <= slots_used + 3'(pass_start) - 3'(slot_free);
+            if (slot_take)
+                next_slot <= next_slot + 2'd1;
+
+            if (vector_start && first_pixel)
+                line_axial <= axial;
+            if (flush_start)
+                flush_pending <= 1'b0;
+            else if (vector_start && pass_axial && hold_last)
+                flush_pending <= 1'b1;
+
+            if (pass_start) begin
+                pass_held <= flush_start || (pass_axial && !first_pixel);
+                pass_tile <= slot_take;
+            end
+            if (pass_cycle == 7'(HELD_CYCLE)) begin
+                held_read  <= pass_held;
+                tile_write <= pass_tile;
+            end
+
+            done_line   <= {done_line[TILE_DONE-1:0], slot_take};
+            slots_used  <= slots_used + 3'(slot_take) - 3'(slot_free);
             tiles_ready <= tiles_ready + 3'(tile_done) - 3'(proj_start);
         end
     end
 
     always_ff @(posedge clk_core) begin
-        if (pass_start) begin
-            slot_pixel[next_slot] <= hold_pixel;
-            slot_last[next_slot]  <= hold_last;
+        if (vector_start) begin
+            prev_pixel_axial <= hold_pixel;
+            prev_last_axial  <= hold_last;
+        end
+        if (slot_take) begin
+            slot_pixel[next_slot] <= vector_start && !pass_axial ? hold_pixel : prev_pixel_axial;
+            slot_last[next_slot]  <= vector_start && !pass_axial ? hold_last : prev_last_axial;
         end
     end
 
@@ -163,7 +219,8 @@ module cov_proj (
 
     for (genvar e = 0; e < 4; e++) begin : g_engine
         cov_engine #(.ENGINE(e)) engine (
-            .clk_core, .rst_core_n, .pass_cycle, .pass_slot, .x_turn, .dload,
+            .clk_core, .rst_core_n, .pass_cycle, .pass_slot, .x_turn,
+            .held_read, .tile_write, .dload,
             .exponent_in  (exponent[0]),
             .exponent_out (exponent[e]),
             .rd_en        (engine_rd_en[e]),

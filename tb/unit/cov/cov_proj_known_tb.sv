@@ -16,6 +16,7 @@ module cov_proj_known_tb;
     logic [15:0]         tbl_addr = '0;
     logic [31:0]         tbl_wdata = '0;
     logic [15:0]         dload = 16'h0290;
+    logic                axial = 1'b0;
     logic                x_valid = 1'b0;
     logic                x_ready;
     logic [31:0][15:0]   x_re = '0;

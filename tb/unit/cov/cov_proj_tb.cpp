@@ -36,6 +36,7 @@ constexpr int kRank = 4;
 constexpr int kEntries = 10;
 constexpr int kRateLimit = 80;
 constexpr int kAbDelay = 2;     // table write to ab, cycles
+constexpr int kLinePixels = 1000;
 
 // ============================================================================
 // Reference, the bit-exact model stages
@@ -53,15 +54,33 @@ mvbf::Tables tables_of(const Basis &basis) {
     return tables;
 }
 
-Result reference(const Vector &x, uint16_t dload, const Basis &basis) {
+std::array<mvbf::Cint, kChannels> model_input(const Vector &x) {
     std::array<mvbf::Cint, kChannels> input{};
     for (int c = 0; c < kChannels; ++c)
         input[c] = mvbf::Cint{static_cast<int64_t>(x[c].re), static_cast<int64_t>(x[c].im)};
-    const mvbf::CovarianceTrace cov = mvbf::covariance(input, dload);
+    return input;
+}
+
+Result project(const mvbf::CovarianceTrace &cov, const Basis &basis) {
     const mvbf::ProjectionTrace proj = mvbf::project(cov.rn, tables_of(basis));
     Result a2{};
     for (int n = 0; n < kEntries; ++n) a2[n] = Cx{proj.a2[n].re, proj.a2[n].im};
     return a2;
+}
+
+// Every pixel of one line, with the axial sums of the model when axial is set
+std::vector<Result> line_reference(const std::vector<Vector> &line, bool axial, uint16_t dload,
+                                   const Basis &basis) {
+    std::vector<Result> out;
+    if (!axial) {
+        for (const Vector &x : line) out.push_back(project(mvbf::covariance(model_input(x), dload), basis));
+        return out;
+    }
+    std::vector<mvbf::Tile> f;
+    for (const Vector &x : line) f.push_back(mvbf::forward_backward(model_input(x)));
+    f = mvbf::axial_sums(f);
+    for (const mvbf::Tile &tile : f) out.push_back(project(mvbf::normalize_covariance(tile, dload), basis));
+    return out;
 }
 
 std::array<Cx, kRank> steering(const Basis &basis) {
@@ -194,6 +213,9 @@ public:
     std::vector<uint64_t> output_cycles;
     int plant_at = -1;
     int issued = 0;
+    bool axial = false;
+    bool axial_plant = false;
+    bool axial_toggle = false;
 
     static void put(uint32_t *words, int lsb, int width, uint64_t value) {
         for (int b = 0; b < width; ++b) {
@@ -329,12 +351,23 @@ public:
         ++checked;
     }
 
-    // Streams pixels with input gaps and output stalls at the given odds,
-    // for at most the given number of cycles
+    // Streams pixels in lines of at most kLinePixels with input gaps and
+    // output stalls at the given odds, for at most the given number of
+    // cycles. AXIAL is taken by the unit at the pass of pixel 0, so with
+    // axial_toggle it is flipped at random from pixel 2 on, which is offered
+    // only after that pass has started, and must have no effect.
     void run(int pixels, double gap, double stall, int kind, uint64_t cycles = ~0ull) {
         const uint64_t stop = cycles > ~0ull - cycle ? ~0ull : cycle + cycles;
         std::vector<Vector> vectors;
         for (int n = 0; n < pixels; ++n) vectors.push_back(make_vector(kind >= 0 ? kind : uniform(0, kKinds - 1)));
+        std::vector<Result> references;
+        for (int first = 0; first < pixels; first += kLinePixels) {
+            const int count = std::min(kLinePixels, pixels - first);
+            const std::vector<Vector> line(vectors.begin() + first, vectors.begin() + first + count);
+            const auto part = line_reference(line, axial && !axial_plant, dload, basis);
+            references.insert(references.end(), part.begin(), part.end());
+        }
+        dut->axial = axial;
         int next = 0;
         bool presenting = false;
         uint64_t quiet = 0;
@@ -346,8 +379,9 @@ public:
                     put(dut->x_re.data(), 16 * c, 16, static_cast<uint64_t>(applied[c].re));
                     put(dut->x_im.data(), 16 * c, 16, static_cast<uint64_t>(applied[c].im));
                 }
-                dut->x_pixel = next % 1000;
-                dut->x_last = next == pixels - 1;
+                dut->x_pixel = next % kLinePixels;
+                dut->x_last = next == pixels - 1 || next % kLinePixels == kLinePixels - 1;
+                dut->axial = axial_toggle && next % kLinePixels >= 2 && chance(0.5) ? !axial : axial;
                 presenting = true;
             }
             dut->x_valid = presenting;
@@ -357,8 +391,9 @@ public:
             const bool accept = presenting && dut->x_ready;
             const bool take = dut->rb_valid && dut->rb_ready;
             if (accept)
-                expected.push_back(Expected{reference(vectors[next], dload, basis), next % 1000,
-                                            next == pixels - 1, cycle});
+                expected.push_back(Expected{references[next], next % kLinePixels,
+                                            next == pixels - 1 || next % kLinePixels == kLinePixels - 1,
+                                            cycle});
             if (take) compare_output();
             tick();
             if (accept) {
@@ -380,6 +415,13 @@ public:
     }
 };
 
+// Cycles per output over the last three quarters of a run, -1 with too few
+double rate_of(const std::vector<uint64_t> &out) {
+    if (out.size() < 8) return -1.0;
+    const size_t warm = out.size() / 4;
+    return static_cast<double>(out.back() - out[warm]) / static_cast<double>(out.size() - 1 - warm);
+}
+
 }  // namespace
 
 // ============================================================================
@@ -393,17 +435,21 @@ int main(int argc, char **argv) {
     uint64_t seed = 1;
     int pixels = 400;
     bool plant = false;
+    bool plant_axial = false;
     for (int n = 1; n < argc; ++n) {
         if (!std::strncmp(argv[n], "+seed=", 6)) seed = std::strtoull(argv[n] + 6, nullptr, 0);
         if (!std::strncmp(argv[n], "+pixels=", 8)) pixels = std::atoi(argv[n] + 8);
         if (!std::strcmp(argv[n], "+plant")) plant = true;
+        if (!std::strcmp(argv[n], "+plant_axial")) plant_axial = true;
     }
     rng.seed(seed);
-    std::printf("seed %llu, %d pixels per run%s\n", static_cast<unsigned long long>(seed), pixels,
-                plant ? ", planted bad input at pixel 7" : "");
+    std::printf("seed %llu, %d pixels per run%s%s\n", static_cast<unsigned long long>(seed), pixels,
+                plant ? ", planted bad input at pixel 7" : "",
+                plant_axial ? ", planted reference without axial averaging" : "");
 
     Bench bench(context.get());
     if (plant) bench.plant_at = 7;
+    bench.axial_plant = plant_axial;
     bench.reset();
     bench.check_ab("after reset");
 
@@ -439,6 +485,58 @@ int main(int argc, char **argv) {
     std::printf("reset in traffic: %zu pixels dropped, %llu pixels checked, %d errors\n", dropped,
                 static_cast<unsigned long long>(bench.checked), bench.errors);
 
+    // Axial averaging: lines of one, two, three and more pixels, every
+    // stimulus kind and full-scale vectors on neighbouring pixels
+    bench.axial = true;
+    for (int basis_kind = 0; basis_kind < 3; ++basis_kind) {
+        bench.load_basis(make_basis(basis_kind), true);
+        bench.dload = dloads[basis_kind];
+        bench.dut->dload = bench.dload;
+        for (int count : {1, 2, 3, 5}) bench.run(count, 0.3, 0.3, -1);
+        bench.run(6, 0.3, 0.3, 4);
+        for (int kind = 0; kind < kKinds; ++kind) bench.run(8, 0.3, 0.3, kind);
+        bench.run(pixels / 4, 0.2, 0.5, -1);
+        std::printf("axial, basis %d, dload 0x%04x: %llu pixels checked, %d errors\n", basis_kind, bench.dload,
+                    static_cast<unsigned long long>(bench.checked), bench.errors);
+    }
+
+    // Lines alternating between the modes, AXIAL flipped inside every line
+    bench.axial_toggle = true;
+    for (int n = 0; n < 6; ++n) {
+        bench.axial = n % 3 != 1;
+        bench.run(n < 3 ? 1 + n : 30, 0.2, 0.3, -1);
+    }
+    bench.axial_toggle = false;
+    std::printf("axial, modes alternating: %llu pixels checked, %d errors\n",
+                static_cast<unsigned long long>(bench.checked), bench.errors);
+
+    // Reset in mid-line with the averaging on, then lines in both modes
+    bench.axial = true;
+    bench.run(20, 0.1, 0.3, -1, 700);
+    dropped += bench.expected.size();
+    bench.reset();
+    bench.run(3, 0.0, 0.0, 0);
+    bench.load_basis(make_basis(0), true);
+    bench.dload = 0x0290;
+    bench.dut->dload = bench.dload;
+    for (int n = 0; n < 3; ++n) {
+        bench.axial = n != 1;
+        bench.run(12, 0.2, 0.3, -1);
+    }
+    std::printf("axial, reset in traffic: %zu pixels dropped in all, %llu pixels checked, %d errors\n", dropped,
+                static_cast<unsigned long long>(bench.checked), bench.errors);
+
+    // Unloaded latency of the averaging, a line of two pixels
+    bench.max_latency = 0;
+    bench.run(2, 0.0, 0.0, 0);
+    const uint64_t axial_latency = bench.max_latency;
+
+    // Sustained rate with the averaging on
+    bench.output_cycles.clear();
+    bench.run(pixels, 0.0, 0.0, -1);
+    const double axial_rate = rate_of(bench.output_cycles);
+    bench.axial = false;
+
     // Unloaded latency, one pixel into an empty pipeline
     bench.max_latency = 0;
     bench.run(1, 0.0, 0.0, 0);
@@ -448,18 +546,18 @@ int main(int argc, char **argv) {
     bench.output_cycles.clear();
     bench.max_latency = 0;
     bench.run(pixels, 0.0, 0.0, -1);
-    const auto &out = bench.output_cycles;
-    if (out.size() < 8) {
-        std::printf("FAIL: only %zu outputs in the rate run\n", out.size());
+    const double rate = rate_of(bench.output_cycles);
+    if (rate < 0 || axial_rate < 0) {
+        std::printf("FAIL: too few outputs in a rate run\n");
         return 1;
     }
-    const size_t warm = out.size() / 4;
-    const double rate = static_cast<double>(out.back() - out[warm]) / static_cast<double>(out.size() - 1 - warm);
-    std::printf("sustained rate: %.2f cycles per pixel over %zu pixels (limit %d)\n", rate, out.size() - 1 - warm,
-                kRateLimit);
-    std::printf("latency: %llu cycles unloaded, %llu cycles at the sustained rate\n",
-                static_cast<unsigned long long>(latency), static_cast<unsigned long long>(bench.max_latency));
-    if (rate > kRateLimit) {
+    std::printf("sustained rate: %.2f cycles per pixel, %.2f with axial averaging, over %d pixels (limit %d)\n",
+                rate, axial_rate, pixels, kRateLimit);
+    std::printf("latency: %llu cycles unloaded, %llu cycles at the sustained rate, %llu for a line of two "
+                "with axial averaging\n",
+                static_cast<unsigned long long>(latency), static_cast<unsigned long long>(bench.max_latency),
+                static_cast<unsigned long long>(axial_latency));
+    if (rate > kRateLimit || axial_rate > kRateLimit) {
         std::printf("rate above %d cycles per pixel\n", kRateLimit);
         ++bench.errors;
     }
