@@ -139,6 +139,7 @@ module mvbf_subsystem (
     logic [6:0]        nline;
     logic [6:0]        line_select;
     logic [15:0]       dload;
+    logic              axial;
     logic [11:0]       capture_delay;
     logic [7:0]        window_start;
     logic [7:0]        window_width;
@@ -344,6 +345,7 @@ module mvbf_subsystem (
         .nline            (nline),
         .line_select      (line_select),
         .dload            (dload),
+        .axial            (axial),
         .capture_delay    (capture_delay),
         .window_start     (window_start),
         .window_width     (window_width),
@@ -663,6 +665,7 @@ module mvbf_subsystem (
         .tbl_addr   (tbl_addr),
         .tbl_wdata  (tbl_wdata),
         .dload      (dload),
+        .axial      (axial),
         .x_valid    (x_valid && x_ready_solve),
         .x_ready    (x_ready_cov),
         .x_re       (x_re),

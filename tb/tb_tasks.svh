@@ -18,6 +18,7 @@ localparam logic [15:0] REG_DLOAD            = 16'h0008;
 localparam logic [15:0] REG_CAPTURE_DELAY    = 16'h0009;
 localparam logic [15:0] REG_DROP_COUNT       = 16'h000A;
 localparam logic [15:0] REG_LINE_COUNT       = 16'h000B;
+localparam logic [15:0] REG_AXIAL            = 16'h000C;
 localparam logic [15:0] REG_WINDOW           = 16'h0010;
 localparam logic [15:0] REG_ARRIVAL_L        = 16'h0011;
 localparam logic [15:0] REG_ARRIVAL_R        = 16'h0012;
@@ -289,7 +290,7 @@ task automatic bring_up();
     if (value !== 32'h4D56_4246)
         fail($sformatf("ID reads %08h", value));
     read_reg(REG_VERSION, value);
-    if (value !== 32'h0001_0000)
+    if (value !== 32'h0002_0000)
         fail($sformatf("VERSION reads %08h", value));
 endtask
 

@@ -39,6 +39,7 @@ module ctrl_regs #(
     output logic [6:0]         nline,
     output logic [6:0]         line_select,
     output logic [15:0]        dload,
+    output logic               axial,
     output logic [11:0]        capture_delay,
     output logic [7:0]         window_start,
     output logic [7:0]         window_width,
@@ -147,6 +148,7 @@ module ctrl_regs #(
     localparam logic [15:0] A_CAPTURE_DELAY    = 16'h0009;
     localparam logic [15:0] A_DROP_COUNT       = 16'h000A;
     localparam logic [15:0] A_LINE_COUNT       = 16'h000B;
+    localparam logic [15:0] A_AXIAL            = 16'h000C;
     localparam logic [15:0] A_WINDOW           = 16'h0010;
     localparam logic [15:0] A_ARRIVAL_L        = 16'h0011;
     localparam logic [15:0] A_ARRIVAL_R        = 16'h0012;
@@ -170,7 +172,7 @@ module ctrl_regs #(
     localparam logic [15:0] A_SDRAM_PHASE      = 16'h003C;
 
     localparam logic [31:0] ID_VALUE      = 32'h4D56_4246;
-    localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+    localparam logic [31:0] VERSION_VALUE = 32'h0002_0000;
 
     // Profile delay limits, 3 <= d >> 4 <= 3067
     localparam logic [15:0] DELAY_MIN = 16'd48;
@@ -234,6 +236,7 @@ module ctrl_regs #(
     logic [6:0]  nline_reg;
     logic [6:0]  line_select_reg;
     logic [15:0] dload_reg;
+    logic        axial_reg;
     logic [11:0] capture_delay_reg;
     logic [23:0] window_reg;
     logic [9:0]  error_reg;
@@ -280,6 +283,7 @@ module ctrl_regs #(
     logic        do_nline;
     logic        do_line_select;
     logic        do_dload;
+    logic        do_axial;
     logic        do_capture_delay;
     logic        do_window;
     logic        do_spi_control;
@@ -334,6 +338,7 @@ module ctrl_regs #(
         do_nline             = 1'b0;
         do_line_select       = 1'b0;
         do_dload             = 1'b0;
+        do_axial             = 1'b0;
         do_capture_delay     = 1'b0;
         do_window            = 1'b0;
         do_spi_control       = 1'b0;
@@ -441,6 +446,15 @@ module ctrl_regs #(
                         status = REFUSED;
                     else
                         do_dload = 1'b1;
+                end
+
+                A_AXIAL: begin
+                    if (!reg_write)
+                        rdata = {31'b0, axial_reg};
+                    else if (busy || reg_wdata > 32'd1)
+                        status = REFUSED;
+                    else
+                        do_axial = 1'b1;
                 end
 
                 A_CAPTURE_DELAY: begin
@@ -687,6 +701,7 @@ module ctrl_regs #(
             nline_reg         <= 7'd127;
             line_select_reg   <= '0;
             dload_reg         <= 16'h0290;
+            axial_reg         <= 1'b0;
             capture_delay_reg <= '0;
             window_reg        <= 24'h02_08_60;
             fe_reset_reg      <= '0;
@@ -713,6 +728,7 @@ module ctrl_regs #(
             if (take && do_nline)         nline_reg         <= reg_wdata[6:0];
             if (take && do_line_select)   line_select_reg   <= reg_wdata[6:0];
             if (take && do_dload)         dload_reg         <= reg_wdata[15:0];
+            if (take && do_axial)         axial_reg         <= reg_wdata[0];
             if (take && do_capture_delay) capture_delay_reg <= reg_wdata[11:0];
             if (take && do_fe_reset)      fe_reset_reg      <= reg_wdata[1:0];
 
@@ -875,6 +891,7 @@ module ctrl_regs #(
             nline         <= 7'd127;
             line_select   <= '0;
             dload         <= 16'h0290;
+            axial         <= 1'b0;
             capture_delay <= '0;
             window_start  <= 8'd96;
             window_width  <= 8'd8;
@@ -885,6 +902,7 @@ module ctrl_regs #(
             nline         <= nline_reg;
             line_select   <= line_select_reg;
             dload         <= dload_reg;
+            axial         <= axial_reg;
             capture_delay <= capture_delay_reg;
             window_start  <= window_reg[7:0];
             window_width  <= window_reg[15:8];

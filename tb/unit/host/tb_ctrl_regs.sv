@@ -42,6 +42,7 @@ module tb_ctrl_regs;
     logic [6:0]  nline;
     logic [6:0]  line_select;
     logic [15:0] dload;
+    logic        axial;
     logic [11:0] capture_delay;
     logic [7:0]  window_start;
     logic [7:0]  window_width;
@@ -128,6 +129,7 @@ module tb_ctrl_regs;
         .nline            (nline),
         .line_select      (line_select),
         .dload            (dload),
+        .axial            (axial),
         .capture_delay    (capture_delay),
         .window_start     (window_start),
         .window_width     (window_width),
@@ -373,7 +375,7 @@ module tb_ctrl_regs;
 
         // Reset values of every readable register
         read_check("ID",               16'h0000, OK, 32'h4D56_4246);
-        read_check("VERSION",          16'h0001, OK, 32'h0001_0000);
+        read_check("VERSION",          16'h0001, OK, 32'h0002_0000);
         read_check("STATUS",           16'h0003, OK, 32'h0000_0000);
         read_check("ERROR",            16'h0004, OK, 32'h0000_0000);
         read_check("NPIX",             16'h0005, OK, 32'h0000_03E8);
@@ -383,6 +385,7 @@ module tb_ctrl_regs;
         read_check("CAPTURE_DELAY",    16'h0009, OK, 32'h0000_0000);
         read_check("DROP_COUNT",       16'h000A, OK, 32'h0000_0000);
         read_check("LINE_COUNT",       16'h000B, OK, 32'h0000_0000);
+        read_check("AXIAL",            16'h000C, OK, 32'h0000_0000);
         read_check("WINDOW",           16'h0010, OK, 32'h0002_0860);
         read_check("ARRIVAL_L",        16'h0011, OK, 32'h0000_0000);
         read_check("ARRIVAL_R",        16'h0012, OK, 32'h0000_0000);
@@ -427,7 +430,7 @@ module tb_ctrl_regs;
         read_check("PROFILE read", 16'h4000, REFUSED, 32'h0);
 
         // Addresses with no register
-        read_check("0x000C", 16'h000C, ADDRESS, 32'h0);
+        read_check("0x000D", 16'h000D, ADDRESS, 32'h0);
         read_check("0x0015", 16'h0015, ADDRESS, 32'h0);
         read_check("0x0023", 16'h0023, ADDRESS, 32'h0);
         write_check("0x1040", 16'h1040, 32'h0, ADDRESS);
@@ -450,6 +453,11 @@ module tb_ctrl_regs;
         read_check("LINE_SELECT back", 16'h0007, OK, 32'd126);
         write_check("DLOAD",       16'h0008, 32'hFFFF_1234, OK);
         read_check("DLOAD back",   16'h0008, OK, 32'h0000_1234);
+        write_check("AXIAL",       16'h000C, 32'h0000_0001, OK);
+        read_check("AXIAL back",   16'h000C, OK, 32'h0000_0001);
+        write_check("AXIAL 2",     16'h000C, 32'h0000_0002, REFUSED);
+        write_check("AXIAL high",  16'h000C, 32'h8000_0000, REFUSED);
+        read_check("AXIAL kept",   16'h000C, OK, 32'h0000_0001);
         write_check("CAPTURE_DELAY", 16'h0009, 32'h0000_FABC, OK);
         read_check("CAPTURE_DELAY back", 16'h0009, OK, 32'h0000_0ABC);
         write_check("WINDOW",      16'h0010, 32'hFF02_0405, OK);
@@ -464,7 +472,7 @@ module tb_ctrl_regs;
             $display("regs: ERROR FE_RESET pins %b %b", fe_l_reset_n, fe_r_reset_n);
         end
         repeat (4) @(posedge clk_core);
-        if (npix !== 10'd500 || nline !== 7'd12 || dload !== 16'h1234 || capture_delay !== 12'hABC
+        if (npix !== 10'd500 || nline !== 7'd12 || dload !== 16'h1234 || axial !== 1'b1 || capture_delay !== 12'hABC
             || window_width !== 8'd6 || window_guard !== 8'd3) begin
             errors++;
             $display("regs: ERROR line settings not passed to the core");
@@ -490,6 +498,8 @@ module tb_ctrl_regs;
         read_check("BASIS_WHILE_BUSY", 16'h0004, OK, 32'h0000_0080);
         write_check("NPIX busy",      16'h0005, 32'd100, REFUSED);
         write_check("WINDOW busy",    16'h0010, 32'h0000_0100, REFUSED);
+        write_check("AXIAL busy",     16'h000C, 32'h0000_0000, REFUSED);
+        read_check("AXIAL busy kept", 16'h000C, OK, 32'h0000_0001);
         write_check("LINE_SELECT busy", 16'h0007, 32'd3, OK);
         write_check("FIRE busy",      16'h0002, 32'h1, REFUSED);
         read_check("FIRE_WHILE_BUSY", 16'h0004, OK, 32'h0000_00C0);

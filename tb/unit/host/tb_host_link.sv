@@ -247,6 +247,7 @@ module tb_host_link;
         .nline            (),
         .line_select      (),
         .dload            (),
+        .axial            (),
         .capture_delay    (),
         .window_start     (),
         .window_width     (),
@@ -680,7 +681,7 @@ module tb_host_link;
         expect_packet("NPIX", '{32'h8103_0001, 32'h0000_0100});
         bridge.send(32'h0204_0006);
         bridge.send(32'h0000_0000);
-        expect_packet("block", '{32'h8204_0007, 32'h0000_0502, 32'h4D56_4246, 32'h0001_0000,
+        expect_packet("block", '{32'h8204_0007, 32'h0000_0502, 32'h4D56_4246, 32'h0002_0000,
                                  32'h0, 32'h0, 32'h0, 32'd8});
 
         // Back-to-back commands while lines flow
