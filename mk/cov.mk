@@ -92,3 +92,32 @@ cov-ooc:
 	done
 
 RELEASE_TARGETS += cov-ooc
+
+# ----------------------------------------------------------------------------
+# Engine growth against release 1.0, engines 0 and 1 alone
+# ----------------------------------------------------------------------------
+COV_GROWTH  := $(COV_BUILD)/growth
+COV_RELEASE := c811910
+COV_ENGINE  := cov_stream.sv cov_normalize.sv cov_engine.sv
+
+# The engine number is the default of the copied source, and a copy whose
+# default was not found stops the target.
+cov-growth:
+	@rm -rf $(COV_GROWTH)
+	for version in release current; do for engine in 0 1; do \
+	    dir=$(COV_GROWTH)/$$version-$$engine; mkdir -p $$dir; \
+	    for file in $(COV_ENGINE); do \
+	        if [ $$version = release ]; then git show $(COV_RELEASE):rtl/cov/$$file > $$dir/$$file || exit 1; \
+	        else cp rtl/cov/$$file $$dir/$$file; fi; \
+	    done; \
+	    sed -i "s/parameter int ENGINE = 0/parameter int ENGINE = $$engine/" $$dir/cov_engine.sv; \
+	    grep -q "parameter int ENGINE = $$engine\b" $$dir/cov_engine.sv || exit 1; \
+	    echo $(abspath fpga/cells/sram_2p_512x36.sv) $(addprefix $(abspath $(COV_GROWTH))/$$version-$$engine/,$(COV_ENGINE)) \
+	        | tr ' ' '\n' > $$dir/sources.f; \
+	    FLOW_TOP=cov_engine FLOW_OUTPUT=$$dir/cov_engine FLOW_SOURCES=$$dir/sources.f \
+	        yosys -q -l $$dir/synth.log -c flow/synth.tcl > /dev/null || exit 1; \
+	done; done
+	python3 flow/cov_growth.py self-test
+	python3 flow/cov_growth.py report --build $(COV_GROWTH) | tee $(COV_GROWTH)/report.txt
+
+RELEASE_TARGETS += cov-growth
