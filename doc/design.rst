@@ -82,10 +82,10 @@ k2 = a(d - c), k3 = b(c + d)). The sum a + b needs 19 bits, so k1 is formed as
 2c((a + b) >> 1) plus c times the dropped bit, which keeps every multiplier at
 18 x 17 bits.
 
-With axial averaging on (AXIAL.MODE 1), each covariance stream adds the
+With axial averaging on (AXIAL.MODE 1), each covariance engine adds the
 forward-backward sums of the pixels before and after to those of the pixel
-itself, ahead of the lag-0 trace, the loading, Dmax and the normalizer
-(Numerics, section 3.4). The sum of a pixel is complete only once the next
+itself, in one stage after the merge of its two streams and ahead of the lag-0
+trace, the loading, Dmax and the normalizer (Numerics, section 3.4). The sum of a pixel is complete only once the next
 pixel has been formed, so its tile is written on the pass of the next pixel,
 and a flush pass after the last pixel of the line writes the tile of the last
 pixel. The weights of a pixel are still applied to its own subarray sum.
@@ -180,7 +180,10 @@ margin. The 1.818 ms limit leaves 136 us, or 5,431 samples, for CAPTURE_DELAY
 and re-fire, so the rate holds at every CAPTURE_DELAY in this mode as well.
 The flush pass needs no vector and runs after the focus lanes have fetched the
 last samples, so in a frame it overlaps the capture of the next line. The table
-counts it all the same. No run has measured a line with the averaging on.
+counts it all the same. The unit testbench of the covariance and projection
+unit measured 80.00 cycles per pixel over a line of 400 pixels with the
+averaging on, as with it off. No top-level run has measured a line with the
+averaging on.
 
 The raw dump runs beside the compute. It reads 1,024 rows of 32 channels and
 sends 48 words per row, at most one word per core cycle, so a firing takes at
@@ -283,28 +286,63 @@ pixel.
 6.4 Axial Averaging
 -------------------
 
-Each covariance stream holds two words for each of its 16 entry addresses
-{second lag, fold}. P is the F of the previous pixel (2 x 38 bits) and Q the
-sum of F over the previous two pixels (2 x 39 bits). On the pass of pixel t
-the stream reads both at the address of each entry as it leaves the
-forward-backward pairing, outputs FA of pixel t - 1 as Q + F, and then writes
-Q = P + F and P = F. An address is read and written once per pass, and passes
-start at least 78 cycles apart, so every read finds the write of the pass
-before.
+The two streams of an engine never output an F in the same cycle, so one
+averaging stage per engine follows the merge of the two streams. It holds two
+words for each entry address {block, fold}, 32 addresses of which 18 are used.
+P is the F of the previous pass (2 x 38 bits) and Q the sum of F over the two
+previous passes (2 x 39 bits), 154 bits in all. In the cycle in which an entry
+of a pass leaves the merge, the stage reads P and Q at its address and
+registers FA = Q + F for the lag-0 path of engine 0 and the normalizer. At the
+same clock edge it writes Q = P + F and P = F back to that address. Every
+address is read and written once per pass, and passes start at least 78 cycles
+apart, so every read finds the write of the pass before.
 
-A flag per stream marks that P and Q belong to the line in progress. It is set
-at the end of the pass of pixel 0 with MODE 1, and cleared at the end of the
-flush pass and by a core reset. While it is clear, P and Q are read as zero.
-This gives Q = F on pixel 0, and FA = F on every pass with MODE 0, where the
-flag is never set. The held words have no reset, because the pass of pixel 0
-writes every address before a later pass reads it.
+The pass cycles in which the streams output F are listed in the table below.
+The engine asserts in simulation that its two streams never output in one
+cycle, and no unit or top-level run has reported it.
 
-P and Q sit in LUT RAM (TRELLIS_DPR16X4, 16 words, synchronous write and
-asynchronous read). P takes 19 cells and Q 20, 39 per stream and 78 per
-engine, and no block RAM is added. A DP16KD port carries 36 bits, so the
-154-bit read and the 154-bit write of an entry, at up to one entry per cycle,
-would take five blocks per stream (40 for the four engines), each using 16 of
-its 512 words.
+======  =====================  =====================
+Engine  Stream A               Stream B
+======  =====================  =====================
+0       31 to 38 (lag 0), 55   51 to 54, 75 to 79
+1       58 to 65, 83           52 to 55, 77 to 81
+2       58 to 64, 82, 83       52 to 54, 76 to 81
+3       57 to 63, 82, 83       51 to 53, 76 to 81
+======  =====================  =====================
+
+The projection unit decides at the start of every pass whether the pass reads
+the held words and whether it writes a tile, and hands both to the engines at
+pass cycle 20 (held_read and tile_write). Cycle 20 lies after the last held
+access and the last tile write of the pass before, at its cycles 83 and 87,
+which are at most cycle 9 of the next pass. It also lies before the first of
+the pass itself, at cycles 31 and 55. held_read is set for every pass of a
+MODE 1 line after the pass of pixel 0, the flush pass included. A core reset
+clears both flags.
+
+P and Q sit in LUT RAM with a synchronous write and an asynchronous read. The
+32 words map to two halves of 16 words, each of 39 TRELLIS_DPR16X4, so an
+engine takes 78 cells and no block RAM. While held_read is clear the read
+words are gated to zero, which gives Q = F on pixel 0 and FA = F on every pass
+with MODE 0. The held words have no reset, because a word written before a
+reset or by an earlier line is never added. The gate was chosen over a spare
+address that holds zero, which needs no gate but a zero write. Engine 1 was
+synthesized alone with each of them, with the results listed in the table
+below.
+
+==========================================  =====  =====  =======  =====
+Read of the held words                      LUT4   CCU2C  DPR16X4  FF
+==========================================  =====  =====  =======  =====
+Gated by held_read, as built                1,500  562    150      1,689
+Spare zero word, zero from the write data   1,653  562    150      1,689
+Spare zero word, write data registered      1,503  558    150      1,849
+==========================================  =====  =====  =======  =====
+
+The gate costs no LUT4 of its own, because the LUT4 that selects between the
+two halves of the store takes it as its fourth input. The zero word needs a
+select on the 154 bits of write data, or write data registers with a
+synchronous reset, which add 160 flops and save 5 LUT4 with each CCU2C
+counted as two. Both forms have one LUT level ahead of the LUT RAM address and
+one between its read and the carry chain, so neither lengthens the path.
 
 The passes of a line with MODE 1 are listed in the table below. With MODE 0
 every pass of pixel t writes the tile of pixel t, as in release 1.0.
@@ -319,10 +357,15 @@ Flush                      zero             pixel NPIX - 1        one
 
 The flush pass starts as soon as the pass of the last pixel and the tile slots
 allow, 78 cycles after it at the earliest, and ahead of any vector of the next
-line. Its zero vector gives F = 0, so it outputs Q, which is F of the last two
+line, while the vector hold may already take the first vector of that line.
+Its zero vector gives F = 0, so it outputs Q, which is F of the last two
 pixels or, in a line of one pixel, F of pixel 0 alone. A slot carries the pixel
 number and last flag of the pass before, so the projection and the solve unit
 see the pixel whose tile it holds.
+
+The mode is taken from AXIAL at the start of the pass of pixel 0 and kept for
+the line, so a line never runs on two modes. A write of AXIAL while a line
+runs is refused in any case (interface specification, section 7.5).
 
 The read, the adder and a register stage are present with either mode, so the
 pass timing is one schedule and the mode selects data only. Every pass cycle of
@@ -497,29 +540,56 @@ LUT4 counts every LUT4, each CCU2C as two and each TRELLIS_DPR16X4 as four, the
 way flow/utilization.py reports them. IO counts top-level port bits, and an
 LVDS port takes a second pin, so the design uses 189 pins.
 
-The logic that the axial averaging adds to one covariance engine is estimated
-in the table below, counted the same way. It is an estimate from the widths of
-section 6.4 and the numerics specification, not a synthesis result.
+The growth of the covariance engines from release 1.0 is measured by
+synthesizing engine 0 and engine 1 alone, from the release 1.0 sources
+(commit c811910) and from the current ones, with the synthesis settings of the
+flow (``make cov-growth``). Engines 2 and 3 have the structure of engine 1
+and are counted as such. Logic
+sites count each TRELLIS_DPR16X4 as six, because nextpnr packs it into four
+RAM cells and two RAMW cells. The results on the sources of section 6.4 are
+listed in the table below.
 
-==================================================  ===================  ===========
-Item                                                Cells                LUT4
-==================================================  ===================  ===========
-Held state P and Q, 2 streams of 154 bits           78 TRELLIS_DPR16X4   312
-Adders Q + F and P + F, 4 x 39 bits per stream      156 CCU2C            312
-Read gates of P and Q, 154 bits per stream          308 LUT4             308
-Normalizer input and selector, 39 to 40 bits        -                    about 30
-Pass and flag control                               -                    about 10
-Trace, Lambda and Dmax one bit wider, engine 0      -                    about 20
-Total per engine, engine 0 in parentheses                                970 (990)
-Four engines                                                             about 3,900
-==================================================  ===================  ===========
+============  ======  ======  ======  ==========
+Resource      Engine  1.0     2.0     Growth
+============  ======  ======  ======  ==========
+LUT4          0       3,202   3,840   638 (20 %)
+LUT4          1       2,566   3,224   658 (26 %)
+Logic sites   0       3,366   4,160   794 (24 %)
+Logic sites   1       2,710   3,524   814 (30 %)
+TRELLIS_FF    0       1,879   1,974   95 (5 %)
+TRELLIS_FF    1       1,600   1,689   89 (6 %)
+DP16KD        each    4       4       0
+MULT18X18D    each    6       6       0
+============  ======  ======  ======  ==========
 
-No block RAM or multiplier is added. The requirements allow the engines to grow
-by under a tenth, 960 LUT4 of the 9,600 of the four engines, and the estimate
-is about 41 % of them, so it does not meet that figure. The held state alone
-takes 312 LUT4 per engine against the 240 that a tenth allows. If synthesis
-merges the read gates into the LUT4 of the adders, the estimate falls to about
-2,700 LUT4 (28 %), still above the figure.
+The four engines grow from 10,900 to 13,512 LUT4, by 2,612 LUT4 or 24 %,
+against the growth of under a tenth that the requirements give. In engine 1
+the growth is 78 TRELLIS_DPR16X4 for the held state (312 LUT4), 83 CCU2C for
+the four 39-bit sums and the wider trace path (166 LUT4), and 180 LUT4, of
+which 154 select between the two halves of the store and gate the read. The
+held state alone is 12 % of engine 1 of release 1.0. It is held at full
+precision, because FA is an exact sum (numerics specification, section 3.4),
+and in LUT RAM, so that no block RAM is added. A store in block RAM would
+remove most of the growth but take five DP16KD per engine, and was not built.
+The growth is a measured figure and was neither padded nor cut.
+
+The placed design of release 1.0 (commit c811910) filled 61,626 of 83,640
+logic cells (74 %). The four engines add about 3,236 logic sites (794 + 3 x
+814), which gives about 64,900 (78 %) before the effect of placement. Place
+and route of the whole design has not been run with the averaging, so closure
+of every clock at this fill is not shown.
+
+The stage adds one timing path per engine, from the F registers of the two
+streams through the address select of the merge (one LUT), the LUT RAM read,
+the select between the two halves and the gate (one LUT) and a 39-bit carry
+chain (20 CCU2C) into the FA register. The same read and carry end at the
+write data of the LUT RAM. Its budget is the 20 ns period of clk_core at 50
+MHz. The covariance and projection unit, placed and routed alone at 67 MHz
+(``make ooc``, static placer, seed 1), reached 109.35 MHz with no hold
+violation. Its critical path (9.15 ns) runs in the pass control, from the
+pixel number of the vector hold through the pass start into the pixel tag of
+a tile slot, so the path of the averaging stage took less than 9.15 ns of the
+20 ns in that run.
 
 9 Figures That Differ
 =====================
@@ -539,8 +609,6 @@ Trace depth          about 0.15 s        0.150 s to 43 ms     depends on the rep
 Pins                 about 186           189                  returned sample clock pairs
 Block RAMs           138                 142                  coefficient blocks
 Filter taps          not given           K = 8, K <= 11       coefficient read bandwidth
-Axial averaging      engines grow under  about 41 % more      held state and adders in
-                     a tenth             LUT4, estimate       every stream (section 8)
 ===================  ==================  ===================  ===========================
 
 The pin count is 2 x 40 front-end pins (20 LVDS pairs per side with the
