@@ -589,7 +589,8 @@ MHz. The covariance and projection unit, placed and routed alone at 67 MHz
 violation. Its critical path (9.15 ns) runs in the pass control, from the
 pixel number of the vector hold through the pass start into the pixel tag of
 a tile slot, so the path of the averaging stage took less than 9.15 ns of the
-20 ns in that run.
+20 ns in that run. Engine 0 alone reached 130.23 MHz in the same way, limited
+by the bit length of Dmax (7.68 ns).
 
 9 Figures That Differ
 =====================
