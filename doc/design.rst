@@ -544,10 +544,9 @@ The growth of the covariance engines from release 1.0 is measured by
 synthesizing engine 0 and engine 1 alone, from the release 1.0 sources
 (commit c811910) and from the current ones, with the synthesis settings of the
 flow (``make cov-growth``). Engines 2 and 3 have the structure of engine 1
-and are counted as such. Logic
-sites count each TRELLIS_DPR16X4 as six, because nextpnr packs it into four
-RAM cells and two RAMW cells. The results on the sources of section 6.4 are
-listed in the table below.
+and are counted as such. Logic sites count each TRELLIS_DPR16X4 as six,
+because nextpnr packs it into four RAM cells and two RAMW cells. The results
+on the sources of section 6.4 are listed in the table below.
 
 ============  ======  ======  ======  ==========
 Resource      Engine  1.0     2.0     Growth
@@ -564,20 +563,22 @@ MULT18X18D    each    6       6       0
 
 The four engines grow from 10,900 to 13,512 LUT4, by 2,612 LUT4 or 24 %,
 against the growth of under a tenth that the requirements give. In engine 1
-the growth is 78 TRELLIS_DPR16X4 for the held state (312 LUT4), 83 CCU2C for
-the four 39-bit sums and the wider trace path (166 LUT4), and 180 LUT4, of
-which 154 select between the two halves of the store and gate the read. The
+the growth is 78 TRELLIS_DPR16X4 for the held state (312 LUT4), 83 CCU2C,
+78 of them for the four 39-bit sums (166 LUT4), and 180 LUT4, of which 154
+select between the two halves of the store and gate the read. The
 held state alone is 12 % of engine 1 of release 1.0. It is held at full
 precision, because FA is an exact sum (numerics specification, section 3.4),
 and in LUT RAM, so that no block RAM is added. A store in block RAM would
 remove most of the growth but take five DP16KD per engine, and was not built.
 The growth is a measured figure and was neither padded nor cut.
 
-The placed design of release 1.0 (commit c811910) filled 61,626 of 83,640
-logic cells (74 %). The four engines add about 3,236 logic sites (794 + 3 x
-814), which gives about 64,900 (78 %) before the effect of placement. Place
-and route of the whole design has not been run with the averaging, so closure
-of every clock at this fill is not shown.
+The whole design synthesizes (``make synth``, commit c07fc6b) to 59,283 LUT4,
+56,108 flops, 126 DP16KD and 102 MULT18X18D, against 56,630 LUT4 and 55,729
+flops at commit c811910. The placed design of release 1.0 (commit c811910)
+filled 61,626 of 83,640 logic cells (74 %). The four engines add about 3,236
+logic sites (794 + 3 x 814), which gives about 64,900 (78 %) before the effect
+of placement. Place and route of the whole design has not been run with the
+averaging, so closure of every clock at this fill is not shown.
 
 The stage adds one timing path per engine, from the F registers of the two
 streams through the address select of the merge (one LUT), the LUT RAM read,
