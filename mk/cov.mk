@@ -11,7 +11,7 @@ COV_LIST    := $(subst $(eval) ,;,$(abspath $(COV_SOURCES)))
 COV_SEED    ?= 1
 COV_PIXELS  ?= 400
 
-.PHONY: cov-test cov-lint cov-schedule cov-sim cov-plant cov-known cov-ooc cov-growth
+.PHONY: cov-test cov-lint cov-schedule cov-sim cov-plant cov-plant-window cov-known cov-ooc cov-growth
 
 # ----------------------------------------------------------------------------
 # Lint, Verilator and Icarus
@@ -60,6 +60,23 @@ cov-plant: $(COV_EXE)
 	@grep -q '^axial.*[1-9][0-9]* errors' $(COV_BUILD)/plant_axial.log && grep -q '^FAIL' $(COV_BUILD)/plant_axial.log \
 	    || (echo "cov-plant: reference without axial averaging not caught"; exit 1)
 	@echo "cov-plant: reference without axial averaging caught"
+	$(MAKE) --no-print-directory cov-plant-window
+
+# Stream B of engines 1 to 3 moved to the start of the pass must meet the
+# assertion on the window in which held_read and tile_write change
+COV_PLANT_RTL := $(COV_BUILD)/plant_window/rtl
+COV_PLANT_SOURCES := rtl/cells/sram_2p_512x36.sv $(addprefix $(COV_PLANT_RTL)/,$(notdir $(COV_RTL)))
+
+cov-plant-window:
+	@mkdir -p $(COV_PLANT_RTL)
+	cp $(COV_RTL) $(COV_PLANT_RTL)/
+	sed -i 's/B_START = ENGINE == 0 ? 24 : 26;/B_START = ENGINE == 0 ? 24 : 0;/' $(COV_PLANT_RTL)/cov_engine.sv
+	grep -q "B_START = ENGINE == 0 ? 24 : 0;" $(COV_PLANT_RTL)/cov_engine.sv
+	$(MAKE) --no-print-directory cov-sim COV_BUILD=$(COV_BUILD)/plant_window/build \
+	    COV_SOURCES="$(COV_PLANT_SOURCES)" COV_PIXELS=40 > $(COV_BUILD)/plant_window.log 2>&1 || true
+	@grep -q "held access at pass cycle" $(COV_BUILD)/plant_window/build/sim.log \
+	    || (echo "cov-plant: stream moved into the flag window not caught"; exit 1)
+	@echo "cov-plant: stream moved into the flag window caught"
 
 # ----------------------------------------------------------------------------
 # Four-state run in Icarus, no unknown control output after reset

@@ -346,6 +346,14 @@ module cov_engine #(
             $error("cov_engine %0d: both streams output in one cycle", ENGINE);
         if (checks_armed && fa_valid && !lag0_entry && inject_valid)
             $error("cov_engine %0d: two entries for the normalizer in one cycle", ENGINE);
+
+        // held_read and tile_write change at pass cycle 20, between the
+        // accesses of the pass before (up to its cycles 83 and 87, at most 9
+        // here) and those of this pass (from cycles 31 and 55)
+        if (checks_armed && merge_valid && pass_cycle > 7'd9 && pass_cycle < 7'd31)
+            $error("cov_engine %0d: held access at pass cycle %0d", ENGINE, pass_cycle);
+        if (checks_armed && write_valid && pass_cycle > 7'd9 && pass_cycle < 7'd55)
+            $error("cov_engine %0d: tile write at pass cycle %0d", ENGINE, pass_cycle);
     end
 `endif
 
