@@ -116,9 +116,17 @@ def main():
         "met" if not results[seed]["errors"] else "; ".join(results[seed]["errors"])
         for seed in args.seeds) + " |")
 
+    # A seed that nextpnr did not end itself (time limit, signal, no status)
+    # fails the stage, even when enough other seeds meet every clock.
+    stopped = [seed for seed in args.seeds if not results[seed]["exit"].isdigit()
+               or int(results[seed]["exit"]) == 124 or int(results[seed]["exit"]) >= 128]
     committed_met = not results[args.committed]["errors"]
     others_met = [seed for seed in args.seeds if seed != args.committed and not results[seed]["errors"]]
     print()
+    if stopped:
+        print("pnr: FAIL, " + ", ".join(f"seed {seed} stopped with exit status {results[seed]['exit']}"
+                                        for seed in stopped) + ", so the stage has no result for it")
+        return 1
     if committed_met and others_met:
         print(f"pnr: PASS, committed seed {args.committed} and seeds {', '.join(others_met)} meet every clock")
         return 0

@@ -15,7 +15,7 @@ FLOW_PACKED  := $(FLOW_BUILD)/$(FLOW_TOP)_packed.json
 .PHONY: synth pack check-clocks check-ports check-lpf check-sync check-clocks-selftest check-lpf-selftest
 .PHONY: check-ports-selftest check-sync-selftest timing-checks-selftest primitives-test
 .PHONY: check-io-registers check-io-registers-selftest check-floorplan check-floorplan-selftest placement-png-selftest
-.PHONY: check-pll-phase check-pll-phase-selftest
+.PHONY: check-pll-phase check-pll-phase-selftest pnr-limit-selftest
 .PHONY: ooc pnr netlist-sim netlist-sim-x mutants mutants-draw flow-force
 
 # ============================================================================
@@ -422,17 +422,19 @@ FLOW_SEEDS       := $(FLOW_SEED) $(FLOW_OTHER_SEEDS)
 FLOW_ROUTED      := $(FLOW_PNR)/seed$(FLOW_SEED)
 
 # A seed that fails still leaves its log and exit status, so that all four
-# are reported side by side, and every run is stopped after three hours (exit
-# status 124). The block RAMs of flow/floorplan.tsv are placed by the hook
-# before the placer starts. Placement and routing stay in one run, because
-# nextpnr-ecp5 0.11 fails an assertion when it packs its own placed netlist
-# again for a separate route.
+# are reported side by side. A seed that reaches the time limit of
+# doc/flow.rst, section 6, is stopped with exit status 124, and the report
+# then fails the stage. The block RAMs of flow/floorplan.tsv are placed by the
+# hook before the placer starts. Placement and routing stay in one run,
+# because nextpnr-ecp5 0.11 fails an assertion when it packs its own placed
+# netlist again for a separate route.
 FLOW_PNR_OPTIONS := --placer static --router router1 --threads 2
+FLOW_PNR_LIMIT   := 13000
 
 $(FLOW_PNR)/seed%/exit.txt: $(FLOW_NETLIST) $(FLOW_LPF) flow/floorplan.py flow/floorplan.tsv
 	@mkdir -p $(@D)
 	start=$$(date +%s); \
-	FLOORPLAN=flow/floorplan.tsv timeout 3h nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) $(addprefix --lpf ,$(FLOW_LPF)) \
+	FLOORPLAN=flow/floorplan.tsv timeout $(FLOW_PNR_LIMIT) nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_NETLIST) $(addprefix --lpf ,$(FLOW_LPF)) \
 	    --pre-place flow/floorplan.py $(FLOW_PNR_OPTIONS) --seed $* --report $(@D)/report.json --detailed-timing-report \
 	    --write $(@D)/routed.json --sdf $(@D)/routed.sdf --textcfg $(@D)/$(FLOW_TOP).config \
 	    --log $(@D)/pnr.log > /dev/null 2>&1; \
@@ -461,6 +463,30 @@ pnr: $(FLOW_NETLIST)
 	cat $(FLOW_PNR)/seeds.md $(FLOW_PNR)/paths.md $(FLOW_PNR)/fmax.txt $(FLOW_PNR)/crossings.txt \
 	    $(FLOW_PNR)/io_registers.txt $(FLOW_PNR)/io_groups.md $(FLOW_PNR)/pll_phase.txt; \
 	exit $$status
+
+# The report of the crossing case, routed as three seeds, must pass with the
+# two that finish and fail once the third is stopped by a limit of 1 s
+FLOW_LIMIT_CASE := $(FLOW_SELFTEST)/pnr_limit
+
+pnr-limit-selftest: $(FLOW_CROSSING).sdf
+	@mkdir -p $(FLOW_LIMIT_CASE)/seed1 $(FLOW_LIMIT_CASE)/seed2 $(FLOW_LIMIT_CASE)/seed3
+	for seed in 1 2; do \
+	    cp $(FLOW_CROSSING).log $(FLOW_LIMIT_CASE)/seed$$seed/pnr.log; \
+	    cp $(FLOW_CROSSING)_routed.json $(FLOW_LIMIT_CASE)/seed$$seed/routed.json; \
+	    echo 0 > $(FLOW_LIMIT_CASE)/seed$$seed/exit.txt; \
+	done
+	timeout 1 nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_CROSSING).json --out-of-context --placer static --freq 100 \
+	    --seed 3 --log $(FLOW_LIMIT_CASE)/seed3/pnr.log > /dev/null 2>&1; echo $$? > $(FLOW_LIMIT_CASE)/seed3/exit.txt
+	test "$$(cat $(FLOW_LIMIT_CASE)/seed3/exit.txt)" = 124
+	printf '# Clock  Sinks  Reason\n' > $(FLOW_LIMIT_CASE)/untimed.tsv
+	python3 flow/pnr_report.py --folder $(FLOW_LIMIT_CASE) --committed 1 --seeds 1 2 \
+	    --targets $(FLOW_CASES)/crossing_case_clocks.tsv --untimed $(FLOW_LIMIT_CASE)/untimed.tsv \
+	    > $(FLOW_LIMIT_CASE)/finished.md || (tail -3 $(FLOW_LIMIT_CASE)/finished.md; exit 1)
+	! python3 flow/pnr_report.py --folder $(FLOW_LIMIT_CASE) --committed 1 --seeds 1 2 3 \
+	    --targets $(FLOW_CASES)/crossing_case_clocks.tsv --untimed $(FLOW_LIMIT_CASE)/untimed.tsv \
+	    > $(FLOW_LIMIT_CASE)/stopped.md
+	grep -q "^pnr: FAIL, seed 3 stopped with exit status 124" $(FLOW_LIMIT_CASE)/stopped.md
+	@echo "pnr-limit-selftest: finished seeds pass, a seed stopped by the time limit fails the stage"
 
 # ============================================================================
 # Gate-level smoke
@@ -552,3 +578,4 @@ TEST_TARGETS += synth pack check-clocks check-ports check-lpf check-sync check-i
 TEST_TARGETS += check-clocks-selftest check-ports-selftest check-lpf-selftest check-sync-selftest
 TEST_TARGETS += timing-checks-selftest primitives-test check-io-registers-selftest mutants
 TEST_TARGETS += check-floorplan check-floorplan-selftest placement-png-selftest check-pll-phase check-pll-phase-selftest
+TEST_TARGETS += pnr-limit-selftest
