@@ -222,8 +222,11 @@ edge, so usb_clk reached only 72 and 74 MHz (runs/2026-12-22-pnr-regions.md).
 That storage is now left to the placer. Region constraints on the whole logic of
 the front ends, the sample SRAM, the solve, the USB protocol logic and the
 SDRAM controller were tried at commit ae5e76b and stopped both placers in
-legalization as well. The hook counts the clustered cells that two regions
-select and names each of them, and the current table selects none twice.
+legalization as well. So did a region holding the 298 LUT RAM slices of the
+covariance engines in X 2 to 63 and Y 16 to 57, on seed 4 of commit c811910,
+which was stopped after 14 minutes in legalization. The hook counts the
+clustered cells that two regions select and names each of them, and the
+current table selects none twice.
 
 4.2 Sizes
 ---------

@@ -134,8 +134,10 @@ floorplan.py            a group of flow/floorplan.tsv that       check-floorplan
                         that matches no cell, has two
                         rectangles or needs more than 90 % of
                         its sites
-pnr_report.py           the committed seed or all three other    none, reads the fmax.py results
-                        seeds miss a clock
+pnr_report.py           the committed seed or all three other    pnr-limit-selftest: a seed stopped
+                        seeds miss a clock, or any seed is       after 1 s fails, two finished seeds
+                        stopped by the time limit or a signal    pass
+                        or has no exit status
 ======================  =======================================  ========================================
 
 The clock check accepts a clock pin only when it is driven by a top-level
@@ -200,6 +202,7 @@ check-io-registers-selftest  CI        build/flow/selftest/io/
 check-floorplan              CI        build/flow/check_floorplan.log
 check-floorplan-selftest     CI        build/flow/selftest/floorplan_*.log
 placement-png-selftest       CI        build/flow/selftest/placement_*
+pnr-limit-selftest           CI        build/flow/selftest/pnr_limit/
 check-pll-phase              CI        build/flow/check_pll_phase.txt
 check-pll-phase-selftest     CI        build/flow/selftest/pll_*.txt
 primitives-test              CI        build/flow/netlist/primitives.log
@@ -226,10 +229,41 @@ clock misses FREQ or nextpnr fails. A unit of the 50 MHz core is timed at
 =================
 
 ``make pnr`` runs nextpnr-ecp5 on the committed seed (flow/seed.txt) and on
-three other seeds side by side, each with a time limit of three hours. The
+three other seeds side by side, each with the time limit given below. The
 release needs every timed clock of flow/clocks.tsv at or above its target and
 no hold violation, on the committed seed and on at least one of the other
-three.
+three. A seed that is stopped by the limit, by a signal or with no exit status
+fails the stage, even when enough other seeds meet every clock.
+
+The limit (FLOW_PNR_LIMIT in mk/flow.mk) is 13,000 s per seed. It is derived
+from the wall times of the four seeds of commit c811910 on the machine of the
+release runs, listed in the table below. Each seed places and routes in one
+nextpnr process.
+
+====  =============  ================
+Seed  Wall time (s)  router1 time (s)
+====  =============  ================
+1     3,014          2,182
+2     3,059          2,256
+3     2,463          1,629
+4     4,325          3,559
+====  =============  ================
+
+The slowest seed took 4,325 s, and a machine twice slower would take 8,650 s.
+Wall time varied by a factor of 1.76 between seeds of about the same wire
+length, because router1 spends most of the difference on a few tiles where a
+LUT RAM and reset flops contend for the two LSR wires
+(runs/2026-12-23-pnr-router-time.md). The next release adds about 2 % LUTs,
+so a factor of 1.5 is allowed on top (8,650 x 1.5 = 12,975 s, rounded up to
+13,000 s). The former limit of three hours (10,800 s) left seed 4 of commit
+c811910 with 575 s to spare on a machine about 2.2 times slower, where it
+took 10,225 s.
+
+``make pnr-limit-selftest`` shows that a stopped seed fails the stage. It
+copies the routed crossing case of timing-checks-selftest into two seed
+folders, stops a third run of the case after 1 s (exit status 124), and
+requires the seed report to pass on the two finished seeds and to fail once
+the stopped one is added.
 
 Before placement, the hook flow/floorplan.py reads flow/floorplan.tsv. It puts
 every block RAM of a group on the free DP16KD sites of the group's rectangle,
