@@ -422,9 +422,9 @@ FLOW_SEEDS       := $(FLOW_SEED) $(FLOW_OTHER_SEEDS)
 FLOW_ROUTED      := $(FLOW_PNR)/seed$(FLOW_SEED)
 
 # A seed that fails still leaves its log and exit status, so that all four
-# are reported side by side. A seed that reaches the time limit of
-# doc/flow.rst, section 6, is stopped with exit status 124, and the report
-# then fails the stage. The block RAMs of flow/floorplan.tsv are placed by the
+# are reported side by side. A seed that reaches the time limit, derived in
+# the Implementation Flow document, section 6, is stopped with exit status
+# 124, and the report then fails the stage. The block RAMs of flow/floorplan.tsv are placed by the
 # hook before the placer starts. Placement and routing stay in one run,
 # because nextpnr-ecp5 0.11 fails an assertion when it packs its own placed
 # netlist again for a separate route.
