@@ -31,8 +31,8 @@ The cause was found by running seed 4 again with `--debug-router`, which
 prints every arc that router1 routes with its sink wire and the number of
 nodes its search visited. The run reproduces the release run exactly (same
 placement checksum 0x4e6d755c and the same arc counts at every iteration),
-only slower. The slow batches are arcs into the LSR and WRE pins of a few
-tiles, each searched over hundreds of thousands to millions of nodes:
+only slower (4,383 s of routing). The slow batches are arcs into the LSR
+and WRE pins of a few tiles, each searched over hundreds of thousands to millions of nodes:
 
 ```
 130000 104.39 s  99 % of visits   X36/Y91/WRE1_SLICE  subsystem.projection.g_engine[0].engine.stream_b.complete_LUT4_Z_D[2]
@@ -58,20 +58,23 @@ where both are taken:
 
 router1 rips the two nets of such a tile up in turn, and each reroute of the
 4,847-sink reset into its few free LSR entries explores most of the die.
-Splitting the search effort of each batch in proportion to its visited nodes,
-through iteration 573,000 (2,625 s of the release run's routing, against
-1,398 s for seed 1 at the same iteration), the tiles at X 104 to 108 took
-839 s, X 36 Y 91 took 138 s and all other arcs 1,648 s. The debug run was
-stopped before the last slow window (iterations 664,000 to 668,000), so that
-window is not attributed.
+Splitting the time of each batch of the release run in proportion to the
+nodes visited in it, the 3,557 s of routing break down as 1,157 s for the LSR
+and WRE pins at X 100 to 110, Y 18 to 28, 138 s for X 36, Y 91 and 2,261 s
+for all other arcs. The two spots (1,295 s) account for the difference to
+seed 1 (3,559 against 2,182 s, 1,377 s). The last slow window (iterations
+664,000 to 668,000) is the core reset into the same tiles (75,461,376 of
+78,557,989 visits).
 
 ## 2 Fix tried
 
 A region holding the 298 LUT RAM slices of the four covariance engines in X 2
-to 63, Y 16 to 57, between the SDRAM and lane regions, was tried on seed 4. It
+to 63, Y 16 to 57, between the SDRAM and lane regions, was tried on seed 4.
+It was chosen from the first slow batches (iterations 130,000 and 175,000),
+before the debug run reached the later windows. It
 would have kept engines 0 and 1 out of the left lane region, where the placer
 stacked them on every seed, and so the first hot spot. It does not reach the
-second one, which the reading above showed to be the larger. The hook passed
+second one, which took eight times as long. The hook passed
 it (COMB 1,192 of 19,344 sites, RAMW 298 of 2,418), but the static placer's
 strict legalization printed nothing more for 14 minutes (wall time 1,242 s
 at the stop, against under 4 minutes of legalization in the router2 runs
@@ -137,8 +140,7 @@ fmax.py (every clock met, no hold violation).
 No seed other than 4 was run, and no run of the whole design finished in this
 work. The four-seed `make pnr` and `make release` were not run. The router
 time of the next release's netlist is unknown, and the limit's factor of 1.5
-is a margin, not a measurement. The debug run of seed 4 was stopped near
-iteration 580,000. The counts of the Floorplan document, section 4.2, are
+is a margin, not a measurement. The counts of the Floorplan document, section 4.2, are
 stale against the c811910 netlist, where the hook prints 2,666 LUT4 and 1,853
 flops for the sdram region and 1,235 flops for the usb region (the table says
 2,459, 1,847 and 1,185). They were left as they are.
