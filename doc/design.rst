@@ -82,6 +82,14 @@ k2 = a(d - c), k3 = b(c + d)). The sum a + b needs 19 bits, so k1 is formed as
 2c((a + b) >> 1) plus c times the dropped bit, which keeps every multiplier at
 18 x 17 bits.
 
+With axial averaging on (AXIAL.MODE 1), each covariance engine adds the
+forward-backward sums of the pixels before and after to those of the pixel
+itself, in one stage after the merge of its two streams and ahead of the lag-0
+trace, the loading, Dmax and the normalizer (Numerics, section 3.4). The sum of a pixel is complete only once the next
+pixel has been formed, so its tile is written on the pass of the next pixel,
+and a flush pass after the last pixel of the line writes the tile of the last
+pixel. The weights of a pixel are still applied to its own subarray sum.
+
 The solve unit holds two microprogrammed LDL^H engines, each with eight
 contexts. An engine factors R_b, finds the
 weights against the all-ones steering vector and scales them with the shared
@@ -110,7 +118,7 @@ Stage                      Format                           Scale
 Sample s                   int12                            ADC LSB
 Filter coefficient c       complex int16                    2^-14
 Baseband sample x          complex int16, saturated         1/16 ADC LSB
-Covariance F, loaded       exact integer                    x^2, doubled
+Covariance FA, loaded      exact integer                    x^2, doubled
 Tile entry Rn              complex int18, shift from Dmax   normalized
 Basis B                    complex int16                    2^-15
 R B                        complex int18, saturated         Rn units
@@ -148,6 +156,34 @@ handshake, about 81 us.
 
 The pipeline fill is an estimate. LINE_CYCLES reports the measured line, and
 the full-length Verilator run is the check of the rate.
+
+With axial averaging on, a line takes NPIX + 1 passes, because the tile of
+each pixel is written one pass later and the flush pass adds one. The first
+pixel leaves one pass (78 to 80 core cycles, about 1.6 us) later than with the
+averaging off, and the line grows by the flush pass, as listed in the table
+below.
+
+===========================================  ==================  ============
+Item                                         Arithmetic          Time
+===========================================  ==================  ============
+Capture of 3,072 samples                     3,072 / 40 MHz      76.8 us
+Compute of 1,000 pixels at 80 cycles         80,000 / 50 MHz     1,600.0 us
+Flush pass                                   80 / 50 MHz         1.6 us
+Trigger lead, handshakes, pipeline fill      64 / 40 MHz + est.  about 4 us
+Line period                                                      1.682 ms
+Pixel rate                                   1,000 / 1.682 ms    594 kpixel/s
+Frame of 127 lines                           127 x 1.682 ms      213.7 ms
+===========================================  ==================  ============
+
+The line grows by 0.1 % and the rate still meets 0.55 Mpixel/s with 8 %
+margin. The 1.818 ms limit leaves 136 us, or 5,431 samples, for CAPTURE_DELAY
+and re-fire, so the rate holds at every CAPTURE_DELAY in this mode as well.
+The flush pass needs no vector and runs after the focus lanes have fetched the
+last samples, so in a frame it overlaps the capture of the next line. The table
+counts it all the same. The unit testbench of the covariance and projection
+unit measured 80.00 cycles per pixel over a line of 400 pixels with the
+averaging on, as with it off. No top-level run has measured a line with the
+averaging on.
 
 The raw dump runs beside the compute. It reads 1,024 rows of 32 channels and
 sends 48 words per row, at most one word per core cycle, so a firing takes at
@@ -207,10 +243,11 @@ pair on every third image word and takes one word per cycle, so an image of
 The covariance of one pixel has 136 distinct entries, 16 - m on lag diagonal m.
 Engine e owns the lags e, 7 - e, 8 + e and 15 - e, which gives every engine 34
 entries and 98 complex products per pixel. Each lag diagonal has its own 512 x
-36 block, so the smallest block (lag 0, 16 entries) holds tiles for 32 pixels.
-That covers the double buffer against the projection array and the
-three-pixel axial window of the later release. With the fifth block of each
-engine, which stages its products, the engines take 20 blocks.
+36 block. A tile slot takes 8 words of a block, so even the lag-0 block could
+hold 64 slots. Four tile slots are used, as a buffer against the projection
+array (section 6.4). The axial averaging keeps its state ahead of the
+normalizer and takes no tile space. The products are staged in LUT RAM, so the
+engines take 16 blocks against the 20 of the estimate.
 
 The projection reads all 256 entries of R per pixel in its 64-cycle phase. The
 reads that fall on each engine are listed in the table below.
@@ -245,6 +282,116 @@ The tap count is bounded by the read bandwidth. At 0.55 Mpixel/s a pixel has
 needs 4 x K x 2 reads per pixel, so 8K <= 90.9 gives K <= 11. K = 8 is inside
 that limit, and the earlier bound of K <= 30 would have needed 240 reads per
 pixel.
+
+6.4 Axial Averaging
+-------------------
+
+The two streams of an engine never output an F in the same cycle, so one
+averaging stage per engine follows the merge of the two streams. It holds two
+words for each entry address {block, fold}, 32 addresses of which 18 are used.
+P is the F of the previous pass (2 x 38 bits) and Q the sum of F over the two
+previous passes (2 x 39 bits), 154 bits in all. In the cycle in which an entry
+of a pass leaves the merge, the stage reads P and Q at its address and
+registers FA = Q + F for the lag-0 path of engine 0 and the normalizer. At the
+same clock edge it writes Q = P + F and P = F back to that address. Every
+address is read and written once per pass, and passes start at least 78 cycles
+apart, so every read finds the write of the pass before.
+
+The pass cycles in which the streams output F are listed in the table below.
+The engine asserts in simulation that its two streams never output in one
+cycle, and no unit or top-level run has reported it.
+
+======  =====================  =====================
+Engine  Stream A               Stream B
+======  =====================  =====================
+0       31 to 38 (lag 0), 55   51 to 54, 75 to 79
+1       58 to 65, 83           52 to 55, 77 to 81
+2       58 to 64, 82, 83       52 to 54, 76 to 81
+3       57 to 63, 82, 83       51 to 53, 76 to 81
+======  =====================  =====================
+
+The projection unit decides at the start of every pass whether the pass reads
+the held words and whether it writes a tile, and hands both to the engines at
+pass cycle 20 (held_read and tile_write). Cycle 20 lies after the last held
+access and the last tile write of the pass before, at its cycles 83 and 87,
+which are at most cycle 9 of the next pass. It also lies before the first of
+the pass itself, at cycles 31 and 55. held_read is set for every pass of a
+MODE 1 line after the pass of pixel 0, the flush pass included. A core reset
+clears both flags.
+
+P and Q sit in LUT RAM with a synchronous write and an asynchronous read. The
+32 words map to two halves of 16 words, each of 39 TRELLIS_DPR16X4, so an
+engine takes 78 cells and no block RAM. While held_read is clear the read
+words are gated to zero, which gives Q = F on pixel 0 and FA = F on every pass
+with MODE 0. The held words have no reset, because a word written before a
+reset or by an earlier line is never added. The gate was chosen over a spare
+address that holds zero, which needs no gate but a zero write. Engine 1 was
+synthesized alone with each of them, with the results listed in the table
+below.
+
+==========================================  =====  =====  =======  =====
+Read of the held words                      LUT4   CCU2C  DPR16X4  FF
+==========================================  =====  =====  =======  =====
+Gated by held_read, as built                1,500  562    150      1,689
+Spare zero word, zero from the write data   1,653  562    150      1,689
+Spare zero word, write data registered      1,503  558    150      1,849
+==========================================  =====  =====  =======  =====
+
+The gate costs no LUT4 of its own, because the LUT4 that selects between the
+two halves of the store takes it as its fourth input. The zero word needs a
+select on the 154 bits of write data, or write data registers with a
+synchronous reset, which add 160 flops and save 5 LUT4 with each CCU2C
+counted as two. Both forms have one LUT level ahead of the LUT RAM address and
+one between its read and the carry chain, so neither lengthens the path.
+
+The passes of a line with MODE 1 are listed in the table below. With MODE 0
+every pass of pixel t writes the tile of pixel t, as in release 1.0.
+
+=========================  ===============  ====================  =========
+Pass                       Vector           Tile written          Tile slot
+=========================  ===============  ====================  =========
+Pixel 0                    x of pixel 0     none                  none
+Pixel t, 1 to NPIX - 1     x of pixel t     pixel t - 1           one
+Flush                      zero             pixel NPIX - 1        one
+=========================  ===============  ====================  =========
+
+The flush pass starts as soon as the pass of the last pixel and the tile slots
+allow, 78 cycles after it at the earliest, and ahead of any vector of the next
+line, while the vector hold may already take the first vector of that line.
+Its zero vector gives F = 0, so it outputs Q, which is F of the last two
+pixels or, in a line of one pixel, F of pixel 0 alone. A slot carries the pixel
+number and last flag of the pass before, so the projection and the solve unit
+see the pixel whose tile it holds.
+
+The mode is taken from AXIAL at the start of the pass of pixel 0 and kept for
+the line, so a line never runs on two modes. A write of AXIAL while a line
+runs is refused in any case (interface specification, section 7.5).
+
+The read, the adder and a register stage are present with either mode, so the
+pass timing is one schedule and the mode selects data only. Every pass cycle of
+the engine after the stream output (trace, loading, Dmax, the lag-0 injection
+and the tile completion) moves one cycle later than in release 1.0, in both
+modes, and pixels with MODE 0 must equal those of release 1.0 bit for bit.
+
+A tile slot is still taken by the pass that writes the tile and freed by the
+projection at its cycle 65. Passes can start every 78 cycles and projections
+every 80, so the passes run ahead by 2 cycles a pixel until all four slots are
+taken, from about the 84th pixel of a line, and from then on the passes wait
+for the projection. This holds in both modes. The extra pixel in flight sits in
+the held state and the vector hold, not in a slot.
+
+The solve unit queues the subarray sum of a pixel from its vector to the pixel
+leaving for the output buffer, and with MODE 1 the projection result of a pixel
+comes one pass later. With the four slots full, a vector waits about 433
+cycles for its projection result with MODE 0 and about 513 with MODE 1. The
+solve unit testbench (``make solve-sim``, seed 1, commit c6ffe36) measured at
+most 1,214 cycles from projection result to pixel. On these figures a pixel is
+queued for at most about 1,730 cycles, in which 21 more vectors can arrive at
+one per 80 cycles, so at most 22 of the 32 entries are in use. The queue cannot
+lock up, because the oldest queued pixel waits only for the vector after it,
+which is already queued whenever the queue holds two pixels, or for the flush
+pass, which needs no vector. While the host stalls the pixels, the queue fills
+and holds back the vectors, as in release 1.0.
 
 7 External Bandwidth
 ====================
@@ -392,6 +539,59 @@ cover it, while the record itself lives in the SDRAM.
 LUT4 counts every LUT4, each CCU2C as two and each TRELLIS_DPR16X4 as four, the
 way flow/utilization.py reports them. IO counts top-level port bits, and an
 LVDS port takes a second pin, so the design uses 189 pins.
+
+The growth of the covariance engines from release 1.0 is measured by
+synthesizing engine 0 and engine 1 alone, from the release 1.0 sources
+(commit c811910) and from the current ones, with the synthesis settings of the
+flow (``make cov-growth``). Engines 2 and 3 have the structure of engine 1
+and are counted as such. Logic sites count each TRELLIS_DPR16X4 as six,
+because nextpnr packs it into four RAM cells and two RAMW cells. The results
+on the sources of section 6.4 are listed in the table below.
+
+============  ======  ======  ======  ==========
+Resource      Engine  1.0     2.0     Growth
+============  ======  ======  ======  ==========
+LUT4          0       3,202   3,840   638 (20 %)
+LUT4          1       2,566   3,224   658 (26 %)
+Logic sites   0       3,366   4,160   794 (24 %)
+Logic sites   1       2,710   3,524   814 (30 %)
+TRELLIS_FF    0       1,879   1,974   95 (5 %)
+TRELLIS_FF    1       1,600   1,689   89 (6 %)
+DP16KD        each    4       4       0
+MULT18X18D    each    6       6       0
+============  ======  ======  ======  ==========
+
+The four engines grow from 10,900 to 13,512 LUT4, by 2,612 LUT4 or 24 %,
+against the growth of under a tenth that the requirements give. In engine 1
+the growth is 78 TRELLIS_DPR16X4 for the held state (312 LUT4), 83 CCU2C,
+78 of them for the four 39-bit sums (166 LUT4), and 180 LUT4, of which 154
+select between the two halves of the store and gate the read. The
+held state alone is 12 % of engine 1 of release 1.0. It is held at full
+precision, because FA is an exact sum (numerics specification, section 3.4),
+and in LUT RAM, so that no block RAM is added. A store in block RAM would
+remove most of the growth but take five DP16KD per engine, and was not built.
+The growth is a measured figure and was neither padded nor cut.
+
+The whole design synthesizes (``make synth``, commit c07fc6b) to 59,283 LUT4,
+56,108 flops, 126 DP16KD and 102 MULT18X18D, against 56,630 LUT4 and 55,729
+flops at commit c811910. The placed design of release 1.0 (commit c811910)
+filled 61,626 of 83,640 logic cells (74 %). The four engines add about 3,236
+logic sites (794 + 3 x 814), which gives about 64,900 (78 %) before the effect
+of placement. Place and route of the whole design has not been run with the
+averaging, so closure of every clock at this fill is not shown.
+
+The stage adds one timing path per engine, from the F registers of the two
+streams through the address select of the merge (one LUT), the LUT RAM read,
+the select between the two halves and the gate (one LUT) and a 39-bit carry
+chain (20 CCU2C) into the FA register. The same read and carry end at the
+write data of the LUT RAM. Its budget is the 20 ns period of clk_core at 50
+MHz. The covariance and projection unit, placed and routed alone at 67 MHz
+(``make ooc``, static placer, seed 1), reached 109.35 MHz with no hold
+violation. Its critical path (9.15 ns) runs in the pass control, from the
+pixel number of the vector hold through the pass start into the pixel tag of
+a tile slot, so the path of the averaging stage took less than 9.15 ns of the
+20 ns in that run. Engine 0 alone reached 130.23 MHz in the same way, limited
+by the bit length of Dmax (7.68 ns).
 
 9 Figures That Differ
 =====================
