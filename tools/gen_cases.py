@@ -33,10 +33,13 @@ def case_list():
     dft = t.basis_ints(t.dft_basis())
     coef = t.coefficient_ints()
     zero = np.zeros((1, t.CHANNELS, t.SAMPLES), dtype=np.int64)
+    point = phantom.frame_samples("point", lines=[62, 63])
+    point_profile = zoom_profile(23.5, 26.5, 64)
+    speckle = phantom.frame_samples("cyst", lines=[74, 75])
+    speckle_profile = zoom_profile(23.0, 27.0, 64)
     return [
         # Two lines through the point pair at 25 mm
-        ("short_frame_stalls", phantom.frame_samples("point", lines=[62, 63]),
-         zoom_profile(23.5, 26.5, 64), dct, t.DEFAULT_DLOAD, 64),
+        ("short_frame_stalls", point, point_profile, dct, t.DEFAULT_DLOAD, 64),
         # All-zero firing, sets SOLVE_ZERO_PIVOT and gives zero pixels
         ("zero_line", zero, t.profile_words(), dct, t.DEFAULT_DLOAD, 64),
         # Clipped samples, so the interpolator output saturates
@@ -46,8 +49,17 @@ def case_list():
         ("complex_basis", phantom.frame_samples("cyst", lines=[63]),
          zoom_profile(29.0, 32.5, 64), dft, 0x0100, 64),
         # AXIAL on for line 0 and off for line 1, across the edge of the 25 mm cyst
-        ("axial_lines", phantom.frame_samples("cyst", lines=[74, 75]),
-         zoom_profile(23.0, 27.0, 64), dct, t.DEFAULT_DLOAD, 64, [1, 0]),
+        ("axial_lines", speckle, speckle_profile, dct, t.DEFAULT_DLOAD, 64, [1, 0]),
+        # The same two lines with AXIAL on for both
+        ("axial_frame", speckle, speckle_profile, dct, t.DEFAULT_DLOAD, 64, 1),
+        # One firing twice, AXIAL off and then on
+        ("axial_modes", speckle[[0, 0]], speckle_profile, dct, t.DEFAULT_DLOAD, 64, [0, 1]),
+        # Lines of one and two pixels on the same firing and profile, AXIAL on
+        ("axial_npix1", speckle[[0]], speckle_profile, dct, t.DEFAULT_DLOAD, 1, 1),
+        ("axial_npix2", speckle[[0]], speckle_profile, dct, t.DEFAULT_DLOAD, 2, 1),
+        # Clipped samples with the largest loading, AXIAL on
+        ("axial_saturating", phantom.frame_samples("point", lines=[63], peak=8000.0),
+         point_profile, dct, 0xFFFF, 64, 1),
     ]
 
 
@@ -69,6 +81,28 @@ def write_all(out, model):
         print("gen_cases: wrote", folder)
 
 
+def edge_problems(out):
+    # The AXIAL edge cases are only useful while the edge rule changes their
+    # end pixels, so the relations that the testbench relies on are kept here
+    def pixels(name, nline, npix):
+        return caseio.read_words(os.path.join(out, name, "pixels.hex")).reshape(nline, npix)
+
+    modes = pixels("axial_modes", 2, 64)
+    one = pixels("axial_npix1", 1, 1)[0]
+    two = pixels("axial_npix2", 1, 2)[0]
+    rules = [
+        ("pixel 0 of a one-pixel line equals pixel 0 with AXIAL off", one[0] == modes[0][0]),
+        ("pixel 0 of a one-pixel line differs from pixel 0 of the long line", one[0] != modes[1][0]),
+        ("pixel 0 of a two-pixel line equals pixel 0 of the long line", two[0] == modes[1][0]),
+        ("pixel 1 of a two-pixel line differs from pixel 1 of the long line", two[1] != modes[1][1]),
+        ("pixel 1 of a two-pixel line differs from pixel 1 with AXIAL off", two[1] != modes[0][1]),
+        ("first pixels differ between the modes", modes[0][0] != modes[1][0]),
+        ("last pixels differ between the modes", modes[0][63] != modes[1][63]),
+        ("most pixels differ between the modes", (modes[0] != modes[1]).sum() >= 48),
+    ]
+    return [text for text, holds in rules if not holds]
+
+
 def check_all(reference, model):
     names = [case[0] for case in case_list()]
     failed = []
@@ -82,6 +116,9 @@ def check_all(reference, model):
                     failed.append(os.path.join(name, f))
     for f in failed:
         print("gen_cases: %s differs from the regenerated file" % f, file=sys.stderr)
+    for text in edge_problems(reference):
+        print("gen_cases: edge cases no longer hold: %s" % text, file=sys.stderr)
+        failed.append(text)
     if failed:
         return 1
     print("gen_cases: %d cases regenerate identically" % len(names))
@@ -101,6 +138,9 @@ def main():
     if args.check:
         return check_all(args.out, args.model)
     write_all(args.out, args.model)
+    for text in edge_problems(args.out):
+        print("gen_cases: edge cases no longer hold: %s" % text, file=sys.stderr)
+        return 1
     return 0
 
 
