@@ -93,13 +93,18 @@ tb-smoke: $(TB_BINARY)
 	python3 tb/run_cases.py --build $(BUILD) --group smoke --sim "$(TB_BINARY) $(TB_SIM_ARGS)" \
 	    --out $(TB_BUILD)/smoke --jobs $(TB_JOBS) --seed $(TB_SEED)
 
-# The full-length line-rate case is written by the model at build time
-TB_LINE_RATE_CASE := $(TB_BUILD)/cases/line_rate_full
+# The full-length line-rate cases are written by the model at build time,
+# once with AXIAL 0 and once with AXIAL 1
+TB_LINE_RATE_CASE  := $(TB_BUILD)/cases/line_rate_full
+TB_LINE_RATE_AXIAL := $(TB_BUILD)/cases/line_rate_axial
 
 $(TB_LINE_RATE_CASE)/pixels.hex: tb/gen_line_rate_case.py model-build
 	python3 tb/gen_line_rate_case.py --out $(TB_LINE_RATE_CASE) --model $(BUILD)/model/mvbf_model
 
-tb-full: $(TB_BINARY) $(TB_LINE_RATE_CASE)/pixels.hex
+$(TB_LINE_RATE_AXIAL)/pixels.hex: tb/gen_line_rate_case.py model-build
+	python3 tb/gen_line_rate_case.py --out $(TB_LINE_RATE_AXIAL) --model $(BUILD)/model/mvbf_model --axial 1
+
+tb-full: $(TB_BINARY) $(TB_LINE_RATE_CASE)/pixels.hex $(TB_LINE_RATE_AXIAL)/pixels.hex
 	python3 tb/run_cases.py --build $(BUILD) --group full --sim "$(TB_BINARY) $(TB_SIM_ARGS)" \
 	    --out $(TB_BUILD)/full --jobs $(TB_JOBS) --seed $(TB_SEED)
 
@@ -144,7 +149,7 @@ tb-planted-sdram: $(TB_PLANTED_SDRAM)/trcd/Vtb_top $(TB_PLANTED_SDRAM)/cl/Vtb_to
 
 # A frame of 127 lines of 1,000 pixels with the raw dump on, and trace at
 # 200 MB/s beside a replay frame of eight lines
-tb-release: $(TB_BINARY) $(TB_LINE_RATE_CASE)/pixels.hex
+tb-release: $(TB_BINARY) $(TB_LINE_RATE_CASE)/pixels.hex $(TB_LINE_RATE_AXIAL)/pixels.hex
 	python3 tb/run_cases.py --build $(BUILD) --group release --sim "$(TB_BINARY) $(TB_SIM_ARGS)" \
 	    --out $(TB_BUILD)/release --jobs $(TB_JOBS) --seed $(TB_SEED)
 
@@ -183,7 +188,7 @@ $(TB_COV_BINARY): $(TB_BUILD)/design.stamp $(TB_SOURCES) $(TB_HEADERS) tb/tb_pro
 	    --top-module tb_top --Mdir $(TB_BUILD)/coverage/obj -o ../Vtb_top -j $(TB_JOBS) \
 	    > $(TB_BUILD)/coverage/build.log 2>&1 || (tail -40 $(TB_BUILD)/coverage/build.log; exit 1)
 
-tb-coverage: $(TB_COV_BINARY) $(TB_LINE_RATE_CASE)/pixels.hex
+tb-coverage: $(TB_COV_BINARY) $(TB_LINE_RATE_CASE)/pixels.hex $(TB_LINE_RATE_AXIAL)/pixels.hex
 	rm -rf $(TB_BUILD)/coverage/runs
 	mkdir -p $(TB_BUILD)/coverage/runs
 	-python3 tb/run_cases.py --build $(BUILD) --group full --out $(TB_BUILD)/coverage/runs --jobs $(TB_JOBS) \

@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--model", default="build/model/mvbf_model")
     parser.add_argument("--lines", type=int, default=3)
+    parser.add_argument("--axial", type=int, choices=(0, 1), default=0, help="AXIAL mode of every line")
     args = parser.parse_args()
 
     if not os.access(args.model, os.X_OK):
@@ -32,7 +33,7 @@ def main():
     coef_re, coef_im = t.coefficient_ints()
     basis_re, basis_im = t.basis_ints(t.dct_basis())
     caseio.write_case(args.out, samples, t.profile_words(), coef_re, coef_im, basis_re, basis_im,
-                      dload=t.DEFAULT_DLOAD, npix=t.PIXELS)
+                      dload=t.DEFAULT_DLOAD, npix=t.PIXELS, axial=args.axial)
     subprocess.run([args.model, args.out], check=True)
     print(f"gen_line_rate_case: wrote {args.out}")
     return 0

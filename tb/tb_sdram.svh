@@ -169,6 +169,7 @@ task automatic replay_frame_and_check(input int nline, input int npix, input rea
 
     first = usb.lines_received;
     raw_before = usb.raw_received;
+    axial_for_frame(nline, what);
     write_reg(REG_NLINE, nline);
     write_reg(REG_CONTROL, CONTROL_REPLAY_FRAME);
     usb.wait_lines(first + nline, longint'(timeout_us * 1_000_000.0), ok);

@@ -18,6 +18,7 @@ localparam logic [15:0] REG_DLOAD            = 16'h0008;
 localparam logic [15:0] REG_CAPTURE_DELAY    = 16'h0009;
 localparam logic [15:0] REG_DROP_COUNT       = 16'h000A;
 localparam logic [15:0] REG_LINE_COUNT       = 16'h000B;
+localparam logic [15:0] REG_AXIAL            = 16'h000C;
 localparam logic [15:0] REG_WINDOW           = 16'h0010;
 localparam logic [15:0] REG_ARRIVAL_L        = 16'h0011;
 localparam logic [15:0] REG_ARRIVAL_R        = 16'h0012;
@@ -56,6 +57,8 @@ localparam int RESP_OK      = 0;
 localparam int RESP_ADDRESS = 1;
 localparam int RESP_REFUSED = 2;
 localparam int RESP_BUSY    = 3;
+
+localparam logic [31:0] VERSION_RELEASE = 32'h0002_0000;
 
 localparam int  SAMPLE_PS   = 25000;
 localparam real BIT_PS      = 25000.0 / 12.0;
@@ -289,8 +292,8 @@ task automatic bring_up();
     if (value !== 32'h4D56_4246)
         fail($sformatf("ID reads %08h", value));
     read_reg(REG_VERSION, value);
-    if (value !== 32'h0001_0000)
-        fail($sformatf("VERSION reads %08h", value));
+    if (value !== VERSION_RELEASE)
+        fail($sformatf("VERSION reads %08h, release 2.0 reads %08h", value, VERSION_RELEASE));
 endtask
 
 // Polls STATUS until (STATUS & mask) == value, returns the last STATUS
@@ -326,17 +329,16 @@ endtask
 // ----------------------------------------------------------------------------
 // Case data
 // ----------------------------------------------------------------------------
-// A case that cannot find its data fails and says why.
-task automatic load_case(input string name, output bit ok);
-    string path;
-    path = {"tests/cases/", name};
-    void'($value$plusargs("case_dir=%s", path));
+// A case that cannot find its data fails and says why. The ADC models take
+// the samples of every line of the folder.
+task automatic load_folder(input string path, output bit ok);
     data.load(path, ok);
     if (!ok) begin
         fail({"case data not available: ", data.problem});
         return;
     end
-    note($sformatf("case data %s: %0d lines of %0d pixels, dload %0d", path, data.nline, data.npix, data.dload));
+    note($sformatf("case data %s: %0d lines of %0d pixels, dload %0d, axial %s", path, data.nline, data.npix,
+                   data.dload, data.axial_text));
 
     for (int line = 0; line < data.nline; line++)
         for (int lane = 0; lane < 16; lane++)
@@ -344,6 +346,15 @@ task automatic load_case(input string name, output bit ok);
                 adc_l.line_samples[(line * 16 + lane) * 3072 + n] = data.sample(line, lane, n);
                 adc_r.line_samples[(line * 16 + lane) * 3072 + n] = data.sample(line, 16 + lane, n);
             end
+endtask
+
+task automatic load_case(input string name, output bit ok);
+    string path;
+    path = {"tests/cases/", name};
+    void'($value$plusargs("case_dir=%s", path));
+    load_folder(path, ok);
+    if (!ok)
+        return;
 
     // Planted fault: one expected pixel flipped, which the checks must catch
     if (plant == "pixel") begin
@@ -464,6 +475,104 @@ task automatic set_capture_delay(input int delay);
     write_reg(REG_CAPTURE_DELAY, delay);
     adc_l.capture_delay = delay;
     adc_r.capture_delay = delay;
+endtask
+
+// ----------------------------------------------------------------------------
+// Pixel handover
+// ----------------------------------------------------------------------------
+// Pixels of the line in progress handed to the host shell, and the count
+// when the register bus last took a write. The response to a write made in
+// mid-line leaves only after the LINE packet that is being sent, so the
+// count at the bus tells where in the line the write was taken. The pixel
+// port and the register bus are internal nets, which a netlist does not keep,
+// so the probe is built with the RTL only.
+int          pixels_handed = 0;
+int          pixels_at_write = -1;
+logic [15:0] write_address_taken = 16'h0;
+logic [31:0] write_data_taken = 32'h0;
+int          write_pixels [$];
+
+`ifdef TB_FORCE_RESETS
+always @(posedge dut.clk_core) begin
+    if (dut.pix_valid === 1'b1 && dut.pix_ready === 1'b1) begin
+        pixels_handed = (dut.pix_first === 1'b1) ? 1 : pixels_handed + 1;
+        if ($test$plusargs("pixel_trace"))
+            note($sformatf("pixel %0d handed over", pixels_handed));
+    end
+    if (dut.reg_clk_enable === 1'b1 && dut.reg_valid === 1'b1 && dut.reg_ready === 1'b1 &&
+        dut.reg_write === 1'b1) begin
+        pixels_at_write = pixels_handed;
+        write_pixels.push_back(pixels_handed);
+        write_address_taken = dut.reg_addr;
+        write_data_taken = dut.reg_wdata;
+    end
+end
+`endif
+
+// The last write taken on the register bus must be the given one, taken with
+// first to last pixels of the line handed over
+task automatic expect_write_taken(input logic [15:0] address, input logic [31:0] value, input int first,
+                                  input int last, input string what);
+`ifdef TB_FORCE_RESETS
+    if (write_address_taken !== address || write_data_taken !== value)
+        fail($sformatf("%s: last write on the bus %04h <= %08h, expected %04h <= %08h", what, write_address_taken,
+                       write_data_taken, address, value));
+    else if (pixels_at_write < first || pixels_at_write > last)
+        fail($sformatf("%s: taken with %0d pixels handed over, expected %0d to %0d", what, pixels_at_write, first,
+                       last));
+    else
+        note($sformatf("%s: taken with %0d pixels handed over", what, pixels_at_write));
+`else
+    fail({what, ": the register bus probe is built only with TB_FORCE_RESETS"});
+`endif
+endtask
+
+// Waits until the given number of pixels of a line has been handed over, and
+// fails if the line ends first
+task automatic wait_pixels_handed(input int count, input string what);
+    longint deadline;
+`ifdef TB_FORCE_RESETS
+    pixels_handed = 0;
+    deadline = $time + 64'd3_000_000_000;
+    while (pixels_handed < count && $time < deadline)
+        #(1000);
+    if (pixels_handed < count)
+        fail($sformatf("%s: %0d of %0d pixels handed over", what, pixels_handed, count));
+`else
+    fail({what, ": the pixel count is built only with TB_FORCE_RESETS"});
+`endif
+endtask
+
+// ----------------------------------------------------------------------------
+// AXIAL mode of the case lines
+// ----------------------------------------------------------------------------
+// The register keeps its value from line to line, so it is written only
+// before a line that needs the other mode. A control-domain reset returns it
+// to 0, and a case that makes one sets axial_register to 0 again.
+int axial_register = 0;
+
+task automatic set_axial(input int mode);
+    write_reg(REG_AXIAL, mode);
+    axial_register = mode;
+endtask
+
+task automatic axial_for_line(input int data_line);
+    if (data.axial_mode(data_line) != axial_register)
+        set_axial(data.axial_mode(data_line));
+endtask
+
+function automatic bit axial_uniform(input int nline);
+    for (int line = 1; line < nline; line++)
+        if (data.axial_mode(line) != data.axial_mode(0))
+            return 1'b0;
+    return 1'b1;
+endfunction
+
+// A frame runs on one mode, so the case lines it fires must agree
+task automatic axial_for_frame(input int nline, input string what);
+    if (!axial_uniform(nline))
+        fail($sformatf("%s: the lines of the frame take different AXIAL modes (axial %s)", what, data.axial_text));
+    axial_for_line(0);
 endtask
 
 // ----------------------------------------------------------------------------

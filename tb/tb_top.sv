@@ -225,6 +225,7 @@ module tb_top;
     `include "cases/case_checks.svh"
     `include "cases/case_trim.svh"
     `include "cases/case_plan.svh"
+    `include "cases/case_axial.svh"
 
     // ------------------------------------------------------------------------
     // Case dispatch
@@ -305,6 +306,9 @@ module tb_top;
     `TB_CASE(case_name == "concurrent_requests",       case_concurrent_requests())
     `TB_CASE(case_name == "pll_unlock",                case_pll_unlock())
     `TB_CASE(case_name == "fire_latency",              case_fire_latency())
+    `TB_CASE(case_name == "axial_modes",               case_axial_modes())
+    `TB_CASE(case_name == "axial_edges",               case_axial_edges())
+    `TB_CASE(case_name == "axial_busy",                case_axial_busy())
     `TB_CASE(!known_case(case_name),                  fail({"unknown case ", case_name}))
 
     function automatic string reset_case(input string name);
@@ -330,7 +334,8 @@ module tb_top;
                name == "core_reset_upload" || name == "malformed_words" || name == "register_map" ||
                name == "window_extremes" || name == "spi_transfers" || name == "line_select_busy" ||
                name == "line_cycles" || name == "address_high" || name == "raw_cut_core" ||
-               name == "concurrent_requests" || name == "pll_unlock" || name == "fire_latency";
+               name == "concurrent_requests" || name == "pll_unlock" || name == "fire_latency" ||
+               name == "axial_modes" || name == "axial_edges" || name == "axial_busy";
     endfunction
 
 endmodule

@@ -10,6 +10,11 @@ task automatic run_frame_and_check(input int nline, input int npix, input real t
     logic [31:0] status;
     bit ok;
 
+    if (!axial_uniform(nline)) begin
+        run_lines_and_check(nline, npix, timeout_us);
+        return;
+    end
+    axial_for_line(0);
     first = usb.lines_received;
     write_reg(REG_NLINE, nline);
     plan_clear();
@@ -37,6 +42,30 @@ task automatic run_frame_and_check(input int nline, input int npix, input real t
         check_line(first + line, line, npix);
     wait_idle(200.0);
     frame_expected++;
+endtask
+
+// Lines of different AXIAL modes cannot share a frame, so each is fired
+// alone with its mode, and the frame count stays as it was
+task automatic run_lines_and_check(input int nline, input int npix, input real timeout_us);
+    int first;
+    bit ok;
+
+    note($sformatf("lines take AXIAL %s, fired one at a time", data.axial_text));
+    for (int line = 0; line < nline; line++) begin
+        first = usb.lines_received;
+        axial_for_line(line);
+        plan_clear();
+        plan_firing(line);
+        write_reg(REG_LINE_SELECT, line);
+        write_reg(REG_CONTROL, CONTROL_FIRE_LINE);
+        usb.wait_lines(first + 1, longint'(timeout_us * 1_000_000.0), ok);
+        if (!ok) begin
+            fail($sformatf("FIRE_LINE of line %0d gave no line packet in %0.0f us", line, timeout_us));
+            return;
+        end
+        check_line(first, line, npix);
+        wait_idle(200.0);
+    end
 endtask
 
 // ----------------------------------------------------------------------------
@@ -69,6 +98,7 @@ task automatic case_short_frame_stalls();
 
     // A single line after the frame carries frame count 1
     first = usb.lines_received;
+    axial_for_line(data.nline - 1);
     write_reg(REG_LINE_SELECT, data.nline - 1);
     plan_clear();
     plan_firing(data.nline - 1);
@@ -144,6 +174,7 @@ task automatic case_back_to_back_max_latency();
     nline = 8;
 
     first = usb.lines_received;
+    axial_for_frame(nline, "back-to-back lines");
     write_reg(REG_NLINE, nline);
     plan_clear();
     for (int line = 0; line < nline; line++)
@@ -171,11 +202,13 @@ endtask
 // STOP in the middle of a frame
 // ----------------------------------------------------------------------------
 // The line in progress completes and the frame ends after it. STOP while idle
-// has no effect.
+// has no effect. With +stop_at_pixel=N the STOP is written once N pixels of
+// line 0 have been handed over, and BUSY must still be set after it.
 task automatic case_frame_stop();
     bit ok;
     int first;
     int fired_before;
+    int stop_pixels;
     logic [31:0] lines_before;
 
     prepare("frame_stop", -1, ok);
@@ -189,13 +222,19 @@ task automatic case_frame_stop();
     read_reg(REG_LINE_COUNT, lines_before);
     first = usb.lines_received;
     fired_before = adc_l.fire_count;
+    axial_for_frame(data.nline, "frame before STOP");
     write_reg(REG_NLINE, data.nline);
     plan_clear();
     for (int line = 0; line < data.nline; line++)
         plan_firing(line);
     write_reg(REG_CONTROL, CONTROL_RUN_FRAME);
     wait (adc_l.fire_count > fired_before);
-    write_reg(REG_CONTROL, CONTROL_STOP);
+    if ($value$plusargs("stop_at_pixel=%d", stop_pixels)) begin
+        wait_pixels_handed(stop_pixels, "STOP in mid-line");
+        write_reg(REG_CONTROL, CONTROL_STOP);
+        expect_write_taken(REG_CONTROL, CONTROL_STOP, stop_pixels, data.npix - 1, "STOP in mid-line");
+    end else
+        write_reg(REG_CONTROL, CONTROL_STOP);
 
     wait_idle(2000.0);
     wait_us(300.0);
@@ -212,6 +251,7 @@ task automatic case_frame_stop();
     // STOP while idle, then a line that carries the new frame count
     write_reg(REG_CONTROL, CONTROL_STOP);
     first = usb.lines_received;
+    axial_for_line(1);
     plan_clear();
     plan_firing(1);
     write_reg(REG_LINE_SELECT, 1);
@@ -242,6 +282,7 @@ task automatic case_stalled_short_lines();
     nline = 12;
 
     first = usb.lines_received;
+    axial_for_frame(nline, "short lines");
     write_reg(REG_NLINE, nline);
     plan_clear();
     for (int line = 0; line < nline; line++)
@@ -258,8 +299,10 @@ task automatic case_stalled_short_lines();
         fail($sformatf("%0d of %0d short lines under back-pressure", usb.lines_received - first, nline));
         return;
     end
+    // With AXIAL 1 pixel 3 ends the short line and sums two pixels where the
+    // case line sums three, so only pixels 0 to 2 match the case pixels
     for (int line = 0; line < nline; line++)
-        check_line(first + line, line, 4, -1, line % data.nline);
+        check_line(first + line, line, 4, (data.axial_mode(line) != 0) ? 3 : -1, line % data.nline);
     usb.tx_stall_percent = 0;
     wait_idle(500.0);
     expect_reg(REG_LINE_COUNT, 32'hFFFF_FFFF, nline, "every short line completed");

@@ -273,7 +273,7 @@ function automatic int register_kind(input logic [15:0] address);
         REG_CYCLES_PER_PIXEL, REG_LINE_CYCLES, REG_TRACE_STATUS, REG_TRACE_LENGTH, REG_TRACE_TRIGGER,
         REG_SDRAM_STATUS:
             return KIND_RO;
-        REG_NPIX, REG_NLINE, REG_LINE_SELECT, REG_DLOAD, REG_CAPTURE_DELAY, REG_WINDOW, REG_SPI_CONTROL,
+        REG_NPIX, REG_NLINE, REG_LINE_SELECT, REG_DLOAD, REG_AXIAL, REG_CAPTURE_DELAY, REG_WINDOW, REG_SPI_CONTROL,
         REG_SPI_DATA, REG_FE_RESET, REG_TRACE_SELECT, REG_TRACE_MASK, REG_TRACE_VALUE, REG_TRACE_PRE,
         REG_TRACE_POST, REG_SDRAM_SPLIT, REG_RAW_CONTROL, REG_SDRAM_PHASE:
             return KIND_RW;
@@ -303,7 +303,7 @@ endfunction
 function automatic logic [31:0] register_reset(input logic [15:0] address);
     case (address)
         REG_ID:          return 32'h4D56_4246;
-        REG_VERSION:     return 32'h0001_0000;
+        REG_VERSION:     return VERSION_RELEASE;
         REG_NPIX:        return 32'h0000_03E8;
         REG_NLINE:       return 32'h0000_007F;
         REG_DLOAD:       return 32'h0000_0290;
@@ -322,6 +322,7 @@ function automatic logic [31:0] register_test_value(input logic [15:0] address);
         REG_NLINE:         return 32'd2;
         REG_LINE_SELECT:   return 32'd1;
         REG_DLOAD:         return 32'h0000_0123;
+        REG_AXIAL:         return 32'h0000_0001;
         REG_CAPTURE_DELAY: return 32'd77;
         REG_WINDOW:        return 32'h0002_0760;
         REG_SPI_CONTROL:   return 32'h0000_0032;
@@ -449,6 +450,23 @@ function automatic string map_domain(input int index);
     endcase
 endfunction
 
+// AXIAL is checked on the whole word, so only 0 and 1 are taken
+task automatic axial_word_checks();
+    write_reg(REG_AXIAL, 32'h0);
+    expect_reg(REG_AXIAL, 32'hFFFF_FFFF, 32'h0, "AXIAL after a write of 0");
+    write_reg(REG_AXIAL, 32'h1);
+    expect_reg(REG_AXIAL, 32'hFFFF_FFFF, 32'h1, "AXIAL after a write of 1");
+    write_reg(REG_AXIAL, 32'h2, RESP_REFUSED);
+    expect_reg(REG_AXIAL, 32'hFFFF_FFFF, 32'h1, "AXIAL after a refused write of 2");
+    write_reg(REG_AXIAL, 32'h8000_0001, RESP_REFUSED);
+    expect_reg(REG_AXIAL, 32'hFFFF_FFFF, 32'h1, "AXIAL after a refused write of 80000001");
+    write_reg(REG_AXIAL, 32'h0);
+    write_reg(REG_AXIAL, 32'h8000_0000, RESP_REFUSED);
+    write_reg(REG_AXIAL, 32'hFFFF_FFFF, RESP_REFUSED);
+    expect_reg(REG_AXIAL, 32'hFFFF_FFFF, 32'h0, "AXIAL after refused writes of 80000000 and FFFFFFFF");
+    expect_reg(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "refused AXIAL writes set no error bit");
+endtask
+
 task automatic case_register_map();
     bit ok;
     int first;
@@ -490,6 +508,7 @@ task automatic case_register_map();
     end
     write_reg(REG_CONTROL, 32'h0);
     write_reg(REG_TRACE_CONTROL, 32'h0, RESP_REFUSED);
+    axial_word_checks();
     sweep_map("after the writes");
     for (int address = 0; address < 256; address++)
         if (register_kind(16'(address)) == KIND_RO && register_home(16'(address)) != HOME_LANE &&

@@ -171,7 +171,7 @@ task automatic case_host_commands();
     usb.reg_read_block(REG_ID, 3, status);
     if (status[1:0] != 2'(RESP_REFUSED) || status[15:8] != 8'd2)
         fail($sformatf("burst read status %08h", status));
-    if (usb.block_data[0] != 32'h4D56_4246 || usb.block_data[1] != 32'h0001_0000 || usb.block_data[2] != 32'h0)
+    if (usb.block_data[0] != 32'h4D56_4246 || usb.block_data[1] != VERSION_RELEASE || usb.block_data[2] != 32'h0)
         fail($sformatf("burst read gave %08h %08h %08h", usb.block_data[0], usb.block_data[1], usb.block_data[2]));
     usb.nop(status);
 

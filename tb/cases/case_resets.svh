@@ -156,14 +156,20 @@ task automatic case_reset_domain(input string domain);
     // Mid-traffic: line 0 of a frame is being captured or computed
     read_reg(REG_DROP_COUNT, drops_before);
     first = usb.lines_received;
+    axial_for_frame(nline, {"frame before the ", domain, " reset"});
     write_reg(REG_NLINE, nline);
     start_line_tracking();
     write_reg(REG_CONTROL, CONTROL_RUN_FRAME);
     fired_before = adc_l.fire_count;
     wait (adc_l.fire_count > fired_before);
-    position = 1000;
-    void'($value$plusargs("reset_at_sample=%d", position));
-    #(longint'(adc_l.capture_delay + position) * SAMPLE_PS);
+    if ($value$plusargs("reset_at_pixel=%d", position)) begin
+        wait_pixels_handed(position, {domain, " reset in mid-line"});
+        note($sformatf("%s reset after %0d pixels of line 0", domain, pixels_handed));
+    end else begin
+        position = 1000;
+        void'($value$plusargs("reset_at_sample=%d", position));
+        #(longint'(adc_l.capture_delay + position) * SAMPLE_PS);
+    end
 
     fork
         hold_reset_probed(domain, 20.0, probe, supported, first_code, first_value, first_edges);
@@ -198,12 +204,16 @@ task automatic case_reset_domain(input string domain);
             expect_reg(REG_NPIX, 32'h3FF, 1000, "NPIX reset value after a control reset");
             expect_reg(REG_NLINE, 32'h7F, 127, "NLINE reset value after a control reset");
             expect_reg(REG_WINDOW, 32'hFF_FFFF, WINDOW_RESET, "WINDOW reset value after a control reset");
+            expect_reg(REG_AXIAL, 32'hFFFF_FFFF, 0, "AXIAL reset value after a control reset");
+            axial_register = 0;
         end
         "core": begin
             expect_reg(REG_LINE_COUNT, 32'hFFFF_FFFF, 0, "LINE_COUNT cleared by a core reset");
             expect_reg(REG_DROP_COUNT, 32'hFFFF, 0, "DROP_COUNT cleared by a core reset");
             expect_reg(REG_STATUS, 32'h41, 0, "idle after a core reset");
+            expect_reg(REG_AXIAL, 32'hFFFF_FFFF, axial_register, "AXIAL kept by a core reset");
             expect_no_errors("after a core reset");
+            check_cut_lines(first);
         end
         default: ;
     endcase
@@ -258,6 +268,25 @@ task automatic case_reset_domain(input string domain);
         core_reset_in_packet(nline);
 endtask
 
+// Pixels that reached the host ahead of a core reset were formed before it,
+// so every word of a cut LINE packet ahead of its zero fill is exact
+task automatic check_cut_lines(input int first);
+    int line;
+    for (int index = first; index < usb.lines_received; index++) begin
+        line = int'(usb.line_header[index][23:16]);
+        if (!usb.line_cut[index]) begin
+            note($sformatf("whole LINE packet of line %0d before the core reset", line));
+            check_line(index, line, data.npix);
+            continue;
+        end
+        note($sformatf("LINE packet of line %0d cut after %0d words", line, usb.cut_fill[index]));
+        for (int p = 1; p < usb.cut_fill[index] && p <= data.npix; p++)
+            if (usb.line_words[index][p] !== data.pixel(line, p - 1))
+                fail($sformatf("line %0d pixel %0d ahead of the core reset is %08h, model %08h", line, p - 1,
+                               usb.line_words[index][p], data.pixel(line, p - 1)));
+    end
+endtask
+
 task automatic reload_basis();
     for (int k = 0; k < 64; k++)
         usb.block_data[k] = data.basis[k];
@@ -273,6 +302,7 @@ task automatic core_reset_in_packet(input int nline);
     int first;
 
     first = usb.lines_received;
+    axial_for_frame(nline, "frame cut by a core reset");
     write_reg(REG_NLINE, nline);
     plan_clear();
     for (int line = 0; line < nline; line++)
@@ -389,7 +419,7 @@ task automatic reset_host_once(input bit by_clock, input int nline);
             fail($sformatf("%s: read %0d after the reset returned status %08h", how, i, status));
         if (i == 0 && value !== 32'h4D56_4246)
             fail($sformatf("%s: ID reads %08h after the reset", how, value));
-        if (i == 1 && value !== 32'h0001_0000)
+        if (i == 1 && value !== VERSION_RELEASE)
             fail($sformatf("%s: VERSION reads %08h after the reset", how, value));
     end
 

@@ -69,6 +69,7 @@ task automatic case_replay_no_fe_clock();
     expect_line_errors_clear("after the replay frame");
 
     // One line again from its own slot
+    axial_for_line(data.nline - 1);
     write_reg(REG_LINE_SELECT, data.nline - 1);
     write_reg(REG_CONTROL, CONTROL_REPLAY_LINE);
     usb.wait_lines(usb.lines_received + 1, 64'd4_000_000_000, ok);
@@ -91,6 +92,7 @@ task automatic live_frame_with_raw(input int nline, input int npix, input real t
 
     first = usb.lines_received;
     raw_first = usb.raw_received;
+    axial_for_frame(nline, what);
     write_reg(REG_RAW_CONTROL, 32'h1);
     write_reg(REG_NLINE, nline);
     plan_clear();

@@ -26,6 +26,8 @@ module case_data #(
     int          nline = 0;
     int          npix = 0;
     int          dload = 32'h290;
+    string       axial_text = "0";
+    bit          axial [0:MAX_LINES-1];
 
     logic [31:0] profile [0:HALF*MAX_PIXELS-1];
     logic [31:0] coef    [0:COEF_WORDS-1];
@@ -108,6 +110,8 @@ module case_data #(
             code = 0;
             if (text.len() > 0 && text.substr(0, 0) != "#")
                 code = $sscanf(text, "%s %s", key, number);
+            if (code == 2 && key == "axial")
+                axial_text = number;
             value = -1;
             if (code == 2 && number.len() > 2 && (number.substr(0, 1) == "0x" || number.substr(0, 1) == "0X"))
                 code = $sscanf(number.substr(2, number.len() - 1), "%h", value);
@@ -126,6 +130,40 @@ module case_data #(
         ok = 1'b1;
     endtask
 
+    // One mode for every line, or a comma-separated mode per line
+    task automatic read_axial(output bit ok);
+        int count;
+        int value;
+        string item;
+
+        ok = 1'b0;
+        count = 0;
+        item = "";
+        for (int i = 0; i <= axial_text.len(); i++) begin
+            if (i < axial_text.len() && axial_text.substr(i, i) != ",") begin
+                item = {item, axial_text.substr(i, i)};
+                continue;
+            end
+            if (item != "0" && item != "1") begin
+                problem = $sformatf("%s/regs.txt: axial %s is not 0 or 1 for each line", folder, axial_text);
+                return;
+            end
+            value = (item == "1") ? 1 : 0;
+            if (count < MAX_LINES)
+                axial[count] = value[0];
+            count++;
+            item = "";
+        end
+        if (count == 1)
+            for (int line = 1; line < MAX_LINES; line++)
+                axial[line] = axial[0];
+        else if (count != nline) begin
+            problem = $sformatf("%s/regs.txt: %0d axial modes for %0d lines", folder, count, nline);
+            return;
+        end
+        ok = 1'b1;
+    endtask
+
     // ------------------------------------------------------------------------
     // Case loader
     // ------------------------------------------------------------------------
@@ -135,6 +173,7 @@ module case_data #(
         loaded = 1'b0;
         folder = path;
         problem = "";
+        axial_text = "0";
 
         read_regs({path, "/regs.txt"}, ok);
         if (!ok)
@@ -144,6 +183,9 @@ module case_data #(
             problem = $sformatf("%s: npix %0d nline %0d outside what the testbench holds", path, npix, nline);
             return;
         end
+        read_axial(ok);
+        if (!ok)
+            return;
 
         read_hex({path, "/profile.hex"}, ok);
         expect_words(ok, "profile.hex", HALF * MAX_PIXELS);
@@ -205,6 +247,11 @@ module case_data #(
     // ------------------------------------------------------------------------
     function automatic logic [11:0] sample(input int line, input int channel, input int n);
         return samples[(line * CHANNELS + channel) * SAMPLES + n];
+    endfunction
+
+    // AXIAL mode with which the model formed the pixels of a line
+    function automatic int axial_mode(input int line);
+        return int'(axial[line % nline]);
     endfunction
 
     function automatic logic [31:0] pixel(input int line, input int index);

@@ -85,7 +85,7 @@ cases are listed in the table below.
 | sdram_rates | trace at 200 MB/s with a replay frame reading at once, measured rates printed against the bandwidth table |
 | core_reset_upload | a core reset with a TRACE packet on the link: the packet zero-filled and followed by ERROR of count 2, UPLOADING, DONE and LENGTH cleared, then a read, a line and a whole upload |
 | malformed_words | usb_be other than 1111 on a REG_WRITE header, its address, its second data word, a word of a discarded payload and SDRAM_WRITE data: ERROR with the word and its tag in place of the response, the accesses already made kept, the words after it parsed as headers, the rest of the SDRAM_WRITE written as zeros |
-| register_map | every address from 0x0000 to 0x00FF read and written, the edges of the three tables, the reset value of every register after configuration, and after a reset of each domain alone the registers of that domain at their reset values and every other unchanged |
+| register_map | every address from 0x0000 to 0x00FF read and written, the edges of the three tables, the reset value of every register after configuration (VERSION 0x00020000, AXIAL 0), AXIAL taking 0 and 1 and refusing 2, 0x80000000, 0x80000001 and 0xFFFFFFFF with no error bit, and after a reset of each domain alone the registers of that domain at their reset values and every other unchanged (AXIAL returns to 0 on a control reset only) |
 | window_extremes | WINDOW with START 8, 10 and 250, and a board whose round trip is under one sample with START 4 and 12: aligned or failed with GUARD_x, DELAY against the board reading modulo 256 |
 | spi_transfers | two-byte transfers on each side, spi_cs_n lead and lag of 80 ns and a clock period of 160 ns, SPI_CONTROL with START clear, SPI_CONTROL and SPI_DATA writes during a transfer answered BUSY and without effect |
 | line_select_busy | LINE_SELECT written during a FIRE_LINE line is taken, the running line keeps its index and the next FIRE_LINE fires the new line |
@@ -95,6 +95,9 @@ cases are listed in the table below.
 | concurrent_requests | STOP taken on both sides of the last pixel of a one-line frame (the frame count rises once), SDRAM_SPLIT written while trace is armed, and a core reset during a replay line (REPLAY_ACTIVE clear, no error bit, the replay reads stop, the slot replays again) |
 | pll_unlock | the lock of the PLL model forced low for 1 us in mid-frame: every domain reset, registers at their reset values, the SDRAM ready again, then a whole frame |
 | fire_latency | six FIRE_LINE writes at random core phases: tx_sync 1.85 to 2.0 us after the bus edge that takes the write, on a falling edge of the sample clock, on both sides together, high for one sample period |
+| axial_modes | one firing formed with AXIAL 0 and with AXIAL 1: a two-line frame in each mode, then single lines that change mode from line to line, AXIAL read back after each, every pixel against the model, and the first pixel with AXIAL 1 one pass (78 to 80 core cycles) after that with AXIAL 0, timed from the first vector handshake |
+| axial_edges | the same firing and profile at NPIX 64 in both modes, then AXIAL 1 frames at NPIX 2 and NPIX 1 right after lines with AXIAL 1: every pixel against the model, pixel 0 at NPIX 1 equal to pixel 0 with AXIAL 0, pixel 0 at NPIX 2 equal to pixel 0 at NPIX 64 with AXIAL 1, pixel 1 at NPIX 2 unlike pixel 1 at NPIX 64 in either mode |
+| axial_busy | AXIAL writes during the capture and in mid-line of a FIRE_LINE line in each mode, and between the lines of a frame: REFUSED with STATUS.BUSY set, no error bit, AXIAL unchanged, the running line and the next line exact in the mode they were fired with |
 | x_after_reset | Icarus, no unknown value on any output after reset |
 
 ## 3 Make Targets
@@ -110,7 +113,7 @@ The targets are listed in the table below. Outputs go to `build/tb/`.
 | tb-planted-sdram | controller copies with tRCD of one cycle and with the read capture one cycle late, the SDRAM model and the data checks must fail | test |
 | tb-x | x_after_reset in Icarus | test |
 | tb-full | cases of group full | release |
-| tb-release | raw_frame_rate with 127 lines and sdram_rates with 8 lines, both at 1,000 pixels | release |
+| tb-release | raw_frame_rate with 127 lines in each AXIAL mode and sdram_rates with 8 lines, all at 1,000 pixels | release |
 | tb-x-full | short_frame_stalls and host_commands in Icarus | release |
 | tb-coverage | group full on a line-coverage build, 90 % of design lines required | release |
 
@@ -150,6 +153,24 @@ The SDRAM model shows a read word at the controller pins only from 0.6 ns after
 its access time to 0.6 ns before its output hold ends, the input requirement
 and the clock skew of the read budget, so the window of trims that read
 exactly in sdram_trim is that of the budget for the same return delay.
+
+A case folder with an `axial` field runs each line with its own mode. The
+tasks that fire a line write AXIAL before it when the line needs the other
+mode, and a frame whose lines disagree is refused by the task, except in the
+standard frame of `short_frame_stalls`, which then fires the lines one at a
+time with FIRE_LINE. With AXIAL 1 the last pixel of a line sums two pixels, so
+`stalled_short_lines` compares only pixels 0 to 2 of its 4-pixel lines with
+the 64-pixel case. The `/axial` variants of the list run the frame, replay,
+raw dump, back-to-back, short-line, stop, core reset and control reset cases on
+`tests/cases/axial_frame`, with the STOP and the resets made while the pixels
+of line 0 are formed (`+stop_at_pixel=32`, `+reset_at_pixel=24`, counted at the pixel port of the
+subsystem, because a LINE packet can start after the last pixel of its line). After a
+core reset the words of a cut LINE packet ahead of its zero fill must match
+the model, and AXIAL keeps its value. After a control reset AXIAL reads 0,
+and the line in progress completes in the mode it was fired with.
+`line_rate_full/axial` and `raw_frame_rate/axial` run the full-length rate
+cases on `build/tb/cases/line_rate_axial`, written by `gen_line_rate_case.py
+--axial 1`.
 
 The smoke group runs raw_frame_rate with 4 lines and sdram_rates with 2 lines
 of the 64-pixel case. The rate limit applies only to lines of 1,000 pixels, so
