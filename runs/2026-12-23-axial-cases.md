@@ -18,8 +18,10 @@ TB RESULT: FAIL short_frame_stalls (12 errors)
 ```
 
 The same cases were then run on the merge of the averaging RTL (commit
-93129cf, Verilator, seed 1). Every one passed, with every pixel equal to the
-model. The results are listed in the table below.
+93129cf, Verilator, seed 1), and again on commit de79a59, which adds the
+engine's pass-cycle assertion. Every one passed on both, with every pixel
+equal to the model and the same figures. The results are listed in the table
+below.
 
 | Case | Result | Figures |
 |---|---|---|
@@ -40,8 +42,11 @@ model. The results are listed in the table below.
 | raw_frame_rate with 4 lines of line_rate_axial | pass | line period at the host 1,670.9 us, 0.598 Mpixel/s |
 | register_map | pass | VERSION 0x00020000, AXIAL reset 0, whole-word checks, 0 after a control reset only |
 
-`make tb-smoke` passed on the same commit (43 passed, 0 failed), with
-short_frame_stalls/axial in it.
+The smoke group passed on both commits (43 passed, 0 failed), with
+short_frame_stalls/axial in it. On 93129cf the full-group cases whose tasks
+changed (short_frame_stalls with random_init, zero_line, saturating, complex
+and late_capture, line_rate_full, concurrent_requests) passed, and so did
+`make tb-lint` and `make tb-x` (x_after_reset in Icarus).
 
 ## 2 Planted Fault M08
 
@@ -49,7 +54,8 @@ Row M08 of flow/mutations.tsv was drawn with seed 20261223 from the lines of
 the averaging stage in rtl/cov/cov_engine.sv and rtl/cov/cov_proj.sv. It
 inverts the valid of the FA register (`fa_valid <= ~(merge_valid);`).
 `flow/mutate.py run --ids M08` passed its baseline and caught the fault in
-`make cov-test` (30 s), where the normalizer assertion fired:
+`make cov-test` on both commits (30 s and 37 s), where the normalizer
+assertion fired:
 
 ```
 [0] %Error: cov_normalize.sv:155: Assertion failed in TOP.cov_proj.g_engine[1].engine.normalize: cov_normalize: nonzero entry with a zero diagonal
