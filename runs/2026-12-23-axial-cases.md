@@ -40,6 +40,7 @@ below.
 | raw_dump_round_trip/axial | pass | live frame with the raw dump and its replay |
 | line_rate_full/axial | pass | 80 cycles per pixel, line period at the host 1,670.9 us, 0.598 Mpixel/s |
 | raw_frame_rate with 4 lines of line_rate_axial | pass | line period at the host 1,670.9 us, 0.598 Mpixel/s |
+| raw_frame_rate/axial, 127 lines (93129cf) | pass | 127 lines of 1,000 pixels with the raw dump, every pixel exact, line period at the host 1,670.9 us, 0.598 Mpixel/s, 1,973 s |
 | register_map | pass | VERSION 0x00020000, AXIAL reset 0, whole-word checks, 0 after a control reset only |
 
 The smoke group passed on both commits (43 passed, 0 failed), with
@@ -69,6 +70,7 @@ with AXIAL 0 and 1 and axial_edges, on the assertion and on the pixels
 ## 3 Not Run
 
 The full `make mutants` was not run, because it needs the synthesized netlist.
-The full-length `raw_frame_rate/axial` of `make tb-release` (127 lines) is
-reported with its figure below if it ended in time. `make tb-full` and the
-coverage build were not run as a whole.
+The 127-line `raw_frame_rate/axial` ran on 93129cf only, through run_cases.py
+with its entry of the case list, and not through `make tb-release`. `make
+tb-full`, `make tb-release`, `make tb-x-full` and the coverage build were not
+run as a whole.
