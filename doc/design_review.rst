@@ -29,9 +29,15 @@ from the routed seeds of commit c32786b, rows P11 to P13 from those of commit
 2cf79f1, rows P14 and P15 from those of commit aa1ccaa and rows P16 and P17
 from those of commit 320ac6c. Rows V1 to V4 come from a review of
 the SDRAM clock trim and of the logic regions of the floorplan, made after
-both had been merged. V3 was fixed while the review ran, V2 in the interface
-specification after it and V4 in the region table, and the fix of V1 is open. Every finding, its fix and the test or run that
-covers it are listed in the table below. Tests are named by their
+both had been merged. V3 was fixed while the review ran and V4 in the region
+table, and V1 and V2 were fixed later with the stepper gated on lock, whose
+case sdram_trim then found V5. Rows G1 to G11 come from a reading of release
+1.0 (commit c811910): its reset crossings, its checks that could not fail,
+the logic depth of the host clock and the time of place and route. Rows X1 to
+X8 come from a review of the specification of axial averaging, made before its
+RTL was written, and rows Z1 to Z6 from a reading of the changed reset logic
+against the clock and reset plan, made before it was merged. Every finding, its
+fix and the test or run that covers it are listed in the table below. Tests are named by their
 testbench case.
 
 ===  ========  ==================================  ==================================  ==========================
@@ -399,39 +405,26 @@ P17  medium    On seeds 2 and 3 of commit 320ac6c  The request, command and     
                through the SDRAM range check (a
                24-bit add and compare) into its
                state.
-V1   medium    The phase stepper steps whenever    Open. Proposed: the stepper steps,  open: sdram_trim with a
-               clk_core runs, and nothing gates    and pulses PHASELOADREG, only       PLL model whose clocks run
-               it on LOCK. The project's PLL       while a synchronized LOCK is high,  before lock, and a loss of
-               model ignores a step while LOCK is  and holds its count without a       lock in mid-walk
-               low but holds clk_core until lock,  reset while LOCK is low. The
-               so no run meets the case. With      response of the phase pins while
-               that model changed only so that     the PLL is unlocked is listed as
-               clk_core runs from the end of the   an assumed figure of the SDRAM
-               PLL reset, the power-up walk from   budget.
-               0 to 3 ends before LOCK rises,
-               APPLIED reads 3 with CLKOS3 at 0,
-               and TRIM -14 then puts CLKOS3 at
-               -17 steps, a command hold margin
-               of -0.41 ns. A loss of lock at
-               APPLIED 7 in a walk from 3 to 9
-               returns TRIM to 3, and the four
-               steps back are lost. The PLL stays
-               at 7, and TRIM 9 then puts it at
-               13 steps, a command setup margin
-               of -0.48 ns.
-V2   low       The register map gives SDRAM_PHASE  The interface specification         open: first access after
-               the reset value 0x00030003, but     (section 7.10) now says that the    each domain reset in
-               APPLIED keeps the stepper's count   reset value is read only once the   sdram_trim, each reset
-               through a control reset and a loss  walk to 3 has ended, with this      asserted in mid-walk
-               of lock. A read right after a 1 us  example. The case is not added.
-               control reset at TRIM -14 returns
-               0x00F50003 (APPLIED -11), and
-               APPLIED reaches 3 only 6.1 us
-               after the reset asserted.
-               sdram_trim resets the core and
-               control domains only after a walk
-               has ended and reads 5 and 10 us
-               later.
+V1   medium    The phase stepper stepped whenever  The stepper steps, and pulses       phase_before_lock,
+               clk_core ran and nothing gated it   PHASELOADREG, only while LOCK       phase_lock_loss,
+               on LOCK. With the PLL model's       synchronized to clk_core (R12) is   phase_domain_resets, the
+               clocks running from the end of the  high, holds its count while LOCK    held-phase probe in every
+               PLL reset, the power-up walk from   is low and makes its first load at  case, tb-planted-phase,
+               0 to 3 ended before LOCK rose with  the first lock. A pulse met by a    check-pll-phase
+               CLKOS3 at 0, and TRIM -14 then      falling LOCK is followed by a load
+               gave a command hold margin of       at the next lock with APPLIED from
+               -0.41 ns. A loss of lock at         0. The PLL behaviour while
+               APPLIED 7 in a walk from 3 to 9     unlocked is an assumed figure of
+               lost four steps, and TRIM 9 then    the SDRAM budget.
+               gave a setup margin of -0.48 ns.
+V2   low       The register map gave SDRAM_PHASE   The interface specification         phase_domain_resets
+               the reset value 0x00030003, but     (section 7.10) gives the rule. The
+               APPLIED kept the stepper's count    first SDRAM_PHASE access after
+               through a control reset and a loss  each of seven domain resets
+               of lock, and no case made the       asserted in mid-walk reads TRIM
+               first access after each domain      kept (3 after a control reset) and
+               reset.                              APPLIED at the phase that the PLL
+                                                   holds.
 V3   low       At commit f7ae9dd the sdram region  Commit 4d8e3eb ends the prefixes    check-floorplan, no cell
                took the LUT RAM of the command     with the dot after memory and       selected twice
                and status FIFOs by the name        drops port_guard, and ce86439
@@ -463,6 +456,204 @@ V4   high      With the logic regions the static   Each region was placed alone 
                legalizes its 72,600 cells in 10
                s. No place and route with the
                committed regions is recorded.
+G1   high      A host reset reached the SDRAM      Each FIFO side takes only its own   check-resets and its self
+               side of the host port FIFOs and     reset and learns of the other       test,
+               the abort of the SDRAM host port    through a request and echo (C69 to  host_reset_sdram_phases,
+               asynchronously, so a reset          C74), pointers clear only while     host_reset_sdram_write,
+               asserted inside the setup window    the far side holds, and a write     host-fifo
+               of a clk_sdram edge could let part  stage makes a cut push land whole
+               of the arbiter take a write word    or not at all. Host and core
+               that the rest did not. Every        levels reach clk_sdram through two
+               dual-clock FIFO took the AND of     flops (C67, C68).
+               its two resets on both sides, and
+               the reset check found 32 flops
+               reset from another clock in the
+               netlist of commit c6ffe36.
+G2   medium    Sample and lane resets reset the    Level synchronizers of the          check-resets,
+               BUSY flags of the register file,    destination clock (C64 to C67),     reset_sample,
+               the core reset reset the            with a toggle step acted on two     reset_lane_l,
+               synchronizer of tx_sequencer and    edges late.                         reset_lane_r,
+               the write side of the upload FIFO,                                      lane_reset_arrival,
+               and lane resets reset the                                               core_reset_upload,
+               synchronizer of capture_ctrl, each                                      fire_latency
+               asynchronously from another clock.
+G3   medium    Core and control resets share       Both requests are synchronized on   reset_core, reset_ctrl,
+               clk_core but were asserted by       clk_core, and each chain clears on  register_map
+               their requests off the clock edge,  an edge and lasts two periods or
+               so one reset changed flops that     more.
+               the other domain's logic read
+               between edges.
+G4   medium    The side hold of capture_ctrl       Open. The hold must assert with no  none
+               resets 209 lane flops of each side  lane clock present. Listed in
+               from clk_core, and they feed lane   flow/foreign_resets.tsv and in the
+               flops outside the side reset.       known issues.
+G5   low       After an SDRAM-domain reset,        The interface specification         register_map, reset_sdram,
+               register_map printed DONE, LENGTH   (section 7.9) states that the       tb-planted-trace
+               and TRIGGER and did not compare     reset retires a finished record.
+               them, and the core reset before it  The case makes a triggered record
+               had already cleared the record, so  before the reset and checks it
+               a trace_capture that kept the       during and after it.
+               record passed.
+G6   medium    Probe groups 3 and 5 were traced    The source probe builds groups 3    trace_sources,
+               by no case, so a subsystem with     and 5, and trace_sources records    tb-planted-trace
+               two bits of either group swapped    group 3 through a line and group 5
+               passed every run.                   through a replayed line and a line
+                                                   with its raw dump.
+G7   low       Values were printed and not         Each is compared with the push      core_reset_upload,
+               compared: the words of TRACE        count, the model, at least two      reset_sdram, reset_core,
+               packets cut by a reset (compared    trim changes, a failure without     sdram_trim, replay-test,
+               with their own first word), pixels  forced resets, 52,224 cycles plus   host-test, tb-model-check
+               ahead of a core-reset cut, the      8, at least 20 words and zero
+               trim changes of sdram_trim (zero    breaks.
+               passed), sdram_trim without forced
+               resets (passed), the idle raw dump
+               time, the words kept after a host
+               reset and the FCO framing breaks
+               of the ADC model check.
+G8   low       line_packer was covered at 72.6 %   A unit testbench drives those       host-packer
+               of its lines. Its 20 unreached      paths with a planted expected
+               lines handle lines that the         word. The zero-count behaviour is
+               subsystem never sends (short, long  open, because NPIX is 1 to 1,000
+               and cut lines, a zero count). With  and no input of the design reaches
+               a header count of 0 and a first     it.
+               pixel waiting it sends two-word
+               LINE packets for as long as the
+               pixel waits.
+G9   medium    usb_clk was limited inside the      The parser decides from registers   check-logic-depth and its
+               packet parser on three seeds of     (header decoded in DECODE, SDRAM    self test, host-parser,
+               commit c811910, at up to 9.32 ns    status word held a cycle, answers   host-link, host_commands,
+               and 17 logic levels, through the    tallied a cycle late), and the      sdram_refused
+               answer counters and the SDRAM       write burst's yield takes
+               status decision into its state,     usb_rxf_n from a register. The
+               and no check bounded the depth of   deepest parser path falls from 10
+               the host clock.                     to 8 LUT levels, and
+                                                   check-logic-depth fails above 8.
+G10  high      With seed 4 stopped by the time     The report fails the stage on a     pnr-limit-selftest
+               limit (exit 124) and seeds 1 to 3   seed stopped by the limit, by a
+               meeting every clock, the seed       signal or with no exit status. The
+               report printed PASS, so a release   limit is 13,000 s per seed
+               stopped by a time-out passed.       (doc/flow.rst, section 6).
+G11  medium    Seed 4 of commit c811910 spent      The limit is set from measured      runs/2026-12-23-pnr-router-time.md
+               1,295 s of its 3,559 s of routing   times with room for a machine
+               on tiles where a LUT RAM write      twice slower. Open: fewer reset
+               enable and the flops of a           flops beside LUT RAM, or the core
+               LUT-driven reset contend for the    reset driven from registers.
+               two LSR wires of the tile, and on
+               a machine 2.2 times slower came
+               within 575 s of the old limit of 3
+               h.
+V5   medium    tRCD and tRP took exactly two 7.5   Every minimum interval counts one   sdram_trim, sdram-test,
+               ns cycles, and a phase step         phase step more before rounding,    tb-planted-sdram
+               between ACTIVE and WRITE shortened  so tRCD and tRP take three cycles.
+               the interval to 14,844 ps
+               (sdram_trim with the stepper gated
+               on lock).
+X1   high      The first text gave each            One read-add-write stage per        cov-growth, cov-test
+               covariance stream its own held      engine after the stream merge,
+               state, adders and read gates,       with P and Q in 32 words of LUT
+               about 972 LUT4 per engine (41 % of  RAM and the read gate merged into
+               the engines' estimate) against      the select of the two 16-word
+               growth of under a tenth. The two    halves. Measured growth 24 %
+               streams of an engine never output   (cov-growth), still above a tenth
+               an entry in the same cycle (engine  and listed. A block RAM store (20
+               0: stream A at pass cycles 31 to    DP16KD) was not built.
+               38 and 55, stream B at 51 to 54
+               and 75 to 79), so one stage per
+               engine serves both.
+X2   medium    The estimate counted a              Design section 8 gives logic sites  cov-growth, ooc of
+               TRELLIS_DPR16X4 as four LUT4, but   beside LUT4 and the path budget     cov_proj, pnr
+               nextpnr packs it into six logic     (LUT RAM read, gate, 39-bit carry,
+               sites, and the text gave no placed  register) at 50 MHz. Closure is
+               fill, no path of the new stage and  shown by the four-seed place and
+               no closure plan.                    route.
+X3   medium    The versioning rule raised the      VERSION gives the release,          register_map,
+               major number only for a change      0x00020000 for release 2.0, every   host_commands
+               that a host of the previous         other register, packet and port
+               release cannot use, which gives     keeps its address, layout and
+               0x00010001 for an added mode, and   reset value, and a release 1.0
+               the text said that every register   host that accepts a major number
+               kept its reset value while VERSION  of 1 or above runs unchanged.
+               changed.
+X4   low       The text kept two of the four tile  Text corrected, with the queue      short_frame_stalls/axial,
+               slots free at 80 cycles a pass.     bound derived from 513 plus 1,214   line_rate_full/axial,
+               Passes can start every 78 cycles    cycles.                             stalled_short_lines/axial
+               and projections every 80, so all
+               four slots are taken from about
+               the 84th pixel, and a vector waits
+               about 433 cycles (513 with MODE 1)
+               for its projection result. The
+               solve queue bound was 20 of 32 and
+               is 22.
+X5   low       The first pixel and the line end    Stated as one pass, 78 to 80 core   line_rate_full/axial
+               were said to move by 80 cycles.     cycles.
+               Vector 1 arrives about 32 cycles
+               after vector 0, so the pass of
+               pixel 1 starts 78 cycles after
+               that of pixel 0.
+X6   low       The numerics text said that the     The real bounds are reached and     model-test
+               test vector reaches every bound of  the imaginary ones are upper
+               its table. The imaginary part of a  bounds. The widths are unchanged.
+               product is at most 2^31 - 2^15,
+               because +32,768 is not an int16
+               value.
+X7   low       Design section 6.2 claimed a fifth  Text corrected.                     synthesis utilization
+               staging block per engine (20                                            (make test)
+               blocks) and 32 tile slots in the
+               lag-0 block. The RTL has 16
+               blocks, the products are staged in
+               LUT RAM, and a slot of 8 words
+               gives 64 slots.
+X8   low       The interface text said that the    The end pixels take the pixels      axial_edges
+               end pixels take the two pixels      that exist, two at each end and
+               that exist, which is wrong for a    one for a line of one pixel.
+               line of one pixel.
+Z1   high      A second reset of a FIFO read side  A push taken on a clearing edge is  host-fifo double-reset
+               before the echo of the first had    never staged or published, and      runs at 16.667/7.5 and
+               fallen (command FIFO clocks 16.667  each side clears its pointers on    20/7.5 ns (87 and 182
+               and 7.5 ns, read reset 40 ns, then  every echo that it sees. An         errors on the unfixed
+               2 ns at 2,095.9 ns) gave a          echo-seen-low flop was built and    FIFO)
+               write_clear of one edge, and a      rejected, because it locked up the
+               push staged in the cycle before it  FIFO in a sweep.
+               published the pointer of before
+               the clear, so the reader read
+               stale words and overran the writer
+               until the next reset.
+Z2   medium    After a reset of one domain         Edge counts and outcomes corrected  host-fifo edge checks; the
+               asserts, a FIFO port of the other   in the clock and reset plan         register bus edges are not
+               domain takes pushes on its edges 1  (section 4.2, listed as the one     simulated
+               to 3 (4 if the synchronizer         exception to the port rule with
+               resolves late), and the register    its reason) and the interface
+               bus answers a FIRE on control       specification (section 10). A
+               edges 1 to 2 (3) while              closing level raised ahead of a
+               tx_sequencer is already in reset,   requested reset was not built. In
+               so the firing is lost with an OK.   this top level only the host reset
+               The text said edges 2 to 3 and      arises alone.
+               that every such transfer is
+               dropped.
+Z3   medium    A reset from another domain used    Every connected LSR is checked      check-resets-selftest
+               as a synchronous reset (a           whatever its mode, the cone         (synchronous case),
+               TRELLIS_FF with SRMODE              follows LSR, and an I/O register    check-resets
+               LSR_OVER_CE) passed check-resets,   is judged by its system clock. No
+               which looked only at asynchronous   such reset was found in the
+               flops and did not follow LSR.       design.
+Z4   low       After a control-domain reset,       Open. Stated in the interface       none
+               sample and lane registers answer    specification, section 10.
+               BUSY for two control edges,         Resetting the chains to 1 is
+               because their level synchronizers   unsafe after a PLL unlock.
+               are cleared by the control reset,
+               although those domains are not in
+               reset.
+Z5   low       A lane reset shorter than about 12  Open. The lane reset requests are   none
+               ns can be missed by capture_ctrl,   tied low in this top level.
+               which then takes the cleared
+               measurement toggle as a
+               measurement.
+Z6   low       A LOCK glitch shorter than the      Open. A sticky lock-lost level on   none
+               synchronizer's sample interval      clk_core would close it.
+               around a PHASESTEP edge lets the
+               stepper count a step that the PLL
+               ignored, with APPLIED one step off
+               CLKOS3.
 ===  ========  ==================================  ==================================  ==========================
 
 Every test named in the table runs in ``make test`` or ``make release``.
