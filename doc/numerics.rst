@@ -33,7 +33,7 @@ All arithmetic is on two's complement integers and is exact unless a rounding
 or a saturation is written. Complex values are pairs (re, im), and a complex
 operation rounds or saturates both parts with the same shift.
 
-The operators below are used throughout.
+The operators in the table below are used throughout.
 
 ==================  ==========================================================
 Operator            Definition
@@ -264,8 +264,8 @@ A right shift of 64 bits or more gives 0 after rounding. A conjugated operand
 is never negated on its way to a multiplier. The sign is applied in the adder
 instead, because the negation of -2^17 does not fit 18 bits.
 
-The exponents stay inside the ranges below for every input, which sets the
-widths of their registers.
+The exponents stay inside the ranges in the table below for every input,
+which sets the widths of their registers.
 
 ==================  ============  ==================================
 Exponent            Range         Reason
@@ -283,7 +283,7 @@ The pixel equals ``w^H x_sum / 32``, which is 17/32 of the minimum-variance
 estimate on the mean subarray (``w^H x_avg``). A full-scale coherent echo on
 all channels gives a pixel of about 17,400.
 
-The solve operands and their widths are listed below. The only operand wider
+The solve operands and their widths are listed in the table below. The only operand wider
 than 18 bits is x_sum, whose products are split as ``x_sum = 8 xh + xl`` with
 ``xh = x_sum >>> 3`` (int18) on the multiplier and ``xl = x_sum & 7`` (3 bits
 unsigned) in fabric.
@@ -358,7 +358,7 @@ been made with the averaging on.
 
 The same run swept the main widths one at a time, with every other stage at
 its frozen format. A narrower width drops LSBs at the same full scale, and a
-wider Rn or RB adds LSBs. The results are listed below.
+wider Rn or RB adds LSBs. The results are listed in the table below.
 
 =====================================  ===============  ==============
 Formats                                Point phantom    Cyst phantom
@@ -394,8 +394,8 @@ lowered. The unit test ``solve_ill_conditioned`` gives -56.3 dB at 0x0290 and
 minimum-variance weights of such inputs exceed the w_b range of ±8, so the
 accurate range of DLOAD is 0x0100 and above.
 
-The largest values seen on the two frames are listed below as msb, the bits
-needed besides the sign.
+The largest values seen on the two frames are listed in the table below as
+msb, the bits needed besides the sign.
 
 ===========  ========  ==========
 Value        Width     Largest msb
@@ -415,7 +415,8 @@ pixel        16        13
 6 Verification
 ==============
 
-The model's unit tests (``make model-test``, run by ctest) are listed below.
+The model's unit tests (``make model-test``, run by ctest) are listed in the
+table below.
 Each check has a companion test that feeds it a deliberately broken stage and
 passes only if the check fails.
 

@@ -5,7 +5,7 @@
 
 DOCS_BUILD := $(BUILD)/docs
 DOCS_IODB  ?= /usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json
-DOCS_RST   := $(filter-out doc/numerics.rst,$(wildcard doc/*.rst)) $(wildcard doc/*.inc)
+DOCS_RST   := $(wildcard doc/*.rst) $(wildcard doc/*.inc)
 
 .PHONY: docs-check docs-pins docs-pins-overfill docs-rst docs-rst-planted
 
