@@ -353,8 +353,12 @@ coefficients, DCT basis and DLOAD (0x0290). The error is the largest pixel
 error magnitude relative to the frame's peak pixel magnitude, and it must stay
 below -50 dB.
 
-Every figure of this section was taken with AXIAL.MODE 0. No accuracy run has
-been made with the averaging on.
+Every figure of this section was taken with AXIAL.MODE 0. The same frames with
+the averaging on (AXIAL.MODE 1 on every line, DLOAD 0x0290) give -65.36 dB on
+the point phantom and -64.83 dB on the cyst phantom, against a double-precision
+beamformer that sums the same three covariances with the same edge rule
+(runs/2026-12-23-image-quality-axial.md), and the width sweep of that run
+leaves every frozen format inside the limit in both modes.
 
 The same run swept the main widths one at a time, with every other stage at
 its frozen format. A narrower width drops LSBs at the same full scale, and a
