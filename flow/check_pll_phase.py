@@ -18,6 +18,7 @@ STEPPED = {"PHASESTEP": True, "PHASEDIR": True, "PHASELOADREG": False}
 
 # Pins whose flop may pulse only while the synchronized LOCK is high
 LOCK_GATED = ("PHASESTEP", "PHASELOADREG")
+DATA_PORTS = ("DI", "M")
 
 FLOP_TYPES = {"TRELLIS_FF"}
 CONSTANT_NETS = {"$PACKER_GND_NET": "0", "$PACKER_VCC_NET": "1"}
@@ -177,12 +178,13 @@ def check(netlist, stepper, register, clock, width):
 
     # LOCK through two flops of clk_core into the step and load flops
     lock_bits = {bit for bit in connections.get("LOCK", []) if isinstance(bit, int)}
+    # A packed flop fed straight from a net takes it on M instead of DI
     first_stage = {name for bit in lock_bits for name, port in netlist.loads.get(bit, [])
-                   if netlist.cells[name]["type"] in FLOP_TYPES and port == "DI"}
+                   if netlist.cells[name]["type"] in FLOP_TYPES and port in DATA_PORTS}
     second_stage = {name for first in first_stage
                     for bit in netlist.cells[first]["connections"].get("Q", []) if isinstance(bit, int)
                     for name, port in netlist.loads.get(bit, [])
-                    if netlist.cells[name]["type"] in FLOP_TYPES and port == "DI"}
+                    if netlist.cells[name]["type"] in FLOP_TYPES and port in DATA_PORTS}
     for pin in LOCK_GATED:
         bits = connections.get(pin, [])
         driver = netlist.drivers.get(bits[0]) if len(bits) == 1 else None
