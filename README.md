@@ -10,6 +10,9 @@ PC drives the prototype through a 32-bit USB FIFO bridge and a register bus. A
 32 MB SDR SDRAM on its own 133.33 MHz clock holds recorded firings for replay
 and a ring for trace, which records 32 probe signals on every core cycle. Every
 firing can also be sent to the host whole, as a raw dump beside its pixels.
+Release 2.0 adds axial averaging of the covariance over three pixels, which
+the host selects per line with the AXIAL register; with it off, every pixel is
+that of release 1.0 bit for bit.
 
 The subsystem (`rtl/`) is written for the ASIC flow. SRAM macros, clock gates
 and clock dividers are cells, mapped through the prototype wrappers in
@@ -28,8 +31,11 @@ make test
 It builds and runs the model tests, the unit testbenches (SDRAM part model and
 SDRAM domain included), the top-level testbench smoke group (Verilator) and
 the four-state case (Icarus), lints, synthesizes the whole design, packs it for
-the device and runs the netlist and constraint checks, the I/O register check
-and the planted faults of flow/mutations.tsv with their self tests. `.ci/run`
+the device and runs the netlist and constraint checks (the reset-domain check
+and the logic depth of the host clock among them), the I/O register check,
+the planted faults of flow/mutations.tsv and the planted copies of the
+testbench (pixels, lane skew, SDRAM controller, trace probes, phase stepper),
+each with its self test. `.ci/run`
 calls it after installing and checking the tools. Outputs go to `build/` (or
 `BUILD=...`).
 
@@ -39,12 +45,13 @@ The full-size runs are one target:
 make release
 ```
 
-It runs the full-frame image-quality run, every top-level case, the
-full-length rate runs (a frame of 127 lines of 1,000 pixels with the raw dump,
-and trace beside replay), the line coverage report, the Icarus four-state
-frame, the out-of-context unit timing, place and route on four seeds with the
-routed crossing, clock and I/O register reports and the placement picture, the
-bitstream, and the gate-level smoke test.
+It runs the full-frame image-quality run in both AXIAL modes, every top-level
+case, the full-length rate runs (a frame of 127 lines of 1,000 pixels with the
+raw dump, and trace beside replay), the line coverage report, the Icarus
+four-state frame, the growth of the covariance engines against release 1.0
+(`make cov-growth`), the out-of-context unit timing, place and route on four
+seeds with the routed crossing, clock and I/O register reports and the
+placement picture, the bitstream, and the gate-level smoke test.
 
 ## 2 Documents
 
@@ -70,52 +77,84 @@ record is in `runs/`.
 
 | Target | Figure | Result | Run |
 |---|---|---|---|
-| Pixel error of the bit-exact model, full 127 x 1,000 frames, below -50 dB of frame peak | point -64.79 dB, cyst -62.90 dB (DLOAD 0x0290), every phantom below -50 dB | met | `make model-iq` in the release run of commit c811910, runs/2026-12-22-release-c811910.md |
-| Sustained 0.55 Mpixel/s, live firing | 127 lines of 1,000 pixels with the raw dump on, 80 cycles per pixel, line period at the host 1,670.9 us, 0.598 Mpixel/s | met | `raw_frame_rate` (`make tb-release`), release run of c811910 |
-| Every clock met after place and route, hold too, on the committed seed and one of three others | all four seeds meet every clock, no hold violation on any seed; committed seed 1: clk_core 65.12, clk_sdram 147.97, clk_sample 80.22, clk_lane_l 150.47, clk_lane_r 141.44, usb_clk 114.64 MHz; least margin usb_clk 107.34 MHz on seed 3 | met | `make pnr` in the release run of c811910, runs/2026-12-22-release-c811910.md |
-| Every routed clock crossing bound to its row, delay and bus skew within bounds | 737 bits bound to 89 buses of 74 rows, every bus within its bounds; I/O register and PLL phase checks pass on the routed seed 1 | met | release run of c811910 |
-| The bitstream packs | ecppack packs the routed seed 1 (1,666,172 bytes, not committed) | met | release run of c811910 |
-| Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay and raw dump included | 50 cases pass, among them replay_no_fe_clock, raw_dump_round_trip, trace_armed_sdram_busy, trace_sources, trace_ring_wrap, full_rates, reset_sdram, pll_unlock and sdram_trim | met | `make tb-full`, release run of c811910 |
-| Trace at 200 MB/s beside replay, raw dump with pixels under USB stalls, refresh never late | trace 200.0 MB/s with replay reading 179.5 MB/s, SDRAM 379.5 MB/s against 372 MB/s at 70 %, 187 refreshes, none late (`full_rates`); trace 200.0 MB/s beside replay over 20.6 ms with 1,764 refreshes, none late (`sdram_rates`); RAW packets and pixels exact under upstream stalls; SDRAM unit test at 50 + 50 Mwords/s with 0 wrong trace and replay words | met | `make tb-full`, `make tb-release` and `make sdram-test-full`, release run of c811910 |
-| Line coverage of the RTL by the testbench, 90 % | 97.4 % of 4,599 design lines (line_packer lowest at 72.6 %) | met | `make tb-coverage`, release run of c811910 |
-| No unknown control output after reset (Icarus four-state) | x_after_reset passes on the RTL and on the synthesized netlist, and the four-state short frame and host_commands pass on the RTL | met | `make tb-x-full` and `make netlist-sim-x`, release run of c811910 |
-| Smoke test on the synthesized netlist | host_commands and short_frame_stalls pass on the netlist, the planted pixel and skew cases are caught (Verilator, netlist build 1,122 s) | met | `make netlist-sim`, release run of c811910 |
+| Pixel error of the bit-exact model, full 127 x 1,000 frames, below -50 dB of frame peak, in both AXIAL modes | AXIAL 0: point -64.79 dB, cyst -62.90 dB; AXIAL 1: point -65.36 dB, cyst -64.83 dB (DLOAD 0x0290); every phantom below -50 dB in both modes | met | `make model-iq` in the release run of commit 74031eb, runs/2026-12-23-release-74031eb.md |
+| Sustained 0.55 Mpixel/s, live firing, in both AXIAL modes | 127 lines of 1,000 pixels with the raw dump on, 80 cycles per pixel, line period at the host 1,671.0 us, 0.598 Mpixel/s with AXIAL 0 and with AXIAL 1 | met | `raw_frame_rate` and `raw_frame_rate/axial` (`make tb-release`), release run of 74031eb |
+| Every clock met after place and route, hold too, on the committed seed and one of three others | seed 3 meets every clock with no hold violation (clk_core 66.09, clk_sdram 151.31, clk_sample 82.63, clk_lane_l 141.72, clk_lane_r 136.17, usb_clk 112.20 MHz); seed 4 misses clk_sdram at 128.77 MHz; the committed seed 1 and seed 2 were still routing when the run was recorded | not shown (known issue 1) | `make pnr` in the release run of 74031eb, runs/2026-12-23-release-74031eb.md |
+| Every routed clock crossing bound to its row, delay and bus skew within bounds | on routed seed 3, run by hand: 756 bits bound to 87 buses of 80 rows, every bus within its bounds; I/O register check passes (98 pins of 21 ports); PLL phase check passes with the correction of commit 8dfa546 | met on seed 3, not on the committed seed | release run of 74031eb, checks by hand |
+| The bitstream packs | ecppack packs the routed seed 3 (1,711,656 bytes, not committed), by hand | met on seed 3 | release run of 74031eb |
+| Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay, raw dump and axial averaging included | 67 of 68 cases pass, among them the axial cases (short frames in each mode, a mode change between lines, lines of 1 and 2 pixels, replay and raw dump with AXIAL 1, STOP, core and control resets in mid-line with AXIAL 1, AXIAL refused while busy), the reset cases with host_reset_sdram_phases, and phase_before_lock, phase_lock_loss and phase_domain_resets; axial_modes fails (known issue 3) | not met | `make tb-full`, release run of 74031eb |
+| Trace at 200 MB/s beside replay, raw dump with pixels under USB stalls, refresh never late | trace 200.0 MB/s beside replay over 20.6 ms with 1,764 refreshes, none late (`sdram_rates`); `full_rates` passes in tb-full; SDRAM unit test every case passes | met | `make tb-full`, `make tb-release` and `make sdram-test-full`, release run of 74031eb |
+| Line coverage of the RTL by the testbench, 90 % | 97.5 % of 4,807 design lines (line_packer lowest at 72.6 %, its 20 unreached lines driven by the unit test `host-packer`) | met | `make tb-coverage`, release run of 74031eb |
+| No unknown control output after reset (Icarus four-state) | x_after_reset passes on the RTL and on the synthesized netlist, and the four-state short frame and host_commands pass on the RTL | met | `make tb-x-full` and `make netlist-sim-x`, release run of 74031eb |
+| Smoke test on the synthesized netlist | host_commands and short_frame_stalls pass on the netlist, the planted pixel and skew cases are caught (Verilator, netlist build 2,501 s) | met | `make netlist-sim`, release run of 74031eb |
 | Every port has its pin and I/O standard | 189 pins (149 ports) located and typed, banks at one supply each | met | `make check-lpf`, CI |
-| Every USB, SDRAM and transmit pin registered in the IOLOGIC | 98 pins of 21 listed ports in the routed netlist, the SDRAM DQ output enable excepted (listed) | met | `make check-io-registers` (CI) and the routed check of the release run of c811910 |
+| Every USB, SDRAM and transmit pin registered in the IOLOGIC | 98 pins of 21 listed ports in the routed netlist of seed 3, the SDRAM DQ output enable excepted (listed) | met | `make check-io-registers` (CI) and the routed check of the release run of 74031eb |
 | No gated or divided clock on a fabric clock net, clock gates as enables | every clock pin driven by a pin, PLL, ECLKSYNCB or CLKDIVF, the three clock gates add no clock net | met | `make check-clocks`, CI |
-| Whole design synthesizes and packs for the device | 56,630 LUT4, 55,729 flops, 126 DP16KD, 102 MULT18X18D after synthesis, 61,626 of 83,640 logic cells (74 %) after placement | met | release run of c811910 |
-| Planted faults caught, at least one in constraints | 7 rows (2 in the LPF, 1 in the SDRAM read capture, 1 in the SDRAM arbiter's same-row page), all caught | met | `make mutants`, CI |
-| Each unit out of context about a third above its clock | every unit meets its target, fe_side 161.08 MHz against 160, the SDRAM system 180.54 MHz against 178 (seed 1) | met | `make release` out-of-context stages, release run of c811910 |
+| No reset of one domain resets a flop of another | the netlist check passes (56,867 flops), with the reset roots, the edge clock restart and the side hold listed in flow/foreign_resets.tsv; its self test fails a FIFO side reset by both domains, a reset flop read past its synchronizer and a synchronous reset from another domain | met, with the listed side hold (known issue 10) | `make check-resets`, CI |
+| Logic depth of the host clock, at most 8 LUT levels | the deepest usb_clk path of the netlist is at most 8 levels (the parser's was 10 at c811910); a 12-level chain fails the self test | met | `make check-logic-depth`, CI |
+| Whole design synthesizes and packs for the device | 59,401 LUT4, 56,867 flops, 126 DP16KD, 102 MULT18X18D after synthesis | met | release run of 74031eb |
+| Axial averaging grows the covariance engines by under a tenth | four engines 10,900 to 13,512 LUT4 (+24.0 %), flops +5 %, no block RAM or multiplier added | not met (an estimate, known issue 2) | `make cov-growth`, release run of 74031eb |
+| Planted faults caught, at least one in constraints | 8 rows (2 in the LPF, 1 in the SDRAM read capture, 1 in the SDRAM arbiter's same-row page, 1 in the axial averaging stage), all caught | met | `make mutants`, CI |
+| Each unit out of context about a third above its clock | every unit meets its target: cov_proj 109.35 MHz against 67, cov_engine 130.23, fe_side 161.08 against 160, sdram_system 190.44 against 178 (seed 1) | met | `make release` out-of-context stages, release run of 74031eb |
 
 The estimates of the specification are compared with the synthesis in
 doc/design.rst, section 8. The covariance engines and projection array and the
 solve are above their estimates, and the focus lanes, trace and the SDRAM
 system below them. The estimates were neither padded nor cut.
 
-Every figure of the table comes from the release run of commit c811910
-(runs/2026-12-22-release-c811910.md), made with `make -k -j6 release` from a
-clean clone with an empty build folder, in which every stage passed, except
-the rows marked CI, which `make test` checks on every landing. Later commits
-change only the run records, this file and the documents. Every block RAM is
+Every figure of the table comes from the release run of commit 74031eb
+(runs/2026-12-23-release-74031eb.md), made with `make -k -j6 release` from a
+clean clone with an empty build folder, except the rows marked CI, which
+`make test` checks on every landing, and the routed checks and the bitstream,
+which were run by hand on seed 3. Later commits change only the PLL phase
+check of the flow (commit 8dfa546), the documentation check of the numerics
+document, the run records, this file and the documents. Every block RAM is
 placed by flow/floorplan.py before placement, and the SDRAM, USB and lane
 clock domains are held in regions (doc/floorplan.rst).
 
-Every target in the table is met on that run. The open points and weaknesses
-are listed below.
+Release 2.0 is not closed. Place and route has not shown every clock on the
+committed seed, and the covariance engines grow by more than their estimate,
+as the known issues below state.
 
 ## 4 Known issues
 
 Each open point, missed target and weakness is listed with its reason.
 
-1. usb_clk keeps the least margin after place and route: 107.34 to 118.47
-   MHz on the four seeds of the release run of commit c811910, 114.64 MHz on
-   the committed seed. On three seeds it is limited inside the packet parser,
-   by the SDRAM status decision (up to 17 logic levels), and on seed 2 by
-   usb_rxf_n, whose I/O register sits at the top edge, 3.69 ns of routing from
-   the bridge. The lane clocks are limited by the aligner's arrival
-   measurement and clk_sdram by FIFO pointer logic, each with at least 9.8 %
-   margin.
-2. The same-row mark that the SDRAM arbiter queues with each word is right
+1. Closure of release 2.0 at the same clocks is not shown. In the release run
+   of commit 74031eb seed 3 meets every clock with no hold violation and
+   seed 4 misses clk_sdram at 128.77 MHz, on the command FIFO's fetch
+   decision (five LUTs after the synchronized write pointer, with 3.01 ns of
+   routing), which the reset-domain fix made deeper. The committed seed 1
+   and seed 2 had not finished routing when the run was recorded, about
+   3,700 s into their routers, with 80,194 and 68,059 overused arcs left.
+   Seed 2 spent up to 300 s on single batches of 1,000 arcs, the pattern
+   that item 32 traces to LUT RAM and reset flops sharing the LSR wires of a
+   tile. The averaging adds 312 TRELLIS_DPR16X4, but no router log of this
+   run was read to show where the overuse sits. usb_clk is no longer limited
+   in the parser: on seeds 3 and 4 it reaches 112.20 and 113.49 MHz, limited
+   by a FIFO reset handshake flag into the write enable of the bridge's
+   transmit ring (8 logic levels). usb_rxf_n and usb_txe_n still route from
+   the top edge, because rules U1 and U3 to U5 need them in the next cycle.
+2. Axial averaging grows the four covariance engines by 2,612 LUT4 (24 %),
+   measured by `make cov-growth` on engines 0 and 1 synthesized alone against
+   their release 1.0 sources, where the requirements expect growth of under a
+   tenth. The held sums must stay exact ahead of the per-pixel normalization,
+   so each engine keeps 154 bits for each of its 18 entries: 78
+   TRELLIS_DPR16X4 (312 LUT4), the 39-bit sums (78 CCU2C) and the select
+   between the two 16-word halves of the store (154 LUT4). One stage per
+   engine instead of one per stream took the first estimate of 41 % down to
+   this. A store in block RAM (20 DP16KD, next to full block RAM rows) was
+   not built (doc/design.rst, section 8). No block RAM or multiplier is
+   added.
+3. `axial_modes` fails in the release run of commit 74031eb. The first
+   pixel of a line with AXIAL 1 leaves 72 core cycles after that of the same
+   firing with AXIAL 0 (1,368 and 1,369 against 1,296 and 1,297 cycles after
+   the first vector), where doc/interface.rst, section 8.1, states one pass of
+   78 to 80 cycles. The case measured 78.75 cycles on the commit where it was
+   written, before the merge of the reset-domain fix and the parser pipeline.
+   The pixels are exact. The cause is not found, so neither the case nor the
+   specified figure was changed.
+4. The same-row mark that the SDRAM arbiter queues with each word is right
    only because the controller takes the words in queue order and both share
    one reset. A simulation assertion in the controller checks, whenever a
    marked word becomes the head on a take, that its bank is open on its row.
@@ -124,77 +163,120 @@ Each open point, missed target and weakness is listed with its reason.
    test, on a marked word whose bank was closed. The order itself is not
    proved, and a word left unmarked is not flagged, because it only costs the
    compare cycle.
-3. The SDRAM command register, CKE register and DQ output enable have no
+5. The SDRAM command register, CKE register and DQ output enable have no
    reset, so a command launched on the edge before an SDRAM-domain reset
    still reaches the pins, and the bus is released two edges after the reset.
-   CKE falls one edge after the reset (doc/sdram.rst, section 6.1).
-4. Synthesis merges the release synchronizers of the SDRAM system with the
-   read-side reset synchronizers of the trace and command FIFOs, which compute
-   the same reset. The routed crossing check binds each such flop to both rows
-   (R10 or R11 and R6).
-5. The registered USB bridge answers usb_txe_n three edges after the bridge
+   CKE falls one edge after the reset (doc/sdram.rst, section 6.1). After a
+   PLL unlock the pin stages can still show CKE high for a few edges, so
+   `pll_unlock` and the lock cases restart the SDRAM model once CKE shows low.
+6. The registered USB bridge answers usb_txe_n three edges after the bridge
    shows it, so every upstream stall costs about six cycles of refused and
    resent words. Under stalls that start every few cycles a RAW packet moves
    at about 10 Mwords/s, so the raw-dump cases stall the upstream in bursts of
    up to 200 and 300 cycles. Rule U5 assumes that usb_txe_n stays high for at
-   least three edges once it rises (doc/interface.rst, section 4).
-6. A replayed line fills the sample SRAM before its first pixel, which makes it
+   least three edges once it rises, and a full write burst gives way to a
+   read one edge later than before (rule U6, doc/interface.rst, section 4).
+7. A replayed line fills the sample SRAM before its first pixel, which makes it
    about 2.6 ms long (386 kpixel/s) with trace idle and at most 2.75 ms with
    trace running (doc/design.rst, section 5). The 0.55 Mpixel/s of the
-   specification applies to live firing, which runs at 0.598 Mpixel/s.
-7. After a reset of a lane or the sample domain alone, the register accesses
-   that depend on it are answered BUSY for the two control edges that its
-   synchronizer takes. After a core reset the first enabled edge is served.
-   The timing is stated in doc/clocks_resets.rst, section 4.2.
-8. Hold slack is not known. nextpnr-ecp5 0.11 prints hold only as a count of
+   specification applies to live firing.
+8. A reset of one clock domain reaches the other domains only through two-flop
+   synchronizers, so a FIFO port of another domain can take pushes on its
+   first two to four edges after the reset asserts (they are dropped), words
+   already in a FIFO can still be delivered on those edges, and the register
+   bus answers FIRE_LINE or RUN_FRAME OK on the first two or three control
+   edges after a sample reset asserts, and the firing is lost. The
+   requirements forbid a port to accept a transfer while the logic behind it
+   is in reset; this is the one exception, listed in doc/clocks_resets.rst,
+   section 4.2 (Z2 of doc/design_review.rst). In this top level only the host
+   reset arises alone, when usb_clk stops. A closing level raised ahead of a
+   requested reset was not built.
+9. After a control-domain reset, FIRE_LINE, RUN_FRAME and ARRIVAL_x answer
+   BUSY for two control edges, because the synchronizers of the sample and
+   lane reset levels are cleared by the control reset (Z4). After a sample or
+   lane reset alone, BUSY starts on the second or third control edge after it
+   asserts and lasts two control edges after it ends.
+10. The side hold of capture_ctrl still resets the side reset and 209 lane
+   flops of each side asynchronously from clk_core, because it must assert
+   with no lane clock present, and those flops feed lane flops outside the
+   side reset (arrival, offset, failed flag, measurement toggle, port A write
+   data). It is listed in flow/foreign_resets.tsv, and its effect on the flops
+   outside it was not analysed (G4).
+11. A second reset of one FIFO side that begins before the echo of the first
+   has fallen is handled by clearing on every echo and by never publishing a
+   push taken on a clearing edge (Z1). The double-reset sweep of `host-fifo`
+   passes, but the case where the far side reads in the gap between the two
+   echoes rests on reasoning, and a stale read pointer could then over-report
+   room for two or three edges. No top-level case applies a double reset.
+12. `make check-resets` sees only the resets left in the synthesized netlist.
+   The reset requests of the top level are tied low there, so the core and
+   control resets are one net, and a reset crossing inside one clock is not
+   checked. A lane reset request shorter than about 12 ns could be missed by
+   capture_ctrl and taken as a measurement (Z5); the requests are tied low in
+   this top level.
+13. The phase stepper can count a step raced by a LOCK glitch shorter than
+   its synchronizer's sample interval, with APPLIED then one step off CLKOS3
+   (Z6). The PLL is assumed to run its outputs before lock, ignore the phase
+   pins while unlocked and keep its offset through a loss of lock
+   (doc/timing_budget.rst, section 6.2). The dynamic phase behaviour itself
+   (step of one eighth of the VCO period, direction, pulse widths, the load
+   and reset behaviour, CLKOP left undisturbed) is assumed from the Project
+   Trellis PLL calculator's port notes, not from the Lattice usage guide, and
+   no step has been seen on a device. The stepper pulses PHASELOADREG at the
+   first lock after configuration and again only after a falling LOCK has
+   raced a step or load.
+14. PHASESEL is a constant in the netlist, because synthesis removes a flop
+   whose value never changes, so the netlist check holds it to the CLKOS3
+   code instead of to a stepper flop. The gate-level PLL model of flow/sim
+   ignores the dynamic phase and starts its outputs only at lock, so the
+   netlist smoke runs at a trim of 0 and no netlist run has clocks before
+   lock.
+15. Hold slack is not known. nextpnr-ecp5 0.11 prints hold only as a count of
    violations when it finds any. The timing check is shown to fail on a small
    design with a planted hold violation (`make timing-checks-selftest`), so "no
    hold violation" is a checked result, but no slack figure exists.
-9. The -50 dB figure holds for DLOAD of 0x0100 and above. Below that the
+16. The -50 dB figure holds for DLOAD of 0x0100 and above. Below that the
    beamspace weights exceed their range and saturate deterministically.
-10. A side whose sample clock loop lies about 5 to 13 bit periods from the
+17. A side whose sample clock loop lies about 5 to 13 bit periods from the
    budget, with a round trip near the edge of the window, is captured one
    sample off when its DELAY and located count change match a board inside the
    budget, and a round trip a whole sample from the assumed ADC latency is
    aligned one sample off (doc/timing_budget.rst, section 3.5). Every other
    loop aligns on the right sample or fails the side
    (runs/2026-12-21-align-sweep.md).
-11. The ADC latency (8 samples) and output delay, the FT601 figures, the ECP5
+18. The ADC latency (8 samples) and output delay, the FT601 figures, the ECP5
    IOLOGIC and DELAYG figures and the SDRAM part figures are assumed
    (doc/timing_budget.rst). The SDRAM read capture is centred by SDRAM_PHASE
    at its reset trim of 3 steps, with 0.72 ns of setup and 0.68 ns of hold
    margin on these figures. A margin of 1 ns each way would need a read window
    of 3.2 ns against the 2.6 ns that the figures give, so it is not reached
    (doc/timing_budget.rst, section 6.4).
-12. The SDRAM DQ output enable is a fabric flop, because nextpnr-ecp5 does not
+19. The SDRAM minimum intervals now count one phase step more, so tRCD and tRP
+   take three cycles (V5). The efficiency figures of doc/design.rst, section
+   7.2, were measured with two and were not measured again; sdram_rates gives
+   the same rates as before.
+20. The SDRAM DQ output enable is a fabric flop, because nextpnr-ecp5 does not
    pack it into the IOLOGIC. It leads the write data by a cycle, and the I/O
    register check lists it as the one exception.
-13. The storage crossings of the FIFOs lie inside LUT RAM or block RAM, where
+21. The storage crossings of the FIFOs lie inside LUT RAM or block RAM, where
     the routed timing has no path from the write clock, so only their
     destination registers are checked on routed delays.
-14. The trace records of probe groups 1, 2 and 4 are checked in trace_sources
-    against the group words that the testbench builds from the subsystem
-    signals, and a copy of trace_capture with groups 1 and 2 swapped fails
-    the case. Groups 3 and 5 are traced by no top-level case, so the bit
-    layout of those two groups in the subsystem is checked by no test.
-    full_rates traces group 0 only.
-15. Resource use exceeds the estimates for the covariance and projection units
+22. Resource use exceeds the estimates for the covariance and projection units
     and the solve, and is below them for trace and the SDRAM. The total after
-    synthesis is 56,630 LUT4 against the estimate of 47,800 and 126 DP16KD
-    against 142 at commit c811910. The table per unit in doc/design.rst,
-    section 8, comes from commit 57237ef (56,660 LUT4 in all). The basis
-    store of the projection now maps to two block RAMs, because its address
-    is registered.
-16. The GDDRX2 start-up sequence (ECLKSYNCB stop, CLKDIVF and IDDRX2F reset)
+    synthesis is 59,401 LUT4 against the estimate of 47,800 and 126 DP16KD
+    against 142 at commit 74031eb. The table per unit in doc/design.rst,
+    section 8, comes from commit 57237ef (56,660 LUT4 in all), with the growth
+    of the covariance engines measured by `make cov-growth`.
+23. The GDDRX2 start-up sequence (ECLKSYNCB stop, CLKDIVF and IDDRX2F reset)
     uses an assumed step spacing of four core cycles.
-17. The static placer of `make ooc` did not converge on `focus_array` alone
+24. The static placer of `make ooc` did not converge on `focus_array` alone
     within its hour, so that unit was timed with the HeAP placer.
-18. The Icarus four-state runs are slow: a short frame of the RTL takes about 5
+25. The Icarus four-state runs are slow: a short frame of the RTL takes about 5
     minutes and the netlist compile about 36 minutes, so CI runs only
     `x_after_reset` on the RTL, and the four-state frame (`make tb-x-full`)
     and the four-state case on the netlist (`make netlist-sim-x`) run in the
     release target.
-19. The replay writer's sample-hold strobes are single registers, one LUT
+26. The replay writer's sample-hold strobes are single registers, one LUT
     ahead of a clock enable that reaches 768 flops, because identical copies
     would be merged. The writer takes a replay start one cycle after the
     request and drops a word offered in that cycle. No valid replay word can
@@ -202,56 +284,56 @@ Each open point, missed target and weakness is listed with its reason.
     comes back through the replay FIFO. A probe bound into the subsystem fails
     every top-level case in which a word is offered in the start cycle, and a
     copy that delayed the start by 16 cycles failed replay_no_fe_clock with
-    it. In the smoke group the first word came 12 core cycles after a
-    start at the earliest. The probe is in the Verilator build only, and the
-    writer's unit testbench still drives the start directly.
-20. Yosys merges identical flops even when the variable carries a keep
+    it. The probe is in the Verilator build only, and the writer's unit
+    testbench still drives the start directly.
+27. Yosys merges identical flops even when the variable carries a keep
     attribute. Copies survive only as separate processes (the USB drive
     enable per pin group) or when their functions differ (the focus table
     write registers per lane pair), so any later replication must be checked
     in the netlist.
-21. The USB data pin registers still take a reset, from a copy per pin group
+28. The USB data pin registers still take a reset, from a copy per pin group
     through a LUT inverter, and each copy takes the bridge reset across the
     die. The three registers in a pin's IOLOGIC share one reset input, so the
     reset was not removed from two of them.
-22. The projection broadcasts of the slot and pair selects (a1_slot, a1_k,
+29. The projection broadcasts of the slot and pair selects (a1_slot, a1_k,
     a2_p, a2_q) still reach all 16 cells and their operand multiplexers one or
     two LUTs after the hop across the die.
-23. A host reset reaches the SDRAM side of the host port FIFOs and the abort
-    of the SDRAM host port (R11) asynchronously, and both drive the port state
-    and the arbiter's client valid without a synchronizer. A reset asserted
-    inside the setup window of a clk_sdram edge could let part of that logic
-    take a write word that the rest does not. Simulation has no setup window,
-    so no case can show it.
-24. The dynamic phase behaviour of the ECP5 PLL that SDRAM_PHASE relies on
-    (step of one eighth of the VCO period, direction, pulse widths, the load
-    and reset behaviour, CLKOP left undisturbed) is assumed from the Project
-    Trellis PLL calculator's port notes, not from the Lattice usage guide, and
-    no step has been seen on a device (doc/timing_budget.rst, section 6.2). A
-    design with DPHASE_SOURCE ENABLED was packed and routed with the tools of
-    this flow. The stepper pulses PHASELOADREG once after configuration, so
-    CLKOS3 starts from its static phase under either reading of that pin.
-25. PHASESEL is a constant in the netlist, because synthesis removes a flop
-    whose value never changes, so the netlist check holds it to the CLKOS3
-    code instead of to a stepper flop. The gate-level PLL model of flow/sim
-    ignores the dynamic phase, so the netlist smoke runs at a trim of 0.
-26. The phase stepper of SDRAM_PHASE steps whenever clk_core runs and is not
-    gated on LOCK (V1 of doc/design_review.rst). A walk that ends before LOCK
-    rises, or steps taken while a lost lock is regained, leave APPLIED
-    different from the phase of CLKOS3, and a later TRIM can then put the
-    command hold or setup margin below zero. The fix (step only while a
-    synchronized LOCK is high) is proposed and not built, and no case runs
-    with PLL clocks before lock.
-27. A reset of the SDRAM domain retires a finished trace record (DONE, LENGTH
-    and TRIGGER read 0 after it), which the interface specification does not
-    state. `register_map` prints these fields after that reset and does not
-    check them.
-28. The core reset also resets the upload FIFO of the host shell (R6 of
-    doc/clocks_resets.rst), so a TRACE packet cut by a core reset is completed
+30. The core reset also resets the upload FIFO of the host shell (Clocks and
+    Resets, section 3.6), so a TRACE packet cut by a core reset is completed
     and the link does not block. A core reset that meets the last words of an
     upload still in that FIFO cuts the packet as well, after UPLOADING has
     already cleared.
-29. A response that follows a RAW packet cut by a core reset waits for the
+31. A response that follows a RAW packet cut by a core reset waits for the
     zero fill of up to 49,152 words, about 0.5 ms at the full link rate, so
     `raw_cut_core` allows a response time of 1.5 ms instead of the usual
     400 us.
+32. Router time varies by up to 1.8 times between seeds. Most of the excess on
+    the slow seed of commit c811910 came from tiles where a LUT RAM write
+    enable and the flops of a LUT-driven reset contend for the two LSR wires of
+    the tile (runs/2026-12-23-pnr-router-time.md, G11). The cause is in the
+    RTL (reset fan-out beside LUT RAM) and is not fixed. Each seed is stopped
+    after 13,000 s, and a seed stopped by the limit fails the stage.
+33. The axial averaging cases compare the first-pixel delay of the two modes
+    on the means of several lines (single pairs range from 74 to 82 cycles
+    against one pass of 78 to 80), the solve queue bound of 22 of 32 entries
+    is derived and not checked, `stalled_short_lines/axial` compares pixels 0
+    to 2 of each four-pixel line and not the edge pixel 3, and the mid-line
+    placement of STOP, resets and refused writes uses internal nets, so it
+    exists in RTL builds only. The frame tasks of profile_range,
+    line_select_busy, line_cycles and the trace cases run every line in one
+    mode.
+34. Twenty lines of line_packer (FILL and SKIP, a new-line branch, a zero
+    count) are reached by no top-level case, because the subsystem only ever
+    sends exactly NPIX pixels per line. The unit test `host-packer` drives
+    them. With a header count of 0 and a first pixel waiting, line_packer
+    sends two-word LINE packets for as long as the pixel waits; NPIX is 1 to
+    1,000, so no input of the design reaches it.
+35. Some values are still printed and not compared: the upper bound only on
+    the words written by a host reset in mid-SDRAM_WRITE
+    (host_reset_sdram_write), the replay rate of the SDRAM unit test, the
+    solve and projection latencies of their unit tests, LINE_CYCLES in
+    short_frame_stalls and the arrival and offset of the front-end unit test
+    (runs/2026-12-23-trace-checks.md gives the list and the reasons).
+36. The `change_reset_value` operator of flow/mutate.py drops the newline of
+    the line that it rewrites, so a drawn line that ends in a comment would
+    swallow the next line. Row M08 is not affected.
