@@ -584,8 +584,10 @@ X4   low       The text kept two of the four tile  Text corrected, with the queu
                for its projection result. The
                solve queue bound was 20 of 32 and
                is 22.
-X5   low       The first pixel and the line end    Stated as one pass, 78 to 80 core   line_rate_full/axial
-               were said to move by 80 cycles.     cycles.
+X5   low       The first pixel and the line end    Stated as one pass, 78 to 80 core   axial_modes, which fails:
+               were said to move by 80 cycles.     cycles.                             72 cycles in the release
+                                                                                       run of 74031eb, cause
+                                                                                       open
                Vector 1 arrives about 32 cycles
                after vector 0, so the pass of
                pixel 1 starts 78 cycles after
