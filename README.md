@@ -79,7 +79,7 @@ record is in `runs/`.
 |---|---|---|---|
 | Pixel error of the bit-exact model, full 127 x 1,000 frames, below -50 dB of frame peak, in both AXIAL modes | AXIAL 0: point -64.79 dB, cyst -62.90 dB; AXIAL 1: point -65.36 dB, cyst -64.83 dB (DLOAD 0x0290); every phantom below -50 dB in both modes | met | `make model-iq` in the release run of commit 74031eb, runs/2026-12-23-release-74031eb.md |
 | Sustained 0.55 Mpixel/s, live firing, in both AXIAL modes | 127 lines of 1,000 pixels with the raw dump on, 80 cycles per pixel, line period at the host 1,671.0 us, 0.598 Mpixel/s with AXIAL 0 and with AXIAL 1 | met | `raw_frame_rate` and `raw_frame_rate/axial` (`make tb-release`), release run of 74031eb |
-| Every clock met after place and route, hold too, on the committed seed and one of three others | seed 3 meets every clock with no hold violation (clk_core 66.09, clk_sdram 151.31, clk_sample 82.63, clk_lane_l 141.72, clk_lane_r 136.17, usb_clk 112.20 MHz); seed 4 misses clk_sdram at 128.77 MHz; the committed seed 1 and seed 2 were still routing when the run was recorded | not shown (known issue 1) | `make pnr` in the release run of 74031eb, runs/2026-12-23-release-74031eb.md |
+| Every clock met after place and route, hold too, on the committed seed and one of three others | seeds 2 and 3 meet every clock with no hold violation (seed 3: clk_core 66.09, clk_sdram 151.31, clk_sample 82.63, clk_lane_l 141.72, clk_lane_r 136.17, usb_clk 112.20 MHz; seed 2: usb_clk 109.31, clk_sdram 142.78 MHz); seed 4 misses clk_sdram at 128.77 MHz; the committed seed 1 was still routing after 7,070 s when the run was recorded | not shown (known issue 1) | `make pnr` in the release run of 74031eb, runs/2026-12-23-release-74031eb.md |
 | Every routed clock crossing bound to its row, delay and bus skew within bounds | on routed seed 3, run by hand: 756 bits bound to 87 buses of 80 rows, every bus within its bounds; I/O register check passes (98 pins of 21 ports); PLL phase check passes with the correction of commit 8dfa546 | met on seed 3, not on the committed seed | release run of 74031eb, checks by hand |
 | The bitstream packs | ecppack packs the routed seed 3 (1,711,656 bytes, not committed), by hand | met on seed 3 | release run of 74031eb |
 | Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay, raw dump and axial averaging included | 67 of 68 cases pass, among them the axial cases (short frames in each mode, a mode change between lines, lines of 1 and 2 pixels, replay and raw dump with AXIAL 1, STOP, core and control resets in mid-line with AXIAL 1, AXIAL refused while busy), the reset cases with host_reset_sdram_phases, and phase_before_lock, phase_lock_loss and phase_domain_resets; axial_modes fails (known issue 3) | not met | `make tb-full`, release run of 74031eb |
@@ -121,17 +121,17 @@ as the known issues below state.
 Each open point, missed target and weakness is listed with its reason.
 
 1. Closure of release 2.0 at the same clocks is not shown. In the release run
-   of commit 74031eb seed 3 meets every clock with no hold violation and
-   seed 4 misses clk_sdram at 128.77 MHz, on the command FIFO's fetch
+   of commit 74031eb seeds 2 and 3 meet every clock with no hold violation
+   and seed 4 misses clk_sdram at 128.77 MHz, on the command FIFO's fetch
    decision (five LUTs after the synchronized write pointer, with 3.01 ns of
    routing), which the reset-domain fix made deeper. The committed seed 1
-   and seed 2 had not finished routing when the run was recorded, about
-   3,700 s into their routers, with 80,194 and 68,059 overused arcs left.
-   Seed 2 spent up to 300 s on single batches of 1,000 arcs, the pattern
-   that item 32 traces to LUT RAM and reset flops sharing the LSR wires of a
+   had not finished routing when the run was recorded, about 7,070 s into
+   its router with 34,707 overused arcs left, and seed 2 took 8,199 s. Seed
+   2 spent up to 300 s on single batches of 1,000 arcs, the pattern that
+   item 32 traces to LUT RAM and reset flops sharing the LSR wires of a
    tile. The averaging adds 312 TRELLIS_DPR16X4, but no router log of this
    run was read to show where the overuse sits. usb_clk is no longer limited
-   in the parser: on seeds 3 and 4 it reaches 112.20 and 113.49 MHz, limited
+   in the parser: on seeds 2 to 4 it reaches 109.31 to 113.49 MHz, limited
    by a FIFO reset handshake flag into the write enable of the bridge's
    transmit ring (8 logic levels). usb_rxf_n and usb_txe_n still route from
    the top edge, because rules U1 and U3 to U5 need them in the next cycle.

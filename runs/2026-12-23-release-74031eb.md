@@ -28,22 +28,24 @@ the new checks and the place-and-route time limit.
 
 ## 3 Place and route
 
-The four seeds started at 03:38. Seeds 3 and 4 finished, and seeds 1 and 2 were
-still routing when the results below were taken (at 05:02 UTC, after about 3,700 s of routing, seed 1 had 80,194 and seed 2 68,059 overused arcs left). The routed Fmax
+The four seeds started at 03:38. Seeds 3, 4 and 2 finished, and the committed
+seed 1 was still routing when the run was recorded (at 05:59 UTC, after about
+7,070 s of routing, with 34,707 overused arcs left). The routed Fmax
 in MHz of the finished seeds, from flow/fmax.py on their logs and routed
 netlists, is listed below.
 
-| Clock | Target | Seed 3 | Seed 4 |
-|---|---:|---:|---:|
-| clk_core | 50.00 | 66.09 | 59.42 |
-| clk_sdram | 133.33 | 151.31 | 128.77 (missed) |
-| clk_sample | 40.00 | 82.63 | 79.03 |
-| clk_lane_l | 120.00 | 141.72 | 140.69 |
-| clk_lane_r | 120.00 | 136.17 | 141.52 |
-| usb_clk | 100.00 | 112.20 | 113.49 |
-| wall time | | 4,586 s | 4,847 s |
+| Clock | Target | Seed 2 | Seed 3 | Seed 4 |
+|---|---:|---:|---:|---:|
+| clk_core | 50.00 | 66.68 | 66.09 | 59.42 |
+| clk_sdram | 133.33 | 142.78 | 151.31 | 128.77 (missed) |
+| clk_sample | 40.00 | 78.22 | 82.63 | 79.03 |
+| clk_lane_l | 120.00 | 144.40 | 141.72 | 140.69 |
+| clk_lane_r | 120.00 | 143.35 | 136.17 | 141.52 |
+| usb_clk | 100.00 | 109.31 | 112.20 | 113.49 |
+| wall time | | 8,199 s | 4,586 s | 4,847 s |
 
-Seed 3 meets every clock with no hold violation. Seed 4 misses clk_sdram by
+Seeds 2 and 3 meet every clock with no hold violation. Seed 2 took 8,199 s,
+against the limit of 13,000 s. Seed 4 misses clk_sdram by
 0.28 ns on the command FIFO, whose read side now decides its fetch through
 five LUTs from the synchronized write pointer, after 3.01 ns of routing from
 the write-side flops at (52,6) to (102,16):
@@ -89,15 +91,14 @@ vector), where the interface specification, section 8.1, states one pass of
 of the reset-domain fix and the parser pipeline, it measured 78.75. The pixels
 are exact. The cause is not found.
 
-The committed seed 1 and seed 2 had not finished routing when this record was
-written (05:02 UTC, 84 minutes after the seeds started, about 3,700 s of it in
-the router). Seed 2 spent up to 300 s on single batches of 1,000 arcs late in
-routing, as the slow seed of commit c811910 did on tiles where LUT RAM and the
-flops of a LUT-driven reset share the LSR wires
-(runs/2026-12-23-pnr-router-time.md). So the target of every clock on the
-committed seed and one other is not shown on this commit, and the report stage
-of `make pnr`, the bitstream of the committed seed and the routed checks on it
-did not run.
+The committed seed 1 had not finished routing when this record was written
+(05:59 UTC, 141 minutes after the seeds started). Seed 2 spent up to 300 s on
+single batches of 1,000 arcs in the middle of its routing, as the slow seed of
+commit c811910 did on tiles where LUT RAM and the flops of a LUT-driven reset
+share the LSR wires (runs/2026-12-23-pnr-router-time.md). So the target of
+every clock on the committed seed and one other is not shown on this commit,
+although two of the other seeds meet it, and the report stage of `make pnr`,
+the bitstream of the committed seed and the routed checks on it did not run.
 
 `.ci/run` passed on commit 74031eb from a clean clone with an empty HOME in
 21 min (8 planted faults caught), beside this run.
