@@ -158,10 +158,11 @@ The pipeline fill is an estimate. LINE_CYCLES reports the measured line, and
 the full-length Verilator run is the check of the rate.
 
 With axial averaging on, a line takes NPIX + 1 passes, because the tile of
-each pixel is written one pass later and the flush pass adds one. The first
-pixel leaves one pass (78 to 80 core cycles, about 1.6 us) later than with the
-averaging off, and the line grows by the flush pass, as listed in the table
-below.
+each pixel is written one pass later and the flush pass adds one. The
+projection result of the first pixel comes one pass (78 to 80 core cycles,
+about 1.6 us) later than with the averaging off, and the first pixel leaves on
+the 8-cycle issue round of the solve engine (section 6.4). The line grows by
+the flush pass, as listed in the table below.
 
 ===========================================  ==================  ============
 Item                                         Arithmetic          Time
@@ -379,6 +380,15 @@ every 80, so the passes run ahead by 2 cycles a pixel until all four slots are
 taken, from about the 84th pixel of a line, and from then on the passes wait
 for the projection. This holds in both modes. The extra pixel in flight sits in
 the held state and the vector hold, not in a slot.
+
+The eight contexts of a solve engine issue in turn, one per core cycle, from a
+count that runs freely from the core reset. A pixel started on an idle engine
+waits 0 to 7 cycles for the turn of its context, so the first pixel of a line
+leaves on an 8-cycle grid whose phase against the first vector changes from
+line to line. The mode moves the projection result of pixel 0 by one pass and
+leaves this wait to the phase, so the first pixel with MODE 1 leaves one pass
+later give or take the difference of the two waits (interface specification,
+section 8.1).
 
 The solve unit queues the subarray sum of a pixel from its vector to the pixel
 leaving for the output buffer, and with MODE 1 the projection result of a pixel

@@ -584,14 +584,17 @@ X4   low       The text kept two of the four tile  Text corrected, with the queu
                for its projection result. The
                solve queue bound was 20 of 32 and
                is 22.
-X5   low       The first pixel and the line end    Stated as one pass, 78 to 80 core   axial_modes, which fails:
-               were said to move by 80 cycles.     cycles.                             72 cycles in the release
-                                                                                       run of 74031eb, cause
-                                                                                       open
-               Vector 1 arrives about 32 cycles
-               after vector 0, so the pass of
-               pixel 1 starts 78 cycles after
-               that of pixel 0.
+X5   low       The first pixel and the line end    The projection result of pixel 0    axial_modes
+               were said to move by 80 cycles.     moves by one pass, 78 to 80 core
+               Vector 1 arrives about 32 cycles    cycles. The first pixel waits 0
+               after vector 0, so the pass of      to 7 cycles more for the turn of
+               pixel 1 starts 78 cycles after      its solve context in either mode,
+               that of pixel 0. The 78 to 80       so it moves by 71 to 87 cycles,
+               cycles then stated for the first    and by 72 or 80 when both lines
+               pixel left out the solve unit's     meet the round at one phase.
+               8-cycle issue round, so the pixel
+               moved by 72 cycles in the release
+               run of 74031eb.
 X6   low       The numerics text said that the     The real bounds are reached and     model-test
                test vector reaches every bound of  the imaginary ones are upper
                its table. The imaginary part of a  bounds. The widths are unchanged.

@@ -952,9 +952,16 @@ pixel.
 
 With AXIAL.MODE 1 the tile of each pixel is written on the pass of the next
 pixel, and a flush pass after the last pixel adds one pass, so a line takes
-NPIX + 1 passes. The first pixel then leaves one pass (78 to 80 core cycles,
-about 1.6 us) later than
-with MODE 0, which is at least 78.6 us plus the pixel pipeline after the
+NPIX + 1 passes. The projection result of the first pixel then comes one pass
+(78 to 80 core cycles, about 1.6 us) later than with MODE 0. The solve unit
+starts a pixel only on the turn of its context, which comes every 8 core
+cycles, so in either mode the first pixel waits 0 to 7 cycles more, set by the
+phase of the line against that round. Counted from the first pixel vector of
+each line, the first pixel of a line with MODE 1 is therefore offered to the
+host shell 71 to 87 core cycles later than that of a line with MODE 0. When
+both lines meet the round at the same phase, the difference is a whole number
+of rounds (72 or 80 cycles).
+The first pixel leaves at least 78.6 us plus the pixel pipeline after the
 CONTROL write at CAPTURE_DELAY 0, and a line of 1,000 pixels takes about
 1.682 ms from fire to last pixel. STOP lets the line in progress finish with
 its flush pass, and STATUS.BUSY clears only after the last pixel of that line.

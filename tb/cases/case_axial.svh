@@ -6,18 +6,33 @@
 // ----------------------------------------------------------------------------
 // First pixel of a line
 // ----------------------------------------------------------------------------
-// The first vector handshake of a line and the handover of its first pixel,
-// in core cycles. The nets are those of the pixel vector and pixel output
-// ports, which a netlist does not keep, so the probe is built with the RTL.
+// The first vector handshake of a line, the projection result of its pixel 0,
+// the first cycle in which its first pixel is offered and the handover of that
+// pixel, in core cycles. The nets are those of the pixel vector, projection
+// result and pixel output ports, which a netlist does not keep, so the probe
+// is built with the RTL.
 longint axial_vector_at = -1;
+longint axial_result_at = -1;
+longint axial_offer_at = -1;
 longint axial_pixel_at = -1;
 bit     axial_vector_armed = 1'b0;
+bit     axial_result_armed = 1'b0;
+bit     axial_offer_armed = 1'b0;
 
 `ifdef TB_FORCE_RESETS
 always @(posedge dut.clk_core) begin
     if (axial_vector_armed && dut.subsystem.x_valid === 1'b1 && dut.subsystem.x_ready === 1'b1) begin
         axial_vector_at = $time;
         axial_vector_armed = 1'b0;
+    end
+    if (axial_result_armed && dut.subsystem.rb_valid === 1'b1 && dut.subsystem.rb_ready === 1'b1
+        && dut.subsystem.rb_pixel === 10'd0) begin
+        axial_result_at = $time;
+        axial_result_armed = 1'b0;
+    end
+    if (axial_offer_armed && dut.pix_valid === 1'b1 && dut.pix_first === 1'b1) begin
+        axial_offer_at = $time;
+        axial_offer_armed = 1'b0;
     end
     if (dut.pix_valid === 1'b1 && dut.pix_ready === 1'b1 && dut.pix_first === 1'b1)
         axial_pixel_at = $time;
@@ -26,19 +41,27 @@ end
 
 // Fires case line data_line as scanline line with its mode, checks every
 // pixel and returns the packet index and the cycles from the first vector to
-// the first pixel
-task automatic axial_line(input int line, input int data_line, output int index, output int first_cycles);
+// the projection result of pixel 0, to the offer of the first pixel and to its
+// handover
+task automatic axial_line(input int line, input int data_line, output int index, output int result_cycles,
+                          output int offer_cycles, output int first_cycles);
     bit ok;
 
     axial_for_line(data_line);
     index = usb.lines_received;
+    result_cycles = -1;
+    offer_cycles = -1;
     first_cycles = -1;
     plan_clear();
     plan_firing(data_line);
     write_reg(REG_LINE_SELECT, line);
     axial_vector_at = -1;
+    axial_result_at = -1;
+    axial_offer_at = -1;
     axial_pixel_at = -1;
     axial_vector_armed = 1'b1;
+    axial_result_armed = 1'b1;
+    axial_offer_armed = 1'b1;
     write_reg(REG_CONTROL, CONTROL_FIRE_LINE);
     usb.wait_lines(index + 1, 64'd3_000_000_000, ok);
     wait_idle(500.0);
@@ -47,10 +70,16 @@ task automatic axial_line(input int line, input int data_line, output int index,
         return;
     end
     check_line(index, line, data.npix, -1, data_line);
-    if (axial_vector_at >= 0 && axial_pixel_at > axial_vector_at)
+    if (axial_vector_at >= 0 && axial_result_at > axial_vector_at && axial_offer_at > axial_result_at
+        && axial_pixel_at >= axial_offer_at) begin
+        result_cycles = int'((axial_result_at - axial_vector_at) / 20000);
+        offer_cycles = int'((axial_offer_at - axial_vector_at) / 20000);
         first_cycles = int'((axial_pixel_at - axial_vector_at) / 20000);
-    note($sformatf("line %0d from case line %0d, AXIAL %0d: first pixel %0d cycles after the first vector", line,
-                   data_line, data.axial_mode(data_line), first_cycles));
+    end
+    note($sformatf("line %0d from case line %0d, AXIAL %0d: projection result, offer and handover of the %s",
+                   line, data_line, data.axial_mode(data_line), "first pixel",
+                   $sformatf(" %0d, %0d and %0d cycles after the first vector", result_cycles, offer_cycles,
+                             first_cycles)));
 endtask
 
 // Runs a frame of nline lines, all from case line data_line
@@ -81,18 +110,31 @@ endtask
 // ----------------------------------------------------------------------------
 // Case line 0 is formed with AXIAL 0 and case line 1, the same firing, with
 // AXIAL 1. The lines alternate, so most lines follow one of the other mode,
-// and AXIAL is read back after each change. The first pixel of a line with
-// AXIAL 1 leaves one pass, 78 to 80 cycles, after that of AXIAL 0. The time
-// from the first vector to the first pixel was seen to vary by a few cycles
-// from line to line in one mode, so the means over four lines are compared.
+// and AXIAL is read back after each change.
+//
+// The first pixel is timed in two parts. The projection result of pixel 0
+// with AXIAL 1 must come one pass, 78 to 80 cycles, after that of AXIAL 0,
+// on the means over four lines of each mode. Until the first pixel is offered
+// the solve unit then waits 0 to 7 cycles for the turn of its context, which
+// depends on the phase of the line against the 8-cycle issue round and not on
+// the mode, so that part must lie in one window of 8 cycles over all lines.
+// The whole delay is not compared on its own, because the two waits alone
+// move it by up to 7 cycles either way. The handover follows the offer after
+// the two header words of the LINE packet and any host stall.
 task automatic case_axial_modes();
     bit ok;
     int index;
+    int result;
+    int offer;
     int cycles;
     int count [2];
     int total [2];
+    int result_total [2];
+    int solve_low;
+    int solve_high;
     string seen [2];
     real difference;
+    real result_difference;
     int order [8] = '{0, 1, 0, 1, 1, 0, 0, 1};
 
     prepare("axial_modes", -1, ok);
@@ -113,28 +155,41 @@ task automatic case_axial_modes();
     // Single lines in turn
     count = '{0, 0};
     total = '{0, 0};
+    result_total = '{0, 0};
+    solve_low = 1 << 30;
+    solve_high = -1;
     seen = '{"", ""};
     for (int step = 0; step < 8; step++) begin
-        axial_line(step % 2, order[step], index, cycles);
+        axial_line(step % 2, order[step], index, result, offer, cycles);
         expect_reg(REG_AXIAL, 32'hFFFF_FFFF, data.axial_mode(order[step]), "AXIAL after the line");
         if (cycles >= 0) begin
             count[order[step]]++;
             total[order[step]] += cycles;
-            seen[order[step]] = {seen[order[step]], $sformatf(" %0d", cycles)};
+            result_total[order[step]] += result;
+            solve_low = offer - result < solve_low ? offer - result : solve_low;
+            solve_high = offer - result > solve_high ? offer - result : solve_high;
+            seen[order[step]] = {seen[order[step]], $sformatf(" %0d/%0d/%0d", result, offer, cycles)};
         end
     end
 
 `ifdef TB_FORCE_RESETS
-    note($sformatf("first pixel after the first vector, AXIAL 0:%s cycles, AXIAL 1:%s cycles", seen[0], seen[1]));
+    note($sformatf("projection result/offer/handover after the first vector, AXIAL 0:%s, AXIAL 1:%s cycles",
+                   seen[0], seen[1]));
     if (count[0] < 4 || count[1] < 4)
         fail($sformatf("first pixel timed on %0d lines with AXIAL 0 and %0d with AXIAL 1, of 4 each", count[0],
                        count[1]));
     else begin
+        result_difference = real'(result_total[1]) / count[1] - real'(result_total[0]) / count[0];
         difference = real'(total[1]) / count[1] - real'(total[0]) / count[0];
-        note($sformatf("first pixel with AXIAL 1 %0.2f cycles after that with AXIAL 0, on the means", difference));
-        if (difference < 78.0 || difference > 80.0)
-            fail($sformatf("first pixel with AXIAL 1 %0.2f cycles after AXIAL 0, one pass of 78 to 80 expected",
-                           difference));
+        note($sformatf("with AXIAL 1 the projection result %0.2f and the first pixel %0.2f cycles later, on the means",
+                       result_difference, difference));
+        note($sformatf("projection result to first pixel offered %0d to %0d cycles", solve_low, solve_high));
+        if (result_difference < 78.0 || result_difference > 80.0)
+            fail($sformatf("projection result of pixel 0 with AXIAL 1 %0.2f cycles after AXIAL 0, %s",
+                           result_difference, "one pass of 78 to 80 expected"));
+        if (solve_high - solve_low > 7)
+            fail($sformatf("projection result to first pixel offered %0d to %0d cycles, one round of 8 expected",
+                           solve_low, solve_high));
     end
 `else
     fail("the first-pixel probe is built only with TB_FORCE_RESETS");
@@ -191,13 +246,15 @@ task automatic case_axial_edges();
     int on;
     int two;
     int one;
+    int result;
+    int offer;
     int cycles;
 
     prepare("axial_modes", -1, ok);
     if (!ok)
         return;
-    axial_line(0, 0, off, cycles);
-    axial_line(1, 1, on, cycles);
+    axial_line(0, 0, off, result, offer, cycles);
+    axial_line(1, 1, on, result, offer, cycles);
     axial_npix("tests/cases/axial_npix2", 2, two);
     axial_npix("tests/cases/axial_npix1", 3, one);
     axial_npix("tests/cases/axial_npix2", 1, two);
@@ -284,6 +341,8 @@ task automatic case_axial_busy();
     bit ok;
     int first;
     int index;
+    int result;
+    int offer;
     int cycles;
 
     prepare("axial_modes", -1, ok);
@@ -296,14 +355,14 @@ task automatic case_axial_busy();
     axial_busy_line(1, 32'h0, "line with AXIAL 1, write of 0");
     axial_busy_line(1, 32'h1, "line with AXIAL 1, write of 1");
     axial_busy_line(1, 32'h2, "line with AXIAL 1, write of 2");
-    axial_line(1, 1, index, cycles);
+    axial_line(1, 1, index, result, offer, cycles);
     expect_no_errors("after the lines with AXIAL 1");
 
     // The same with AXIAL 0
     axial_for_line(0);
     axial_busy_line(0, 32'h1, "line with AXIAL 0, write of 1");
     axial_busy_line(0, 32'h0, "line with AXIAL 0, write of 0");
-    axial_line(0, 0, index, cycles);
+    axial_line(0, 0, index, result, offer, cycles);
     expect_no_errors("after the lines with AXIAL 0");
 
     // Between the lines of a frame BUSY stays set

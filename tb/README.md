@@ -99,7 +99,7 @@ cases are listed in the table below.
 | phase_lock_loss | LOCK dropped in a walk from 3 to 9 between steps at APPLIED 7, 5 ns after PHASESTEP rises, 5 ns after it falls (1 us each) and between steps for 20 us; after each the walk back to 3, the PLL phase, the sdram_clk edge and a pattern read back at trims 3, 9 and 3 |
 | phase_domain_resets | core, control, SDRAM, host, lane and sample resets, each asserted for 1 us in a walk from 9 to -6; the first SDRAM_PHASE access after the release answered OK with TRIM kept (3 after a control reset) and APPLIED at the phase of the PLL, then the walk's end, the pattern read back, a walk to 3 and the pattern again |
 | fire_latency | six FIRE_LINE writes at random core phases: tx_sync 1.85 to 2.0 us after the bus edge that takes the write, on a falling edge of the sample clock, on both sides together, high for one sample period |
-| axial_modes | one firing formed with AXIAL 0 and with AXIAL 1: a two-line frame in each mode, then single lines that change mode from line to line, AXIAL read back after each, every pixel against the model, and the first pixel with AXIAL 1 one pass (78 to 80 core cycles) after that with AXIAL 0, timed from the first vector handshake |
+| axial_modes | one firing formed with AXIAL 0 and with AXIAL 1: a two-line frame in each mode, then single lines that change mode from line to line, AXIAL read back after each, every pixel against the model, and, timed from the first vector handshake, the projection result of pixel 0 with AXIAL 1 one pass (78 to 80 core cycles) after that with AXIAL 0 on the means of four lines each, and the first pixel offered within one 8-cycle solve round of the projection result in every line of either mode |
 | axial_edges | the same firing and profile at NPIX 64 in both modes, then AXIAL 1 frames at NPIX 2 and NPIX 1 right after lines with AXIAL 1: every pixel against the model, pixel 0 at NPIX 1 equal to pixel 0 with AXIAL 0, pixel 0 at NPIX 2 equal to pixel 0 at NPIX 64 with AXIAL 1, pixel 1 at NPIX 2 unlike pixel 1 at NPIX 64 in either mode |
 | axial_busy | AXIAL writes during the capture and in mid-line of a FIRE_LINE line in each mode, and between the lines of a frame: REFUSED with STATUS.BUSY set, no error bit, AXIAL unchanged, the running line and the next line exact in the mode they were fired with |
 | x_after_reset | Icarus, no unknown value on any output after reset |
