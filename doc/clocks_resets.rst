@@ -134,7 +134,7 @@ C4    lane x to core    fe_side alive_toggle to status_synchronizer             
 C5    lane x to core    fe_side measure_toggle to status_synchronizer                toggle, 2-flop, idle after either reset    20 ns        -
 C6    lane x to core    fe_side arrival_bits, sample_offset, side_failed             held data, taken on the C5 toggle          20 ns        20 ns
 C7    core to lane x    capture_ctrl capture_req to request_synchronizer             level, 2-flop                              8.3 ns       -
-C8    core to lane x    capture_ctrl side_hold_x to hold_synchronizer, side reset    level, 2-flop, reset asserted at once      8.3 ns       -
+C8    core to lane x    capture_ctrl side_hold_x to hold_synchronizer, hold_reset    level, 2-flop, status reset at once        8.3 ns       -
 C9    core to lane x    capture_ctrl window_busy to window_synchronizer              level, 2-flop                              8.3 ns       -
 C10   core to lane x    capture_ctrl side_window_*, 24 bits, to start_bits etc.      changed only while C9 is high              8.3 ns       8.3 ns
 C11   sample to lane x  tx_sequencer sample_count_gray, 16 bits, to count_sample     read 2.6 bits or more after its change     5.1 ns       5.1 ns
@@ -275,18 +275,18 @@ routed delays.
 
 A reset of one domain never resets a flop of another clock. It reaches the
 other domains only as a level, taken through two flops of each destination
-clock (C64 to C68), and the logic there acts on it on its own edges. Each
-side of a dual-clock FIFO learns of the other side's reset in the same way,
-through a request and echo of its own (C69 to C74, section 3.6). The
-exceptions are the reset roots of the reset block, which start the domain
-resets themselves, the side reset, which must assert with no lane clock, and
-the edge clock restart, whose cells hold no state that another domain reads.
-These crossings carry a reset into the asynchronous reset of the destination
-and are listed in the table below, with the lock level of the phase stepper
-(R12). A PLL lock output launches on no clock, so R2 and R12 have no routed
-path. The release chains of R1 and R3, and that of C28, are
-instances of reset_synchronizer (section 4.1). The numbers R5, R6 and R8 to
-R11 are not used.
+clock (C64 to C68), and the logic there acts on it on its own edges. Each side
+of a dual-clock FIFO learns of the other side's reset in the same way, through
+a request and echo of its own (C69 to C74, section 3.6). The exceptions are the
+reset roots of the reset block, which start the domain resets themselves, the
+status reset of each side, which must assert with no lane clock, and the edge
+clock restart, whose cells hold no state that another domain reads. These
+crossings carry a reset into the asynchronous reset of the destination and are
+listed in the table below, with the lock level of the phase stepper (R12). A
+PLL lock output launches on no clock, so R2 and R12 have no routed path. The
+release chains of R1, R3 and R4, and that of C28, are instances of
+reset_synchronizer (section 4.1). The numbers R5, R6 and R8 to R11 are not
+used.
 
 ====  ==============================  =============================  =======================================
 #     Source                          Destination                    Use
@@ -296,7 +296,8 @@ R1    reset_block por_done, PLL lock  reset_synchronizer per domain  power-on an
                                       control request synchronizers  alone
 R2    PLL lock                        reset_block locked_sync        bridge reset release on clk_ref
 R3    reset_block host_present        host_sync on clk_host          host reset while usb_clk is absent
-R4    capture_ctrl side_hold_x        fe_side side_rst_n             side reset, released after 100 us
+R4    capture_ctrl side_hold_x        fe_side hold_reset             status reset of side x, released on the
+                                                                     second lane clock edge
 R7    lane_clock_restart eclk_stop,   ECLKSYNCB STOP, CLKDIVF and    edge clock restart of side x, released
       divider_reset of side x         IDDRX2F RST of side x          while its edge clock is stopped
 R12   PLL lock                        pll_phase_stepper              phase steps and loads only while the
@@ -318,9 +319,9 @@ side can then miss the second reset (section 3.6).
 The flow checks these rules on the synthesized netlist (Implementation Flow,
 section 3). A flop whose reset, asynchronous or synchronous, comes through
 logic from a flop of another clock, from a PLL output or from a port must be
-one listed in flow/foreign_resets.tsv (R1, R3 and R4), and a flop with an asynchronous reset
-that reaches a flop of another clock through logic must reach a destination
-of a row of flow/crossings.tsv.
+one listed in flow/foreign_resets.tsv (the chains of R1, R3 and R4), and a flop
+with an asynchronous reset that reaches a flop of another clock through logic
+must reach a destination of a row of flow/crossings.tsv.
 
 3.3 WINDOW Change
 -----------------
@@ -487,17 +488,17 @@ counted, so the FIFO holds up to 1,026 words.
 -----------------
 
 Each clock domain has its own active-low reset, asserted asynchronously and
-released on its own clock through two flops. Every such release chain, those
-of the domains in the reset block, of each side of a dual-clock FIFO and of
-the SDRAM level in the subsystem, is an instance of reset_synchronizer
-(rtl/frontend/), apart from the core and control chains described below. Its
-two flops start in reset from configuration, because the asynchronous input
-may already be low then and give no edge. A domain reset asserts flops of its
-own clock only. Another domain sees it as a level through two flops of its own
-clock (section 3.2). The reset domains and what asserts them are
-listed in the table below. Each reset also has a request input at the reset
-block of the top level, which the testbench drives to reset one domain alone.
-There is no register that resets a domain.
+released on its own clock through two flops. Every such release chain, those of
+the domains in the reset block, of each side of a dual-clock FIFO, of the side
+hold and of the SDRAM level in the subsystem, is an instance of
+reset_synchronizer (rtl/frontend/), apart from the core and control chains
+described below. Its two flops start in reset from configuration, because the
+asynchronous input may already be low then and give no edge. A domain reset
+asserts flops of its own clock only. Another domain sees it as a level through
+two flops of its own clock (section 3.2). The reset domains and what asserts
+them are listed in the table below. Each reset also has a request input at the
+reset block of the top level, which the testbench drives to reset one domain
+alone. There is no register that resets a domain.
 
 =============  ===========  ==================================================
 Reset          Clock        Asserted by
@@ -545,22 +546,37 @@ pulse may have raced that pulse, so the stepper cannot tell whether the PLL
 took it. It then loads the static phase again at the next lock and counts
 from 0, so the count always equals the phase that the PLL holds.
 
-Inside each side, fe_side has a side reset of its own, which holds the
-aligner, the measurement and the capture logic. It is asserted by a fault of
-the side or by a hold from capture_ctrl (C8), and is released once the lane
-clock has run for 100 us (12,000 lane clocks) without a fault or a hold. The
-faults are an FCO pattern that breaks, a word tag that does not follow the
-previous one by one, a returned sample clock edge that moves by more than one
-bit or stops, a capture start tag that has already passed when the side is
-armed, and an arrival outside the window. capture_ctrl holds a side while its
-DCO is lost (no C4 toggle for 32 core cycles, released after 32 more toggles)
-and holds both sides during a WINDOW change (section 3.3). The alive toggle,
-the clock-present counter, the WINDOW fields and the measurement results sit
-outside the side reset, so the watchdog sees the clock return and ARRIVAL_x
-and FAILED_x keep their values. A lane-domain reset clears the measurement
-results at the side, but not the copy in capture_ctrl (section 4.2). The host
-domain is watched the same way through C20, because usb_clk stops when the
-bridge is unplugged or reset.
+Inside each side, fe_side has a side reset of its own, which holds the aligner,
+the measurement and the capture logic. It is asserted on a lane clock edge by a
+fault of the side or by a hold from capture_ctrl, seen through the hold
+synchronizer (C8), and is released once the lane clock has run for 100 us
+(12,000 lane clocks) without a fault or a hold. The faults are an FCO pattern
+that breaks, a word tag that does not follow the previous one by one, a
+returned sample clock edge that moves by more than one bit or stops, a capture
+start tag that has already passed when the side is armed, and an arrival
+outside the window. capture_ctrl holds a side while its DCO is lost (no C4
+toggle for 32 core cycles, released after 32 more toggles) and holds both sides
+during a WINDOW change (section 3.3). The alive toggle, the clock-present
+counter, the WINDOW fields and the measurement results sit outside the side
+reset, so the watchdog sees the clock return and ARRIVAL_x and FAILED_x keep
+their values. A lane-domain reset clears the measurement results at the side,
+but not the copy in capture_ctrl (section 4.2). The host domain is watched the
+same way through C20, because usb_clk stops when the bridge is unplugged or
+reset.
+
+The hold must also clear what the core reads from a side whose lane clock has
+stopped, or capture_ctrl would wait for a frozen acknowledgement. The status
+flops toward the core (side_aligned, capture_ack and fill_gray, 13 per side)
+are therefore under a status reset, the AND of the side reset and of
+hold_reset, a reset_synchronizer on the lane clock whose asynchronous input is
+the hold (R4). The hold clears them at once, with or without a lane clock, and
+hold_reset is released on the second lane clock edge after the hold ends. The
+status flops feed no lane flop. Every other flop of the side reset changes only
+on lane clock edges, so a flop outside it (the alive toggle, the clock-present
+counter, the measurement results, the tag and packing registers and the port A
+write stages) never samples a value that is being reset between edges. The side
+reset asserts two or three lane clocks after the hold, and a measurement that
+completes in that time is taken as usual.
 
 4.2 Rules at the Ports
 ----------------------

@@ -483,10 +483,18 @@ G3   medium    Core and control resets share       Both requests are synchronize
                so one reset changed flops that     more.
                the other domain's logic read
                between edges.
-G4   medium    The side hold of capture_ctrl       Open. The hold must assert with no  none
-               resets 209 lane flops of each side  lane clock present. Listed in
-               from clk_core, and they feed lane   flow/foreign_resets.tsv and in the
-               flops outside the side reset.       known issues.
+G4   medium    The side hold of capture_ctrl       The hold enters each side through   check-resets, dco_gap,
+               resets 209 lane flops of each side  a reset_synchronizer (R4), which    dco_loss, ready_timeout,
+               from clk_core, and they feed lane   clears only the 13 status flops     core_reset_window,
+               flops outside the side reset.       read by the core, at once and with  reset_lane_l, reset_lane_r,
+                                                   no lane clock. The side reset of    lane_reset_arrival,
+                                                   the aligner and capture logic is    align_sweep, frontend-gap,
+                                                   asserted on the lane edge that      frontend-stop,
+                                                   sees the synchronized hold (C8),    frontend-core-reset
+                                                   so no flop outside it takes a
+                                                   value that changes between edges.
+                                                   A netlist query finds no status
+                                                   flop feeding a lane flop.
 G5   low       After an SDRAM-domain reset,        The interface specification         register_map, reset_sdram,
                register_map printed DONE, LENGTH   (section 7.9) states that the       tb-planted-trace
                and TRIGGER and did not compare     reset retires a finished record.

@@ -69,6 +69,7 @@ module fe_side #(
     logic                     hold_rst_n;
     logic [PRESENT_WIDTH-1:0] present_count;
     logic                     side_rst_n;
+    logic                     status_rst_n;
     logic                     fault;
     logic [2:0]               alive_count;
 
@@ -109,16 +110,24 @@ module fe_side #(
                              (present_count <  PRESENT_WIDTH'(RESTART_CYCLES + 16));
     end
 
-    // The core hold resets the side at once, even with no lane clock.
-    // Release is synchronous because the present counter restarts from zero.
-    assign hold_rst_n = rst_lane_n & ~side_hold;
-
-    always_ff @(posedge clk_lane or negedge hold_rst_n) begin
-        if (!hold_rst_n)
+    // Side reset, asserted on the lane edge that sees the hold or a fault,
+    // so the flops outside it never load from aligner or capture flops that
+    // are being reset between edges.
+    always_ff @(posedge clk_lane or negedge rst_lane_n) begin
+        if (!rst_lane_n)
             side_rst_n <= 1'b0;
         else
-            side_rst_n <= (present_count == PRESENT_WIDTH'(PRESENT_CYCLES)) && !fault;
+            side_rst_n <= !hold_sync && !fault &&
+                          (present_count == PRESENT_WIDTH'(PRESENT_CYCLES));
     end
+
+    // Status reset of the flops that the core reads. The hold clears them at
+    // once, even with no lane clock, and they feed no lane flop.
+    reset_synchronizer hold_reset (
+        .clk(clk_lane), .arst_n(rst_lane_n & ~side_hold), .rst_n(hold_rst_n)
+    );
+
+    assign status_rst_n = side_rst_n & hold_rst_n;
 
     // Window fields, taken only while the core is not changing them
     logic       window_busy_sync;
@@ -595,6 +604,7 @@ module fe_side #(
     logic [15:0][11:0] pack0, pack1;
     logic              tag_fault;
     logic              start_fault;
+    logic              aligned_seen;
 
     fe_sync request_synchronizer (
         .clk(clk_lane), .rst_n(side_rst_n), .d(capture_req), .q(request_sync)
@@ -635,16 +645,15 @@ module fe_side #(
             slot           <= '0;
             fill_index     <= '0;
             issued_gray    <= '0;
-            capture_ack    <= 1'b0;
             sram_a_en      <= 1'b0;
             sram_a_addr    <= '0;
             tag_fault      <= 1'b0;
             start_fault    <= 1'b0;
-            side_aligned   <= 1'b0;
+            aligned_seen   <= 1'b0;
         end else begin
             start_seen   <= start_sync;
             sram_a_en    <= 1'b0;
-            side_aligned <= word_valid || side_aligned;
+            aligned_seen <= word_valid || aligned_seen;
 
             // Consecutive tags
             if (word_valid) begin
@@ -656,7 +665,7 @@ module fe_side #(
 
             case (capture_state)
                 CAP_IDLE: begin
-                    if (request_sync && side_aligned) begin
+                    if (request_sync && aligned_seen) begin
                         fill_index    <= '0;
                         issued_gray   <= '0;
                         wait_count    <= '0;
@@ -669,7 +678,6 @@ module fe_side #(
                 CAP_CLEAR: begin
                     wait_count <= wait_count + 1'b1;
                     if (wait_count == 3'(ACK_DELAY - 1)) begin
-                        capture_ack   <= 1'b1;
                         wait_count    <= 3'd7;
                         capture_state <= CAP_ARMED;
                     end
@@ -714,10 +722,22 @@ module fe_side #(
                 default: ;
             endcase
 
-            if (!request_sync) begin
+            if (!request_sync)
                 capture_state <= CAP_IDLE;
-                capture_ack   <= 1'b0;
-            end
+        end
+    end
+
+    // Status toward the core, under the status reset
+    always_ff @(posedge clk_lane or negedge status_rst_n) begin
+        if (!status_rst_n) begin
+            side_aligned <= 1'b0;
+            capture_ack  <= 1'b0;
+        end else begin
+            side_aligned <= word_valid || side_aligned;
+            if (!request_sync)
+                capture_ack <= 1'b0;
+            else if (capture_state == CAP_CLEAR && wait_count == 3'(ACK_DELAY - 1))
+                capture_ack <= 1'b1;
         end
     end
 
@@ -726,23 +746,29 @@ module fe_side #(
     // A clear reaches the output at once, before the acknowledgement.
     logic [10:0] index_delay [WRITE_STAGES];
 
-    assign index_clear = capture_state == CAP_IDLE && request_sync && side_aligned;
+    assign index_clear = capture_state == CAP_IDLE && request_sync && aligned_seen;
 
     always_ff @(posedge clk_lane or negedge side_rst_n) begin
         if (!side_rst_n) begin
             for (int stage = 0; stage < WRITE_STAGES; stage++)
                 index_delay[stage] <= '0;
-            fill_gray <= '0;
         end else if (index_clear) begin
             for (int stage = 0; stage < WRITE_STAGES; stage++)
                 index_delay[stage] <= '0;
-            fill_gray <= '0;
         end else begin
             index_delay[0] <= issued_gray;
             for (int stage = 1; stage < WRITE_STAGES; stage++)
                 index_delay[stage] <= index_delay[stage - 1];
-            fill_gray <= index_delay[WRITE_STAGES - 1];
         end
+    end
+
+    always_ff @(posedge clk_lane or negedge status_rst_n) begin
+        if (!status_rst_n)
+            fill_gray <= '0;
+        else if (index_clear)
+            fill_gray <= '0;
+        else
+            fill_gray <= index_delay[WRITE_STAGES - 1];
     end
 
     assign fault = fco_fault || edge_fault || tag_fault || start_fault ||

@@ -1,4 +1,5 @@
 rtl/frontend/fe_sync.sv
+rtl/frontend/reset_synchronizer.sv
 rtl/frontend/fe_side.sv
 rtl/frontend/tx_sequencer.sv
 rtl/frontend/sample_sram.sv

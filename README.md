@@ -90,7 +90,7 @@ record is in `runs/`.
 | Every port has its pin and I/O standard | 189 pins (149 ports) located and typed, banks at one supply each | met | `make check-lpf`, CI |
 | Every USB, SDRAM and transmit pin registered in the IOLOGIC | 98 pins of 21 listed ports in the routed netlist of seed 3, the SDRAM DQ output enable excepted (listed) | met | `make check-io-registers` (CI) and the routed check of the release run of 74031eb |
 | No gated or divided clock on a fabric clock net, clock gates as enables | every clock pin driven by a pin, PLL, ECLKSYNCB or CLKDIVF, the three clock gates add no clock net | met | `make check-clocks`, CI |
-| No reset of one domain resets a flop of another | the netlist check passes (56,867 flops), with the reset roots, the edge clock restart and the side hold listed in flow/foreign_resets.tsv; its self test fails a FIFO side reset by both domains, a reset flop read past its synchronizer and a synchronous reset from another domain | met, with the listed side hold (known issue 10) | `make check-resets`, CI |
+| No reset of one domain resets a flop of another | the netlist check passes (56,873 flops), with the reset roots, the edge clock restart and the side hold synchronizers listed in flow/foreign_resets.tsv; its self test fails a FIFO side reset by both domains, a reset flop read past its synchronizer and a synchronous reset from another domain | met | `make check-resets`, CI |
 | Logic depth of the host clock, at most 8 LUT levels | the deepest usb_clk path of the netlist is at most 8 levels (the parser's was 10 at c811910); a 12-level chain fails the self test | met | `make check-logic-depth`, CI |
 | Whole design synthesizes and packs for the device | 59,401 LUT4, 56,867 flops, 126 DP16KD, 102 MULT18X18D after synthesis | met | release run of 74031eb |
 | Axial averaging grows the covariance engines by under a tenth | four engines 10,900 to 13,512 LUT4 (+24.0 %), flops +5 %, no block RAM or multiplier added | not met (an estimate, known issue 2) | `make cov-growth`, release run of 74031eb |
@@ -196,25 +196,19 @@ Each open point, missed target and weakness is listed with its reason.
    lane reset levels are cleared by the control reset (Z4). After a sample or
    lane reset alone, BUSY starts on the second or third control edge after it
    asserts and lasts two control edges after it ends.
-10. The side hold of capture_ctrl still resets the side reset and 209 lane
-   flops of each side asynchronously from clk_core, because it must assert
-   with no lane clock present, and those flops feed lane flops outside the
-   side reset (arrival, offset, failed flag, measurement toggle, port A write
-   data). It is listed in flow/foreign_resets.tsv, and its effect on the flops
-   outside it was not analysed (G4).
-11. A second reset of one FIFO side that begins before the echo of the first
+10. A second reset of one FIFO side that begins before the echo of the first
    has fallen is handled by clearing on every echo and by never publishing a
    push taken on a clearing edge (Z1). The double-reset sweep of `host-fifo`
    passes, but the case where the far side reads in the gap between the two
    echoes rests on reasoning, and a stale read pointer could then over-report
    room for two or three edges. No top-level case applies a double reset.
-12. `make check-resets` sees only the resets left in the synthesized netlist.
+11. `make check-resets` sees only the resets left in the synthesized netlist.
    The reset requests of the top level are tied low there, so the core and
    control resets are one net, and a reset crossing inside one clock is not
    checked. A lane reset request shorter than about 12 ns could be missed by
    capture_ctrl and taken as a measurement (Z5); the requests are tied low in
    this top level.
-13. The phase stepper can count a step raced by a LOCK glitch shorter than
+12. The phase stepper can count a step raced by a LOCK glitch shorter than
    its synchronizer's sample interval, with APPLIED then one step off CLKOS3
    (Z6). The PLL is assumed to run its outputs before lock, ignore the phase
    pins while unlocked and keep its offset through a loss of lock
@@ -225,58 +219,58 @@ Each open point, missed target and weakness is listed with its reason.
    no step has been seen on a device. The stepper pulses PHASELOADREG at the
    first lock after configuration and again only after a falling LOCK has
    raced a step or load.
-14. PHASESEL is a constant in the netlist, because synthesis removes a flop
+13. PHASESEL is a constant in the netlist, because synthesis removes a flop
    whose value never changes, so the netlist check holds it to the CLKOS3
    code instead of to a stepper flop. The gate-level PLL model of flow/sim
    ignores the dynamic phase and starts its outputs only at lock, so the
    netlist smoke runs at a trim of 0 and no netlist run has clocks before
    lock.
-15. Hold slack is not known. nextpnr-ecp5 0.11 prints hold only as a count of
+14. Hold slack is not known. nextpnr-ecp5 0.11 prints hold only as a count of
    violations when it finds any. The timing check is shown to fail on a small
    design with a planted hold violation (`make timing-checks-selftest`), so "no
    hold violation" is a checked result, but no slack figure exists.
-16. The -50 dB figure holds for DLOAD of 0x0100 and above. Below that the
+15. The -50 dB figure holds for DLOAD of 0x0100 and above. Below that the
    beamspace weights exceed their range and saturate deterministically.
-17. A side whose sample clock loop lies about 5 to 13 bit periods from the
+16. A side whose sample clock loop lies about 5 to 13 bit periods from the
    budget, with a round trip near the edge of the window, is captured one
    sample off when its DELAY and located count change match a board inside the
    budget, and a round trip a whole sample from the assumed ADC latency is
    aligned one sample off (doc/timing_budget.rst, section 3.5). Every other
    loop aligns on the right sample or fails the side
    (runs/2026-12-21-align-sweep.md).
-18. The ADC latency (8 samples) and output delay, the FT601 figures, the ECP5
+17. The ADC latency (8 samples) and output delay, the FT601 figures, the ECP5
    IOLOGIC and DELAYG figures and the SDRAM part figures are assumed
    (doc/timing_budget.rst). The SDRAM read capture is centred by SDRAM_PHASE
    at its reset trim of 3 steps, with 0.72 ns of setup and 0.68 ns of hold
    margin on these figures. A margin of 1 ns each way would need a read window
    of 3.2 ns against the 2.6 ns that the figures give, so it is not reached
    (doc/timing_budget.rst, section 6.4).
-19. The SDRAM minimum intervals now count one phase step more, so tRCD and tRP
+18. The SDRAM minimum intervals now count one phase step more, so tRCD and tRP
    take three cycles (V5). The efficiency figures of doc/design.rst, section
    7.2, were measured with two and were not measured again; sdram_rates gives
    the same rates as before.
-20. The SDRAM DQ output enable is a fabric flop, because nextpnr-ecp5 does not
+19. The SDRAM DQ output enable is a fabric flop, because nextpnr-ecp5 does not
    pack it into the IOLOGIC. It leads the write data by a cycle, and the I/O
    register check lists it as the one exception.
-21. The storage crossings of the FIFOs lie inside LUT RAM or block RAM, where
+20. The storage crossings of the FIFOs lie inside LUT RAM or block RAM, where
     the routed timing has no path from the write clock, so only their
     destination registers are checked on routed delays.
-22. Resource use exceeds the estimates for the covariance and projection units
+21. Resource use exceeds the estimates for the covariance and projection units
     and the solve, and is below them for trace and the SDRAM. The total after
     synthesis is 59,401 LUT4 against the estimate of 47,800 and 126 DP16KD
     against 142 at commit 74031eb. The table per unit in doc/design.rst,
     section 8, comes from commit 57237ef (56,660 LUT4 in all), with the growth
     of the covariance engines measured by `make cov-growth`.
-23. The GDDRX2 start-up sequence (ECLKSYNCB stop, CLKDIVF and IDDRX2F reset)
+22. The GDDRX2 start-up sequence (ECLKSYNCB stop, CLKDIVF and IDDRX2F reset)
     uses an assumed step spacing of four core cycles.
-24. The static placer of `make ooc` did not converge on `focus_array` alone
+23. The static placer of `make ooc` did not converge on `focus_array` alone
     within its hour, so that unit was timed with the HeAP placer.
-25. The Icarus four-state runs are slow: a short frame of the RTL takes about 5
+24. The Icarus four-state runs are slow: a short frame of the RTL takes about 5
     minutes and the netlist compile about 36 minutes, so CI runs only
     `x_after_reset` on the RTL, and the four-state frame (`make tb-x-full`)
     and the four-state case on the netlist (`make netlist-sim-x`) run in the
     release target.
-26. The replay writer's sample-hold strobes are single registers, one LUT
+25. The replay writer's sample-hold strobes are single registers, one LUT
     ahead of a clock enable that reaches 768 flops, because identical copies
     would be merged. The writer takes a replay start one cycle after the
     request and drops a word offered in that cycle. No valid replay word can
@@ -286,34 +280,34 @@ Each open point, missed target and weakness is listed with its reason.
     copy that delayed the start by 16 cycles failed replay_no_fe_clock with
     it. The probe is in the Verilator build only, and the writer's unit
     testbench still drives the start directly.
-27. Yosys merges identical flops even when the variable carries a keep
+26. Yosys merges identical flops even when the variable carries a keep
     attribute. Copies survive only as separate processes (the USB drive
     enable per pin group) or when their functions differ (the focus table
     write registers per lane pair), so any later replication must be checked
     in the netlist.
-28. The USB data pin registers still take a reset, from a copy per pin group
+27. The USB data pin registers still take a reset, from a copy per pin group
     through a LUT inverter, and each copy takes the bridge reset across the
     die. The three registers in a pin's IOLOGIC share one reset input, so the
     reset was not removed from two of them.
-29. The projection broadcasts of the slot and pair selects (a1_slot, a1_k,
+28. The projection broadcasts of the slot and pair selects (a1_slot, a1_k,
     a2_p, a2_q) still reach all 16 cells and their operand multiplexers one or
     two LUTs after the hop across the die.
-30. The core reset also resets the upload FIFO of the host shell (Clocks and
+29. The core reset also resets the upload FIFO of the host shell (Clocks and
     Resets, section 3.6), so a TRACE packet cut by a core reset is completed
     and the link does not block. A core reset that meets the last words of an
     upload still in that FIFO cuts the packet as well, after UPLOADING has
     already cleared.
-31. A response that follows a RAW packet cut by a core reset waits for the
+30. A response that follows a RAW packet cut by a core reset waits for the
     zero fill of up to 49,152 words, about 0.5 ms at the full link rate, so
     `raw_cut_core` allows a response time of 1.5 ms instead of the usual
     400 us.
-32. Router time varies by up to 1.8 times between seeds. Most of the excess on
+31. Router time varies by up to 1.8 times between seeds. Most of the excess on
     the slow seed of commit c811910 came from tiles where a LUT RAM write
     enable and the flops of a LUT-driven reset contend for the two LSR wires of
     the tile (runs/2026-12-23-pnr-router-time.md, G11). The cause is in the
     RTL (reset fan-out beside LUT RAM) and is not fixed. Each seed is stopped
     after 13,000 s, and a seed stopped by the limit fails the stage.
-33. The axial averaging cases compare the first-pixel delay of the two modes
+32. The axial averaging cases compare the first-pixel delay of the two modes
     on the means of several lines (single pairs range from 74 to 82 cycles
     against one pass of 78 to 80), the solve queue bound of 22 of 32 entries
     is derived and not checked, `stalled_short_lines/axial` compares pixels 0
@@ -322,18 +316,18 @@ Each open point, missed target and weakness is listed with its reason.
     exists in RTL builds only. The frame tasks of profile_range,
     line_select_busy, line_cycles and the trace cases run every line in one
     mode.
-34. Twenty lines of line_packer (FILL and SKIP, a new-line branch, a zero
+33. Twenty lines of line_packer (FILL and SKIP, a new-line branch, a zero
     count) are reached by no top-level case, because the subsystem only ever
     sends exactly NPIX pixels per line. The unit test `host-packer` drives
     them. With a header count of 0 and a first pixel waiting, line_packer
     sends two-word LINE packets for as long as the pixel waits; NPIX is 1 to
     1,000, so no input of the design reaches it.
-35. Some values are still printed and not compared: the upper bound only on
+34. Some values are still printed and not compared: the upper bound only on
     the words written by a host reset in mid-SDRAM_WRITE
     (host_reset_sdram_write), the replay rate of the SDRAM unit test, the
     solve and projection latencies of their unit tests, LINE_CYCLES in
     short_frame_stalls and the arrival and offset of the front-end unit test
     (runs/2026-12-23-trace-checks.md gives the list and the reasons).
-36. The `change_reset_value` operator of flow/mutate.py drops the newline of
+35. The `change_reset_value` operator of flow/mutate.py drops the newline of
     the line that it rewrites, so a drawn line that ends in a comment would
     swallow the next line. Row M08 is not affected.
