@@ -409,6 +409,17 @@ pointer and the read pointer already seen, so the flag can stay set one edge
 longer than the plain compare but never shows room that the memory does not
 have. This shortens paths that limited place and route.
 
+The read side fetches on a registered fill flag (filled). The flag is formed
+from the read pointer after the fetch of the same edge and the write pointer
+seen before that edge, so no pointer compare lies between the synchronized
+write pointer and the fetch, and a FIFO that holds several words still
+delivers one on every read edge. A word written into an empty FIFO raises
+read_valid on the fifth read edge after write_gray_published steps (the sixth
+if the synchronizer resolves late), one edge later than a compare of the
+pointers in the fetch would give. No port rule counts these edges. The flag
+is cleared while the read side holds, so the read port closes on the same
+edges as before.
+
 The line FIFO holds a whole LINE packet of 1,000 pixels (1,002 words), so the
 pixels of a line wait there while the RAW packet of its firing is sent. The raw
 dump and the upload stall on a full FIFO and lose no word, so the depth of the

@@ -133,19 +133,18 @@ module dual_clock_fifo #(
     logic [PTR-1:0] read_gray_meta  = '0;
     logic [PTR-1:0] read_gray_seen  = '0;
     logic [PTR-1:0] read_bin_seen   = '0;
-    logic [PTR-1:0] read_bin        = '0;
     logic [PTR-1:0] read_gray       = '0;
+    logic [PTR-1:0] read_bin_after  = PTR'(1);
+    logic [PTR-1:0] read_gray_after = PTR'(1);
     logic [PTR-1:0] write_gray_meta = '0;
     logic [PTR-1:0] write_gray_seen = '0;
+    logic [ADDR_WIDTH-1:0] read_address = '0;
     /* verilator lint_on PROCASSINIT */
 
     logic [PTR-1:0] write_bin_next;
     logic [PTR-1:0] write_gray_next;
     logic           full;
     logic           push;
-    logic [PTR-1:0] read_bin_next;
-    logic [PTR-1:0] read_gray_next;
-    logic           empty;
     logic           fetch;
 
     // ========================================================================
@@ -262,33 +261,38 @@ module dual_clock_fifo #(
 
     // The memory read register feeds a fabric output register, so neither the
     // block RAM output delay nor the reader's ready reaches the pointer logic
-    // through more than a few LUTs. Empty compares registered pointers.
+    // through more than a few LUTs.
     logic [WIDTH-1:0] memory_data;
     logic             memory_valid;
     logic             advance;
-    logic             read_active;
 
-    // The increment is selected by fetch, as on the write side
-    logic [PTR-1:0] read_bin_step;
+    // Fill flag
+    // filled is registered from the pointer after this edge's fetch and the
+    // write pointer seen before the edge, so the pointer compare stays off
+    // fetch. A new write pointer is therefore acted on one read edge later
+    // than a plain compare would, and the lag can only hide words, never show
+    // one that is not there. The flag is cleared while the side holds, which
+    // closes the port in reset, while held and in the first cycle after.
+    logic filled;
+    logic differs_now;
+    logic differs_after;
 
-    assign empty          = read_gray == write_gray_seen;
-    assign advance        = memory_valid && (!read_valid || read_ready);
-    assign fetch          = read_active && !empty && (!memory_valid || advance);
-    assign read_bin_step  = read_bin + 1'b1;
-    assign read_bin_next  = fetch ? read_bin_step : read_bin;
-    assign read_gray_next = fetch ? (read_bin_step >> 1) ^ read_bin_step : read_gray;
+    assign differs_now   = read_gray != write_gray_seen;
+    assign differs_after = read_gray_after != write_gray_seen;
+    assign advance       = memory_valid && (!read_valid || read_ready);
+    assign fetch         = filled && (!memory_valid || advance);
 
     // Port flags, reset by the own domain alone, read_in_reset as on the
     // write side
     always_ff @(posedge read_clk or negedge read_own_rst_n) begin
         if (!read_own_rst_n) begin
             read_in_reset <= 1'b1;
-            read_active   <= 1'b0;
+            filled        <= 1'b0;
             memory_valid  <= 1'b0;
             read_valid    <= 1'b0;
         end else begin
             read_in_reset <= write_request_seen;
-            read_active   <= !read_hold;
+            filled        <= !read_hold && (fetch ? differs_after : differs_now);
             if (read_hold)
                 memory_valid <= 1'b0;
             else if (fetch)
@@ -304,14 +308,24 @@ module dual_clock_fifo #(
         end
     end
 
-    // Read pointer and the write pointer seen, cleared as on the write side
+    // Read pointer and the write pointer seen, cleared as on the write side.
+    // The pointer one step ahead is kept beside it, so a fetch only loads
+    // registers.
+    logic [PTR-1:0] read_bin_ahead;
+
+    assign read_bin_ahead = read_bin_after + 1'b1;
+
     always_ff @(posedge read_clk) begin
         if (read_clear) begin
-            read_bin  <= '0;
-            read_gray <= '0;
-        end else begin
-            read_bin  <= read_bin_next;
-            read_gray <= read_gray_next;
+            read_address    <= '0;
+            read_gray       <= '0;
+            read_bin_after  <= PTR'(1);
+            read_gray_after <= PTR'(1);
+        end else if (fetch) begin
+            read_address    <= read_bin_after[ADDR_WIDTH-1:0];
+            read_gray       <= read_gray_after;
+            read_bin_after  <= read_bin_ahead;
+            read_gray_after <= (read_bin_ahead >> 1) ^ read_bin_ahead;
         end
         if (read_hold) begin
             write_gray_meta <= '0;
@@ -324,7 +338,7 @@ module dual_clock_fifo #(
 
     always_ff @(posedge read_clk) begin
         if (fetch)
-            memory_data <= memory[read_bin[ADDR_WIDTH-1:0]];
+            memory_data <= memory[read_address];
     end
 
     always_ff @(posedge read_clk) begin
