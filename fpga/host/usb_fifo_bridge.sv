@@ -180,7 +180,6 @@ module usb_fifo_bridge (
     // issue back to it.
     logic [31:0]      ring [TX_DEPTH];
     logic [TX_BITS:0] tail;
-    logic [TX_BITS:0] tail_written;
     logic [TX_BITS:0] issue;
     logic [TX_BITS:0] acked;
     logic             sampled_write;
@@ -200,36 +199,16 @@ module usb_fifo_bridge (
             tx_ready <= (tail - acked) < (TX_BITS + 1)'(TX_DEPTH - 1);
     end
 
-    // Ring write stage
-    // A taken word is written a cycle later from registers, so the upstream
-    // multiplexer's valid ends at a flop instead of at the LUT RAM write
-    // enable. tail counts the words taken and tail_written the words that the
-    // ring holds, and only the second is offered to the bridge.
-    logic                ring_write;
-    logic [TX_BITS-1:0]  ring_address;
-    logic [31:0]         ring_data;
+    always_ff @(posedge clk) begin
+        if (tx_valid && tx_ready)
+            ring[tail[TX_BITS-1:0]] <= tx_data;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            tail         <= '0;
-            tail_written <= '0;
-            ring_write   <= 1'b0;
-        end else begin
-            if (tx_valid && tx_ready)
-                tail <= tail + 1'b1;
-            tail_written <= tail;
-            ring_write   <= tx_valid && tx_ready;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        ring_address <= tail[TX_BITS-1:0];
-        ring_data    <= tx_data;
-    end
-
-    always_ff @(posedge clk) begin
-        if (ring_write)
-            ring[ring_address] <= ring_data;
+        if (!rst_n)
+            tail <= '0;
+        else if (tx_valid && tx_ready)
+            tail <= tail + 1'b1;
     end
 
     assign sampled_write = !wr_line[1];
@@ -239,7 +218,7 @@ module usb_fifo_bridge (
     // Refusals of the words behind the first refused one are ignored, since
     // issue already returns to the first.
     assign rewind     = word_refused && index_line[1] == acked;
-    assign more_words = issue != tail_written;
+    assign more_words = issue != tail;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)

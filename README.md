@@ -337,9 +337,3 @@ Each open point, missed target and weakness is listed with its reason.
 36. The `change_reset_value` operator of flow/mutate.py drops the newline of
     the line that it rewrites, so a drawn line that ends in a comment would
     swallow the next line. Row M08 is not affected.
-37. `make check-logic-depth` fails at 9 levels against its limit of 8 since
-    the FIFO fetch and the transmit ring write were registered. The deepest
-    input is a state register of the packet parser, whose source did not
-    change. ABC maps that cone deeper once the ring write no longer sets the
-    deepest usb_clk path. With only the FIFO change the check passes at 8,
-    in the upstream multiplexer (runs/2026-12-23-fifo-fetch-depth.md).

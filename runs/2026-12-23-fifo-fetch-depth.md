@@ -31,22 +31,24 @@ write_gray_published steps), and a FIFO holding words still delivers one per
 edge (Clocks and Resets, section 3.6). The flag is cleared while the side
 holds, so the reset handshake closes the read port on the same edges.
 
-The bridge writes its transmit ring a cycle after it takes a word, from
-registers (ring_write, ring_address, ring_data). tx_ready still counts from
-tail, and the burst logic sees only the words written (tail_written), so the
-first word of a burst leaves one usb_clk cycle later.
+A register stage in front of the bridge's transmit ring (ring_write,
+ring_address, ring_data) was also built and measured. It took the ring write
+enable off the FIFO read flags, but ABC then mapped a state register of the
+packet parser at 9 levels, above the limit of `make check-logic-depth`, with
+no change to the parser source. The stage was withdrawn, and the bridge is
+as in commit 74031eb. usb_clk met 100 MHz on every finished seed of that
+commit (109.31 to 113.49 MHz), so only the clk_sdram fix is kept.
 
 ## 3 Results
 
 The depth is counted by flow/logic_depth.py on the synthesized whole design,
 with a start filter on the FIFO named.
 
-| Input | Commit 74031eb | This change |
-|---|---:|---:|
-| command FIFO fetch (read_gray CE, read port flags) on clk_sdram | 6 | 3 |
-| line FIFO read flags into the transmit ring WRE on usb_clk | 8 | 0 (ring_write flop) |
-| deepest input from the line FIFO on usb_clk | 8 (ring WRE) | 7 (upstream multiplexer state) |
-| deepest usb_clk input of the design | 8 | 9 (packet parser) |
+| Input | Commit 74031eb | FIFO fetch and ring stage | FIFO fetch only |
+|---|---:|---:|---:|
+| command FIFO fetch (read_gray CE, read port flags) on clk_sdram | 6 | 3 | 3 |
+| line FIFO read flags into the transmit ring WRE on usb_clk | 8 | 0 (ring_write flop) | 8 |
+| deepest usb_clk input of the design | 8 | 9 (packet parser) | 8 (upstream multiplexer) |
 
 The three levels left on the command FIFO run from write_request_seen through
 read_clear and read_hold into the port flags. The only deeper path from a
@@ -59,11 +61,11 @@ FREQ=133.33` (static placer, seed 1). A run at 178 MHz gave the same figures.
 | Run | clk_host (MHz) | clk_sdram | clk_core | reg_clk | LUT4 | Flops |
 |---|---:|---:|---:|---:|---:|---:|
 | commit 74031eb | 155.13 | 188.61 | 197.67 | 164.34 | 2,325 | 2,838 |
-| this change | 172.68 | 195.50 | 192.34 | 161.97 | 2,362 | 3,049 |
+| FIFO fetch and ring stage | 172.68 | 195.50 | 192.34 | 161.97 | 2,362 | 3,049 |
 
 clk_host was limited by the upstream multiplexer's data into the ring (6.45
-ns) and is now limited by the write-data FIFO full flag through the parser
-(5.79 ns). clk_sdram is limited out of context by the block RAM output of the
+ns), and with the ring stage by the write-data FIFO full flag through the
+parser (5.79 ns). The FIFO fetch alone was not timed out of context. clk_sdram is limited out of context by the block RAM output of the
 trace FIFO into its read register (4.26 ns clock to output), as before.
 
 ## 4 Checks run
@@ -74,20 +76,12 @@ trace FIFO into its read register (4.26 ns clock to output), as before.
 | `make host-lint tb-lint sdram-lint` | pass |
 | `make check-resets` | pass |
 | host_commands, host_reset_sdram_phases, reset_sdram, reset_core, reset_ctrl, short_frame_stalls, register_map, raw_dump_round_trip (Verilator, seed 1) | 8 of 8 pass |
-| `make check-logic-depth` | fails, 9 levels against 8 |
+| `make check-logic-depth` | fails at 9 with the ring stage, passes at 8 with the FIFO fetch alone |
 
-## 5 Open
+## 5 Not run
 
-The logic depth check fails on this netlist. Its deepest input is a state
-register of the packet parser, 9 levels from a parser register, with no
-change to the parser source. The same parser inputs were at 8 or fewer in the
-netlist of 74031eb. ABC recovers area on paths shorter than the deepest of
-the design, so the parser's mapping moved when the ring write and the FIFO
-fetch left the deepest usb_clk paths (Implementation Flow, section 3).
-A synthesis of commit 74031eb with only the FIFO change passes the check at
-8 levels (35 inputs), all in the upstream multiplexer's state enables from the
-FIFO read flags, so the ring write is needed to take the usb_clk path below 8.
-
-Not run: the rest of `make tb-full`, the Icarus runs, `make check-sync`, the
-planted faults of `make mutants` and any place and route of the whole
-design, so the routed Fmax of either clock on the whole device is not shown.
+The runs of section 4 used the FIFO fetch with the ring stage. The rest of
+`make tb-full`, the Icarus runs, `make check-sync`, the planted faults of
+`make mutants` and any place and route of the whole design were not run on
+this change, so the routed Fmax of clk_sdram on the whole device is not
+shown here.
