@@ -133,9 +133,31 @@ def main():
     if unknown:
         sys.exit(f"check_clocks: cell types with unknown clock pins: {', '.join(unknown)}")
 
+    loads = {}
+    for cell_name, cell in cells.items():
+        for pin, bits in cell["connections"].items():
+            for bit in bits:
+                if isinstance(bit, int):
+                    loads.setdefault(bit, []).append((cell["type"], pin))
+
+    def clock_load(cell_type, pin):
+        return pin in CLOCK_PINS.get(cell_type, []) or pin in CLOCK_SOURCES.get(cell_type, ([], []))[1]
+
+    # A primary network buffer whose output reaches no clock pin carries a
+    # reset or data net, so its input may come from logic
+    def reset_network(cell):
+        if cell["type"] != "DCCA":
+            return False
+        return not any(clock_load(*load) for bit in cell["connections"].get("CLKO", [])
+                       if isinstance(bit, int) for load in loads.get(bit, []))
+
+    networks = sorted(name for name, cell in cells.items() if reset_network(cell))
+
     # Clock sinks, including the inputs of clock sources
     sinks = []
     for cell_name, cell in cells.items():
+        if reset_network(cell):
+            continue
         pins = list(CLOCK_PINS.get(cell["type"], []))
         pins += CLOCK_SOURCES.get(cell["type"], ([], []))[1]
         for pin in pins:
@@ -174,6 +196,9 @@ def main():
         count = sum(1 for sink in sinks if sink[3] == bit)
         state = verdict[bit] or "ok"
         print(f"  {names.get(bit, f'bit {bit}'):60s} {count:7d} pins  {state}")
+
+    for name in networks:
+        print(f"  reset network {name}, no clock pin reached")
 
     if violations:
         print(f"check_clocks: FAIL, {len(violations)} clock pins driven by fabric")

@@ -19,7 +19,7 @@ CLOCKS = ("clk_ref", "clk_core", "clk_sdram", "clk_sample", "clk_lane_l", "clk_l
 # Cells whose outputs follow their inputs within a cycle. A LUT RAM reads
 # combinationally only from its read address, and a block RAM is clocked.
 COMBINATIONAL = {"LUT4": None, "CCU2C": None, "PFUMX": None, "L6MUX21": None, "$_TBUF_": None,
-                 "MULT18X18D": None, "TRELLIS_DPR16X4": ("RAD",)}
+                 "MULT18X18D": None, "TRELLIS_DPR16X4": ("RAD",), "DCCA": ("CLKI",)}
 
 
 def load_patterns(path, columns):
@@ -82,8 +82,11 @@ def main():
     if not flops:
         sys.exit("check_resets: no TRELLIS_FF in the netlist")
 
+    # A clock on a primary network buffer is known by the net before it
     def clock_of(cell):
         bit = cell["connections"]["CLK"][0]
+        while bit in drivers and cells[drivers[bit][0]]["type"] == "DCCA":
+            bit = cells[drivers[bit][0]]["connections"]["CLKI"][0]
         known = [name for name in net_names.get(bit, []) if name in CLOCKS]
         if not known:
             sys.exit(f"check_resets: flop clock net {sorted(net_names.get(bit, ['?']))[:3]} is not one of "

@@ -141,7 +141,8 @@ def cell_register(cell):
 
 
 def clock_of(net):
-    return re.sub(r"^\$glbnet\$|\$eclk\d_\d$|\$TRELLIS_IO_IN$", "", net)
+    name = re.sub(r"^\$glbnet\$|\$eclk\d_\d$|\$TRELLIS_IO_IN$", "", net)
+    return re.sub(r"^(?:.*\.)?(\w+)_global$", r"\1", name)
 
 
 # ----------------------------------------------------------------------------

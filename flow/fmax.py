@@ -21,8 +21,12 @@ CROSS_LINE = re.compile(r"Critical path report for cross-domain path '([^']+)' -
 
 
 def clock_name(net):
-    """Net name that the LPF gives, without the names of global and I/O buffers."""
-    return re.sub(r"^\$glbnet\$|\$TRELLIS_IO_IN$", "", net)
+    """Net name that the LPF gives, without the names of global and I/O buffers.
+
+    A clock behind a global_buffer cell is named CLOCK_global in its block.
+    """
+    name = re.sub(r"^\$glbnet\$|\$TRELLIS_IO_IN$", "", net)
+    return re.sub(r"^(?:.*\.)?(\w+)_global$", r"\1", name)
 
 
 def parse_log(path):

@@ -17,7 +17,7 @@ FLOW_PACKED  := $(FLOW_BUILD)/$(FLOW_TOP)_packed.json
 .PHONY: check-io-registers check-io-registers-selftest check-floorplan check-floorplan-selftest placement-png-selftest
 .PHONY: check-pll-phase check-pll-phase-selftest check-resets check-resets-selftest \
         check-logic-depth check-logic-depth-selftest \
-        pnr-limit-selftest
+        pnr-limit-selftest global-networks-selftest
 .PHONY: ooc pnr netlist-sim netlist-sim-x mutants mutants-draw flow-force
 
 # ============================================================================
@@ -144,6 +144,9 @@ endef
 $(eval $(call flow_case_synth,clock_case_clean,$(FLOW_CASES)/clock_cases.sv))
 $(eval $(call flow_case_synth,clock_case_gated,$(FLOW_CASES)/clock_cases.sv))
 $(eval $(call flow_case_synth,clock_case_divided,$(FLOW_CASES)/clock_cases.sv))
+$(eval $(call flow_case_synth,clock_case_buffered,$(FLOW_CASES)/clock_cases.sv))
+$(eval $(call flow_case_synth,global_case_seven,$(FLOW_CASES)/global_case.sv))
+$(eval $(call flow_case_synth,global_case_eight,$(FLOW_CASES)/global_case.sv))
 $(eval $(call flow_case_synth,lpf_case,$(FLOW_CASES)/lpf_case.sv))
 $(eval $(call flow_case_synth,port_case_driven,$(FLOW_CASES)/port_case.sv))
 $(eval $(call flow_case_synth,port_case_released,$(FLOW_CASES)/port_case.sv))
@@ -152,16 +155,32 @@ $(eval $(call flow_case_synth,crossing_case_extra,$(FLOW_CASES)/crossing_case.sv
 $(eval $(call flow_case_synth,hold_case,$(FLOW_CASES)/hold_case.sv))
 $(eval $(call flow_case_synth,floorplan_case,$(FLOW_CASES)/floorplan_case.sv))
 
-check-clocks-selftest: $(addprefix $(FLOW_SELFTEST)/,clock_case_clean.json clock_case_gated.json clock_case_divided.json)
+check-clocks-selftest: $(addprefix $(FLOW_SELFTEST)/,clock_case_clean.json clock_case_gated.json clock_case_divided.json \
+                       clock_case_buffered.json)
 	python3 flow/check_clocks.py $(FLOW_SELFTEST)/clock_case_clean.json > $(FLOW_SELFTEST)/clean.txt \
 	    || (cat $(FLOW_SELFTEST)/clean.txt; echo "check-clocks-selftest: legal clocks refused"; exit 1)
-	for case in gated divided; do \
+	grep -q "reset network reset_buffer" $(FLOW_SELFTEST)/clean.txt
+	for case in gated divided buffered; do \
 	    if python3 flow/check_clocks.py $(FLOW_SELFTEST)/clock_case_$$case.json > $(FLOW_SELFTEST)/$$case.txt; then \
 	        echo "check-clocks-selftest: $$case clock accepted"; exit 1; \
 	    fi; \
 	    grep -q "driven by fabric" $(FLOW_SELFTEST)/$$case.txt || exit 1; \
 	done
-	@echo "check-clocks-selftest: legal clocks pass, LUT-gated and flop-divided clocks fail"
+	@echo "check-clocks-selftest: legal clocks and a reset network pass, LUT-gated, flop-divided and buffered gated clocks fail"
+
+# nextpnr-ecp5 promotes the eight clocks of the second case first, and then
+# leaves the reset buffer off every network without an error
+global-networks-selftest: $(FLOW_SELFTEST)/global_case_seven.json $(FLOW_SELFTEST)/global_case_eight.json
+	for case in seven eight; do \
+	    nextpnr-ecp5 $(FLOW_DEVICE) --json $(FLOW_SELFTEST)/global_case_$$case.json --placer static --freq 100 --seed 1 \
+	        --write $(FLOW_SELFTEST)/global_case_$${case}_routed.json --log $(FLOW_SELFTEST)/global_case_$$case.log \
+	        > /dev/null 2>&1 || exit 1; \
+	done
+	python3 flow/check_globals.py $(FLOW_SELFTEST)/global_case_seven_routed.json $(FLOW_SELFTEST)/global_case_seven.log
+	! python3 flow/check_globals.py $(FLOW_SELFTEST)/global_case_eight_routed.json $(FLOW_SELFTEST)/global_case_eight.log \
+	    > $(FLOW_SELFTEST)/global_case_eight.txt
+	grep -q "are on no primary network" $(FLOW_SELFTEST)/global_case_eight.txt
+	@echo "global-networks-selftest: a reset on a logic network passes, a reset left off every network fails"
 
 # flow_lpf_fault name, sed edit that plants the fault in the complete file
 define flow_lpf_fault
@@ -534,13 +553,17 @@ pnr: $(FLOW_NETLIST)
 	    > $(FLOW_PNR)/io_registers.txt || status=1; \
 	python3 flow/check_pll_phase.py $(FLOW_ROUTED)/routed.json --top $(FLOW_TOP) --names $(FLOW_NETLIST) \
 	    > $(FLOW_PNR)/pll_phase.txt || status=1; \
+	for seed in $(FLOW_SEEDS); do \
+	    echo "Seed $$seed"; \
+	    python3 flow/check_globals.py $(FLOW_PNR)/seed$$seed/routed.json $(FLOW_PNR)/seed$$seed/pnr.log || status=1; \
+	done > $(FLOW_PNR)/globals.txt; \
 	python3 flow/placement_png.py $(FLOW_ROUTED)/routed.json $(FLOW_PNR)/placement.png \
 	    > $(FLOW_PNR)/placement.md || status=1; \
 	python3 flow/limiting_paths.py --folder $(FLOW_PNR) --seeds $(FLOW_SEEDS) > $(FLOW_PNR)/paths.md || status=1; \
 	python3 flow/io_group_delays.py $(FLOW_ROUTED)/routed.sdf > $(FLOW_PNR)/io_groups.md || status=1; \
 	ecppack --compress $(FLOW_ROUTED)/$(FLOW_TOP).config $(FLOW_BUILD)/$(FLOW_TOP).bit || status=1; \
 	cat $(FLOW_PNR)/seeds.md $(FLOW_PNR)/paths.md $(FLOW_PNR)/fmax.txt $(FLOW_PNR)/crossings.txt \
-	    $(FLOW_PNR)/io_registers.txt $(FLOW_PNR)/io_groups.md $(FLOW_PNR)/pll_phase.txt; \
+	    $(FLOW_PNR)/io_registers.txt $(FLOW_PNR)/io_groups.md $(FLOW_PNR)/pll_phase.txt $(FLOW_PNR)/globals.txt; \
 	exit $$status
 
 # The report of the crossing case, routed as three seeds, must pass with the
@@ -658,3 +681,4 @@ TEST_TARGETS += check-clocks-selftest check-ports-selftest check-lpf-selftest ch
 TEST_TARGETS += timing-checks-selftest primitives-test check-io-registers-selftest mutants
 TEST_TARGETS += check-floorplan check-floorplan-selftest placement-png-selftest check-pll-phase check-pll-phase-selftest
 TEST_TARGETS += check-resets check-resets-selftest check-logic-depth check-logic-depth-selftest pnr-limit-selftest
+TEST_TARGETS += global-networks-selftest

@@ -7,6 +7,7 @@ fpga/cells/io_ddr_out.sv
 fpga/cells/io_eclk_sync.sv
 fpga/cells/io_clk_div2.sv
 fpga/cells/pll_core.sv
+fpga/cells/global_buffer.sv
 fpga/cells/io_reg_in.sv
 fpga/cells/io_reg_out.sv
 fpga/cells/io_reg_bidir.sv

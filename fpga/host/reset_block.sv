@@ -53,6 +53,14 @@ module reset_block #(
     // Power-on count
     // ========================================================================
 
+    // clk_ref reaches the PLL on its dedicated input. Its few flops here take
+    // a primary clock net of their own, so that nextpnr does not promote the
+    // pin to one of the eight networks that can also drive fabric inputs.
+    // One of those must stay free for the core reset below.
+    logic clk_ref_global;
+
+    global_buffer ref_clock_buffer (.in(clk_ref), .out(clk_ref_global));
+
     // These flops start from their configuration values, since nothing else
     // is there to reset them. por_done also resets the phase stepper.
     /* verilator lint_off PROCASSINIT */
@@ -62,7 +70,7 @@ module reset_block #(
     /* verilator lint_on SYNCASYNCNET */
     /* verilator lint_on PROCASSINIT */
 
-    always_ff @(posedge clk_ref) begin
+    always_ff @(posedge clk_ref_global) begin
         if (!por_done) begin
             por_count <= por_count + 1'b1;
             if (por_count == $bits(por_count)'(POR_CYCLES - 1))
@@ -87,7 +95,7 @@ module reset_block #(
     logic       bridge_release = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
-    always_ff @(posedge clk_ref) begin
+    always_ff @(posedge clk_ref_global) begin
         locked_sync <= {locked_sync[0], pll_locked};
         if (locked_sync[1] && por_done)
             bridge_release <= 1'b1;
@@ -157,7 +165,21 @@ module reset_block #(
     end
     /* verilator lint_on PROCASSINIT */
 
-    assign rst_core_n = core_sync.chain[1];
+    // The core reset reaches about 4,800 flops, many of them in tiles whose
+    // second LSR wire carries a LUT RAM write enable. On fabric routing it
+    // took most of the router's time, so it is driven onto a primary clock
+    // network, which enters every tile's LSR wires directly. The buffer
+    // carries the active-high form, so that the flops take it without an
+    // inverter. The name sorts after ref_clock_buffer, because nextpnr hands
+    // out the networks in that order and the fabric-capable ones run out.
+    logic core_down;
+    logic core_down_global;
+
+    assign core_down = !core_sync.chain[1];
+
+    global_buffer reset_buffer (.in(core_down), .out(core_down_global));
+
+    assign rst_core_n = !core_down_global;
     assign rst_ctrl_n = ctrl_sync.chain[1];
 
     // ========================================================================

@@ -16,7 +16,8 @@ module clock_case_clean (
     input  logic [17:0] b,
     output logic [35:0] product,
     output logic [3:0]  word,
-    output logic        sample_clk
+    output logic        sample_clk,
+    output logic [3:0]  count
 );
 
     logic clk_core;
@@ -68,6 +69,24 @@ module clock_case_clean (
 
     ODDRX1F sample_out (.SCLK(clk_sample), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sample_clk));
 
+    // Reset on a primary network, from logic
+    logic [1:0] reset_chain;
+    logic       core_down;
+    logic       core_down_global;
+
+    always_ff @(posedge clk_core or negedge locked)
+        if (!locked) reset_chain <= '0;
+        else         reset_chain <= {reset_chain[0], 1'b1};
+
+    assign core_down = !reset_chain[1];
+
+    (* keep *)
+    DCCA reset_buffer (.CLKI(core_down), .CE(1'b1), .CLKO(core_down_global));
+
+    always_ff @(posedge clk_core or posedge core_down_global)
+        if (core_down_global) count <= '0;
+        else                  count <= count + 1'b1;
+
 endmodule
 
 // ----------------------------------------------------------------------------
@@ -108,6 +127,30 @@ module clock_case_divided (
         else        div_clk <= ~div_clk;
 
     always_ff @(posedge div_clk)
+        q <= d;
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Gated clock on a primary network
+// ----------------------------------------------------------------------------
+
+module clock_case_buffered (
+    input  logic       clk,
+    input  logic       enable,
+    input  logic [7:0] d,
+    output logic [7:0] q
+);
+
+    logic gated_clk;
+    logic global_clk;
+
+    assign gated_clk = clk & enable;
+
+    (* keep *)
+    DCCA buffer (.CLKI(gated_clk), .CE(1'b1), .CLKO(global_clk));
+
+    always_ff @(posedge global_clk)
         q <= d;
 
 endmodule
