@@ -589,6 +589,24 @@ write stages) never samples a value that is being reset between edges. The side
 reset asserts two or three lane clocks after the hold, and a measurement that
 completes in that time is taken as usual.
 
+The core reset reaches about 4,400 flops. In the prototype it is driven onto a
+primary clock network by a global_buffer cell (a DCCA, a plain wire in
+simulation), which enters the LSR wires of every logic tile directly, so the
+router never searches a path for it. On fabric routing it took most of the
+router's time on the slow seeds, in tiles where a LUT RAM write enable holds
+the second LSR wire (doc/flow.rst, section 6). The buffer carries the
+active-high form, so the flops take it without an inverter. nextpnr-ecp5
+drives logic inputs only from networks 0 to 7 and hands the networks out to
+its own clock buffers first and then to the design's buffers in reverse name
+order. clk_ref therefore takes a global_buffer of its own, whose name sorts
+before that of the reset buffer, so the seven other clocks take networks
+0 to 6, the reset takes 7 and clk_ref takes 8. A routed seed whose reset buffer
+has no network of 0 to 7 fails check_globals.py. In this top level the core
+and control requests are both tied low, so Yosys merges the two chains, and the
+control flops take the reset from the buffer's input. Both forms are released
+by the same clk_core edge, and the network delay (zero in nextpnr's timing
+model) is a few nanoseconds against the 20 ns period.
+
 4.2 Rules at the Ports
 ----------------------
 

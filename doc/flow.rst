@@ -86,10 +86,11 @@ Check                   Fails when                               Self test
 ======================  =======================================  ========================================
 utilization.py          statistics section missing, or a         none, run by every synthesis
                         resource above the device
-check_clocks.py         any clock pin (flop, block RAM,          check-clocks-selftest: LUT-gated and
-                        multiplier, IOLOGIC, clock cell input)   flop-divided clocks fail, legal clock
-                        is driven by a LUT, a flop or another    tree with PLL, ECLKSYNCB, CLKDIVF and
-                        fabric cell, or a cell type is unknown   IDDRX2F passes
+check_clocks.py         any clock pin (flop, block RAM,          check-clocks-selftest: LUT-gated,
+                        multiplier, IOLOGIC, clock cell input)   flop-divided and DCCA-buffered gated
+                        is driven by a LUT, a flop or another    clocks fail, legal clock tree with
+                        fabric cell, or a cell type is unknown   PLL, ECLKSYNCB, CLKDIVF, IDDRX2F and
+                                                                 a reset network passes
 check_ports.py          an output or inout port bit driven by    check-ports-selftest: a bus released
                         an undefined value or by nothing         with a constant Z fails
 check_lpf.py            a port bit without LOCATE or IO_TYPE,    check-lpf-selftest: eight planted LPF
@@ -149,6 +150,11 @@ pnr_report.py           the committed seed or all three other    pnr-limit-selft
                         seeds miss a clock, or any seed is       after 1 s fails, two finished seeds
                         stopped by the time limit or a signal    pass
                         or has no exit status
+check_globals.py        a reset network of a routed seed that    global-networks-selftest: a reset
+                        nextpnr put on no primary network or on  buffer beside seven clocks passes,
+                        one of 8 to 15, which cannot drive       and beside eight clocks, where
+                        logic inputs                             nextpnr leaves it unrouted without
+                                                                 an error, fails
 logic_depth.py          a usb_clk register input more than 8     check-logic-depth-selftest: a chain
                         LUT levels from a usb_clk register, no   of 12 LUT levels fails and 3 levels
                         net of the clock name, no flop on it, a  pass, with a deeper chain on a second
@@ -160,7 +166,11 @@ The clock check accepts a clock pin only when it is driven by a top-level
 input, a TRELLIS_IO, or an output of EHXPLLL, ECLKSYNCB, CLKDIVF, DCCA, DCSC,
 ECLKBRIDGECS, PCSCLKDIV, OSCG, DQSBUFM or an input delay cell. The inputs of
 those clock cells are checked the same way, so a chain is accepted only back
-to a pin.
+to a pin. A DCCA whose output reaches no clock pin carries a reset on a
+primary network (Clocks and Resets, section 4.1), so its input may come from
+logic, and the check lists it as a reset network. A clock behind a
+global_buffer cell is named CLOCK_global in its block, and the timing and
+crossing checks know it by CLOCK.
 
 The port check exists because read_slang turns a constant Z into X. A bus
 released with ``assign bus = 'z`` therefore becomes an output driven by an
@@ -259,6 +269,7 @@ check-floorplan              CI        build/flow/check_floorplan.log
 check-floorplan-selftest     CI        build/flow/selftest/floorplan_*.log
 placement-png-selftest       CI        build/flow/selftest/placement_*
 pnr-limit-selftest           CI        build/flow/selftest/pnr_limit/
+global-networks-selftest     CI        build/flow/selftest/global_case_*
 check-pll-phase              CI        build/flow/check_pll_phase.txt
 check-pll-phase-selftest     CI        build/flow/selftest/pll_*.txt
 check-logic-depth            CI        build/flow/logic_depth.txt
