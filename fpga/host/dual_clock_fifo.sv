@@ -15,13 +15,15 @@ module dual_clock_fifo #(
     input  logic [WIDTH-1:0]    write_data,
     output logic [ADDR_WIDTH:0] write_free,
     output logic                write_in_reset,
+    output logic                write_in_reset_next,
 
     input  logic                read_clk,
     input  logic                read_rst_n,
     output logic                read_valid,
     input  logic                read_ready,
     output logic [WIDTH-1:0]    read_data,
-    output logic                read_in_reset
+    output logic                read_in_reset,
+    output logic                read_in_reset_next
 );
 
     localparam int DEPTH = 1 << ADDR_WIDTH;
@@ -119,6 +121,11 @@ module dual_clock_fifo #(
     assign read_hold   = read_request || write_request_seen || write_echo_seen;
     assign write_clear = read_request_seen || read_echo_seen;
     assign read_clear  = write_request_seen || write_echo_seen;
+
+    // The values the in_reset flags take on the next edge, so that a user can
+    // hold the OR of several flags in one flop of its own
+    assign write_in_reset_next = read_request_seen;
+    assign read_in_reset_next  = write_request_seen;
 
     // ========================================================================
     // Storage

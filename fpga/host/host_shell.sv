@@ -177,6 +177,11 @@ module host_shell (
     logic        status_down;
     logic        wr_down;
     logic        rd_down;
+    logic        cmd_down_next;
+    logic        status_down_next;
+    logic        wr_down_next;
+    logic        rd_down_next;
+    logic        sdram_down;
 
     packet_parser parser (
         .clk                (clk_host),
@@ -210,7 +215,7 @@ module host_shell (
         .sdram_rd_valid     (rd_valid),
         .sdram_rd_ready     (rd_ready),
         .sdram_rd_data      (rd_data),
-        .sdram_down         (cmd_down || status_down || wr_down || rd_down),
+        .sdram_down         (sdram_down),
         .out_valid          (rsp_valid),
         .out_ready          (rsp_ready),
         .out_data           (rsp_data),
@@ -244,12 +249,14 @@ module host_shell (
         .write_data     ({req_write, req_addr, req_wdata}),
         .write_free     (),
         .write_in_reset (req_down),
+        .write_in_reset_next (),
         .read_clk       (reg_clk),
         .read_rst_n     (rst_ctrl_n),
         .read_valid     (core_req_valid),
         .read_ready     (core_req_ready),
         .read_data      ({core_req_write, core_req_addr, core_req_wdata}),
-        .read_in_reset  ()
+        .read_in_reset  (),
+        .read_in_reset_next  ()
     );
 
     dual_clock_fifo #(
@@ -263,12 +270,14 @@ module host_shell (
         .write_data     ({core_resp_status, core_resp_rdata}),
         .write_free     (),
         .write_in_reset (),
+        .write_in_reset_next (),
         .read_clk       (clk_host),
         .read_rst_n     (rst_host_n),
         .read_valid     (resp_valid),
         .read_ready     (resp_ready),
         .read_data      ({resp_status, resp_rdata}),
-        .read_in_reset  (resp_down)
+        .read_in_reset  (resp_down),
+        .read_in_reset_next  ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -320,12 +329,14 @@ module host_shell (
         .write_data     ({cmd_write, cmd_addr, cmd_count}),
         .write_free     (),
         .write_in_reset (cmd_down),
+        .write_in_reset_next (cmd_down_next),
         .read_clk       (clk_sdram),
         .read_rst_n     (rst_sdram_n),
         .read_valid     (hcmd_valid),
         .read_ready     (hcmd_ready),
         .read_data      ({hcmd_write, hcmd_addr, hcmd_count}),
-        .read_in_reset  ()
+        .read_in_reset  (),
+        .read_in_reset_next  ()
     );
 
     dual_clock_fifo #(
@@ -339,12 +350,14 @@ module host_shell (
         .write_data     (hst_status),
         .write_free     (),
         .write_in_reset (),
+        .write_in_reset_next (),
         .read_clk       (clk_host),
         .read_rst_n     (rst_host_n),
         .read_valid     (status_valid),
         .read_ready     (status_ready),
         .read_data      ({status_final, status_code}),
-        .read_in_reset  (status_down)
+        .read_in_reset  (status_down),
+        .read_in_reset_next  (status_down_next)
     );
 
     dual_clock_fifo #(
@@ -359,12 +372,14 @@ module host_shell (
         .write_data     (wr_data),
         .write_free     (),
         .write_in_reset (wr_down),
+        .write_in_reset_next (wr_down_next),
         .read_clk       (clk_sdram),
         .read_rst_n     (rst_sdram_n),
         .read_valid     (hwr_valid),
         .read_ready     (hwr_ready),
         .read_data      (hwr_data),
-        .read_in_reset  ()
+        .read_in_reset  (),
+        .read_in_reset_next  ()
     );
 
     dual_clock_fifo #(
@@ -379,14 +394,38 @@ module host_shell (
         .write_data     (hrd_data),
         .write_free     (),
         .write_in_reset (),
+        .write_in_reset_next (),
         .read_clk       (clk_host),
         .read_rst_n     (rst_host_n),
         .read_valid     (rd_valid),
         .read_ready     (rd_ready),
         .read_data      (rd_data),
-        .read_in_reset  (rd_down)
+        .read_in_reset  (rd_down),
+        .read_in_reset_next  (rd_down_next)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // SDRAM transfer down flag
+    // One flop holds the OR of the four port flags, loaded from their next
+    // values and reset as they are, so the parser's state logic starts a LUT
+    // level earlier than on the OR itself.
+    logic down_rst_n;
+
+    reset_synchronizer sdram_down_reset (.clk(clk_host), .arst_n(rst_host_n), .rst_n(down_rst_n));
+
+    always_ff @(posedge clk_host or negedge down_rst_n) begin
+        if (!down_rst_n)
+            sdram_down <= 1'b1;
+        else
+            sdram_down <= cmd_down_next || status_down_next || wr_down_next || rd_down_next;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk_host)
+        if (sdram_down !== (cmd_down || status_down || wr_down || rd_down))
+            $error("host_shell: sdram_down %b against port flags %b%b%b%b", sdram_down,
+                   cmd_down, status_down, wr_down, rd_down);
+`endif
 
     // ========================================================================
     // Trace and replay crossing
@@ -413,12 +452,14 @@ module host_shell (
         .write_data     (trace_data),
         .write_free     (),
         .write_in_reset (trace_down),
+        .write_in_reset_next (),
         .read_clk       (clk_sdram),
         .read_rst_n     (rst_sdram_n),
         .read_valid     (sdram_trace_valid),
         .read_ready     (sdram_trace_ready),
         .read_data      (sdram_trace_data),
-        .read_in_reset  ()
+        .read_in_reset  (),
+        .read_in_reset_next  ()
     );
 
     dual_clock_fifo #(
@@ -432,12 +473,14 @@ module host_shell (
         .write_data     (sdram_replay_data),
         .write_free     (sdram_replay_space),
         .write_in_reset (),
+        .write_in_reset_next (),
         .read_clk       (clk_core),
         .read_rst_n     (rst_core_n),
         .read_valid     (replay_valid),
         .read_ready     (replay_ready),
         .read_data      (replay_data),
-        .read_in_reset  (replay_down)
+        .read_in_reset  (replay_down),
+        .read_in_reset_next  ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
@@ -497,12 +540,14 @@ module host_shell (
         .write_data     (packed_data),
         .write_free     (),
         .write_in_reset (),
+        .write_in_reset_next (),
         .read_clk       (clk_host),
         .read_rst_n     (rst_host_n),
         .read_valid     (line_valid),
         .read_ready     (line_ready),
         .read_data      (line_data),
-        .read_in_reset  (line_down)
+        .read_in_reset  (line_down),
+        .read_in_reset_next  ()
     );
 
     // ========================================================================
@@ -529,12 +574,14 @@ module host_shell (
         .write_data     (raw_data),
         .write_free     (),
         .write_in_reset (),
+        .write_in_reset_next (),
         .read_clk       (clk_host),
         .read_rst_n     (rst_host_n),
         .read_valid     (host_raw_valid),
         .read_ready     (host_raw_ready),
         .read_data      (host_raw_data),
-        .read_in_reset  (raw_down)
+        .read_in_reset  (raw_down),
+        .read_in_reset_next  ()
     );
 
     // A core reset aborts the upload in mid-packet, so it flushes the FIFO
@@ -566,12 +613,14 @@ module host_shell (
         .write_data     (sdram_up_data),
         .write_free     (),
         .write_in_reset (),
+        .write_in_reset_next (),
         .read_clk       (clk_host),
         .read_rst_n     (rst_host_n),
         .read_valid     (upload_valid),
         .read_ready     (upload_ready),
         .read_data      (upload_data),
-        .read_in_reset  (upload_down)
+        .read_in_reset  (upload_down),
+        .read_in_reset_next  ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
 

@@ -62,12 +62,14 @@ module tb_dual_clock_fifo #(
         .write_ready    (write_ready),
         .write_data     (write_data),
         .write_in_reset (write_in_reset),
+        .write_in_reset_next (),
         .read_clk       (read_clk),
         .read_rst_n     (read_rst_n),
         .read_valid     (read_valid),
         .read_ready     (read_ready),
         .read_data      (read_data),
-        .read_in_reset  (read_in_reset)
+        .read_in_reset  (read_in_reset),
+        .read_in_reset_next  ()
     );
 
     // ========================================================================
