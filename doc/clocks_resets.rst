@@ -301,7 +301,8 @@ R4    capture_ctrl side_hold_x        fe_side hold_reset             status rese
 R7    lane_clock_restart eclk_stop,   ECLKSYNCB STOP, CLKDIVF and    edge clock restart of side x, released
       divider_reset of side x         IDDRX2F RST of side x          while its edge clock is stopped
 R12   PLL lock                        pll_phase_stepper              phase steps and loads only while the
-                                      lock_synchronizer              PLL is locked
+                                      lock_synchronizer and          PLL is locked, and a load of the static
+                                      lock_lost                      phase after a loss of lock at a pulse
 ====  ==============================  =============================  =======================================
 
 A reset level is seen from the second or third edge of the destination clock
@@ -551,11 +552,27 @@ pulses PHASESTEP and PHASELOADREG only while the synchronized LOCK is high,
 because the PLL is assumed to ignore both pins while unlocked
 (doc/timing_budget.rst, section 6.2). While LOCK is low it holds its count of
 applied steps without a reset. After the PLL reset it waits for LOCK, loads
-the static phase and then walks to the SDRAM_PHASE setting. A falling LOCK
-seen within three clk_core cycles after the falling edge of a step or load
-pulse may have raced that pulse, so the stepper cannot tell whether the PLL
-took it. It then loads the static phase again at the next lock and counts
-from 0, so the count always equals the phase that the PLL holds.
+the static phase and then walks to the SDRAM_PHASE setting.
+
+A loss of lock can meet the falling edge of a pulse, and the stepper cannot
+tell whether the PLL took that pulse. A glitch of LOCK that falls between two
+clk_core edges is not seen by the LOCK synchronizer at all. The stepper
+therefore keeps a lock-lost flag (lock_lost), which a low LOCK sets
+asynchronously and the stepper clears on a clk_core edge once it has seen the
+flag through a 2-flop synchronizer of its own. The synchronized flag stops
+the walk as a low LOCK does. If it is seen between the rise of a pulse and
+the fourth clk_core edge after its falling edge, the stepper loads the static
+phase again once the flag is clear and LOCK is high, and counts from 0. Four
+edges cover the two stages and a late resolution of the first one. A loss
+seen at any other time met no pulse, and the count is kept. The flag is never
+cleared before the stepper has seen it, so no loss of lock at a pulse, however
+short, goes without a load, and the count equals the phase that the PLL
+holds once that load has been taken.
+
+The flag starts set, from its configuration value. It is listed with R12 in
+flow/foreign_resets.tsv, because its set comes from the PLL, and the
+synchronizer check treats it as the capture flop of its synchronizer
+(Implementation Flow, section 3).
 
 Inside each side, fe_side has a side reset of its own, which holds the aligner,
 the measurement and the capture logic. It is asserted on a lane clock edge by a

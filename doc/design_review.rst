@@ -661,12 +661,18 @@ Z5   low       A lane reset shorter than about 12  Open. The lane reset requests
                which then takes the cleared
                measurement toggle as a
                measurement.
-Z6   low       A LOCK glitch shorter than the      Open. A sticky lock-lost level on   none
-               synchronizer's sample interval      clk_core would close it.
-               around a PHASESTEP edge lets the
-               stepper count a step that the PLL
-               ignored, with APPLIED one step off
-               CLKOS3.
+Z6   low       A LOCK glitch shorter than the      A flag set asynchronously by a low  phase_lock_glitch,
+               synchronizer's sample interval      LOCK and cleared by the stepper     tb-planted-phase,
+               around a PHASESTEP edge lets the    once seen through its own 2-flop    check-sync, check-resets
+               stepper count a step that the PLL   synchronizer. A loss seen from a
+               ignored, with APPLIED one step off  pulse to the fourth edge after its
+               CLKOS3.                             fall is followed by a load at the
+                                                   next lock with APPLIED from 0
+                                                   (Clock and Reset Plan, section
+                                                   4.1). The case glitches LOCK for
+                                                   1.5 ns at a step and at a load, and
+                                                   failed on the stepper before the
+                                                   flag.
 ===  ========  ==================================  ==================================  ==========================
 
 Every test named in the table runs in ``make test`` or ``make release``.

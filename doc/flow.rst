@@ -98,8 +98,10 @@ check_lpf.py            a port bit without LOCATE or IO_TYPE,    check-lpf-selft
                         supplies, termination on a single-ended
                         standard, a missing clock FREQUENCY
 check_sync.py           the first flop of a listed synchronizer  check-sync-selftest: a bypassed second
-                        takes its bit through logic or drives    stage fails
-                        anything but a second flop
+                        takes its bit through logic or drives    stage and a capture flop read past
+                        anything but a second flop, or a         its synchronizer fail
+                        capture flop that the bit sets
+                        drives anything but first flops
 check_resets.py         a flop whose reset (asynchronous or      check-resets-selftest: a FIFO side
                         synchronous) comes through logic from a  reset by both domains, a reset flop
                         flop of another clock, a PLL output or   read by another clock past its
@@ -183,6 +185,10 @@ value never changes, and the check holds it to the code of CLKOS3 (10).
 
 The synchronizer check takes the stages listed in flow/synchronizers.tsv
 (module, source net and destination clock) and synthesizes each module alone.
+A flop of the destination clock whose asynchronous set or reset the source
+bit drives, directly or through logic, is a capture flop. Its output must
+then pass a synchronizer like the source bit itself. The lock-lost flag of the
+phase stepper is such a flop.
 A dropped synchronizer stage changes no function in simulation, so this
 structural check is the one that can catch it.
 

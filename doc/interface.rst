@@ -884,7 +884,9 @@ the static phase, only while LOCK is high, and while LOCK is low the walk stops
 and APPLIED keeps its value. APPLIED equals the phase of the PLL at every read
 that is answered OK. A step that LOCK falls across may or may not have been
 taken, so the PLL is then returned to the static phase at the next lock, and
-APPLIED restarts from 0 and walks to TRIM.
+APPLIED restarts from 0 and walks to TRIM. This holds for a LOCK glitch
+shorter than a clk_core period as well, because the stepper keeps a flag that
+LOCK sets without a clock (Clock and Reset Plan, section 4.1).
 
 The reset value 0x00030003 in section 7.1 is read once the power-up walk has
 ended. Only the PLL reset at configuration returns the phase to the static

@@ -398,11 +398,11 @@ whether the pin reloads the static phase or does nothing without a step.
 The stepper pulses both pins only while LOCK, synchronized to clk_core, is
 high, and holds its count while LOCK is low, so APPLIED stays equal to the
 phase of CLKOS3 under the assumed behaviour while unlocked and also if the PLL
-took the pulses regardless of LOCK. A pulse whose falling edge lies within
-three clk_core cycles of a falling LOCK may or may not be taken, and the
-stepper then pulses PHASELOADREG again at the next lock and walks from the
-static phase. Only that rare case relies on the load reading of the pin
-after configuration.
+took the pulses regardless of LOCK. A pulse whose falling edge meets a loss of
+lock, a glitch shorter than a clk_core period included, may or may not be
+taken, and the stepper then pulses PHASELOADREG again at the next lock and
+walks from the static phase (Clock and Reset Plan, section 4.1). Only that
+rare case relies on the load reading of the pin after configuration.
 
 A small design with DPHASE_SOURCE ENABLED, the phase pins on fabric flops and
 CLKOS3 on an ODDRX1F was synthesized with Yosys, placed and routed with

@@ -75,31 +75,64 @@ def main():
             return (cell["type"] == "TRELLIS_FF" and port in ("DI", "M")
                     and cell["connections"]["CLK"][0] in clock_bits)
 
+        def capture_flop(cell, port):
+            return (cell["type"] == "TRELLIS_FF" and port == "LSR"
+                    and cell["parameters"].get("SRMODE") == "ASYNC"
+                    and cell["connections"]["CLK"][0] in clock_bits)
+
+        def first_stage(cell_name, cell):
+            output = cell["connections"]["Q"][0]
+            if output in port_bits:
+                errors.append(f"{name}: first stage {cell_name} drives an output port")
+            for next_name, next_cell, next_port in sinks[output]:
+                if not stage_flop(next_cell, next_port):
+                    errors.append(f"{name}: first stage {cell_name} drives "
+                                  f"{next_cell['type']} {next_name}.{next_port}")
+
+        # A flop that the source sets or clears asynchronously holds a level
+        # that changes at any time, so its output must enter first stages
+        # alone, as the source would
+        def capture(cell_name, cell):
+            output = cell["connections"]["Q"][0]
+            if output in port_bits:
+                errors.append(f"{name}: capture flop {cell_name} drives an output port")
+            stages = 0
+            for next_name, next_cell, next_port in sinks[output]:
+                if not stage_flop(next_cell, next_port):
+                    errors.append(f"{name}: capture flop {cell_name} drives "
+                                  f"{next_cell['type']} {next_name}.{next_port}")
+                    continue
+                stages += 1
+                first_stage(next_name, next_cell)
+            if not stages:
+                errors.append(f"{name}: capture flop {cell_name} reaches no first stage")
+            return stages
+
         first_stages = 0
         for position, bit in enumerate(nets[source]):
             if not isinstance(bit, int):
                 continue
             for cell_name, cell, port in sinks[bit]:
                 if cell["type"] == "TRELLIS_FF" and cell["connections"]["CLK"][0] in clock_bits:
+                    if capture_flop(cell, port):
+                        first_stages += capture(cell_name, cell)
+                        continue
                     if not stage_flop(cell, port):
                         errors.append(f"{name}: {source}[{position}] enters {cell_name} on {port}")
                         continue
                     first_stages += 1
-                    output = cell["connections"]["Q"][0]
-                    if output in port_bits:
-                        errors.append(f"{name}: first stage {cell_name} drives an output port")
-                    for next_name, next_cell, next_port in sinks[output]:
-                        if not stage_flop(next_cell, next_port):
-                            errors.append(f"{name}: first stage {cell_name} drives "
-                                          f"{next_cell['type']} {next_name}.{next_port}")
+                    first_stage(cell_name, cell)
                 elif cell["type"] != "TRELLIS_FF":
-                    # Logic of the source clock is followed only to see where it goes
+                    # Logic of the source clock is followed only to see where
+                    # it goes, and may drive the set or clear of a capture flop
                     for out_port, out_bits in cell["connections"].items():
                         if cell.get("port_directions", {}).get(out_port) != "output":
                             continue
                         for out_bit in out_bits:
                             for next_name, next_cell, next_port in sinks.get(out_bit, []):
-                                if next_cell["type"] == "TRELLIS_FF" and \
+                                if capture_flop(next_cell, next_port):
+                                    first_stages += capture(next_name, next_cell)
+                                elif next_cell["type"] == "TRELLIS_FF" and \
                                         next_cell["connections"]["CLK"][0] in clock_bits:
                                     errors.append(f"{name}: {source}[{position}] reaches "
                                                   f"{next_name} through {cell['type']} {cell_name}")

@@ -71,7 +71,6 @@ module mvbf_top (
     logic clk_lane_l;
     logic clk_lane_r;
     logic pll_reset;
-    logic pll_locked;
     logic eclk_stop_l;
     logic eclk_stop_r;
     logic lane_divider_reset_l;
@@ -83,6 +82,12 @@ module mvbf_top (
     logic phase_dir;
     logic phase_step;
     logic phase_load;
+
+    // LOCK sets the stepper's lock-lost flag without a clock and is sampled
+    // by synchronizers as well
+    /* verilator lint_off SYNCASYNCNET */
+    logic pll_locked;
+    /* verilator lint_on SYNCASYNCNET */
 
     pll_core pll (
         .clk_ref         (clk_ref),

@@ -33,12 +33,14 @@ module pll_phase_stepper #(
     } state_e;
 
     // Cycles after the falling edge of PHASESTEP or PHASELOADREG in which a
-    // falling LOCK may still have raced the pulse through the synchronizer
-    localparam int CHECK_CYCLES = 3;
+    // LOCK low at that edge can still be on its way through the lock-lost
+    // synchronizer, one of them for a late resolution of its first stage
+    localparam int CHECK_CYCLES = 4;
 
     state_e                         state;
     logic [$clog2(SPACING + 1)-1:0] spacing;
     logic                           lock_sync;
+    logic                           lost_sync;
     logic                           load_pending;
 
     // The name of the register bits survives synthesis, so that the netlist
@@ -60,12 +62,35 @@ module pll_phase_stepper #(
         .q     (lock_sync)
     );
 
+    // Lock-lost flag
+    // LOCK sets the flag without a clock, so a glitch that falls between two
+    // clk_core edges is still seen, and the stepper clears it once the flag
+    // has crossed. The flag starts set, as the PLL starts unlocked.
+    /* verilator lint_off PROCASSINIT */
+    logic lock_lost = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk or negedge locked) begin
+        if (!locked)
+            lock_lost <= 1'b1;
+        else if (lost_sync)
+            lock_lost <= 1'b0;
+    end
+
+    fe_sync #(.RESET_VALUE(1'b1)) lock_lost_synchronizer (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (lock_lost),
+        .q     (lost_sync)
+    );
+
     // The PLL is assumed to ignore a step or load while unlocked, so both
     // wait for the synchronized LOCK and the count is held meanwhile. The
     // reset is the PLL's own, and the first load after it returns CLKOS3 to
-    // the static phase from which applied counts. A step or load that a
-    // falling LOCK may have raced cannot be counted either way, so the phase
-    // is loaded again at the next lock and applied restarts from 0.
+    // the static phase from which applied counts. A loss of lock seen from
+    // the pulse to the end of CHECK may have met its falling edge, so the
+    // pulse cannot be counted either way, and the phase is loaded again at
+    // the next lock with applied from 0. A loss seen in IDLE met no pulse.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state        <= IDLE;
@@ -79,7 +104,7 @@ module pll_phase_stepper #(
             case (state)
                 // Direction set one cycle ahead of the step pulse
                 IDLE: begin
-                    if (!lock_sync) begin
+                    if (!lock_sync || lost_sync) begin
                         spacing <= $bits(spacing)'(SPACING);
                     end else if (load_pending) begin
                         phase_load <= 1'b1;
@@ -93,7 +118,7 @@ module pll_phase_stepper #(
                 end
 
                 SETUP: begin
-                    if (lock_sync) begin
+                    if (lock_sync && !lost_sync) begin
                         phase_step <= 1'b1;
                         state      <= PULSE;
                     end else begin
@@ -110,7 +135,7 @@ module pll_phase_stepper #(
                 end
 
                 CHECK: begin
-                    if (!lock_sync) begin
+                    if (lost_sync) begin
                         load_pending <= 1'b1;
                         spacing      <= $bits(spacing)'(SPACING);
                         state        <= IDLE;

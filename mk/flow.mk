@@ -196,14 +196,19 @@ check-ports-selftest: $(FLOW_SELFTEST)/port_case_driven.json $(FLOW_SELFTEST)/po
 	grep -q "driven by an undefined value" $(FLOW_SELFTEST)/ports_released.txt
 	@echo "check-ports-selftest: driven outputs pass, a Z-released output fails"
 
-# A synchronizer whose second stage is bypassed must fail the stage check
+# A synchronizer whose second stage is bypassed must fail the stage check, and
+# so must a capture flop read past its synchronizer
 check-sync-selftest:
-	@mkdir -p $(FLOW_SELFTEST)/sync_good $(FLOW_SELFTEST)/sync_bad
+	@mkdir -p $(FLOW_SELFTEST)/sync_good $(FLOW_SELFTEST)/sync_bad $(FLOW_SELFTEST)/sync_capture
 	echo $(FLOW_CASES)/sync_case.sv > $(FLOW_SELFTEST)/sync_good/sources.f
 	sed -e 's/q     <= meta;/q     <= d;/' $(FLOW_CASES)/sync_case.sv > $(FLOW_SELFTEST)/sync_bad/sync_case.sv
 	! cmp -s $(FLOW_CASES)/sync_case.sv $(FLOW_SELFTEST)/sync_bad/sync_case.sv
 	echo $(FLOW_SELFTEST)/sync_bad/sync_case.sv > $(FLOW_SELFTEST)/sync_bad/sources.f
-	for case in good bad; do \
+	sed -e 's/lost      <= lost_meta;/lost      <= lost_capture;/' $(FLOW_CASES)/sync_case.sv \
+	    > $(FLOW_SELFTEST)/sync_capture/sync_case.sv
+	! cmp -s $(FLOW_CASES)/sync_case.sv $(FLOW_SELFTEST)/sync_capture/sync_case.sv
+	echo $(FLOW_SELFTEST)/sync_capture/sync_case.sv > $(FLOW_SELFTEST)/sync_capture/sources.f
+	for case in good bad capture; do \
 	    FLOW_TOP=sync_case FLOW_OUTPUT=$(FLOW_SELFTEST)/sync_$$case/sync_case \
 	        FLOW_SOURCES=$(FLOW_SELFTEST)/sync_$$case/sources.f \
 	        yosys -q -l $(FLOW_SELFTEST)/sync_$$case/synth.log -c flow/synth.tcl > /dev/null || exit 1; \
@@ -213,7 +218,10 @@ check-sync-selftest:
 	! python3 flow/check_sync.py --table $(FLOW_CASES)/sync_case.tsv --netlists $(FLOW_SELFTEST)/sync_bad \
 	    > $(FLOW_SELFTEST)/sync_bad.txt
 	grep -q "drives an output port" $(FLOW_SELFTEST)/sync_bad.txt
-	@echo "check-sync-selftest: two-stage synchronizer passes, bypassed stage fails"
+	! python3 flow/check_sync.py --table $(FLOW_CASES)/sync_case.tsv --netlists $(FLOW_SELFTEST)/sync_capture \
+	    > $(FLOW_SELFTEST)/sync_capture.txt
+	grep -q "first stage lost.* drives an output port" $(FLOW_SELFTEST)/sync_capture.txt
+	@echo "check-sync-selftest: two-stage synchronizer passes, bypassed stage and bypassed capture fail"
 
 # The case passes with the FIFO as built. A copy of the FIFO whose write side
 # is reset by both domains again, a copy of the case whose host flop reads a

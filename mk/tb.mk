@@ -171,9 +171,9 @@ tb-planted-trace: $(TB_PLANTED_TRACE)/probe_bits/Vtb_top $(TB_PLANTED_TRACE)/rec
 # Planted phase stepper faults
 # ============================================================================
 
-# The stepper is copied with LOCK seen high at all times, or with a step raced
-# by a falling LOCK counted as taken, and the top level is built against each
-# copy. The held-phase probe must flag both.
+# The stepper is copied with LOCK seen high at all times, with no load after
+# a loss of lock, or with a lock-lost flag that keeps no glitch, and the top
+# level is built against each copy. The held-phase probe must flag all three.
 TB_PLANTED_PHASE := $(TB_BUILD)/planted_phase
 TB_PHASE_STEPPER := fpga/pll_phase_stepper.sv
 
@@ -191,12 +191,16 @@ $(TB_PLANTED_PHASE)/%/Vtb_top: $(TB_PLANTED_PHASE)/%/pll_phase_stepper.sv $(TB_B
 	    --Mdir $(TB_PLANTED_PHASE)/$*/obj -o ../Vtb_top -j $(TB_JOBS) \
 	    > $(TB_PLANTED_PHASE)/$*/build.log 2>&1 || (tail -40 $(TB_PLANTED_PHASE)/$*/build.log; exit 1)
 
-tb-planted-phase: $(TB_PLANTED_PHASE)/ungated/Vtb_top $(TB_PLANTED_PHASE)/no_reload/Vtb_top
+tb-planted-phase: $(TB_PLANTED_PHASE)/ungated/Vtb_top $(TB_PLANTED_PHASE)/no_reload/Vtb_top \
+                  $(TB_PLANTED_PHASE)/unlatched/Vtb_top
 	python3 tb/run_cases.py --build $(BUILD) --group planted-lock \
 	    --sim "$(TB_PLANTED_PHASE)/ungated/Vtb_top $(TB_SIM_ARGS)" --out $(TB_PLANTED_PHASE)/ungated/runs \
 	    --jobs $(TB_JOBS) --expect-fail --pattern "the PLL holds"
 	python3 tb/run_cases.py --build $(BUILD) --group planted-race \
 	    --sim "$(TB_PLANTED_PHASE)/no_reload/Vtb_top $(TB_SIM_ARGS)" --out $(TB_PLANTED_PHASE)/no_reload/runs \
+	    --jobs $(TB_JOBS) --expect-fail --pattern "the PLL holds"
+	python3 tb/run_cases.py --build $(BUILD) --group planted-glitch \
+	    --sim "$(TB_PLANTED_PHASE)/unlatched/Vtb_top $(TB_SIM_ARGS)" --out $(TB_PLANTED_PHASE)/unlatched/runs \
 	    --jobs $(TB_JOBS) --expect-fail --pattern "the PLL holds"
 
 # ============================================================================

@@ -8,14 +8,21 @@ import argparse
 import sys
 
 # ungated: the stepper sees LOCK high at all times, as before the lock gate.
-# no_reload: a step or load raced by a falling LOCK is counted as taken.
+# no_reload: a step or load that a loss of lock may have met is counted as
+# taken.
+# unlatched: the lock-lost flag follows LOCK and keeps no glitch.
 FAULTS = {
     "ungated": [
         (".d     (locked),", ".d     (1'b1),"),
+        ("    always_ff @(posedge clk or negedge locked) begin\n        if (!locked)",
+         "    always_ff @(posedge clk or negedge rst_n) begin\n        if (!rst_n)"),
     ],
     "no_reload": [
-        ("                    if (!lock_sync) begin\n                        load_pending <= 1'b1;",
-         "                    if (!lock_sync) begin\n                        load_pending <= 1'b0;"),
+        ("                    if (lost_sync) begin\n                        load_pending <= 1'b1;",
+         "                    if (lost_sync) begin\n                        load_pending <= 1'b0;"),
+    ],
+    "unlatched": [
+        (".d     (lock_lost),", ".d     (!locked),"),
     ],
 }
 

@@ -186,7 +186,8 @@ bind pll_core pll_phase_probe phase_probe (.locked(locked), .clk_core(clk_core),
 // Whenever APPLIED equals TRIM and the control domain can answer, the walk
 // is claimed to have ended, and the phase that the PLL model holds must then
 // equal APPLIED. The check waits 8 core cycles after LOCK rises, the time
-// that the stepper takes to see LOCK and start a load.
+// that the stepper takes to see LOCK and start a load. A glitch of LOCK
+// between two samples restarts the count as well.
 module pll_held_phase_probe (
     input logic       clk,
     input logic       locked,
@@ -198,6 +199,9 @@ module pll_held_phase_probe (
 
     int locked_cycles = 0;
     bit reported = 1'b0;
+
+    always @(negedge locked)
+        locked_cycles = 0;
 
     always @(negedge clk) begin
         locked_cycles = (locked === 1'b1) ? locked_cycles + 1 : 0;

@@ -297,6 +297,7 @@ module tb_top;
     `TB_CASE(case_name == "sdram_trim",               case_sdram_trim())
     `TB_CASE(case_name == "phase_before_lock",        case_phase_before_lock())
     `TB_CASE(case_name == "phase_lock_loss",          case_phase_lock_loss())
+    `TB_CASE(case_name == "phase_lock_glitch",        case_phase_lock_glitch())
     `TB_CASE(case_name == "phase_domain_resets",      case_phase_domain_resets())
     `TB_CASE(case_name == "x_after_reset",            case_x_after_reset())
     `TB_CASE(case_name == "core_reset_upload",        case_core_reset_upload())
@@ -336,7 +337,8 @@ module tb_top;
                name == "reset_sdram" || name == "raw_frame_rate" || name == "sdram_rates" ||
                name == "host_reset_sdram_write" || name == "host_reset_sdram_phases" ||
                name == "sdram_trim" ||
-               name == "phase_before_lock" || name == "phase_lock_loss" || name == "phase_domain_resets" ||
+               name == "phase_before_lock" || name == "phase_lock_loss" || name == "phase_lock_glitch" ||
+               name == "phase_domain_resets" ||
                name == "core_reset_upload" || name == "malformed_words" || name == "register_map" ||
                name == "window_extremes" || name == "spi_transfers" || name == "line_select_busy" ||
                name == "line_cycles" || name == "address_high" || name == "raw_cut_core" ||

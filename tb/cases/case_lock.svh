@@ -209,6 +209,21 @@ task automatic wait_link_back(input string what);
         fail($sformatf("%s: ID reads %08h (%s) after the unlock", what, value, status_name(code)));
 endtask
 
+// The unlock resets the control domain, so TRIM is 3 again
+task automatic check_after_unlock(input string what);
+`ifdef TB_FORCE_RESETS
+    wait_link_back(what);
+    wait_walk_end(PHASE_RESET, 40.0, {what, ", walk back to the reset trim"});
+    wait_sdram_ready(400.0);
+    write_trim_block({what, ", pattern after the unlock"});
+    expect_trim_block({what, ", pattern at the reset trim"});
+    walk_to(PHASE_MAX, {what, ", walk to the upper end"});
+    expect_trim_block({what, ", pattern at the upper end"});
+    walk_to(PHASE_RESET, {what, ", walk back"});
+    expect_trim_block({what, ", pattern back at the reset trim"});
+`endif
+endtask
+
 // Walks from 3 towards 9 and drops LOCK for low_us at the place given:
 // between steps at APPLIED 7 (0), while PHASESTEP is high (1), or just after
 // its falling edge (2)
@@ -233,17 +248,7 @@ task automatic lock_loss_trial(input int place, input real low_us, input string 
     note($sformatf("%s: LOCK dropped with APPLIED %0d and the PLL at %0d steps", what,
                    int'($signed(dut.sdram_phase_applied)), pll_held_phase()));
     drop_lock(low_us);
-    wait_link_back(what);
-
-    // The unlock resets the control domain, so TRIM is 3 again
-    wait_walk_end(PHASE_RESET, 40.0, {what, ", walk back to the reset trim"});
-    wait_sdram_ready(400.0);
-    write_trim_block({what, ", pattern after the unlock"});
-    expect_trim_block({what, ", pattern at the reset trim"});
-    walk_to(PHASE_MAX, {what, ", walk to the upper end"});
-    expect_trim_block({what, ", pattern at the upper end"});
-    walk_to(PHASE_RESET, {what, ", walk back"});
-    expect_trim_block({what, ", pattern back at the reset trim"});
+    check_after_unlock(what);
 `endif
 endtask
 
@@ -259,6 +264,124 @@ task automatic case_phase_lock_loss();
     lock_loss_trial(1, 1.0, "lock lost before a step falls");
     lock_loss_trial(2, 1.0, "lock lost after a step falls");
     lock_loss_trial(0, 20.0, "lock lost for 20 us");
+    note($sformatf("%0d steps and %0d loads ignored while unlocked", dut.pll.ignored_steps,
+                   dut.pll.ignored_loads));
+`else
+    fail("the PLL lock is dropped only with TB_FORCE_RESETS");
+`endif
+endtask
+
+// ----------------------------------------------------------------------------
+// LOCK glitches at a step and at a load
+// ----------------------------------------------------------------------------
+// The glitch starts 0.3 ns after the clk_core edge that lowers the pin and
+// lasts 1.5 ns. It covers the moment at which the PLL model takes the pin edge
+// (1 ns after the flop) and misses every clk_core edge, so the LOCK
+// synchronizer of the stepper never samples it.
+int lock_sync_falls = 0;
+
+`ifdef TB_FORCE_RESETS
+always @(negedge dut.phase_stepper.lock_sync)
+    lock_sync_falls++;
+`endif
+
+task automatic lock_glitch();
+`ifdef TB_FORCE_RESETS
+    #(300);
+    dut.pll.lock_lost = 1'b1;
+    #(1500);
+    dut.pll.lock_lost = 1'b0;
+`endif
+endtask
+
+// The SDRAM model restarts once the glitch's reset of the SDRAM domain has
+// ended and CKE shows low
+task automatic sdram_after_glitch();
+`ifdef TB_FORCE_RESETS
+    wait (dut.rst_sdram_n === 1'b1);
+    wait (sdram_cke === 1'b0);
+    pll_lock_lost = 1'b0;
+`endif
+endtask
+
+// Glitch at the falling edge of PHASESTEP in a walk from 3 towards 9
+task automatic step_glitch_trial(input string what);
+`ifdef TB_FORCE_RESETS
+    int ignored;
+    int falls;
+
+    write_reg(REG_SDRAM_PHASE, 32'(PHASE_MAX));
+    wait ($signed(dut.sdram_phase_applied) == 8'sd6);
+    @(posedge dut.phase_step);
+    @(negedge dut.phase_step);
+    ignored = dut.pll.ignored_steps;
+    falls = lock_sync_falls;
+    pll_lock_lost = 1'b1;
+    lock_glitch();
+    #(1000);
+    if (dut.pll.ignored_steps != ignored + 1)
+        fail($sformatf("%s: the PLL model took the step, the glitch missed it", what));
+    note($sformatf("%s: APPLIED %0d with the PLL at %0d steps after the glitch", what,
+                   int'($signed(dut.sdram_phase_applied)), pll_held_phase()));
+    sdram_after_glitch();
+    if (lock_sync_falls != falls)
+        fail($sformatf("%s: the LOCK synchronizer saw the glitch", what));
+    check_after_unlock(what);
+`endif
+endtask
+
+// A loss of 1 us across a step makes the stepper load the static phase at the
+// next lock, and the glitch falls on that load
+task automatic load_glitch_trial(input string what);
+`ifdef TB_FORCE_RESETS
+    int ignored;
+    bit loaded;
+
+    write_reg(REG_SDRAM_PHASE, 32'(PHASE_MAX));
+    wait ($signed(dut.sdram_phase_applied) == 8'sd6);
+    @(posedge dut.phase_step);
+    #(5_000);
+    pll_lock_lost = 1'b1;
+    dut.pll.lock_lost = 1'b1;
+    wait_us(1.0);
+    dut.pll.lock_lost = 1'b0;
+
+    loaded = 1'b0;
+    fork
+        begin
+            @(posedge dut.phase_load);
+            @(negedge dut.phase_load);
+            loaded = 1'b1;
+        end
+        wait_us(2.0);
+    join_any
+    disable fork;
+    if (!loaded) begin
+        fail($sformatf("%s: no load within 2 us of the lock", what));
+        return;
+    end
+    ignored = dut.pll.ignored_loads;
+    lock_glitch();
+    #(1000);
+    if (dut.pll.ignored_loads != ignored + 1)
+        fail($sformatf("%s: the PLL model took the load, the glitch missed it", what));
+    note($sformatf("%s: APPLIED %0d with the PLL at %0d steps after the glitch", what,
+                   int'($signed(dut.sdram_phase_applied)), pll_held_phase()));
+    sdram_after_glitch();
+    check_after_unlock(what);
+`endif
+endtask
+
+task automatic case_phase_lock_glitch();
+`ifdef TB_FORCE_RESETS
+    bring_up();
+    wait_walk_end(PHASE_RESET, 20.0, "power-up walk");
+    wait_sdram_ready(400.0);
+    write_trim_block("pattern after power-up");
+    expect_trim_block("pattern at the reset trim");
+
+    step_glitch_trial("glitch at a step");
+    load_glitch_trial("glitch at a load");
     note($sformatf("%0d steps and %0d loads ignored while unlocked", dut.pll.ignored_steps,
                    dut.pll.ignored_loads));
 `else

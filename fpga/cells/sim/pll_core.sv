@@ -25,6 +25,7 @@ module pll_core (
     localparam int  LOCK_CYCLES = 64;
     localparam real HALF_PERIOD = 3.75;
     localparam real PHASE_STEP  = 1.25 / 8.0;
+    localparam real PIN_DELAY   = 1.0;
 
     // A case sets lock_lost to drop LOCK with the outputs running, and
     // clears it to restore LOCK at once
@@ -55,6 +56,19 @@ module pll_core (
     // Dynamic phase of CLKOS3
     // ========================================================================
 
+    // The pins reach the PLL 1 ns after the fabric flops switch, as over a
+    // route, so a case can drop LOCK across the moment at which the PLL
+    // takes a pin edge and restore it before the next clk_core edge.
+    logic       step_pin;
+    logic       load_pin;
+    logic       dir_pin;
+    logic [1:0] select_pins;
+
+    assign #(PIN_DELAY) step_pin    = phase_step;
+    assign #(PIN_DELAY) load_pin    = phase_load;
+    assign #(PIN_DELAY) dir_pin     = phase_dir;
+    assign #(PIN_DELAY) select_pins = {phase_select1, phase_select0};
+
     // Steps of one eighth of the VCO period, positive towards an earlier
     // edge. A step is taken on the falling edge of PHASESTEP while PHASESEL
     // selects CLKOS3, a falling edge of PHASELOADREG returns to the static
@@ -71,18 +85,18 @@ module pll_core (
         ignored_loads = 0;
     end
 
-    always @(negedge phase_step or posedge rst)
+    always @(negedge step_pin or posedge rst)
         if (rst)
             step_sum <= 0;
-        else if (locked && {phase_select1, phase_select0} == 2'b10)
-            step_sum <= phase_dir ? step_sum + 1 : step_sum - 1;
+        else if (locked && select_pins == 2'b10)
+            step_sum <= dir_pin ? step_sum + 1 : step_sum - 1;
         else if (!locked && running)
             ignored_steps <= ignored_steps + 1;
 
-    always @(negedge phase_load or posedge rst)
+    always @(negedge load_pin or posedge rst)
         if (rst)
             load_base <= 0;
-        else if (locked && {phase_select1, phase_select0} == 2'b10)
+        else if (locked && select_pins == 2'b10)
             load_base <= step_sum;
         else if (!locked && running)
             ignored_loads <= ignored_loads + 1;

@@ -209,17 +209,15 @@ Each open point, missed target and weakness is listed with its reason.
    checked. A lane reset request shorter than about 12 ns could be missed by
    capture_ctrl and taken as a measurement (Z5); the requests are tied low in
    this top level.
-12. The phase stepper can count a step raced by a LOCK glitch shorter than
-   its synchronizer's sample interval, with APPLIED then one step off CLKOS3
-   (Z6). The PLL is assumed to run its outputs before lock, ignore the phase
+12. The PLL is assumed to run its outputs before lock, ignore the phase
    pins while unlocked and keep its offset through a loss of lock
    (doc/timing_budget.rst, section 6.2). The dynamic phase behaviour itself
    (step of one eighth of the VCO period, direction, pulse widths, the load
    and reset behaviour, CLKOP left undisturbed) is assumed from the Project
    Trellis PLL calculator's port notes, not from the Lattice usage guide, and
    no step has been seen on a device. The stepper pulses PHASELOADREG at the
-   first lock after configuration and again only after a falling LOCK has
-   raced a step or load.
+   first lock after configuration and again only after a loss of lock,
+   however short, has met a step or load (Z6).
 13. PHASESEL is a constant in the netlist, because synthesis removes a flop
    whose value never changes, so the netlist check holds it to the CLKOS3
    code instead of to a stepper flop. The gate-level PLL model of flow/sim

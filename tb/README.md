@@ -32,7 +32,9 @@ from the device to the ADC clock pin, 1.0 ns back on SCLK_RET, 8 samples of
 latency and 4.0 ns from the ADC clock pin to the first bit at the device.
 
 The PLL model gives clk_core and clk_sample exact periods of 16 and 20 VCO
-periods (1,250 ps). With `+usb_drift` the USB host model offsets usb_clk by 100
+periods (1,250 ps). It takes the dynamic phase pins 1 ns after the stepper's
+flops switch, as over a route, so a case can drop LOCK across the moment at
+which the PLL takes a pin edge without covering a clk_core edge. With `+usb_drift` the USB host model offsets usb_clk by 100
 to 500 ppm, either sign, and swings its period by 1 to 5 ps in a sine of 20 to
 100 us. The values are drawn from the seed and the case id, which
 `run_cases.py` passes as `+case_id`, so every case of a run has its own, and
@@ -97,6 +99,7 @@ cases are listed in the table below.
 | pll_unlock | the lock of the PLL model dropped for 1 us in mid-frame: every domain reset, registers at their reset values, the SDRAM ready again, then a whole frame |
 | phase_before_lock | clk_core running before LOCK rises, SDRAM_PHASE 0x00030003 with the PLL at 3 steps once the power-up walk has ended, a pattern written through the host port and read back at trims 3, 9, -6 and 3 |
 | phase_lock_loss | LOCK dropped in a walk from 3 to 9 between steps at APPLIED 7, 5 ns after PHASESTEP rises, 5 ns after it falls (1 us each) and between steps for 20 us; after each the walk back to 3, the PLL phase, the sdram_clk edge and a pattern read back at trims 3, 9 and 3 |
+| phase_lock_glitch | LOCK low for 1.5 ns from 0.3 ns after the clk_core edge that lowers PHASESTEP in a walk from 3 to 9 (at APPLIED 6 to 7), and after the edge that lowers PHASELOADREG at the lock that follows a loss of 1 us across a step; the PLL model ignores the pulse, the stepper's LOCK synchronizer never sees the glitch; after each the walk back to 3, the PLL phase, the sdram_clk edge and a pattern read back at trims 3, 9 and 3 |
 | phase_domain_resets | core, control, SDRAM, host, lane and sample resets, each asserted for 1 us in a walk from 9 to -6; the first SDRAM_PHASE access after the release answered OK with TRIM kept (3 after a control reset) and APPLIED at the phase of the PLL, then the walk's end, the pattern read back, a walk to 3 and the pattern again |
 | fire_latency | six FIRE_LINE writes at random core phases: tx_sync 1.85 to 2.0 us after the bus edge that takes the write, on a falling edge of the sample clock, on both sides together, high for one sample period |
 | axial_modes | one firing formed with AXIAL 0 and with AXIAL 1: a two-line frame in each mode, then single lines that change mode from line to line, AXIAL read back after each, every pixel against the model, and, timed from the first vector handshake, the projection result of pixel 0 with AXIAL 1 one pass (78 to 80 core cycles) after that with AXIAL 0 on the means of four lines each, and the first pixel offered within one 8-cycle solve round of the projection result in every line of either mode |
@@ -116,7 +119,7 @@ The targets are listed in the table below. Outputs go to `build/tb/`.
 | tb-planted | flipped expected pixel and one-sample lane skew, both must fail | test |
 | tb-planted-sdram | controller copies with tRCD of one cycle and with the read capture one cycle late, the SDRAM model and the data checks must fail | test |
 | tb-planted-trace | a subsystem copy with two bits swapped in each of probe groups 3 and 5 must fail trace_sources, and a trace_capture copy that keeps a finished record across an SDRAM-domain reset must fail register_map | test |
-| tb-planted-phase | stepper copies with LOCK ignored (phase_before_lock, phase_lock_loss, phase_domain_resets) and with a step raced by a falling LOCK counted as taken (phase_lock_loss), the held-phase probe must fail each | test |
+| tb-planted-phase | stepper copies with LOCK ignored (phase_before_lock, phase_lock_loss, phase_domain_resets), with a step raced by a falling LOCK counted as taken (phase_lock_loss) and with a lock-lost flag that follows LOCK instead of holding a glitch (phase_lock_glitch), the held-phase probe must fail each | test |
 | tb-x | x_after_reset in Icarus | test |
 | tb-full | cases of group full | release |
 | tb-release | raw_frame_rate with 127 lines in each AXIAL mode and sdram_rates with 8 lines, all at 1,000 pixels | release |
