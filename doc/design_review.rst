@@ -670,9 +670,9 @@ Z6   low       A LOCK glitch shorter than the      A flag set asynchronously by 
                                                    next lock with APPLIED from 0
                                                    (Clock and Reset Plan, section
                                                    4.1). The case glitches LOCK for
-                                                   1.5 ns at a step and at a load, and
-                                                   failed on the stepper before the
-                                                   flag.
+                                                   1.5 ns at a step and at a load,
+                                                   and failed on the stepper before
+                                                   the flag.
 ===  ========  ==================================  ==================================  ==========================
 
 Every test named in the table runs in ``make test`` or ``make release``.
