@@ -405,11 +405,12 @@ and the write pointer that crosses to the read side (write_gray_published)
 moves on that same edge, from the same stage flop that enables the write. A
 push that an asynchronous reset of the write side cuts therefore either
 lands with its pointer step or not at all, and a word is still read at least
-two read edges after it was written. The upload, read-data, request, command
-and write-data FIFOs also register their full flags from the next write
+two read edges after it was written. The upload, read-data, request, command,
+status and write-data FIFOs also register their full flags from the next write
 pointer and the read pointer already seen, so the flag can stay set one edge
 longer than the plain compare but never shows room that the memory does not
-have. This shortens paths that limited place and route.
+have. This shortens paths that limited place and route. The status FIFO holds
+16 words and never holds more than the two status words of one command.
 
 The read side fetches on a registered fill flag (filled). The flag is formed
 from the read pointer after the fetch of the same edge and the write pointer

@@ -340,8 +340,9 @@ module host_shell (
     );
 
     dual_clock_fifo #(
-        .WIDTH      (3),
-        .ADDR_WIDTH (4)
+        .WIDTH         (3),
+        .ADDR_WIDTH    (4),
+        .FULL_REGISTER (1'b1)
     ) status_fifo (
         .write_clk      (clk_sdram),
         .write_rst_n    (rst_sdram_n),
