@@ -310,6 +310,14 @@ no hold violation, on the committed seed and on at least one of the other
 three. A seed that is stopped by the limit, by a signal or with no exit status
 fails the stage, even when enough other seeds meet every clock.
 
+The committed seed is 4, so the other seeds are 2, 3 and 5. It was seed 1
+until release 2.0. On the netlist of commit 74031eb and on the same netlist
+with the core reset on a primary network, seed 1 placed with the longest wire
+of the four seeds (672,209 and 697,946 against 613,184 to 659,033) and routed
+slowest on both (runs/2026-12-23-global-reset.md). Seed 4 placed with the
+shortest wire and routed fastest on the second netlist. The choice was made
+before the release run of the commit that the README names.
+
 The limit (FLOW_PNR_LIMIT in mk/flow.mk) is 13,000 s per seed. It is derived
 from the wall times of the four seeds of commit c811910 on the machine of the
 release runs, listed in the table below. Each seed places and routes in one
