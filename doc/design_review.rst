@@ -541,15 +541,18 @@ G10  high      With seed 4 stopped by the time     The report fails the stage on
                meeting every clock, the seed       signal or with no exit status. The
                report printed PASS, so a release   limit is 13,000 s per seed
                stopped by a time-out passed.       (doc/flow.rst, section 6).
-G11  medium    Seed 4 of commit c811910 spent      The limit is set from measured      runs/2026-12-23-pnr-router-time.md
-               1,295 s of its 3,559 s of routing   times with room for a machine
-               on tiles where a LUT RAM write      twice slower. Open: fewer reset
-               enable and the flops of a           flops beside LUT RAM, or the core
-               LUT-driven reset contend for the    reset driven from registers.
-               two LSR wires of the tile, and on
-               a machine 2.2 times slower came
-               within 575 s of the old limit of 3
-               h.
+G11  medium    Seed 4 of commit c811910 spent      The core reset is driven onto a     check_globals.py in make
+               1,295 s of its 3,559 s of routing   primary clock network by a          pnr,
+               on tiles where a LUT RAM write      global_buffer cell, which enters    global-networks-selftest,
+               enable and the flops of a           the LSR wires of every tile         runs/2026-12-23-global-reset.md
+               LUT-driven reset contend for the    directly, and clk_ref takes a
+               two LSR wires of the tile, and on   buffer of its own so that a
+               a machine 2.2 times slower came     network able to drive logic stays
+               within 575 s of the old limit of 3  free. router1 time fell to 2,307
+               h.                                  and 2,635 s on two seeds of the
+                                                   changed netlist. The limit is set
+                                                   from measured times with room for
+                                                   a machine twice slower.
 V5   medium    tRCD and tRP took exactly two 7.5   Every minimum interval counts one   sdram_trim, sdram-test,
                ns cycles, and a phase step         phase step more before rounding,    tb-planted-sdram
                between ACTIVE and WRITE shortened  so tRCD and tRP take three cycles.

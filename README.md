@@ -300,12 +300,16 @@ Each open point, missed target and weakness is listed with its reason.
     zero fill of up to 49,152 words, about 0.5 ms at the full link rate, so
     `raw_cut_core` allows a response time of 1.5 ms instead of the usual
     400 us.
-31. Router time varies by up to 1.8 times between seeds. Most of the excess on
-    the slow seed of commit c811910 came from tiles where a LUT RAM write
-    enable and the flops of a LUT-driven reset contend for the two LSR wires of
-    the tile (runs/2026-12-23-pnr-router-time.md, G11). The cause is in the
-    RTL (reset fan-out beside LUT RAM) and is not fixed. Each seed is stopped
-    after 13,000 s, and a seed stopped by the limit fails the stage.
+31. Router time varies between seeds. On the slow seeds of commits c811910
+    and 74031eb most of the excess came from tiles where a LUT RAM write
+    enable and the flops of the LUT-driven core reset contend for the two LSR
+    wires of the tile (runs/2026-12-23-pnr-router-time.md, G11). The core
+    reset now runs on a primary clock network, which cut router1 time to
+    2,307 and 2,635 s on two seeds of the changed netlist, but seed 1 placed
+    with 6 to 14 % more wire than the others on both netlists and stayed slow
+    (runs/2026-12-23-global-reset.md), so seed 4 is now the committed seed.
+    Each seed is stopped after 13,000 s, and a seed stopped by the limit
+    fails the stage.
 32. The axial averaging cases compare the pass delay of the two modes on the
     means of several lines and see only the phases of the solve round that
     their lines happen to meet, the solve queue bound of 22 of 32 entries
@@ -330,3 +334,11 @@ Each open point, missed target and weakness is listed with its reason.
 35. The `change_reset_value` operator of flow/mutate.py drops the newline of
     the line that it rewrites, so a drawn line that ends in a comment would
     swallow the next line. Row M08 is not affected.
+36. The core reset's primary network relies on the order in which
+    nextpnr-ecp5 0.11 hands out the eight networks that can drive logic
+    inputs: its own clock buffers first, then the design's buffers in reverse
+    name order, with no error for a buffer left over. clk_ref takes a buffer
+    of its own so that one network stays free, and check_globals.py fails a
+    routed seed whose reset has none. nextpnr models the network as zero
+    delay, so the routed delays of the core reset crossings C66 and C67 leave
+    out a few nanoseconds against their bounds of 25 and 7.5 ns.
