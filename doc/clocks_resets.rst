@@ -623,10 +623,7 @@ has no network of 0 to 7 fails check_globals.py. In this top level the core
 and control requests are both tied low, so Yosys merges the two chains, and the
 control flops take the reset from the buffer's input. Both forms are released
 by the same clk_core edge, and the network delay (zero in nextpnr's timing
-model) is a few nanoseconds against the 20 ns period. The level synchronizers
-of the SDRAM domain (C67) take the core reset from the chain flop before the
-buffer (rst_core_level_n), because through the buffer, its network and an
-inverter the routed path reached 7.55 ns against the 7.5 ns bound of C67.
+model) is a few nanoseconds against the 20 ns period.
 
 4.2 Rules at the Ports
 ----------------------

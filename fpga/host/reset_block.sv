@@ -44,7 +44,6 @@ module reset_block #(
     output logic rst_lane_r_n,
     output logic rst_sample_n,
     output logic rst_core_n,
-    output logic rst_core_level_n,
     output logic rst_ctrl_n,
     output logic rst_host_n,
     output logic rst_sdram_n
@@ -181,11 +180,6 @@ module reset_block #(
     global_buffer reset_buffer (.in(core_down), .out(core_down_global));
 
     assign rst_core_n = !core_down_global;
-
-    // The synchronizers of the SDRAM domain take the level from the chain
-    // itself. Through the buffer and its network the path reached 7.55 ns
-    // against the 7.5 ns bound of that crossing.
-    assign rst_core_level_n = core_sync.chain[1];
     assign rst_ctrl_n = ctrl_sync.chain[1];
 
     // ========================================================================

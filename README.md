@@ -340,6 +340,5 @@ Each open point, missed target and weakness is listed with its reason.
     name order, with no error for a buffer left over. clk_ref takes a buffer
     of its own so that one network stays free, and check_globals.py fails a
     routed seed whose reset has none. nextpnr models the network as zero
-    delay, so the routed delay of the core reset crossing C66 leaves out a
-    few nanoseconds against its bound of 25 ns. C67 takes the reset before
-    the buffer for that reason.
+    delay, so the routed delays of the core reset crossings C66 and C67 leave
+    out a few nanoseconds against their bounds of 25 and 7.5 ns.
