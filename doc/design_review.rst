@@ -36,7 +36,8 @@ case sdram_trim then found V5. Rows G1 to G11 come from a reading of release
 the logic depth of the host clock and the time of place and route. Rows X1 to
 X8 come from a review of the specification of axial averaging, made before its
 RTL was written, and rows Z1 to Z6 from a reading of the changed reset logic
-against the clock and reset plan, made before it was merged. Every finding, its
+against the clock and reset plan, made before it was merged. Row G12 comes
+from the release run of release 2.0. Every finding, its
 fix and the test or run that covers it are listed in the table below. Tests are named by their
 testbench case.
 
@@ -553,6 +554,14 @@ G11  medium    Seed 4 of commit c811910 spent      The core reset is driven onto
                                                    changed netlist. The limit is set
                                                    from measured times with room for
                                                    a machine twice slower.
+G12  medium    In the release run of commit        Open. Taking the level from the     crossings.py in make pnr,
+               d51fd20 the core reset level        chain flop (commit 621acb4)         runs/2026-12-23-release-d51fd20.md
+               reached the SDRAM-domain            brought C67 to 1.08 ns, but
+               synchronizers (C67) in 7.55 ns      clk_sdram then missed on three
+               against its 7.5 ns bound, through   seeds in the SDRAM controller's
+               the primary network of the core     head select, so the change was
+               reset and two LUTs, with every      reverted. Both fixes are needed
+               clock met on all four seeds.        together.
 V5   medium    tRCD and tRP took exactly two 7.5   Every minimum interval counts one   sdram_trim, sdram-test,
                ns cycles, and a phase step         phase step more before rounding,    tb-planted-sdram
                between ACTIVE and WRITE shortened  so tRCD and tRP take three cycles.

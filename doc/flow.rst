@@ -319,28 +319,26 @@ shortest wire and routed fastest on the second netlist. The choice was made
 before the release run of the commit that the README names.
 
 The limit (FLOW_PNR_LIMIT in mk/flow.mk) is 13,000 s per seed. It is derived
-from the wall times of the four seeds of commit c811910 on the machine of the
-release runs, listed in the table below. Each seed places and routes in one
-nextpnr process.
+from the wall times of the release runs of commits d51fd20 and 621acb4, with
+the core reset on a primary network, on the machine of the release runs, as
+listed in the table below. Each seed places and routes in one nextpnr process.
 
-====  =============  ================
-Seed  Wall time (s)  router1 time (s)
-====  =============  ================
-1     3,014          2,182
-2     3,059          2,256
-3     2,463          1,629
-4     4,325          3,559
-====  =============  ================
+====  ===============  ===============
+Seed  d51fd20 (s)      621acb4 (s)
+====  ===============  ===============
+4     3,053            3,294
+2     3,219            3,107
+3     3,247            3,495
+5     2,995            3,326
+====  ===============  ===============
 
-The slowest seed took 4,325 s, and a machine twice slower would take 8,650 s.
-Wall time varied by a factor of 1.76 between seeds of about the same wire
-length, because router1 spends most of the difference on a few tiles where a
-LUT RAM and reset flops contend for the two LSR wires
-(runs/2026-12-23-pnr-router-time.md). The next release adds about 2 % LUTs,
-so a factor of 1.5 is allowed on top (8,650 x 1.5 = 12,975 s, rounded up to
-13,000 s). The former limit of three hours (10,800 s) left seed 4 of commit
-c811910 with 575 s to spare on a machine about 2.2 times slower, where it
-took 10,225 s.
+The slowest seed took 3,495 s, and a machine twice slower would take 6,990 s.
+On the two earlier netlists, with the core reset on fabric routing, the
+slowest seed took up to 1.8 times the median of the others, so that factor
+is allowed for a seed that meets a congested placement (6,990 x 1.8 = 12,582
+s, rounded up to 13,000 s). Seed 1 of commit 74031eb, which did not finish in
+7,125 s of routing, is that case. On the machine about 2.2 times slower, seed
+4 of commit c811910 took 10,225 s.
 
 ``make pnr-limit-selftest`` shows that a stopped seed fails the stage. It
 copies the routed crossing case of timing-checks-selftest into two seed
