@@ -194,8 +194,8 @@ C64   sample to core    rst_sample_n to ctrl_regs sample_sync                   
 C65   lane x to core    rst_lane_x_n to ctrl_regs lane_x_sync and capture_ctrl       reset level, 2-flop                        20 ns        -
                         lane_synchronizer
 C66   core to sample    rst_core_n to tx_sequencer core_synchronizer                 reset level, 2-flop                        25 ns        -
-C67   core to sdram     rst_core_n to sdram_system core_down_synchronizer and host   reset level, 2-flop                        7.5 ns       -
-                        shell core_reset_synchronizer
+C67   core to sdram     rst_core_level_n to sdram_system core_down_synchronizer and  reset level, 2-flop                        7.5 ns       -
+                        host shell core_reset_synchronizer
 C68   host to sdram     rst_host_n to sdram_system host_down_synchronizer            reset level, 2-flop                        7.5 ns       -
 C69   host to core      FIFO write_request, write_echo, read_request, read_echo      FIFO reset handshake, 2-flop               20 ns        -
 C70   core to host      as C69, to the handshake synchronizers of the other side     FIFO reset handshake, 2-flop               10 ns        -
@@ -623,7 +623,10 @@ has no network of 0 to 7 fails check_globals.py. In this top level the core
 and control requests are both tied low, so Yosys merges the two chains, and the
 control flops take the reset from the buffer's input. Both forms are released
 by the same clk_core edge, and the network delay (zero in nextpnr's timing
-model) is a few nanoseconds against the 20 ns period.
+model) is a few nanoseconds against the 20 ns period. The level synchronizers
+of the SDRAM domain (C67) take the core reset from the chain flop before the
+buffer (rst_core_level_n), so that the 7.5 ns bound of C67 is met on a fabric
+route whose whole delay nextpnr reports.
 
 4.2 Rules at the Ports
 ----------------------

@@ -163,6 +163,7 @@ module mvbf_top (
     logic rst_lane_r_n;
     logic rst_sample_n;
     logic rst_core_n;
+    logic rst_core_level_n;
     /* verilator lint_on SYNCASYNCNET */
     logic rst_ctrl_n;
     logic rst_host_n;
@@ -198,6 +199,7 @@ module mvbf_top (
         .rst_lane_r_n         (rst_lane_r_n),
         .rst_sample_n         (rst_sample_n),
         .rst_core_n           (rst_core_n),
+        .rst_core_level_n     (rst_core_level_n),
         .rst_ctrl_n           (rst_ctrl_n),
         .rst_host_n           (rst_host_n),
         .rst_sdram_n          (rst_sdram_n)
@@ -431,6 +433,7 @@ module mvbf_top (
         .usb_oe_n             (bridge_oe_n),
         .clk_core             (clk_core),
         .rst_core_n           (rst_core_n),
+        .rst_core_level_n     (rst_core_level_n),
         .rst_ctrl_n           (rst_ctrl_n),
         .reg_clk              (reg_clk),
         .reg_clk_enable       (reg_clk_enable),
@@ -654,7 +657,7 @@ module mvbf_top (
         .hrd_ready          (hrd_ready),
         .hrd_data           (hrd_data),
         .host_block         (sdram_host_block),
-        .core_down          (!rst_core_n),
+        .core_down          (!rst_core_level_n),
         .host_down          (!rst_host_n)
     );
 

@@ -25,6 +25,7 @@ module host_shell (
     /* verilator lint_off SYNCASYNCNET */
     input  logic        rst_core_n,
     /* verilator lint_on SYNCASYNCNET */
+    input  logic        rst_core_level_n,
     input  logic        rst_ctrl_n,
 
     // Register bus
@@ -596,7 +597,7 @@ module host_shell (
     fe_sync core_reset_synchronizer (
         .clk   (clk_sdram),
         .rst_n (rst_sdram_n),
-        .d     (rst_core_n),
+        .d     (rst_core_level_n),
         .q     (core_up_sdram)
     );
 

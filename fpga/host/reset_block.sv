@@ -44,6 +44,7 @@ module reset_block #(
     output logic rst_lane_r_n,
     output logic rst_sample_n,
     output logic rst_core_n,
+    output logic rst_core_level_n,
     output logic rst_ctrl_n,
     output logic rst_host_n,
     output logic rst_sdram_n
@@ -180,6 +181,11 @@ module reset_block #(
     global_buffer reset_buffer (.in(core_down), .out(core_down_global));
 
     assign rst_core_n = !core_down_global;
+
+    // The SDRAM-domain synchronizers take the level from the chain flop, so
+    // that the 7.5 ns bound of that crossing is met on a fabric route whose
+    // whole delay nextpnr reports, and not through the network.
+    assign rst_core_level_n = core_sync.chain[1];
     assign rst_ctrl_n = ctrl_sync.chain[1];
 
     // ========================================================================

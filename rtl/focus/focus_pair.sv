@@ -5,7 +5,9 @@
 
 module focus_pair (
     input  logic                clk_core,
+    /* verilator lint_off SYNCASYNCNET */
     input  logic                rst_core_n,
+    /* verilator lint_on SYNCASYNCNET */
 
     // Table writes
     input  logic                profile_we,

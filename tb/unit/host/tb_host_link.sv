@@ -155,6 +155,7 @@ module tb_host_link;
         .usb_oe_n             (bridge_oe_n),
         .clk_core             (clk_core),
         .rst_core_n           (rst_core_n),
+        .rst_core_level_n     (rst_core_n),
         .rst_ctrl_n           (rst_ctrl_n),
         .reg_clk              (reg_clk),
         .reg_clk_enable       (reg_clk_enable),
