@@ -205,9 +205,11 @@ module sdram_ctrl (
 
     // A registered command wins over a READ or WRITE. It needs a cycle
     // without a command before it, so it never breaks into a stream, and the
-    // bank timers then depend on flops and one gate only.
+    // bank timers then depend on flops and one gate only. rw_go leaves
+    // running out of its copy of slow_go, because rw_enable rises a cycle
+    // after running and falls only with the reset.
     assign slow_go      = running && slow_valid && quiet;
-    assign rw_go        = rw_enable && hit_now && head_rcd_ok && (!head_write || turn_done) && !slow_go;
+    assign rw_go        = rw_enable && hit_now && head_rcd_ok && (!head_write || turn_done) && !(slow_valid && quiet);
     assign take         = rw_go;
     assign head_command = slow_go && slow_head;
 
@@ -614,19 +616,23 @@ module sdram_ctrl (
         end
     end
 
+    // refill is the enable alone and next_valid the only select, so that the
+    // take decision reaches the clock enables and not the data inputs.
     always_ff @(posedge clk) begin
-        if (refill && next_valid) begin
-            {head_row, head_bank, head_column} <= next_address;
-            head_select                        <= 4'b0001 << next_address[10:9];
-            head_write                         <= next_write;
-            head_data                          <= next_data;
-            head_tag                           <= next_tag;
-        end else if (refill) begin
-            {head_row, head_bank, head_column} <= req_address;
-            head_select                        <= 4'b0001 << req_address[10:9];
-            head_write                         <= req_write;
-            head_data                          <= req_data;
-            head_tag                           <= req_tag;
+        if (refill) begin
+            if (next_valid) begin
+                {head_row, head_bank, head_column} <= next_address;
+                head_select                        <= 4'b0001 << next_address[10:9];
+                head_write                         <= next_write;
+                head_data                          <= next_data;
+                head_tag                           <= next_tag;
+            end else begin
+                {head_row, head_bank, head_column} <= req_address;
+                head_select                        <= 4'b0001 << req_address[10:9];
+                head_write                         <= req_write;
+                head_data                          <= req_data;
+                head_tag                           <= req_tag;
+            end
         end
         if (!refill && request_fire) begin
             next_address   <= req_address;
@@ -747,6 +753,10 @@ module sdram_ctrl (
     assign marked         = next_valid ? next_same_page : request_fire && req_same_page;
 
     always @(posedge clk) begin
+        if (rst_n)
+            assert (!rw_enable || running)
+            else $error("sdram_ctrl: READ and WRITE enabled before initialization ends");
+
         if (take && marked)
             assert (bank_open[marked_bank] && bank_row[marked_bank] == marked_address[22:11])
             else $error("sdram_ctrl: word %06h marked same-row, bank %0d open %b on row %03h",
