@@ -579,7 +579,8 @@ module packet_parser (
                     end else if (issue_to_core || issue_direct) begin
                         remaining      <= remaining - 1'b1;
                         remaining_zero <= remaining == 16'd1;
-                        address        <= address + 1'b1;
+                        // Bit 16 marks an address above 0xFFFF and stays set
+                        address        <= {address[16] | &address[15:0], address[15:0] + 1'b1};
                     end
                 end
 
