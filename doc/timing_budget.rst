@@ -28,7 +28,8 @@ route tool cannot see.
 Each side sends 16 data lanes and FCO at 480 Mb/s, a unit interval (UI) of
 2.083 ns, with DCO at 240 MHz centred in the data eye. The lanes are captured
 by IDDRX2F cells on the edge clock of the same bank, so the interface is a
-centred source-synchronous receiver. Its budget is listed in the table below.
+centred source-synchronous receiver. Every IDDRX2F takes its pad directly,
+with no input delay. Its budget is listed in the table below.
 
 =================================================  ==========  ==========
 Term                                               Setup (ps)  Hold (ps)
@@ -37,15 +38,30 @@ Half UI                                            1,042       1,042
 ADC data-to-DCO skew, jitter included (A)          -200        -200
 Board skew, 5 mm at 6.7 ps/mm (A)                  -35         -35
 ECP5 receive requirement, GDDRX2 centred           -320        -320
-Margin                                             487         487
+No input delay, 11 taps of 25 ps (A)               275         -275
+Margin                                             762         212
 =================================================  ==========  ==========
 
 The receive requirement is the setup and hold that the "ECP5 and ECP5-5G
 High-Speed I/O Interface" technical note gives for a centred GDDRX2 receiver
 at its maximum 400 MHz edge clock (section Receive Centered Interface). It is
 used here without scaling, as an assumption until the data
-sheet figures (tSUGDDR and tHOGDDR) are checked. FCO and SCLK_RET pass through
-the same path and need no budget of their own.
+sheet figures (tSUGDDR and tHOGDDR) are checked. That receiver delays each
+data input with a DELAYG in DEL_MODE ECLK_CENTERED, which matches the data
+path to the insertion delay of DCO through ECLKSYNCB and the edge clock tree,
+and nextpnr-ecp5 sets 11 taps for that mode. The design has no such delay, so
+the capture edge lies later in each bit by the difference between the edge
+clock insertion and the data path. That difference is taken as the 11 taps at
+the 25 ps per tap of section 5, an assumption until it is characterized. It
+moves margin from hold to setup.
+
+The delay is left out because a common delay of 11 taps on the lanes, FCO and
+SCLK_RET would lengthen the clock loop of section 3.2 by 0.13 bit periods, to
+at most 4.04, so that a board at the long end of the budget could need a
+spread of -2, which the spread rule of section 3.4 fails. FCO and
+SCLK_RET pass through the same path and need no budget of their own. Only FCO
+is checked on every word, so a bit error on a data lane reaches the
+covariance as a wrong sample with no fault or flag.
 
 3 Sample Clock Loop and Window
 ==============================
