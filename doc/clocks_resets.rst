@@ -75,7 +75,7 @@ netlist check in the flow fails if any clock net is driven by a LUT or a flop.
 The control clock is a clock_divider of RATIO 2 on clk_core. A port on it gets
 the divided clock and its phase at the boundary, so the register bus port
 carries reg_clk and reg_clk_enable, and the host shell changes and samples the
-bus only on enabled edges (doc/interface.rst, section 6).
+bus only on enabled edges (doc/interface.rst, section 6.1).
 
 The subsystem gates three units on clk_core that are idle most of the time.
 Each enable is formed outside the unit it gates, so the unit can be woken
@@ -674,8 +674,9 @@ FIFO read port         words pushed before the write reset asserted are
 Register bus, sample   an access on control edges 1 and 2 (3) after
 and lane registers     rst_sample_n or rst_lane_x_n asserts is answered
                        as if the domain were up, so a FIRE_LINE or
-                       RUN_FRAME taken then is answered OK and its firing
-                       is lost with the reset
+                       RUN_FRAME taken then is answered OK, its firing is
+                       dropped and counted in DROP_COUNT, and the line is
+                       fired again once both sides have realigned
 =====================  ==================================================
 
 In this top level every reset request input of reset_block (request_lane_l,

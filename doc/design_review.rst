@@ -645,16 +645,18 @@ Z1   high      A second reset of a FIFO read side  A push taken on a clearing ed
                until the next reset.
 Z2   medium    After a reset of one domain         Edge counts and outcomes corrected  host-fifo edge checks; the
                asserts, a FIFO port of the other   in the clock and reset plan         register bus edges are not
-               domain takes pushes on its edges 1  (section 4.2, listed as the one     simulated
-               to 3 (4 if the synchronizer         exception to the port rule with
+               domain takes pushes on its edges 1  (section 4.2, listed as the one     simulated in the project's
+               to 3 (4 if the synchronizer         exception to the port rule with     cases
                resolves late), and the register    its reason) and the interface
-               bus answers a FIRE on control       specification (section 10). A
-               edges 1 to 2 (3) while              closing level raised ahead of a
-               tx_sequencer is already in reset,   requested reset was not built. In
-               so the firing is lost with an OK.   this top level only the host reset
-               The text said edges 2 to 3 and      arises alone.
-               that every such transfer is
-               dropped.
+               bus answers a FIRE on control       specification (section 10). Such a
+               edges 1 to 2 (3) while              FIRE is answered OK, and its
+               tx_sequencer is already in reset.   firing is dropped, counted in
+               The text said edges 2 to 3 and      DROP_COUNT and fired again once
+               that every such transfer is         both sides have realigned. A
+               dropped.                            closing level raised ahead of a
+                                                   requested reset was not built. In
+                                                   this top level only the host reset
+                                                   arises alone.
 Z3   medium    A reset from another domain used    Every connected LSR is checked      check-resets-selftest
                as a synchronous reset (a           whatever its mode, the cone         (synchronous case),
                TRELLIS_FF with SRMODE              follows LSR, and an I/O register    check-resets

@@ -457,8 +457,15 @@ A RAW packet cut short by a core reset and a TRACE packet cut short by a reset
 of the SDRAM domain are completed with zero words and followed by an ERROR
 packet of count 2, exactly like a LINE packet (section 5.5).
 
-6 Register Bus
-==============
+6 Subsystem Ports
+=================
+
+The subsystem (module ``mvbf_subsystem``) is the part of the design that the
+ASIC takes. Its clocks and resets enter as listed in the clock and reset plan
+(doc/clocks_resets.rst), and its other ports are listed by interface below.
+
+6.1 Register Bus
+----------------
 
 The register bus is the port of the subsystem that the host shell masters. It
 runs on clk_core at the phase of the control clock. The subsystem presents the
@@ -492,10 +499,94 @@ access is outstanding at a time, so the next request is raised only after the
 response.
 
 reg_ready is low while the control domain is in reset and rises on the first
-enabled edge after the reset ends, which can take a request. The host shell,
+enabled edge after the reset ends, so the first request is taken on the second
+enabled edge. The host shell,
 which sees the domain resets, answers every access made in that time with BUSY
 without using the bus. An access that was taken before the reset and not yet
 answered is also answered BUSY, even though it may have taken effect.
+
+6.2 Lane Ports
+--------------
+
+Each side's IDDRX2F cells (io_ddr_in_x2) hand the subsystem four bits of every
+lane on each edge of its lane clock. The lane ports are listed in the table
+below, with x standing for l or r.
+
+================  ===  ======  ==========  ======================================
+Port              Dir  Width   Clock       Content
+================  ===  ======  ==========  ======================================
+lane_q_x          in   16 x 4  clk_lane_x  nibble of each of the 16 data lanes
+fco_q_x           in   4       clk_lane_x  nibble of FCO
+sclk_ret_q_x      in   4       clk_lane_x  nibble of the returned sample clock
+lane_restart_x    out  1       clk_lane_x  restart of the side's I/O clock
+                                           structure, high for 16 lane clocks
+================  ===  ======  ==========  ======================================
+
+A nibble holds the four bits whose centres lie 4, 3, 2 and 1 UI before a
+rising edge of clk_lane_x, with the earliest bit in q[0], and it is shown after
+that edge until the next one. The word alignment and the arrival measurement
+(timing budget, sections 3.2 and 3.4) count bit positions from this timing, so
+a deserializer that replaces the IDDRX2F must show every nibble after the same
+edge, with the same bit order.
+
+6.3 Other Ports
+---------------
+
+The remaining ports of the subsystem are listed in the table below. A push is
+taken on a clk_core edge at which its valid and ready are both high. A toggle
+changes once per request, and the data beside it are held until the request is
+answered. A level from another domain is synchronized inside the subsystem.
+
+===================  ===  =====  ==========  ============================================
+Port                 Dir  Width  Clock       Handshake and content
+===================  ===  =====  ==========  ============================================
+pix_valid            out  1      clk_core    push of one pixel to the host shell
+pix_ready            in   1      clk_core    pixel taken
+pix_data             out  32     clk_core    pixel, with the push (section 5.4)
+pix_first, pix_last  out  1, 1   clk_core    first and last pixel of a line, with the push
+pix_line             out  7      clk_core    scanline of the pixel, with the push
+pix_npix, pix_frame  out  10,16  clk_core    NPIX and the frame count, levels
+raw_valid            out  1      clk_core    push of one RAW packet word (section 5.6)
+raw_ready            in   1      clk_core    word taken
+raw_data             out  33     clk_core    word, bit 32 set on the packet header
+replay_req_toggle    out  1      clk_core    toggle, one per replayed line
+replay_slot          out  7      clk_core    slot of the request, held with the toggle
+replay_valid         in   1      clk_core    image word offered from the SDRAM side
+replay_ready         out  1      clk_core    image word taken
+replay_data          in   32     clk_core    image word (section 11.3)
+replay_active        out  1      clk_core    level, a replayed line or frame runs
+trace_valid          out  1      clk_core    trace word offered on every edge of a capture
+trace_full           in   1      clk_core    staging FIFO full, the word offered is lost
+                                             and counted as an overflow
+trace_data           out  32     clk_core    trace word (section 7.11)
+trace_arm            out  1      clk_core    level, high from the arm until the record
+                                             closes
+trace_push_count     out  32     clk_core    words pushed, stable once trace_arm is low
+trace_arm_seen       in   1      clk_sdram   level, the SDRAM side has taken the arm
+trace_drained        in   1      clk_sdram   level, every pushed word is in the SDRAM
+upload_req_toggle    out  1      clk_core    toggle, one per trace upload
+upload_start         out  23     clk_core    first record word, held with the toggle
+upload_length        out  24     clk_core    record words, held with the toggle
+upload_done_toggle   in   1      clk_sdram   toggle, the upload has ended
+replay_firings       out  7      clk_core    level, SDRAM_SPLIT
+sdram_ready          in   1      clk_sdram   level, SDRAM_STATUS.READY
+sdram_down           in   1      -           raw reset level of the SDRAM side, asserted
+                                             asynchronously and released here through a
+                                             reset synchronizer
+sdram_host_block     out  1      clk_core    level, host SDRAM commands answered BUSY
+sdram_phase          out  8      clk_core    level, SDRAM_PHASE.TRIM, control domain
+sdram_phase_applied  in   8      clk_core    level, SDRAM_PHASE.APPLIED from the stepper
+sclk_d0, sclk_d1     out  1, 1   clk_sample  data of the sample clock output cell for the
+                                             first and second half of each period
+tx_sync_d0,          out  1, 1   clk_sample  data of the transmit trigger output cell, as
+tx_sync_d1                                   sclk_d0 and sclk_d1
+fe_x_spi_sclk,       out  1      clk_core    SPI pins of side x, control domain
+fe_x_spi_mosi,                               (section 3.4)
+fe_x_spi_cs_n
+fe_x_spi_miso        in   1      -           SPI data of side x, sampled by the SPI engine
+fe_x_reset_n         out  1      clk_core    FE_RESET of side x, control domain
+test_enable          in   1      -           static, forces every clock gate open in scan
+===================  ===  =====  ==========  ============================================
 
 7 Register Map
 ==============
@@ -507,7 +598,9 @@ Registers are 32 bits wide at word addresses. Reserved bits read as zero and
 are ignored on write. The access types are RO (read only), RW (read and
 write), WO (write only) and RW1C (read, and write 1 to clear). A write to an RO
 register or a read of a WO register is REFUSED and has no effect, and an
-address not in the table below returns ADDRESS.
+address not in the table below returns ADDRESS. A register whose domain is in
+reset answers BUSY to every access before its access type is checked, so a
+write of ARRIVAL_L while lane l is in reset returns BUSY.
 
 =============  ================  ======  ===========  ===========================
 Address        Name              Access  Reset        Purpose
@@ -564,7 +657,8 @@ content after configuration is undefined until the host loads them. BASIS is
 held in core-domain registers, so a core reset clears every basis word to zero
 and the host must load BASIS again before the next fire. All other
 registers take their reset value on a reset of the control domain. The counters
-DROP_COUNT, LINE_COUNT and the frame count also clear on a core reset.
+DROP_COUNT, LINE_COUNT and the frame count and the measurements
+CYCLES_PER_PIXEL and LINE_CYCLES also clear on a core reset.
 
 VERSION holds the release of the design, with the major number in bits 31 to
 16 and the minor number in bits 15 to 0. Release 2.0 adds axial averaging, a
@@ -606,7 +700,9 @@ applies gives the response:
 Only check 5 sets an error bit. A write of zero is answered OK and has no
 effect. STOP is answered OK and has no effect while idle or during a single
 FIRE_LINE or REPLAY_LINE, and it ends a replayed frame after the line in
-progress as it does a live one. A line in progress always completes, or is
+progress as it does a live one. In a frame STOP fires no further line, and
+every line already fired completes, so a line fired while the one before it
+computes completes as well. A line in progress always completes, or is
 dropped as in section 8.
 
 7.3 STATUS
@@ -735,10 +831,10 @@ completed since the core reset, and DROP_COUNT counts firings dropped and
 re-fired. A line is completed when its last pixel has been handed to the host
 shell, so replayed lines count and abandoned lines do not, and LINE_CYCLES
 times replayed lines too. LINE_COUNT, CYCLES_PER_PIXEL and LINE_CYCLES are 32
-bits wide and DROP_COUNT 16 bits, and all four wrap. At the 80 cycles per pixel
-of the design, CYCLES_PER_PIXEL reads 80 during a line that is not stalled by
-the host. Its first reading of a line is the gap from the last pixel of the
-line before.
+bits wide and DROP_COUNT 16 bits, and all four wrap. During a line that the
+host does not stall, CYCLES_PER_PIXEL reads 73 to 87, and 80 on average
+(section 8.1). Its first reading of a line is the gap from the last pixel of
+the line before.
 
 7.8 Tables
 ----------
@@ -948,9 +1044,12 @@ transmit trigger is then launched at count N_tx, 64 samples after the count at
 which the fire request reaches the sample domain, a few core cycles after both
 acknowledgements have arrived. Both sides store the samples N_tx +
 CAPTURE_DELAY to N_tx + CAPTURE_DELAY + 3,071. Pixels start only when both sides
-have stored all 3,072 samples with no fault. The core forms one pixel every 80
-core cycles, so a line of 1,000 pixels takes about 1.681 ms from fire to last
-pixel.
+have stored all 3,072 samples with no fault. The core forms a pixel every 80
+core cycles on average, so a line of 1,000 pixels takes about 1.681 ms from
+fire to last pixel. The projection results come exactly 80 cycles apart, and
+each pixel then waits 0 to 7 cycles for the issue turn of its solve context
+(design document, section 6.4), so a single interval between two pixels lies
+between 73 and 87 core cycles in a line that the host does not stall.
 
 With AXIAL.MODE 1 the tile of each pixel is written on the pass of the next
 pixel, and a flush pass after the last pixel adds one pass, so a line takes
@@ -985,9 +1084,12 @@ does not follow the previous tag by one, the edge of fe_*_sclk_ret moves by
 more than one bit period or stops, the capture start has already passed when
 the side is armed, or its arrival falls outside the window. A stopped DCO is
 detected within 32 core cycles (0.64 us), and the other faults within a few
-lane clocks. The side is then held in reset, and realigned once its clock has
-been present again for 100 us (12,000 lane clocks) and its alignment and
-measurement, under 1 us, have passed. No host action is needed.
+lane clocks. The side is then held in reset and realigned without host action.
+From the return of its clock, capture_ctrl releases the hold after 33 levels
+of the side's alive toggle, which changes every 8 lane clocks (2.2 us, 2.3 us
+with the synchronizers). The clock must then be present for 100 us (12,000
+lane clocks), and the alignment and measurement take under 1 us, so the side
+is aligned again at most about 104 us after its clock returns.
 
 A fault on either side before both sides have captured the firing cleanly drops
 the firing. DROP_COUNT increments and the same line is fired again once both
@@ -1212,12 +1314,17 @@ domain, BUSY starts on the third control clock edge after the reset asserts
 (the fourth if the synchronizer resolves late) and lasts two control clock
 edges (two clk_core cycles in the prototype) past the end of the reset. An
 access on the edges before is answered as if the domain were up, so a
-FIRE_LINE or RUN_FRAME taken then is answered OK and its firing is lost with
-the reset. The register bus takes a request on the first enabled edge after a
-control-domain reset (section 6). The synchronizers that follow the sample and
-lane resets are cleared with the control domain, so on the first two enabled
-edges after a control-domain reset FIRE_LINE, RUN_FRAME and reads of
-ARRIVAL_L and ARRIVAL_R return BUSY even when those domains are up.
+FIRE_LINE or RUN_FRAME taken then is answered OK. Its firing is dropped
+(DROP_COUNT counts it) and fired again once both sides have realigned, and the
+line completes as usual. The register bus takes the first request after a control-domain
+reset on the second enabled edge (section 6.1). The synchronizers that follow the
+sample and lane resets are cleared with the control domain and run on every
+control clock edge, enabled or not, so for two control clock edges after a
+control-domain reset FIRE_LINE, RUN_FRAME and reads of ARRIVAL_L and ARRIVAL_R
+return BUSY even when those domains are up. With the ASIC divider every control
+clock edge is enabled, so the first request is answered BUSY if it is one of
+these. In the prototype the two edges are clk_core cycles and have passed by
+the second enabled edge, so the first request is answered as usual.
 Seen from the USB port, BUSY answers go on for up to ten usb_clk cycles
 after a control-domain reset ends, until the reset handshake of the register
 FIFOs of the host shell has ended (three clk_core cycles and up to four

@@ -155,8 +155,11 @@ and raises ready T_MRD later. The refresh timer then requests one AUTO REFRESH
 every 1,560 cycles. A pending request stops every READ and WRITE at once. The
 banks are closed with PRECHARGE ALL once tRAS and tWR allow it, and the REFRESH
 follows after tRP. A request is served within 10 cycles (section 5), so two
-refreshes are never more than 1,570 cycles (11.8 us) apart against the limit of
-2,083 cycles (15.625 us).
+periodic refreshes are never more than 1,570 cycles (11.8 us) apart. The timer
+starts when the controller starts running, T_RFC, LOAD MODE REGISTER and T_MRD
+after the last refresh of the power-up sequence, so the first periodic REFRESH
+follows that refresh by at most 1,583 cycles (11.9 us). Both lie inside the
+limit of 2,083 cycles (15.625 us).
 
 3.3 Commands and Banks
 ----------------------
@@ -391,10 +394,12 @@ A reset of the SDRAM domain cuts every transfer and restarts the 200 us
 initialization. The part gets no refresh during it, so the content of the
 SDRAM must be taken as lost. The command register, the DQ output enable and
 the forwarded clock have no reset, because the reset net would cross the die
-to the pins. The clock keeps running with its trim, a command launched on the edge before
-the reset still reaches the pins, and from the next edge the command
-register holds COMMAND INHIBIT (CS# high) with CKE low, and the bus is
-released two edges later. CS# stays high until initialization ends. trace_arm_seen falls, which the core reads as the
+to the pins. The clock keeps running with its trim. From the next edge the
+command register of sdram_ctrl (phy_cs_n to phy_we_n, phy_cke) holds COMMAND
+INHIBIT (CS# high) with CKE low, while the fabric stage and the I/O register
+behind it (section 3.4) still carry the two commands launched before the
+reset. The pins therefore show COMMAND INHIBIT with CKE low, and the DQ bus is
+released, from the third clk_sdram edge after the reset asserts. CS# stays high until initialization ends. trace_arm_seen falls, which the core reads as the
 end of an armed capture without DONE. The core side counts as down during
 this reset too (section 6.2), so a request toggle left changed by the core
 starts nothing.

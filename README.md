@@ -164,11 +164,13 @@ Each open point, missed target and weakness is listed with its reason.
    proved, and a word left unmarked is not flagged, because it only costs the
    compare cycle.
 5. The SDRAM command register, CKE register and DQ output enable have no
-   reset, so a command launched on the edge before an SDRAM-domain reset
-   still reaches the pins, and the bus is released two edges after the reset.
-   CKE falls one edge after the reset (doc/sdram.rst, section 6.1). After a
-   PLL unlock the pin stages can still show CKE high for a few edges, so
-   `pll_unlock` and the lock cases restart the SDRAM model once CKE shows low.
+   reset, so the two commands launched before an SDRAM-domain reset still
+   reach the pins through the fabric stage and the I/O register. The pins
+   show COMMAND INHIBIT with CKE low, and the DQ bus is released, from the
+   third clk_sdram edge after the reset asserts (doc/sdram.rst, section 6.1).
+   After a PLL unlock the pin stages can still show CKE high for a few edges,
+   so `pll_unlock` and the lock cases restart the SDRAM model once CKE shows
+   low.
 6. The registered USB bridge answers usb_txe_n three edges after the bridge
    shows it, so every upstream stall costs about six cycles of refused and
    resent words. Under stalls that start every few cycles a RAW packet moves
@@ -185,17 +187,23 @@ Each open point, missed target and weakness is listed with its reason.
    first two to four edges after the reset asserts (they are dropped), words
    already in a FIFO can still be delivered on those edges, and the register
    bus answers FIRE_LINE or RUN_FRAME OK on the first two or three control
-   edges after a sample reset asserts, and the firing is lost. The
+   edges after a sample reset asserts. That firing is dropped, counted in
+   DROP_COUNT and fired again once both sides have realigned. The
    requirements forbid a port to accept a transfer while the logic behind it
    is in reset; this is the one exception, listed in doc/clocks_resets.rst,
    section 4.2 (Z2 of doc/design_review.rst). In this top level only the host
    reset arises alone, when usb_clk stops. A closing level raised ahead of a
    requested reset was not built.
 9. After a control-domain reset, FIRE_LINE, RUN_FRAME and ARRIVAL_x answer
-   BUSY for two control edges, because the synchronizers of the sample and
-   lane reset levels are cleared by the control reset (Z4). After a sample or
-   lane reset alone, BUSY starts on the second or third control edge after it
-   asserts and lasts two control edges after it ends.
+   BUSY for two control clock edges, because the synchronizers of the sample
+   and lane reset levels are cleared by the control reset and run on every
+   control clock edge (Z4). With the ASIC divider the first request after the
+   reset (on the second enabled edge) is one of them, so it is answered BUSY.
+   In the prototype the two edges are clk_core cycles and the first request
+   is answered as usual. After a sample or lane reset alone, BUSY starts on
+   the third control clock edge after it asserts (the fourth if the
+   synchronizer resolves late) and lasts two control clock edges after it
+   ends.
 10. A second reset of one FIFO side that begins before the echo of the first
    has fallen is handled by clearing on every echo and by never publishing a
    push taken on a clearing edge (Z1). The double-reset sweep of `host-fifo`

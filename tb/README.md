@@ -70,7 +70,7 @@ cases are listed in the table below.
 | dco_loss | losses of 1 us and 1 ms mid-firing on each side, and after a clean capture |
 | fault_mid_capture | faults late and early in a capture, no pixel of the dropped firing reaches the host |
 | ready_timeout | a fire with one ADC stopped ends in READY_TIMEOUT and LINE_DROPPED, then a clean line, then a fire made while a side realigns waits and completes without a drop |
-| reset_lane_l, reset_lane_r, reset_sample, reset_core, reset_ctrl | one domain reset by its request in mid-capture, BUSY reads during the reset, every port ready of the domain low during the reset, a read on the first enabled edge after the release answered OK, the outcome of doc/interface.rst section 10 |
+| reset_lane_l, reset_lane_r, reset_sample, reset_core, reset_ctrl | one domain reset by its request in mid-capture, BUSY reads during the reset, every port ready of the domain low during the reset, a read held through the release answered OK on the first enabled edge that takes it (the second after a control reset), the outcome of doc/interface.rst section 10 |
 | reset_host | host reset by request, with the readies of the three host FIFOs low and a read that reaches the pins in the first cycle after the release, and by stopping usb_clk with commands queued during the reset, each with a LINE packet in flight |
 | core_reset_window | a core reset across the right side's due measurement sets no GUARD bit, clears ARRIVAL_R, and the side realigns on the default window |
 | lane_reset_arrival | a lane reset of an aligned and of a failed left side keeps DELAY, OFFSET and FAILED_L, with the measurement toggle high at the reset |
