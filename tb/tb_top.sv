@@ -308,6 +308,7 @@ module tb_top;
     `TB_CASE(case_name == "line_select_busy",          case_line_select_busy())
     `TB_CASE(case_name == "line_cycles",               case_line_cycles())
     `TB_CASE(case_name == "address_high",              case_address_high())
+    `TB_CASE(case_name == "address_wrap",              case_address_wrap())
     `TB_CASE(case_name == "raw_cut_core",              case_raw_cut_core())
     `TB_CASE(case_name == "concurrent_requests",       case_concurrent_requests())
     `TB_CASE(case_name == "pll_unlock",                case_pll_unlock())
@@ -341,7 +342,8 @@ module tb_top;
                name == "phase_domain_resets" ||
                name == "core_reset_upload" || name == "malformed_words" || name == "register_map" ||
                name == "window_extremes" || name == "spi_transfers" || name == "line_select_busy" ||
-               name == "line_cycles" || name == "address_high" || name == "raw_cut_core" ||
+               name == "line_cycles" || name == "address_high" || name == "address_wrap" ||
+               name == "raw_cut_core" ||
                name == "concurrent_requests" || name == "pll_unlock" || name == "fire_latency" ||
                name == "axial_modes" || name == "axial_edges" || name == "axial_busy";
     endfunction

@@ -908,6 +908,133 @@ task automatic case_address_high();
 endtask
 
 // ----------------------------------------------------------------------------
+// Bursts past 0x1FFFF
+// ----------------------------------------------------------------------------
+// Values written by address_wrap, and those that the read-only registers
+// below 0x0010 hold with both sides aligned and no line fired
+function automatic logic [31:0] wrap_expected(input logic [15:0] address);
+    case (address)
+        REG_ID:            return 32'h4D56_4246;
+        REG_VERSION:       return VERSION_RELEASE;
+        REG_STATUS:        return 32'h0000_0006;
+        REG_ERROR:         return 32'h0000_0001;
+        REG_NPIX:          return 32'd1000;
+        REG_NLINE:         return 32'd64;
+        REG_LINE_SELECT:   return 32'd90;
+        REG_DLOAD:         return 32'h0000_0300;
+        REG_CAPTURE_DELAY: return 32'd100;
+        default:           return 32'h0;
+    endcase
+endfunction
+
+logic [31:0] burst_words [256];
+
+// The host model's register tasks send a 16-bit address, so the whole
+// address word is sent here. Every data word of a write is value, and the
+// words of a read are left in burst_words.
+task automatic wrap_burst(input bit write, input logic [31:0] address, input int count, input logic [31:0] value,
+                          input int code, input int accepted);
+    logic [31:0] header;
+    logic [31:0] status;
+    logic [31:0] expected;
+    string what;
+
+    if (write)
+        what = $sformatf("REG_WRITE of %0d at %08h", count, address);
+    else
+        what = $sformatf("REG_READ of %0d at %08h", count, address);
+    usb.block_data[0] = address;
+    for (int i = 1; i <= count; i++)
+        usb.block_data[i] = value;
+    usb.raw_command(write ? 8'h01 : 8'h02, 16'(count), write ? count + 1 : 1, header, status);
+    if (status === 32'hFFFF_FFFF) begin
+        fail({what, ": no response"});
+        return;
+    end
+    if (header[31:24] != (write ? 8'h81 : 8'h82) || int'(header[15:0]) != (write ? 1 : count + 1)) begin
+        fail($sformatf("%s: answered by header %08h", what, header));
+        return;
+    end
+
+    expected = {16'h0, 8'(accepted), 6'h0, 2'(code)};
+    note($sformatf("%s: status %08h", what, status));
+    if (status !== expected)
+        fail($sformatf("%s: status %08h, expected %08h (%s with %0d accepted)", what, status, expected,
+                       status_name(code), accepted));
+
+    for (int i = 0; i < count && !write; i++) begin
+        burst_words[i] = usb.response_word(header[23:16], i + 1);
+        if (i >= accepted && burst_words[i] !== 32'h0)
+            fail($sformatf("%s: data word %0d is %08h, a failed read returns 0", what, i, burst_words[i]));
+    end
+endtask
+
+// Every address from 0x0000 to 0x00FF, with the low block against its
+// expected values
+task automatic wrap_sweep(input string what);
+    sweep_map(what);
+    for (int address = 0; address <= int'(REG_AXIAL); address++)
+        if (register_kind(16'(address)) != KIND_NONE && register_kind(16'(address)) != KIND_WO &&
+            map_values[address] !== wrap_expected(16'(address)))
+            fail($sformatf("%s: register %04h reads %08h, expected %08h", what, address, map_values[address],
+                           wrap_expected(16'(address))));
+endtask
+
+task automatic case_address_wrap();
+    int lines_first;
+
+    bring_up();
+    wait_aligned(1500.0);
+    wait_sdram_ready(400.0);
+    lines_first = usb.lines_received;
+
+    // Known values in the low block
+    write_reg(REG_NPIX, wrap_expected(REG_NPIX));
+    write_reg(REG_NLINE, wrap_expected(REG_NLINE));
+    write_reg(REG_LINE_SELECT, wrap_expected(REG_LINE_SELECT));
+    write_reg(REG_DLOAD, wrap_expected(REG_DLOAD));
+    write_reg(REG_CAPTURE_DELAY, wrap_expected(REG_CAPTURE_DELAY));
+    write_reg(REG_ERROR, 32'h0000_03FF);
+    write_reg(TABLE_PROFILE, 32'h0000_002F, RESP_REFUSED);
+    wrap_sweep("before the bursts");
+    for (int address = 0; address < 256; address++)
+        map_earlier[address] = map_values[address];
+
+    // Address bits 31 to 16 set
+    // Wrapped to 0x0000, the first burst would clear PROFILE_RANGE and write
+    // NPIX, NLINE and LINE_SELECT, and the second would have its STOP
+    // answered OK at CONTROL.
+    wrap_burst(1'b1, 32'h0003_FFFE, 10, 32'h0000_0123, RESP_ADDRESS, 0);
+    wrap_burst(1'b1, 32'h0001_FFFF, 5, CONTROL_STOP, RESP_ADDRESS, 0);
+    wrap_burst(1'b0, 32'h0001_FFFE, 6, 32'h0, RESP_ADDRESS, 0);
+    wrap_burst(1'b1, 32'hFFFF_FFFE, 8, 32'h0000_0337, RESP_ADDRESS, 0);
+    wrap_burst(1'b0, 32'hFFFF_FFFE, 4, 32'h0, RESP_ADDRESS, 0);
+
+    // Address bits 31 to 16 clear
+    // 0xFFFE and 0xFFFF hold no register, so every access of these two
+    // bursts fails as well. The read from 0x003B gives two OK accesses ahead
+    // of two ADDRESS accesses in one status word.
+    wrap_burst(1'b1, 32'h0000_FFFE, 4, 32'h0000_0123, RESP_ADDRESS, 0);
+    wrap_burst(1'b0, 32'h0000_FFFE, 4, 32'h0, RESP_ADDRESS, 0);
+    wrap_burst(1'b0, 32'h0000_003B, 4, 32'h0, RESP_ADDRESS, 2);
+    if (burst_words[0] !== 32'h0000_0001 || burst_words[1] !== 32'h0003_0003)
+        fail($sformatf("REG_READ of 4 at 0000003B: SDRAM_STATUS %08h and SDRAM_PHASE %08h, expected %s",
+                       burst_words[0], burst_words[1], "00000001 and 00030003"));
+
+    // Registers after the bursts
+    // No line runs and no side realigns between the sweeps, so no register
+    // is left out. The counters, the measurements and ARRIVAL_x must read as
+    // before, and a wrapped FIRE_LINE would move LINE_COUNT.
+    wrap_sweep("after the bursts");
+    for (int address = int'(REG_AXIAL) + 1; address < 256; address++)
+        if (map_values[address] !== map_earlier[address])
+            fail($sformatf("after the bursts register %04h reads %08h, before them %08h", address,
+                           map_values[address], map_earlier[address]));
+    if (usb.lines_received != lines_first)
+        fail($sformatf("%0d LINE packets during the bursts", usb.lines_received - lines_first));
+endtask
+
+// ----------------------------------------------------------------------------
 // RAW packet cut by a core reset
 // ----------------------------------------------------------------------------
 task automatic case_raw_cut_core();

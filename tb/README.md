@@ -94,6 +94,7 @@ cases are listed in the table below.
 | line_select_busy | LINE_SELECT written during a FIRE_LINE line is taken, the running line keeps its index and the next FIRE_LINE fires the new line |
 | line_cycles | LINE_CYCLES against the time from the FIRE_LINE write to the last word of the LINE packet, with capture delays 0 and 4,095 |
 | address_high | address words with bits 31 to 16 set and bursts across 0xFFFF answered ADDRESS with no access made |
+| address_wrap | bursts with address bits 31 to 16 set that pass 0xFFFF (REG_WRITE of 10 at 0x0003FFFE, 5 at 0x0001FFFF and 8 at 0xFFFFFFFE, REG_READ of 6 at 0x0001FFFE and 4 at 0xFFFFFFFE) answered ADDRESS with 0 accepted and zero data, every address from 0x0000 to 0x00FF read before and after and unchanged, with ID, VERSION, STATUS, ERROR, NPIX, NLINE, LINE_SELECT and the counters at their expected values, then bursts from 0xFFFE with bits 31 to 16 clear answered ADDRESS with 0 accepted and a read from 0x003B answered ADDRESS with 2 accepted |
 | raw_cut_core | a core reset with a RAW packet on the link: the words sent equal the ADC samples, the rest zero, ERROR of count 2, no whole LINE packet, then a line with its raw dump |
 | concurrent_requests | STOP taken on both sides of the last pixel of a one-line frame (the frame count rises once), SDRAM_SPLIT written while trace is armed, and a core reset during a replay line (REPLAY_ACTIVE clear, no error bit, the replay reads stop, the slot replays again) |
 | pll_unlock | the lock of the PLL model dropped for 1 us in mid-frame: every domain reset, registers at their reset values, the SDRAM ready again, then a whole frame |
