@@ -347,5 +347,22 @@ Each open point, missed target and weakness is listed with its reason.
     name order, with no error for a buffer left over. clk_ref takes a buffer
     of its own so that one network stays free, and check_globals.py fails a
     routed seed whose reset has none. nextpnr models the network as zero
-    delay, so the routed delays of the core reset crossings C66 and C67 leave
-    out a few nanoseconds against their bounds of 25 and 7.5 ns.
+    delay, so the routed delay of the core reset crossing C66 leaves out a
+    few nanoseconds against its bound of 25 ns. C67 takes the level from the
+    chain flop before the buffer for that reason.
+37. The front-end lanes have no input delay. The centred GDDRX2 receive
+    requirement assumes a DELAYG in ECLK_CENTERED mode on every data input,
+    so without it the capture edge sits later in each bit by the edge clock
+    insertion less the data path, taken as 11 taps of 25 ps (assumed). The
+    budget then gives 762 ps of setup and 212 ps of hold margin
+    (doc/timing_budget.rst, section 2), a hold margin that rests on assumed
+    figures. The delay is left out because it would lengthen the clock loop
+    of the arrival measurement past the range of its spread rule. Only FCO is
+    checked on every word, so a bit error on a data lane reaches the
+    covariance as a wrong sample with no fault or flag.
+38. With `+verilator+rand+reset+2` and seeds 2 or 5, two simulation
+    assertions (host_shell's SDRAM-down flag against its port flags, and the
+    USB bridge's resend order) and the SDRAM model's CKE check fire at 5 ns,
+    which points to flops that hold their random start values before the
+    first reset edge, but the cause was not investigated. The case list runs
+    the random start with seed 1 only, where they do not fire.
