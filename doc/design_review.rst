@@ -37,7 +37,8 @@ the logic depth of the host clock and the time of place and route. Rows X1 to
 X8 come from a review of the specification of axial averaging, made before its
 RTL was written, and rows Z1 to Z6 from a reading of the changed reset logic
 against the clock and reset plan, made before it was merged. Row G12 comes
-from the release run of release 2.0. Every finding, its
+from the release run of release 2.0, and rows G13 to G15 from a reading of
+its parser, its lane receiver and its USB budget. Every finding, its
 fix and the test or run that covers it are listed in the table below. Tests are named by their
 testbench case.
 
@@ -554,14 +555,35 @@ G11  medium    Seed 4 of commit c811910 spent      The core reset is driven onto
                                                    changed netlist. The limit is set
                                                    from measured times with room for
                                                    a machine twice slower.
-G12  medium    In the release run of commit        Open. Taking the level from the     crossings.py in make pnr,
-               d51fd20 the core reset level        chain flop (commit 621acb4)         runs/2026-12-23-release-d51fd20.md
-               reached the SDRAM-domain            brought C67 to 1.08 ns, but
-               synchronizers (C67) in 7.55 ns      clk_sdram then missed on three
-               against its 7.5 ns bound, through   seeds in the SDRAM controller's
-               the primary network of the core     head select, so the change was
-               reset and two LUTs, with every      reverted. Both fixes are needed
-               clock met on all four seeds.        together.
+G12  medium    In the release run of commit        C67 takes the level from the chain  crossings.py in make pnr,
+               d51fd20 the core reset level        flop before the buffer              runs/2026-12-24-release-18ca802.md
+               reached the SDRAM-domain            (rst_core_level_n). The SDRAM
+               synchronizers (C67) in 7.55 ns      controller's head registers take
+               against its 7.5 ns bound, through   the take decision on their clock
+               the primary network of the core     enables only, so the head select
+               reset and two LUTs, with every      that limited clk_sdram when C67
+               clock met on all four seeds.        alone was fixed (7 levels, 7.82
+                                                   ns) is shorter.
+G13  medium    A REG_WRITE of 10 at address word   The out-of-range flag (bit 16 of    address_wrap
+               0x0003FFFE was answered ADDRESS     the parser's register address)
+               with 4 accepted, and accesses 3 to  stays set once set, so a burst
+               10 wrote registers 0x0000 to        never carries out of it.
+               0x0007, because the 17-bit address
+               with its flag wrapped from 0x1FFFF
+               to 0x00000.
+G14  medium    The lane budget used the receive    The timing budget, section 2,       none (assumed figures)
+               requirement of a centred GDDRX2     gives the term for the missing
+               receiver, which delays each data    delay (11 taps of 25 ps, assumed),
+               input by a DELAYG in ECLK_CENTERED  212 ps of hold margin and 762 ps
+               mode. No input of the design has    of setup. A common delay would
+               one, so the capture edge sits       lengthen the clock loop past the
+               about 0.28 ns later in each bit     spread rule, so none was added.
+               and the hold margin was about half
+               the stated 487 ps.
+G15  low       The USB budget quoted the slack     The timing budget, section 5,       runs/2026-12-24-release-18ca802.md
+               and the pin-group delays of commit  quotes the run of record.
+               c811910, a placement that no
+               longer exists.
 V5   medium    tRCD and tRP took exactly two 7.5   Every minimum interval counts one   sdram_trim, sdram-test,
                ns cycles, and a phase step         phase step more before rounding,    tb-planted-sdram
                between ACTIVE and WRITE shortened  so tRCD and tRP take three cycles.

@@ -753,8 +753,8 @@ module sdram_ctrl (
     assign marked         = next_valid ? next_same_page : request_fire && req_same_page;
 
     always @(posedge clk) begin
-        if (rst_n)
-            assert (!rw_enable || running)
+        if (rw_enable)
+            assert (running)
             else $error("sdram_ctrl: READ and WRITE enabled before initialization ends");
 
         if (take && marked)
