@@ -556,7 +556,7 @@ G11  medium    Seed 4 of commit c811910 spent      The core reset is driven onto
                                                    from measured times with room for
                                                    a machine twice slower.
 G12  medium    In the release run of commit        C67 takes the level from the chain  crossings.py in make pnr,
-               d51fd20 the core reset level        flop before the buffer              runs/2026-12-24-release-18ca802.md
+               d51fd20 the core reset level        flop before the buffer              runs/2026-12-24-release-6fc3a75.md
                reached the SDRAM-domain            (rst_core_level_n). The SDRAM
                synchronizers (C67) in 7.55 ns      controller's head registers take
                against its 7.5 ns bound, through   the take decision on their clock
@@ -580,7 +580,7 @@ G14  medium    The lane budget used the receive    The timing budget, section 2,
                about 0.28 ns later in each bit     spread rule, so none was added.
                and the hold margin was about half
                the stated 487 ps.
-G15  low       The USB budget quoted the slack     The timing budget, section 5,       runs/2026-12-24-release-18ca802.md
+G15  low       The USB budget quoted the slack     The timing budget, section 5,       runs/2026-12-24-release-6fc3a75.md
                and the pin-group delays of commit  quotes the run of record.
                c811910, a placement that no
                longer exists.
