@@ -340,6 +340,13 @@ s, rounded up to 13,000 s). Seed 1 of commit 74031eb, which did not finish in
 7,125 s of routing, is that case. On the machine about 2.2 times slower, seed
 4 of commit c811910 took 10,225 s.
 
+On the netlist of commit 6fc3a75, with the C67 source and the SDRAM head
+select changed, seeds 4, 2, 3 and 5 took 2,896, 6,878, 4,539 and 7,318 s in
+its release run (runs/2026-12-24-release-6fc3a75.md). Seeds 2 and 5 took 2.4
+and 2.5 times the time of seed 4, more than the factor of 1.8 above, so on a
+machine twice slower they would reach about 14,600 s and be stopped by the
+limit. The limit was not changed after that run.
+
 ``make pnr-limit-selftest`` shows that a stopped seed fails the stage. It
 copies the routed crossing case of timing-checks-selftest into two seed
 folders, stops a third run of the case after 1 s (exit status 124), and

@@ -308,25 +308,26 @@ The pins are split into three groups, in the bottom left, bottom right and top
 right corners of the die, while the bridge logic sits in the USB region between
 them. The paths from the I/O registers of each group to the fabric are register
 to register on usb_clk and are timed by nextpnr, so their margin is the usb_clk
-slack of the routed design: 1.28 ns on the committed seed 1 of the release run
-of commit c811910 (114.64 MHz) and 0.68 ns on the worst of its four seeds
-(107.34 MHz). The longest routed net into and out of the I/O registers of each
-group on seed 1 is listed in the table below.
+slack of the routed design: 1.30 ns on the committed seed 4 of the release run
+of commit 6fc3a75 (115.00 MHz), which is also the worst of its four seeds
+(115.02, 120.24 and 122.99 MHz on seeds 2, 3 and 5). The longest routed net
+into and out of the I/O registers of each group on seed 4 is listed in the
+table below.
 
 ============  ==========================================  ========  ========
 Pin group     Pins                                        Into      From
 ============  ==========================================  ========  ========
-bottom left   usb_data[8:0]                               4.69 ns   3.73 ns
-bottom right  usb_data[22:9]                              3.20 ns   1.71 ns
-top right     usb_data[31:23], usb_be, flags and strobes  3.71 ns   3.34 ns
+bottom left   usb_data[8:0]                               4.53 ns   4.04 ns
+bottom right  usb_data[22:9]                              3.42 ns   2.39 ns
+top right     usb_data[31:23], usb_be, flags and strobes  3.40 ns   4.52 ns
 ============  ==========================================  ========  ========
 
 usb_rxf_n and usb_txe_n enter in the top right group, and their routed net
 from the I/O register into the fabric is the longest part of their paths
-(3.69 ns from (107,0) to (114,68) on seed 2 of the release run of commit
-c811910). Rules U1, U3, U4 and U5 need both flags in the cycle after their I/O
-register, so no register is added in those paths, and the logic behind the
-flags is kept short instead. The write burst's yield to a read (rule U6) takes
+(3.35 ns from (107,0) and 3.38 ns from (105,0) to (107,61) on seed 4 of the
+release run of commit 6fc3a75). Rules U1, U3, U4 and U5 need both flags in the
+cycle after their I/O register, so no register is added in those paths, and
+the logic behind the flags is kept short instead. The write burst's yield to a read (rule U6) takes
 usb_rxf_n from a fabric register, so usb_rxf_n no longer reaches the enables
 of the data register and the resend pointer. The flag depths that the logic
 depth check reports with a start filter are listed in the table below.

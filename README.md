@@ -77,66 +77,59 @@ record is in `runs/`.
 
 | Target | Figure | Result | Run |
 |---|---|---|---|
-| Pixel error of the bit-exact model, full 127 x 1,000 frames, below -50 dB of frame peak, in both AXIAL modes | AXIAL 0: point -64.79 dB, cyst -62.90 dB; AXIAL 1: point -65.36 dB, cyst -64.83 dB (DLOAD 0x0290); every phantom below -50 dB in both modes | met | `make model-iq` in the release run of commit d51fd20, runs/2026-12-23-release-d51fd20.md |
-| Sustained 0.55 Mpixel/s, live firing, in both AXIAL modes | 127 lines of 1,000 pixels with the raw dump on, 80 cycles per pixel, line period at the host 1,671.0 us, 0.598 Mpixel/s with AXIAL 0 and with AXIAL 1 | met | `raw_frame_rate` and `raw_frame_rate/axial` (`make tb-release`), release run of d51fd20 |
-| Every clock met after place and route, hold too, on the committed seed and one of three others | all four seeds meet every clock with no hold violation (committed seed 4: clk_core 62.15, clk_sdram 146.86, clk_sample 79.55, clk_lane_l 128.73, clk_lane_r 155.69, usb_clk 105.49 MHz; seeds 2, 3 and 5 listed in the record), 2,995 to 3,247 s a seed; on commit 621acb4, whose change was reverted, seeds 4, 3 and 5 missed clk_sdram (127.75 MHz on seed 4) | met on d51fd20 (the stage fails on the crossing row below) | `make pnr` in the release run of d51fd20, runs/2026-12-23-release-d51fd20.md |
-| Every routed clock crossing bound to its row, delay and bus skew within bounds | 760 bits into 111 registers bound to their rows; C67 (core reset level to the SDRAM domain) 7.55 ns against its 7.5 ns bound, every other row within bounds | not met (known issue 1) | `make pnr`, release run of d51fd20 |
-| Core reset on a primary network that can drive logic | network 7 with 4,424 sinks on every seed; the self test fails a reset buffer beside eight clocks | met | `check_globals.py` in `make pnr` and `make global-networks-selftest` (CI) |
-| The bitstream packs | ecppack packs the committed seed 4 (1,712,430 bytes, not committed) | met | `make pnr`, release run of d51fd20 |
-| Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay, raw dump and axial averaging included | 69 of 69 cases pass, among them the axial cases (axial_modes with the corrected first-pixel figure), the reset cases with host_reset_sdram_phases, and phase_before_lock, phase_lock_loss, phase_lock_glitch and phase_domain_resets | met | `make tb-full`, release run of d51fd20 |
-| Trace at 200 MB/s beside replay, raw dump with pixels under USB stalls, refresh never late | trace 200.0 MB/s beside replay over 20.6 ms with 1,764 refreshes, none late (`sdram_rates`); `full_rates` passes in tb-full; SDRAM unit test every case passes | met | `make tb-full`, `make tb-release` and `make sdram-test-full`, release run of d51fd20 |
-| Line coverage of the RTL by the testbench, 90 % | 97.5 % of the design lines (line_packer's unreached lines driven by the unit test `host-packer`) | met | `make tb-coverage`, release run of d51fd20 |
-| No unknown control output after reset (Icarus four-state) | x_after_reset passes on the RTL and on the synthesized netlist, and the four-state short frame and host_commands pass on the RTL | met | `make tb-x-full` and `make netlist-sim-x`, release run of d51fd20 |
-| Smoke test on the synthesized netlist | host_commands and short_frame_stalls pass on the netlist, the planted pixel and skew cases are caught (Verilator, netlist build 1,385 s) | met | `make netlist-sim`, release run of d51fd20 |
+| Pixel error of the bit-exact model, full 127 x 1,000 frames, below -50 dB of frame peak, in both AXIAL modes | AXIAL 0: point -64.79 dB, cyst -62.90 dB; AXIAL 1: point -65.36 dB, cyst -64.83 dB (DLOAD 0x0290); every phantom below -50 dB in both modes | met | `make model-iq` in the release run of 6fc3a75, runs/2026-12-24-release-6fc3a75.md |
+| Sustained 0.55 Mpixel/s, live firing, in both AXIAL modes | 127 lines of 1,000 pixels with the raw dump on, 80 cycles per pixel on average, line period at the host 1,671.0 us, 0.598 Mpixel/s with AXIAL 0 and with AXIAL 1 | met | `raw_frame_rate` and `raw_frame_rate/axial` (`make tb-release`), release run of 6fc3a75 |
+| Every clock met after place and route, hold too, on the committed seed and one of three others | all four seeds meet every clock with no hold violation (committed seed 4: clk_core 63.57, clk_sdram 150.44, clk_sample 75.95, clk_lane_l 158.96, clk_lane_r 132.12, usb_clk 115.00 MHz; seeds 2, 3 and 5 listed in the record) | met | `make pnr` in the release run of 6fc3a75 |
+| Every routed clock crossing bound to its row, delay and bus skew within bounds | 760 bits bound to 87 buses of 80 rows; C67 (core reset level to the SDRAM domain) 1.22 ns against its 7.5 ns bound | met | `make pnr`, release run of 6fc3a75 |
+| Core reset on a primary network that can drive logic | network 7 with 4,421 sinks on every seed; the self test fails a reset buffer beside eight clocks | met | `check_globals.py` in `make pnr` and `make global-networks-selftest` (CI) |
+| The bitstream packs | ecppack packs the committed seed 4 (not committed) | met | `make pnr`, release run of 6fc3a75 |
+| Top-level testbench, every pixel bit for bit against the model, SDRAM, trace, replay, raw dump and axial averaging included | 70 of 70 cases pass, among them address_wrap (register bursts with address bits 31 to 16 set), the axial cases, the reset cases and the phase stepper cases | met | `make tb-full`, release run of 6fc3a75 |
+| Trace at 200 MB/s beside replay, raw dump with pixels under USB stalls, refresh never late | trace 200.0 MB/s beside replay over 20.6 ms with 1,764 refreshes, none late (`sdram_rates`); `full_rates` passes in tb-full; SDRAM unit test every case passes | met | `make tb-full`, `make tb-release` and `make sdram-test-full`, release run of 6fc3a75 |
+| Line coverage of the RTL by the testbench, 90 % | 97.5 % of the design lines (line_packer's unreached lines driven by the unit test `host-packer`) | met | `make tb-coverage`, release run of 6fc3a75 |
+| No unknown control output after reset (Icarus four-state) | x_after_reset passes on the RTL and on the synthesized netlist, and the four-state short frame and host_commands pass on the RTL | met | `make tb-x-full` and `make netlist-sim-x`, release run of 6fc3a75 |
+| Smoke test on the synthesized netlist | host_commands and short_frame_stalls pass on the netlist, the planted pixel and skew cases are caught (Verilator, netlist build 1,839 s) | met | `make netlist-sim`, release run of 6fc3a75 |
 | Every port has its pin and I/O standard | 189 pins (149 ports) located and typed, banks at one supply each | met | `make check-lpf`, CI |
-| Every USB, SDRAM and transmit pin registered in the IOLOGIC | 98 pins of 21 listed ports in the routed netlist of seed 4, the SDRAM DQ output enable excepted (listed) | met | `make check-io-registers` (CI) and the routed check of the release run of d51fd20 |
+| Every USB, SDRAM and transmit pin registered in the IOLOGIC | 98 pins of 21 listed ports in the routed netlist of seed 4, the SDRAM DQ output enable excepted (listed) | met | `make check-io-registers` (CI) and the routed check of the release run of 6fc3a75 |
 | No gated or divided clock on a fabric clock net, clock gates as enables | every clock pin driven by a pin, PLL, ECLKSYNCB, CLKDIVF or a DCCA on a pin or PLL clock; the core reset's DCCA reaches no clock pin; the three clock gates add no clock net | met | `make check-clocks`, CI |
 | No reset of one domain resets a flop of another | the netlist check passes, with the reset roots, the side hold's reset synchronizer chains, the edge clock restart and the lock-lost flag listed in flow/foreign_resets.tsv; its self test fails a FIFO side reset by both domains, a reset flop read past its synchronizer and a synchronous reset from another domain | met | `make check-resets`, CI |
 | Logic depth of the host clock, at most 8 LUT levels | the deepest usb_clk path of the netlist is 8 levels; a 12-level chain fails the self test | met | `make check-logic-depth`, CI |
-| Whole design synthesizes and packs for the device | 59,497 LUT4, 57,052 flops, 126 DP16KD, 102 MULT18X18D after synthesis | met | release run of d51fd20 |
-| Axial averaging grows the covariance engines by under a tenth | four engines 10,900 to 13,512 LUT4 (+24.0 %), flops +5 %, no block RAM or multiplier added | not met (an estimate, known issue 2) | `make cov-growth`, release run of d51fd20 |
+| Whole design synthesizes and packs for the device | 59,472 LUT4, 57,052 flops, 126 DP16KD, 102 MULT18X18D after synthesis | met | release run of 6fc3a75 |
+| Axial averaging grows the covariance engines by under a tenth | four engines 10,900 to 13,512 LUT4 (+24.0 %), flops +5 %, no block RAM or multiplier added | not met (an estimate, known issue 2) | `make cov-growth`, release run of 6fc3a75 |
 | Planted faults caught, at least one in constraints | 8 rows (2 in the LPF, 1 in the SDRAM read capture, 1 in the SDRAM arbiter's same-row page, 1 in the axial averaging stage), all caught | met | `make mutants`, CI |
-| Each unit out of context about a third above its clock | every unit meets its target: cov_proj 105.30 MHz against 67, cov_engine 128.85, fe_side 172.71 against 160, sdram_system 188.15 against 178 (seed 4) | met | `make release` out-of-context stages, release run of d51fd20 |
+| Each unit out of context about a third above its clock | every unit meets its target: cov_proj 105.30 MHz against 67, cov_engine 128.85, fe_side 172.71 against 160, sdram_system 194.82 against 178 (seed 4) | met | `make release` out-of-context stages, release run of 6fc3a75 |
 
 The estimates of the specification are compared with the synthesis in
 doc/design.rst, section 8. The covariance engines and projection array and the
 solve are above their estimates, and the focus lanes, trace and the SDRAM
 system below them. The estimates were neither padded nor cut.
 
-Every figure of the table comes from the release run of commit d51fd20
-(runs/2026-12-23-release-d51fd20.md), made with `make -k -j6 release` from a clean clone with an empty build
-folder, except the rows marked CI, which `make test` checks on every landing.
-The sources of main are those of d51fd20. Later commits change only the run
-records, this file and the documents, and commit a change of the C67 source
-(621acb4) together with its revert, whose release run is recorded beside.
-Every block RAM is placed by flow/floorplan.py before placement, and the
-SDRAM, USB and lane clock domains are held in regions (doc/floorplan.rst).
+Every figure of the table comes from the release run of commit 6fc3a75
+(runs/2026-12-24-release-6fc3a75.md), made with `make -k -j6 release` from a
+clean clone with an empty build folder, except the rows marked CI, which
+`make test` checks on every landing. The sources of main are those of
+6fc3a75. Later commits change only the run records, this file and the
+documents. The four-seed place and route of b45ce5a, whose synthesized
+netlist is the same, gave the same figures (runs/2026-12-23-pnr-b45ce5a.md).
+No ECO script or patch exists, so none is kept for an earlier layout. Every
+block RAM is placed by flow/floorplan.py before placement, and the SDRAM,
+USB and lane clock domains are held in regions (doc/floorplan.rst).
 
-Release 2.0 is not closed. Every clock is met on all four seeds, but the
-routed crossing check fails on C67 by 0.05 ns, and the covariance engines
+Release 2.0 meets every target of the table but one: the covariance engines
 grow by more than their estimate, as the known issues below state.
 
 ## 4 Known issues
 
 Each open point, missed target and weakness is listed with its reason.
 
-1. The routed crossing check fails on C67 in the release run of commit
-   d51fd20: the core reset level reaches the two synchronizers of the SDRAM
-   domain in 7.55 ns against its 7.5 ns bound, through the inverter, the
-   DCCA and the primary network of the core reset (zero delay in nextpnr's
-   model, so the real delay is longer) and one more LUT. The synchronizers
-   then see the level one clk_sdram edge later than the edge counts of
-   doc/clocks_resets.rst, section 4.2, assume. Every clock is met on all four
-   seeds of that run. Taking the level from the chain flop (commit 621acb4)
-   brought C67 to 1.08 ns, but the placement moved and clk_sdram missed on
-   three seeds in the SDRAM controller's head select (7.82 ns, 7 logic
-   levels, against 6.80 ns on d51fd20), so that change was reverted. Both the
-   C67 source and a shorter head select are needed, and neither was run
-   again. usb_clk has the least margin of the met clocks, 105.49 MHz on the
-   committed seed, limited by a FIFO reset handshake flag into the write
-   enable of the bridge's transmit ring (8 logic levels). A register stage in
-   front of the ring removed that path but made ABC map the packet parser at
-   9 levels, and was withdrawn (runs/2026-12-23-fifo-fetch-depth.md).
+1. Closure margins are thin on two clocks. usb_clk reaches 115.00 MHz on the
+   committed seed (1.30 ns of slack), also the worst of the four seeds,
+   limited by a FIFO reset handshake flag into the write enable of the
+   bridge's transmit ring (7 logic levels). A register stage in front of the
+   ring removed that path but made ABC map the packet parser at 9 levels, and
+   was withdrawn (runs/2026-12-23-fifo-fetch-depth.md). clk_sdram reaches
+   139.86 MHz on seed 5 (4.9 % above its 133.33 MHz), limited there by the
+   read-data FIFO full flag. The routed delays of the release run are in
+   runs/2026-12-24-release-6fc3a75.md.
 2. Axial averaging grows the four covariance engines by 2,612 LUT4 (24 %),
    measured by `make cov-growth` on engines 0 and 1 synthesized alone against
    their release 1.0 sources, where the requirements expect growth of under a
@@ -152,8 +145,8 @@ Each open point, missed target and weakness is listed with its reason.
    the solve engine's wait for its context, 0 to 7 cycles, after that of
    AXIAL 0, so the interface specification (section 8.1) gives 71 to 87
    cycles. `axial_modes` failed in the release run of commit 74031eb on the
-   former figure of 78 to 80, and passes with the corrected one in the run
-   of d51fd20 (runs/2026-12-23-axial-first-pixel.md).
+   former figure of 78 to 80, and passes with the corrected one in the
+   release run of 6fc3a75 (runs/2026-12-23-axial-first-pixel.md).
 4. The same-row mark that the SDRAM arbiter queues with each word is right
    only because the controller takes the words in queue order and both share
    one reset. A simulation assertion in the controller checks, whenever a
@@ -263,8 +256,8 @@ Each open point, missed target and weakness is listed with its reason.
     destination registers are checked on routed delays.
 21. Resource use exceeds the estimates for the covariance and projection units
     and the solve, and is below them for trace and the SDRAM. The total after
-    synthesis is 59,497 LUT4 against the estimate of 47,800 and 126 DP16KD
-    against 142 at commit d51fd20. The table per unit in doc/design.rst,
+    synthesis is 59,472 LUT4 against the estimate of 47,800 and 126 DP16KD
+    against 142 at commit 6fc3a75. The table per unit in doc/design.rst,
     section 8, comes from commit 57237ef (56,660 LUT4 in all), with the growth
     of the covariance engines measured by `make cov-growth`.
 22. The GDDRX2 start-up sequence (ECLKSYNCB stop, CLKDIVF and IDDRX2F reset)
@@ -316,7 +309,9 @@ Each open point, missed target and weakness is listed with its reason.
     with 6 to 14 % more wire than the others on both netlists and stayed slow
     (runs/2026-12-23-global-reset.md), so seed 4 is now the committed seed.
     Each seed is stopped after 13,000 s, and a seed stopped by the limit
-    fails the stage.
+    fails the stage. On the netlist of release 2.0 (commit 6fc3a75) seeds 2
+    and 5 took 6,878 and 7,318 s against 2,896 s for seed 4, so a machine
+    twice slower than this one would stop them (doc/flow.rst, section 6).
 32. The axial averaging cases compare the pass delay of the two modes on the
     means of several lines and see only the phases of the solve round that
     their lines happen to meet, the solve queue bound of 22 of 32 entries
