@@ -674,9 +674,9 @@ FIFO read port         words pushed before the write reset asserted are
 Register bus, sample   an access on control edges 1 and 2 (3) after
 and lane registers     rst_sample_n or rst_lane_x_n asserts is answered
                        as if the domain were up, so a FIRE_LINE or
-                       RUN_FRAME taken then is answered OK, its firing is
-                       dropped and counted in DROP_COUNT, and the line is
-                       fired again once both sides have realigned
+                       RUN_FRAME taken then is answered OK and its line
+                       is fired once both sides have realigned (interface
+                       specification, section 10)
 =====================  ==================================================
 
 In this top level every reset request input of reset_block (request_lane_l,

@@ -671,14 +671,14 @@ Z2   medium    After a reset of one domain         Edge counts and outcomes corr
                to 3 (4 if the synchronizer         exception to the port rule with     cases
                resolves late), and the register    its reason) and the interface
                bus answers a FIRE on control       specification (section 10). Such a
-               edges 1 to 2 (3) while              FIRE is answered OK, and its
-               tx_sequencer is already in reset.   firing is dropped, counted in
-               The text said edges 2 to 3 and      DROP_COUNT and fired again once
-               that every such transfer is         both sides have realigned. A
-               dropped.                            closing level raised ahead of a
-                                                   requested reset was not built. In
-                                                   this top level only the host reset
-                                                   arises alone.
+               edges 1 to 2 (3) while              FIRE is answered OK and its line
+               tx_sequencer is already in reset.   is fired once both sides have
+               The text said edges 2 to 3 and      realigned, and DROP_COUNT counts
+               that every such transfer is         it as stated in interface section
+               dropped.                            10. A closing level raised ahead
+                                                   of a requested reset was not
+                                                   built. In this top level only the
+                                                   host reset arises alone.
 Z3   medium    A reset from another domain used    Every connected LSR is checked      check-resets-selftest
                as a synchronous reset (a           whatever its mode, the cone         (synchronous case),
                TRELLIS_FF with SRMODE              follows LSR, and an I/O register    check-resets

@@ -1313,22 +1313,23 @@ enabled edge after it ends. For a reset of the sample domain or of a lane
 domain, BUSY starts on the third control clock edge after the reset asserts
 (the fourth if the synchronizer resolves late) and lasts two control clock
 edges (two clk_core cycles in the prototype) past the end of the reset. An
-access on the edges before is answered as if the domain were up, so a
-FIRE_LINE or RUN_FRAME taken then is answered OK. Its firing is dropped
-(DROP_COUNT counts it) and fired again once both sides have realigned, and the
-line completes as usual. The register bus takes the first request after a control-domain
-reset on the second enabled edge (section 6.1). The synchronizers that follow the
-sample and lane resets are cleared with the control domain and run on every
-control clock edge, enabled or not, so for two control clock edges after a
-control-domain reset FIRE_LINE, RUN_FRAME and reads of ARRIVAL_L and ARRIVAL_R
-return BUSY even when those domains are up. With the ASIC divider every control
-clock edge is enabled, so the first request is answered BUSY if it is one of
-these. In the prototype the two edges are clk_core cycles and have passed by
-the second enabled edge, so the first request is answered as usual.
-Seen from the USB port, BUSY answers go on for up to ten usb_clk cycles
-after a control-domain reset ends, until the reset handshake of the register
-FIFOs of the host shell has ended (three clk_core cycles and up to four
-usb_clk cycles).
+access on the edges before is answered as if the domain were up, so a FIRE_LINE
+or RUN_FRAME taken then is answered OK. Its line is fired once both sides have
+realigned and completes as usual. DROP_COUNT counts the firing once if both
+sides were still aligned (ALIGNED_L and ALIGNED_R) when the fire reached
+capture_ctrl, and not otherwise. The register bus takes the first request after
+a control-domain reset on the second enabled edge (section 6.1). The
+synchronizers that follow the sample and lane resets are cleared with the
+control domain and run on every control clock edge, enabled or not, so for two
+control clock edges after a control-domain reset FIRE_LINE, RUN_FRAME and reads
+of ARRIVAL_L and ARRIVAL_R return BUSY even when those domains are up. With the
+ASIC divider every control clock edge is enabled, so the first request is
+answered BUSY if it is one of these. In the prototype the two edges are
+clk_core cycles and have passed by the second enabled edge, so the first
+request is answered as usual. Seen from the USB port, BUSY answers go on for up
+to ten usb_clk cycles after a control-domain reset ends, until the reset
+handshake of the register FIFOs of the host shell has ended (three clk_core
+cycles and up to four usb_clk cycles).
 
 After a host-domain reset the parser takes the first word it reads as a header,
 and the upstream multiplexer starts on a packet boundary. Pixels are dropped

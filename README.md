@@ -180,13 +180,13 @@ Each open point, missed target and weakness is listed with its reason.
    first two to four edges after the reset asserts (they are dropped), words
    already in a FIFO can still be delivered on those edges, and the register
    bus answers FIRE_LINE or RUN_FRAME OK on the first two or three control
-   edges after a sample reset asserts. That firing is dropped, counted in
-   DROP_COUNT and fired again once both sides have realigned. The
-   requirements forbid a port to accept a transfer while the logic behind it
-   is in reset; this is the one exception, listed in doc/clocks_resets.rst,
-   section 4.2 (Z2 of doc/design_review.rst). In this top level only the host
-   reset arises alone, when usb_clk stops. A closing level raised ahead of a
-   requested reset was not built.
+   edges after a sample reset asserts. Its line is fired once both sides have
+   realigned (doc/interface.rst, section 10). The requirements forbid a port
+   to accept a transfer while the logic behind it is in reset; this is the one
+   exception, listed in doc/clocks_resets.rst, section 4.2 (Z2 of
+   doc/design_review.rst). In this top level only the host reset arises alone,
+   when usb_clk stops. A closing level raised ahead of a requested reset was
+   not built.
 9. After a control-domain reset, FIRE_LINE, RUN_FRAME and ARRIVAL_x answer
    BUSY for two control clock edges, because the synchronizers of the sample
    and lane reset levels are cleared by the control reset and run on every
